@@ -1,0 +1,453 @@
+.. ----------------------------------------------------------------------
+.. specification.rst: expander specification and plan
+.. ----------------------------------------------------------------------
+
+==============================================
+Curvilinear Path and Circle Expander
+==============================================
+
+1. Design
+=========
+
+The expander is one channel of the curvilinear data path of the mask writer.
+It reads path and arc records from a 128-bit AXI4-Stream input, turns each path
+into the closed outline of its offset polygon and each arc or circle into
+evenly spaced chord points, and writes the points to a 128-bit AXI4-Stream
+output towards the fracture engine. The core runs at 1.2 GHz (833 ps) at the
+SS corner (0.63 V, 100 C) of the ASAP7 kit. The block is hardened flat as the
+level ``expander``, with eight SRAM macros.
+
+Records flow west to east. The record reader writes the points of each path
+into the point ring, a 512-point buffer built from the four point macros. The
+vertex pipeline (segment unit, then join unit) issues one vertex every two
+cycles and writes that vertex's left and right offset points into the side
+rings exactly ``VERTEX_LATENCY`` cycles after it read the vertex. Arc records
+go to the arc unit, whose CORDIC lanes write one point per cycle each into the
+left side ring. The output packer emits every record from the side rings as
+one output record, in input order.
+
+The interface, the record formats and the register map are given in
+:doc:`interface`. The review of this plan is kept in :doc:`design_review`.
+
+2. Interfaces
+=============
+
+The ports are grouped by interface in the table below. Budgets count from the
+mean clock arrival at the registers.
+
+=================  =========================================================  ======  ===========  ======================
+Interface          Ports                                                      Edge    Clock        Budget
+=================  =========================================================  ======  ===========  ======================
+Input stream       ``s_axis_tdata[127:0]``, ``tvalid``, ``tlast``, ``tuser``  west    ``clk``      420 ps in
+                   ``s_axis_tready``                                          west    ``clk``      420 ps out
+Output stream      ``m_axis_tdata[127:0]``, ``tvalid``, ``tlast``, ``tuser``  east    ``clk``      330 ps out
+                   ``m_axis_tready``                                          east    ``clk``      330 ps in
+Register port      ``reg_req``, ``reg_we``, ``reg_addr[7:0]``,                north   ``cfg_clk``  2.25 ns in
+                   ``reg_wdata[31:0]``
+                   ``reg_ack``, ``reg_rdata[31:0]``                           north   ``cfg_clk``  2.25 ns out
+Clocks, resets     ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``             north                asynchronous resets
+Test               ``test_mode``, ``scan_en``, ``scan_in[15:0]``              north   shift        2.25 ns in shift
+                   ``scan_out[15:0]``                                         north   shift        2.25 ns out shift
+=================  =========================================================  ======  ===========  ======================
+
+Both streams carry ``tuser`` on the first beat or word of every record. The
+reader uses it to find records again after a reset or a framing error, and
+the receiver of the output uses it to discard a record that a core reset cut
+short.
+
+3. Clocks, Resets and Modes
+===========================
+
+3.1 Clocks
+----------
+
+The clocks are listed below. The configuration clock is asynchronous to the
+core clock.
+
+===========  ============  ==============  =========================
+Clock        Period func   Period shift    Uncertainty hold / setup
+===========  ============  ==============  =========================
+``clk``      0.833 ns      5.0 ns          8 ps / 25 ps
+``cfg_clk``  5.0 ns        5.0 ns          8 ps / 150 ps
+===========  ============  ==============  =========================
+
+3.2 Modes
+---------
+
+There are two sign-off modes. In ``func`` both ``scan_en`` and ``test_mode``
+are 0. In ``shift`` both are 1 and both clock pins run at 200 MHz. Capture
+cycles are timed in ``func``.
+
+3.3 Resets
+----------
+
+Each reset pin passes a two-flop synchronizer of plain scan flops in its own
+domain, so assertion and release both take effect two edges after the pin
+changes. In ``test_mode`` the synchronizer outputs are replaced by the pins.
+The core reset also passes a second two-flop synchronizer into the
+``cfg_clk`` domain. Every flop has a synchronous reset or none, because no
+ASAP7 scan flop has a reset pin. Control state is reset. Datapath registers
+are not, since every value they hold is qualified by a reset valid bit.
+Each clock gate is enabled by its unit enable or by its domain's reset, so
+that every gated control flop sees the reset.
+
+The minimum lengths below cover the synchronizers of both domains, one cycle
+of synchronous reset, and the register-port handshake.
+
+=============  ====================================================  =========================================
+Reset          Minimum low time                                      Reason
+=============  ====================================================  =========================================
+``rst_n``      20 ns (24 ``clk`` periods and 4 ``cfg_clk`` periods)   two ``clk`` edges to assert, two
+                                                                      ``cfg_clk`` edges for the ``cfg_clk`` side
+                                                                      to see it, and margin for both
+``cfg_rst_n``  20 ns (4 ``cfg_clk`` periods)                          two edges to assert and one to clear
+=============  ====================================================  =========================================
+
+While the core is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are low.
+While either domain is in reset, ``reg_ack`` is low.
+
+A core reset alone discards every record in the block: the point ring, the
+record queue, the vertex pipeline, the arc unit and the side rings. It clears
+every counter and the output sequence number and returns the reader to
+looking for a header. The SRAM contents are left as they are, since nothing
+reads a word that was not written after the reset. After the reset the reader
+drops input beats up to the next beat with ``s_axis_tuser`` set, so a sender
+that was not reset loses only the record it was sending. An output record cut
+by the reset is never finished. The next output word is a header with
+``m_axis_tuser`` set.
+
+A register-port reset alone returns the ``cfg_clk`` side to idle with
+``reg_ack`` low. The core's registers and traffic are not affected. A request
+that had already been forwarded is completed by the core, and the requester
+retries it after the reset.
+
+3.4 Register-port crossing
+--------------------------
+
+The register file lives in the core domain. Every register-port input is
+captured in a ``cfg_clk`` flop at the port. The ``cfg_clk`` side takes one
+request at a time, holds its address, write enable and data in registers, and
+raises a level request that crosses into the core through a two-flop
+synchronizer. The core performs the access once on the rising request, loads
+a read-data holding register that has no reset, and raises its acknowledge,
+which returns through a two-flop synchronizer. The ``cfg_clk`` side then loads
+``reg_rdata`` from the holding register and raises ``reg_ack``. After
+``reg_req`` falls it drops ``reg_ack``, drops its request, and accepts no new
+request until the core's acknowledge has fallen. A core reset during a
+transfer therefore either leaves the access to be performed again when the
+reset ends, or lets it finish with the right data. It never acknowledges a
+request with the data of the one before.
+
+4. Units and Pipeline
+=====================
+
+4.1 Units
+---------
+
+The units and their modules are listed below. Every module is one file. SRAMs,
+clock gates and synchronizers sit behind wrappers.
+
+==================  ==========================================  ===================================================================
+Unit                Module                                      Contents
+==================  ==========================================  ===================================================================
+Record reader       ``record_reader``                           input skid buffer, framing, header decode and checks,
+                                                                duplicate-vertex removal, point-ring writes, record queue
+Vertex issue        ``vertex_issue``                            issue slots, point-ring reads, parameter file, record order
+Point buffers       ``point_buffer``                            wrapper of ``fakeram7_128x64``, four instances
+Segment unit        ``segment_unit``                            delta to binary32, squared length, reciprocal square root,
+                                                                tangent, normal and extension vectors
+Join unit           ``join_unit``                               miter offset, limit test, square join, inner test,
+                                                                end caps, rounding to the grid
+Arc unit            ``arc_unit``, ``arc_setup``, ``cordic_lane``  chord count and step per record, ``ARC_LANES`` CORDIC lanes
+Output packer       ``output_packer``                           side rings, output sequencing, header word
+Side buffers        ``side_buffer``                             wrapper of ``fakeram_256x128``, four instances
+Register block      ``reg_block``                               register file, crossing handshake, counters
+Arithmetic          ``fp_add``, ``fp_mul``, ``fp_div``,         binary32 operators, each pipelined to a fixed depth
+                    ``fp_rsqrt``, ``fp_from_int``,
+                    ``fp_to_grid``
+Wrappers            ``clock_gate``, ``sync_2ff``                ASAP7 ICG cell, two-flop synchronizer
+==================  ==========================================  ===================================================================
+
+4.2 Point ring
+--------------
+
+The four point macros form one ring of 512 point positions. Position ``j``
+lies in macro ``{j[8], j[0]}`` at word ``j[7:1]``, so two consecutive
+positions always lie in different macros. The reader writes the kept points
+of a beat in one cycle. An issue slot reads its two points in one cycle. The
+reader writes only in cycles in which the issuer does not read, and a
+position is free again once the issue point has passed it. A record is issued
+only after it has been received whole and accepted, and the next records load
+into the space that the current record frees, so paths of any mix of lengths
+issue back to back.
+
+4.3 Vertex pipeline
+-------------------
+
+A path record with ``N'`` kept points takes ``N'`` issue slots of two cycles.
+Slot ``k`` reads the segment from ``P_k`` to ``P_k+1``, and the last slot
+reads the last segment again, with the end extension in place of the start
+extension. Issue waits only for an accepted record and a free parameter entry,
+never after the first slot of a record. Consecutive records are issued without
+a gap.
+
+Per-record parameters (``hw``, ``es``, ``ee``, join mode and the derived
+``hw^2``, ``2 hw^2`` and ``L^2``) are written at a record's first slot into a
+four-entry parameter file, indexed by a tag that every vertex carries. Each
+consuming unit keeps its own copy of the entries. A tag is reused only after
+the end vertex of its record has left the join unit, so a record loaded while
+another is in flight cannot change the parameters of the earlier one.
+
+The stage budget is given below. Every operator has its own instance for the
+x and y components. Sharing one instance between the components on alternate
+cycles would save operators but needs a skew stage at each reduction and an
+input multiplexer on every operator, on the paths that already bound the
+clock period.
+
+.. table:: Vertex pipeline stages
+
+   ===================================================  ======
+   Step                                                 Stages
+   ===================================================  ======
+   Point-ring read and registered read data             2
+   33-bit delta and conversion to binary32              TBD
+   Squares and their sum                                TBD
+   Reciprocal square root (seed, one Newton step)       TBD
+   Tangent ``(hw d) r`` and extension ``(ext d) r``     TBD
+   Register stage across the keep-out                   1
+   Dot product and ``hw^2 + n1.n2``                     TBD
+   Division ``hw^2 / den``                              TBD
+   Miter vector and rounding onto the grid              TBD
+   Side-ring write                                      TBD
+   Total, ``VERTEX_LATENCY`` (limit 48)                 TBD
+   ===================================================  ======
+
+4.4 Side rings and output
+-------------------------
+
+The two left macros form the left ring and the two right macros the right
+ring, each of 512 words of two points, word ``w`` in macro ``w[0]`` at address
+``w[8:1]``. A side writes a word when both of its points are known, and the
+last half word of a record at its end vertex. Writes come at a fixed latency
+and take priority. The packer reads one word a cycle from the macro that is
+not being written. The issuer admits a vertex only while each ring has room
+for every word in flight, so a write never finds a full ring.
+
+A path record is emitted once its end vertex is written. The header word is
+followed by the left side forward, which ends with the end cap, and then by
+the right side backward. When the left count is odd, the right side is
+realigned by one point. An arc record's header is emitted as soon as its point
+count is known, and its points follow as they are written, so an arc of any
+length streams through the left ring.
+
+4.5 Arc unit
+------------
+
+``arc_setup`` derives the chord count and the angle step of an arc record
+while the lanes still produce the points of the one before. Lane ``j`` of
+``ARC_LANES`` produces points ``j``, ``j + ARC_LANES``, and so on, one point per
+cycle. An arc record is started only when no vertex is in flight, and a path
+record only when every earlier arc point has been written, so the two sources
+never write the left ring in the same record.
+
+5. Memories
+===========
+
+The eight macros are listed below. Every read is registered in the cycle after
+the read.
+
+=================  ====================  =====  ===========  ==========================
+Use                Macro                 Count  Size (um)    Words x bits
+=================  ====================  =====  ===========  ==========================
+Point ring         ``fakeram7_128x64``   4      16.72 x 21.60  128 x 64, one point a word
+Side rings         ``fakeram_256x128``   4      16.72 x 84.00  256 x 128, two points a word
+=================  ====================  =====  ===========  ==========================
+
+Both macros have one read-write port with every pin on the west edge on M4, a
+clock-to-output of 218 ps and 50 ps of setup and hold, and a typical-only
+Liberty view. Their timing carries a 10% derate, and figures that rest on them
+are estimates. The kit has no simulation model of ``fakeram7_128x64``. The
+project's model writes the whole word and returns the old word on a read of
+the address being written.
+
+6. Arithmetic
+=============
+
+6.1 Binary32 rules
+------------------
+
+Offset arithmetic is IEEE 754 binary32. Every operation rounds to nearest,
+ties to even, and no operation is fused. A subnormal input is read as a zero
+of the same sign. A result is first rounded to 24 significant bits as if the
+exponent range were unbounded. If its magnitude is then below 2^-126, it is
+replaced by a zero with the sign of the exact result, and if it is 2^128 or
+more it becomes an infinity. Special values follow IEEE 754. Every NaN result
+is the quiet NaN ``0x7FC00000``. An exact zero sum is +0 unless both operands
+are -0.
+
+The operators and their depths are listed below. Each result comes from a
+register.
+
+=================  =====================================================  =====
+Operator           Result                                                 Depth
+=================  =====================================================  =====
+``fp_add``         ``a + b`` (subtraction flips the sign of ``b``)         2
+``fp_mul``         ``a * b``                                              3
+``fp_div``         ``a / b``, the correctly rounded quotient              9
+``fp_from_int``    a 33-bit signed integer, rounded to binary32           2
+``fp_rsqrt``       the reciprocal square root of section 6.2              9
+``fp_to_grid``     ``p + off`` rounded to an integer (section 6.3)        2
+=================  =====================================================  =====
+
+6.2 Reciprocal square root
+--------------------------
+
+The reciprocal square root is not an IEEE operation, so it is defined here as
+a seed table and one Newton step. An input of +0 or -0 gives +inf, a negative
+input gives NaN, +inf gives +0 and NaN gives NaN. Otherwise let
+``x = 1.m * 2^E`` and ``a = E mod 2``, so that ``E - a`` is even. The seed
+index is ``i = 128 a + m[22:16]``, and with ``j = m[22:16]`` the table entry is
+
+.. math::
+
+   S_i = \left\lfloor \frac{4096}{\sqrt{(1 + (j + 0.5)/128)\,2^a}} + 0.5 \right\rfloor
+
+a 12-bit integer between 2050 and 4088. The seed and its square are exact:
+``y0 = S_i 2^-12 2^(-(E-a)/2)`` and ``y0s = S_i^2 2^-24 2^-(E-a)``, the latter
+flushed to +0 below 2^-126. The Newton step is then, in binary32 operations,
+``h = x * 0.5``, ``t = h * y0s``, ``b = 1.5 - t`` and ``y1 = y0 * b``. The
+table is generated into ``fp_rsqrt_seed`` by ``model/gen_rsqrt_seed.py``.
+The relative error of ``y1`` is below about 2^-16.
+
+6.3 Rounding onto the grid
+--------------------------
+
+A final coordinate is the exact sum of the integer ``p`` and the binary32
+offset, rounded to the nearest integer with ties to even on the sum, not on the
+offset alone (``p = 1``, ``off = 0.5`` gives 2). A sum outside the signed
+32-bit range saturates to the nearer bound. An infinite offset saturates to
+the bound of its sign, and a NaN offset leaves ``p`` unchanged. Each of these
+three cases counts one in ``POINTS_CLAMPED``.
+
+6.4 Path offsets
+----------------
+
+Each slot forms its segment ``d`` from point ``A`` to point ``B`` and the
+values below, in this order of binary32 operations.
+
+.. code-block:: text
+
+   dx = from_int(B.x - A.x)          dy = from_int(B.y - A.y)
+   sq = dx*dx + dy*dy                r  = rsqrt(sq)
+   t  = ((hw*dx)*r, (hw*dy)*r)       n  = (-t.y, t.x)
+   v  = ((ext*dx)*r, (ext*dy)*r)     ext = -es (start), +ee (end), +0 otherwise
+
+The start vertex places ``P + (n + v)`` on the left and ``P + (-n + v)`` on the
+right. The end vertex places the same two points, in that order, at the end of
+the left side, where they form the end cap. An interior vertex uses the
+previous segment (index 1) and the current one (index 2):
+
+.. code-block:: text
+
+   dot   = t1.x*t2.x + t1.y*t2.y
+   cross = t1.x*t2.y - t1.y*t2.x
+   den   = hw2 + dot                 q = hw2 / den
+   m     = ((n1.x + n2.x)*q, (n1.y + n2.y)*q)
+   squared    = mode = square  or  den <= 0  or  2hw2 > L2*den
+   inner_long = den <= 0  or  2hw2*q > sq1  or  2hw2*q > sq2
+
+The outer side is the left one when ``cross < 0`` and the right one otherwise,
+and ``s`` is +1 for left and -1 for right. The outer side receives
+``P + s m`` when the join is not squared. A squared join places ``P + s n1``
+and ``P + s n2`` when ``dot > 0``, and ``P + (s n1 + t1)`` and
+``P + (s n2 - t2)`` otherwise, so a squared join never reaches beyond the
+miter point at turns below 90 degrees. The inner side receives ``P - s m``,
+or ``P - s n1`` and ``P - s n2`` when the inner miter would be longer than one
+of the two segments, so the outline of a sharp turn stays near the path.
+Comparisons are of binary32 values, false for NaN, with -0 equal to +0.
+
+The output polygon is the left side in write order, then the right side in
+reverse order.
+
+6.5 Degenerate inputs
+---------------------
+
+The results of degenerate inputs are given below.
+
+=====================================  =====================================================================
+Input                                  Result
+=====================================  =====================================================================
+Repeated vertex                        dropped by the reader, so no segment has zero length
+Path left with one distinct vertex     record rejected, counted in ``RECORDS_REJECTED``, no output
+180-degree reversal (``den = 0``)      square end on the outer side, the two normal offsets on the inner side
+Turn near 180 degrees                  same rules; the inner side takes the normal offsets once the miter is
+                                       longer than a segment
+Zero half width                        every offset is zero, the extensions still apply along the tangent
+Zero radius                            ``n = 1``, two points at the center
+Zero sweep                             ``n = 1``, two equal points
+Chord-error bound zero, negative or    record rejected
+not finite
+Chord count above 65,535               record rejected
+Point beyond the signed 32-bit range   saturated, counted in ``POINTS_CLAMPED``
+=====================================  =====================================================================
+
+6.6 Arcs
+--------
+
+``arc_setup`` computes, in binary32, ``q = r / (8 e)``, ``w = q * rsqrt(q)``
+(the reciprocal of the largest angle step ``theta_max``), the sweep in radians
+``sr = |s| * C`` with ``C = 0x3AC90FDB`` and ``m = sr * w``. The chord count
+is ``n = max(1, ceil(m))``, or 1 when the radius or the sweep is zero. A record
+with ``m`` above 65,535 (or not a number) is rejected. Because
+``1 - cos(x) <= x^2 / 2``, the chord error of the exact arc through these
+points is below ``e``.
+
+The angle step is the integer ``sign(s) floor(|s| 2^18 / n)`` in units of
+2^-42 turn, sixteen bits finer than the CORDIC angle. Point ``k`` lies at
+``a0 2^18 + k step`` for ``k < n``, and the last point at exactly
+``(a0 + s) 2^18``. Each angle is rounded to 26 bits (2^26 counts a turn) at
+the CORDIC input. The accumulated step error stays below one 26-bit count for
+every ``n`` up to 65,535.
+
+The CORDIC works on integers. The angle plus an eighth of a turn gives the
+quadrant in its top two bits, and the remainder, centred on zero, is the
+rotation angle ``z``. The iteration starts from ``x = X0 = round(2^24 / K)``,
+``y = 0`` and runs for ``i = 0 .. 23`` as
+
+.. code-block:: text
+
+   if z >= 0:  x, y, z = x - (y >>> i), y + (x >>> i), z - ATAN_i
+   else:       x, y, z = x + (y >>> i), y - (x >>> i), z + ATAN_i
+
+with ``ATAN_i = round(atan(2^-i) 2^26 / 2 pi)``. The quadrant then maps
+``(x, y)`` to ``(x, y)``, ``(-y, x)``, ``(-x, -y)`` or ``(y, -x)``. The point is
+``(cx, cy) + (from_int(X) * rs, from_int(Y) * rs)`` rounded onto the grid,
+with ``rs = r * 2^-24``.
+
+Beyond the chord-error bound, a point carries the grid rounding (at most
+0.71 grid units) and the CORDIC error (about ``r 2^-24``).
+
+7. Floorplan
+============
+
+To be completed from the synthesized unit areas at RTL freeze.
+
+8. Implementation
+=================
+
+To be completed with the flow.
+
+9. Size and Budgets
+===================
+
+To be completed from the first synthesis.
+
+10. Verification
+================
+
+The Python reference model in ``model/`` defines every output bit. Its
+generator writes the testbench's vectors into ``tests/cases/``. The
+self-checking testbench in ``tb/`` compares every output word and counter with
+them. Every run reads ``LATENCY_MIN`` and ``LATENCY_MAX`` and checks both
+against ``VERTEX_LATENCY``, so the gate-level runs check the latency on the
+final netlist.
