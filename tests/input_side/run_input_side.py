@@ -1,0 +1,586 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# run_input_side.py: input side stimulus, expected slots and checks
+# ----------------------------------------------------------------------
+"""Builds the input side testbench with Verilator, drives it with a beat
+stream and checks the logged slot stream, parameter writes, arc hand-offs,
+record order and event counts against the functional contract."""
+
+import argparse
+import os
+import pathlib
+import random
+import subprocess
+import sys
+
+HERE = pathlib.Path(__file__).resolve().parent
+ROOT = HERE.parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+import b32  # noqa: E402
+
+MASK32 = 0xFFFFFFFF
+TYPE_PATH = 0xC501
+TYPE_ARC = 0xC502
+KIND_START, KIND_INTERIOR, KIND_END = 0, 1, 2
+WORKLOAD_LENGTHS = [256, 48, 256, 48, 256, 48, 48, 256]
+
+
+# ----------------------------------------------------------------------
+# Beat builders
+# ----------------------------------------------------------------------
+
+class Beat:
+    def __init__(self, data, user=0, last=0, gap=0):
+        self.data = data
+        self.user = user
+        self.last = last
+        self.gap = gap
+        self.drain = 0
+        self.reset = 0
+
+    def line(self):
+        word = self.data & ((1 << 128) - 1)
+        word |= self.last << 128
+        word |= self.user << 129
+        word |= self.drain << 130
+        word |= self.reset << 131
+        word |= (self.gap & 0xFF) << 136
+        return "%040x" % word
+
+
+def f32(value):
+    return b32.from_float(value)
+
+
+def pack(*words):
+    data = 0
+    for i, w in enumerate(words):
+        data |= (w & MASK32) << (32 * i)
+    return data
+
+
+def path_beats(points, hw=f32(4.0), limit=f32(2.0), es=0, ee=0, mode=0,
+               count=None, type_code=TYPE_PATH, h0_spare=0, h0_top=0,
+               upper=None, last_at=None, drop_last=False):
+    """Beats of a path record; the keyword arguments build malformed ones."""
+    n = len(points) if count is None else count
+    h0 = pack(type_code | ((n & 0x1FF) << 16) | (mode << 25) | (h0_spare << 26), hw, limit, h0_top)
+    beats = [Beat(h0, user=1), Beat(pack(es, ee, 0, 0))]
+    for k in range(0, len(points), 2):
+        p0 = points[k]
+        p1 = points[k + 1] if k + 1 < len(points) else (upper or (0x5A5A5A5A, 0x0BADF00D))
+        beats.append(Beat(pack(p0[0], p0[1], p1[0], p1[1])))
+    if last_at is not None:
+        beats[last_at].last = 1
+    elif not drop_last:
+        beats[-1].last = 1
+    return beats
+
+
+def arc_beats(cx, cy, r, a0, s, e, spare=0, top=0, last_on_first=False, last_on_second=True):
+    first = Beat(pack(TYPE_ARC | (spare << 16), cx, cy, r), user=1, last=int(last_on_first))
+    second = Beat(pack(a0, s, e, top), last=int(last_on_second))
+    return [first, second]
+
+
+def junk(count, rng):
+    return [Beat(rng.getrandbits(128)) for _ in range(count)]
+
+
+def walk(rng, n, dup_rate=0.0, step=4000, big=False):
+    x = rng.randrange(-2**31, 2**31) if big else rng.randrange(-10**6, 10**6)
+    y = rng.randrange(-2**31, 2**31) if big else rng.randrange(-10**6, 10**6)
+    points = []
+    while len(points) < n:
+        if points and rng.random() < dup_rate:
+            points.append(points[-1])
+            continue
+        x = max(-2**31, min(2**31 - 1, x + rng.randrange(-step, step + 1)))
+        y = max(-2**31, min(2**31 - 1, y + rng.randrange(-step, step + 1)))
+        points.append((x, y))
+    return points
+
+
+# ----------------------------------------------------------------------
+# Stimulus
+# ----------------------------------------------------------------------
+
+def build_stream(rng):
+    beats = []
+    workload_slots = 0
+
+    # Throughput workload: back-to-back paths of mixed length
+    for n in WORKLOAD_LENGTHS:
+        beats += path_beats(walk(rng, n), hw=f32(rng.uniform(1, 100)), limit=f32(rng.uniform(1, 8)),
+                            es=f32(rng.uniform(0, 10)), ee=f32(rng.uniform(0, 10)), mode=rng.getrandbits(1))
+        workload_slots += n
+    mixed_start = len(beats)
+
+    # Framing
+    beats += junk(3, rng)
+    beats += path_beats(walk(rng, 2))
+    beats += path_beats(walk(rng, 4), type_code=0xC503) + junk(2, rng)
+    beats += path_beats(walk(rng, 4), h0_spare=0x20)
+    beats += path_beats(walk(rng, 4), h0_top=1)
+    beats += path_beats(walk(rng, 4), count=1)
+    beats += path_beats(walk(rng, 4), count=0)
+    beats += path_beats(walk(rng, 256), count=257)
+    beats += arc_beats(10, 20, f32(100.0), 0, 1000, f32(0.5), spare=1)
+    beats += path_beats(walk(rng, 9), last_at=3)
+    beats += path_beats(walk(rng, 9), drop_last=True) + junk(2, rng)
+    beats += path_beats(walk(rng, 5), last_at=0)
+    beats += path_beats(walk(rng, 5), last_at=1)
+    beats += arc_beats(1, 2, f32(50.0), 3, 4, f32(1.0), last_on_first=True)
+    beats += arc_beats(1, 2, f32(50.0), 3, 4, f32(1.0), last_on_second=False) + junk(1, rng)
+    beats += path_beats(walk(rng, 12))[:4]
+    beats += path_beats(walk(rng, 6))
+    beats += path_beats(walk(rng, 6))[:4]
+    beats += path_beats(walk(rng, 4), type_code=0x1234)
+    beats += path_beats(walk(rng, 4))
+    truncated = path_beats(walk(rng, 6))
+    beats += truncated[:-1]
+    beats += path_beats(walk(rng, 3))
+
+    # Parameter checks
+    beats += path_beats(walk(rng, 3), hw=f32(-1.0))
+    beats += path_beats(walk(rng, 3), hw=0x80000000)
+    beats += path_beats(walk(rng, 3), hw=0x80000001)
+    beats += path_beats(walk(rng, 3), hw=0x7F800000)
+    beats += path_beats(walk(rng, 3), hw=0x7FC00000)
+    beats += path_beats(walk(rng, 3), limit=f32(1.0), mode=1)
+    beats += path_beats(walk(rng, 3), limit=0x3F7FFFFF)
+    beats += path_beats(walk(rng, 3), limit=0x7F800000)
+    beats += path_beats(walk(rng, 3), limit=0xFFC00000)
+    beats += path_beats(walk(rng, 3), es=0xFF800000)
+    beats += path_beats(walk(rng, 3), ee=0x7FC00001)
+    beats += path_beats(walk(rng, 3), hw=0x7F7FFFFF, limit=0x7F7FFFFF)
+    beats += arc_beats(5, 6, f32(300.0), 7, 1 << 24, f32(0.25))
+    beats += arc_beats(5, 6, f32(300.0), 7, -(1 << 24), f32(0.25))
+    beats += arc_beats(5, 6, f32(300.0), 7, (1 << 24) + 1, f32(0.25))
+    beats += arc_beats(5, 6, f32(300.0), 7, -(1 << 24) - 1, f32(0.25))
+    beats += arc_beats(5, 6, f32(300.0), 7, 100, 0)
+    beats += arc_beats(5, 6, f32(300.0), 7, 100, 0x00000001)
+    beats += arc_beats(5, 6, f32(300.0), 7, 100, f32(-0.5))
+    beats += arc_beats(5, 6, f32(300.0), 7, 100, 0x7F800000)
+    beats += arc_beats(5, 6, f32(-1.0), 7, 100, f32(0.5))
+    beats += arc_beats(5, 6, 0x80000000, 7, 100, f32(0.5))
+    beats += arc_beats(5, 6, 0x7FC00000, 7, 100, f32(0.5))
+    beats += arc_beats(5, 6, f32(300.0), 7, 100, f32(0.5), top=0x100)
+
+    # Duplicate removal
+    a, b, c, d = (1, 1), (1, 2), (-7, 2), (2**31 - 1, -2**31)
+    beats += path_beats([a, a, b])
+    beats += path_beats([a, a, a, a, a])
+    beats += path_beats([a, b, b, c, c, c, d])
+    beats += path_beats([a, b, c], upper=c)
+    beats += path_beats([a, a], hw=f32(1.0))
+    beats += path_beats([d, d, d, a, a, a, a, a, b])
+    beats += path_beats(walk(rng, 256, dup_rate=0.3))
+    beats += path_beats(walk(rng, 255, dup_rate=0.1, big=True))
+
+    # Paths and arcs interleaved, short paths back to back
+    for _ in range(6):
+        beats += path_beats(walk(rng, 2), hw=f32(rng.uniform(1, 100)), mode=rng.getrandbits(1))
+    beats += arc_beats(100, 200, f32(1000.0), 0, 1 << 22, f32(0.5))
+    beats += path_beats(walk(rng, 5))
+    beats += arc_beats(-100, -200, f32(10.0), 5, -300, f32(0.1))
+    beats += arc_beats(0, 0, f32(20.0), 6, 1 << 24, f32(0.1))
+    beats += path_beats(walk(rng, 7))
+    for _ in range(30):
+        choice = rng.random()
+        if choice < 0.25:
+            beats += arc_beats(rng.getrandbits(32), rng.getrandbits(32), f32(rng.uniform(0, 1e4)),
+                               rng.getrandbits(32), rng.randrange(-2**24, 2**24 + 1), f32(rng.uniform(0.01, 4)))
+        else:
+            beats += path_beats(walk(rng, rng.randrange(2, 60), dup_rate=0.2), hw=f32(rng.uniform(0, 50)),
+                                limit=f32(rng.uniform(1, 4)), mode=rng.getrandbits(1))
+    for beat in beats[mixed_start:]:
+        if rng.random() < 0.3:
+            beat.gap = rng.randrange(0, 4)
+
+    # Core reset in the middle of a record, the sender carrying on
+    partial = path_beats(walk(rng, 40))
+    partial[0].drain = 1
+    partial[5].reset = 1
+    beats += partial
+    beats += arc_beats(1, 2, f32(64.0), 0, 1 << 20, f32(0.5))
+    beats += path_beats(walk(rng, 20))
+    beats += path_beats(walk(rng, 3, dup_rate=0.5))
+    beats += path_beats(walk(rng, 31))
+    return beats, workload_slots
+
+
+# ----------------------------------------------------------------------
+# Expected behaviour
+# ----------------------------------------------------------------------
+
+def new_epoch():
+    return {"records": [], "record_in": 0, "dropped": 0, "rejected": 0}
+
+
+def u(v):
+    return v & MASK32
+
+
+def field(data, index):
+    return (data >> (32 * index)) & MASK32
+
+
+def path_ok(rec):
+    hw, limit, es, ee = rec["hw"], rec["limit"], rec["es"], rec["ee"]
+    return (b32.is_finite(hw) and b32.b32_ge(hw, b32.POS_ZERO)
+            and b32.is_finite(limit) and b32.b32_ge(limit, b32.ONE)
+            and b32.is_finite(es) and b32.is_finite(ee))
+
+
+def arc_ok(rec):
+    s = b32.s32(rec["s"])
+    return (b32.is_finite(rec["r"]) and b32.b32_ge(rec["r"], b32.POS_ZERO)
+            and b32.is_finite(rec["e"]) and b32.b32_gt(rec["e"], b32.POS_ZERO)
+            and -(1 << 24) <= s <= (1 << 24) and rec["spare"] == 0)
+
+
+def frame(beats):
+    """Framing, checks and duplicate removal of the contract, per reset epoch."""
+    epochs = [new_epoch()]
+    state = "header"
+    record = None
+    i = 0
+    reset_done = set()
+    while i < len(beats):
+        beat = beats[i]
+        if beat.reset and i not in reset_done:
+            reset_done.add(i)
+            epochs.append(new_epoch())
+            state = "header"
+        epoch = epochs[-1]
+        d = beat.data
+        if state in ("header", "discard"):
+            if not beat.user:
+                if state == "header":
+                    epoch["dropped"] += 1
+                    state = "discard"
+                i += 1
+                continue
+            type_code = d & 0xFFFF
+            count = (d >> 16) & 0x1FF
+            if (type_code == TYPE_PATH and (d >> 26) & 0x3F == 0 and field(d, 3) == 0
+                    and 2 <= count <= 256 and not beat.last):
+                record = {"kind": 0, "count": count, "mode": (d >> 25) & 1,
+                          "hw": field(d, 1), "limit": field(d, 2), "points": []}
+                state = "h1"
+            elif type_code == TYPE_ARC and (d >> 16) & 0xFFFF == 0 and not beat.last:
+                record = {"kind": 1, "cx": field(d, 1), "cy": field(d, 2), "r": field(d, 3)}
+                state = "a1"
+            else:
+                epoch["dropped"] += 1
+                state = "discard"
+            i += 1
+            continue
+        if beat.user:
+            epoch["dropped"] += 1
+            state = "header"
+            continue
+        if state == "h1":
+            if beat.last:
+                epoch["dropped"] += 1
+                state = "discard"
+            else:
+                record["es"], record["ee"] = field(d, 0), field(d, 1)
+                record["left"] = record["count"]
+                state = "points"
+        elif state == "a1":
+            if not beat.last:
+                epoch["dropped"] += 1
+                state = "discard"
+            else:
+                record.update(a0=field(d, 0), s=field(d, 1), e=field(d, 2), spare=field(d, 3))
+                epoch["record_in"] += 1
+                if arc_ok(record):
+                    epoch["records"].append(record)
+                else:
+                    epoch["rejected"] += 1
+                state = "header"
+        elif state == "points":
+            final = record["left"] <= 2
+            if bool(beat.last) != final:
+                epoch["dropped"] += 1
+                state = "discard"
+            else:
+                record["points"].append((field(d, 0), field(d, 1)))
+                if record["left"] >= 2:
+                    record["points"].append((field(d, 2), field(d, 3)))
+                record["left"] -= 2
+                if final:
+                    epoch["record_in"] += 1
+                    kept = [record["points"][0]]
+                    for p in record["points"][1:]:
+                        if p != kept[-1]:
+                            kept.append(p)
+                    record["kept"] = kept
+                    if path_ok(record) and len(kept) >= 2:
+                        epoch["records"].append(record)
+                    else:
+                        epoch["rejected"] += 1
+                    state = "header"
+        i += 1
+    return epochs
+
+
+def slots_of(record):
+    kept = record["kept"]
+    n = len(kept)
+    out = []
+    for k in range(n):
+        a, b = (kept[k], kept[k + 1]) if k < n - 1 else (kept[n - 2], kept[n - 1])
+        kind = KIND_START if k == 0 else (KIND_END if k == n - 1 else KIND_INTERIOR)
+        out.append((u(a[0]), u(a[1]), u(b[0]), u(b[1]), kind))
+    return out
+
+
+def parameters_of(record):
+    hw2 = b32.b32_mul(record["hw"], record["hw"])
+    return (record["hw"], hw2, b32.b32_mul(hw2, b32.TWO), b32.b32_mul(record["limit"], record["limit"]),
+            record["es"], record["ee"], record["mode"])
+
+
+def model_agreement(checker, beats, epochs):
+    """Framing, checks and kept points against the reference model."""
+    try:
+        import expander_model
+    except ImportError as error:
+        checker.check("model_agreement", False, str(error))
+        return
+    cuts = [0] + [i for i, b in enumerate(beats) if b.reset] + [len(beats)]
+    for index, epoch in enumerate(epochs):
+        part = beats[cuts[index]:cuts[index + 1]]
+        model = expander_model.Expander(keep_trace=False)
+        model.run([(b.data, b.user, b.last) for b in part])
+        chord = [r for r in model.records if r.get("rejected") == "chord count"]
+        handed = [r for r in model.records if r.get("rejected") in (None, "chord count")]
+        counts = (model.counters["RECORDS_IN"], model.counters["RECORDS_DROPPED"],
+                  model.counters["RECORDS_REJECTED"] - len(chord))
+        mine = (epoch["record_in"], epoch["dropped"], epoch["rejected"])
+        checker.check("epoch%d.model_counts" % index, counts == mine, "model %s, expected %s" % (counts, mine))
+        model_view = [[(u(x), u(y)) for x, y in r["kept"]] if r["kind"] == "path"
+                      else (u(r["cx"]), u(r["cy"]), r["r"], u(r["a0"]), u(r["sweep"]), r["e"]) for r in handed]
+        my_view = [[(u(x), u(y)) for x, y in r["kept"]] if r["kind"] == 0
+                   else (r["cx"], r["cy"], r["r"], r["a0"], r["s"], r["e"]) for r in epoch["records"]]
+        checker.check("epoch%d.model_records" % index, model_view == my_view,
+                      first_mismatch(model_view, my_view))
+
+
+# ----------------------------------------------------------------------
+# Log
+# ----------------------------------------------------------------------
+
+def read_log(path):
+    epochs = [{"B": [], "V": [], "P": [], "A": [], "D": [], "I": [], "O": [], "E": {}, "X": []}]
+    end = None
+    cover = {}
+    for line in open(path):
+        parts = line.split()
+        if not parts:
+            continue
+        tag = parts[0]
+        if tag == "R":
+            epochs.append({"B": [], "V": [], "P": [], "A": [], "D": [], "I": [], "O": [], "E": {}, "X": []})
+            continue
+        epoch = epochs[-1]
+        if tag == "END":
+            end = int(parts[1])
+        elif tag == "C":
+            cover[parts[1]] = int(parts[2])
+        elif tag == "X":
+            epoch["X"].append(line.strip())
+        elif tag == "E":
+            epoch["E"][parts[2]] = epoch["E"].get(parts[2], 0) + 1
+        elif tag == "V":
+            cycle = int(parts[1])
+            values = tuple(int(v, 16) for v in parts[2:6])
+            epoch["V"].append((cycle, values + (int(parts[6]),), int(parts[7]), int(parts[8])))
+        elif tag == "P":
+            cycle, tag_value = int(parts[1]), int(parts[2])
+            values = tuple(int(v, 16) for v in parts[3:9]) + (int(parts[9]),)
+            epoch["P"].append((cycle, tag_value, values))
+        elif tag == "A":
+            epoch["A"].append((int(parts[1]), tuple(int(v, 16) for v in parts[2:8])))
+        elif tag in ("B", "D", "I"):
+            epoch[tag].append(int(parts[1]))
+        elif tag == "O":
+            epoch["O"].append((int(parts[1]), int(parts[2])))
+    return epochs, end, cover
+
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+class Checker:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, name, ok, detail=""):
+        if ok:
+            self.passed += 1
+            print("PASS %s" % name)
+        else:
+            self.failed += 1
+            print("FAIL %s %s" % (name, detail))
+
+
+def first_mismatch(got, want):
+    for i, (g, w) in enumerate(zip(got, want)):
+        if g != w:
+            return "item %d: got %s, expected %s" % (i, g, w)
+    if len(got) != len(want):
+        return "got %d items, expected %d" % (len(got), len(want))
+    return ""
+
+
+def check_epoch(checker, index, want, got, workload_slots):
+    name = "epoch%d" % index
+    paths = [r for r in want["records"] if r["kind"] == 0]
+    arcs = [r for r in want["records"] if r["kind"] == 1]
+
+    # Slot stream with tags
+    expected = []
+    starts = []
+    for number, record in enumerate(paths):
+        starts.append(len(expected))
+        expected += [(s, number % 4) for s in slots_of(record)]
+    observed = [(v[1], v[2]) for v in got["V"]]
+    checker.check(name + ".slots", observed == expected, first_mismatch(observed, expected))
+
+    # Stamp at the ring read cycle
+    bad = [v for v in got["V"] if v[3] != (v[0] - 2) & 0xFF]
+    checker.check(name + ".stamp", not bad, str(bad[:1]))
+
+    # Slot spacing
+    cycles = [v[0] for v in got["V"]]
+    gaps = [b - a for a, b in zip(cycles, cycles[1:])]
+    checker.check(name + ".spacing", all(g >= 2 for g in gaps), str([g for g in gaps if g < 2][:4]))
+    if workload_slots:
+        span = gaps[:workload_slots - 1]
+        bubbles = [(i, g) for i, g in enumerate(span) if g != 2]
+        checker.check(name + ".workload_rate", len(span) == workload_slots - 1 and not bubbles,
+                      "bubbles at %s" % bubbles[:6])
+        if len(span) == workload_slots - 1:
+            elapsed = cycles[workload_slots - 1] - cycles[0]
+            print("FIGURE path_cycles_per_kvertex %.1f" % (1000.0 * elapsed / workload_slots))
+
+        # Input rate of the second long path, received while the first one
+        # issues: at most two cycles a beat
+        first = sum(2 + (n + 1) // 2 for n in WORKLOAD_LENGTHS[:2])
+        count = 2 + (WORKLOAD_LENGTHS[2] + 1) // 2
+        accepted = got["B"][first:first + count]
+        rate = (accepted[-1] - accepted[0]) / (count - 1) if len(accepted) == count else 99.0
+        print("FIGURE input_cycles_per_beat %.2f" % rate)
+        checker.check(name + ".input_rate", rate <= 2.0, "%.2f cycles a beat" % rate)
+
+    # Parameter writes: values, tag, ahead of the first vertex
+    expected_p = [(number % 4, parameters_of(r)) for number, r in enumerate(paths)]
+    observed_p = [(p[1], p[2]) for p in got["P"]]
+    checker.check(name + ".parameters", observed_p == expected_p, first_mismatch(observed_p, expected_p))
+    late = []
+    for number, p in enumerate(got["P"]):
+        if number < len(starts) and starts[number] < len(cycles) and p[0] >= cycles[starts[number]]:
+            late.append(number)
+    checker.check(name + ".parameter_timing", not late, "records %s" % late[:4])
+
+    # Arc hand-off: fields in order, only with no vertex in flight
+    expected_a = [(r["cx"], r["cy"], r["r"], r["a0"], r["s"], r["e"]) for r in arcs]
+    observed_a = [a[1] for a in got["A"]]
+    checker.check(name + ".arcs", observed_a == expected_a, first_mismatch(observed_a, expected_a))
+    early = []
+    for cycle, _ in got["A"]:
+        started = sum(1 for p in got["P"] if p[0] < cycle)
+        retired = sum(1 for c in got["I"] if c < cycle)
+        if started != retired:
+            early.append(cycle)
+    checker.check(name + ".arc_after_vertices", not early, "arcs at %s" % early[:4])
+
+    # A path waits for the points of every earlier arc
+    order = [r["kind"] for r in want["records"]]
+    waiting = []
+    arcs_before = 0
+    path_number = 0
+    for kind in order:
+        if kind == 1:
+            arcs_before += 1
+            continue
+        if arcs_before and path_number < len(starts) and starts[path_number] < len(cycles):
+            if arcs_before > len(got["D"]) or cycles[starts[path_number]] - 2 <= got["D"][arcs_before - 1]:
+                waiting.append(path_number)
+        path_number += 1
+    checker.check(name + ".path_after_arc", not waiting, "paths %s" % waiting[:4])
+
+    # Record order and events
+    observed_o = [o[1] for o in got["O"]]
+    checker.check(name + ".record_order", observed_o == order, first_mismatch(observed_o, order))
+    events = got["E"]
+    counts = {
+        "record_in": want["record_in"],
+        "dropped": want["dropped"],
+        "rejected": want["rejected"],
+        "vertex_issue": len(expected),
+    }
+    for key, value in counts.items():
+        checker.check("%s.count_%s" % (name, key), events.get(key, 0) == value,
+                      "got %d, expected %d" % (events.get(key, 0), value))
+    checker.check(name + ".no_errors", not got["X"], str(got["X"][:3]))
+
+
+# ----------------------------------------------------------------------
+# Build and run
+# ----------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default=str(ROOT / "build" / "input_side"))
+    parser.add_argument("--seed", type=int, default=11)
+    args = parser.parse_args()
+
+    build = pathlib.Path(args.build)
+    build.mkdir(parents=True, exist_ok=True)
+    rng = random.Random(args.seed)
+    beats, workload_slots = build_stream(rng)
+    beat_file = build / "beats.hex"
+    beat_file.write_text("".join(b.line() + "\n" for b in beats))
+    log_file = build / "slots.log"
+
+    sources = [ROOT / "rtl" / name for name in
+               ("expander_pkg.sv", "fp_mul.sv", "record_reader.sv", "vertex_issue.sv", "point_buffer.sv")]
+    sources += [ROOT / "sim" / "fakeram7_128x64.sv", HERE / "input_side_tb.sv"]
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--top-module", "input_side_tb", "--Mdir", str(build / "obj"), "-o", "input_side_tb"]
+    command += [str(s) for s in sources]
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0:
+        print(result.stdout[-3000:])
+        print(result.stderr[-3000:])
+        print("0 passed, 1 failed")
+        return 1
+    run = [str(build / "obj" / "input_side_tb"), "+beats=%s" % beat_file, "+log=%s" % log_file,
+           "+count=%d" % len(beats), "+workload=%d" % workload_slots]
+    result = subprocess.run(run, capture_output=True, text=True, timeout=300)
+
+    checker = Checker()
+    checker.check("simulation", result.returncode == 0, result.stderr[-500:])
+    want = frame(beats)
+    got, end, cover = read_log(log_file)
+    checker.check("finished", end is not None and not any("timeout" in x for e in got for x in e["X"]))
+    checker.check("epochs", len(got) == len(want), "got %d, expected %d" % (len(got), len(want)))
+    model_agreement(checker, beats, want)
+    for index, (w, g) in enumerate(zip(want, got)):
+        check_epoch(checker, index, w, g, workload_slots if index == 0 else 0)
+    for key in ("ring_full", "queue_full", "tags_busy", "order_full", "room_stall", "two_arcs"):
+        checker.check("cover." + key, cover.get(key, 0) > 0, "never reached")
+    print("%d passed, %d failed" % (checker.passed, checker.failed))
+    return 0 if checker.failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
