@@ -2,7 +2,11 @@
 # test_model.py: self-tests of the reference model
 # ----------------------------------------------------------------------
 
+import math
+import os
 import random
+import subprocess
+import sys
 
 import mpmath
 import numpy as np
@@ -12,8 +16,14 @@ from b32 import (
     QNAN, POS_INF, NEG_INF, POS_ZERO, NEG_ZERO, HALF, ONE, ONE_HALF, TWO,
     INT32_MIN, INT32_MAX, RSQRT_SEEDS,
     b32_add, b32_mul, b32_div, b32_from_int, b32_rsqrt, b32_to_grid,
-    b32_lt, b32_le, b32_gt, from_float, to_float, neg, rsqrt_seed,
+    b32_lt, b32_le, b32_gt, from_float, to_float, neg, rsqrt_seed, value,
 )
+from cordic import X0, ATAN, cordic
+from expander_model import (
+    Expander, path_beats, arc_beats, arc_setup, arc_angle, arc_point,
+    ARC_RAD_PER_UNIT, ARC_SCALE, CHORD_LIMIT, field,
+)
+import gen_cases
 
 # ----------------------------------------------------------------------
 # Binary32 operators against numpy (normal range, no flush)
@@ -229,4 +239,379 @@ def test_rsqrt_accuracy():
         exact = 1 / mpmath.sqrt(mpmath.mpf(to_float(x)))
         err = abs(mpmath.mpf(to_float(y)) / exact - 1)
         worst = max(worst, float(err))
+    print("\nMEASURED rsqrt relative error: 2^%.2f" % math.log2(worst))
     assert worst < 2.0 ** -16, worst
+
+
+# ----------------------------------------------------------------------
+# Constants of the arc unit
+# ----------------------------------------------------------------------
+
+MODEL_DIR = os.path.dirname(os.path.abspath(__file__))
+TURN24 = 1 << 24
+
+
+def test_arc_constants():
+    mpmath.mp.prec = 200
+    exact = 2 * mpmath.pi / 2 ** 24
+    rad = value(ARC_RAD_PER_UNIT)
+    assert abs(mpmath.mpf(rad.numerator) / rad.denominator - exact) <= mpmath.mpf(2) ** -46
+    assert ARC_RAD_PER_UNIT == 0x34C90FDB
+    assert value(ARC_SCALE) == 2 ** -24 and value(CHORD_LIMIT) == 65535
+
+
+def test_cordic_constants():
+    mpmath.mp.prec = 200
+    gain = mpmath.mpf(1)
+    for i in range(24):
+        gain *= mpmath.sqrt(1 + mpmath.mpf(2) ** (-2 * i))
+    assert X0 == int(mpmath.nint(2 ** 24 / gain)) == 10188014
+    for i in range(24):
+        assert ATAN[i] == int(mpmath.nint(mpmath.atan(mpmath.mpf(2) ** -i)
+                                          / (2 * mpmath.pi) * 2 ** 26))
+    assert ATAN[0] == 1 << 23
+
+
+# ----------------------------------------------------------------------
+# Stream behaviour
+# ----------------------------------------------------------------------
+
+HW = from_float(100.0)
+LIMIT = from_float(4.0)
+
+
+def _run(beats):
+    model = Expander()
+    words = model.run(beats)
+    return model, words
+
+
+def _points(words):
+    """Output records as (type, sequence, points)."""
+    records = []
+    for data, user, last in words:
+        if user:
+            records.append([field(data, 0, 16), field(data, 64, 32), field(data, 32, 32), []])
+            continue
+        points = records[-1][3]
+        for half in range(2):
+            if len(points) < records[-1][2]:
+                x = field(data, 64 * half, 32)
+                y = field(data, 64 * half + 32, 32)
+                points.append((x - (1 << 32) * (x >> 31), y - (1 << 32) * (y >> 31)))
+            else:
+                assert field(data, 64 * half, 64) == 0
+    return records
+
+
+def test_two_vertex_path():
+    model, words = _run(path_beats([(0, 0), (1000, 0)], HW, LIMIT, from_float(10.0),
+                                   from_float(20.0)))
+    kind, sequence, count, points = _points(words)[0]
+    assert (kind, sequence, count) == (0xD501, 0, 4)
+    assert points == [(-10, 100), (1020, 100), (1020, -100), (-10, -100)]
+    assert [w[1:] for w in words] == [(1, 0), (0, 0), (0, 1)]
+
+
+@pytest.mark.parametrize("points,mode,parity", [
+    ([(0, 0), (1000, 0), (1000, 1000)], 0, (4, 2)),
+    ([(0, 0), (1000, 0), (1000, 1000), (2000, 1000)], 0, (5, 3)),
+    ([(0, 0), (1000, 0), (1000, 1000)], 1, (4, 3)),
+    ([(0, 0), (1000, 0), (1000, -1000)], 1, (5, 2)),
+])
+def test_realignment_counts(points, mode, parity):
+    model, words = _run(path_beats(points, HW, LIMIT, 0, 0, mode))
+    record = model.records[0]
+    assert (len(record["left"]), len(record["right"])) == parity
+    kind, sequence, count, out = _points(words)[0]
+    assert out == record["left"] + record["right"][::-1]
+    assert len(words) == 1 + (count + 1) // 2
+
+
+def test_duplicates_and_one_point():
+    model, words = _run(path_beats([(7, 7)] * 5, HW, LIMIT, 0, 0)
+                        + path_beats([(0, 0), (0, 0), (9, 0), (9, 0)], HW, LIMIT, 0, 0))
+    assert model.counters["RECORDS_REJECTED"] == 1
+    assert model.records[1]["kept"] == [(0, 0), (9, 0)]
+    assert _points(words)[0][1] == 0
+
+
+def test_framing_counts():
+    model, words = _run(gen_cases.case_framing())
+    c = model.counters
+    assert (c["RECORDS_IN"], c["RECORDS_OUT"], c["RECORDS_DROPPED"],
+            c["RECORDS_REJECTED"]) == (27, 16, 18, 11)
+    sequences = [record[1] for record in _points(words)]
+    assert sequences == list(range(16))
+
+
+def test_chord_count_limit():
+    e_bits = from_float(1.0)
+    accepted, rejected = gen_cases.chord_limit_radius(e_bits, TURN24)
+    assert rejected == accepted + 1
+    assert arc_setup(accepted, TURN24, e_bits)[0] == 65535
+    assert arc_setup(rejected, TURN24, e_bits)[0] is None
+    assert arc_setup(from_float(1e6), 1 << 22, from_float(3.0))[0] == 321
+
+
+def test_arc_degenerate():
+    model, words = _run(arc_beats(5, 6, from_float(1000.0), 777, 0, from_float(1.0))
+                        + arc_beats(5, 6, 0, 777, TURN24, from_float(1.0)))
+    records = _points(words)
+    assert records[0][2] == 2 and records[0][3][0] == records[0][3][1]
+    assert records[1][3] == [(5, 6), (5, 6)]
+
+
+def test_vectors_current():
+    result = subprocess.run([sys.executable, os.path.join(MODEL_DIR, "gen_cases.py"), "--check"],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+# ----------------------------------------------------------------------
+# Geometric checks against exact geometry
+# ----------------------------------------------------------------------
+
+# Error bounds as stated for the arc unit
+GRID_ERROR = 0.71
+CORDIC_ERROR_SCALE = 2.0 ** -24
+ENDPOINT_ERROR_SCALE = 2.0 ** -22
+
+
+def _orient(a, b, c):
+    return (b[0] - a[0]) * (c[1] - a[1]) - (b[1] - a[1]) * (c[0] - a[0])
+
+
+def _on_segment(a, b, c):
+    return min(a[0], b[0]) <= c[0] <= max(a[0], b[0]) and min(a[1], b[1]) <= c[1] <= max(a[1], b[1])
+
+
+def _segments_touch(a, b, c, d):
+    o1, o2, o3, o4 = _orient(a, b, c), _orient(a, b, d), _orient(c, d, a), _orient(c, d, b)
+    if ((o1 > 0) != (o2 > 0)) and ((o3 > 0) != (o4 > 0)) and o1 and o2 and o3 and o4:
+        return True
+    return ((o1 == 0 and _on_segment(a, b, c)) or (o2 == 0 and _on_segment(a, b, d))
+            or (o3 == 0 and _on_segment(c, d, a)) or (o4 == 0 and _on_segment(c, d, b)))
+
+
+def polygon_faults(points):
+    """Pairs of edges of a closed polygon that cross, touch or fold back."""
+    count = len(points)
+    edges = [(points[i], points[(i + 1) % count]) for i in range(count)]
+    faults = []
+    for i in range(count):
+        a, b = edges[i]
+        if a == b:
+            faults.append((i, i))
+            continue
+        for j in range(i + 1, count):
+            c, d = edges[j]
+            if j == i + 1 or (i == 0 and j == count - 1):
+                # Adjacent edges share one point only
+                shared, p, q = (b, a, d) if j == i + 1 else (a, b, c)
+                if _orient(shared, p, q) == 0 and (
+                        (p[0] - shared[0]) * (q[0] - shared[0]) + (p[1] - shared[1]) * (q[1] - shared[1])) > 0:
+                    faults.append((i, j))
+                continue
+            if _segments_touch(a, b, c, d):
+                faults.append((i, j))
+    return faults
+
+
+def _gentle_path(rng, count, hw):
+    """Path whose headings stay within 40 degrees of +x, so each turn is below 80 degrees."""
+    x, y = 0.0, 0.0
+    points = [(0, 0)]
+    while len(points) < count:
+        heading = math.radians(rng.uniform(-40, 40))
+        length = rng.uniform(4 * hw, 30 * hw)
+        x += length * math.cos(heading)
+        y += length * math.sin(heading)
+        points.append((int(round(x)), int(round(y))))
+    return points
+
+
+def test_gentle_outline_simple():
+    rng = random.Random(11)
+    checked = 0
+    for _ in range(60):
+        hw = rng.uniform(10, 500)
+        points = _gentle_path(rng, rng.randint(2, 24), hw)
+        beats = path_beats(points, from_float(hw), from_float(rng.uniform(1.0, 1.4)),
+                           from_float(rng.uniform(0, hw)), from_float(rng.uniform(0, hw)),
+                           rng.randint(0, 1))
+        model, words = _run(beats)
+        outline = model.records[0]["outline"]
+        assert polygon_faults(outline) == [], (points, outline)
+        checked += 1
+    assert checked == 60
+
+
+def _exact_join(p_prev, p, p_next, hw):
+    """Exact unit tangents, normals and miter offset at p."""
+    d1 = (p[0] - p_prev[0], p[1] - p_prev[1])
+    d2 = (p_next[0] - p[0], p_next[1] - p[1])
+    l1, l2 = math.hypot(*d1), math.hypot(*d2)
+    t1 = (hw * d1[0] / l1, hw * d1[1] / l1)
+    t2 = (hw * d2[0] / l2, hw * d2[1] / l2)
+    n1, n2 = (-t1[1], t1[0]), (-t2[1], t2[0])
+    den = hw * hw + n1[0] * n2[0] + n1[1] * n2[1]
+    m = ((n1[0] + n2[0]) * hw * hw / den, (n1[1] + n2[1]) * hw * hw / den)
+    return t1, t2, m
+
+
+def _join_sides(record):
+    """Outer and inner points of the single interior vertex of a 3-point path."""
+    vertex = record["vertices"][1]
+    between_left = record["left"][1:-2]
+    between_right = record["right"][1:]
+    if vertex["outer"] == "left":
+        return vertex, between_left, between_right
+    return vertex, between_right, between_left
+
+
+def test_outer_points_within_miter():
+    rng = random.Random(12)
+    squared_count = 0
+    worst = -1e9
+    for n in range(400):
+        hw = rng.uniform(5, 2000)
+        turn = rng.uniform(1, 89.9) if n < 300 else rng.uniform(90, 175)
+        turn = turn if n % 2 else -turn
+        limit = rng.uniform(1.0, 1.4)
+        mode = rng.randint(0, 1)
+        points = gen_cases.turn_path(turn, length=int(hw * rng.uniform(20, 200)),
+                                     heading_degrees=rng.uniform(0, 360))
+        model, words = _run(path_beats(points, from_float(hw), from_float(limit), 0, 0, mode))
+        vertex, outer, inner = _join_sides(model.records[0])
+        t1, t2, m = _exact_join(points[0], points[1], points[2], hw)
+        miter = math.hypot(*m)
+        sigma = 1 if vertex["outer"] == "left" else -1
+        outward = (sigma * m[0] / miter, sigma * m[1] / miter)
+        assert len(outer) == (2 if vertex["squared"] else 1)
+        for x, y in outer:
+            dx, dy = x - points[1][0], y - points[1][1]
+            reach = dx * outward[0] + dy * outward[1]
+            worst = max(worst, reach - miter)
+            assert reach <= miter + 1.0, (turn, hw, limit, mode, reach, miter)
+            if not vertex["squared"]:
+                assert math.hypot(dx, dy) <= limit * hw + 1.0
+        squared_count += vertex["squared"]
+    assert squared_count > 100
+    print("\nMEASURED outer reach past the miter point: %.3f grid units" % worst)
+
+
+@pytest.mark.parametrize("turn", [179, -179, 179.99, -179.99, 180])
+def test_inner_point_sharp_turn(turn):
+    hw = 100.0
+    if turn == 180:
+        points = [(0, 0), (1000, 0), (0, 0)]
+    else:
+        points = gen_cases.turn_path(turn, length=1000)
+    model, words = _run(path_beats(points, from_float(hw), from_float(4.0), 0, 0, 0))
+    vertex, outer, inner = _join_sides(model.records[0])
+    for x, y in inner:
+        assert math.hypot(x - points[1][0], y - points[1][1]) <= hw * math.sqrt(2) + 1
+
+
+def _exact_point(cx, cy, r, theta26):
+    angle = 2 * mpmath.pi * theta26 / 2 ** 26
+    return (cx + r * mpmath.cos(angle), cy + r * mpmath.sin(angle))
+
+
+def _random_arc(rng):
+    """(cx, cy, r_bits, a0, sweep, e_bits, n) with r up to 1e6 and n up to 65,535."""
+    while True:
+        r = math.exp(rng.uniform(0, math.log(1e6)))
+        sweep = rng.choice([TURN24, -TURN24, rng.randint(1, TURN24), -rng.randint(1, TURN24)])
+        target = math.exp(rng.uniform(0, math.log(65535)))
+        angle = 2 * math.pi * abs(sweep) / TURN24
+        e = r * (angle / target) ** 2 / 8
+        r_bits, e_bits = from_float(r), from_float(e)
+        if not 0 < value(e_bits):
+            continue
+        n = arc_setup(r_bits, sweep, e_bits)[0]
+        if n is not None:
+            cx, cy = rng.randint(-10 ** 8, 10 ** 8), rng.randint(-10 ** 8, 10 ** 8)
+            return cx, cy, r_bits, rng.randint(-(1 << 31), (1 << 31) - 1), sweep, e_bits, n
+
+
+def _arc_cases(rng, count):
+    cases = [(0, 0, from_float(1e6), 0, 1 << 22, from_float(3.0), 321)]
+    return cases + [_random_arc(rng) for _ in range(count)]
+
+
+def test_arc_end_points():
+    mpmath.mp.prec = 80
+    rng = random.Random(13)
+    worst_excess = -1e9
+    for cx, cy, r_bits, a0, sweep, e_bits, n in _arc_cases(rng, 400):
+        n2, step, rs, _ = arc_setup(r_bits, sweep, e_bits)
+        r = float(value(r_bits))
+        for k, turns in ((0, a0), (n, a0 + sweep)):
+            point, _ = arc_point(cx, cy, rs, arc_angle(a0, sweep, n, step, k))
+            exact = _exact_point(cx, cy, r, (turns % TURN24) * 4)
+            error = float(mpmath.hypot(point[0] - exact[0], point[1] - exact[1]))
+            bound = 1 + r * ENDPOINT_ERROR_SCALE
+            worst_excess = max(worst_excess, error - bound)
+    print("\nMEASURED end point error minus (1 + r 2^-22): %.4f" % worst_excess)
+    assert worst_excess <= 0
+
+
+def _unwrapped_thetas(a0, sweep, n, step):
+    for k in range(n + 1):
+        angle42 = (a0 << 18) + (k * step if k < n else sweep << 18)
+        yield (angle42 + (1 << 15)) >> 16
+
+
+def _chord_ratio(r_bits, sweep, e_bits, a0):
+    """Largest sagitta of the exact arc between computed angles, over e."""
+    n, step, rs, _ = arc_setup(r_bits, sweep, e_bits)
+    r, e = float(value(r_bits)), float(value(e_bits))
+    thetas = list(_unwrapped_thetas(a0, sweep, n, step))
+    largest = max(abs(b - a) for a, b in zip(thetas, thetas[1:]))
+    sagitta = 2 * r * math.sin(math.pi * largest / 2 ** 26 / 2) ** 2
+    return sagitta / e
+
+
+def test_arc_chord_error():
+    rng = random.Random(14)
+    worst_all = max(_chord_ratio(r_bits, sweep, e_bits, a0)
+                    for cx, cy, r_bits, a0, sweep, e_bits, n in _arc_cases(rng, 300))
+
+    # Typical bounds: r from 10 to 1e6, e from 0.05 to 10
+    worst_typical = 0.0
+    count = 0
+    while count < 2000:
+        r_bits = from_float(math.exp(rng.uniform(math.log(10), math.log(1e6))))
+        e_bits = from_float(math.exp(rng.uniform(math.log(0.05), math.log(10))))
+        sweep = rng.choice([TURN24, -TURN24, rng.randint(1, TURN24)])
+        if arc_setup(r_bits, sweep, e_bits)[0] is None:
+            continue
+        worst_typical = max(worst_typical, _chord_ratio(r_bits, sweep, e_bits, rng.randrange(TURN24)))
+        count += 1
+    print("\nMEASURED chord error / e: %.6f (all), %.6f (typical)" % (worst_all, worst_typical))
+    assert worst_all < 1.0 and worst_typical < 1.0
+
+
+def test_arc_grid_and_cordic_error():
+    mpmath.mp.prec = 80
+    rng = random.Random(15)
+    worst_units = worst_cordic = 0.0
+    for cx, cy, r_bits, a0, sweep, e_bits, n in _arc_cases(rng, 200):
+        n2, step, rs, _ = arc_setup(r_bits, sweep, e_bits)
+        r = float(value(r_bits))
+        for k in sorted(set([0, n] + [rng.randint(0, n) for _ in range(40)])):
+            theta = arc_angle(a0, sweep, n, step, k)
+            point, _ = arc_point(cx, cy, rs, theta)
+            exact = _exact_point(cx, cy, r, theta)
+            error = float(mpmath.hypot(point[0] - exact[0], point[1] - exact[1]))
+            worst_units = max(worst_units, (error - GRID_ERROR) / (r * CORDIC_ERROR_SCALE))
+    for theta in [rng.randrange(1 << 26) for _ in range(20000)]:
+        big_x, big_y = cordic(theta)
+        angle = 2 * math.pi * theta / 2 ** 26
+        worst_cordic = max(worst_cordic, math.hypot(big_x - 2 ** 24 * math.cos(angle),
+                                                    big_y - 2 ** 24 * math.sin(angle)))
+    print("\nMEASURED point error: 0.71 + %.2f r 2^-24; CORDIC alone: %.2f r 2^-24"
+          % (worst_units, worst_cordic))
+    assert worst_units <= 1.0
