@@ -1,0 +1,112 @@
+# ----------------------------------------------------------------------
+# config.tcl: flow settings of the expander, by stage
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Design and platform
+# ======================================================================
+
+set design_name       expander
+set build_dir         build/expander
+set platform_dir      $::env(FLOW_HOME)/platforms/asap7
+set library_dir       $build_dir/lib
+set thread_count      4
+
+set tech_lef          $platform_dir/lef/asap7_tech_1x_201209.lef
+set macro_masters     {fakeram7_128x64 fakeram_256x128}
+set point_buffer_master fakeram7_128x64
+set side_buffer_master  fakeram_256x128
+
+# The first flavor gives flops, clock buffers, ties and taps
+set vt_flavors        {L R SL}
+set slvt_max_pct      25
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+
+set clock_period_ps   833
+set abc_script        $::env(FLOW_HOME)/scripts/abc_speed.script
+set lcu_map           $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# DFFHQx4 has no scan twin, and the platform bars the slow x1p and xp sizes
+set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set abc_driver_cell   BUFx2_ASAP7_75t_L
+set abc_load_ff       3.898
+set tie_high_cell     {TIEHIx1_ASAP7_75t_L H}
+set tie_low_cell      {TIELOx1_ASAP7_75t_L L}
+set buffer_cell       {BUFx2_ASAP7_75t_L A Y}
+
+# ======================================================================
+# Floorplan
+# ======================================================================
+
+# Utilization counts cells, taps and macros over the whole core
+set core_aspect           1.5
+set core_utilization_pct  54
+set utilization_tolerance 2
+set core_margin_um        2.16
+set site_name             asap7sc7p5t
+set row_height_um         0.27
+set site_width_um         0.054
+
+# Thermal and process monitor keep-out, centre as fractions of the core
+set keepout_size_um       15.0
+set keepout_x_fraction    0.40
+set keepout_y_fraction    0.55
+set keepout_route_layers  {M1 M2 M3}
+
+# Side buffers: two facing pairs, each sharing one pin channel
+set side_channel_um       12.0
+set macro_halo_um         1.08
+
+# Pin layers by edge
+set pin_layer_west        M6
+set pin_layer_east        M4
+set pin_layer_north       M5
+
+# Taps, at the kit's well-tie distance
+set tap_cell              TAPCELL_ASAP7_75t_L
+set tap_distance_um       30
+
+# ======================================================================
+# Power grid
+# ======================================================================
+
+set supply_pin_layer      M9
+set rail_width_um         0.018
+set strap_m5              {0.12  0.072 5.4   0.300}
+set strap_m6              {0.288 0.096 5.4   0.513}
+set strap_m7              {0.544 0.544 10.8  2.0}
+set strap_m8              {1.6   1.6   21.6  4.0}
+set strap_m9              {1.6   1.6   21.6  4.0}
+set cut_pitch_m6_m7       {0.078 0.078}
+set cut_pitch_m8_m9       {0.114 0.114}
+
+# ======================================================================
+# Scan
+# ======================================================================
+
+set scan_chain_count      16
+set scan_cfg_chain        15
+set scan_enable_port      scan_en
+set scan_flop_pattern     DFFHQNx*_ASAP7_75t_*
+set scan_flop_twin        SDFH
+
+# ======================================================================
+# Placement and routing layers
+# ======================================================================
+
+set place_density         0.62
+set cell_padding_sites    0
+set setup_slack_margin_ps 0
+set repair_max_utilization_pct 75
+set clock_wire_layer      M5
+
+# Signals route on M1 to M7, and M8 and M9 carry power alone
+set signal_layers         {M1 M2 M3 M4 M5 M6 M7}
+set power_only_layers     {M8 M9}
+set min_routing_layer     M2
+set max_routing_layer     M7
+set clock_routing_layer   M4
+set routing_adjustment    0.25

@@ -1,0 +1,128 @@
+# ----------------------------------------------------------------------
+# synth.tcl: Yosys synthesis of the expander onto ASAP7
+# ----------------------------------------------------------------------
+
+yosys -import
+source flow/config.tcl
+source flow/libraries.tcl
+
+# A single operator can be synthesized alone for timing trials
+set top $design_name
+if {[info exists ::env(SYNTH_TOP)] && $::env(SYNTH_TOP) ne ""} {
+  set top $::env(SYNTH_TOP)
+}
+set out_dir $build_dir
+if {$top ne $design_name} {
+  set out_dir $build_dir/trial/$top
+}
+file mkdir $out_dir/reports
+
+# ======================================================================
+# Sources
+# ======================================================================
+
+# The file list of design.json, else the package ahead of every module
+if {[file exists design.json]} {
+  set sources [exec python3 -c {import json; print(" ".join(json.load(open("design.json"))["files"]))}]
+} else {
+  set sources [list rtl/expander_pkg.sv]
+  foreach file [lsort [glob rtl/*.sv]] {
+    if {$file ni $sources} {
+      lappend sources $file
+    }
+  }
+}
+
+# Operator trials read the packages and the operators alone
+if {$top ne $design_name} {
+  set sources [concat [lsort [glob rtl/*_pkg.sv]] [lsort [glob rtl/fp_*.sv]]]
+}
+
+# Cells and macros are black boxes to the front end
+set cell_libs [cell_liberty_files SS]
+foreach lib [concat $cell_libs [macro_liberty_files]] {
+  read_liberty -lib -overwrite $lib
+}
+
+read_slang --top $top --ignore-assertions {*}$sources
+hierarchy -check -top $top
+
+# ======================================================================
+# Generic synthesis
+# ======================================================================
+
+# The stock full-adder map and ABC inside synth are left out: at this
+# size they gave slow multipliers on ASAP7.
+synth -top $top -flatten -noabc -extra-map $lcu_map
+chformal -remove
+delete {t:$print}
+opt -purge
+
+# Registers are named after the RTL signal bit they hold
+splitnets
+yosys rename -wire {t:$_*DFF*}
+
+# ======================================================================
+# Mapping
+# ======================================================================
+
+set dont_use_args {}
+foreach cell $dont_use_cells {
+  lappend dont_use_args -dont_use $cell
+}
+
+dfflibmap -liberty [flop_liberty_file SS] {*}$dont_use_args
+opt
+setundef -zero
+
+set constraints_file $out_dir/abc.constr
+set channel [open $constraints_file w]
+puts $channel "set_driving_cell $abc_driver_cell"
+puts $channel "set_load $abc_load_ff"
+close $channel
+
+set liberty_args {}
+foreach lib $cell_libs {
+  lappend liberty_args -liberty $lib
+}
+abc -script $abc_script {*}$liberty_args {*}$dont_use_args \
+  -constr $constraints_file -D $clock_period_ps
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high_cell -locell {*}$tie_low_cell
+insbuf -buf {*}$buffer_cell
+
+# ======================================================================
+# Checks and reports
+# ======================================================================
+
+tee -o $out_dir/reports/synth_check.txt check
+check -assert -mapped
+tee -o $out_dir/reports/synth_stat.txt stat {*}$liberty_args \
+  {*}[concat {*}[lmap lib [macro_liberty_files] {list -liberty $lib}]]
+
+# Flavor shares, held to the SLVT cap
+set total [llength [tee -q -s result.string select -list t:*_ASAP7_75t_*]]
+set channel [open $out_dir/reports/synth_vt.txt w]
+puts $channel [format "%-8s %8s %7s" flavor cells share]
+foreach flavor $vt_flavors {
+  set count [llength [tee -q -s result.string select -list t:*_ASAP7_75t_$flavor]]
+  set share [expr {$total ? 100.0 * $count / $total : 0.0}]
+  set shares($flavor) $share
+  puts $channel [format "%-8s %8d %6.1f%%" ${flavor}VT $count $share]
+}
+set flops [llength [tee -q -s result.string select -list t:DFF*]]
+puts $channel [format "%-8s %8d" cells $total]
+puts $channel [format "%-8s %8d" flops $flops]
+close $channel
+log [exec cat $out_dir/reports/synth_vt.txt]
+if {$shares(SL) > $slvt_max_pct} {
+  set message [format "SLVT share %.1f%% exceeds %d%%" $shares(SL) $slvt_max_pct]
+  if {$top eq $design_name} {
+    error $message
+  }
+  log -warning $message
+}
+
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/synth.v
