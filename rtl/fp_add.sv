@@ -11,24 +11,42 @@ module fp_add
   output logic [31:0] result
 );
 
-  // Kogge-Stone adder. The carry in is applied after the prefix tree
-  // because it arrives late from the sticky logic.
-  function automatic logic [27:0] prefix_add(input logic [27:0] augend, input logic [27:0] addend, input logic carry_in);
-    logic [27:0] generate_bits;
-    logic [27:0] propagate_bits;
+  // Kogge-Stone adder split over the two stages: spans 1 and 2 of the
+  // prefix tree in stage 1, spans 4 to 16 and the carry in in stage 2.
+  // Generate and propagate are kept for bits 0 to 26, which carry into
+  // bits 1 to 27.
+  typedef struct packed {
     logic [27:0] half_sum;
-    logic [27:0] carries;
-    half_sum       = augend ^ addend;
-    generate_bits  = augend & addend;
-    propagate_bits = half_sum;
-    for (int span = 1; span < 28; span = span * 2) begin
-      for (int i = 27; i >= span; i--) begin
+    logic [26:0] generate_bits;
+    logic [26:0] propagate_bits;
+  } partial_sum_t;
+
+  function automatic partial_sum_t prefix_start(input logic [27:0] augend, input logic [27:0] addend);
+    partial_sum_t partial;
+    partial.half_sum       = augend ^ addend;
+    partial.generate_bits  = augend[26:0] & addend[26:0];
+    partial.propagate_bits = partial.half_sum[26:0];
+    for (int span = 1; span < 4; span = span * 2) begin
+      for (int i = 26; i >= span; i--) begin
+        partial.generate_bits[i]  = partial.generate_bits[i] | (partial.propagate_bits[i] & partial.generate_bits[i-span]);
+        partial.propagate_bits[i] = partial.propagate_bits[i] & partial.propagate_bits[i-span];
+      end
+    end
+    return partial;
+  endfunction
+
+  function automatic logic [27:0] prefix_finish(input partial_sum_t partial, input logic carry_in);
+    logic [26:0] generate_bits;
+    logic [26:0] propagate_bits;
+    generate_bits  = partial.generate_bits;
+    propagate_bits = partial.propagate_bits;
+    for (int span = 4; span < 27; span = span * 2) begin
+      for (int i = 26; i >= span; i--) begin
         generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
         propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
       end
     end
-    carries = {generate_bits[26:0] | (propagate_bits[26:0] & {27{carry_in}}), carry_in};
-    return half_sum ^ carries;
+    return partial.half_sum ^ {generate_bits | (propagate_bits & {27{carry_in}}), carry_in};
   endfunction
 
   // Bit i set when bits below i are all ones, the carry mask of an increment
@@ -71,25 +89,31 @@ module fp_add
     return count;
   endfunction
 
-  // Larger significand plus or minus the smaller one shifted right by
-  // distance. Bits shifted out are kept as a sticky bit in the lowest
+  // Smaller significand shifted right by distance, inverted for a
+  // difference. Bits shifted out are kept as a sticky bit in the lowest
   // place. A sum takes it after the add, since the larger significand
   // has no bits there. A difference takes it by dropping the carry in
   // when the kept bits end in zero.
-  function automatic logic [27:0] aligned_sum(input logic [26:0] larger, input logic [26:0] smaller, input logic [8:0] distance, input logic subtract);
-    logic [4:0]  amount;
+  typedef struct packed {
     logic [26:0] shifted;
-    logic        sticky;
     logic        carry_in;
-    amount   = (distance > 9'd31) ? 5'd31 : distance[4:0];
-    shifted  = 27'({{31{subtract}}, smaller ^ {27{subtract}}} >> amount);
-    sticky   = ((smaller & ~(27'h7FF_FFFF << amount)) != 27'd0);
-    carry_in = subtract && !(sticky && shifted[0]);
-    return prefix_add({1'b0, larger}, {subtract, shifted}, carry_in) | {27'd0, sticky && !subtract};
+    logic        jam;
+  } aligned_t;
+
+  function automatic aligned_t align(input logic [26:0] smaller, input logic [8:0] distance, input logic subtract);
+    logic [4:0] amount;
+    logic       sticky;
+    aligned_t   aligned;
+    amount           = (distance > 9'd31) ? 5'd31 : distance[4:0];
+    aligned.shifted  = 27'({{31{subtract}}, smaller ^ {27{subtract}}} >> amount);
+    sticky           = ((smaller & ~(27'h7FF_FFFF << amount)) != 27'd0);
+    aligned.carry_in = subtract && !(sticky && aligned.shifted[0]);
+    aligned.jam      = sticky && !subtract;
+    return aligned;
   endfunction
 
   // ====================================================================
-  // Stage 1: classify, align, add
+  // Stage 1: classify, align, start the add
   // ====================================================================
 
   logic [7:0]  a_exponent;
@@ -118,23 +142,25 @@ module fp_add
   assign a_significand = {1'b1, a[22:0], 3'b000};
   assign b_significand = {1'b1, b[22:0], 3'b000};
 
-  // The sum is formed for either operand as the larger one, and the
-  // exponent order, or the fraction order for equal exponents, selects.
-  logic [8:0]  a_minus_b;
-  logic [8:0]  b_minus_a;
-  logic        subtract;
-  logic [27:0] sum_a_larger;
-  logic [27:0] sum_b_larger;
-  logic        swap;
-  logic [27:0] sum;
+  // Either operand is aligned as the smaller one, and the exponent
+  // order, or the fraction order for equal exponents, selects.
+  logic [8:0]   a_minus_b;
+  logic [8:0]   b_minus_a;
+  logic         subtract;
+  aligned_t     a_aligned;
+  aligned_t     b_aligned;
+  logic         swap;
+  aligned_t     smaller;
+  partial_sum_t partial_sum;
 
-  assign a_minus_b    = {1'b0, a_exponent} - {1'b0, b_exponent};
-  assign b_minus_a    = {1'b0, b_exponent} - {1'b0, a_exponent};
-  assign subtract     = a[31] ^ b[31];
-  assign sum_a_larger = aligned_sum(a_significand, b_significand, a_minus_b, subtract);
-  assign sum_b_larger = aligned_sum(b_significand, a_significand, b_minus_a, subtract);
-  assign swap         = a_minus_b[8] || ((a_exponent == b_exponent) && (a[22:0] < b[22:0]));
-  assign sum          = swap ? sum_b_larger : sum_a_larger;
+  assign a_minus_b   = {1'b0, a_exponent} - {1'b0, b_exponent};
+  assign b_minus_a   = {1'b0, b_exponent} - {1'b0, a_exponent};
+  assign subtract    = a[31] ^ b[31];
+  assign a_aligned   = align(a_significand, b_minus_a, subtract);
+  assign b_aligned   = align(b_significand, a_minus_b, subtract);
+  assign swap        = a_minus_b[8] || ((a_exponent == b_exponent) && (a[22:0] < b[22:0]));
+  assign smaller     = swap ? a_aligned : b_aligned;
+  assign partial_sum = prefix_start(swap ? {1'b0, b_significand} : {1'b0, a_significand}, {subtract, smaller.shifted});
 
   // Result exponent for each normalisation outcome, with range flags.
   // Entry k holds the larger exponent plus 2 - k.
@@ -174,7 +200,9 @@ module fp_add
   end
 
   // Stage 1 registers
-  logic [27:0] s1_sum;
+  partial_sum_t s1_partial_sum;
+  logic         s1_carry_in;
+  logic         s1_jam;
   logic [7:0]  s1_exponent;
   logic [7:0]  s1_exponent_step [4];
   logic [3:0]  s1_underflow;
@@ -184,7 +212,9 @@ module fp_add
   logic [31:0] s1_bypass_value;
 
   always_ff @(posedge clk) begin
-    s1_sum           <= sum;
+    s1_partial_sum   <= partial_sum;
+    s1_carry_in      <= smaller.carry_in;
+    s1_jam           <= smaller.jam;
     s1_exponent      <= larger_exponent;
     s1_exponent_step <= '{exponent_step[0][7:0], exponent_step[1][7:0], exponent_step[2][7:0], exponent_step[3][7:0]};
     s1_underflow     <= underflow_step;
@@ -195,8 +225,12 @@ module fp_add
   end
 
   // ====================================================================
-  // Stage 2: normalise, round, pack
+  // Stage 2: add, normalise, round, pack
   // ====================================================================
+
+  logic [27:0] sum;
+
+  assign sum = prefix_finish(s1_partial_sum, s1_carry_in) | {27'd0, s1_jam};
 
   // A sum with two or fewer leading zeros is rounded. More leading zeros
   // only follow a cancellation of operands at most one place apart, which
@@ -207,15 +241,15 @@ module fp_add
   logic [22:0] rounded_shift [3];
   logic        carry_shift [3];
 
-  assign fraction_shift[0]  = s1_sum[26:4];
-  assign fraction_shift[1]  = s1_sum[25:3];
-  assign fraction_shift[2]  = s1_sum[24:2];
-  assign round_bit_shift[0] = s1_sum[3];
-  assign round_bit_shift[1] = s1_sum[2];
-  assign round_bit_shift[2] = s1_sum[1];
-  assign sticky_shift[0]    = (s1_sum[2:0] != 3'd0);
-  assign sticky_shift[1]    = (s1_sum[1:0] != 2'd0);
-  assign sticky_shift[2]    = s1_sum[0];
+  assign fraction_shift[0]  = sum[26:4];
+  assign fraction_shift[1]  = sum[25:3];
+  assign fraction_shift[2]  = sum[24:2];
+  assign round_bit_shift[0] = sum[3];
+  assign round_bit_shift[1] = sum[2];
+  assign round_bit_shift[2] = sum[1];
+  assign sticky_shift[0]    = (sum[2:0] != 3'd0);
+  assign sticky_shift[1]    = (sum[1:0] != 2'd0);
+  assign sticky_shift[2]    = sum[0];
 
   for (genvar k = 0; k < 3; k++) begin : g_round
     logic [23:0] ones;
@@ -232,8 +266,8 @@ module fp_add
   logic [22:0] rounded_fraction;
   logic [1:0]  rounded_step;
 
-  assign rounding_shift   = s1_sum[27] ? 2'd0 : (s1_sum[26] ? 2'd1 : 2'd2);
-  assign rounding_path    = (s1_sum[27:25] != 3'd0);
+  assign rounding_shift   = sum[27] ? 2'd0 : (sum[26] ? 2'd1 : 2'd2);
+  assign rounding_path    = (sum[27:25] != 3'd0);
   assign rounded_fraction = rounded_shift[rounding_shift];
   assign rounded_step     = rounding_shift + {1'b0, !carry_shift[rounding_shift]};
 
@@ -243,10 +277,10 @@ module fp_add
   logic [8:0]  exact_exponent;
   logic        exact_underflow;
 
-  assign zeros           = leading_zeros(s1_sum);
-  assign exact_fraction  = 23'((s1_sum << zeros) >> 4);
+  assign zeros           = leading_zeros(sum);
+  assign exact_fraction  = 23'((sum << zeros) >> 4);
   assign exact_exponent  = {1'b0, s1_exponent} + 9'd1 - {4'd0, zeros};
-  assign exact_underflow = exact_exponent[8] || (exact_exponent == 9'd0) || (s1_sum == 28'd0);
+  assign exact_underflow = exact_exponent[8] || (exact_exponent == 9'd0) || (sum == 28'd0);
 
   // Pack
   logic [31:0] packed_result;
@@ -263,7 +297,7 @@ module fp_add
         packed_result = {s1_sign, s1_exponent_step[rounded_step], rounded_fraction};
       end
     end else if (exact_underflow) begin
-      packed_result = {s1_sign & (s1_sum != 28'd0), 31'd0};
+      packed_result = {s1_sign & (sum != 28'd0), 31'd0};
     end else begin
       packed_result = {s1_sign, exact_exponent[7:0], exact_fraction};
     end

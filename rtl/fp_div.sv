@@ -19,15 +19,17 @@ module fp_div
   // complement, scaled so that the divisor is twice the divisor
   // significand. Digits are -1, 0 or +1. Each step forms the three
   // candidate remainders and the next digit of each before the current
-  // digit is known, so the digit only drives the final selection.
+  // digit is known, so the digit only drives the final selection. The
+  // digits are collected as a positive and a negative bit vector and
+  // converted to the quotient after the last step.
 
   typedef struct packed {
     logic [27:0] sum;
     logic [27:0] carry;
     logic        digit_positive;
     logic        digit_negative;
-    logic [24:0] quotient;
-    logic [24:0] quotient_minus;
+    logic [24:0] positive_digits;
+    logic [24:0] negative_digits;
   } recurrence_t;
 
   // Digit for a remainder estimate in halves (sum of the top four bits)
@@ -67,24 +69,20 @@ module fp_div
     next_add      = select_digit(add_sum[26:23], add_carry[26:23]);
 
     if (state.digit_positive) begin
-      next.sum            = subtract_sum;
-      next.carry          = subtract_carry;
+      next.sum   = subtract_sum;
+      next.carry = subtract_carry;
       {next.digit_negative, next.digit_positive} = next_subtract;
-      next.quotient       = {state.quotient[23:0], 1'b1};
-      next.quotient_minus = {state.quotient[23:0], 1'b0};
     end else if (state.digit_negative) begin
-      next.sum            = add_sum;
-      next.carry          = add_carry;
+      next.sum   = add_sum;
+      next.carry = add_carry;
       {next.digit_negative, next.digit_positive} = next_add;
-      next.quotient       = {state.quotient_minus[23:0], 1'b1};
-      next.quotient_minus = {state.quotient_minus[23:0], 1'b0};
     end else begin
-      next.sum            = twice_sum;
-      next.carry          = twice_carry;
+      next.sum   = twice_sum;
+      next.carry = twice_carry;
       {next.digit_negative, next.digit_positive} = next_keep;
-      next.quotient       = {state.quotient[23:0], 1'b0};
-      next.quotient_minus = {state.quotient_minus[23:0], 1'b1};
     end
+    next.positive_digits = {state.positive_digits[23:0], state.digit_positive};
+    next.negative_digits = {state.negative_digits[23:0], state.digit_negative};
     return next;
   endfunction
 
@@ -101,6 +99,25 @@ module fp_div
       end
     end
     return ones;
+  endfunction
+
+  // Quotient from its digit vectors: positive - negative, less one when
+  // the final remainder is negative. The carry in arrives last, so it is
+  // applied after the Kogge-Stone prefix tree.
+  function automatic logic [24:0] convert(input logic [24:0] positive, input logic [24:0] negative, input logic carry_in);
+    logic [24:0] half_sum;
+    logic [23:0] generate_bits;
+    logic [23:0] propagate_bits;
+    half_sum       = positive ^ ~negative;
+    generate_bits  = positive[23:0] & ~negative[23:0];
+    propagate_bits = half_sum[23:0];
+    for (int span = 1; span < 24; span = span * 2) begin
+      for (int i = 23; i >= span; i--) begin
+        generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
+      end
+    end
+    return half_sum ^ {generate_bits | (propagate_bits & {24{carry_in}}), carry_in};
   endfunction
 
   // Sum of a carry-save pair is zero modulo 2^28
@@ -149,12 +166,12 @@ module fp_div
   assign divisor           = {3'b000, 1'b1, b[22:0], 1'b0};
   assign quotient_exponent = $signed({2'b00, a_exponent}) - $signed({2'b00, b_exponent}) + 10'sd127 - $signed({9'd0, prescale});
 
-  assign initial_state.sum            = prescale ? {3'b000, 1'b1, a[22:0], 1'b0} : {4'b0000, 1'b1, a[22:0]};
-  assign initial_state.carry          = 28'd0;
-  assign initial_state.digit_positive = 1'b1;
-  assign initial_state.digit_negative = 1'b0;
-  assign initial_state.quotient       = 25'd0;
-  assign initial_state.quotient_minus = '1;
+  assign initial_state.sum             = prescale ? {3'b000, 1'b1, a[22:0], 1'b0} : {4'b0000, 1'b1, a[22:0]};
+  assign initial_state.carry           = 28'd0;
+  assign initial_state.digit_positive  = 1'b1;
+  assign initial_state.digit_negative  = 1'b0;
+  assign initial_state.positive_digits = 25'd0;
+  assign initial_state.negative_digits = 25'd0;
 
   // Exponent and its range flags, before and after a rounding carry
   logic [7:0] exponent_step [2];
@@ -239,7 +256,7 @@ module fp_div
   assign restored_sum       = final_sum ^ final_carry ^ stage_divisor[7];
   assign restored_carry     = {(final_sum[26:0] & final_carry[26:0]) | (final_sum[26:0] & stage_divisor[7][26:0]) | (final_carry[26:0] & stage_divisor[7][26:0]), 1'b0};
   assign sticky             = remainder_negative ? !sum_is_zero(restored_sum, restored_carry) : !sum_is_zero(final_sum, final_carry);
-  assign truncated          = remainder_negative ? stage_state[7].quotient_minus[23:0] : stage_state[7].quotient[23:0];
+  assign truncated          = 24'(convert(stage_state[7].positive_digits, stage_state[7].negative_digits, !remainder_negative));
   assign round_up           = truncated[0] && (sticky || truncated[1]);
 
   logic [22:0] s8_fraction;

@@ -10,6 +10,56 @@ module fp_rsqrt
   output logic [31:0] result
 );
 
+  // Carry-save compression of three rows into a sum and a carry row
+  function automatic logic [47:0] compress(input logic [23:0] first, input logic [23:0] second, input logic [23:0] third);
+    logic [22:0] majority;
+    majority = (first[22:0] & second[22:0]) | (first[22:0] & third[22:0]) | (second[22:0] & third[22:0]);
+    return {first ^ second ^ third, majority, 1'b0};
+  endfunction
+
+  // Square of a 12-bit seed: row i holds bit i squared and twice its
+  // cross products with the bits above it. The rows are reduced in carry
+  // save, 12 to 8 to 6 to 4 to 3 to 2, and added with a Kogge-Stone adder.
+  function automatic logic [23:0] square(input logic [11:0] root);
+    logic [23:0] rows [12];
+    logic [23:0] level1 [8];
+    logic [23:0] level2 [6];
+    logic [23:0] level3 [4];
+    logic [23:0] level4 [3];
+    logic [23:0] row_sum;
+    logic [23:0] row_carry;
+    logic [23:0] generate_bits;
+    logic [23:0] propagate_bits;
+    logic [23:0] half_sum;
+
+    for (int i = 0; i < 12; i++) begin
+      rows[i] = root[i] ? ((24'(root >> (i + 1)) << (2 * i + 2)) | (24'd1 << (2 * i))) : 24'd0;
+    end
+    for (int g = 0; g < 4; g++) begin
+      {level1[2*g], level1[2*g+1]} = compress(rows[3*g], rows[3*g+1], rows[3*g+2]);
+    end
+    {level2[0], level2[1]} = compress(level1[0], level1[1], level1[2]);
+    {level2[2], level2[3]} = compress(level1[3], level1[4], level1[5]);
+    level2[4]              = level1[6];
+    level2[5]              = level1[7];
+    {level3[0], level3[1]} = compress(level2[0], level2[1], level2[2]);
+    {level3[2], level3[3]} = compress(level2[3], level2[4], level2[5]);
+    {level4[0], level4[1]} = compress(level3[0], level3[1], level3[2]);
+    level4[2]              = level3[3];
+    {row_sum, row_carry}   = compress(level4[0], level4[1], level4[2]);
+
+    half_sum       = row_sum ^ row_carry;
+    generate_bits  = row_sum & row_carry;
+    propagate_bits = half_sum;
+    for (int span = 1; span < 24; span = span * 2) begin
+      for (int i = 23; i >= span; i--) begin
+        generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
+      end
+    end
+    return half_sum ^ {generate_bits[22:0], 1'b0};
+  endfunction
+
   // ====================================================================
   // Seed stage
   // ====================================================================
@@ -30,7 +80,7 @@ module fp_rsqrt
   logic              odd;
   logic signed [8:0] half;
   logic [11:0]       seed;
-  logic [23:0]       seed_square;
+  logic [22:0]       seed_square;
 
   assign odd  = !x_exponent[0];
   assign half = $signed({2'b00, x_exponent[7:1]}) - 9'sd63 - $signed({8'd0, odd});
@@ -40,7 +90,7 @@ module fp_rsqrt
     .seed  (seed)
   );
 
-  assign seed_square = seed * seed;
+  assign seed_square = 23'(square(seed));
 
   // y0 = seed * 2^(-12 - half) is always normal
   logic [7:0]  y0_exponent;
@@ -49,13 +99,15 @@ module fp_rsqrt
   assign y0_exponent = 8'(9'sd126 - half);
   assign y0          = {1'b0, y0_exponent, seed[10:0], 12'd0};
 
-  // y0s = seed^2 * 2^(-24 - 2 half), flushed below the normal range
+  // y0s = seed^2 * 2^(-24 - 2 half), flushed below the normal range.
+  // Every seed of an even exponent is above sqrt(2^23) and every seed of
+  // an odd one below, so the parity places the leading bit of the square.
   logic signed [9:0] square_exponent;
   logic [22:0]       square_fraction;
   logic [31:0]       y0_square;
 
-  assign square_exponent = (seed_square[23] ? 10'sd126 : 10'sd125) - $signed({half, 1'b0});
-  assign square_fraction = seed_square[23] ? seed_square[22:0] : {seed_square[21:0], 1'b0};
+  assign square_exponent = (odd ? 10'sd125 : 10'sd126) - $signed({half, 1'b0});
+  assign square_fraction = odd ? {seed_square[21:0], 1'b0} : seed_square[22:0];
   assign y0_square       = (square_exponent <= 10'sd0) ? FP_ZERO : {1'b0, square_exponent[7:0], square_fraction};
 
   // h = x * 0.5, which flushes at the lowest exponent. Special operands
