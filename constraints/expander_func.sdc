@@ -1,0 +1,46 @@
+# ----------------------------------------------------------------------
+# expander_func.sdc: functional-mode constraints of the expander
+# ----------------------------------------------------------------------
+
+# Times in ps, capacitances in fF
+set core_period    833
+set config_period  5000
+
+# ======================================================================
+# Clocks
+# ======================================================================
+
+create_clock -name clk     -period $core_period   [get_ports clk]
+create_clock -name cfg_clk -period $config_period [get_ports cfg_clk]
+
+set_clock_uncertainty -setup 25  [get_clocks clk]
+set_clock_uncertainty -hold  8   [get_clocks clk]
+set_clock_uncertainty -setup 150 [get_clocks cfg_clk]
+set_clock_uncertainty -hold  8   [get_clocks cfg_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ======================================================================
+# Mode
+# ======================================================================
+
+# Scan shift is off, so every flop captures its functional input
+set_case_analysis 0 [get_ports scan_en]
+
+# The reset synchronizers drive the resets outside scan test
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] expander_common.sdc]
+
+# ======================================================================
+# Scan ports
+# ======================================================================
+
+# Scan inputs reach only the scan-data pins, which scan_en deselects
+# in this mode
+set_false_path -from [get_ports scan_in*]
+
+# The tester reads the chain outputs only in shift mode
+set_false_path -to [get_ports scan_out*]
