@@ -32,11 +32,13 @@ module fp_div
     logic [24:0] negative_digits;
   } recurrence_t;
 
-  // Digit for a remainder estimate in halves (sum of the top four bits)
+  // Digit for a remainder estimate in halves (sum of the top four bits).
+  // The estimate is minus one half exactly when the two tops are
+  // complements, which needs no carry.
   function automatic logic [1:0] select_digit(input logic [3:0] sum_top, input logic [3:0] carry_top);
-    logic [3:0] estimate;
-    estimate = sum_top + carry_top;
-    return {estimate[3] && (estimate != 4'hF), !estimate[3]};
+    logic negative_estimate;
+    negative_estimate = 1'((sum_top + carry_top) >> 3);
+    return {negative_estimate && ((sum_top ^ carry_top) != 4'hF), !negative_estimate};
   endfunction
 
   function automatic recurrence_t recurrence_step(input recurrence_t state, input logic [27:0] divisor);

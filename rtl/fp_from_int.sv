@@ -5,9 +5,9 @@
 module fp_from_int
   import expander_pkg::*;
 (
-  input  logic        clk,
-  input  logic [32:0] value,
-  output logic [31:0] result
+  input  logic               clk,
+  input  logic signed [32:0] value,
+  output logic [31:0]        result
 );
 
   // Bit i set when bits below i are all ones, the carry mask of an increment

@@ -19,7 +19,7 @@ module fp_rsqrt
 
   // Square of a 12-bit seed: row i holds bit i squared and twice its
   // cross products with the bits above it. The rows are reduced in carry
-  // save, 12 to 8 to 6 to 4 to 3 to 2, and added with a Kogge-Stone adder.
+  // save, 12 to 8 to 6 to 4 to 3 to 2, and the last pair is added.
   function automatic logic [23:0] square(input logic [11:0] root);
     logic [23:0] rows [12];
     logic [23:0] level1 [8];
@@ -28,9 +28,6 @@ module fp_rsqrt
     logic [23:0] level4 [3];
     logic [23:0] row_sum;
     logic [23:0] row_carry;
-    logic [23:0] generate_bits;
-    logic [23:0] propagate_bits;
-    logic [23:0] half_sum;
 
     for (int i = 0; i < 12; i++) begin
       rows[i] = root[i] ? ((24'(root >> (i + 1)) << (2 * i + 2)) | (24'd1 << (2 * i))) : 24'd0;
@@ -48,16 +45,7 @@ module fp_rsqrt
     level4[2]              = level3[3];
     {row_sum, row_carry}   = compress(level4[0], level4[1], level4[2]);
 
-    half_sum       = row_sum ^ row_carry;
-    generate_bits  = row_sum & row_carry;
-    propagate_bits = half_sum;
-    for (int span = 1; span < 24; span = span * 2) begin
-      for (int i = 23; i >= span; i--) begin
-        generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
-        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
-      end
-    end
-    return half_sum ^ {generate_bits[22:0], 1'b0};
+    return row_sum + row_carry;
   endfunction
 
   // ====================================================================

@@ -5,11 +5,11 @@
 module fp_to_grid
   import expander_pkg::*;
 (
-  input  logic        clk,
-  input  logic [31:0] point,
-  input  logic [31:0] offset,
-  output logic [31:0] result,
-  output logic        clamped
+  input  logic               clk,
+  input  logic signed [31:0] point,
+  input  logic [31:0]        offset,
+  output logic [31:0]        result,
+  output logic               clamped
 );
 
   // ====================================================================

@@ -31,6 +31,7 @@ SOURCES = [
     "tests/operators/operator_harness.sv",
 ]
 OPERATORS = ("add", "mul", "div", "from_int", "rsqrt", "to_grid")
+MODULES = ("fp_add", "fp_mul", "fp_div", "fp_from_int", "fp_rsqrt", "fp_to_grid")
 
 INT33_MIN = -(1 << 32)
 INT33_MAX = (1 << 32) - 1
@@ -357,6 +358,15 @@ def describe(operator, operands):
 # Simulation
 # ======================================================================
 
+def lint(module):
+    """Verilator -Wall on one operator; returns the warnings, empty when clean."""
+    command = ["verilator", "--lint-only", "-Wall", str(ROOT / "tests/operators/lint.vlt"),
+               "--top-module", module]
+    command += [str(ROOT / source) for source in SOURCES if source.startswith("rtl/")]
+    run = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    return "" if run.returncode == 0 else run.stdout
+
+
 def build(jobs):
     binary = BUILD / "obj_dir" / "Voperator_harness"
     command = ["verilator", "--binary", "--timing", "-j", str(jobs), "--build-jobs", str(jobs),
@@ -424,6 +434,15 @@ def main():
 
     passed = 0
     failed = 0
+    for module in MODULES:
+        warnings = lint(module)
+        if warnings:
+            failed += 1
+            print("LINT %s\n%s" % (module, warnings))
+        else:
+            passed += 1
+    print("lint     %d operators, %d with warnings" % (len(MODULES), failed))
+
     for operator in OPERATORS:
         shown = 0
         bad = 0

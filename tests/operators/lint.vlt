@@ -1,0 +1,3 @@
+`verilator_config
+// Each operator uses only some of the shared constants
+lint_off -rule UNUSEDPARAM -file "*expander_pkg.sv"
