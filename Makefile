@@ -73,3 +73,37 @@ $(BUILD)/scan.odb: flow/scan_replace.tcl $(BUILD)/pdn.odb $(STAGE_DEPS)
 
 $(BUILD)/place.odb: flow/place.tcl $(BUILD)/scan.odb $(STAGE_DEPS)
 	$(OPENROAD) -log $(LOGS)/place.log flow/place.tcl
+
+# ======================================================================
+# Checks
+# ======================================================================
+
+CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --config flow/config.tcl \
+                   --floorplan $(BUILD)/floorplan.def
+
+.PHONY: check-floorplan check-floorplan-negative early ci-flow
+
+check-floorplan: $(BUILD)/place.odb
+	$(CHECK_FLOORPLAN) --placed $(BUILD)/place.def --stage place
+
+# The same check on a copy whose first input-stream pin is moved to the
+# east edge must fail on its pins
+NEGATIVE := $(BUILD)/negative
+check-floorplan-negative: $(BUILD)/place.odb
+	@mkdir -p $(NEGATIVE)
+	awk '/^DIEAREA/ { east = $$7 } \
+	     /^ *- s_axis_tdata\[0\] / { moving = 1 } \
+	     moving && /PLACED|FIXED/ { sub(/\( -?[0-9]+ /, "( " east " "); moving = 0 } \
+	     { print }' $(BUILD)/place.def > $(NEGATIVE)/place.def
+	! $(CHECK_FLOORPLAN) --placed $(NEGATIVE)/place.def --stage place > $(NEGATIVE)/check.log
+	grep '^FAIL pins: s_axis_tdata\[0\] on the east edge' $(NEGATIVE)/check.log
+
+early: $(BUILD)/synth.v $(BUILD)/place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/synth.v
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.odb
+
+# Flow through placement with its own checks, then the floorplan check
+# and its negative case
+ci-flow: place
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-negative

@@ -44,8 +44,14 @@ foreach lib [concat $cell_libs [macro_liberty_files]] {
   read_liberty -lib -overwrite $lib
 }
 
-read_slang --top $top --ignore-assertions {*}$sources
+read_slang --top $top --ignore-assertions --keep-hierarchy {*}$sources
 hierarchy -check -top $top
+
+# The top's own instances keep their boundary until mapping is done, so
+# that each unit's area can be read, and so that the local copies of
+# shared registers that one unit keeps for another are not merged away
+select -set units $top/c:* %M A:blackbox %d
+setattr -mod -set keep_hierarchy 1 @units
 
 # ======================================================================
 # Generic synthesis
@@ -90,6 +96,13 @@ abc -script $abc_script {*}$liberty_args {*}$dont_use_args \
 
 splitnets
 opt_clean -purge
+tee -q -o $out_dir/reports/synth_units.txt stat {*}$liberty_args
+
+# Flat from here on, with unit names as prefixes
+setattr -mod -unset keep_hierarchy @units
+flatten
+opt_clean -purge
+splitnets
 hilomap -singleton -hicell {*}$tie_high_cell -locell {*}$tie_low_cell
 insbuf -buf {*}$buffer_cell
 

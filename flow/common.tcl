@@ -1,0 +1,143 @@
+# ----------------------------------------------------------------------
+# common.tcl: database and library loading shared by stages
+# ----------------------------------------------------------------------
+
+source flow/config.tcl
+source flow/libraries.tcl
+
+set_thread_count $thread_count
+suppress_message STA 1212
+
+# Slow-corner timing views; the memories have a typical view only
+proc load_liberty {} {
+  foreach lib [concat [cell_liberty_files SS] [macro_liberty_files]] {
+    read_liberty $lib
+  }
+}
+
+# Constraints are read through tee so that a name matching nothing
+# stops the stage instead of passing as a warning
+proc load_constraints {sdc} {
+  tee -variable sdc_log [list read_sdc $sdc]
+  set unmatched {}
+  foreach line [split $sdc_log "\n"] {
+    if {[regexp {not found|matched no|no .* matched} $line]} {
+      lappend unmatched $line
+    }
+  }
+  if {[llength $unmatched]} {
+    error "constraints name objects that do not exist:\n[join $unmatched \n]"
+  }
+}
+
+proc load_stage {stage} {
+  global build_dir platform_dir
+  load_liberty
+  read_db $build_dir/$stage.odb
+  load_constraints constraints/expander_func.sdc
+  source $platform_dir/setRC.tcl
+}
+
+proc save_stage {stage} {
+  global build_dir
+  write_db $build_dir/$stage.odb
+  write_def $build_dir/$stage.def
+}
+
+proc micron {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc dbu {micron} {
+  return [expr {round($micron * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+# Instances of one master, found by query and ordered by name
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# Area of standard cells (taps apart), taps and macros in um2
+proc placed_areas {} {
+  set areas [dict create cells 0.0 taps 0.0 macros 0.0]
+  set scale [expr {pow([[ord::get_db_tech] getDbUnitsPerMicron], 2)}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $scale}]
+    if {[$master isBlock]} {
+      dict set areas macros [expr {[dict get $areas macros] + $area}]
+    } elseif {[$master getType] eq "CORE_WELLTAP" || [$master getType] eq "ENDCAP"} {
+      dict set areas taps [expr {[dict get $areas taps] + $area}]
+    } else {
+      dict set areas cells [expr {[dict get $areas cells] + $area}]
+    }
+  }
+  return $areas
+}
+
+proc core_area_um2 {} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [expr {[micron [$core dx]] * [micron [$core dy]]}]
+}
+
+proc utilization_pct {} {
+  set areas [placed_areas]
+  set used [expr {[dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]}]
+  return [expr {100.0 * $used / [core_area_um2]}]
+}
+
+# Unconstrained endpoints, unclocked registers and loops stop the stage.
+# check_setup also lists the first stages behind the reset pins, which
+# only a set_max_delay bounds, so an endpoint with a timed path passes.
+# Scan-data pins stay open until the chains are stitched, so those alone
+# are counted and let pass.
+proc check_constraints {} {
+  tee -quiet -variable report \
+    {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
+  set findings {}
+  set open_scan 0
+  set bounded 0
+  foreach line [split $report "\n"] {
+    set item [string trim $line]
+    if {$item eq "" || [string match "Warning: There are *" $item]} {
+      continue
+    }
+    set pin [sta::find_pin $item]
+    if {[string match */SI $item]} {
+      incr open_scan
+    } elseif {$pin ne "NULL" && [llength [find_timing_paths -to $pin -path_delay max]]} {
+      incr bounded
+    } else {
+      lappend findings $item
+    }
+  }
+  puts "constraint check: $open_scan open scan-data pins, $bounded endpoints bounded by\
+    set_max_delay alone, [llength $findings] other findings"
+  if {[llength $findings]} {
+    error "check_setup:\n[join [lrange $findings 0 20] \n]"
+  }
+}
+
+# Every supply pin on its net, and each net in one piece
+proc check_supplies {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] supply pins are unconnected: [lrange $open 0 5]"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+}

@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------
+# pdn.tcl: power grid from M1 rails to the M9 mesh
+# ----------------------------------------------------------------------
+
+source flow/common.tcl
+load_stage floorplan
+
+# ======================================================================
+# Supply nets
+# ======================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ======================================================================
+# Core grid
+# ======================================================================
+
+# Rails follow the rows, which stop at the keep-out, so the rails do too
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width $rail_width_um -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width_um -followpins
+
+proc add_straps {layer strap} {
+  lassign $strap width spacing pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing \
+    -pitch $pitch -offset $offset
+}
+add_straps M5 $strap_m5
+add_straps M6 $strap_m6
+add_straps M7 $strap_m7
+add_straps M8 $strap_m8
+add_straps M9 $strap_m9
+
+# Vias above M6 at the kit's default pitch break the cut spacing of the
+# DRC deck, so those stacks get a wider cut pitch
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+
+# ======================================================================
+# Macro grids
+# ======================================================================
+
+# The memories bring their supply on M4 bars along their whole width;
+# the M5 straps above them take it up
+define_pdn_grid -name memories -macro -cells $macro_masters -voltage_domains CORE \
+  -halo [lrepeat 4 $macro_halo_um]
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+# ======================================================================
+# Checks
+# ======================================================================
+
+check_supplies
+
+save_stage pdn

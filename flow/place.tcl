@@ -1,0 +1,98 @@
+# ----------------------------------------------------------------------
+# place.tcl: global placement, repair and detailed placement
+# ----------------------------------------------------------------------
+
+source flow/common.tcl
+load_stage scan
+
+set block [ord::get_db_block]
+
+# ======================================================================
+# Setup
+# ======================================================================
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+
+# The platform's clock wire is far more resistive than the M5 that the
+# tree will use
+set_wire_rc -clock -layer $clock_wire_layer
+
+# ======================================================================
+# Global placement
+# ======================================================================
+
+# Synthesis buffers go, so that the placer sees the logic alone and
+# repair buffers by distance. Every port that switches gets a buffer.
+remove_buffers
+buffer_ports
+
+global_placement -timing_driven -routability_driven -density $place_density \
+  -pad_left $cell_padding_sites -pad_right $cell_padding_sites
+save_stage global_place
+
+# ======================================================================
+# Repair
+# ======================================================================
+
+estimate_parasitics -placement
+repair_design -max_utilization $repair_max_utilization_pct
+repair_timing -setup -setup_margin $setup_slack_margin_ps \
+  -max_utilization $repair_max_utilization_pct
+
+# ======================================================================
+# Detailed placement
+# ======================================================================
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+check_constraints
+
+# ======================================================================
+# Reports
+# ======================================================================
+
+estimate_parasitics -placement
+set report $build_dir/reports/place.txt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {fanout cap slew} -digits 1 > $report
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
+report_worst_slack -max -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+set summary [open $build_dir/reports/place_summary.txt w]
+set areas [placed_areas]
+puts $summary [format "%-26s %10.1f ps" "worst setup slack" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $summary [format "%-26s %10.1f ps" "total negative slack" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $summary [format "%-26s %10.1f um2" "standard cells" [dict get $areas cells]]
+puts $summary [format "%-26s %10.1f %%" utilization [utilization_pct]]
+set cell_count 0
+foreach flavor $vt_flavors {
+  set count($flavor) 0
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr cell_count
+  foreach flavor $vt_flavors {
+    if {[string match *_ASAP7_75t_$flavor [$master getName]]} {
+      incr count($flavor)
+    }
+  }
+}
+puts $summary [format "%-26s %10d" cells $cell_count]
+foreach flavor $vt_flavors {
+  puts $summary [format "%-26s %10.1f %%" "${flavor}VT share" [expr {100.0 * $count($flavor) / $cell_count}]]
+}
+close $summary
+puts [exec cat $build_dir/reports/place_summary.txt]
+
+save_stage place
