@@ -100,13 +100,15 @@ module fp_add
     logic        jam;
   } aligned_t;
 
+  // The shifter takes the low five distance bits, which settle first,
+  // and a distance of 32 or more clears its output afterwards.
   function automatic aligned_t align(input logic [26:0] smaller, input logic [8:0] distance, input logic subtract);
-    logic [4:0] amount;
+    logic       far;
     logic       sticky;
     aligned_t   aligned;
-    amount           = (distance > 9'd31) ? 5'd31 : distance[4:0];
-    aligned.shifted  = 27'({{31{subtract}}, smaller ^ {27{subtract}}} >> amount);
-    sticky           = ((smaller & ~(27'h7FF_FFFF << amount)) != 27'd0);
+    far              = (distance[8:5] != 4'd0);
+    aligned.shifted  = far ? {27{subtract}} : 27'({{31{subtract}}, smaller ^ {27{subtract}}} >> distance[4:0]);
+    sticky           = far || ((smaller & ~(27'h7FF_FFFF << distance[4:0])) != 27'd0);
     aligned.carry_in = subtract && !(sticky && aligned.shifted[0]);
     aligned.jam      = sticky && !subtract;
     return aligned;
@@ -177,6 +179,11 @@ module fp_add
     assign overflow_step[k]  = (exponent_step[k] >= 10'sd255);
   end
 
+  // Operands of equal magnitude and opposite sign cancel to +0
+  logic cancel;
+
+  assign cancel = subtract && (a[30:0] == b[30:0]);
+
   // Special operands bypass the datapath
   logic        bypass;
   logic [31:0] bypass_value;
@@ -203,6 +210,8 @@ module fp_add
   partial_sum_t s1_partial_sum;
   logic         s1_carry_in;
   logic         s1_jam;
+  logic         s1_cancel;
+  logic         s1_low_exponent;
   logic [7:0]  s1_exponent;
   logic [7:0]  s1_exponent_step [4];
   logic [3:0]  s1_underflow;
@@ -215,6 +224,8 @@ module fp_add
     s1_partial_sum   <= partial_sum;
     s1_carry_in      <= smaller.carry_in;
     s1_jam           <= smaller.jam;
+    s1_cancel        <= cancel;
+    s1_low_exponent  <= (larger_exponent < 8'd28);
     s1_exponent      <= larger_exponent;
     s1_exponent_step <= '{exponent_step[0][7:0], exponent_step[1][7:0], exponent_step[2][7:0], exponent_step[3][7:0]};
     s1_underflow     <= underflow_step;
@@ -274,13 +285,15 @@ module fp_add
   // Exact path
   logic [4:0]  zeros;
   logic [22:0] exact_fraction;
-  logic [8:0]  exact_exponent;
+  logic [7:0]  exact_exponent;
   logic        exact_underflow;
 
+  // The exponent less the leading zeros, plus one, is zero or below when
+  // the zeros exceed the exponent, which needs an exponent below 28.
   assign zeros           = leading_zeros(sum);
   assign exact_fraction  = 23'((sum << zeros) >> 4);
-  assign exact_exponent  = {1'b0, s1_exponent} + 9'd1 - {4'd0, zeros};
-  assign exact_underflow = exact_exponent[8] || (exact_exponent == 9'd0) || (sum == 28'd0);
+  assign exact_exponent  = s1_exponent + 8'd1 - {3'd0, zeros};
+  assign exact_underflow = s1_low_exponent && (zeros > s1_exponent[4:0]);
 
   // Pack
   logic [31:0] packed_result;
@@ -296,10 +309,12 @@ module fp_add
       end else begin
         packed_result = {s1_sign, s1_exponent_step[rounded_step], rounded_fraction};
       end
+    end else if (s1_cancel) begin
+      packed_result = FP_ZERO;
     end else if (exact_underflow) begin
-      packed_result = {s1_sign & (sum != 28'd0), 31'd0};
+      packed_result = {s1_sign, 31'd0};
     end else begin
-      packed_result = {s1_sign, exact_exponent[7:0], exact_fraction};
+      packed_result = {s1_sign, exact_exponent, exact_fraction};
     end
   end
 
