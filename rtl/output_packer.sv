@@ -54,6 +54,7 @@ module output_packer #(
   input  logic         m_axis_tready,
 
   // Events and status
+  input  logic [7:0]   cycle_stamp,
   output logic         ev_record_out,
   output logic [4:0]   ev_clamped,
   output logic         ev_latency_valid,
@@ -208,18 +209,14 @@ module output_packer #(
   // Write stage and latency monitor
   // ====================================================================
 
-  logic [7:0] cycle_count;
   logic       b_vertex;
   logic [7:0] b_stamp;
 
-  // Counts like the issuer's stamp counter, from zero after reset
   always_ff @(posedge clk) begin
     if (rst) begin
-      cycle_count <= 8'd0;
-      b_vertex    <= 1'b0;
+      b_vertex <= 1'b0;
     end else begin
-      cycle_count <= cycle_count + 8'd1;
-      b_vertex    <= a_vertex;
+      b_vertex <= a_vertex;
     end
   end
 
@@ -227,8 +224,10 @@ module output_packer #(
     b_stamp <= a_stamp;
   end
 
+  // cycle_stamp is the issuer's free-running counter, the same that
+  // stamped the vertex at its ring read
   assign ev_latency_valid = b_vertex;
-  assign ev_latency       = cycle_count - b_stamp;
+  assign ev_latency       = cycle_stamp - b_stamp;
 
   // ====================================================================
   // Record information
@@ -712,8 +711,10 @@ module output_packer #(
     end
   end
 
+  // The reset gates tvalid so that it is low from the cycle in which the
+  // synchronized reset asserts, one cycle before out_valid clears.
   assign m_axis_tdata  = out_data;
-  assign m_axis_tvalid = out_valid;
+  assign m_axis_tvalid = out_valid && !rst;
   assign m_axis_tlast  = out_last;
   assign m_axis_tuser  = out_user;
 

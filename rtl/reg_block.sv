@@ -76,6 +76,7 @@ module reg_block #(
   // Command held for the core while cfg_req is high
   logic        cfg_req;
   logic        cfg_abandoned;
+  logic        cfg_ack;
   logic        command_we;
   logic [7:0]  command_addr;
   logic [31:0] command_wdata;
@@ -99,18 +100,18 @@ module reg_block #(
     if (cfg_side_rst) begin
       cfg_req       <= 1'b0;
       cfg_abandoned <= 1'b0;
-      reg_ack       <= 1'b0;
+      cfg_ack       <= 1'b0;
     end else if (cfg_req) begin
       if (ack_seen) begin
         cfg_req       <= 1'b0;
         cfg_abandoned <= 1'b0;
-        reg_ack       <= port_req && !cfg_abandoned;
+        cfg_ack       <= port_req && !cfg_abandoned;
       end else if (!port_req) begin
         cfg_abandoned <= 1'b1;
       end
-    end else if (reg_ack) begin
+    end else if (cfg_ack) begin
       if (!port_req) begin
-        reg_ack <= 1'b0;
+        cfg_ack <= 1'b0;
       end
     end else if (port_req && !ack_seen) begin
       cfg_req <= 1'b1;
@@ -118,7 +119,7 @@ module reg_block #(
   end
 
   always_ff @(posedge cfg_clk) begin
-    if (!cfg_req && !reg_ack) begin
+    if (!cfg_req && !cfg_ack) begin
       command_we    <= port_we;
       command_addr  <= port_addr;
       command_wdata <= port_wdata;
@@ -130,6 +131,10 @@ module reg_block #(
       reg_rdata <= read_hold;
     end
   end
+
+  // The reset gates reg_ack so that it is low from the cycle in which a
+  // synchronized reset asserts, one cycle before cfg_ack clears.
+  assign reg_ack = cfg_ack && !cfg_side_rst;
 
   // ====================================================================
   // Core side access

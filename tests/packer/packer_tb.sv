@@ -134,6 +134,7 @@ module packer_tb;
     .ev_clamped       (ev_clamped),
     .ev_latency_valid (ev_latency_valid),
     .ev_latency       (ev_latency),
+    .cycle_stamp      (cycle_count),
     .busy             (packer_busy)
   );
 
@@ -246,7 +247,7 @@ module packer_tb;
     logic [129:0] got;
 
     got = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
-    if (previous_rst && rst && m_axis_tvalid) begin
+    if (rst && m_axis_tvalid) begin
       check(0, "m_axis_tvalid high in reset");
     end
     if (!rst && previous_valid && !previous_ready && !previous_rst) begin
@@ -568,12 +569,12 @@ module packer_tb;
     check(ok, $sformatf("write %h acknowledged", addr));
   endtask
 
-  // reg_ack must stay low once a reset has reached the cfg side
+  // reg_ack must be low once a pin has been seen low at two edges
   logic [2:0] core_pin_history = 3'b111;
   logic [2:0] cfg_pin_history  = 3'b111;
 
   always @(posedge cfg_clk) begin
-    if (((core_pin_history == 3'b000) || (cfg_pin_history == 3'b000)) && reg_ack) begin
+    if (((core_pin_history[1:0] == 2'b00) || (cfg_pin_history[1:0] == 2'b00)) && reg_ack) begin
       check(0, "reg_ack high in reset");
     end
     core_pin_history <= {core_pin_history[1:0], rst_n};
