@@ -65,11 +65,12 @@ module join_unit
   localparam int SIDE_ADD_START   = SIDE_ADD_DONE - FP_ADD_LATENCY;
   localparam int SIDE_OPERAND     = SIDE_ADD_START - 1;
   localparam int GRID_DONE        = MITER_DONE + FP_TO_GRID_LATENCY;
+  localparam int OUTPUT_DONE      = GRID_DONE + 1;
 
   // Latencies, sg_valid to vo_valid and vx_valid to vo_valid. The
   // segment part repeats the stage sum of segment_unit. The total is
   // not used here, only read from outside, so its lint warning is off.
-  localparam int JOIN_LATENCY            = 1 + GRID_DONE;
+  localparam int JOIN_LATENCY            = 1 + OUTPUT_DONE;
   localparam int SEGMENT_LATENCY         = 1 + FP_FROM_INT_LATENCY + FP_MUL_LATENCY + FP_ADD_LATENCY
                                            + FP_RSQRT_LATENCY + FP_MUL_LATENCY;
   /* verilator lint_off UNUSEDPARAM */
@@ -116,6 +117,7 @@ module join_unit
 
   logic        cur_valid;
   logic [1:0]  cur_kind;
+  logic        cur_cap;
   logic [1:0]  cur_tag;
   logic [7:0]  cur_stamp;
   logic [31:0] cur_px;
@@ -130,10 +132,12 @@ module join_unit
     if (rst) begin
       cur_valid <= 1'b0;
       cur_kind  <= '0;
+      cur_cap   <= 1'b0;
       cur_tag   <= '0;
     end else begin
       cur_valid <= sg_valid;
       cur_kind  <= sg_kind;
+      cur_cap   <= (sg_kind != KIND_INTERIOR);
       cur_tag   <= sg_tag;
     end
   end
@@ -168,29 +172,33 @@ module join_unit
 
   logic       operand_valid;
   logic [1:0] operand_kind;
+  logic       operand_cap;
   logic       select_valid;
   logic [1:0] select_kind;
+  logic       select_cap;
   logic       miter_valid;
   logic [1:0] miter_kind;
+  logic       grid_valid;
+  logic [1:0] grid_kind;
 
   control_delay #(
-    .WIDTH (3),
+    .WIDTH (4),
     .DEPTH (SIDE_OPERAND)
   ) u_operand_control (
     .clk      (clk),
     .rst      (rst),
-    .in_data  ({cur_valid, cur_kind}),
-    .out_data ({operand_valid, operand_kind})
+    .in_data  ({cur_valid, cur_kind, cur_cap}),
+    .out_data ({operand_valid, operand_kind, operand_cap})
   );
 
   control_delay #(
-    .WIDTH (3),
+    .WIDTH (4),
     .DEPTH (SIDE_ADD_DONE - SIDE_OPERAND)
   ) u_select_control (
     .clk      (clk),
     .rst      (rst),
-    .in_data  ({operand_valid, operand_kind}),
-    .out_data ({select_valid, select_kind})
+    .in_data  ({operand_valid, operand_kind, operand_cap}),
+    .out_data ({select_valid, select_kind, select_cap})
   );
 
   control_delay #(
@@ -206,16 +214,26 @@ module join_unit
   control_delay #(
     .WIDTH (3),
     .DEPTH (GRID_DONE - MITER_DONE)
-  ) u_output_control (
+  ) u_grid_control (
     .clk      (clk),
     .rst      (rst),
     .in_data  ({miter_valid, miter_kind}),
+    .out_data ({grid_valid, grid_kind})
+  );
+
+  control_delay #(
+    .WIDTH (3),
+    .DEPTH (OUTPUT_DONE - GRID_DONE)
+  ) u_output_control (
+    .clk      (clk),
+    .rst      (rst),
+    .in_data  ({grid_valid, grid_kind}),
     .out_data ({vo_valid, vo_kind})
   );
 
   delay_line #(
     .WIDTH (8),
-    .DEPTH (GRID_DONE)
+    .DEPTH (OUTPUT_DONE)
   ) u_stamp_delay (
     .clk      (clk),
     .in_data  (cur_stamp),
@@ -540,17 +558,24 @@ module join_unit
   );
 
   // Shorter squared length. Both lengths are finite and non-negative, so
-  // one compare against the minimum equals the two compares.
+  // their magnitudes order them, and one compare against the minimum
+  // equals the two compares. Compare and select take one stage each.
+  logic [31:0] compare_prev_sq;
+  logic [31:0] compare_cur_sq;
+  logic        prev_longer;
   logic [31:0] shorter_sq;
   logic [31:0] shorter_sq_miter;
 
   always_ff @(posedge clk) begin
-    shorter_sq <= greater(prev_sq, cur_sq) ? cur_sq : prev_sq;
+    compare_prev_sq <= prev_sq;
+    compare_cur_sq  <= cur_sq;
+    prev_longer     <= (prev_sq[30:0] > cur_sq[30:0]);
+    shorter_sq      <= prev_longer ? compare_cur_sq : compare_prev_sq;
   end
 
   delay_line #(
     .WIDTH (32),
-    .DEPTH (MITER_DONE - 1)
+    .DEPTH (MITER_DONE - 2)
   ) u_shorter_delay (
     .clk      (clk),
     .in_data  (shorter_sq),
@@ -609,7 +634,6 @@ module join_unit
 
   // Adder A gives n + v for a cap and sigma*n1 + t1 for an interior
   // vertex, adder B gives -n + v and sigma*n2 - t2.
-  logic        operand_cap;
   logic        operand_sigma_minus;
   logic [31:0] side_a_x_op0;
   logic [31:0] side_a_x_op1;
@@ -620,7 +644,6 @@ module join_unit
   logic [31:0] side_b_y_op0;
   logic [31:0] side_b_y_op1;
 
-  assign operand_cap         = (operand_kind != KIND_INTERIOR);
   assign operand_sigma_minus = !turn_left_operand;
 
   always_ff @(posedge clk) begin
@@ -682,7 +705,6 @@ module join_unit
   // Side offsets without the miter
   // ====================================================================
 
-  logic        select_cap;
   logic [31:0] outer1_x;
   logic [31:0] outer1_y;
   logic [31:0] outer2_x;
@@ -695,8 +717,6 @@ module join_unit
   logic [31:0] outer_first_y;
   logic [31:0] outer_second_x;
   logic [31:0] outer_second_y;
-
-  assign select_cap = (select_kind != KIND_INTERIOR);
 
   // sigma * n1, sigma * n2 and their negations
   assign outer1_x = flip(select_t1y, turn_left_select);
@@ -922,18 +942,6 @@ module join_unit
 
   // The miter candidates are rounded beside the other points and chosen
   // here, which saves a select stage in front of the grid rounding.
-  assign vo_left_count  = left_count;
-  assign vo_right_count = right_count;
-  assign vo_left0_x     = left_miter ? miter_plus_x : left0_x;
-  assign vo_left0_y     = left_miter ? miter_plus_y : left0_y;
-  assign vo_left1_x     = left1_x;
-  assign vo_left1_y     = left1_y;
-  assign vo_right0_x    = right_miter ? miter_minus_x : right0_x;
-  assign vo_right0_y    = right_miter ? miter_minus_y : right0_y;
-  assign vo_right1_x    = right1_x;
-  assign vo_right1_y    = right1_y;
-
-  // Clamped coordinates of the points written
   logic [1:0] left0_clamped;
   logic [1:0] left1_clamped;
   logic [1:0] right0_clamped;
@@ -944,10 +952,22 @@ module join_unit
   assign right0_clamped = (right_count == 2'd0) ? 2'b00 : (right_miter ? clamped[11:10] : clamped[5:4]);
   assign right1_clamped = (right_count == 2'd2) ? clamped[7:6] : 2'b00;
 
-  assign vo_clamped = 4'(left0_clamped[0]) + 4'(left0_clamped[1])
+  always_ff @(posedge clk) begin
+    vo_left_count  <= left_count;
+    vo_right_count <= right_count;
+    vo_left0_x     <= left_miter ? miter_plus_x : left0_x;
+    vo_left0_y     <= left_miter ? miter_plus_y : left0_y;
+    vo_left1_x     <= left1_x;
+    vo_left1_y     <= left1_y;
+    vo_right0_x    <= right_miter ? miter_minus_x : right0_x;
+    vo_right0_y    <= right_miter ? miter_minus_y : right0_y;
+    vo_right1_x    <= right1_x;
+    vo_right1_y    <= right1_y;
+    vo_clamped     <= 4'(left0_clamped[0]) + 4'(left0_clamped[1])
                     + 4'(left1_clamped[0]) + 4'(left1_clamped[1])
                     + 4'(right0_clamped[0]) + 4'(right0_clamped[1])
                     + 4'(right1_clamped[0]) + 4'(right1_clamped[1]);
+  end
 
   // ====================================================================
   // Assertions
