@@ -322,7 +322,7 @@ def parse_log(path):
         for line in log:
             fields = line.split()
             if fields[0] == "L":
-                latencies = tuple(int(f) for f in fields[1:4])
+                latencies = tuple(int(f) for f in fields[1:5])
             elif fields[0] == "V":
                 kind, latency, left_count, right_count = (int(f) for f in fields[2:6])
                 coords = [int(f, 16) for f in fields[6:14]]
@@ -394,9 +394,12 @@ def main():
 
     latencies, observed, end_seen = parse_log(log_path)
     check(end_seen, "simulation ran to the end of the slot file")
-    total, segment, join = latencies if latencies else (None, None, None)
+    total, segment, join, package = latencies if latencies else (None, None, None, None)
     check(latencies is not None and total == segment + join,
           "VERTEX_DATAPATH_LATENCY %s = SEGMENT_LATENCY %s + JOIN_LATENCY %s" % (total, segment, join))
+    check(latencies is not None and total == package,
+          "VERTEX_DATAPATH_LATENCY %s against VERTEX_LATENCY - 2 - PACKER_WRITE_LATENCY = %s"
+          % (total, package))
     check(len(observed) == len(expected),
           "vertex count %d, expected %d" % (len(observed), len(expected)))
 

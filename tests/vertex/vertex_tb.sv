@@ -242,8 +242,9 @@ module vertex_tb;
     end
     $readmemh(slot_path, slots, 0, slot_count - 1);
     log_file = $fopen(log_path, "w");
-    $fwrite(log_file, "L %0d %0d %0d\n", u_join.VERTEX_DATAPATH_LATENCY,
-            u_segment.SEGMENT_LATENCY, u_join.JOIN_LATENCY);
+    $fwrite(log_file, "L %0d %0d %0d %0d\n", u_join.VERTEX_DATAPATH_LATENCY,
+            u_segment.SEGMENT_LATENCY, u_join.JOIN_LATENCY,
+            expander_pkg::VERTEX_LATENCY - 2 - expander_pkg::PACKER_WRITE_LATENCY);
 
     next_tag   = '0;
     record_tag = '0;
