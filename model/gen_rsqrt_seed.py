@@ -35,6 +35,10 @@ def seed(index):
         raise ValueError("seed %d falls on a tie" % index)
     if not 2049 <= low <= 4095:
         raise ValueError("seed %d = %d is outside 12 bits" % (index, low))
+
+    # fp_rsqrt places the leading bit of the square by the exponent parity
+    if (low * low >= 1 << 23) != (a == 0):
+        raise ValueError("seed %d = %d squares on the wrong side of 2^23" % (index, low))
     return low
 
 

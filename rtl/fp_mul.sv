@@ -176,8 +176,8 @@ module fp_mul
   assign tree_sum   = s1_rows[0] ^ s1_rows[1] ^ s1_rows[2];
   assign tree_carry = carry_row(s1_rows[0][46:0], s1_rows[1][46:0], s1_rows[2][46:0]);
 
-  // Exponent for each normalisation step (0, 1 or 2 places), with its
-  // range flags, so stage 3 only selects
+  // Exponent plus 0, 1 or 2, for the product MSB and the rounding carry,
+  // with range flags, so stage 3 only selects
   logic signed [9:0] exponent_step [3];
   logic [2:0]        underflow_step;
   logic [2:0]        overflow_step;

@@ -88,8 +88,8 @@ module fp_rsqrt
   assign y0          = {1'b0, y0_exponent, seed[10:0], 12'd0};
 
   // y0s = seed^2 * 2^(-24 - 2 half), flushed below the normal range.
-  // Every seed of an even exponent is above sqrt(2^23) and every seed of
-  // an odd one below, so the parity places the leading bit of the square.
+  // Every seed with odd clear is above sqrt(2^23) and every seed with odd
+  // set is below, so odd places the leading bit of the square.
   logic signed [9:0] square_exponent;
   logic [22:0]       square_fraction;
   logic [31:0]       y0_square;
@@ -99,8 +99,8 @@ module fp_rsqrt
   assign y0_square       = (square_exponent <= 10'sd0) ? FP_ZERO : {1'b0, square_exponent[7:0], square_fraction};
 
   // h = x * 0.5, which flushes at the lowest exponent. Special operands
-  // force h to zero, so that b is exactly 1.5 and the last product
-  // passes the special result placed in the y0 slot.
+  // force h to zero, so that the factor is exactly 1.5 and the last
+  // product passes the special result placed in the y0 slot.
   logic [31:0] x_half;
   logic [31:0] y0_or_special;
 

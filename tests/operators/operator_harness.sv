@@ -5,7 +5,7 @@
 module operator_harness;
   import expander_pkg::*;
 
-  // Operands of one vector, one line each in the vector file
+  // Operands of one vector, one line of the vector file
   logic [31:0] add_a;
   logic [31:0] add_b;
   logic [31:0] mul_a;
