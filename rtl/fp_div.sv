@@ -27,6 +27,7 @@ module fp_div
     logic [27:0] sum;
     logic [27:0] carry;
     logic        digit_positive;
+    logic        digit_zero;
     logic        digit_negative;
     logic [24:0] positive_digits;
     logic [24:0] negative_digits;
@@ -35,10 +36,12 @@ module fp_div
   // Digit for a remainder estimate in halves (sum of the top four bits).
   // The estimate is minus one half exactly when the two tops are
   // complements, which needs no carry.
-  function automatic logic [1:0] select_digit(input logic [3:0] sum_top, input logic [3:0] carry_top);
+  function automatic logic [2:0] select_digit(input logic [3:0] sum_top, input logic [3:0] carry_top);
     logic negative_estimate;
+    logic minus_half;
     negative_estimate = 1'((sum_top + carry_top) >> 3);
-    return {negative_estimate && ((sum_top ^ carry_top) != 4'hF), !negative_estimate};
+    minus_half        = ((sum_top ^ carry_top) == 4'hF);
+    return {negative_estimate && !minus_half, minus_half, !negative_estimate};
   endfunction
 
   function automatic recurrence_t recurrence_step(input recurrence_t state, input logic [27:0] divisor);
@@ -48,9 +51,9 @@ module fp_div
     logic [27:0] subtract_carry;
     logic [27:0] add_sum;
     logic [27:0] add_carry;
-    logic [1:0]  next_subtract;
-    logic [1:0]  next_keep;
-    logic [1:0]  next_add;
+    logic [2:0]  next_subtract;
+    logic [2:0]  next_keep;
+    logic [2:0]  next_add;
     recurrence_t next;
 
     twice_sum   = {state.sum[26:0], 1'b0};
@@ -70,19 +73,10 @@ module fp_div
     next_keep     = select_digit(twice_sum[26:23], twice_carry[26:23]);
     next_add      = select_digit(add_sum[26:23], add_carry[26:23]);
 
-    if (state.digit_positive) begin
-      next.sum   = subtract_sum;
-      next.carry = subtract_carry;
-      {next.digit_negative, next.digit_positive} = next_subtract;
-    end else if (state.digit_negative) begin
-      next.sum   = add_sum;
-      next.carry = add_carry;
-      {next.digit_negative, next.digit_positive} = next_add;
-    end else begin
-      next.sum   = twice_sum;
-      next.carry = twice_carry;
-      {next.digit_negative, next.digit_positive} = next_keep;
-    end
+    // The digit is one-hot, so the selection is a plain AND-OR
+    next.sum   = (subtract_sum & {28{state.digit_positive}}) | (twice_sum & {28{state.digit_zero}}) | (add_sum & {28{state.digit_negative}});
+    next.carry = (subtract_carry & {28{state.digit_positive}}) | (twice_carry & {28{state.digit_zero}}) | (add_carry & {28{state.digit_negative}});
+    {next.digit_negative, next.digit_zero, next.digit_positive} = (next_subtract & {3{state.digit_positive}}) | (next_keep & {3{state.digit_zero}}) | (next_add & {3{state.digit_negative}});
     next.positive_digits = {state.positive_digits[23:0], state.digit_positive};
     next.negative_digits = {state.negative_digits[23:0], state.digit_negative};
     return next;
@@ -171,6 +165,7 @@ module fp_div
   assign initial_state.sum             = prescale ? {3'b000, 1'b1, a[22:0], 1'b0} : {4'b0000, 1'b1, a[22:0]};
   assign initial_state.carry           = 28'd0;
   assign initial_state.digit_positive  = 1'b1;
+  assign initial_state.digit_zero      = 1'b0;
   assign initial_state.digit_negative  = 1'b0;
   assign initial_state.positive_digits = 25'd0;
   assign initial_state.negative_digits = 25'd0;
