@@ -1,0 +1,199 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# gen_arc_cases.py: arc unit stimulus and expected points
+# ----------------------------------------------------------------------
+"""Writes the arc unit cases with the reference model's results.
+
+Usage: gen_arc_cases.py OUTPUT
+
+Each run is a list of arc records sent back to back. Lines:
+  run NAME DRAIN MEASURE RESET
+                             DRAIN is free, slow or random, RESET the
+                             cycle of a reset in mid-traffic (0 for none)
+  rec CX CY R A0 S E         integers, R and E as binary32 patterns
+  reject
+  points COUNT               then COUNT lines "X Y CLAMPED"
+  end
+"""
+
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+
+from b32 import from_float, s32, u32  # noqa: E402
+from expander_model import arc_angle, arc_point, arc_setup  # noqa: E402
+
+TURN = 1 << 24
+INT32_MIN = -(1 << 31)
+INT32_MAX = (1 << 31) - 1
+
+
+# ----------------------------------------------------------------------
+# Model
+# ----------------------------------------------------------------------
+
+def expected(record):
+    """None for a rejected record, else [(x, y, clamped), ...]."""
+    cx, cy, r, a0, sweep, e = record
+    n, step, rs, _ = arc_setup(r, sweep, e)
+    if n is None:
+        return None
+    points = []
+    for k in range(n + 1):
+        theta = arc_angle(a0, sweep, n, step, k)
+        (x, y), clamped = arc_point(cx, cy, rs, theta)
+        points.append((x, y, clamped))
+    return points
+
+
+def chord_count(r, sweep, e):
+    return arc_setup(r, sweep, e)[0]
+
+
+def f32(value):
+    return from_float(value)
+
+
+# ----------------------------------------------------------------------
+# Chord count limit
+# ----------------------------------------------------------------------
+
+def limit_radii():
+    """Radii (patterns) of a full circle with e = 1 giving n = 65535 and a reject."""
+    e = f32(1.0)
+    low, high = f32(1.0e6), f32(1.0e12)
+    while high - low > 1:
+        middle = (low + high) // 2
+        if chord_count(middle, TURN, e) is None:
+            high = middle
+        else:
+            low = middle
+    rejected = high
+    accepted = low
+    while chord_count(accepted, TURN, e) != 65535:
+        accepted -= 1
+    assert chord_count(rejected, TURN, e) is None
+    return accepted, rejected
+
+
+# ----------------------------------------------------------------------
+# Records
+# ----------------------------------------------------------------------
+
+def corner_records():
+    accepted, rejected = limit_radii()
+    records = [
+        # Zero sweep, zero radius (+0, -0, subnormal)
+        (1000, -2000, f32(500.0), 12345, 0, f32(0.5)),
+        (-7, 9, 0x00000000, 7, TURN // 4, f32(1.0)),
+        (5, 5, 0x80000000, -3, -TURN // 3, f32(2.0)),
+        (0, 0, 0x00000123, 99, TURN, f32(1.0)),
+
+        # Full circles of both signs
+        (0, 0, f32(20000.0), 0, TURN, f32(0.25)),
+        (123456, -654321, f32(20000.0), 3 << 22, -TURN, f32(0.25)),
+
+        # More points than both side banks hold
+        (-50000, 70000, f32(200000.0), 1 << 20, TURN, f32(0.5)),
+
+        # r = 1e6, quarter turn, e = 3
+        (0, 0, f32(1.0e6), 0, TURN // 4, f32(3.0)),
+
+        # Chord count at and above the limit
+        (10, 20, accepted, 0x12345678, TURN, f32(1.0)),
+        (10, 20, rejected, 0x12345678, TURN, f32(1.0)),
+
+        # Points beyond the signed 32-bit range
+        (INT32_MAX - 100, INT32_MIN + 100, f32(1.0e4), 0, TURN, f32(1.0)),
+        (0, 0, f32(3.0e9), 1 << 21, TURN // 2, f32(1.0e7)),
+
+        # NaN chord count (overflowing and flushed quotients)
+        (0, 0, f32(1.0e30), 0, 100, f32(1.0e-30)),
+        (0, 0, f32(1.0e-30), 0, 100, f32(1.0e30)),
+
+        # m below one
+        (3, 4, f32(1.0), -(1 << 31), 100, f32(100.0)),
+    ]
+    assert chord_count(f32(1.0e6), TURN // 4, f32(3.0)) == 321
+    assert chord_count(accepted, TURN, f32(1.0)) == 65535
+    return records
+
+
+def random_record(rng, max_points):
+    while True:
+        if rng.random() < 0.2:
+            cx = rng.choice([INT32_MIN, INT32_MAX]) - rng.randint(-5000, 5000)
+            cx = max(INT32_MIN, min(INT32_MAX, cx))
+        else:
+            cx = rng.randint(INT32_MIN, INT32_MAX)
+        cy = rng.randint(-(1 << 24), 1 << 24)
+        r = f32(2.0 ** rng.uniform(-12, 32))
+        e = f32(2.0 ** rng.uniform(-4, 8))
+        a0 = s32(rng.getrandbits(32))
+        sweep = rng.randint(-TURN, TURN)
+        n = chord_count(r, sweep, e)
+        if n is None or n + 1 <= max_points:
+            return (cx, cy, r, a0, sweep, e)
+
+
+def sized_record(rng, low, high):
+    """A record with a point count in [low, high]."""
+    while True:
+        sweep = rng.choice([-1, 1]) * rng.randint(TURN // 8, TURN)
+        e = f32(2.0 ** rng.uniform(-2, 4))
+        target = rng.uniform(low, high)
+        radians = abs(sweep) * 3.7450703e-07
+        r = f32(8.0 * 2.0 ** ((e >> 23) - 127) * (1 + (e & 0x7FFFFF) / 2.0 ** 23)
+                * (target / radians) ** 2)
+        n = chord_count(r, sweep, e)
+        if n is not None and low <= n + 1 <= high:
+            return (rng.randint(-(1 << 28), 1 << 28), rng.randint(-(1 << 28), 1 << 28),
+                    r, s32(rng.getrandbits(32)), sweep, e)
+
+
+def runs():
+    rng = random.Random(20240517)
+    result = [("corner", "free", 0, 0, corner_records())]
+    result.append(("random", "free", 0, 0, [random_record(rng, 2000) for _ in range(40)]))
+    result.append(("rate", "free", 1, 0, [sized_record(rng, 100, 700) for _ in range(24)]))
+    result.append(("backpressure", "slow", 0, 0, [sized_record(rng, 200, 1500) for _ in range(4)]))
+    result.append(("interrupted", "free", 0, 700, [sized_record(rng, 200, 800) for _ in range(5)]))
+
+    # Short records and rejects mixed, random drain
+    short = []
+    for _ in range(30):
+        if rng.random() < 0.2:
+            short.append((0, 0, f32(1.0e30), 0, 100, f32(1.0e-30)))
+        else:
+            short.append(sized_record(rng, 2, 6))
+    result.append(("short", "random", 0, 0, short))
+    return result
+
+
+# ----------------------------------------------------------------------
+# Output
+# ----------------------------------------------------------------------
+
+def main():
+    lines = []
+    for name, drain, measure, reset, records in runs():
+        lines.append("run %s %s %d %d" % (name, drain, measure, reset))
+        for record in records:
+            cx, cy, r, a0, sweep, e = record
+            lines.append("rec %d %d %d %d %d %d" % (cx, cy, u32(r), a0, sweep, u32(e)))
+            points = expected(record)
+            if points is None:
+                lines.append("reject")
+            else:
+                lines.append("points %d" % len(points))
+                lines.extend("%d %d %d" % p for p in points)
+        lines.append("end")
+    with open(sys.argv[1], "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()
