@@ -1,27 +1,31 @@
 {
   "top": "expander",
   "files": [
+    "rtl/cordic_pkg.sv",
     "rtl/expander_pkg.sv",
+    "rtl/arc_setup.sv",
+    "rtl/arc_unit.sv",
+    "rtl/clock_gate.sv",
+    "rtl/control_delay.sv",
+    "rtl/cordic_lane.sv",
+    "rtl/delay_line.sv",
     "rtl/fp_add.sv",
-    "rtl/fp_mul.sv",
     "rtl/fp_div.sv",
     "rtl/fp_from_int.sv",
-    "rtl/fp_rsqrt_seed.sv",
+    "rtl/fp_mul.sv",
     "rtl/fp_rsqrt.sv",
+    "rtl/fp_rsqrt_seed.sv",
     "rtl/fp_to_grid.sv",
-    "rtl/sync_2ff.sv",
-    "rtl/clock_gate.sv",
-    "rtl/point_buffer.sv",
-    "rtl/side_buffer.sv",
-    "rtl/record_reader.sv",
-    "rtl/vertex_issue.sv",
-    "rtl/segment_unit.sv",
     "rtl/join_unit.sv",
-    "rtl/arc_setup.sv",
-    "rtl/cordic_lane.sv",
-    "rtl/arc_unit.sv",
     "rtl/output_packer.sv",
+    "rtl/point_buffer.sv",
+    "rtl/record_reader.sv",
     "rtl/reg_block.sv",
+    "rtl/reset_sync.sv",
+    "rtl/segment_unit.sv",
+    "rtl/side_buffer.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/vertex_issue.sv",
     "rtl/expander.sv"
   ],
   "inc": [],

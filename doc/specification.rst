@@ -396,11 +396,12 @@ Point beyond the signed 32-bit range   saturated, counted in ``POINTS_CLAMPED``
 
 ``arc_setup`` computes, in binary32, ``q = r / (8 e)``, ``w = q * rsqrt(q)``
 (the reciprocal of the largest angle step ``theta_max``), the sweep in radians
-``sr = |s| * C`` with ``C = 0x3AC90FDB`` and ``m = sr * w``. The chord count
+``sr = |s| * C`` with ``C = 0x34C90FDB`` (the binary32 value nearest to 2 pi 2^-24) and ``m = sr * w``. The chord count
 is ``n = max(1, ceil(m))``, or 1 when the radius or the sweep is zero. A record
 with ``m`` above 65,535 (or not a number) is rejected. Because
-``1 - cos(x) <= x^2 / 2``, the chord error of the exact arc through these
-points is below ``e``.
+``1 - cos(x) <= x^2 / 2``, the chord error of the exact arc between angles
+``theta_max`` apart is below ``e``. An arc whose ``r / (8 e)`` flushes to zero
+or overflows gives a chord count that is not a number and is rejected.
 
 The angle step is the integer ``sign(s) floor(|s| 2^18 / n)`` in units of
 2^-42 turn, sixteen bits finer than the CORDIC angle. Point ``k`` lies at
@@ -424,8 +425,13 @@ with ``ATAN_i = round(atan(2^-i) 2^26 / 2 pi)``. The quadrant then maps
 ``(cx, cy) + (from_int(X) * rs, from_int(Y) * rs)`` rounded onto the grid,
 with ``rs = r * 2^-24``.
 
-Beyond the chord-error bound, a point carries the grid rounding (at most
-0.71 grid units) and the CORDIC error (about ``r 2^-24``).
+The reference model measures the remaining errors as follows. Rounding each
+angle to 26 bits can stretch one step by a count, so the chord error of the
+exact arc through the computed angles reaches 1.0002 ``e`` for radii of 10 to
+10^6 grid units and bounds of 0.05 to 10, and 1.036 ``e`` at the extremes of
+the input range. The 26-bit CORDIC, whose shifts truncate and whose angle
+table is rounded, adds up to about ``r 2^-20``, and rounding onto the grid adds
+at most 0.71 grid units.
 
 7. Floorplan
 ============
