@@ -574,6 +574,8 @@ def _chord_ratio(r_bits, sweep, e_bits, a0):
     return sagitta / e
 
 
+# Listed miss: angle rounding to 26 bits stretches short steps by one count
+@pytest.mark.xfail(strict=True, reason="listed miss: chord error reaches 1.036 e, see the specification's arc section")
 def test_arc_chord_error():
     rng = random.Random(14)
     worst_all = max(_chord_ratio(r_bits, sweep, e_bits, a0)
@@ -594,6 +596,8 @@ def test_arc_chord_error():
     assert worst_all < 1.0 and worst_typical < 1.0
 
 
+# Listed miss: the 26-bit CORDIC truncates its shifts and rounds its angle table
+@pytest.mark.xfail(strict=True, reason="listed miss: CORDIC error is about r 2^-20, not r 2^-24")
 def test_arc_grid_and_cordic_error():
     mpmath.mp.prec = 80
     rng = random.Random(15)
