@@ -376,6 +376,8 @@ module expander_tb;
   int           rx_records;
   int           rx_mismatches;
   int           exp_index;
+  int           exp_copies_left;
+  logic [31:0]  exp_sequence_offset;
   bit           rx_in_record;
   int           rx_words_left;
   logic [31:0]  rx_point_count;
@@ -384,6 +386,7 @@ module expander_tb;
   logic [129:0] record_words [$];
 
   function automatic void receive_word(input logic [129:0] word);
+    logic [129:0] expected;
     logic tuser;
     logic tlast;
     tuser = word[129];
@@ -425,16 +428,25 @@ module expander_tb;
     // Expected words
     case (rx_mode)
       RX_COMPARE: begin
+        if (exp_index >= out_count && exp_copies_left > 0) begin
+          exp_index = 0;
+          exp_copies_left--;
+          exp_sequence_offset += cnt_mem[1];
+        end
         if (exp_index >= out_count) begin
           fail($sformatf("extra output word %0d: %0b %0b %032h", exp_index, tuser, tlast, word[127:0]));
-        end else if (word !== out_mem[exp_index][129:0]) begin
-          rx_mismatches++;
-          if (rx_mismatches <= 12)
-            fail($sformatf("output word %0d: got %0b %0b %032h, expected %0b %0b %032h", exp_index,
-                           tuser, tlast, word[127:0], out_mem[exp_index][129], out_mem[exp_index][128],
-                           out_mem[exp_index][127:0]));
-          else
-            error_count++;
+        end else begin
+          expected = out_mem[exp_index][129:0];
+          if (expected[129])
+            expected[95:64] = expected[95:64] + exp_sequence_offset;
+          if (word !== expected) begin
+            rx_mismatches++;
+            if (rx_mismatches <= 12)
+              fail($sformatf("output word %0d: got %0b %0b %032h, expected %0b %0b %032h", exp_index,
+                             tuser, tlast, word[127:0], expected[129], expected[128], expected[127:0]));
+            else
+              error_count++;
+          end
         end
         exp_index++;
       end
@@ -452,6 +464,8 @@ module expander_tb;
     rx_records           = 0;
     rx_mismatches        = 0;
     exp_index            = 0;
+    exp_copies_left      = 0;
+    exp_sequence_offset  = 32'h0;
     rx_in_record         = 1'b0;
     rx_words_left        = 0;
     rx_point_count       = 32'h0;
@@ -460,7 +474,7 @@ module expander_tb;
       @(clk_drive);
       m_axis_tready = !rx_stall && chance(rx_ready_percent);
       @(clk_sample);
-      if (m_axis_tvalid && m_axis_tready)
+      if (reset_checks && m_axis_tvalid && m_axis_tready)
         receive_word({m_axis_tuser, m_axis_tlast, m_axis_tdata});
     end
   end
@@ -492,7 +506,7 @@ module expander_tb;
   task automatic wait_compared(input int limit_cycles);
     int cycles;
     cycles = 0;
-    while (exp_index < out_count) begin
+    while (exp_index < out_count || exp_copies_left > 0) begin
       @(clk_sample);
       cycles++;
       if (cycles > limit_cycles)
@@ -805,7 +819,7 @@ module expander_tb;
     tx_queue.push_back({1'b0, 1'b1, 32'h0, error, sweep, start});
   endfunction
 
-  // Zero radius: one chord, both points at the centre
+  // Zero radius: one chord, both points at the center
   function automatic void push_dot(input logic [31:0] cx, input logic [31:0] cy);
     push_arc(cx, cy, F_ZERO, random32(), random32() >> 8, F_ONE);
   endfunction
@@ -1458,7 +1472,7 @@ module expander_tb;
 
   // Random records with a random output rate, then a reset while they are in
   // flight. The sender finishes the beat on offer, so a record cut by the
-  // reset can leave one beat, which the reader drops once.
+  // reset can leave one beat after it, which the reader drops once.
   task automatic reset_after_garbage(input int which, input string what);
     bit left_over;
     rx_mode = RX_IGNORE;
@@ -1482,12 +1496,15 @@ module expander_tb;
         void'(tx_queue.pop_back());
     else
       tx_queue.delete();
+    random_registers_stop = 1'b1;
     if (which == RESET_CORE)
       pulse_core_reset();
     else
       pulse_both_resets();
+
+    // The beat may still have been taken before the reset acted
+    left_over = s_axis_tvalid && !tx_taken;
     tx_hold = 1'b0;
-    random_registers_stop = 1'b1;
     rx_ready_percent = 100;
     tx_gap_percent = 0;
     rx_mode = RX_COLLECT;
@@ -1612,16 +1629,31 @@ module expander_tb;
   endtask
 
   // Register-port resets while the core carries the case, which must pass
-  // untouched
+  // untouched. The case is sent again as long as the resets go on, and the
+  // sequence numbers of each copy follow on from the one before.
   task automatic test_cfg_reset();
+    bit resets_done;
+    int copies;
     load_case("traffic");
-    set_watchdog(1000.0 + in_count * 0.1 + out_count * 0.02);
+    set_watchdog(1000.0 + in_count * 0.4 + out_count * 0.08);
     initial_reset();
     rx_mode = RX_COMPARE;
     exp_index = 0;
     rx_ready_percent = 80;
     tx_gap_percent = 30;
+    resets_done = 1'b0;
+    copies = 1;
     push_case(0, in_count);
+    fork
+      while (!resets_done) begin
+        @(clk_drive);
+        if (tx_queue.size() < 8 && !resets_done) begin
+          push_case(0, in_count);
+          exp_copies_left++;
+          copies++;
+        end
+      end
+    join_none
     sweep_resets_in_transfers(RESET_CFG);
     repeat (4) begin
       repeat (random_range(1, 200))
@@ -1629,12 +1661,13 @@ module expander_tb;
       pulse_cfg_reset();
       reg_expect(REG_ID, ID_VALUE, "first access after cfg_clk reset");
     end
-    if (tx_done())
-      $display("INFO the case ended before the last cfg_clk reset");
-    wait_tx_done(in_count * 200 + 100000);
-    wait_compared(out_count * 20 + 100000);
+    resets_done = 1'b1;
+    $display("INFO %0d copies of the case sent during the resets", copies);
+    wait_tx_done(copies * in_count * 200 + 100000);
+    wait_compared(copies * out_count * 20 + 100000);
     wait_idle("traffic with cfg_clk resets");
-    expect_case_counters(0);
+    for (int i = 0; i < 7; i++)
+      expected_counters[i] = cnt_mem[i] * 32'(copies);
     check_counters("traffic with cfg_clk resets");
     vertices_issued = cnt_mem[5] != 0;
     final_checks();
