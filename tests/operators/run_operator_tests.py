@@ -6,7 +6,6 @@
 compare every result bit for bit with model/b32.py."""
 
 import argparse
-import os
 import pathlib
 import random
 import subprocess
