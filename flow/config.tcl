@@ -49,6 +49,7 @@ set core_margin_um        2.16
 set site_name             asap7sc7p5t
 set row_height_um         0.27
 set site_width_um         0.054
+set core_height_step_um   2.16
 
 # Thermal and process monitor keep-out, centre as fractions of the core
 set keepout_size_um       15.0

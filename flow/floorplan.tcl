@@ -27,8 +27,11 @@ set macro_area [dict get $areas macros]
 set tap_area   [expr {0.012 * $cell_area}]
 set core_area  [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_utilization_pct}]
 
-set core_height [expr {$row_height_um * ceil(sqrt($core_area / $core_aspect) / $row_height_um)}]
-set core_width  [expr {$site_width_um * ceil($core_aspect * $core_height / $site_width_um)}]
+# The height steps by whole rows that are also whole M4 pitches, so that
+# the side buffers, flush with the north edge, keep their pins on track.
+# The width then makes up the area, which moves the aspect by under 1%.
+set core_height [expr {$core_height_step_um * round(sqrt($core_area / $core_aspect) / $core_height_step_um)}]
+set core_width  [expr {$site_width_um * round($core_area / $core_height / $site_width_um)}]
 set core_x0     $core_margin_um
 set core_y0     $core_margin_um
 set core_x1     [expr {$core_x0 + $core_width}]
@@ -108,11 +111,13 @@ foreach layer_name $keepout_route_layers {
 }
 
 # The row cutter knows macros but not blockages, so each row across the
-# keep-out is split here into a west and an east part
+# keep-out is split here into a west and an east part. The rows that
+# touch its north and south edges are split too: the routing blockage
+# clips the rail on the edge, which those rows share.
 lassign $keepout cut_x0 cut_y0 cut_x1 cut_y1
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= $cut_y1 || [$box yMax] <= $cut_y0} {
+  if {[$box yMin] > $cut_y1 || [$box yMax] < $cut_y0} {
     continue
   }
   set name     [$row getName]
@@ -237,6 +242,18 @@ foreach inst [$block getInsts] {
 }
 foreach unit [lsort [dict keys $unit_areas]] {
   puts $report [format "%-22s %10.1f um2" $unit [dict get $unit_areas $unit]]
+}
+
+# Planned regions against the units that fill them
+set column_x1 [expr {$core_x0 + $point_width}]
+set regions [list \
+  "join band"    u_join_unit    $keepout_x1 $core_y0 $core_x1 $side_y \
+  "segment area" u_segment_unit $column_x1 $core_y0 $keepout_x0 $keepout_y1 \
+  "arc band"     u_arc_unit     $column_x1 $keepout_y1 $side_x0 $core_y1]
+foreach {region unit x0 y0 x1 y1} $regions {
+  set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+  set fill [expr {[dict exists $unit_areas $unit] ? [dict get $unit_areas $unit] : 0.0}]
+  puts $report [format "%-22s %10.1f um2, %5.1f %% filled by %s" $region $area [expr {100.0 * $fill / $area}] $unit]
 }
 foreach inst [concat $point_buffers $side_buffers] {
   set box [$inst getBBox]

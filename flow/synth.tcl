@@ -98,7 +98,9 @@ splitnets
 opt_clean -purge
 tee -q -o $out_dir/reports/synth_units.txt stat {*}$liberty_args
 
-# Flat from here on, with unit names as prefixes
+# Flat from here on. Mapped cells get public names first, so that they
+# keep their unit's name as a prefix.
+yosys rename -enumerate -pattern cell_% c:* @units %i
 setattr -mod -unset keep_hierarchy @units
 flatten
 opt_clean -purge

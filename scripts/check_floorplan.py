@@ -19,6 +19,7 @@ import sys
 UTILIZATION_PCT = 54.0
 UTILIZATION_TOLERANCE = 2.0
 ASPECT = 1.5
+ASPECT_TOLERANCE = 0.02
 KEEPOUT_SIZE_UM = 15.0
 KEEPOUT_X_FRACTION = 0.40
 KEEPOUT_Y_FRACTION = 0.55
@@ -329,7 +330,7 @@ def check_utilization(report, floorplan, sizes):
         detail += f"; masters without a LEF size: {sorted(missing)}"
     report.check("utilization", good, detail)
     aspect = core_width / core_height
-    report.check("outline", near(aspect, ASPECT, 0.01),
+    report.check("outline", near(aspect, ASPECT, ASPECT_TOLERANCE),
                  f"core aspect {aspect:.3f} (target {ASPECT})")
 
 
