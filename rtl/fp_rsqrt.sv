@@ -17,40 +17,33 @@ module fp_rsqrt
     return {first ^ second ^ third, majority, 1'b0};
   endfunction
 
-  // Square of a 12-bit seed. Row i holds bit i squared and twice its
-  // cross products with the bits above it, which fills places 2i to
-  // i + 12. Rows whose places do not meet are merged, leaving seven, and
-  // these are reduced in carry save, 7 to 5 to 4 to 3 to 2, before the
-  // last pair is added.
+  // Square of a 12-bit seed: row i holds bit i squared and twice its
+  // cross products with the bits above it. The rows are reduced in carry
+  // save, 12 to 8 to 6 to 4 to 3 to 2, and the last pair is added.
   function automatic logic [23:0] square(input logic [11:0] root);
     logic [23:0] rows [12];
-    logic [23:0] merged [7];
-    logic [23:0] level1 [5];
-    logic [23:0] level2 [4];
-    logic [23:0] level3 [3];
+    logic [23:0] level1 [8];
+    logic [23:0] level2 [6];
+    logic [23:0] level3 [4];
+    logic [23:0] level4 [3];
     logic [23:0] row_sum;
     logic [23:0] row_carry;
 
     for (int i = 0; i < 12; i++) begin
       rows[i] = root[i] ? ((24'(root >> (i + 1)) << (2 * i + 2)) | (24'd1 << (2 * i))) : 24'd0;
     end
-    merged[0] = rows[0] | rows[7] | rows[10];
-    merged[1] = rows[1] | rows[8] | rows[11];
-    merged[2] = rows[2] | rows[9];
-    merged[3] = rows[3];
-    merged[4] = rows[4];
-    merged[5] = rows[5];
-    merged[6] = rows[6];
-
-    {level1[0], level1[1]} = compress(merged[0], merged[1], merged[2]);
-    {level1[2], level1[3]} = compress(merged[3], merged[4], merged[5]);
-    level1[4]              = merged[6];
+    for (int g = 0; g < 4; g++) begin
+      {level1[2*g], level1[2*g+1]} = compress(rows[3*g], rows[3*g+1], rows[3*g+2]);
+    end
     {level2[0], level2[1]} = compress(level1[0], level1[1], level1[2]);
-    level2[2]              = level1[3];
-    level2[3]              = level1[4];
+    {level2[2], level2[3]} = compress(level1[3], level1[4], level1[5]);
+    level2[4]              = level1[6];
+    level2[5]              = level1[7];
     {level3[0], level3[1]} = compress(level2[0], level2[1], level2[2]);
-    level3[2]              = level2[3];
-    {row_sum, row_carry}   = compress(level3[0], level3[1], level3[2]);
+    {level3[2], level3[3]} = compress(level2[3], level2[4], level2[5]);
+    {level4[0], level4[1]} = compress(level3[0], level3[1], level3[2]);
+    level4[2]              = level3[3];
+    {row_sum, row_carry}   = compress(level4[0], level4[1], level4[2]);
 
     return row_sum + row_carry;
   endfunction
