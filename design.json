@@ -11,12 +11,14 @@
     "rtl/delay_line.sv",
     "rtl/fp_add.sv",
     "rtl/fp_div.sv",
+    "rtl/fp_div_serial.sv",
     "rtl/fp_from_int.sv",
     "rtl/fp_mul.sv",
     "rtl/fp_rsqrt.sv",
     "rtl/fp_rsqrt_seed.sv",
     "rtl/fp_to_grid.sv",
     "rtl/join_unit.sv",
+    "rtl/newton_factor.sv",
     "rtl/output_packer.sv",
     "rtl/point_buffer.sv",
     "rtl/record_reader.sv",

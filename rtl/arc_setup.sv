@@ -36,26 +36,32 @@ module arc_setup
   output logic [31:0] setup_cy
 );
 
-  // Radians per sweep unit (2 pi 2^-24) and 2^-24
+  // Radians per sweep unit, 2 pi 2^-24
   localparam logic [31:0] SWEEP_RADIANS = 32'h34C9_0FDB;
-  localparam logic [31:0] RADIUS_SCALE  = 32'h3380_0000;
 
   // Largest accepted chord count, 65535.0
   localparam logic [30:0] COUNT_LIMIT = 31'h477F_FF00;
 
-  // Float schedule, in cycles after the record is taken in. The divider and
-  // the converter see constant operands for the whole record, so their
-  // results stay valid from these cycles on.
-  localparam int QUOTIENT_AT   = FP_DIV_LATENCY;
-  localparam int RSQRT_AT      = QUOTIENT_AT + FP_RSQRT_LATENCY;
-  localparam int SCALE_LOAD    = 0;
-  localparam int SCALE_AT      = SCALE_LOAD + 1 + FP_MUL_LATENCY;
-  localparam int SWEEP_LOAD    = FP_FROM_INT_LATENCY;
-  localparam int SWEEP_AT      = SWEEP_LOAD + 1 + FP_MUL_LATENCY;
-  localparam int INVERSE_LOAD  = RSQRT_AT;
-  localparam int INVERSE_AT    = INVERSE_LOAD + 1 + FP_MUL_LATENCY;
-  localparam int CHORDS_LOAD   = INVERSE_AT;
-  localparam int CHORDS_AT     = CHORDS_LOAD + 1 + FP_MUL_LATENCY;
+  // Float schedule, in cycles after the accept cycle. One multiplier
+  // serves every product. Operand A comes from a register loaded in the
+  // cycle before the issue, operand B from a second such register or
+  // straight from the product, and a product issued in cycle c is read
+  // in cycle c + 3.
+  //   q   = r / (8 e)               serial divider, started on accept
+  //   y0s = y0 y0                   y0 = seed(q) into A and B
+  //   t   = (q / 2) y0s
+  //   y1  = (1.5 - t) y0            rsqrt(q), the factor formed into A
+  //   sr  = float(|s|) C
+  //   w   = q y1
+  //   m   = sr w                    sr taken from the product into A
+  localparam int QUOTIENT_AT      = 15;   // fp_div_serial latency
+  localparam int SQUARE_ISSUE     = QUOTIENT_AT + 1;
+  localparam int CORRECTION_ISSUE = SQUARE_ISSUE + FP_MUL_LATENCY;
+  localparam int ROOT_ISSUE       = CORRECTION_ISSUE + FP_MUL_LATENCY + 1;
+  localparam int INVERSE_ISSUE    = ROOT_ISSUE + FP_MUL_LATENCY;
+  localparam int CHORDS_ISSUE     = INVERSE_ISSUE + FP_MUL_LATENCY;
+  localparam int CHORDS_AT        = CHORDS_ISSUE + FP_MUL_LATENCY;
+  localparam int SWEEP_ISSUE      = CHORDS_ISSUE - 1 - FP_MUL_LATENCY;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -82,33 +88,32 @@ module arc_setup
   // ====================================================================
 
   logic [24:0] magnitude;
+  logic [7:0]  e8_exponent;
   logic [31:0] e8;
-  logic        e_nan;
 
   // |s| <= 2^24
   assign magnitude = arc_s[31] ? 25'(-arc_s) : arc_s[24:0];
 
-  // e * 8 by exponent arithmetic, exactly as the product rounds. This keeps
-  // the shared multiplier off the critical chain.
-  assign e_nan = (arc_e[30:23] == 8'hFF) && (arc_e[22:0] != 23'd0);
-
+  // e * 8 by exponent arithmetic. The fraction goes straight to the
+  // divider's start-cycle adder, as the divider reads a zero exponent as
+  // zero whatever the fraction. Where 8 e overflows, a fraction other
+  // than zero gives a NaN rather than an infinity. Both reject the
+  // record, since r / inf is 0 or NaN and a zero r skips the chain.
   always_comb begin
     if (arc_e[30:23] == 8'd0) begin
-      e8 = {arc_e[31], 31'd0};
-    end else if (e_nan) begin
-      e8 = FP_QNAN;
+      e8_exponent = 8'd0;
     end else if (arc_e[30:23] >= 8'd252) begin
-      e8 = {arc_e[31], FP_POS_INF[30:0]};
+      e8_exponent = 8'hFF;
     end else begin
-      e8 = {arc_e[31], arc_e[30:23] + 8'd3, arc_e[22:0]};
+      e8_exponent = arc_e[30:23] + 8'd3;
     end
   end
+
+  assign e8 = {arc_e[31], e8_exponent, arc_e[22:0]};
 
   logic [31:0] cx_q;
   logic [31:0] cy_q;
   logic [31:0] r_q;
-  logic [31:0] e8_q;
-  logic [24:0] magnitude_q;
   logic        negative_q;
   logic [23:0] start_q;
   logic [23:0] end_q;
@@ -118,8 +123,6 @@ module arc_setup
       cx_q        <= arc_cx;
       cy_q        <= arc_cy;
       r_q         <= arc_r;
-      e8_q        <= e8;
-      magnitude_q <= magnitude;
       negative_q  <= arc_s[31];
       // Start and end angles plus an eighth of a turn
       start_q     <= arc_a0[23:0] + 24'h20_0000;
@@ -137,7 +140,7 @@ module arc_setup
     if (rst) begin
       count_q <= '0;
     end else if (accept) begin
-      count_q <= '0;
+      count_q <= 6'd1;
     end else if (count_q != '1) begin
       count_q <= count_q + 6'd1;
     end
@@ -146,80 +149,148 @@ module arc_setup
   assign count_done = (count_q == 6'(CHORDS_AT));
 
   // ====================================================================
-  // Float operators
+  // Quotient and seed
   // ====================================================================
 
   logic [31:0] quotient;
-  logic [31:0] inverse_root;
-  logic [31:0] sweep_float;
-  logic [31:0] product;
 
   // q = r / (8 e)
-  fp_div u_div (
+  fp_div_serial u_div (
     .clk    (clk),
-    .a      (r_q),
-    .b      (e8_q),
+    .rst    (rst),
+    .start  (accept),
+    .a      (arc_r),
+    .b      (e8),
     .result (quotient)
   );
 
-  fp_rsqrt u_rsqrt (
-    .clk    (clk),
-    .x      (quotient),
-    .result (inverse_root)
+  // Every quotient that is not positive and normal ends in a NaN chord
+  // count (w is 0 * inf, inf * 0 or NaN), so the chain below only serves
+  // positive normal quotients and the record is rejected otherwise.
+  logic [7:0] quotient_exponent;
+  logic       quotient_invalid;
+
+  assign quotient_exponent = quotient[30:23];
+  assign quotient_invalid  = quotient[31] || (quotient_exponent == 8'd0) || (quotient_exponent == 8'hFF);
+
+  // With E the unbiased exponent, odd is E mod 2 and half is (E - odd) / 2
+  logic              odd;
+  logic signed [8:0] half;
+  logic [7:0]        y0_exponent;
+  logic [31:0]       y0;
+
+  // The seed always has its top bit set
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0]       seed;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign odd  = !quotient_exponent[0];
+  assign half = $signed({2'b00, quotient_exponent[7:1]}) - 9'sd63 - $signed({8'd0, odd});
+
+  fp_rsqrt_seed u_seed (
+    .index ({odd, quotient[22:16]}),
+    .seed  (seed)
   );
 
-  fp_from_int u_from_int (
-    .clk    (clk),
-    .value  ({8'd0, magnitude_q}),
-    .result (sweep_float)
-  );
+  // y0 = seed 2^(-12 - half)
+  assign y0_exponent = 8'(9'sd126 - half);
+  assign y0          = {1'b0, y0_exponent, seed[10:0], 12'd0};
 
-  // Shared multiplier with registered operands
-  logic [31:0] mul_a_q;
-  logic [31:0] mul_b_q;
-  logic [31:0] sweep_radians_q;
-  logic [31:0] rs_q;
+  // h = q / 2, which flushes at the lowest exponent. The flush only
+  // clears the exponent field, which the multiplier reads as zero.
+  logic [7:0]  half_exponent;
+  logic [31:0] quotient_half;
+
+  assign half_exponent = (quotient_exponent == 8'd1) ? 8'd0 : quotient_exponent - 8'd1;
+  assign quotient_half = {quotient[31], half_exponent, quotient[22:0]};
+
+  // ====================================================================
+  // Sweep normalization
+  // ====================================================================
+
+  // |s| is exact in binary32, so shifting it up to bit 23 converts it.
+  // 2^24 starts there with one more in the exponent. A sweep of 1 takes
+  // 23 shifts from cycle 1, ready in cycle 24, where operand A loads it.
+  logic [23:0] sweep_q;
+  logic [7:0]  sweep_exponent_q;
+  logic [31:0] sweep_float;
 
   always_ff @(posedge clk) begin
+    if (accept) begin
+      sweep_q          <= {magnitude[24] | magnitude[23], magnitude[22:0]};
+      sweep_exponent_q <= 8'd150 + 8'(magnitude[24]);
+    end else if (!sweep_q[23]) begin
+      sweep_q          <= {sweep_q[22:0], 1'b0};
+      sweep_exponent_q <= sweep_exponent_q - 8'd1;
+    end
+  end
+
+  assign sweep_float = {1'b0, sweep_exponent_q, sweep_q[22:0]};
+
+  // ====================================================================
+  // Shared multiplier
+  // ====================================================================
+
+  logic [31:0] operand_a_q;
+  logic [31:0] operand_b_q;
+  logic        product_to_b_q;
+  logic [31:0] operand_b;
+  logic [31:0] product;
+  logic [31:0] factor;
+
+  newton_factor u_factor (
+    .correction (product),
+    .factor     (factor)
+  );
+
+  // B keeps y0 from the square to the root product
+  always_ff @(posedge clk) begin
     case (count_q)
-      6'(SCALE_LOAD): begin
-        mul_a_q <= r_q;
-        mul_b_q <= RADIUS_SCALE;
+      6'(SQUARE_ISSUE - 1): begin
+        operand_a_q <= y0;
+        operand_b_q <= y0;
       end
-      6'(SWEEP_LOAD): begin
-        mul_a_q <= sweep_float;
-        mul_b_q <= SWEEP_RADIANS;
+      6'(CORRECTION_ISSUE - 1): begin
+        operand_a_q <= quotient_half;
       end
-      6'(INVERSE_LOAD): begin
-        mul_a_q <= quotient;
-        mul_b_q <= inverse_root;
+      6'(ROOT_ISSUE - 1): begin
+        operand_a_q <= factor;
       end
-      6'(CHORDS_LOAD): begin
-        mul_a_q <= sweep_radians_q;
-        mul_b_q <= product;
+      6'(SWEEP_ISSUE - 1): begin
+        operand_a_q <= sweep_float;
+        operand_b_q <= SWEEP_RADIANS;
+      end
+      6'(INVERSE_ISSUE - 1): begin
+        operand_a_q <= quotient;
+      end
+      6'(CHORDS_ISSUE - 1): begin
+        operand_a_q <= product;
       end
       default: begin
-        mul_a_q <= mul_a_q;
-        mul_b_q <= mul_b_q;
+        operand_a_q <= operand_a_q;
+        operand_b_q <= operand_b_q;
       end
     endcase
   end
 
-  fp_mul u_mul (
-    .clk    (clk),
-    .a      (mul_a_q),
-    .b      (mul_b_q),
-    .result (product)
-  );
-
   always_ff @(posedge clk) begin
-    if (count_q == 6'(SCALE_AT)) begin
-      rs_q <= product;
-    end
-    if (count_q == 6'(SWEEP_AT)) begin
-      sweep_radians_q <= product;
+    if (rst) begin
+      product_to_b_q <= 1'b0;
+    end else begin
+      product_to_b_q <= (count_q == 6'(CORRECTION_ISSUE - 1))
+                     || (count_q == 6'(INVERSE_ISSUE - 1))
+                     || (count_q == 6'(CHORDS_ISSUE - 1));
     end
   end
+
+  assign operand_b = product_to_b_q ? product : operand_b_q;
+
+  fp_mul u_mul (
+    .clk    (clk),
+    .a      (operand_a_q),
+    .b      (operand_b),
+    .result (product)
+  );
 
   // ====================================================================
   // Chord count
@@ -232,7 +303,8 @@ module arc_setup
   logic [38:0] chords_shifted;
   logic [15:0] chords;
 
-  assign chords_reject  = ((product[30:23] == 8'hFF) && (product[22:0] != 23'd0))
+  assign chords_reject  = quotient_invalid
+                       || ((product[30:23] == 8'hFF) && (product[22:0] != 23'd0))
                        || (!product[31] && (product[30:0] > COUNT_LIMIT));
   assign chords_small   = product[31] || (product[30:23] < 8'd127);
   assign chords_shift   = 4'(product[30:23] - 8'd127);
@@ -376,6 +448,19 @@ module arc_setup
   // Outputs
   // ====================================================================
 
+  // rs = r 2^-24 on the exponent, exactly as the product rounds
+  logic [31:0] rs;
+
+  always_comb begin
+    if (r_q[30:23] == 8'hFF) begin
+      rs = (r_q[22:0] != 23'd0) ? FP_QNAN : r_q;
+    end else if (r_q[30:23] <= 8'd24) begin
+      rs = {r_q[31], 31'd0};
+    end else begin
+      rs = {r_q[31], r_q[30:23] - 8'd24, r_q[22:0]};
+    end
+  end
+
   assign setup_reject = reject_q;
   assign setup_count  = count_n_q;
   assign setup_points = points_q;
@@ -383,7 +468,7 @@ module arc_setup
   assign setup_backward = negative_q;
   assign setup_start  = start_q;
   assign setup_end    = end_q;
-  assign setup_rs     = rs_q;
+  assign setup_rs     = rs;
   assign setup_cx     = cx_q;
   assign setup_cy     = cy_q;
 
