@@ -14,13 +14,15 @@ package expander_pkg;
 
   // Vertex latency: two cycles from the point-ring read to vx_valid, the
   // segment and join stage sums (as in segment_unit and join_unit), and
-  // vo_valid to the side-ring write. Every bench run compares the measured
-  // latency with this constant.
+  // vo_valid to the side-ring write. The join sum holds one stage for the
+  // y component, which runs one cycle behind x through the shared
+  // operators. Every bench run compares the measured latency with this
+  // constant.
   localparam int PACKER_WRITE_LATENCY = 2;
   localparam int VERTEX_LATENCY       = 2
                                         + (1 + FP_FROM_INT_LATENCY + FP_MUL_LATENCY + FP_ADD_LATENCY
                                            + FP_RSQRT_LATENCY + FP_MUL_LATENCY)
-                                        + (2 + FP_MUL_LATENCY + 2 * FP_ADD_LATENCY + FP_DIV_LATENCY
+                                        + (3 + FP_MUL_LATENCY + 2 * FP_ADD_LATENCY + FP_DIV_LATENCY
                                            + FP_MUL_LATENCY + FP_TO_GRID_LATENCY)
                                         + PACKER_WRITE_LATENCY;
 

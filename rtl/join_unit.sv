@@ -16,7 +16,8 @@ module join_unit
   input  logic [31:0] prm_l2,
   input  logic        prm_mode,
 
-  // Current segment from the segment unit
+  // Current segment from the segment unit. sg_vx, sg_vy and sg_py are
+  // valid one cycle after sg_valid, the other fields with it.
   input  logic        sg_valid,
   input  logic [1:0]  sg_kind,
   input  logic [1:0]  sg_tag,
@@ -54,18 +55,24 @@ module join_unit
   // Stage positions, in cycles after the keep-out register
   // ====================================================================
 
+  // Segments arrive at most every second cycle. Each shared operator
+  // takes two operations of a vertex in consecutive cycles: the dot then
+  // the cross product, the limit then the inner length, and the x then
+  // the y component from the normal sum to the grid rounding. The y
+  // component runs one cycle behind x from there on, and the vertex
+  // output waits one stage for it.
   localparam int PRODUCT_DONE     = FP_MUL_LATENCY;
   localparam int DOT_DONE         = PRODUCT_DONE + FP_ADD_LATENCY;
   localparam int DEN_DONE         = DOT_DONE + FP_ADD_LATENCY;
-  localparam int LIMIT_DONE       = DEN_DONE + FP_MUL_LATENCY;
   localparam int QUOTIENT_DONE    = DEN_DONE + FP_DIV_LATENCY;
+  localparam int LIMIT_START      = QUOTIENT_DONE - 1;
+  localparam int LIMIT_DONE       = LIMIT_START + FP_MUL_LATENCY;
   localparam int MITER_DONE       = QUOTIENT_DONE + FP_MUL_LATENCY;
   localparam int NORMAL_SUM_START = QUOTIENT_DONE - FP_ADD_LATENCY;
   localparam int SIDE_ADD_DONE    = MITER_DONE - 1;
-  localparam int SIDE_ADD_START   = SIDE_ADD_DONE - FP_ADD_LATENCY;
-  localparam int SIDE_OPERAND     = SIDE_ADD_START - 1;
+  localparam int SIDE_OPERAND     = SIDE_ADD_DONE - FP_ADD_LATENCY - 1;
   localparam int GRID_DONE        = MITER_DONE + FP_TO_GRID_LATENCY;
-  localparam int OUTPUT_DONE      = GRID_DONE + 1;
+  localparam int OUTPUT_DONE      = GRID_DONE + 2;
 
   // Latencies, sg_valid to vo_valid and vx_valid to vo_valid. The
   // segment part repeats the stage sum of segment_unit. The total is
@@ -76,6 +83,11 @@ module join_unit
   /* verilator lint_off UNUSEDPARAM */
   localparam int VERTEX_DATAPATH_LATENCY = SEGMENT_LATENCY + JOIN_LATENCY;
   /* verilator lint_on UNUSEDPARAM */
+
+  // Tangent line, read from the normal sum operands to the side
+  // operands. Tap j is delayed TANGENT_DEPTH - j cycles.
+  localparam int TANGENT_DEPTH = SIDE_OPERAND + 1;
+  localparam int TANGENT_TAPS  = TANGENT_DEPTH - NORMAL_SUM_START + 3;
 
   // ====================================================================
   // Binary32 helpers (subnormals read as zero, NaN compares false)
@@ -119,11 +131,8 @@ module join_unit
   logic [1:0]  cur_kind;
   logic        cur_cap;
   logic [1:0]  cur_tag;
-  logic [7:0]  cur_stamp;
-  logic [31:0] cur_px;
-  logic [31:0] cur_py;
-  logic [31:0] cur_tx;
-  logic [31:0] cur_ty;
+  logic [31:0] product_x_b;
+  logic [31:0] product_y_b;
   logic [31:0] cur_vx;
   logic [31:0] cur_vy;
   logic [31:0] cur_sq;
@@ -142,109 +151,126 @@ module join_unit
     end
   end
 
+  // The tangent registers are the product operands: t2x and t2y for the
+  // dot product, then t2y and -t2x for the cross product
   always_ff @(posedge clk) begin
-    cur_stamp <= sg_stamp;
-    cur_px    <= sg_px;
-    cur_py    <= sg_py;
-    cur_tx    <= sg_tx;
-    cur_ty    <= sg_ty;
-    cur_vx    <= sg_vx;
-    cur_vy    <= sg_vy;
-    cur_sq    <= sg_sq;
+    product_x_b <= sg_valid ? sg_tx : product_y_b;
+    product_y_b <= sg_valid ? sg_ty : flip(product_x_b, 1'b1);
+    cur_vx      <= sg_vx;
+    cur_vy      <= sg_vy;
+    cur_sq      <= sg_sq;
   end
 
-  // Previous segment
-  logic [31:0] prev_tx;
-  logic [31:0] prev_ty;
-  logic [31:0] prev_sq;
+  // Vertex point and stamp: x with the lower stamp half, then y with the
+  // upper half one cycle later. The first stage of the line is the
+  // keep-out register.
+  logic [3:0]       stamp_high;
+  logic [1:0][35:0] point_tap;
 
   always_ff @(posedge clk) begin
-    if (cur_valid) begin
-      prev_tx <= cur_tx;
-      prev_ty <= cur_ty;
-      prev_sq <= cur_sq;
-    end
+    stamp_high <= sg_stamp[7:4];
   end
+
+  delay_line #(
+    .WIDTH (36),
+    .DEPTH (MITER_DONE + 1),
+    .TAPS  (2)
+  ) u_point_line (
+    .clk      (clk),
+    .in_data  (sg_valid ? {sg_stamp[3:0], sg_px} : {stamp_high, sg_py}),
+    .out_data (point_tap)
+  );
 
   // ====================================================================
   // Control pipeline
   // ====================================================================
 
-  logic       operand_valid;
-  logic [1:0] operand_kind;
-  logic       operand_cap;
-  logic       select_valid;
-  logic [1:0] select_kind;
-  logic       select_cap;
-  logic       miter_valid;
-  logic [1:0] miter_kind;
-  logic       grid_valid;
+  logic [OUTPUT_DONE:1] valid_at;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_at <= '0;
+    end else begin
+      valid_at <= {valid_at[OUTPUT_DONE-1:1], cur_valid};
+    end
+  end
+
+  assign vo_valid = valid_at[OUTPUT_DONE];
+
+  // Kind, one tap per station
+  logic [1:0] kind_at1;
+  logic [1:0] side_kind;
+  logic [1:0] offset_kind;
   logic [1:0] grid_kind;
+  logic [1:0] select_kind;
+  logic [1:0] output_kind;
 
   control_delay #(
-    .WIDTH (4),
-    .DEPTH (SIDE_OPERAND)
-  ) u_operand_control (
+    .WIDTH (2),
+    .DEPTH (1)
+  ) u_kind_first (
     .clk      (clk),
     .rst      (rst),
-    .in_data  ({cur_valid, cur_kind, cur_cap}),
-    .out_data ({operand_valid, operand_kind, operand_cap})
+    .in_data  (cur_kind),
+    .out_data (kind_at1)
   );
 
   control_delay #(
-    .WIDTH (4),
+    .WIDTH (2),
+    .DEPTH (SIDE_OPERAND - 2)
+  ) u_kind_side (
+    .clk      (clk),
+    .rst      (rst),
+    .in_data  (kind_at1),
+    .out_data (side_kind)
+  );
+
+  control_delay #(
+    .WIDTH (2),
     .DEPTH (SIDE_ADD_DONE - SIDE_OPERAND)
-  ) u_select_control (
+  ) u_kind_offset (
     .clk      (clk),
     .rst      (rst),
-    .in_data  ({operand_valid, operand_kind, operand_cap}),
-    .out_data ({select_valid, select_kind, select_cap})
+    .in_data  (side_kind),
+    .out_data (offset_kind)
   );
 
   control_delay #(
-    .WIDTH (3),
-    .DEPTH (MITER_DONE - SIDE_ADD_DONE)
-  ) u_miter_control (
+    .WIDTH (2),
+    .DEPTH (LIMIT_DONE - SIDE_ADD_DONE + 1)
+  ) u_kind_grid (
     .clk      (clk),
     .rst      (rst),
-    .in_data  ({select_valid, select_kind}),
-    .out_data ({miter_valid, miter_kind})
+    .in_data  (offset_kind),
+    .out_data (grid_kind)
   );
 
   control_delay #(
-    .WIDTH (3),
-    .DEPTH (GRID_DONE - MITER_DONE)
-  ) u_grid_control (
+    .WIDTH (2),
+    .DEPTH (MITER_DONE + 1 - LIMIT_DONE)
+  ) u_kind_select (
     .clk      (clk),
     .rst      (rst),
-    .in_data  ({miter_valid, miter_kind}),
-    .out_data ({grid_valid, grid_kind})
+    .in_data  (grid_kind),
+    .out_data (select_kind)
   );
 
   control_delay #(
-    .WIDTH (3),
-    .DEPTH (OUTPUT_DONE - GRID_DONE)
-  ) u_output_control (
+    .WIDTH (2),
+    .DEPTH (OUTPUT_DONE - 1 - (MITER_DONE + 1))
+  ) u_kind_output (
     .clk      (clk),
     .rst      (rst),
-    .in_data  ({grid_valid, grid_kind}),
-    .out_data ({vo_valid, vo_kind})
-  );
-
-  delay_line #(
-    .WIDTH (8),
-    .DEPTH (OUTPUT_DONE)
-  ) u_stamp_delay (
-    .clk      (clk),
-    .in_data  (cur_stamp),
-    .out_data (vo_stamp)
+    .in_data  (select_kind),
+    .out_data (output_kind)
   );
 
   // Parameter tags, one tap per lookup
   logic [1:0] den_tag;
   logic [1:0] divide_tag;
-  logic [1:0] squared_tag;
+  logic [1:0] limit_tag;
   logic [1:0] inner_tag;
+  logic [1:0] squared_tag;
 
   control_delay #(
     .WIDTH (2),
@@ -258,32 +284,42 @@ module join_unit
 
   control_delay #(
     .WIDTH (2),
-    .DEPTH (DEN_DONE - 1)
+    .DEPTH (DEN_DONE - DOT_DONE)
   ) u_divide_tag (
     .clk      (clk),
     .rst      (rst),
-    .in_data  (cur_tag),
+    .in_data  (den_tag),
     .out_data (divide_tag)
   );
 
   control_delay #(
     .WIDTH (2),
-    .DEPTH (LIMIT_DONE - 1)
-  ) u_squared_tag (
+    .DEPTH (LIMIT_START - DEN_DONE)
+  ) u_limit_tag (
     .clk      (clk),
     .rst      (rst),
-    .in_data  (cur_tag),
-    .out_data (squared_tag)
+    .in_data  (divide_tag),
+    .out_data (limit_tag)
   );
 
   control_delay #(
     .WIDTH (2),
-    .DEPTH (QUOTIENT_DONE - 1)
+    .DEPTH (1)
   ) u_inner_tag (
     .clk      (clk),
     .rst      (rst),
-    .in_data  (cur_tag),
+    .in_data  (limit_tag),
     .out_data (inner_tag)
+  );
+
+  control_delay #(
+    .WIDTH (2),
+    .DEPTH (LIMIT_DONE - LIMIT_START - 1)
+  ) u_squared_tag (
+    .clk      (clk),
+    .rst      (rst),
+    .in_data  (inner_tag),
+    .out_data (squared_tag)
   );
 
   // ====================================================================
@@ -304,131 +340,96 @@ module join_unit
     end
   end
 
-  // Lookups, each registered one cycle ahead of its use
+  // Lookups, each registered one cycle ahead of its use. The limit
+  // factor register gives l2 to the limit product and then hw2x2 to the
+  // inner length product.
   logic [31:0] den_hw2;
   logic [31:0] divide_hw2;
-  logic [31:0] limit_l2;
+  logic [31:0] limit_factor;
   logic [31:0] squared_hw2x2;
   logic        squared_mode;
-  logic [31:0] inner_hw2x2;
 
   always_ff @(posedge clk) begin
     den_hw2       <= hw2_entry[den_tag];
     divide_hw2    <= hw2_entry[divide_tag];
-    limit_l2      <= l2_entry[divide_tag];
+    limit_factor  <= valid_at[LIMIT_START-1] ? l2_entry[limit_tag] : hw2x2_entry[inner_tag];
     squared_hw2x2 <= hw2x2_entry[squared_tag];
     squared_mode  <= mode_entry[squared_tag];
-    inner_hw2x2   <= hw2x2_entry[inner_tag];
   end
 
   // ====================================================================
   // Dot and cross products of the tangents
   // ====================================================================
 
-  logic [31:0] dot_x_product;
-  logic [31:0] dot_y_product;
-  logic [31:0] cross_a_product;
-  logic [31:0] cross_b_product;
-  logic [31:0] dot;
-  logic [31:0] cross_value;
-
-  fp_mul u_dot_x (
-    .clk    (clk),
-    .a      (prev_tx),
-    .b      (cur_tx),
-    .result (dot_x_product)
-  );
-
-  fp_mul u_dot_y (
-    .clk    (clk),
-    .a      (prev_ty),
-    .b      (cur_ty),
-    .result (dot_y_product)
-  );
-
-  fp_mul u_cross_a (
-    .clk    (clk),
-    .a      (prev_tx),
-    .b      (cur_ty),
-    .result (cross_a_product)
-  );
-
-  fp_mul u_cross_b (
-    .clk    (clk),
-    .a      (prev_ty),
-    .b      (cur_tx),
-    .result (cross_b_product)
-  );
-
-  fp_add u_dot (
-    .clk    (clk),
-    .a      (dot_x_product),
-    .b      (dot_y_product),
-    .result (dot)
-  );
-
-  fp_add u_cross (
-    .clk    (clk),
-    .a      (cross_a_product),
-    .b      (flip(cross_b_product, 1'b1)),
-    .result (cross_value)
-  );
-
-  // Turn direction and bevel. turn_left marks a right turn (cross < 0),
-  // whose outer side is the left side, so sigma = +1.
-  logic turn_left_early;
-  logic bevel_early;
+  // The previous tangent is replaced after the cross products
+  logic [31:0] prev_tx;
+  logic [31:0] prev_ty;
+  logic [31:0] prev_sq;
 
   always_ff @(posedge clk) begin
-    turn_left_early <= cross_value[31] && !is_zero(cross_value[30:23]) && !is_nan(cross_value[30:0]);
-    bevel_early     <= !dot[31] && !is_zero(dot[30:23]) && !is_nan(dot[30:0]);
+    if (valid_at[1]) begin
+      prev_tx <= flip(product_y_b, 1'b1);
+      prev_ty <= product_x_b;
+    end
+    if (cur_valid) begin
+      prev_sq <= cur_sq;
+    end
   end
 
-  logic turn_left_operand;
-  logic bevel_operand;
-  logic turn_left_select;
-  logic bevel_select;
-  logic turn_left_miter;
+  // t1x t2x and t1y t2y, then t1x t2y and t1y (-t2x)
+  logic [31:0] product_x;
+  logic [31:0] product_y;
+  logic [31:0] dot_or_cross;
 
-  delay_line #(
-    .WIDTH (2),
-    .DEPTH (SIDE_OPERAND - DOT_DONE - 1)
-  ) u_turn_operand (
-    .clk      (clk),
-    .in_data  ({turn_left_early, bevel_early}),
-    .out_data ({turn_left_operand, bevel_operand})
+  fp_mul u_product_x (
+    .clk    (clk),
+    .a      (prev_tx),
+    .b      (product_x_b),
+    .result (product_x)
   );
 
-  delay_line #(
-    .WIDTH (2),
-    .DEPTH (SIDE_ADD_DONE - SIDE_OPERAND)
-  ) u_turn_select (
-    .clk      (clk),
-    .in_data  ({turn_left_operand, bevel_operand}),
-    .out_data ({turn_left_select, bevel_select})
+  fp_mul u_product_y (
+    .clk    (clk),
+    .a      (prev_ty),
+    .b      (product_y_b),
+    .result (product_y)
   );
 
-  delay_line #(
-    .WIDTH (1),
-    .DEPTH (MITER_DONE - SIDE_ADD_DONE)
-  ) u_turn_miter (
-    .clk      (clk),
-    .in_data  (turn_left_select),
-    .out_data (turn_left_miter)
+  fp_add u_dot_cross (
+    .clk    (clk),
+    .a      (product_x),
+    .b      (product_y),
+    .result (dot_or_cross)
   );
+
+  // Bevel from the dot product, turn direction from the cross product.
+  // turn_left marks a right turn (cross < 0), whose outer side is the
+  // left side, so sigma = +1.
+  logic bevel_at [DOT_DONE+1:SIDE_ADD_DONE-1];
+  logic turn_at  [DOT_DONE+2:LIMIT_DONE];
+
+  always_ff @(posedge clk) begin
+    bevel_at[DOT_DONE+1] <= !dot_or_cross[31] && !is_zero(dot_or_cross[30:23]) && !is_nan(dot_or_cross[30:0]);
+    for (int i = DOT_DONE + 2; i < SIDE_ADD_DONE; i++) begin
+      bevel_at[i] <= bevel_at[i-1];
+    end
+    turn_at[DOT_DONE+2] <= dot_or_cross[31] && !is_zero(dot_or_cross[30:23]) && !is_nan(dot_or_cross[30:0]);
+    for (int i = DOT_DONE + 3; i <= LIMIT_DONE; i++) begin
+      turn_at[i] <= turn_at[i-1];
+    end
+  end
 
   // ====================================================================
-  // Denominator, miter limit and quotient
+  // Denominator, quotient, limit and inner length
   // ====================================================================
 
   logic [31:0] den;
-  logic [31:0] limit;
   logic [31:0] quotient;
 
   fp_add u_den (
     .clk    (clk),
     .a      (den_hw2),
-    .b      (dot),
+    .b      (dot_or_cross),
     .result (den)
   );
 
@@ -439,193 +440,193 @@ module join_unit
     .result (quotient)
   );
 
-  fp_mul u_limit (
+  logic den_not_positive_at [DEN_DONE+1:MITER_DONE];
+
+  always_ff @(posedge clk) begin
+    den_not_positive_at[DEN_DONE+1] <= (den[31] || is_zero(den[30:23])) && !is_nan(den[30:0]);
+    for (int i = DEN_DONE + 2; i <= MITER_DONE; i++) begin
+      den_not_positive_at[i] <= den_not_positive_at[i-1];
+    end
+  end
+
+  // den waits for the limit product as two halves, the upper one ahead
+  logic [15:0]      den_low;
+  logic [1:0][15:0] den_tap;
+  logic [31:0]      den_limit;
+
+  always_ff @(posedge clk) begin
+    den_low <= den[15:0];
+  end
+
+  delay_line #(
+    .WIDTH (16),
+    .DEPTH (LIMIT_START - DEN_DONE),
+    .TAPS  (2)
+  ) u_den_line (
+    .clk      (clk),
+    .in_data  (valid_at[DEN_DONE] ? den[31:16] : den_low),
+    .out_data (den_tap)
+  );
+
+  assign den_limit = {den_tap[0], den_tap[1]};
+
+  // l2 den, then hw2x2 q
+  logic [31:0] limit_b;
+  logic [31:0] limit_or_inner;
+
+  // The quotient selects are driven by stages of light load. No vertex
+  // sits at the stage after a valid one.
+  assign limit_b = valid_at[LIMIT_START+1] ? quotient : den_limit;
+
+  fp_mul u_limit_inner (
     .clk    (clk),
-    .a      (limit_l2),
-    .b      (den),
-    .result (limit)
+    .a      (limit_factor),
+    .b      (limit_b),
+    .result (limit_or_inner)
   );
 
-  logic den_not_positive;
-  logic den_not_positive_limit;
-  logic den_not_positive_miter;
+  // Squared join and turn, held over the x and y rounding cycles
+  logic squared;
+  logic grid_squared;
+  logic grid_turn_left;
+  logic grid_plain;
+
+  assign squared = squared_mode || den_not_positive_at[LIMIT_DONE] || greater(squared_hw2x2, limit_or_inner);
 
   always_ff @(posedge clk) begin
-    den_not_positive <= (den[31] || is_zero(den[30:23])) && !is_nan(den[30:0]);
+    if (valid_at[LIMIT_DONE]) begin
+      grid_squared   <= squared;
+      grid_turn_left <= turn_at[LIMIT_DONE];
+      grid_plain     <= squared || (grid_kind != KIND_INTERIOR);
+    end
   end
 
-  delay_line #(
-    .WIDTH (1),
-    .DEPTH (LIMIT_DONE - DEN_DONE - 1)
-  ) u_den_limit (
-    .clk      (clk),
-    .in_data  (den_not_positive),
-    .out_data (den_not_positive_limit)
-  );
-
-  delay_line #(
-    .WIDTH (1),
-    .DEPTH (MITER_DONE - LIMIT_DONE)
-  ) u_den_miter (
-    .clk      (clk),
-    .in_data  (den_not_positive_limit),
-    .out_data (den_not_positive_miter)
-  );
-
-  // Squared join
-  logic squared_early;
-  logic squared_miter;
-
-  always_ff @(posedge clk) begin
-    squared_early <= squared_mode || den_not_positive_limit || greater(squared_hw2x2, limit);
-  end
-
-  delay_line #(
-    .WIDTH (1),
-    .DEPTH (MITER_DONE - LIMIT_DONE - 1)
-  ) u_squared_miter (
-    .clk      (clk),
-    .in_data  (squared_early),
-    .out_data (squared_miter)
-  );
-
   // ====================================================================
-  // Segment data in flight
+  // Shorter squared length
   // ====================================================================
 
-  logic [31:0] sum_t1x;
-  logic [31:0] sum_t1y;
-  logic [31:0] sum_t2x;
-  logic [31:0] sum_t2y;
-  logic [31:0] operand_t1x;
-  logic [31:0] operand_t1y;
-  logic [31:0] operand_t2x;
-  logic [31:0] operand_t2y;
-  logic [31:0] operand_vx;
-  logic [31:0] operand_vy;
-  logic [31:0] select_t1x;
-  logic [31:0] select_t1y;
-  logic [31:0] select_t2x;
-  logic [31:0] select_t2y;
+  // Both lengths are finite and non-negative, so their magnitudes order
+  // them, and one compare against the minimum equals the two compares.
+  // The minimum waits for the inner length as two halves.
+  logic [31:0]      compare_prev_sq;
+  logic [31:0]      compare_cur_sq;
+  logic             prev_longer;
+  logic [31:0]      shorter_sq;
+  logic [15:0]      shorter_low;
+  logic [1:0][15:0] shorter_tap;
+  logic [31:0]      shorter_inner;
 
-  delay_line #(
-    .WIDTH (128),
-    .DEPTH (NORMAL_SUM_START)
-  ) u_tangent_sum (
-    .clk      (clk),
-    .in_data  ({prev_tx, prev_ty, cur_tx, cur_ty}),
-    .out_data ({sum_t1x, sum_t1y, sum_t2x, sum_t2y})
-  );
-
-  delay_line #(
-    .WIDTH (128),
-    .DEPTH (SIDE_OPERAND - NORMAL_SUM_START)
-  ) u_tangent_operand (
-    .clk      (clk),
-    .in_data  ({sum_t1x, sum_t1y, sum_t2x, sum_t2y}),
-    .out_data ({operand_t1x, operand_t1y, operand_t2x, operand_t2y})
-  );
-
-  delay_line #(
-    .WIDTH (128),
-    .DEPTH (SIDE_ADD_DONE - SIDE_OPERAND)
-  ) u_tangent_select (
-    .clk      (clk),
-    .in_data  ({operand_t1x, operand_t1y, operand_t2x, operand_t2y}),
-    .out_data ({select_t1x, select_t1y, select_t2x, select_t2y})
-  );
-
-  delay_line #(
-    .WIDTH (64),
-    .DEPTH (SIDE_OPERAND)
-  ) u_extension_operand (
-    .clk      (clk),
-    .in_data  ({cur_vx, cur_vy}),
-    .out_data ({operand_vx, operand_vy})
-  );
-
-  // Vertex point
-  logic [31:0] grid_px;
-  logic [31:0] grid_py;
-
-  delay_line #(
-    .WIDTH (64),
-    .DEPTH (MITER_DONE)
-  ) u_vertex_delay (
-    .clk      (clk),
-    .in_data  ({cur_px, cur_py}),
-    .out_data ({grid_px, grid_py})
-  );
-
-  // Shorter squared length. Both lengths are finite and non-negative, so
-  // their magnitudes order them, and one compare against the minimum
-  // equals the two compares. Compare and select take one stage each.
-  logic [31:0] compare_prev_sq;
-  logic [31:0] compare_cur_sq;
-  logic        prev_longer;
-  logic [31:0] shorter_sq;
-  logic [31:0] shorter_sq_miter;
+  assign shorter_sq = prev_longer ? compare_cur_sq : compare_prev_sq;
 
   always_ff @(posedge clk) begin
     compare_prev_sq <= prev_sq;
     compare_cur_sq  <= cur_sq;
     prev_longer     <= (prev_sq[30:0] > cur_sq[30:0]);
-    shorter_sq      <= prev_longer ? compare_cur_sq : compare_prev_sq;
+    shorter_low     <= shorter_sq[15:0];
   end
 
   delay_line #(
-    .WIDTH (32),
-    .DEPTH (MITER_DONE - 2)
-  ) u_shorter_delay (
+    .WIDTH (16),
+    .DEPTH (MITER_DONE - 1),
+    .TAPS  (2)
+  ) u_shorter_line (
     .clk      (clk),
-    .in_data  (shorter_sq),
-    .out_data (shorter_sq_miter)
+    .in_data  (valid_at[1] ? shorter_sq[31:16] : shorter_low),
+    .out_data (shorter_tap)
+  );
+
+  assign shorter_inner = {shorter_tap[0], shorter_tap[1]};
+
+  logic inner_long;
+
+  always_ff @(posedge clk) begin
+    if (valid_at[MITER_DONE]) begin
+      inner_long <= den_not_positive_at[MITER_DONE] || greater(limit_or_inner, shorter_inner);
+    end
+  end
+
+  // ====================================================================
+  // Tangent line
+  // ====================================================================
+
+  // Two vectors per vertex: t1 then t2 at an interior vertex, t then v at
+  // a cap, which needs no previous tangent.
+  logic                          cap_at1;
+  logic [63:0]                   tangent_in;
+  logic [TANGENT_TAPS-1:0][63:0] tangent_tap;
+
+  always_ff @(posedge clk) begin
+    cap_at1 <= cur_cap;
+  end
+
+  always_comb begin
+    if (cur_valid) begin
+      tangent_in = cur_cap ? {product_x_b, product_y_b} : {prev_tx, prev_ty};
+    end else begin
+      tangent_in = cap_at1 ? {cur_vx, cur_vy} : {flip(product_y_b, 1'b1), product_x_b};
+    end
+  end
+
+  delay_line #(
+    .WIDTH (64),
+    .DEPTH (TANGENT_DEPTH),
+    .TAPS  (TANGENT_TAPS)
+  ) u_tangent_line (
+    .clk      (clk),
+    .in_data  (tangent_in),
+    .out_data (tangent_tap)
   );
 
   // ====================================================================
-  // Miter offset and inner length
+  // Normal sum and miter offset
   // ====================================================================
 
-  logic [31:0] normal_sum_x;
-  logic [31:0] normal_sum_y;
-  logic [31:0] miter_x;
-  logic [31:0] miter_y;
-  logic [31:0] inner_length;
+  // x: -t1y + -t2y, then y: t1x + t2x
+  logic        normal_first;
+  logic [63:0] normal_u;
+  logic [63:0] normal_w;
+  logic [31:0] normal_a;
+  logic [31:0] normal_b;
 
-  // n1 + n2 with n = (-ty, tx)
-  fp_add u_normal_sum_x (
+  assign normal_first = valid_at[NORMAL_SUM_START-1];
+  assign normal_u     = normal_first ? tangent_tap[TANGENT_DEPTH-NORMAL_SUM_START+1]
+                                     : tangent_tap[TANGENT_DEPTH-NORMAL_SUM_START];
+  assign normal_w     = normal_first ? tangent_tap[TANGENT_DEPTH-NORMAL_SUM_START+2]
+                                     : tangent_tap[TANGENT_DEPTH-NORMAL_SUM_START+1];
+
+  always_ff @(posedge clk) begin
+    if (normal_first) begin
+      normal_a <= flip(normal_u[31:0], 1'b1);
+      normal_b <= flip(normal_w[31:0], 1'b1);
+    end else begin
+      normal_a <= normal_u[63:32];
+      normal_b <= normal_w[63:32];
+    end
+  end
+
+  logic [31:0] normal_sum;
+  logic [31:0] quotient_held;
+  logic [31:0] miter_b;
+  logic [31:0] miter;
+
+  fp_add u_normal_sum (
     .clk    (clk),
-    .a      (flip(sum_t1y, 1'b1)),
-    .b      (flip(sum_t2y, 1'b1)),
-    .result (normal_sum_x)
+    .a      (normal_a),
+    .b      (normal_b),
+    .result (normal_sum)
   );
 
-  fp_add u_normal_sum_y (
-    .clk    (clk),
-    .a      (sum_t1x),
-    .b      (sum_t2x),
-    .result (normal_sum_y)
-  );
+  always_ff @(posedge clk) begin
+    quotient_held <= quotient;
+  end
 
-  fp_mul u_miter_x (
-    .clk    (clk),
-    .a      (normal_sum_x),
-    .b      (quotient),
-    .result (miter_x)
-  );
+  assign miter_b = valid_at[QUOTIENT_DONE+1] ? quotient_held : quotient;
 
-  fp_mul u_miter_y (
+  fp_mul u_miter (
     .clk    (clk),
-    .a      (normal_sum_y),
-    .b      (quotient),
-    .result (miter_y)
-  );
-
-  fp_mul u_inner_length (
-    .clk    (clk),
-    .a      (inner_hw2x2),
-    .b      (quotient),
-    .result (inner_length)
+    .a      (normal_sum),
+    .b      (miter_b),
+    .result (miter)
   );
 
   // ====================================================================
@@ -633,164 +634,185 @@ module join_unit
   // ====================================================================
 
   // Adder A gives n + v for a cap and sigma*n1 + t1 for an interior
-  // vertex, adder B gives -n + v and sigma*n2 - t2.
-  logic        operand_sigma_minus;
-  logic [31:0] side_a_x_op0;
-  logic [31:0] side_a_x_op1;
-  logic [31:0] side_a_y_op0;
-  logic [31:0] side_a_y_op1;
-  logic [31:0] side_b_x_op0;
-  logic [31:0] side_b_x_op1;
-  logic [31:0] side_b_y_op0;
-  logic [31:0] side_b_y_op1;
-
-  assign operand_sigma_minus = !turn_left_operand;
+  // vertex, adder B gives -n + v and sigma*n2 - t2. Operand 0 of each
+  // interior sum is sigma*n1 or sigma*n2, which the offsets reuse.
+  logic       side_turn_left;
+  logic [1:0] side_station_kind;
 
   always_ff @(posedge clk) begin
-    if (operand_cap) begin
-      side_a_x_op0 <= flip(operand_t2y, 1'b1);
-      side_a_x_op1 <= operand_vx;
-      side_a_y_op0 <= operand_t2x;
-      side_a_y_op1 <= operand_vy;
-      side_b_x_op0 <= operand_t2y;
-      side_b_x_op1 <= operand_vx;
-      side_b_y_op0 <= flip(operand_t2x, 1'b1);
-      side_b_y_op1 <= operand_vy;
-    end else begin
-      side_a_x_op0 <= flip(operand_t1y, turn_left_operand);
-      side_a_x_op1 <= operand_t1x;
-      side_a_y_op0 <= flip(operand_t1x, operand_sigma_minus);
-      side_a_y_op1 <= operand_t1y;
-      side_b_x_op0 <= flip(operand_t2y, turn_left_operand);
-      side_b_x_op1 <= flip(operand_t2x, 1'b1);
-      side_b_y_op0 <= flip(operand_t2x, operand_sigma_minus);
-      side_b_y_op1 <= flip(operand_t2y, 1'b1);
+    if (valid_at[SIDE_OPERAND-1]) begin
+      side_turn_left    <= turn_at[SIDE_OPERAND-1];
+      side_station_kind <= side_kind;
     end
   end
 
-  logic [31:0] side_a_x;
-  logic [31:0] side_a_y;
-  logic [31:0] side_b_x;
-  logic [31:0] side_b_y;
+  logic        side_first;
+  logic        side_cap;
+  logic        side_sigma_minus;
+  logic [63:0] side_u;
+  logic [63:0] side_w;
+  logic [31:0] side_u_x;
+  logic [31:0] side_u_y;
+  logic [31:0] side_w_x;
+  logic [31:0] side_w_y;
 
-  fp_add u_side_a_x (
-    .clk    (clk),
-    .a      (side_a_x_op0),
-    .b      (side_a_x_op1),
-    .result (side_a_x)
-  );
+  assign side_first       = valid_at[SIDE_OPERAND];
+  assign side_cap         = (side_station_kind != KIND_INTERIOR);
+  assign side_sigma_minus = !side_turn_left && !side_cap;
+  assign side_u           = side_first ? tangent_tap[1] : tangent_tap[0];
+  assign side_w           = side_first ? tangent_tap[2] : tangent_tap[1];
+  assign side_u_x         = side_u[63:32];
+  assign side_u_y         = side_u[31:0];
+  assign side_w_x         = side_w[63:32];
+  assign side_w_y         = side_w[31:0];
 
-  fp_add u_side_a_y (
-    .clk    (clk),
-    .a      (side_a_y_op0),
-    .b      (side_a_y_op1),
-    .result (side_a_y)
-  );
-
-  fp_add u_side_b_x (
-    .clk    (clk),
-    .a      (side_b_x_op0),
-    .b      (side_b_x_op1),
-    .result (side_b_x)
-  );
-
-  fp_add u_side_b_y (
-    .clk    (clk),
-    .a      (side_b_y_op0),
-    .b      (side_b_y_op1),
-    .result (side_b_y)
-  );
-
-  // ====================================================================
-  // Side offsets without the miter
-  // ====================================================================
-
-  logic [31:0] outer1_x;
-  logic [31:0] outer1_y;
-  logic [31:0] outer2_x;
-  logic [31:0] outer2_y;
-  logic [31:0] inner1_x;
-  logic [31:0] inner1_y;
-  logic [31:0] inner2_x;
-  logic [31:0] inner2_y;
-  logic [31:0] outer_first_x;
-  logic [31:0] outer_first_y;
-  logic [31:0] outer_second_x;
-  logic [31:0] outer_second_y;
-
-  // sigma * n1, sigma * n2 and their negations
-  assign outer1_x = flip(select_t1y, turn_left_select);
-  assign outer1_y = flip(select_t1x, !turn_left_select);
-  assign outer2_x = flip(select_t2y, turn_left_select);
-  assign outer2_y = flip(select_t2x, !turn_left_select);
-  assign inner1_x = flip(outer1_x, 1'b1);
-  assign inner1_y = flip(outer1_y, 1'b1);
-  assign inner2_x = flip(outer2_x, 1'b1);
-  assign inner2_y = flip(outer2_y, 1'b1);
-
-  assign outer_first_x  = bevel_select ? outer1_x : side_a_x;
-  assign outer_first_y  = bevel_select ? outer1_y : side_a_y;
-  assign outer_second_x = bevel_select ? outer2_x : side_b_x;
-  assign outer_second_y = bevel_select ? outer2_y : side_b_y;
-
-  logic [31:0] left0_offset_x;
-  logic [31:0] left0_offset_y;
-  logic [31:0] left1_offset_x;
-  logic [31:0] left1_offset_y;
-  logic [31:0] right0_offset_x;
-  logic [31:0] right0_offset_y;
-  logic [31:0] right1_offset_x;
-  logic [31:0] right1_offset_y;
+  logic [31:0] side_a_op0;
+  logic [31:0] side_a_op1;
+  logic [31:0] side_b_op0;
+  logic [31:0] side_b_op1;
 
   always_ff @(posedge clk) begin
-    if (select_cap) begin
-      left0_offset_x  <= side_a_x;
-      left0_offset_y  <= side_a_y;
-      left1_offset_x  <= side_b_x;
-      left1_offset_y  <= side_b_y;
-      right0_offset_x <= side_b_x;
-      right0_offset_y <= side_b_y;
-    end else if (turn_left_select) begin
-      left0_offset_x  <= outer_first_x;
-      left0_offset_y  <= outer_first_y;
-      left1_offset_x  <= outer_second_x;
-      left1_offset_y  <= outer_second_y;
-      right0_offset_x <= inner1_x;
-      right0_offset_y <= inner1_y;
+    if (side_first) begin
+      side_a_op0 <= flip(side_u_y, !side_sigma_minus);
+      side_a_op1 <= side_cap ? side_w_x : side_u_x;
+      side_b_op0 <= side_cap ? side_u_y : flip(side_w_y, side_turn_left);
+      side_b_op1 <= side_cap ? side_w_x : flip(side_w_x, 1'b1);
     end else begin
-      left0_offset_x  <= inner1_x;
-      left0_offset_y  <= inner1_y;
-      left1_offset_x  <= inner2_x;
-      left1_offset_y  <= inner2_y;
-      right0_offset_x <= outer_first_x;
-      right0_offset_y <= outer_first_y;
+      side_a_op0 <= flip(side_u_x, side_sigma_minus);
+      side_a_op1 <= side_cap ? side_w_y : side_u_y;
+      side_b_op0 <= side_cap ? flip(side_u_x, 1'b1) : flip(side_w_x, !side_turn_left);
+      side_b_op1 <= side_cap ? side_w_y : flip(side_w_y, 1'b1);
     end
-    right1_offset_x <= turn_left_select ? inner2_x : outer_second_x;
-    right1_offset_y <= turn_left_select ? inner2_y : outer_second_y;
   end
+
+  logic [31:0] side_a;
+  logic [31:0] side_b;
+
+  fp_add u_side_a (
+    .clk    (clk),
+    .a      (side_a_op0),
+    .b      (side_a_op1),
+    .result (side_a)
+  );
+
+  fp_add u_side_b (
+    .clk    (clk),
+    .a      (side_b_op0),
+    .b      (side_b_op1),
+    .result (side_b)
+  );
+
+  // sigma*n1 and sigma*n2 beside the adders, then one stage on to the
+  // grid rounding
+  logic [1:0][63:0] normal_tap;
+
+  delay_line #(
+    .WIDTH (64),
+    .DEPTH (FP_ADD_LATENCY + 1),
+    .TAPS  (2)
+  ) u_normal_line (
+    .clk      (clk),
+    .in_data  ({side_a_op0, side_b_op0}),
+    .out_data (normal_tap)
+  );
+
+  // ====================================================================
+  // Side offsets
+  // ====================================================================
+
+  logic offset_side_sum;
+
+  always_ff @(posedge clk) begin
+    if (valid_at[SIDE_ADD_DONE-1]) begin
+      offset_side_sum <= (offset_kind != KIND_INTERIOR) || !bevel_at[SIDE_ADD_DONE-1];
+    end
+  end
+
+  logic [31:0] outer_first;
+  logic [31:0] outer_second;
+
+  always_ff @(posedge clk) begin
+    outer_first  <= offset_side_sum ? side_a : normal_tap[1][63:32];
+    outer_second <= offset_side_sum ? side_b : normal_tap[1][31:0];
+  end
+
+  // ====================================================================
+  // Grid rounding, x then y
+  // ====================================================================
+
+  // The outer first point is P + sigma*m unless the join is squared or
+  // the vertex is a cap. The inner first point is rounded both ways and
+  // chosen afterwards, because the inner length arrives with the miter.
+  logic [31:0] grid_point;
+  logic [31:0] outer_first_offset;
+  logic [31:0] inner_normal_offset;
+  logic [31:0] inner_miter_offset;
+  logic [31:0] inner_second_offset;
+
+  assign grid_point          = point_tap[0][31:0];
+  assign outer_first_offset  = grid_plain ? outer_first : flip(miter, !grid_turn_left);
+  assign inner_normal_offset = flip(normal_tap[0][63:32], 1'b1);
+  assign inner_miter_offset  = flip(miter, grid_turn_left);
+  assign inner_second_offset = flip(normal_tap[0][31:0], 1'b1);
+
+  logic [31:0] outer_first_point;
+  logic [31:0] outer_second_point;
+  logic [31:0] inner_normal_point;
+  logic [31:0] inner_miter_point;
+  logic [31:0] inner_second_point;
+  logic [4:0]  clamped;
+
+  fp_to_grid u_grid_outer_first (
+    .clk     (clk),
+    .point   (grid_point),
+    .offset  (outer_first_offset),
+    .result  (outer_first_point),
+    .clamped (clamped[0])
+  );
+
+  fp_to_grid u_grid_outer_second (
+    .clk     (clk),
+    .point   (grid_point),
+    .offset  (outer_second),
+    .result  (outer_second_point),
+    .clamped (clamped[1])
+  );
+
+  fp_to_grid u_grid_inner_normal (
+    .clk     (clk),
+    .point   (grid_point),
+    .offset  (inner_normal_offset),
+    .result  (inner_normal_point),
+    .clamped (clamped[2])
+  );
+
+  fp_to_grid u_grid_inner_miter (
+    .clk     (clk),
+    .point   (grid_point),
+    .offset  (inner_miter_offset),
+    .result  (inner_miter_point),
+    .clamped (clamped[3])
+  );
+
+  fp_to_grid u_grid_inner_second (
+    .clk     (clk),
+    .point   (grid_point),
+    .offset  (inner_second_offset),
+    .result  (inner_second_point),
+    .clamped (clamped[4])
+  );
 
   // ====================================================================
   // Point selection
   // ====================================================================
 
-  // The miter point is P + m on the left side and P - m on the right
-  // side, whichever side is outer.
-  logic       inner_long;
-  logic       left_two;
-  logic       right_two;
-  logic       early_left_miter;
-  logic       early_right_miter;
+  // A cap has its outer side on the left: the start vertex puts its
+  // second point on the right, the end vertex both on the left.
   logic [1:0] early_left_count;
   logic [1:0] early_right_count;
 
-  assign inner_long     = den_not_positive_miter || greater(inner_length, shorter_sq_miter);
-  assign left_two       = turn_left_miter ? squared_miter : inner_long;
-  assign right_two      = turn_left_miter ? inner_long : squared_miter;
-
   always_comb begin
-    early_left_miter  = 1'b0;
-    early_right_miter = 1'b0;
-    case (miter_kind)
+    case (select_kind)
       KIND_START: begin
         early_left_count  = 2'd1;
         early_right_count = 2'd1;
@@ -800,174 +822,126 @@ module join_unit
         early_right_count = 2'd0;
       end
       default: begin
-        early_left_count  = left_two ? 2'd2 : 2'd1;
-        early_right_count = right_two ? 2'd2 : 2'd1;
-        early_left_miter  = !left_two;
-        early_right_miter = !right_two;
+        early_left_count  = (grid_turn_left ? grid_squared : inner_long) ? 2'd2 : 2'd1;
+        early_right_count = (grid_turn_left ? inner_long : grid_squared) ? 2'd2 : 2'd1;
       end
     endcase
   end
 
-  logic       left_miter;
-  logic       right_miter;
+  logic       select_outer_left;
+  logic       select_start;
+  logic       select_inner_long;
   logic [1:0] left_count;
   logic [1:0] right_count;
 
-  delay_line #(
-    .WIDTH (6),
-    .DEPTH (GRID_DONE - MITER_DONE)
-  ) u_select_delay (
-    .clk      (clk),
-    .in_data  ({early_left_miter, early_right_miter, early_left_count, early_right_count}),
-    .out_data ({left_miter, right_miter, left_count, right_count})
-  );
+  always_ff @(posedge clk) begin
+    if (valid_at[MITER_DONE+1]) begin
+      select_outer_left <= grid_turn_left || (select_kind != KIND_INTERIOR);
+      select_start      <= (select_kind == KIND_START);
+      select_inner_long <= inner_long;
+      left_count        <= early_left_count;
+      right_count       <= early_right_count;
+    end
+  end
 
-  // ====================================================================
-  // Grid rounding
-  // ====================================================================
+  logic [31:0] inner_first_point;
+  logic        inner_first_clamped;
+  logic [31:0] left0;
+  logic [31:0] left1;
+  logic [31:0] right0;
+  logic [31:0] right1;
+  logic [3:0]  point_clamped;
+  logic [2:0]  clamped_count;
 
-  logic [31:0] left0_x;
-  logic [31:0] left0_y;
-  logic [31:0] left1_x;
-  logic [31:0] left1_y;
-  logic [31:0] right0_x;
-  logic [31:0] right0_y;
-  logic [31:0] right1_x;
-  logic [31:0] right1_y;
-  logic [31:0] miter_plus_x;
-  logic [31:0] miter_plus_y;
-  logic [31:0] miter_minus_x;
-  logic [31:0] miter_minus_y;
-  logic [11:0] clamped;
+  assign inner_first_point   = select_inner_long ? inner_normal_point : inner_miter_point;
+  assign inner_first_clamped = select_inner_long ? clamped[2] : clamped[3];
 
-  fp_to_grid u_grid_left0_x (
-    .clk     (clk),
-    .point   (grid_px),
-    .offset  (left0_offset_x),
-    .result  (left0_x),
-    .clamped (clamped[0])
-  );
+  always_comb begin
+    if (select_outer_left) begin
+      left0            = outer_first_point;
+      left1            = outer_second_point;
+      right1           = inner_second_point;
+      point_clamped[0] = clamped[0];
+      point_clamped[1] = clamped[1];
+      point_clamped[3] = clamped[4];
+    end else begin
+      left0            = inner_first_point;
+      left1            = inner_second_point;
+      right1           = outer_second_point;
+      point_clamped[0] = inner_first_clamped;
+      point_clamped[1] = clamped[4];
+      point_clamped[3] = clamped[1];
+    end
+    if (select_start) begin
+      right0           = outer_second_point;
+      point_clamped[2] = clamped[1];
+    end else if (select_outer_left) begin
+      right0           = inner_first_point;
+      point_clamped[2] = inner_first_clamped;
+    end else begin
+      right0           = outer_first_point;
+      point_clamped[2] = clamped[0];
+    end
+  end
 
-  fp_to_grid u_grid_left0_y (
-    .clk     (clk),
-    .point   (grid_py),
-    .offset  (left0_offset_y),
-    .result  (left0_y),
-    .clamped (clamped[1])
-  );
-
-  fp_to_grid u_grid_left1_x (
-    .clk     (clk),
-    .point   (grid_px),
-    .offset  (left1_offset_x),
-    .result  (left1_x),
-    .clamped (clamped[2])
-  );
-
-  fp_to_grid u_grid_left1_y (
-    .clk     (clk),
-    .point   (grid_py),
-    .offset  (left1_offset_y),
-    .result  (left1_y),
-    .clamped (clamped[3])
-  );
-
-  fp_to_grid u_grid_right0_x (
-    .clk     (clk),
-    .point   (grid_px),
-    .offset  (right0_offset_x),
-    .result  (right0_x),
-    .clamped (clamped[4])
-  );
-
-  fp_to_grid u_grid_right0_y (
-    .clk     (clk),
-    .point   (grid_py),
-    .offset  (right0_offset_y),
-    .result  (right0_y),
-    .clamped (clamped[5])
-  );
-
-  fp_to_grid u_grid_right1_x (
-    .clk     (clk),
-    .point   (grid_px),
-    .offset  (right1_offset_x),
-    .result  (right1_x),
-    .clamped (clamped[6])
-  );
-
-  fp_to_grid u_grid_right1_y (
-    .clk     (clk),
-    .point   (grid_py),
-    .offset  (right1_offset_y),
-    .result  (right1_y),
-    .clamped (clamped[7])
-  );
-
-  fp_to_grid u_grid_miter_plus_x (
-    .clk     (clk),
-    .point   (grid_px),
-    .offset  (miter_x),
-    .result  (miter_plus_x),
-    .clamped (clamped[8])
-  );
-
-  fp_to_grid u_grid_miter_plus_y (
-    .clk     (clk),
-    .point   (grid_py),
-    .offset  (miter_y),
-    .result  (miter_plus_y),
-    .clamped (clamped[9])
-  );
-
-  fp_to_grid u_grid_miter_minus_x (
-    .clk     (clk),
-    .point   (grid_px),
-    .offset  (flip(miter_x, 1'b1)),
-    .result  (miter_minus_x),
-    .clamped (clamped[10])
-  );
-
-  fp_to_grid u_grid_miter_minus_y (
-    .clk     (clk),
-    .point   (grid_py),
-    .offset  (flip(miter_y, 1'b1)),
-    .result  (miter_minus_y),
-    .clamped (clamped[11])
-  );
+  assign clamped_count = 3'(point_clamped[0])
+                       + 3'(point_clamped[1] && (left_count == 2'd2))
+                       + 3'(point_clamped[2] && (right_count != 2'd0))
+                       + 3'(point_clamped[3] && (right_count == 2'd2));
 
   // ====================================================================
   // Vertex output
   // ====================================================================
 
-  // The miter candidates are rounded beside the other points and chosen
-  // here, which saves a select stage in front of the grid rounding.
-  logic [1:0] left0_clamped;
-  logic [1:0] left1_clamped;
-  logic [1:0] right0_clamped;
-  logic [1:0] right1_clamped;
-
-  assign left0_clamped  = left_miter ? clamped[9:8] : clamped[1:0];
-  assign left1_clamped  = (left_count == 2'd2) ? clamped[3:2] : 2'b00;
-  assign right0_clamped = (right_count == 2'd0) ? 2'b00 : (right_miter ? clamped[11:10] : clamped[5:4]);
-  assign right1_clamped = (right_count == 2'd2) ? clamped[7:6] : 2'b00;
+  // x points wait one stage for y
+  logic [2:0] clamped_x;
 
   always_ff @(posedge clk) begin
+    clamped_x <= clamped_count;
+  end
+
+  delay_line #(
+    .WIDTH (128),
+    .DEPTH (2)
+  ) u_output_x (
+    .clk      (clk),
+    .in_data  ({left0, left1, right0, right1}),
+    .out_data ({vo_left0_x, vo_left1_x, vo_right0_x, vo_right1_x})
+  );
+
+  logic [7:0] grid_stamp;
+
+  assign grid_stamp = {point_tap[1][35:32], point_tap[0][35:32]};
+
+  delay_line #(
+    .WIDTH (8),
+    .DEPTH (OUTPUT_DONE - MITER_DONE)
+  ) u_stamp_delay (
+    .clk      (clk),
+    .in_data  (grid_stamp),
+    .out_data (vo_stamp)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vo_kind <= '0;
+    end else begin
+      vo_kind <= output_kind;
+    end
+  end
+
+  // The y point registers hold the complement, so that each port is
+  // driven by the inverted flop output without an inverter
+  logic [127:0] points_y_n;
+
+  always_ff @(posedge clk) begin
+    points_y_n     <= ~{left0, left1, right0, right1};
     vo_left_count  <= left_count;
     vo_right_count <= right_count;
-    vo_left0_x     <= left_miter ? miter_plus_x : left0_x;
-    vo_left0_y     <= left_miter ? miter_plus_y : left0_y;
-    vo_left1_x     <= left1_x;
-    vo_left1_y     <= left1_y;
-    vo_right0_x    <= right_miter ? miter_minus_x : right0_x;
-    vo_right0_y    <= right_miter ? miter_minus_y : right0_y;
-    vo_right1_x    <= right1_x;
-    vo_right1_y    <= right1_y;
-    vo_clamped     <= 4'(left0_clamped[0]) + 4'(left0_clamped[1])
-                    + 4'(left1_clamped[0]) + 4'(left1_clamped[1])
-                    + 4'(right0_clamped[0]) + 4'(right0_clamped[1])
-                    + 4'(right1_clamped[0]) + 4'(right1_clamped[1]);
+    vo_clamped     <= 4'(clamped_x) + 4'(clamped_count);
   end
+
+  assign {vo_left0_y, vo_left1_y, vo_right0_y, vo_right1_y} = ~points_y_n;
 
   // ====================================================================
   // Assertions

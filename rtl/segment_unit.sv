@@ -25,7 +25,8 @@ module segment_unit
   input  logic [31:0] prm_es,
   input  logic [31:0] prm_ee,
 
-  // Current segment to the join unit
+  // Current segment to the join unit. sg_vx, sg_vy and sg_py are valid
+  // one cycle after sg_valid, the other fields with it.
   output logic        sg_valid,
   output logic [1:0]  sg_kind,
   output logic [1:0]  sg_tag,
@@ -46,6 +47,11 @@ module segment_unit
   // Stage positions, in cycles after vx_valid
   // ====================================================================
 
+  // Slots come at most every second cycle, so every shared operator
+  // takes the first operation of a vertex in one cycle and the second in
+  // the next. The deltas are held for two cycles, so that the conversion,
+  // squares, sum and reciprocal square root each run a vertex twice and
+  // r stays on the rsqrt output for both final products.
   localparam int DELTA_DONE      = 1;
   localparam int CONVERT_DONE    = DELTA_DONE + FP_FROM_INT_LATENCY;
   localparam int SQUARE_DONE     = CONVERT_DONE + FP_MUL_LATENCY;
@@ -54,49 +60,92 @@ module segment_unit
   localparam int SCALE_START     = RSQRT_DONE - FP_MUL_LATENCY;
   localparam int SEGMENT_LATENCY = RSQRT_DONE + FP_MUL_LATENCY;
 
+  // Delta line, dx one cycle ahead of dy, read into the scale operand
+  // registers. Tap j is delayed DELTA_DEPTH - j cycles.
+  localparam int DELTA_DEPTH = SCALE_START - CONVERT_DONE;
+
   // ====================================================================
   // Control pipeline
   // ====================================================================
 
-  logic       lookup_valid;
+  logic [SEGMENT_LATENCY:1] valid_at;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_at <= '0;
+    end else begin
+      valid_at <= {valid_at[SEGMENT_LATENCY-1:1], vx_valid};
+    end
+  end
+
+  assign sg_valid = valid_at[SEGMENT_LATENCY];
+
   logic [1:0] lookup_kind;
   logic [1:0] lookup_tag;
+  logic [1:0] extension_kind;
+  logic [1:0] extension_tag;
 
   control_delay #(
-    .WIDTH (5),
+    .WIDTH (4),
     .DEPTH (SCALE_START - 1)
   ) u_lookup_control (
     .clk      (clk),
     .rst      (rst),
-    .in_data  ({vx_valid, vx_kind, vx_tag}),
-    .out_data ({lookup_valid, lookup_kind, lookup_tag})
+    .in_data  ({vx_kind, vx_tag}),
+    .out_data ({lookup_kind, lookup_tag})
   );
 
   control_delay #(
-    .WIDTH (5),
-    .DEPTH (SEGMENT_LATENCY - SCALE_START + 1)
+    .WIDTH (4),
+    .DEPTH (1)
+  ) u_extension_control (
+    .clk      (clk),
+    .rst      (rst),
+    .in_data  ({lookup_kind, lookup_tag}),
+    .out_data ({extension_kind, extension_tag})
+  );
+
+  control_delay #(
+    .WIDTH (4),
+    .DEPTH (SEGMENT_LATENCY - SCALE_START)
   ) u_output_control (
     .clk      (clk),
     .rst      (rst),
-    .in_data  ({lookup_valid, lookup_kind, lookup_tag}),
-    .out_data ({sg_valid, sg_kind, sg_tag})
+    .in_data  ({extension_kind, extension_tag}),
+    .out_data ({sg_kind, sg_tag})
   );
 
+  // ====================================================================
   // Vertex point and stamp
-  logic [31:0] vertex_x;
-  logic [31:0] vertex_y;
+  // ====================================================================
+
+  // x with the lower stamp half in the slot cycle, y with the upper half
+  // in the next cycle, through one 36-bit line
+  logic [31:0]      vertex_x;
+  logic [31:0]      vertex_y;
+  logic [35:0]      point_high;
+  logic [1:0][35:0] point_tap;
 
   assign vertex_x = (vx_kind == KIND_END) ? vx_bx : vx_ax;
   assign vertex_y = (vx_kind == KIND_END) ? vx_by : vx_ay;
 
+  always_ff @(posedge clk) begin
+    point_high <= {vx_stamp[7:4], vertex_y};
+  end
+
   delay_line #(
-    .WIDTH (72),
-    .DEPTH (SEGMENT_LATENCY)
-  ) u_vertex_delay (
+    .WIDTH (36),
+    .DEPTH (SEGMENT_LATENCY),
+    .TAPS  (2)
+  ) u_point_line (
     .clk      (clk),
-    .in_data  ({vertex_x, vertex_y, vx_stamp}),
-    .out_data ({sg_px, sg_py, sg_stamp})
+    .in_data  (vx_valid ? {vx_stamp[3:0], vertex_x} : point_high),
+    .out_data (point_tap)
   );
+
+  assign sg_px    = point_tap[0][31:0];
+  assign sg_py    = point_tap[0][31:0];
+  assign sg_stamp = {point_tap[1][35:32], point_tap[0][35:32]};
 
   // ====================================================================
   // Parameter file
@@ -122,8 +171,10 @@ module segment_unit
   logic [32:0] delta_y;
 
   always_ff @(posedge clk) begin
-    delta_x <= {vx_bx[31], vx_bx} - {vx_ax[31], vx_ax};
-    delta_y <= {vx_by[31], vx_by} - {vx_ay[31], vx_ay};
+    if (vx_valid) begin
+      delta_x <= {vx_bx[31], vx_bx} - {vx_ax[31], vx_ax};
+      delta_y <= {vx_by[31], vx_by} - {vx_ay[31], vx_ay};
+    end
   end
 
   logic [31:0] dx;
@@ -177,107 +228,101 @@ module segment_unit
     .result (inverse_length)
   );
 
+  // Upper half, then the lower half from the repeated sum
+  logic [1:0][15:0] length_tap;
+
   delay_line #(
-    .WIDTH (32),
-    .DEPTH (SEGMENT_LATENCY - SUM_DONE)
-  ) u_length_delay (
+    .WIDTH (16),
+    .DEPTH (SEGMENT_LATENCY - SUM_DONE),
+    .TAPS  (2)
+  ) u_length_line (
     .clk      (clk),
-    .in_data  (length_squared),
-    .out_data (sg_sq)
+    .in_data  (valid_at[SUM_DONE] ? length_squared[31:16] : length_squared[15:0]),
+    .out_data (length_tap)
   );
+
+  assign sg_sq = {length_tap[0], length_tap[1]};
 
   // ====================================================================
   // Half width and extension scaling
   // ====================================================================
 
-  // The scale products are started late so that they finish with the
-  // reciprocal square root, which keeps only the deltas in flight.
-  logic [31:0] dx_held;
-  logic [31:0] dy_held;
+  // dx then dy from the repeated conversion, up to the scale products
+  logic [2:0][31:0] delta_tap;
 
   delay_line #(
-    .WIDTH (64),
-    .DEPTH (SCALE_START - CONVERT_DONE)
-  ) u_delta_delay (
+    .WIDTH (32),
+    .DEPTH (DELTA_DEPTH),
+    .TAPS  (3)
+  ) u_delta_line (
     .clk      (clk),
-    .in_data  ({dx, dy}),
-    .out_data ({dx_held, dy_held})
+    .in_data  (valid_at[CONVERT_DONE] ? dx : dy),
+    .out_data (delta_tap)
   );
 
-  // Per-vertex factors
-  logic [31:0] scale_hw;
-  logic [31:0] scale_ext;
+  // Operand registers, so that no select sits in front of the multipliers
+  logic [31:0] scale_dx;
+  logic [31:0] scale_dy;
 
   always_ff @(posedge clk) begin
-    scale_hw <= hw_entry[lookup_tag];
-    case (lookup_kind)
-      KIND_START: scale_ext <= {~es_entry[lookup_tag][31], es_entry[lookup_tag][30:0]};
-      KIND_END:   scale_ext <= ee_entry[lookup_tag];
-      default:    scale_ext <= FP_ZERO;
-    endcase
+    scale_dx <= valid_at[SCALE_START-1] ? delta_tap[1] : delta_tap[0];
+    scale_dy <= valid_at[SCALE_START-1] ? delta_tap[2] : delta_tap[1];
   end
 
-  logic [31:0] hw_dx;
-  logic [31:0] hw_dy;
-  logic [31:0] ext_dx;
-  logic [31:0] ext_dy;
+  // hw in the first cycle, the extension factor in the second
+  logic [31:0] scale_factor;
 
-  fp_mul u_hw_dx (
+  always_ff @(posedge clk) begin
+    if (valid_at[SCALE_START-1]) begin
+      scale_factor <= hw_entry[lookup_tag];
+    end else begin
+      case (extension_kind)
+        KIND_START: scale_factor <= {~es_entry[extension_tag][31], es_entry[extension_tag][30:0]};
+        KIND_END:   scale_factor <= ee_entry[extension_tag];
+        default:    scale_factor <= FP_ZERO;
+      endcase
+    end
+  end
+
+  logic [31:0] scaled_dx;
+  logic [31:0] scaled_dy;
+
+  fp_mul u_scale_x (
     .clk    (clk),
-    .a      (scale_hw),
-    .b      (dx_held),
-    .result (hw_dx)
+    .a      (scale_factor),
+    .b      (scale_dx),
+    .result (scaled_dx)
   );
 
-  fp_mul u_hw_dy (
+  fp_mul u_scale_y (
     .clk    (clk),
-    .a      (scale_hw),
-    .b      (dy_held),
-    .result (hw_dy)
+    .a      (scale_factor),
+    .b      (scale_dy),
+    .result (scaled_dy)
   );
 
-  fp_mul u_ext_dx (
-    .clk    (clk),
-    .a      (scale_ext),
-    .b      (dx_held),
-    .result (ext_dx)
-  );
+  // Tangent, then extension vector
+  logic [31:0] final_x;
+  logic [31:0] final_y;
 
-  fp_mul u_ext_dy (
+  fp_mul u_final_x (
     .clk    (clk),
-    .a      (scale_ext),
-    .b      (dy_held),
-    .result (ext_dy)
-  );
-
-  // Tangent and extension vectors
-  fp_mul u_tangent_x (
-    .clk    (clk),
-    .a      (hw_dx),
+    .a      (scaled_dx),
     .b      (inverse_length),
-    .result (sg_tx)
+    .result (final_x)
   );
 
-  fp_mul u_tangent_y (
+  fp_mul u_final_y (
     .clk    (clk),
-    .a      (hw_dy),
+    .a      (scaled_dy),
     .b      (inverse_length),
-    .result (sg_ty)
+    .result (final_y)
   );
 
-  fp_mul u_extension_x (
-    .clk    (clk),
-    .a      (ext_dx),
-    .b      (inverse_length),
-    .result (sg_vx)
-  );
-
-  fp_mul u_extension_y (
-    .clk    (clk),
-    .a      (ext_dy),
-    .b      (inverse_length),
-    .result (sg_vy)
-  );
+  assign sg_tx = final_x;
+  assign sg_ty = final_y;
+  assign sg_vx = final_x;
+  assign sg_vy = final_y;
 
   // ====================================================================
   // Assertions
