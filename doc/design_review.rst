@@ -38,8 +38,8 @@ testbench plusargs (``+test=NAME``).
                                                                                    ``tuser`` on first beats (S6)
    R11   join unit did not fit beside the side buffers                   serious   side buffers in the north-east corner, join unit    placed floorplan and its utilization map
                                                                                    below them
-   R12   latency budget over 48 cycles                                   serious   seed table gives ``y0`` and its square; no x/y      every run checks ``LATENCY_MIN`` and
-                                                                                   sharing skew                                        ``LATENCY_MAX``, on RTL and netlists
+   R12   latency budget over 48 cycles                                   serious   seed table gives ``y0`` and its square; shared     every run checks ``LATENCY_MIN`` and
+                                                                                   operators only where results have slack (48)        ``LATENCY_MAX``, on RTL and netlists
    R13   zero half width gave NaN through ``ext / hw``                   minor     extension uses ``ext`` times the unit tangent       ``joins``, ``random_paths``
    R14   32-bit delta wraps at the coordinate extremes                   minor     33-bit delta                                        ``joins`` (extreme coordinates)
    R15   zero sweep gave 0 / 0                                           minor     ``n = max(1, ...)``, and ``n = 1`` for zero sweep   ``arcs``

@@ -198,11 +198,16 @@ consuming unit keeps its own copy of the entries. A tag is reused only after
 the end vertex of its record has left the join unit, so a record loaded while
 another is in flight cannot change the parameters of the earlier one.
 
-The stage budget is given below. Every operator has its own instance for the
-x and y components. Sharing one instance between the components on alternate
-cycles would save operators but needs a skew stage at each reduction and an
-input multiplexer on every operator, on the paths that already bound the
-clock period.
+Because a vertex comes at most every second cycle, most operators serve two
+operations of the same vertex in consecutive cycles: the x and then the y
+component, or two products that meet later, such as the dot and cross
+products or ``L^2 den`` and ``2 hw^2 q``. The squares, the conversion, the
+reciprocal square root, the divider and ``hw^2 + n1.n2`` have their own
+instances, because sharing them would cost a cycle on the longest chain. Wide
+values that wait many cycles are kept in delay lines of half width, the x part
+followed by the y part.
+
+The stage budget is given below. ``VERTEX_LATENCY`` is 48 cycles, the limit.
 
 .. table:: Vertex pipeline stages
 
@@ -210,16 +215,18 @@ clock period.
    Step                                                 Stages
    ===================================================  ======
    Point-ring read and registered read data             2
-   33-bit delta and conversion to binary32              TBD
-   Squares and their sum                                TBD
-   Reciprocal square root (seed, one Newton step)       TBD
-   Tangent ``(hw d) r`` and extension ``(ext d) r``     TBD
-   Register stage across the keep-out                   1
-   Dot product and ``hw^2 + n1.n2``                     TBD
-   Division ``hw^2 / den``                              TBD
-   Miter vector and rounding onto the grid              TBD
-   Side-ring write                                      TBD
-   Total, ``VERTEX_LATENCY`` (limit 48)                 TBD
+   33-bit delta and conversion to binary32              3
+   Squares and their sum                                5
+   Reciprocal square root (seed, one Newton step)       9
+   Tangent ``(hw d) r`` and extension ``(ext d) r``     3
+   Register across the keep-out, operand selects and    3
+   the join unit's output register
+   Dot and cross products, ``hw^2 + n1.n2``             7
+   Division ``hw^2 / den``                              9
+   Miter vector                                         3
+   Rounding onto the grid                               2
+   Side-ring write                                      2
+   Total, ``VERTEX_LATENCY`` (limit 48)                 48
    ===================================================  ======
 
 4.4 Side rings and output
