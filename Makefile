@@ -9,7 +9,7 @@ PLATFORM  := $(FLOW_HOME)/platforms/asap7
 OPENROAD  := openroad -no_init -no_splash -exit
 RTL       := $(wildcard rtl/*.sv) $(wildcard design.json)
 
-.PHONY: all libs synth floorplan pdn scan place
+.PHONY: all libs synth floorplan pdn scan place stitch
 all: place
 
 # ======================================================================
@@ -74,6 +74,12 @@ $(BUILD)/scan.odb: flow/scan_replace.tcl $(BUILD)/pdn.odb $(STAGE_DEPS)
 $(BUILD)/place.odb: flow/place.tcl $(BUILD)/scan.odb $(STAGE_DEPS)
 	$(OPENROAD) -log $(LOGS)/place.log flow/place.tcl
 
+# Chains by location on the placed design; stitching adds no cell
+stitch: $(BUILD)/stitch.odb
+
+$(BUILD)/stitch.odb: flow/scan_stitch.tcl $(BUILD)/place.odb $(STAGE_DEPS)
+	$(OPENROAD) -log $(LOGS)/stitch.log flow/scan_stitch.tcl
+
 # ======================================================================
 # Checks
 # ======================================================================
@@ -83,8 +89,10 @@ CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --config flow/config.tcl \
 
 .PHONY: check-floorplan check-floorplan-negative early ci-flow
 
-check-floorplan: $(BUILD)/place.odb
-	$(CHECK_FLOORPLAN) --placed $(BUILD)/place.def --stage place
+# Any later stage can be checked too: make check-floorplan STAGE=stitch
+STAGE ?= place
+check-floorplan: $(BUILD)/$(STAGE).odb
+	$(CHECK_FLOORPLAN) --placed $(BUILD)/$(STAGE).def --stage $(STAGE)
 
 # The same check on a copy whose first input-stream pin is moved to the
 # east edge must fail on its pins

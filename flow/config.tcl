@@ -101,6 +101,7 @@ set scan_flop_twin        SDFH
 set place_density         0.62
 set cell_padding_sites    0
 set setup_slack_margin_ps 0
+set repair_tns_pct        5
 set repair_max_utilization_pct 75
 set clock_wire_layer      M5
 

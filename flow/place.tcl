@@ -37,9 +37,11 @@ save_stage global_place
 # Repair
 # ======================================================================
 
+# Timing repair here takes the worst endpoints alone; the full repair
+# follows the clock tree, where the clock skew is known
 estimate_parasitics -placement
 repair_design -max_utilization $repair_max_utilization_pct
-repair_timing -setup -setup_margin $setup_slack_margin_ps \
+repair_timing -setup -setup_margin $setup_slack_margin_ps -repair_tns $repair_tns_pct \
   -max_utilization $repair_max_utilization_pct
 
 # ======================================================================

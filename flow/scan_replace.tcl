@@ -70,11 +70,11 @@ check_supplies
 # Chain plan
 # ======================================================================
 
-# Stitching follows global placement. Sixteen chains are cut by
-# location: chains 0 to 14 take the clk flops in west-to-east bands of
-# equal length, chain 15 takes every cfg_clk flop, so no chain crosses
-# clocks and none needs a lockup latch. QN drives the next SI, so data
-# is inverted at every stage. The first stage of a synchronizer never
-# ends a chain: a chain that would end on one is closed one flop later.
+# Stitching follows placement (scan_stitch.tcl). Sixteen chains are cut
+# by location: chains 0 to 14 take the clk flops in west-to-east bands of
+# equal count, chain 15 takes every cfg_clk flop, so no chain crosses
+# clocks and none needs a lockup latch. QN drives the next SI, so data is
+# inverted at every stage. No chain ends on the first stage of a
+# synchronizer: where one would, the last two flops trade places.
 
 save_stage scan

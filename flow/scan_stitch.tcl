@@ -1,0 +1,142 @@
+# ----------------------------------------------------------------------
+# scan_stitch.tcl: sixteen scan chains stitched by location
+# ----------------------------------------------------------------------
+
+source flow/common.tcl
+load_stage place
+
+set block [ord::get_db_block]
+
+# ======================================================================
+# Clock domain of each scan flop
+# ======================================================================
+
+# The clock port behind a clock pin, through buffers, inverters and
+# clock gates
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+  }
+  return ""
+}
+
+set core_flops   {}
+set config_flops {}
+foreach inst [$block getInsts] {
+  if {![string match ${scan_flop_twin}x* [[$inst getMaster] getName]]} {
+    continue
+  }
+  switch [clock_port [$inst findITerm CLK]] {
+    clk     { lappend core_flops $inst }
+    cfg_clk { lappend config_flops $inst }
+    default { error "[$inst getName] has no clock port" }
+  }
+}
+
+# ======================================================================
+# Chain order
+# ======================================================================
+
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  return [list $x $y]
+}
+
+# North to south, since the chain ports sit on the north edge
+proc by_height {flops} {
+  return [lsort -command {apply {{a b} {
+    expr {[lindex [location $b] 1] - [lindex [location $a] 1]}
+  }}} $flops]
+}
+
+# A chain never ends on the first stage of a synchronizer: such a flop
+# trades places with the one before it
+proc close_chain {flops} {
+  if {[llength $flops] > 1 && [string match *.stage1* [[lindex $flops end] getName]]} {
+    set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
+  }
+  return $flops
+}
+
+# Chains 0 to 14 take the clk flops in west-to-east bands of equal
+# count, chain 15 the cfg_clk flops alone
+set core_flops [lsort -command {apply {{a b} {
+  expr {[lindex [location $a] 0] - [lindex [location $b] 0]}
+}}} $core_flops]
+set band_count [expr {$scan_chain_count - 1}]
+set band_size  [expr {int(ceil(double([llength $core_flops]) / $band_count))}]
+set chains {}
+for {set band 0} {$band < $band_count} {incr band} {
+  set members [lrange $core_flops [expr {$band * $band_size}] [expr {($band + 1) * $band_size - 1}]]
+  lappend chains [close_chain [by_height $members]]
+}
+lappend chains [close_chain [by_height $config_flops]]
+
+# ======================================================================
+# Stitching
+# ======================================================================
+
+# QN feeds the next SI, so data is inverted at every stage. The output
+# port takes the last QN in place of its constant: through its port
+# buffer where placement inserted one, else directly.
+proc drive_port {port_name net} {
+  set port [[ord::get_db_block] findBTerm $port_name]
+  set port_net [$port getNet]
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+      set input [$driver findITerm A]
+      $input disconnect
+      $input connect $net
+      return
+    }
+    $iterm disconnect
+  }
+  $port disconnect
+  $port connect $net
+}
+
+set index 0
+foreach chain $chains {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  foreach flop $chain {
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+  }
+  drive_port "scan_out\[$index\]" $net
+  puts [format "chain %2d: %5d flops" $index [llength $chain]]
+  incr index
+}
+
+# Constant drivers left without a load go
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+    odb::dbInst_destroy $inst
+  }
+}
+
+global_connect
+save_stage stitch
