@@ -38,9 +38,6 @@ source [file join [file dirname [info script]] expander_common.sdc]
 # Scan ports
 # ======================================================================
 
-# Scan inputs reach only the scan-data pins, which scan_en deselects
-# in this mode
-set_false_path -from [get_ports scan_in*]
-
-# The tester reads the chain outputs only in shift mode
+# The tester reads the chain outputs only in shift mode, and the shift
+# budget does not fit the core period
 set_false_path -to [get_ports scan_out*]
