@@ -76,7 +76,8 @@
       "+test=registers",
       "+test=core_reset +seed=5",
       "+test=cfg_reset +seed=7",
-      "+test=both_resets +seed=11"
+      "+test=both_resets +seed=11",
+      "+test=test_mode +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -11,7 +11,7 @@ module expander_tb;
   // ----------------------------------------------------------------------
 
   // Specified vertex latency in clk cycles, 0 while the specification leaves it open
-  localparam int VERTEX_LATENCY_SPEC  = 0;
+  localparam int VERTEX_LATENCY_SPEC  = 48;
   localparam int VERTEX_LATENCY_LIMIT = 48;
 
   localparam int MAX_BEATS = 1 << 18;
@@ -526,6 +526,7 @@ module expander_tb;
   logic [1:0] cfg_sync_model;
   realtime    core_fall_time;
   int         core_cfg_edges;
+  int         core_cfg_pin_edges;
   int         core_quiet_samples;
   bit         hold_pending;
   logic [129:0] hold_word;
@@ -537,6 +538,7 @@ module expander_tb;
     cfg_sync_model     = 2'b00;
     core_fall_time     = 0.0;
     core_cfg_edges     = 0;
+    core_cfg_pin_edges = 0;
     core_quiet_samples = 0;
     hold_pending       = 1'b0;
     hold_word          = '0;
@@ -553,17 +555,28 @@ module expander_tb;
 
   always @(posedge cfg_clk) begin
     cfg_sync_model = {cfg_sync_model[0], cfg_rst_n};
-    if (rst_n)
+    if (rst_n) begin
       core_cfg_edges = 0;
-    else if ($realtime > core_fall_time + 2.0 * clk_period_ns + 0.001 && core_cfg_edges < 1000)
-      core_cfg_edges++;
+      core_cfg_pin_edges = 0;
+    end else begin
+      if ($realtime > core_fall_time + 2.0 * clk_period_ns + 0.001 && core_cfg_edges < 1000)
+        core_cfg_edges++;
+      if (core_cfg_pin_edges < 1000)
+        core_cfg_pin_edges++;
+    end
   end
 
+  // In test mode the pins replace the synchronizers, so a reset acts from
+  // the first edge after its pin falls until the pin rises.
   function automatic bit core_in_reset();
+    if (test_mode)
+      return !core_sync_model[0] && !rst_n;
     return !core_sync_model[1];
   endfunction
 
   function automatic bit cfg_side_in_reset();
+    if (test_mode)
+      return (!cfg_sync_model[0] && !cfg_rst_n) || (!rst_n && core_cfg_pin_edges >= 1);
     return !cfg_sync_model[1] || (!rst_n && core_cfg_edges >= 2);
   endfunction
 
@@ -1698,6 +1711,156 @@ module expander_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Test: test mode
+  // ----------------------------------------------------------------------
+
+  // Read of ID held with reg_ack high until the caller lets it go
+  task automatic hold_read();
+    int cycles;
+    reg_busy = 1'b1;
+    @(cfg_drive);
+    reg_we    = 1'b0;
+    reg_addr  = REG_ID;
+    reg_wdata = random32();
+    reg_req   = 1'b1;
+    cycles = 0;
+    do begin
+      @(cfg_sample);
+      cycles++;
+      if (cycles > REG_TIMEOUT)
+        fatal("no acknowledge for the held read of ID");
+    end while (!reg_ack);
+    if (reg_rdata !== ID_VALUE)
+      fail($sformatf("held read of ID returned %08h", reg_rdata));
+  endtask
+
+  task automatic drop_request();
+    @(cfg_drive);
+    reg_req  = 1'b0;
+    reg_busy = 1'b0;
+  endtask
+
+  // Core reset with a word waiting at the output and the reader ready. The
+  // pin acts at the next clk edge, two edges before a synchronizer would.
+  task automatic core_reset_at_once();
+    realtime fall;
+    int cycles;
+    rx_mode = RX_COLLECT;
+    rx_stall = 1'b1;
+    rx_queue.delete();
+    push_dot(32'd55, 32'd66);
+    cycles = 0;
+    while (!(m_axis_tvalid && s_axis_tready && tx_done())) begin
+      @(clk_sample);
+      cycles++;
+      if (cycles > 20000)
+        fatal("test mode: no output word waiting with the input ready");
+    end
+    @(clk_drive);
+    rst_n = 1'b0;
+    fall = $realtime;
+    @(clk_sample);
+    @(clk_sample);
+    if (s_axis_tready)
+      fail("test mode: s_axis_tready high in the cycle after rst_n fell");
+    if (m_axis_tvalid)
+      fail("test mode: m_axis_tvalid high in the cycle after rst_n fell");
+    #(core_reset_length_ps() / 1000.0 - ($realtime - fall));
+    rst_n = 1'b1;
+    receiver_after_core_reset();
+    vertices_issued = 1'b0;
+    rx_stall = 1'b0;
+    reg_expect(REG_ID, ID_VALUE, "first access after core reset in test mode");
+    check_cleared(0, "core reset in test mode");
+    if (rx_queue.size() != 0)
+      fail($sformatf("test mode: %0d words of the record cut by the reset came out", rx_queue.size()));
+    push_dot(32'd77, 32'd88);
+    expect_dot(32'd77, 32'd88, "record after core reset in test mode");
+    wait_idle("core reset in test mode");
+  endtask
+
+  // Register-port reset during a held read: reg_ack falls at the first
+  // cfg_clk edge, and the core keeps its registers.
+  task automatic cfg_reset_at_once();
+    reg_write(REG_SCRATCH, 32'h7E57_0001);
+    hold_read();
+    @(cfg_drive);
+    cfg_rst_n = 1'b0;
+    @(cfg_sample);
+    @(cfg_sample);
+    if (reg_ack)
+      fail("test mode: reg_ack high in the cfg_clk cycle after cfg_rst_n fell");
+    drop_request();
+    #(RESET_MIN_PS / 1000.0 - CFG_PERIOD_PS / 1000.0);
+    @(cfg_drive);
+    cfg_rst_n = 1'b1;
+    reg_expect(REG_SCRATCH, 32'h7E57_0001, "first access after cfg_clk reset in test mode");
+  endtask
+
+  // Core reset during a held read: reg_ack falls at the first cfg_clk edge
+  // after rst_n. The pin falls well clear of a cfg_clk edge.
+  task automatic core_reset_in_held_read();
+    realtime fall;
+    hold_read();
+    @(cfg_drive);
+    @(clk_drive);
+    rst_n = 1'b0;
+    fall = $realtime;
+    @(posedge cfg_clk);
+    @(cfg_sample);
+    if (reg_ack)
+      fail("test mode: reg_ack high in the cfg_clk cycle after rst_n fell");
+    drop_request();
+    #(core_reset_length_ps() / 1000.0 - ($realtime - fall));
+    @(clk_drive);
+    rst_n = 1'b1;
+    receiver_after_core_reset();
+    vertices_issued = 1'b0;
+    reg_expect(REG_SCRATCH, 32'h0, "first access after core reset in a held read");
+  endtask
+
+  // Scan test mode with scan_en low: the reset pins bypass their
+  // synchronizers and traffic runs as in functional mode.
+  task automatic test_test_mode();
+    load_case("traffic");
+    set_watchdog(1000.0 + in_count * 0.2 + out_count * 0.04);
+    test_mode = 1'b1;
+    initial_reset();
+    reg_expect(REG_ID, ID_VALUE, "first access in test mode");
+    check_reset_values("test mode");
+    reg_read(REG_ARC_LANES, arc_lanes);
+
+    core_reset_at_once();
+    cfg_reset_at_once();
+    core_reset_in_held_read();
+
+    // The case with back-pressure and a register-port reset on the way
+    rx_mode = RX_COMPARE;
+    exp_index = 0;
+    rx_ready_percent = 80;
+    tx_gap_percent = 20;
+    push_case(0, in_count);
+    fork
+      begin
+        wait_tx_done(in_count * 200 + 100000);
+        wait_compared(out_count * 20 + 100000);
+      end
+      begin
+        repeat (random_range(200, 1500))
+          @(clk_drive);
+        pulse_cfg_reset();
+      end
+    join
+    wait_idle("traffic in test mode");
+    expect_case_counters(0);
+    check_counters("traffic in test mode");
+
+    // Core reset inside a record, then the case again
+    core_reset_mid_traffic();
+    final_checks();
+  endtask
+
+  // ----------------------------------------------------------------------
   // Run selection
   // ----------------------------------------------------------------------
 
@@ -1733,6 +1896,7 @@ module expander_tb;
       "core_reset":   test_core_reset();
       "cfg_reset":    test_cfg_reset();
       "both_resets":  test_both_resets();
+      "test_mode":    test_test_mode();
       default:        fatal($sformatf("unknown test '%s'", test));
     endcase
   end
