@@ -15,12 +15,16 @@ import random
 import sys
 import tempfile
 
+import numpy as np
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from b32 import from_float, QNAN, POS_INF, NEG_ZERO, POS_ZERO, ONE, INT32_MIN, INT32_MAX
+from b32 import (
+    from_float, to_float, b32_mul, QNAN, POS_INF, NEG_ZERO, POS_ZERO, ONE, INT32_MIN, INT32_MAX,
+)
 from expander_model import (
     Expander, path_beats, arc_beats, path_h0, path_h1, point_beat, arc_a0, arc_a1,
-    arc_setup, TYPE_ARC,
+    arc_setup, path_outline, segment, TYPE_ARC,
 )
 
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -129,6 +133,266 @@ def chord_limit_radius(e_bits, sweep):
         else:
             high = middle
     return low, high
+
+
+# ----------------------------------------------------------------------
+# Operand searches
+# ----------------------------------------------------------------------
+
+# The searches evaluate many half widths at once in numpy binary32, which
+# matches b32 in the normal range. The model confirms every corner they
+# keep.
+
+def f32_array(bits):
+    return np.asarray(bits, dtype=np.uint32).view(np.float32)
+
+
+def bits_of(values):
+    return np.asarray(values, dtype=np.float32).view(np.uint32).astype(np.int64)
+
+
+def corner_segments(points):
+    """Model segments of a three-point path, which do not depend on hw."""
+    return (segment(points[0], points[1], POS_ZERO, POS_ZERO),
+            segment(points[1], points[2], POS_ZERO, POS_ZERO))
+
+
+def join_operands(segments, hw_bits):
+    """hw2, den and inner length of the interior vertex for an array of hw patterns."""
+    hw = f32_array(hw_bits)
+
+    def tangent(seg):
+        dx, dy, r = f32_array([seg["dx"], seg["dy"], seg["r"]])
+        return (hw * dx) * r, (hw * dy) * r
+
+    with np.errstate(all="ignore"):
+        t1x, t1y = tangent(segments[0])
+        t2x, t2y = tangent(segments[1])
+        hw2 = hw * hw
+        den = hw2 + (t1x * t2x + t1y * t2y)
+        inner = (hw2 * np.float32(2.0)) * (hw2 / den)
+    return bits_of(hw2), bits_of(den), bits_of(inner)
+
+
+def quotient_position(hw2, den):
+    """Remainder, divisor significand and low bit of the 25-bit quotient hw2 / den (arrays)."""
+    dividend = (hw2 & 0x7FFFFF) | 0x800000
+    divisor = (den & 0x7FFFFF) | 0x800000
+    dividend = np.where(dividend < divisor, dividend << 1, dividend)
+    quotient = (dividend << 24) // divisor
+    return dividend * (1 << 24) - quotient * divisor, divisor, quotient & 1
+
+
+def model_vertex(points, hw, limit, mode):
+    """Interior vertex trace of a three-point path from the model."""
+    return path_outline(points, hw, limit, POS_ZERO, POS_ZERO, mode).vertices[1]
+
+
+def polar(origin, length, angle):
+    return (origin[0] + int(round(length * math.cos(angle))),
+            origin[1] + int(round(length * math.sin(angle))))
+
+
+def sharp_corner(rng, length_first, length_second, turn_degrees):
+    """Three points turning by turn_degrees (either way) at the middle one."""
+    heading = rng.uniform(0, 2 * math.pi)
+    turn = math.radians(turn_degrees) * rng.choice([-1, 1])
+    middle = (rng.randint(-10 ** 5, 10 ** 5), rng.randint(-10 ** 5, 10 ** 5))
+    first = polar(middle, -length_first, heading)
+    last = polar(middle, length_second, heading + turn)
+    return [first, middle, last]
+
+
+def equal_corner(rng, length):
+    """Corner of more than 90 degrees whose two segments have the same squared length."""
+    heading = rng.uniform(0, 2 * math.pi)
+    u = int(round(length * math.cos(heading)))
+    v = int(round(length * math.sin(heading)))
+    middle = (rng.randint(-10 ** 5, 10 ** 5), rng.randint(-10 ** 5, 10 ** 5))
+    turns = [(-u, v), (u, -v), (-v, -u), (v, u), (-v, u), (v, -u)]
+    turns = [(du, dv) for du, dv in turns if u * du + v * dv <= 0 and (du, dv) != (-u, -v)]
+    du, dv = rng.choice(turns)
+    return [(middle[0] - u, middle[1] - v), middle, (middle[0] + du, middle[1] + dv)]
+
+
+def inner_length_joins(rng, count):
+    """Sharp corners whose inner length lies a chosen distance from the shorter squared length."""
+    beats = []
+    made = 0
+    while made < count:
+        shorter = made % 3
+        length = 2.0 ** rng.uniform(1.5, 17)
+        turn = rng.uniform(60, 178) if made % 5 else rng.uniform(20, 60)
+        if shorter == 0:
+            points = sharp_corner(rng, length, length * rng.uniform(1.02, 4), turn)
+        elif shorter == 1:
+            points = sharp_corner(rng, length * rng.uniform(1.02, 4), length, turn)
+        else:
+            points = equal_corner(rng, length)
+        if len(set(points)) < 3:
+            continue
+
+        # Distance in units in the last place, log-uniform up to 2^22, both
+        # signs, and equal lengths more often
+        scale = rng.randint(-3, 21)
+        distance = 0 if scale < 0 else rng.randint(1 << scale, (2 << scale) - 1)
+        distance *= rng.choice([-1, 1])
+
+        # Smallest hw whose inner length reaches sq + distance, or the one below
+        segments = corner_segments(points)
+        ax, ay = points[1][0] - points[0][0], points[1][1] - points[0][1]
+        bx, by = points[2][0] - points[1][0], points[2][1] - points[1][1]
+        cosine = (ax * bx + ay * by) / math.hypot(ax, ay) / math.hypot(bx, by)
+        shortest = min(segments[0]["sq"], segments[1]["sq"])
+        estimate = math.sqrt(to_float(shortest) * (1 + cosine) / 2)
+        if not 1e-3 < estimate < 1e9:
+            continue
+        low, high = f32(estimate * 0.6), f32(estimate * 1.6)
+        target = shortest + distance
+        inner = join_operands(segments, [low, high])[2]
+        if not inner[0] < target <= inner[1]:
+            continue
+        while high - low > 1:
+            middle = (low + high) // 2
+            if join_operands(segments, [middle])[2][0] >= target:
+                high = middle
+            else:
+                low = middle
+        hw = rng.choice([low, high])
+
+        # Kept only when the model puts den above zero
+        limit = f32(rng.uniform(1.0, 3.0))
+        mode = rng.randint(0, 1)
+        vertex = model_vertex(points, hw, limit, mode)
+        if vertex["den"] & 0x80000000 or vertex["den"] == 0:
+            continue
+        beats += path(points, hw, limit, mode=mode)
+        made += 1
+    return beats
+
+
+def quotient_joins(rng, count):
+    """Wide corners whose quotient hw2 / den has a remainder near zero or the divisor."""
+    beats = []
+    made = 0
+    while made < count:
+        near_divisor = made % 2
+        low_bit = (made >> 1) % 2
+        closeness = rng.randint(11, 15)
+        hw_start = f32(2.0 ** rng.uniform(22, 26))
+        length = to_float(hw_start) * rng.uniform(2, 8)
+        points = sharp_corner(rng, length * rng.uniform(0.5, 2), length * rng.uniform(0.5, 2),
+                              rng.uniform(10, 150))
+        candidates = np.arange(hw_start, hw_start + (1 << 17), dtype=np.int64)
+        hw2, den, _ = join_operands(corner_segments(points), candidates)
+        remainder, divisor, parity = quotient_position(hw2, den)
+        if near_divisor:
+            close = (divisor - remainder) << closeness <= divisor
+        else:
+            close = remainder << closeness < divisor
+        found = np.nonzero(close & (parity == low_bit) & (den > 0) & (den < 0x7F800000))[0]
+        if len(found) == 0:
+            continue
+        hw = int(candidates[found[0]])
+
+        # The model must agree on the remainder
+        limit = f32(1e4)
+        vertex = model_vertex(points, hw, limit, 0)
+        remainder, divisor, parity = quotient_position(np.array([b32_mul(hw, hw)]),
+                                                       np.array([vertex["den"]]))
+        if near_divisor:
+            agree = (divisor[0] - remainder[0]) << closeness <= divisor[0]
+        else:
+            agree = remainder[0] << closeness < divisor[0]
+        if not agree or parity[0] != low_bit:
+            continue
+        beats += path(points, hw, limit)
+        made += 1
+    return beats
+
+
+def rounded_square(rng, ones, high):
+    """Significand whose square rounds up and carries through 'ones' trailing ones.
+
+    high selects squares of 2^47 and above, whose fraction starts one bit
+    higher. Long runs leave few fractions, which are then all tried; some
+    have no square at all (None).
+    """
+    position = 24 if high else 23
+    mask = (1 << ones) - 1
+    if ones >= 15:
+        heads = [head << ones | mask for head in range(1 << (23 - ones))]
+        rng.shuffle(heads)
+    else:
+        heads = [rng.getrandbits(23 - ones) << ones | mask for _ in range(1000)]
+    for head in heads:
+        start = (1 << (position + 23)) | head << position | 1 << (position - 1)
+        end = start + (1 << (position - 1))
+        for root in range(math.isqrt(start), math.isqrt(end) + 1):
+            square = root * root
+            if root >> 23 != 1 or not start <= square < end:
+                continue
+            if square & ((1 << (position - 1)) - 1) or head & 1:
+                return root
+    return None
+
+
+def carry_chain_deltas(rng):
+    """Segment deltas with long runs of ones in the significand or its square."""
+    deltas = []
+    for k in range(2, 32):
+        deltas.append((1 << k) - 1)
+        deltas.append((1 << k) - (1 << rng.randint(1, k - 1)))
+        if k < 31:
+            deltas.append((1 << k) + (1 << rng.randint(0, k - 1)) - 1)
+    for ones in range(1, 23):
+        for high in (True, False):
+            root = rounded_square(rng, ones, high)
+            if root is not None:
+                deltas.append(root << rng.randint(0, 7))
+    return [delta if rng.random() < 0.5 else -delta for delta in deltas]
+
+
+def carry_chain_paths(rng):
+    """Corners near 90 degrees whose x and y deltas come from carry_chain_deltas."""
+    deltas = carry_chain_deltas(rng)
+    rng.shuffle(deltas)
+    beats = []
+    for k, along in enumerate(deltas):
+        across = deltas[(k + 1) % len(deltas)]
+        wobble = [rng.choice([0, rng.randint(-7, 7), rng.randint(-abs(along) // 8, abs(along) // 8)])
+                  for _ in range(2)]
+        start = (-(along // 2), -(across // 2))
+        middle = (start[0] + along, start[1] + wobble[0])
+        end = (middle[0] + wobble[1], middle[1] + across)
+        if k % 2:
+            start, middle, end = [(y, x) for x, y in (start, middle, end)]
+        if k % 4:
+            hw = f32(2.0 ** rng.uniform(18, 28))
+        else:
+            hw = f32(float(rng.choice([abs(d) for d in deltas if abs(d) < 1 << 28])))
+        beats += path([start, middle, end], hw, f32(rng.uniform(1.0, 4.0)),
+                      f32(rng.uniform(-1e6, 1e6)), f32(rng.uniform(-1e6, 1e6)), rng.randint(0, 1))
+    return beats
+
+
+def wide_random_joins(rng, count):
+    """Random corners with half widths and segment lengths over many octaves."""
+    beats = []
+    for _ in range(count):
+        n = rng.randint(3, 8)
+        top = rng.uniform(2, 30)
+        points = [(rng.randint(-10 ** 6, 10 ** 6), rng.randint(-10 ** 6, 10 ** 6))]
+        heading = rng.uniform(0, 2 * math.pi)
+        while len(points) < n:
+            point = polar(points[-1], 2.0 ** rng.uniform(0, top), heading)
+            heading += math.radians(rng.uniform(-179.9, 179.9))
+            if point != points[-1] and max(abs(point[0]), abs(point[1])) < INT32_MAX:
+                points.append(point)
+        hw = f32(2.0 ** rng.uniform(-3, 27))
+        limit = f32(rng.choice([1.0, rng.uniform(1, 3), rng.uniform(3, 1e3)]))
+        beats += path(points, hw, limit, mode=int(rng.random() < 0.3))
+    return beats
 
 
 # ----------------------------------------------------------------------
@@ -275,6 +539,19 @@ def case_joins():
     beats += path([(INT32_MIN + 3, INT32_MIN + 3), (INT32_MIN + 3, INT32_MIN + 100)],
                   hw, limit, f32(1e9), f32(1e9))
     beats += path([(0, 0), (100, 0), (100, 100)], f32(3e9), f32(1.5))
+
+    # Inner length near the shorter squared length, either segment shorter
+    rng = random.Random(3005)
+    beats += inner_length_joins(rng, 240)
+
+    # Quotients just above a rounding point or just below the next one
+    beats += quotient_joins(rng, 64)
+
+    # Deltas and squares with long carry chains, wide half widths
+    beats += carry_chain_paths(rng)
+
+    # Random corners over wide ranges of half width and length
+    beats += wide_random_joins(rng, 160)
     return beats
 
 
@@ -332,6 +609,12 @@ def case_arcs():
     beats += arc_beats(0, 0, f32(100.0), 0, -TURN - 1, f32(1.0))
     beats += [(arc_a0(0, 0, f32(100.0)), 1, 0), (arc_a1(0, TURN, f32(1.0), 1 << 100), 0, 1)]
     beats += arc_beats(0, 0, f32(1e-30), 0, TURN, f32(1e10))
+
+    # q = r / e8 flushed to zero (below the normal range, or e8 infinite):
+    # w = 0 * inf is a NaN, so the record is rejected even for a short sweep
+    beats += arc_beats(0, 0, f32(2.0 ** -125), 0, 1000, f32(2.0 ** 124))
+    beats += arc_beats(7, 7, f32(1.5 * 2.0 ** -120), 1 << 20, -5000, f32(1.3 * 2.0 ** 125))
+    beats += arc_beats(-7, 7, f32(2.0 ** -126), 0, 1 << 16, f32(2.0 ** 100))
 
     # Back-to-back arcs
     for _ in range(4):
