@@ -4,6 +4,9 @@
 # ----------------------------------------------------------------------
 """Generate rtl/fp_rsqrt_seed.sv, the 256-entry reciprocal square root seed.
 
+The table gives S_i and the low 23 bits of S_i^2, so that no multiplier
+sits in the seed stage.
+
 Entry i = a*128 + j holds S_i = floor(4096 / sqrt(v) + 0.5) with
 v = (1 + (j + 0.5)/128) * 2^a. The value is found with integers only:
 4096 / sqrt(v) = 65536 / sqrt(w) with w = (257 + 2j) * 2^a, so
@@ -50,14 +53,18 @@ def render(seeds):
         "",
         "module fp_rsqrt_seed (",
         "  input  logic [7:0]  index,",
-        "  output logic [11:0] seed",
+        "  output logic [11:0] seed,",
+        "  output logic [22:0] seed_square",
         ");",
         "",
         "  always_comb begin",
         "    case (index)",
     ]
     for index, value in enumerate(seeds):
-        lines.append("      8'd%-3d: seed = 12'd%d;" % (index, value))
+        lines.append("      8'd%-3d: begin" % index)
+        lines.append("        seed        = 12'd%d;" % value)
+        lines.append("        seed_square = 23'd%d;" % ((value * value) & ((1 << 23) - 1)))
+        lines.append("      end")
     lines += [
         "    endcase",
         "  end",

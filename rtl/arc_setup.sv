@@ -115,8 +115,8 @@ module arc_setup
   logic [31:0] cy_q;
   logic [31:0] r_q;
   logic        negative_q;
-  logic [23:0] start_q;
-  logic [23:0] end_q;
+  logic [23:0] a0_q;
+  logic [23:0] sweep_low_q;
 
   always_ff @(posedge clk) begin
     if (accept) begin
@@ -124,9 +124,8 @@ module arc_setup
       cy_q        <= arc_cy;
       r_q         <= arc_r;
       negative_q  <= arc_s[31];
-      // Start and end angles plus an eighth of a turn
-      start_q     <= arc_a0[23:0] + 24'h20_0000;
-      end_q       <= arc_a0[23:0] + arc_s[23:0] + 24'h20_0000;
+      a0_q        <= arc_a0[23:0];
+      sweep_low_q <= arc_s[23:0];
     end
   end
 
@@ -187,9 +186,15 @@ module arc_setup
   assign odd  = !quotient_exponent[0];
   assign half = $signed({2'b00, quotient_exponent[7:1]}) - 9'sd63 - $signed({8'd0, odd});
 
+  // y0s comes from the shared multiplier here, so the table's square is unused
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [22:0] table_square;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   fp_rsqrt_seed u_seed (
-    .index ({odd, quotient[22:16]}),
-    .seed  (seed)
+    .index       ({odd, quotient[22:16]}),
+    .seed        (seed),
+    .seed_square (table_square)
   );
 
   // y0 = seed 2^(-12 - half)
@@ -466,8 +471,10 @@ module arc_setup
   assign setup_points = points_q;
   assign setup_step     = quotient_q[41:0];
   assign setup_backward = negative_q;
-  assign setup_start  = start_q;
-  assign setup_end    = end_q;
+  // Start and end angles plus an eighth of a turn, added behind the
+  // capture registers to keep the three-input sum off the queue head
+  assign setup_start  = a0_q + 24'h20_0000;
+  assign setup_end    = a0_q + sweep_low_q + 24'h20_0000;
   assign setup_rs     = rs;
   assign setup_cx     = cx_q;
   assign setup_cy     = cy_q;

@@ -10,44 +10,6 @@ module fp_rsqrt
   output logic [31:0] result
 );
 
-  // Carry-save compression of three rows into a sum and a carry row
-  function automatic logic [47:0] compress(input logic [23:0] first, input logic [23:0] second, input logic [23:0] third);
-    logic [22:0] majority;
-    majority = (first[22:0] & second[22:0]) | (first[22:0] & third[22:0]) | (second[22:0] & third[22:0]);
-    return {first ^ second ^ third, majority, 1'b0};
-  endfunction
-
-  // Square of a 12-bit seed: row i holds bit i squared and twice its
-  // cross products with the bits above it. The rows are reduced in carry
-  // save, 12 to 8 to 6 to 4 to 3 to 2, and the last pair is added.
-  function automatic logic [23:0] square(input logic [11:0] root);
-    logic [23:0] rows [12];
-    logic [23:0] level1 [8];
-    logic [23:0] level2 [6];
-    logic [23:0] level3 [4];
-    logic [23:0] level4 [3];
-    logic [23:0] row_sum;
-    logic [23:0] row_carry;
-
-    for (int i = 0; i < 12; i++) begin
-      rows[i] = root[i] ? ((24'(root >> (i + 1)) << (2 * i + 2)) | (24'd1 << (2 * i))) : 24'd0;
-    end
-    for (int g = 0; g < 4; g++) begin
-      {level1[2*g], level1[2*g+1]} = compress(rows[3*g], rows[3*g+1], rows[3*g+2]);
-    end
-    {level2[0], level2[1]} = compress(level1[0], level1[1], level1[2]);
-    {level2[2], level2[3]} = compress(level1[3], level1[4], level1[5]);
-    level2[4]              = level1[6];
-    level2[5]              = level1[7];
-    {level3[0], level3[1]} = compress(level2[0], level2[1], level2[2]);
-    {level3[2], level3[3]} = compress(level2[3], level2[4], level2[5]);
-    {level4[0], level4[1]} = compress(level3[0], level3[1], level3[2]);
-    level4[2]              = level3[3];
-    {row_sum, row_carry}   = compress(level4[0], level4[1], level4[2]);
-
-    return row_sum + row_carry;
-  endfunction
-
   // ====================================================================
   // Seed stage
   // ====================================================================
@@ -67,18 +29,20 @@ module fp_rsqrt
   // With E the unbiased exponent, odd is E mod 2 and half is (E - odd) / 2.
   logic              odd;
   logic signed [8:0] half;
+  // The leading seed bit is always set, so y0 takes the eleven below it
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [11:0]       seed;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [22:0]       seed_square;
 
   assign odd  = !x_exponent[0];
   assign half = $signed({2'b00, x_exponent[7:1]}) - 9'sd63 - $signed({8'd0, odd});
 
   fp_rsqrt_seed u_seed (
-    .index ({odd, x[22:16]}),
-    .seed  (seed)
+    .index       ({odd, x[22:16]}),
+    .seed        (seed),
+    .seed_square (seed_square)
   );
-
-  assign seed_square = 23'(square(seed));
 
   // y0 = seed * 2^(-12 - half) is always normal
   logic [7:0]  y0_exponent;

@@ -4,267 +4,1036 @@
 
 module fp_rsqrt_seed (
   input  logic [7:0]  index,
-  output logic [11:0] seed
+  output logic [11:0] seed,
+  output logic [22:0] seed_square
 );
 
   always_comb begin
     case (index)
-      8'd0  : seed = 12'd4088;
-      8'd1  : seed = 12'd4072;
-      8'd2  : seed = 12'd4057;
-      8'd3  : seed = 12'd4041;
-      8'd4  : seed = 12'd4026;
-      8'd5  : seed = 12'd4011;
-      8'd6  : seed = 12'd3996;
-      8'd7  : seed = 12'd3981;
-      8'd8  : seed = 12'd3966;
-      8'd9  : seed = 12'd3952;
-      8'd10 : seed = 12'd3938;
-      8'd11 : seed = 12'd3924;
-      8'd12 : seed = 12'd3910;
-      8'd13 : seed = 12'd3896;
-      8'd14 : seed = 12'd3882;
-      8'd15 : seed = 12'd3868;
-      8'd16 : seed = 12'd3855;
-      8'd17 : seed = 12'd3842;
-      8'd18 : seed = 12'd3829;
-      8'd19 : seed = 12'd3816;
-      8'd20 : seed = 12'd3803;
-      8'd21 : seed = 12'd3790;
-      8'd22 : seed = 12'd3777;
-      8'd23 : seed = 12'd3765;
-      8'd24 : seed = 12'd3753;
-      8'd25 : seed = 12'd3740;
-      8'd26 : seed = 12'd3728;
-      8'd27 : seed = 12'd3716;
-      8'd28 : seed = 12'd3704;
-      8'd29 : seed = 12'd3693;
-      8'd30 : seed = 12'd3681;
-      8'd31 : seed = 12'd3669;
-      8'd32 : seed = 12'd3658;
-      8'd33 : seed = 12'd3647;
-      8'd34 : seed = 12'd3635;
-      8'd35 : seed = 12'd3624;
-      8'd36 : seed = 12'd3613;
-      8'd37 : seed = 12'd3602;
-      8'd38 : seed = 12'd3591;
-      8'd39 : seed = 12'd3581;
-      8'd40 : seed = 12'd3570;
-      8'd41 : seed = 12'd3559;
-      8'd42 : seed = 12'd3549;
-      8'd43 : seed = 12'd3539;
-      8'd44 : seed = 12'd3528;
-      8'd45 : seed = 12'd3518;
-      8'd46 : seed = 12'd3508;
-      8'd47 : seed = 12'd3498;
-      8'd48 : seed = 12'd3488;
-      8'd49 : seed = 12'd3478;
-      8'd50 : seed = 12'd3469;
-      8'd51 : seed = 12'd3459;
-      8'd52 : seed = 12'd3449;
-      8'd53 : seed = 12'd3440;
-      8'd54 : seed = 12'd3430;
-      8'd55 : seed = 12'd3421;
-      8'd56 : seed = 12'd3412;
-      8'd57 : seed = 12'd3402;
-      8'd58 : seed = 12'd3393;
-      8'd59 : seed = 12'd3384;
-      8'd60 : seed = 12'd3375;
-      8'd61 : seed = 12'd3366;
-      8'd62 : seed = 12'd3358;
-      8'd63 : seed = 12'd3349;
-      8'd64 : seed = 12'd3340;
-      8'd65 : seed = 12'd3331;
-      8'd66 : seed = 12'd3323;
-      8'd67 : seed = 12'd3314;
-      8'd68 : seed = 12'd3306;
-      8'd69 : seed = 12'd3297;
-      8'd70 : seed = 12'd3289;
-      8'd71 : seed = 12'd3281;
-      8'd72 : seed = 12'd3273;
-      8'd73 : seed = 12'd3265;
-      8'd74 : seed = 12'd3257;
-      8'd75 : seed = 12'd3248;
-      8'd76 : seed = 12'd3241;
-      8'd77 : seed = 12'd3233;
-      8'd78 : seed = 12'd3225;
-      8'd79 : seed = 12'd3217;
-      8'd80 : seed = 12'd3209;
-      8'd81 : seed = 12'd3202;
-      8'd82 : seed = 12'd3194;
-      8'd83 : seed = 12'd3186;
-      8'd84 : seed = 12'd3179;
-      8'd85 : seed = 12'd3172;
-      8'd86 : seed = 12'd3164;
-      8'd87 : seed = 12'd3157;
-      8'd88 : seed = 12'd3149;
-      8'd89 : seed = 12'd3142;
-      8'd90 : seed = 12'd3135;
-      8'd91 : seed = 12'd3128;
-      8'd92 : seed = 12'd3121;
-      8'd93 : seed = 12'd3114;
-      8'd94 : seed = 12'd3107;
-      8'd95 : seed = 12'd3100;
-      8'd96 : seed = 12'd3093;
-      8'd97 : seed = 12'd3086;
-      8'd98 : seed = 12'd3079;
-      8'd99 : seed = 12'd3072;
-      8'd100: seed = 12'd3066;
-      8'd101: seed = 12'd3059;
-      8'd102: seed = 12'd3052;
-      8'd103: seed = 12'd3046;
-      8'd104: seed = 12'd3039;
-      8'd105: seed = 12'd3033;
-      8'd106: seed = 12'd3026;
-      8'd107: seed = 12'd3020;
-      8'd108: seed = 12'd3013;
-      8'd109: seed = 12'd3007;
-      8'd110: seed = 12'd3001;
-      8'd111: seed = 12'd2994;
-      8'd112: seed = 12'd2988;
-      8'd113: seed = 12'd2982;
-      8'd114: seed = 12'd2976;
-      8'd115: seed = 12'd2970;
-      8'd116: seed = 12'd2964;
-      8'd117: seed = 12'd2958;
-      8'd118: seed = 12'd2952;
-      8'd119: seed = 12'd2946;
-      8'd120: seed = 12'd2940;
-      8'd121: seed = 12'd2934;
-      8'd122: seed = 12'd2928;
-      8'd123: seed = 12'd2922;
-      8'd124: seed = 12'd2916;
-      8'd125: seed = 12'd2911;
-      8'd126: seed = 12'd2905;
-      8'd127: seed = 12'd2899;
-      8'd128: seed = 12'd2891;
-      8'd129: seed = 12'd2879;
-      8'd130: seed = 12'd2868;
-      8'd131: seed = 12'd2858;
-      8'd132: seed = 12'd2847;
-      8'd133: seed = 12'd2836;
-      8'd134: seed = 12'd2825;
-      8'd135: seed = 12'd2815;
-      8'd136: seed = 12'd2805;
-      8'd137: seed = 12'd2794;
-      8'd138: seed = 12'd2784;
-      8'd139: seed = 12'd2774;
-      8'd140: seed = 12'd2764;
-      8'd141: seed = 12'd2755;
-      8'd142: seed = 12'd2745;
-      8'd143: seed = 12'd2735;
-      8'd144: seed = 12'd2726;
-      8'd145: seed = 12'd2717;
-      8'd146: seed = 12'd2707;
-      8'd147: seed = 12'd2698;
-      8'd148: seed = 12'd2689;
-      8'd149: seed = 12'd2680;
-      8'd150: seed = 12'd2671;
-      8'd151: seed = 12'd2662;
-      8'd152: seed = 12'd2653;
-      8'd153: seed = 12'd2645;
-      8'd154: seed = 12'd2636;
-      8'd155: seed = 12'd2628;
-      8'd156: seed = 12'd2619;
-      8'd157: seed = 12'd2611;
-      8'd158: seed = 12'd2603;
-      8'd159: seed = 12'd2595;
-      8'd160: seed = 12'd2586;
-      8'd161: seed = 12'd2578;
-      8'd162: seed = 12'd2571;
-      8'd163: seed = 12'd2563;
-      8'd164: seed = 12'd2555;
-      8'd165: seed = 12'd2547;
-      8'd166: seed = 12'd2539;
-      8'd167: seed = 12'd2532;
-      8'd168: seed = 12'd2524;
-      8'd169: seed = 12'd2517;
-      8'd170: seed = 12'd2510;
-      8'd171: seed = 12'd2502;
-      8'd172: seed = 12'd2495;
-      8'd173: seed = 12'd2488;
-      8'd174: seed = 12'd2481;
-      8'd175: seed = 12'd2473;
-      8'd176: seed = 12'd2466;
-      8'd177: seed = 12'd2460;
-      8'd178: seed = 12'd2453;
-      8'd179: seed = 12'd2446;
-      8'd180: seed = 12'd2439;
-      8'd181: seed = 12'd2432;
-      8'd182: seed = 12'd2426;
-      8'd183: seed = 12'd2419;
-      8'd184: seed = 12'd2412;
-      8'd185: seed = 12'd2406;
-      8'd186: seed = 12'd2399;
-      8'd187: seed = 12'd2393;
-      8'd188: seed = 12'd2387;
-      8'd189: seed = 12'd2380;
-      8'd190: seed = 12'd2374;
-      8'd191: seed = 12'd2368;
-      8'd192: seed = 12'd2362;
-      8'd193: seed = 12'd2356;
-      8'd194: seed = 12'd2350;
-      8'd195: seed = 12'd2344;
-      8'd196: seed = 12'd2338;
-      8'd197: seed = 12'd2332;
-      8'd198: seed = 12'd2326;
-      8'd199: seed = 12'd2320;
-      8'd200: seed = 12'd2314;
-      8'd201: seed = 12'd2308;
-      8'd202: seed = 12'd2303;
-      8'd203: seed = 12'd2297;
-      8'd204: seed = 12'd2291;
-      8'd205: seed = 12'd2286;
-      8'd206: seed = 12'd2280;
-      8'd207: seed = 12'd2275;
-      8'd208: seed = 12'd2269;
-      8'd209: seed = 12'd2264;
-      8'd210: seed = 12'd2259;
-      8'd211: seed = 12'd2253;
-      8'd212: seed = 12'd2248;
-      8'd213: seed = 12'd2243;
-      8'd214: seed = 12'd2237;
-      8'd215: seed = 12'd2232;
-      8'd216: seed = 12'd2227;
-      8'd217: seed = 12'd2222;
-      8'd218: seed = 12'd2217;
-      8'd219: seed = 12'd2212;
-      8'd220: seed = 12'd2207;
-      8'd221: seed = 12'd2202;
-      8'd222: seed = 12'd2197;
-      8'd223: seed = 12'd2192;
-      8'd224: seed = 12'd2187;
-      8'd225: seed = 12'd2182;
-      8'd226: seed = 12'd2177;
-      8'd227: seed = 12'd2172;
-      8'd228: seed = 12'd2168;
-      8'd229: seed = 12'd2163;
-      8'd230: seed = 12'd2158;
-      8'd231: seed = 12'd2154;
-      8'd232: seed = 12'd2149;
-      8'd233: seed = 12'd2144;
-      8'd234: seed = 12'd2140;
-      8'd235: seed = 12'd2135;
-      8'd236: seed = 12'd2131;
-      8'd237: seed = 12'd2126;
-      8'd238: seed = 12'd2122;
-      8'd239: seed = 12'd2117;
-      8'd240: seed = 12'd2113;
-      8'd241: seed = 12'd2109;
-      8'd242: seed = 12'd2104;
-      8'd243: seed = 12'd2100;
-      8'd244: seed = 12'd2096;
-      8'd245: seed = 12'd2091;
-      8'd246: seed = 12'd2087;
-      8'd247: seed = 12'd2083;
-      8'd248: seed = 12'd2079;
-      8'd249: seed = 12'd2075;
-      8'd250: seed = 12'd2070;
-      8'd251: seed = 12'd2066;
-      8'd252: seed = 12'd2062;
-      8'd253: seed = 12'd2058;
-      8'd254: seed = 12'd2054;
-      8'd255: seed = 12'd2050;
+      8'd0  : begin
+        seed        = 12'd4088;
+        seed_square = 23'd8323136;
+      end
+      8'd1  : begin
+        seed        = 12'd4072;
+        seed_square = 23'd8192576;
+      end
+      8'd2  : begin
+        seed        = 12'd4057;
+        seed_square = 23'd8070641;
+      end
+      8'd3  : begin
+        seed        = 12'd4041;
+        seed_square = 23'd7941073;
+      end
+      8'd4  : begin
+        seed        = 12'd4026;
+        seed_square = 23'd7820068;
+      end
+      8'd5  : begin
+        seed        = 12'd4011;
+        seed_square = 23'd7699513;
+      end
+      8'd6  : begin
+        seed        = 12'd3996;
+        seed_square = 23'd7579408;
+      end
+      8'd7  : begin
+        seed        = 12'd3981;
+        seed_square = 23'd7459753;
+      end
+      8'd8  : begin
+        seed        = 12'd3966;
+        seed_square = 23'd7340548;
+      end
+      8'd9  : begin
+        seed        = 12'd3952;
+        seed_square = 23'd7229696;
+      end
+      8'd10 : begin
+        seed        = 12'd3938;
+        seed_square = 23'd7119236;
+      end
+      8'd11 : begin
+        seed        = 12'd3924;
+        seed_square = 23'd7009168;
+      end
+      8'd12 : begin
+        seed        = 12'd3910;
+        seed_square = 23'd6899492;
+      end
+      8'd13 : begin
+        seed        = 12'd3896;
+        seed_square = 23'd6790208;
+      end
+      8'd14 : begin
+        seed        = 12'd3882;
+        seed_square = 23'd6681316;
+      end
+      8'd15 : begin
+        seed        = 12'd3868;
+        seed_square = 23'd6572816;
+      end
+      8'd16 : begin
+        seed        = 12'd3855;
+        seed_square = 23'd6472417;
+      end
+      8'd17 : begin
+        seed        = 12'd3842;
+        seed_square = 23'd6372356;
+      end
+      8'd18 : begin
+        seed        = 12'd3829;
+        seed_square = 23'd6272633;
+      end
+      8'd19 : begin
+        seed        = 12'd3816;
+        seed_square = 23'd6173248;
+      end
+      8'd20 : begin
+        seed        = 12'd3803;
+        seed_square = 23'd6074201;
+      end
+      8'd21 : begin
+        seed        = 12'd3790;
+        seed_square = 23'd5975492;
+      end
+      8'd22 : begin
+        seed        = 12'd3777;
+        seed_square = 23'd5877121;
+      end
+      8'd23 : begin
+        seed        = 12'd3765;
+        seed_square = 23'd5786617;
+      end
+      8'd24 : begin
+        seed        = 12'd3753;
+        seed_square = 23'd5696401;
+      end
+      8'd25 : begin
+        seed        = 12'd3740;
+        seed_square = 23'd5598992;
+      end
+      8'd26 : begin
+        seed        = 12'd3728;
+        seed_square = 23'd5509376;
+      end
+      8'd27 : begin
+        seed        = 12'd3716;
+        seed_square = 23'd5420048;
+      end
+      8'd28 : begin
+        seed        = 12'd3704;
+        seed_square = 23'd5331008;
+      end
+      8'd29 : begin
+        seed        = 12'd3693;
+        seed_square = 23'd5249641;
+      end
+      8'd30 : begin
+        seed        = 12'd3681;
+        seed_square = 23'd5161153;
+      end
+      8'd31 : begin
+        seed        = 12'd3669;
+        seed_square = 23'd5072953;
+      end
+      8'd32 : begin
+        seed        = 12'd3658;
+        seed_square = 23'd4992356;
+      end
+      8'd33 : begin
+        seed        = 12'd3647;
+        seed_square = 23'd4912001;
+      end
+      8'd34 : begin
+        seed        = 12'd3635;
+        seed_square = 23'd4824617;
+      end
+      8'd35 : begin
+        seed        = 12'd3624;
+        seed_square = 23'd4744768;
+      end
+      8'd36 : begin
+        seed        = 12'd3613;
+        seed_square = 23'd4665161;
+      end
+      8'd37 : begin
+        seed        = 12'd3602;
+        seed_square = 23'd4585796;
+      end
+      8'd38 : begin
+        seed        = 12'd3591;
+        seed_square = 23'd4506673;
+      end
+      8'd39 : begin
+        seed        = 12'd3581;
+        seed_square = 23'd4434953;
+      end
+      8'd40 : begin
+        seed        = 12'd3570;
+        seed_square = 23'd4356292;
+      end
+      8'd41 : begin
+        seed        = 12'd3559;
+        seed_square = 23'd4277873;
+      end
+      8'd42 : begin
+        seed        = 12'd3549;
+        seed_square = 23'd4206793;
+      end
+      8'd43 : begin
+        seed        = 12'd3539;
+        seed_square = 23'd4135913;
+      end
+      8'd44 : begin
+        seed        = 12'd3528;
+        seed_square = 23'd4058176;
+      end
+      8'd45 : begin
+        seed        = 12'd3518;
+        seed_square = 23'd3987716;
+      end
+      8'd46 : begin
+        seed        = 12'd3508;
+        seed_square = 23'd3917456;
+      end
+      8'd47 : begin
+        seed        = 12'd3498;
+        seed_square = 23'd3847396;
+      end
+      8'd48 : begin
+        seed        = 12'd3488;
+        seed_square = 23'd3777536;
+      end
+      8'd49 : begin
+        seed        = 12'd3478;
+        seed_square = 23'd3707876;
+      end
+      8'd50 : begin
+        seed        = 12'd3469;
+        seed_square = 23'd3645353;
+      end
+      8'd51 : begin
+        seed        = 12'd3459;
+        seed_square = 23'd3576073;
+      end
+      8'd52 : begin
+        seed        = 12'd3449;
+        seed_square = 23'd3506993;
+      end
+      8'd53 : begin
+        seed        = 12'd3440;
+        seed_square = 23'd3444992;
+      end
+      8'd54 : begin
+        seed        = 12'd3430;
+        seed_square = 23'd3376292;
+      end
+      8'd55 : begin
+        seed        = 12'd3421;
+        seed_square = 23'd3314633;
+      end
+      8'd56 : begin
+        seed        = 12'd3412;
+        seed_square = 23'd3253136;
+      end
+      8'd57 : begin
+        seed        = 12'd3402;
+        seed_square = 23'd3184996;
+      end
+      8'd58 : begin
+        seed        = 12'd3393;
+        seed_square = 23'd3123841;
+      end
+      8'd59 : begin
+        seed        = 12'd3384;
+        seed_square = 23'd3062848;
+      end
+      8'd60 : begin
+        seed        = 12'd3375;
+        seed_square = 23'd3002017;
+      end
+      8'd61 : begin
+        seed        = 12'd3366;
+        seed_square = 23'd2941348;
+      end
+      8'd62 : begin
+        seed        = 12'd3358;
+        seed_square = 23'd2887556;
+      end
+      8'd63 : begin
+        seed        = 12'd3349;
+        seed_square = 23'd2827193;
+      end
+      8'd64 : begin
+        seed        = 12'd3340;
+        seed_square = 23'd2766992;
+      end
+      8'd65 : begin
+        seed        = 12'd3331;
+        seed_square = 23'd2706953;
+      end
+      8'd66 : begin
+        seed        = 12'd3323;
+        seed_square = 23'd2653721;
+      end
+      8'd67 : begin
+        seed        = 12'd3314;
+        seed_square = 23'd2593988;
+      end
+      8'd68 : begin
+        seed        = 12'd3306;
+        seed_square = 23'd2541028;
+      end
+      8'd69 : begin
+        seed        = 12'd3297;
+        seed_square = 23'd2481601;
+      end
+      8'd70 : begin
+        seed        = 12'd3289;
+        seed_square = 23'd2428913;
+      end
+      8'd71 : begin
+        seed        = 12'd3281;
+        seed_square = 23'd2376353;
+      end
+      8'd72 : begin
+        seed        = 12'd3273;
+        seed_square = 23'd2323921;
+      end
+      8'd73 : begin
+        seed        = 12'd3265;
+        seed_square = 23'd2271617;
+      end
+      8'd74 : begin
+        seed        = 12'd3257;
+        seed_square = 23'd2219441;
+      end
+      8'd75 : begin
+        seed        = 12'd3248;
+        seed_square = 23'd2160896;
+      end
+      8'd76 : begin
+        seed        = 12'd3241;
+        seed_square = 23'd2115473;
+      end
+      8'd77 : begin
+        seed        = 12'd3233;
+        seed_square = 23'd2063681;
+      end
+      8'd78 : begin
+        seed        = 12'd3225;
+        seed_square = 23'd2012017;
+      end
+      8'd79 : begin
+        seed        = 12'd3217;
+        seed_square = 23'd1960481;
+      end
+      8'd80 : begin
+        seed        = 12'd3209;
+        seed_square = 23'd1909073;
+      end
+      8'd81 : begin
+        seed        = 12'd3202;
+        seed_square = 23'd1864196;
+      end
+      8'd82 : begin
+        seed        = 12'd3194;
+        seed_square = 23'd1813028;
+      end
+      8'd83 : begin
+        seed        = 12'd3186;
+        seed_square = 23'd1761988;
+      end
+      8'd84 : begin
+        seed        = 12'd3179;
+        seed_square = 23'd1717433;
+      end
+      8'd85 : begin
+        seed        = 12'd3172;
+        seed_square = 23'd1672976;
+      end
+      8'd86 : begin
+        seed        = 12'd3164;
+        seed_square = 23'd1622288;
+      end
+      8'd87 : begin
+        seed        = 12'd3157;
+        seed_square = 23'd1578041;
+      end
+      8'd88 : begin
+        seed        = 12'd3149;
+        seed_square = 23'd1527593;
+      end
+      8'd89 : begin
+        seed        = 12'd3142;
+        seed_square = 23'd1483556;
+      end
+      8'd90 : begin
+        seed        = 12'd3135;
+        seed_square = 23'd1439617;
+      end
+      8'd91 : begin
+        seed        = 12'd3128;
+        seed_square = 23'd1395776;
+      end
+      8'd92 : begin
+        seed        = 12'd3121;
+        seed_square = 23'd1352033;
+      end
+      8'd93 : begin
+        seed        = 12'd3114;
+        seed_square = 23'd1308388;
+      end
+      8'd94 : begin
+        seed        = 12'd3107;
+        seed_square = 23'd1264841;
+      end
+      8'd95 : begin
+        seed        = 12'd3100;
+        seed_square = 23'd1221392;
+      end
+      8'd96 : begin
+        seed        = 12'd3093;
+        seed_square = 23'd1178041;
+      end
+      8'd97 : begin
+        seed        = 12'd3086;
+        seed_square = 23'd1134788;
+      end
+      8'd98 : begin
+        seed        = 12'd3079;
+        seed_square = 23'd1091633;
+      end
+      8'd99 : begin
+        seed        = 12'd3072;
+        seed_square = 23'd1048576;
+      end
+      8'd100: begin
+        seed        = 12'd3066;
+        seed_square = 23'd1011748;
+      end
+      8'd101: begin
+        seed        = 12'd3059;
+        seed_square = 23'd968873;
+      end
+      8'd102: begin
+        seed        = 12'd3052;
+        seed_square = 23'd926096;
+      end
+      8'd103: begin
+        seed        = 12'd3046;
+        seed_square = 23'd889508;
+      end
+      8'd104: begin
+        seed        = 12'd3039;
+        seed_square = 23'd846913;
+      end
+      8'd105: begin
+        seed        = 12'd3033;
+        seed_square = 23'd810481;
+      end
+      8'd106: begin
+        seed        = 12'd3026;
+        seed_square = 23'd768068;
+      end
+      8'd107: begin
+        seed        = 12'd3020;
+        seed_square = 23'd731792;
+      end
+      8'd108: begin
+        seed        = 12'd3013;
+        seed_square = 23'd689561;
+      end
+      8'd109: begin
+        seed        = 12'd3007;
+        seed_square = 23'd653441;
+      end
+      8'd110: begin
+        seed        = 12'd3001;
+        seed_square = 23'd617393;
+      end
+      8'd111: begin
+        seed        = 12'd2994;
+        seed_square = 23'd575428;
+      end
+      8'd112: begin
+        seed        = 12'd2988;
+        seed_square = 23'd539536;
+      end
+      8'd113: begin
+        seed        = 12'd2982;
+        seed_square = 23'd503716;
+      end
+      8'd114: begin
+        seed        = 12'd2976;
+        seed_square = 23'd467968;
+      end
+      8'd115: begin
+        seed        = 12'd2970;
+        seed_square = 23'd432292;
+      end
+      8'd116: begin
+        seed        = 12'd2964;
+        seed_square = 23'd396688;
+      end
+      8'd117: begin
+        seed        = 12'd2958;
+        seed_square = 23'd361156;
+      end
+      8'd118: begin
+        seed        = 12'd2952;
+        seed_square = 23'd325696;
+      end
+      8'd119: begin
+        seed        = 12'd2946;
+        seed_square = 23'd290308;
+      end
+      8'd120: begin
+        seed        = 12'd2940;
+        seed_square = 23'd254992;
+      end
+      8'd121: begin
+        seed        = 12'd2934;
+        seed_square = 23'd219748;
+      end
+      8'd122: begin
+        seed        = 12'd2928;
+        seed_square = 23'd184576;
+      end
+      8'd123: begin
+        seed        = 12'd2922;
+        seed_square = 23'd149476;
+      end
+      8'd124: begin
+        seed        = 12'd2916;
+        seed_square = 23'd114448;
+      end
+      8'd125: begin
+        seed        = 12'd2911;
+        seed_square = 23'd85313;
+      end
+      8'd126: begin
+        seed        = 12'd2905;
+        seed_square = 23'd50417;
+      end
+      8'd127: begin
+        seed        = 12'd2899;
+        seed_square = 23'd15593;
+      end
+      8'd128: begin
+        seed        = 12'd2891;
+        seed_square = 23'd8357881;
+      end
+      8'd129: begin
+        seed        = 12'd2879;
+        seed_square = 23'd8288641;
+      end
+      8'd130: begin
+        seed        = 12'd2868;
+        seed_square = 23'd8225424;
+      end
+      8'd131: begin
+        seed        = 12'd2858;
+        seed_square = 23'd8168164;
+      end
+      8'd132: begin
+        seed        = 12'd2847;
+        seed_square = 23'd8105409;
+      end
+      8'd133: begin
+        seed        = 12'd2836;
+        seed_square = 23'd8042896;
+      end
+      8'd134: begin
+        seed        = 12'd2825;
+        seed_square = 23'd7980625;
+      end
+      8'd135: begin
+        seed        = 12'd2815;
+        seed_square = 23'd7924225;
+      end
+      8'd136: begin
+        seed        = 12'd2805;
+        seed_square = 23'd7868025;
+      end
+      8'd137: begin
+        seed        = 12'd2794;
+        seed_square = 23'd7806436;
+      end
+      8'd138: begin
+        seed        = 12'd2784;
+        seed_square = 23'd7750656;
+      end
+      8'd139: begin
+        seed        = 12'd2774;
+        seed_square = 23'd7695076;
+      end
+      8'd140: begin
+        seed        = 12'd2764;
+        seed_square = 23'd7639696;
+      end
+      8'd141: begin
+        seed        = 12'd2755;
+        seed_square = 23'd7590025;
+      end
+      8'd142: begin
+        seed        = 12'd2745;
+        seed_square = 23'd7535025;
+      end
+      8'd143: begin
+        seed        = 12'd2735;
+        seed_square = 23'd7480225;
+      end
+      8'd144: begin
+        seed        = 12'd2726;
+        seed_square = 23'd7431076;
+      end
+      8'd145: begin
+        seed        = 12'd2717;
+        seed_square = 23'd7382089;
+      end
+      8'd146: begin
+        seed        = 12'd2707;
+        seed_square = 23'd7327849;
+      end
+      8'd147: begin
+        seed        = 12'd2698;
+        seed_square = 23'd7279204;
+      end
+      8'd148: begin
+        seed        = 12'd2689;
+        seed_square = 23'd7230721;
+      end
+      8'd149: begin
+        seed        = 12'd2680;
+        seed_square = 23'd7182400;
+      end
+      8'd150: begin
+        seed        = 12'd2671;
+        seed_square = 23'd7134241;
+      end
+      8'd151: begin
+        seed        = 12'd2662;
+        seed_square = 23'd7086244;
+      end
+      8'd152: begin
+        seed        = 12'd2653;
+        seed_square = 23'd7038409;
+      end
+      8'd153: begin
+        seed        = 12'd2645;
+        seed_square = 23'd6996025;
+      end
+      8'd154: begin
+        seed        = 12'd2636;
+        seed_square = 23'd6948496;
+      end
+      8'd155: begin
+        seed        = 12'd2628;
+        seed_square = 23'd6906384;
+      end
+      8'd156: begin
+        seed        = 12'd2619;
+        seed_square = 23'd6859161;
+      end
+      8'd157: begin
+        seed        = 12'd2611;
+        seed_square = 23'd6817321;
+      end
+      8'd158: begin
+        seed        = 12'd2603;
+        seed_square = 23'd6775609;
+      end
+      8'd159: begin
+        seed        = 12'd2595;
+        seed_square = 23'd6734025;
+      end
+      8'd160: begin
+        seed        = 12'd2586;
+        seed_square = 23'd6687396;
+      end
+      8'd161: begin
+        seed        = 12'd2578;
+        seed_square = 23'd6646084;
+      end
+      8'd162: begin
+        seed        = 12'd2571;
+        seed_square = 23'd6610041;
+      end
+      8'd163: begin
+        seed        = 12'd2563;
+        seed_square = 23'd6568969;
+      end
+      8'd164: begin
+        seed        = 12'd2555;
+        seed_square = 23'd6528025;
+      end
+      8'd165: begin
+        seed        = 12'd2547;
+        seed_square = 23'd6487209;
+      end
+      8'd166: begin
+        seed        = 12'd2539;
+        seed_square = 23'd6446521;
+      end
+      8'd167: begin
+        seed        = 12'd2532;
+        seed_square = 23'd6411024;
+      end
+      8'd168: begin
+        seed        = 12'd2524;
+        seed_square = 23'd6370576;
+      end
+      8'd169: begin
+        seed        = 12'd2517;
+        seed_square = 23'd6335289;
+      end
+      8'd170: begin
+        seed        = 12'd2510;
+        seed_square = 23'd6300100;
+      end
+      8'd171: begin
+        seed        = 12'd2502;
+        seed_square = 23'd6260004;
+      end
+      8'd172: begin
+        seed        = 12'd2495;
+        seed_square = 23'd6225025;
+      end
+      8'd173: begin
+        seed        = 12'd2488;
+        seed_square = 23'd6190144;
+      end
+      8'd174: begin
+        seed        = 12'd2481;
+        seed_square = 23'd6155361;
+      end
+      8'd175: begin
+        seed        = 12'd2473;
+        seed_square = 23'd6115729;
+      end
+      8'd176: begin
+        seed        = 12'd2466;
+        seed_square = 23'd6081156;
+      end
+      8'd177: begin
+        seed        = 12'd2460;
+        seed_square = 23'd6051600;
+      end
+      8'd178: begin
+        seed        = 12'd2453;
+        seed_square = 23'd6017209;
+      end
+      8'd179: begin
+        seed        = 12'd2446;
+        seed_square = 23'd5982916;
+      end
+      8'd180: begin
+        seed        = 12'd2439;
+        seed_square = 23'd5948721;
+      end
+      8'd181: begin
+        seed        = 12'd2432;
+        seed_square = 23'd5914624;
+      end
+      8'd182: begin
+        seed        = 12'd2426;
+        seed_square = 23'd5885476;
+      end
+      8'd183: begin
+        seed        = 12'd2419;
+        seed_square = 23'd5851561;
+      end
+      8'd184: begin
+        seed        = 12'd2412;
+        seed_square = 23'd5817744;
+      end
+      8'd185: begin
+        seed        = 12'd2406;
+        seed_square = 23'd5788836;
+      end
+      8'd186: begin
+        seed        = 12'd2399;
+        seed_square = 23'd5755201;
+      end
+      8'd187: begin
+        seed        = 12'd2393;
+        seed_square = 23'd5726449;
+      end
+      8'd188: begin
+        seed        = 12'd2387;
+        seed_square = 23'd5697769;
+      end
+      8'd189: begin
+        seed        = 12'd2380;
+        seed_square = 23'd5664400;
+      end
+      8'd190: begin
+        seed        = 12'd2374;
+        seed_square = 23'd5635876;
+      end
+      8'd191: begin
+        seed        = 12'd2368;
+        seed_square = 23'd5607424;
+      end
+      8'd192: begin
+        seed        = 12'd2362;
+        seed_square = 23'd5579044;
+      end
+      8'd193: begin
+        seed        = 12'd2356;
+        seed_square = 23'd5550736;
+      end
+      8'd194: begin
+        seed        = 12'd2350;
+        seed_square = 23'd5522500;
+      end
+      8'd195: begin
+        seed        = 12'd2344;
+        seed_square = 23'd5494336;
+      end
+      8'd196: begin
+        seed        = 12'd2338;
+        seed_square = 23'd5466244;
+      end
+      8'd197: begin
+        seed        = 12'd2332;
+        seed_square = 23'd5438224;
+      end
+      8'd198: begin
+        seed        = 12'd2326;
+        seed_square = 23'd5410276;
+      end
+      8'd199: begin
+        seed        = 12'd2320;
+        seed_square = 23'd5382400;
+      end
+      8'd200: begin
+        seed        = 12'd2314;
+        seed_square = 23'd5354596;
+      end
+      8'd201: begin
+        seed        = 12'd2308;
+        seed_square = 23'd5326864;
+      end
+      8'd202: begin
+        seed        = 12'd2303;
+        seed_square = 23'd5303809;
+      end
+      8'd203: begin
+        seed        = 12'd2297;
+        seed_square = 23'd5276209;
+      end
+      8'd204: begin
+        seed        = 12'd2291;
+        seed_square = 23'd5248681;
+      end
+      8'd205: begin
+        seed        = 12'd2286;
+        seed_square = 23'd5225796;
+      end
+      8'd206: begin
+        seed        = 12'd2280;
+        seed_square = 23'd5198400;
+      end
+      8'd207: begin
+        seed        = 12'd2275;
+        seed_square = 23'd5175625;
+      end
+      8'd208: begin
+        seed        = 12'd2269;
+        seed_square = 23'd5148361;
+      end
+      8'd209: begin
+        seed        = 12'd2264;
+        seed_square = 23'd5125696;
+      end
+      8'd210: begin
+        seed        = 12'd2259;
+        seed_square = 23'd5103081;
+      end
+      8'd211: begin
+        seed        = 12'd2253;
+        seed_square = 23'd5076009;
+      end
+      8'd212: begin
+        seed        = 12'd2248;
+        seed_square = 23'd5053504;
+      end
+      8'd213: begin
+        seed        = 12'd2243;
+        seed_square = 23'd5031049;
+      end
+      8'd214: begin
+        seed        = 12'd2237;
+        seed_square = 23'd5004169;
+      end
+      8'd215: begin
+        seed        = 12'd2232;
+        seed_square = 23'd4981824;
+      end
+      8'd216: begin
+        seed        = 12'd2227;
+        seed_square = 23'd4959529;
+      end
+      8'd217: begin
+        seed        = 12'd2222;
+        seed_square = 23'd4937284;
+      end
+      8'd218: begin
+        seed        = 12'd2217;
+        seed_square = 23'd4915089;
+      end
+      8'd219: begin
+        seed        = 12'd2212;
+        seed_square = 23'd4892944;
+      end
+      8'd220: begin
+        seed        = 12'd2207;
+        seed_square = 23'd4870849;
+      end
+      8'd221: begin
+        seed        = 12'd2202;
+        seed_square = 23'd4848804;
+      end
+      8'd222: begin
+        seed        = 12'd2197;
+        seed_square = 23'd4826809;
+      end
+      8'd223: begin
+        seed        = 12'd2192;
+        seed_square = 23'd4804864;
+      end
+      8'd224: begin
+        seed        = 12'd2187;
+        seed_square = 23'd4782969;
+      end
+      8'd225: begin
+        seed        = 12'd2182;
+        seed_square = 23'd4761124;
+      end
+      8'd226: begin
+        seed        = 12'd2177;
+        seed_square = 23'd4739329;
+      end
+      8'd227: begin
+        seed        = 12'd2172;
+        seed_square = 23'd4717584;
+      end
+      8'd228: begin
+        seed        = 12'd2168;
+        seed_square = 23'd4700224;
+      end
+      8'd229: begin
+        seed        = 12'd2163;
+        seed_square = 23'd4678569;
+      end
+      8'd230: begin
+        seed        = 12'd2158;
+        seed_square = 23'd4656964;
+      end
+      8'd231: begin
+        seed        = 12'd2154;
+        seed_square = 23'd4639716;
+      end
+      8'd232: begin
+        seed        = 12'd2149;
+        seed_square = 23'd4618201;
+      end
+      8'd233: begin
+        seed        = 12'd2144;
+        seed_square = 23'd4596736;
+      end
+      8'd234: begin
+        seed        = 12'd2140;
+        seed_square = 23'd4579600;
+      end
+      8'd235: begin
+        seed        = 12'd2135;
+        seed_square = 23'd4558225;
+      end
+      8'd236: begin
+        seed        = 12'd2131;
+        seed_square = 23'd4541161;
+      end
+      8'd237: begin
+        seed        = 12'd2126;
+        seed_square = 23'd4519876;
+      end
+      8'd238: begin
+        seed        = 12'd2122;
+        seed_square = 23'd4502884;
+      end
+      8'd239: begin
+        seed        = 12'd2117;
+        seed_square = 23'd4481689;
+      end
+      8'd240: begin
+        seed        = 12'd2113;
+        seed_square = 23'd4464769;
+      end
+      8'd241: begin
+        seed        = 12'd2109;
+        seed_square = 23'd4447881;
+      end
+      8'd242: begin
+        seed        = 12'd2104;
+        seed_square = 23'd4426816;
+      end
+      8'd243: begin
+        seed        = 12'd2100;
+        seed_square = 23'd4410000;
+      end
+      8'd244: begin
+        seed        = 12'd2096;
+        seed_square = 23'd4393216;
+      end
+      8'd245: begin
+        seed        = 12'd2091;
+        seed_square = 23'd4372281;
+      end
+      8'd246: begin
+        seed        = 12'd2087;
+        seed_square = 23'd4355569;
+      end
+      8'd247: begin
+        seed        = 12'd2083;
+        seed_square = 23'd4338889;
+      end
+      8'd248: begin
+        seed        = 12'd2079;
+        seed_square = 23'd4322241;
+      end
+      8'd249: begin
+        seed        = 12'd2075;
+        seed_square = 23'd4305625;
+      end
+      8'd250: begin
+        seed        = 12'd2070;
+        seed_square = 23'd4284900;
+      end
+      8'd251: begin
+        seed        = 12'd2066;
+        seed_square = 23'd4268356;
+      end
+      8'd252: begin
+        seed        = 12'd2062;
+        seed_square = 23'd4251844;
+      end
+      8'd253: begin
+        seed        = 12'd2058;
+        seed_square = 23'd4235364;
+      end
+      8'd254: begin
+        seed        = 12'd2054;
+        seed_square = 23'd4218916;
+      end
+      8'd255: begin
+        seed        = 12'd2050;
+        seed_square = 23'd4202500;
+      end
     endcase
   end
 
