@@ -1,0 +1,25 @@
+.. ----------------------------------------------------------------------
+.. README.rst: table of implementation runs
+.. ----------------------------------------------------------------------
+
+=====================
+Implementation Runs
+=====================
+
+Each run below was made with ``make`` and the flow in ``flow/``. Slack is the
+worst setup slack at the SS corner in ``func`` mode after placement repair,
+with ideal clocks, estimated wire parasitics, 5% derates, 25 ps of setup
+uncertainty and scan flops in. Cells are the synthesized count with buffers,
+and area is the synthesized cell area. A dash means the stage was not reached.
+
+.. table:: Runs
+
+   ===  ===========  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
+   Run  Commit       Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Cells    Area (um2)  Record
+   ===  ===========  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
+   T1   702edc9 [1]  global place    -179      -128.7    --         --        --   224,754  29,025      :doc:`t1_trial_netlist`
+   T2   2ce82ef      detailed place  -132.1    -40.3     --         --        --   155,883  20,208      :doc:`t2_shared_operators`
+   ===  ===========  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
+
+[1] The tree of commit 702edc9 with the arc unit files that were committed
+later in dbb3b0b, so this run cannot be repeated from one commit.
