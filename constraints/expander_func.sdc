@@ -39,5 +39,9 @@ source [file join [file dirname [info script]] expander_common.sdc]
 # ======================================================================
 
 # The tester reads the chain outputs only in shift mode, and the shift
-# budget does not fit the core period
-set_false_path -to [get_ports scan_out*]
+# budget does not fit the core period. Before the scan flops are swapped
+# in, the outputs are constants and the exception would match no path.
+set scan_flops [get_cells * -filter "ref_name =~ SDFH*"]
+if {[llength $scan_flops]} {
+  set_false_path -to [get_ports scan_out*]
+}
