@@ -1,0 +1,81 @@
+# Saltoro-PEX curvilinear path and circle expander
+
+The expander is one of the sixteen channels of the curvilinear data path of a
+multi-beam mask writer. It reads path and arc records from a 128-bit
+AXI4-Stream input, offsets each path into the closed outline of its polygon
+and turns each arc or circle into evenly spaced chord points, and sends the
+points to the fracture engine on a 128-bit AXI4-Stream output. It runs at
+1.2 GHz at the SS corner (0.63 V, 100 C) of the ASAP7 kit and is hardened flat
+as the level `expander`, with four `fakeram7_128x64` and four
+`fakeram_256x128` macros.
+
+![Unit map of the placed design, run T2](runs/t2/layout.png)
+
+Unit map of run T2 after detailed placement: reader blue, issue cyan,
+segment unit green, join unit red, arc unit purple, output packer orange,
+register block brown, macros dark grey, keep-out black.
+
+**The design is not signed off.** It has been taken through placement only.
+The clock tree, routing, GDS and the full sign-off run have not been made.
+
+## Targets
+
+Each target of the requirements is listed below with its measured figure,
+the run that measured it and the commit.
+
+| Target | Required | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Core clock, setup at SS | 833 ps, slack >= 0 | -132.1 ps after placement repair, ideal clocks | T2, 2ce82ef | open |
+| Setup at trial placement | about -42 ps or better | -132.1 ps | T2, 2ce82ef | missed |
+| Hold at SS and FF | slack >= 0 | not run (no clock tree) | -- | open |
+| Configuration clock | 200 MHz, 150 ps setup uncertainty | met after placement | T2, 2ce82ef | open until sign-off |
+| Port budgets | 420 / 330 / 2,250 ps | in the SDC through `at_mean_arrival` | constraints | open until sign-off |
+| Modes | `func`, `shift` | both SDC files written | constraints | open until sign-off |
+| SLVT share | at most 25% of cells | 11.0% | T2, 2ce82ef | met at placement |
+| Starting utilization | 54% | 53.8% at the floorplan | T2, 2ce82ef | met |
+| Static IR drop | at most 2% per rail | not run | -- | open |
+| Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48) on RTL | bench, 10c2ba8 | met on RTL |
+| Path throughput | at most 2,000 cycles per 1,000 vertices | 1,999 | bench workload, 10c2ba8 | met |
+| Arc throughput | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | bench workload, 10c2ba8 | met |
+| Short paths (reported) | -- | 4,843 cycles per 1,000 vertices | bench workload, 10c2ba8 | reported |
+| Vertex-register fan-out | at most 16 sinks, clones recorded | not run (clone step not written) | -- | open |
+| Size | about 50,000 cells plus macros | 155,883 synthesized cells | T2, 2ce82ef | missed |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off mutants, 269682c | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | not built | -- | open |
+
+The misses and open items are listed with their figures in
+`signoff/pending`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, design review |
+| `model/` | bit-exact reference model and the vector generator |
+| `rtl/` | SystemVerilog, one module per file |
+| `sim/` | simulation model of `fakeram7_128x64` |
+| `tb/` | self-checking top-level testbench |
+| `tests/` | unit checks and the generated vectors (`tests/cases/`) |
+| `constraints/` | SDC by mode |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `scripts/` | floorplan check, layout picture, CI script |
+| `signoff/` | sign-off configuration and the locked limits |
+| `runs/` | table of runs and their records |
+
+## Tools
+
+The project needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator,
+Icarus Verilog, Python 3 with pytest, numpy and mpmath, the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`, and the installed `signoff` command,
+which is the project's sign-off. Only its verdict SIGNOFF PASS signs the design
+off.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `bash scripts/ci.sh` | the test command: model tests, vector check, unit checks, `signoff run --only lock,design,bench,mutants`, the flow through placement with its checks, and `signoff run --early` on the synthesized netlist and the placed database |
+| `make synth`, `make place` | the flow up to a stage, each stage saving its database in `build/expander/` |
+| `make check-floorplan` | the floorplan and scan target check on the placed design |
+| `python3 model/gen_cases.py` | regenerates the vectors in `tests/cases/` |
+| `signoff run signoff/expander.toml` | the full sign-off (needs a routed database, not yet built) |
