@@ -54,3 +54,58 @@ scheme = "reset"
 from   = ["rst_n", "cfg_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each through a two-flop synchronizer"
+
+# ----------------------------------------------------------------------
+# Ports beyond the locked entries
+# ----------------------------------------------------------------------
+
+# Clocks, resets and test controls come from the north edge
+[[timing.port]]
+name    = "clk"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name    = "cfg_clk"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name    = "*rst_n"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name    = "test_mode"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name    = "scan_en"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# In shift mode the functional ports keep their functional budgets
+[[timing.port]]
+name      = "s_axis_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "m_axis_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.25]
+output_ns = [0.0, 2.25]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
