@@ -443,17 +443,94 @@ at most 0.71 grid units.
 7. Floorplan
 ============
 
-To be completed from the synthesized unit areas at RTL freeze.
+7.1 Outline
+-----------
+
+The core is a 1.5:1 rectangle sized for 54% utilization, where utilization is
+the area of standard cells, taps and macros over the whole core. The plan
+sized a core of about 200 x 133 um for about 7,000 um2 of cells. The
+synthesized units take about three times that (section 9), so the floorplan
+script sizes the core from the synthesized netlist. At the present netlist
+the core is 277.7 x 183.6 um, with 20,231 um2 of cells, 150 um2 of taps and
+7,063 um2 of macros (53.8%). The height steps by whole rows that are also
+whole M4 pitches, so that the side buffers keep their pins on track. The
+outline is fixed at RTL freeze, which has not been declared yet.
+
+7.2 Regions
+-----------
+
+The regions follow the data flow from west to east and keep their places
+relative to the edges and the keep-out. They are listed below.
+
+===================  ======================================================================
+Region               Placement
+===================  ======================================================================
+Point buffers        one column flush with the west edge, mirrored so that the pins face
+                     east, vertically centred
+Record reader        east of the point buffers
+Segment unit         west of the keep-out, mostly south of it
+Join unit            the band east of the keep-out and south of the side buffers
+Side buffers         flush with the north and east edges, as two facing pairs (left ring
+                     west, right ring east), each pair sharing a pin channel of 12 um
+Output packer        in and around the side-buffer channels, output stage by the east pins
+Arc unit             the north band west of the side buffers, above the keep-out
+Register block       north edge, near the register-port pins
+===================  ======================================================================
+
+The keep-out of 15 x 15 um is centred at 40% of the width and 55% of the
+height. It is a hard placement blockage with routing blockages on M1 to M3,
+and the rows and their rails stop at its edges.
+
+7.3 Pins and layers
+-------------------
+
+Input-stream pins are on the west edge on M6, over the point buffers.
+Output-stream pins are on the east edge on M4, south of the side buffers.
+The register port, clocks, resets, scan and test pins are on the north edge
+on M5, west of the side buffers. Signals route on M1 to M7. The power grid
+has M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh that carries power
+only, with the block's supply pins on M9.
 
 8. Implementation
 =================
 
-To be completed with the flow.
+The flow is the project's own Yosys and OpenROAD Tcl, one script per stage,
+each saving its database in ``build/expander/``. The stages are synthesis,
+floorplan, power grid, scan flop swap and placement. Clock tree, routing and
+the finishing stages are not written yet.
+
+Flops and clock buffers are LVT, the other cells LVT, RVT or SLVT, with SLVT
+held to at most 25% of the cells. Every flop is mapped to ``DFFHQNx1`` and
+swapped after the floorplan for its scan twin ``SDFHx1``. The chains are
+stitched by location into 16 chains, chain 15 holding the ``cfg_clk`` domain
+alone and no chain ending on a synchronizer's first stage. The clock gates
+are ASAP7 ICG cells behind the ``clock_gate`` wrapper, one for the vertex
+datapath and one for the arc lanes, with the test enable on ``scan_en``.
 
 9. Size and Budgets
 ===================
 
-To be completed from the first synthesis.
+The synthesized standard-cell area of each unit is given below. The binary32
+operators dominate it. A multiplier maps to about 3,700 cells and an adder to
+about 2,500, with the adder structures that the 833 ps clock needs.
+
+=================  ==============  ============
+Unit               Cell area um2   Share
+=================  ==============  ============
+Join unit          6,650           33%
+Segment unit       5,046           25%
+Arc unit           4,473           22%
+Output packer      1,895           9%
+Record reader      1,514           7%
+Register block     416             2%
+Vertex issue       139             1%
+Total              20,231          100%
+=================  ==============  ============
+
+The netlist holds 156,332 cells, of which 20,895 are flops, against a planned
+size of 100,000 cells and the requirements' figure of about 50,000. One arc
+lane was chosen: a second lane adds about 25,000 cells and lands further from
+that figure.
 
 10. Verification
 ================
