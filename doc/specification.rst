@@ -501,9 +501,10 @@ the finishing stages are not written yet.
 
 Flops and clock buffers are LVT, the other cells LVT, RVT or SLVT, with SLVT
 held to at most 25% of the cells. Every flop is mapped to ``DFFHQNx1`` and
-swapped after the floorplan for its scan twin ``SDFHx1``. The chains are
-stitched by location into 16 chains, chain 15 holding the ``cfg_clk`` domain
-alone and no chain ending on a synchronizer's first stage. The clock gates
+swapped after the floorplan for its scan twin ``SDFHx1``. A stage after
+placement stitches the flops by location into 16 chains, chain 15 holding
+the ``cfg_clk`` domain alone and no chain ending on a synchronizer's first
+stage. That stage is not yet part of a recorded run. The clock gates
 are ASAP7 ICG cells behind the ``clock_gate`` wrapper, one for the vertex
 datapath and one for the arc lanes, with the test enable on ``scan_en``.
 
