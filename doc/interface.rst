@@ -71,7 +71,7 @@ H0     95:64      miter limit ``L`` (miter length over half width), finite and a
 H0     127:96     reserved, 0
 H1     31:0       start extension ``es`` (grid units), finite, may be negative
 H1     63:32      end extension ``ee`` (grid units), finite, may be negative
-H1     127:64     reserved, 0
+H1     127:64     reserved, 0 (not checked)
 point  31:0       x of point 2k
 point  63:32      y of point 2k
 point  95:64      x of point 2k+1 (ignored in the last beat when ``N`` is odd)
@@ -161,8 +161,9 @@ The register port uses a four-phase handshake on ``cfg_clk``. The requester
 raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, the
 block raises ``reg_ack`` with ``reg_rdata`` valid, the requester drops
 ``reg_req``, and the block drops ``reg_ack``. The inputs must stay stable from
-the rising ``reg_req`` until ``reg_ack`` rises. A transfer takes about twelve
-``cfg_clk`` cycles.
+the rising ``reg_req`` until ``reg_ack`` rises. A request withdrawn before its
+acknowledge is still performed once in the core, and ``reg_ack`` does not
+rise for it.
 
 4.2 Registers
 -------------
@@ -182,7 +183,7 @@ Index   Name                  Access  Reset          Function
 0x09    ``RECORDS_OUT``       W0C     0              output headers sent
 0x0A    ``RECORDS_DROPPED``   W0C     0              framing errors
 0x0B    ``RECORDS_REJECTED``  W0C     0              records rejected after their checks
-0x0C    ``POINTS_CLAMPED``    W0C     0              coordinates saturated or left at the vertex by rounding
+0x0C    ``POINTS_CLAMPED``    W0C     0              coordinates saturated, or whose offset was not a number
 0x10    ``PATH_VERTICES``     W0C     0              vertex issue slots
 0x11    ``PATH_ISSUE_SPAN``   W0C     0              cycles from the first to the latest vertex issue
 0x12    ``ARC_POINTS``        W0C     0              arc points issued into the lanes
@@ -211,6 +212,7 @@ a core reset during a register transfer                      the access is perfo
                                                              completes with its own data; a counter then reads 0
 a register-port reset during a transfer                      ``reg_ack`` falls; a forwarded access still completes
                                                              in the core
+a request withdrawn before its acknowledge                   performed once in the core, never acknowledged
 a side-ring write and an emission read of the same macro     the write goes first; the read waits a cycle
 a point-ring write and an issue read                         the read goes first; the write waits a cycle
 an arc and a path                                            never overlap in the pipeline; records leave in
