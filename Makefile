@@ -74,7 +74,7 @@ $(BUILD)/scan.odb: flow/scan_replace.tcl $(BUILD)/pdn.odb $(STAGE_DEPS)
 $(BUILD)/place.odb: flow/place.tcl $(BUILD)/scan.odb $(STAGE_DEPS)
 	$(OPENROAD) -log $(LOGS)/place.log flow/place.tcl
 
-# Chains by location on the placed design; stitching adds no cell
+# Chains by location on the placed design, each port with its own buffer
 stitch: $(BUILD)/stitch.odb
 
 $(BUILD)/stitch.odb: flow/scan_stitch.tcl $(BUILD)/place.odb $(STAGE_DEPS)
@@ -101,7 +101,9 @@ check-floorplan-negative: $(BUILD)/place.odb
 	@mkdir -p $(NEGATIVE)
 	awk '/^DIEAREA/ { east = $$7 } \
 	     /^ *- s_axis_tdata\[0\] / { moving = 1 } \
-	     moving && /PLACED|FIXED/ { sub(/\( -?[0-9]+ /, "( " east " "); moving = 0 } \
+	     moving && /PLACED|FIXED/ { match($$0, /\( -?[0-9]+ /); \
+	                                x = substr($$0, RSTART + 2, RLENGTH - 3); \
+	                                sub(/\( -?[0-9]+ /, "( " east - x " "); moving = 0 } \
 	     { print }' $(BUILD)/place.def > $(NEGATIVE)/place.def
 	! $(CHECK_FLOORPLAN) --placed $(NEGATIVE)/place.def --stage place > $(NEGATIVE)/check.log
 	grep '^FAIL pins: s_axis_tdata\[0\] on the east edge' $(NEGATIVE)/check.log

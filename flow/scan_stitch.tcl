@@ -92,37 +92,48 @@ lappend chains [close_chain [by_height $config_flops]]
 # Stitching
 # ======================================================================
 
-# QN feeds the next SI, so data is inverted at every stage. The output
-# port takes the last QN in place of its constant: through its port
-# buffer where placement inserted one, else directly.
-proc drive_port {port_name net} {
-  set port [[ord::get_db_block] findBTerm $port_name]
-  set port_net [$port getNet]
-  foreach iterm [$port_net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set driver [$iterm getInst]
-    if {[string match BUF* [[$driver getMaster] getName]]} {
-      set input [$driver findITerm A]
-      $input disconnect
-      $input connect $net
-      return
-    }
-    $iterm disconnect
-  }
-  $port disconnect
-  $port connect $net
+# QN feeds the next SI, so data is inverted at every stage. Each chain
+# port gets a buffer of its own beside its pin, since the ports drove or
+# read nothing when placement buffered the others. The constant that
+# drove a chain output before keeps its other loads.
+proc port_buffer {port_name} {
+  global buffer_cell
+  set block  [ord::get_db_block]
+  set port   [$block findBTerm $port_name]
+  regexp {^(\w+)\[([0-9]+)\]$} $port_name -> base bit
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $buffer_cell 0]] ${base}_buffer_$bit]
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+    [expr {[[$block getCoreArea] yMax] - [dbu 1.08]}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
 set index 0
 foreach chain $chains {
-  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set buffer [port_buffer "scan_in\[$index\]"]
+  set port [$block findBTerm "scan_in\[$index\]"]
+  set port_net [$port getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $port connect $port_net
+  }
+  [$buffer findITerm [lindex $buffer_cell 1]] connect $port_net
+  set net [odb::dbNet_create $block scan_in_net_$index]
+  [$buffer findITerm [lindex $buffer_cell 2]] connect $net
+
   foreach flop $chain {
     [$flop findITerm SI] connect $net
     set net [[$flop findITerm QN] getNet]
   }
-  drive_port "scan_out\[$index\]" $net
+
+  set buffer [port_buffer "scan_out\[$index\]"]
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set port_net [odb::dbNet_create $block scan_out_net_$index]
+  $port disconnect
+  $port connect $port_net
+  [$buffer findITerm [lindex $buffer_cell 1]] connect $net
+  [$buffer findITerm [lindex $buffer_cell 2]] connect $port_net
   puts [format "chain %2d: %5d flops" $index [llength $chain]]
   incr index
 }
@@ -138,5 +149,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+detailed_placement
+check_placement -verbose
 global_connect
+check_supplies
 save_stage stitch

@@ -399,7 +399,7 @@ def pin_side(box, die):
         return "north"
     if near(box[1], die[1], 1e-3):
         return "south"
-    return "inside"
+    return "no"
 
 
 def macro_boxes(design, sizes, master):
@@ -558,6 +558,25 @@ def check_scan(report, design, stage):
         return
 
     clock_of = clock_tracer(design, pin_net)
+
+    def reachable(net):
+        """Loads of a net and of the buffers that it drives."""
+        loads = []
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in design.nets.get(current, []):
+                master = design.components.get(inst, {}).get("master", "")
+                if master.startswith("BUF") and pin == "A":
+                    pending.append(pin_net.get((inst, "Y")))
+                else:
+                    loads.append((inst, pin))
+        return loads
+
     complete = []
     wrong = []
     for index in range(SCAN_CHAINS):
@@ -565,11 +584,11 @@ def check_scan(report, design, stage):
         chain = []
         seen = set()
         while net is not None:
-            sinks = [inst for inst, pin in design.nets.get(net, []) if pin == "SI"]
-            ends = [pin for inst, pin in design.nets.get(net, []) if inst == "PIN" and pin == f"scan_out[{index}]"]
-            if ends and chain:
+            loads = reachable(net)
+            if ("PIN", f"scan_out[{index}]") in loads and chain:
                 complete.append((index, chain))
                 break
+            sinks = [inst for inst, pin in loads if pin == "SI"]
             if len(sinks) != 1 or sinks[0] in seen:
                 wrong.append(f"chain {index} breaks after {len(chain)} flops")
                 break
