@@ -50,8 +50,14 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Macros
 # ======================================================================
 
+# The plan sized a 200 x 133 um core for about 7,000 um2 of cells. The
+# synthesized units take close to three times that, so the core is sized
+# from the netlist above and the regions keep their places relative to
+# the edges and the keep-out: the report below gives each planned region
+# its unit's fill, which stays near or below half at this size.
+
 # Point buffers: one column flush with the west edge, mirrored so that
-# their pins face the record reader, vertically centred. A gap of one
+# their pins face the record reader, vertically centered. A gap of one
 # halo between them keeps the power pins of neighbours apart.
 set point_buffers [instances_of $point_buffer_master]
 set point_master  [[lindex $point_buffers 0] getMaster]
