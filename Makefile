@@ -9,7 +9,7 @@ PLATFORM  := $(FLOW_HOME)/platforms/asap7
 OPENROAD  := openroad -no_init -no_splash -exit
 RTL       := $(wildcard rtl/*.sv) $(wildcard design.json)
 
-.PHONY: all libs synth floorplan pdn scan place stitch
+.PHONY: all libs synth synth-trial floorplan pdn scan place stitch
 all: place
 
 # ======================================================================
