@@ -145,7 +145,9 @@ module arc_setup
     end
   end
 
-  assign count_done = (count_q == 6'(CHORDS_AT));
+  // The chord count is formed from the registered product, one cycle
+  // after the product is ready
+  assign count_done = (count_q == 6'(CHORDS_AT + 1));
 
   // ====================================================================
   // Quotient and seed
@@ -301,19 +303,24 @@ module arc_setup
   // Chord count
   // ====================================================================
 
-  // n = max(1, ceil(m)), with m on the multiplier output
+  // n = max(1, ceil(m)), with m registered off the multiplier output
+  logic [31:0] chords_product_q;
   logic        chords_reject;
   logic        chords_small;
   logic [3:0]  chords_shift;
   logic [38:0] chords_shifted;
   logic [15:0] chords;
 
+  always_ff @(posedge clk) begin
+    chords_product_q <= product;
+  end
+
   assign chords_reject  = quotient_invalid
-                       || ((product[30:23] == 8'hFF) && (product[22:0] != 23'd0))
-                       || (!product[31] && (product[30:0] > COUNT_LIMIT));
-  assign chords_small   = product[31] || (product[30:23] < 8'd127);
-  assign chords_shift   = 4'(product[30:23] - 8'd127);
-  assign chords_shifted = {15'd0, 1'b1, product[22:0]} << chords_shift;
+                       || ((chords_product_q[30:23] == 8'hFF) && (chords_product_q[22:0] != 23'd0))
+                       || (!chords_product_q[31] && (chords_product_q[30:0] > COUNT_LIMIT));
+  assign chords_small   = chords_product_q[31] || (chords_product_q[30:23] < 8'd127);
+  assign chords_shift   = 4'(chords_product_q[30:23] - 8'd127);
+  assign chords_shifted = {15'd0, 1'b1, chords_product_q[22:0]} << chords_shift;
   assign chords         = chords_small ? 16'd1 : chords_shifted[38:23] + 16'(chords_shifted[22:0] != 23'd0);
 
   // ====================================================================
