@@ -31,6 +31,25 @@ module cordic_lane
     logic [W-1:0] z;
   } vector_t;
 
+  // Kogge-Stone adder with carry in, carry out dropped. Written out,
+  // because the generic adder came out of mapping as a ripple chain.
+  function automatic logic [W-1:0] prefix_add(input logic [W-1:0] augend, input logic [W-1:0] addend, input logic carry_in);
+    logic [W-1:0] generate_bits;
+    logic [W-1:0] propagate_bits;
+    logic [W-1:0] half_sum;
+    half_sum          = augend ^ addend;
+    generate_bits     = augend & addend;
+    propagate_bits    = half_sum;
+    generate_bits[0]  = generate_bits[0] | (half_sum[0] & carry_in);
+    for (int span = 1; span < W; span = span * 2) begin
+      for (int j = W - 1; j >= span; j--) begin
+        generate_bits[j]  = generate_bits[j] | (propagate_bits[j] & generate_bits[j-span]);
+        propagate_bits[j] = propagate_bits[j] & propagate_bits[j-span];
+      end
+    end
+    return half_sum ^ {generate_bits[W-2:0], carry_in};
+  endfunction
+
   // One rotation step
   // Each add or subtract is one adder with an inverted operand and carry in.
   function automatic vector_t rotate(input vector_t v, input int i);
@@ -46,9 +65,9 @@ module cordic_lane
     x_shift    = W'($signed(v.x) >>> i);
     y_shift    = W'($signed(v.y) >>> i);
     angle_step = forward ? W'(-CORDIC_ATAN[i]) : W'(CORDIC_ATAN[i]);
-    next.x     = W'(({v.x, 1'b1} + {y_shift ^ mask, forward}) >> 1);
-    next.y     = W'(({v.y, 1'b1} + {x_shift ^ ~mask, !forward}) >> 1);
-    next.z     = v.z + angle_step;
+    next.x     = prefix_add(v.x, y_shift ^ mask, forward);
+    next.y     = prefix_add(v.y, x_shift ^ ~mask, !forward);
+    next.z     = prefix_add(v.z, angle_step, 1'b0);
     return next;
   endfunction
 
