@@ -1225,6 +1225,34 @@ module expander_tb;
         reg_expect(8'(a), clear_value(8'(a)), what);
   endtask
 
+  // Request dropped after held_cycles cfg_clk cycles, before any reg_ack.
+  // The inputs stay put until the core has performed the access, as the
+  // protocol sets no earlier point at which they may change.
+  localparam int WITHDRAW_SETTLE = 16;
+
+  task automatic withdraw_request(input logic write, input logic [7:0] address, input logic [31:0] data,
+                                  input int held_cycles, input string what);
+    reg_busy = 1'b1;
+    @(cfg_drive);
+    reg_we    = write;
+    reg_addr  = address;
+    reg_wdata = data;
+    reg_req   = 1'b1;
+    repeat (held_cycles) begin
+      @(cfg_sample);
+      if (reg_ack)
+        fatal($sformatf("%s: reg_ack within %0d cycles, so the request was not withdrawn", what, held_cycles));
+    end
+    @(cfg_drive);
+    reg_req = 1'b0;
+    repeat (WITHDRAW_SETTLE) begin
+      @(cfg_sample);
+      if (reg_ack)
+        fail($sformatf("%s: reg_ack rose after the request was withdrawn", what));
+    end
+    reg_busy = 1'b0;
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     logic [31:0] value;
@@ -1326,6 +1354,22 @@ module expander_tb;
         compare_snapshot($sformatf("after clearing register %02h", a));
       end
     end
+
+    // Withdrawn requests, each performed once and never acknowledged
+    withdraw_request(1'b1, REG_SCRATCH, 32'h3A11_0001, 1, "withdrawn write");
+    reg_expect(REG_SCRATCH, 32'h3A11_0001, "SCRATCH after a withdrawn write");
+    withdraw_request(1'b0, REG_ID, random32(), 2, "withdrawn read");
+    reg_expect(REG_SCRATCH, 32'h3A11_0001, "read after a withdrawn read of ID");
+    rx_mode = RX_COLLECT;
+    push_dot(32'd31, 32'd32);
+    expect_dot(32'd31, 32'd32, "record before a withdrawn clear");
+    wait_idle("record before a withdrawn clear");
+    reg_expect(REG_RECORDS_IN, 32'd1, "RECORDS_IN before a withdrawn clear");
+    withdraw_request(1'b1, REG_RECORDS_IN, random32(), 3, "withdrawn clear");
+    reg_expect(REG_RECORDS_IN, 32'd0, "RECORDS_IN after a withdrawn clear");
+    withdraw_request(1'b1, REG_SCRATCH, 32'h3A11_0002, 1, "withdrawn write before a write");
+    reg_write(REG_SCRATCH, 32'h3A11_0003);
+    reg_expect(REG_SCRATCH, 32'h3A11_0003, "write after a withdrawn write");
 
     // Core reset alone: core registers and counters cleared
     rx_mode = RX_COLLECT;
@@ -1457,7 +1501,7 @@ module expander_tb;
   endtask
 
   // ----------------------------------------------------------------------
-  // Resets new_value random traffic
+  // Resets after random traffic
   // ----------------------------------------------------------------------
 
   bit random_registers_stop;
