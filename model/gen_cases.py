@@ -14,13 +14,15 @@ import os
 import random
 import sys
 import tempfile
+from fractions import Fraction
 
 import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from b32 import (
-    from_float, to_float, b32_mul, QNAN, POS_INF, NEG_ZERO, POS_ZERO, ONE, INT32_MIN, INT32_MAX,
+    from_float, to_float, decode, value, b32_add, b32_mul, QNAN, POS_INF, NEG_ZERO, POS_ZERO, ONE,
+    INT32_MIN, INT32_MAX, NORMAL,
 )
 from expander_model import (
     Expander, path_beats, arc_beats, path_h0, path_h1, point_beat, arc_a0, arc_a1,
@@ -395,6 +397,51 @@ def wide_random_joins(rng, count):
     return beats
 
 
+def underflow_kind(a, b):
+    """How the sum of two normal operands falls below the normal range, or None.
+
+    "rounded" when the sum keeps at least half the larger operand's leading
+    place, which only happens at the lowest exponent, else "exact".
+    """
+    if decode(a)[0] != NORMAL or decode(b)[0] != NORMAL:
+        return None
+    total = abs(value(a) + value(b))
+    if total == 0 or total >= Fraction(1, 1 << 126):
+        return None
+    larger = max(decode(a)[3], decode(b)[3]) + 23
+    return "rounded" if total >= Fraction(2) ** (larger - 1) else "exact"
+
+
+def tiny_width_joins(rng, count):
+    """Corners with half widths near 2^-62 whose dot product or den sums underflow.
+
+    count corners of each kind. The half width puts hw2 at the lowest
+    exponents, so the sums that cancel near 120 to 180 degrees end below
+    the normal range and are flushed.
+    """
+    beats = []
+    for kind in ("rounded", "exact"):
+        made = 0
+        while made < count:
+            turn = rng.uniform(110, 179.8) if kind == "exact" else rng.uniform(115, 145)
+            points = sharp_corner(rng, rng.uniform(10, 1e5), rng.uniform(10, 1e5), turn)
+            if len(set(points)) < 3:
+                continue
+            high = -60.0 if kind == "exact" else -62.5
+            hw = f32(2.0 ** rng.uniform(-63.0, high))
+            first = segment(points[0], points[1], hw, POS_ZERO)
+            second = segment(points[1], points[2], hw, POS_ZERO)
+            product_x = b32_mul(first["tx"], second["tx"])
+            product_y = b32_mul(first["ty"], second["ty"])
+            dot = b32_add(product_x, product_y)
+            kinds = (underflow_kind(product_x, product_y), underflow_kind(b32_mul(hw, hw), dot))
+            if kind not in kinds:
+                continue
+            beats += path(points, hw, f32(rng.uniform(1.0, 3.0)), mode=made % 2)
+            made += 1
+    return beats
+
+
 # ----------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------
@@ -552,6 +599,9 @@ def case_joins():
 
     # Random corners over wide ranges of half width and length
     beats += wide_random_joins(rng, 160)
+
+    # Half widths near 2^-62, whose dot product or den flushes to zero
+    beats += tiny_width_joins(random.Random(3007), 6)
     return beats
 
 
@@ -615,6 +665,14 @@ def case_arcs():
     beats += arc_beats(0, 0, f32(2.0 ** -125), 0, 1000, f32(2.0 ** 124))
     beats += arc_beats(7, 7, f32(1.5 * 2.0 ** -120), 1 << 20, -5000, f32(1.3 * 2.0 ** 125))
     beats += arc_beats(-7, 7, f32(2.0 ** -126), 0, 1 << 16, f32(2.0 ** 100))
+
+    # q at the lowest exponent, where h = q / 2 flushes: one chord
+    beats += arc_beats(0, 0, f32(1.5), 0, 1000, f32(2.0 ** 123))
+    beats += arc_beats(9, -9, ONE, 1 << 23, -TURN, f32(2.0 ** 123))
+
+    # q beyond the range, rejected
+    beats += arc_beats(0, 0, f32(3e38), 0, 1000, f32(2e-38))
+    beats += arc_beats(0, 0, f32(1e20), 1 << 22, TURN, f32(1e-20))
 
     # Back-to-back arcs
     for _ in range(4):
