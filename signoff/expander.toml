@@ -109,3 +109,23 @@ input_ns  = [0.0, 2.25]
 output_ns = [0.0, 2.25]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
+
+# ----------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "arc_setup"
+text   = ["if (r_q[30:23] == 8'hFF) begin", "rs = (r_q[22:0] != 23'd0) ? FP_QNAN : r_q;"]
+reason = "the record reader rejects an arc whose radius is infinite or NaN, so no radius of exponent 255 is captured"
+
+[[coverage.exclude]]
+module = "arc_unit"
+text   = ["assign ao_count = out_pair ? 2'd2 : 2'd1;"]
+reason = "with ARC_LANES = 1, as built, no lane pair is issued and out_pair stays low"
+
+[[coverage.exclude]]
+module = "fp_rsqrt"
+text   = ["assign y0_square = (square_exponent <= 10'sd0)", "if (x_nan || (x[31] && !x_zero)) begin",
+          "end else if (x_inf) begin"]
+reason = "the one instance takes the sum of the squares of two integer deltas of 33 bits, which is never negative, NaN or infinite and stays below 2^67, so y0 squared stays normal"
