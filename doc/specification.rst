@@ -499,8 +499,9 @@ each saving its database in ``build/expander/``. The stages are synthesis,
 floorplan, power grid, scan flop swap and placement. Clock tree, routing and
 the finishing stages are not written yet.
 
-Flops and clock buffers are LVT, the other cells LVT, RVT or SLVT, with SLVT
-held to at most 25% of the cells. Every flop is mapped to ``DFFHQNx1`` and
+Flops, clock buffers and clock gates are LVT, the other cells LVT or SLVT,
+with SLVT held to at most 25% of the cells. RVT is not used, because RVT
+cells on the critical paths of run T3 were about half again as slow as LVT. Every flop is mapped to ``DFFHQNx1`` and
 swapped after the floorplan for its scan twin ``SDFHx1``. A stage after
 placement stitches the flops by location into 16 chains, chain 15 holding
 the ``cfg_clk`` domain alone and no chain ending on a synchronizer's first

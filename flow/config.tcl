@@ -17,8 +17,10 @@ set macro_masters     {fakeram7_128x64 fakeram_256x128}
 set point_buffer_master fakeram7_128x64
 set side_buffer_master  fakeram_256x128
 
-# The first flavor gives flops, clock buffers, ties and taps
-set vt_flavors        {L R SL}
+# The first flavor gives flops, clock buffers, ties and taps. RVT is left
+# out, because its cells on the placed critical paths were half again as
+# slow as LVT and the repair reached too few of them.
+set vt_flavors        {L SL}
 set slvt_max_pct      25
 
 # ======================================================================

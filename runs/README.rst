@@ -19,7 +19,11 @@ and area is the synthesized cell area. A dash means the stage was not reached.
    ===  ===========  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
    T1   702edc9 [1]  global place    -179      -128.7    --         --        --   224,754  29,025      :doc:`t1_trial_netlist`
    T2   2ce82ef      detailed place  -132.1    -40.3     --         --        --   155,883  20,208      :doc:`t2_shared_operators`
+   T3   dc6de8c      detailed place  -125.4    -64.7     --         --        --   156,332  20,231      :doc:`t3_ci_rehearsal`
+   T4   see [2]      detailed place  -33.4     -0.24     --         --        --   155,017  20,188      :doc:`t4_lvt_logic`
    ===  ===========  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
 
 [1] The tree of commit 702edc9 with the arc unit files that were committed
 later in dbb3b0b, so this run cannot be repeated from one commit.
+
+[2] The commit that records run T4, whose tree is the one that T4 ran.

@@ -83,7 +83,7 @@ step arc_setup  python3 tests/arc_setup/run_setup_checks.py
 # Sign-off: lock, design, bench and mutants
 # ======================================================================
 
-step signoff_function signoff run signoff/expander.toml -j 4 --only lock,design,bench,mutants --out build/signoff/ci_function
+step signoff_function signoff run signoff/expander.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 echo "== flow (synthesis through placement, early sign-off)"
 if wait "$flow_pid"; then

@@ -9,9 +9,9 @@ points to the fracture engine on a 128-bit AXI4-Stream output. It runs at
 as the level `expander`, with four `fakeram7_128x64` and four
 `fakeram_256x128` macros.
 
-![Unit map of the placed design, run T2](runs/t2/layout.png)
+![Unit map of the placed design, run T4](runs/t4/layout.png)
 
-Unit map of run T2 after detailed placement: reader blue, issue cyan,
+Unit map of run T4 after detailed placement: reader blue, issue cyan,
 segment unit green, join unit red, arc unit purple, output packer orange,
 register block brown, macros dark grey, keep-out black.
 
@@ -25,22 +25,23 @@ the run that measured it and the commit.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 833 ps, slack >= 0 | -132.1 ps after placement repair, ideal clocks | T2, 2ce82ef | open |
-| Setup at trial placement | about -42 ps or better | -132.1 ps | T2, 2ce82ef | missed |
+| Core clock, setup at SS | 833 ps, slack >= 0 | -33.4 ps after placement repair, ideal clocks | T4 | open |
+| Setup at trial placement | about -42 ps or better | -33.4 ps | T4 | met |
 | Hold at SS and FF | slack >= 0 | not run (no clock tree) | -- | open |
-| Configuration clock | 200 MHz, 150 ps setup uncertainty | met after placement | T2, 2ce82ef | open until sign-off |
+| Configuration clock | 200 MHz, 150 ps setup uncertainty | met after placement | T4 | open until sign-off |
 | Port budgets | 420 / 330 / 2,250 ps | in the SDC through `at_mean_arrival` | constraints | open until sign-off |
 | Modes | `func`, `shift` | both SDC files written | constraints | open until sign-off |
-| SLVT share | at most 25% of cells | 11.0% | T2, 2ce82ef | met at placement |
-| Starting utilization | 54% | 53.8% at the floorplan | T2, 2ce82ef | met |
+| SLVT share | at most 25% of cells | 6.2% | T4 | met at placement |
+| Starting utilization | 54% | 53.8% at the floorplan | T4 | met |
 | Static IR drop | at most 2% per rail | not run | -- | open |
 | Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48) on RTL | bench, 10c2ba8 | met on RTL |
 | Path throughput | at most 2,000 cycles per 1,000 vertices | 1,999 | bench workload, 10c2ba8 | met |
 | Arc throughput | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | bench workload, 10c2ba8 | met |
 | Short paths (reported) | -- | 4,843 cycles per 1,000 vertices | bench workload, 10c2ba8 | reported |
 | Vertex-register fan-out | at most 16 sinks, clones recorded | not run (clone step not written) | -- | open |
-| Size | about 50,000 cells plus macros | 155,883 synthesized cells | T2, 2ce82ef | missed |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off mutants, 269682c | met |
+| Size | about 50,000 cells plus macros | 155,017 synthesized cells | T4 | missed |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off mutants, 4608e74 | met |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches, 10 points excluded with reasons | sign-off coverage, 4608e74 | met |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | not built | -- | open |
 
 The misses and open items are listed with their figures in
