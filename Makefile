@@ -10,7 +10,8 @@ OPENROAD  := openroad -no_init -no_splash -exit
 RTL       := $(wildcard rtl/*.sv) $(wildcard design.json)
 
 .PHONY: all libs synth synth-trial floorplan pdn scan place stitch
-all: place
+.PHONY: cts grt route final gds views signoff
+all: views
 
 # ======================================================================
 # Run-time copies of the kit's Liberty files
@@ -81,6 +82,82 @@ $(BUILD)/stitch.odb: flow/scan_stitch.tcl $(BUILD)/place.odb $(STAGE_DEPS)
 	$(OPENROAD) -log $(LOGS)/stitch.log flow/scan_stitch.tcl
 
 # ======================================================================
+# Clock tree, routing and finishing
+# ======================================================================
+
+cts:   $(BUILD)/cts.odb
+grt:   $(BUILD)/grt.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+
+$(BUILD)/cts.odb: flow/cts.tcl $(BUILD)/stitch.odb $(STAGE_DEPS)
+	$(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl
+
+$(BUILD)/grt.odb: flow/global_route.tcl $(BUILD)/cts.odb $(STAGE_DEPS)
+	$(OPENROAD) -log $(LOGS)/grt.log flow/global_route.tcl
+
+$(BUILD)/route.odb: flow/detail_route.tcl $(BUILD)/grt.odb $(STAGE_DEPS)
+	$(OPENROAD) -log $(LOGS)/route.log flow/detail_route.tcl
+
+# The final stage also writes the netlist, abstract, SDC and SPEF
+FINAL_VIEWS := $(addprefix $(BUILD)/final.,def v lef sdc spef)
+
+$(BUILD)/final.odb: flow/finish.tcl $(BUILD)/route.odb $(STAGE_DEPS)
+	$(OPENROAD) -log $(LOGS)/final.log flow/finish.tcl
+
+$(FINAL_VIEWS): $(BUILD)/final.odb
+
+# ======================================================================
+# GDS
+# ======================================================================
+
+# The fakerams ship no layout and stream as empty cells. The technology
+# file's LEF paths count from the DEF's folder.
+KLAYOUT_TECH := $(BUILD)/klayout.lyt
+CELL_LEFS    := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS   := $(PLATFORM)/lef/fakeram7_128x64.lef $(PLATFORM)/lef/fakeram_256x128.lef
+CELL_GDS     := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(BUILD)/final.gds
+
+$(KLAYOUT_TECH): $(PLATFORM)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $< --output $@ --reference-dir $(BUILD) \
+	  --lef-files $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)
+
+$(BUILD)/final.gds: $(BUILD)/final.def $(KLAYOUT_TECH)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(BUILD)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/gds.log; rm -f $@; exit 1; }
+
+# ======================================================================
+# Hand-off views
+# ======================================================================
+
+# One timing model a corner, each in its own session, from the final
+# constraints without their driving cells
+VIEWS       := $(BUILD)/views
+VIEW_MODELS := $(foreach corner,ss tt ff,$(VIEWS)/$(DESIGN)_$(corner).lib)
+VIEW_COPIES := $(addprefix $(VIEWS)/$(DESIGN).,gds lef v spef sdc)
+
+views: $(VIEW_COPIES) $(VIEW_MODELS)
+
+$(VIEWS)/$(DESIGN).%: $(BUILD)/final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN)_model.sdc: $(BUILD)/final.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/$(DESIGN)_%.lib: flow/views.tcl $(BUILD)/final.odb $(BUILD)/final.spef $(VIEWS)/$(DESIGN)_model.sdc
+	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) \
+	  $(OPENROAD) -log $(LOGS)/views_$*.log flow/views.tcl
+
+# ======================================================================
 # Checks
 # ======================================================================
 
@@ -117,3 +194,24 @@ early: $(BUILD)/synth.v $(BUILD)/place.odb
 ci-flow: place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-negative
+
+# ======================================================================
+# Sign-off
+# ======================================================================
+
+# The project's own checks, run after the sign-off tool on the final
+# database; more targets can join the list
+OWN_CHECKS    := check-floorplan
+SIGNOFF_JOBS  ?= 4
+
+# Every check in both modes at SS, TT and FF, then the own checks. The
+# own checks run whatever the verdict, and either failure fails the
+# target. The sub-make is named through a variable so that make -n
+# prints these lines instead of running them.
+SUB_MAKE := $(MAKE)
+
+signoff: $(BUILD)/final.gds
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SUB_MAKE) $(OWN_CHECKS) STAGE=final || status=1; \
+	exit $$status

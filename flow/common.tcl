@@ -5,8 +5,13 @@
 source flow/config.tcl
 source flow/libraries.tcl
 
+# A run may pin another thread count through FLOW_THREADS
+if {[info exists ::env(FLOW_THREADS)]} {
+  set thread_count $::env(FLOW_THREADS)
+}
 set_thread_count $thread_count
 suppress_message STA 1212
+set stage_start [clock seconds]
 
 # Slow-corner timing views; the memories have a typical view only
 proc load_liberty {} {
@@ -30,9 +35,26 @@ proc load_constraints {sdc} {
   }
 }
 
-proc load_stage {stage} {
+# Several corners, each with its own cell views and the memories' one
+# typical view; scenes are named after the corners in lower case
+proc load_corners {corners} {
+  define_corners {*}[string tolower $corners]
+  foreach corner $corners {
+    foreach lib [concat [cell_liberty_files $corner] [macro_liberty_files]] {
+      read_liberty -corner [string tolower $corner] $lib
+    }
+  }
+}
+
+proc load_stage {stage {corners SS}} {
   global build_dir platform_dir
-  load_liberty
+  if {[llength $corners] > 1} {
+    load_corners $corners
+  } else {
+    foreach lib [concat [cell_liberty_files $corners] [macro_liberty_files]] {
+      read_liberty $lib
+    }
+  }
   read_db $build_dir/$stage.odb
   load_constraints constraints/expander_func.sdc
   source $platform_dir/setRC.tcl
@@ -63,12 +85,15 @@ proc instances_of {master_name} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
-# Area of standard cells (taps apart), taps and macros in um2
+# Area of standard cells (taps and filler apart), taps and macros in um2
 proc placed_areas {} {
   set areas [dict create cells 0.0 taps 0.0 macros 0.0]
   set scale [expr {pow([[ord::get_db_tech] getDbUnitsPerMicron], 2)}]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $scale}]
     if {[$master isBlock]} {
       dict set areas macros [expr {[dict get $areas macros] + $area}]
@@ -140,4 +165,45 @@ proc check_supplies {} {
   foreach net {VDD VSS} {
     check_power_grid -net $net
   }
+}
+
+# Slack by corner, area and run time of a stage, written to
+# reports/STAGE_summary.txt; extra holds further label and value pairs
+proc report_stage {stage corners {extra {}}} {
+  global build_dir stage_start
+  set lines {}
+  foreach corner $corners {
+    set scene [sta::find_scene [string tolower $corner]]
+    foreach {check side} {setup max hold min} {
+      if {$check eq "setup" && $corner ne [lindex $corners 0]} {
+        continue
+      }
+      lappend lines [list "$check worst slack $corner" \
+        [format "%.1f ps" [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]]]
+      lappend lines [list "$check total negative $corner" \
+        [format "%.1f ns" [expr {[sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]] / 1000.0}]]]
+    }
+  }
+  set areas [placed_areas]
+  set cell_count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+      incr cell_count
+    }
+  }
+  lappend lines [list "standard cells" $cell_count]
+  lappend lines [list "standard-cell area" [format "%.1f um2" [dict get $areas cells]]]
+  lappend lines [list utilization [format "%.1f %%" [utilization_pct]]]
+  foreach {label value} $extra {
+    lappend lines [list $label $value]
+  }
+  lappend lines [list "run time" [format "%.1f min" [expr {([clock seconds] - $stage_start) / 60.0}]]]
+
+  set summary [open $build_dir/reports/${stage}_summary.txt w]
+  foreach line $lines {
+    puts $summary [format "%-28s %s" {*}$line]
+  }
+  close $summary
+  puts [exec cat $build_dir/reports/${stage}_summary.txt]
 }

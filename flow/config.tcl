@@ -112,3 +112,33 @@ set min_routing_layer     M2
 set max_routing_layer     M7
 set clock_routing_layer   M4
 set routing_adjustment    0.25
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+
+# One buffer size from root to leaf, with leaf clusters sized for the
+# clock-pin slew limit at TT
+set cts_buffer            BUFx12_ASAP7_75t_L
+set cts_cluster_size      30
+set cts_cluster_diameter_um 30
+set memory_clock_pin      clk
+
+# Post-tree repair, judged at SS for setup and at SS and FF for hold
+set repair_corners        {SS FF}
+set hold_slack_margin_ps  5
+
+# ======================================================================
+# Routing
+# ======================================================================
+
+set global_route_iterations 50
+set detail_route_iterations 64
+
+# ======================================================================
+# Finishing and views
+# ======================================================================
+
+set filler_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set view_corners          {SS TT FF}
+set rcx_rules             $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules

@@ -1,0 +1,117 @@
+# ----------------------------------------------------------------------
+# global_route.tcl: global routing and repair on its parasitics
+# ----------------------------------------------------------------------
+
+source flow/common.tcl
+set ::clock_tree_built 1
+load_stage cts $repair_corners
+
+set block [ord::get_db_block]
+
+# ======================================================================
+# Setup
+# ======================================================================
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Overflow of the last global_route call, from its final congestion
+# table. An incremental call that rerouted nothing prints no table and
+# leaves the earlier figure; any other log without one stops the stage.
+proc routed_overflow {log {earlier ""}} {
+  set total ""
+  foreach line [split $log "\n"] {
+    if {[regexp {^\s*Total\s+\d+\s+\d+\s+[\d.]+%\s+(.*)$} $line -> overflows]} {
+      set total [lindex [regexp -all -inline {\d+} $overflows] end]
+    }
+  }
+  if {$total eq "" && $earlier ne "" && ![regexp {GRT-0009} $log]} {
+    set total $earlier
+  }
+  if {$total eq ""} {
+    error "no congestion table in the global router's log"
+  }
+  return $total
+}
+
+# ======================================================================
+# Global routing
+# ======================================================================
+
+# A congested result is kept for inspection under another name, and the
+# stage stops there
+pin_access
+tee -variable route_log [list global_route -congestion_iterations $global_route_iterations \
+  -congestion_report_file $build_dir/reports/grt_congestion.rpt -allow_congestion -verbose]
+set first_overflow [routed_overflow $route_log]
+if {$first_overflow > 0} {
+  write_db $build_dir/grt_congested.odb
+  error "global routing left $first_overflow overflow"
+}
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+set pre_repair [list \
+  "setup worst slack before repair" [format "%.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
+  "hold worst slack before repair" [format "%.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]]
+
+# ======================================================================
+# Repair
+# ======================================================================
+
+repair_design -max_utilization $repair_max_utilization_pct
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_slack_margin_ps -repair_tns $repair_tns_pct \
+  -max_utilization $repair_max_utilization_pct
+repair_timing -hold -hold_margin $hold_slack_margin_ps \
+  -max_utilization $repair_max_utilization_pct
+
+# Chains in shift mode, as after the tree
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $hold_slack_margin_ps \
+  -max_utilization $repair_max_utilization_pct
+set shift_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+global_route -start_incremental
+detailed_placement
+tee -variable route_log [list global_route -end_incremental \
+  -congestion_report_file $build_dir/reports/grt_congestion_timing.rpt -verbose]
+set final_overflow [routed_overflow $route_log $first_overflow]
+
+check_placement -verbose
+global_connect
+
+# ======================================================================
+# Reports
+# ======================================================================
+
+estimate_parasitics -global_routing
+set report $build_dir/reports/grt.txt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {fanout cap slew} -digits 1 > $report
+foreach corner $repair_corners {
+  report_checks -path_delay min -group_path_count 5 -scenes [string tolower $corner] \
+    -digits 1 >> $report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_wire_length -global_route -summary >> $report
+
+report_stage grt $repair_corners [concat $pre_repair [list \
+  "overflow first pass" $first_overflow \
+  "overflow after repair" $final_overflow \
+  "shift hold after repair" [format "%.1f ps" $shift_hold]]]
+
+if {$final_overflow > 0} {
+  write_db $build_dir/grt_congested.odb
+  error "global routing after repair left $final_overflow overflow"
+}
+save_stage grt
