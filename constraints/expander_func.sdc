@@ -45,3 +45,10 @@ set scan_flops [get_cells * -filter "ref_name =~ SDFH*"]
 if {[llength $scan_flops]} {
   set_false_path -to [get_ports scan_out*]
 }
+
+# With scan_en held at 0 every scan flop takes D, so a chain input
+# reaches no register in this mode. The timer checks SI whatever SE
+# holds, and would hold the shift budget against the core period.
+if {[llength $scan_flops]} {
+  set_false_path -from [get_ports scan_in*]
+}

@@ -41,7 +41,7 @@ foreach memory $memories {
 clock_tree_synthesis -buf_list $cts_buffer -root_buf $cts_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter_um \
-  -balance_levels -repair_clock_nets -apply_ndr none
+  -repair_clock_nets -apply_ndr none
 report_cts -out_file $build_dir/reports/cts_tree.txt
 
 # The clock port at the root of a tree net, or nothing where a clock
