@@ -163,7 +163,10 @@ block raises ``reg_ack`` with ``reg_rdata`` valid, the requester drops
 ``reg_req``, and the block drops ``reg_ack``. The inputs must stay stable from
 the rising ``reg_req`` until ``reg_ack`` rises. A request withdrawn before its
 acknowledge is still performed once in the core, and ``reg_ack`` does not
-rise for it.
+rise for it. After withdrawing a request, the requester must hold ``reg_req``
+low and ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable for 16 ``cfg_clk``
+cycles, the time that the block needs to finish the access. The outcome of a
+new request within those 16 cycles is not defined.
 
 4.2 Registers
 -------------
