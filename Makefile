@@ -81,6 +81,23 @@ $(BUILD)/stitch.odb: flow/scan_stitch.tcl $(BUILD)/place.odb $(STAGE_DEPS)
 	$(OPENROAD) -log $(LOGS)/stitch.log flow/scan_stitch.tcl
 
 # ======================================================================
+# Netlist simulation
+# ======================================================================
+
+.PHONY: reset-xcheck reset-xcheck-negative
+
+# Four-state reset check, on the final netlist too:
+# make reset-xcheck RESET_NETLIST=build/expander/final.v
+RESET_NETLIST ?= $(BUILD)/synth.v
+
+reset-xcheck: $(RESET_NETLIST) | $(LIBS)
+	python3 scripts/reset_xcheck.py --netlist $(RESET_NETLIST)
+
+# Without a core reset the outputs stay unknown, which must be caught
+reset-xcheck-negative: $(RESET_NETLIST) | $(LIBS)
+	python3 scripts/reset_xcheck.py --netlist $(RESET_NETLIST) --negative
+
+# ======================================================================
 # Checks
 # ======================================================================
 
