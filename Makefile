@@ -74,17 +74,20 @@ $(BUILD)/scan.odb: flow/scan_replace.tcl $(BUILD)/pdn.odb $(STAGE_DEPS)
 $(BUILD)/place.odb: flow/place.tcl $(BUILD)/scan.odb $(STAGE_DEPS)
 	$(OPENROAD) -log $(LOGS)/place.log flow/place.tcl
 
-# Chains by location on the placed design, each port with its own buffer
+# Chains by location on the placed design, each port with its own
+# buffer; the stage also writes the chain table and the netlist
 stitch: $(BUILD)/stitch.odb
 
 $(BUILD)/stitch.odb: flow/scan_stitch.tcl $(BUILD)/place.odb $(STAGE_DEPS)
 	$(OPENROAD) -log $(LOGS)/stitch.log flow/scan_stitch.tcl
 
+$(BUILD)/stitch.v $(BUILD)/reports/scan_chains.csv: $(BUILD)/stitch.odb
+
 # ======================================================================
 # Netlist simulation
 # ======================================================================
 
-.PHONY: reset-xcheck reset-xcheck-negative
+.PHONY: reset-xcheck reset-xcheck-negative scan-shift scan-shift-negative
 
 # Four-state reset check, on the final netlist too:
 # make reset-xcheck RESET_NETLIST=build/expander/final.v
@@ -97,6 +100,18 @@ reset-xcheck: $(RESET_NETLIST) | $(LIBS)
 reset-xcheck-negative: $(RESET_NETLIST) | $(LIBS)
 	python3 scripts/reset_xcheck.py --netlist $(RESET_NETLIST) --negative
 
+# Scan shift through every chain, on the final netlist once it exists
+SHIFT_NETLIST ?= $(firstword $(wildcard $(BUILD)/final.v) $(BUILD)/stitch.v)
+SCAN_SHIFT    := python3 scripts/scan_shift.py --netlist $(SHIFT_NETLIST) \
+                 --chains $(BUILD)/reports/scan_chains.csv
+
+scan-shift: $(SHIFT_NETLIST) $(BUILD)/reports/scan_chains.csv | $(LIBS)
+	$(SCAN_SHIFT)
+
+# A copy with chain 5 cut and two flops of chain 9 traded must fail on both
+scan-shift-negative: $(SHIFT_NETLIST) $(BUILD)/reports/scan_chains.csv | $(LIBS)
+	$(SCAN_SHIFT) --negative
+
 # ======================================================================
 # Checks
 # ======================================================================
@@ -104,7 +119,8 @@ reset-xcheck-negative: $(RESET_NETLIST) | $(LIBS)
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --config flow/config.tcl \
                    --floorplan $(BUILD)/floorplan.def
 
-.PHONY: check-floorplan check-floorplan-negative early ci-flow
+.PHONY: check-floorplan check-floorplan-negative check-targets check-targets-negative \
+        early ci-flow
 
 # Any later stage can be checked too: make check-floorplan STAGE=stitch
 STAGE ?= place
@@ -124,6 +140,15 @@ check-floorplan-negative: $(BUILD)/place.odb
 	     { print }' $(BUILD)/place.def > $(NEGATIVE)/place.def
 	! $(CHECK_FLOORPLAN) --placed $(NEGATIVE)/place.def --stage place > $(NEGATIVE)/check.log
 	grep '^FAIL pins: s_axis_tdata\[0\] on the east edge' $(NEGATIVE)/check.log
+
+# SLVT share and vertex-register fan-out: make check-targets TARGET_STAGE=final
+TARGET_STAGE ?= stitch
+check-targets: $(BUILD)/$(TARGET_STAGE).odb
+	python3 scripts/check_targets.py --def $(BUILD)/$(TARGET_STAGE).def
+
+# A copy with half the logic made SLVT and one register over the limit
+check-targets-negative: $(BUILD)/$(TARGET_STAGE).odb
+	python3 scripts/check_targets.py --def $(BUILD)/$(TARGET_STAGE).def --negative
 
 early: $(BUILD)/synth.v $(BUILD)/place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/synth.v
