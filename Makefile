@@ -9,7 +9,7 @@ PLATFORM  := $(FLOW_HOME)/platforms/asap7
 OPENROAD  := openroad -no_init -no_splash -exit
 RTL       := $(wildcard rtl/*.sv) $(wildcard design.json)
 
-.PHONY: all libs synth synth-trial floorplan pdn scan place stitch
+.PHONY: all libs synth synth-trial floorplan pdn scan place clone stitch
 all: place
 
 # ======================================================================
@@ -74,11 +74,18 @@ $(BUILD)/scan.odb: flow/scan_replace.tcl $(BUILD)/pdn.odb $(STAGE_DEPS)
 $(BUILD)/place.odb: flow/place.tcl $(BUILD)/scan.odb $(STAGE_DEPS)
 	$(OPENROAD) -log $(LOGS)/place.log flow/place.tcl
 
+# Vertex-pipeline registers over the fan-out limit get clones, which
+# are stitched into the chains with the other flops
+clone: $(BUILD)/clone.odb
+
+$(BUILD)/clone.odb: flow/clone.tcl $(BUILD)/place.odb $(STAGE_DEPS)
+	$(OPENROAD) -log $(LOGS)/clone.log flow/clone.tcl
+
 # Chains by location on the placed design, each port with its own
 # buffer; the stage also writes the chain table and the netlist
 stitch: $(BUILD)/stitch.odb
 
-$(BUILD)/stitch.odb: flow/scan_stitch.tcl $(BUILD)/place.odb $(STAGE_DEPS)
+$(BUILD)/stitch.odb: flow/scan_stitch.tcl $(BUILD)/clone.odb $(STAGE_DEPS)
 	$(OPENROAD) -log $(LOGS)/stitch.log flow/scan_stitch.tcl
 
 $(BUILD)/stitch.v $(BUILD)/reports/scan_chains.csv: $(BUILD)/stitch.odb
@@ -159,3 +166,14 @@ early: $(BUILD)/synth.v $(BUILD)/place.odb
 ci-flow: place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-negative
+
+# Clones, chains, targets and the netlist simulations, each with its
+# negative case
+.PHONY: netlist-checks
+netlist-checks: stitch
+	$(MAKE) check-targets
+	$(MAKE) check-targets-negative
+	$(MAKE) reset-xcheck
+	$(MAKE) reset-xcheck-negative
+	$(MAKE) scan-shift
+	$(MAKE) scan-shift-negative

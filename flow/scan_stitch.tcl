@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 source flow/common.tcl
-load_stage place
+load_stage clone
 
 set block [ord::get_db_block]
 

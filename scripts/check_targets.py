@@ -133,7 +133,7 @@ def sinks(design, net, through=None):
                 output = design.pin_net.get((inst, "Y"))
                 if output is not None:
                     pending.append(output)
-            elif (inst, pin) != through:
+            elif (inst, pin) != through and not (REPEATER.match(master) and pin == "Y"):
                 count += 1
     return count
 
