@@ -496,17 +496,31 @@ only, with the block's supply pins on M9.
 
 The flow is the project's own Yosys and OpenROAD Tcl, one script per stage,
 each saving its database in ``build/expander/``. The stages are synthesis,
-floorplan, power grid, scan flop swap and placement. Clock tree, routing and
-the finishing stages are not written yet.
+floorplan, power grid, scan flop swap, placement, register cloning and scan
+stitching. Clock tree, routing and the finishing stages are not written yet.
 
 Flops and clock buffers are LVT, the other cells LVT, RVT or SLVT, with SLVT
 held to at most 25% of the cells. Every flop is mapped to ``DFFHQNx1`` and
-swapped after the floorplan for its scan twin ``SDFHx1``. A stage after
-placement stitches the flops by location into 16 chains, chain 15 holding
-the ``cfg_clk`` domain alone and no chain ending on a synchronizer's first
-stage. That stage is not yet part of a recorded run. The clock gates
+swapped after the floorplan for its scan twin ``SDFHx1``. The clock gates
 are ASAP7 ICG cells behind the ``clock_gate`` wrapper, one for the vertex
 datapath and one for the arc lanes, with the test enable on ``scan_en``.
+
+A vertex-pipeline register drives at most 16 sinks, counted through buffers
+and inverters (section 10.2). The clone stage after placement copies every
+such register that drives more than 15. A copy has the same master on the
+same ``D``, ``CLK`` and ``SE`` nets, so all copies hold the same value. The
+sinks are split by recursive bisection of their locations into groups of at
+most 15, the old buffer tree is removed, each copy drives one group (through
+one new inverter for the sinks that were inverted), and placement repair runs
+again. The sixteenth sink is the next flop's ``SI``, added at stitching. The
+stage writes each register with its sinks and slack before and after to
+``reports/clones.csv``.
+
+The stitch stage then joins all scan flops, the clones included, by location
+into 16 chains, chain 15 holding the ``cfg_clk`` domain alone and no chain
+ending on a synchronizer's first stage. It writes the chain table
+``reports/scan_chains.csv`` (chain, position from the scan input, instance,
+master, clock) and the netlist ``stitch.v``.
 
 9. Size and Budgets
 ===================
@@ -536,9 +550,73 @@ that figure.
 10. Verification
 ================
 
+10.1 Function
+-------------
+
 The Python reference model in ``model/`` defines every output bit. Its
 generator writes the testbench's vectors into ``tests/cases/``. The
 self-checking testbench in ``tb/`` compares every output word and counter with
 them. Every run reads ``LATENCY_MIN`` and ``LATENCY_MAX`` and checks both
 against ``VERTEX_LATENCY``, so the gate-level runs check the latency on the
 final netlist.
+
+10.2 Netlist and layout checks
+------------------------------
+
+The checks below cover what the sign-off command does not: the scan chains,
+the reset state of the control outputs, the SLVT share and the register
+fan-out. Each has a negative case that must fail. Cell models for the netlist
+simulations are written from the Liberty functions of the kit, with a latch
+model for the ICG cells.
+
+.. table:: Netlist and layout checks
+
+   ====================  ==========================  ==========================================  ==============================
+   Check                 Input                       Pass condition                              Negative case
+   ====================  ==========================  ==========================================  ==============================
+   Scan shift            ``final.v``, else           every ``scan_out`` bit right after exactly  chain 5 cut at its middle flop,
+                         ``stitch.v``, and the       the chain's length, every flop's state      two flops of chain 9 traded
+                         chain table                 right on 32 edges
+   Reset X check         ``synth.v`` or ``final.v``  no checked output X or Z for 200 ns after   ``rst_n`` never asserted
+                                                     both resets
+   SLVT share            DEF of a stage              at most 25% of the cells                    every second logic cell SLVT
+   Vertex fan-out        DEF of a stage              at most 16 sinks per vertex-pipeline        21 data pins moved onto one
+                                                     register                                    register
+   ====================  ==========================  ==========================================  ==============================
+
+The scan shift runs in Verilator with ``scan_en``, ``test_mode`` and both reset
+pins at 1 and both clocks shifting together, since no chain crosses between
+them. A pseudo-random bit enters each chain at every edge. A bit must leave
+after exactly as many edges as the chain has flops, inverted once for each
+``SDFH`` flop (``QN`` output), and once the chains are full every flop must
+hold the bit that its position in the chain table gives. A cut, shortened or
+lengthened chain fails the first test, a reordered one the second.
+
+The reset check runs in Icarus from an all-X start. Both clocks run from time
+0, ``rst_n`` and ``cfg_rst_n`` are low for their 20 ns minimum, and the outputs
+are sampled at every falling ``clk`` edge for 200 ns after the release.
+Inputs are held at 0, with ``m_axis_tready`` at 1. The checked outputs are
+``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser`` and
+``reg_ack``. ``m_axis_tdata`` and ``reg_rdata`` are not checked, because the
+data registers behind them have no reset, and neither is ``scan_out``, which
+shows the last flop of each chain and is covered by the scan shift.
+
+The SLVT share counts every standard cell of the DEF, flops, buffers, ties
+and clock cells included. Taps, fillers, decaps and the macros are not
+counted. The vertex-pipeline registers are the flops of the units that a
+vertex passes through, by instance-name prefix, as listed below.
+
+.. table:: Vertex-pipeline registers
+
+   ====================  ======================================
+   Prefix                Registers
+   ====================  ======================================
+   ``g_point_buffer[``   registered point-ring read data
+   ``u_vertex_issue.``   issue slots and parameter file
+   ``u_segment_unit.``   segment unit
+   ``u_join_unit.``      join unit
+   ====================  ======================================
+
+A sink is an input pin or a port reached from the register's output through
+buffers (``BUF``, ``HB``) and inverters (``INV``, ``CKINV``). The next flop's
+``SI`` counts as a sink.

@@ -19,7 +19,11 @@ and area is the synthesized cell area. A dash means the stage was not reached.
    ===  ===========  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
    T1   702edc9 [1]  global place    -179      -128.7    --         --        --   224,754  29,025      :doc:`t1_trial_netlist`
    T2   2ce82ef      detailed place  -132.1    -40.3     --         --        --   155,883  20,208      :doc:`t2_shared_operators`
+   S1   7bcfd15 [2]  scan stitch     -191.6    -146.7    --         --        --   156,332  20,048      :doc:`s1_clones_and_chains`
    ===  ===========  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
 
 [1] The tree of commit 702edc9 with the arc unit files that were committed
 later in dbb3b0b, so this run cannot be repeated from one commit.
+
+[2] Placement from commit dc6de8c, the clone and stitch stages from commit
+7bcfd15. The slack is after the clone stage, which runs no timing repair.

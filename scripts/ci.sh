@@ -55,6 +55,7 @@ step_with_misses() {
 
 flow() {
   make ci-flow
+  make netlist-checks
   signoff run signoff/expander.toml -j 4 --early build/expander/synth.v --out build/signoff/ci_early_synth
   signoff run signoff/expander.toml -j 4 --early build/expander/place.odb --out build/signoff/ci_early_place
 }
@@ -85,7 +86,7 @@ step arc_setup  python3 tests/arc_setup/run_setup_checks.py
 
 step signoff_function signoff run signoff/expander.toml -j 4 --only lock,design,bench,mutants --out build/signoff/ci_function
 
-echo "== flow (synthesis through placement, early sign-off)"
+echo "== flow (synthesis through stitching, netlist checks, early sign-off)"
 if wait "$flow_pid"; then
   echo "   passed (flow)"
 else

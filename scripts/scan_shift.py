@@ -59,9 +59,13 @@ def read_chains(path):
     return table
 
 
+def plain_name(odb_name):
+    return odb_name.replace("\\", "")
+
+
 def verilog_name(odb_name):
     """Instance name as write_verilog spells it."""
-    plain = odb_name.replace("\\", "")
+    plain = plain_name(odb_name)
     if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", plain):
         return plain
     return "\\" + plain + " "
@@ -122,7 +126,8 @@ def faulty_copy(netlist, chains, path):
 
     with open(path, "w") as handle:
         handle.write(text)
-    return {CUT_CHAIN: f"SI of {cut} tied low", SWAPPED_CHAIN: f"{first} and {second} traded"}
+    return {CUT_CHAIN: f"SI of {plain_name(cut)} tied low",
+            SWAPPED_CHAIN: f"{plain_name(first)} and {plain_name(second)} traded"}
 
 
 # ======================================================================

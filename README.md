@@ -38,7 +38,9 @@ the run that measured it and the commit.
 | Path throughput | at most 2,000 cycles per 1,000 vertices | 1,999 | bench workload, 10c2ba8 | met |
 | Arc throughput | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | bench workload, 10c2ba8 | met |
 | Short paths (reported) | -- | 4,843 cycles per 1,000 vertices | bench workload, 10c2ba8 | reported |
-| Vertex-register fan-out | at most 16 sinks, clones recorded | not run (clone step not written) | -- | open |
+| Vertex-register fan-out | at most 16 sinks, clones recorded | largest 16 after 1,532 clones of 618 registers; setup slack fell to -191.6 ps | S1, 7bcfd15 | met at stitching, timing open |
+| Scan chains | 16 chains, each shifts | 22,427 flops in 16 chains (1,487, and 124 on `cfg_clk`), all shift in simulation | S1, 7bcfd15 | met at stitching |
+| Control outputs after reset | no X or Z | 5 outputs known from an all-X start | S1 (synthesized netlist), 7bcfd15 | met on the synthesized netlist |
 | Size | about 50,000 cells plus macros | 155,883 synthesized cells | T2, 2ce82ef | missed |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off mutants, 269682c | met |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | not built | -- | open |
@@ -74,8 +76,13 @@ off.
 
 | Command | What it does |
 |---|---|
-| `bash scripts/ci.sh` | the test command: model tests, vector check, unit checks, `signoff run --only lock,design,bench,mutants`, the flow through placement with its checks, and `signoff run --early` on the synthesized netlist and the placed database |
+| `bash scripts/ci.sh` | the test command: model tests, vector check, unit checks, `signoff run --only lock,design,bench,mutants`, the flow through stitching with its checks and `make netlist-checks`, and `signoff run --early` on the synthesized netlist and the placed database |
 | `make synth`, `make place` | the flow up to a stage, each stage saving its database in `build/expander/` |
 | `make check-floorplan` | the floorplan and scan target check on the placed design |
+| `make clone`, `make stitch` | the clone stage for vertex-register fan-out, then the scan chains |
+| `make check-targets` | the SLVT share and vertex-register fan-out of a stage's DEF (`TARGET_STAGE`, default `stitch`) |
+| `make reset-xcheck` | the four-state reset check of the synthesized netlist (`RESET_NETLIST` for another) |
+| `make scan-shift` | the scan-shift simulation of the stitched netlist, or of the final one once it exists |
+| `make netlist-checks` | the three checks above, each followed by its `-negative` target, which must see its check fail |
 | `python3 model/gen_cases.py` | regenerates the vectors in `tests/cases/` |
 | `signoff run signoff/expander.toml` | the full sign-off (needs a routed database, not yet built) |
