@@ -12,7 +12,8 @@ S1: Clones, Chains and Checks
 Run S1 took the placed database of commit dc6de8c (``make place``, ideal
 clocks) through the clone stage and the stitch stage of commit 7bcfd15, and
 ran the netlist and layout checks of the specification's section 10.2 on the
-result. The reset check ran on the synthesized netlist of the same commit.
+result. The reset check ran on the synthesized netlist of the same commit
+and on the stitched netlist.
 Clock tree, routing and the final netlist were not made, so the scan shift
 ran on ``stitch.v``.
 
@@ -91,8 +92,9 @@ The results of the checks are given below.
    ===============  ==================  ==========================================  ===========================
    SLVT share       ``stitch.def``      9.9% of 164,282 cells, pass                 48.6%, failed as required
    Vertex fan-out   ``stitch.def``      largest 16 of 13,738 registers, pass        37 sinks, failed as required
-   Reset X check    ``synth.v``         all five outputs known on 240 samples,      outputs X without the core
-                                        pass                                        reset, failed as required
+   Reset X check    ``synth.v``,        all five outputs known on 240 samples,      outputs X without the core
+                    ``stitch.v``        pass on both                                reset, failed as required
+                                                                                    on both
    Scan shift       ``stitch.v``        16 of 16 chains shift, every flop in its    chain 5 cut and chain 9
                                         table position, pass                        reordered, both caught
    ===============  ==================  ==========================================  ===========================
@@ -110,6 +112,6 @@ second.
 ==========
 
 The checks did not run on a final netlist or a routed DEF, which do not exist
-yet. The reset check did not run on ``stitch.v``. The design was not
+yet. The design was not
 simulated functionally after cloning, and no equivalence check compared the
 cloned netlist with the synthesized one.

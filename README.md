@@ -40,7 +40,7 @@ the run that measured it and the commit.
 | Short paths (reported) | -- | 4,843 cycles per 1,000 vertices | bench workload, 10c2ba8 | reported |
 | Vertex-register fan-out | at most 16 sinks, clones recorded | largest 16 after 1,532 clones of 618 registers; setup slack fell to -191.6 ps | S1, 7bcfd15 | met at stitching, timing open |
 | Scan chains | 16 chains, each shifts | 22,427 flops in 16 chains (1,487, and 124 on `cfg_clk`), all shift in simulation | S1, 7bcfd15 | met at stitching |
-| Control outputs after reset | no X or Z | 5 outputs known from an all-X start | S1 (synthesized netlist), 7bcfd15 | met on the synthesized netlist |
+| Control outputs after reset | no X or Z | 5 outputs known from an all-X start | S1 (synthesized and stitched netlists), 7bcfd15 | met on both netlists |
 | Size | about 50,000 cells plus macros | 155,883 synthesized cells | T2, 2ce82ef | missed |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off mutants, 269682c | met |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | not built | -- | open |
