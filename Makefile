@@ -9,7 +9,7 @@ PLATFORM  := $(FLOW_HOME)/platforms/asap7
 OPENROAD  := openroad -no_init -no_splash -exit
 RTL       := $(wildcard rtl/*.sv) $(wildcard design.json)
 
-.PHONY: all libs synth synth-trial floorplan pdn scan place stitch
+.PHONY: all libs synth synth-trial floorplan pdn scan global-place clone place stitch
 .PHONY: cts grt route final gds views signoff
 all: views
 
@@ -72,14 +72,58 @@ $(BUILD)/pdn.odb: flow/pdn.tcl $(BUILD)/floorplan.odb $(STAGE_DEPS)
 $(BUILD)/scan.odb: flow/scan_replace.tcl $(BUILD)/pdn.odb $(STAGE_DEPS)
 	$(OPENROAD) -log $(LOGS)/scan.log flow/scan_replace.tcl
 
-$(BUILD)/place.odb: flow/place.tcl $(BUILD)/scan.odb $(STAGE_DEPS)
+global-place: $(BUILD)/global_place.odb
+clone:        $(BUILD)/clone.odb
+
+$(BUILD)/global_place.odb: flow/global_place.tcl $(BUILD)/scan.odb $(STAGE_DEPS)
+	$(OPENROAD) -log $(LOGS)/global_place.log flow/global_place.tcl
+
+# Vertex-pipeline registers over the fan-out limit get clones on the
+# globally placed design, ahead of the timing repair of the placement
+# stage. The clones are stitched into the chains with the other flops.
+$(BUILD)/clone.odb: flow/clone.tcl $(BUILD)/global_place.odb $(STAGE_DEPS)
+	$(OPENROAD) -log $(LOGS)/clone.log flow/clone.tcl
+
+$(BUILD)/place.odb: flow/place.tcl $(BUILD)/clone.odb $(STAGE_DEPS)
 	$(OPENROAD) -log $(LOGS)/place.log flow/place.tcl
 
-# Chains by location on the placed design, each port with its own buffer
+# Chains by location on the placed design, each port with its own
+# buffer; the stage also writes the chain table and the netlist
 stitch: $(BUILD)/stitch.odb
 
 $(BUILD)/stitch.odb: flow/scan_stitch.tcl $(BUILD)/place.odb $(STAGE_DEPS)
 	$(OPENROAD) -log $(LOGS)/stitch.log flow/scan_stitch.tcl
+
+$(BUILD)/stitch.v $(BUILD)/reports/scan_chains.csv: $(BUILD)/stitch.odb
+
+# ======================================================================
+# Netlist simulation
+# ======================================================================
+
+.PHONY: reset-xcheck reset-xcheck-negative scan-shift scan-shift-negative
+
+# Four-state reset check, on the final netlist too:
+# make reset-xcheck RESET_NETLIST=build/expander/final.v
+RESET_NETLIST ?= $(BUILD)/synth.v
+
+reset-xcheck: $(RESET_NETLIST) | $(LIBS)
+	python3 scripts/reset_xcheck.py --netlist $(RESET_NETLIST)
+
+# Without a core reset the outputs stay unknown, which must be caught
+reset-xcheck-negative: $(RESET_NETLIST) | $(LIBS)
+	python3 scripts/reset_xcheck.py --netlist $(RESET_NETLIST) --negative
+
+# Scan shift through every chain, on the final netlist once it exists
+SHIFT_NETLIST ?= $(firstword $(wildcard $(BUILD)/final.v) $(BUILD)/stitch.v)
+SCAN_SHIFT    := python3 scripts/scan_shift.py --netlist $(SHIFT_NETLIST) \
+                 --chains $(BUILD)/reports/scan_chains.csv
+
+scan-shift: $(SHIFT_NETLIST) $(BUILD)/reports/scan_chains.csv | $(LIBS)
+	$(SCAN_SHIFT)
+
+# A copy with chain 5 cut and two flops of chain 9 traded must fail on both
+scan-shift-negative: $(SHIFT_NETLIST) $(BUILD)/reports/scan_chains.csv | $(LIBS)
+	$(SCAN_SHIFT) --negative
 
 # ======================================================================
 # Clock tree, routing and finishing
@@ -164,7 +208,8 @@ $(VIEWS)/$(DESIGN)_%.lib: flow/views.tcl $(BUILD)/final.odb $(BUILD)/final.spef 
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --config flow/config.tcl \
                    --floorplan $(BUILD)/floorplan.def
 
-.PHONY: check-floorplan check-floorplan-negative early ci-flow
+.PHONY: check-floorplan check-floorplan-negative check-targets check-targets-negative \
+        early ci-flow
 
 # Any later stage can be checked too: make check-floorplan STAGE=stitch
 STAGE ?= place
@@ -185,6 +230,15 @@ check-floorplan-negative: $(BUILD)/place.odb
 	! $(CHECK_FLOORPLAN) --placed $(NEGATIVE)/place.def --stage place > $(NEGATIVE)/check.log
 	grep '^FAIL pins: s_axis_tdata\[0\] on the east edge' $(NEGATIVE)/check.log
 
+# SLVT share and vertex-register fan-out: make check-targets TARGET_STAGE=final
+TARGET_STAGE ?= stitch
+check-targets: $(BUILD)/$(TARGET_STAGE).odb
+	python3 scripts/check_targets.py --def $(BUILD)/$(TARGET_STAGE).def
+
+# A copy with half the logic made SLVT and one register over the limit
+check-targets-negative: $(BUILD)/$(TARGET_STAGE).odb
+	python3 scripts/check_targets.py --def $(BUILD)/$(TARGET_STAGE).def --negative
+
 early: $(BUILD)/synth.v $(BUILD)/place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/synth.v
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.odb
@@ -195,13 +249,12 @@ ci-flow: place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-negative
 
-# ======================================================================
 # Sign-off
 # ======================================================================
 
 # The project's own checks, run after the sign-off tool on the final
 # database; more targets can join the list
-OWN_CHECKS    := check-floorplan
+OWN_CHECKS    := check-floorplan check-targets reset-xcheck scan-shift
 SIGNOFF_JOBS  ?= 4
 
 # Every check in both modes at SS, TT and FF, then the own checks. The
@@ -213,5 +266,18 @@ SUB_MAKE := $(MAKE)
 signoff: $(BUILD)/final.gds
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SUB_MAKE) $(OWN_CHECKS) STAGE=final || status=1; \
+	$(SUB_MAKE) $(OWN_CHECKS) STAGE=final TARGET_STAGE=final RESET_NETLIST=$(BUILD)/final.v || status=1; \
 	exit $$status
+=======
+# Clones, chains, targets and the netlist simulations, each with its
+# negative case
+.PHONY: netlist-checks
+netlist-checks: stitch
+	$(MAKE) check-targets
+	$(MAKE) check-targets-negative
+	$(MAKE) reset-xcheck
+	$(MAKE) reset-xcheck-negative
+	$(MAKE) scan-shift
+	$(MAKE) scan-shift-negative
+
+# ===============================================================

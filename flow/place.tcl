@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------
-# place.tcl: global placement, repair and detailed placement
+# place.tcl: timing repair and detailed placement
 # ----------------------------------------------------------------------
 
 source flow/common.tcl
-load_stage scan
+load_stage clone
 
 set block [ord::get_db_block]
 
@@ -19,19 +19,6 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 # The platform's clock wire is far more resistive than the M5 that the
 # tree will use
 set_wire_rc -clock -layer $clock_wire_layer
-
-# ======================================================================
-# Global placement
-# ======================================================================
-
-# Synthesis buffers go, so that the placer sees the logic alone and
-# repair buffers by distance. Every port that switches gets a buffer.
-remove_buffers
-buffer_ports
-
-global_placement -timing_driven -routability_driven -density $place_density \
-  -pad_left $cell_padding_sites -pad_right $cell_padding_sites
-save_stage global_place
 
 # ======================================================================
 # Repair

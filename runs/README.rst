@@ -21,9 +21,13 @@ and area is the synthesized cell area. A dash means the stage was not reached.
    T2   2ce82ef      detailed place  -132.1    -40.3     --         --        --   155,883  20,208      :doc:`t2_shared_operators`
    T3   dc6de8c      detailed place  -125.4    -64.7     --         --        --   156,332  20,231      :doc:`t3_ci_rehearsal`
    T4   see [2]      detailed place  -33.4     -0.24     --         --        --   155,017  20,188      :doc:`t4_lvt_logic`
+   S1   see [3]      scan stitch     -191.6    -146.7    --         --        --   156,332  20,048      :doc:`s1_clones_and_chains`
    ===  ===========  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
 
 [1] The tree of commit 702edc9 with the arc unit files that were committed
 later in dbb3b0b, so this run cannot be repeated from one commit.
 
 [2] The commit that records run T4, whose tree is the one that T4 ran.
+
+[3] Placement from commit dc6de8c, the clone and stitch stages from commit
+7bcfd15. The slack is after the clone stage, which runs no timing repair.
