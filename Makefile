@@ -249,6 +249,18 @@ ci-flow: place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-negative
 
+# Clones, chains, targets and the netlist simulations, each with its
+# negative case
+.PHONY: netlist-checks
+netlist-checks: stitch
+	$(MAKE) check-targets
+	$(MAKE) check-targets-negative
+	$(MAKE) reset-xcheck
+	$(MAKE) reset-xcheck-negative
+	$(MAKE) scan-shift
+	$(MAKE) scan-shift-negative
+
+# ======================================================================
 # Sign-off
 # ======================================================================
 
@@ -268,16 +280,3 @@ signoff: $(BUILD)/final.gds
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(SUB_MAKE) $(OWN_CHECKS) STAGE=final TARGET_STAGE=final RESET_NETLIST=$(BUILD)/final.v || status=1; \
 	exit $$status
-=======
-# Clones, chains, targets and the netlist simulations, each with its
-# negative case
-.PHONY: netlist-checks
-netlist-checks: stitch
-	$(MAKE) check-targets
-	$(MAKE) check-targets-negative
-	$(MAKE) reset-xcheck
-	$(MAKE) reset-xcheck-negative
-	$(MAKE) scan-shift
-	$(MAKE) scan-shift-negative
-
-# ===============================================================
