@@ -223,9 +223,14 @@ def write_bad_copy(path, bad_path):
                     if (plain(inst), pin) in moved_set:
                         line = line.replace(f"( {inst} {pin} )", "")
                 if len(words) > 1 and words[0] == "-" and plain(words[1]) == target_net:
+                    # The pins go ahead of the net's first property, where
+                    # the net's connections end
                     added = " ".join(f"( {design.raw_names[inst]} {pin} )" for inst, pin in moved)
                     line = line.rstrip("\n")
-                    if line.endswith(";"):
+                    if " + " in line:
+                        head, rest = line.split(" + ", 1)
+                        line = head + " " + added + " + " + rest
+                    elif line.endswith(";"):
                         line = line[:-1] + " " + added + " ;"
                     else:
                         line = line + " " + added

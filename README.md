@@ -77,13 +77,13 @@ off.
 
 | Command | What it does |
 |---|---|
-| `bash scripts/ci.sh` | the test command: model tests, vector check, unit checks, `signoff run --only lock,design,bench,mutants`, the flow through stitching with its checks and `make netlist-checks`, and `signoff run --early` on the synthesized netlist and the placed database |
-| `make synth`, `make place` | the flow up to a stage, each stage saving its database in `build/expander/` |
+| `bash scripts/ci.sh` | the test command: model tests, vector check, unit checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through stitching with its checks and `make netlist-checks`, and `signoff run --early` on the synthesized netlist and the placed database |
+| `make synth`, `make place`, `make route` | the flow up to a stage (synth, floorplan, pdn, scan, global-place, clone, place, stitch, cts, grt, route, final), each stage saving its database in `build/expander/` |
+| `make gds`, `make views` | the GDS, and the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/expander/views/` |
 | `make check-floorplan` | the floorplan and scan target check on the placed design |
-| `make clone`, `make stitch` | the clone stage for vertex-register fan-out, then the scan chains |
 | `make check-targets` | the SLVT share and vertex-register fan-out of a stage's DEF (`TARGET_STAGE`, default `stitch`) |
 | `make reset-xcheck` | the four-state reset check of the synthesized netlist (`RESET_NETLIST` for another) |
 | `make scan-shift` | the scan-shift simulation of the stitched netlist, or of the final one once it exists |
 | `make netlist-checks` | the three checks above, each followed by its `-negative` target, which must see its check fail |
 | `python3 model/gen_cases.py` | regenerates the vectors in `tests/cases/` |
-| `signoff run signoff/expander.toml` | the full sign-off (needs a routed database, not yet built) |
+| `make signoff` | rebuilds the level to GDS, runs `signoff run signoff/expander.toml` (every check, both modes, SS, TT and FF), then the project's own checks on the final database |
