@@ -92,6 +92,9 @@ def pin_net(statement, pin):
 
 
 def set_pin(statement, pin, net):
+    # An escaped identifier ends at white space, so it keeps one before ')'
+    if net.startswith("\\"):
+        net += " "
     return re.sub(r"(\.%s\s*\()\s*.*?\s*(\)\s*[,)])" % pin, lambda m: m.group(1) + net + m.group(2),
                   statement, count=1, flags=re.S)
 
