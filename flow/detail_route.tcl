@@ -18,6 +18,10 @@ set drc_report $build_dir/reports/route_drc.rpt
 detailed_route -output_drc $drc_report -output_maze $build_dir/logs/route_maze.log \
   -droute_end_iter $detail_route_iterations -drc_report_iter_step 5 -verbose 1
 
+# The antenna check can take long on a net that spans the die, so the
+# routed design is kept before it
+write_db $build_dir/route_unchecked.odb
+
 # ======================================================================
 # Antennas
 # ======================================================================

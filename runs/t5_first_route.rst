@@ -1,0 +1,70 @@
+.. ----------------------------------------------------------------------
+.. t5_first_route.rst: first clock tree and routing of the full design
+.. ----------------------------------------------------------------------
+
+==================================
+T5: First Clock Tree and Routing
+==================================
+
+Run T5 took the placed database of run T4 (no clone stage) through the
+stitch, clock-tree, global-route and detailed-route stages of commit 8a431f0
+at 8 threads. The stages were started by ``make`` up to global routing. The
+detailed-route stage and the stages after it were started by calling
+OpenROAD on the stage scripts directly, because the clone stage that entered
+the flow in between would have made ``make`` rebuild the placement.
+
+.. table:: T5 by stage (SS setup, SS and FF hold, global-route or placement
+   parasitics as the stage gives them)
+
+   ====================  ==========  ==========  ==========  ==========
+   Figure                Placement   Clock tree  Global      Detailed
+                         (T4)                    route       route
+   ====================  ==========  ==========  ==========  ==========
+   setup WNS (ps)        -33.4       -56.0       -71.9       see below
+   setup TNS (ns)        -0.24       -4.9        -17.2
+   hold WNS SS (ps)      --          13.4        15.7
+   hold WNS FF (ps)      --          -2.6        4.8
+   cells                 153,862     161,679     163,010
+   utilization           56.8%       58.3%       58.5%
+   overflow              --          --          0
+   run time              --          13.1 min    59.8 min    56 min
+   ====================  ==========  ==========  ==========  ==========
+
+The clock trees were built with BUFx12 LVT buffers, estimated on M5 wire,
+and the memories' clock pins were hung on the nearest register leaf after
+the tree was built. The tree report gives these insertion delays.
+
+.. code-block:: text
+
+   clk insertion ss      423.8 ps mean, 364.6 to 452.0 ps, 20803 pins
+   clk insertion ff      261.4 ps mean, 225.9 to 286.8 ps, 20803 pins
+   cfg_clk insertion ss  142.4 ps mean, 140.7 to 145.1 ps, 124 pins
+   clock tree buffers    855
+
+Global routing had no overflow in its first pass, at 17.9% of the M2 to M7
+resource (M2 44.5%, M3 28.0%, M4 16.5%, M5 to M7 under 5%). Repair after
+global routing was bounded to 5% of the failing endpoints, as at placement,
+and ended at -71.9 ps with 1,871 endpoints failing before it.
+
+The worst paths at global route are the stage-two paths of the binary32
+multipliers, from the carry-save rows to the product register.
+
+.. code-block:: text
+
+   -71.9  u_arc_unit.u_setup.u_mul.mantissa_high[21]   <- u_mul.s1_rows[110]
+   -64.4  u_arc_unit.u_setup.u_mul.product_high        <- u_mul.s1_rows[110]
+   -61.1  u_segment_unit.u_final_y.product_high        <- u_final_y.s1_rows[121]
+   -48.2  u_arc_unit.g_lane[0].u_lane.g_stage[3].y_q[24] <- g_stage[2].z_q[22]
+   -42.6  u_segment_unit.scaled_dx[0]                  <- u_scale_x.mantissa_low[0]
+
+The arc set-up path holds 25 cells between the carry-save register and the
+product register. The RTL writes that sum as a Kogge-Stone adder of eight
+levels, so mapping did not keep its structure. This is the next RTL fix.
+
+The first detailed route ended with no router violations after 56 minutes.
+The antenna check that follows it then ran for more than 27 minutes on one
+thread inside ``wiresToPolygonSetMap`` of a single net, and the run was
+stopped. The likely net is the synthesized tie net, which ``hilomap
+-singleton`` gives one tie cell for every constant pin of the block. The
+stage now writes ``route_unchecked.odb`` before the antenna check, and the
+detailed route was run again.
