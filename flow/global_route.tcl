@@ -38,6 +38,21 @@ proc routed_overflow {log {earlier ""}} {
 }
 
 # ======================================================================
+# Test control nets
+# ======================================================================
+
+# Case analysis holds scan_en and test_mode constant in both modes, so
+# placement repair left their nets alone (scan_en reaches 20,898 pins
+# from one buffer). The tester switches them, so they are repaired here
+# with the case analysis lifted.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design -max_utilization $repair_max_utilization_pct
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+check_placement -verbose
+
+# ======================================================================
 # Global routing
 # ======================================================================
 
