@@ -83,9 +83,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_design.rpt
 
+# Setup repair on global-route parasitics ran over 30 minutes on 170
+# endpoints without ending, so this stage repairs hold alone; setup is
+# repaired after the tree and on the routed database
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_slack_margin_ps -repair_tns $repair_tns_pct \
-  -max_utilization $repair_max_utilization_pct
 repair_timing -hold -hold_margin $hold_slack_margin_ps \
   -max_utilization $repair_max_utilization_pct
 
