@@ -38,8 +38,18 @@ proc routed_overflow {log {earlier ""}} {
 }
 
 # ======================================================================
-# Test control nets
+# Constant and test control nets
 # ======================================================================
+
+# Synthesis leaves one tie cell of each kind, and the low one drove 136
+# pins at a slew of 2.7 ns. Each load gets a tie cell of its own.
+foreach tie [list $tie_low_cell $tie_high_cell] {
+  set port [get_lib_pins */[lindex $tie 0]/[lindex $tie 1]]
+  if {![llength $port]} {
+    error "no Liberty pin [join $tie /]"
+  }
+  repair_tie_fanout [lindex $port 0]
+}
 
 # Case analysis holds scan_en and test_mode constant in both modes, so
 # placement repair left their nets alone (scan_en reaches 20,898 pins
