@@ -494,19 +494,136 @@ only, with the block's supply pins on M9.
 8. Implementation
 =================
 
+8.1 Flow
+--------
+
 The flow is the project's own Yosys and OpenROAD Tcl, one script per stage,
-each saving its database in ``build/expander/``. The stages are synthesis,
-floorplan, power grid, scan flop swap and placement. Clock tree, routing and
-the finishing stages are not written yet.
+each saving its database in ``build/expander/``. The stages are listed below.
+
+==============  =======================  ==========================================================
+Stage           Script                   Work
+==============  =======================  ==========================================================
+synth           ``synth.tcl``            Yosys mapping to LVT, RVT and SLVT cells
+floorplan       ``floorplan.tcl``        outline, macros, keep-out, pins, taps
+pdn             ``pdn.tcl``              rails, M5 to M9 straps, macro grids
+scan            ``scan_replace.tcl``     every flop swapped for its scan twin
+place           ``place.tcl``            timing-driven placement, repair, legalization
+stitch          ``scan_stitch.tcl``      16 chains stitched by location
+cts             ``cts.tcl``              clock trees, setup and hold repair
+grt             ``global_route.tcl``     global routing on M2 to M7, repair on its parasitics
+route           ``detail_route.tcl``     detailed routing, antenna check
+final           ``finish.tcl``           filler, netlist, abstract, SDC, extraction
+==============  =======================  ==========================================================
 
 Flops and clock buffers are LVT, the other cells LVT, RVT or SLVT, with SLVT
 held to at most 25% of the cells. Every flop is mapped to ``DFFHQNx1`` and
-swapped after the floorplan for its scan twin ``SDFHx1``. A stage after
-placement stitches the flops by location into 16 chains, chain 15 holding
-the ``cfg_clk`` domain alone and no chain ending on a synchronizer's first
-stage. That stage is not yet part of a recorded run. The clock gates
-are ASAP7 ICG cells behind the ``clock_gate`` wrapper, one for the vertex
-datapath and one for the arc lanes, with the test enable on ``scan_en``.
+swapped after the floorplan for its scan twin ``SDFHx1``. The stitch stage
+orders the flops by location into 16 chains, chain 15 holding the
+``cfg_clk`` domain alone and no chain ending on a synchronizer's first stage.
+The clock gates are ASAP7 ICG cells behind the ``clock_gate`` wrapper, one
+for the vertex datapath and one for the arc lanes, with the test enable on
+``scan_en``.
+
+8.2 Clock trees
+---------------
+
+Both clocks get a tree built from the placed design, with ``BUFx12`` (LVT)
+as the only buffer from root to leaf. Wire delay is estimated with the M5
+resistance of 19 ohm/um, since the kit's default clock wire of 51 ohm/um
+overstates the tree's delay. The memories' clock pins leave the clock net
+before the tree is built and then join the leaf net of the ungated register
+tree nearest each pin, so that they are clocked with the registers. The
+clock gates stay, and their gated trees hang below them.
+
+A leaf cluster holds at most 30 clock pins within 30 um. At 0.49 fF a pin
+and about 100 um of M5 at 0.17 fF/um, a full cluster loads its leaf buffer
+with about 32 fF. ``BUFx12`` drives that with a slew of about 29 ps at TT
+and 42 ps at SS, which leaves margin to the sign-off limit of 60 ps at TT
+for the wire resistance. The tree was expected to need about six buffer
+levels for 20,900 flops and to reach about 300 ps of insertion delay at SS.
+
+The settings are listed below.
+
+==========================  ===========================
+Setting                     Value
+==========================  ===========================
+Buffer, root and tree       ``BUFx12_ASAP7_75t_L``
+Wire model                  M5, 19 ohm/um, 0.17 fF/um
+Leaf cluster                30 pins, 30 um diameter
+Non-default rule            none
+Memory clock pins           nearest ungated ``clk`` leaf
+==========================  ===========================
+
+The tree of run T3 (commit 21a8404) is summarized below, from the clock
+stage's report. Insertion delay is taken at the register clock pins.
+
+=====================================  ==================================
+Figure                                 Run T3
+=====================================  ==================================
+Tree buffers                           871, of which 718 leaf buffers
+``clk`` insertion at SS                462 ps mean, 418 to 498 ps
+``clk`` insertion at FF                283 ps mean, 258 to 311 ps
+``cfg_clk`` insertion at SS            139 ps mean, 137 to 141 ps
+Buffers on the ``datapath_clk`` path   6 to 7 below the gate
+=====================================  ==================================
+
+The insertion delay came out about 160 ps above the estimate. The clock
+port net on the north edge already carried two buffers from placement
+repair, and three delay buffers ahead of the gates balance the gated trees
+against the register tree.
+
+8.3 Repair, routing and finishing
+---------------------------------
+
+After the tree, timing repair fixes setup at SS and hold at SS and FF in one
+session, with a hold margin of 5 ps. Hold is then repaired once more with
+``scan_en`` and ``test_mode`` at 1, as in shift mode. Before global routing,
+every constant load gets a tie cell of its own, and the ``scan_en`` and
+``test_mode`` nets, which case analysis holds constant in both modes, are
+buffered with the case analysis lifted. Global routing runs on M2 to M7 with
+clocks on M4 to M7, and the stage stops if any overflow is left. Hold is
+repaired again on the global-route parasitics. Setup repair on those
+parasitics did not end within 30 minutes, so setup is repaired after the
+tree and, by ``eco.tcl``, on the routed database. The ECO stage has not
+been run yet. The kit states no antenna
+rules and has no diode, so the antenna check after detailed routing must
+find nothing. Filler cells without decap fill every row after routing.
+
+The figures of run T3 at each stage are given below, at SS with the flow's
+own parasitics (placement estimate, then global route). Placement is that
+of commit dc6de8c, the tree was built at commit 21a8404 and the global
+route at commit c12c2da, with the same placed database.
+
+=====================  ============  ============  ============
+Figure                 Placement     Clock tree    Global route
+=====================  ============  ============  ============
+Setup WNS at SS        -125.4 ps     -131.3 ps     -162.0 ps
+Setup TNS at SS        -64.7 ns      -101.3 ns     -190.3 ns
+Hold WNS at SS         --            9.2 ps        13.7 ps
+Hold WNS at FF         --            -2.8 ps       4.6 ps
+Overflow               --            --            0
+Cells                  163,702       171,680       173,949
+Cell area              22,460 um2    23,210 um2    23,738 um2
+Utilization            58.2%         59.7%         60.7%
+=====================  ============  ============  ============
+
+8.4 Hand-off views
+------------------
+
+The final stage and ``make views`` write the views below into
+``build/expander/views/``.
+
+==============  =================================  ================================================
+View            File                               Source
+==============  =================================  ================================================
+Layout          ``expander.gds``                   KLayout stream of the final DEF with the cells
+Abstract        ``expander.lef``                   ``write_abstract_lef`` of the final database
+Netlist         ``expander.v``                     final database, filler and taps removed
+Parasitics      ``expander.spef``                  OpenRCX with the kit's extraction rules
+Constraints     ``expander.sdc``                   ``func`` constraints as written by OpenSTA
+Timing models   ``expander_ss.lib``, ``_tt``,      one OpenROAD session a corner, from the
+                ``_ff``                            constraints without their driving cells
+==============  =================================  ================================================
 
 9. Size and Budgets
 ===================
