@@ -584,8 +584,8 @@ buffered with the case analysis lifted. Global routing runs on M2 to M7 with
 clocks on M4 to M7, and the stage stops if any overflow is left. Hold is
 repaired again on the global-route parasitics. Setup repair on those
 parasitics did not end within 30 minutes, so setup is repaired after the
-tree and, by ``eco.tcl``, on the routed database. The ECO stage has not
-been run yet. The kit states no antenna
+tree only. A repair stage on the routed database is not part of the flow
+yet. The kit states no antenna
 rules and has no diode, so the antenna check after detailed routing must
 find nothing. Filler cells without decap fill every row after routing.
 

@@ -4,13 +4,7 @@
 
 source flow/common.tcl
 set ::clock_tree_built 1
-
-# The ECO's database takes the routed one's place when make names it
-set routed_stage route
-if {[info exists ::env(ROUTED_STAGE)]} {
-  set routed_stage $::env(ROUTED_STAGE)
-}
-load_stage $routed_stage $repair_corners
+load_stage route $repair_corners
 
 set block [ord::get_db_block]
 
