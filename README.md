@@ -15,8 +15,9 @@ Unit map of run T2 after detailed placement: reader blue, issue cyan,
 segment unit green, join unit red, arc unit purple, output packer orange,
 register block brown, macros dark grey, keep-out black.
 
-**The design is not signed off.** It has been taken through placement only.
-The clock tree, routing, GDS and the full sign-off run have not been made.
+**The design is not signed off.** Run T3 has taken it through the clock
+tree and global routing. Detailed routing, the GDS, the hand-off views and
+the full sign-off run have not been completed.
 
 ## Targets
 
@@ -25,9 +26,9 @@ the run that measured it and the commit.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 833 ps, slack >= 0 | -132.1 ps after placement repair, ideal clocks | T2, 2ce82ef | open |
+| Core clock, setup at SS | 833 ps, slack >= 0 | -162.0 ps after global route, propagated clocks | T3, c12c2da | open |
 | Setup at trial placement | about -42 ps or better | -132.1 ps | T2, 2ce82ef | missed |
-| Hold at SS and FF | slack >= 0 | not run (no clock tree) | -- | open |
+| Hold at SS and FF | slack >= 0 | 13.7 ps at SS, 4.6 ps at FF after global route | T3, c12c2da | open until sign-off |
 | Configuration clock | 200 MHz, 150 ps setup uncertainty | met after placement | T2, 2ce82ef | open until sign-off |
 | Port budgets | 420 / 330 / 2,250 ps | in the SDC through `at_mean_arrival` | constraints | open until sign-off |
 | Modes | `func`, `shift` | both SDC files written | constraints | open until sign-off |
@@ -41,7 +42,7 @@ the run that measured it and the commit.
 | Vertex-register fan-out | at most 16 sinks, clones recorded | not run (clone step not written) | -- | open |
 | Size | about 50,000 cells plus macros | 155,883 synthesized cells | T2, 2ce82ef | missed |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off mutants, 269682c | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | not built | -- | open |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views` written, not built (no routed database) | -- | open |
 
 The misses and open items are listed with their figures in
 `signoff/pending`.
@@ -75,7 +76,9 @@ off.
 | Command | What it does |
 |---|---|
 | `bash scripts/ci.sh` | the test command: model tests, vector check, unit checks, `signoff run --only lock,design,bench,mutants`, the flow through placement with its checks, and `signoff run --early` on the synthesized netlist and the placed database |
-| `make synth`, `make place` | the flow up to a stage, each stage saving its database in `build/expander/` |
+| `make synth`, `make place`, `make route` | the flow up to a stage, each stage saving its database in `build/expander/` |
+| `make gds`, `make views` | the final GDS, and the hand-off views in `build/expander/views/` |
+| `make signoff` | the flow from a clean checkout to the GDS, the full sign-off run and the own checks listed in `OWN_CHECKS` |
 | `make check-floorplan` | the floorplan and scan target check on the placed design |
 | `python3 model/gen_cases.py` | regenerates the vectors in `tests/cases/` |
-| `signoff run signoff/expander.toml` | the full sign-off (needs a routed database, not yet built) |
+| `signoff run signoff/expander.toml` | the full sign-off alone (needs `build/expander/final.odb` and `final.gds`) |
