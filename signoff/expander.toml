@@ -85,6 +85,20 @@ name    = "scan_en"
 driver  = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
+# In func mode the chains are false paths, and their ports keep the
+# driver and load of the shift mode
+[[timing.port]]
+name    = "scan_in*"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name    = "scan_out*"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
 # In shift mode the functional ports keep their functional budgets
 [[timing.port]]
 name      = "s_axis_*"
