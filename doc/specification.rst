@@ -494,19 +494,143 @@ only, with the block's supply pins on M9.
 8. Implementation
 =================
 
+8.1 Flow
+--------
+
 The flow is the project's own Yosys and OpenROAD Tcl, one script per stage,
-each saving its database in ``build/expander/``. The stages are synthesis,
-floorplan, power grid, scan flop swap, global placement, register cloning,
-placement repair with detailed placement, scan stitching, clock tree, global
-routing, detailed routing and finishing.
+each saving its database in ``build/expander/``. The stages are listed below.
+
+==============  =======================  ==========================================================
+Stage           Script                   Work
+==============  =======================  ==========================================================
+synth           ``synth.tcl``            Yosys mapping to LVT and SLVT cells
+floorplan       ``floorplan.tcl``        outline, macros, keep-out, pins, taps
+pdn             ``pdn.tcl``              rails, M5 to M9 straps, macro grids
+scan            ``scan_replace.tcl``     every flop swapped for its scan twin
+global-place    ``global_place.tcl``     timing-driven global placement
+clone           ``clone.tcl``            copies of vertex-pipeline registers over 15 sinks
+place           ``place.tcl``            timing repair, legalization
+stitch          ``scan_stitch.tcl``      16 chains stitched by location
+cts             ``cts.tcl``              clock trees, setup and hold repair
+grt             ``global_route.tcl``     global routing on M2 to M7, repair on its parasitics
+route           ``detail_route.tcl``     detailed routing, antenna check
+final           ``finish.tcl``           filler, netlist, abstract, SDC, extraction
+==============  =======================  ==========================================================
 
 Flops, clock buffers and clock gates are LVT, the other cells LVT or SLVT,
 with SLVT held to at most 25% of the cells. RVT is not used, because RVT
 cells on the critical paths of run T3 were about half again as slow as LVT.
-Every flop is mapped to ``DFFHQNx1`` and swapped after the floorplan for its
-scan twin ``SDFHx1``. The clock gates
-are ASAP7 ICG cells behind the ``clock_gate`` wrapper, one for the vertex
-datapath and one for the arc lanes, with the test enable on ``scan_en``.
+Every flop is mapped to ``DFFHQNx1`` and
+swapped after the floorplan for its scan twin ``SDFHx1``. The stitch stage
+orders the flops by location into 16 chains, chain 15 holding the
+``cfg_clk`` domain alone and no chain ending on a synchronizer's first stage.
+The clock gates are ASAP7 ICG cells behind the ``clock_gate`` wrapper, one
+for the vertex datapath and one for the arc lanes, with the test enable on
+``scan_en``.
+
+8.2 Clock trees
+---------------
+
+Both clocks get a tree built from the placed design, with ``BUFx12`` (LVT)
+as the only buffer from root to leaf. Wire delay is estimated with the M5
+resistance of 19 ohm/um, since the kit's default clock wire of 51 ohm/um
+overstates the tree's delay. The memories' clock pins leave the clock net
+before the tree is built and then join the leaf net of the ungated register
+tree nearest each pin, so that they are clocked with the registers. The
+clock gates stay, and their gated trees hang below them.
+
+A leaf cluster holds at most 30 clock pins within 30 um. At 0.49 fF a pin
+and about 100 um of M5 at 0.17 fF/um, a full cluster loads its leaf buffer
+with about 32 fF. ``BUFx12`` drives that with a slew of about 29 ps at TT
+and 42 ps at SS, which leaves margin to the sign-off limit of 60 ps at TT
+for the wire resistance. The tree was expected to need about six buffer
+levels for 20,900 flops and to reach about 300 ps of insertion delay at SS.
+
+The settings are listed below.
+
+==========================  ===========================
+Setting                     Value
+==========================  ===========================
+Buffer, root and tree       ``BUFx12_ASAP7_75t_L``
+Wire model                  M5, 19 ohm/um, 0.17 fF/um
+Leaf cluster                30 pins, 30 um diameter
+Non-default rule            none
+Memory clock pins           nearest ungated ``clk`` leaf
+==========================  ===========================
+
+The tree of run T5 (commit 8a431f0, on the placement of run T4) is
+summarized below, from the clock stage's report. Insertion delay is taken at
+the register clock pins.
+
+=====================================  ==================================
+Figure                                 Run T5
+=====================================  ==================================
+Tree buffers                           855, of which 709 leaf buffers
+``clk`` insertion at SS                424 ps mean, 365 to 452 ps
+``clk`` insertion at FF                261 ps mean, 226 to 287 ps
+``cfg_clk`` insertion at SS            142 ps mean, 141 to 145 ps
+Buffers on the ``datapath_clk`` path   6 to 7 below the gate
+=====================================  ==================================
+
+The insertion delay came out about 120 ps above the estimate. The clock
+port net on the north edge already carried two buffers from placement
+repair, and three delay buffers ahead of the gates balance the gated trees
+against the register tree.
+
+8.3 Repair, routing and finishing
+---------------------------------
+
+After the tree, timing repair fixes setup at SS and hold at SS and FF in one
+session, with a hold margin of 5 ps. Hold is then repaired once more with
+``scan_en`` and ``test_mode`` at 1, as in shift mode. Before global routing,
+every constant load gets a tie cell of its own, and the ``scan_en`` and
+``test_mode`` nets, which case analysis holds constant in both modes, are
+buffered with the case analysis lifted. Global routing runs on M2 to M7 with
+clocks on M4 to M7, and the stage stops if any overflow is left. Hold is
+repaired again on the global-route parasitics. Setup repair on those
+parasitics did not end within 30 minutes, so setup is repaired after the
+tree only. A repair stage on the routed database is not part of the flow
+yet. The kit states no antenna
+rules and has no diode, so the antenna check after detailed routing must
+find nothing. Filler cells without decap fill every row after routing.
+
+The figures of run T5 at each stage are given below, at SS with the flow's
+own parasitics (placement estimate, then global route). T5 ran the stages of
+commit 8a431f0, before the tie cells, the buffering of ``scan_en`` and
+``test_mode`` and the hold-only repair at global routing were added, so its
+global-route stage still repaired setup (bounded to 5% of the failing
+endpoints, 60 minutes).
+
+=====================  ============  ============  ============
+Figure                 Placement     Clock tree    Global route
+=====================  ============  ============  ============
+Setup WNS at SS        -33.4 ps      -56.0 ps      -71.9 ps
+Setup TNS at SS        -0.24 ns      -4.9 ns       -17.2 ns
+Hold WNS at SS         --            13.4 ps       15.7 ps
+Hold WNS at FF         --            -2.6 ps       4.8 ps
+Overflow               --            --            0
+Cells                  153,862       161,679       163,010
+Cell area              21,718 um2    22,443 um2    22,557 um2
+Utilization            56.8%         58.3%         58.5%
+=====================  ============  ============  ============
+
+8.4 Hand-off views
+------------------
+
+The final stage and ``make views`` write the views below into
+``build/expander/views/``.
+
+==============  =================================  ================================================
+View            File                               Source
+==============  =================================  ================================================
+Layout          ``expander.gds``                   KLayout stream of the final DEF with the cells
+Abstract        ``expander.lef``                   ``write_abstract_lef`` of the final database
+Netlist         ``expander.v``                     final database, filler and taps removed
+Parasitics      ``expander.spef``                  OpenRCX with the kit's extraction rules
+Constraints     ``expander.sdc``                   ``func`` constraints as written by OpenSTA
+Timing models   ``expander_ss.lib``, ``_tt``,      one OpenROAD session a corner, from the
+                ``_ff``                            constraints without their driving cells
+==============  =================================  ================================================
 
 A vertex-pipeline register drives at most 16 sinks, counted through buffers
 and inverters (section 10.2). The clone stage after global placement copies

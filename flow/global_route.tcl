@@ -38,6 +38,31 @@ proc routed_overflow {log {earlier ""}} {
 }
 
 # ======================================================================
+# Constant and test control nets
+# ======================================================================
+
+# Synthesis leaves one tie cell of each kind, and the low one drove 136
+# pins at a slew of 2.7 ns. Each load gets a tie cell of its own.
+foreach tie [list $tie_low_cell $tie_high_cell] {
+  set port [get_lib_pins */[lindex $tie 0]/[lindex $tie 1]]
+  if {![llength $port]} {
+    error "no Liberty pin [join $tie /]"
+  }
+  repair_tie_fanout [lindex $port 0]
+}
+
+# Case analysis holds scan_en and test_mode constant in both modes, so
+# placement repair left their nets alone (scan_en reaches 20,898 pins
+# from one buffer). The tester switches them, so they are repaired here
+# with the case analysis lifted.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design -max_utilization $repair_max_utilization_pct
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+check_placement -verbose
+
+# ======================================================================
 # Global routing
 # ======================================================================
 
@@ -68,9 +93,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_design.rpt
 
+# Setup repair on global-route parasitics ran over 30 minutes on 170
+# endpoints without ending, so this stage repairs hold alone; setup is
+# repaired after the tree and on the routed database
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_slack_margin_ps -repair_tns $repair_tns_pct \
-  -max_utilization $repair_max_utilization_pct
 repair_timing -hold -hold_margin $hold_slack_margin_ps \
   -max_utilization $repair_max_utilization_pct
 

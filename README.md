@@ -15,8 +15,9 @@ Unit map of run T4 after detailed placement: reader blue, issue cyan,
 segment unit green, join unit red, arc unit purple, output packer orange,
 register block brown, macros dark grey, keep-out black.
 
-**The design is not signed off.** It has been taken through placement only.
-The clock tree, routing, GDS and the full sign-off run have not been made.
+**The design is not signed off.** Run T3 has taken it through the clock
+tree and global routing. Detailed routing, the GDS, the hand-off views and
+the full sign-off run have not been completed.
 
 ## Targets
 
