@@ -74,5 +74,11 @@ hand on the same build and gave these results.
    scan shift negative case    the cut chain 5 and the reordered chain 9 caught
    ==========================  =====================================================
 
-Not run in T6: clock tree and routing, and ``signoff run --early`` on the
-placed database, which follows the netlist checks in the CI script.
+The CI script of commit 20aefcc, with both fixes, was then run on a clean
+checkout in the same way. It built the same placement and passed every
+step in 45 minutes of wall time (``CI PASS``), the netlist checks with their
+negative cases and ``signoff run --early`` on the synthesized netlist and on
+the placed database (``exceptions``, ``constrained``, ``sdc`` and the tap
+rule passed, SIGNOFF PARTIAL).
+
+Not run in T6: clock tree and routing.
