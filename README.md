@@ -9,15 +9,15 @@ points to the fracture engine on a 128-bit AXI4-Stream output. It runs at
 as the level `expander`, with four `fakeram7_128x64` and four
 `fakeram_256x128` macros.
 
-![Unit map of the placed design, run T4](runs/t4/layout.png)
+![Unit map of the placed design, run T6](runs/t6/layout.png)
 
-Unit map of run T4 after detailed placement: reader blue, issue cyan,
+Unit map of run T6 after scan stitching: reader blue, issue cyan,
 segment unit green, join unit red, arc unit purple, output packer orange,
 register block brown, macros dark grey, keep-out black.
 
-**The design is not signed off.** Run T3 has taken it through the clock
-tree and global routing. Detailed routing, the GDS, the hand-off views and
-the full sign-off run have not been completed.
+**The design is not signed off.** Run T5 has taken it through the clock
+tree, global routing and detailed routing. The GDS, the hand-off views and
+the full sign-off run have not been completed, and the RTL is not frozen.
 
 ## Targets
 
@@ -26,21 +26,21 @@ the run that measured it and the commit.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 833 ps, slack >= 0 | -33.4 ps after placement repair, ideal clocks | T4 | open |
-| Setup at trial placement | about -42 ps or better | -33.4 ps | T4 | met |
-| Hold at SS and FF | slack >= 0 | not run (no clock tree) | -- | open |
+| Core clock, setup at SS | 833 ps, slack >= 0 | -71.9 ps after global route, propagated clocks | T5, 8a431f0 | open |
+| Setup at trial placement | about -42 ps or better | -35.2 ps with the clone stage | T6, 75ed938 | met |
+| Hold at SS and FF | slack >= 0 | 15.7 ps at SS, 4.8 ps at FF after global route | T5, 8a431f0 | open until sign-off |
 | Configuration clock | 200 MHz, 150 ps setup uncertainty | met after placement | T4 | open until sign-off |
 | Port budgets | 420 / 330 / 2,250 ps | in the SDC through `at_mean_arrival` | constraints | open until sign-off |
 | Modes | `func`, `shift` | both SDC files written | constraints | open until sign-off |
-| SLVT share | at most 25% of cells | 6.2% | T4 | met at placement |
+| SLVT share | at most 25% of cells | 6.6% | T6, 75ed938 | met at stitching |
 | Starting utilization | 54% | 53.8% at the floorplan | T4 | met |
 | Static IR drop | at most 2% per rail | not run | -- | open |
 | Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48) on RTL | bench, 10c2ba8 | met on RTL |
 | Path throughput | at most 2,000 cycles per 1,000 vertices | 1,999 | bench workload, 10c2ba8 | met |
 | Arc throughput | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | bench workload, 10c2ba8 | met |
 | Short paths (reported) | -- | 4,843 cycles per 1,000 vertices | bench workload, 10c2ba8 | reported |
-| Vertex-register fan-out | at most 16 sinks, clones recorded | largest 16 after 1,532 clones of 618 registers; setup slack fell to -191.6 ps | S1, 7bcfd15 | met at stitching, timing open |
-| Scan chains | 16 chains, each shifts | 22,427 flops in 16 chains (1,487, and 124 on `cfg_clk`), all shift in simulation | S1, 7bcfd15 | met at stitching |
+| Vertex-register fan-out | at most 16 sinks, clones recorded | largest 16 after 1,541 clones of 625 registers (`runs/t6/clones.csv`) | T6, 75ed938 | met at stitching, not yet in a routed run |
+| Scan chains | 16 chains, each shifts | 22,468 flops in 16 chains (1,490, 1,484, and 124 on `cfg_clk`), all shift in simulation | T6, 20aefcc | met at stitching |
 | Control outputs after reset | no X or Z | 5 outputs known from an all-X start | S1 (synthesized and stitched netlists), 7bcfd15 | met on both netlists |
 | Size | about 50,000 cells plus macros | 155,017 synthesized cells | T4 | missed |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off mutants, 4608e74 | met |
