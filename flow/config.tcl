@@ -141,6 +141,8 @@ set detail_route_iterations 64
 # Finishing and views
 # ======================================================================
 
-set filler_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The filler placer matches each gap's implant, so SLVT neighbours need
+# SLVT fillers
+set filler_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set view_corners          {SS TT FF}
 set rcx_rules             $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules

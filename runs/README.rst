@@ -22,6 +22,7 @@ and area is the synthesized cell area. A dash means the stage was not reached.
    T3   dc6de8c      detailed place  -125.4    -64.7     --         --        --   156,332  20,231      :doc:`t3_ci_rehearsal`
    T4   see [2]      detailed place  -33.4     -0.24     --         --        --   155,017  20,188      :doc:`t4_lvt_logic`
    S1   see [3]      scan stitch     -191.6    -146.7    --         --        --   156,332  20,048      :doc:`s1_clones_and_chains`
+   T5   8a431f0 [4]  final (routed)  -48.1     -1.8      -3.1 FF    0         0    155,017  22,557      :doc:`t5_first_route`
    T6   75ed938      scan stitch     -35.2     -0.44     --         --        --   155,017  20,188      :doc:`t6_clones_before_repair`
    ===  ===========  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
 
@@ -32,3 +33,8 @@ later in dbb3b0b, so this run cannot be repeated from one commit.
 
 [3] Placement from commit dc6de8c, the clone and stitch stages from commit
 7bcfd15. The slack is after the clone stage, which runs no timing repair.
+
+[4] Stages of commit 8a431f0 on the placement of run T4, the detailed route
+with the stage script of commit f5aa20a and the filler list of the commit
+that records the final figures. Slack is the flow's own, with extracted
+parasitics. Area is the placed standard-cell area; cells are synthesized.

@@ -67,4 +67,36 @@ thread inside ``wiresToPolygonSetMap`` of a single net, and the run was
 stopped. The likely net is the synthesized tie net, which ``hilomap
 -singleton`` gives one tie cell for every constant pin of the block. The
 stage now writes ``route_unchecked.odb`` before the antenna check, and the
-detailed route was run again.
+detailed route was run again. The second route ended with no router
+violations after 51 minutes (iteration 0 left 28,636, iteration 2 left
+2,471), with 723,537 um of wire (M2 234,779, M3 272,179, M4 166,796, M5 to
+M7 49,779 um) and 1,638,692 vias. Its antenna check was stopped in the same
+way, so ``route.odb`` is a copy of ``route_unchecked.odb`` and the antenna
+check has not been made on this design.
+
+The final stage placed 716,331 filler cells and extracted 163,884 nets with
+OpenRCX and the kit's rules. Its first attempt stopped with
+``[ERROR DPL-0050] No fillers found for SLVTN``, because the filler list held
+LVT fillers only; the SLVT fillers were added to it and the stage was run
+again. With the extracted parasitics the flow's own timing reads as below,
+better than at global route, as the estimate there is pessimistic.
+
+.. code-block:: text
+
+   setup worst slack SS   -48.1 ps
+   setup total negative   -1.8 ns
+   hold worst slack SS     9.5 ps
+   hold worst slack FF    -3.1 ps
+   shift hold              0.5 ps
+   standard cells         163,010 (utilization 58.5%)
+
+   -48.1  u_arc_unit.u_setup.u_mul.mantissa_high[21]   <- u_mul.s1_rows[110]
+   -41.6  u_arc_unit.u_setup.u_mul.product_high        <- u_mul.s1_rows[110]
+   -36.5  u_segment_unit.u_final_y.product_high        <- u_final_y.s1_rows[121]
+   -30.5  u_segment_unit.delta_y[31]                   <- u_vertex_issue.vx_select_a[0]
+   -27.9  u_arc_unit.g_lane[0].u_lane.g_stage[3].y_q[24] <- g_stage[2].z_q[22]
+
+The unit map of the routed design is ``runs/t5/layout.png`` (fillers grey).
+T5 has no clone stage, so its vertex-pipeline registers still drive up to
+295 sinks, and its antenna check was not made. The sign-off checks run on
+it are given in the section below.
