@@ -55,6 +55,26 @@ from   = ["rst_n", "cfg_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each through a two-flop synchronizer"
 
+# Register port: a four-phase handshake whose request and acknowledge each
+# cross through a two-flop synchronizer, with the command and read data
+# held stable while they cross
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_block.cfg_req", "u_reg_block.core_ack"]
+reason = "register-port request and acknowledge levels, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_block.command_we", "u_reg_block.command_addr", "u_reg_block.command_wdata"]
+to     = ["u_reg_block.access_we", "u_reg_block.access_addr", "u_reg_block.access_wdata"]
+reason = "the command is held from the request until the acknowledge and copied on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_block.read_hold"]
+to     = ["u_reg_block.reg_rdata"]
+reason = "the read data is held from the core's acknowledge until the request falls and taken on the synchronized acknowledge"
+
 # ----------------------------------------------------------------------
 # Ports beyond the locked entries
 # ----------------------------------------------------------------------
