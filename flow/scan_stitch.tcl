@@ -130,8 +130,16 @@ foreach chain $chains {
   set buffer [port_buffer "scan_out\[$index\]"]
   set port [$block findBTerm "scan_out\[$index\]"]
   set port_net [odb::dbNet_create $block scan_out_net_$index]
+  set old_net  [$port getNet]
   $port disconnect
   $port connect $port_net
+
+  # Synthesis tied the unused port to a constant net of the port's name,
+  # which other constant loads share. The net keeps those loads under a
+  # name of its own, since a netlist would read it as the port again.
+  if {$old_net ne "NULL"} {
+    $old_net rename scan_out_constant_$index
+  }
   [$buffer findITerm [lindex $buffer_cell 1]] connect $net
   [$buffer findITerm [lindex $buffer_cell 2]] connect $port_net
   puts [format "chain %2d: %5d flops" $index [llength $chain]]

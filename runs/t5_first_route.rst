@@ -99,4 +99,66 @@ better than at global route, as the estimate there is pessimistic.
 The unit map of the routed design is ``runs/t5/layout.png`` (fillers grey).
 T5 has no clone stage, so its vertex-pipeline registers still drive up to
 295 sinks, and its antenna check was not made. The sign-off checks run on
-it are given in the section below.
+it are given below.
+
+Sign-off checks
+===============
+
+``signoff run`` was started on the final database of T5 in four groups, each
+with its own output folder: timing (slack, corners, parasitics, clocks,
+electrical, sdc, constrained, exceptions), layout (placement, macros, grid,
+routing, power, ir), logic (size, equiv, structure, crossings) and, after
+the register-port entries were added, crossings alone. The results that had
+come in when the session ended are these.
+
+.. table:: Sign-off checks on run T5
+
+   ===========  =========  ================================================================
+   Check        Result     Figure or cause
+   ===========  =========  ================================================================
+   slack        fail       setup -48.1 ps at SS in func, 282 endpoints, -1.79 ns in all;
+                           hold -4.1 ps at FF in func (``s_axis_tdata`` to the skid
+                           register, 28 endpoints); shift hold -59.6 ps at SS
+                           (``scan_in`` to the first ``SI``, 15 endpoints)
+   electrical   fail       21,085 pins over the slew limit, on the unbuffered
+                           ``scan_en`` net (1.18 us at the ``SE`` pins)
+   corners      pass
+   parasitics   pass       extracted at SS, TT and FF
+   placement    pass
+   macros       pass
+   grid         pass
+   power        pass
+   size         pass       144,924 logic cells against 150,000
+   crossings    pass       with the register-port entries (first run: 75 unlisted)
+   equiv        fail       137 of 20,927 registers' next states differ
+   structure    fail       ``scan_out[0]`` has drivers that can fight
+   ir           pass       1.91% on VDD, 1.62% on VSS at 120 mW, with the macro powers
+                           of the specification and each rail fed at its 13 M9 pin
+                           shapes (an estimate, as the macros have no power model)
+   routing      not in     still running when the session ended
+   clocks, sdc  not in     still running when the session ended
+   constrained  not in     still running when the session ended
+   exceptions   not in     still running when the session ended
+   ===========  =========  ================================================================
+
+Not run: antenna, drc, lvs, gatesim, rtl and the whole-run checks, and the
+project's own checks on the final netlist.
+
+The equivalence and structure failures have one cause, found in the final
+netlist. Synthesis ties each unused ``scan_out`` port to a constant net of
+the port's name, which other constant loads share. The stitch stage moved
+the port onto a new net and left the old one with its name, so the written
+netlist joins that net to the port again and the constant ``D`` pins of
+137 registers (the CORDIC's second stage among them) read the chain's
+output. The stitch stage now renames the old net
+(``scan_out_constant_N``). On the stitched database of run T6 the fixed
+stage leaves no ``D`` pin on a ``scan_out`` net, and the target check, the
+reset check and the scan-shift simulation with their negative cases pass on
+it. The slew failure comes from the ``scan_en`` net, which the stages of
+commit 8a431f0 did not buffer; the global-route stage buffers it since
+commit a57b361. The hold misses at FF lie on the input-stream port paths,
+and the shift-mode hold misses on the chain inputs.
+
+The next run takes the present flow (clone stage, tie cells, scan-enable
+buffers, the renamed constant nets) from synthesis to GDS, and fixes the
+multipliers' second stage in the RTL.

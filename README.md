@@ -16,8 +16,10 @@ segment unit green, join unit red, arc unit purple, output packer orange,
 register block brown, macros dark grey, keep-out black.
 
 **The design is not signed off.** Run T5 has taken it through the clock
-tree, global routing and detailed routing. The GDS, the hand-off views and
-the full sign-off run have not been completed, and the RTL is not frozen.
+tree, routing with no router violations, filler and GDS, and part of the
+sign-off checks ran on it (`runs/t5_first_route.rst`). The hand-off views,
+DRC, LVS, the antenna check and the whole sign-off run have not been made,
+and the RTL is not frozen.
 
 ## Targets
 
@@ -26,15 +28,15 @@ the run that measured it and the commit.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 833 ps, slack >= 0 | -71.9 ps after global route, propagated clocks | T5, 8a431f0 | open |
+| Core clock, setup at SS | 833 ps, slack >= 0 | -48.1 ps, sign-off timing on the routed design (282 endpoints) | T5, 8a431f0 | open |
 | Setup at trial placement | about -42 ps or better | -35.2 ps with the clone stage | T6, 75ed938 | met |
-| Hold at SS and FF | slack >= 0 | 15.7 ps at SS, 4.8 ps at FF after global route | T5, 8a431f0 | open until sign-off |
+| Hold at SS and FF | slack >= 0 | -4.1 ps at FF in func (28 endpoints), -59.6 ps at SS in shift (15), sign-off timing | T5, 8a431f0 | open |
 | Configuration clock | 200 MHz, 150 ps setup uncertainty | met after placement | T4 | open until sign-off |
 | Port budgets | 420 / 330 / 2,250 ps | in the SDC through `at_mean_arrival` | constraints | open until sign-off |
 | Modes | `func`, `shift` | both SDC files written | constraints | open until sign-off |
 | SLVT share | at most 25% of cells | 6.6% | T6, 75ed938 | met at stitching |
 | Starting utilization | 54% | 53.8% at the floorplan | T4 | met |
-| Static IR drop | at most 2% per rail | not run | -- | open |
+| Static IR drop | at most 2% per rail | 1.91% on VDD, 1.62% on VSS at 120 mW (estimate: macro power from the specification, supply over the 13 M9 pin shapes of each rail) | T5 | met on T5 |
 | Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48) on RTL | bench, 10c2ba8 | met on RTL |
 | Path throughput | at most 2,000 cycles per 1,000 vertices | 1,999 | bench workload, 10c2ba8 | met |
 | Arc throughput | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | bench workload, 10c2ba8 | met |
@@ -45,7 +47,7 @@ the run that measured it and the commit.
 | Size | about 50,000 cells plus macros | 155,017 synthesized cells | T4 | missed |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off mutants, 4608e74 | met |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches, 10 points excluded with reasons | sign-off coverage, 4608e74 | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | not built | -- | open |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | GDS, netlist, LEF, SDC and SPEF written by the final stage and `make gds`; Liberty views not built | T5 | open |
 
 The misses and open items are listed with their figures in
 `signoff/pending`.
