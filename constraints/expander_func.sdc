@@ -39,16 +39,19 @@ source [file join [file dirname [info script]] expander_common.sdc]
 # ======================================================================
 
 # The tester reads the chain outputs only in shift mode, and the shift
-# budget does not fit the core period. Before the scan flops are swapped
-# in, the outputs are constants and the exception would match no path.
+# budget does not fit the core period, so setup is not checked here.
+# Before the scan flops are swapped in, the outputs are constants and the
+# exception would match no path.
 set scan_flops [get_cells * -filter "ref_name =~ SDFH*"]
 if {[llength $scan_flops]} {
-  set_false_path -to [get_ports scan_out*]
+  set_false_path -setup -to [get_ports scan_out*]
 }
 
 # With scan_en held at 0 every scan flop takes D, so a chain input
 # reaches no register in this mode. The timer checks SI whatever SE
-# holds, and would hold the shift budget against the core period.
+# holds, and would hold the shift budget against the core period. Hold
+# stays checked on the chain ports: it is the shift mode's hold check,
+# and the flow, which times this mode alone, then repairs it.
 if {[llength $scan_flops]} {
-  set_false_path -from [get_ports scan_in*]
+  set_false_path -setup -from [get_ports scan_in*]
 }

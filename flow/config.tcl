@@ -8,6 +8,10 @@
 
 set design_name       expander
 set build_dir         build/expander
+# Side-by-side trials build in a folder of their own
+if {[info exists ::env(FLOW_BUILD_DIR)] && $::env(FLOW_BUILD_DIR) ne ""} {
+  set build_dir $::env(FLOW_BUILD_DIR)
+}
 set platform_dir      $::env(FLOW_HOME)/platforms/asap7
 set library_dir       $build_dir/lib
 set thread_count      4
@@ -31,6 +35,17 @@ set clock_period_ps   833
 set abc_script        $::env(FLOW_HOME)/scripts/abc_speed.script
 set lcu_map           $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
+# Operators mapped by ABC each in a run of their own. In one run per unit,
+# area recovery lets every path grow to the unit's deepest one, which put
+# 25 cells into the multipliers' second stage (run T5). The multipliers
+# alone are mapped so: with every binary32 operator on its own the netlist
+# held 154,968 logic cells, over the sign-off size bar of 150,000 (run T7).
+if {[info exists ::env(ABC_ISLANDS)]} {
+  set abc_islands $::env(ABC_ISLANDS)
+} else {
+  set abc_islands {fp_mul}
+}
+
 # DFFHQx4 has no scan twin, and the platform bars the slow x1p and xp sizes
 set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set abc_driver_cell   BUFx2_ASAP7_75t_L
@@ -46,6 +61,13 @@ set buffer_cell       {BUFx2_ASAP7_75t_L A Y}
 # Utilization counts cells, taps and macros over the whole core
 set core_aspect           1.5
 set core_utilization_pct  54
+
+# The outline fixed at the RTL freeze (commit f0a8ff8): 54% of the frozen
+# netlist's 20,747.5 um2 of cells, 151.7 um2 of taps and 7,062.5 um2 of
+# macros, at 1.5:1 with the height in whole steps below (run T7). The die
+# adds the margin on each side: 284.04 x 190.08 um, 53,990 um2.
+set core_width_um         279.72
+set core_height_um        185.76
 set utilization_tolerance 2
 set core_margin_um        2.16
 set site_name             asap7sc7p5t
@@ -128,7 +150,7 @@ set memory_clock_pin      clk
 
 # Post-tree repair, judged at SS for setup and at SS and FF for hold
 set repair_corners        {SS FF}
-set hold_slack_margin_ps  5
+set hold_slack_margin_ps  12
 
 # ======================================================================
 # Routing

@@ -30,8 +30,20 @@ set core_area  [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_uti
 # The height steps by whole rows that are also whole M4 pitches, so that
 # the side buffers, flush with the north edge, keep their pins on track.
 # The width then makes up the area, which moves the aspect by under 1%.
-set core_height [expr {$core_height_step_um * round(sqrt($core_area / $core_aspect) / $core_height_step_um)}]
-set core_width  [expr {$site_width_um * round($core_area / $core_height / $site_width_um)}]
+set derived_height [expr {$core_height_step_um * round(sqrt($core_area / $core_aspect) / $core_height_step_um)}]
+set derived_width  [expr {$site_width_um * round($core_area / $derived_height / $site_width_um)}]
+
+# From the RTL freeze on, the outline is the one derived from the frozen
+# netlist, held in config.tcl; the outline above is printed beside it.
+if {[info exists core_width_um] && [info exists core_height_um]} {
+  set core_width  $core_width_um
+  set core_height $core_height_um
+} else {
+  set core_width  $derived_width
+  set core_height $derived_height
+}
+puts [format "outline from this netlist %.2f x %.2f um, used %.2f x %.2f um" \
+  $derived_width $derived_height $core_width $core_height]
 set core_x0     $core_margin_um
 set core_y0     $core_margin_um
 set core_x1     [expr {$core_x0 + $core_width}]

@@ -53,6 +53,19 @@ hierarchy -check -top $top
 select -set units $top/c:* %M A:blackbox %d
 setattr -mod -set keep_hierarchy 1 @units
 
+# Operators inside the units keep their boundary through mapping too, so
+# that ABC maps each one against its own deepest path
+set island_patterns {}
+foreach module $abc_islands {
+  lappend island_patterns "${module}\$*"
+}
+set named_units @units
+if {[llength $island_patterns]} {
+  select -set islands {*}$island_patterns
+  setattr -mod -set keep_hierarchy 1 @islands
+  set named_units {@units @islands %u}
+}
+
 # ======================================================================
 # Generic synthesis
 # ======================================================================
@@ -100,8 +113,8 @@ tee -q -o $out_dir/reports/synth_units.txt stat {*}$liberty_args
 
 # Flat from here on. Mapped cells get public names first, so that they
 # keep their unit's name as a prefix.
-yosys rename -enumerate -pattern cell_% c:* @units %i
-setattr -mod -unset keep_hierarchy @units
+yosys rename -enumerate -pattern cell_% c:* {*}$named_units %i
+setattr -mod -unset keep_hierarchy {*}$named_units
 flatten
 opt_clean -purge
 splitnets
