@@ -10,7 +10,7 @@ OPENROAD  := openroad -no_init -no_splash -exit
 RTL       := $(wildcard rtl/*.sv) $(wildcard design.json)
 
 .PHONY: all libs synth synth-trial floorplan pdn scan global-place clone place stitch
-.PHONY: cts grt route final gds views signoff
+.PHONY: cts grt route eco final gds views signoff
 all: views
 
 # ======================================================================
@@ -143,10 +143,17 @@ $(BUILD)/grt.odb: flow/global_route.tcl $(BUILD)/cts.odb $(STAGE_DEPS)
 $(BUILD)/route.odb: flow/detail_route.tcl $(BUILD)/grt.odb $(STAGE_DEPS)
 	$(OPENROAD) -log $(LOGS)/route.log flow/detail_route.tcl
 
+# Timing repair on the extracted routed design; only the nets of new,
+# resized or moved cells are routed again
+eco: $(BUILD)/eco.odb
+
+$(BUILD)/eco.odb: flow/eco.tcl $(BUILD)/route.odb $(STAGE_DEPS)
+	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
+
 # The final stage also writes the netlist, abstract, SDC and SPEF
 FINAL_VIEWS := $(addprefix $(BUILD)/final.,def v lef sdc spef)
 
-$(BUILD)/final.odb: flow/finish.tcl $(BUILD)/route.odb $(STAGE_DEPS)
+$(BUILD)/final.odb: flow/finish.tcl $(BUILD)/eco.odb $(STAGE_DEPS)
 	$(OPENROAD) -log $(LOGS)/final.log flow/finish.tcl
 
 $(FINAL_VIEWS): $(BUILD)/final.odb

@@ -449,12 +449,20 @@ at most 0.71 grid units.
 The core is a 1.5:1 rectangle sized for 54% utilization, where utilization is
 the area of standard cells, taps and macros over the whole core. The plan
 sized a core of about 200 x 133 um for about 7,000 um2 of cells. The
-synthesized units take about three times that (section 9), so the floorplan
-script sizes the core from the synthesized netlist. At the present netlist
-the core is 277.7 x 183.6 um, with 20,231 um2 of cells, 150 um2 of taps and
-7,063 um2 of macros (53.8%). The height steps by whole rows that are also
-whole M4 pitches, so that the side buffers keep their pins on track. The
-outline is fixed at RTL freeze, which has not been declared yet.
+synthesized units take about three times that (section 9), so the core is
+sized from the synthesized netlist. The height steps by whole rows that are
+also whole M4 pitches, so that the side buffers keep their pins on track, and
+the width makes up the area.
+
+The RTL is frozen at commit f0a8ff8, the last commit that changed ``rtl/``
+or ``design.json``. Later RTL changes need a reason from a report, a review or
+a failing test. The outline was derived from the netlist of that RTL as
+synthesized by commit 1f508b3 (run T7): 20,747.5 um2 of cells, 151.7 um2 of
+taps and 7,062.5 um2 of macros at 54% give a core of **279.72 x 185.76 um**
+(51,961 um2, aspect 1.506; utilization 53.8% with the taps measured). With a
+margin of 2.16 um on each side the die is **284.04 x 190.08 um, 53,990 um2**.
+``flow/config.tcl`` holds the outline, and the floorplan stage prints the
+outline that the present netlist would give beside it.
 
 7.2 Regions
 -----------
@@ -514,6 +522,7 @@ stitch          ``scan_stitch.tcl``      16 chains stitched by location
 cts             ``cts.tcl``              clock trees, setup and hold repair
 grt             ``global_route.tcl``     global routing on M2 to M7, repair on its parasitics
 route           ``detail_route.tcl``     detailed routing, antenna check
+eco             ``eco.tcl``              repair on extracted parasitics, rerouting of changed nets
 final           ``finish.tcl``           filler, netlist, abstract, SDC, extraction
 ==============  =======================  ==========================================================
 
@@ -527,6 +536,16 @@ orders the flops by location into 16 chains, chain 15 holding the
 The clock gates are ASAP7 ICG cells behind the ``clock_gate`` wrapper, one
 for the vertex datapath and one for the arc lanes, with the test enable on
 ``scan_en``.
+
+ABC maps each unit in one run, and each binary32 multiplier in a run of its
+own. In one run per unit, area recovery lets every path grow towards the
+unit's deepest path: in run T5 the multipliers' second stage, a carry-save
+level and a 48-bit prefix adder, came out 25 cells deep and held the worst
+setup paths. Mapped on its own, a multiplier is held to its own deepest
+stage, and no multiplier endpoint of the synthesized netlist has less than
+150 ps of slack (run T7). Mapping every binary32 operator so gave the best
+timing but 154,968 logic cells, over the sign-off bar of 150,000; the
+multipliers alone give 149,474.
 
 8.2 Clock trees
 ---------------
@@ -581,7 +600,10 @@ against the register tree.
 ---------------------------------
 
 After the tree, timing repair fixes setup at SS and hold at SS and FF in one
-session, with a hold margin of 5 ps. Hold is then repaired once more with
+session, with a hold margin of 12 ps (5 ps left 4.1 ps of hold misses at FF
+in run T5). The functional constraints keep the hold check on the chain
+ports, with setup false, so that this repair also covers the shift-mode hold
+of the chain inputs, which run T5 missed by 59.6 ps. Hold is then repaired once more with
 ``scan_en`` and ``test_mode`` at 1, as in shift mode. Before global routing,
 every constant load gets a tie cell of its own, and the ``scan_en`` and
 ``test_mode`` nets, which case analysis holds constant in both modes, are
@@ -589,8 +611,13 @@ buffered with the case analysis lifted. Global routing runs on M2 to M7 with
 clocks on M4 to M7, and the stage stops if any overflow is left. Hold is
 repaired again on the global-route parasitics. Setup repair on those
 parasitics did not end within 30 minutes, so setup is repaired after the
-tree only. A repair stage on the routed database is not part of the flow
-yet. The kit states no antenna
+tree and in the ECO stage. The ECO stage (``eco.tcl``) extracts the routed
+design, repairs setup (bounded as after the tree) and hold at SS and FF and
+in shift mode on the extracted parasitics, with placement estimates for the
+nets it changes, legalizes the new and resized cells around the others,
+routes them globally, and takes the wires off every net whose cells were
+added, resized or moved or whose pins changed before the detailed router
+runs again. The kit states no antenna
 rules and has no diode, so the antenna check after detailed routing must
 find nothing. Filler cells without decap fill every row after routing.
 
@@ -653,27 +680,30 @@ master, clock) and the netlist ``stitch.v``.
 9. Size and Budgets
 ===================
 
-The synthesized standard-cell area of each unit is given below. The binary32
-operators dominate it. A multiplier maps to about 3,700 cells and an adder to
-about 2,500, with the adder structures that the 833 ps clock needs.
+The synthesized standard-cell area of each unit is given below, from the
+frozen netlist (run T7, floorplan report). The binary32 operators dominate
+it. A multiplier maps to about 3,600 cells and an adder to about 2,500, with
+the adder structures that the 833 ps clock needs.
 
 =================  ==============  ============
 Unit               Cell area um2   Share
 =================  ==============  ============
-Join unit          6,650           33%
-Segment unit       5,046           25%
-Arc unit           4,473           22%
-Output packer      1,895           9%
+Join unit          6,833           33%
+Segment unit       5,491           26%
+Arc unit           4,379           21%
+Output packer      1,886           9%
 Record reader      1,514           7%
-Register block     416             2%
+Register block     407             2%
 Vertex issue       139             1%
-Total              20,231          100%
+Other              98              0.5%
+Total              20,748          100%
 =================  ==============  ============
 
-The netlist holds 156,332 cells, of which 20,895 are flops, against a planned
-size of 100,000 cells and the requirements' figure of about 50,000. One arc
-lane was chosen: a second lane adds about 25,000 cells and lands further from
-that figure.
+The netlist holds 159,279 cells, of which 21,021 are flops and 9,805 are
+buffers and ties (149,474 logic cells), against a planned size of 100,000
+cells, whose sign-off bar is 150,000 logic cells, and the requirements'
+figure of about 50,000. One arc lane was chosen: a second lane adds about
+25,000 cells and lands further from that figure.
 
 10. Verification
 ================

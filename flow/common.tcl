@@ -207,3 +207,22 @@ proc report_stage {stage corners {extra {}}} {
   close $summary
   puts [exec cat $build_dir/reports/${stage}_summary.txt]
 }
+
+# Overflow of the last global_route call, from its final congestion
+# table. An incremental call that rerouted nothing prints no table and
+# leaves the earlier figure; any other log without one stops the stage.
+proc routed_overflow {log {earlier ""}} {
+  set total ""
+  foreach line [split $log "\n"] {
+    if {[regexp {^\s*Total\s+\d+\s+\d+\s+[\d.]+%\s+(.*)$} $line -> overflows]} {
+      set total [lindex [regexp -all -inline {\d+} $overflows] end]
+    }
+  }
+  if {$total eq "" && $earlier ne "" && ![regexp {GRT-0009} $log]} {
+    set total $earlier
+  }
+  if {$total eq ""} {
+    error "no congestion table in the global router's log"
+  }
+  return $total
+}

@@ -18,25 +18,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 set_wire_rc -clock -layer $clock_wire_layer
 
-# Overflow of the last global_route call, from its final congestion
-# table. An incremental call that rerouted nothing prints no table and
-# leaves the earlier figure; any other log without one stops the stage.
-proc routed_overflow {log {earlier ""}} {
-  set total ""
-  foreach line [split $log "\n"] {
-    if {[regexp {^\s*Total\s+\d+\s+\d+\s+[\d.]+%\s+(.*)$} $line -> overflows]} {
-      set total [lindex [regexp -all -inline {\d+} $overflows] end]
-    }
-  }
-  if {$total eq "" && $earlier ne "" && ![regexp {GRT-0009} $log]} {
-    set total $earlier
-  }
-  if {$total eq ""} {
-    error "no congestion table in the global router's log"
-  }
-  return $total
-}
-
 # ======================================================================
 # Constant and test control nets
 # ======================================================================

@@ -1,0 +1,105 @@
+.. ----------------------------------------------------------------------
+.. t7_full_pass.rst: frozen netlist from synthesis to GDS and sign-off
+.. ----------------------------------------------------------------------
+
+======================================
+T7: Frozen Netlist to GDS and Sign-off
+======================================
+
+Run T7 took the RTL of commit f0a8ff8, the RTL freeze, through the flow of
+commit 1f508b3 from synthesis to GDS at 8 threads, with ``make``. The
+synthesized netlist was taken from the mapping trial below whose settings
+the commit made the default; the stages from the floorplan on were run by
+``make -o build/expander/synth.v final``.
+
+Mapping trials
+==============
+
+Run T5's worst paths were the multipliers' second stage, 25 cells between
+the carry-save register and the product register, where the RTL writes one
+carry-save level and a 48-bit Kogge-Stone adder. Alone, the multiplier maps
+that stage in 15 cells and 558 ps at SS (``make synth-trial TOP=fp_mul``).
+Inside a unit, ABC's area recovery lets each path grow towards the unit's
+deepest path. The trials below map chosen operators each in an ABC run of
+its own (``ABC_ISLANDS``, a build folder each through ``FLOW_BUILD_DIR``).
+Slack is OpenSTA's at SS on the synthesized netlist with the functional
+constraints and ideal clocks; the endpoint counts are from all endpoints
+with under 150 ps of slack. Logic cells leave out buffers and ties, as the
+sign-off size check counts them, against its bar of 150,000.
+
+.. table:: Mapping trials on the frozen RTL
+
+   ==================================  ========  ===========  ==========  =========  =========
+   Operators mapped alone              Cells     Logic cells  WNS (ps)    Under 0    Under 50
+   ==================================  ========  ===========  ==========  =========  =========
+   none (the netlist of T4 and T5)     155,017   144,924      -74.0       20         657
+   all binary32 operators              165,399   154,968      +4.2        0          211
+   all, and the CORDIC lane            166,540   155,988      -20.8       --         --
+   multipliers                         159,279   149,474      -111.0      34         247
+   multipliers, CORDIC lane            160,125   150,166      -112.1      280        422
+   multipliers, serial divider         160,105   150,145      -45.8       8          16
+   multipliers, divider, grid round    160,552   150,611      -59.7       9          114
+   ==================================  ========  ===========  ==========  =========  =========
+
+With the multipliers alone, no multiplier endpoint has under 150 ps of
+slack; without, the worst had 0.1 ps. The worst paths of that netlist run
+from the record reader into the arc set-up's divider through a carry chain
+that mapping made ripple, and repair at placement takes them up (below).
+Every trial that maps more operators alone goes over the size bar, so the
+multipliers alone are mapped so. The endpoint counts of the two trials
+marked -- were not taken.
+
+Outline
+=======
+
+At 54% the frozen netlist's 20,747.5 um2 of cells, 151.7 um2 of taps and
+7,062.5 um2 of macros give a core of 279.72 x 185.76 um and a die of
+284.04 x 190.08 um (53,990 um2). The floorplan measured 53.8%.
+
+Placement, clock tree and global route
+======================================
+
+.. table:: T7 by stage (SS setup, SS and FF hold, with the parasitics that
+   each stage uses: placement estimate, then global route)
+
+   ====================  ==========  ==========  ==========
+   Figure                Placement   Clock tree  Global
+                                                 route
+   ====================  ==========  ==========  ==========
+   setup WNS (ps)        -5.4        -54.2       -88.1
+   setup TNS (ns)        -0.02       -5.4        -48.8
+   hold WNS SS (ps)      --          23.6        26.4
+   hold WNS FF (ps)      --          9.0         11.8
+   shift hold (ps)       --          12.0        12.0
+   cell area (um2)       22,786      23,991      24,503
+   cells                 158,931     173,071     176,064
+   utilization           57.7%       60.1%       61.0%
+   overflow              --          --          0
+   run time (min)        --          13.9        21.1
+   ====================  ==========  ==========  ==========
+
+The clone stage copied 630 vertex-pipeline registers into 1,641 clones,
+at most 15 sinks a copy. The stitch stage joined 22,662 scan flops into 16
+chains: 14 of 1,503, one of 1,496 and chain 15 of 124 on ``cfg_clk``.
+
+The tree report gives these insertion delays; 948 tree buffers.
+
+.. code-block:: text
+
+   clk insertion ss      432.9 ps mean, 371.8 to 456.7 ps, 22538 pins
+   clk insertion ff      268.5 ps mean, 228.8 to 289.0 ps, 22538 pins
+   cfg_clk insertion ss  133.4 ps mean, 130.5 to 135.8 ps, 124 pins
+   cfg_clk insertion ff   76.1 ps mean, 74.1 to 77.8 ps, 124 pins
+
+After the tree, and again at global route, the worst paths are the third
+stage of the multiplier ``u_segment_unit.u_rsqrt.u_mul_result``, from
+``mantissa_high[0]`` to the clones of ``result[0]``. Mapped on its own, the
+multiplier's increment for rounding came out as a chain of eight OR gates
+(OR4, OR5, OR4, OR5, OR3, OR3, OR3, OR3), 793 ps from clock to the product
+register at the tree, and the capture clock reaches the clone 73 ps before
+the launch clock reaches the source.
+
+.. code-block:: text
+
+   -54.2  u_rsqrt.u_mul_result.result[0]_clone4  <- u_mul_result.mantissa_high[0]   (tree)
+   -88.1  u_rsqrt.u_mul_result.result[0]_clone4  <- u_mul_result.mantissa_high[0]   (global route)

@@ -21,6 +21,13 @@ sign-off checks ran on it (`runs/t5_first_route.rst`). The hand-off views,
 DRC, LVS, the antenna check and the whole sign-off run have not been made,
 and the RTL is not frozen.
 
+**RTL freeze.** The RTL is frozen at commit f0a8ff8, the last commit that
+changed `rtl/` or `design.json`. Later RTL changes need a reason from a
+report, a review or a failing test. The core outline, 279.72 x 185.76 um
+(die 284.04 x 190.08 um, 53,990 um2), was derived at 54% utilization from
+the netlist of that RTL (run T7) and is fixed in `flow/config.tcl` and
+section 7.1 of the specification.
+
 ## Targets
 
 Each target of the requirements is listed below with its measured figure,
