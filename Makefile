@@ -144,7 +144,8 @@ $(BUILD)/route.odb: flow/detail_route.tcl $(BUILD)/grt.odb $(STAGE_DEPS)
 	$(OPENROAD) -log $(LOGS)/route.log flow/detail_route.tcl
 
 # Timing repair on the extracted routed design; only the nets of new,
-# resized or moved cells are routed again
+# resized or moved cells are routed again. Not yet in the chain to the
+# final stage: its first whole run (T7) was stopped in detailed routing.
 eco: $(BUILD)/eco.odb
 
 $(BUILD)/eco.odb: flow/eco.tcl $(BUILD)/route.odb $(STAGE_DEPS)
@@ -153,7 +154,7 @@ $(BUILD)/eco.odb: flow/eco.tcl $(BUILD)/route.odb $(STAGE_DEPS)
 # The final stage also writes the netlist, abstract, SDC and SPEF
 FINAL_VIEWS := $(addprefix $(BUILD)/final.,def v lef sdc spef)
 
-$(BUILD)/final.odb: flow/finish.tcl $(BUILD)/eco.odb $(STAGE_DEPS)
+$(BUILD)/final.odb: flow/finish.tcl $(BUILD)/route.odb $(STAGE_DEPS)
 	$(OPENROAD) -log $(LOGS)/final.log flow/finish.tcl
 
 $(FINAL_VIEWS): $(BUILD)/final.odb
@@ -276,7 +277,8 @@ netlist-checks: stitch
 OWN_CHECKS    := check-floorplan check-targets reset-xcheck scan-shift
 SIGNOFF_JOBS  ?= 4
 
-# Every check in both modes at SS, TT and FF, then the own checks. The
+# Every check in both modes at SS, TT and FF, with its figures recorded
+# in runs/signoff.csv, then the own checks. The
 # own checks run whatever the verdict, and either failure fails the
 # target. The sub-make is named through a variable so that make -n
 # prints these lines instead of running them.
@@ -284,6 +286,6 @@ SUB_MAKE := $(MAKE)
 
 signoff: $(BUILD)/final.gds
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(SUB_MAKE) $(OWN_CHECKS) STAGE=final TARGET_STAGE=final RESET_NETLIST=$(BUILD)/final.v || status=1; \
 	exit $$status
