@@ -24,6 +24,7 @@ and area is the synthesized cell area. A dash means the stage was not reached.
    S1   see [3]      scan stitch     -191.6    -146.7    --         --        --   156,332  20,048      :doc:`s1_clones_and_chains`
    T5   8a431f0 [4]  final (routed)  -48.1     -1.8      -3.1 FF    0         0    155,017  22,557      :doc:`t5_first_route`
    T6   75ed938      scan stitch     -35.2     -0.44     --         --        --   155,017  20,188      :doc:`t6_clones_before_repair`
+   T7   1f508b3 [5]  final (routed)  -81.0     -16.5     -0.1 FF    0         0    159,279  24,502      :doc:`t7_full_pass`
    ===  ===========  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
 
 [1] The tree of commit 702edc9 with the arc unit files that were committed
@@ -38,3 +39,8 @@ later in dbb3b0b, so this run cannot be repeated from one commit.
 with the stage script of commit f5aa20a and the filler list of the commit
 that records the final figures. Slack is the flow's own, with extracted
 parasitics. Area is the placed standard-cell area; cells are synthesized.
+
+[5] The frozen RTL (f0a8ff8) with the flow of commit 1f508b3, from
+synthesis to GDS in one ``make`` run; the stage scripts that changed after
+it moved a procedure and added the ECO stage, which the final stage does not
+read. Slack is the flow's own with extracted parasitics, as for T5.

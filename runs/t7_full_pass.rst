@@ -103,3 +103,75 @@ the launch clock reaches the source.
 
    -54.2  u_rsqrt.u_mul_result.result[0]_clone4  <- u_mul_result.mantissa_high[0]   (tree)
    -88.1  u_rsqrt.u_mul_result.result[0]_clone4  <- u_mul_result.mantissa_high[0]   (global route)
+
+Detailed route and final stage
+==============================
+
+Detailed routing ended with no router violations and no antenna finding
+after 47.3 minutes: 820,568 um of wire and 1,769,205 vias on M2 to M7. The
+final stage placed the filler, wrote the netlist, abstract, SDC and SPEF and
+extracted the design; ``make gds`` streamed it. The flow's own timing with
+the extracted parasitics:
+
+.. code-block:: text
+
+   setup worst slack SS   -81.0 ps
+   setup total negative   -16.5 ns
+   hold worst slack SS     13.5 ps
+   hold worst slack FF     -0.1 ps
+   shift hold              -0.1 ps
+   standard cells         176,064 (24,502.5 um2, utilization 61.0%)
+
+The worst paths at sign-off run from a state register of the record
+reader (``u_record_reader.cell_6886``, a state machine that synthesis
+recoded) to enable registers in the join and arc units, and from
+``s_axis_tvalid`` to the skid register. The unit map ``runs/t7/layout.png``
+shows why: the join unit (red) lies in several islands across the core and
+the arc unit (purple) in a band through it, so one control register reaches
+registers over most of the die.
+
+Sign-off
+========
+
+``signoff run`` on T7's final database (``runs/t7/signoff_t7_before_eco.txt``,
+output folder ``build/signoff/t7``, 68 minutes at -j 3) passed size,
+design, coverage, bench, placement, crossings, grid, parasitics, corners,
+power and IR, and also routing, antenna, DRC, LVS, equiv, gatesim,
+structure, sdc, constrained and exceptions, whose pending rows were then
+removed. It failed:
+
+- slack: setup -81.0 ps at SS, 1,078 of 46,040 endpoints, -16.1 ns; hold
+  -0.07 ps at FF on one scan-data input;
+- clocks: clock-pin slew of 76.4 ps at TT on 33 of 22,662 pins, against 60;
+- electrical: 110 pins over the slew limit at SS (worst 416 ps against 320);
+- rtl: 294 registers differ, 12 undecided and 7,766 unmatched between the
+  RTL and the final netlist, while equiv (final against synthesized) and the
+  bench on both netlists pass; the cause was not found in this run;
+- record: no row in ``runs/signoff.csv`` yet.
+
+The DRC deck ran on 116 of the die's 580 windows, as the tool draws them.
+``make signoff`` was then run on the same database (below).
+
+ECO stage
+=========
+
+``flow/eco.tcl`` repairs the routed design on its extracted parasitics. Its
+first trials on run T5's routed database stopped in the repair with
+RSZ-0074, or crashed in the global router's net callbacks, until the stage
+routed the design globally first; global-route estimates then made the
+changed nets read about half again their extracted delay (-48.1 to
+-64.2 ps), so changed nets are estimated by placement and setup is repaired
+by sizing and flavor swaps alone. On T7 it took setup from -81.0 to
+-33.8 ps (TNS -16.5 to -1.2 ns) on that estimate, with 1,122 cells resized
+(1,036 to SLVT) and 89 hold buffers, and rerouted 4,562 nets globally. Its
+detailed route was stopped at 20% of the first iteration, at 30.5 GB, when
+the host ran out of memory beside the sign-off run; nothing of it reached
+the final database, and the stage is not in the chain to the final stage.
+
+Next
+====
+
+Run the ECO stage alone, then buffer the cross-die control nets (the
+record reader's state register and ``s_axis_tvalid``) before the tree;
+fence the join unit into one region; find why the rtl check leaves 7,766
+registers unmatched.

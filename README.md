@@ -9,17 +9,22 @@ points to the fracture engine on a 128-bit AXI4-Stream output. It runs at
 as the level `expander`, with four `fakeram7_128x64` and four
 `fakeram_256x128` macros.
 
-![Unit map of the placed design, run T6](runs/t6/layout.png)
+![Unit map of the routed design, run T7](runs/t7/layout.png)
 
-Unit map of run T6 after scan stitching: reader blue, issue cyan,
+Unit map of run T7 after routing (filler grey): reader blue, issue cyan,
 segment unit green, join unit red, arc unit purple, output packer orange,
 register block brown, macros dark grey, keep-out black.
 
-**The design is not signed off.** Run T5 has taken it through the clock
-tree, routing with no router violations, filler and GDS, and part of the
-sign-off checks ran on it (`runs/t5_first_route.rst`). The hand-off views,
-DRC, LVS, the antenna check and the whole sign-off run have not been made,
-and the RTL is not frozen.
+**The design is not signed off.** Run T7 took the frozen RTL from synthesis
+to GDS in one `make` run, and `make signoff` ran on it
+(`runs/t7_full_pass.rst`). Routing, antenna, DRC, LVS, equivalence, the
+gate-level bench, structure, the constraint checks, crossings, grid, IR and
+power pass. Setup misses by 81.0 ps at SS, hold by 0.07 ps at FF on one
+scan-data input, the clock-pin slew and the slew limit on some pins, the
+RTL comparison, and one clone over the fan-out limit; each is in
+`signoff/pending` with its figure. The ECO stage (`flow/eco.tcl`), which
+repairs the routed design, is written but its first whole run was stopped,
+so it is not in the chain to the final stage.
 
 **RTL freeze.** The RTL is frozen at commit f0a8ff8, the last commit that
 changed `rtl/` or `design.json`. Later RTL changes need a reason from a
@@ -35,26 +40,27 @@ the run that measured it and the commit.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 833 ps, slack >= 0 | -48.1 ps, sign-off timing on the routed design (282 endpoints) | T5, 8a431f0 | open |
-| Setup at trial placement | about -42 ps or better | -35.2 ps with the clone stage | T6, 75ed938 | met |
-| Hold at SS and FF | slack >= 0 | -4.1 ps at FF in func (28 endpoints), -59.6 ps at SS in shift (15), sign-off timing | T5, 8a431f0 | open |
-| Configuration clock | 200 MHz, 150 ps setup uncertainty | met after placement | T4 | open until sign-off |
-| Port budgets | 420 / 330 / 2,250 ps | in the SDC through `at_mean_arrival` | constraints | open until sign-off |
-| Modes | `func`, `shift` | both SDC files written | constraints | open until sign-off |
-| SLVT share | at most 25% of cells | 6.6% | T6, 75ed938 | met at stitching |
-| Starting utilization | 54% | 53.8% at the floorplan | T4 | met |
-| Static IR drop | at most 2% per rail | 1.91% on VDD, 1.62% on VSS at 120 mW (estimate: macro power from the specification, supply over the 13 M9 pin shapes of each rail) | T5 | met on T5 |
-| Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48) on RTL | bench, 10c2ba8 | met on RTL |
-| Path throughput | at most 2,000 cycles per 1,000 vertices | 1,999 | bench workload, 10c2ba8 | met |
-| Arc throughput | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | bench workload, 10c2ba8 | met |
-| Short paths (reported) | -- | 4,843 cycles per 1,000 vertices | bench workload, 10c2ba8 | reported |
-| Vertex-register fan-out | at most 16 sinks, clones recorded | largest 16 after 1,541 clones of 625 registers (`runs/t6/clones.csv`) | T6, 75ed938 | met at stitching, not yet in a routed run |
-| Scan chains | 16 chains, each shifts | 22,468 flops in 16 chains (1,490, 1,484, and 124 on `cfg_clk`), all shift in simulation | T6, 20aefcc | met at stitching |
-| Control outputs after reset | no X or Z | 5 outputs known from an all-X start | S1 (synthesized and stitched netlists), 7bcfd15 | met on both netlists |
-| Size | about 50,000 cells plus macros | 155,017 synthesized cells | T4 | missed |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off mutants, 4608e74 | met |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches, 10 points excluded with reasons | sign-off coverage, 4608e74 | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | GDS, netlist, LEF, SDC and SPEF written by the final stage and `make gds`; Liberty views not built | T5 | open |
+| Core clock, setup at SS | 833 ps, slack >= 0 | -81.0 ps, sign-off timing on the routed design (1,078 of 46,040 endpoints, -16.1 ns) | T7, 1f508b3 | missed |
+| Setup at trial placement | about -42 ps or better | -5.4 ps | T7, 1f508b3 | met |
+| Hold at SS and FF | slack >= 0 | -0.07 ps at FF on one scan-data input (func and shift); SS met | T7, 1f508b3 | missed |
+| Configuration clock | 200 MHz, 150 ps setup uncertainty | met at sign-off | T7, 1f508b3 | met |
+| Port budgets | 420 / 330 / 2,250 ps | in the SDC through `at_mean_arrival`; the input stream misses setup by 72 ps (s_axis_tvalid) | T7, 1f508b3 | missed |
+| Modes | `func`, `shift` | both judged by sign-off | T7, 1f508b3 | met |
+| SLVT share | at most 25% of cells | 6.1% of 176,064 cells | T7, 1f508b3 | met |
+| Starting utilization | 54% | 53.8% at the floorplan; outline fixed at the freeze | T7, 1f508b3 | met |
+| Static IR drop | at most 2% per rail | sign-off ir passes (125.4 mW) | T7, 1f508b3 | met |
+| Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48), bench on RTL; the gate-level bench passes on both netlists | T7, 1f508b3 | met |
+| Path throughput | at most 2,000 cycles per 1,000 vertices | 1,999 | sign-off bench, T7 | met |
+| Arc throughput | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | sign-off bench, T7 | met |
+| Short paths (reported) | -- | 4,843 cycles per 1,000 vertices | sign-off bench, T7 | reported |
+| Vertex-register fan-out | at most 16 sinks, clones recorded | 16 at stitching (1,641 clones of 630 registers); 17 on one clone in the final database | T7, 1f508b3 | missed |
+| Scan chains | 16 chains, each shifts | 22,662 flops in 16 chains (14 of 1,503, 1,496, and 124 on `cfg_clk`) | T7, 1f508b3 | see `make signoff` |
+| Control outputs after reset | no X or Z | see `make signoff` on the final netlist | T7, 1f508b3 | see `make signoff` |
+| Size | about 50,000 cells plus macros | 159,279 synthesized cells (149,474 logic cells; sign-off bar 150,000 met) | T7, 1f508b3 | missed |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | CI, 1f508b3 | met |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches, 10 points excluded with reasons | CI and T7 sign-off | met |
+| DRC, LVS, antenna | clean | pass (DRC on 116 of 580 windows as drawn by the tool; LVS by connectivity, the kit has no device deck) | T7, 1f508b3 | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views` | T7, 1f508b3 | see below |
 
 The misses and open items are listed with their figures in
 `signoff/pending`.
@@ -89,6 +95,7 @@ off.
 |---|---|
 | `bash scripts/ci.sh` | the test command: model tests, vector check, unit checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through stitching with its checks and `make netlist-checks`, and `signoff run --early` on the synthesized netlist and the placed database |
 | `make synth`, `make place`, `make route` | the flow up to a stage (synth, floorplan, pdn, scan, global-place, clone, place, stitch, cts, grt, route, final), each stage saving its database in `build/expander/` |
+| `make eco` | the ECO stage on the routed database (`build/expander/eco.odb`); the final stage does not read it yet |
 | `make gds`, `make views` | the GDS, and the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/expander/views/` |
 | `make check-floorplan` | the floorplan and scan target check on the placed design |
 | `make check-targets` | the SLVT share and vertex-register fan-out of a stage's DEF (`TARGET_STAGE`, default `stitch`) |
