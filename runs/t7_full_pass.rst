@@ -168,6 +168,14 @@ detailed route was stopped at 20% of the first iteration, at 30.5 GB, when
 the host ran out of memory beside the sign-off run; nothing of it reached
 the final database, and the stage is not in the chain to the final stage.
 
+Hand-off views
+==============
+
+``make views`` wrote the GDS, abstract LEF, netlist, SPEF and SDC copies
+and one Liberty model a corner, each in its own OpenROAD session. The
+clock-to-output of ``m_axis_tvalid`` at the smallest load reads 753.6 ps at
+SS, 590.2 ps at TT and 496.6 ps at FF, so the fast view carries fast delays.
+
 Next
 ====
 

@@ -60,7 +60,7 @@ the run that measured it and the commit.
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | CI, 1f508b3 | met |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches, 10 points excluded with reasons | CI and T7 sign-off | met |
 | DRC, LVS, antenna | clean | pass (DRC on 116 of 580 windows as drawn by the tool; LVS by connectivity, the kit has no device deck) | T7, 1f508b3 | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views` | T7, 1f508b3 | see below |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written by `make views`; Liberty at SS, TT and FF, each corner in its own session (m_axis_tvalid clock to output 754, 590 and 497 ps at the smallest load) | T7, 1f508b3 | met |
 
 The misses and open items are listed with their figures in
 `signoff/pending`.
