@@ -279,7 +279,8 @@ SIGNOFF_JOBS  ?= 4
 
 # Every check in both modes at SS, TT and FF, with its figures recorded
 # in runs/signoff.csv, then the own checks. The
-# own checks run whatever the verdict, and either failure fails the
+# own checks run whatever the verdict, each whatever the others give
+# (-k), and any failure fails the
 # target. The sub-make is named through a variable so that make -n
 # prints these lines instead of running them.
 SUB_MAKE := $(MAKE)
@@ -287,5 +288,5 @@ SUB_MAKE := $(MAKE)
 signoff: $(BUILD)/final.gds
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	$(SUB_MAKE) $(OWN_CHECKS) STAGE=final TARGET_STAGE=final RESET_NETLIST=$(BUILD)/final.v || status=1; \
+	$(SUB_MAKE) -k $(OWN_CHECKS) STAGE=final TARGET_STAGE=final RESET_NETLIST=$(BUILD)/final.v || status=1; \
 	exit $$status
