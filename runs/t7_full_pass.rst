@@ -150,7 +150,17 @@ removed. It failed:
 - record: no row in ``runs/signoff.csv`` yet.
 
 The DRC deck ran on 116 of the die's 580 windows, as the tool draws them.
-``make signoff`` was then run on the same database (below).
+``make signoff`` then ran on the same database at -j 6
+(``runs/t7/make_signoff.txt``): the same checks passed, with DRC, routing
+and sdc among them, and the verdict was SIGNOFF FAIL on the record row alone,
+which the run itself filled (``runs/signoff.csv``; the row was then
+removed), with rtl, slack, clocks and electrical open. Its own checks:
+check-floorplan passed on the final database, check-targets passed the
+SLVT share (6.1%) and failed the fan-out (one clone, 17 sinks), and that
+failure stopped the sub-make before reset-xcheck and scan-shift; the
+target now runs them with -k. Run by hand after it on the final netlist,
+reset-xcheck passed (five control outputs known from an all-X start) and
+scan-shift passed on all 16 chains (``runs/t7/own_checks_final.txt``).
 
 ECO stage
 =========

@@ -17,7 +17,9 @@ register block brown, macros dark grey, keep-out black.
 
 **The design is not signed off.** Run T7 took the frozen RTL from synthesis
 to GDS in one `make` run, and `make signoff` ran on it
-(`runs/t7_full_pass.rst`). Routing, antenna, DRC, LVS, equivalence, the
+(`runs/t7_full_pass.rst`, `runs/t7/make_signoff.txt`). Its verdict was SIGNOFF
+FAIL on the record row alone, which that run filled (`runs/signoff.csv`, row
+since removed), with rtl, slack, clocks and electrical open. Routing, antenna, DRC, LVS, equivalence, the
 gate-level bench, structure, the constraint checks, crossings, grid, IR and
 power pass. Setup misses by 81.0 ps at SS, hold by 0.07 ps at FF on one
 scan-data input, the clock-pin slew and the slew limit on some pins, the
@@ -54,8 +56,8 @@ the run that measured it and the commit.
 | Arc throughput | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | sign-off bench, T7 | met |
 | Short paths (reported) | -- | 4,843 cycles per 1,000 vertices | sign-off bench, T7 | reported |
 | Vertex-register fan-out | at most 16 sinks, clones recorded | 16 at stitching (1,641 clones of 630 registers); 17 on one clone in the final database | T7, 1f508b3 | missed |
-| Scan chains | 16 chains, each shifts | 22,662 flops in 16 chains (14 of 1,503, 1,496, and 124 on `cfg_clk`) | T7, 1f508b3 | see `make signoff` |
-| Control outputs after reset | no X or Z | see `make signoff` on the final netlist | T7, 1f508b3 | see `make signoff` |
+| Scan chains | 16 chains, each shifts | 22,662 flops in 16 chains (14 of 1,503, 1,496, and 124 on `cfg_clk`); all 16 shift on the final netlist (`runs/t7/own_checks_final.txt`) | T7, 1f508b3 | met |
+| Control outputs after reset | no X or Z | 5 outputs known from an all-X start on the final netlist (`runs/t7/own_checks_final.txt`) | T7, 1f508b3 | met |
 | Size | about 50,000 cells plus macros | 159,279 synthesized cells (149,474 logic cells; sign-off bar 150,000 met) | T7, 1f508b3 | missed |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | CI, 1f508b3 | met |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches, 10 points excluded with reasons | CI and T7 sign-off | met |
