@@ -4,7 +4,10 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000
+
+# Planned size corrected to the frozen netlist's count (about 160,000
+# cells, binary32 operators included); the ceiling is twice that
+cells = 320000
 
 [limits]
 ir_drop_pct = 2.0
@@ -107,3 +110,13 @@ max    = 48
 figure = "vertex_latency_spread"
 value  = "bench_max_vertex_latency_max - bench_min_vertex_latency_min"
 max    = 0
+
+# ----------------------------------------------------------------------
+# Outline, fixed at the RTL freeze
+# ----------------------------------------------------------------------
+
+# Die of 284.04 x 190.08 um: the core that gives 54% utilization of
+# the frozen netlist's cells, taps and macros, plus the core margin
+[[goal]]
+figure = "die_area_um2"
+max    = 53991
