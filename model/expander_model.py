@@ -15,7 +15,7 @@ from b32 import (
     QNAN, POS_ZERO, ONE, TWO, SIGN,
     b32_add, b32_mul, b32_div, b32_from_int, b32_rsqrt, b32_to_grid,
     b32_le, b32_gt, b32_ge, b32_lt, is_finite, is_zero, neg, s32, u32,
-    decode, NORMAL, to_float,
+    decode, NORMAL, ZERO, to_float,
 )
 from cordic import cordic
 
@@ -32,9 +32,11 @@ MAX_VERTICES = 256
 MAX_CHORDS = 65535
 SWEEP_TURN = 1 << 24
 
-ARC_RAD_PER_UNIT = 0x34C90FDB    # binary32 nearest to 2 pi 2^-24
-ARC_SCALE = 0x33800000           # 2^-24
-CHORD_LIMIT = 0x477FFF00         # 65535.0
+ARC_RAD_PER_UNIT = 0x34C912FF       # 2 pi 2^-24 (1 + 2^-14), rounded up
+ARC_MARGIN_PER_UNIT = 0x29ECE28D    # 3 (2 pi)^2 2^-50 (1 + 2^-14), rounded up
+ARC_QUOTIENT_LIMIT = 0x55000000     # 2^43
+ARC_SCALE = 0x33800000              # 2^-24
+COUNT_FRACTION_BITS = 16
 
 MASK32 = 0xFFFFFFFF
 MASK128 = (1 << 128) - 1
@@ -240,7 +242,7 @@ def _join(p, s1, s2, hw2, l2, hw2x2, mode, result, trace):
 # ----------------------------------------------------------------------
 
 def arc_setup(r, sweep, e):
-    """(n, step, rs, trace); n is None when the chord count is over the limit."""
+    """(n, step, rs, trace); n is None when the record is rejected."""
     trace = {}
     if is_zero(r) or sweep == 0:
         n = 1
@@ -248,12 +250,25 @@ def arc_setup(r, sweep, e):
         e8 = b32_mul(e, 0x41000000)
         q = b32_div(r, e8)
         w = b32_mul(q, b32_rsqrt(q))
-        sr = b32_mul(b32_from_int(abs(sweep)), ARC_RAD_PER_UNIT)
+        s = b32_from_int(abs(sweep))
+        sr = b32_mul(s, ARC_RAD_PER_UNIT)
         m = b32_mul(sr, w)
-        trace.update({"e8": e8, "q": q, "w": w, "sr": sr, "m": m})
-        if not b32_le(m, CHORD_LIMIT):
+        p = b32_mul(b32_mul(q, ARC_MARGIN_PER_UNIT), s)
+        trace.update({"e8": e8, "q": q, "w": w, "sr": sr, "m": m, "p": p})
+
+        # Every quotient that is not positive and normal, or at 2^43 and
+        # above, is rejected ahead of the count
+        cls, sign, _, _ = decode(q)
+        if cls != NORMAL or sign or not b32_lt(q, ARC_QUOTIENT_LIMIT):
             return None, 0, 0, trace
-        n = max(1, _ceil_b32(m))
+        fixed_m, fixed_p = _fixed(m), _fixed(p)
+        if fixed_m is None or fixed_p is None:
+            return None, 0, 0, trace
+        total = fixed_m + fixed_p
+        trace["total"] = total
+        if total >= MAX_CHORDS << COUNT_FRACTION_BITS:
+            return None, 0, 0, trace
+        n = (total >> COUNT_FRACTION_BITS) + 1
 
     rs = b32_mul(r, ARC_SCALE)
     magnitude = (abs(sweep) << 18) // n
@@ -262,14 +277,16 @@ def arc_setup(r, sweep, e):
     return n, step, rs, trace
 
 
-def _ceil_b32(x):
-    """Ceiling of a finite non-negative binary32 value."""
+def _fixed(x):
+    """|x| truncated to 16 fraction bits, None from 2^16 up or not finite."""
     cls, sign, mant, exp = decode(x)
-    if cls != NORMAL:
+    if cls == ZERO:
         return 0
-    if exp >= 0:
-        return mant << exp
-    return -((-mant) >> -exp)
+    if cls != NORMAL:
+        return None
+    shift = exp + COUNT_FRACTION_BITS
+    fixed = mant << shift if shift >= 0 else mant >> -shift
+    return fixed if fixed < 1 << (16 + COUNT_FRACTION_BITS) else None
 
 
 def arc_angle(a0, sweep, n, step, k):
@@ -524,7 +541,7 @@ def read_hex(path):
 def dump_arc_point(entry, k, out=sys.stdout):
     setup = entry["setup"]
     out.write("arc n=%d step=%d rs=%s\n" % (setup["n"], setup["step"], _hex(setup["rs"])))
-    for key in ("e8", "q", "w", "sr", "m"):
+    for key in ("e8", "q", "w", "sr", "m", "p"):
         if key in setup:
             out.write("  %-4s %s\n" % (key, _hex(setup[key])))
     point = entry["point_trace"][k]

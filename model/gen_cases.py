@@ -643,6 +643,11 @@ def case_arcs():
     beats += arc_beats(0, 0, accepted, 0, TURN, e_bits)
     beats += arc_beats(0, 0, rejected, 0, TURN, e_bits)
 
+    # Chord angle at its lower limit: r / (8 e) = 2^43 rejected, just below accepted
+    beats += arc_beats(0, 0, f32(2.0 ** 30), 1 << 22, 300, f32(2.0 ** -16))
+    beats += arc_beats(0, 0, f32(2.0 ** 30), 1 << 22, 300, f32(2.0 ** -16) + 1)
+    beats += arc_beats(0, 0, f32(2.0 ** 30), 0, -1, f32(2.0 ** -16) + 1)
+
     # Large radius, clamping, tiny radius
     beats += arc_beats(INT32_MAX - 100, 0, f32(1000.0), 0, TURN, f32(50.0))
     beats += arc_beats(0, 0, f32(2.5e9), 1 << 20, 1 << 22, f32(1e6))
@@ -660,8 +665,8 @@ def case_arcs():
     beats += [(arc_a0(0, 0, f32(100.0)), 1, 0), (arc_a1(0, TURN, f32(1.0), 1 << 100), 0, 1)]
     beats += arc_beats(0, 0, f32(1e-30), 0, TURN, f32(1e10))
 
-    # q = r / e8 flushed to zero (below the normal range, or e8 infinite):
-    # w = 0 * inf is a NaN, so the record is rejected even for a short sweep
+    # q = r / e8 flushed to zero (below the normal range, or e8 infinite),
+    # rejected even for a short sweep
     beats += arc_beats(0, 0, f32(2.0 ** -125), 0, 1000, f32(2.0 ** 124))
     beats += arc_beats(7, 7, f32(1.5 * 2.0 ** -120), 1 << 20, -5000, f32(1.3 * 2.0 ** 125))
     beats += arc_beats(-7, 7, f32(2.0 ** -126), 0, 1 << 16, f32(2.0 ** 100))

@@ -21,7 +21,7 @@ from b32 import (
 from cordic import X0, ATAN, cordic
 from expander_model import (
     Expander, path_beats, arc_beats, arc_setup, arc_angle, arc_point,
-    ARC_RAD_PER_UNIT, ARC_SCALE, CHORD_LIMIT, field,
+    ARC_RAD_PER_UNIT, ARC_MARGIN_PER_UNIT, ARC_QUOTIENT_LIMIT, ARC_SCALE, field,
 )
 import gen_cases
 
@@ -253,11 +253,15 @@ TURN24 = 1 << 24
 
 def test_arc_constants():
     mpmath.mp.prec = 200
-    exact = 2 * mpmath.pi / 2 ** 24
-    rad = value(ARC_RAD_PER_UNIT)
-    assert abs(mpmath.mpf(rad.numerator) / rad.denominator - exact) <= mpmath.mpf(2) ** -46
-    assert ARC_RAD_PER_UNIT == 0x34C90FDB
-    assert value(ARC_SCALE) == 2 ** -24 and value(CHORD_LIMIT) == 65535
+    raised = 1 + mpmath.mpf(2) ** -14
+    for pattern, exact in ((ARC_RAD_PER_UNIT, 2 * mpmath.pi / 2 ** 24 * raised),
+                           (ARC_MARGIN_PER_UNIT, 3 * (2 * mpmath.pi) ** 2 / mpmath.mpf(2) ** 50 * raised)):
+        below = value(pattern - 1)
+        above = value(pattern)
+        assert mpmath.mpf(below.numerator) / below.denominator < exact
+        assert mpmath.mpf(above.numerator) / above.denominator >= exact
+    assert value(ARC_QUOTIENT_LIMIT) == 2 ** 43
+    assert value(ARC_SCALE) == 2 ** -24
 
 
 def test_cordic_constants():
@@ -558,24 +562,48 @@ def test_arc_end_points():
     assert worst_excess <= 0
 
 
-def _unwrapped_thetas(a0, sweep, n, step):
-    for k in range(n + 1):
-        angle42 = (a0 << 18) + (k * step if k < n else sweep << 18)
-        yield (angle42 + (1 << 15)) >> 16
+def _largest_step(a0, sweep, n, step):
+    """Largest difference of consecutive unwrapped 26-bit point angles."""
+    k = np.arange(n + 1, dtype=np.int64)
+    angle42 = (a0 << 18) + k * step
+    angle42[n] = (a0 + sweep) << 18
+    thetas = (angle42 + (1 << 15)) >> 16
+    return int(np.abs(np.diff(thetas)).max())
 
 
 def _chord_ratio(r_bits, sweep, e_bits, a0):
     """Largest sagitta of the exact arc between computed angles, over e."""
     n, step, rs, _ = arc_setup(r_bits, sweep, e_bits)
     r, e = float(value(r_bits)), float(value(e_bits))
-    thetas = list(_unwrapped_thetas(a0, sweep, n, step))
-    largest = max(abs(b - a) for a, b in zip(thetas, thetas[1:]))
+    largest = _largest_step(a0, sweep, n, step)
     sagitta = 2 * r * math.sin(math.pi * largest / 2 ** 26 / 2) ** 2
     return sagitta / e
 
 
-# Listed miss: angle rounding to 26 bits stretches short steps by one count
-@pytest.mark.xfail(strict=True, reason="listed miss: chord error reaches 1.036 e, see the specification's arc section")
+def _smallest_error(r_bits, sweep, most):
+    """Smallest e pattern with at most `most` chords and not rejected."""
+    def fits(e_bits):
+        n = arc_setup(r_bits, sweep, e_bits)[0]
+        return n is not None and n <= most
+
+    low, high = 0x00800000, 0x7B000000
+    if not fits(high):
+        return None
+    while high - low > 1:
+        middle = (low + high) // 2
+        if fits(middle):
+            high = middle
+        else:
+            low = middle
+    return high
+
+
+EXTREME_SWEEPS = (1, 2, 3, 5, 17, 100, 1000, 4095, 65537, 1 << 20, TURN24 // 2 + 1, TURN24 - 1,
+                  TURN24, -1, -3, -1000, -TURN24)
+EXTREME_RADII = (1.0, 1e3, 1e6, 2.1e9)
+EXTREME_COUNTS = (1, 2, 3, 4, 7, 50, 1000, 32768, 32769, 65534, 65535)
+
+
 def test_arc_chord_error():
     rng = random.Random(14)
     worst_all = max(_chord_ratio(r_bits, sweep, e_bits, a0)
@@ -592,8 +620,36 @@ def test_arc_chord_error():
             continue
         worst_typical = max(worst_typical, _chord_ratio(r_bits, sweep, e_bits, rng.randrange(TURN24)))
         count += 1
-    print("\nMEASURED chord error / e: %.6f (all), %.6f (typical)" % (worst_all, worst_typical))
-    assert worst_all < 1.0 and worst_typical < 1.0
+
+    # Extremes: the smallest e for each count, down to the rejected range,
+    # and a few patterns above it
+    worst_extreme = 0.0
+    cases = 0
+    for sweep in EXTREME_SWEEPS:
+        for r in EXTREME_RADII:
+            r_bits = from_float(r)
+            for most in EXTREME_COUNTS:
+                e_bits = _smallest_error(r_bits, sweep, most)
+                if e_bits is None:
+                    continue
+                for e_near in range(e_bits, e_bits + 4):
+                    if arc_setup(r_bits, sweep, e_near)[0] is None:
+                        continue
+                    ratio = _chord_ratio(r_bits, sweep, e_near, rng.randrange(-(1 << 31), 1 << 31))
+                    worst_extreme = max(worst_extreme, ratio)
+                    cases += 1
+    print("\nMEASURED chord error / e: %.6f (all), %.6f (typical), %.6f (%d extreme records)"
+          % (worst_all, worst_typical, worst_extreme, cases))
+    assert cases > 1000
+    assert worst_all <= 1.0 and worst_typical <= 1.0 and worst_extreme <= 1.0
+
+
+def test_chord_angle_limit():
+    # r / (8 e) = 2^43 is rejected, the next e below accepted
+    r_bits, e_bits = from_float(2.0 ** 30), from_float(2.0 ** -16)
+    assert arc_setup(r_bits, 300, e_bits)[0] is None
+    n = arc_setup(r_bits, 300, e_bits + 1)[0]
+    assert n is not None and _chord_ratio(r_bits, 300, e_bits + 1, 0) <= 1.0
 
 
 # Listed miss: the 26-bit CORDIC truncates its shifts and rounds its angle table
