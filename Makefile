@@ -227,15 +227,15 @@ check-floorplan: $(BUILD)/$(STAGE).odb
 # The same check on a copy whose first input-stream pin is moved to the
 # east edge must fail on its pins
 NEGATIVE := $(BUILD)/negative
-check-floorplan-negative: $(BUILD)/place.odb
+check-floorplan-negative: $(BUILD)/$(STAGE).odb
 	@mkdir -p $(NEGATIVE)
 	awk '/^DIEAREA/ { east = $$7 } \
 	     /^ *- s_axis_tdata\[0\] / { moving = 1 } \
 	     moving && /PLACED|FIXED/ { match($$0, /\( -?[0-9]+ /); \
 	                                x = substr($$0, RSTART + 2, RLENGTH - 3); \
 	                                sub(/\( -?[0-9]+ /, "( " east - x " "); moving = 0 } \
-	     { print }' $(BUILD)/place.def > $(NEGATIVE)/place.def
-	! $(CHECK_FLOORPLAN) --placed $(NEGATIVE)/place.def --stage place > $(NEGATIVE)/check.log
+	     { print }' $(BUILD)/$(STAGE).def > $(NEGATIVE)/$(STAGE).def
+	! $(CHECK_FLOORPLAN) --placed $(NEGATIVE)/$(STAGE).def --stage $(STAGE) > $(NEGATIVE)/check.log
 	grep '^FAIL pins: s_axis_tdata\[0\] on the east edge' $(NEGATIVE)/check.log
 
 # SLVT share and vertex-register fan-out: make check-targets TARGET_STAGE=final
@@ -251,11 +251,15 @@ early: $(BUILD)/synth.v $(BUILD)/place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/synth.v
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.odb
 
-# Flow through placement with its own checks, then the floorplan check
-# and its negative case
-ci-flow: place
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-negative
+# Flow through global placement, then supplies, constraints and macros
+# of the placed database, each with a negative case. The floorplan check
+# reads the scan stage, because globally placed cells still overlap the
+# keep-out until detailed placement; the keep-out's cells and the chains
+# are checked on the final database by make signoff.
+ci-flow: global-place
+	$(OPENROAD) -log $(LOGS)/check_global_place.log scripts/check_global_place.tcl
+	$(MAKE) check-floorplan STAGE=scan
+	$(MAKE) check-floorplan-negative STAGE=scan
 
 # Clones, chains, targets and the netlist simulations, each with its
 # negative case
@@ -274,7 +278,8 @@ netlist-checks: stitch
 
 # The project's own checks, run after the sign-off tool on the final
 # database; more targets can join the list
-OWN_CHECKS    := check-floorplan check-targets reset-xcheck scan-shift
+OWN_CHECKS    := check-floorplan check-floorplan-negative check-targets check-targets-negative \
+                 reset-xcheck reset-xcheck-negative scan-shift scan-shift-negative
 SIGNOFF_JOBS  ?= 4
 
 # Every check in both modes at SS, TT and FF, with its figures recorded

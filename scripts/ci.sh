@@ -1,22 +1,26 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------
-# ci.sh: model, unit, sign-off function and flow checks
+# ci.sh: model, unit, sign-off function and early flow checks
 # ----------------------------------------------------------------------
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+rm -f build/ci/*.log build/ci/*.seconds
 status=0
+ci_start=$(date +%s)
 
 # Run a named step with its log, and remember a failure
 step() {
   local name=$1
   shift
+  local start
+  start=$(date +%s)
   echo "== $name"
   if "$@" > "build/ci/$name.log" 2>&1; then
-    echo "   passed ($name)"
+    echo "   passed ($name, $(( $(date +%s) - start )) s)"
   else
-    echo "   FAILED ($name), last lines of build/ci/$name.log:"
+    echo "   FAILED ($name, $(( $(date +%s) - start )) s), last lines of build/ci/$name.log:"
     tail -n 30 "build/ci/$name.log"
     status=1
   fi
@@ -27,6 +31,8 @@ step() {
 step_with_misses() {
   local name=$1
   shift
+  local start
+  start=$(date +%s)
   echo "== $name"
   "$@" > "build/ci/$name.log" 2>&1 || true
   local listed failed found
@@ -41,7 +47,7 @@ step_with_misses() {
     fi
   done <<< "$listed"
   if [ -n "$failed" ] && [ "$failed" -eq "$found" ]; then
-    echo "   passed with $found listed misses ($name)"
+    echo "   passed with $found listed misses ($name, $(( $(date +%s) - start )) s)"
   else
     echo "   FAILED ($name): ${failed:-no} failures, $found of them listed; see build/ci/$name.log"
     tail -n 30 "build/ci/$name.log"
@@ -49,17 +55,50 @@ step_with_misses() {
   fi
 }
 
+# A long step in the background, with its log and its run time
+background() {
+  local name=$1
+  shift
+  (
+    start=$(date +%s)
+    if "$@" > "build/ci/$name.log" 2>&1; then code=0; else code=$?; fi
+    echo $(( $(date +%s) - start )) > "build/ci/$name.seconds"
+    exit "$code"
+  ) &
+}
+
+collect() {
+  local name=$1 pid=$2
+  echo "== $name"
+  if wait "$pid"; then
+    echo "   passed ($name, $(cat "build/ci/$name.seconds") s)"
+  else
+    echo "   FAILED ($name), last lines of build/ci/$name.log:"
+    tail -n 40 "build/ci/$name.log"
+    status=1
+  fi
+}
+
 # ======================================================================
-# Flow through placement, in the background
+# Long steps, started first
 # ======================================================================
 
+# The mutants take the longest, so the sign-off function checks start
+# ahead of the flow and the unit checks
+background signoff_function \
+  signoff run signoff/expander.toml -j 4 --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci_function
+function_pid=$!
+
+# Flow through global placement with its checks, then the early
+# sign-off of the placed database. Detailed placement, stitching and
+# the netlist checks run in make signoff.
 flow() {
   make ci-flow
-  make netlist-checks
-  signoff run signoff/expander.toml -j 4 --early build/expander/synth.v --out build/signoff/ci_early_synth
-  signoff run signoff/expander.toml -j 4 --early build/expander/place.odb --out build/signoff/ci_early_place
+  signoff run signoff/expander.toml -j 4 --early build/expander/global_place.odb \
+    --out build/signoff/ci_early
 }
-flow > build/ci/flow.log 2>&1 &
+background flow flow
 flow_pid=$!
 
 # ======================================================================
@@ -81,20 +120,13 @@ step_with_misses arc bash tests/arc/run.sh
 step arc_setup  python3 tests/arc_setup/run_setup_checks.py
 
 # ======================================================================
-# Sign-off: lock, design, bench and mutants
+# Long steps, collected
 # ======================================================================
 
-step signoff_function signoff run signoff/expander.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+collect signoff_function "$function_pid"
+collect flow "$flow_pid"
 
-echo "== flow (synthesis through stitching, netlist checks, early sign-off)"
-if wait "$flow_pid"; then
-  echo "   passed (flow)"
-else
-  echo "   FAILED (flow), last lines of build/ci/flow.log:"
-  tail -n 40 build/ci/flow.log
-  status=1
-fi
-
+echo "CI time $(( $(date +%s) - ci_start )) s"
 if [ "$status" -eq 0 ]; then
   echo "CI PASS"
 else
