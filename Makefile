@@ -144,8 +144,8 @@ $(BUILD)/route.odb: flow/detail_route.tcl $(BUILD)/grt.odb $(STAGE_DEPS)
 	$(OPENROAD) -log $(LOGS)/route.log flow/detail_route.tcl
 
 # Timing repair on the extracted routed design; only the nets of new,
-# resized or moved cells are routed again. Not yet in the chain to the
-# final stage: its first whole run (T7) was stopped in detailed routing.
+# resized or moved cells are routed again. Its detailed route peaks above
+# 30 GB, so it must not run beside a sign-off run on a 48 GB host.
 eco: $(BUILD)/eco.odb
 
 $(BUILD)/eco.odb: flow/eco.tcl $(BUILD)/route.odb $(STAGE_DEPS)
@@ -154,7 +154,7 @@ $(BUILD)/eco.odb: flow/eco.tcl $(BUILD)/route.odb $(STAGE_DEPS)
 # The final stage also writes the netlist, abstract, SDC and SPEF
 FINAL_VIEWS := $(addprefix $(BUILD)/final.,def v lef sdc spef)
 
-$(BUILD)/final.odb: flow/finish.tcl $(BUILD)/route.odb $(STAGE_DEPS)
+$(BUILD)/final.odb: flow/finish.tcl $(BUILD)/eco.odb $(STAGE_DEPS)
 	$(OPENROAD) -log $(LOGS)/final.log flow/finish.tcl
 
 $(FINAL_VIEWS): $(BUILD)/final.odb

@@ -38,13 +38,18 @@ set lcu_map           $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 # Operators mapped by ABC each in a run of their own. In one run per unit,
 # area recovery lets every path grow to the unit's deepest one, which put
 # 25 cells into the multipliers' second stage (run T5). The multipliers
-# alone are mapped so: with every binary32 operator on its own the netlist
-# held 154,968 logic cells, over the sign-off size bar of 150,000 (run T7).
+# alone are mapped so. Every binary32 operator on its own added 663 um2
+# of cells (run T7), more than the fixed outline leaves.
 if {[info exists ::env(ABC_ISLANDS)]} {
   set abc_islands $::env(ABC_ISLANDS)
 } else {
   set abc_islands {fp_mul}
 }
+
+# Input cones of registers mapped ahead of the rest of their module, as
+# module and register pairs. Mapped with the multiplier's adder, the
+# rounding's all-ones detection became a chain of eight OR gates (run T7).
+set abc_cones         {fp_mul result}
 
 # DFFHQx4 has no scan twin, and the platform bars the slow x1p and xp sizes
 set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
@@ -127,6 +132,12 @@ set cell_padding_sites    0
 set setup_slack_margin_ps 0
 set repair_tns_pct        5
 set repair_max_utilization_pct 75
+
+# Slew and capacitance are repaired with headroom over the Liberty
+# limits, because the routed, extracted nets read up to 30% slower than
+# their estimates (run T7: 416 ps against 320 at SS)
+set slew_margin_pct       20
+set cap_margin_pct        10
 set clock_wire_layer      M5
 
 # Signals route on M1 to M7, and M8 and M9 carry power alone

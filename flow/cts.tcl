@@ -90,7 +90,12 @@ foreach inst [$block getInsts] {
 }
 puts "ungated clk leaf nets: [dict size $leaves]"
 
-# Each memory joins the leaf whose buffer is nearest its clock pin
+# Each memory gets a leaf buffer of its own, fed from the net that feeds
+# the nearest leaf. A memory's clock pin loads 25 fF, as much as 40
+# flops, and on a shared leaf it took the clock-pin slew to 76 ps at TT
+# against the limit of 60 (run T7).
+set buffer_master [[ord::get_db] findMaster $cts_buffer]
+set memory_index 0
 foreach memory $memories {
   set pin [$memory findITerm $memory_clock_pin]
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -107,8 +112,23 @@ foreach memory $memories {
   if {$nearest eq ""} {
     error "no clk leaf for [$memory getName]"
   }
-  $pin connect $nearest
-  puts [format "%-50s on %-30s %6.1f um from its buffer" [$memory getName] [$nearest getName] [micron $best_distance]]
+  set leaf_driver ""
+  foreach iterm [$nearest getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  set feed [[$leaf_driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_memory_$memory_index"]
+  set memory_net [odb::dbNet_create $block "clknet_memory_$memory_index"]
+  $memory_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $memory_net
+  $pin connect $memory_net
+  $buffer setLocation [expr {int($pin_x) + [dbu 1.0]}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  incr memory_index
+  puts [format "%-50s on clkbuf_memory_%d, fed from %s" [$memory getName] [expr {$memory_index - 1}] [$feed getName]]
 }
 
 detailed_placement
@@ -138,8 +158,15 @@ set pre_repair [list \
 # Repair
 # ======================================================================
 
-repair_timing -setup -setup_margin $setup_slack_margin_ps -repair_tns $repair_tns_pct \
+# Slew and capacitance first: no repair reached the nets that the tree
+# stage left over the limit (110 pins at SS in run T7)
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct \
   -max_utilization $repair_max_utilization_pct
+
+# Buffer removal hands a removed buffer's sinks to its driver, which
+# took a register clone past its 16 sinks (run T7), so it stays off
+repair_timing -setup -setup_margin $setup_slack_margin_ps -repair_tns $repair_tns_pct \
+  -skip_buffer_removal -max_utilization $repair_max_utilization_pct
 repair_timing -hold -hold_margin $hold_slack_margin_ps \
   -max_utilization $repair_max_utilization_pct
 

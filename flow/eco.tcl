@@ -107,10 +107,12 @@ proc net_pins {} {
 set cells_before [cell_states]
 set pins_before  [net_pins]
 
-# Setup is repaired by sizing and flavor swaps alone. The buffering moves
-# build their trees from global routes, which the router has none of for
-# nets that are already wired (RSZ-0074 on a 116-pin net in run T7).
+# Slew is repaired on the extracted nets. Setup is repaired by sizing and
+# flavor swaps alone, because its buffering moves stopped with RSZ-0074 on
+# a 116-pin net in run T7.
 set_dont_use $dont_use_cells
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct \
+  -max_utilization $repair_max_utilization_pct
 repair_timing -setup -setup_margin $setup_slack_margin_ps -repair_tns $repair_tns_pct \
   -sequence "vt_swap,sizeup" -max_utilization $repair_max_utilization_pct
 repair_timing -hold -hold_margin $hold_slack_margin_ps -max_utilization $repair_max_utilization_pct

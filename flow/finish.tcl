@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 set ::clock_tree_built 1
-load_stage route $repair_corners
+load_stage eco $repair_corners
 
 set block [ord::get_db_block]
 

@@ -273,6 +273,15 @@ foreach {region unit x0 y0 x1 y1} $regions {
   set fill [expr {[dict exists $unit_areas $unit] ? [dict get $unit_areas $unit] : 0.0}]
   puts $report [format "%-22s %10.1f um2, %5.1f %% filled by %s" $region $area [expr {100.0 * $fill / $area}] $unit]
 }
+
+# Each region is kept for the placer under its unit's name. An inclusive
+# region holds its unit's cells and leaves room to the others, so the
+# repair buffers, which join no group, can sit anywhere.
+foreach {region unit x0 y0 x1 y1} $regions {
+  set placement_region [odb::dbRegion_create $block $unit]
+  $placement_region setRegionType INCLUSIVE
+  odb::dbBox_create $placement_region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+}
 foreach inst [concat $point_buffers $side_buffers] {
   set box [$inst getBBox]
   puts $report [format "%-60s %8.3f %8.3f %s" [$inst getName] [micron [$box xMin]] [micron [$box yMin]] [$inst getOrient]]

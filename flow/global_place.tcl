@@ -21,6 +21,27 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 set_wire_rc -clock -layer $clock_wire_layer
 
 # ======================================================================
+# Unit regions
+# ======================================================================
+
+# The floorplan's regions take their units' cells by name
+set region_fill [dict create]
+foreach placement_region [$block getRegions] {
+  set unit [$placement_region getName]
+  set group [odb::dbGroup_create $placement_region $unit]
+  dict set region_fill $unit 0
+  foreach inst [$block getInsts] {
+    if {[string match $unit.* [$inst getName]]} {
+      $group addInst $inst
+      dict incr region_fill $unit
+    }
+  }
+}
+dict for {unit count} $region_fill {
+  puts [format "region %-16s %7d cells" $unit $count]
+}
+
+# ======================================================================
 # Global placement
 # ======================================================================
 

@@ -69,7 +69,8 @@ set pre_repair [list \
 # Repair
 # ======================================================================
 
-repair_design -max_utilization $repair_max_utilization_pct
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct \
+  -max_utilization $repair_max_utilization_pct
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_design.rpt

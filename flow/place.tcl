@@ -27,9 +27,10 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Timing repair here takes the worst endpoints alone; the full repair
 # follows the clock tree, where the clock skew is known
 estimate_parasitics -placement
-repair_design -max_utilization $repair_max_utilization_pct
-repair_timing -setup -setup_margin $setup_slack_margin_ps -repair_tns $repair_tns_pct \
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct \
   -max_utilization $repair_max_utilization_pct
+repair_timing -setup -setup_margin $setup_slack_margin_ps -repair_tns $repair_tns_pct \
+  -skip_buffer_removal -max_utilization $repair_max_utilization_pct
 
 # ======================================================================
 # Detailed placement
