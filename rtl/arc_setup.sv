@@ -36,11 +36,14 @@ module arc_setup
   output logic [31:0] setup_cy
 );
 
-  // Radians per sweep unit, 2 pi 2^-24
-  localparam logic [31:0] SWEEP_RADIANS = 32'h34C9_0FDB;
+  // Radians per sweep unit, 2 pi 2^-24 (1 + 2^-14), rounded up
+  localparam logic [31:0] SWEEP_RADIANS = 32'h34C9_12FF;
 
-  // Largest accepted chord count, 65535.0
-  localparam logic [30:0] COUNT_LIMIT = 31'h477F_FF00;
+  // Margin per sweep unit, 3 (2 pi)^2 2^-50 (1 + 2^-14), rounded up
+  localparam logic [31:0] MARGIN_SCALE = 32'h29EC_E28D;
+
+  // Quotients from 2^43 up are rejected
+  localparam logic [7:0] QUOTIENT_LIMIT_EXPONENT = 8'd170;
 
   // Float schedule, in cycles after the accept cycle. One multiplier
   // serves every product. Operand A comes from a register loaded in the
@@ -51,14 +54,19 @@ module arc_setup
   //   y0s = y0 y0                   y0 = seed(q) into A and B
   //   t   = (q / 2) y0s
   //   y1  = (1.5 - t) y0            rsqrt(q), the factor formed into A
+  //   k   = q K
   //   sr  = float(|s|) C
   //   w   = q y1
+  //   p   = float(|s|) k
   //   m   = sr w                    sr taken from the product into A
   localparam int QUOTIENT_AT      = 15;   // fp_div_serial latency
   localparam int SQUARE_ISSUE     = QUOTIENT_AT + 1;
   localparam int CORRECTION_ISSUE = SQUARE_ISSUE + FP_MUL_LATENCY;
   localparam int ROOT_ISSUE       = CORRECTION_ISSUE + FP_MUL_LATENCY + 1;
+  localparam int SCALE_ISSUE      = ROOT_ISSUE + 1;
   localparam int INVERSE_ISSUE    = ROOT_ISSUE + FP_MUL_LATENCY;
+  localparam int MARGIN_ISSUE     = SCALE_ISSUE + FP_MUL_LATENCY;
+  localparam int MARGIN_AT        = MARGIN_ISSUE + FP_MUL_LATENCY;
   localparam int CHORDS_ISSUE     = INVERSE_ISSUE + FP_MUL_LATENCY;
   localparam int CHORDS_AT        = CHORDS_ISSUE + FP_MUL_LATENCY;
   localparam int SWEEP_ISSUE      = CHORDS_ISSUE - 1 - FP_MUL_LATENCY;
@@ -145,8 +153,8 @@ module arc_setup
     end
   end
 
-  // The chord count is formed from the registered product, one cycle
-  // after the product is ready
+  // The chord count is formed from the registered m, one cycle after the
+  // product is ready
   assign count_done = (count_q == 6'(CHORDS_AT + 1));
 
   // ====================================================================
@@ -170,9 +178,11 @@ module arc_setup
   // positive normal quotients and the record is rejected otherwise.
   logic [7:0] quotient_exponent;
   logic       quotient_invalid;
+  logic       quotient_high;
 
   assign quotient_exponent = quotient[30:23];
   assign quotient_invalid  = quotient[31] || (quotient_exponent == 8'd0) || (quotient_exponent == 8'hFF);
+  assign quotient_high     = (quotient_exponent >= QUOTIENT_LIMIT_EXPONENT);
 
   // With E the unbiased exponent, odd is E mod 2 and half is (E - odd) / 2
   logic              odd;
@@ -263,12 +273,19 @@ module arc_setup
       6'(ROOT_ISSUE - 1): begin
         operand_a_q <= factor;
       end
+      6'(SCALE_ISSUE - 1): begin
+        operand_a_q <= quotient;
+        operand_b_q <= MARGIN_SCALE;
+      end
       6'(SWEEP_ISSUE - 1): begin
         operand_a_q <= sweep_float;
         operand_b_q <= SWEEP_RADIANS;
       end
       6'(INVERSE_ISSUE - 1): begin
         operand_a_q <= quotient;
+      end
+      6'(MARGIN_ISSUE - 1): begin
+        operand_a_q <= sweep_float;
       end
       6'(CHORDS_ISSUE - 1): begin
         operand_a_q <= product;
@@ -286,6 +303,7 @@ module arc_setup
     end else begin
       product_to_b_q <= (count_q == 6'(CORRECTION_ISSUE - 1))
                      || (count_q == 6'(INVERSE_ISSUE - 1))
+                     || (count_q == 6'(MARGIN_ISSUE - 1))
                      || (count_q == 6'(CHORDS_ISSUE - 1));
     end
   end
@@ -303,25 +321,49 @@ module arc_setup
   // Chord count
   // ====================================================================
 
-  // n = max(1, ceil(m)), with m registered off the multiplier output
-  logic [31:0] chords_product_q;
-  logic        chords_reject;
-  logic        chords_small;
-  logic [3:0]  chords_shift;
-  logic [38:0] chords_shifted;
-  logic [15:0] chords;
+  // n = floor(M + P) + 1, with M and P the products m and p truncated to
+  // 16 fraction bits. Each product is converted off the multiplier output
+  // and registered, P one cycle after it is ready and M in the cycle the
+  // count is formed.
+  logic [7:0]  product_exponent;
+  logic [4:0]  product_shift;
+  logic [31:0] product_fixed;
+  logic [31:0] fixed_q;
+  logic        over_q;
+
+  assign product_exponent = product[30:23];
+  assign product_shift    = 5'(8'd142 - product_exponent);
+  assign product_fixed    = (product_exponent < 8'd111) ? 32'd0 : {1'b1, product[22:0], 8'd0} >> product_shift;
 
   always_ff @(posedge clk) begin
-    chords_product_q <= product;
+    fixed_q <= product_fixed;
+    over_q  <= (product_exponent >= 8'd143);
   end
 
-  assign chords_reject  = quotient_invalid
-                       || ((chords_product_q[30:23] == 8'hFF) && (chords_product_q[22:0] != 23'd0))
-                       || (!chords_product_q[31] && (chords_product_q[30:0] > COUNT_LIMIT));
-  assign chords_small   = chords_product_q[31] || (chords_product_q[30:23] < 8'd127);
-  assign chords_shift   = 4'(chords_product_q[30:23] - 8'd127);
-  assign chords_shifted = {15'd0, 1'b1, chords_product_q[22:0]} << chords_shift;
-  assign chords         = chords_small ? 16'd1 : chords_shifted[38:23] + 16'(chords_shifted[22:0] != 23'd0);
+  // P + 1, held for the count
+  logic [32:0] margin_sum;
+  logic [31:0] margin_q;
+  logic        margin_over_q;
+
+  assign margin_sum = {1'b0, fixed_q} + 33'h0_0001_0000;
+
+  always_ff @(posedge clk) begin
+    if (count_q == 6'(MARGIN_AT + 1)) begin
+      margin_q      <= margin_sum[31:0];
+      margin_over_q <= over_q || margin_sum[32];
+    end
+  end
+
+  // Only the integer part of the sum is kept
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [32:0] count_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        chords_reject;
+  logic [15:0] chords;
+
+  assign count_sum     = {1'b0, fixed_q} + {1'b0, margin_q};
+  assign chords        = count_sum[31:16];
+  assign chords_reject = quotient_invalid || quotient_high || over_q || margin_over_q || count_sum[32];
 
   // ====================================================================
   // Step division

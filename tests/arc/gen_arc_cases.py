@@ -110,9 +110,13 @@ def corner_records():
         (INT32_MAX - 100, INT32_MIN + 100, f32(1.0e4), 0, TURN, f32(1.0)),
         (0, 0, f32(3.0e9), 1 << 21, TURN // 2, f32(1.0e7)),
 
-        # NaN chord count (overflowing and flushed quotients)
+        # Overflowing and flushed quotients
         (0, 0, f32(1.0e30), 0, 100, f32(1.0e-30)),
         (0, 0, f32(1.0e-30), 0, 100, f32(1.0e30)),
+
+        # r / (8 e) at 2^43, rejected, and just below
+        (0, 0, f32(2.0 ** 30), 1 << 30, 300, f32(2.0 ** -16)),
+        (0, 0, f32(2.0 ** 30), 1 << 30, 300, f32(2.0 ** -16) + 1),
 
         # m below one
         (3, 4, f32(1.0), -(1 << 31), 100, f32(100.0)),

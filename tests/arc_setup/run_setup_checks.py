@@ -171,8 +171,12 @@ def setup_corners(rng):
     records += [(r, TURN, f32(1.0)) for r in limit_radii()]
     records += [(r, -TURN, f32(1.0)) for r in limit_radii()]
 
+    # r / (8 e) next to 2^43, where the chord angle is rejected
+    for e in neighbours(f32(2.0 ** -16), 2):
+        records += [(f32(2.0 ** 30), sweep, e) for sweep in (1, -300, 70000, TURN)]
+
     # Quotients at the ends of the exponent range, where h or y0s flush
-    for biased in (1, 2, 3, 4, 126, 127, 128, 251, 252, 253, 254):
+    for biased in (1, 2, 3, 4, 126, 127, 128, 169, 170, 171, 251, 252, 253, 254):
         for _ in range(12):
             e = random_normal(rng, 20, 230, 0)
             q = pattern(0, biased, rng.getrandbits(23))
