@@ -243,6 +243,30 @@ def test_rsqrt_accuracy():
     assert worst < 2.0 ** -16, worst
 
 
+def test_rsqrt_low_error_every_significand():
+    # numpy binary32 products are exact before one rounding, so they match
+    # b32 away from flush and overflow; the spot checks confirm it
+    seeds = np.array(RSQRT_SEEDS, dtype=np.float64)
+    worst = 0.0
+    for parity in (0, 1):
+        for start in range(0, 1 << 23, 1 << 21):
+            fraction = np.arange(start, start + (1 << 21), dtype=np.int64)
+            x = ((1 << 23) + fraction).astype(np.float64) * 2.0 ** (parity - 23)
+            seed = seeds[parity * 128 + (fraction >> 16)]
+            y0 = seed * 2.0 ** -12
+            y0s = seed * seed * 2.0 ** -24
+            h = x.astype(np.float32) * np.float32(0.5)
+            t = (h.astype(np.float64) * y0s).astype(np.float32)
+            b = (1.5 - t.astype(np.float64)).astype(np.float32)
+            y1 = (y0 * b.astype(np.float64)).astype(np.float32)
+            worst = max(worst, float(-(y1.astype(np.float64) * np.sqrt(x) - 1).min()))
+            for index in (0, 12345, (1 << 21) - 1):
+                pattern = ((127 + parity) << 23) | int(fraction[index])
+                assert b32_rsqrt(pattern) == _bits(y1[index])
+    print("\nMEASURED rsqrt error low: 2^%.2f" % math.log2(worst))
+    assert worst < 2.0 ** -17
+
+
 # ----------------------------------------------------------------------
 # Constants of the arc unit
 # ----------------------------------------------------------------------
