@@ -401,21 +401,68 @@ Point beyond the signed 32-bit range   saturated, counted in ``POINTS_CLAMPED``
 6.6 Arcs
 --------
 
-``arc_setup`` computes, in binary32, ``q = r / (8 e)``, ``w = q * rsqrt(q)``
-(the reciprocal of the largest angle step ``theta_max``), the sweep in radians
-``sr = |s| * C`` with ``C = 0x34C90FDB`` (the binary32 value nearest to 2 pi 2^-24) and ``m = sr * w``. The chord count
-is ``n = max(1, ceil(m))``, or 1 when the radius or the sweep is zero. A record
-with ``m`` above 65,535 (or not a number) is rejected. Because
-``1 - cos(x) <= x^2 / 2``, the chord error of the exact arc between angles
-``theta_max`` apart is below ``e``. An arc whose ``r / (8 e)`` flushes to zero
-or overflows gives a chord count that is not a number and is rejected.
+``arc_setup`` derives the chord count ``n`` of an arc from the radius ``r``,
+the sweep ``s`` and the chord-error bound ``e``. With ``sf = from_int(|s|)``
+it computes, in binary32,
+
+.. code-block:: text
+
+   q  = r / (8 e)              w = q * rsqrt(q)
+   sr = sf * C                 m = sr * w
+   p  = (q * Cm) * sf
+
+with the constants below.
+
+=========  ==============  ===============================================
+Constant   Value           Definition
+=========  ==============  ===============================================
+``C``      ``0x34C912FF``  2 pi 2^-24 (1 + 2^-14), rounded up
+``Cm``     ``0x29ECE28D``  3 (2 pi)^2 2^-50 (1 + 2^-14), rounded up
+=========  ==============  ===============================================
+
+With ``M`` and ``P`` the values of ``m`` and ``p`` truncated to 16 fraction
+bits, the chord count is ``n = floor(M + P) + 1``, or 1 when the radius or the
+sweep is zero. The record is rejected when ``q`` is not a positive normal
+number, when ``q`` is 2^43 or more, or when ``n`` would exceed 65,535.
 
 The angle step is the integer ``sign(s) floor(|s| 2^18 / n)`` in units of
 2^-42 turn, sixteen bits finer than the CORDIC angle. Point ``k`` lies at
 ``a0 2^18 + k step`` for ``k < n``, and the last point at exactly
 ``(a0 + s) 2^18``. Each angle is rounded to 26 bits (2^26 counts a turn) at
-the CORDIC input. The accumulated step error stays below one 26-bit count for
-every ``n`` up to 65,535.
+the CORDIC input. The accumulated step error stays below ``n`` 2^-16 counts,
+so below one count for every ``n`` up to 65,535.
+
+The count rule is derived as follows. Let ``theta = sqrt(8 e / r)`` be the
+chord angle whose sagitta is ``e`` at most, since ``1 - cos x <= x^2 / 2``,
+let ``g = 2 pi 2^-26`` be one count of the CORDIC angle, and let
+``D = 2 pi |s| 2^-24 / n`` be the exact chord angle. Two consecutive points
+before the last lie at most ``D`` apart before rounding, so rounding them to 26
+bits gives less than ``D + g``. The last chord spans ``D`` plus the step error
+of its first point, below one count, plus half a count of rounding, so every
+chord through the computed angles is shorter than ``D + 1.5 g``. Its sagitta
+is then below ``r (1 - cos(D/2 + 0.75 g))``, which is at most ``e`` when
+``D <= theta - 1.5 g``, that is when
+
+.. math::
+
+   n \ge \frac{\mu}{1 - v}, \qquad
+   \mu = \frac{2 \pi |s| 2^{-24}}{\theta}, \qquad
+   v = \frac{1.5\,g}{\theta}
+
+For ``v <= 1/2``, ``1 / (1 - v) <= 1 + 2 v``, so ``n >= mu + 2 v mu`` is
+sufficient, and ``2 v mu = 3 g (2 pi |s| 2^-24) r / (8 e)`` is the exact value
+of ``p``. A quotient below 2^43 gives a chord angle of more than 3.5 counts
+and so ``v < 0.43``, which is why larger quotients are rejected. Below 1.5
+counts no chord count meets ``e``.
+
+The raise of 2^-14 in ``C`` and ``Cm`` covers the binary32 roundings. The
+reciprocal square root errs low by less than 2^-17 over every significand of
+both exponent parities, and the division and three products add at most
+3.5 x 2^-24 to the shortfall of ``m``, so ``m`` and ``p`` exceed ``mu`` and
+``2 v mu`` by a relative 2^-16 or more. That excess, with the 1 that the count
+adds to ``floor(M + P)``, covers the truncation of ``m`` and ``p``, so
+``n >= mu + 2 v mu`` holds in every accepted record. The margin raises the
+count by ``3 g / theta``, which is 0.29% for a full circle of 65,535 chords.
 
 The CORDIC works on integers. The angle plus an eighth of a turn gives the
 quadrant in its top two bits, and the remainder, centred on zero, is the
@@ -432,13 +479,14 @@ with ``ATAN_i = round(atan(2^-i) 2^26 / 2 pi)``. The quadrant then maps
 ``(cx, cy) + (from_int(X) * rs, from_int(Y) * rs)`` rounded onto the grid,
 with ``rs = r * 2^-24``.
 
-The reference model measures the remaining errors as follows. Rounding each
-angle to 26 bits can stretch one step by a count, so the chord error of the
-exact arc through the computed angles reaches 1.0002 ``e`` for radii of 10 to
-10^6 grid units and bounds of 0.05 to 10, and 1.036 ``e`` at the extremes of
-the input range. The 26-bit CORDIC, whose shifts truncate and whose angle
-table is rounded, adds up to about ``r 2^-20``, and rounding onto the grid adds
-at most 0.71 grid units.
+The reference model measures the chord error of the exact arc through the
+computed angles at 0.99983 ``e`` at most for radii of 10 to 10^6 grid units
+and bounds of 0.05 to 10, and at 0.99987 ``e`` at most over the extremes of the
+input range (the smallest accepted ``e`` for counts of 1 to 65,535, sweeps of
+one unit to a full turn in both directions, and radii of 1 to 2.1 x 10^9).
+Two further errors are separate from this bound. The 26-bit CORDIC, whose
+shifts truncate and whose angle table is rounded, adds up to about
+``r 2^-20``, and rounding onto the grid adds at most 0.71 grid units.
 
 7. Floorplan
 ============
