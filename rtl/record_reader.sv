@@ -66,47 +66,95 @@ module record_reader
   } state_t;
 
   // ====================================================================
-  // Input skid buffer
+  // Input registers and skid buffer
   // ====================================================================
 
   logic         in_ready;
-  logic         in_fire;
-  logic         skid_valid;
-  logic [129:0] skid_beat;
+  logic         ready_seen;
+  logic         in_tvalid;
+  logic [129:0] in_beat;
+  logic         in_push;
+  logic         head_free;
+  logic [1:0]   skid_count;
+  logic [1:0]   skid_count_next;
+  logic         skid_read;
+  logic         skid_write;
+  logic [129:0] skid_beat [2];
   logic         beat_valid;
+  logic         beat_valid_next;
   logic [129:0] beat;
   logic         beat_take;
 
-  // The ready register follows the skid register, and the reset term keeps
-  // the port closed from the first reset cycle on.
-  assign s_axis_tready = in_ready & ~rst;
-  assign in_fire       = s_axis_tvalid & s_axis_tready;
+  assign s_axis_tready = in_ready;
 
+  // Port capture, no enable and no reset
+  always_ff @(posedge clk) begin
+    in_tvalid <= s_axis_tvalid;
+    in_beat   <= {s_axis_tuser, s_axis_tlast, s_axis_tdata};
+  end
+
+  // A beat counts only if the sender saw tready high. Ready falls one edge
+  // into a reset, so a beat taken in the first reset cycle is dropped here
+  // by clearing ready_seen with the same reset.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_seen <= 1'b0;
+    end else begin
+      ready_seen <= in_ready;
+    end
+  end
+
+  assign in_push   = in_tvalid & ready_seen;
+  assign head_free = !beat_valid || beat_take;
+
+  // Occupancy after this edge
+  always_comb begin
+    beat_valid_next = beat_valid;
+    skid_count_next = skid_count;
+    if (head_free) begin
+      if (skid_count != 2'd0) begin
+        beat_valid_next = 1'b1;
+        skid_count_next = skid_count - 2'd1 + {1'b0, in_push};
+      end else begin
+        beat_valid_next = in_push;
+      end
+    end else if (in_push) begin
+      skid_count_next = skid_count + 2'd1;
+    end
+  end
+
+  // A beat taken on the ready set here reaches the buffer two edges later,
+  // so ready is set only if the head, the skid, the beat that the current
+  // ready may bring and one more fit in three places. The port's tvalid is
+  // left out of the sum to keep it off the ready register.
   always_ff @(posedge clk) begin
     if (rst) begin
       in_ready   <= 1'b0;
-      skid_valid <= 1'b0;
       beat_valid <= 1'b0;
+      skid_count <= 2'd0;
+      skid_read  <= 1'b0;
+      skid_write <= 1'b0;
     end else begin
-      if (!beat_valid || beat_take) begin
-        beat_valid <= skid_valid | in_fire;
-        skid_valid <= 1'b0;
-        in_ready   <= 1'b1;
-      end else if (in_fire) begin
-        skid_valid <= 1'b1;
-        in_ready   <= 1'b0;
-      end else begin
-        in_ready   <= ~skid_valid;
+      in_ready   <= ({2'b0, beat_valid_next} + {1'b0, skid_count_next} + {2'b0, in_ready}) <= 3'd2;
+      beat_valid <= beat_valid_next;
+      skid_count <= skid_count_next;
+      if (head_free && (skid_count != 2'd0)) begin
+        skid_read <= ~skid_read;
+      end
+      if (in_push && !(head_free && (skid_count == 2'd0))) begin
+        skid_write <= ~skid_write;
       end
     end
   end
 
+  // Skid entries are written on every push, also when the beat goes
+  // straight to the head, to keep the take decision off their enables.
   always_ff @(posedge clk) begin
-    if (!beat_valid || beat_take) begin
-      beat <= skid_valid ? skid_beat : {s_axis_tuser, s_axis_tlast, s_axis_tdata};
+    if (in_push) begin
+      skid_beat[skid_write] <= in_beat;
     end
-    if (in_fire) begin
-      skid_beat <= {s_axis_tuser, s_axis_tlast, s_axis_tdata};
+    if (head_free) begin
+      beat <= (skid_count != 2'd0) ? skid_beat[skid_read] : in_beat;
     end
   end
 

@@ -9,7 +9,8 @@ module input_side_tb;
   localparam int TIMEOUT       = 400000;
 
   // Beat line: [127:0] data, [128] tlast, [129] tuser, [130] wait for idle
-  // first, [131] core reset first, [143:136] idle cycles before the beat
+  // first, [131] core reset first, [132] that reset one cycle long,
+  // [143:136] idle cycles before the beat
   logic [159:0] stimulus [MAX_BEATS];
 
   logic clk = 1'b0;
@@ -274,10 +275,13 @@ module input_side_tb;
   // Monitors
   // ====================================================================
 
-  int log_file;
+  int   log_file;
+  logic rst_seen;
 
+  // Ready is a plain register, so it falls one edge into the reset
   always_ff @(posedge clk) begin
-    if (rst && s_axis_tready) begin
+    rst_seen <= rst;
+    if (rst && rst_seen && s_axis_tready) begin
       $fdisplay(log_file, "X %0d tready_in_reset", cycle);
     end
     if (!rst) begin
@@ -328,10 +332,13 @@ module input_side_tb;
   int cover_order_full;
   int cover_room_stall;
   int cover_two_arcs;
+  int cover_reset_take;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cover_ring_full  <= cover_ring_full;
+      if (s_axis_tvalid && s_axis_tready) begin
+        cover_reset_take <= cover_reset_take + 1;
+      end
     end else begin
       if ((u_reader.state == u_reader.ST_POINTS) && u_reader.beat_valid && !u_reader.ring_space) begin
         cover_ring_full <= cover_ring_full + 1;
@@ -371,10 +378,22 @@ module input_side_tb;
     end
   end
 
+  // Inputs change at the falling edge, half a cycle clear of the
+  // sampling edge, so the driver and the design never race.
   task automatic core_reset(input int length);
-    rst <= 1'b1;
-    repeat (length) @(posedge clk);
-    rst <= 1'b0;
+    rst = 1'b1;
+
+    // A path header offered in the first reset cycle, while ready is
+    // still high, must be lost with the reset
+    s_axis_tvalid = 1'b1;
+    s_axis_tdata  = {32'd0, 32'h4000_0000, 32'h4080_0000, 32'h0004_C501};
+    s_axis_tlast  = 1'b0;
+    s_axis_tuser  = 1'b1;
+    @(negedge clk);
+    s_axis_tvalid = 1'b0;
+
+    repeat (length - 1) @(negedge clk);
+    rst = 1'b0;
     $fdisplay(log_file, "R");
   endtask
 
@@ -400,6 +419,7 @@ module input_side_tb;
     cover_order_full = 0;
     cover_room_stall = 0;
     cover_two_arcs   = 0;
+    cover_reset_take = 0;
     slots_seen = 0;
     idle_run   = 0;
 
@@ -407,25 +427,25 @@ module input_side_tb;
     s_axis_tdata  = '0;
     s_axis_tlast  = 1'b0;
     s_axis_tuser  = 1'b0;
-    repeat (30) @(posedge clk);
-    rst <= 1'b0;
-    @(posedge clk);
+    repeat (30) @(negedge clk);
+    rst = 1'b0;
+    @(negedge clk);
 
     for (int i = 0; i < beat_count; i++) begin
       if (stimulus[i][130]) begin
-        while (idle_run < 20) @(posedge clk);
+        while (idle_run < 20) @(negedge clk);
       end
       if (stimulus[i][131]) begin
-        core_reset(8);
+        core_reset(stimulus[i][132] ? 1 : 8);
       end
-      repeat (int'(stimulus[i][143:136])) @(posedge clk);
-      s_axis_tvalid <= 1'b1;
-      s_axis_tdata  <= stimulus[i][127:0];
-      s_axis_tlast  <= stimulus[i][128];
-      s_axis_tuser  <= stimulus[i][129];
-      @(posedge clk);
-      while (!s_axis_tready) @(posedge clk);
-      s_axis_tvalid <= 1'b0;
+      repeat (int'(stimulus[i][143:136])) @(negedge clk);
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata  = stimulus[i][127:0];
+      s_axis_tlast  = stimulus[i][128];
+      s_axis_tuser  = stimulus[i][129];
+      while (!s_axis_tready) @(negedge clk);
+      @(negedge clk);
+      s_axis_tvalid = 1'b0;
     end
 
     @(posedge clk);
@@ -442,6 +462,7 @@ module input_side_tb;
     $fdisplay(log_file, "C order_full %0d", cover_order_full);
     $fdisplay(log_file, "C room_stall %0d", cover_room_stall);
     $fdisplay(log_file, "C two_arcs %0d", cover_two_arcs);
+    $fdisplay(log_file, "C reset_take %0d", cover_reset_take);
     $fdisplay(log_file, "END %0d", cycle);
     $fclose(log_file);
     $finish;

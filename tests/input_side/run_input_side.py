@@ -38,6 +38,7 @@ class Beat:
         self.gap = gap
         self.drain = 0
         self.reset = 0
+        self.short = 0
 
     def line(self):
         word = self.data & ((1 << 128) - 1)
@@ -45,6 +46,7 @@ class Beat:
         word |= self.user << 129
         word |= self.drain << 130
         word |= self.reset << 131
+        word |= self.short << 132
         word |= (self.gap & 0xFF) << 136
         return "%040x" % word
 
@@ -208,6 +210,14 @@ def build_stream(rng):
     beats += path_beats(walk(rng, 20))
     beats += path_beats(walk(rng, 3, dup_rate=0.5))
     beats += path_beats(walk(rng, 31))
+
+    # One-cycle core reset from idle, a header offered in that cycle
+    after = path_beats(walk(rng, 10))
+    after[0].drain = 1
+    after[0].reset = 1
+    after[0].short = 1
+    beats += after
+    beats += path_beats(walk(rng, 4))
     return beats, workload_slots
 
 
@@ -576,7 +586,7 @@ def main():
     model_agreement(checker, beats, want)
     for index, (w, g) in enumerate(zip(want, got)):
         check_epoch(checker, index, w, g, workload_slots if index == 0 else 0)
-    for key in ("ring_full", "queue_full", "tags_busy", "order_full", "room_stall", "two_arcs"):
+    for key in ("ring_full", "queue_full", "tags_busy", "order_full", "room_stall", "two_arcs", "reset_take"):
         checker.check("cover." + key, cover.get(key, 0) > 0, "never reached")
     print("%d passed, %d failed" % (checker.passed, checker.failed))
     return 0 if checker.failed == 0 else 1
