@@ -46,6 +46,50 @@ A beat or word is transferred in a cycle in which both ``tvalid`` and
 ``tready`` are high. The block holds ``m_axis_*`` stable while ``m_axis_tvalid``
 is high and ``m_axis_tready`` is low.
 
+1.1 Input Stream Timing
+-----------------------
+
+``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast`` and ``s_axis_tuser`` are
+registered at the pins in every cycle with no logic ahead of the registers,
+and ``s_axis_tready`` is driven directly by a register. A beat counts as
+received only if ``s_axis_tready`` was high in the cycle of the transfer.
+Behind the input registers the reader holds up to three beats, its head
+register and two skid entries, which covers the two cycles between a change
+of ``s_axis_tready`` and the arrival of the last beat taken on it. The input
+therefore takes one beat in every cycle while the reader takes one in every
+cycle. ``s_axis_tready`` may also fall while no beat is sent, so the sender
+must hold each beat until it is taken.
+
+The path of one beat into an empty reader is given below, in cycles counted
+from the cycle of the transfer (cycle 0).
+
+==============================================================  =====
+Event                                                           Cycle
+==============================================================  =====
+``s_axis_tvalid`` and ``s_axis_tready`` high                    0
+Beat in the input registers                                     1
+Beat in the head register, framing and header decode read it    2
+==============================================================  =====
+
+The port during a core reset is given below. In normal operation the core
+reset starts two ``clk`` edges after ``rst_n`` falls, so ``s_axis_tready`` is
+low from the third edge on. In scan test mode the reset follows ``rst_n``
+directly, and ``s_axis_tready`` is low from the first edge after ``rst_n``
+falls.
+
+=====================================  =====================================  ===================================
+Cycle                                  ``s_axis_tready``                      Beat transferred in the cycle
+=====================================  =====================================  ===================================
+first cycle of the core reset          as in the cycle before                 discarded
+later cycles of the reset              low                                    none
+first cycle after the reset            low                                    none
+later cycles                           as given above                         received
+=====================================  =====================================  ===================================
+
+A sender that carries on through the reset loses the discarded beat with its
+record, even when the beat was a header, because the reader drops every beat
+after the reset up to the next one with ``s_axis_tuser`` set.
+
 2. Input Records
 ================
 
