@@ -103,7 +103,9 @@ Reset          Minimum low time                                      Reason
 ``cfg_rst_n``  20 ns (4 ``cfg_clk`` periods)                          two edges to assert and one to clear
 =============  ====================================================  =========================================
 
-While the core is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are low.
+While the core is in reset, ``m_axis_tvalid`` is low, and ``s_axis_tready``
+is low from the second reset cycle on, since it comes straight from a register
+(Expander Interface, section 1.1).
 While either domain is in reset, ``reg_ack`` is low.
 
 A core reset alone discards every record in the block: the point ring, the
