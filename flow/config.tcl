@@ -86,6 +86,11 @@ set keepout_x_fraction    0.40
 set keepout_y_fraction    0.55
 set keepout_route_layers  {M1 M2 M3}
 
+# Units held to their regions in placement. The placer keeps every other
+# cell out of a region, and with the segment and arc regions as well the
+# rest had too little room (run T8a: global placement diverged, GPL-0305).
+set placement_regions     {u_join_unit}
+
 # Side buffers: two facing pairs, each sharing one pin channel
 set side_channel_um       12.0
 set macro_halo_um         1.08

@@ -274,10 +274,13 @@ foreach {region unit x0 y0 x1 y1} $regions {
   puts $report [format "%-22s %10.1f um2, %5.1f %% filled by %s" $region $area [expr {100.0 * $fill / $area}] $unit]
 }
 
-# Each region is kept for the placer under its unit's name. An inclusive
-# region holds its unit's cells and leaves room to the others, so the
-# repair buffers, which join no group, can sit anywhere.
+# The regions in the settings are kept for the placer under their units'
+# names. An inclusive region holds its unit's cells, and the repair
+# buffers, which join no group, can sit anywhere.
 foreach {region unit x0 y0 x1 y1} $regions {
+  if {$unit ni $placement_regions} {
+    continue
+  }
   set placement_region [odb::dbRegion_create $block $unit]
   $placement_region setRegionType INCLUSIVE
   odb::dbBox_create $placement_region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
