@@ -200,6 +200,40 @@ consuming unit keeps its own copy of the entries. A tag is reused only after
 the end vertex of its record has left the join unit, so a record loaded while
 another is in flight cannot change the parameters of the earlier one.
 
+The segment and join units register the parameter write at their boundary:
+the issuer's write enable and tag, which are registers in the issuer, and the
+fields, which come from the head of the record queue, each drive one register
+in the unit, and the unit decodes the tag and fans the write out to its
+entries from these registers. The data registers load in every cycle, so the
+issuer reaches no enable of the files. The timing of a record's parameter
+write is given below, in cycles counted from the point-ring read of the
+record's first slot (cycle 0, the record's first vertex issue). A load or a
+write takes place at the clock edge that ends the cycle given.
+
+.. table:: Parameter write and first reads
+
+   ===============================================  =====  ==================
+   Event                                            Cycle  Unit
+   ===============================================  =====  ==================
+   Write enable, tag and fields from the issuer     0      vertex issue
+   Boundary registers loaded                        0      segment, join
+   Entries written                                  1      segment, join
+   First vertex enters the segment unit             2      segment
+   First read: ``hw``                               15     segment
+   First read: ``es`` or ``ee``                     16     segment
+   First read: ``hw^2``                             27     join
+   ===============================================  =====  ==================
+
+An entry holds the new record from cycle 2 on, so the earliest read, the
+segment unit's ``hw`` lookup, has a margin of 13 cycles, and the join unit's
+first lookup one of 25. Back-to-back records of two points issue their first
+slots four cycles apart and write different tags, so each record's write
+precedes its own first read by the same 13 cycles and never meets a read of
+the record before. An arc record is issued only when no vertex is in flight
+and a path record only when every earlier arc point has been written; arcs
+keep their parameters in the arc unit (section 4.5), so neither order
+shortens the margin.
+
 Because a vertex comes at most every second cycle, most operators serve two
 operations of the same vertex in consecutive cycles: the x and then the y
 component, or two products that meet later, such as the dot and cross
@@ -251,6 +285,19 @@ length streams through the left ring.
 
 4.5 Arc unit
 ------------
+
+The arc unit registers an arc record at its boundary. Its command register
+takes the record from the head of the record queue in the cycle of the
+hand-off, whenever the register is empty, and holds it until ``arc_setup``
+accepts it; the ready that the issuer sees is the register's empty flag. The
+set-up's capture enables, its divider start and its state are driven from the
+command register. The set-up accepts a record one cycle after the hand-off
+when it is idle, or in the first cycle in which it is idle again, so the
+register adds one cycle ahead of an arc that finds the arc unit idle, and none
+between queued arcs, since the set-up spends more than one cycle on every
+arc. The record's lane entry (scaled radius, ``cx``, ``cy`` and point count)
+is written when the lanes take the set-up result, and read only by that
+record's groups.
 
 ``arc_setup`` derives the chord count and the angle step of an arc record
 while the lanes still produce the points of the one before. Lane ``j`` of

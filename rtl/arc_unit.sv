@@ -19,7 +19,10 @@ module arc_unit
   input  logic [31:0] arc_cx,
   input  logic [31:0] arc_cy,
   input  logic [31:0] arc_r,
+  // The start angle is taken modulo one turn, so its top byte is unused
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] arc_a0,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0] arc_s,
   input  logic [31:0] arc_e,
 
@@ -63,6 +66,53 @@ module arc_unit
   endfunction
 
   // ====================================================================
+  // Command register
+  // ====================================================================
+
+  // The arc record is registered at the unit's boundary, so that the
+  // set-up's capture enables, its divider start and its state register
+  // are driven from this register and not from the issuer. The issuer
+  // sees a ready from one register: the command register takes a record
+  // whenever it is empty and holds it until the set-up accepts it. The
+  // fields load in every cycle in which the register is empty, so that
+  // nothing from the issuer reaches their enables. The set-up is busy
+  // for many cycles per record, so the register costs one cycle of
+  // latency on the first record and no throughput.
+  logic        cmd_valid_q;
+  logic        cmd_accept;
+  logic [31:0] cmd_cx_q;
+  logic [31:0] cmd_cy_q;
+  logic [31:0] cmd_r_q;
+  logic [23:0] cmd_a0_q;
+  logic [31:0] cmd_s_q;
+  logic [31:0] cmd_e_q;
+  logic        setup_ready;
+
+  assign arc_ready  = !cmd_valid_q;
+  assign cmd_accept = cmd_valid_q && setup_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmd_valid_q <= 1'b0;
+    end else if (!cmd_valid_q) begin
+      cmd_valid_q <= arc_valid;
+    end else if (cmd_accept) begin
+      cmd_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!cmd_valid_q) begin
+      cmd_cx_q <= arc_cx;
+      cmd_cy_q <= arc_cy;
+      cmd_r_q  <= arc_r;
+      cmd_a0_q <= arc_a0[23:0];
+      cmd_s_q  <= arc_s;
+      cmd_e_q  <= arc_e;
+    end
+  end
+
+  // ====================================================================
   // Set-up
   // ====================================================================
 
@@ -82,14 +132,14 @@ module arc_unit
   arc_setup u_setup (
     .clk            (clk),
     .rst            (rst),
-    .arc_valid      (arc_valid),
-    .arc_ready      (arc_ready),
-    .arc_cx         (arc_cx),
-    .arc_cy         (arc_cy),
-    .arc_r          (arc_r),
-    .arc_a0         (arc_a0),
-    .arc_s          (arc_s),
-    .arc_e          (arc_e),
+    .arc_valid      (cmd_valid_q),
+    .arc_ready      (setup_ready),
+    .arc_cx         (cmd_cx_q),
+    .arc_cy         (cmd_cy_q),
+    .arc_r          (cmd_r_q),
+    .arc_a0         ({8'd0, cmd_a0_q}),
+    .arc_s          (cmd_s_q),
+    .arc_e          (cmd_e_q),
     .setup_valid    (setup_valid),
     .setup_take     (setup_take),
     .setup_reject   (setup_reject),
@@ -376,7 +426,7 @@ module arc_unit
   // header marker of a rejected one
   assign arc_done      = (out_valid && out_last) || (line_header_q[LANE_LATENCY-1] && !out_valid);
   assign ev_arc_points = issued_points_q;
-  assign arc_idle      = arc_ready && !active_q && (flight_q == '0);
+  assign arc_idle      = !cmd_valid_q && setup_ready && !active_q && (flight_q == '0);
   assign arc_busy      = !arc_idle;
 
 endmodule

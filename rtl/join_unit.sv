@@ -326,17 +326,44 @@ module join_unit
   // Parameter file
   // ====================================================================
 
+  // The write is registered at the unit's boundary, as in the segment
+  // unit: enable, tag and data registers, the data loaded in every cycle.
+  // The first lookup, den_hw2, comes DOT_DONE - 1 cycles after the
+  // keep-out register, long after the entry is written.
+  logic        prm_we_q;
+  logic [1:0]  prm_tag_q;
+  logic [31:0] prm_hw2_q;
+  logic [31:0] prm_hw2x2_q;
+  logic [31:0] prm_l2_q;
+  logic        prm_mode_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prm_we_q <= 1'b0;
+    end else begin
+      prm_we_q <= prm_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    prm_tag_q   <= prm_tag;
+    prm_hw2_q   <= prm_hw2;
+    prm_hw2x2_q <= prm_hw2x2;
+    prm_l2_q    <= prm_l2;
+    prm_mode_q  <= prm_mode;
+  end
+
   logic [31:0] hw2_entry   [4];
   logic [31:0] hw2x2_entry [4];
   logic [31:0] l2_entry    [4];
   logic [3:0]  mode_entry;
 
   always_ff @(posedge clk) begin
-    if (prm_we) begin
-      hw2_entry[prm_tag]   <= prm_hw2;
-      hw2x2_entry[prm_tag] <= prm_hw2x2;
-      l2_entry[prm_tag]    <= prm_l2;
-      mode_entry[prm_tag]  <= prm_mode;
+    if (prm_we_q) begin
+      hw2_entry[prm_tag_q]   <= prm_hw2_q;
+      hw2x2_entry[prm_tag_q] <= prm_hw2x2_q;
+      l2_entry[prm_tag_q]    <= prm_l2_q;
+      mode_entry[prm_tag_q]  <= prm_mode_q;
     end
   end
 

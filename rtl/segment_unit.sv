@@ -151,15 +151,44 @@ module segment_unit
   // Parameter file
   // ====================================================================
 
+  // The write is registered at the unit's boundary: the issuer drives
+  // one enable, one tag and one data register a word, and the entry
+  // enables are decoded and fanned out from these registers inside the
+  // unit. The data registers load in every cycle, so that nothing from
+  // the issuer reaches their enables. The issuer raises prm_we two
+  // cycles ahead of the record's first vx_valid, so the entry holds the
+  // new record from the vx_valid cycle on, SCALE_START - 1 cycles before
+  // its first read.
+  logic        prm_we_q;
+  logic [1:0]  prm_tag_q;
+  logic [31:0] prm_hw_q;
+  logic [31:0] prm_es_q;
+  logic [31:0] prm_ee_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prm_we_q <= 1'b0;
+    end else begin
+      prm_we_q <= prm_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    prm_tag_q <= prm_tag;
+    prm_hw_q  <= prm_hw;
+    prm_es_q  <= prm_es;
+    prm_ee_q  <= prm_ee;
+  end
+
   logic [31:0] hw_entry [4];
   logic [31:0] es_entry [4];
   logic [31:0] ee_entry [4];
 
   always_ff @(posedge clk) begin
-    if (prm_we) begin
-      hw_entry[prm_tag] <= prm_hw;
-      es_entry[prm_tag] <= prm_es;
-      ee_entry[prm_tag] <= prm_ee;
+    if (prm_we_q) begin
+      hw_entry[prm_tag_q] <= prm_hw_q;
+      es_entry[prm_tag_q] <= prm_es_q;
+      ee_entry[prm_tag_q] <= prm_ee_q;
     end
   end
 

@@ -184,7 +184,11 @@ module vertex_issue (
   end
 
   // The head entry stays in the queue for one more cycle so that the
-  // parameter write can take its fields straight from the queue.
+  // parameter write can take its fields straight from the queue. prm_we
+  // and prm_tag are registers here; the segment and join units register
+  // the whole write at their boundary and write their files one cycle
+  // later. The arc unit registers the arc record at its boundary too,
+  // and its ready comes from that register.
   assign rq_pop = first_pending || arc_fire;
 
   assign prm_we    = first_pending;
