@@ -582,6 +582,15 @@ Arc unit             the north band west of the side buffers, above the keep-out
 Register block       north edge, near the register-port pins
 ===================  ======================================================================
 
+The join unit is held to its band by an inclusive placement region, which
+takes every cell whose name starts with ``u_join_unit`` and the clones of its
+registers. In run T7, without a region, the placer split the join unit into
+several islands around the arc and output logic. The segment and arc units
+are not held: the placer keeps every cell that is not in a region out of the
+regions, and with all three regions the remaining cells (about 4,900 um2)
+had too little room, so global placement diverged (trial T8a). The other
+regions of the table are reported by the floorplan stage with their fill.
+
 The keep-out of 15 x 15 um is centred at 40% of the width and 55% of the
 height. It is a hard placement blockage with routing blockages on M1 to M3,
 and the rows and their rails stop at its edges.
@@ -651,8 +660,11 @@ Both clocks get a tree built from the placed design, with ``BUFx12`` (LVT)
 as the only buffer from root to leaf. Wire delay is estimated with the M5
 resistance of 19 ohm/um, since the kit's default clock wire of 51 ohm/um
 overstates the tree's delay. The memories' clock pins leave the clock net
-before the tree is built and then join the leaf net of the ungated register
-tree nearest each pin, so that they are clocked with the registers. The
+before the tree is built. After it, each memory gets a leaf buffer of its
+own, fed from the net that feeds the ungated register leaf nearest its pin,
+so that it is clocked with the registers. A memory clock pin loads 25 fF,
+as much as 40 flops, and in run T7, where it shared a leaf, it took the
+clock-pin slew of three leaves to 76 ps at TT. The
 clock gates stay, and their gated trees hang below them.
 
 A leaf cluster holds at most 30 clock pins within 30 um. At 0.49 fF a pin
@@ -671,7 +683,7 @@ Buffer, root and tree       ``BUFx12_ASAP7_75t_L``
 Wire model                  M5, 19 ohm/um, 0.17 fF/um
 Leaf cluster                30 pins, 30 um diameter
 Non-default rule            none
-Memory clock pins           nearest ungated ``clk`` leaf
+Memory clock pins           own ``BUFx12`` beside the nearest ``clk`` leaf
 ==========================  ===========================
 
 The tree of run T5 (commit 8a431f0, on the placement of run T4) is
@@ -696,7 +708,14 @@ against the register tree.
 8.3 Repair, routing and finishing
 ---------------------------------
 
-After the tree, timing repair fixes setup at SS and hold at SS and FF in one
+After the tree, and again after global routing and in the ECO stage, slew
+and capacitance are repaired with margins of 20% and 10% below the Liberty
+limits, because extracted nets read up to 30% slower than their estimates
+(416 ps against the limit of 320 ps at SS on one net of run T7, which no
+repair after the tree reached). Setup repair after the register clones
+never removes a buffer, because a removed buffer hands its sinks to its
+driver, and in run T7 that took a clone to 17 sinks. After the tree, timing
+repair fixes setup at SS and hold at SS and FF in one
 session, with a hold margin of 12 ps (5 ps left 4.1 ps of hold misses at FF
 in run T5). The functional constraints keep the hold check on the chain
 ports, with setup false, so that this repair also covers the shift-mode hold
@@ -709,12 +728,14 @@ clocks on M4 to M7, and the stage stops if any overflow is left. Hold is
 repaired again on the global-route parasitics. Setup repair on those
 parasitics did not end within 30 minutes, so setup is repaired after the
 tree and in the ECO stage. The ECO stage (``eco.tcl``) extracts the routed
-design, repairs setup (bounded as after the tree) and hold at SS and FF and
-in shift mode on the extracted parasitics, with placement estimates for the
-nets it changes, legalizes the new and resized cells around the others,
+design, repairs slew, then setup by sizing and flavor swaps (bounded as
+after the tree), then hold at SS and FF and in shift mode with the margin of
+12 ps, all on the extracted parasitics with placement estimates for the
+nets it changes. It legalizes the new and resized cells around the others,
 routes them globally, and takes the wires off every net whose cells were
 added, resized or moved or whose pins changed before the detailed router
-runs again. The kit states no antenna
+runs again. The final stage reads the ECO stage's database, so ``make
+signoff`` rebuilds it. The kit states no antenna
 rules and has no diode, so the antenna check after detailed routing must
 find nothing. Filler cells without decap fill every row after routing.
 
