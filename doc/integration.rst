@@ -1,0 +1,379 @@
+.. ----------------------------------------------------------------------
+.. integration.rst: placing the expander in the data-path ASIC
+.. ----------------------------------------------------------------------
+
+=============================
+Expander Integration Notes
+=============================
+
+1. Block
+========
+
+The expander is hardened flat as the level ``expander`` and placed sixteen
+times in the data-path ASIC, once a channel. The die is 284.04 x 190.08 um
+(53,990 um2) with the origin at its south-west corner, and every pin lies on
+the west, east or north edge. The core clock runs at 1.2 GHz (833 ps) at the
+SS corner (0.63 V, 100 C) of the ASAP7 kit, and the register port at 200 MHz.
+Ports, records and registers are given in the Expander Interface; this note
+gives what the chip needs beyond the hand-off views.
+
+The views are listed below. ``make views`` writes them into
+``build/expander/views/``.
+
+==============  ======================================  ====================================================
+View            File                                    Content
+==============  ======================================  ====================================================
+Layout          ``expander.gds``                        standard cells and wiring; the memories are empty
+                                                        cells (section 9)
+Abstract        ``expander.lef``                        pins, and obstructions on M1 to M9 over the block
+Netlist         ``expander.v``                          final netlist, taps and filler removed
+Parasitics      ``expander.spef``                       OpenRCX extraction with the kit's single rule set
+Timing models   ``expander_ss.lib``, ``_tt``, ``_ff``   one corner a file, clock-tree latency included
+Constraints     ``expander_func.sdc``,                  one stand-alone file a mode, port budgets as
+                ``expander_shift.sdc``                  numbers against a reference register
+==============  ======================================  ====================================================
+
+Every figure in this note names the run that made it. The figures are those
+of run T7 (RTL of commit f0a8ff8, flow of commit 1f508b3) and will be replaced
+by those of the next signed-off run. The block is not signed off
+(section 9).
+
+2. Pins
+=======
+
+2.1 Signal pins
+---------------
+
+Each edge carries one pin layer, and its pins are spread evenly over a span
+and snapped to the layer's tracks. Within an edge the ports are ordered by
+name, and the bits of a bus by index, from south to north on the west and
+east edges and from west to east on the north edge. The pins of run T7 are
+given below, in block coordinates.
+
+=====  =====  =====  ======================================================  ====================  ==============  =================
+Edge   Layer  Pins   Order                                                   Span (um)             Pitch (um)      Pin (um)
+=====  =====  =====  ======================================================  ====================  ==============  =================
+west   M6     132    ``s_axis_tdata[0]`` to ``[127]``, ``s_axis_tlast``,     y 50.640 to 139.536   0.640 or 0.704  0.240 x 0.032
+                     ``tready``, ``tuser``, ``tvalid``
+east   M4     132    ``m_axis_tdata[0]`` to ``[127]``, ``m_axis_tlast``,     y 4.524 to 101.580    0.720 or 0.768  0.240 x 0.024
+                     ``tready``, ``tuser``, ``tvalid``
+north  M5     113    ``cfg_clk``, ``cfg_rst_n``, ``clk``, ``reg_ack``,       x 5.004 to 188.172    1.632 or 1.680  0.024 x 0.240
+                     ``reg_addr``, ``reg_rdata``, ``reg_req``,
+                     ``reg_wdata``, ``reg_we``, ``rst_n``, ``scan_en``,
+                     ``scan_in``, ``scan_out``, ``test_mode``
+=====  =====  =====  ======================================================  ====================  ==============  =================
+
+The west pins face the point-buffer column, the east pins lie south of the
+side buffers, and the north pins west of them. The south edge has no pin.
+The abstract obstructs M1 to M9 over the whole block from y = 1.831 um up,
+so the chip routes nothing across it.
+
+2.2 Supply pins and grid
+------------------------
+
+The block's grid has M1 and M2 rails, M5 and M6 straps, and an M7, M8 and M9
+mesh, with M8 and M9 carrying power alone. The supply pins are the M9
+straps, listed below for run T7.
+
+=====  =====  ======  =========  ==========  ==============================  ====================
+Net    Layer  Straps  Width      Pitch       West edges of the straps (um)   Length (um)
+=====  =====  ======  =========  ==========  ==============================  ====================
+VSS    M9     13      1.6 um     21.6 um     5.36 + 21.6 k, k = 0 to 12      y 2.151 to 187.929
+VDD    M9     13      1.6 um     21.6 um     8.56 + 21.6 k, k = 0 to 12      y 2.151 to 187.929
+=====  =====  ======  =========  ==========  ==============================  ====================
+
+The straps run north to south over the whole core. The chip must connect all
+26 of them, each over its whole length, by M9 straps of its own laid on the
+same places or from above. The block's IR drop (section 5) was computed with
+every pin shape held at the nominal supply, so a strap fed only at its ends,
+or left out, adds drop that the block's figure does not contain.
+
+3. Clocks and Port Timing
+=========================
+
+3.1 Insertion delay
+-------------------
+
+The insertion delay of each clock at its flops is given below, from the
+clock port to the flop clock pins, midway between the early and late
+arrival. It is measured on the final database with its extracted parasitics
+by ``scripts/measure_clocks.tcl``, one corner a session. The sinks are the
+flop and clock-gate pins; the memories' clock pins are left out.
+
+===========  ======  ======  ===========  ==================  ======
+Clock        Corner  Sinks   Mean (ps)    Range (ps)          Run
+===========  ======  ======  ===========  ==================  ======
+``clk``      SS      22,546  402.0        344.4 to 429.5      T7
+``clk``      TT      22,546  305.9        260.7 to 330.9      T7
+``clk``      FF      22,546  251.9        213.5 to 275.8      T7
+``cfg_clk``  SS      124     118.6        115.2 to 121.0      T7
+``cfg_clk``  TT      124     87.1         84.3 to 89.1        T7
+``cfg_clk``  FF      124     69.4         67.0 to 71.2        T7
+===========  ======  ======  ===========  ==================  ======
+
+The clock-tree stage of the same run reported 432.9 ps mean (371.8 to
+456.7 ps) for ``clk`` at SS and 268.5 ps (228.8 to 289.0 ps) at FF, and
+133.4 ps and 76.1 ps for ``cfg_clk``, with the parasitics estimated from
+placement. The figures above, from the routed and extracted design, are the
+ones that hold for the views.
+
+3.2 Port registers
+------------------
+
+The port registers are the flops that capture from an input, or launch to
+an output, that is timed against the clock. Their spread about the clock's
+mean is given below. The sign-off limit is 5% of the period or 30 ps,
+whichever is larger: 41.7 ps for ``clk`` and 250 ps for ``cfg_clk``.
+
+===========  ======  =========  ==================  ==================  ======
+Clock        Corner  Registers  Range (ps)          Worst from mean     Run
+===========  ======  =========  ==================  ==================  ======
+``clk``      SS      405        383.1 to 416.4      18.9 ps             T7
+``clk``      TT      405        291.1 to 315.3      14.8 ps             T7
+``clk``      FF      405        239.4 to 261.9      12.5 ps             T7
+``cfg_clk``  SS      75         115.8 to 121.0      2.7 ps              T7
+``cfg_clk``  TT      75         84.9 to 89.1        2.2 ps              T7
+``cfg_clk``  FF      75         67.5 to 71.2        1.9 ps              T7
+===========  ======  =========  ==================  ==================  ======
+
+3.3 Port budgets
+----------------
+
+Every port budget counts from the mean clock arrival at the block's flops,
+not from the clock pin. An input budget is the time that the chip may use
+after that arrival before the data reaches the pin, and an output budget is
+the time that the chip needs between the pin and its capturing register,
+whose clock is taken to arrive with the same mean. The budgets are listed
+below.
+
+==================  ============================================  ===========  =========  ==========
+Interface           Ports                                         Clock        Input      Output
+==================  ============================================  ===========  =========  ==========
+Input stream        ``s_axis_*``                                  ``clk``      420 ps     420 ps
+Output stream       ``m_axis_*``                                  ``clk``      330 ps     330 ps
+Register port       ``reg_*``                                     ``cfg_clk``  2.25 ns    2.25 ns
+Scan (shift only)   ``scan_in[14:0]``, ``scan_out[14:0]``         ``clk``      2.25 ns    2.25 ns
+Scan (shift only)   ``scan_in[15]``, ``scan_out[15]``             ``cfg_clk``  2.25 ns    2.25 ns
+==================  ============================================  ===========  =========  ==========
+
+The chip's tree therefore has to deliver the clock to the block's ``clk``
+pin earlier than to its neighbours' flops by the block's mean insertion
+delay (section 3.1), which differs by corner. The timing models carry the
+block's tree latency in their arcs, so chip-level timing with them shows any
+remaining offset. In the SDC the budgets are written as numbers with a
+``-reference_pin`` at the flop whose clock arrival lies nearest the mean at
+every corner. Each port is assumed to be driven by a ``BUFx2`` (LVT) and to
+load 5 fF.
+
+In run T7 the input stream misses its budget by 72 ps at SS on
+``s_axis_tvalid`` (section 9).
+
+4. Keep-out of the Thermal and Process Monitor
+==============================================
+
+The block leaves a square free for the thermal and process monitor, placed
+as given below (Expander Specification, section 7.2).
+
+==========================  ============================================================
+Item                        Value
+==========================  ============================================================
+Centre                      40% of the core width and 55% of its height
+Area, run T7                x 106.542 to 121.554 um, y 96.930 to 112.050 um
+                            (15.012 x 15.120 um, snapped to sites and rows)
+Placement                   hard blockage: no standard cell or tap
+Routing blocked             M1, M2 and M3
+Rails                       the rows and their M1 and M2 rails stop at its edges
+May cross                   signal routing on M4 to M7, power straps on M5 to M9
+==========================  ============================================================
+
+The monitor must bring its own supply connection from the straps above,
+because no rail enters the keep-out. Note that the abstract obstructs M1 to
+M9 over the keep-out as over the rest of the block, so the monitor cannot be
+placed into it from the chip level with the present views (section 9).
+
+5. Supply and IR Drop
+=====================
+
+The static IR drop limit is 2% of the supply on each rail, from the supply to
+every cell. The block's figures are given below, from the sign-off IR check
+at 125.4 mW with every M9 pin shape held at the nominal 0.70 V.
+
+=====  ===========  ===========  ==========================================  ======
+Rail   Drop         Of 2%        Worst place                                 Run
+=====  ===========  ===========  ==========================================  ======
+VDD    13.3 mV      1.89%        ``g_point_buffer[2]`` memory, (10.52,       T7
+                                 106.42) um
+VSS    11.2 mV      1.60%        ``g_point_buffer[1]`` memory, (10.52,       T7
+                                 83.33) um
+=====  ===========  ===========  ==========================================  ======
+
+In a hierarchy the drops of the levels add. If the 2% holds from the chip's
+supply to every cell, the chip may lose at most 0.11% (0.7 mV) on VDD and
+0.40% (2.8 mV) on VSS between its supply and the block's M9 pins. Otherwise
+the limit must be split between the levels anew and the block judged
+against its share. The figures rest on the memories' assumed power (2 mW for
+each ``fakeram7_128x64`` and 4 mW for each ``fakeram_256x128``), so they are
+estimates.
+
+6. Power
+========
+
+Power is computed from the activity of the testbench's ``workload`` run
+(11,736 ns, 1,472 nJ) on the final netlist with its extracted parasitics.
+The sign-off power check gives the figures below, in ``func`` mode at TT.
+Glitch power is left out, because the activity comes from a simulation
+without cell delays.
+
+===========================  ============  ======  ======
+Part                         Power (mW)    Share   Run
+===========================  ============  ======  ======
+Memories (estimate)          51.0          41%     T7
+Flops                        34.9          28%     T7
+Combinational logic          25.2          20%     T7
+Clock tree                   14.5          12%     T7
+Total                        125.4         100%    T7
+of which leakage             1.4           1%      T7
+===========================  ============  ======  ======
+
+Sixteen blocks take about 2.0 W at TT with this activity. The memory figure
+is an estimate, since the memories have an abstract view and a typical-only
+Liberty model. Power at SS and FF was not computed (section 9).
+
+7. Resets and Handshakes
+========================
+
+7.1 Resets
+----------
+
+Each reset pin is asynchronous, active low, and passes a two-flop
+synchronizer in its own domain; the core reset also reaches the
+``cfg_clk`` domain through a second synchronizer (Expander Specification,
+section 3.3). Both clocks must run while a reset is asserted, because every
+flop behind the synchronizers has a synchronous reset. The minimum low times
+are given below.
+
+=============  ============  ===========================================
+Reset          Minimum low   Covers
+=============  ============  ===========================================
+``rst_n``      20 ns         24 ``clk`` and 4 ``cfg_clk`` periods
+``cfg_rst_n``  20 ns         4 ``cfg_clk`` periods
+=============  ============  ===========================================
+
+At power-up both resets are asserted with both clocks running. They may be
+asserted and released together or apart, because each domain holds its reset
+until its own synchronizer releases it, and either can be applied alone. A core reset
+discards every record in the block and leaves the register port idle; a
+register-port reset leaves the core running. While the core is in reset,
+``s_axis_tready`` and ``m_axis_tvalid`` are low, and ``reg_ack`` is low while
+either domain is.
+
+7.2 Record framing after a core reset
+-------------------------------------
+
+An output record cut by a core reset is never finished, and the next output
+word is a header with ``m_axis_tuser`` set. The fracture engine must
+therefore start a new record at every word with ``m_axis_tuser`` set and
+discard any record it had not received to its ``m_axis_tlast`` word. A word
+with ``m_axis_tuser`` set arrives before ``m_axis_tlast`` only after a core
+reset.
+
+On the input side the block drops every beat after a core reset up to the
+next beat with ``s_axis_tuser`` set, so a sender that carries on through the
+reset loses only the record it was sending. The port's behaviour in the
+cycles of a reset is given in the Expander Interface, section 1.1.
+
+7.3 Register-port handshake
+---------------------------
+
+The register port is a four-phase handshake on ``cfg_clk`` (Expander
+Interface, section 4.1). Its rules for the requester are listed below.
+
+===========================================  =======================================================
+Phase                                        Rule
+===========================================  =======================================================
+request                                      raise ``reg_req`` with ``reg_we``, ``reg_addr`` and
+                                             ``reg_wdata`` stable
+wait                                         hold the inputs stable until ``reg_ack`` rises
+acknowledge                                  ``reg_rdata`` is valid while ``reg_ack`` is high
+release                                      drop ``reg_req``; the block then drops ``reg_ack``
+next request                                 only after ``reg_ack`` has fallen
+withdrawal before the acknowledge            hold ``reg_req`` low and the inputs stable for 16
+                                             ``cfg_clk`` cycles; the access is still performed once
+===========================================  =======================================================
+
+8. Scan
+=======
+
+8.1 Chains
+----------
+
+Every flop is a scan flop, stitched by location into sixteen chains. Chains
+0 to 14 hold the ``clk`` flops in west-to-east bands, and chain 15 the
+``cfg_clk`` flops alone, so no chain crosses clocks and none needs a lockup
+latch. Each flop shifts through its ``QN`` output, so the data is inverted
+at every stage. The chains of run T7 are given below.
+
+===========  ======================  ========  ===========  ======
+Chains       Ports                   Flops     Clock        Run
+===========  ======================  ========  ===========  ======
+0 to 13      ``scan_in[i]`` to       1,503     ``clk``      T7
+             ``scan_out[i]``         each
+14           ``scan_in[14]`` to      1,496     ``clk``      T7
+             ``scan_out[14]``
+15           ``scan_in[15]`` to      124       ``cfg_clk``  T7
+             ``scan_out[15]``
+Total                                22,662
+===========  ======================  ========  ===========  ======
+
+8.2 Test controls
+-----------------
+
+``scan_en`` selects the scan input of every flop and opens both clock gates.
+``test_mode`` replaces the outputs of the reset synchronizers by the reset
+pins. The controls must be driven as given below.
+
+===============  ===========  =============  ==========================================================
+Mode             ``scan_en``  ``test_mode``  Clocks and resets
+===============  ===========  =============  ==========================================================
+func (mission)   0            0              ``clk`` at 1.2 GHz, ``cfg_clk`` at 200 MHz
+shift            1            1              both clocks together at up to 200 MHz, both resets high
+capture          0            0              timed as ``func``
+===============  ===========  =============  ==========================================================
+
+In the ASIC's mission mode both controls must be held at 0. A capture with
+``test_mode`` at 1, where the reset pins act directly, is not a timed mode. The chains'
+ports are timed in ``shift`` alone; in ``func`` their setup paths are false
+and their hold is still checked.
+
+9. Open Items
+=============
+
+What is not signed off, or was not run, is listed below with its reason.
+
+===========================================  ======================================================  ======
+Item                                         State and reason                                        Run
+===========================================  ======================================================  ======
+Setup at SS                                  -81.0 ps on 1,078 of 46,040 endpoints, from a record    T7
+                                             reader state register to the join and arc units; the
+                                             repair stage on the routed design was not in the run
+Input-stream budget                          ``s_axis_tvalid`` misses setup by 72 ps at SS           T7
+Hold at FF                                   -0.07 ps on one scan-data input, in both modes          T7
+Clock-pin slew                               76.4 ps at TT on 33 of 22,662 pins, against 60 ps       T7
+Slew limit                                   110 pins over at SS (worst 416 ps against 320 ps)       T7
+RTL against final netlist                    7,766 registers unmatched by the sign-off comparison;   T7
+                                             the netlist matches the synthesized one and passes the
+                                             testbench
+Register fan-out                             one clone drives 17 sinks, against 16                   T7
+Power at SS and FF                           not computed; the sign-off power check runs at TT       T7
+Memories                                     abstract views, typical-only Liberty, empty cells in    T7
+                                             the GDS; timing carries a 10% derate, power and IR
+                                             drop are estimates
+DRC and LVS                                  DRC on 116 of 580 windows as drawn by the tool; LVS by  T7
+                                             connectivity, the kit has no device deck
+Monitor keep-out in the abstract             the LEF obstructs the keep-out like the rest of the     T7
+                                             block; a cut-out or a monitor placed inside the block
+                                             is needed
+Stand-alone SDC of each mode                 the views of run T7 hold one ``func`` SDC; the          T7
+                                             ``func`` and ``shift`` files are written by
+                                             ``make views`` from the next run on
+===========================================  ======================================================  ======
