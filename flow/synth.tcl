@@ -104,6 +104,16 @@ set liberty_args {}
 foreach lib $cell_libs {
   lappend liberty_args -liberty $lib
 }
+
+# Cones mapped first, each against its own deepest path. The walk stops
+# at the flop outputs.
+set flop_stop {%ci*:-DFFHQNx1_ASAP7_75t_L[QN]}
+foreach {module register} $abc_cones {
+  select -set cone $module/c:$register* "$module\$*/c:$register*" %u $flop_stop {t:$_*_} %i
+  abc -script $abc_script {*}$liberty_args {*}$dont_use_args \
+    -constr $constraints_file -D $clock_period_ps @cone
+}
+
 abc -script $abc_script {*}$liberty_args {*}$dont_use_args \
   -constr $constraints_file -D $clock_period_ps
 
