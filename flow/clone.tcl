@@ -157,10 +157,6 @@ proc add_clone {original index} {
       [$clone findITerm $pin] connect $net
     }
   }
-  set group [$original getGroup]
-  if {$group ne "NULL"} {
-    $group addInst $clone
-  }
   lassign [$original getLocation] x y
   $clone setLocation $x $y
   $clone setPlacementStatus PLACED

@@ -52,5 +52,16 @@ buffer_ports
 
 global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left $cell_padding_sites -pad_right $cell_padding_sites
+
+# The regions end with global placement. The detailed placer keeps every
+# cell outside a group out of its region, and the clone inverters and
+# repair buffers that later stages add inside the join band could not be
+# legalized (DPL-0036 and DPL-0017, trial T8a).
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach placement_region [$block getRegions] {
+  odb::dbRegion_destroy $placement_region
+}
 save_stage global_place
 
