@@ -582,9 +582,12 @@ Arc unit             the north band west of the side buffers, above the keep-out
 Register block       north edge, near the register-port pins
 ===================  ======================================================================
 
-The join unit is held to its band by an inclusive placement region, which
-takes every cell whose name starts with ``u_join_unit`` and the clones of its
-registers. In run T7, without a region, the placer split the join unit into
+The join unit is held to its band in global placement by an inclusive
+placement region, which takes every cell whose name starts with
+``u_join_unit``. The region ends with global placement, because the detailed
+placer keeps every cell outside a group out of a region, and the clone
+inverters and repair buffers that later stages add inside the band could
+not be legalized. In run T7, without a region, the placer split the join unit into
 several islands around the arc and output logic. The segment and arc units
 are not held: the placer keeps every cell that is not in a region out of the
 regions, and with all three regions the remaining cells (about 4,900 um2)
