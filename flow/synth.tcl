@@ -70,9 +70,20 @@ if {[llength $island_patterns]} {
 # Generic synthesis
 # ======================================================================
 
+# Arrays are mapped to registers word by word ahead of synth. Its memory
+# pass widens a constant-addressed array into one word named after
+# element 0, and the proof of the RTL then finds no partner for the bits.
+yosys proc
+opt_clean
+memory_collect
+memory_map
+setundef -undriven -undef {w:$memory*}
+opt_clean
+
 # The stock full-adder map and ABC inside synth are left out: at this
-# size they gave slow multipliers on ASAP7.
-synth -top $top -flatten -noabc -extra-map $lcu_map
+# size they gave slow multipliers on ASAP7. State machines keep their RTL
+# encoding and register names.
+synth -top $top -flatten -noabc -nofsm -extra-map $lcu_map
 chformal -remove
 delete {t:$print}
 opt -purge
