@@ -25,6 +25,7 @@ and area is the synthesized cell area. A dash means the stage was not reached.
    T5   8a431f0 [4]  final (routed)  -48.1     -1.8      -3.1 FF    0         0    155,017  22,557      :doc:`t5_first_route`
    T6   75ed938      scan stitch     -35.2     -0.44     --         --        --   155,017  20,188      :doc:`t6_clones_before_repair`
    T7   1f508b3 [5]  final (routed)  -81.0     -16.5     -0.1 FF    0         0    159,279  24,502      :doc:`t7_full_pass`
+   S2   cf9a970 [6]  global place    --        --        --         --        --   161,490  21,189      :doc:`s2_register_names`
    ===  ===========  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
 
 [1] The tree of commit 702edc9 with the arc unit files that were committed
@@ -44,3 +45,7 @@ parasitics. Area is the placed standard-cell area; cells are synthesized.
 synthesis to GDS in one ``make`` run; the stage scripts that changed after
 it moved a procedure and added the ECO stage, which the final stage does not
 read. Slack is the flow's own with extracted parasitics, as for T5.
+
+[6] The sources of the working tree at 16:01 UTC with the synthesis
+script of commit cf9a970; the clone stage stopped in detailed placement.
+Area is the synthesized cell area.
