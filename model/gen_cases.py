@@ -777,6 +777,67 @@ def case_traffic():
     return beats
 
 
+
+# ----------------------------------------------------------------------
+# Back-to-back short records
+# ----------------------------------------------------------------------
+
+def case_records():
+    """Short records whose parameters all differ, so that a parameter entry
+    read one record early or late changes the outline."""
+    rng = random.Random(7007)
+    beats = []
+    made = [0]
+
+    def short(n=2, origin=None):
+        k = made[0]
+        made[0] += 1
+        if origin is None:
+            origin = (rng.randint(-10 ** 6, 10 ** 6), rng.randint(-10 ** 6, 10 ** 6))
+        points = walk(rng, n, origin, 800, 4000, 120)
+        hw = 40.0 + 23.0 * (k % 17) + rng.uniform(0, 5)
+        return path(points, f32(hw), f32(1.0 + 0.37 * (k % 7)), f32(3.0 + 11.0 * (k % 13)),
+                    f32(-(5.0 + 17.0 * (k % 11))), mode=k & 1)
+
+    def dot():
+        return arc_beats(rng.randint(-10 ** 6, 10 ** 6), rng.randint(-10 ** 6, 10 ** 6), POS_ZERO,
+                         rng.randint(0, TURN - 1), rng.randint(1, TURN), f32(1.0))
+
+    def ray():
+        # Zero sweep: one chord whose two points lie at the start angle
+        return arc_beats(rng.randint(-10 ** 6, 10 ** 6), rng.randint(-10 ** 6, 10 ** 6),
+                         f32(rng.uniform(100.0, 5000.0)), rng.randint(0, TURN - 1), 0, f32(1.0))
+
+    # Twelve two-point paths: the four tags go round three times
+    for _ in range(12):
+        beats += short()
+
+    # Paths and arcs alternating, then two of each
+    for arc in (dot, ray, dot, ray):
+        beats += short() + arc()
+    beats += arc() + short() + short() + dot() + ray() + short()
+
+    # A long path in flight while the tags of the short ones are reused
+    beats += path(walk(rng, 60, (0, 0), 500, 3000, 90), f32(75.0), f32(2.0), f32(12.0), f32(30.0))
+    for _ in range(8):
+        beats += short()
+
+    # Three-point paths among two-point ones
+    for n in (3, 2, 3, 3, 2, 2, 3, 2):
+        beats += short(n)
+
+    # Records that take no tag between two that do: a path whose points
+    # are all equal (rejected), a framing error and a path cut to two points
+    beats += short()
+    beats += path([(7, 7), (7, 7)], f32(50.0), f32(2.0))
+    beats += short()
+    beats += [(path_h0(2, 0, f32(50.0), f32(2.0)), 1, 0), (path_h1(0, 0), 0, 1)]
+    beats += short()
+    beats += path([(100, 100), (100, 100), (2100, 900)], f32(333.0), f32(1.5), f32(44.0), f32(55.0))
+    beats += short() + dot() + short()
+    return beats
+
+
 CASES = (
     ("workload", case_workload),
     ("random_paths", case_random_paths),
@@ -784,6 +845,7 @@ CASES = (
     ("arcs", case_arcs),
     ("framing", case_framing),
     ("traffic", case_traffic),
+    ("records", case_records),
 )
 
 
