@@ -72,6 +72,7 @@
       "+test=joins",
       "+test=arcs",
       "+test=framing",
+      "+test=records",
       "+test=backpressure +seed=3",
       "+test=registers",
       "+test=core_reset +seed=5",

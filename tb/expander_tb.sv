@@ -374,6 +374,7 @@ module expander_tb;
   bit           rx_stall;
   int           rx_words;
   int           rx_records;
+  int           rx_headers;
   int           rx_mismatches;
   int           exp_index;
   int           exp_copies_left;
@@ -408,6 +409,7 @@ module expander_tb;
       if (tlast)
         fail("m_axis_tlast set on a header word");
       rx_expected_sequence = word[95:64] + 32'd1;
+      rx_headers++;
       rx_point_count = word[63:32];
       rx_words_left = int'((word[63:32] + 32'd1) >> 1);
       rx_in_record = (rx_words_left > 0);
@@ -462,6 +464,7 @@ module expander_tb;
     rx_stall             = 1'b0;
     rx_words             = 0;
     rx_records           = 0;
+    rx_headers           = 0;
     rx_mismatches        = 0;
     exp_index            = 0;
     exp_copies_left      = 0;
@@ -522,7 +525,7 @@ module expander_tb;
   // reset reaches the cfg_clk side through one more synchronizer, which may
   // follow either the pin or the core's own synchronized reset.
   bit         reset_checks;
-  logic [1:0] core_sync_model;
+  logic [2:0] core_sync_model;
   logic [1:0] cfg_sync_model;
   realtime    core_fall_time;
   int         core_cfg_edges;
@@ -534,7 +537,7 @@ module expander_tb;
 
   initial begin
     reset_checks       = 1'b0;
-    core_sync_model    = 2'b00;
+    core_sync_model    = 3'b000;
     cfg_sync_model     = 2'b00;
     core_fall_time     = 0.0;
     core_cfg_edges     = 0;
@@ -548,7 +551,7 @@ module expander_tb;
   end
 
   always @(posedge clk)
-    core_sync_model = {core_sync_model[0], rst_n};
+    core_sync_model = {core_sync_model[1:0], rst_n};
 
   always @(negedge rst_n)
     core_fall_time = $realtime;
@@ -574,6 +577,14 @@ module expander_tb;
     return !core_sync_model[1];
   endfunction
 
+  // s_axis_tready comes from a register that the reset clears at the end of
+  // its first cycle, and stays low in the first cycle after the reset.
+  function automatic bit core_ready_low();
+    if (test_mode)
+      return !core_sync_model[0];
+    return !core_sync_model[2];
+  endfunction
+
   function automatic bit cfg_side_in_reset();
     if (test_mode)
       return (!cfg_sync_model[0] && !cfg_rst_n) || (!rst_n && core_cfg_pin_edges >= 1);
@@ -582,12 +593,10 @@ module expander_tb;
 
   // Stream ports in core reset, and output words held while stalled
   always @(clk_sample) begin
-    if (reset_checks && core_in_reset()) begin
-      if (s_axis_tready)
-        fail("s_axis_tready high while the core is in reset");
-      if (m_axis_tvalid)
-        fail("m_axis_tvalid high while the core is in reset");
-    end
+    if (reset_checks && core_ready_low() && s_axis_tready)
+      fail("s_axis_tready high after the first cycle of a core reset");
+    if (reset_checks && core_in_reset() && m_axis_tvalid)
+      fail("m_axis_tvalid high while the core is in reset");
     if (!rst_n || core_in_reset())
       core_quiet_samples = 0;
     else if (core_quiet_samples < 1000)
@@ -638,6 +647,7 @@ module expander_tb;
     rx_in_record = 1'b0;
     rx_words_left = 0;
     rx_expected_sequence = 32'h0;
+    rx_headers = 0;
   endfunction
 
   bit vertices_issued;
@@ -1421,9 +1431,11 @@ module expander_tb;
   endtask
 
   // A reset that falls in cycle 'offset' of a read of ID or a write of
-  // SCRATCH. The access before the read leaves the SCRATCH value in the
-  // core's holding register, so a read that returns it, or 0, has lost its
-  // data. A write takes effect before or after a core reset.
+  // SCRATCH, counted in cfg_clk cycles for the register-port reset and in
+  // clk cycles from the rise of reg_req for the others. The access before
+  // the read leaves the SCRATCH value in the core's holding register, so a
+  // read that returns it, or 0, has lost its data. A write takes effect
+  // before or after a core reset.
   task automatic reset_in_transfer(input int which, input bit write, input int offset);
     logic [31:0] old_value;
     logic [31:0] new_value;
@@ -1432,25 +1444,24 @@ module expander_tb;
     string what;
     bit completed;
     bit completed_first;
-    int extra;
     old_value = 32'hB0F0_0000 | 32'(offset);
     new_value = 32'hAF70_0000 | (32'(offset) << 8);
     address = write ? REG_SCRATCH : REG_ID;
-    extra = random_range(0, 2);
-    what = $sformatf("%s in cycle %0d of a %s", reset_name(which), offset, write ? "write" : "read");
+    what = $sformatf("%s in %s cycle %0d of a %s", reset_name(which), which == RESET_CFG ? "cfg_clk" : "clk",
+                     offset, write ? "write" : "read");
     reg_write(REG_SCRATCH, old_value);
     reg_expect(REG_SCRATCH, old_value, what);
 
     fork
       reg_transfer(write, address, new_value, data, completed);
       begin
-        repeat (offset)
-          @(cfg_drive);
         if (which == RESET_CFG) begin
+          repeat (offset)
+            @(cfg_drive);
           pulse_cfg_reset();
         end else begin
-          @(cfg_drive);
-          repeat (extra)
+          wait (reg_req);
+          repeat (offset)
             @(clk_drive);
           if (which == RESET_CORE)
             pulse_core_reset();
@@ -1493,8 +1504,12 @@ module expander_tb;
 
   task automatic sweep_resets_in_transfers(input int which);
     int cycles;
+    int last;
     measure_transfer(cycles);
-    for (int offset = 0; offset <= cycles + 3; offset++) begin
+    last = cycles + 3;
+    if (which != RESET_CFG)
+      last = last * CFG_PERIOD_PS / clk_period_ps;
+    for (int offset = 0; offset <= last; offset++) begin
       reset_in_transfer(which, 1'b0, offset);
       reset_in_transfer(which, 1'b1, offset);
     end
@@ -1506,16 +1521,25 @@ module expander_tb;
 
   bit random_registers_stop;
   bit random_registers_running;
+  logic [31:0] scratch_written;
+  logic [31:0] scratch_cut;
 
+  // A write cut by a register-port reset may still be performed by the core
   task automatic random_registers();
     logic [31:0] data;
+    logic [31:0] value;
     logic [7:0] address;
     bit completed;
     random_registers_running = 1'b1;
     while (!random_registers_stop) begin
       address = chance(30) ? REG_SCRATCH : 8'(random_range(0, 31));
       if (address == REG_SCRATCH && chance(50)) begin
-        reg_transfer(1'b1, address, random32(), data, completed);
+        value = random32();
+        reg_transfer(1'b1, address, value, data, completed);
+        if (completed)
+          scratch_written = value;
+        else
+          scratch_cut = value;
       end else begin
         reg_transfer(1'b0, address, 32'h0, data, completed);
         if (completed && address == REG_ID && data !== ID_VALUE)
@@ -1583,6 +1607,79 @@ module expander_tb;
     reg_expect(REG_ARC_ISSUE_SPAN, 32'((2 + arc_lanes - 1) / arc_lanes - 1), what);
     if (rx_queue.size() != 0)
       fail($sformatf("%s: %0d output words left over", what, rx_queue.size()));
+  endtask
+
+  // Register-port reset alone after random records and register traffic.
+  // The core goes on untouched: its counters, the records in flight and
+  // the output sequence numbers run on.
+  task automatic cfg_reset_after_garbage();
+    logic [31:0] data;
+    logic [31:0] headers;
+    rx_mode = RX_IGNORE;
+    rx_ready_percent = 60;
+    tx_gap_percent = 20;
+    random_registers_stop = 1'b0;
+    scratch_written = 32'h0;
+    scratch_cut = 32'h0;
+    fork
+      random_registers();
+    join_none
+    push_garbage(random_range(30, 80));
+    repeat (random_range(50, 800))
+      @(clk_drive);
+    random_registers_stop = 1'b1;
+    pulse_cfg_reset();
+    reg_expect(REG_ID, ID_VALUE, "first access after a cfg_clk reset in random traffic");
+    while (random_registers_running)
+      @(cfg_sample);
+    reg_read(REG_SCRATCH, data);
+    if (data !== scratch_written && data !== scratch_cut)
+      fail($sformatf("SCRATCH reads %08h after a cfg_clk reset in random traffic, last writes %08h and %08h",
+                     data, scratch_written, scratch_cut));
+
+    // A last record ends any record that the random ones left open
+    rx_ready_percent = 100;
+    tx_gap_percent = 0;
+    push_dot(32'd777, 32'd888);
+    wait_tx_done(100000);
+    wait_idle("cfg_clk reset in random traffic");
+    reg_read(REG_RECORDS_OUT, headers);
+    if (headers != 32'(rx_headers) || headers == 32'h0)
+      fail($sformatf("RECORDS_OUT reads %0d after a cfg_clk reset, %0d headers received", headers, rx_headers));
+    rx_mode = RX_COLLECT;
+    rx_queue.delete();
+    push_dot(32'd555, 32'd666);
+    expect_dot(32'd555, 32'd666, "record after a cfg_clk reset in random traffic");
+    wait_idle("record after a cfg_clk reset in random traffic");
+    reg_expect(REG_RECORDS_OUT, headers + 32'd1, "RECORDS_OUT after a cfg_clk reset in random traffic");
+    rx_mode = RX_IGNORE;
+  endtask
+
+  // Both resets from time 0 for their minimum length, released together at
+  // a clk drive point. A beat and a register access are offered in the
+  // first cycle of each clock after the release.
+  task automatic minimum_power_up();
+    realtime release_time;
+    release_time = core_reset_length_ps() / 1000.0;
+    while ($realtime < release_time)
+      @(clk_drive);
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    receiver_after_core_reset();
+    $display("INFO both resets released at %0.3f ns after the power-up", $realtime);
+    rx_mode = RX_COLLECT;
+    rx_ready_percent = 100;
+    push_dot(32'd1357, 32'd2468);
+    reg_expect(REG_ID, ID_VALUE, "first access after the minimum power-up reset");
+    expect_dot(32'd1357, 32'd2468, "first record after the minimum power-up reset");
+    wait_idle("minimum power-up reset");
+    reg_expect(REG_SCRATCH, 32'h0, "after the minimum power-up reset");
+    reg_expect(REG_PATH_ISSUE_SPAN, 32'h0, "after the minimum power-up reset");
+    reg_expect(REG_LATENCY_MIN, ALL_ONES, "after the minimum power-up reset");
+    reg_expect(REG_LATENCY_MAX, 32'h0, "after the minimum power-up reset");
+    expected_counters = '{32'd1, 32'd1, 32'd0, 32'd0, 32'd0, 32'd0, 32'd2};
+    check_counters("after the minimum power-up reset");
+    rx_mode = RX_IGNORE;
   endtask
 
   // Core reset during a path whose later point beats read as a valid arc
@@ -1694,8 +1791,15 @@ module expander_tb;
     load_case("traffic");
     set_watchdog(1000.0 + in_count * 0.4 + out_count * 0.08);
     initial_reset();
+    cfg_reset_after_garbage();
+    for (int a = 8'h08; a <= 8'h15; a++)
+      if (register_clears(8'(a)))
+        reg_write(8'(a), random32());
+
+    // The case runs on with its sequence numbers after those of the records before
     rx_mode = RX_COMPARE;
     exp_index = 0;
+    exp_sequence_offset = 32'(rx_headers);
     rx_ready_percent = 80;
     tx_gap_percent = 30;
     resets_done = 1'b0;
@@ -1733,7 +1837,7 @@ module expander_tb;
   task automatic test_both_resets();
     load_case("traffic");
     set_watchdog(1000.0 + in_count * 0.1 + out_count * 0.02);
-    initial_reset();
+    minimum_power_up();
     reg_read(REG_ARC_LANES, arc_lanes);
     reset_after_garbage(RESET_BOTH, "both resets after random traffic");
     sweep_resets_in_transfers(RESET_BOTH);
@@ -1905,6 +2009,70 @@ module expander_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Test: datapath clock gate
+  // ----------------------------------------------------------------------
+
+  // Windows in which the datapath clock must stop or run. The ports show
+  // no difference, so the probes of a local build judge the gate's output
+  // in these windows.
+  localparam int GATE_FREE    = 0;
+  localparam int GATE_STOPPED = 1;
+  localparam int GATE_RUNNING = 2;
+
+  int gate_expect;
+  int gate_windows;
+
+  task automatic gate_window(input int expect_gate, input logic test, input logic shift, input string what);
+    @(clk_drive);
+    test_mode = test;
+    scan_en   = shift;
+    repeat (4)
+      @(clk_drive);
+    gate_expect = expect_gate;
+    repeat (200)
+      @(clk_drive);
+    gate_expect = GATE_FREE;
+    gate_windows++;
+    $display("INFO %0.3f ns: gate window, %s", $realtime, what);
+  endtask
+
+  // Records with the gate held open by scan_en must come out as with the
+  // gate working.
+  task automatic test_clock_gate();
+    set_watchdog(200.0);
+    initial_reset();
+    rx_mode = RX_COLLECT;
+    rx_ready_percent = 100;
+    push_clamped_path();
+    expect_clamped_path("path before the idle windows");
+    wait_idle("path before the idle windows");
+
+    gate_window(GATE_STOPPED, 1'b0, 1'b0, "idle, functional mode");
+    gate_window(GATE_RUNNING, 1'b1, 1'b1, "idle, test_mode and scan_en high");
+    gate_window(GATE_STOPPED, 1'b1, 1'b0, "idle, test_mode high and scan_en low");
+    gate_window(GATE_RUNNING, 1'b0, 1'b1, "idle, scan_en high alone");
+
+    @(clk_drive);
+    test_mode = 1'b1;
+    scan_en   = 1'b1;
+    push_clamped_path();
+    push_dot(32'd123, 32'd456);
+    push_clamped_path();
+    expect_clamped_path("first path with scan_en high");
+    expect_dot(32'd123, 32'd456, "arc with scan_en high");
+    expect_clamped_path("second path with scan_en high");
+    wait_idle("records with scan_en high");
+
+    gate_window(GATE_STOPPED, 1'b0, 1'b0, "idle again, functional mode");
+    push_clamped_path();
+    expect_clamped_path("path after the windows");
+    wait_idle("path after the windows");
+    if (gate_windows != 5)
+      fail($sformatf("%0d of 5 gate windows run", gate_windows));
+    final_checks();
+  endtask
+
+  // ----------------------------------------------------------------------
   // Run selection
   // ----------------------------------------------------------------------
 
@@ -1916,6 +2084,8 @@ module expander_tb;
     test_mode       = 1'b0;
     scan_en         = 1'b0;
     scan_in         = 16'h0;
+    gate_expect     = GATE_FREE;
+    gate_windows    = 0;
     error_count     = 0;
     vertices_issued = 1'b0;
     arc_lanes       = 32'd1;
@@ -1935,12 +2105,14 @@ module expander_tb;
       "joins":        run_case("joins", 1'b0);
       "arcs":         run_case("arcs", 1'b0);
       "framing":      run_case("framing", 1'b0);
+      "records":      run_case("records", 1'b0);
       "backpressure": run_case("traffic", 1'b1);
       "registers":    test_registers();
       "core_reset":   test_core_reset();
       "cfg_reset":    test_cfg_reset();
       "both_resets":  test_both_resets();
       "test_mode":    test_test_mode();
+      "clock_gate":   test_clock_gate();
       default:        fatal($sformatf("unknown test '%s'", test));
     endcase
   end

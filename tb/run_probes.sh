@@ -1,0 +1,117 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# run_probes.sh: bench runs with the internal probes bound in
+# ----------------------------------------------------------------------
+#
+#   tb/run_probes.sh              probe runs on rtl/, each must pass
+#   tb/run_probes.sh --negative   altered copies, each probe must fire
+set -euo pipefail
+
+cd "$(dirname "$0")/.."
+out=build/bench/probes
+runs=("+test=clock_gate" "+test=records" "+test=joins" "+test=random_paths" "+test=workload"
+      "+test=core_reset +seed=5" "+test=test_mode +seed=13")
+
+# Build the bench with the probes over the RTL in a folder
+build() {
+  local rtl=$1 obj=$2
+  local files=()
+  mkdir -p "$(dirname "$obj")"
+  for file in $(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"); do
+    files+=("$rtl/$(basename "$file")")
+  done
+  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+    --top-module expander_tb -j 3 --Mdir "$obj" -o expander_tb \
+    "${files[@]}" sim/fakeram7_128x64.sv sim/fakeram_256x128.sv tb/cells.sv \
+    tb/expander_tb.sv tb/expander_probes.sv > "$obj.build.log" 2>&1
+}
+
+# One run; prints its verdict and the first probe message
+run() {
+  local obj=$1 log=$2
+  shift 2
+  "$obj/expander_tb" "$@" +period_ns=0.833 > "$log" 2>&1 || true
+  if grep -q "^BENCH PASS" "$log" && ! grep -q -E "%Error|BENCH FAIL|Assertion failed" "$log"; then
+    echo "pass  $*"
+    return 0
+  fi
+  echo "FAIL  $*: $(grep -m 1 -E "%Error|ERROR" "$log" || tail -n 1 "$log")"
+  return 1
+}
+
+# ======================================================================
+# Probe runs on the RTL
+# ======================================================================
+
+if [ "${1:-}" != "--negative" ]; then
+  mkdir -p "$out"
+  build rtl "$out/obj"
+  status=0
+  for args in "${runs[@]}"; do
+    # shellcheck disable=SC2086
+    run "$out/obj" "$out/$(echo $args | tr ' +=' '_..').log" $args || status=1
+  done
+  exit "$status"
+fi
+
+# ======================================================================
+# Negative cases
+# ======================================================================
+
+negative=build/bench/negative
+status=0
+
+# Datapath gate with its test enable inverted
+rm -rf "$negative/gate"
+mkdir -p "$negative/gate/rtl"
+cp rtl/*.sv "$negative/gate/rtl/"
+python3 - "$negative/gate/rtl/expander.sv" <<'EOF'
+import sys
+path = sys.argv[1]
+text = open(path).read()
+gate = text.index("clock_gate u_datapath_gate")
+text = text[:gate] + text[gate:].replace(".test_enable (scan_en)", ".test_enable (!scan_en)", 1)
+open(path, "w").write(text)
+EOF
+build "$negative/gate/rtl" "$negative/gate/obj"
+if run "$negative/gate/obj" "$negative/gate/clock_gate.log" +test=clock_gate; then
+  echo "negative case gate: probe did not fire"
+  status=1
+fi
+
+# Segment unit's parameter write 16 cycles later, past the 13-cycle margin
+# of its first read
+rm -rf "$negative/parameter"
+mkdir -p "$negative/parameter/rtl"
+cp rtl/*.sv "$negative/parameter/rtl/"
+python3 - "$negative/parameter/rtl/segment_unit.sv" <<'EOF_PATCH'
+import sys
+path = sys.argv[1]
+text = open(path).read()
+line = """
+  logic [98:0] late_write [16];
+
+  always_ff @(posedge clk) begin
+    late_write[0] <= {prm_we && !rst, prm_tag, prm_hw, prm_es, prm_ee};
+    for (int i = 1; i < 16; i++)
+      late_write[i] <= late_write[i-1];
+  end
+"""
+anchor = "  logic        prm_we_q;"
+text = text.replace(anchor, line + "\n" + anchor, 1)
+for old, new in (("prm_we_q <= prm_we;", "prm_we_q <= late_write[15][98];"),
+                 ("prm_tag_q <= prm_tag;", "prm_tag_q <= late_write[15][97:96];"),
+                 ("prm_hw_q  <= prm_hw;", "prm_hw_q  <= late_write[15][95:64];"),
+                 ("prm_es_q  <= prm_es;", "prm_es_q  <= late_write[15][63:32];"),
+                 ("prm_ee_q  <= prm_ee;", "prm_ee_q  <= late_write[15][31:0];")):
+    assert text.count(old) == 1, old
+    text = text.replace(old, new)
+open(path, "w").write(text)
+EOF_PATCH
+build "$negative/parameter/rtl" "$negative/parameter/obj"
+if run "$negative/parameter/obj" "$negative/parameter/records.log" +test=records; then
+  echo "negative case parameter: probe did not fire"
+  status=1
+fi
+
+exit "$status"
