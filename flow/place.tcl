@@ -30,7 +30,7 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct \
   -max_utilization $repair_max_utilization_pct
 repair_timing -setup -setup_margin $setup_slack_margin_ps -repair_tns $repair_tns_pct \
-  -skip_buffer_removal -max_utilization $repair_max_utilization_pct
+  -max_utilization $repair_max_utilization_pct
 
 # ======================================================================
 # Detailed placement
