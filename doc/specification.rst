@@ -715,9 +715,11 @@ After the tree, and again after global routing and in the ECO stage, slew
 and capacitance are repaired with margins of 20% and 10% below the Liberty
 limits, because extracted nets read up to 30% slower than their estimates
 (416 ps against the limit of 320 ps at SS on one net of run T7, which no
-repair after the tree reached). Setup repair after the register clones
+repair after the tree reached). Setup repair after the tree
 never removes a buffer, because a removed buffer hands its sinks to its
-driver, and in run T7 that took a clone to 17 sinks. After the tree, timing
+driver, and in run T7 that took a clone to 17 sinks. Placement repair still
+removes buffers: without it the placement buffers on the join unit's
+quotient paths cost about 40 ps (trial T8a). After the tree, timing
 repair fixes setup at SS and hold at SS and FF in one
 session, with a hold margin of 12 ps (5 ps left 4.1 ps of hold misses at FF
 in run T5). The functional constraints keep the hold check on the chain
