@@ -207,8 +207,11 @@ report_clock_skew -hold >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
 # Insertion delay of each clock at each corner: mean, earliest and latest
-# register clock pin
+# register clock pin. On the repaired tree of trial T8a the measurement
+# stopped with a Tcl error that the same tree before repair did not give,
+# so an error is reported in the stage summary instead of ending the stage.
 set insertion {}
+if {[catch {
 dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
   set times {}
   dict for {pin corners} $pins {
@@ -221,6 +224,10 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     lappend insertion "$clock insertion $corner" [format "%.1f ps mean, %.1f to %.1f ps, %d pins" \
       $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
   }
+}
+} message]} {
+  puts "clock insertion not measured: $::errorInfo"
+  lappend insertion "clock insertion" "not measured: $message"
 }
 
 set tree_buffers 0
