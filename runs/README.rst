@@ -26,6 +26,7 @@ and area is the synthesized cell area. A dash means the stage was not reached.
    T6   75ed938      scan stitch     -35.2     -0.44     --         --        --   155,017  20,188      :doc:`t6_clones_before_repair`
    T7   1f508b3 [5]  final (routed)  -81.0     -16.5     -0.1 FF    0         0    159,279  24,502      :doc:`t7_full_pass`
    S2   cf9a970 [6]  global place    --        --        --         --        --   161,490  21,189      :doc:`s2_register_names`
+   T8a  fed24cf [7]  clock tree      -47.4     -17.6     --         --        --   159,279  22,897      :doc:`t8a_regions_trial`
    ===  ===========  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
 
 [1] The tree of commit 702edc9 with the arc unit files that were committed
@@ -49,3 +50,8 @@ read. Slack is the flow's own with extracted parasitics, as for T5.
 [6] The sources of the working tree at 16:01 UTC with the synthesis
 script of commit cf9a970; the clone stage stopped in detailed placement.
 Area is the synthesized cell area.
+
+[7] Run T7's synthesized netlist with the stage scripts of commits c5cbb89
+to fed24cf, called one by one. Slack is at placement, without buffer
+removal in its repair; area is the placed standard-cell area. The clock
+tree stage stopped in its report, after its repairs.
