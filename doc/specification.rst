@@ -444,6 +444,7 @@ Zero sweep                             ``n = 1``, two equal points
 Chord-error bound zero, negative or    record rejected
 not finite
 Chord count above 65,535               record rejected
+``r/(8e)`` of 2^43 or more             record rejected, since the chord angle is below 3.5 CORDIC counts
 Point beyond the signed 32-bit range   saturated, counted in ``POINTS_CLAMPED``
 =====================================  =====================================================================
 
@@ -777,9 +778,10 @@ Layout          ``expander.gds``                   KLayout stream of the final D
 Abstract        ``expander.lef``                   ``write_abstract_lef`` of the final database
 Netlist         ``expander.v``                     final database, filler and taps removed
 Parasitics      ``expander.spef``                  OpenRCX with the kit's extraction rules
-Constraints     ``expander.sdc``                   ``func`` constraints as written by OpenSTA
+Constraints     ``expander_func.sdc``,             one file a mode as written by OpenSTA, port
+                ``expander_shift.sdc``             budgets as numbers, nothing sourced
 Timing models   ``expander_ss.lib``, ``_tt``,      one OpenROAD session a corner, from the
-                ``_ff``                            constraints without their driving cells
+                ``_ff``                            ``func`` file without its driving cells
 ==============  =================================  ================================================
 
 A vertex-pipeline register drives at most 16 sinks, counted through buffers
