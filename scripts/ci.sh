@@ -120,6 +120,15 @@ step_with_misses arc bash tests/arc/run.sh
 step arc_setup  python3 tests/arc_setup/run_setup_checks.py
 
 # ======================================================================
+# Bench with internal probes
+# ======================================================================
+
+# The clock-gate and parameter-order checks look inside the design, which
+# the sign-off bench may not; each must also fire on its altered copy
+step probes          bash tb/run_probes.sh
+step probes_negative bash tb/run_probes.sh --negative
+
+# ======================================================================
 # Long steps, collected
 # ======================================================================
 
