@@ -290,15 +290,14 @@ OWN_CHECKS    := check-floorplan check-floorplan-negative check-targets check-ta
                  reset-xcheck reset-xcheck-negative scan-shift scan-shift-negative
 SIGNOFF_JOBS  ?= 4
 
-# Every check in both modes at SS, TT and FF, with its figures recorded
-# in runs/signoff.csv, then the own checks. The
-# own checks run whatever the verdict, each whatever the others give
-# (-k), and any failure fails the
-# target. The sub-make is named through a variable so that make -n
+# The GDS and the hand-off views, then every check in both modes at SS,
+# TT and FF with its figures recorded in runs/signoff.csv, then the own
+# checks. The own checks run whatever the verdict, each whatever the
+# others give (-k), and any failure fails the target. The sub-make is named through a variable so that make -n
 # prints these lines instead of running them.
 SUB_MAKE := $(MAKE)
 
-signoff: $(BUILD)/final.gds
+signoff: $(BUILD)/final.gds views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(SUB_MAKE) -k $(OWN_CHECKS) STAGE=final TARGET_STAGE=final RESET_NETLIST=$(BUILD)/final.v || status=1; \
