@@ -133,27 +133,32 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 detailed_placement
-tee -variable route_log [list global_route -end_incremental \
-  -congestion_report_file $build_dir/reports/eco_congestion_repair.rpt -verbose]
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
-}
-set eco_overflow [routed_overflow $route_log $eco_overflow]
-if {$eco_overflow > 0} {
-  error "global routing after the repair left $eco_overflow overflow"
-}
-check_placement -verbose
-global_connect
-check_supplies
 
-# Nets whose cells are new, resized or moved, or whose pins changed,
-# lose their wires and are routed again
+# A flavor swap keeps the footprint and pins of its cell, so its wires
+# stay. Every other change takes the wires off its nets ahead of the end
+# of the incremental global route, which routes only the nets that lack
+# wires. Run T8 took them off afterwards: the global router gave 5,598 um
+# of guides for 5,270 bare nets, and the detailed router met 4.8 million
+# violations and stopped (checkConnectivity break on 1,422 nets).
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_(L|SL|R)$} $master {}]
+}
+
 set cells_after [cell_states]
 set pins_after  [net_pins]
 set touched [dict create]
+set flavor_swaps 0
 dict for {name state} $cells_after {
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} {
-    continue
+  if {[dict exists $cells_before $name]} {
+    set old [dict get $cells_before $name]
+    if {$old eq $state} {
+      continue
+    }
+    if {[lrange $old 1 end] eq [lrange $state 1 end]
+        && [footprint [lindex $old 0]] eq [footprint [lindex $state 0]]} {
+      incr flavor_swaps
+      continue
+    }
   }
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
@@ -171,7 +176,7 @@ set cells_added   [llength [lmap name [dict keys $cells_after] {expr {[dict exis
 set cells_removed [llength [lmap name [dict keys $cells_before] {expr {[dict exists $cells_after $name] ? [continue] : $name}}]]
 set cells_changed [llength [lmap name [dict keys $cells_after] {
   expr {[dict exists $cells_before $name] && [dict get $cells_before $name] ne [dict get $cells_after $name] ? $name : [continue]}}]]
-puts "eco: $cells_added cells added, $cells_removed removed, $cells_changed resized or moved, [dict size $touched] nets rerouted"
+puts "eco: $cells_added cells added, $cells_removed removed, $cells_changed resized or moved ($flavor_swaps flavor swaps in place), [dict size $touched] nets rerouted"
 
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -179,6 +184,19 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+
+tee -variable route_log [list global_route -end_incremental \
+  -congestion_report_file $build_dir/reports/eco_congestion_repair.rpt -verbose]
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+set eco_overflow [routed_overflow $route_log $eco_overflow]
+if {$eco_overflow > 0} {
+  error "global routing after the repair left $eco_overflow overflow"
+}
+check_placement -verbose
+global_connect
+check_supplies
 
 # ======================================================================
 # Detailed routing of the touched nets
