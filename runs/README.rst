@@ -27,6 +27,7 @@ and area is the synthesized cell area. A dash means the stage was not reached.
    T7   1f508b3 [5]  final (routed)  -81.0     -16.5     -0.1 FF    0         0    159,279  24,502      :doc:`t7_full_pass`
    S2   cf9a970 [6]  global place    --        --        --         --        --   161,490  21,189      :doc:`s2_register_names`
    T8a  fed24cf [7]  clock tree      -47.4     -17.6     --         --        --   159,279  22,897      :doc:`t8a_regions_trial`
+   T8   11bd8b9 [8]  final (routed)  -82.4     -24.3     -6.4 FF    0         0    161,490  24,788      :doc:`t8_closure`
    ===  ===========  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
 
 [1] The tree of commit 702edc9 with the arc unit files that were committed
@@ -55,3 +56,7 @@ Area is the synthesized cell area.
 to fed24cf, called one by one. Slack is at placement, without buffer
 removal in its repair; area is the placed standard-cell area. The clock
 tree stage stopped in its report, after its repairs.
+
+[8] One ``make signoff`` on a clean clone of commit 11bd8b9. The ECO stage
+crashed in its detailed route, so the final stage read a copy of the routed
+database; slack and hold are the sign-off's, area is the placed cell area.
