@@ -138,8 +138,8 @@ Sign-off
 
 ``make signoff`` ran the command with ``SIGNOFF_JOBS=8`` on the final
 database from 20:38 UTC. When this session ended the items below had
-finished (``runs/t8/signoff_partial.txt``); clocks, IR, exceptions,
-constrained, SDC, routing and the goals were still running, and the verdict
+finished (``runs/t8/signoff_partial.txt``); IR, routing and the goals were
+still running, and the verdict
 and the own checks of the target were not reached.
 
 .. table:: Sign-off of run T8, finished checks
@@ -155,6 +155,10 @@ and the own checks of the target were not reached.
    LVS, equiv, gatesim         pass
    DRC                         pass       on the tool's sample of windows
    power, parasitics, corners  pass
+   exceptions, constrained,    pass
+   SDC
+   clocks                      pass       no clock pin over the slew limit (T7: 76.4 ps on 33
+                                          pins); only the pending row is left to remove
    electrical                  pass       no pin over its limits (T7: 110 at SS); only the
                                           pending row is left to remove
    rtl                         open       28 of 24,379 registers differ, all through 3 RTL
@@ -178,6 +182,6 @@ and gains its chain successor at stitching.
 Not run
 =======
 
-The ECO stage with commit 4acb9c0, ``make views`` on T8's database and the
-end of the sign-off run. The clock-pin slew of the memory leaf buffers was
-not judged on T8, since the clocks check had not finished.
+The ECO stage with commit 4acb9c0, ``make views`` on T8's database, and the
+IR, routing and goal checks, the verdict and the own checks of the sign-off
+run.

@@ -25,14 +25,15 @@ rounding mapped on its own, the join unit held to its region, a leaf buffer
 for each memory clock pin, slew repair with margins, flops that keep their
 RTL names, and the ECO stage in the chain to the final stage. Its sign-off passed lock, size, structure, design, placement, bench,
 coverage, grid, crossings, LVS, equivalence, the gate-level bench, macros,
-DRC, power, mutants, parasitics and corners; the electrical check now finds
-no pin over its limits (T7: 110). Setup misses by 82.4 ps at SS and hold by
+DRC, power, mutants, parasitics, corners, exceptions, constrained and SDC;
+the electrical and clocks checks now find no pin over their limits (T7: 110
+pins over the slew limit, and a clock-pin slew of 76.4 ps on 33 pins). Setup misses by 82.4 ps at SS and hold by
 6.4 ps at FF on two scan inputs, on the routed design without ECO repair:
 the ECO stage repaired setup to -29.3 ps on its own estimate, but its
 detailed route failed, and the fix (commit 4acb9c0) has not been run. The
 rtl check leaves 28 registers that depend on 3 registers synthesis removed
-(T7: 7,766 unmatched). The clocks, IR, SDC, routing and goal checks had
-not finished when this session ended (`runs/t8/signoff_partial.txt`).
+(T7: 7,766 unmatched). The IR, routing and goal checks had not finished
+when this session ended (`runs/t8/signoff_partial.txt`).
 
 **RTL changes after the freeze.** The RTL was frozen at commit f0a8ff8.
 The closure round changed it for reasons named in its reports: the reader's
