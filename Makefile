@@ -143,9 +143,10 @@ $(BUILD)/grt.odb: flow/global_route.tcl $(BUILD)/cts.odb $(STAGE_DEPS)
 $(BUILD)/route.odb: flow/detail_route.tcl $(BUILD)/grt.odb $(STAGE_DEPS)
 	$(OPENROAD) -log $(LOGS)/route.log flow/detail_route.tcl
 
-# Timing repair on the extracted routed design; only the nets of new,
-# resized or moved cells are routed again. Its detailed route peaks above
-# 30 GB, so it must not run beside a sign-off run on a 48 GB host.
+# Timing repair on the extracted routed design; the nets of new, resized
+# or moved cells get new guides, and every signal net is routed again in
+# detail. Its detailed route peaks above 30 GB, so it must not run beside
+# a sign-off run on a 48 GB host.
 eco: $(BUILD)/eco.odb
 
 $(BUILD)/eco.odb: flow/eco.tcl $(BUILD)/route.odb $(STAGE_DEPS)

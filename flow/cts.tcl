@@ -163,14 +163,14 @@ set pre_repair [list \
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct \
   -max_utilization $repair_max_utilization_pct
 
-# Buffer removal hands a removed buffer's sinks to its driver, which
-# took a register clone past its 16 sinks after the tree (run T7), so it
-# stays off from here on. Before the tree it stays on: without it the
+# No gate cloning from the clone stage on: a cloned gate adds a sink to
+# each net that feeds it, and the fan-out limit counts sinks through
+# buffers and inverters (place.tcl). Buffer removal stays off after the
+# tree as in run T8; before the tree it stays on, since without it the
 # placement buffers on the join unit's quotient paths cost about 40 ps
-# (trial T8a, -47.4 against -5.4 ps at placement), and every clone met
-# 16 sinks at stitching in run T7.
+# (trial T8a, -47.4 against -5.4 ps at placement).
 repair_timing -setup -setup_margin $setup_slack_margin_ps -repair_tns $repair_tns_pct \
-  -skip_buffer_removal -max_utilization $repair_max_utilization_pct
+  -skip_buffer_removal -skip_gate_cloning -max_utilization $repair_max_utilization_pct
 repair_timing -hold -hold_margin $hold_slack_margin_ps \
   -max_utilization $repair_max_utilization_pct
 

@@ -3,9 +3,10 @@
 # ----------------------------------------------------------------------
 
 # The routed design is extracted, setup and hold are repaired on those
-# parasitics at SS and FF (hold in shift mode too), and only the nets
-# whose cells were added, resized or moved lose their wires and are
-# routed again. The final stage extracts the result.
+# parasitics at SS and FF (hold in shift mode too), the nets whose cells
+# were added, resized or moved are routed again globally, and the
+# detailed router then routes every signal net from the guides. The
+# final stage extracts the result.
 
 source flow/common.tcl
 set ::clock_tree_built 1
@@ -176,7 +177,7 @@ set cells_added   [llength [lmap name [dict keys $cells_after] {expr {[dict exis
 set cells_removed [llength [lmap name [dict keys $cells_before] {expr {[dict exists $cells_after $name] ? [continue] : $name}}]]
 set cells_changed [llength [lmap name [dict keys $cells_after] {
   expr {[dict exists $cells_before $name] && [dict get $cells_before $name] ne [dict get $cells_after $name] ? $name : [continue]}}]]
-puts "eco: $cells_added cells added, $cells_removed removed, $cells_changed resized or moved ($flavor_swaps flavor swaps in place), [dict size $touched] nets rerouted"
+puts "eco: $cells_added cells added, $cells_removed removed, $cells_changed resized or moved ($flavor_swaps flavor swaps in place), [dict size $touched] nets with new guides"
 
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -202,11 +203,28 @@ check_supplies
 # Detailed routing of the touched nets
 # ======================================================================
 
-set drc_report $build_dir/reports/eco_drc.rpt
-if {[dict size $touched] > 0} {
-  detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations \
-    -drc_report_iter_step 5 -verbose 1
+# Every signal net is routed again from the guides. The incremental
+# route of the touched nets alone has no clean run here (run T8 crashed),
+# and an ECO route on a routed block can stop with DRT-1231 on nets that
+# were not touched; the full route of the route stage ended with no
+# violation in runs T7 and T8.
+set wires_destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr wires_destroyed
+  }
 }
+puts "eco: wires of $wires_destroyed nets taken off ahead of detailed routing"
+if {![grt::have_routes]} {
+  error "the ECO database holds no guides"
+}
+set drc_report $build_dir/reports/eco_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations \
+  -drc_report_iter_step 5 -verbose 1
 set drc_count 0
 if {[file exists $drc_report]} {
   set drc_count [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
@@ -236,7 +254,7 @@ report_stage eco $repair_corners [concat $before $after [list \
   "cells added" $cells_added \
   "cells removed" $cells_removed \
   "cells resized or moved" $cells_changed \
-  "nets rerouted" [dict size $touched] \
+  "nets with new guides" [dict size $touched] \
   "overflow" $eco_overflow \
   "router violations" $drc_count \
   "antenna violations" $antenna_count]]

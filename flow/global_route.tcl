@@ -75,10 +75,16 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_design.rpt
 
-# Setup repair on global-route parasitics ran over 30 minutes on 170
-# endpoints without ending, so this stage repairs hold alone; setup is
-# repaired after the tree and on the routed database
+# Setup repair with every move on global-route parasitics ran over 30
+# minutes on 170 endpoints without ending. Flavor swaps and sizing alone
+# took the extracted design of run T8 from -82.4 to -29.3 ps in the ECO
+# stage, so they are made here too, ahead of detailed routing: run T8
+# reached the router 70 ps short. The detailed placement below
+# legalizes the sized cells.
 estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_slack_margin_ps -repair_tns $repair_tns_pct \
+  -sequence "vt_swap,sizeup" -skip_gate_cloning -max_utilization $repair_max_utilization_pct
+set setup_after_repair [sta::time_sta_ui [sta::worst_slack_cmd max]]
 repair_timing -hold -hold_margin $hold_slack_margin_ps \
   -max_utilization $repair_max_utilization_pct
 
@@ -116,6 +122,7 @@ report_wire_length -global_route -summary >> $report
 report_stage grt $repair_corners [concat $pre_repair [list \
   "overflow first pass" $first_overflow \
   "overflow after repair" $final_overflow \
+  "setup worst slack after setup repair" [format "%.1f ps" $setup_after_repair] \
   "shift hold after repair" [format "%.1f ps" $shift_hold]]]
 
 if {$final_overflow > 0} {

@@ -29,8 +29,12 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct \
   -max_utilization $repair_max_utilization_pct
+# Gate cloning copies a gate and so adds a sink to each net that feeds
+# it: in run T8 it took a register clone from 15 to 16 sinks here and to
+# 17 once stitching added its chain successor. It stays off from the
+# clone stage on.
 repair_timing -setup -setup_margin $setup_slack_margin_ps -repair_tns $repair_tns_pct \
-  -max_utilization $repair_max_utilization_pct
+  -skip_gate_cloning -max_utilization $repair_max_utilization_pct
 
 # ======================================================================
 # Detailed placement
