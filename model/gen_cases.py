@@ -137,6 +137,21 @@ def chord_limit_radius(e_bits, sweep):
     return low, high
 
 
+def product_limit_radius(e_bits, sweep):
+    """Radius patterns on either side of a chord product m of 2^16 (e fixed)."""
+    def over(r_bits):
+        return arc_setup(r_bits, sweep, e_bits)[3]["m"] >= f32(65536.0)
+
+    low, high = f32(1.0), 0x7F000000
+    while high - low > 1:
+        middle = (low + high) // 2
+        if over(middle):
+            high = middle
+        else:
+            low = middle
+    return low, high
+
+
 # ----------------------------------------------------------------------
 # Operand searches
 # ----------------------------------------------------------------------
@@ -642,6 +657,14 @@ def case_arcs():
     accepted, rejected = chord_limit_radius(e_bits, TURN)
     beats += arc_beats(0, 0, accepted, 0, TURN, e_bits)
     beats += arc_beats(0, 0, rejected, 0, TURN, e_bits)
+
+    # Chord product m at 2^16, rejected on both sides. From 2^16 up, M has
+    # no room in the 16 integer bits of the count, so only a test of m
+    # itself rejects the record, while r / (8 e) stays far below 2^43.
+    below, above = product_limit_radius(e_bits, TURN)
+    beats += arc_beats(0, 0, below, 0, TURN, e_bits)
+    beats += arc_beats(0, 0, above, 0, TURN, e_bits)
+    beats += arc_beats(0, 0, f32(1e9), 1 << 22, -(1 << 22), f32(0.0625))
 
     # Chord angle at its lower limit: r / (8 e) = 2^43 rejected, just below accepted
     beats += arc_beats(0, 0, f32(2.0 ** 30), 1 << 22, 300, f32(2.0 ** -16))
