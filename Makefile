@@ -303,3 +303,20 @@ signoff: $(BUILD)/final.gds views
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(SUB_MAKE) -k $(OWN_CHECKS) STAGE=final TARGET_STAGE=final RESET_NETLIST=$(BUILD)/final.v || status=1; \
 	exit $$status
+
+# ======================================================================
+# Workload power at SS and FF
+# ======================================================================
+
+# The sign-off power check runs at TT. These runs repeat it at the other
+# two corners for the integration notes, each in its own folder.
+.PHONY: power-corners
+POWER_CORNERS := ss ff
+
+power-corners: $(BUILD)/final.gds
+	status=0; \
+	for corner in $(POWER_CORNERS); do \
+	  signoff run signoff/$(DESIGN)_power_$$corner.toml --only power \
+	    --out build/signoff/power_$$corner || status=1; \
+	done; \
+	exit $$status
