@@ -143,9 +143,8 @@ $(BUILD)/grt.odb: flow/global_route.tcl $(BUILD)/cts.odb $(STAGE_DEPS)
 $(BUILD)/route.odb: flow/detail_route.tcl $(BUILD)/grt.odb $(STAGE_DEPS)
 	$(OPENROAD) -log $(LOGS)/route.log flow/detail_route.tcl
 
-# Timing repair on the extracted routed design; the nets of new, resized
-# or moved cells get new guides, and every signal net is routed again in
-# detail. Its detailed route peaks above 30 GB, so it must not run beside
+# Timing repair on the extracted routed design, after which every signal
+# net is routed again, globally and in detail. Its detailed route peaks above 30 GB, so it must not run beside
 # a sign-off run on a 48 GB host.
 eco: $(BUILD)/eco.odb
 

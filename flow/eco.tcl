@@ -200,14 +200,15 @@ global_connect
 check_supplies
 
 # ======================================================================
-# Detailed routing of the touched nets
+# Routing
 # ======================================================================
 
-# Every signal net is routed again from the guides. The incremental
-# route of the touched nets alone has no clean run here (run T8 crashed),
-# and an ECO route on a routed block can stop with DRT-1231 on nets that
-# were not touched; the full route of the route stage ended with no
-# violation in runs T7 and T8.
+# Every signal net is routed again, globally and then in detail, as in the
+# global and detailed route stages. The incremental route of the touched
+# nets alone crashed in run T8. In run T9 the detailed route of every net
+# on the guides of the incremental global route ended with no violation
+# but with unrouted nets, because that route had given new guides to 821
+# of the 1,581 touched nets.
 set wires_destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -218,9 +219,14 @@ foreach net [$block getNets] {
     incr wires_destroyed
   }
 }
-puts "eco: wires of $wires_destroyed nets taken off ahead of detailed routing"
-if {![grt::have_routes]} {
-  error "the ECO database holds no guides"
+puts "eco: wires of $wires_destroyed nets taken off ahead of routing"
+
+pin_access
+tee -variable route_log [list global_route -congestion_iterations $global_route_iterations \
+  -congestion_report_file $build_dir/reports/eco_congestion_final.rpt -allow_congestion -verbose]
+set eco_overflow [routed_overflow $route_log $eco_overflow]
+if {$eco_overflow > 0} {
+  error "global routing of the repaired design left $eco_overflow overflow"
 }
 set drc_report $build_dir/reports/eco_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations \
@@ -229,7 +235,8 @@ set drc_count 0
 if {[file exists $drc_report]} {
   set drc_count [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
 }
-if {![design_is_routed]} {
+write_db $build_dir/eco_unchecked.odb
+if {![design_is_routed -verbose]} {
   error "the design has unrouted nets after the ECO"
 }
 set antenna_count [check_antennas -report_file $build_dir/reports/eco_antennas.txt]
