@@ -207,8 +207,8 @@ check_supplies
 # global and detailed route stages. The incremental route of the touched
 # nets alone crashed in run T8. In run T9 the detailed route of every net
 # on the guides of the incremental global route ended with no violation
-# but with unrouted nets, because that route had given new guides to 821
-# of the 1,581 touched nets.
+# but with unrouted nets. That route had given new guides to only 821 of
+# the 1,581 touched nets, the likely cause; the nets were not listed.
 set wires_destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
