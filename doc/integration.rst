@@ -33,10 +33,11 @@ Constraints     ``expander_func.sdc``,                  one stand-alone file a m
                 ``expander_shift.sdc``                  numbers against a reference register
 ==============  ======================================  ====================================================
 
-Every figure in this note names the run that made it. The figures are those
-of run T7 (RTL of commit f0a8ff8, flow of commit 1f508b3) and will be replaced
-by those of the next signed-off run. The block is not signed off
-(section 9).
+Every figure in this note names the run that made it. Timing, power, IR
+drop and the chains are those of run T9, the release run of version 1.0
+(commit ae8a00f). The pins, the supply straps and the keep-out are read from
+run T7 (commit 1f508b3); the floorplan, pin and grid settings have not
+changed since. The block is not signed off (section 9).
 
 2. Pins
 =======
@@ -103,17 +104,17 @@ flop and clock-gate pins; the memories' clock pins are left out.
 ===========  ======  ======  ===========  ==================  ======
 Clock        Corner  Sinks   Mean (ps)    Range (ps)          Run
 ===========  ======  ======  ===========  ==================  ======
-``clk``      SS      22,546  402.0        344.4 to 429.5      T7
-``clk``      TT      22,546  305.9        260.7 to 330.9      T7
-``clk``      FF      22,546  251.9        213.5 to 275.8      T7
-``cfg_clk``  SS      124     118.6        115.2 to 121.0      T7
-``cfg_clk``  TT      124     87.1         84.3 to 89.1        T7
-``cfg_clk``  FF      124     69.4         67.0 to 71.2        T7
+``clk``      SS      23,199  400.3        353.7 to 419.8      T9
+``clk``      TT      23,199  305.5        270.5 to 322.9      T9
+``clk``      FF      23,199  251.5        223.5 to 268.2      T9
+``cfg_clk``  SS      124     115.7        111.6 to 119.1      T9
+``cfg_clk``  TT      124     84.9         81.4 to 87.7        T9
+``cfg_clk``  FF      124     67.7         64.5 to 70.2        T9
 ===========  ======  ======  ===========  ==================  ======
 
-The clock-tree stage of the same run reported 432.9 ps mean (371.8 to
-456.7 ps) for ``clk`` at SS and 268.5 ps (228.8 to 289.0 ps) at FF, and
-133.4 ps and 76.1 ps for ``cfg_clk``, with the parasitics estimated from
+The clock-tree stage of the same run reported 419.3 ps mean (372.4 to
+436.6 ps) for ``clk`` at SS and 260.4 ps (232.6 to 277.3 ps) at FF, and
+128.2 ps and 73.1 ps for ``cfg_clk``, with the parasitics estimated from
 placement. The figures above, from the routed and extracted design, are the
 ones that hold for the views.
 
@@ -128,12 +129,12 @@ whichever is larger: 41.7 ps for ``clk`` and 250 ps for ``cfg_clk``.
 ===========  ======  =========  ==================  ==================  ======
 Clock        Corner  Registers  Range (ps)          Worst from mean     Run
 ===========  ======  =========  ==================  ==================  ======
-``clk``      SS      405        383.1 to 416.4      18.9 ps             T7
-``clk``      TT      405        291.1 to 315.3      14.8 ps             T7
-``clk``      FF      405        239.4 to 261.9      12.5 ps             T7
-``cfg_clk``  SS      75         115.8 to 121.0      2.7 ps              T7
-``cfg_clk``  TT      75         84.9 to 89.1        2.2 ps              T7
-``cfg_clk``  FF      75         67.5 to 71.2        1.9 ps              T7
+``clk``      SS      271        375.5 to 414.7      24.8 ps             T9
+``clk``      TT      271        284.0 to 317.9      21.5 ps             T9
+``clk``      FF      271        231.9 to 263.2      19.6 ps             T9
+``cfg_clk``  SS      75         111.6 to 118.6      4.1 ps              T9
+``cfg_clk``  TT      75         81.4 to 87.2        3.4 ps              T9
+``cfg_clk``  FF      75         64.5 to 69.7        3.1 ps              T9
 ===========  ======  =========  ==================  ==================  ======
 
 3.3 Port budgets
@@ -165,8 +166,9 @@ remaining offset. In the SDC the budgets are written as numbers with a
 every corner. Each port is assumed to be driven by a ``BUFx2`` (LVT) and to
 load 5 fF.
 
-In run T7 the input stream misses its budget by 72 ps at SS on
-``s_axis_tvalid`` (section 9).
+In run T9 every input meets its budget. The output stream misses by 31.0
+ps at SS from ``m_axis_tready`` into the output packer, within the
+block's setup miss (section 9).
 
 4. Keep-out of the Thermal and Process Monitor
 ==============================================
@@ -196,20 +198,21 @@ placed into it from the chip level with the present views (section 9).
 
 The static IR drop limit is 2% of the supply on each rail, from the supply to
 every cell. The block's figures are given below, from the sign-off IR check
-at 125.4 mW with every M9 pin shape held at the nominal 0.70 V.
+at 128.0 mW (TT, section 6) with every M9 pin shape held at the nominal
+0.70 V.
 
 =====  ===========  ===========  ==========================================  ======
 Rail   Drop         Of 2%        Worst place                                 Run
 =====  ===========  ===========  ==========================================  ======
-VDD    13.3 mV      1.89%        ``g_point_buffer[2]`` memory, (10.52,       T7
+VDD    13.3 mV      1.90%        ``g_point_buffer[2]`` memory, (10.52,       T9
                                  106.42) um
-VSS    11.2 mV      1.60%        ``g_point_buffer[1]`` memory, (10.52,       T7
-                                 83.33) um
+VSS    11.3 mV      1.61%        ``g_point_buffer[2]`` memory, (10.52,       T9
+                                 106.03) um
 =====  ===========  ===========  ==========================================  ======
 
 In a hierarchy the drops of the levels add. If the 2% holds from the chip's
-supply to every cell, the chip may lose at most 0.11% (0.7 mV) on VDD and
-0.40% (2.8 mV) on VSS between its supply and the block's M9 pins. Otherwise
+supply to every cell, the chip may lose at most 0.10% (0.7 mV) on VDD and
+0.39% (2.7 mV) on VSS between its supply and the block's M9 pins. Otherwise
 the limit must be split between the levels anew and the block judged
 against its share. The figures rest on the memories' assumed power (2 mW for
 each ``fakeram7_128x64`` and 4 mW for each ``fakeram_256x128``), so they are
@@ -219,25 +222,29 @@ estimates.
 ========
 
 Power is computed from the activity of the testbench's ``workload`` run
-(11,736 ns, 1,472 nJ) on the final netlist with its extracted parasitics.
-The sign-off power check gives the figures below, in ``func`` mode at TT.
-Glitch power is left out, because the activity comes from a simulation
-without cell delays.
+(11,791 ns) on the final netlist with its extracted parasitics, in
+``func`` mode. The sign-off power check gives the TT figures, and ``make
+power-corners`` repeats the same check at SS and FF. Glitch power is left
+out, because the activity comes from a simulation without cell delays. The
+figures are given below for run T9.
 
-===========================  ============  ======  ======
-Part                         Power (mW)    Share   Run
-===========================  ============  ======  ======
-Memories (estimate)          51.0          41%     T7
-Flops                        34.9          28%     T7
-Combinational logic          25.2          20%     T7
-Clock tree                   14.5          12%     T7
-Total                        125.4         100%    T7
-of which leakage             1.4           1%      T7
-===========================  ============  ======  ======
+===========================  ==========  ==========  ==========
+Part (mW)                    SS          TT          FF
+===========================  ==========  ==========  ==========
+Memories (estimate)          51.0        51.0        51.0
+Flops                        30.0        36.0        46.8
+Combinational logic          25.1        26.3        34.9
+Clock tree                   11.7        14.7        19.5
+Total                        117.8       128.0       152.2
+of which leakage             4.7         1.5         1.3
+Memories' share              43%         40%         33%
+Workload energy (nJ)         1,389       1,509       1,794
+===========================  ==========  ==========  ==========
 
-Sixteen blocks take about 2.0 W at TT with this activity. The memory figure
-is an estimate, since the memories have an abstract view and a typical-only
-Liberty model. Power at SS and FF was not computed (section 9).
+Sixteen blocks take about 2.0 W at TT and 2.4 W at FF with this activity.
+The memory figure is the same at every corner, because the memories have
+an abstract view and a typical-only Liberty model with an assumed power,
+so it and every total that holds it are estimates.
 
 7. Resets and Handshakes
 ========================
@@ -311,18 +318,18 @@ Every flop is a scan flop, stitched by location into sixteen chains. Chains
 0 to 14 hold the ``clk`` flops in west-to-east bands, and chain 15 the
 ``cfg_clk`` flops alone, so no chain crosses clocks and none needs a lockup
 latch. Each flop shifts through its ``QN`` output, so the data is inverted
-at every stage. The chains of run T7 are given below.
+at every stage. The chains of run T9 are given below.
 
 ===========  ======================  ========  ===========  ======
 Chains       Ports                   Flops     Clock        Run
 ===========  ======================  ========  ===========  ======
-0 to 13      ``scan_in[i]`` to       1,503     ``clk``      T7
+0 to 13      ``scan_in[i]`` to       1,547     ``clk``      T9
              ``scan_out[i]``         each
-14           ``scan_in[14]`` to      1,496     ``clk``      T7
+14           ``scan_in[14]`` to      1,533     ``clk``      T9
              ``scan_out[14]``
-15           ``scan_in[15]`` to      124       ``cfg_clk``  T7
+15           ``scan_in[15]`` to      124       ``cfg_clk``  T9
              ``scan_out[15]``
-Total                                22,662
+Total                                23,315
 ===========  ======================  ========  ===========  ======
 
 8.2 Test controls
@@ -353,27 +360,21 @@ What is not signed off, or was not run, is listed below with its reason.
 ===========================================  ======================================================  ======
 Item                                         State and reason                                        Run
 ===========================================  ======================================================  ======
-Setup at SS                                  -81.0 ps on 1,078 of 46,040 endpoints, from a record    T7
-                                             reader state register to the join and arc units; the
-                                             repair stage on the routed design was not in the run
-Input-stream budget                          ``s_axis_tvalid`` misses setup by 72 ps at SS           T7
-Hold at FF                                   -0.07 ps on one scan-data input, in both modes          T7
-Clock-pin slew                               76.4 ps at TT on 33 of 22,662 pins, against 60 ps       T7
-Slew limit                                   110 pins over at SS (worst 416 ps against 320 ps)       T7
-RTL against final netlist                    7,766 registers unmatched by the sign-off comparison;   T7
+Setup at SS                                  -32.8 ps on 329 of 47,346 endpoints (-3.08 ns), worst   T9
+                                             in a CORDIC iteration of the arc unit, most in the join
+                                             unit's quotient divider and ``u_den`` adder
+Output-stream budget                         ``m_axis_tready`` to the output packer misses setup by  T9
+                                             31.0 ps at SS, within the figure above
+RTL against final netlist                    open: 3 registers that synthesis removed leave 28       T9
+                                             registers that the sign-off comparison cannot settle;
                                              the netlist matches the synthesized one and passes the
                                              testbench
-Register fan-out                             one clone drives 17 sinks, against 16                   T7
-Power at SS and FF                           not computed; the sign-off power check runs at TT       T7
-Memories                                     abstract views, typical-only Liberty, empty cells in    T7
+Memories                                     abstract views, typical-only Liberty, empty cells in    T9
                                              the GDS; timing carries a 10% derate, power and IR
                                              drop are estimates
-DRC and LVS                                  DRC on 116 of 580 windows as drawn by the tool; LVS by  T7
+DRC and LVS                                  DRC on the tool's sample of windows; LVS by             T9
                                              connectivity, the kit has no device deck
-Monitor keep-out in the abstract             the LEF obstructs the keep-out like the rest of the     T7
+Monitor keep-out in the abstract             the LEF obstructs the keep-out like the rest of the     T9
                                              block; a cut-out or a monitor placed inside the block
                                              is needed
-Stand-alone SDC of each mode                 the views of run T7 hold one ``func`` SDC; the          T7
-                                             ``func`` and ``shift`` files are written by
-                                             ``make views`` from the next run on
 ===========================================  ======================================================  ======

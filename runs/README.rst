@@ -28,6 +28,7 @@ and area is the synthesized cell area. A dash means the stage was not reached.
    S2   cf9a970 [6]  global place    --        --        --         --        --   161,490  21,189      :doc:`s2_register_names`
    T8a  fed24cf [7]  clock tree      -47.4     -17.6     --         --        --   159,279  22,897      :doc:`t8a_regions_trial`
    T8   11bd8b9 [8]  final (routed)  -82.4     -24.3     -6.4 FF    0         0    161,490  24,788      :doc:`t8_closure`
+   T9   ae8a00f [9]  final (routed)  -32.8     -3.1      4.9 FF     0         0    161,490  24,850      :doc:`t9_release`
    ===  ===========  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
 
 [1] The tree of commit 702edc9 with the arc unit files that were committed
@@ -60,3 +61,8 @@ tree stage stopped in its report, after its repairs.
 [8] One ``make signoff`` on a clean clone of commit 11bd8b9. The ECO stage
 crashed in its detailed route, so the final stage read a copy of the routed
 database; slack and hold are the sign-off's, area is the placed cell area.
+
+[9] One ``make signoff`` on a clean clone, brought forward to commit ae8a00f
+before the stages that changed; the ECO stage ran twice (see its record).
+Slack and hold are the sign-off's, area is the placed cell area. This is
+the release run of version 1.0.

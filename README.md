@@ -9,75 +9,78 @@ points to the fracture engine on a 128-bit AXI4-Stream output. It runs at
 as the level `expander`, with four `fakeram7_128x64` and four
 `fakeram_256x128` macros.
 
-![Unit map of the routed design, run T8](runs/t8/layout.png)
+![Unit map of the routed design, run T9](runs/t9/layout_small.png)
 
-Unit map of run T8 after routing (filler grey): reader blue, issue cyan, segment unit
-green, join unit red (held to its band in global placement), arc unit
-purple, output packer orange, register block brown, macros dark grey,
-keep-out black.
+Unit map of run T9 after routing (filler grey): reader blue, issue cyan,
+segment unit green, join unit red, arc unit purple, output packer orange,
+register block brown, macros dark grey, keep-out black. A larger picture is
+in `runs/t9/layout.png`.
 
-**The design is not signed off.** The last complete `make signoff` ran on
-run T7 (`runs/t7_full_pass.rst`): SIGNOFF FAIL with rtl, slack, clocks and
-electrical open. Run T8 (`runs/t8_closure.rst`) is one `make signoff` on a
-clean clone of commit 11bd8b9 with the fixes of the closure round: the
-parameter-file writes and the input stream registered, the multipliers'
-rounding mapped on its own, the join unit held to its region, a leaf buffer
-for each memory clock pin, slew repair with margins, flops that keep their
-RTL names, and the ECO stage in the chain to the final stage. Its sign-off passed lock, size, structure, design, placement, bench,
-coverage, grid, crossings, LVS, equivalence, the gate-level bench, macros,
-DRC, power, mutants, parasitics, corners, exceptions, constrained and SDC;
-the electrical and clocks checks now find no pin over their limits (T7: 110
-pins over the slew limit, and a clock-pin slew of 76.4 ps on 33 pins). Setup misses by 82.4 ps at SS and hold by
-6.4 ps at FF on two scan inputs, on the routed design without ECO repair:
-the ECO stage repaired setup to -29.3 ps on its own estimate, but its
-detailed route failed, and the fix (commit 4acb9c0) has not been run. The
-rtl check leaves 28 registers that depend on 3 registers synthesis removed
-(T7: 7,766 unmatched). The IR, routing and goal checks had not finished
-when this session ended (`runs/t8/signoff_partial.txt`).
+**The design is not signed off.** Release 1.0 is run T9
+(`runs/t9_release.rst`), one `make signoff` on a clean clone of commit
+ae8a00f, which rebuilt synthesis, the ECO stage, the GDS and the views. Its
+verdict is SIGNOFF OPEN with two checks open:
+
+- slack: setup misses by 32.8 ps at SS on 329 of 47,346 endpoints
+  (-3.08 ns), worst in a CORDIC iteration of the arc unit and most in the
+  join unit's quotient divider. Hold passes at every corner in both modes
+  (worst +4.9 ps at FF).
+- rtl: three registers that synthesis removed leave 28 registers that the
+  comparison with the RTL cannot settle; equivalence with the synthesized
+  netlist and the gate-level bench pass.
+
+The other 26 checks pass, among them the electrical, clock and
+SDC checks, DRC, LVS, IR drop (1.90% on VDD) and power (128.0 mW at TT).
+The project's own checks on the final database are listed in the targets
+table below. The listed misses stand in `signoff/pending`.
 
 **RTL changes after the freeze.** The RTL was frozen at commit f0a8ff8.
 The closure round changed it for reasons named in its reports: the reader's
 control fan-out and the input-stream port (run T7's worst setup paths) and
 the chord-error bound (the failing model test). The core outline, 279.72 x
 185.76 um (die 284.04 x 190.08 um, 53,990 um2), stays fixed in
-`flow/config.tcl` and section 7.1 of the specification; the changed netlist
-fills it to 54.7% at the floorplan (run T8).
+`flow/config.tcl` and section 7.1 of the specification; the netlist fills
+it to 54.7% at the floorplan (run T9).
 
 ## Targets
 
-Each target of the requirements is listed below with its measured figure,
-the run that measured it and the commit. Run T8 is the clean-clone `make
-signoff` of commit 11bd8b9 (`runs/t8_closure.rst`); its final database holds
-no ECO repair, because the ECO stage failed (see below).
+Each target of the requirements is listed below with its measured figure
+and the run that measured it. Run T9 is the release run, one clean-clone
+`make signoff` of commit ae8a00f (`runs/t9_release.rst`), with the
+sign-off's figures in `runs/signoff.csv` and its check lines in
+`runs/t9/signoff.txt`.
 
-| Target | Required | Measured | Run, commit | State |
+| Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 833 ps, slack >= 0 | -82.4 ps, sign-off timing on the routed design without ECO repair (1,145 of 47,346 endpoints, -24.3 ns), in the join unit's multiplier first stages | T8, 11bd8b9 | missed |
-| Setup at trial placement | about -42 ps or better | -19.6 ps | T8, 11bd8b9 | met |
-| Hold at SS and FF | slack >= 0 | -6.4 ps at FF on 2 scan-data inputs (func and shift); every other endpoint met | T8, 11bd8b9 | missed |
-| Configuration clock | 200 MHz, 150 ps setup uncertainty | no `cfg_clk` path among the failing sign-off items | T8, 11bd8b9 | met |
-| Port budgets | 420 / 330 / 2,250 ps | in the SDC through `at_mean_arrival`; the input stream now meets a plain register at the pins | T8, 11bd8b9 | no port path among the worst reported; not read port by port |
-| Modes | `func`, `shift` | both judged by sign-off | T8, 11bd8b9 | met |
-| SLVT share | at most 25% of cells | 12.5% of 175,060 cells on the final database (`make check-targets`) | T8, 11bd8b9 | met |
-| Starting utilization | 54% | 54.7% at the floorplan of the fixed outline | T8, 11bd8b9 | met |
-| Static IR drop | at most 2% per rail | 1.89% VDD and 1.60% VSS on run T7; the T8 ir check had not finished | T7, 1f508b3 | met on T7 |
-| Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48), bench on RTL | sign-off bench, T8 | met |
-| Path throughput | at most 2,000 cycles per 1,000 vertices | 1,999 | sign-off bench, T8 | met |
-| Arc throughput | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | sign-off bench, T8 | met |
-| Short paths (reported) | -- | 4,843 cycles per 1,000 vertices | sign-off bench, T8 | reported |
+| Core clock, setup at SS | 833 ps, slack >= 0 | -32.8 ps at SS in `func` (329 of 47,346 endpoints, -3.08 ns); +85.9 ps at TT, +134.1 ps at FF | T9 | missed |
+| Setup at trial placement | about -42 ps or better | -18.0 ps | T9 | met |
+| Hold at SS, TT and FF | slack >= 0 | +4.9 ps at FF, +16.8 ps at TT, +30.6 ps at SS, in both modes | T9 | met |
+| Configuration clock | 200 MHz, 150 ps setup uncertainty | no `cfg_clk` path among the failing endpoints | T9 | met |
+| Port budgets | 420 / 330 / 2,250 ps | in the SDC through `at_mean_arrival`; `m_axis_tready` into the output packer misses by 31.0 ps at SS (within the setup miss); port-register skew 37.0 ps | T9 | missed on one port |
+| Modes | `func`, `shift` | both judged by sign-off | T9 | met |
+| SLVT share | at most 25% of cells | 14.0% of 175,777 cells on the final database (`make check-targets`) | T9 | met |
+| Starting utilization | 54% | 54.7% at the floorplan of the fixed outline | T9 | met |
+| Static IR drop | at most 2% per rail | 1.90% VDD and 1.61% VSS at 128.0 mW (TT) | T9 | met |
+| Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48), bench on RTL | T9 | met |
+| Path throughput | at most 2,000 cycles per 1,000 vertices | 1,999 | T9 | met |
+| Arc throughput | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | T9 | met |
+| Short paths (reported) | -- | 4,843 cycles per 1,000 vertices | T9 | reported |
 | Chord error | at most e | 0.99987 e over the whole input range (model test); the CORDIC's own error of about r 2^-20 stays listed | model, 56aa13e | met |
-| Vertex-register fan-out | at most 16 sinks, clones recorded | 16 after placement, 17 on one register after stitching and in the final database (`runs/t8/clones.csv`: 1,634 clones of 636 registers) | T8, 11bd8b9 | missed |
-| Scan chains | 16 chains, each shifts | 16 chains shift on the final netlist (`runs/t8/own_checks_final.txt`) | T8, 11bd8b9 | met |
-| Control outputs after reset | no X or Z | 5 outputs known from an all-X start on the final netlist (`runs/t8/own_checks_final.txt`) | T8, 11bd8b9 | met |
-| Size | about 50,000 cells plus macros | 161,490 synthesized cells (locked ceiling 320,000 met) | T8, 11bd8b9 | missed |
-| Mutants | 26 of 30, 14 of 20 | sign-off mutants pass; the clock-gate test-enable mutant is killed only by the probe run `clock_gate` in CI | T8, 11bd8b9 | met |
-| Coverage | 90% of lines and branches | 100% of lines and branches (sign-off coverage) | T8, 11bd8b9 | met |
-| DRC, LVS, antenna | clean | DRC and LVS pass at sign-off, 0 router and antenna violations; the kit has no antenna rules | T8, 11bd8b9 | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` from run T7 (Liberty at SS, TT and FF, each corner in its own session; one SDC a mode since 5c68ae6, not yet built on a full run) | T7, 1f508b3 | met on T7 |
+| Vertex-register fan-out | at most 16 sinks, clones recorded | largest 16 on the final database, 15 after placement (`runs/t9/clones.csv`: 1,634 clones of 636 registers) | T9 | met |
+| Scan chains | 16 chains, each shifts | 16 chains of 23,315 flops shift on the final netlist (`make scan-shift`, SCAN SHIFT PASS) | T9 | met |
+| Control outputs after reset | no X or Z | 5 outputs known from an all-X start on the final netlist | T9 | met |
+| Size | about 50,000 cells plus macros | 161,490 synthesized cells (locked ceiling 320,000 met) | T9 | missed |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 in control logic; the clock-gate test-enable mutant is killed only by the probe run `clock_gate` in CI | T9 | met |
+| Coverage | 90% of lines and branches | 100% of lines and branches | T9 | met |
+| DRC, LVS, antenna | clean | DRC and LVS pass at sign-off, 0 router violations; the kit has no antenna rules | T9 | met |
+| Power | reported | 117.8 mW at SS, 128.0 at TT, 152.2 at FF on the workload, memories estimated | T9 | reported |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` from the final database of T9 (Liberty at SS, TT and FF, each corner in its own session; one SDC a mode) | T9 | met |
+| RTL against final netlist | proved | 28 registers unsettled behind 3 that synthesis removed | T9 | missed |
 
-The misses and open items are listed with their figures in
-`signoff/pending`. The last complete sign-off before T8 is that of run T7
-(`runs/t7_full_pass.rst`).
+Timing on paths through the memories, the memories' power and the IR drop
+that follows from it rest on the memories' abstract views and typical-only
+Liberty models, so they are estimates. The misses and open items are listed
+with their figures in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -117,4 +120,27 @@ off.
 | `make scan-shift` | the scan-shift simulation of the stitched netlist, or of the final one once it exists |
 | `make netlist-checks` | the three checks above, each followed by its `-negative` target, which must see its check fail |
 | `python3 model/gen_cases.py` | regenerates the vectors in `tests/cases/` |
+| `make power-corners` | the sign-off power check repeated at SS and FF (`signoff/expander_power_ss.toml`, `_ff.toml`), each with its own output folder |
 | `make signoff` | rebuilds the level to GDS and the hand-off views, runs `signoff run signoff/expander.toml` (every check, both modes, SS, TT and FF), then the project's own checks on the final database |
+
+## Release 1.0
+
+Version 1.0 is the commit tagged `v1.0` (ae8a00f), on which run T9 ran
+(`runs/t9_release.rst`). The run's records, this section among them, were
+committed after it and change no file that the build reads. It holds the RTL, the reference model and
+vectors, the testbench, the constraints, the flow from synthesis to the
+hand-off views with the ECO stage, and the sign-off configuration. It is not
+signed off: the misses listed above stand, each in `signoff/pending`.
+
+To rebuild it, check out `v1.0` into a clean folder, set `FLOW_HOME` and
+`PDK_ROOT`, and run
+
+    make signoff FLOW_THREADS=12 SIGNOFF_JOBS=8
+
+which writes the database of each stage, the GDS and the views
+(`build/expander/views/`), runs the sign-off and the own checks, and
+takes about four hours on 15 cores (run T9). The thread count is part of
+the result: the placer and router repeat exactly only at the same count.
+The views and figures that rest on the memories' abstract and
+typical-only models are estimates.
+
