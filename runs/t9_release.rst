@@ -187,10 +187,12 @@ the release goes on from this run's database.
 Own checks
 ==========
 
-The own checks of ``make signoff`` ran on the final database of T9, and
-each was followed by its negative case. Every check passed, and every
-negative case ended as its check must (the scan-shift negative case was
-still running when this record was written; see the commit that follows):
+The own checks of ``make signoff`` ran on the final database of T9, each
+followed by its negative case. Every check passed, and every negative case
+was caught (the scan-shift one: ``cut chain 5 caught, reordered chain 9
+caught, 0 other chains failing``). ``make signoff`` then ended without
+error at 04:07 UTC, about 5 hours and 40 minutes after synthesis started,
+of which the first ECO attempt took 55 minutes:
 
 .. code-block:: text
 
