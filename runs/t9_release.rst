@@ -191,7 +191,7 @@ The own checks of ``make signoff`` ran on the final database of T9, each
 followed by its negative case. Every check passed, and every negative case
 was caught (the scan-shift one: ``cut chain 5 caught, reordered chain 9
 caught, 0 other chains failing``). ``make signoff`` then ended without
-error at 04:07 UTC, about 5 hours and 40 minutes after synthesis started,
+error at 04:07 UTC, 5 hours and 54 minutes after synthesis started,
 of which the first ECO attempt took 55 minutes:
 
 .. code-block:: text

@@ -139,7 +139,9 @@ To rebuild it, check out `v1.0` into a clean folder, set `FLOW_HOME` and
 
 which writes the database of each stage, the GDS and the views
 (`build/expander/views/`), runs the sign-off and the own checks, and
-takes about four hours on 15 cores (run T9). The thread count is part of
+takes about five hours on 15 cores (run T9: synthesis 13 minutes, placement
+to detailed route 2 hours, the ECO stage 55 minutes, the sign-off and own
+checks 1 hour 40 minutes). The thread count is part of
 the result: the placer and router repeat exactly only at the same count.
 The views and figures that rest on the memories' abstract and
 typical-only models are estimates.
