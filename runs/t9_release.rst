@@ -191,8 +191,8 @@ The own checks of ``make signoff`` ran on the final database of T9, each
 followed by its negative case. Every check passed, and every negative case
 was caught (the scan-shift one: ``cut chain 5 caught, reordered chain 9
 caught, 0 other chains failing``). ``make signoff`` then ended without
-error at 04:07 UTC, 5 hours and 54 minutes after synthesis started,
-of which the first ECO attempt took 55 minutes:
+error at 04:07 UTC, 5 hours and 54 minutes after synthesis started, of
+which the first ECO attempt took 55 minutes. The checks' own lines:
 
 .. code-block:: text
 
