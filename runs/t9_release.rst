@@ -213,9 +213,10 @@ with its own output folder). Both ended SIGNOFF PARTIAL with power passing:
 117.8 mW at SS and 152.2 mW at FF, against 128.0 mW at TT. The memories'
 51.0 mW is the same estimate at each corner.
 
-Not run
-=======
+CI and what was not run
+=======================
 
-The CI rehearsal on the released commit is recorded in the commit that
-follows this record. Clock-tree balance of the register clones against
+A clean clone of commit 42d5a0a (this record's first commit, whose
+build inputs are those of ae8a00f) passed ``.ci/run`` with an empty HOME in
+1,247 s (``CI PASS``), beside the end of the sign-off. Clock-tree balance of the register clones against
 their sources and a second ECO round were not tried.

@@ -110,7 +110,7 @@ off.
 
 | Command | What it does |
 |---|---|
-| `bash scripts/ci.sh` | the test command, run by `.ci/run`: model tests, vector check and unit checks, beside `signoff run --only lock,design,bench,coverage,mutants` and the flow through global placement (`make ci-flow`: supplies, constraints and macros of the placed database, and the floorplan check on the scan stage, each with its negative case), then `signoff run --early` on the placed database. Detailed placement, stitching, the chains and the netlist checks run in `make signoff`. On a clean clone of d3f8164 held to 4 cores it passed in 29 minutes (synthesis 13 of them); each step prints its time |
+| `bash scripts/ci.sh` | the test command, run by `.ci/run`: model tests, vector check and unit checks, beside `signoff run --only lock,design,bench,coverage,mutants` and the flow through global placement (`make ci-flow`: supplies, constraints and macros of the placed database, and the floorplan check on the scan stage, each with its negative case), then `signoff run --early` on the placed database. Detailed placement, stitching, the chains and the netlist checks run in `make signoff`. A clean clone of 42d5a0a passed it with an empty HOME in 1,247 s (run T9 record); each step prints its time |
 | `make synth`, `make place`, `make route` | the flow up to a stage (synth, floorplan, pdn, scan, global-place, clone, place, stitch, cts, grt, route, final), each stage saving its database in `build/expander/` |
 | `make eco` | the ECO stage on the routed database (`build/expander/eco.odb`), which the final stage reads |
 | `make gds`, `make views` | the GDS, and the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/expander/views/` |
