@@ -17,8 +17,8 @@ register block brown, macros dark grey, keep-out black. A larger picture is
 in `runs/t9/layout.png`.
 
 **The design is not signed off.** Release 1.0 is run T9
-(`runs/t9_release.rst`), one `make signoff` on a clean clone of commit
-ae8a00f, which rebuilt synthesis, the ECO stage, the GDS and the views. Its
+(`runs/t9_release.rst`), one `make signoff` on a clean clone brought
+forward to commit ae8a00f before the stages that changed, which rebuilt synthesis, the ECO stage, the GDS and the views. Its
 verdict is SIGNOFF OPEN with two checks open:
 
 - slack: setup misses by 32.8 ps at SS on 329 of 47,346 endpoints
