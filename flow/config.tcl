@@ -51,6 +51,32 @@ if {[info exists ::env(ABC_ISLANDS)]} {
 # rounding's all-ones detection became a chain of eight OR gates (run T7).
 set abc_cones         {fp_mul result}
 
+# Each ABC run recovers area until every path is as deep as the run's
+# deepest one. The arc unit's deepest was 888 ps and the join unit's 880 ps
+# in ABC's own estimate (run T9), and the CORDIC iterations' prefix adders
+# became chains of 22 cells under it. Each CORDIC iteration and each stage
+# of the join unit's divider is mapped in a run of its own, and so is the
+# first stage of the join unit's denominator adder.
+for {set k 2} {$k < 23} {incr k} {
+  lappend abc_cones arc_unit "g_lane*.u_lane.g_stage?${k}?."
+}
+lappend abc_cones arc_unit g_lane*.u_lane.coord_
+for {set s 0} {$s < 7} {incr s} {
+  lappend abc_cones join_unit "u_quotient.g_stage?${s}?."
+}
+lappend abc_cones join_unit u_den.s1_
+
+# Registers that keep their own flip-flops, as module and register pairs.
+# Synthesis merged the arc unit's line_valid_q[0] with its equal
+# ev_arc_points[0] (issued_points_q) at one lane, and bit 16 of each
+# multiplier's s2_exponent with its equal bit, and the proof of the RTL
+# against the netlist then found no partner for them (runs T8 and T9).
+set kept_registers {
+  arc_unit line_valid_q
+  arc_unit issued_points_q
+  fp_mul   s2_exponent
+}
+
 # DFFHQx4 has no scan twin, and the platform bars the slow x1p and xp sizes
 set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set abc_driver_cell   BUFx2_ASAP7_75t_L

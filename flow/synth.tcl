@@ -80,6 +80,18 @@ memory_map
 setundef -undriven -undef {w:$memory*}
 opt_clean
 
+# Registers that synthesis would merge with an equal one keep their own
+# flip-flops. A pair that matches nothing stops the run.
+foreach {module register} $kept_registers {
+  select -set kept $module/w:$register "$module\$*/w:$register" %u %ci1:+\[Q\]
+  set count [llength [tee -q -s result.string select -list @kept]]
+  if {$count == 0} {
+    error "kept register $module $register matches no flip-flop"
+  }
+  log "Keeping $count register cells of $register in $module"
+  setattr -set keep 1 @kept
+}
+
 # The stock full-adder map and ABC inside synth are left out: at this
 # size they gave slow multipliers on ASAP7. State machines keep their RTL
 # encoding and register names.
@@ -121,6 +133,11 @@ foreach lib $cell_libs {
 set flop_stop {%ci*:-DFFHQNx1_ASAP7_75t_L[QN]}
 foreach {module register} $abc_cones {
   select -set cone $module/c:$register* "$module\$*/c:$register*" %u $flop_stop {t:$_*_} %i
+  set count [llength [tee -q -s result.string select -list @cone]]
+  if {$count == 0} {
+    error "ABC cone $module $register selects no gate"
+  }
+  log "ABC cone $module $register: $count gates"
   abc -script $abc_script {*}$liberty_args {*}$dont_use_args \
     -constr $constraints_file -D $clock_period_ps @cone
 }

@@ -61,6 +61,10 @@ module fp_div_serial
   // The digits form floor(A 2^25 / B) for significands A and B, a 25 or
   // 26-bit value. The remainder starts as A / 2, below B, and the last
   // bit of A enters with the first digit.
+  // The divisor's hidden bit is always 1, so only its fraction is held: a
+  // register that loads a constant is removed by synthesis, and the netlist
+  // then has no partner for it in the proof against the RTL
+  logic [22:0]       fraction_q;
   logic [23:0]       divisor_q;
   logic [25:0]       triple_q;
   logic [23:0]       remainder_q;
@@ -93,6 +97,7 @@ module fp_div_serial
   logic [26:0] less_three;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  assign divisor_q  = {1'b1, fraction_q};
   assign less_one   = {1'b0, partial} - {3'b000, divisor_q};
   assign less_two   = {1'b0, partial} - {2'b00, divisor_q, 1'b0};
   assign less_three = {1'b0, partial} - {1'b0, triple_q};
@@ -115,7 +120,7 @@ module fp_div_serial
 
   always_ff @(posedge clk) begin
     if (start) begin
-      divisor_q   <= divisor;
+      fraction_q  <= divisor[22:0];
       triple_q    <= divisor_triple;
       remainder_q <= {1'b0, 1'b1, a[22:1]};
       carry_bit_q <= a[0];
