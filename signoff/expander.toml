@@ -49,10 +49,6 @@ reason = "scan flops are swapped in and stitched after placement"
 # Crossings
 # ----------------------------------------------------------------------
 
-[[retimed]]
-registers = ["u_arc_unit.line_valid_q[0]", "u_arc_unit.u_setup.u_div.divisor_q[23]", "u_segment_unit.u_rsqrt.u_mul_correction.s2_exponent[16]"]
-reason = "synthesis removed them (run T8): line_valid_q[0] takes the same next state as ev_arc_points[0] with one arc lane and was merged with it; divisor_q[23] loads the divisor's hidden bit, always 1, and s2_exponent[16] loads a bit that synthesis found constant for the correction multiplier's operands; neither has a reset, so only their power-up value differs from the netlist's constant"
-
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "cfg_rst_n"]
