@@ -54,17 +54,20 @@ set abc_cones         {fp_mul result}
 # Each ABC run recovers area until every path is as deep as the run's
 # deepest one. The arc unit's deepest was 888 ps and the join unit's 880 ps
 # in ABC's own estimate (run T9), and the CORDIC iterations' prefix adders
-# became chains of 22 cells under it. Each CORDIC iteration and each stage
-# of the join unit's divider is mapped in a run of its own, and so is the
-# first stage of the join unit's denominator adder.
-for {set k 2} {$k < 23} {incr k} {
-  lappend abc_cones arc_unit "g_lane*.u_lane.g_stage?${k}?."
-}
-lappend abc_cones arc_unit g_lane*.u_lane.coord_
-for {set s 0} {$s < 7} {incr s} {
-  lappend abc_cones join_unit "u_quotient.g_stage?${s}?."
-}
-lappend abc_cones join_unit u_den.s1_
+# became chains of 22 cells under it. The CORDIC's first stage (iterations
+# 0 to 2), its other iterations, and its last iteration with the quadrant
+# swap are mapped in runs of their own, as are the join unit's divider
+# stages and the first stage of its denominator adder. Register names
+# decide the cones: the flops of CORDIC stage 9 took the name of stage 10's
+# source wire, so the iterations from 3 on form one cone, and the
+# divider's remainders are named stage_state and its digits g_stage.
+lappend abc_cones \
+  arc_unit  g_lane*.u_lane.g_stage?2?. \
+  arc_unit  g_lane*.u_lane.g_stage \
+  arc_unit  g_lane*.u_lane.coord_ \
+  join_unit u_quotient.stage_state \
+  join_unit u_quotient.g_stage \
+  join_unit u_den.s1_
 
 # Registers that keep their own flip-flops, as module and register pairs.
 # Synthesis merged the arc unit's line_valid_q[0] with its equal

@@ -131,13 +131,20 @@ foreach lib $cell_libs {
 # Cones mapped first, each against its own deepest path. The walk stops
 # at the flop outputs.
 set flop_stop {%ci*:-DFFHQNx1_ASAP7_75t_L[QN]}
+# A pattern that matches no register stops the run; a cone whose gates
+# earlier cones have mapped is left.
 foreach {module register} $abc_cones {
-  select -set cone $module/c:$register* "$module\$*/c:$register*" %u $flop_stop {t:$_*_} %i
-  set count [llength [tee -q -s result.string select -list @cone]]
-  if {$count == 0} {
-    error "ABC cone $module $register selects no gate"
+  select -set cone_registers $module/c:$register* "$module\$*/c:$register*" %u
+  set registers [llength [tee -q -s result.string select -list @cone_registers]]
+  if {$registers == 0} {
+    error "ABC cone $module $register matches no register"
   }
-  log "ABC cone $module $register: $count gates"
+  select -set cone @cone_registers $flop_stop {t:$_*_} %i
+  set count [llength [tee -q -s result.string select -list @cone]]
+  log "ABC cone $module $register: $registers registers, $count gates not yet mapped"
+  if {$count == 0} {
+    continue
+  }
   abc -script $abc_script {*}$liberty_args {*}$dont_use_args \
     -constr $constraints_file -D $clock_period_ps @cone
 }
