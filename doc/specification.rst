@@ -657,6 +657,29 @@ stage, and no multiplier endpoint of the synthesized netlist has less than
 timing but 154,968 logic cells, over the sign-off bar of 150,000; the
 multipliers alone give 149,474.
 
+In run T9 the arc unit's deepest path was 888 ps and the join unit's 880 ps
+in ABC's own estimate, and the CORDIC iterations' prefix adders came out as
+chains of 22 cells, the worst setup path of that run. From run T10 on, the
+input cones of these register groups are mapped ahead of their unit, each
+group in a run of its own: the CORDIC's first stage (iterations 0 to 2),
+its iterations 3 to 22, and its last iteration with the quadrant swap; the
+join unit's divider remainders (``stage_state``) and digits; and the first
+stage of the join unit's denominator adder (``u_den``). The groups are
+named by register: synthesis names a flop after a wire on its output, and
+the flops of CORDIC stage 9 carry the name of stage 10's source wire. In
+run T10 the CORDIC iterations mapped at 577 ps, the arc unit's remainder
+at 685 ps, the divider stages at 800 ps and the join unit's remainder at
+836 ps, for 165,513 cells and 55.4% utilization at the floorplan.
+
+Three registers keep their own flip-flops (a keep on the register, set in
+``flow/config.tcl``): the arc unit's ``line_valid_q`` and
+``issued_points_q``, whose first bits take the same next state at one arc
+lane, and each multiplier's ``s2_exponent``, whose bits 0 and 16 hold the
+same exponent bit. Merged, they left the proof of the RTL against the
+netlist without a partner (runs T8 and T9). The serial divider of the arc
+set-up holds only the divisor's fraction, since a register that loads the
+constant hidden bit is removed by synthesis.
+
 8.2 Clock trees
 ---------------
 

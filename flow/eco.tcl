@@ -108,14 +108,19 @@ proc net_pins {} {
 set cells_before [cell_states]
 set pins_before  [net_pins]
 
-# Slew is repaired on the extracted nets. Setup is repaired by sizing and
-# flavor swaps alone, because its buffering moves stopped with RSZ-0074 on
-# a 116-pin net in run T7.
+# Slew is repaired on the extracted nets. Setup is repaired by buffer
+# removal, sizing and flavor swaps, without buffering, because buffering
+# moves stopped with RSZ-0074 on a 116-pin net in run T7. Buffer removal
+# serves a net that the placement repair buffered far from its driver: in
+# run T10 a divider digit ran 66 um west to a BUFx24 and back to sinks
+# beside its driver, and on T10's global-route database with placement
+# estimates, removing that buffer took the worst slack from -37.3 to
+# -25.8 ps, where sizing and swaps alone left it at -37.3 ps.
 set_dont_use $dont_use_cells
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct \
   -max_utilization $repair_max_utilization_pct
 repair_timing -setup -setup_margin $setup_slack_margin_ps -repair_tns $repair_tns_pct \
-  -sequence "vt_swap,sizeup" -max_utilization $repair_max_utilization_pct
+  -sequence "unbuffer,vt_swap,sizeup" -max_utilization $repair_max_utilization_pct
 repair_timing -hold -hold_margin $hold_slack_margin_ps -max_utilization $repair_max_utilization_pct
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_slack_margin_ps -max_utilization $repair_max_utilization_pct
