@@ -14,22 +14,23 @@ and area is the synthesized cell area. A dash means the stage was not reached.
 
 .. table:: Runs
 
-   ===  ===========  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
-   Run  Commit       Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Cells    Area (um2)  Record
-   ===  ===========  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
-   T1   702edc9 [1]  global place    -179      -128.7    --         --        --   224,754  29,025      :doc:`t1_trial_netlist`
-   T2   2ce82ef      detailed place  -132.1    -40.3     --         --        --   155,883  20,208      :doc:`t2_shared_operators`
-   T3   dc6de8c      detailed place  -125.4    -64.7     --         --        --   156,332  20,231      :doc:`t3_ci_rehearsal`
-   T4   see [2]      detailed place  -33.4     -0.24     --         --        --   155,017  20,188      :doc:`t4_lvt_logic`
-   S1   see [3]      scan stitch     -191.6    -146.7    --         --        --   156,332  20,048      :doc:`s1_clones_and_chains`
-   T5   8a431f0 [4]  final (routed)  -48.1     -1.8      -3.1 FF    0         0    155,017  22,557      :doc:`t5_first_route`
-   T6   75ed938      scan stitch     -35.2     -0.44     --         --        --   155,017  20,188      :doc:`t6_clones_before_repair`
-   T7   1f508b3 [5]  final (routed)  -81.0     -16.5     -0.1 FF    0         0    159,279  24,502      :doc:`t7_full_pass`
-   S2   cf9a970 [6]  global place    --        --        --         --        --   161,490  21,189      :doc:`s2_register_names`
-   T8a  fed24cf [7]  clock tree      -47.4     -17.6     --         --        --   159,279  22,897      :doc:`t8a_regions_trial`
-   T8   11bd8b9 [8]  final (routed)  -82.4     -24.3     -6.4 FF    0         0    161,490  24,788      :doc:`t8_closure`
-   T9   ae8a00f [9]  final (routed)  -32.8     -3.1      4.9 FF     0         0    161,490  24,850      :doc:`t9_release`
-   ===  ===========  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
+   ===  ============  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
+   Run  Commit        Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Cells    Area (um2)  Record
+   ===  ============  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
+   T1   702edc9 [1]   global place    -179      -128.7    --         --        --   224,754  29,025      :doc:`t1_trial_netlist`
+   T2   2ce82ef       detailed place  -132.1    -40.3     --         --        --   155,883  20,208      :doc:`t2_shared_operators`
+   T3   dc6de8c       detailed place  -125.4    -64.7     --         --        --   156,332  20,231      :doc:`t3_ci_rehearsal`
+   T4   see [2]       detailed place  -33.4     -0.24     --         --        --   155,017  20,188      :doc:`t4_lvt_logic`
+   S1   see [3]       scan stitch     -191.6    -146.7    --         --        --   156,332  20,048      :doc:`s1_clones_and_chains`
+   T5   8a431f0 [4]   final (routed)  -48.1     -1.8      -3.1 FF    0         0    155,017  22,557      :doc:`t5_first_route`
+   T6   75ed938       scan stitch     -35.2     -0.44     --         --        --   155,017  20,188      :doc:`t6_clones_before_repair`
+   T7   1f508b3 [5]   final (routed)  -81.0     -16.5     -0.1 FF    0         0    159,279  24,502      :doc:`t7_full_pass`
+   S2   cf9a970 [6]   global place    --        --        --         --        --   161,490  21,189      :doc:`s2_register_names`
+   T8a  fed24cf [7]   clock tree      -47.4     -17.6     --         --        --   159,279  22,897      :doc:`t8a_regions_trial`
+   T8   11bd8b9 [8]   final (routed)  -82.4     -24.3     -6.4 FF    0         0    161,490  24,788      :doc:`t8_closure`
+   T9   ae8a00f [9]   final (routed)  -32.8     -3.1      4.9 FF     0         0    161,490  24,850      :doc:`t9_release`
+   T10  9282699 [10]  final (routed)  -56.8     -3.9      -5.1 FF    0         0    165,513  24,980      :doc:`t10_closure`
+   ===  ============  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
 
 [1] The tree of commit 702edc9 with the arc unit files that were committed
 later in dbb3b0b, so this run cannot be repeated from one commit.
@@ -66,3 +67,9 @@ database; slack and hold are the sign-off's, area is the placed cell area.
 before the stages that changed; the ECO stage ran twice (see its record).
 Slack and hold are the sign-off's, area is the placed cell area. This is
 the release run of version 1.0.
+
+[10] One ``make signoff`` on a clean clone of commit 10040e2, brought
+forward to commit 9282699 before the ECO stage, the only stage whose script
+changed. Slack and hold are the sign-off's, area is the placed cell area.
+Its verdict is SIGNOFF FAIL (slack, electrical, and rtl's stale pending
+row); it is not a release.

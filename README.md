@@ -9,30 +9,34 @@ points to the fracture engine on a 128-bit AXI4-Stream output. It runs at
 as the level `expander`, with four `fakeram7_128x64` and four
 `fakeram_256x128` macros.
 
-![Unit map of the routed design, run T9](runs/t9/layout_small.png)
+![Unit map of the routed design, run T10](runs/t10/layout_small.png)
 
-Unit map of run T9 after routing (filler grey): reader blue, issue cyan,
+Unit map of run T10 after routing (filler grey): reader blue, issue cyan,
 segment unit green, join unit red, arc unit purple, output packer orange,
 register block brown, macros dark grey, keep-out black. A larger picture is
-in `runs/t9/layout.png`.
+in `runs/t10/layout.png`.
 
 **The design is not signed off.** Release 1.0 is run T9
-(`runs/t9_release.rst`), one `make signoff` on a clean clone brought
-forward to commit ae8a00f before the stages that changed, which rebuilt synthesis, the ECO stage, the GDS and the views. Its
-verdict is SIGNOFF OPEN with two checks open:
+(`runs/t9_release.rst`, tag `v1.0`), whose verdict is SIGNOFF OPEN with
+slack and rtl open. The latest full run from a clean clone is run T10
+(`runs/t10_closure.rst`), `make signoff` on commit 9282699, which is what
+this branch builds. Its verdict is SIGNOFF FAIL:
 
-- slack: setup misses by 32.8 ps at SS on 329 of 47,346 endpoints
-  (-3.08 ns), worst in a CORDIC iteration of the arc unit and most in the
-  join unit's quotient divider. Hold passes at every corner in both modes
-  (worst +4.9 ps at FF).
-- rtl: three registers that synthesis removed leave 28 registers that the
-  comparison with the RTL cannot settle; equivalence with the synthesized
-  netlist and the gate-level bench pass.
+- slack: setup misses by 56.8 ps at SS on 322 of 47,402 endpoints
+  (-3.88 ns), worst behind a buffer that drives 62 pins in the join unit,
+  most in the join unit's divider. Hold misses by 5.1 ps at FF on one scan
+  input. The best figures stand from run T9 (setup -32.8 ps, hold met).
+- electrical: 9 pins in the output packer are up to 11 ps over the 320 ps
+  slew limit at SS, on wires that the ECO stage routed after its repair.
+- rtl: the register proof of the RTL against the final netlist passes. The
+  check failed in the full run only because its pending row was still
+  listed; with the row removed, `signoff run --only rtl` on the same
+  database passed (`runs/t10/rtl_final.txt`).
 
-The other 26 checks pass, among them the electrical, clock and
-SDC checks, DRC, LVS, IR drop (1.90% on VDD) and power (128.0 mW at TT).
-The project's own checks on the final database are listed in the targets
-table below. The listed misses stand in `signoff/pending`.
+The other checks pass, among them clocks, SDC, DRC, LVS, equiv, gatesim,
+IR drop and power. The project's own checks on the final database are
+listed in the targets table below. The listed misses stand in
+`signoff/pending`.
 
 **RTL changes after the freeze.** The RTL was frozen at commit f0a8ff8.
 The closure round changed it for reasons named in its reports: the reader's
@@ -40,26 +44,27 @@ control fan-out and the input-stream port (run T7's worst setup paths) and
 the chord-error bound (the failing model test). The core outline, 279.72 x
 185.76 um (die 284.04 x 190.08 um, 53,990 um2), stays fixed in
 `flow/config.tcl` and section 7.1 of the specification; the netlist fills
-it to 54.7% at the floorplan (run T9).
+it to 55.4% at the floorplan (run T10).
 
 ## Targets
 
 Each target of the requirements is listed below with its measured figure
-and the run that measured it. Run T9 is the release run, one clean-clone
-`make signoff` of commit ae8a00f (`runs/t9_release.rst`), with the
-sign-off's figures in `runs/signoff.csv` and its check lines in
-`runs/t9/signoff.txt`.
+and the run that measured it. Run T10 is the latest full run, one
+clean-clone `make signoff` of commit 9282699 (`runs/t10_closure.rst`), with
+the sign-off's figures in `runs/signoff.csv` and its check lines in
+`runs/t10/signoff.txt`. Run T9 is the release run of version 1.0
+(`runs/t9_release.rst`); a figure that only T9 measured names T9.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 833 ps, slack >= 0 | -32.8 ps at SS in `func` (329 of 47,346 endpoints, -3.08 ns); +85.9 ps at TT, +134.1 ps at FF | T9 | missed |
-| Setup at trial placement | about -42 ps or better | -18.0 ps | T9 | met |
-| Hold at SS, TT and FF | slack >= 0 | +4.9 ps at FF, +16.8 ps at TT, +30.6 ps at SS, in both modes | T9 | met |
-| Configuration clock | 200 MHz, 150 ps setup uncertainty | no `cfg_clk` path among the failing endpoints | T9 | met |
-| Port budgets | 420 / 330 / 2,250 ps | in the SDC through `at_mean_arrival`; `m_axis_tready` into the output packer misses by 31.0 ps at SS (within the setup miss); port-register skew 37.0 ps | T9 | missed on one port |
-| Modes | `func`, `shift` | both judged by sign-off | T9 | met |
+| Core clock, setup at SS | 833 ps, slack >= 0 | -56.8 ps at SS in `func` (322 of 47,402 endpoints, -3.88 ns); +112.2 ps at TT, +173.6 ps at FF; best so far -32.8 ps (T9) | T10 | missed |
+| Setup at trial placement | about -42 ps or better | -25.1 ps | T10 | met |
+| Hold at SS, TT and FF | slack >= 0 | -5.1 ps at FF and -0.3 ps at TT on `scan_in[1]`, +3.9 ps at SS, in both modes (T9: met, +4.9 ps at FF) | T10 | missed |
+| Configuration clock | 200 MHz, 150 ps setup uncertainty | no `cfg_clk` path among the failing endpoints | T10 | met |
+| Port budgets | 420 / 330 / 2,250 ps | in the SDC through `at_mean_arrival`; 19 endpoints of the output packer's `m_axis_tdata` miss, worst -4.2 ps at SS (within the setup miss); port-register skew 26.6 ps at SS (`runs/t10/clocks.txt`) | T10 | missed on one port |
+| Modes | `func`, `shift` | both judged by sign-off | T10 | met |
 | SLVT share | at most 25% of cells | 14.0% of 175,777 cells on the final database (`make check-targets`) | T9 | met |
-| Starting utilization | 54% | 54.7% at the floorplan of the fixed outline | T9 | met |
+| Starting utilization | 54% | 55.4% at the floorplan of the fixed outline (check 54 +/- 2%) | T10 | met |
 | Static IR drop | at most 2% per rail | 1.90% VDD and 1.61% VSS at 128.0 mW (TT) | T9 | met |
 | Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48), bench on RTL | T9 | met |
 | Path throughput | at most 2,000 cycles per 1,000 vertices | 1,999 | T9 | met |
@@ -69,13 +74,13 @@ sign-off's figures in `runs/signoff.csv` and its check lines in
 | Vertex-register fan-out | at most 16 sinks, clones recorded | largest 16 on the final database, 15 after placement (`runs/t9/clones.csv`: 1,634 clones of 636 registers) | T9 | met |
 | Scan chains | 16 chains, each shifts | 16 chains of 23,315 flops shift on the final netlist (`make scan-shift`, SCAN SHIFT PASS) | T9 | met |
 | Control outputs after reset | no X or Z | 5 outputs known from an all-X start on the final netlist | T9 | met |
-| Size | about 50,000 cells plus macros | 161,490 synthesized cells (locked ceiling 320,000 met) | T9 | missed |
+| Size | about 50,000 cells plus macros | 165,513 synthesized cells (locked ceiling 320,000 met) | T10 | missed |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 in control logic; the clock-gate test-enable mutant is killed only by the probe run `clock_gate` in CI | T9 | met |
-| Coverage | 90% of lines and branches | 100% of lines and branches | T9 | met |
+| Coverage | 90% of lines and branches | 100% of lines and branches | T10 | met |
 | DRC, LVS, antenna | clean | DRC and LVS pass at sign-off, 0 router violations; the kit has no antenna rules | T9 | met |
 | Power | reported | 117.8 mW at SS, 128.0 at TT, 152.2 at FF on the workload, memories estimated | T9 | reported |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` from the final database of T9 (Liberty at SS, TT and FF, each corner in its own session; one SDC a mode) | T9 | met |
-| RTL against final netlist | proved | 28 registers unsettled behind 3 that synthesis removed | T9 | missed |
+| RTL against final netlist | proved | proved (`signoff run --only rtl` on T10's final database, after its stale pending row was removed) | T10 | met |
 
 Timing on paths through the memories, the memories' power and the IR drop
 that follows from it rest on the memories' abstract views and typical-only
