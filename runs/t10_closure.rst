@@ -207,7 +207,7 @@ Sign-off
 ========
 
 ``make signoff`` ran the command with ``SIGNOFF_JOBS=8`` from 08:13 UTC for
-@SIGNOFF_MIN@ minutes (``runs/t10/signoff.txt``). Its verdict is SIGNOFF
+83 minutes (``runs/t10/signoff.txt``). Its verdict is SIGNOFF
 FAIL:
 
 .. code-block:: text
@@ -219,7 +219,7 @@ FAIL:
    OPEN  slack        31 of 36 items passed, 2139 s
            fail setup/func/SS: -0.056835 ns (at least 0), ...s1_point[7]$_DFF_P__clone1/QN to u_join_unit.inner_normal_point[3]$_DFF_P_/D; 322 of 47402 endpoints miss, by 3.878 ns in all
            fail hold/func/FF: -0.005095 ns (at least 0), scan_in[1] to u_core_reset.rst_n_sync$_DFF_P_/SI; 1 of 47410 endpoints miss
-@VERDICT_LINE@
+   SIGNOFF FAIL expander (not signed off): 25 passed; failed: rtl, electrical; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 - rtl: the proof itself passed (6 items). The seventh item failed because
   the pending row of runs T8 and T9 was still listed. After the row was
@@ -249,7 +249,36 @@ Setup has now been missed by four closure rounds (T7 -81.0, T8 -82.4, T9
 -32.8, T10 -56.8 ps). It stays listed with its best figure, from run T9.
 Release 1.0 stays the database of run T9; run T10 is not released.
 
-@OWN_CHECKS@
+The passing checks include IR drop (1.90% on VDD, 1.61% on VSS), power
+(127.7 mW at TT on the workload, memories estimated), clocks (clock-pin
+slew 39.0 ps at TT against 60; port-register skew 26.6 ps at SS against
+41.65), DRC and LVS, routing (873,710 um of wire, 0 opens and shorts),
+equiv, gatesim, crossings, bench (16 of 16), coverage (100%) and mutants
+(28 of 30 and 18 of 20, the survivors 19, 23, 105 and 106 of run T9).
+
+Own checks
+==========
+
+The own checks of ``make signoff`` ran on the final database of T10, each
+followed by its negative case. Every check passed, and every negative case
+was caught:
+
+.. code-block:: text
+
+   12 passed, 0 failed, 0 skipped                        (check-floorplan, stage final)
+   PASS utilization: 55.4% of a 279.72 x 185.76 um core at the floorplan (target 54 +/- 2)
+   PASS slvt share: 19.3% of 176926 cells (LVT 142866, SLVT 34060), limit 25%
+   PASS vertex fan-out: 0 of 14153 vertex-pipeline registers drive more than 16 sinks; largest 16 (u_vertex_issue.vx_valid$_SDFF_PP0__clone9)
+   RESET XCHECK PASS
+   chain 14:  1547 flops, scan_out     ok (0 of 1590 bits wrong), flop states     ok (0 wrong in 32 reads)
+   16 passed, 0 failed
+   SCAN SHIFT PASS
+
+The scan-shift negative case printed ``cut chain 5 caught, reordered chain
+9 caught, 0 other chains failing``. ``make signoff`` then ended with an
+error at 09:51 UTC, 4 hours and 46 minutes after it started, because the
+sign-off's verdict was SIGNOFF FAIL; every own check passed.
+
 
 CI and what was not run
 =======================

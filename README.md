@@ -63,23 +63,23 @@ the sign-off's figures in `runs/signoff.csv` and its check lines in
 | Configuration clock | 200 MHz, 150 ps setup uncertainty | no `cfg_clk` path among the failing endpoints | T10 | met |
 | Port budgets | 420 / 330 / 2,250 ps | in the SDC through `at_mean_arrival`; 19 endpoints of the output packer's `m_axis_tdata` miss, worst -4.2 ps at SS (within the setup miss); port-register skew 26.6 ps at SS (`runs/t10/clocks.txt`) | T10 | missed on one port |
 | Modes | `func`, `shift` | both judged by sign-off | T10 | met |
-| SLVT share | at most 25% of cells | 14.0% of 175,777 cells on the final database (`make check-targets`) | T9 | met |
+| SLVT share | at most 25% of cells | 19.3% of 176,926 cells on the final database (`make check-targets`) | T10 | met |
 | Starting utilization | 54% | 55.4% at the floorplan of the fixed outline (check 54 +/- 2%) | T10 | met |
-| Static IR drop | at most 2% per rail | 1.90% VDD and 1.61% VSS at 128.0 mW (TT) | T9 | met |
-| Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48), bench on RTL | T9 | met |
-| Path throughput | at most 2,000 cycles per 1,000 vertices | 1,999 | T9 | met |
-| Arc throughput | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | T9 | met |
-| Short paths (reported) | -- | 4,843 cycles per 1,000 vertices | T9 | reported |
+| Static IR drop | at most 2% per rail | 1.90% VDD and 1.61% VSS at 127.7 mW (TT) | T10 | met |
+| Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48), bench on RTL | T10 | met |
+| Path throughput | at most 2,000 cycles per 1,000 vertices | 1,999 | T10 | met |
+| Arc throughput | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | T10 | met |
+| Short paths (reported) | -- | 4,843 cycles per 1,000 vertices | T10 | reported |
 | Chord error | at most e | 0.99987 e over the whole input range (model test); the CORDIC's own error of about r 2^-20 stays listed | model, 56aa13e | met |
-| Vertex-register fan-out | at most 16 sinks, clones recorded | largest 16 on the final database, 15 after placement (`runs/t9/clones.csv`: 1,634 clones of 636 registers) | T9 | met |
-| Scan chains | 16 chains, each shifts | 16 chains of 23,315 flops shift on the final netlist (`make scan-shift`, SCAN SHIFT PASS) | T9 | met |
-| Control outputs after reset | no X or Z | 5 outputs known from an all-X start on the final netlist | T9 | met |
+| Vertex-register fan-out | at most 16 sinks, clones recorded | largest 16 on the final database, 15 after placement (`runs/t10/clones.csv`: 1,645 clones of 632 registers) | T10 | met |
+| Scan chains | 16 chains, each shifts | 16 chains of 23,343 flops shift on the final netlist (`make scan-shift`, SCAN SHIFT PASS) | T10 | met |
+| Control outputs after reset | no X or Z | 5 outputs known from an all-X start on the final netlist | T10 | met |
 | Size | about 50,000 cells plus macros | 165,513 synthesized cells (locked ceiling 320,000 met) | T10 | missed |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 in control logic; the clock-gate test-enable mutant is killed only by the probe run `clock_gate` in CI | T9 | met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 in control logic; the clock-gate test-enable mutant is killed only by the probe run `clock_gate` in CI | T10 | met |
 | Coverage | 90% of lines and branches | 100% of lines and branches | T10 | met |
-| DRC, LVS, antenna | clean | DRC and LVS pass at sign-off, 0 router violations; the kit has no antenna rules | T9 | met |
-| Power | reported | 117.8 mW at SS, 128.0 at TT, 152.2 at FF on the workload, memories estimated | T9 | reported |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` from the final database of T9 (Liberty at SS, TT and FF, each corner in its own session; one SDC a mode) | T9 | met |
+| DRC, LVS, antenna | clean | DRC and LVS pass at sign-off, 0 router violations; the kit has no antenna rules | T10 | met |
+| Power | reported | 127.7 mW at TT on the workload (T10); 117.8 mW at SS and 152.2 at FF measured on T9 only; memories estimated | T10, T9 | reported |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` from the final database (Liberty at SS, TT and FF, each corner in its own session; one SDC a mode); release 1.0 holds T9's | T10 | met |
 | RTL against final netlist | proved | proved (`signoff run --only rtl` on T10's final database, after its stale pending row was removed) | T10 | met |
 
 Timing on paths through the memories, the memories' power and the IR drop
@@ -115,7 +115,7 @@ off.
 
 | Command | What it does |
 |---|---|
-| `bash scripts/ci.sh` | the test command, run by `.ci/run`: model tests, vector check and unit checks, beside `signoff run --only lock,design,bench,coverage,mutants` and the flow through global placement (`make ci-flow`: supplies, constraints and macros of the placed database, and the floorplan check on the scan stage, each with its negative case), then `signoff run --early` on the placed database. Detailed placement, stitching, the chains and the netlist checks run in `make signoff`. A clean clone of 42d5a0a passed it with an empty HOME in 1,247 s (run T9 record); each step prints its time |
+| `bash scripts/ci.sh` | the test command, run by `.ci/run`: model tests, vector check and unit checks, beside `signoff run --only lock,design,bench,coverage,mutants` and the flow through global placement (`make ci-flow`: supplies, constraints and macros of the placed database, and the floorplan check on the scan stage, each with its negative case), then `signoff run --early` on the placed database. Detailed placement, stitching, the chains and the netlist checks run in `make signoff`. A clean clone of 581e991 passed it with an empty HOME in 1,135 s (run T10 record); each step prints its time |
 | `make synth`, `make place`, `make route` | the flow up to a stage (synth, floorplan, pdn, scan, global-place, clone, place, stitch, cts, grt, route, final), each stage saving its database in `build/expander/` |
 | `make eco` | the ECO stage on the routed database (`build/expander/eco.odb`), which the final stage reads |
 | `make gds`, `make views` | the GDS, and the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/expander/views/` |
