@@ -285,7 +285,8 @@ CI and what was not run
 
 A clean clone of commit 581e991 (build inputs those of 9282699) passed
 ``.ci/run`` with an empty HOME in 1,135 s (``CI PASS``), beside the
-sign-off. ``make power-corners`` was not run on T10. The ECO was not run
+sign-off, and a clean clone of b8d6b0d, whose later commits change only
+records and the pending list, passed it in 1,272 s. ``make power-corners`` was not run on T10. The ECO was not run
 again without buffer removal, and the fan-out bound in the placement
 repair was not tried: a second run from placement would not have ended
 within this session.
