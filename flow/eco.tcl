@@ -2,46 +2,26 @@
 # eco.tcl: timing repair on the routed design, with extracted parasitics
 # ----------------------------------------------------------------------
 
-# The routed design is extracted, setup and hold are repaired on those
-# parasitics at SS and FF (hold in shift mode too), the nets whose cells
-# were added, resized or moved are routed again globally, and the
-# detailed router then routes every signal net from the guides. The
-# final stage extracts the result.
+# The routed design is extracted and repaired in two rounds. Each round
+# repairs on the extraction of the wires as they are, then routes again
+# only the nets whose cells were added, resized or moved: the global
+# router's incremental session is open during the repair, so it sees
+# every change, and the detailed router keeps the wires of every other
+# net. The second round repairs slew, capacitance and hold on the
+# extraction of the first round's wires, with setup repair by flavor
+# swaps only, which keep every wire. The stage then extracts its result
+# and reports it; the final stage extracts again.
 
 source flow/common.tcl
 set ::clock_tree_built 1
 load_stage route $repair_corners
 
 set block [ord::get_db_block]
-
-# ======================================================================
-# Extraction and global routing
-# ======================================================================
-
-# The global router routes the whole design again before the repair. A
-# database read from disk gives the router no routes of its own, and a
-# repair without them stopped with RSZ-0074 or crashed in the router's
-# net callbacks.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/eco.spef
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-  -clock $clock_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-tee -variable route_log [list global_route -congestion_iterations $global_route_iterations \
-  -congestion_report_file $build_dir/reports/eco_congestion.rpt -allow_congestion -verbose]
-set eco_overflow [routed_overflow $route_log]
-if {$eco_overflow > 0} {
-  error "global routing in the ECO left $eco_overflow overflow"
-}
-# Changed nets are estimated by placement: global-route estimates read
-# about half again the extracted delay and turned a repair of run T5's
-# routed design from -48.1 to -64.2 ps
-estimate_parasitics -placement
-foreach corner $repair_corners {
-  read_spef -corner [string tolower $corner] $build_dir/eco.spef
-}
+# ======================================================================
+# Figures
+# ======================================================================
 
 proc shift_hold {} {
   set_case_analysis 1 [get_ports {scan_en test_mode}]
@@ -66,17 +46,30 @@ proc slack_figures {when} {
     }
   }
   lappend figures "shift hold $when" [format "%.1f ps" [shift_hold]]
+  lappend figures "slew violations $when" [sta::max_slew_violation_count]
+  lappend figures "capacitance violations $when" [sta::max_capacitance_violation_count]
   return $figures
 }
 
-set before [slack_figures "before repair"]
-puts [join $before \n]
+# The routed wires are extracted and the result read at each repair
+# corner. Nets that a repair changes are then estimated by placement:
+# global-route estimates read about half again the extracted delay and
+# turned a repair of run T5's routed design from -48.1 to -64.2 ps.
+proc extract_routed {name} {
+  global build_dir rcx_rules repair_corners
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $build_dir/$name.spef
+  estimate_parasitics -placement
+  foreach corner $repair_corners {
+    read_spef -corner [string tolower $corner] $build_dir/$name.spef
+  }
+}
 
 # ======================================================================
-# Repair
+# Changes made by a repair
 # ======================================================================
 
-# Cells and their places before the repair, to find what it changed
+# Cells and their places before a repair, to find what it changed
 proc cell_states {} {
   set states [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -86,7 +79,7 @@ proc cell_states {} {
   return $states
 }
 
-# Each signal net's pins, to find nets that the repair rewired
+# Each signal net's pins, to find nets that a repair rewired
 proc net_pins {} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -105,145 +98,188 @@ proc net_pins {} {
   return $pins
 }
 
-set cells_before [cell_states]
-set pins_before  [net_pins]
-
-# Slew is repaired on the extracted nets. Setup is repaired by buffer
-# removal, sizing and flavor swaps, without buffering, because buffering
-# moves stopped with RSZ-0074 on a 116-pin net in run T7. Buffer removal
-# serves a net that the placement repair buffered far from its driver: in
-# run T10 a divider digit ran 66 um west to a BUFx24 and back to sinks
-# beside its driver, and on T10's global-route database with placement
-# estimates, removing that buffer took the worst slack from -37.3 to
-# -25.8 ps, where sizing and swaps alone left it at -37.3 ps.
-set_dont_use $dont_use_cells
-repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct \
-  -max_utilization $repair_max_utilization_pct
-repair_timing -setup -setup_margin $setup_slack_margin_ps -repair_tns $repair_tns_pct \
-  -sequence "unbuffer,vt_swap,sizeup" -max_utilization $repair_max_utilization_pct
-repair_timing -hold -hold_margin $hold_slack_margin_ps -max_utilization $repair_max_utilization_pct
-set_case_analysis 1 [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $hold_slack_margin_ps -max_utilization $repair_max_utilization_pct
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-
-# Cells that the repair left in place stay put while the new and
-# resized ones are legalized around them
-set unchanged {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend unchanged $inst
-  }
-}
-global_route -start_incremental
-detailed_placement
-
 # A flavor swap keeps the footprint and pins of its cell, so its wires
-# stay. Every other change takes the wires off its nets ahead of the end
-# of the incremental global route, which routes only the nets that lack
-# wires. Run T8 took them off afterwards: the global router gave 5,598 um
-# of guides for 5,270 bare nets, and the detailed router met 4.8 million
-# violations and stopped (checkConnectivity break on 1,422 nets).
+# stay
 proc footprint {master} {
   return [regsub {_ASAP7_75t_(L|SL|R)$} $master {}]
 }
 
-set cells_after [cell_states]
-set pins_after  [net_pins]
-set touched [dict create]
-set flavor_swaps 0
-dict for {name state} $cells_after {
-  if {[dict exists $cells_before $name]} {
-    set old [dict get $cells_before $name]
-    if {$old eq $state} {
-      continue
-    }
-    if {[lrange $old 1 end] eq [lrange $state 1 end]
-        && [footprint [lindex $old 0]] eq [footprint [lindex $state 0]]} {
-      incr flavor_swaps
-      continue
-    }
-  }
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-dict for {name pins} $pins_after {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    dict set touched $name 1
-  }
-}
-set cells_added   [llength [lmap name [dict keys $cells_after] {expr {[dict exists $cells_before $name] ? [continue] : $name}}]]
-set cells_removed [llength [lmap name [dict keys $cells_before] {expr {[dict exists $cells_after $name] ? [continue] : $name}}]]
-set cells_changed [llength [lmap name [dict keys $cells_after] {
-  expr {[dict exists $cells_before $name] && [dict get $cells_before $name] ne [dict get $cells_after $name] ? $name : [continue]}}]]
-puts "eco: $cells_added cells added, $cells_removed removed, $cells_changed resized or moved ($flavor_swaps flavor swaps in place), [dict size $touched] nets with new guides"
-
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-tee -variable route_log [list global_route -end_incremental \
-  -congestion_report_file $build_dir/reports/eco_congestion_repair.rpt -verbose]
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
-}
-set eco_overflow [routed_overflow $route_log $eco_overflow]
-if {$eco_overflow > 0} {
-  error "global routing after the repair left $eco_overflow overflow"
-}
-check_placement -verbose
-global_connect
-check_supplies
-
 # ======================================================================
-# Routing
+# One round: repair, legalize, route the changed nets
 # ======================================================================
 
-# Every signal net is routed again, globally and then in detail, as in the
-# global and detailed route stages. The incremental route of the touched
-# nets alone crashed in run T8. In run T9 the detailed route of every net
-# on the guides of the incremental global route ended with no violation
-# but with unrouted nets. That route had given new guides to only 821 of
-# the 1,581 touched nets, the likely cause; the nets were not listed.
-set wires_destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr wires_destroyed
-  }
-}
-puts "eco: wires of $wires_destroyed nets taken off ahead of routing"
+# The incremental session of the global router is opened ahead of the
+# repair, so that its net callbacks see every cell that the repair adds,
+# removes or resizes. Run T9 opened it after the repair: it then gave
+# guides to only 821 of the 1,581 touched nets, and the detailed route
+# left nets unrouted. Runs T9 and T10 therefore routed every net again,
+# and run T10's new wires took the worst slack from the repair's -26.0 ps
+# to -56.8 ps and left 9 pins over the slew limit.
+proc eco_round {round setup_sequence} {
+  global build_dir dont_use_cells slew_margin_pct cap_margin_pct repair_max_utilization_pct \
+    setup_slack_margin_ps repair_tns_pct hold_slack_margin_ps detail_route_iterations
+  set block [ord::get_db_block]
+  set cells_before [cell_states]
+  set pins_before  [net_pins]
 
-pin_access
+  global_route -start_incremental
+  set_dont_use $dont_use_cells
+  repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct \
+    -max_utilization $repair_max_utilization_pct
+  repair_timing -setup -setup_margin $setup_slack_margin_ps -repair_tns $repair_tns_pct \
+    -sequence $setup_sequence -max_utilization $repair_max_utilization_pct
+  repair_timing -hold -hold_margin $hold_slack_margin_ps -max_utilization $repair_max_utilization_pct
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+  repair_timing -hold -hold_margin $hold_slack_margin_ps -max_utilization $repair_max_utilization_pct
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+  # Cells that the repair left as they were stay put while the new and
+  # resized ones are legalized around them
+  set unchanged {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+  detailed_placement
+
+  # Every net of a cell that was added, resized or moved, and every net
+  # whose pins changed, loses its wires ahead of the end of the
+  # incremental global route. Run T8 took them off afterwards: the global
+  # router gave 5,598 um of guides for 5,270 bare nets, and the detailed
+  # router met 4.8 million violations and stopped.
+  set cells_after [cell_states]
+  set pins_after  [net_pins]
+  set touched [dict create]
+  set flavor_swaps 0
+  dict for {name state} $cells_after {
+    if {[dict exists $cells_before $name]} {
+      set old [dict get $cells_before $name]
+      if {$old eq $state} {
+        continue
+      }
+      if {[lrange $old 1 end] eq [lrange $state 1 end]
+          && [footprint [lindex $old 0]] eq [footprint [lindex $state 0]]} {
+        incr flavor_swaps
+        continue
+      }
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  dict for {name pins} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+  set added   [llength [lmap name [dict keys $cells_after] {expr {[dict exists $cells_before $name] ? [continue] : $name}}]]
+  set removed [llength [lmap name [dict keys $cells_before] {expr {[dict exists $cells_after $name] ? [continue] : $name}}]]
+  set changed [llength [lmap name [dict keys $cells_after] {
+    expr {[dict exists $cells_before $name] && [dict get $cells_before $name] ne [dict get $cells_after $name] ? $name : [continue]}}]]
+  puts "eco round $round: $added cells added, $removed removed, $changed resized or moved ($flavor_swaps flavor swaps in place), [dict size $touched] nets routed again"
+
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  tee -variable route_log [list global_route -end_incremental \
+    -congestion_report_file $build_dir/reports/eco_congestion_round$round.rpt -verbose]
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  set overflow [routed_overflow $route_log 0]
+  if {$overflow > 0} {
+    error "global routing in ECO round $round left $overflow overflow"
+  }
+  check_placement -verbose
+  global_connect
+  check_supplies
+
+  # Every touched net that still has pins on two or more cells or ports
+  # must have guides, or the detailed router leaves it unrouted
+  set unguided {}
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+      lappend unguided $name
+    }
+  }
+  if {[llength $unguided] > 0} {
+    error "ECO round $round: [llength $unguided] touched nets have no guides, first [lrange $unguided 0 4]"
+  }
+
+  # The detailed router routes the nets without wires and keeps the rest
+  set drc_report $build_dir/reports/eco_drc_round$round.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations \
+    -drc_report_iter_step 5 -verbose 1
+  set drc_count 0
+  if {[file exists $drc_report]} {
+    set drc_count [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
+  }
+  write_db $build_dir/eco_unchecked.odb
+  if {![design_is_routed -verbose]} {
+    error "the design has unrouted nets after ECO round $round"
+  }
+  return [list \
+    "round $round cells added" $added \
+    "round $round cells removed" $removed \
+    "round $round cells resized or moved" $changed \
+    "round $round flavor swaps in place" $flavor_swaps \
+    "round $round nets routed again" [dict size $touched] \
+    "round $round overflow" $overflow \
+    "round $round router violations" $drc_count]
+}
+
+# ======================================================================
+# Rounds
+# ======================================================================
+
+# The global router needs routes of its own for an incremental session.
+# A database read from disk gives it none, and a repair without them
+# stopped with RSZ-0074 or crashed in the router's net callbacks. It
+# routes every net once to build them; the wires stay as they are.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 tee -variable route_log [list global_route -congestion_iterations $global_route_iterations \
-  -congestion_report_file $build_dir/reports/eco_congestion_final.rpt -allow_congestion -verbose]
-set eco_overflow [routed_overflow $route_log $eco_overflow]
+  -congestion_report_file $build_dir/reports/eco_congestion.rpt -allow_congestion -verbose]
+set eco_overflow [routed_overflow $route_log]
 if {$eco_overflow > 0} {
-  error "global routing of the repaired design left $eco_overflow overflow"
+  error "global routing in the ECO left $eco_overflow overflow"
 }
-set drc_report $build_dir/reports/eco_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations \
-  -drc_report_iter_step 5 -verbose 1
-set drc_count 0
-if {[file exists $drc_report]} {
-  set drc_count [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
-}
-write_db $build_dir/eco_unchecked.odb
-if {![design_is_routed -verbose]} {
-  error "the design has unrouted nets after the ECO"
-}
+
+extract_routed eco
+set figures [slack_figures "before repair"]
+puts [join $figures \n]
+
+# Round 1: slew, then setup by buffer removal, sizing and flavor swaps,
+# without buffering (buffering moves stopped with RSZ-0074 on a 116-pin
+# net in run T7), then hold. Buffer removal serves a net that the
+# placement repair buffered far from its driver: in run T10 a divider
+# digit ran 66 um west to a BUFx24 and back to sinks beside its driver,
+# and removing that buffer took its endpoint from -45.0 to -35.9 ps.
+lappend figures {*}[eco_round 1 "unbuffer,vt_swap,sizeup"]
+extract_routed eco_round1
+lappend figures {*}[slack_figures "after round 1"]
+
+# Round 2 on round 1's wires: slew, capacitance and hold, and setup by
+# flavor swaps only
+lappend figures {*}[eco_round 2 "vt_swap"]
+extract_routed eco_round2
+lappend figures {*}[slack_figures "after round 2"]
+
 set antenna_count [check_antennas -report_file $build_dir/reports/eco_antennas.txt]
 if {$antenna_count > 0} {
   error "$antenna_count nets break antenna rules after the ECO"
@@ -253,8 +289,6 @@ if {$antenna_count > 0} {
 # Reports
 # ======================================================================
 
-estimate_parasitics -global_routing
-set after [slack_figures "after repair, global-route estimate"]
 set report $build_dir/reports/eco.txt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {fanout cap slew} -digits 1 > $report
@@ -262,13 +296,7 @@ foreach corner $repair_corners {
   report_checks -path_delay min -group_path_count 5 -scenes [string tolower $corner] \
     -digits 1 >> $report
 }
-report_stage eco $repair_corners [concat $before $after [list \
-  "cells added" $cells_added \
-  "cells removed" $cells_removed \
-  "cells resized or moved" $cells_changed \
-  "nets with new guides" [dict size $touched] \
-  "overflow" $eco_overflow \
-  "router violations" $drc_count \
-  "antenna violations" $antenna_count]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_stage eco $repair_corners [concat $figures [list "antenna violations" $antenna_count]]
 
 save_stage eco
