@@ -4,10 +4,10 @@
 
 # The routed design is extracted and repaired in two rounds. Each round
 # repairs on the extraction of the wires as they are, then routes again
-# only the nets whose cells were added, resized or moved: the global
-# router's incremental session is open during the repair, so it sees
-# every change, and the detailed router keeps the wires of every other
-# net. The second round repairs slew, capacitance and hold on the
+# only the nets whose cells were added, resized or moved, or whose pins
+# changed: those lose their wires, the global router gives guides to the
+# nets without wires, and the detailed router routes them and keeps the
+# wires of every other net. The second round repairs slew, capacitance and hold on the
 # extraction of the first round's wires, with setup repair by flavor
 # swaps only, which keep every wire. The stage then extracts its result
 # and reports it; the final stage extracts again.
@@ -108,13 +108,17 @@ proc footprint {master} {
 # One round: repair, legalize, route the changed nets
 # ======================================================================
 
-# The incremental session of the global router is opened ahead of the
-# repair, so that its net callbacks see every cell that the repair adds,
-# removes or resizes. Run T9 opened it after the repair: it then gave
-# guides to only 821 of the 1,581 touched nets, and the detailed route
-# left nets unrouted. Runs T9 and T10 therefore routed every net again,
-# and run T10's new wires took the worst slack from the repair's -26.0 ps
-# to -56.8 ps and left 9 pins over the slew limit.
+# The global router routes only nets without wires and keeps the guides
+# of the rest: on run T10's routed database, with the wires of 20 nets
+# taken off, it routed those 20 and left the guides of the other 176,514
+# in place. So the touched nets lose their wires and one plain global
+# route gives them guides. The incremental session serves no routed
+# database here: opened on one, it holds no routes (the first global
+# route of this stage routes no net), and the first buffer removal then
+# stopped with GRT-0703. Run T9 opened it after the repair and got guides
+# for only 821 of 1,581 touched nets, so runs T9 and T10 routed every net
+# again, and run T10's new wires took the worst slack from the repair's
+# -26.0 ps to -56.8 ps and left 9 pins over the slew limit.
 proc eco_round {round setup_sequence} {
   global build_dir dont_use_cells slew_margin_pct cap_margin_pct repair_max_utilization_pct \
     setup_slack_margin_ps repair_tns_pct hold_slack_margin_ps detail_route_iterations
@@ -122,7 +126,6 @@ proc eco_round {round setup_sequence} {
   set cells_before [cell_states]
   set pins_before  [net_pins]
 
-  global_route -start_incremental
   set_dont_use $dont_use_cells
   repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct \
     -max_utilization $repair_max_utilization_pct
@@ -147,10 +150,10 @@ proc eco_round {round setup_sequence} {
   detailed_placement
 
   # Every net of a cell that was added, resized or moved, and every net
-  # whose pins changed, loses its wires ahead of the end of the
-  # incremental global route. Run T8 took them off afterwards: the global
-  # router gave 5,598 um of guides for 5,270 bare nets, and the detailed
-  # router met 4.8 million violations and stopped.
+  # whose pins changed, loses its wires ahead of the global route. Run T8
+  # took them off afterwards: the global router gave 5,598 um of guides
+  # for 5,270 bare nets, and the detailed router met 4.8 million
+  # violations and stopped.
   set cells_after [cell_states]
   set pins_after  [net_pins]
   set touched [dict create]
@@ -191,12 +194,13 @@ proc eco_round {round setup_sequence} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  tee -variable route_log [list global_route -end_incremental \
-    -congestion_report_file $build_dir/reports/eco_congestion_round$round.rpt -verbose]
+  global global_route_iterations
+  tee -variable route_log [list global_route -congestion_iterations $global_route_iterations \
+    -congestion_report_file $build_dir/reports/eco_congestion_round$round.rpt -allow_congestion -verbose]
   foreach inst $unchanged {
     $inst setPlacementStatus PLACED
   }
-  set overflow [routed_overflow $route_log 0]
+  set overflow [routed_overflow $route_log]
   if {$overflow > 0} {
     error "global routing in ECO round $round left $overflow overflow"
   }
@@ -246,10 +250,9 @@ proc eco_round {round setup_sequence} {
 # Rounds
 # ======================================================================
 
-# The global router needs routes of its own for an incremental session.
-# A database read from disk gives it none, and a repair without them
-# stopped with RSZ-0074 or crashed in the router's net callbacks. It
-# routes every net once to build them; the wires stay as they are.
+# The router's layers and adjustments are set as in the global route
+# stage. On the routed database this first call routes no net, since
+# every net has wires.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
