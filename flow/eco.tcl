@@ -2,15 +2,16 @@
 # eco.tcl: timing repair on the routed design, with extracted parasitics
 # ----------------------------------------------------------------------
 
-# The routed design is extracted and repaired in two rounds. Each round
-# repairs on the extraction of the wires as they are, then routes again
-# only the nets whose cells were added, resized or moved, or whose pins
-# changed: those lose their wires, the global router gives guides to the
-# nets without wires, and the detailed router routes them and keeps the
-# wires of every other net. The second round repairs slew, capacitance and hold on the
-# extraction of the first round's wires, with setup repair by flavor
-# swaps only, which keep every wire. The stage then extracts its result
-# and reports it; the final stage extracts again.
+# The routed design is extracted and repaired in one or two rounds. Each
+# round repairs on the extraction of the wires as they are. The nets whose
+# cells were added, resized or moved, or whose pins changed, lose their
+# wires and get new guides from the global router; every other net keeps
+# its guides, and the detailed router routes every net again on them. A
+# second round, run only when the first round's wires break a slew or
+# capacitance limit or leave hold below two thirds of its margin, repairs
+# those on the extraction of the first round's wires, with setup repair
+# by flavor swaps only. The stage then extracts its result and reports
+# it; the final stage extracts again.
 
 source flow/common.tcl
 set ::clock_tree_built 1
@@ -112,7 +113,8 @@ proc footprint {master} {
 # of the rest: on run T10's routed database, with the wires of 20 nets
 # taken off, it routed those 20 and left the guides of the other 176,514
 # in place. So the touched nets lose their wires and one plain global
-# route gives them guides. The incremental session serves no routed
+# route gives them new guides, while every other net keeps the guides
+# that its wires were routed on. The incremental session serves no routed
 # database here: opened on one, it holds no routes (the first global
 # route of this stage routes no net), and the first buffer removal then
 # stopped with GRT-0703. Run T9 opened it after the repair and got guides
@@ -224,7 +226,26 @@ proc eco_round {round setup_sequence} {
     error "ECO round $round: [llength $unguided] touched nets have no guides, first [lrange $unguided 0 4]"
   }
 
-  # The detailed router routes the nets without wires and keeps the rest
+  # The detailed router then routes every signal net again on these
+  # guides: the old ones for nets that the repair left alone, the new
+  # ones for the touched nets. With the other nets' wires kept, its first
+  # pass on run T10's database counted 3.1 million violations at 60% and
+  # was stopped; it routes nets that have guides whether or not they have
+  # wires. Routing every net on unchanged guides keeps the wires close to
+  # the extracted ones that the repair read. Runs T9 and T10 had instead
+  # routed every net globally again, and run T10's new wires took the
+  # worst slack from the repair's -26.0 ps to -56.8 ps.
+  set wires_destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr wires_destroyed
+    }
+  }
+  puts "eco round $round: wires of $wires_destroyed more nets taken off, guides kept"
   set drc_report $build_dir/reports/eco_drc_round$round.rpt
   detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations \
     -drc_report_iter_step 5 -verbose 1
@@ -277,11 +298,23 @@ lappend figures {*}[eco_round 1 "unbuffer,vt_swap,sizeup"]
 extract_routed eco_round1
 lappend figures {*}[slack_figures "after round 1"]
 
-# Round 2 on round 1's wires: slew, capacitance and hold, and setup by
-# flavor swaps only
-lappend figures {*}[eco_round 2 "vt_swap"]
-extract_routed eco_round2
-lappend figures {*}[slack_figures "after round 2"]
+# Round 2 on round 1's wires, when these break a slew or capacitance
+# limit or leave hold at a repair corner or in shift below two thirds of
+# the hold margin: slew, capacitance and hold, and setup by flavor swaps
+# only. Run T10's flow read +2.4 ps of shift hold where the sign-off,
+# with its 5% OCV, read -5.1 ps.
+set hold_scenes [lmap corner $repair_corners {sta::find_scene [string tolower $corner]}]
+set hold_worst [tcl::mathfunc::min {*}[lmap scene $hold_scenes {sta::time_sta_ui [sta::worst_slack_scene $scene min]}] [shift_hold]]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses  [sta::max_capacitance_violation_count]
+puts "eco after round 1: $slew_misses slew and $cap_misses capacitance violations, worst hold [format %.1f $hold_worst] ps"
+if {$slew_misses > 0 || $cap_misses > 0 || $hold_worst < 2.0 * $hold_slack_margin_ps / 3.0} {
+  lappend figures {*}[eco_round 2 "vt_swap"]
+  extract_routed eco_round2
+  lappend figures {*}[slack_figures "after round 2"]
+} else {
+  lappend figures "round 2" "not needed"
+}
 
 set antenna_count [check_antennas -report_file $build_dir/reports/eco_antennas.txt]
 if {$antenna_count > 0} {
