@@ -757,13 +757,22 @@ clocks on M4 to M7, and the stage stops if any overflow is left. Hold is
 repaired again on the global-route parasitics. Setup repair on those
 parasitics did not end within 30 minutes, so setup is repaired after the
 tree and in the ECO stage. The ECO stage (``eco.tcl``) extracts the routed
-design, repairs slew, then setup by sizing and flavor swaps (bounded as
-after the tree), then hold at SS and FF and in shift mode with the margin of
-12 ps, all on the extracted parasitics with placement estimates for the
-nets it changes. It legalizes the new and resized cells around the others,
-routes them globally, and takes the wires off every net whose cells were
-added, resized or moved or whose pins changed before the detailed router
-runs again. The final stage reads the ECO stage's database, so ``make
+design, repairs slew, then setup by buffer removal, sizing and flavor swaps
+(bounded as after the tree), then hold at SS and FF and in shift mode with
+the margin of 12 ps, all on the extracted parasitics with placement
+estimates for the nets it changes. It legalizes the new and resized cells
+around the others and takes the wires off every net whose cells were added,
+resized or moved or whose pins changed. A global route then gives new
+guides to those nets only, every other net keeps the guides that it was
+routed on, and the detailed router routes every net again on these guides.
+Runs T9 and T10 had routed every net globally anew before the detailed
+route, and T10's new wires took the worst slack from the repair's -26.0 ps
+to -56.8 ps and left 9 pins over the slew limit. When the new wires break a
+slew or capacitance limit or leave hold below 8 ps (two thirds of its
+margin; T10's flow read +2.4 ps of shift hold where the sign-off read
+-5.1 ps), a second round repairs slew, capacitance and hold on their
+extraction, with setup repaired by flavor swaps only, and routes in the
+same way. The final stage reads the ECO stage's database, so ``make
 signoff`` rebuilds it. The kit states no antenna
 rules and has no diode, so the antenna check after detailed routing must
 find nothing. Filler cells without decap fill every row after routing.
