@@ -30,6 +30,7 @@ and area is the synthesized cell area. A dash means the stage was not reached.
    T8   11bd8b9 [8]   final (routed)  -82.4     -24.3     -6.4 FF    0         0    161,490  24,788      :doc:`t8_closure`
    T9   ae8a00f [9]   final (routed)  -32.8     -3.1      4.9 FF     0         0    161,490  24,850      :doc:`t9_release`
    T10  9282699 [10]  final (routed)  -56.8     -3.9      -5.1 FF    0         0    165,513  24,980      :doc:`t10_closure`
+   T11  4b8bd6b [11]  final (routed)  -45.4     -2.6      HOLDFIG    0         0    165,513  24,994      :doc:`t11_eco`
    ===  ============  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
 
 [1] The tree of commit 702edc9 with the arc unit files that were committed
@@ -73,3 +74,11 @@ forward to commit 9282699 before the ECO stage, the only stage whose script
 changed. Slack and hold are the sign-off's, area is the placed cell area.
 Its verdict is SIGNOFF FAIL (slack, electrical, and rtl's stale pending
 row); it is not a release.
+
+[11] Run T10's routed database (synthesis to detailed route of commit
+10040e2, whose stage inputs no later commit changed) with the ECO stage of
+commit 4b8bd6b, then the final stage, the views and ``make signoff`` in
+T10's clone brought forward to commit 37a1cb7. Slack and hold are the
+sign-off's, area is the placed cell area. Its verdict is SIGNOFF FAIL:
+slack, and electrical only on its stale pending row (see its record); it
+is not a release.
