@@ -178,7 +178,9 @@ $(KLAYOUT_TECH): $(PLATFORM)/KLayout/asap7.lyt
 	  --template $< --output $@ --reference-dir $(BUILD) \
 	  --lef-files $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)
 
-$(BUILD)/final.gds: $(BUILD)/final.def $(KLAYOUT_TECH)
+# The final database is named too: final.def has no recipe of its own, so
+# make did not stream again after the final stage was redone in run T11
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/final.def $(KLAYOUT_TECH)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) \
 	  -rd in_def=$(BUILD)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= \
 	  -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map= \

@@ -30,7 +30,7 @@ and area is the synthesized cell area. A dash means the stage was not reached.
    T8   11bd8b9 [8]   final (routed)  -82.4     -24.3     -6.4 FF    0         0    161,490  24,788      :doc:`t8_closure`
    T9   ae8a00f [9]   final (routed)  -32.8     -3.1      4.9 FF     0         0    161,490  24,850      :doc:`t9_release`
    T10  9282699 [10]  final (routed)  -56.8     -3.9      -5.1 FF    0         0    165,513  24,980      :doc:`t10_closure`
-   T11  4b8bd6b [11]  final (routed)  -45.4     -2.6      HOLDFIG    0         0    165,513  24,994      :doc:`t11_eco`
+   T11  4b8bd6b [11]  final (routed)  -45.4     -2.6      8.8 FF     0         0    165,513  24,994      :doc:`t11_eco`
    ===  ============  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
 
 [1] The tree of commit 702edc9 with the arc unit files that were committed
