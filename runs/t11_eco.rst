@@ -99,3 +99,85 @@ its repair read -37.8 ps at its end. After its route setup read -45.4 ps,
 -3.03 to -2.56 ns. Each full detailed route on the same guides moves the
 worst path by about that much; the setup paths that remain are the ones
 that sizing and flavor swaps no longer improve.
+
+Final stage
+===========
+
+The final stage read -45.4 ps at SS on its own extraction, hold +26.9 ps
+at SS and +9.8 ps at FF, shift hold +10.5 ps, 177,108 cells, 24,993.9 um2
+of cells (``final_summary.txt``). The worst path is that of T10, from a
+clone of ``u_grid_inner_miter.s1_point[7]`` through a ripple of eight MAJ
+cells to ``place10623`` (now BUFx12), which drives 62 pins; 118 ps of the
+path is the wire to the far sink ``cell_1257``:
+
+.. code-block:: text
+
+    62   46.7   31.3   40.3 1093.9 v place10623/Y (BUFx12_ASAP7_75t_SL)
+     1    0.9   22.6  118.1 1212.1 v u_join_unit.cell_1257/Y (AND5x2_ASAP7_75t_SL)
+                             -45.4   slack (VIOLATED)
+
+The sign-off's 273 failing setup endpoints at SS (its ``sta.tsv``) lie in
+the join unit's divider ``u_quotient`` (148), ``u_den`` (41),
+``inner_normal_point`` (30), ``den`` (18), ``u_dot_cross`` (12),
+``u_normal_sum`` and ``normal_sum`` (15) and 9 others; none on an output
+port (T10: 19 on ``m_axis_tdata``) and none in the CORDIC lane.
+
+Sign-off
+========
+
+``make signoff`` ran the command with ``SIGNOFF_JOBS=8`` from 16:24 UTC for
+97 minutes (``runs/t11/signoff.txt``). Its verdict is SIGNOFF FAIL:
+23 passed; failed routing, drc, lvs and electrical; slack open.
+
+- rtl: PASS, 6 of 6, in the full run. The register proof of the RTL
+  against the final netlist holds on this database too.
+- electrical: 13 of 13 items passed; the check failed only on its pending
+  row, which was still listed. With the row removed (this record's
+  commit), ``signoff run --only electrical`` on the same database, with its
+  own output folder, passed 13 of 13 in 1,776 s
+  (``runs/t11/electrical_final.txt``). The class is closed.
+- slack: setup -45.4 ps at SS in ``func`` (273 of 47,402 endpoints,
+  -2.557 ns), +141.3 ps at TT and +201.8 ps at FF. Hold is met in both
+  modes at every corner: +21.0 ps at SS, +17.9 ps at TT, +8.8 ps at FF
+  (T10: -5.1 ps at FF). Setup stays listed with its best figure from
+  T9.
+- lvs, drc, routing: the GDS that they read was run T10's. ``final.gds``
+  depended on ``final.def``, which has no recipe of its own, so make did
+  not stream again after the final stage was redone: lvs listed 1,788,534
+  shapes of the database missing from the GDS and 2,901 cells out of
+  place. The GDS rule now names the final database too. The GDS was
+  streamed again by hand (``make build/expander/final.gds``, 23 s) and
+  ``signoff run --only lvs,drc,routing`` ran on it with its own output
+  folder (``runs/t11/layout_checks.txt``): lvs then failed on 14 wires,
+  vias or pins on M2 that are in the database but not in the GDS; the
+  cause was not found in this session. The routing check of the full run
+  listed 1,612 to 13,974 corner-spacing findings a layer on M2 to M4 and
+  a few end-of-line and spacing findings; it ran while the GDS was being
+  rewritten, and whether its findings stand on T11's database is in
+  ``runs/t11/layout_checks.txt``.
+
+Passing as well: IR drop 1.90% on VDD and 1.61% on VSS, power 127.8 mW at
+TT, clocks (16 of 16), SDC, exceptions, constrained, corners, parasitics,
+equiv, gatesim, crossings, bench 16 of 16, coverage, mutants, placement,
+macros and grid. Clock insertion from ``scripts/measure_clocks.tcl``
+(``runs/t11/clocks.txt``): ``clk`` 390.0 ps mean at SS (373.8 to 416.5),
+297.0 at TT, 244.3 at FF; port-register spread 24.6 ps at SS.
+
+Own checks
+==========
+
+Run by hand on T11's final database while the command ran, and again by
+``make signoff`` after it (``runs/t11/own_checks.txt``): check-floorplan 12
+of 12, SLVT 19.3% of 177,108 cells, vertex fan-out largest 16, reset X
+check (5 outputs known), scan shift on 16 chains of 23,343 flops; every
+negative case was caught.
+
+What was not run
+================
+
+CI was not rehearsed on the commits of this run; they change the ECO
+script, the Makefile's GDS rule, the specification, the records and the
+pending list; CI runs the Makefile's flow up to global placement, not
+its GDS rule, and not the ECO script. ``make power-corners``
+was not run. T11 is not a clean-clone run: it reuses T10's databases up
+to detailed routing. It is not a release; release 1.0 stays T9.

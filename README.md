@@ -9,32 +9,39 @@ points to the fracture engine on a 128-bit AXI4-Stream output. It runs at
 as the level `expander`, with four `fakeram7_128x64` and four
 `fakeram_256x128` macros.
 
-![Unit map of the routed design, run T10](runs/t10/layout_small.png)
+![Unit map of the routed design, run T11](runs/t11/layout_small.png)
 
-Unit map of run T10 after routing (filler grey): reader blue, issue cyan,
+Unit map of run T11 after routing (filler grey): reader blue, issue cyan,
 segment unit green, join unit red, arc unit purple, output packer orange,
 register block brown, macros dark grey, keep-out black. A larger picture is
-in `runs/t10/layout.png`.
+in `runs/t11/layout.png`.
 
 **The design is not signed off.** Release 1.0 is run T9
 (`runs/t9_release.rst`, tag `v1.0`), whose verdict is SIGNOFF OPEN with
-slack and rtl open. The latest full run from a clean clone is run T10
-(`runs/t10_closure.rst`), `make signoff` on commit 9282699, which is what
-this branch builds. Its verdict is SIGNOFF FAIL:
+slack and rtl open. The latest run is T11 (`runs/t11_eco.rst`): run T10's
+routed database with the ECO stage of commit 4b8bd6b, then the final
+stage, the views and `make signoff`. T10 (`runs/t10_closure.rst`) is the
+latest run from a clean clone; T11 redid only the stages after detailed
+routing, whose inputs no later commit changed. T11's verdict is SIGNOFF
+FAIL:
 
-- slack: setup misses by 56.8 ps at SS on 322 of 47,402 endpoints
-  (-3.88 ns), worst behind a buffer that drives 62 pins in the join unit,
-  most in the join unit's divider. Hold misses by 5.1 ps at FF on one scan
-  input. The best figures stand from run T9 (setup -32.8 ps, hold met).
-- electrical: 9 pins in the output packer are up to 11 ps over the 320 ps
-  slew limit at SS, on wires that the ECO stage routed after its repair.
-- rtl: the register proof of the RTL against the final netlist passes. The
-  check failed in the full run only because its pending row was still
-  listed; with the row removed, `signoff run --only rtl` on the same
-  database passed (`runs/t10/rtl_final.txt`).
+- slack: setup misses by 45.4 ps at SS on 273 of 47,402 endpoints
+  (-2.56 ns), 148 of them in the join unit's divider and the worst behind
+  a buffer that drives 62 pins. Hold is met at every corner (+8.8 ps at
+  FF). The best setup figure stands from run T9 (-32.8 ps).
+- electrical: every item passed (13 of 13). The check failed in the full
+  run only because its pending row was still listed; with the row
+  removed, `signoff run --only electrical` on the same database passed
+  (`runs/t11/electrical_final.txt`).
+- lvs: the GDS that the full run judged was run T10's. The Makefile did
+  not stream again after the final stage was redone, and it now does. On
+  T11's own GDS, `signoff run --only lvs,drc,routing` failed lvs on 14
+  wires, vias or pins on M2 that are in the database but not in the GDS,
+  cause not found (`runs/t11/layout_checks.txt`); drc and routing are
+  listed there.
 
-The other checks pass, among them clocks, SDC, DRC, LVS, equiv, gatesim,
-IR drop and power. The project's own checks on the final database are
+The other checks pass, among them rtl, clocks, SDC, equiv, gatesim, IR
+drop and power. The project's own checks on the final database are
 listed in the targets table below. The listed misses stand in
 `signoff/pending`.
 
@@ -49,38 +56,41 @@ it to 55.4% at the floorplan (run T10).
 ## Targets
 
 Each target of the requirements is listed below with its measured figure
-and the run that measured it. Run T10 is the latest full run, one
-clean-clone `make signoff` of commit 9282699 (`runs/t10_closure.rst`), with
-the sign-off's figures in `runs/signoff.csv` and its check lines in
-`runs/t10/signoff.txt`. Run T9 is the release run of version 1.0
+and the run that measured it. Run T11 is the latest run: run T10's
+routed database with the ECO stage of commit 4b8bd6b and `make signoff`
+(`runs/t11_eco.rst`), with the sign-off's figures in `runs/signoff.csv`
+and its check lines in `runs/t11/signoff.txt`. Run T10, one clean-clone
+`make signoff` of commit 9282699 (`runs/t10_closure.rst`), made the
+synthesis and placement figures that T11 shares; a row that names T10 gives
+T10's figure. Run T9 is the release run of version 1.0
 (`runs/t9_release.rst`); a figure that only T9 measured names T9.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 833 ps, slack >= 0 | -56.8 ps at SS in `func` (322 of 47,402 endpoints, -3.88 ns); +112.2 ps at TT, +173.6 ps at FF; best so far -32.8 ps (T9) | T10 | missed |
+| Core clock, setup at SS | 833 ps, slack >= 0 | -45.4 ps at SS in `func` (273 of 47,402 endpoints, -2.56 ns; 148 in the divider); +141.3 ps at TT, +201.8 ps at FF; best so far -32.8 ps (T9) | T11 | missed |
 | Setup at trial placement | about -42 ps or better | -25.1 ps | T10 | met |
-| Hold at SS, TT and FF | slack >= 0 | -5.1 ps at FF and -0.3 ps at TT on `scan_in[1]`, +3.9 ps at SS, in both modes (T9: met, +4.9 ps at FF) | T10 | missed |
-| Configuration clock | 200 MHz, 150 ps setup uncertainty | no `cfg_clk` path among the failing endpoints | T10 | met |
-| Port budgets | 420 / 330 / 2,250 ps | in the SDC through `at_mean_arrival`; 19 endpoints of the output packer's `m_axis_tdata` miss, worst -4.2 ps at SS (within the setup miss); port-register skew 26.6 ps at SS (`runs/t10/clocks.txt`) | T10 | missed on one port |
-| Modes | `func`, `shift` | both judged by sign-off | T10 | met |
-| SLVT share | at most 25% of cells | 19.3% of 176,926 cells on the final database (`make check-targets`) | T10 | met |
+| Hold at SS, TT and FF | slack >= 0 | +21.0 ps at SS, +17.9 ps at TT, +8.8 ps at FF, in both modes | T11 | met |
+| Configuration clock | 200 MHz, 150 ps setup uncertainty | no `cfg_clk` path among the failing endpoints | T11 | met |
+| Port budgets | 420 / 330 / 2,250 ps | in the SDC through `at_mean_arrival`; no port path among the failing endpoints; port-register spread 24.6 ps at SS (`runs/t11/clocks.txt`) | T11 | met |
+| Modes | `func`, `shift` | both judged by sign-off | T11 | met |
+| SLVT share | at most 25% of cells | 19.3% of 177,108 cells on the final database (`make check-targets`) | T11 | met |
 | Starting utilization | 54% | 55.4% at the floorplan of the fixed outline (check 54 +/- 2%) | T10 | met |
-| Static IR drop | at most 2% per rail | 1.90% VDD and 1.61% VSS at 127.7 mW (TT) | T10 | met |
+| Static IR drop | at most 2% per rail | 1.90% VDD and 1.61% VSS at 127.8 mW (TT) | T11 | met |
 | Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48), bench on RTL | T10 | met |
 | Path throughput | at most 2,000 cycles per 1,000 vertices | 1,999 | T10 | met |
 | Arc throughput | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | T10 | met |
 | Short paths (reported) | -- | 4,843 cycles per 1,000 vertices | T10 | reported |
 | Chord error | at most e | 0.99987 e over the whole input range (model test); the CORDIC's own error of about r 2^-20 stays listed | model, 56aa13e | met |
-| Vertex-register fan-out | at most 16 sinks, clones recorded | largest 16 on the final database, 15 after placement (`runs/t10/clones.csv`: 1,645 clones of 632 registers) | T10 | met |
-| Scan chains | 16 chains, each shifts | 16 chains of 23,343 flops shift on the final netlist (`make scan-shift`, SCAN SHIFT PASS) | T10 | met |
-| Control outputs after reset | no X or Z | 5 outputs known from an all-X start on the final netlist | T10 | met |
+| Vertex-register fan-out | at most 16 sinks, clones recorded | largest 16 on the final database, 15 after placement (`runs/t10/clones.csv`, the placement that T11 shares: 1,645 clones of 632 registers) | T11 | met |
+| Scan chains | 16 chains, each shifts | 16 chains of 23,343 flops shift on the final netlist (`make scan-shift`, SCAN SHIFT PASS) | T11 | met |
+| Control outputs after reset | no X or Z | 5 outputs known from an all-X start on the final netlist | T11 | met |
 | Size | about 50,000 cells plus macros | 165,513 synthesized cells (locked ceiling 320,000 met) | T10 | missed |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 in control logic; the clock-gate test-enable mutant is killed only by the probe run `clock_gate` in CI | T10 | met |
 | Coverage | 90% of lines and branches | 100% of lines and branches | T10 | met |
-| DRC, LVS, antenna | clean | DRC and LVS pass at sign-off, 0 router violations; the kit has no antenna rules | T10 | met |
-| Power | reported | 127.7 mW at TT on the workload (T10); 117.8 mW at SS and 152.2 at FF measured on T9 only; memories estimated | T10, T9 | reported |
+| DRC, LVS, antenna | clean | T11: lvs fails on 14 M2 shapes missing from the GDS, drc and routing in `runs/t11/layout_checks.txt`; T10 passed DRC and LVS; 0 router violations; the kit has no antenna rules | T11 | missed |
+| Power | reported | 127.8 mW at TT on the workload (T11); 117.8 mW at SS and 152.2 at FF measured on T9 only; memories estimated | T11, T9 | reported |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` from the final database (Liberty at SS, TT and FF, each corner in its own session; one SDC a mode); release 1.0 holds T9's | T10 | met |
-| RTL against final netlist | proved | proved (`signoff run --only rtl` on T10's final database, after its stale pending row was removed) | T10 | met |
+| RTL against final netlist | proved | proved in the full sign-off run (rtl 6 of 6) | T11 | met |
 
 Timing on paths through the memories, the memories' power and the IR drop
 that follows from it rest on the memories' abstract views and typical-only
