@@ -152,9 +152,13 @@ Sign-off
   vias or pins on M2 that are in the database but not in the GDS; the
   cause was not found in this session. The routing check of the full run
   listed 1,612 to 13,974 corner-spacing findings a layer on M2 to M4 and
-  a few end-of-line and spacing findings; it ran while the GDS was being
-  rewritten, and whether its findings stand on T11's database is in
-  ``runs/t11/layout_checks.txt``.
+  a few end-of-line and spacing findings. The same check on T11's
+  database and GDS, in its own folder, gave the same findings (1,612 on
+  M2, 13,974 on M3, 2,023 on M4, 54 on M5, 1 on M6, and 55 end-of-line
+  and spacing findings), so they stand on T11's database although the
+  ECO's detailed router reported 0 violations after its second round; T10
+  passed this check. The cause was not found. drc on T11's GDS had not
+  ended when this record was written. T11 is no release candidate.
 
 Passing as well: IR drop 1.90% on VDD and 1.61% on VSS, power 127.8 mW at
 TT, clocks (16 of 16), SDC, exceptions, constrained, corners, parasitics,

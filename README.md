@@ -37,8 +37,11 @@ FAIL:
   not stream again after the final stage was redone, and it now does. On
   T11's own GDS, `signoff run --only lvs,drc,routing` failed lvs on 14
   wires, vias or pins on M2 that are in the database but not in the GDS,
-  cause not found (`runs/t11/layout_checks.txt`); drc and routing are
-  listed there.
+  cause not found (`runs/t11/layout_checks.txt`). routing failed there on
+  T11's database: 17,664 corner-spacing findings on M2 to M6 and 55
+  end-of-line and spacing findings, where the ECO's detailed router
+  reported 0; T10 passed. drc had not ended when this was written. T11 is
+  therefore no release candidate.
 
 The other checks pass, among them rtl, clocks, SDC, equiv, gatesim, IR
 drop and power. The project's own checks on the final database are
