@@ -6,19 +6,20 @@
 # round repairs on the extraction of the wires as they are. The nets whose
 # cells were added, resized or moved, or whose pins changed, lose their
 # wires and get new guides from the global router; every other net keeps
-# its guides, and the detailed router routes every net again on them. A
-# second round, run only when the first round's wires break a slew or
-# capacitance limit or leave hold below two thirds of its margin, repairs
-# those on the extraction of the first round's wires, with setup repair
-# by flavor swaps only. The stage then extracts its result and reports
-# it; the final stage extracts again.
+# its wires and guides, and the detailed router routes the bare nets and
+# mends what they meet. A second round, run only when the first round's
+# wires break a slew or capacitance limit or leave hold below two thirds
+# of its margin, repairs those on the extraction of the first round's
+# wires, with setup repair by flavor swaps only. Every extraction runs in
+# a process of its own (flow/extract.tcl), since the extractor rewrites
+# the wires of the database that it reads; this session's wires are
+# therefore always the detailed router's. The final stage extracts again.
 
 source flow/common.tcl
 set ::clock_tree_built 1
 load_stage route $repair_corners
 
 set block [ord::get_db_block]
-define_process_corner -ext_model_index 0 X
 
 # ======================================================================
 # Figures
@@ -52,18 +53,31 @@ proc slack_figures {when} {
   return $figures
 }
 
-# The routed wires are extracted and the result read at each repair
-# corner. Nets that a repair changes are then estimated by placement:
-# global-route estimates read about half again the extracted delay and
-# turned a repair of run T5's routed design from -48.1 to -64.2 ps.
-proc extract_routed {name} {
-  global build_dir rcx_rules repair_corners
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $build_dir/$name.spef
+# A routed database on disk is extracted by flow/extract.tcl in a process
+# of its own, which also checks its antennas, and the result is read at
+# each repair corner. Nets that a repair changes are then estimated by
+# placement: global-route estimates read about half again the extracted
+# delay and turned a repair of run T5's routed design from -48.1 to
+# -64.2 ps. Returns the antenna count.
+proc extract_routed {name odb} {
+  global build_dir repair_corners
+  set spef $build_dir/$name.spef
+  set log $build_dir/logs/${name}_extract.log
+  file delete -force $spef
+  set ::env(EXTRACT_ODB) $odb
+  set ::env(EXTRACT_SPEF) $spef
+  set ::env(EXTRACT_ANTENNAS) $build_dir/reports/${name}_antennas.txt
+  exec openroad -no_init -no_splash -exit flow/extract.tcl >& $log
+  unset ::env(EXTRACT_ODB) ::env(EXTRACT_SPEF) ::env(EXTRACT_ANTENNAS)
+  set text [exec cat $log]
+  if {![file exists $spef] || ![regexp -line {^ANTENNA VIOLATIONS (\d+)$} $text -> antenna_count]} {
+    error "extraction of $odb gave no parasitics or no antenna count, see $log"
+  }
   estimate_parasitics -placement
   foreach corner $repair_corners {
-    read_spef -corner [string tolower $corner] $build_dir/$name.spef
+    read_spef -corner [string tolower $corner] $spef
   }
+  return $antenna_count
 }
 
 # ======================================================================
@@ -113,14 +127,10 @@ proc footprint {master} {
 # of the rest: on run T10's routed database, with the wires of 20 nets
 # taken off, it routed those 20 and left the guides of the other 176,514
 # in place. So the touched nets lose their wires and one plain global
-# route gives them new guides, while every other net keeps the guides
-# that its wires were routed on. The incremental session serves no routed
-# database here: opened on one, it holds no routes (the first global
-# route of this stage routes no net), and the first buffer removal then
-# stopped with GRT-0703. Run T9 opened it after the repair and got guides
-# for only 821 of 1,581 touched nets, so runs T9 and T10 routed every net
-# again, and run T10's new wires took the worst slack from the repair's
-# -26.0 ps to -56.8 ps and left 9 pins over the slew limit.
+# route gives them new guides, while every other net keeps its wires and
+# the guides that they were routed on. The incremental session serves no
+# routed database here: opened on one, it holds no routes, and the first
+# buffer removal then stopped with GRT-0703.
 proc eco_round {round setup_sequence} {
   global build_dir dont_use_cells slew_margin_pct cap_margin_pct repair_max_utilization_pct \
     setup_slack_margin_ps repair_tns_pct hold_slack_margin_ps detail_route_iterations
@@ -226,34 +236,41 @@ proc eco_round {round setup_sequence} {
     error "ECO round $round: [llength $unguided] touched nets have no guides, first [lrange $unguided 0 4]"
   }
 
-  # The detailed router then routes every signal net again on these
-  # guides: the old ones for nets that the repair left alone, the new
-  # ones for the touched nets. With the other nets' wires kept, its first
-  # pass on run T10's database counted 3.1 million violations at 60% and
-  # was stopped; it routes nets that have guides whether or not they have
-  # wires. Routing every net on unchanged guides keeps the wires close to
-  # the extracted ones that the repair read. Runs T9 and T10 had instead
-  # routed every net globally again, and run T10's new wires took the
-  # worst slack from the repair's -26.0 ps to -56.8 ps.
-  set wires_destroyed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr wires_destroyed
-    }
-  }
-  puts "eco round $round: wires of $wires_destroyed more nets taken off, guides kept"
+  # The detailed router routes the bare nets on their new guides and
+  # mends the kept wires only where the new ones meet them. Run T11's
+  # first try of this counted 3.1 million violations in its first pass,
+  # since its kept wires had been through the extractor in the same
+  # session (see flow/extract.tcl); run T11 then routed every net again
+  # on kept guides, and each full route moved the worst path by about
+  # 6 ps. A pin without an access point can stop the router on kept
+  # wires (DRT-1231): the round then takes every signal wire off and
+  # routes every net again on its guides, as run T11 did.
   set drc_report $build_dir/reports/eco_drc_round$round.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations \
-    -drc_report_iter_step 5 -verbose 1
+  set routed_in_full 0
+  if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations \
+                -drc_report_iter_step 5 -verbose 1} route_error]} {
+    puts "eco round $round: the detailed route on kept wires stopped: $route_error"
+    set wires_destroyed 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr wires_destroyed
+      }
+    }
+    puts "eco round $round: wires of $wires_destroyed nets taken off, guides kept, routed again"
+    detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations \
+      -drc_report_iter_step 5 -verbose 1
+    set routed_in_full 1
+  }
   set drc_count 0
   if {[file exists $drc_report]} {
     set drc_count [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
   }
-  write_db $build_dir/eco_unchecked.odb
+  # The routed state, before any extraction, for the extraction process
+  write_db $build_dir/eco_round$round.odb
   if {![design_is_routed -verbose]} {
     error "the design has unrouted nets after ECO round $round"
   }
@@ -264,6 +281,7 @@ proc eco_round {round setup_sequence} {
     "round $round flavor swaps in place" $flavor_swaps \
     "round $round nets routed again" [dict size $touched] \
     "round $round overflow" $overflow \
+    "round $round every net routed again" $routed_in_full \
     "round $round router violations" $drc_count]
 }
 
@@ -284,7 +302,7 @@ if {$eco_overflow > 0} {
   error "global routing in the ECO left $eco_overflow overflow"
 }
 
-extract_routed eco
+extract_routed eco $build_dir/route.odb
 set figures [slack_figures "before repair"]
 puts [join $figures \n]
 
@@ -295,7 +313,7 @@ puts [join $figures \n]
 # digit ran 66 um west to a BUFx24 and back to sinks beside its driver,
 # and removing that buffer took its endpoint from -45.0 to -35.9 ps.
 lappend figures {*}[eco_round 1 "unbuffer,vt_swap,sizeup"]
-extract_routed eco_round1
+set antenna_count [extract_routed eco_round1 $build_dir/eco_round1.odb]
 lappend figures {*}[slack_figures "after round 1"]
 
 # Round 2 on round 1's wires, when these break a slew or capacitance
@@ -310,13 +328,14 @@ set cap_misses  [sta::max_capacitance_violation_count]
 puts "eco after round 1: $slew_misses slew and $cap_misses capacitance violations, worst hold [format %.1f $hold_worst] ps"
 if {$slew_misses > 0 || $cap_misses > 0 || $hold_worst < 2.0 * $hold_slack_margin_ps / 3.0} {
   lappend figures {*}[eco_round 2 "vt_swap"]
-  extract_routed eco_round2
+  set antenna_count [extract_routed eco_round2 $build_dir/eco_round2.odb]
   lappend figures {*}[slack_figures "after round 2"]
 } else {
   lappend figures "round 2" "not needed"
 }
 
-set antenna_count [check_antennas -report_file $build_dir/reports/eco_antennas.txt]
+# Antennas as the last extraction process counted them on the last
+# round's routed database
 if {$antenna_count > 0} {
   error "$antenna_count nets break antenna rules after the ECO"
 }
