@@ -144,8 +144,9 @@ $(BUILD)/route.odb: flow/detail_route.tcl $(BUILD)/grt.odb $(STAGE_DEPS)
 	$(OPENROAD) -log $(LOGS)/route.log flow/detail_route.tcl
 
 # Timing repair on the extracted routed design, after which the nets that
-# the repair touched are routed again, globally and in detail; every
-# extraction runs in a process of its own (flow/extract.tcl). Its detailed
+# the repair touched get new guides and every signal net is routed again
+# in detail; every extraction runs in a process of its own
+# (flow/extract.tcl). Its detailed
 # route peaks above 30 GB, so it must not run beside a sign-off run on a
 # 48 GB host.
 eco: $(BUILD)/eco.odb

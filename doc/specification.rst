@@ -763,10 +763,10 @@ the margin of 12 ps, all on the extracted parasitics with placement
 estimates for the nets it changes. It legalizes the new and resized cells
 around the others and takes the wires off every net whose cells were added,
 resized or moved or whose pins changed. A global route then gives new
-guides to those nets only, every other net keeps its wires and the guides
-that they were routed on, and the detailed router routes the bare nets; if
-it stops on a pin without an access point, every signal wire is taken off
-and every net is routed again on its guides. Every extraction in the stage
+guides to those nets only, every other net keeps the guides that it was
+routed on, and the detailed router routes every net again on these guides
+(routing only the bare nets over the kept wires stopped on a pin without
+an access point, DRT-1231, in run T12's first try). Every extraction in the stage
 runs in a process of its own (``extract.tcl``), because the extractor
 rewrites the wires of the database that it reads: run T11 saved its
 database after an extraction in the same session and failed the sign-off

@@ -6,8 +6,8 @@
 # round repairs on the extraction of the wires as they are. The nets whose
 # cells were added, resized or moved, or whose pins changed, lose their
 # wires and get new guides from the global router; every other net keeps
-# its wires and guides, and the detailed router routes the bare nets and
-# mends what they meet. A second round, run only when the first round's
+# its guides, and the detailed router routes every net again on them. A
+# second round, run only when the first round's
 # wires break a slew or capacitance limit or leave hold below two thirds
 # of its margin, repairs those on the extraction of the first round's
 # wires, with setup repair by flavor swaps only. Every extraction runs in
@@ -127,8 +127,8 @@ proc footprint {master} {
 # of the rest: on run T10's routed database, with the wires of 20 nets
 # taken off, it routed those 20 and left the guides of the other 176,514
 # in place. So the touched nets lose their wires and one plain global
-# route gives them new guides, while every other net keeps its wires and
-# the guides that they were routed on. The incremental session serves no
+# route gives them new guides, while every other net keeps the guides
+# that its wires were routed on. The incremental session serves no
 # routed database here: opened on one, it holds no routes, and the first
 # buffer removal then stopped with GRT-0703.
 proc eco_round {round setup_sequence} {
@@ -236,35 +236,36 @@ proc eco_round {round setup_sequence} {
     error "ECO round $round: [llength $unguided] touched nets have no guides, first [lrange $unguided 0 4]"
   }
 
-  # The detailed router routes the bare nets on their new guides and
-  # mends the kept wires only where the new ones meet them. Run T11's
-  # first try of this counted 3.1 million violations in its first pass,
-  # since its kept wires had been through the extractor in the same
-  # session (see flow/extract.tcl); run T11 then routed every net again
-  # on kept guides, and each full route moved the worst path by about
-  # 6 ps. A pin without an access point can stop the router on kept
-  # wires (DRT-1231): the round then takes every signal wire off and
-  # routes every net again on its guides, as run T11 did.
-  set drc_report $build_dir/reports/eco_drc_round$round.rpt
-  set routed_in_full 0
-  if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations \
-                -drc_report_iter_step 5 -verbose 1} route_error]} {
-    puts "eco round $round: the detailed route on kept wires stopped: $route_error"
-    set wires_destroyed 0
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr wires_destroyed
-      }
+  # The detailed router then routes every signal net again on these
+  # guides: the old ones for nets that the repair left alone, the new
+  # ones for the touched nets. Routing only the bare nets over the kept
+  # wires failed twice. In run T11 the kept wires had been through the
+  # extractor in the same session (see flow/extract.tcl), and the router
+  # counted 3.1 million violations at 60% of its first pass. In run T12's
+  # first try, with wires straight from the router, it counted 1,967 and
+  # 142 in its first two passes and then stopped with DRT-1231 on a flop
+  # pin beside the new cells that had kept its wires
+  # (g_point_buffer[1].u_point_buffer.read_data[60] D); routed again in
+  # full in the same session after that stop, it ended with 139
+  # violations where run T11's full route ended with none. Routing every
+  # net on unchanged guides keeps the wires close to the extracted ones
+  # that the repair read: each full route moved the worst path of run
+  # T11 by about 6 ps, where runs T9 and T10, which routed every net
+  # globally again, moved it by up to 31 ps.
+  set wires_destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
     }
-    puts "eco round $round: wires of $wires_destroyed nets taken off, guides kept, routed again"
-    detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations \
-      -drc_report_iter_step 5 -verbose 1
-    set routed_in_full 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr wires_destroyed
+    }
   }
+  puts "eco round $round: wires of $wires_destroyed more nets taken off, guides kept"
+  set drc_report $build_dir/reports/eco_drc_round$round.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations \
+    -drc_report_iter_step 5 -verbose 1
   set drc_count 0
   if {[file exists $drc_report]} {
     set drc_count [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
@@ -281,7 +282,6 @@ proc eco_round {round setup_sequence} {
     "round $round flavor swaps in place" $flavor_swaps \
     "round $round nets routed again" [dict size $touched] \
     "round $round overflow" $overflow \
-    "round $round every net routed again" $routed_in_full \
     "round $round router violations" $drc_count]
 }
 
