@@ -185,3 +185,43 @@ pending list; CI runs the Makefile's flow up to global placement, not
 its GDS rule, and not the ECO script. ``make power-corners``
 was not run. T11 is not a clean-clone run: it reuses T10's databases up
 to detailed routing. It is not a release; release 1.0 stays T9.
+
+Cause of the routing findings (found after this run)
+====================================================
+
+The routing findings were made by the ECO stage
+itself, after its router. The stage extracted the second round's wires in
+its own session (``extract_parasitics``) and only then saved its
+database, and the extractor rewrites every net's wires in the database
+that it reads as ordered paths. The detailed router's own check
+(``drt::check_drc`` on the window 55 to 80 um by 155 to 175 um) gave the
+figures below. The first two rows come from
+``scripts/router_window_check.tcl`` (without and with ``CHECK_EXTRACT=1``,
+on a copy of the database written right after round 2's route); the
+others from the same commands typed by hand before that script was
+committed.
+
+.. table:: Router check on T11's databases, one window
+
+   ==================================================  ==========
+   Database                                            Findings
+   ==================================================  ==========
+   written right after round 2's route                 0
+   the same, after ``extract_parasitics`` in session   37,268
+   the stage's saved database (``eco.odb``)            37,268
+   the final database                                  37,265
+   run T10's ECO database (passed sign-off routing)    15
+   run T10's routed database                           10
+   ==================================================  ==========
+
+The findings after extraction are corner spacing, end-of-line, metal
+spacing and shorts to the M2 rails. The first attempt above, which kept
+the other nets' wires, had read wires that had passed through the
+extractor at the start of the stage, which is the likely cause of its
+3.1 million violations; the sentence "it routes every net that has
+guides, over the wires that are there" is not borne out. Commit c8968ee
+moved every extraction of the ECO stage into a process of its own
+(``flow/extract.tcl``); run T12 is its run. The final stage had already
+saved its database before extracting. The 14 M2 shapes that lvs missed in
+the GDS were not traced one by one; that they come from the same rewrite
+is a likely cause, to be confirmed by run T12's lvs.
