@@ -119,6 +119,11 @@ step packer     bash tests/packer/run.sh
 step_with_misses arc bash tests/arc/run.sh
 step arc_setup  python3 tests/arc_setup/run_setup_checks.py
 
+# The listed survivors of the mutants check, each also on a copy that
+# must fail
+step survivors          python3 tests/survivors/run_survivor_checks.py
+step survivors_negative python3 tests/survivors/run_survivor_checks.py --negative
+
 # ======================================================================
 # Bench with internal probes
 # ======================================================================
