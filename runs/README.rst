@@ -31,6 +31,7 @@ and area is the synthesized cell area. A dash means the stage was not reached.
    T9   ae8a00f [9]   final (routed)  -32.8     -3.1      4.9 FF     0         0    161,490  24,850      :doc:`t9_release`
    T10  9282699 [10]  final (routed)  -56.8     -3.9      -5.1 FF    0         0    165,513  24,980      :doc:`t10_closure`
    T11  4b8bd6b [11]  final (routed)  -45.4     -2.6      8.8 FF     0         0    165,513  24,994      :doc:`t11_eco`
+   T12  0081da0 [12]  final (routed)  -45.4     -2.6      8.8 FF     0         0    165,513  24,994      :doc:`t12_eco_extraction`
    ===  ============  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
 
 [1] The tree of commit 702edc9 with the arc unit files that were committed
@@ -82,3 +83,10 @@ T10's clone brought forward to commit 37a1cb7. Slack and hold are the
 sign-off's, area is the placed cell area. Its verdict is SIGNOFF FAIL:
 slack, and electrical only on its stale pending row (see its record); it
 is not a release.
+
+[12] Run T10's routed database with the ECO stage of commit 0081da0, which
+extracts in a process of its own, then the final stage and the GDS in
+T10's clone brought forward to that commit. Only the layout and timing
+checks of the sign-off ran (routing, lvs, drc and electrical pass, slack
+open); its netlist and placement equal T11's. Slack and hold are the
+sign-off's, area is the placed cell area. It is not a release.

@@ -90,7 +90,30 @@ T11 record, now finds 0 violations, where T11's saved database gave
 Sign-off
 ========
 
-SIGNOFF_FIGURES
+``signoff run --only routing,lvs,drc,slack,electrical -j 10`` ran from
+23:24 to 00:09 UTC with the pending rows for lvs and routing removed in
+the run's clone (``runs/t12/layout_checks.txt``). Its verdict is SIGNOFF
+PARTIAL, since the other checks were left out, with slack open.
+
+.. table:: Layout and timing checks, runs T11 and T12
+
+   ==========  ============================================  ==============
+   Check       T11 (own database and GDS)                    T12
+   ==========  ============================================  ==============
+   routing     fail, 17,664 corner spacing, 55 others        pass, 6 of 6
+   lvs         fail, 14 M2 shapes missing from the GDS       pass, 7 of 7
+   drc         not ended                                     pass, 3 of 3
+   electrical  pass, 13 of 13                                pass, 13 of 13
+   slack       open, setup -45.4 ps                          open, -45.4 ps
+   ==========  ============================================  ==============
+
+The router's tiles in the routing check counted 0 to 78 markers each
+(T11: 13,338 to 13,935), none in a judged rule. Setup misses by 45.4 ps at
+SS in ``func`` on 273 of 47,402 endpoints (-2.557 ns), on the path of
+T11. Setup is met at TT (+141.3 ps) and FF (+201.8 ps), and hold at SS,
+TT and FF in both modes (+21.0, +17.9 and +8.8 ps). So the routing and
+LVS findings of T11 came from the extraction alone, and their pending rows
+are closed; slack stays listed.
 
 Clock probe
 ===========
@@ -124,4 +147,19 @@ with 997 more cells) would have to take it.
 What was not run
 ================
 
-NOT_RUN
+A full ``make signoff`` was not run on T12, so it has no verdict of its
+own. The netlist that the sign-off exported from T12's final database is
+byte for byte the one it exported from T11's, and so is the placement
+(the DEF's components), so T12 differs from T11 in its wires alone. The
+checks that read only the netlist, the sources or the placement (rtl,
+equiv, gatesim, bench, coverage, mutants, placement, macros, crossings,
+SDC and exceptions) passed on T11 and were not repeated; clocks, IR drop,
+power, parasitics and corners, which read the wires too, were not run on
+T12. Neither were the views, the project's own checks and ``make
+power-corners``. T12 is not a clean-clone run and not a release; release
+1.0 stays T9.
+
+CI was rehearsed on a clean clone of commit a7cfcd6, which adds the
+survivor checks of the mutants, with an empty HOME: ``.ci/run`` passed in
+1,397 s. The record's own commits after it change only records, the
+pending list and the README.

@@ -18,33 +18,26 @@ in `runs/t11/layout.png`.
 
 **The design is not signed off.** Release 1.0 is run T9
 (`runs/t9_release.rst`, tag `v1.0`), whose verdict is SIGNOFF OPEN with
-slack and rtl open. The latest run is T11 (`runs/t11_eco.rst`): run T10's
-routed database with the ECO stage of commit 4b8bd6b, then the final
-stage, the views and `make signoff`. T10 (`runs/t10_closure.rst`) is the
-latest run from a clean clone; T11 redid only the stages after detailed
-routing, whose inputs no later commit changed. T11's verdict is SIGNOFF
-FAIL:
+slack and rtl open. The latest run is T12 (`runs/t12_eco_extraction.rst`):
+run T10's routed database with the ECO stage of commit 0081da0, the final
+stage and the GDS, judged by `signoff run --only
+routing,lvs,drc,slack,electrical`. T10 (`runs/t10_closure.rst`) is the
+latest run from a clean clone, and T11 (`runs/t11_eco.rst`) the latest full
+`make signoff`. In T12:
 
+- routing, lvs, drc and electrical pass. T11 had failed routing (17,664
+  corner-spacing findings) and lvs (14 M2 shapes), because its ECO stage
+  saved its database after extracting it in the same session, and the
+  extractor rewrites the wires. The ECO now extracts in a process of its
+  own (`flow/extract.tcl`).
 - slack: setup misses by 45.4 ps at SS on 273 of 47,402 endpoints
-  (-2.56 ns), 148 of them in the join unit's divider and the worst behind
-  a buffer that drives 62 pins. Hold is met at every corner (+8.8 ps at
-  FF). The best setup figure stands from run T9 (-32.8 ps).
-- electrical: every item passed (13 of 13). The check failed in the full
-  run only because its pending row was still listed; with the row
-  removed, `signoff run --only electrical` on the same database passed
-  (`runs/t11/electrical_final.txt`).
-- lvs: the GDS that the full run judged was run T10's. The Makefile did
-  not stream again after the final stage was redone, and it now does. On
-  T11's own GDS, `signoff run --only lvs,drc,routing` failed lvs on 14
-  wires, vias or pins on M2 that are in the database but not in the GDS,
-  cause not found (`runs/t11/layout_checks.txt`). routing failed there on
-  T11's database: 17,664 corner-spacing findings on M2 to M6 and 55
-  end-of-line and spacing findings, where the ECO's detailed router
-  reported 0; T10 passed. drc had not ended when this was written. T11 is
-  therefore no release candidate.
+  (-2.56 ns), most of them in the join unit's divider, the worst behind a
+  buffer that drives 62 pins. Hold is met at every corner (+8.8 ps at FF).
+  The best setup figure stands from run T9 (-32.8 ps).
 
-The other checks pass, among them rtl, clocks, SDC, equiv, gatesim, IR
-drop and power. The project's own checks on the final database are
+T12's netlist and placement are byte for byte T11's, so the checks that read
+only those were not repeated. In T11's full run the other checks passed, among them rtl, clocks, SDC,
+equiv, gatesim, IR drop and power. The project's own checks on the final database are
 listed in the targets table below. The listed misses stand in
 `signoff/pending`.
 
@@ -59,7 +52,10 @@ it to 55.4% at the floorplan (run T10).
 ## Targets
 
 Each target of the requirements is listed below with its measured figure
-and the run that measured it. Run T11 is the latest run: run T10's
+and the run that measured it. Run T12 (`runs/t12_eco_extraction.rst`)
+repeated T11 with the ECO's extraction apart and ran the layout and timing
+checks; a row that names T12 gives its figure. Run T11 is the latest full
+sign-off run: run T10's
 routed database with the ECO stage of commit 4b8bd6b and `make signoff`
 (`runs/t11_eco.rst`), with the sign-off's figures in `runs/signoff.csv`
 and its check lines in `runs/t11/signoff.txt`. Run T10, one clean-clone
@@ -70,9 +66,9 @@ T10's figure. Run T9 is the release run of version 1.0
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 833 ps, slack >= 0 | -45.4 ps at SS in `func` (273 of 47,402 endpoints, -2.56 ns; 148 in the divider); +141.3 ps at TT, +201.8 ps at FF; best so far -32.8 ps (T9) | T11 | missed |
+| Core clock, setup at SS | 833 ps, slack >= 0 | -45.4 ps at SS in `func` (273 of 47,402 endpoints, -2.56 ns; most in the divider); +141.3 ps at TT, +201.8 ps at FF; best so far -32.8 ps (T9) | T12 | missed |
 | Setup at trial placement | about -42 ps or better | -25.1 ps | T10 | met |
-| Hold at SS, TT and FF | slack >= 0 | +21.0 ps at SS, +17.9 ps at TT, +8.8 ps at FF, in both modes | T11 | met |
+| Hold at SS, TT and FF | slack >= 0 | +21.0 ps at SS, +17.9 ps at TT, +8.8 ps at FF, in both modes | T12 | met |
 | Configuration clock | 200 MHz, 150 ps setup uncertainty | no `cfg_clk` path among the failing endpoints | T11 | met |
 | Port budgets | 420 / 330 / 2,250 ps | in the SDC through `at_mean_arrival`; no port path among the failing endpoints; port-register spread 24.6 ps at SS (`runs/t11/clocks.txt`) | T11 | met |
 | Modes | `func`, `shift` | both judged by sign-off | T11 | met |
@@ -88,9 +84,9 @@ T10's figure. Run T9 is the release run of version 1.0
 | Scan chains | 16 chains, each shifts | 16 chains of 23,343 flops shift on the final netlist (`make scan-shift`, SCAN SHIFT PASS) | T11 | met |
 | Control outputs after reset | no X or Z | 5 outputs known from an all-X start on the final netlist | T11 | met |
 | Size | about 50,000 cells plus macros | 165,513 synthesized cells (locked ceiling 320,000 met) | T10 | missed |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 in control logic; the clock-gate test-enable mutant is killed only by the probe run `clock_gate` in CI | T10 | met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 in control logic; the four survivors change no port, shown by `tests/survivors/` (two proved, one tested) and the probe run `clock_gate`; they stay survivors (testbench notes, section 9) | T10 | met |
 | Coverage | 90% of lines and branches | 100% of lines and branches | T10 | met |
-| DRC, LVS, antenna | clean | T11: lvs fails on 14 M2 shapes missing from the GDS, drc and routing in `runs/t11/layout_checks.txt`; T10 passed DRC and LVS; 0 router violations; the kit has no antenna rules | T11 | missed |
+| DRC, LVS, antenna | clean | drc 3 of 3, lvs 7 of 7 and routing 6 of 6 on T12 (`runs/t12/layout_checks.txt`); 0 router violations; the kit has no antenna rules | T12 | met |
 | Power | reported | 127.8 mW at TT on the workload (T11); 117.8 mW at SS and 152.2 at FF measured on T9 only; memories estimated | T11, T9 | reported |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` from the final database (Liberty at SS, TT and FF, each corner in its own session; one SDC a mode); release 1.0 holds T9's | T10 | met |
 | RTL against final netlist | proved | proved in the full sign-off run (rtl 6 of 6) | T11 | met |
@@ -128,7 +124,7 @@ off.
 
 | Command | What it does |
 |---|---|
-| `bash scripts/ci.sh` | the test command, run by `.ci/run`: model tests, vector check and unit checks, beside `signoff run --only lock,design,bench,coverage,mutants` and the flow through global placement (`make ci-flow`: supplies, constraints and macros of the placed database, and the floorplan check on the scan stage, each with its negative case), then `signoff run --early` on the placed database. Detailed placement, stitching, the chains and the netlist checks run in `make signoff`. A clean clone of 581e991 passed it with an empty HOME in 1,135 s (run T10 record); each step prints its time |
+| `bash scripts/ci.sh` | the test command, run by `.ci/run`: model tests, vector check and unit checks, beside `signoff run --only lock,design,bench,coverage,mutants` and the flow through global placement (`make ci-flow`: supplies, constraints and macros of the placed database, and the floorplan check on the scan stage, each with its negative case), then `signoff run --early` on the placed database. Detailed placement, stitching, the chains and the netlist checks run in `make signoff`. The survivor checks of `tests/survivors/` run there too, each with its negative form. A clean clone of a7cfcd6 passed `.ci/run` with an empty HOME in 1,397 s (run T12 record); each step prints its time |
 | `make synth`, `make place`, `make route` | the flow up to a stage (synth, floorplan, pdn, scan, global-place, clone, place, stitch, cts, grt, route, final), each stage saving its database in `build/expander/` |
 | `make eco` | the ECO stage on the routed database (`build/expander/eco.odb`), which the final stage reads |
 | `make gds`, `make views` | the GDS, and the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/expander/views/` |
