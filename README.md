@@ -84,7 +84,7 @@ T10's figure. Run T9 is the release run of version 1.0
 | Scan chains | 16 chains, each shifts | 16 chains of 23,343 flops shift on the final netlist (`make scan-shift`, SCAN SHIFT PASS) | T11 | met |
 | Control outputs after reset | no X or Z | 5 outputs known from an all-X start on the final netlist | T11 | met |
 | Size | about 50,000 cells plus macros | 165,513 synthesized cells (locked ceiling 320,000 met) | T10 | missed |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 in control logic; the four survivors change no port, by `tests/survivors/` (one proved, one proved but for an argument from the record reader's RTL, one tested) and by the probe run `clock_gate`; they stay survivors (testbench notes, section 9) | T10 | met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 in control logic; the four survivors are shown or argued to change no port, by `tests/survivors/` (one proved, one proved but for an argument from the record reader's RTL, one tested) and by the probe run `clock_gate`; they stay survivors (testbench notes, section 9) | T10 | met |
 | Coverage | 90% of lines and branches | 100% of lines and branches | T10 | met |
 | DRC, LVS, antenna | clean | drc 3 of 3, lvs 7 of 7 and routing 6 of 6 on T12 (`runs/t12/layout_checks.txt`); 0 router violations; the kit has no antenna rules | T12 | met |
 | Power | reported | 127.8 mW at TT on the workload (T11); 117.8 mW at SS and 152.2 at FF measured on T9 only; memories estimated | T11, T9 | reported |
