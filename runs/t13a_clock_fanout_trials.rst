@@ -1,0 +1,117 @@
+.. ----------------------------------------------------------------------
+.. t13a_clock_fanout_trials.rst: trials T13a to T13d, judged at global
+.. route
+.. ----------------------------------------------------------------------
+
+==============================================
+T13a to T13d: Clock Flavor and Fan-out Trials
+==============================================
+
+Trials T13a to T13d test three changes against the setup miss at SS that
+runs T10 to T12 left (-45.4 ps after the ECO stage). Each trial ran the
+stage scripts from the placement stage or the clock tree stage up to
+global routing, and was judged there. None ran detailed routing: the
+routing and ECO stages of run T13 held up to 33 GB of this machine's 47
+while the trials ran, and a second detailed route beside them would not
+have fit.
+
+Starting point
+==============
+
+T13a to T13c started from run T10's databases (``clone.odb`` for the
+placement stage, ``stitch.odb`` for the tree). T13d started from run T13's
+``stitch.odb``. Run T13 rebuilt T10's clone, stitch and routed databases
+byte for byte from a clean clone of commit 2941d26, and its stage
+summaries up to global route carry T10's figures, so all four compare with
+the same base.
+
+The base figures come from T10's and T13's stage summaries
+(``reports/*_summary.txt`` of each build): setup at SS with placement
+estimates up to the tree, with global-route parasitics at global route.
+
+Changes
+=======
+
+Each trial changes one or two settings of the flow. The changes are given
+here in full, so that each trial can be made again from commit 2941d26.
+
+- T13a, clock tree in SLVT: in ``flow/config.tcl``,
+  ``set cts_buffer BUFx12_ASAP7_75t_SL`` in place of the LVT buffer. The
+  two clock gates stay LVT, since the RTL instantiates them by cell name.
+  The cause it answers: the failing setup paths of T10's routed design
+  lose 21.3 ps on average to the 5% derate on the part of the 390 ps tree
+  that launch and capture do not share (run T12's record), and a swap of
+  the routed tree to SLVT took the estimate from -45.0 to -40.6 ps.
+- T13b, fan-out bound at placement: in ``flow/place.tcl``,
+  ``set_max_fanout 24 [current_design]`` ahead of the stage's
+  ``repair_design``. The cause it answers: the worst path of T10 to T12
+  ends behind ``place10623``, one buffer that drives 62 pins, with 118 ps
+  counted at its far sink.
+- T13c: both changes.
+- T13d: T13a, and leaf clusters of up to 60 sinks within 45 um (in place
+  of 30 sinks within 30 um), to take a level out of the tree.
+
+Figures
+=======
+
+.. table:: Trials against the base, setup at SS (ps; TNS in ns)
+
+   =================================  ========  ========  ========  ========  ========
+   Figure                             Base      T13a      T13b      T13c      T13d
+   =================================  ========  ========  ========  ========  ========
+   placement WNS                      -25.1     (base)    -22.3     -22.3     (base)
+   placement TNS                      -1.64     (base)    -0.44     -0.44     (base)
+   nets over the fan-out bound        --        --        713       713       --
+   tree WNS                           -35.0     -30.6     -34.1     -29.9     -37.9
+   tree TNS                           -1.1      -0.6      -2.1      -1.0      -2.0
+   ``clk`` insertion at SS, mean      419.0     373.1     419.0     373.1     370.1
+   ``clk`` insertion at SS, range     398.6 to  353.1 to  398.6 to  353.1 to  353.3 to
+                                      437.4     388.5     437.4     388.5     402.4
+   clock tree buffers                 988       988       988       988       507
+   hold WNS at FF, tree               9.8       10.6      9.8       10.6      7.2
+   global route WNS before repair     -64.2     -60.6     -72.4     -74.7     --
+   global route WNS                   -56.5     -52.8     -52.1     -49.1     --
+   global route TNS                   -10.9     -6.3      -19.3     -8.7      --
+   global route overflow              0         0         0         0         --
+   hold WNS at FF, global route       11.5      11.7      11.5      11.7      --
+   cells after global route           176,065   175,056   177,241   176,182   --
+   =================================  ========  ========  ========  ========  ========
+
+Insertion is the tree stage's own measurement with placement estimates,
+at the clock pins of the registers and memories.
+
+Findings
+========
+
+- The SLVT tree (T13a) takes 46 ps off the mean insertion at SS and 8 ps
+  off its spread, adds no cell, and improves every later figure: 4 ps of
+  WNS at the tree and at global route, and 4.6 ns of TNS at global route.
+  Hold at FF improves a little.
+- The fan-out bound (T13b) found 713 nets over it, and the repair put
+  1,203 buffers on 737 nets (slew repairs included). It helps at
+  placement (TNS from -1.64 to -0.44 ns) but not after the tree: the
+  buffer trees are built by location, not by slack, and the repairs after
+  the tree end with twice the TNS at the tree and 1.8 times the TNS at
+  global route. Its WNS at global route is 4.4 ps better.
+- Together (T13c) the two give the best WNS at global route, -49.1 ps,
+  7.4 ps better than the base, with TNS still better than the base.
+- Larger leaf clusters (T13d) took the tree from 988 to 507 buffers but
+  not one level out of it: insertion fell by 3 ps against T13a, the
+  spread grew from 35 to 49 ps, and the tree stage ended 7.3 ps worse
+  than T13a. Its global routing was stopped, since the idea failed at its
+  premise.
+- On T13a's global-route database, the worst path reads -33.1 ps with
+  placement estimates against -52.8 ps with global-route parasitics. Its
+  data path is 18.5 ps longer on global-route parasitics, spread over 24
+  stages, and its clock adds about 2 ps. The repairs before global route
+  thus stop about 20 ps short. This was read on one path only.
+
+Open
+====
+
+None of the trials reaches detailed routing, so none is in the flow of
+main. In runs T10 to T12 the routed and extracted design read 11.5 ps
+better than global route (-45.0 against -56.5 ps); on that account T13c
+would end near -38 ps, still a miss. The next run to GDS should carry
+T13c's two changes, a calibration of the estimates before global route on
+more than one path, and a divider digit select with less fan-out.
