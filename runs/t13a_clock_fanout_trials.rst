@@ -103,8 +103,37 @@ Findings
 - On T13a's global-route database, the worst path reads -33.1 ps with
   placement estimates against -52.8 ps with global-route parasitics. Its
   data path is 18.5 ps longer on global-route parasitics, spread over 24
-  stages, and its clock adds about 2 ps. The repairs before global route
-  thus stop about 20 ps short. This was read on one path only.
+  stages, and its clock adds about 2 ps.
+
+Estimates against global-route parasitics
+=========================================
+
+``scripts/probe_estimate_gap.tcl`` read run T13's global-route database
+at SS, routed it globally again with the stage's settings, and listed the
+worst endpoints with global-route parasitics and then with placement
+estimates at 1.0 to 1.4 times the platform's signal wire RC
+(``runs/t13/estimate_gap.txt``, compared by
+``scripts/compare_slack_lists.py``). On global-route parasitics it read
+-57.6 ps and -11.19 ns (the stage's own figure was -56.5 ps; the route was
+made again). For the 828 endpoints that fail there:
+
+.. table:: Placement estimate minus global-route slack, 828 failing endpoints
+
+   ==========  ===========  ===========  ========  ========  ===========  ===========
+   RC scale    mean (ps)    median (ps)  10% (ps)  90% (ps)  WNS (ps)     TNS (ns)
+   ==========  ===========  ===========  ========  ========  ===========  ===========
+   1.0         +28.5        +28.3        +22.8     +34.0     -34.9        -0.80
+   1.1         +17.7        +18.9        +9.5      +24.3     -51.8        -2.75
+   1.2         +6.3         +9.7         -4.0      +15.4     -70.2        -10.23
+   1.3         -5.5         -0.2         -20.4     +6.9      -117.3       -24.45
+   1.4         -17.8        -11.1        -37.8     -0.7      -165.3       -43.75
+   ==========  ===========  ===========  ========  ========  ===========  ===========
+
+The estimates that the placement and tree repairs judge on read every
+failing endpoint better than global routing does, by 28.5 ps on average
+and by at least 22.8 ps at nine endpoints in ten: those repairs stop about
+that much short. At 1.2 to 1.3 times the platform's RC the mean difference
+crosses zero; the worst slack overshoots there on a few long nets.
 
 Open
 ====
