@@ -1,13 +1,13 @@
 .. ----------------------------------------------------------------------
-.. t13a_clock_fanout_trials.rst: trials T13a to T13d, judged at global
+.. t13a_trials.rst: trials T13a to T13e, judged at global
 .. route
 .. ----------------------------------------------------------------------
 
-==============================================
-T13a to T13d: Clock Flavor and Fan-out Trials
-==============================================
+===========================================================
+T13a to T13e: Clock Flavor, Fan-out and Estimate Trials
+===========================================================
 
-Trials T13a to T13d test three changes against the setup miss at SS that
+Trials T13a to T13e test four changes against the setup miss at SS that
 runs T10 to T12 left (-45.4 ps after the ECO stage). Each trial ran the
 stage scripts from the placement stage or the clock tree stage up to
 global routing, and was judged there. None ran detailed routing: the
@@ -20,7 +20,7 @@ Starting point
 
 T13a to T13c started from run T10's databases (``clone.odb`` for the
 placement stage, ``stitch.odb`` for the tree). T13d started from run T13's
-``stitch.odb``. Run T13 rebuilt T10's clone, stitch and routed databases
+``stitch.odb`` and T13e from run T13's ``clone.odb``. Run T13 rebuilt T10's clone, stitch and routed databases
 byte for byte from a clean clone of commit 2941d26, and its stage
 summaries up to global route carry T10's figures, so all four compare with
 the same base.
@@ -50,35 +50,46 @@ here in full, so that each trial can be made again from commit 2941d26.
 - T13c: both changes.
 - T13d: T13a, and leaf clusters of up to 60 sinks within 45 um (in place
   of 30 sinks within 30 um), to take a level out of the tree.
+- T13e: T13c, and the placement and tree stages estimate signal wires at
+  1.25 times the platform's wire RC: ``set estimate_wire_scale 1.25`` in
+  ``flow/config.tcl``, and a procedure ``scale_signal_wire_rc`` in
+  ``flow/common.tcl`` that reads the platform's signal RC from its
+  ``setRC.tcl`` and sets it scaled, called after ``set_wire_rc -clock`` in
+  ``flow/place.tcl`` and ``flow/cts.tcl``. The cause it answers is the
+  estimate gap below: the repairs ahead of global route judge setup on
+  estimates that read the failing endpoints 28.5 ps too well.
 
 Figures
 =======
 
 .. table:: Trials against the base, setup at SS (ps; TNS in ns)
 
-   =================================  ========  ========  ========  ========  ========
-   Figure                             Base      T13a      T13b      T13c      T13d
-   =================================  ========  ========  ========  ========  ========
-   placement WNS                      -25.1     (base)    -22.3     -22.3     (base)
-   placement TNS                      -1.64     (base)    -0.44     -0.44     (base)
-   nets over the fan-out bound        --        --        713       713       --
-   tree WNS                           -35.0     -30.6     -34.1     -29.9     -37.9
-   tree TNS                           -1.1      -0.6      -2.1      -1.0      -2.0
-   ``clk`` insertion at SS, mean      419.0     373.1     419.0     373.1     370.1
-   ``clk`` insertion at SS, range     398.6 to  353.1 to  398.6 to  353.1 to  353.3 to
-                                      437.4     388.5     437.4     388.5     402.4
-   clock tree buffers                 988       988       988       988       507
-   hold WNS at FF, tree               9.8       10.6      9.8       10.6      7.2
-   global route WNS before repair     -64.2     -60.6     -72.4     -74.7     --
-   global route WNS                   -56.5     -52.8     -52.1     -49.1     --
-   global route TNS                   -10.9     -6.3      -19.3     -8.7      --
-   global route overflow              0         0         0         0         --
-   hold WNS at FF, global route       11.5      11.7      11.5      11.7      --
-   cells after global route           176,065   175,056   177,241   176,182   --
-   =================================  ========  ========  ========  ========  ========
+   =================================  ========  ========  ========  ========  ========  ========
+   Figure                             Base      T13a      T13b      T13c      T13d      T13e
+   =================================  ========  ========  ========  ========  ========  ========
+   placement WNS                      -25.1     (base)    -22.3     -22.3     (base)    -56.9 *
+   placement TNS                      -1.64     (base)    -0.44     -0.44     (base)    -23.80 *
+   nets over the fan-out bound        --        --        713       713       --        713
+   tree WNS                           -35.0     -30.6     -34.1     -29.9     -37.9     -49.0 *
+   tree TNS                           -1.1      -0.6      -2.1      -1.0      -2.0      -18.5 *
+   ``clk`` insertion at SS, mean      419.0     373.1     419.0     373.1     370.1     391.8 *
+   ``clk`` insertion at SS, range     398.6 to  353.1 to  398.6 to  353.1 to  353.3 to  371.9 to
+                                      437.4     388.5     437.4     388.5     402.4     409.4 *
+   clock tree buffers                 988       988       988       988       507       988
+   hold WNS at FF, tree               9.8       10.6      9.8       10.6      7.2       10.6
+   global route WNS before repair     -64.2     -60.6     -72.4     -74.7     --        -56.1
+   global route WNS                   -56.5     -52.8     -52.1     -49.1     --        -42.7
+   global route TNS                   -10.9     -6.3      -19.3     -8.7      --        -5.4
+   global route overflow              0         0         0         0         --        0
+   hold WNS at FF, global route       11.5      11.7      11.5      11.7      --        11.5
+   cells after global route           176,065   175,056   177,241   176,182   --        176,269
+   =================================  ========  ========  ========  ========  ========  ========
 
 Insertion is the tree stage's own measurement with placement estimates,
-at the clock pins of the registers and memories.
+at the clock pins of the registers and memories. The figures marked * are
+read on T13e's scaled estimates, so they are not comparable with the
+other columns; from global route on every column reads the same
+parasitics.
 
 Findings
 ========
@@ -135,12 +146,27 @@ and by at least 22.8 ps at nine endpoints in ten: those repairs stop about
 that much short. At 1.2 to 1.3 times the platform's RC the mean difference
 crosses zero; the worst slack overshoots there on a few long nets.
 
+Trial T13e
+==========
+
+With the repairs ahead of global route judging on the scaled estimates
+(T13e), global routing opened at -56.1 ps, against -74.7 ps for T13c and
+-64.2 ps for the base, and its repair ended at -42.7 ps and -5.4 ns: 13.8
+ps and 5.5 ns better than the base, and the best global-route figure of
+any run. The placement repair inserted 1,319 buffers on 786 nets, and the
+cell count after global route stays that of the base (176,269 against
+176,065). Its worst path is now a divider stage,
+``u_quotient.stage_state[648]`` to ``g_stage[3].stepped[3]`` (a clone),
+through 24 cells of the digit select and the next remainder. Hold at FF is
+11.5 ps after global route, as in the base.
+
 Open
 ====
 
 None of the trials reaches detailed routing, so none is in the flow of
 main. In runs T10 to T12 the routed and extracted design read 11.5 ps
-better than global route (-45.0 against -56.5 ps); on that account T13c
-would end near -38 ps, still a miss. The next run to GDS should carry
-T13c's two changes, a calibration of the estimates before global route on
-more than one path, and a divider digit select with less fan-out.
+better than global route (-45.0 against -56.5 ps); on that account T13e
+would reach the router near -31 ps, still a miss before the ECO stage. The
+next run to GDS should carry T13e's three changes (SLVT clock buffers, the
+fan-out bound, the scaled estimates) and a divider digit select with less
+depth or fan-out at the same latency.
