@@ -14,25 +14,30 @@ and area is the synthesized cell area. A dash means the stage was not reached.
 
 .. table:: Runs
 
-   ===  ============  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
-   Run  Commit        Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Cells    Area (um2)  Record
-   ===  ============  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
-   T1   702edc9 [1]   global place    -179      -128.7    --         --        --   224,754  29,025      :doc:`t1_trial_netlist`
-   T2   2ce82ef       detailed place  -132.1    -40.3     --         --        --   155,883  20,208      :doc:`t2_shared_operators`
-   T3   dc6de8c       detailed place  -125.4    -64.7     --         --        --   156,332  20,231      :doc:`t3_ci_rehearsal`
-   T4   see [2]       detailed place  -33.4     -0.24     --         --        --   155,017  20,188      :doc:`t4_lvt_logic`
-   S1   see [3]       scan stitch     -191.6    -146.7    --         --        --   156,332  20,048      :doc:`s1_clones_and_chains`
-   T5   8a431f0 [4]   final (routed)  -48.1     -1.8      -3.1 FF    0         0    155,017  22,557      :doc:`t5_first_route`
-   T6   75ed938       scan stitch     -35.2     -0.44     --         --        --   155,017  20,188      :doc:`t6_clones_before_repair`
-   T7   1f508b3 [5]   final (routed)  -81.0     -16.5     -0.1 FF    0         0    159,279  24,502      :doc:`t7_full_pass`
-   S2   cf9a970 [6]   global place    --        --        --         --        --   161,490  21,189      :doc:`s2_register_names`
-   T8a  fed24cf [7]   clock tree      -47.4     -17.6     --         --        --   159,279  22,897      :doc:`t8a_regions_trial`
-   T8   11bd8b9 [8]   final (routed)  -82.4     -24.3     -6.4 FF    0         0    161,490  24,788      :doc:`t8_closure`
-   T9   ae8a00f [9]   final (routed)  -32.8     -3.1      4.9 FF     0         0    161,490  24,850      :doc:`t9_release`
-   T10  9282699 [10]  final (routed)  -56.8     -3.9      -5.1 FF    0         0    165,513  24,980      :doc:`t10_closure`
-   T11  4b8bd6b [11]  final (routed)  -45.4     -2.6      8.8 FF     0         0    165,513  24,994      :doc:`t11_eco`
-   T12  0081da0 [12]  final (routed)  -45.4     -2.6      8.8 FF     0         0    165,513  24,994      :doc:`t12_eco_extraction`
-   ===  ============  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
+   ====  ============  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
+   Run   Commit        Stage reached   WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Cells    Area (um2)  Record
+   ====  ============  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
+   T1    702edc9 [1]   global place    -179      -128.7    --         --        --   224,754  29,025      :doc:`t1_trial_netlist`
+   T2    2ce82ef       detailed place  -132.1    -40.3     --         --        --   155,883  20,208      :doc:`t2_shared_operators`
+   T3    dc6de8c       detailed place  -125.4    -64.7     --         --        --   156,332  20,231      :doc:`t3_ci_rehearsal`
+   T4    see [2]       detailed place  -33.4     -0.24     --         --        --   155,017  20,188      :doc:`t4_lvt_logic`
+   S1    see [3]       scan stitch     -191.6    -146.7    --         --        --   156,332  20,048      :doc:`s1_clones_and_chains`
+   T5    8a431f0 [4]   final (routed)  -48.1     -1.8      -3.1 FF    0         0    155,017  22,557      :doc:`t5_first_route`
+   T6    75ed938       scan stitch     -35.2     -0.44     --         --        --   155,017  20,188      :doc:`t6_clones_before_repair`
+   T7    1f508b3 [5]   final (routed)  -81.0     -16.5     -0.1 FF    0         0    159,279  24,502      :doc:`t7_full_pass`
+   S2    cf9a970 [6]   global place    --        --        --         --        --   161,490  21,189      :doc:`s2_register_names`
+   T8a   fed24cf [7]   clock tree      -47.4     -17.6     --         --        --   159,279  22,897      :doc:`t8a_regions_trial`
+   T8    11bd8b9 [8]   final (routed)  -82.4     -24.3     -6.4 FF    0         0    161,490  24,788      :doc:`t8_closure`
+   T9    ae8a00f [9]   final (routed)  -32.8     -3.1      4.9 FF     0         0    161,490  24,850      :doc:`t9_release`
+   T10   9282699 [10]  final (routed)  -56.8     -3.9      -5.1 FF    0         0    165,513  24,980      :doc:`t10_closure`
+   T11   4b8bd6b [11]  final (routed)  -45.4     -2.6      8.8 FF     0         0    165,513  24,994      :doc:`t11_eco`
+   T12   0081da0 [12]  final (routed)  -45.4     -2.6      8.8 FF     0         0    165,513  24,994      :doc:`t12_eco_extraction`
+   T13a  1ced8df [14]  global route    -52.8     -6.3      11.7 FF    0         --   165,513  24,845      :doc:`t13a_trials`
+   T13b  11a0810 [14]  global route    -52.1     -19.3     11.5 FF    0         --   165,513  25,008      :doc:`t13a_trials`
+   T13c  75ded50 [14]  global route    -49.1     -8.7      11.7 FF    0         --   165,513  24,932      :doc:`t13a_trials`
+   T13d  5998389 [14]  clock tree      -37.9     -2.0      7.2 FF     --        --   165,513  24,123      :doc:`t13a_trials`
+   T13e  bfe4a6e [14]  global route    -42.7     -5.4      11.5 FF    0         --   165,513  24,963      :doc:`t13a_trials`
+   ====  ============  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
 
 [1] The tree of commit 702edc9 with the arc unit files that were committed
 later in dbb3b0b, so this run cannot be repeated from one commit.
@@ -90,3 +95,10 @@ T10's clone brought forward to that commit. Only the layout and timing
 checks of the sign-off ran (routing, lvs, drc and electrical pass, slack
 open); its netlist and placement equal T11's. Slack and hold are the
 sign-off's, area is the placed cell area. It is not a release.
+
+[14] Trials of one or two flow settings, each a commit on a branch
+``trial/t13*`` whose parent is 2941d26; the record gives each change in
+full. They ran from run T10's or T13's placement or stitched database to
+global route (T13d to the tree), with ``FLOW_THREADS`` of 2 or 3. Slack,
+TNS and hold are the flow's own at global route (at the tree for T13d),
+area is the placed standard-cell area there. None is a release.
