@@ -32,6 +32,7 @@ and area is the synthesized cell area. A dash means the stage was not reached.
    T10   9282699 [10]  final (routed)  -56.8     -3.9      -5.1 FF    0         0    165,513  24,980      :doc:`t10_closure`
    T11   4b8bd6b [11]  final (routed)  -45.4     -2.6      8.8 FF     0         0    165,513  24,994      :doc:`t11_eco`
    T12   0081da0 [12]  final (routed)  -45.4     -2.6      8.8 FF     0         0    165,513  24,994      :doc:`t12_eco_extraction`
+   T13   2941d26 [13]  final (routed)  -45.4     -2.6      8.8 FF     0         0    165,513  24,994      :doc:`t13_clean_run`
    T13a  1ced8df [14]  global route    -52.8     -6.3      11.7 FF    0         --   165,513  24,845      :doc:`t13a_trials`
    T13b  11a0810 [14]  global route    -52.1     -19.3     11.5 FF    0         --   165,513  25,008      :doc:`t13a_trials`
    T13c  75ded50 [14]  global route    -49.1     -8.7      11.7 FF    0         --   165,513  24,932      :doc:`t13a_trials`
@@ -95,6 +96,11 @@ T10's clone brought forward to that commit. Only the layout and timing
 checks of the sign-off ran (routing, lvs, drc and electrical pass, slack
 open); its netlist and placement equal T11's. Slack and hold are the
 sign-off's, area is the placed cell area. It is not a release.
+
+[13] One ``make signoff`` on a clean clone of commit 2941d26, nothing in
+the clone changed during the run. Slack and hold are the sign-off's, area
+is the placed cell area. Its verdict is SIGNOFF OPEN, with slack alone
+open; it is not a release.
 
 [14] Trials of one or two flow settings, each a commit on a branch
 ``trial/t13*`` whose parent is 2941d26; the record gives each change in

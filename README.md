@@ -9,37 +9,37 @@ points to the fracture engine on a 128-bit AXI4-Stream output. It runs at
 as the level `expander`, with four `fakeram7_128x64` and four
 `fakeram_256x128` macros.
 
-![Unit map of the routed design, run T11](runs/t11/layout_small.png)
+![Unit map of the routed design, run T13](runs/t13/layout_small.png)
 
-Unit map of run T11 after routing (filler grey): reader blue, issue cyan,
+Unit map of run T13 after routing (filler grey): reader blue, issue cyan,
 segment unit green, join unit red, arc unit purple, output packer orange,
 register block brown, macros dark grey, keep-out black. A larger picture is
-in `runs/t11/layout.png`.
+in `runs/t13/layout.png`.
 
 **The design is not signed off.** Release 1.0 is run T9
 (`runs/t9_release.rst`, tag `v1.0`), whose verdict is SIGNOFF OPEN with
-slack and rtl open. The latest run is T12 (`runs/t12_eco_extraction.rst`):
-run T10's routed database with the ECO stage of commit 0081da0, the final
-stage and the GDS, judged by `signoff run --only
-routing,lvs,drc,slack,electrical`. T10 (`runs/t10_closure.rst`) is the
-latest run from a clean clone, and T11 (`runs/t11_eco.rst`) the latest full
-`make signoff`. In T12:
+slack and rtl open. The latest run is T13 (`runs/t13_clean_run.rst`): one
+`make signoff FLOW_THREADS=12 SIGNOFF_JOBS=8` on a clean clone of commit
+2941d26, which rebuilt synthesis to GDS with the ECO stage in the chain,
+the hand-off views, the sign-off and the own checks. Its verdict is
+SIGNOFF OPEN:
 
-- routing, lvs, drc and electrical pass. T11 had failed routing (17,664
-  corner-spacing findings) and lvs (14 M2 shapes), because its ECO stage
-  saved its database after extracting it in the same session, and the
-  extractor rewrites the wires. The ECO now extracts in a process of its
-  own (`flow/extract.tcl`).
-- slack: setup misses by 45.4 ps at SS on 273 of 47,402 endpoints
-  (-2.56 ns), most of them in the join unit's divider, the worst behind a
-  buffer that drives 62 pins. Hold is met at every corner (+8.8 ps at FF).
-  The best setup figure stands from run T9 (-32.8 ps).
+- 27 checks pass, among them rtl, equiv, gatesim, lvs, drc, routing,
+  electrical, clocks, SDC, IR drop, power, bench, coverage and mutants.
+- slack is open: setup misses by 45.4 ps at SS on 273 of 47,402 endpoints
+  (-2.56 ns), all but three in the join unit, the worst behind a buffer
+  that drives 62 pins. Hold is met at every corner (+8.8 ps at FF). The
+  best setup figure stands from run T9 (-32.8 ps); seven rounds have missed
+  it.
+- Every own check passes, each with its negative case caught.
 
-T12's netlist and placement are byte for byte T11's, so the checks that read
-only those were not repeated. In T11's full run the other checks passed, among them rtl, clocks, SDC,
-equiv, gatesim, IR drop and power. The project's own checks on the final database are
-listed in the targets table below. The listed misses stand in
-`signoff/pending`.
+Trials T13a to T13e (`runs/t13a_trials.rst`), judged at global route, found
+two causes of the setup miss: the repairs ahead of global route judge on
+wire estimates that read the failing endpoints 28.5 ps too well, and the
+derate on the unshared part of a 390 ps clock tree. An SLVT tree, a fan-out
+bound at placement and estimates at 1.25 times the wire RC took global
+route from -56.5 to -42.7 ps; none of them is in the flow yet. The listed
+misses stand in `signoff/pending`.
 
 **RTL changes after the freeze.** The RTL was frozen at commit f0a8ff8.
 The closure round changed it for reasons named in its reports: the reader's
@@ -47,49 +47,45 @@ control fan-out and the input-stream port (run T7's worst setup paths) and
 the chord-error bound (the failing model test). The core outline, 279.72 x
 185.76 um (die 284.04 x 190.08 um, 53,990 um2), stays fixed in
 `flow/config.tcl` and section 7.1 of the specification; the netlist fills
-it to 55.4% at the floorplan (run T10).
+it to 55.4% at the floorplan (runs T10 and T13).
 
 ## Targets
 
 Each target of the requirements is listed below with its measured figure
-and the run that measured it. Run T12 (`runs/t12_eco_extraction.rst`)
-repeated T11 with the ECO's extraction apart and ran the layout and timing
-checks; a row that names T12 gives its figure. Run T11 is the latest full
-sign-off run: run T10's
-routed database with the ECO stage of commit 4b8bd6b and `make signoff`
-(`runs/t11_eco.rst`), with the sign-off's figures in `runs/signoff.csv`
-and its check lines in `runs/t11/signoff.txt`. Run T10, one clean-clone
-`make signoff` of commit 9282699 (`runs/t10_closure.rst`), made the
-synthesis and placement figures that T11 shares; a row that names T10 gives
-T10's figure. Run T9 is the release run of version 1.0
-(`runs/t9_release.rst`); a figure that only T9 measured names T9.
+and the run that measured it. Run T13 (`runs/t13_clean_run.rst`) is the
+latest full sign-off run, one clean-clone `make signoff` of commit
+2941d26, with the sign-off's figures in `runs/signoff.csv` and its check
+lines in `runs/t13/signoff.txt`. Its databases up to detailed routing are
+byte for byte run T10's, and its final database gave run T11's and T12's
+figures. Run T9 is the release run of version 1.0 (`runs/t9_release.rst`);
+a figure that only T9 measured names T9.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 833 ps, slack >= 0 | -45.4 ps at SS in `func` (273 of 47,402 endpoints, -2.56 ns; most in the divider); +141.3 ps at TT, +201.8 ps at FF; best so far -32.8 ps (T9) | T12 | missed |
-| Setup at trial placement | about -42 ps or better | -25.1 ps | T10 | met |
-| Hold at SS, TT and FF | slack >= 0 | +21.0 ps at SS, +17.9 ps at TT, +8.8 ps at FF, in both modes | T12 | met |
-| Configuration clock | 200 MHz, 150 ps setup uncertainty | no `cfg_clk` path among the failing endpoints | T11 | met |
-| Port budgets | 420 / 330 / 2,250 ps | in the SDC through `at_mean_arrival`; no port path among the failing endpoints; port-register spread 24.6 ps at SS (`runs/t11/clocks.txt`) | T11 | met |
-| Modes | `func`, `shift` | both judged by sign-off | T11 | met |
-| SLVT share | at most 25% of cells | 19.3% of 177,108 cells on the final database (`make check-targets`) | T11 | met |
-| Starting utilization | 54% | 55.4% at the floorplan of the fixed outline (check 54 +/- 2%) | T10 | met |
-| Static IR drop | at most 2% per rail | 1.90% VDD and 1.61% VSS at 127.8 mW (TT) | T11 | met |
-| Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48), bench on RTL | T10 | met |
-| Path throughput | at most 2,000 cycles per 1,000 vertices | 1,999 | T10 | met |
-| Arc throughput | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | T10 | met |
-| Short paths (reported) | -- | 4,843 cycles per 1,000 vertices | T10 | reported |
+| Core clock, setup at SS | 833 ps, slack >= 0 | -45.4 ps at SS in `func` (273 of 47,402 endpoints, -2.56 ns; 270 in the join unit, 148 of them in the divider; `runs/t13/worst_paths.txt`); +141.3 ps at TT, +201.8 ps at FF; best so far -32.8 ps (T9) | T13 | missed |
+| Setup at trial placement | about -42 ps or better | -25.1 ps | T13 | met |
+| Hold at SS, TT and FF | slack >= 0 | +21.0 ps at SS, +17.9 ps at TT, +8.8 ps at FF, in both modes | T13 | met |
+| Configuration clock | 200 MHz, 150 ps setup uncertainty | no `cfg_clk` path among the failing endpoints | T13 | met |
+| Port budgets | 420 / 330 / 2,250 ps | in the SDC through `at_mean_arrival`; no port path among the failing endpoints; port-register spread 24.6 ps at SS against 41.65 (`runs/t13/clocks.txt`) | T13 | met |
+| Modes | `func`, `shift` | both judged by sign-off | T13 | met |
+| SLVT share | at most 25% of cells | 19.3% of 177,108 cells on the final database (`make check-targets`) | T13 | met |
+| Starting utilization | 54% | 55.4% at the floorplan of the fixed outline (check 54 +/- 2%) | T13 | met |
+| Static IR drop | at most 2% per rail | 1.90% VDD and 1.61% VSS at 127.8 mW (TT) | T13 | met |
+| Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48), bench on RTL | T13 | met |
+| Path throughput | at most 2,000 cycles per 1,000 vertices | 1,999 | T13 | met |
+| Arc throughput | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | T13 | met |
+| Short paths (reported) | -- | 4,843 cycles per 1,000 vertices | T13 | reported |
 | Chord error | at most e | 0.99987 e over the whole input range (model test); the CORDIC's own error of about r 2^-20 stays listed | model, 56aa13e | met |
-| Vertex-register fan-out | at most 16 sinks, clones recorded | largest 16 on the final database, 15 after placement (`runs/t10/clones.csv`, the placement that T11 shares: 1,645 clones of 632 registers) | T11 | met |
-| Scan chains | 16 chains, each shifts | 16 chains of 23,343 flops shift on the final netlist (`make scan-shift`, SCAN SHIFT PASS) | T11 | met |
-| Control outputs after reset | no X or Z | 5 outputs known from an all-X start on the final netlist | T11 | met |
-| Size | about 50,000 cells plus macros | 165,513 synthesized cells (locked ceiling 320,000 met) | T10 | missed |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 in control logic; the four survivors are shown or argued to change no port, by `tests/survivors/` (one proved, one proved but for an argument from the record reader's RTL, one tested) and by the probe run `clock_gate`; they stay survivors (testbench notes, section 9) | T10 | met |
-| Coverage | 90% of lines and branches | 100% of lines and branches | T10 | met |
-| DRC, LVS, antenna | clean | drc 3 of 3, lvs 7 of 7 and routing 6 of 6 on T12 (`runs/t12/layout_checks.txt`); 0 router violations; the kit has no antenna rules | T12 | met |
-| Power | reported | 127.8 mW at TT on the workload (T11); 117.8 mW at SS and 152.2 at FF measured on T9 only; memories estimated | T11, T9 | reported |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` from the final database (Liberty at SS, TT and FF, each corner in its own session; one SDC a mode); release 1.0 holds T9's | T10 | met |
-| RTL against final netlist | proved | proved in the full sign-off run (rtl 6 of 6) | T11 | met |
+| Vertex-register fan-out | at most 16 sinks, clones recorded | largest 16 on the final database, 0 of 14,153 vertex-pipeline registers over (`make check-targets`; `runs/t13/clones.csv`: 1,645 clones of 632 registers, each with its reason) | T13 | met |
+| Scan chains | 16 chains, each shifts | SCAN | T13 | met |
+| Control outputs after reset | no X or Z | RESET | T13 | met |
+| Size | about 50,000 cells plus macros | 165,513 synthesized cells (locked ceiling 320,000 met) | T13 | missed |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 in control logic; the four survivors are shown or argued to change no port, by `tests/survivors/` (one proved, one proved but for an argument from the record reader's RTL, one tested) and by the probe run `clock_gate`; they stay survivors (testbench notes, section 9) | T13 | met |
+| Coverage | 90% of lines and branches | 100% of lines and branches | T13 | met |
+| DRC, LVS, antenna | clean | drc 3 of 3, lvs 7 of 7, routing 6 of 6 (`runs/t13/signoff.txt`); 0 router violations; the kit has no antenna rules | T13 | met |
+| Power | reported | 127.8 mW at TT on the workload, 118.5 mW at SS and 151.8 mW at FF (`runs/t13/power_corners.txt`); memories estimated | T13 | reported |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` from the final database (Liberty at SS, TT and FF, each corner in its own session; one SDC a mode); release 1.0 holds T9's | T13 | met |
+| RTL against final netlist | proved | proved in the sign-off run (rtl 6 of 6) | T13 | met |
 
 Timing on paths through the memories, the memories' power and the IR drop
 that follows from it rest on the memories' abstract views and typical-only
