@@ -60,6 +60,33 @@ proc load_stage {stage {corners SS}} {
   source $platform_dir/setRC.tcl
 }
 
+# Signal wires at a multiple of the platform's estimate. The repairs
+# ahead of global routing judge setup on these estimates. In trial T13e
+# (runs/t13a_trials.rst) the platform's own figures read the 828
+# endpoints that fail at global route 28.5 ps better on average than the
+# global-route parasitics did; at 1.25 times the platform's RC global
+# route ended at -42.7 ps against -56.5 ps. The platform's figures are
+# read from its setRC.tcl, so that no number of the kit is copied here.
+proc scale_signal_wire_rc {scale} {
+  global platform_dir
+  set resistance ""
+  set capacitance ""
+  set rc_file [open $platform_dir/setRC.tcl]
+  foreach line [split [read $rc_file] "\n"] {
+    if {[regexp {^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> r c]} {
+      set resistance $r
+      set capacitance $c
+    }
+  }
+  close $rc_file
+  if {$resistance eq "" || $capacitance eq ""} {
+    error "scale_signal_wire_rc: no signal wire RC in $platform_dir/setRC.tcl"
+  }
+  set_wire_rc -signal -resistance [expr {$resistance * $scale}] \
+    -capacitance [expr {$capacitance * $scale}]
+  puts "signal wire RC at $scale times the platform's: [expr {$resistance * $scale}] ohm/um, [expr {$capacitance * $scale}] fF/um"
+}
+
 proc save_stage {stage} {
   global build_dir
   write_db $build_dir/$stage.odb

@@ -187,11 +187,20 @@ set routing_adjustment    0.25
 # ======================================================================
 
 # One buffer size from root to leaf, with leaf clusters sized for the
-# clock-pin slew limit at TT
-set cts_buffer            BUFx12_ASAP7_75t_L
+# clock-pin slew limit at TT. The buffers are SLVT: in trial T13a
+# (runs/t13a_trials.rst) that took the mean insertion at SS from 419 to
+# 373 ps, and the setup miss at global route by 3.7 ps and 4.6 ns of TNS,
+# since the failing paths lose about 21 ps to the derate on the part of
+# the tree that launch and capture do not share. The two clock gates stay
+# LVT, since the RTL instantiates them by cell name.
+set cts_buffer            BUFx12_ASAP7_75t_SL
 set cts_cluster_size      30
 set cts_cluster_diameter_um 30
 set memory_clock_pin      clk
+
+# Signal wires are estimated at this multiple of the platform's RC in the
+# placement and tree stages (scale_signal_wire_rc in flow/common.tcl)
+set estimate_wire_scale   1.25
 
 # Post-tree repair, judged at SS for setup and at SS and FF for hold
 set repair_corners        {SS FF}

@@ -19,6 +19,7 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 # The platform's clock wire is far more resistive than the M5 that the
 # tree is routed on
 set_wire_rc -clock -layer $clock_wire_layer
+scale_signal_wire_rc $estimate_wire_scale
 
 # ======================================================================
 # Memory clock pins
