@@ -636,7 +636,7 @@ eco             ``eco.tcl``              repair on extracted parasitics, rerouti
 final           ``finish.tcl``           filler, netlist, abstract, SDC, extraction
 ==============  =======================  ==========================================================
 
-Flops, clock buffers and clock gates are LVT, the other cells LVT or SLVT,
+Flops and clock gates are LVT, clock buffers SLVT, the other cells LVT or SLVT,
 with SLVT held to at most 25% of the cells. RVT is not used, because RVT
 cells on the critical paths of run T3 were about half again as slow as LVT.
 Every flop is mapped to ``DFFHQNx1`` and
@@ -683,7 +683,7 @@ constant hidden bit is removed by synthesis.
 8.2 Clock trees
 ---------------
 
-Both clocks get a tree built from the placed design, with ``BUFx12`` (LVT)
+Both clocks get a tree built from the placed design, with ``BUFx12`` (SLVT)
 as the only buffer from root to leaf. Wire delay is estimated with the M5
 resistance of 19 ohm/um, since the kit's default clock wire of 51 ohm/um
 overstates the tree's delay. The memories' clock pins leave the clock net
@@ -706,7 +706,7 @@ The settings are listed below.
 ==========================  ===========================
 Setting                     Value
 ==========================  ===========================
-Buffer, root and tree       ``BUFx12_ASAP7_75t_L``
+Buffer, root and tree       ``BUFx12_ASAP7_75t_SL``
 Wire model                  M5, 19 ohm/um, 0.17 fF/um
 Leaf cluster                30 pins, 30 um diameter
 Non-default rule            none
@@ -734,6 +734,13 @@ against the register tree.
 
 8.3 Repair, routing and finishing
 ---------------------------------
+
+The placement and tree stages estimate signal wires at 1.25 times the kit's
+wire resistance and capacitance. With the kit's own figures, the endpoints
+that failed at global route in run T13 read 28.5 ps better on average before
+it, so the repairs ahead of global routing stopped that much short. At 1.25
+times the figures, global routing of trial T13e ended at -42.7 ps against
+-56.5 ps.
 
 After the tree, and again after global routing and in the ECO stage, slew
 and capacitance are repaired with margins of 20% and 10% below the Liberty

@@ -14,7 +14,7 @@ forward before each stage that changed. The synthesis inputs are the same
 at every commit up to ae8a00f, and the stage scripts from the clone stage
 on are those of commit ae8a00f. The ECO stage failed once and was started
 again from the routed database with the fix of commits bb8025a and ae8a00f
-(see below). The sign-off ran on commit ae8a00f, which is tagged ``v1.0``.
+(see below). The sign-off ran on commit ae8a00f, which is release 1.0.
 
 Changes of this round
 =====================

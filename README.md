@@ -17,7 +17,7 @@ register block brown, macros dark grey, keep-out black. A larger picture is
 in `runs/t13/layout.png`.
 
 **The design is not signed off.** Release 1.0 is run T9
-(`runs/t9_release.rst`, tag `v1.0`), whose verdict is SIGNOFF OPEN with
+(`runs/t9_release.rst`, commit ae8a00f), whose verdict is SIGNOFF OPEN with
 slack and rtl open. The latest run is T13 (`runs/t13_clean_run.rst`): one
 `make signoff FLOW_THREADS=12 SIGNOFF_JOBS=8` on a clean clone of commit
 2941d26, which rebuilt synthesis to GDS with the ECO stage in the chain,
@@ -135,15 +135,16 @@ off.
 
 ## Release 1.0
 
-Version 1.0 is the commit tagged `v1.0` (ae8a00f), on which run T9 ran
-(`runs/t9_release.rst`). The run's records, this section among them, were
-committed after it and change no file that the build reads. It holds the RTL, the reference model and
+Release 1.0 is commit ae8a00f, on which run T9 ran (`runs/t9_release.rst`).
+A release is named by its commit, and no tag is part of the repository. The
+run's records, this section among them, were committed after it and change
+no file that the build reads. The release holds the RTL, the reference model and
 vectors, the testbench, the constraints, the flow from synthesis to the
 hand-off views with the ECO stage, and the sign-off configuration. It is not
 signed off: the misses listed above stand, each in `signoff/pending`.
 
-To rebuild it, check out `v1.0` into a clean folder, set `FLOW_HOME` and
-`PDK_ROOT`, and run
+To rebuild it, clone the repository into a clean folder, run
+`git checkout ae8a00f`, set `FLOW_HOME` and `PDK_ROOT`, and run
 
     make signoff FLOW_THREADS=12 SIGNOFF_JOBS=8
 
@@ -153,6 +154,11 @@ takes about five hours on 15 cores (run T9: synthesis 13 minutes, placement
 to detailed route 2 hours, the ECO stage 55 minutes, the sign-off and own
 checks 1 hour 40 minutes). The thread count is part of
 the result: the placer and router repeat exactly only at the same count.
-The views and figures that rest on the memories' abstract and
+One such rebuild of ae8a00f from an empty `build/` took 4 hours 47 minutes
+and gave the stage figures of run T9 (placement -18.0 ps, tree -29.3 ps,
+global route -47.5 ps, detailed route with no violation) and its sign-off
+figures (SIGNOFF OPEN with rtl and slack open, setup -32.8 ps at SS, hold
++4.9 ps at FF, 128.0 mW, IR drop 1.90%, 161,482 synthesized cells as the
+sign-off counts them). The views and figures that rest on the memories' abstract and
 typical-only models are estimates.
 
