@@ -12,6 +12,13 @@ with ideal clocks, estimated wire parasitics, 5% derates, 25 ps of setup
 uncertainty and scan flops in. Cells are the synthesized count with buffers,
 and area is the synthesized cell area. A dash means the stage was not reached.
 
+The cell counts of runs S2, T8 and T9 (161,490) are the total of Yosys's
+``stat`` in ``reports/synth_stat.txt``, which counts the eight memory
+macros. Every other count is that of standard cells alone, as in
+``reports/synth_vt.txt`` and the sign-off's ``synth_cells``. For T9 that
+count is 161,482. Run T14's synthesis shows the difference: 165,521 in
+``synth_stat.txt`` and 165,513 in ``synth_vt.txt``.
+
 .. table:: Runs
 
    ====  ============  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================

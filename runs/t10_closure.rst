@@ -86,7 +86,7 @@ as chains of 22 cells. In T10 these groups are mapped ahead of their unit
    join unit, the rest                         879.7     835.6
    ==========================================  ========  ========
 
-Synthesis gave 165,513 cells (T9: 161,490) and 28,455.7 um2 with the
+Synthesis gave 165,513 standard cells (T9: 161,482) and 28,455.7 um2 with the
 memories (T9: 28,068.6), 55.4% at the floorplan against the check's 54 +/-
 2%. SLVT rose to 24.2% of the synthesized cells (T9: 16.6%), under the cap
 of 25%.
@@ -107,7 +107,7 @@ global route, extracted parasitics after routing.
    ==========================  =========  =========
    Figure                      T9         T10
    ==========================  =========  =========
-   synthesized cells           161,490    165,513
+   synthesized cells           161,482    165,513
    utilization, floorplan      54.7%      55.4%
    clones                      1,634      1,645
    largest clone fan-out,      15         15

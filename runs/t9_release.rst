@@ -48,7 +48,7 @@ global route, extracted parasitics after routing.
    ==========================  =========  =========
    Figure                      T8         T9
    ==========================  =========  =========
-   synthesized cells           161,490    161,490
+   synthesized cells (a)       161,490    161,490
    utilization, floorplan      54.7%      54.7%
    clones                      1,634      1,634
    largest clone fan-out,      16         15
@@ -64,6 +64,10 @@ global route, extracted parasitics after routing.
    setup WNS, routed           -82.4      -39.8
    hold WNS FF, routed         -10.9      -12.3
    ==========================  =========  =========
+
+(a) Yosys's ``stat`` total, which counts the eight memory macros. The
+sign-off's ``synth_cells`` counts standard cells alone and gives 161,482
+for T9.
 
 At global route the flavor swaps and sizing took the slack from -59.8 to
 -47.5 ps and the total from -42.8 to -12.7 ns (2,565 cells resized, 2,284
