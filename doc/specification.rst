@@ -538,6 +538,46 @@ Two further errors are separate from this bound. The 26-bit CORDIC, whose
 shifts truncate and whose angle table is rounded, adds up to about
 ``r 2^-20``, and rounding onto the grid adds at most 0.71 grid units.
 
+6.7 Divider
+-----------
+
+``fp_div`` divides the significands by radix-2 SRT with the digits -1, 0 and
++1. The partial remainder is held in carry-save form, 28 bits in two's
+complement, and each digit is chosen from an estimate of its top four bits.
+A dividend significand below the divisor significand is doubled and the
+exponent lowered by one, so the quotient significand lies in [1, 2) and the
+first digit is always +1. The 25 digits give the 24 significant bits and the
+round bit. A negative final remainder takes one off the quotient, and the
+sticky bit is set when the corrected remainder is not zero.
+
+Each step forms its three candidate remainders, and the next digit of each,
+before its own digit is known, so the digit only drives a final selection.
+The quotient is converted on the fly. The quotient and the quotient less one
+are kept modulo 2^22, and each stage appends the digits of the stage before
+by a shift and a select, so no carry-propagate conversion is needed. The
+stages are listed below.
+
+.. table:: Divider stages
+
+   =====  ====================================================================
+   Stage  Contents
+   =====  ====================================================================
+   1      Special operands, exponent and its range flags, significand
+          comparison; digits 1 to 4 for both dividend scalings, one of which
+          the comparison selects at the end of the stage
+   2-8    Three digits each (digits 5 to 25); conversion of the digits of the
+          stage before
+   9      Remainder sign and zero, the last three digits with the correction,
+          rounding and packing
+   =====  ====================================================================
+
+In stage 9 the last three digits, less the correction, form the three low
+quotient bits. When they are negative they borrow from the converted part,
+which is then taken from the quotient less one. The rounding increment of the
+converted part is formed while the remainder sign settles, so the rounded
+significand is a selection among the quotient, the quotient less one and the
+quotient plus one.
+
 7. Floorplan
 ============
 

@@ -60,7 +60,8 @@ set abc_cones         {fp_mul result}
 # stages and the first stage of its denominator adder. Register names
 # decide the cones: the flops of CORDIC stage 9 took the name of stage 10's
 # source wire, so the iterations from 3 on form one cone, and the
-# divider's remainders are named stage_state and its digits g_stage.
+# divider's remainders are named stage_state and its digits and
+# converted quotient g_stage.
 lappend abc_cones \
   arc_unit  g_lane*.u_lane.g_stage?2?. \
   arc_unit  g_lane*.u_lane.g_stage \

@@ -19,9 +19,7 @@ module fp_div
   // complement, scaled so that the divisor is twice the divisor
   // significand. Digits are -1, 0 or +1. Each step forms the three
   // candidate remainders and the next digit of each before the current
-  // digit is known, so the digit only drives the final selection. The
-  // digits are collected as a positive and a negative bit vector and
-  // converted to the quotient after the last step.
+  // digit is known, so the digit only drives the final selection.
 
   typedef struct packed {
     logic [27:0] sum;
@@ -29,8 +27,6 @@ module fp_div
     logic        digit_positive;
     logic        digit_zero;
     logic        digit_negative;
-    logic [24:0] positive_digits;
-    logic [24:0] negative_digits;
   } recurrence_t;
 
   // Digit for a remainder estimate in halves (sum of the top four bits).
@@ -77,43 +73,25 @@ module fp_div
     next.sum   = (subtract_sum & {28{state.digit_positive}}) | (twice_sum & {28{state.digit_zero}}) | (add_sum & {28{state.digit_negative}});
     next.carry = (subtract_carry & {28{state.digit_positive}}) | (twice_carry & {28{state.digit_zero}}) | (add_carry & {28{state.digit_negative}});
     {next.digit_negative, next.digit_zero, next.digit_positive} = (next_subtract & {3{state.digit_positive}}) | (next_keep & {3{state.digit_zero}}) | (next_add & {3{state.digit_negative}});
-    next.positive_digits = {state.positive_digits[23:0], state.digit_positive};
-    next.negative_digits = {state.negative_digits[23:0], state.digit_negative};
     return next;
   endfunction
 
-  // Steps per stage for stages 1 to 7, 25 digits in all
-  localparam int STAGE_STEPS [7] = '{2, 4, 4, 4, 4, 4, 3};
+  // Steps per stage for stages 1 to 8, 25 digits in all. The first digit
+  // is +1, so the first step of stage 1 has no selection.
+  localparam int STAGE_STEPS [8] = '{4, 3, 3, 3, 3, 3, 3, 3};
 
-  // Bit i set when bits below i are all ones, the carry mask of an increment
-  function automatic logic [23:0] trailing_ones(input logic [22:0] bits);
-    logic [23:0] ones;
-    ones = {bits, 1'b1};
-    for (int span = 1; span < 24; span = span * 2) begin
-      for (int i = 23; i >= span; i--) begin
-        ones[i] = ones[i] & ones[i-span];
-      end
-    end
-    return ones;
-  endfunction
+  // On-the-fly conversion keeps the quotient and the quotient less one
+  // (modulo 2^22), each digit adding a bit by a shift and a select
+  typedef struct packed {
+    logic [21:0] value;
+    logic [21:0] less_one;
+  } quotient_t;
 
-  // Quotient from its digit vectors: positive - negative, less one when
-  // the final remainder is negative. The carry in arrives last, so it is
-  // applied after the Kogge-Stone prefix tree.
-  function automatic logic [24:0] convert(input logic [24:0] positive, input logic [24:0] negative, input logic carry_in);
-    logic [24:0] half_sum;
-    logic [23:0] generate_bits;
-    logic [23:0] propagate_bits;
-    half_sum       = positive ^ ~negative;
-    generate_bits  = positive[23:0] & ~negative[23:0];
-    propagate_bits = half_sum[23:0];
-    for (int span = 1; span < 24; span = span * 2) begin
-      for (int i = 23; i >= span; i--) begin
-        generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
-        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
-      end
-    end
-    return half_sum ^ {generate_bits | (propagate_bits & {24{carry_in}}), carry_in};
+  function automatic quotient_t append_digit(input quotient_t quotient, input logic positive, input logic negative);
+    quotient_t next;
+    next.value    = {(negative ? quotient.less_one[20:0] : quotient.value[20:0]), positive || negative};
+    next.less_one = {(positive ? quotient.value[20:0] : quotient.less_one[20:0]), !positive && !negative};
+    return next;
   endfunction
 
   // Sum of a carry-save pair is zero modulo 2^28
@@ -155,20 +133,36 @@ module fp_div
   // the quotient significand lies in [1, 2).
   logic              prescale;
   logic [27:0]       divisor;
-  recurrence_t       initial_state;
   logic signed [9:0] quotient_exponent;
 
   assign prescale          = (a[22:0] < b[22:0]);
   assign divisor           = {3'b000, 1'b1, b[22:0], 1'b0};
   assign quotient_exponent = $signed({2'b00, a_exponent}) - $signed({2'b00, b_exponent}) + 10'sd127 - $signed({9'd0, prescale});
 
-  assign initial_state.sum             = prescale ? {3'b000, 1'b1, a[22:0], 1'b0} : {4'b0000, 1'b1, a[22:0]};
-  assign initial_state.carry           = 28'd0;
-  assign initial_state.digit_positive  = 1'b1;
-  assign initial_state.digit_zero      = 1'b0;
-  assign initial_state.digit_negative  = 1'b0;
-  assign initial_state.positive_digits = 25'd0;
-  assign initial_state.negative_digits = 25'd0;
+  // The first steps run for both dividend scalings, and the comparison
+  // picks one at the end of the stage. Selecting the dividend first would
+  // put the 23-bit comparison ahead of four steps.
+  recurrence_t first_state [2];
+  logic [3:0]  first_positive [2];
+  logic [3:0]  first_negative [2];
+
+  for (genvar p = 0; p < 2; p++) begin : g_scaling
+    recurrence_t stepped;
+
+    always_comb begin
+      stepped.sum            = (p == 1) ? {3'b000, 1'b1, a[22:0], 1'b0} : {4'b0000, 1'b1, a[22:0]};
+      stepped.carry          = 28'd0;
+      stepped.digit_positive = 1'b1;
+      stepped.digit_zero     = 1'b0;
+      stepped.digit_negative = 1'b0;
+      for (int k = 0; k < STAGE_STEPS[0]; k++) begin
+        first_positive[p][STAGE_STEPS[0]-1-k] = stepped.digit_positive;
+        first_negative[p][STAGE_STEPS[0]-1-k] = stepped.digit_negative;
+        stepped = recurrence_step(stepped, divisor);
+      end
+      first_state[p] = stepped;
+    end
+  end
 
   // Exponent and its range flags, before and after a rounding carry
   logic [7:0] exponent_step [2];
@@ -184,43 +178,74 @@ module fp_div
     assign overflow_step[k]  = (exponent >= 10'sd255);
   end
 
-  // ====================================================================
-  // Stages 1 to 7: recurrence
-  // ====================================================================
-
   // Entry k is the state entering stage k + 1
-  recurrence_t stage_state [8];
-  logic [27:0] stage_divisor [8];
-  logic [7:0]  stage_exponent [8][2];
-  logic [1:0]  stage_underflow [8];
-  logic [1:0]  stage_overflow [8];
-  logic        stage_sign [8];
-  logic        stage_nan [8];
-  logic        stage_inf [8];
-  logic        stage_zero [8];
+  recurrence_t stage_state [1:8];
+  logic [3:0]  stage_positive [1:8];
+  logic [3:0]  stage_negative [1:8];
+  quotient_t   stage_quotient [2:8];
+  logic [27:0] stage_divisor [1:8];
+  logic [7:0]  stage_exponent [1:8][2];
+  logic [1:0]  stage_underflow [1:8];
+  logic [1:0]  stage_overflow [1:8];
+  logic        stage_sign [1:8];
+  logic        stage_nan [1:8];
+  logic        stage_inf [1:8];
+  logic        stage_zero [1:8];
 
-  assign stage_state[0]     = initial_state;
-  assign stage_divisor[0]   = divisor;
-  assign stage_exponent[0]  = exponent_step;
-  assign stage_underflow[0] = underflow_step;
-  assign stage_overflow[0]  = overflow_step;
-  assign stage_sign[0]      = a[31] ^ b[31];
-  assign stage_nan[0]       = special_nan;
-  assign stage_inf[0]       = special_inf;
-  assign stage_zero[0]      = special_zero;
+  always_ff @(posedge clk) begin
+    stage_state[1]     <= prescale ? first_state[1] : first_state[0];
+    stage_positive[1]  <= prescale ? first_positive[1] : first_positive[0];
+    stage_negative[1]  <= prescale ? first_negative[1] : first_negative[0];
+    stage_divisor[1]   <= divisor;
+    stage_exponent[1]  <= exponent_step;
+    stage_underflow[1] <= underflow_step;
+    stage_overflow[1]  <= overflow_step;
+    stage_sign[1]      <= a[31] ^ b[31];
+    stage_nan[1]       <= special_nan;
+    stage_inf[1]       <= special_inf;
+    stage_zero[1]      <= special_zero;
+  end
 
-  for (genvar s = 0; s < 7; s++) begin : g_stage
+  // ====================================================================
+  // Stages 2 to 8: recurrence, conversion of the digits before
+  // ====================================================================
+
+  for (genvar s = 1; s < 8; s++) begin : g_stage
     recurrence_t stepped;
+    logic [3:0]  positive;
+    logic [3:0]  negative;
+    quotient_t   earlier;
+    quotient_t   converted;
 
     always_comb begin
-      stepped = stage_state[s];
+      stepped  = stage_state[s];
+      positive = 4'd0;
+      negative = 4'd0;
       for (int k = 0; k < STAGE_STEPS[s]; k++) begin
+        positive[STAGE_STEPS[s]-1-k] = stepped.digit_positive;
+        negative[STAGE_STEPS[s]-1-k] = stepped.digit_negative;
         stepped = recurrence_step(stepped, stage_divisor[s]);
+      end
+    end
+
+    if (s == 1) begin : g_start
+      assign earlier = '{value: 22'd0, less_one: {22{1'b1}}};
+    end else begin : g_follow
+      assign earlier = stage_quotient[s];
+    end
+
+    always_comb begin
+      converted = earlier;
+      for (int k = STAGE_STEPS[s-1] - 1; k >= 0; k--) begin
+        converted = append_digit(converted, stage_positive[s][k], stage_negative[s][k]);
       end
     end
 
     always_ff @(posedge clk) begin
       stage_state[s+1]     <= stepped;
+      stage_positive[s+1]  <= positive;
+      stage_negative[s+1]  <= negative;
+      stage_quotient[s+1]  <= converted;
       stage_divisor[s+1]   <= stage_divisor[s];
       stage_exponent[s+1]  <= stage_exponent[s];
       stage_underflow[s+1] <= stage_underflow[s];
@@ -233,7 +258,7 @@ module fp_div
   end
 
   // ====================================================================
-  // Stage 8: remainder sign and zero, quotient correction, round decision
+  // Stage 9: remainder sign, last digits, round, pack
   // ====================================================================
 
   // A negative final remainder takes one off the quotient. The true
@@ -244,62 +269,58 @@ module fp_div
   logic [27:0] restored_carry;
   logic        remainder_negative;
   logic        sticky;
-  logic [23:0] truncated;
-  logic        round_up;
 
-  assign final_sum          = stage_state[7].sum;
-  assign final_carry        = stage_state[7].carry;
+  assign final_sum          = stage_state[8].sum;
+  assign final_carry        = stage_state[8].carry;
   assign remainder_negative = 1'((final_sum + final_carry) >> 27);
-  assign restored_sum       = final_sum ^ final_carry ^ stage_divisor[7];
-  assign restored_carry     = {(final_sum[26:0] & final_carry[26:0]) | (final_sum[26:0] & stage_divisor[7][26:0]) | (final_carry[26:0] & stage_divisor[7][26:0]), 1'b0};
+  assign restored_sum       = final_sum ^ final_carry ^ stage_divisor[8];
+  assign restored_carry     = {(final_sum[26:0] & final_carry[26:0]) | (final_sum[26:0] & stage_divisor[8][26:0]) | (final_carry[26:0] & stage_divisor[8][26:0]), 1'b0};
   assign sticky             = remainder_negative ? !sum_is_zero(restored_sum, restored_carry) : !sum_is_zero(final_sum, final_carry);
-  assign truncated          = 24'(convert(stage_state[7].positive_digits, stage_state[7].negative_digits, !remainder_negative));
-  assign round_up           = truncated[0] && (sticky || truncated[1]);
 
-  logic [22:0] s8_fraction;
-  logic        s8_round_up;
-  logic [7:0]  s8_exponent [2];
-  logic [1:0]  s8_underflow;
-  logic [1:0]  s8_overflow;
-  logic        s8_sign;
-  logic        s8_nan;
-  logic        s8_inf;
-  logic        s8_zero;
-
-  always_ff @(posedge clk) begin
-    s8_fraction  <= truncated[23:1];
-    s8_round_up  <= round_up;
-    s8_exponent  <= stage_exponent[7];
-    s8_underflow <= stage_underflow[7];
-    s8_overflow  <= stage_overflow[7];
-    s8_sign      <= stage_sign[7];
-    s8_nan       <= stage_nan[7];
-    s8_inf       <= stage_inf[7];
-    s8_zero      <= stage_zero[7];
-  end
-
-  // ====================================================================
-  // Stage 9: round, pack
-  // ====================================================================
-
-  logic [23:0] ones;
-  logic [22:0] fraction;
+  // The last three digits less the correction, offset by 8, give the
+  // three low quotient bits, which borrow from the converted part below
+  // 8. The converted part plus one is formed while the remainder sign
+  // settles, and the quotient less one plus one is the quotient itself.
+  quotient_t   converted;
+  logic [20:0] converted_next;
+  logic [3:0]  tail;
+  logic        borrow;
+  logic        round_up;
+  logic [2:0]  rounded_tail;
+  logic [20:0] upper;
   logic        round_carry;
+  logic [22:0] fraction;
   logic [31:0] packed_result;
 
-  assign ones        = trailing_ones(s8_fraction);
-  assign fraction    = s8_round_up ? (s8_fraction ^ ones[22:0]) : s8_fraction;
-  assign round_carry = s8_round_up && ones[23];
+  assign converted      = stage_quotient[8];
+  assign converted_next = converted.value[20:0] + 21'd1;
+
+  assign tail         = 4'd8 + 4'(stage_positive[8][2:0]) - 4'(stage_negative[8][2:0]) - 4'(remainder_negative);
+  assign borrow       = !tail[3];
+  assign round_up     = tail[0] && (sticky || tail[1]);
+  assign rounded_tail = 3'(tail[2:1]) + 3'(round_up);
+  assign round_carry  = round_up && (tail[2:1] == 2'b11) && (borrow ? (&converted.less_one[20:0]) : (&converted.value[20:0]));
 
   always_comb begin
-    if (s8_nan) begin
+    case ({borrow, rounded_tail[2]})
+      2'b00:   upper = converted.value[20:0];
+      2'b01:   upper = converted_next;
+      2'b10:   upper = converted.less_one[20:0];
+      default: upper = converted.value[20:0];
+    endcase
+  end
+
+  assign fraction = {upper, rounded_tail[1:0]};
+
+  always_comb begin
+    if (stage_nan[8]) begin
       packed_result = FP_QNAN;
-    end else if (s8_inf || (!s8_zero && s8_overflow[round_carry])) begin
-      packed_result = {s8_sign, FP_POS_INF[30:0]};
-    end else if (s8_zero || s8_underflow[round_carry]) begin
-      packed_result = {s8_sign, 31'd0};
+    end else if (stage_inf[8] || (!stage_zero[8] && stage_overflow[8][round_carry])) begin
+      packed_result = {stage_sign[8], FP_POS_INF[30:0]};
+    end else if (stage_zero[8] || stage_underflow[8][round_carry]) begin
+      packed_result = {stage_sign[8], 31'd0};
     end else begin
-      packed_result = {s8_sign, s8_exponent[round_carry], fraction};
+      packed_result = {stage_sign[8], stage_exponent[8][round_carry], fraction};
     end
   end
 

@@ -157,6 +157,18 @@ def quotient_near(rng, target_biased, span):
     return cases
 
 
+def quotient_close(rng, quotient, span):
+    """Pairs whose quotient lies near a given value, with neighbours of the dividend."""
+    cases = []
+    y = random_normal(rng, 64, 190, 0)
+    x = from_value(b32.to_float(y) * quotient)
+    if is_normal(x):
+        for z in neighbours(x, span):
+            sign = rng.getrandbits(1) << 31
+            cases.append((z ^ sign, y ^ (rng.getrandbits(1) << 31)))
+    return cases
+
+
 def is_normal(x):
     return 1 <= (x >> 23) & 0xFF <= 254
 
@@ -202,6 +214,16 @@ def div_corners(rng):
     for fraction in (0, 1, 0x7FFFFF, 0x400000, 0x3FFFFF):
         for other in (0, 1, 0x7FFFFF, 0x400000, 0x3FFFFF):
             cases.append((0x3F800000 | fraction, 0x3F800000 | other))
+
+    # Quotients just below two, and near the midpoint of two 24-bit quotients
+    for _ in range(150):
+        cases += quotient_close(rng, 2.0 - 2.0 ** -24, 2)
+        cases += quotient_close(rng, ((1 << 24) | rng.getrandbits(24) | 1) * 2.0 ** -24, 1)
+
+    # Rounding carries into the smallest normal and into the overflow
+    for _ in range(150):
+        cases += quotient_close(rng, (2.0 - 2.0 ** -25) * 2.0 ** -127, 2)
+        cases += quotient_close(rng, (2.0 - 2.0 ** -25) * 2.0 ** 127, 2)
 
     # Underflow and overflow boundaries
     for _ in range(150):
