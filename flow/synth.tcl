@@ -80,6 +80,21 @@ memory_map
 setundef -undriven -undef {w:$memory*}
 opt_clean
 
+# An operator trial holds only some modules, so it drops the kept
+# registers and cones of the others
+if {$top ne $design_name} {
+  foreach list_name {kept_registers abc_cones} {
+    set pairs {}
+    foreach {module register} [set $list_name] {
+      set count [tee -q -s result.string select -count $module "$module\$*"]
+      if {![regexp {^0 objects} [string trim $count]]} {
+        lappend pairs $module $register
+      }
+    }
+    set $list_name $pairs
+  }
+}
+
 # Registers that synthesis would merge with an equal one keep their own
 # flip-flops. A pair that matches nothing stops the run.
 foreach {module register} $kept_registers {
