@@ -385,6 +385,12 @@ offset alone (``p = 1``, ``off = 0.5`` gives 2). A sum outside the signed
 the bound of its sign, and a NaN offset leaves ``p`` unchanged. Each of these
 three cases counts one in ``POINTS_CLAMPED``.
 
+The first stage turns the offset into an integer addend, rounded against the
+parity of ``p`` for ties, and the second stage adds it to ``p``. A NaN offset enters
+as an addend of zero, and an offset of 2^32 or more as an addend of 2^32 with
+the offset's sign, which no point brings back into range. The second stage
+then saturates on the carry out of its adder alone.
+
 6.4 Path offsets
 ----------------
 
@@ -671,12 +677,48 @@ run T10 the CORDIC iterations mapped at 577 ps, the arc unit's remainder
 at 685 ps, the divider stages at 800 ps and the join unit's remainder at
 836 ps, for 165,513 cells and 55.4% utilization at the floorplan.
 
-Three registers keep their own flip-flops (a keep on the register, set in
+The join unit's grid roundings, its dot and cross adder (``u_dot_cross``)
+and the second stage of ``u_den`` are mapped the same way. In run T13 the
+worst setup path ran through the second stage of a grid rounding, whose adder
+had become a chain of eight MAJ cells, into a saturation select that drove 62
+pins through one buffer. That stage is now a Kogge-Stone adder whose carry
+out is its only select (section 6.3). The carry out is formed four times, one
+copy for each group of result registers (bits 0 to 9, 10 to 19, 20 to 29, and
+30 and 31 with the clamp flag), and each group is mapped in a run of its own,
+since one run would merge the copies again. No select of the stage drives
+more than 11 pins in trial J3. The unit's other adders
+(``u_normal_sum``, ``u_side_a`` and ``u_side_b``) stay with the unit, because
+their cones took the SLVT share to 25.3% in trial J2.
+
+The table below compares the placement of run T14 with that of trial J3, at
+SS with ideal clocks and placement estimates. Slack is the block's, and each
+count is of the join unit's flops that miss setup.
+
+.. table:: Join unit at placement
+
+   ================================  ============  ============
+   Figure                            T14           J3
+   ================================  ============  ============
+   worst setup slack                 -46.7 ps      -27.5 ps
+   total negative slack              -6,521 ps     -1,353 ps
+   grid rounding results             55            0
+   ``u_den``, both stages            26            2
+   ``u_dot_cross``, both stages      7             11
+   divider (``u_quotient``)          265           117
+   other join-unit flops             91            22
+   synthesized cells                 165,513       166,686
+   SLVT share at synthesis           24.2%         24.9%
+   ================================  ============  ============
+
+Four registers keep their own flip-flops (a keep on the register, set in
 ``flow/config.tcl``): the arc unit's ``line_valid_q`` and
 ``issued_points_q``, whose first bits take the same next state at one arc
 lane, and each multiplier's ``s2_exponent``, whose bits 0 and 16 hold the
 same exponent bit. Merged, they left the proof of the RTL against the
-netlist without a partner (runs T8 and T9). The serial divider of the arc
+netlist without a partner (runs T8 and T9). The fourth is the grid
+rounding's ``s1_point``. The join unit's five roundings take the same point,
+and in run T13 their merged register launched the worst setup path from one
+``SDFHx1`` with 14 loads. The serial divider of the arc
 set-up holds only the divisor's fraction, since a register that loads the
 constant hidden bit is removed by synthesis.
 

@@ -69,15 +69,41 @@ lappend abc_cones \
   join_unit u_quotient.g_stage \
   join_unit u_den.s1_
 
+# The second stage of the denominator adder, and both stages of the dot
+# and cross adder that feeds it, are mapped on their own too. With the
+# unit, their prefix adders and the cancellation path's exponent came out
+# as chains of MAJ cells (run T14 at placement). The result registers carry the names
+# of the join unit's wires. The other adders of the unit stay with it,
+# since their cones took the SLVT share to 25.3% (trial J2).
+lappend abc_cones \
+  join_unit u_dot_cross.s1_ \
+  join_unit den?\[0123456789\] \
+  join_unit dot_or_cross?\[0123456789\]
+
+# The grid rounding's second stage forms its carry out once for each
+# group of result bits (0-9, 10-19, 20-29, 30-31), so that no select
+# drives more than ten flops. Mapped in one run, the copies would merge
+# again, so each group is a cone of its own. Mapped with the join unit,
+# the stage's prefix adder came out as a chain of MAJ cells (run T13).
+foreach point {outer_first outer_second inner_normal inner_miter inner_second} {
+  foreach tens {{} 1 2 3} {
+    lappend abc_cones join_unit ${point}_point?${tens}?]
+  }
+}
+
 # Registers that keep their own flip-flops, as module and register pairs.
 # Synthesis merged the arc unit's line_valid_q[0] with its equal
 # ev_arc_points[0] (issued_points_q) at one lane, and bit 16 of each
 # multiplier's s2_exponent with its equal bit, and the proof of the RTL
 # against the netlist then found no partner for them (runs T8 and T9).
+# The five grid roundings take the same point, and their merged point
+# register launched the worst path of run T13 from an SDFHx1 clone with 14
+# loads, so each rounding keeps its own.
 set kept_registers {
-  arc_unit line_valid_q
-  arc_unit issued_points_q
-  fp_mul   s2_exponent
+  arc_unit   line_valid_q
+  arc_unit   issued_points_q
+  fp_mul     s2_exponent
+  fp_to_grid s1_point
 }
 
 # DFFHQx4 has no scan twin, and the platform bars the slow x1p and xp sizes
