@@ -717,8 +717,7 @@ run T10 the CORDIC iterations mapped at 577 ps, the arc unit's remainder
 at 685 ps, the divider stages at 800 ps and the join unit's remainder at
 836 ps, for 165,513 cells and 55.4% utilization at the floorplan.
 
-The join unit's grid roundings, its dot and cross adder (``u_dot_cross``)
-and the second stage of ``u_den`` are mapped the same way. In run T13 the
+The join unit's grid roundings are mapped the same way. In run T13 the
 worst setup path ran through the second stage of a grid rounding, whose adder
 had become a chain of eight MAJ cells, into a saturation select that drove 62
 pins through one buffer. That stage is now a Kogge-Stone adder whose carry
@@ -726,29 +725,30 @@ out is its only select (section 6.3). The carry out is formed four times, one
 copy for each group of result registers (bits 0 to 9, 10 to 19, 20 to 29, and
 30 and 31 with the clamp flag), and each group is mapped in a run of its own,
 since one run would merge the copies again. No select of the stage drives
-more than 11 pins in trial J3. The unit's other adders
-(``u_normal_sum``, ``u_side_a`` and ``u_side_b``) stay with the unit, because
-their cones took the SLVT share to 25.3% in trial J2.
+more than 11 pins in trials J1 and J3. The unit's adders stay with the unit.
+Their cones took the SLVT share at synthesis to 25.3% in trial J2 (all five
+adders) and to 24.9% in trial J3 (``u_dot_cross`` and the second stage of
+``u_den``), and J3 placed worse than J1, which maps the grid cones alone.
 
-The table below compares the placement of run T14 with that of trial J3, at
-SS with ideal clocks and placement estimates. Slack is the block's, and each
-count is of the join unit's flops that miss setup.
+The table below compares the placement of run T14 with those of trials J1
+and J3, at SS with ideal clocks and placement estimates. Slack is the
+block's, and each count is of the join unit's flops that miss setup.
 
 .. table:: Join unit at placement
 
-   ================================  ============  ============
-   Figure                            T14           J3
-   ================================  ============  ============
-   worst setup slack                 -46.7 ps      -27.5 ps
-   total negative slack              -6,521 ps     -1,353 ps
-   grid rounding results             55            0
-   ``u_den``, both stages            26            2
-   ``u_dot_cross``, both stages      7             11
-   divider (``u_quotient``)          265           117
-   other join-unit flops             91            22
-   synthesized cells                 165,513       166,686
-   SLVT share at synthesis           24.2%         24.9%
-   ================================  ============  ============
+   ================================  ============  ============  ============
+   Figure                            T14           J1            J3
+   ================================  ============  ============  ============
+   worst setup slack                 -46.7 ps      -4.7 ps       -27.5 ps
+   total negative slack              -6,521 ps     -48 ps        -1,353 ps
+   grid rounding results             55            0             0
+   ``u_den``, both stages            26            0             2
+   ``u_dot_cross``, both stages      7             0             11
+   divider (``u_quotient``)          265           27            117
+   other join-unit flops             91            3             22
+   synthesized cells                 165,513       166,375       166,686
+   SLVT share at synthesis           24.2%         24.4%         24.9%
+   ================================  ============  ============  ============
 
 Four registers keep their own flip-flops (a keep on the register, set in
 ``flow/config.tcl``): the arc unit's ``line_valid_q`` and

@@ -70,17 +70,6 @@ lappend abc_cones \
   join_unit u_quotient.g_stage \
   join_unit u_den.s1_
 
-# The second stage of the denominator adder, and both stages of the dot
-# and cross adder that feeds it, are mapped on their own too. With the
-# unit, their prefix adders and the cancellation path's exponent came out
-# as chains of MAJ cells (run T14 at placement). The result registers carry the names
-# of the join unit's wires. The other adders of the unit stay with it,
-# since their cones took the SLVT share to 25.3% (trial J2).
-lappend abc_cones \
-  join_unit u_dot_cross.s1_ \
-  join_unit den?\[0123456789\] \
-  join_unit dot_or_cross?\[0123456789\]
-
 # The grid rounding's second stage forms its carry out once for each
 # group of result bits (0-9, 10-19, 20-29, 30-31), so that no select
 # drives more than ten flops. Mapped in one run, the copies would merge

@@ -88,3 +88,13 @@ Not run
 
 - Clock tree, routing and sign-off timing were not run for any trial.
 - The fan-out of the adders' swap and normalisation selects is unchanged.
+
+Decision
+========
+
+The flow keeps J1's cones (the grid rounding's result groups and the keep
+on ``s1_point``) and leaves out J3's adder cones. J3 placed worse than J1,
+and its 24.9% SLVT share at synthesis left no room for the divider of
+specification section 6.7, which alone takes the share from 24.2% to 24.5%
+(run T15a).
+
