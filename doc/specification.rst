@@ -824,6 +824,12 @@ it, so the repairs ahead of global routing stopped that much short. At 1.25
 times the figures, global routing of trial T13e ended at -42.7 ps against
 -56.5 ps.
 
+The timing repairs may size a scan flop to ``SDFHx2``, ``SDFHx3`` or
+``SDFHx4``. Synthesis and the swap to the scan twin leave every flop at
+``SDFHx1``, whose output took 127 ps into 14 loads at the launch of run
+T13's worst path. With the three sizes free, the placement repair of trial
+T14c sized 159 flops and ended at -12.3 ps against -46.7 ps in run T14.
+
 After the tree, and again after global routing and in the ECO stage, slew
 and capacitance are repaired with margins of 20% and 10% below the Liberty
 limits, because extracted nets read up to 30% slower than their estimates

@@ -173,6 +173,11 @@ set scan_enable_port      scan_en
 set scan_flop_pattern     DFFHQNx*_ASAP7_75t_*
 set scan_flop_twin        SDFH
 
+# Scan flop sizes that the timing repairs may choose. The scan flops are
+# barred with the other SDF cells in synthesis, so that the swap to the
+# scan twin finds every flop at x1.
+set scan_flop_sizes       {SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}
+
 # ======================================================================
 # Placement and routing layers
 # ======================================================================
