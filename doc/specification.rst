@@ -824,8 +824,10 @@ it, so the repairs ahead of global routing stopped that much short. At 1.25
 times the figures, global routing of trial T13e ended at -42.7 ps against
 -56.5 ps.
 
-The timing repairs may size a scan flop to ``SDFHx2``, ``SDFHx3`` or
-``SDFHx4``. Synthesis and the swap to the scan twin leave every flop at
+The placement repair may size a scan flop to ``SDFHx2``, ``SDFHx3`` or
+``SDFHx4``. The later repairs may not, because a flop's new clock-pin load
+retimes its leaf, and in trial T14c the tree stage's repair then ran for
+more than twice its usual time. Synthesis and the swap to the scan twin leave every flop at
 ``SDFHx1``, whose output took 127 ps into 14 loads at the launch of run
 T13's worst path. With the three sizes free, the placement repair of trial
 T14c sized 159 flops and ended at -12.3 ps against -46.7 ps in run T14.

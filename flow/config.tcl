@@ -173,9 +173,11 @@ set scan_enable_port      scan_en
 set scan_flop_pattern     DFFHQNx*_ASAP7_75t_*
 set scan_flop_twin        SDFH
 
-# Scan flop sizes that the timing repairs may choose. The scan flops are
-# barred with the other SDF cells in synthesis, so that the swap to the
-# scan twin finds every flop at x1.
+# Scan flop sizes that the placement repair may choose. Synthesis bars
+# every SDF cell, so that the swap to the scan twin finds each flop at x1.
+# After the tree, a flop's new clock-pin load retimes its leaf, and with
+# the sizes free the tree stage's repair ran over twice its time (trial
+# T14c), so the later stages keep them barred.
 set scan_flop_sizes       {SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}
 
 # ======================================================================

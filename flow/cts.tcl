@@ -12,7 +12,6 @@ set block [ord::get_db_block]
 # ======================================================================
 
 set_dont_use $dont_use_cells
-unset_dont_use $scan_flop_sizes
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
