@@ -824,6 +824,11 @@ it, so the repairs ahead of global routing stopped that much short. At 1.25
 times the figures, global routing of trial T13e ended at -42.7 ps against
 -56.5 ps.
 
+The placement repair holds every net to 24 loads. Without that bound the
+worst setup path of run T13 ran behind one buffer with 62 loads. With the
+bound, the tree stage of trial T16f ended at -0.9 ps and global routing at
++0.3 ps, against -8.6 ps and -5.6 ps without it (run T16).
+
 The placement repair may size a scan flop to ``SDFHx2``, ``SDFHx3`` or
 ``SDFHx4``. The later repairs may not, because a flop's new clock-pin load
 retimes its leaf, and in trial T14c the tree stage's repair then ran for

@@ -225,6 +225,12 @@ set memory_clock_pin      clk
 # placement and tree stages (scale_signal_wire_rc in flow/common.tcl)
 set estimate_wire_scale   1.25
 
+# Fan-out bound of the placement repair. Without it, the worst path of
+# run T13 ran behind one buffer with 62 loads. With it, trial T16f ended
+# the tree stage at -0.9 ps and global routing at +0.3 ps, against -8.6 and
+# -5.6 ps in run T16 without it.
+set place_max_fanout      24
+
 # Post-tree repair, judged at SS for setup and at SS and FF for hold
 set repair_corners        {SS FF}
 set hold_slack_margin_ps  12

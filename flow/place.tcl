@@ -29,6 +29,7 @@ scale_signal_wire_rc $estimate_wire_scale
 # Timing repair here takes the worst endpoints alone; the full repair
 # follows the clock tree, where the clock skew is known
 estimate_parasitics -placement
+set_max_fanout $place_max_fanout [current_design]
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct \
   -max_utilization $repair_max_utilization_pct
 # Gate cloning copies a gate and so adds a sink to each net that feeds
