@@ -45,6 +45,14 @@ count is 161,482. Run T14's synthesis shows the difference: 165,521 in
    T13c  75ded50 [14]  global route    -49.1     -8.7      11.7 FF    0         --   165,513  24,932      :doc:`t13a_trials`
    T13d  5998389 [14]  clock tree      -37.9     -2.0      7.2 FF     --        --   165,513  24,123      :doc:`t13a_trials`
    T13e  bfe4a6e [14]  global route    -42.7     -5.4      11.5 FF    0         --   165,513  24,963      :doc:`t13a_trials`
+   T14   cde16a0 [15]  global route    -67.5     -8.0      11.7 FF    0         --   165,513  24,867      :doc:`t14_closure_trials`
+   T14b  see [16]      global route    -42.7     -5.4      11.5 FF    0         --   165,513  24,963      :doc:`t14_closure_trials`
+   T14c  see [16]      detailed place  -12.3     -0.13     --         --        --   165,513  23,451      :doc:`t14_closure_trials`
+   T15a  445cd51 [15]  global route    -17.1     -0.1      11.7 FF    0         --   167,070  24,958      :doc:`t14_closure_trials`
+   T15c  see [16]      detailed place  0.2       0.0       --         --        --   167,070  23,568      :doc:`t14_closure_trials`
+   T15f  see [16]      detailed place  -14.7     -0.27     --         --        --   167,070  23,660      :doc:`t14_closure_trials`
+   T16   2325e48 [15]  global route    -5.6      -0.0      11.6 FF    0         --   168,012  25,013      :doc:`t14_closure_trials`
+   T16f  33dc152 [16]  global route    0.3       0.0       11.6 FF    0         --   168,012  25,114      :doc:`t14_closure_trials`
    ====  ============  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
 
 [1] The tree of commit 702edc9 with the arc unit files that were committed
@@ -109,9 +117,21 @@ the clone changed during the run. Slack and hold are the sign-off's, area
 is the placed cell area. Its verdict is SIGNOFF OPEN, with slack alone
 open; it is not a release.
 
-[14] Trials of one or two flow settings, each a commit on a branch
-``trial/t13*`` whose parent is 2941d26; the record gives each change in
-full. They ran from run T10's or T13's placement or stitched database to
+[14] Trials of one or two flow settings, each a commit on a local branch
+``trial/t13*`` whose parent is 2941d26. The branches are not part of the
+repository, and the record gives each change in full. They ran from run T10's or T13's placement or stitched database to
 global route (T13d to the tree), with ``FLOW_THREADS`` of 2 or 3. Slack,
 TNS and hold are the flow's own at global route (at the tree for T13d),
 area is the placed standard-cell area there. None is a release.
+
+[15] ``make`` at ``FLOW_THREADS=12`` from synthesis on a clone of the
+commit, to global route; area is the placed standard-cell area at the last
+stage. None is a release.
+
+[16] Trials that took the clone database of the run without the letter
+(T14 or T15a) and changed the stages after it by one commit outside main:
+the fan-out bound of 24 (T14b, T16f), scan flop sizes in every repair
+(T14c), or both (T15f, with T15c the sizes alone). T14c, T15c and T15f were
+stopped in the tree stage. T16f's flow is that of commit 33dc152 (only a
+comment differs). Slack is at the last stage that ended.
+
