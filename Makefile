@@ -143,15 +143,13 @@ $(BUILD)/grt.odb: flow/global_route.tcl $(BUILD)/cts.odb $(STAGE_DEPS)
 $(BUILD)/route.odb: flow/detail_route.tcl $(BUILD)/grt.odb $(STAGE_DEPS)
 	$(OPENROAD) -log $(LOGS)/route.log flow/detail_route.tcl
 
-# Timing repair on the extracted routed design, after which the nets that
-# the repair touched get new guides and every signal net is routed again
-# in detail; every extraction runs in a process of its own
-# (flow/extract.tcl). Its detailed
-# route peaks above 30 GB, so it must not run beside a sign-off run on a
-# 48 GB host.
+# Timing repair on the extracted routed design, after which only the nets
+# that the repair touched are routed again; every extraction runs in a
+# process of its own (flow/extract.tcl). Its detailed route peaks above
+# 30 GB, so it must not run beside a sign-off run on a 48 GB host.
 eco: $(BUILD)/eco.odb
 
-$(BUILD)/eco.odb: flow/eco.tcl flow/extract.tcl $(BUILD)/route.odb $(STAGE_DEPS)
+$(BUILD)/eco.odb: flow/eco.tcl flow/extract.tcl scripts/spef_subset.py $(BUILD)/route.odb $(STAGE_DEPS)
 	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
 
 # The final stage also writes the netlist, abstract, SDC and SPEF

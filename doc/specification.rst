@@ -757,28 +757,38 @@ clocks on M4 to M7, and the stage stops if any overflow is left. Hold is
 repaired again on the global-route parasitics. Setup repair on those
 parasitics did not end within 30 minutes, so setup is repaired after the
 tree and in the ECO stage. The ECO stage (``eco.tcl``) extracts the routed
-design, repairs slew, then setup by buffer removal, sizing and flavor swaps
-(bounded as after the tree), then hold at SS and FF and in shift mode with
-the margin of 12 ps, all on the extracted parasitics with placement
-estimates for the nets it changes. It legalizes the new and resized cells
+design and repairs slew, then setup by buffer removal, sizing and flavor
+swaps (bounded as after the tree) in up to three passes, then hold at SS and
+FF and in shift mode with the margin of 12 ps. The resizer estimates the nets
+around every cell that it changes, a flavor swap included, so after each
+step the extraction is read again for every net whose pins are unchanged,
+and only new and rewired nets keep placement estimates. The stage calls the
+resizer with placement estimates set, because ``repair_timing`` on a routed
+database takes its estimates from the global router, which holds no route
+for a net that has wires. The stage then legalizes the new and resized cells
 around the others and takes the wires off every net whose cells were added,
-resized or moved or whose pins changed. A global route then gives new
-guides to those nets only, every other net keeps the guides that it was
-routed on, and the detailed router routes every net again on these guides
-(routing only the bare nets over the kept wires stopped on a pin without
-an access point, DRT-1231, in run T12's first try). Every extraction in the stage
-runs in a process of its own (``extract.tcl``), because the extractor
-rewrites the wires of the database that it reads: run T11 saved its
-database after an extraction in the same session and failed the sign-off
-routing check with 17,664 corner-spacing findings, although its detailed
-router had reported none. Runs T9 and T10 had routed every net globally anew before the detailed
-route, and T10's new wires took the worst slack from the repair's -26.0 ps
-to -56.8 ps and left 9 pins over the slew limit. When the new wires break a
-slew or capacitance limit or leave hold below 8 ps (two thirds of its
-margin; T10's flow read +2.4 ps of shift hold where the sign-off read
+resized or moved or whose pins changed. A global route gives new guides to
+those nets only, and the detailed router routes them while every other net
+keeps its wires. When the router stops on a pin without an access point
+(DRT-1231), the wires of that pin's net and of the nets of every cell beside
+a changed cell are taken off, and the route is run again. Every extraction
+in the stage runs in a process of its own (``extract.tcl``), because the
+extractor rewrites the wires of the database that it reads: run T11 saved
+its database after an extraction in the same session and failed the
+sign-off routing check with 17,664 corner-spacing findings, although its
+detailed router had reported none. Runs T9 and T10 had routed every net
+globally anew before the detailed route, and T10's new wires took the worst
+slack from the repair's -26.0 ps to -56.8 ps and left 9 pins over the slew
+limit. Runs T11 to T13 routed every net again in detail on its kept guides,
+and each such route moved the worst path by about 6 ps. When the new wires
+break a slew or capacitance limit or leave hold below 8 ps (two thirds of
+its margin; T10's flow read +2.4 ps of shift hold where the sign-off read
 -5.1 ps), a second round repairs slew, capacitance and hold on their
 extraction, with setup repaired by flavor swaps only, and routes in the
-same way. The final stage reads the ECO stage's database, so ``make
+same way. The stage's summary (``reports/eco_summary.txt``) gives every
+figure before the repair, after it and after each route, all on the
+stage's own extractions, and ``reports/eco_endpoints.txt`` follows the 30
+worst setup endpoints through the same steps. The final stage reads the ECO stage's database, so ``make
 signoff`` rebuilds it. The kit states no antenna
 rules and has no diode, so the antenna check after detailed routing must
 find nothing. Filler cells without decap fill every row after routing.

@@ -1,19 +1,14 @@
 # ----------------------------------------------------------------------
-# eco.tcl: timing repair on the routed design, with extracted parasitics
+# eco.tcl: timing repair on the routed, extracted design
 # ----------------------------------------------------------------------
 
-# The routed design is extracted and repaired in one or two rounds. Each
-# round repairs on the extraction of the wires as they are. The nets whose
-# cells were added, resized or moved, or whose pins changed, lose their
-# wires and get new guides from the global router; every other net keeps
-# its guides, and the detailed router routes every net again on them. A
-# second round, run only when the first round's
-# wires break a slew or capacitance limit or leave hold below two thirds
-# of its margin, repairs those on the extraction of the first round's
-# wires, with setup repair by flavor swaps only. Every extraction runs in
-# a process of its own (flow/extract.tcl), since the extractor rewrites
-# the wires of the database that it reads; this session's wires are
-# therefore always the detailed router's. The final stage extracts again.
+# The repair reads the extraction of the routed design. Nets whose pins
+# it keeps are read from that extraction again after every repair step,
+# so only new and rewired nets are estimated. Only the nets that the
+# repair touched lose their wires and are routed again; every other wire
+# stays as extracted. Every extraction runs in a process of its own
+# (flow/extract.tcl), since the extractor rewrites the wires of the
+# database that it reads.
 
 source flow/common.tcl
 set ::clock_tree_built 1
@@ -32,8 +27,13 @@ proc shift_hold {} {
   return $slack
 }
 
-proc slack_figures {when} {
-  global repair_corners
+proc worst_setup {} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd max]]
+}
+
+# Figures of one step, under the step's name in step_figures
+proc record_step {step} {
+  global repair_corners step_figures
   set figures {}
   foreach corner $repair_corners {
     set scene [sta::find_scene [string tolower $corner]]
@@ -41,26 +41,77 @@ proc slack_figures {when} {
       if {$check eq "setup" && $corner ne [lindex $repair_corners 0]} {
         continue
       }
-      lappend figures "$check worst slack $corner $when" \
+      lappend figures "$check worst slack $corner" \
         [format "%.1f ps" [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]]
-      lappend figures "$check total negative $corner $when" \
+      lappend figures "$check total negative $corner" \
         [format "%.3f ns" [expr {[sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]] / 1000.0}]]
     }
   }
-  lappend figures "shift hold $when" [format "%.1f ps" [shift_hold]]
-  lappend figures "slew violations $when" [sta::max_slew_violation_count]
-  lappend figures "capacitance violations $when" [sta::max_capacitance_violation_count]
-  return $figures
+  set setup_misses 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0] {
+    incr setup_misses
+  }
+  lappend figures "setup failing endpoints" $setup_misses
+  lappend figures "shift hold" [format "%.1f ps" [shift_hold]]
+  lappend figures "slew violations" [sta::max_slew_violation_count]
+  lappend figures "capacitance violations" [sta::max_capacitance_violation_count]
+  lappend figures "SLVT share" [format "%.1f %%" [slvt_share_pct]]
+  dict set step_figures $step $figures
+  puts "eco $step:"
+  foreach {label value} $figures {
+    puts [format "  %-28s %s" $label $value]
+  }
 }
 
+proc slvt_share_pct {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master] || ![regexp {_ASAP7_75t_(L|R|SL|SRAM)$} $master -> flavor]} {
+      continue
+    }
+    incr cells
+    if {$flavor eq "SL"} {
+      incr slvt
+    }
+  }
+  return [expr {100.0 * $slvt / $cells}]
+}
+
+# Worst setup endpoints before the repair, followed through every step
+proc worst_endpoints {count} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay max -group_path_count $count \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend pins [get_full_name [$path pin]]
+  }
+  return $pins
+}
+
+proc endpoint_slacks {pins} {
+  set slacks {}
+  foreach name $pins {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      lappend slacks --
+    } else {
+      lappend slacks [format "%.1f" [get_property $pin slack_max]]
+    }
+  }
+  return $slacks
+}
+
+# ======================================================================
+# Parasitics
+# ======================================================================
+
 # A routed database on disk is extracted by flow/extract.tcl in a process
-# of its own, which also checks its antennas, and the result is read at
-# each repair corner. Nets that a repair changes are then estimated by
-# placement: global-route estimates read about half again the extracted
-# delay and turned a repair of run T5's routed design from -48.1 to
-# -64.2 ps. Returns the antenna count.
+# of its own, which also counts its antennas, and the result is read at
+# each repair corner. Returns the antenna count.
 proc extract_routed {name odb} {
-  global build_dir repair_corners
+  global build_dir repair_corners eco_spef
   set spef $build_dir/$name.spef
   set log $build_dir/logs/${name}_extract.log
   file delete -force $spef
@@ -77,7 +128,45 @@ proc extract_routed {name odb} {
   foreach corner $repair_corners {
     read_spef -corner [string tolower $corner] $spef
   }
+  set eco_spef $spef
+  set ::annotated_cells [cell_states]
+  set ::rewired_count 0
   return $antenna_count
+}
+
+# The resizer estimates the nets around every cell that it changes, even
+# where the wires stay: a flavor swap keeps every wire. After each repair
+# step the extraction is read again for every net whose pins are those
+# it was extracted with, so that only new and rewired nets keep their
+# estimates. A step that changed no cell needs no new reading.
+proc annotate_extracted {extracted_pins} {
+  global build_dir repair_corners eco_spef annotated_cells rewired_count
+  set cells [cell_states]
+  if {$annotated_cells eq $cells} {
+    return $rewired_count
+  }
+  set annotated_cells $cells
+  set current [net_pins]
+  set rewired {}
+  dict for {name pins} $extracted_pins {
+    if {![dict exists $current $name] || [dict get $current $name] ne $pins} {
+      lappend rewired $name
+    }
+  }
+  set spef $eco_spef
+  if {[llength $rewired] > 0} {
+    set drop_file $build_dir/eco_rewired_nets.txt
+    set drop [open $drop_file w]
+    puts $drop [join $rewired \n]
+    close $drop
+    set spef $build_dir/eco_kept.spef
+    puts [exec python3 scripts/spef_subset.py --spef $eco_spef --drop $drop_file --out $spef]
+  }
+  foreach corner $repair_corners {
+    read_spef -corner [string tolower $corner] $spef
+  }
+  set rewired_count [llength $rewired]
+  return $rewired_count
 }
 
 # ======================================================================
@@ -119,34 +208,202 @@ proc footprint {master} {
   return [regsub {_ASAP7_75t_(L|SL|R)$} $master {}]
 }
 
+proc signal_nets_of {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
+# Signal nets of the cells that abut a changed cell in its row, within
+# two sites of it
+proc neighbour_nets {changed_cells} {
+  set block [ord::get_db_block]
+  set reach [dbu 0.108]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set nets [dict create]
+  foreach name $changed_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set left  [expr {[$box xMin] - $reach}]
+    set right [expr {[$box xMax] + $reach}]
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry x_min x_max other
+      if {$other ne $inst && $x_max >= $left && $x_min <= $right} {
+        foreach net [signal_nets_of $other] {
+          dict set nets $net 1
+        }
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+proc destroy_wires {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
 # ======================================================================
-# One round: repair, legalize, route the changed nets
+# Routing of the touched nets
 # ======================================================================
 
 # The global router routes only nets without wires and keeps the guides
 # of the rest: on run T10's routed database, with the wires of 20 nets
 # taken off, it routed those 20 and left the guides of the other 176,514
-# in place. So the touched nets lose their wires and one plain global
-# route gives them new guides, while every other net keeps the guides
-# that its wires were routed on. The incremental session serves no
-# routed database here: opened on one, it holds no routes, and the first
-# buffer removal then stopped with GRT-0703.
+# in place. Its incremental session is not used, because it holds no
+# routes for nets that have wires: the first buffer removal in it stopped
+# with GRT-0703 (run T11).
+proc route_bare_nets {label} {
+  global build_dir global_route_iterations
+  tee -variable route_log [list global_route -congestion_iterations $global_route_iterations \
+    -congestion_report_file $build_dir/reports/eco_congestion_$label.rpt -allow_congestion -verbose]
+  return [routed_overflow $route_log]
+}
+
+# The detailed router routes the nets without wires and leaves the other
+# wires alone unless they conflict with the new ones. In run T12's first
+# try it stopped with DRT-1231 on a flop pin beside new cells whose net
+# had kept its wires. Such a stop takes the wires off that pin's net and
+# off the nets of every cell beside a changed cell, and the route is run
+# again.
+proc route_touched_nets {round changed_cells} {
+  global build_dir detail_route_iterations
+  set drc_report $build_dir/reports/eco_drc_round$round.rpt
+  set widened 0
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set failed [catch {tee -variable route_log [list detailed_route -output_drc $drc_report \
+      -droute_end_iter $detail_route_iterations -drc_report_iter_step 5 -verbose 1]} message]
+    if {!$failed} {
+      return [list $drc_report [expr {$attempt - 1}]]
+    }
+    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $route_log]
+    if {[llength $pins] == 0} {
+      error "detailed route of ECO round $round stopped: $message"
+    }
+    set names {}
+    foreach {line pin_name} $pins {
+      set split [string last / $pin_name]
+      set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "detailed route of ECO round $round stopped on $pin_name, which is not found"
+      }
+      set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend names [[$iterm getNet] getName]
+      }
+    }
+    if {!$widened} {
+      lappend names {*}[neighbour_nets $changed_cells]
+      set widened 1
+    }
+    puts "eco round $round: DRT-1231 on [lrange $pins 1 1], wires of [destroy_wires $names] more nets taken off"
+    set overflow [route_bare_nets round${round}_retry$attempt]
+    if {$overflow > 0} {
+      error "global routing in ECO round $round left $overflow overflow"
+    }
+  }
+  error "detailed route of ECO round $round stopped with DRT-1231 four times"
+}
+
+# ======================================================================
+# Repairs on placement estimates
+# ======================================================================
+
+# The resizer estimates every net around a cell that it changes.
+# repair_timing takes those estimates from the global router as soon as
+# every net has wires, and the router holds no route for a wired net. On
+# the platform's gcd example, routed, that read a resized cell's output
+# net at 3.8 fF (5.8 fF extracted, 6.3 fF by placement), and a second
+# setup pass stopped with RSZ-0074. Runs T10 to T13 repaired on placement
+# estimates only because their slew buffers had left nets without wires.
+# The resizer is therefore called here as repair_timing calls it, with
+# the estimates set to placement.
+proc repair_setup_placed {sequence} {
+  global setup_slack_margin_ps repair_tns_pct repair_max_utilization_pct
+  est::set_parasitics_src placement
+  rsz::set_max_utilization [expr {$repair_max_utilization_pct / 100.0}]
+  # margin, TNS share, passes, iterations, repairs a pass, footprint,
+  # verbose, sequence, phases, then the skip flags: pin swap, cloning,
+  # size down, buffering, buffer removal, last gasp, VT swap, critical
+  # VT swap
+  rsz::repair_setup [sta::time_ui_sta $setup_slack_margin_ps] [expr {$repair_tns_pct / 100.0}] \
+    10000 -1 1 0 0 $sequence "" 0 1 0 0 0 0 0 0
+}
+
+proc repair_hold_placed {} {
+  global setup_slack_margin_ps hold_slack_margin_ps repair_max_utilization_pct
+  est::set_parasitics_src placement
+  rsz::set_max_utilization [expr {$repair_max_utilization_pct / 100.0}]
+  # setup margin, hold margin, setup violations allowed, buffer share,
+  # passes, iterations, footprint, verbose
+  rsz::repair_hold [sta::time_ui_sta $setup_slack_margin_ps] [sta::time_ui_sta $hold_slack_margin_ps] \
+    0 0.2 10000 -1 0 0
+}
+
+# ======================================================================
+# One round: repair, legalize, route the touched nets
+# ======================================================================
+
 proc eco_round {round setup_sequence} {
   global build_dir dont_use_cells slew_margin_pct cap_margin_pct repair_max_utilization_pct \
-    setup_slack_margin_ps repair_tns_pct hold_slack_margin_ps detail_route_iterations
+    setup_slack_margin_ps repair_tns_pct hold_slack_margin_ps endpoints eco_setup_passes
   set block [ord::get_db_block]
   set cells_before [cell_states]
   set pins_before  [net_pins]
+  set figures {}
 
   set_dont_use $dont_use_cells
   repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct \
     -max_utilization $repair_max_utilization_pct
-  repair_timing -setup -setup_margin $setup_slack_margin_ps -repair_tns $repair_tns_pct \
-    -sequence $setup_sequence -max_utilization $repair_max_utilization_pct
-  repair_timing -hold -hold_margin $hold_slack_margin_ps -max_utilization $repair_max_utilization_pct
+  annotate_extracted $pins_before
+
+  # Setup in passes, each judged on the extraction read again
+  for {set pass 1} {$pass <= $eco_setup_passes} {incr pass} {
+    set start [worst_setup]
+    tee -variable repair_log [list repair_setup_placed $setup_sequence]
+    set estimated [worst_setup]
+    set rewired [annotate_extracted $pins_before]
+    set extracted [worst_setup]
+    set final_row "no repair table"
+    regexp -line {^\s*final \|.*$} $repair_log final_row
+    puts $final_row
+    puts "eco round $round setup pass $pass: [format %.1f $start] ps before,\
+      [format %.1f $estimated] ps on the repair's estimates, [format %.1f $extracted] ps\
+      with the extraction read again ($rewired rewired nets estimated)"
+    lappend figures "round $round setup pass $pass" [format "%.1f ps estimated, %.1f ps extracted" $estimated $extracted]
+    if {$extracted < $start + 0.5} {
+      break
+    }
+  }
+
+  repair_hold_placed
   set_case_analysis 1 [get_ports {scan_en test_mode}]
-  repair_timing -hold -hold_margin $hold_slack_margin_ps -max_utilization $repair_max_utilization_pct
+  repair_hold_placed
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set rewired [annotate_extracted $pins_before]
+  record_step "round $round after repair"
+  lappend figures "round $round nets estimated" $rewired
+  dict set endpoints "round $round after repair" [endpoint_slacks [dict get $endpoints pins]]
 
   # Cells that the repair left as they were stay put while the new and
   # resized ones are legalized around them
@@ -159,7 +416,11 @@ proc eco_round {round setup_sequence} {
       lappend unchanged $inst
     }
   }
+  remove_fillers
   detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
 
   # Every net of a cell that was added, resized or moved, and every net
   # whose pins changed, loses its wires ahead of the global route. Run T8
@@ -169,7 +430,10 @@ proc eco_round {round setup_sequence} {
   set cells_after [cell_states]
   set pins_after  [net_pins]
   set touched [dict create]
+  set changed_cells {}
   set flavor_swaps 0
+  set resized 0
+  set moved 0
   dict for {name state} $cells_after {
     if {[dict exists $cells_before $name]} {
       set old [dict get $cells_before $name]
@@ -181,12 +445,15 @@ proc eco_round {round setup_sequence} {
         incr flavor_swaps
         continue
       }
-    }
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] 1
+      if {[lindex $old 0] ne [lindex $state 0]} {
+        incr resized
+      } else {
+        incr moved
       }
+    }
+    lappend changed_cells $name
+    foreach net [signal_nets_of [$block findInst $name]] {
+      dict set touched $net 1
     }
   }
   dict for {name pins} $pins_after {
@@ -196,23 +463,11 @@ proc eco_round {round setup_sequence} {
   }
   set added   [llength [lmap name [dict keys $cells_after] {expr {[dict exists $cells_before $name] ? [continue] : $name}}]]
   set removed [llength [lmap name [dict keys $cells_before] {expr {[dict exists $cells_after $name] ? [continue] : $name}}]]
-  set changed [llength [lmap name [dict keys $cells_after] {
-    expr {[dict exists $cells_before $name] && [dict get $cells_before $name] ne [dict get $cells_after $name] ? $name : [continue]}}]]
-  puts "eco round $round: $added cells added, $removed removed, $changed resized or moved ($flavor_swaps flavor swaps in place), [dict size $touched] nets routed again"
+  set destroyed [destroy_wires [dict keys $touched]]
+  puts "eco round $round: $added cells added, $removed removed, $flavor_swaps flavor swaps,\
+    $resized resized, $moved moved; wires of $destroyed of [dict size $touched] touched nets taken off"
 
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global global_route_iterations
-  tee -variable route_log [list global_route -congestion_iterations $global_route_iterations \
-    -congestion_report_file $build_dir/reports/eco_congestion_round$round.rpt -allow_congestion -verbose]
-  foreach inst $unchanged {
-    $inst setPlacementStatus PLACED
-  }
-  set overflow [routed_overflow $route_log]
+  set overflow [route_bare_nets round$round]
   if {$overflow > 0} {
     error "global routing in ECO round $round left $overflow overflow"
   }
@@ -236,36 +491,15 @@ proc eco_round {round setup_sequence} {
     error "ECO round $round: [llength $unguided] touched nets have no guides, first [lrange $unguided 0 4]"
   }
 
-  # The detailed router then routes every signal net again on these
-  # guides: the old ones for nets that the repair left alone, the new
-  # ones for the touched nets. Routing only the bare nets over the kept
-  # wires failed twice. In run T11 the kept wires had been through the
-  # extractor in the same session (see flow/extract.tcl), and the router
-  # counted 3.1 million violations at 60% of its first pass. In run T12's
-  # first try, with wires straight from the router, it counted 1,967 and
-  # 142 in its first two passes and then stopped with DRT-1231 on a flop
-  # pin beside the new cells that had kept its wires
-  # (g_point_buffer[1].u_point_buffer.read_data[60] D); routed again in
-  # full in the same session after that stop, it ended with 139
-  # violations where run T11's full route ended with none. Routing every
-  # net on unchanged guides keeps the wires close to the extracted ones
-  # that the repair read: each full route moved the worst path of run
-  # T11 by about 6 ps, where runs T9 and T10, which routed every net
-  # globally again, moved it by up to 31 ps.
-  set wires_destroyed 0
+  set untouched_wires 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr wires_destroyed
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      incr untouched_wires
     }
   }
-  puts "eco round $round: wires of $wires_destroyed more nets taken off, guides kept"
-  set drc_report $build_dir/reports/eco_drc_round$round.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations \
-    -drc_report_iter_step 5 -verbose 1
+  puts "eco round $round: $untouched_wires nets keep their wires"
+
+  lassign [route_touched_nets $round $changed_cells] drc_report retries
   set drc_count 0
   if {[file exists $drc_report]} {
     set drc_count [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
@@ -275,46 +509,45 @@ proc eco_round {round setup_sequence} {
   if {![design_is_routed -verbose]} {
     error "the design has unrouted nets after ECO round $round"
   }
-  return [list \
+  lappend figures \
     "round $round cells added" $added \
     "round $round cells removed" $removed \
-    "round $round cells resized or moved" $changed \
-    "round $round flavor swaps in place" $flavor_swaps \
+    "round $round flavor swaps" $flavor_swaps \
+    "round $round cells resized" $resized \
+    "round $round cells moved" $moved \
     "round $round nets routed again" [dict size $touched] \
+    "round $round nets kept" $untouched_wires \
+    "round $round route retries" $retries \
     "round $round overflow" $overflow \
-    "round $round router violations" $drc_count]
+    "round $round router violations" $drc_count
+  return $figures
 }
 
 # ======================================================================
 # Rounds
 # ======================================================================
 
-# The router's layers and adjustments are set as in the global route
-# stage. On the routed database this first call routes no net, since
-# every net has wires.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-tee -variable route_log [list global_route -congestion_iterations $global_route_iterations \
-  -congestion_report_file $build_dir/reports/eco_congestion.rpt -allow_congestion -verbose]
-set eco_overflow [routed_overflow $route_log]
-if {$eco_overflow > 0} {
-  error "global routing in the ECO left $eco_overflow overflow"
-}
 
+set eco_setup_passes 3
 extract_routed eco $build_dir/route.odb
-set figures [slack_figures "before repair"]
-puts [join $figures \n]
+set step_figures [dict create]
+set figures {}
+record_step "before repair"
+set endpoints [dict create pins [worst_endpoints 30]]
+dict set endpoints "before repair" [endpoint_slacks [dict get $endpoints pins]]
 
 # Round 1: slew, then setup by buffer removal, sizing and flavor swaps,
-# without buffering (buffering moves stopped with RSZ-0074 on a 116-pin
-# net in run T7), then hold. Buffer removal serves a net that the
-# placement repair buffered far from its driver: in run T10 a divider
-# digit ran 66 um west to a BUFx24 and back to sinks beside its driver,
-# and removing that buffer took its endpoint from -45.0 to -35.9 ps.
+# then hold. Buffer removal serves a net that the placement repair
+# buffered far from its driver: in run T10 a divider digit ran 66 um west
+# to a BUFx24 and back to sinks beside its driver, and removing that
+# buffer took its endpoint from -45.0 to -35.9 ps.
 lappend figures {*}[eco_round 1 "unbuffer,vt_swap,sizeup"]
 set antenna_count [extract_routed eco_round1 $build_dir/eco_round1.odb]
-lappend figures {*}[slack_figures "after round 1"]
+record_step "round 1 after route"
+dict set endpoints "round 1 after route" [endpoint_slacks [dict get $endpoints pins]]
 
 # Round 2 on round 1's wires, when these break a slew or capacitance
 # limit or leave hold at a repair corner or in shift below two thirds of
@@ -329,7 +562,8 @@ puts "eco after round 1: $slew_misses slew and $cap_misses capacitance violation
 if {$slew_misses > 0 || $cap_misses > 0 || $hold_worst < 2.0 * $hold_slack_margin_ps / 3.0} {
   lappend figures {*}[eco_round 2 "vt_swap"]
   set antenna_count [extract_routed eco_round2 $build_dir/eco_round2.odb]
-  lappend figures {*}[slack_figures "after round 2"]
+  record_step "round 2 after route"
+  dict set endpoints "round 2 after route" [endpoint_slacks [dict get $endpoints pins]]
 } else {
   lappend figures "round 2" "not needed"
 }
@@ -338,6 +572,11 @@ if {$slew_misses > 0 || $cap_misses > 0 || $hold_worst < 2.0 * $hold_slack_margi
 # round's routed database
 if {$antenna_count > 0} {
   error "$antenna_count nets break antenna rules after the ECO"
+}
+
+set slvt_pct [slvt_share_pct]
+if {$slvt_pct > $slvt_max_pct} {
+  error "the ECO took the SLVT share to [format %.1f $slvt_pct]%, over $slvt_max_pct%"
 }
 
 # ======================================================================
@@ -352,6 +591,26 @@ foreach corner $repair_corners {
     -digits 1 >> $report
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_stage eco $repair_corners [concat $figures [list "antenna violations" $antenna_count]]
+
+# Setup slack at SS of the worst endpoints before the repair, in ps, at
+# each step
+set steps [lsearch -all -inline -not [dict keys $endpoints] pins]
+set table [open $build_dir/reports/eco_endpoints.txt w]
+puts $table "[join [lmap step $steps {format %-22s $step}] {}]endpoint"
+set index 0
+foreach pin [dict get $endpoints pins] {
+  puts $table "[join [lmap step $steps {format %-22s [lindex [dict get $endpoints $step] $index]}] {}]$pin"
+  incr index
+}
+close $table
+
+# Each figure at each step, all on the extraction of the wires as they
+# stand, with the nets that wait for new wires estimated after a repair
+set steps [dict keys $step_figures]
+set table [list step [join [lmap step $steps {format %-24s $step}] {}]]
+foreach {label value} [dict get $step_figures [lindex $steps 0]] {
+  lappend table $label [join [lmap step $steps {format %-24s [dict get [dict get $step_figures $step] $label]}] {}]
+}
+report_stage eco $repair_corners [concat $table $figures [list "antenna violations" $antenna_count]]
 
 save_stage eco
