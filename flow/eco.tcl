@@ -129,28 +129,27 @@ proc extract_routed {name odb} {
     read_spef -corner [string tolower $corner] $spef
   }
   set eco_spef $spef
-  set ::annotated_cells [cell_states]
-  set ::rewired_count 0
   return $antenna_count
 }
 
 # The resizer estimates the nets around every cell that it changes, even
-# where the wires stay: a flavor swap keeps every wire. After each repair
+# where the wires stay: a flavor swap keeps every wire. It also estimates
+# nets that an earlier legalization or route had marked, so a repair that
+# changed no cell can still replace extracted nets. After each repair
 # step the extraction is read again for every net whose pins are those
 # it was extracted with, so that only new and rewired nets keep their
-# estimates. A step that changed no cell needs no new reading.
+# estimates.
 proc annotate_extracted {extracted_pins} {
-  global build_dir repair_corners eco_spef annotated_cells rewired_count
-  set cells [cell_states]
-  if {$annotated_cells eq $cells} {
-    return $rewired_count
-  }
-  set annotated_cells $cells
+  global build_dir repair_corners eco_spef
   set current [net_pins]
   set rewired {}
+  set wired 0
   dict for {name pins} $extracted_pins {
     if {![dict exists $current $name] || [dict get $current $name] ne $pins} {
       lappend rewired $name
+      if {[llength $pins] > 1} {
+        incr wired
+      }
     }
   }
   set spef $eco_spef
@@ -160,13 +159,22 @@ proc annotate_extracted {extracted_pins} {
     puts $drop [join $rewired \n]
     close $drop
     set spef $build_dir/eco_kept.spef
-    puts [exec python3 scripts/spef_subset.py --spef $eco_spef --drop $drop_file --out $spef]
+    set result [exec python3 scripts/spef_subset.py --spef $eco_spef --drop $drop_file --out $spef]
+    puts $result
+    # A rewired net that stayed in the copy would take the old wires'
+    # parasitics onto its new pins. Names that fail to match leave most of
+    # them in, which stops the stage.
+    if {![regexp {(\d+) left out} $result -> left_out] || $left_out < $wired / 2} {
+      error "the extraction kept nets that the repair rewired: $result, $wired rewired nets with wires"
+    }
+    if {$left_out != $wired} {
+      puts "eco: $left_out nets left out of the extraction, $wired rewired nets had two or more pins"
+    }
   }
   foreach corner $repair_corners {
     read_spef -corner [string tolower $corner] $spef
   }
-  set rewired_count [llength $rewired]
-  return $rewired_count
+  return [llength $rewired]
 }
 
 # ======================================================================
@@ -499,7 +507,11 @@ proc eco_round {round setup_sequence} {
   }
   puts "eco round $round: $untouched_wires nets keep their wires"
 
-  lassign [route_touched_nets $round $changed_cells] drc_report retries
+  set drc_report ""
+  set retries 0
+  if {[dict size $touched] > 0} {
+    lassign [route_touched_nets $round $changed_cells] drc_report retries
+  }
   set drc_count 0
   if {[file exists $drc_report]} {
     set drc_count [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
