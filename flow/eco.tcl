@@ -374,7 +374,7 @@ proc repair_hold_placed {} {
 
 proc eco_round {round setup_sequence} {
   global build_dir dont_use_cells slew_margin_pct cap_margin_pct repair_max_utilization_pct \
-    setup_slack_margin_ps repair_tns_pct hold_slack_margin_ps endpoints eco_setup_passes
+    setup_slack_margin_ps repair_tns_pct hold_slack_margin_ps endpoints eco_setup_passes slvt_max_pct
   set block [ord::get_db_block]
   set cells_before [cell_states]
   set pins_before  [net_pins]
@@ -410,6 +410,10 @@ proc eco_round {round setup_sequence} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   set rewired [annotate_extracted $pins_before]
   record_step "round $round after repair"
+  set slvt_pct [slvt_share_pct]
+  if {$slvt_pct > $slvt_max_pct} {
+    error "ECO round $round took the SLVT share to [format %.1f $slvt_pct]%, over $slvt_max_pct%"
+  }
   lappend figures "round $round nets estimated" $rewired
   dict set endpoints "round $round after repair" [endpoint_slacks [dict get $endpoints pins]]
 

@@ -1,0 +1,92 @@
+.. ----------------------------------------------------------------------
+.. t14e_eco.rst: run T14e, the ECO stage on its own extraction
+.. ----------------------------------------------------------------------
+
+========================================
+T14e: ECO Stage on its Own Extraction
+========================================
+
+Run T14e takes the global-route database of run T14 (main's flow at commit
+cde16a0), routes it in detail with the flow's ``detail_route.tcl`` and runs
+the reworked ECO stage on it with ``FLOW_THREADS=12``. It tests the ECO
+stage alone, and nothing of the flow before it differs from T14.
+
+Cause
+=====
+
+In runs T11 to T13 the ECO stage took 99 to 114 minutes and moved setup at
+SS from -45.0 to -45.4 ps. Its own records give three causes.
+
+1. The repair judged on estimates, not on the extraction. After the repair
+   read the extraction, the resizer estimated every net around every cell
+   that it changed, flavor swaps included, although a swap keeps every wire.
+   Round 1 of T11 ended its repair at -26.0 ps on those estimates and read
+   -39.0 ps after its route; round 2 ended at -37.8 ps and read -45.4 ps.
+   On the platform's gcd example, routed and extracted, one resized cell's
+   output net read 5.8 fF extracted and 3.8 fF in the resizer, and a round
+   that changed no cell read 1.4 ps worse than its extraction, because the
+   resizer had also estimated nets that the earlier legalization had marked.
+   The summary printed no figure after the repair, so this loss did not show.
+
+2. Every route moved wires that the repair had judged. Runs T9 and T10
+   routed every net globally anew (T10: -26.0 ps in the repair, -56.8 ps
+   after the route, the far sink ``cell_1257`` of the 62-pin net of
+   ``place10623`` sized up on its estimate and 17 ps slower on the new
+   wire). Runs T11 to T13 took the wires off every signal net and routed
+   all of them again on kept guides, which moved the worst path by about
+   6 ps a route and took two full detailed routes. The summary of T12
+   (``runs/t12/eco_summary.txt``, the same figures as T11 and T13):
+
+   .. code-block:: text
+
+      setup worst slack SS before repair -45.0 ps
+      round 1 cells resized or moved 367
+      round 1 flavor swaps in place 366
+      round 1 nets routed again    1727
+      setup worst slack SS after round 1 -39.0 ps
+      hold worst slack FF after round 1 7.4 ps
+      round 2 cells added          182
+      setup worst slack SS after round 2 -45.4 ps
+      run time                     114.5 min
+
+3. The second round ran because hold at FF came out at 7.4 ps, under the
+   8 ps trigger. It added 182 cells and swapped 145 flavors on the
+   estimates and then routed every net again: setup went from -39.0 to
+   -45.4 ps while the total fell from -3.03 to -2.56 ns.
+
+The repair's own table ended at -25.976 ps in T10 and T11 (``final`` row,
+the same in both), with buffer removal, sizing and flavor swaps as its
+moves and gate cloning barred by the fan-out bound. What it would have
+reached on the extraction is not known from these runs.
+
+Change
+======
+
+The stage now repairs on its own extraction and routes only what the
+repair changed:
+
+- After every resizer call the extraction is read again at SS and FF for
+  every net whose pins are those it was extracted with. Only new nets and
+  nets whose pins changed keep estimates (``scripts/spef_subset.py`` leaves
+  them out of the copy that is read).
+- The resizer is called with placement estimates set. ``repair_timing``
+  on a routed database switches to the global router's estimates, which
+  hold no route for a wired net; on the gcd example a second setup pass
+  then stopped with ``RSZ-0074``.
+- Setup is repaired in up to three passes, each judged on the extraction,
+  until a pass gains less than 0.5 ps.
+- Only the nets of added, resized or moved cells and the nets whose pins
+  changed lose their wires. A global route gives them guides, and the
+  detailed router routes them while every other wire stays. A stop with
+  ``DRT-1231`` takes the wires off that pin's net and the nets of the cells
+  beside every changed cell, and the route runs again.
+- The summary gives every figure before the repair, after the repair and
+  after each route, all on the stage's extractions, and
+  ``reports/eco_endpoints.txt`` follows the 30 worst endpoints through the
+  same steps.
+
+Test
+====
+
+The test was started at 15:27 UTC, since T14's own run stopped after
+global routing and left no routed database.
