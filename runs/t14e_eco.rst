@@ -88,5 +88,39 @@ repair changed:
 Test
 ====
 
-The test was started at 15:27 UTC, since T14's own run stopped after
-global routing and left no routed database.
+Run T14's own flow ended after global routing and left no routed
+database, so T14e routed T14's global-route database in its own build
+(``make eco FLOW_THREADS=12``, from 15:23 UTC, with no other detailed
+route on the machine). The detailed route was stopped by a termination
+signal at about 16:20 UTC, in its third pass (4,109 violations after its
+first), before it wrote ``route.odb``. A detailed route of another build
+started at 16:29 UTC, so the test was not started again within this
+session. The ECO stage has not run on the expander: its figures, run time,
+router violations, SLVT share and hold at FF are not known, and the final
+stage was not run.
+
+The stage was run on the platform's gcd example, routed by the stock flow
+and read with this flow's SS and FF views, at 2 threads (a clock of 1,060 ps
+at SS, so that one endpoint fails setup and hold fails at SS). Every part
+ran: extraction in its own process, two setup passes, hold in both modes,
+the subset read, legalization, the global route of 32 touched nets, the
+detailed route with 414 nets keeping their wires (0 violations after four
+passes), a second extraction, a forced second round without changes, a
+forced DRT-1231 stop and its retry, and the summary:
+
+.. code-block:: text
+
+   step                         before repair           round 1 after repair    round 1 after route
+   setup worst slack SS         -35.6 ps                -34.4 ps                -35.9 ps
+   hold worst slack SS          -11.6 ps                14.7 ps                 14.4 ps
+   round 1 cells added          15
+   round 1 nets routed again    32
+   round 1 nets kept            414
+
+What was not run
+================
+
+- The ECO stage and the final stage on the expander (see above), and with
+  them ``make check-targets`` on the result.
+- A second ECO round on the expander, and a ``DRT-1231`` stop on a real
+  database: the retry was checked only by a forced stop on the gcd example.
