@@ -103,4 +103,7 @@ Not run
 
 - T14 was stopped after global route, before its detailed route.
 - T14c, T15c and T15f did not reach global route.
-- Only T16f goes on to detailed routing (run T16f's record).
+- T16f's detailed route was lost when its machine was shut down. Run T17
+  (a clean clone of commit 4843afa, whose flow is T16f's) repeated every
+  stage of T16f to global route with the same figures and went on to
+  detailed routing and the ECO stage (run T17's record).

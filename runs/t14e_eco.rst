@@ -124,3 +124,6 @@ What was not run
   them ``make check-targets`` on the result.
 - A second ECO round on the expander, and a ``DRT-1231`` stop on a real
   database: the retry was checked only by a forced stop on the gcd example.
+
+Run T17 (its own record) is the first run of this stage on the expander,
+on the routed database of a clean clone of commit 4843afa.

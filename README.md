@@ -18,28 +18,34 @@ in `runs/t13/layout.png`.
 
 **The design is not signed off.** Release 1.0 is run T9
 (`runs/t9_release.rst`, commit ae8a00f), whose verdict is SIGNOFF OPEN with
-slack and rtl open. The latest run is T13 (`runs/t13_clean_run.rst`): one
-`make signoff FLOW_THREADS=12 SIGNOFF_JOBS=8` on a clean clone of commit
-2941d26, which rebuilt synthesis to GDS with the ECO stage in the chain,
-the hand-off views, the sign-off and the own checks. Its verdict is
-SIGNOFF OPEN:
+slack and rtl open. The latest full sign-off is run T13
+(`runs/t13_clean_run.rst`): one `make signoff FLOW_THREADS=12
+SIGNOFF_JOBS=8` on a clean clone of commit 2941d26, which rebuilt synthesis
+to GDS with the ECO stage in the chain, the hand-off views, the sign-off and
+the own checks. Its verdict is SIGNOFF OPEN:
 
 - 27 checks pass, among them rtl, equiv, gatesim, lvs, drc, routing,
   electrical, clocks, SDC, IR drop, power, bench, coverage and mutants.
 - slack is open: setup misses by 45.4 ps at SS on 273 of 47,402 endpoints
   (-2.56 ns), all but three in the join unit, the worst behind a buffer
-  that drives 62 pins. Hold is met at every corner (+8.8 ps at FF). The
-  best setup figure stands from run T9 (-32.8 ps); seven rounds have missed
-  it.
+  that drives 62 pins. Hold is met at every corner (+8.8 ps at FF).
 - Every own check passes, each with its negative case caught.
 
-Trials T13a to T13e (`runs/t13a_trials.rst`), judged at global route, found
-two causes of the setup miss: the repairs ahead of global route judge on
-wire estimates that read the failing endpoints 28.5 ps too well, and the
-derate on the unshared part of a 390 ps clock tree. An SLVT tree, a fan-out
-bound at placement and estimates at 1.25 times the wire RC took global
-route from -56.5 to -42.7 ps; none of them is in the flow yet. The listed
-misses stand in `signoff/pending`.
+Since T13 the join unit's divider (specification section 6.7) and grid
+rounding (section 6.3) were rebuilt at the same latency and bit for bit
+the same result, and the flow gained an SLVT clock tree, wire estimates at
+1.25 times the RC, flop sizes at placement and a fan-out bound of 24 in the
+placement repair (`runs/t14_closure_trials.rst`). The ECO stage now repairs
+on the extraction of its own routes. Run T17 (`runs/t17_release.rst`), one
+`make signoff` on a clean clone of commit 4843afa, came within 1 ps of
+setup at placement (-0.8 ps) and at the tree (-0.9 ps) on the flow's own
+figures, and met it from global route on: +0.3 ps with no overflow, and
++7.2 ps at SS on the extraction of the routed database, with no router violation and hold +4.7
+ps at FF after the ECO stage's first round. Its sign-off had not run when
+its session stopped, so it gives no verdict, and setup at SS is open until
+a sign-off reads it. Its row was taken out of `signoff/pending` (commit
+a6ca6df) ahead of that sign-off, since a row under which nothing fails
+stops the check; the other listed misses stand there.
 
 **RTL changes after the freeze.** The RTL was frozen at commit f0a8ff8.
 The closure round changed it for reasons named in its reports: the reader's
@@ -47,7 +53,8 @@ control fan-out and the input-stream port (run T7's worst setup paths) and
 the chord-error bound (the failing model test). The core outline, 279.72 x
 185.76 um (die 284.04 x 190.08 um, 53,990 um2), stays fixed in
 `flow/config.tcl` and section 7.1 of the specification; the netlist fills
-it to 55.4% at the floorplan (runs T10 and T13).
+it to 55.4% at the floorplan in runs T10 and T13, and to 56.0% with the
+new divider and grid rounding (run T17).
 
 ## Targets
 
@@ -62,14 +69,14 @@ a figure that only T9 measured names T9.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 833 ps, slack >= 0 | -45.4 ps at SS in `func` (273 of 47,402 endpoints, -2.56 ns; 270 in the join unit, 148 of them in the divider; `runs/t13/worst_paths.txt`); +141.3 ps at TT, +201.8 ps at FF; best so far -32.8 ps (T9) | T13 | missed |
-| Setup at trial placement | about -42 ps or better | -25.1 ps | T13 | met |
+| Core clock, setup at SS | 833 ps, slack >= 0 | -45.4 ps at SS in `func` (273 of 47,402 endpoints, -2.56 ns; 270 in the join unit, 148 of them in the divider; `runs/t13/worst_paths.txt`); +141.3 ps at TT, +201.8 ps at FF; best so far -32.8 ps (T9); run T17's flow reads +7.2 ps at SS on its routed, extracted database with no failing endpoint, its sign-off not run | T13, T17 | open |
+| Setup at trial placement | about -42 ps or better | -25.1 ps (T13); -0.8 ps on the flow of run T17 | T13, T17 | met |
 | Hold at SS, TT and FF | slack >= 0 | +21.0 ps at SS, +17.9 ps at TT, +8.8 ps at FF, in both modes | T13 | met |
 | Configuration clock | 200 MHz, 150 ps setup uncertainty | no `cfg_clk` path among the failing endpoints | T13 | met |
 | Port budgets | 420 / 330 / 2,250 ps | in the SDC through `at_mean_arrival`; no port path among the failing endpoints; port-register spread 24.6 ps at SS against 41.65 (`runs/t13/clocks.txt`) | T13 | met |
 | Modes | `func`, `shift` | both judged by sign-off | T13 | met |
 | SLVT share | at most 25% of cells | 19.3% of 177,108 cells on the final database (`make check-targets`) | T13 | met |
-| Starting utilization | 54% | 55.4% at the floorplan of the fixed outline (check 54 +/- 2%) | T13 | met |
+| Starting utilization | 54% | 55.4% at the floorplan of the fixed outline in T13, 56.0% in T17 (check 54 +/- 2%) | T13, T17 | met |
 | Static IR drop | at most 2% per rail | 1.90% VDD and 1.61% VSS at 127.8 mW (TT) | T13 | met |
 | Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48), bench on RTL | T13 | met |
 | Path throughput | at most 2,000 cycles per 1,000 vertices | 1,999 | T13 | met |
@@ -120,7 +127,7 @@ off.
 
 | Command | What it does |
 |---|---|
-| `bash scripts/ci.sh` | the test command, run by `.ci/run`: model tests, vector check and unit checks, beside `signoff run --only lock,design,bench,coverage,mutants` and the flow through global placement (`make ci-flow`: supplies, constraints and macros of the placed database, and the floorplan check on the scan stage, each with its negative case), then `signoff run --early` on the placed database. Detailed placement, stitching, the chains and the netlist checks run in `make signoff`. The survivor checks of `tests/survivors/` run there too, each with its negative form. A clean clone of a7cfcd6 passed `.ci/run` with an empty HOME in 1,397 s (run T12 record); each step prints its time |
+| `bash scripts/ci.sh` | the test command, run by `.ci/run`: model tests, vector check and unit checks, beside `signoff run --only lock,design,bench,coverage,mutants` and the flow through global placement (`make ci-flow`: supplies, constraints and macros of the placed database, and the floorplan check on the scan stage, each with its negative case), then `signoff run --early` on the placed database. Detailed placement, stitching, the chains and the netlist checks run in `make signoff`. The survivor checks of `tests/survivors/` run there too, each with its negative form. A clean clone of a7cfcd6 passed `.ci/run` with an empty HOME in 1,397 s on an otherwise idle machine (run T12 record), and a clean clone of 4843afa in 2,730 s beside run T17's 12-thread flow (run T17 record); each step prints its time |
 | `make synth`, `make place`, `make route` | the flow up to a stage (synth, floorplan, pdn, scan, global-place, clone, place, stitch, cts, grt, route, final), each stage saving its database in `build/expander/` |
 | `make eco` | the ECO stage on the routed database (`build/expander/eco.odb`), which the final stage reads |
 | `make gds`, `make views` | the GDS, and the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/expander/views/` |
