@@ -68,8 +68,12 @@ at FF below two thirds of the margin starts round 2.
 Round 2 read round 1's extraction. Its slew repair and its setup pass (flavor
 swaps only) changed nothing, and its hold repairs inserted 16 buffers,
 after which hold read -5.0 ps at FF with the 16 rewired nets estimated and
-+12.0 ps in shift; setup stayed at +7.2 ps. Its route of the 32 touched
-nets was running when this record was written.
++12.0 ps in shift. Its route of the 32 touched nets ended with no
+violation, and on its extraction setup reads +7.2 ps at SS with no failing
+endpoint, hold +11.9 ps at FF, +33.5 ps at SS and +12.0 ps in shift, with
+no slew or capacitance violation, no antenna violation and an SLVT share of
+19.2% (178,036 cells, 25,170.4 um2). The stage took 119.2 minutes
+(``reports/eco_summary.txt``; excerpt in ``runs/t17/eco_summary.txt``).
 
 The worst hold endpoint at FF on round 1's extraction was found with
 OpenSTA on ``eco_round1.odb`` and ``eco_round1.spef`` (one corner loaded,
@@ -81,23 +85,17 @@ gate, and the capture flop at 259.4 ps, behind a leaf buffer
 (``clkbuf_leaf_174_clk_regs``) that reads 41.1 ps where the other leaves
 on both paths read 18 to 26 ps. Round 1's hold repair ended at +12.0 ps on
 its own estimates without a buffer on this path, and the cause of that is
-not found: the repair's view of this endpoint was not printed.
+not found: the repair's view of this endpoint was not printed. Round 2
+brought hold at FF to +11.9 ps, so the margin holds after two rounds.
 
 What was not run
 ================
 
-- Round 2 of the ECO stage, the final stage, the GDS, the hand-off views,
-  the sign-off and the own checks of T17 had not ended when this session
-  stopped at its time limit. No figure of the sign-off is given for T17,
-  and it is not a release.
-
-CI rehearsal
-============
-
-A second clean clone of commit 4843afa ran ``env HOME= bash .ci/run``
-from 17:07 UTC, beside T17's synthesis and placement at 12 threads. It
-printed ``CI PASS`` after 2,725 s (2,730 s with the package install): every
-step passed, the arc step with its one listed miss (``arc_two_lanes``). The
-flow step, which runs beside the others from the start, ended last. Run
-T12's rehearsal on an idle machine took 1,397 s; this one shared the cores
-with T17.
+- The make was stopped at 23:02 UTC in the final stage, after the ECO
+  stage had saved its database, because the session had reached its time
+  limit. The final stage, the GDS, the hand-off views, the sign-off and the
+  own checks of T17 did not run. No figure of the sign-off is given for
+  T17, and it is not a release.
+- Synthesis to the end of the ECO stage took 5 hours 54 minutes, against
+  about 4 hours 20 minutes in run T13; the detailed route (71.7 minutes)
+  and the ECO stage (119.2 minutes, two rounds) took the most.

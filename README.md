@@ -40,9 +40,10 @@ on the extraction of its own routes. Run T17 (`runs/t17_release.rst`), one
 `make signoff` on a clean clone of commit 4843afa, came within 1 ps of
 setup at placement (-0.8 ps) and at the tree (-0.9 ps) on the flow's own
 figures, and met it from global route on: +0.3 ps with no overflow, and
-+7.2 ps at SS on the extraction of the routed database, with no router violation and hold +4.7
-ps at FF after the ECO stage's first round. Its sign-off had not run when
-its session stopped, so it gives no verdict, and setup at SS is open until
++7.2 ps at SS on the extraction of the routed database, with no router violation; after the
+ECO stage's two rounds of hold repair, hold reads +11.9 ps at FF. The run
+was stopped in its final stage at the session's time limit, before its
+sign-off, so it gives no verdict, and setup at SS is open until
 a sign-off reads it. Its row was taken out of `signoff/pending` (commit
 a6ca6df) ahead of that sign-off, since a row under which nothing fails
 stops the check; the other listed misses stand there.
