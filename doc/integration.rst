@@ -34,10 +34,12 @@ Constraints     ``expander_func.sdc``,                  one stand-alone file a m
 ==============  ======================================  ====================================================
 
 Every figure in this note names the run that made it. Timing, power, IR
-drop and the chains are those of run T9, the release run of version 1.0
-(commit ae8a00f). The pins, the supply straps and the keep-out are read from
-run T7 (commit 1f508b3); the floorplan, pin and grid settings have not
-changed since. The block is not signed off (section 9).
+drop and the chains are those of run T17, the release run of version 1.1
+(commit a6ca6df), whose sign-off verdict is SIGNOFF PASS. The pins and the
+supply straps are read from run T17's abstract and equal those of run T7
+(commit 1f508b3); the keep-out is read from run T7, and the floorplan check
+of run T17 reads the same box. The floorplan, pin and grid settings have
+not changed since T7. What rests on estimates is listed in section 9.
 
 2. Pins
 =======
@@ -48,8 +50,8 @@ changed since. The block is not signed off (section 9).
 Each edge carries one pin layer, and its pins are spread evenly over a span
 and snapped to the layer's tracks. Within an edge the ports are ordered by
 name, and the bits of a bus by index, from south to north on the west and
-east edges and from west to east on the north edge. The pins of run T7 are
-given below, in block coordinates.
+east edges and from west to east on the north edge. The pins of run T17's
+abstract, which equal run T7's, are given below in block coordinates.
 
 =====  =====  =====  ======================================================  ====================  ==============  =================
 Edge   Layer  Pins   Order                                                   Span (um)             Pitch (um)      Pin (um)
@@ -74,7 +76,7 @@ so the chip routes nothing across it.
 
 The block's grid has M1 and M2 rails, M5 and M6 straps, and an M7, M8 and M9
 mesh, with M8 and M9 carrying power alone. The supply pins are the M9
-straps, listed below for run T7.
+straps, listed below for run T17 (equal to run T7's).
 
 =====  =====  ======  =========  ==========  ==============================  ====================
 Net    Layer  Straps  Width      Pitch       West edges of the straps (um)   Length (um)
@@ -104,18 +106,18 @@ flop and clock-gate pins; the memories' clock pins are left out.
 ===========  ======  ======  ===========  ==================  ======
 Clock        Corner  Sinks   Mean (ps)    Range (ps)          Run
 ===========  ======  ======  ===========  ==================  ======
-``clk``      SS      23,199  400.3        353.7 to 419.8      T9
-``clk``      TT      23,199  305.5        270.5 to 322.9      T9
-``clk``      FF      23,199  251.5        223.5 to 268.2      T9
-``cfg_clk``  SS      124     115.7        111.6 to 119.1      T9
-``cfg_clk``  TT      124     84.9         81.4 to 87.7        T9
-``cfg_clk``  FF      124     67.7         64.5 to 70.2        T9
+``clk``      SS      23,441  364.0        323.7 to 378.0      T17
+``clk``      TT      23,441  280.0        249.4 to 292.7      T17
+``clk``      FF      23,441  233.7        208.3 to 246.7      T17
+``cfg_clk``  SS      124     102.5        100.5 to 107.4      T17
+``cfg_clk``  TT      124     77.6         75.7 to 81.7        T17
+``cfg_clk``  FF      124     63.9         62.0 to 67.5        T17
 ===========  ======  ======  ===========  ==================  ======
 
-The clock-tree stage of the same run reported 419.3 ps mean (372.4 to
-436.6 ps) for ``clk`` at SS and 260.4 ps (232.6 to 277.3 ps) at FF, and
-128.2 ps and 73.1 ps for ``cfg_clk``, with the parasitics estimated from
-placement. The figures above, from the routed and extracted design, are the
+The clock-tree stage of the same run reported 392.3 ps mean (351.0 to
+417.6 ps) for ``clk`` at SS and 249.1 ps (223.2 to 275.8 ps) at FF, and
+115.6 ps and 70.0 ps for ``cfg_clk``, with the parasitics estimated from
+placement. The measured figures are in ``runs/t17/clocks.txt``. The figures above, from the routed and extracted design, are the
 ones that hold for the views.
 
 3.2 Port registers
@@ -129,12 +131,12 @@ whichever is larger: 41.7 ps for ``clk`` and 250 ps for ``cfg_clk``.
 ===========  ======  =========  ==================  ==================  ======
 Clock        Corner  Registers  Range (ps)          Worst from mean     Run
 ===========  ======  =========  ==================  ==================  ======
-``clk``      SS      271        375.5 to 414.7      24.8 ps             T9
-``clk``      TT      271        284.0 to 317.9      21.5 ps             T9
-``clk``      FF      271        231.9 to 263.2      19.6 ps             T9
-``cfg_clk``  SS      75         111.6 to 118.6      4.1 ps              T9
-``cfg_clk``  TT      75         81.4 to 87.2        3.4 ps              T9
-``cfg_clk``  FF      75         64.5 to 69.7        3.1 ps              T9
+``clk``      SS      271        343.9 to 377.0      20.1 ps             T17
+``clk``      TT      271        263.5 to 291.8      16.4 ps             T17
+``clk``      FF      271        218.8 to 245.4      14.9 ps             T17
+``cfg_clk``  SS      75         100.5 to 107.4      4.9 ps              T17
+``cfg_clk``  TT      75         75.7 to 81.7        4.1 ps              T17
+``cfg_clk``  FF      75         62.0 to 67.5        3.6 ps              T17
 ===========  ======  =========  ==================  ==================  ======
 
 3.3 Port budgets
@@ -166,9 +168,12 @@ remaining offset. In the SDC the budgets are written as numbers with a
 every corner. Each port is assumed to be driven by a ``BUFx2`` (LVT) and to
 load 5 fF.
 
-In run T9 every input meets its budget. The output stream misses by 31.0
-ps at SS from ``m_axis_tready`` into the output packer, within the
-block's setup miss (section 9).
+In run T17 every port meets its budget in both modes at SS, TT and FF.
+The smallest margin is hold at FF from the input stream: +7.9 ps from
+``s_axis_tdata[89]`` into the reader (``runs/t17/worst_paths.txt``). Hold
+timed flat at the chip level can read a few picoseconds worse than the
+block alone, so the chip should check these inputs in its own timing
+rather than rely on the margin.
 
 4. Keep-out of the Thermal and Process Monitor
 ==============================================
@@ -198,16 +203,16 @@ placed into it from the chip level with the present views (section 9).
 
 The static IR drop limit is 2% of the supply on each rail, from the supply to
 every cell. The block's figures are given below, from the sign-off IR check
-at 128.0 mW (TT, section 6) with every M9 pin shape held at the nominal
+at 130.0 mW (TT, section 6) with every M9 pin shape held at the nominal
 0.70 V.
 
 =====  ===========  ===========  ==========================================  ======
 Rail   Drop         Of 2%        Worst place                                 Run
 =====  ===========  ===========  ==========================================  ======
-VDD    13.3 mV      1.90%        ``g_point_buffer[2]`` memory, (10.52,       T9
+VDD    13.3 mV      1.90%        ``g_point_buffer[2]`` memory, (10.52,       T17
                                  106.42) um
-VSS    11.3 mV      1.61%        ``g_point_buffer[2]`` memory, (10.52,       T9
-                                 106.03) um
+VSS    11.3 mV      1.61%        ``g_point_buffer[1]`` memory, (10.52,       T17
+                                 83.33) um
 =====  ===========  ===========  ==========================================  ======
 
 In a hierarchy the drops of the levels add. If the 2% holds from the chip's
@@ -226,22 +231,26 @@ Power is computed from the activity of the testbench's ``workload`` run
 ``func`` mode. The sign-off power check gives the TT figures, and ``make
 power-corners`` repeats the same check at SS and FF. Glitch power is left
 out, because the activity comes from a simulation without cell delays. The
-figures are given below for run T9.
+figures are given below for run T17 (``runs/t17/power_corners.txt``). The
+parts come from each run's table of instances by
+``scripts/power_split.py``: memories are the macros with their assumed
+power, flops the scan flops, the clock tree its buffers and the clock
+gates, and combinational logic every other cell.
 
 ===========================  ==========  ==========  ==========
 Part (mW)                    SS          TT          FF
 ===========================  ==========  ==========  ==========
 Memories (estimate)          51.0        51.0        51.0
-Flops                        30.0        36.0        46.8
-Combinational logic          25.1        26.3        34.9
-Clock tree                   11.7        14.7        19.5
-Total                        117.8       128.0       152.2
-of which leakage             4.7         1.5         1.3
-Memories' share              43%         40%         33%
-Workload energy (nJ)         1,389       1,509       1,794
+Flops                        30.4        36.5        47.5
+Combinational logic          25.8        26.2        34.6
+Clock tree                   13.9        16.3        22.0
+Total                        121.1       130.0       155.0
+of which leakage             5.6         1.7         1.4
+Memories' share              42%         39%         33%
+Workload energy (nJ)         1,428       1,532       1,828
 ===========================  ==========  ==========  ==========
 
-Sixteen blocks take about 2.0 W at TT and 2.4 W at FF with this activity.
+Sixteen blocks take about 2.1 W at TT and 2.5 W at FF with this activity.
 The memory figure is the same at every corner, because the memories have
 an abstract view and a typical-only Liberty model with an assumed power,
 so it and every total that holds it are estimates.
@@ -318,18 +327,18 @@ Every flop is a scan flop, stitched by location into sixteen chains. Chains
 0 to 14 hold the ``clk`` flops in west-to-east bands, and chain 15 the
 ``cfg_clk`` flops alone, so no chain crosses clocks and none needs a lockup
 latch. Each flop shifts through its ``QN`` output, so the data is inverted
-at every stage. The chains of run T9 are given below.
+at every stage. The chains of run T17 are given below.
 
 ===========  ======================  ========  ===========  ======
 Chains       Ports                   Flops     Clock        Run
 ===========  ======================  ========  ===========  ======
-0 to 13      ``scan_in[i]`` to       1,547     ``clk``      T9
+0 to 13      ``scan_in[i]`` to       1,563     ``clk``      T17
              ``scan_out[i]``         each
-14           ``scan_in[14]`` to      1,533     ``clk``      T9
+14           ``scan_in[14]`` to      1,551     ``clk``      T17
              ``scan_out[14]``
-15           ``scan_in[15]`` to      124       ``cfg_clk``  T9
+15           ``scan_in[15]`` to      124       ``cfg_clk``  T17
              ``scan_out[15]``
-Total                                23,315
+Total                                23,557
 ===========  ======================  ========  ===========  ======
 
 8.2 Test controls
@@ -355,26 +364,21 @@ and their hold is still checked.
 9. Open Items
 =============
 
-What is not signed off, or was not run, is listed below with its reason.
+The block is signed off in run T17 (SIGNOFF PASS). What rests on
+estimates, or was judged only in part, is listed below with its reason.
 
 ===========================================  ======================================================  ======
 Item                                         State and reason                                        Run
 ===========================================  ======================================================  ======
-Setup at SS                                  -32.8 ps on 329 of 47,346 endpoints (-3.08 ns), worst   T9
-                                             in a CORDIC iteration of the arc unit, most in the join
-                                             unit's quotient divider and ``u_den`` adder
-Output-stream budget                         ``m_axis_tready`` to the output packer misses setup by  T9
-                                             31.0 ps at SS, within the figure above
-RTL against final netlist                    open: 3 registers that synthesis removed leave 28       T9
-                                             registers that the sign-off comparison cannot settle;
-                                             the netlist matches the synthesized one and passes the
-                                             testbench
-Memories                                     abstract views, typical-only Liberty, empty cells in    T9
+Memories                                     abstract views, typical-only Liberty, empty cells in    T17
                                              the GDS; timing carries a 10% derate, power and IR
                                              drop are estimates
-DRC and LVS                                  DRC on the tool's sample of windows; LVS by             T9
-                                             connectivity, the kit has no device deck
-Monitor keep-out in the abstract             the LEF obstructs the keep-out like the rest of the     T9
+DRC and LVS                                  DRC on the tool's sample of 116 of the die's 580        T17
+                                             windows; LVS by connectivity, the kit has no device
+                                             deck
+Monitor keep-out in the abstract             the LEF obstructs the keep-out like the rest of the     T17
                                              block; a cut-out or a monitor placed inside the block
                                              is needed
+Hold margin of the input stream              +7.9 ps at FF (section 3.3); flat chip timing may read  T17
+                                             it a few picoseconds worse
 ===========================================  ======================================================  ======

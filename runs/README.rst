@@ -53,7 +53,7 @@ count is 161,482. Run T14's synthesis shows the difference: 165,521 in
    T15f  see [16]      detailed place  -14.7     -0.27     --         --        --   167,070  23,660      :doc:`t14_closure_trials`
    T16   2325e48 [15]  global route    -5.6      -0.0      11.6 FF    0         --   168,012  25,013      :doc:`t14_closure_trials`
    T16f  33dc152 [16]  global route    0.3       0.0       11.6 FF    0         --   168,012  25,114      :doc:`t14_closure_trials`
-   T17   4843afa [17]  ECO             7.2       0.0       11.9 FF    0         0    168,012  25,170      :doc:`t17_release`
+   T17   a6ca6df [17]  final (routed)  7.2       0.0       7.9 FF     0         0    168,012  25,170      :doc:`t17_release`
    ====  ============  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
 
 [1] The tree of commit 702edc9 with the arc unit files that were committed
@@ -138,7 +138,8 @@ comment differs). Slack is at the last stage that ended.
 
 [17] One ``make signoff FLOW_THREADS=12 SIGNOFF_JOBS=8`` on a clean clone
 of commit 4843afa, brought forward during its ECO stage to commit a6ca6df,
-which changes only ``signoff/pending``. Slack and hold are the flow's own
-on the extraction of the routed database after the ECO stage; area is the
-placed standard-cell area there. The run was stopped in its final stage
-at the session's time limit, before its sign-off; it is not a release.
+which changes only ``signoff/pending``. The make was stopped in its final
+stage at the end of one session and run again in the next on the same
+``build/``, from the ECO stage's database on. Slack and hold are the
+sign-off's, area is the placed standard-cell area. Its verdict is SIGNOFF
+PASS; it is the release run of version 1.1.

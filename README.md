@@ -9,96 +9,91 @@ points to the fracture engine on a 128-bit AXI4-Stream output. It runs at
 as the level `expander`, with four `fakeram7_128x64` and four
 `fakeram_256x128` macros.
 
-![Unit map of the routed design, run T13](runs/t13/layout_small.png)
+![Unit map of the routed design, run T17](runs/t17/layout_small.png)
 
-Unit map of run T13 after routing (filler grey): reader blue, issue cyan,
+Unit map of run T17 after routing (filler grey): reader blue, issue cyan,
 segment unit green, join unit red, arc unit purple, output packer orange,
 register block brown, macros dark grey, keep-out black. A larger picture is
-in `runs/t13/layout.png`.
+in `runs/t17/layout.png`.
 
-**The design is not signed off.** Release 1.0 is run T9
-(`runs/t9_release.rst`, commit ae8a00f), whose verdict is SIGNOFF OPEN with
-slack and rtl open. The latest full sign-off is run T13
-(`runs/t13_clean_run.rst`): one `make signoff FLOW_THREADS=12
-SIGNOFF_JOBS=8` on a clean clone of commit 2941d26, which rebuilt synthesis
-to GDS with the ECO stage in the chain, the hand-off views, the sign-off and
-the own checks. Its verdict is SIGNOFF OPEN:
+**Release 1.1 (commit a6ca6df, run T17) is signed off: SIGNOFF PASS, with
+three listed misses in `signoff/pending`.** Run
+T17 (`runs/t17_release.rst`) is one `make signoff FLOW_THREADS=12
+SIGNOFF_JOBS=8` on a clean clone with an empty `build/`, from synthesis to
+GDS with the ECO stage in the chain, the hand-off views, the sign-off and
+the own checks. The clone was of commit 4843afa, brought forward during the
+ECO stage to commit a6ca6df, which changes only `signoff/pending`. The make
+was stopped in the final stage at the end of one working session and
+continued in the next from the ECO stage's saved database, with the build
+folder kept; the record says so in full. Its verdict is SIGNOFF PASS:
 
-- 27 checks pass, among them rtl, equiv, gatesim, lvs, drc, routing,
-  electrical, clocks, SDC, IR drop, power, bench, coverage and mutants.
-- slack is open: setup misses by 45.4 ps at SS on 273 of 47,402 endpoints
-  (-2.56 ns), all but three in the join unit, the worst behind a buffer
-  that drives 62 pins. Hold is met at every corner (+8.8 ps at FF).
-- Every own check passes, each with its negative case caught.
+- 28 checks pass and none is open (frozen, antenna, rebuilt, levels, faults
+  and record do not apply; `runs/t17/signoff.txt`).
+- Setup at SS is met by +7.2 ps in `func` (worst endpoint in the output
+  packer), +149.3 ps at TT and +199.5 ps at FF; hold is met by +31.2 ps at
+  SS, +16.5 ps at TT and +7.9 ps at FF in both modes (worst at FF from the
+  input `s_axis_tdata[89]`; `runs/t17/worst_paths.txt`).
+- Every own check passes, each with its negative case caught
+  (`runs/t17/own_checks.txt`).
+- `signoff/pending` holds the three listed misses alone: the CORDIC's own
+  error, the two-lane arc rate and the size.
 
-Since T13 the join unit's divider (specification section 6.7) and grid
-rounding (section 6.3) were rebuilt at the same latency and bit for bit
-the same result, and the flow gained an SLVT clock tree, wire estimates at
-1.25 times the RC, flop sizes at placement and a fan-out bound of 24 in the
-placement repair (`runs/t14_closure_trials.rst`). The ECO stage now repairs
-on the extraction of its own routes. Run T17 (`runs/t17_release.rst`), one
-`make signoff` on a clean clone of commit 4843afa, came within 1 ps of
-setup at placement (-0.8 ps) and at the tree (-0.9 ps) on the flow's own
-figures, and met it from global route on: +0.3 ps with no overflow, and
-+7.2 ps at SS on the extraction of the routed database, with no router violation; after the
-ECO stage's two rounds of hold repair, hold reads +11.9 ps at FF. The run
-was stopped in its final stage at the session's time limit, before its
-sign-off, so it gives no verdict, and setup at SS is open until
-a sign-off reads it. Its row was taken out of `signoff/pending` (commit
-a6ca6df) ahead of that sign-off, since a row under which nothing fails
-stops the check; the other listed misses stand there.
+Since run T13 (SIGNOFF OPEN, setup -45.4 ps at SS) the join unit's divider
+(specification section 6.7) and grid rounding (section 6.3) were rebuilt
+at the same latency and bit for bit the same result, and the flow gained
+an SLVT clock tree, wire estimates at 1.25 times the RC, flop sizes at
+placement and a fan-out bound of 24 in the placement repair
+(`runs/t14_closure_trials.rst`). The ECO stage now repairs on the
+extraction of its own routes, and in T17 added 769 hold buffers in two
+rounds.
 
 **RTL changes after the freeze.** The RTL was frozen at commit f0a8ff8.
-The closure round changed it for reasons named in its reports: the reader's
-control fan-out and the input-stream port (run T7's worst setup paths) and
-the chord-error bound (the failing model test). The core outline, 279.72 x
-185.76 um (die 284.04 x 190.08 um, 53,990 um2), stays fixed in
-`flow/config.tcl` and section 7.1 of the specification; the netlist fills
-it to 55.4% at the floorplan in runs T10 and T13, and to 56.0% with the
-new divider and grid rounding (run T17).
+The closure rounds changed it for reasons named in their reports: the
+reader's control fan-out and the input-stream port (run T7's worst setup
+paths), the chord-error bound (the failing model test), and the join
+unit's divider and grid rounding (run T13's worst setup paths). The core
+outline, 279.72 x 185.76 um (die 284.04 x 190.08 um, 53,990 um2), stays
+fixed in `flow/config.tcl` and section 7.1 of the specification; the
+netlist fills it to 56.0% at the floorplan in run T17.
 
 ## Targets
 
 Each target of the requirements is listed below with its measured figure
-and the run that measured it. Run T13 (`runs/t13_clean_run.rst`) is the
-latest full sign-off run, one clean-clone `make signoff` of commit
-2941d26, with the sign-off's figures in `runs/signoff.csv` and its check
-lines in `runs/t13/signoff.txt`. Its databases up to detailed routing are
-byte for byte run T10's, and its final database gave run T11's and T12's
-figures. Run T9 is the release run of version 1.0 (`runs/t9_release.rst`);
-a figure that only T9 measured names T9.
+and the run that measured it. Run T17 (`runs/t17_release.rst`) is the
+release run of version 1.1 (commit a6ca6df), with the sign-off's figures in
+`runs/signoff.csv` and its check lines in `runs/t17/signoff.txt`.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 833 ps, slack >= 0 | -45.4 ps at SS in `func` (273 of 47,402 endpoints, -2.56 ns; 270 in the join unit, 148 of them in the divider; `runs/t13/worst_paths.txt`); +141.3 ps at TT, +201.8 ps at FF; best so far -32.8 ps (T9); run T17's flow reads +7.2 ps at SS on its routed, extracted database with no failing endpoint, its sign-off not run | T13, T17 | open |
-| Setup at trial placement | about -42 ps or better | -25.1 ps (T13); -0.8 ps on the flow of run T17 | T13, T17 | met |
-| Hold at SS, TT and FF | slack >= 0 | +21.0 ps at SS, +17.9 ps at TT, +8.8 ps at FF, in both modes | T13 | met |
-| Configuration clock | 200 MHz, 150 ps setup uncertainty | no `cfg_clk` path among the failing endpoints | T13 | met |
-| Port budgets | 420 / 330 / 2,250 ps | in the SDC through `at_mean_arrival`; no port path among the failing endpoints; port-register spread 24.6 ps at SS against 41.65 (`runs/t13/clocks.txt`) | T13 | met |
-| Modes | `func`, `shift` | both judged by sign-off | T13 | met |
-| SLVT share | at most 25% of cells | 19.3% of 177,108 cells on the final database (`make check-targets`) | T13 | met |
-| Starting utilization | 54% | 55.4% at the floorplan of the fixed outline in T13, 56.0% in T17 (check 54 +/- 2%) | T13, T17 | met |
-| Static IR drop | at most 2% per rail | 1.90% VDD and 1.61% VSS at 127.8 mW (TT) | T13 | met |
-| Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48), bench on RTL | T13 | met |
-| Path throughput | at most 2,000 cycles per 1,000 vertices | 1,999 | T13 | met |
-| Arc throughput | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | T13 | met |
-| Short paths (reported) | -- | 4,843 cycles per 1,000 vertices | T13 | reported |
+| Core clock, setup at SS | 833 ps, slack >= 0 | +7.2 ps at SS in `func` on 96,022 timed endpoints, none failing (worst `u_output_packer.output_entry[5][89]`); +149.3 ps at TT, +199.5 ps at FF (`runs/t17/worst_paths.txt`) | T17 | met |
+| Setup at trial placement | about -42 ps or better | -0.8 ps | T17 | met |
+| Hold at SS, TT and FF | slack >= 0 | +31.2 ps at SS, +16.5 ps at TT, +7.9 ps at FF, in both modes | T17 | met |
+| Configuration clock | 200 MHz, 150 ps setup uncertainty | met; the worst path of the `cfg_clk` group in the sign-off's SS report has +2,355.4 ps, and the register-port synchronizer paths under `set_max_delay` +622.4 ps | T17 | met |
+| Port budgets | 420 / 330 / 2,250 ps | in the SDC through `at_mean_arrival`, met at every corner; port-register spread 20.1 ps at SS against 41.65 (`runs/t17/clocks.txt`) | T17 | met |
+| Modes | `func`, `shift` | both judged by sign-off | T17 | met |
+| SLVT share | at most 25% of cells | 19.2% of 178,036 cells on the final database (`make check-targets`); 24.9% at synthesis | T17 | met |
+| Starting utilization | 54% | 56.0% at the floorplan of the fixed outline (check 54 +/- 2%) | T17 | met |
+| Static IR drop | at most 2% per rail | 1.90% VDD and 1.61% VSS at 130.0 mW (TT) | T17 | met |
+| Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48), bench on RTL | T17 | met |
+| Path throughput | at most 2,000 cycles per 1,000 vertices | 1,999 | T17 | met |
+| Arc throughput | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | T17 | met |
+| Short paths (reported) | -- | 4,843 cycles per 1,000 vertices | T17 | reported |
 | Chord error | at most e | 0.99987 e over the whole input range (model test); the CORDIC's own error of about r 2^-20 stays listed | model, 56aa13e | met |
-| Vertex-register fan-out | at most 16 sinks, clones recorded | largest 16 on the final database, 0 of 14,153 vertex-pipeline registers over (`make check-targets`; `runs/t13/clones.csv`: 1,645 clones of 632 registers, each with its reason) | T13 | met |
-| Scan chains | 16 chains, each shifts | SCAN | T13 | met |
-| Control outputs after reset | no X or Z | RESET | T13 | met |
-| Size | about 50,000 cells plus macros | 165,513 synthesized cells (locked ceiling 320,000 met) | T13 | missed |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 in control logic; the four survivors are shown or argued to change no port, by `tests/survivors/` (one proved, one proved but for an argument from the record reader's RTL, one tested) and by the probe run `clock_gate`; they stay survivors (testbench notes, section 9) | T13 | met |
-| Coverage | 90% of lines and branches | 100% of lines and branches | T13 | met |
-| DRC, LVS, antenna | clean | drc 3 of 3, lvs 7 of 7, routing 6 of 6 (`runs/t13/signoff.txt`); 0 router violations; the kit has no antenna rules | T13 | met |
-| Power | reported | 127.8 mW at TT on the workload, 118.5 mW at SS and 151.8 mW at FF (`runs/t13/power_corners.txt`); memories estimated | T13 | reported |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` from the final database (Liberty at SS, TT and FF, each corner in its own session; one SDC a mode); release 1.0 holds T9's | T13 | met |
-| RTL against final netlist | proved | proved in the sign-off run (rtl 6 of 6) | T13 | met |
+| Vertex-register fan-out | at most 16 sinks, clones recorded | largest 16 on the final database, 0 of 14,369 vertex-pipeline registers over (`make check-targets`; `runs/t17/clones.csv`: 1,650 clones of 620 registers, each with its reason) | T17 | met |
+| Scan chains | 16 chains, each shifts | SCAN | T17 | met |
+| Control outputs after reset | no X or Z | RESET | T17 | met |
+| Size | about 50,000 cells plus macros | 168,012 synthesized cells (locked ceiling 320,000 met) | T17 | missed |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 in control logic; the four survivors are shown or argued to change no port, by `tests/survivors/` (one proved, one proved but for an argument from the record reader's RTL, one tested) and by the probe run `clock_gate`; they stay survivors (testbench notes, section 9) | T17 | met |
+| Coverage | 90% of lines and branches | 100% of lines and branches | T17 | met |
+| DRC, LVS, antenna | clean | drc 3 of 3, lvs 7 of 7, routing 6 of 6 (`runs/t17/signoff.txt`); 0 router violations; the kit has no antenna rules, and the flow's own antenna check reads 0 | T17 | met |
+| Power | reported | 130.0 mW at TT on the workload, 121.1 mW at SS and 155.0 mW at FF (`runs/t17/power_corners.txt`); memories estimated | T17 | reported |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` from the final database (Liberty at SS, TT and FF, each corner in its own session; one SDC a mode) | T17 | met |
+| RTL against final netlist | proved | proved in the sign-off run (rtl 6 of 6) | T17 | met |
 
 Timing on paths through the memories, the memories' power and the IR drop
 that follows from it rest on the memories' abstract views and typical-only
-Liberty models, so they are estimates. The misses and open items are listed
-with their figures in `signoff/pending`.
+Liberty models, so they are estimates. The misses are listed with their
+figures in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -140,6 +135,38 @@ off.
 | `python3 model/gen_cases.py` | regenerates the vectors in `tests/cases/` |
 | `make power-corners` | the sign-off power check repeated at SS and FF (`signoff/expander_power_ss.toml`, `_ff.toml`), each with its own output folder |
 | `make signoff` | rebuilds the level to GDS and the hand-off views, runs `signoff run signoff/expander.toml` (every check, both modes, SS, TT and FF), then the project's own checks on the final database |
+
+## Release 1.1
+
+Release 1.1 is commit a6ca6df, on which run T17 ran (`runs/t17_release.rst`),
+and it is signed off: SIGNOFF PASS, every own check passing. A release is
+named by its commit, and no tag is part of the repository. The run's
+records, this section among them, were committed after it and change no
+file that the build reads. The release holds the RTL, the reference model
+and vectors, the testbench, the constraints, the flow from synthesis to the
+hand-off views with the ECO stage, and the sign-off configuration. The
+listed misses in `signoff/pending` (the CORDIC's own error, the two-lane arc
+rate and the size) stand.
+
+To rebuild it, clone the repository into a clean folder, run
+`git checkout a6ca6df`, set `FLOW_HOME` and `PDK_ROOT`, and run
+
+    make signoff FLOW_THREADS=12 SIGNOFF_JOBS=8
+
+which writes the database of each stage, the GDS and the views
+(`build/expander/views/`), and runs the sign-off and the own checks. On 15
+cores it takes about 9 hours 40 minutes, more than one working session
+(run T17: synthesis to the end of the ECO stage 5 hours 54 minutes, of
+which detailed routing 72 minutes and the ECO stage 119 minutes; the final
+stage, GDS and views 29 minutes; the sign-off 2 hours 49 minutes beside
+`make power-corners`; the own checks 24 minutes). The make can be stopped between
+stages and run again on the same `build/`: it then starts at the first
+stage whose database is missing, as T17's did. The thread count is part of
+the result: the placer and router repeat exactly only at the same count.
+The views and figures that rest on the memories' abstract and typical-only
+models are estimates.
+
+Release 1.0 (below) is superseded.
 
 ## Release 1.0
 
