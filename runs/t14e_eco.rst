@@ -122,8 +122,9 @@ What was not run
 
 - The ECO stage and the final stage on the expander (see above), and with
   them ``make check-targets`` on the result.
-- A second ECO round on the expander, and a ``DRT-1231`` stop on a real
-  database: the retry was checked only by a forced stop on the gcd example.
+- A ``DRT-1231`` stop on a real database: the retry was checked only by a
+  forced stop on the gcd example. A second ECO round on the expander ran
+  later, in run T17.
 
 Run T17 (its own record) is the first run of this stage on the expander,
 on the routed database of a clean clone of commit 4843afa.
