@@ -232,8 +232,8 @@ Weaknesses
 - CI misses its aim of 20 minutes. A clean clone of commit ae91bcd (these
   records on top of a6ca6df) passed ``.ci/run`` with an empty HOME in
   2,502 s, with nothing else running. Its flow step is the long pole:
-  synthesis 18.3 minutes (ABC 639 s in 28 runs, 23 of them cones of the
-  join unit, 3 of the arc unit and one the rest of the design), floorplan, supplies and scan 8.0
+  synthesis 18.3 minutes (ABC 639 s in 28 runs: 23 cones of the join
+  unit, 3 of the arc unit, one of ``fp_mul`` and one for the rest), floorplan, supplies and scan 8.0
   minutes, global placement 10.1 minutes, its checks 1 minute and the
   early sign-off 4 minutes. Run T12's CI took 1,397 s, before the new
   divider and grid cones doubled the synthesis time.
