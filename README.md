@@ -123,7 +123,7 @@ off.
 
 | Command | What it does |
 |---|---|
-| `bash scripts/ci.sh` | the test command, run by `.ci/run`: model tests, vector check and unit checks, beside `signoff run --only lock,design,bench,coverage,mutants` and the flow through global placement (`make ci-flow`: supplies, constraints and macros of the placed database, and the floorplan check on the scan stage, each with its negative case), then `signoff run --early` on the placed database. Detailed placement, stitching, the chains and the netlist checks run in `make signoff`. The survivor checks of `tests/survivors/` run there too, each with its negative form. A clean clone of ae91bcd passed `.ci/run` with an empty HOME in 2,502 s on an otherwise idle machine (run T17 record), against the aim of 20 minutes: its flow step is the long pole, with synthesis alone taking 18 minutes since the join unit's cones are mapped in ABC runs of their own. Each step prints its time |
+| `bash scripts/ci.sh` | the test command, run by `.ci/run`: model tests, vector check and unit checks, beside `signoff run --only lock,design,bench,coverage,mutants` and the flow through global placement (`make ci-flow`: supplies, constraints and macros of the placed database, and the floorplan check on the scan stage, each with its negative case), then `signoff run --early` on the placed database. Detailed placement, stitching, the chains and the netlist checks run in `make signoff`. The survivor checks of `tests/survivors/` run there too, each with its negative form. A clean clone of ae91bcd passed `.ci/run` with an empty HOME in 2,502 s on an otherwise idle machine (run T17 record), against the aim of 20 minutes: its flow step is the long pole, with synthesis alone taking 18 minutes (8 in run T13; the cause of the growth is not measured). Each step prints its time |
 | `make synth`, `make place`, `make route` | the flow up to a stage (synth, floorplan, pdn, scan, global-place, clone, place, stitch, cts, grt, route, final), each stage saving its database in `build/expander/` |
 | `make eco` | the ECO stage on the routed database (`build/expander/eco.odb`), which the final stage reads |
 | `make gds`, `make views` | the GDS, and the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/expander/views/` |
