@@ -232,9 +232,9 @@ Weaknesses
 - CI misses its aim of 20 minutes. A clean clone of commit ae91bcd (these
   records on top of a6ca6df) passed ``.ci/run`` with an empty HOME in
   2,502 s, with nothing else running. Its flow step is the long pole:
-  synthesis 18.3 minutes (ABC 639 s: 27 cone runs, 23 of them in the
-  join unit, with 46,000 gates, and one run for the rest of the design,
-  with 154,000 gates in 34 networks), floorplan, supplies and scan 8.0
+  synthesis 18.3 minutes (ABC 639 s: 27 cone runs with 46,000 gates in
+  all, 23 of them in the join unit, and one run for the rest of the
+  design, with 154,000 gates in 33 networks), floorplan, supplies and scan 8.0
   minutes, global placement 10.1 minutes, its checks 1 minute and the
   early sign-off 4 minutes. Run T12's CI took 1,397 s, and run T13's
   synthesis 8 minutes; what made synthesis slower since then (the new
