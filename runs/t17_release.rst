@@ -118,9 +118,10 @@ The sign-off command ran every check with ``SIGNOFF_JOBS=8`` and
 ran ``make power-corners`` (SS and FF, each with its own output folder)
 and ``scripts/measure_clocks.tcl`` at SS, TT and FF, one corner a session.
 The sign-off took 10,142 s (2 hours 49 minutes), against 5,368 s in run
-T13. Its last steps were the timing audits of ``func`` and ``shift`` at
-SS, which ran one after the other on one core each (about 26 minutes
-each); where the rest of the time went was not measured.
+T13. The timing audits of ``func`` and ``shift`` at SS ran one after the
+other on one core each (about 26 minutes each), ending at 8,327 s, and
+the IR drop and routing checks ended at 9,102 s and 10,142 s. Where the
+rest of the time went was not measured.
 
 Its verdict line::
 
