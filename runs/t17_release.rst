@@ -239,4 +239,9 @@ Weaknesses
   minutes, global placement 10.1 minutes, its checks 1 minute and the
   early sign-off 4 minutes. Run T12's CI took 1,397 s, and run T13's
   synthesis 8 minutes; what made synthesis slower since then (the new
-  divider, the grid cones or the cone list) was not measured.
+  divider, the grid cones or the cone list) was not measured. A timed
+  synthesis of commit e257248, with clock stamps added to a copy of
+  ``flow/synth.tcl`` outside the repository, wrote the same netlist byte
+  for byte in 1,031 s: reading and generic synthesis 336 s, flop mapping
+  21 s, the cone runs 181 s, the ABC run for the rest of the design 464 s,
+  and flattening, checks and reports 28 s.
