@@ -9,7 +9,7 @@ PLATFORM  := $(FLOW_HOME)/platforms/asap7
 OPENROAD  := openroad -no_init -no_splash -exit
 RTL       := $(wildcard rtl/*.sv) $(wildcard design.json)
 
-.PHONY: all libs synth synth-trial floorplan pdn scan global-place clone place stitch
+.PHONY: all libs synth synth-trial floorplan pdn scan grid-check global-place clone place stitch
 .PHONY: cts grt route eco final gds views signoff
 all: views
 
@@ -41,7 +41,7 @@ $(BUILD)/lib/%.lib: $(PLATFORM)/lib/NLDM/%.lib
 
 synth: $(BUILD)/synth.v
 
-$(BUILD)/synth.v: flow/synth.tcl flow/config.tcl flow/libraries.tcl $(RTL) | $(LIBS)
+$(BUILD)/synth.v: flow/synth.tcl flow/config.tcl flow/libraries.tcl scripts/abc_reuse.py $(RTL) | $(LIBS)
 	@mkdir -p $(LOGS)
 	yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl
 
@@ -72,6 +72,12 @@ $(BUILD)/pdn.odb: flow/pdn.tcl $(BUILD)/floorplan.odb $(STAGE_DEPS)
 $(BUILD)/scan.odb: flow/scan_replace.tcl $(BUILD)/pdn.odb $(STAGE_DEPS)
 	$(OPENROAD) -log $(LOGS)/scan.log flow/scan_replace.tcl
 
+# The grid's connectivity, with its negative case, beside the later stages
+grid-check: $(BUILD)/reports/grid_check.txt
+
+$(BUILD)/reports/grid_check.txt: scripts/check_grid.tcl $(BUILD)/pdn.odb flow/common.tcl flow/config.tcl
+	$(OPENROAD) -log $(LOGS)/grid_check.log scripts/check_grid.tcl
+
 global-place: $(BUILD)/global_place.odb
 clone:        $(BUILD)/clone.odb
 
@@ -84,7 +90,7 @@ $(BUILD)/global_place.odb: flow/global_place.tcl $(BUILD)/scan.odb $(STAGE_DEPS)
 $(BUILD)/clone.odb: flow/clone.tcl $(BUILD)/global_place.odb $(STAGE_DEPS)
 	$(OPENROAD) -log $(LOGS)/clone.log flow/clone.tcl
 
-$(BUILD)/place.odb: flow/place.tcl $(BUILD)/clone.odb $(STAGE_DEPS)
+$(BUILD)/place.odb: flow/place.tcl $(BUILD)/clone.odb $(STAGE_DEPS) | $(BUILD)/reports/grid_check.txt
 	$(OPENROAD) -log $(LOGS)/place.log flow/place.tcl
 
 # Chains by location on the placed design, each port with its own
@@ -263,14 +269,24 @@ early: $(BUILD)/synth.v $(BUILD)/place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.odb
 
 # Flow through global placement, then supplies, constraints and macros
-# of the placed database, each with a negative case. The floorplan check
-# reads the scan stage, because globally placed cells still overlap the
-# keep-out until detailed placement; the keep-out's cells and the chains
-# are checked on the final database by make signoff.
-ci-flow: global-place
+# of the placed database, each with a negative case, and the early
+# sign-off of the placed database. The floorplan check reads the scan
+# stage, because globally placed cells still overlap the keep-out until
+# detailed placement; the keep-out's cells and the chains are checked on
+# the final database by make signoff. The checks are independent, so CI
+# runs them side by side (make -j).
+.PHONY: ci-flow ci-placed-checks ci-floorplan-checks ci-early
+ci-flow: grid-check ci-floorplan-checks ci-placed-checks ci-early
+
+ci-placed-checks: $(BUILD)/global_place.odb
 	$(OPENROAD) -log $(LOGS)/check_global_place.log scripts/check_global_place.tcl
+
+ci-floorplan-checks: $(BUILD)/scan.odb
 	$(MAKE) check-floorplan STAGE=scan
 	$(MAKE) check-floorplan-negative STAGE=scan
+
+ci-early: $(BUILD)/global_place.odb
+	signoff run signoff/$(DESIGN).toml -j 4 --early $< --out build/signoff/ci_early
 
 # Clones, chains, targets and the netlist simulations, each with its
 # negative case

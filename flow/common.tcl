@@ -176,8 +176,8 @@ proc check_constraints {} {
   }
 }
 
-# Every supply pin on its net, and each net in one piece
-proc check_supplies {} {
+# Every supply pin on its net
+proc check_supply_pins {} {
   set open {}
   foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {
@@ -189,9 +189,18 @@ proc check_supplies {} {
   if {[llength $open]} {
     error "[llength $open] supply pins are unconnected: [lrange $open 0 5]"
   }
+}
+
+# Each supply net in one piece
+proc check_supply_grid {} {
   foreach net {VDD VSS} {
     check_power_grid -net $net
   }
+}
+
+proc check_supplies {} {
+  check_supply_pins
+  check_supply_grid
 }
 
 # Slack by corner, area and run time of a stage, written to

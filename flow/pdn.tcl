@@ -59,6 +59,8 @@ pdngen
 # Checks
 # ======================================================================
 
-check_supplies
+# The grid's own connectivity check takes about three minutes here, so it
+# runs as a target of its own beside the later stages (make grid-check)
+check_supply_pins
 
 save_stage pdn

@@ -64,7 +64,9 @@ puts "scan flops swapped: $swapped, plain flops left: $left"
 if {$left > 0} {
   error "$left flops have no scan twin"
 }
-check_supplies
+
+# The swap leaves the grid as the power-grid stage built it
+check_supply_pins
 
 # ======================================================================
 # Chain plan

@@ -132,6 +132,13 @@ dfflibmap -liberty [flop_liberty_file SS] {*}$dont_use_args
 opt
 setundef -zero
 
+# The sixteen multipliers are modules of their own with the same gates,
+# so ABC would get the same network sixteen times. Each distinct job runs
+# once (scripts/abc_reuse.py), which leaves the netlist as it was.
+set abc_exe [file normalize scripts/abc_reuse.py]
+set ::env(ABC_REUSE_DIR) [file normalize $out_dir/abc_reuse]
+file delete -force $::env(ABC_REUSE_DIR)
+
 set constraints_file $out_dir/abc.constr
 set channel [open $constraints_file w]
 puts $channel "set_driving_cell $abc_driver_cell"
@@ -160,11 +167,11 @@ foreach {module register} $abc_cones {
   if {$count == 0} {
     continue
   }
-  abc -script $abc_script {*}$liberty_args {*}$dont_use_args \
+  abc -exe $abc_exe -script $abc_script {*}$liberty_args {*}$dont_use_args \
     -constr $constraints_file -D $clock_period_ps @cone
 }
 
-abc -script $abc_script {*}$liberty_args {*}$dont_use_args \
+abc -exe $abc_exe -script $abc_script {*}$liberty_args {*}$dont_use_args \
   -constr $constraints_file -D $clock_period_ps
 
 splitnets

@@ -62,9 +62,9 @@ proc boxes_overlap {a b} {
                 min([$a yMax], [$b yMax]) > max([$a yMin], [$b yMin])}]
 }
 
-# The grid's own connectivity was checked at the power-grid and scan
-# stages. Cells are not yet on the rails here, so only the netlist side
-# is checked: every supply pin on a net.
+# The grid's own connectivity is checked on the power-grid stage (make
+# grid-check). Cells are not yet on the rails here, so only the netlist
+# side is checked: every supply pin on a net.
 proc open_supply_pins {} {
   set open {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -90,15 +90,10 @@ background signoff_function \
   --out build/signoff/ci_function
 function_pid=$!
 
-# Flow through global placement with its checks, then the early
-# sign-off of the placed database. Detailed placement, stitching and
-# the netlist checks run in make signoff.
-flow() {
-  make ci-flow
-  signoff run signoff/expander.toml -j 4 --early build/expander/global_place.odb \
-    --out build/signoff/ci_early
-}
-background flow flow
+# Flow through global placement with its checks and the early sign-off
+# of the placed database, the checks side by side. Detailed placement,
+# stitching and the netlist checks run in make signoff.
+background flow make -k -j 4 ci-flow FLOW_THREADS=8
 flow_pid=$!
 
 # ======================================================================
