@@ -143,3 +143,19 @@ stage at the end of one session and run again in the next on the same
 ``build/``, from the ECO stage's database on. Slack and hold are the
 sign-off's, area is the placed standard-cell area. Its verdict is SIGNOFF
 PASS; it is the release run of version 1.1.
+
+CI Runs
+=======
+
+Each run below is ``.ci/run`` on a clean clone with an empty HOME. Its
+record says what else ran on the machine.
+
+.. table:: CI runs
+
+   ====  =======  ========  =========  =================================
+   Run   Commit   CI time   Flow step  Record
+   ====  =======  ========  =========  =================================
+   T3    dc6de8c  33 min    --         :doc:`t3_ci_rehearsal`
+   --    ae91bcd  2,502 s   2,499 s    :doc:`t17_release` (Weaknesses)
+   C1    91b02e5  1,640 s   1,638 s    :doc:`c1_ci_time`
+   ====  =======  ========  =========  =================================

@@ -245,3 +245,5 @@ Weaknesses
   for byte in 1,031 s: reading and generic synthesis 336 s, flop mapping
   21 s, the cone runs 181 s, the ABC run for the rest of the design 464 s,
   and flattening, checks and reports 28 s.
+  Run C1 (``runs/c1_ci_time.rst``) later brought CI to 1,640 s with the
+  same netlist and databases.

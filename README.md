@@ -123,8 +123,8 @@ off.
 
 | Command | What it does |
 |---|---|
-| `bash scripts/ci.sh` | the test command, run by `.ci/run`: model tests, vector check and unit checks, beside `signoff run --only lock,design,bench,coverage,mutants` and the flow through global placement (`make ci-flow`: supplies, constraints and macros of the placed database, and the floorplan check on the scan stage, each with its negative case), then `signoff run --early` on the placed database. Detailed placement, stitching, the chains and the netlist checks run in `make signoff`. The survivor checks of `tests/survivors/` run there too, each with its negative form. A clean clone of ae91bcd passed `.ci/run` with an empty HOME in 2,502 s on an otherwise idle machine (run T17 record), against the aim of 20 minutes: its flow step is the long pole, with synthesis alone taking 18 minutes (8 in run T13; the cause of the growth is not measured). Each step prints its time |
-| `make synth`, `make place`, `make route` | the flow up to a stage (synth, floorplan, pdn, scan, global-place, clone, place, stitch, cts, grt, route, final), each stage saving its database in `build/expander/` |
+| `bash scripts/ci.sh` | the test command, run by `.ci/run`: model tests, vector check and unit checks, beside `signoff run --only lock,design,bench,coverage,mutants` and the flow through global placement (`make -k -j 4 ci-flow FLOW_THREADS=8`: the grid check, supplies, constraints and macros of the placed database, and the floorplan check on the scan stage, each with its negative case, and `signoff run --early` on the placed database, side by side). Detailed placement, stitching, the chains and the netlist checks run in `make signoff`. The survivor checks of `tests/survivors/` run there too, each with its negative form. A clean clone of 91b02e5 passed `.ci/run` with an empty HOME in 1,640 s on an otherwise idle machine (run C1, `runs/c1_ci_time.rst`), against the aim of 20 minutes; synthesis (13.7 min) and global placement (8.5 min) are the long pole, and the netlist and databases are those of release 1.1. Each step prints its time |
+| `make synth`, `make place`, `make route` | the flow up to a stage (synth, floorplan, pdn, grid-check, scan, global-place, clone, place, stitch, cts, grt, route, final), each stage saving its database in `build/expander/` |
 | `make eco` | the ECO stage on the routed database (`build/expander/eco.odb`), which the final stage reads |
 | `make gds`, `make views` | the GDS, and the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/expander/views/` |
 | `make check-floorplan` | the floorplan and scan target check on the placed design |
@@ -142,7 +142,12 @@ Release 1.1 is commit a6ca6df, on which run T17 ran (`runs/t17_release.rst`),
 and it is signed off: SIGNOFF PASS, every own check passing. A release is
 named by its commit, and no tag is part of the repository. The run's
 records, this section among them, were committed after it and change no
-file that the build reads. The release holds the RTL, the reference model
+file that the build reads. Commit 91b02e5 then shortened CI. It changes
+how synthesis calls ABC, where the power-grid and scan stages check the
+grid, and CI's make target, and it builds the same netlist and the same
+databases up to global placement, byte for byte (run C1). The later
+stages read the same scripts, with the supply check split into two
+procedures. The release holds the RTL, the reference model
 and vectors, the testbench, the constraints, the flow from synthesis to the
 hand-off views with the ECO stage, and the sign-off configuration. The
 listed misses in `signoff/pending` (the CORDIC's own error, the two-lane arc
@@ -162,7 +167,9 @@ stage, GDS and views 29 minutes; the sign-off 2 hours 49 minutes beside
 `make power-corners`; the own checks 24 minutes). The make can be stopped between
 stages and run again on the same `build/`: it then starts at the first
 stage whose database is missing, as T17's did. The thread count is part of
-the result: the placer and router repeat exactly only at the same count.
+the result: the router and the later stages were repeated only at the same
+count, while global placement gave the same database at 4, 8 and 12
+threads (run C1).
 The views and figures that rest on the memories' abstract and typical-only
 models are estimates.
 
@@ -188,7 +195,9 @@ which writes the database of each stage, the GDS and the views
 takes about five hours on 15 cores (run T9: synthesis 13 minutes, placement
 to detailed route 2 hours, the ECO stage 55 minutes, the sign-off and own
 checks 1 hour 40 minutes). The thread count is part of
-the result: the placer and router repeat exactly only at the same count.
+the result: the router and the later stages were repeated only at the same
+count, while global placement gave the same database at 4, 8 and 12
+threads (run C1).
 One such rebuild of ae8a00f from an empty `build/` took 4 hours 47 minutes
 and gave the stage figures of run T9 (placement -18.0 ps, tree -29.3 ps,
 global route -47.5 ps, detailed route with no violation) and its sign-off
