@@ -87,7 +87,34 @@ from the step lines of the CI log.
    CI                              2,502 s          1,640 s
    ==============================  ===============  ===============
 
-3.1 What was tried and not kept
+3.1 Stages after global placement
+---------------------------------
+
+To see how far main rebuilds release 1.1, ``make grt FLOW_THREADS=12`` ran
+on C1's build, as T17 did, and was stopped once the tree stage had ended.
+The clone, placement and stitch databases (and ``stitch.v``) are equal to
+T17's byte for byte. The tree stage's database is not: one hold buffer
+lies at the same place with the other orientation.
+
+.. code-block:: text
+
+   main, today   - hold20856 BUFx2_ASAP7_75t_L + SOURCE TIMING + PLACED ( 20088 82350 ) S ;
+   T17           - hold20856 BUFx2_ASAP7_75t_L + SOURCE TIMING + PLACED ( 20088 82350 ) FS ;
+
+   main, today   [INFO DPL-0020] Mirrored 58056 instances
+   T17           [INFO DPL-0020] Mirrored 58055 instances
+
+Every figure of the stage summary is equal, its run time apart. The tree
+stage ran twice more from T17's stitched database at 12 threads, once with
+main's scripts and once in T17's own clone of commit a6ca6df. Both gave
+the first run's database byte for byte. So the difference does not come
+from the commits after the release. ``optimize_mirroring`` decided one
+buffer otherwise in T17, which ran beside a CI run, than in the three
+quiet runs; its cause inside the tool was not looked into. A rebuild of
+release 1.1 can therefore differ from T17 from the tree stage on, and the
+later stages of such a rebuild were not run.
+
+3.2 What was tried and not kept
 -------------------------------
 
 - ABC jobs started ahead in a second Yosys that read the design from an

@@ -247,3 +247,8 @@ Weaknesses
   and flattening, checks and reports 28 s.
   Run C1 (``runs/c1_ci_time.rst``) later brought CI to 1,640 s with the
   same netlist and databases.
+- The tree stage does not repeat T17 exactly. Run again from T17's
+  stitched database at 12 threads, in this run's own clone and with later
+  scripts, it mirrored 58,056 cells against T17's 58,055, so one hold
+  buffer (``hold20856``) has the other orientation. The stage's figures are
+  equal (run C1's record, section 3.1).

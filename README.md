@@ -166,10 +166,14 @@ which detailed routing 72 minutes and the ECO stage 119 minutes; the final
 stage, GDS and views 29 minutes; the sign-off 2 hours 49 minutes beside
 `make power-corners`; the own checks 24 minutes). The make can be stopped between
 stages and run again on the same `build/`: it then starts at the first
-stage whose database is missing, as T17's did. The thread count is part of
-the result: the router and the later stages were repeated only at the same
-count, while global placement gave the same database at 4, 8 and 12
-threads (run C1).
+stage whose database is missing, as T17's did. Keep the thread count: the
+later stages were repeated only at the same count, while global placement
+gave the same database at 4, 8 and 12 threads (run C1). A rebuild is not
+bit for bit T17 from the tree stage on. Run C1's rebuild matched T17 byte
+for byte up to the stitch stage, but in the tree stage the mirroring step
+turned one hold buffer otherwise than in T17, with every figure of the
+stage equal. The release commit itself gave the same difference when run
+again, and the stages after the tree were not compared.
 The views and figures that rest on the memories' abstract and typical-only
 models are estimates.
 
@@ -195,9 +199,7 @@ which writes the database of each stage, the GDS and the views
 takes about five hours on 15 cores (run T9: synthesis 13 minutes, placement
 to detailed route 2 hours, the ECO stage 55 minutes, the sign-off and own
 checks 1 hour 40 minutes). The thread count is part of
-the result: the router and the later stages were repeated only at the same
-count, while global placement gave the same database at 4, 8 and 12
-threads (run C1).
+the result: the placer and router repeat exactly only at the same count.
 One such rebuild of ae8a00f from an empty `build/` took 4 hours 47 minutes
 and gave the stage figures of run T9 (placement -18.0 ps, tree -29.3 ps,
 global route -47.5 ps, detailed route with no violation) and its sign-off
