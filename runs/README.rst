@@ -158,4 +158,5 @@ record says what else ran on the machine.
    T3    dc6de8c  33 min    --         :doc:`t3_ci_rehearsal`
    --    ae91bcd  2,502 s   2,499 s    :doc:`t17_release` (Weaknesses)
    C1    91b02e5  1,640 s   1,638 s    :doc:`c1_ci_time`
+   C1b   299cf1f  1,542 s   1,539 s    :doc:`c1_ci_time` (records only)
    ====  =======  ========  =========  =================================

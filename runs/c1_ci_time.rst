@@ -61,6 +61,9 @@ In the power-grid and scan stages, ``check_power_grid`` took 196 s of
 3. Results
 ==========
 
+A second clean clone, of commit 299cf1f (records on top of 91b02e5),
+passed ``.ci/run`` the same way in 1,542 s (run C1b).
+
 The databases are equal byte for byte (``cmp``) to those of run T17, which
 were built at 12 threads: ``synth.v``, ``floorplan.odb``, ``pdn.odb``,
 ``scan.odb`` and ``global_place.odb``. Global placement gave the same
