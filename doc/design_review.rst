@@ -10,20 +10,22 @@ Design Review
 ===========
 
 The plan was reviewed twice against the requirements, each time by reviewers
-who had no part in it and who worked concrete cases through it. The findings
+who had no part in it and who worked concrete cases through it. The change
+of release 1.2, its placement and its test plan had a review of their own,
+before the patches were written. The findings
 are listed below with the failing case, their severity, the fix in the
 specification and the test or run that covers them. Runs are named by their
 testbench plusargs (``+test=NAME``).
 
 .. table:: First review
 
-   ====  ==============================================================  ========  ==================================================  ==============================================
+   ====  ==============================================================  ========  ==================================================  ===============================================
    ID    Failing case                                                    Severity  Fix                                                 Covered by
-   ====  ==============================================================  ========  ==================================================  ==============================================
+   ====  ==============================================================  ========  ==================================================  ===============================================
    R1    three short paths back to back: the third record's header       serious   parameters copied at the first slot into a          ``joins`` (three short paths with different
          overwrote the first record's half width while it was in flight            four-entry file indexed by a tag every vertex       ``hw``, limit and mode)
                                                                                    carries
-   R2    a 256-vertex path then a 2-vertex one: the second end cap       serious   the end cap is the last two points of the          ``joins`` (long then short path)
+   R2    a 256-vertex path then a 2-vertex one: the second end cap       serious   the end cap is the last two points of the           ``joins`` (long then short path)
          landed before the first one was sent                                      record's own left side
    R3    right side realigned on the wrong parity                        serious   realign when the left count is odd                  ``joins`` (all four parity pairs)
    R4    short paths limited by the side-bank turnaround                 serious   side rings shared by successive records (S1)        ``workload`` figures
@@ -32,13 +34,13 @@ testbench plusargs (``+test=NAME``).
    R6    full circle with r = 2^31 - 1 and e = 1 needs 102,944 chords    serious   chord count limited to 65,535, else rejected        ``arcs`` (65,535 and 65,536 chords)
    R7    register port captured in ``clk`` flops                         serious   every register input captured in ``cfg_clk`` flops  sign-off timing of ``reg_*``; ``registers``
    R8    read data lost in a core reset                                  serious   holding register without reset, core reset seen     ``core_reset`` (reset in each cycle of a
-                                                                                   on the ``cfg_clk`` side                              read and a write)
+                                                                                   on the ``cfg_clk`` side                             read and a write)
    R9    gated units keep random state through reset                     serious   each clock gate enabled by its reset                gate-level runs from random and all-ones starts
    R10   input framing lost after a reset or a bad header                serious   type code, count check, ``tlast`` check, and        ``framing``; ``core_reset``
                                                                                    ``tuser`` on first beats (S6)
    R11   join unit did not fit beside the side buffers                   serious   side buffers in the north-east corner, join unit    placed floorplan and its utilization map
                                                                                    below them
-   R12   latency budget over 48 cycles                                   serious   seed table gives ``y0`` and its square; shared     every run checks ``LATENCY_MIN`` and
+   R12   latency budget over 48 cycles                                   serious   seed table gives ``y0`` and its square; shared      every run checks ``LATENCY_MIN`` and
                                                                                    operators only where results have slack (48)        ``LATENCY_MAX``, on RTL and netlists
    R13   zero half width gave NaN through ``ext / hw``                   minor     extension uses ``ext`` times the unit tangent       ``joins``, ``random_paths``
    R14   32-bit delta wraps at the coordinate extremes                   minor     33-bit delta                                        ``joins`` (extreme coordinates)
@@ -48,26 +50,48 @@ testbench plusargs (``+test=NAME``).
    R18   two definitions of utilization                                  minor     cells, taps and macros over the whole core          floorplan check in CI
    R19   chord-error bound missed after grid rounding                    minor     bound applies to the exact arc; rounding and        model tests of the chord error
                                                                                    CORDIC errors stated
-   ====  ==============================================================  ========  ==================================================  ==============================================
+   ====  ==============================================================  ========  ==================================================  ===============================================
 
 .. table:: Second review
 
-   ====  ==============================================================  ========  ==================================================  ==============================================
-   ID    Failing case                                                    Severity  Fix                                                 Covered by
-   ====  ==============================================================  ========  ==================================================  ==============================================
-   S1    paths of 256, 48, 256, 48 vertices: a side bank held per        serious   point ring and side rings shared by successive      ``workload`` (mixed lengths, rate figure)
+   ====  ==============================================================  ========  ===================================================  ==============================================
+   ID    Failing case                                                    Severity  Fix                                                  Covered by
+   ====  ==============================================================  ========  ===================================================  ==============================================
+   S1    paths of 256, 48, 256, 48 vertices: a side bank held per        serious   point ring and side rings shared by successive       ``workload`` (mixed lengths, rate figure)
          record gave 2,674 cycles per 1,000 vertices                               records; issue without gaps between records
-   S2    a square join at a 60-degree turn with limit 1.1 ran past the   serious   no tangent term when ``n1.n2 > 0``                  ``joins``; model geometric tests
+   S2    a square join at a 60-degree turn with limit 1.1 ran past the   serious   no tangent term when ``n1.n2 > 0``                   ``joins``; model geometric tests
          miter point and crossed itself
-   S3    the inner miter of a 179-degree turn lay 11,459 units out       serious   inner side takes the two normal offsets when the    ``joins`` (179, 179.99 and 180 degrees);
-                                                                                   miter is longer than a segment                      model geometric tests
+   S3    the inner miter of a 179-degree turn lay 11,459 units out       serious   inner side takes the two normal offsets when the     ``joins`` (179, 179.99 and 180 degrees);
+                                                                                   miter is longer than a segment                       model geometric tests
    S4    a 26-bit arc step drifted 14 units over 321 chords              serious   step and running angle with 16 extra fraction bits,  ``arcs`` (r = 1,000,000, e = 3);
-                                                                                   exact end angle                                     model end-point tests
-   S5    a short core reset made the register port return the           serious   ``cfg_clk`` side takes the next request only after  ``core_reset`` (reset in each cycle of a
-         previous read's data                                                      the core's acknowledge has fallen                   transfer)
-   S6    a core reset mid-record decoded point data as an arc header    serious   ``tuser`` marks first beats and words; the reader   ``framing``, ``core_reset``
+                                                                                   exact end angle                                      model end-point tests
+   S5    a short core reset made the register port return the            serious   ``cfg_clk`` side takes the next request only after   ``core_reset`` (reset in each cycle of a
+         previous read's data                                                      the core's acknowledge has fallen                    transfer)
+   S6    a core reset mid-record decoded point data as an arc header     serious   ``tuser`` marks first beats and words; the reader    ``framing``, ``core_reset``
                                                                                    drops beats up to the next one
-   ====  ==============================================================  ========  ==================================================  ==============================================
+   ====  ==============================================================  ========  ===================================================  ==============================================
+
+.. table:: Review of release 1.2 (stall and wait counters)
+
+   ====  ================================================================  ========  ==================================================  ==============================================
+   ID    Failing case                                                      Severity  Fix                                                 Covered by
+   ====  ================================================================  ========  ==================================================  ==============================================
+   E1    an extra register on the wait path counts every wait once, so     serious   a counter probe in the local bench build follows    ``tb/run_probes.sh`` on the patched copy with
+         reads at idle and the request-to-acknowledge window (about 36               both event paths cycle by cycle and asserts every   ``registers``; its negative copy with one
+         cycles) both pass it; no probe run cleared 0x16 or 0x17                     counter value, the clears included                  more wait register must fail
+   E2    a ``record_open`` that opens on any beat without ``tlast``, or    serious   the framing case runs with input gaps and           ``framing``, counters exact at its end;
+         stays open on a beat with both flags, passes runs of well-formed            back-pressure, with both counters exact at its      ``cfg_reset``, counters exact at idle
+         records without gaps                                                        end
+   E3    a core reset with a header held on the input: waits start two     minor     0 is expected only while the sender is held with    ``core_reset``, ``both_resets``
+         cycles after the reset, so "both counters read 0" fails on a                nothing on offer, else the read lies within the
+         correct design                                                              counts at its request and acknowledge
+   E4    "an access in the first cycle after each reset" cannot happen:    minor     a read started in the first ``cfg_clk`` cycle       ``core_reset``, ``cfg_reset``
+         the first core access comes about 12 cycles after a core reset              after each reset, events held, checked within its
+                                                                                     request and acknowledge counts
+   E5    the stall wire runs 293 to 366 um into a 32-bit increment and     minor     a second stall register at the register block's     timing of the ECO's final database; interface
+         its clear select in one cycle                                               edge; both counters count an event two edges        section 4.2 and specification section 11.3
+                                                                                     after its cycle
+   ====  ================================================================  ========  ==================================================  ==============================================
 
 2. Changes to the Plan
 ======================
@@ -77,3 +101,8 @@ buffers became rings, and both streams gained ``tuser``. The cases that the
 changed plan must meet are mixed and short paths, a long circle between paths,
 back-pressure on the output with the rings full, and a core reset at every
 point of a record. Each is a case of the runs named above.
+
+The review of release 1.2 changed the event path of ``OUTPUT_STALLS``. The
+stall is registered in the output packer and again at the register block's
+edge, so both new counters count an event at the second edge after its
+cycle, and the stall crosses the die between two registers.

@@ -1053,3 +1053,189 @@ vertex passes through, by instance-name prefix, as listed below.
 A sink is an input pin or a port reached from the register's output through
 buffers (``BUF``, ``HB``) and inverters (``INV``, ``CKINV``). The next flop's
 ``SI`` counts as a sink.
+
+11. Release 1.2
+===============
+
+Release 1.2 adds two counters that split a shortfall of the output rate
+between back-pressure from the fracture engine and gaps in the input
+inside a record. It is made as an ECO on the signed-off database of release
+1.1, so the pins, the outline and the placement of release 1.1 stay as
+integration has them. The RTL and the scripts of release 1.1 stay as they
+are. The RTL and testbench changes are patches in ``eco/``, which make
+applies to a copy under ``build/eco1/``. Registers and the register map of
+both releases are given in :doc:`interface`, section 4.
+
+11.1 Events
+-----------
+
+An output stall is a ``clk`` cycle in which ``m_axis_tvalid`` is 1 and
+``m_axis_tready`` is 0. An input wait is a ``clk`` cycle in which a record
+is partly received, ``s_axis_tready`` is 1 and ``s_axis_tvalid`` is 0. A
+record is partly received from the cycle after the transfer of a beat with
+``s_axis_tuser`` set and ``s_axis_tlast`` clear, up to and including the
+cycle of the next transfer of a beat with ``s_axis_tlast`` set. A beat with
+``s_axis_tuser`` inside a partly received record starts a new one, and a
+beat with both flags set is a whole record. Beats without ``s_axis_tuser``
+outside a record change nothing. A core reset ends any partly received
+record. Only transfers count, as in :doc:`interface`, section 1.1, so a
+beat discarded in the first cycle of a core reset starts no record.
+
+11.2 RTL change
+---------------
+
+The change touches three files, listed below with what each gains.
+
+=====================  ========================================================================
+File                   Change
+=====================  ========================================================================
+``record_reader.sv``   flag ``record_open``, set and cleared by the received beats behind the
+                       input registers, and the output ``ev_input_wait``
+``output_packer.sv``   register ``ev_output_stall``, loaded with the AND of ``m_axis_tvalid``
+                       and the inverted ``m_axis_tready``
+``expander.sv``        both events wired into the register block
+``reg_block.sv``       two event registers, counters ``output_stalls`` and ``input_waits``,
+                       their read entries at 0x16 and 0x17, and ``ID`` 0x50450002
+=====================  ========================================================================
+
+The record reader sees a transfer one cycle late, from its input registers
+(``in_tvalid``, ``ready_seen`` and the flag bits of ``in_beat``). In the
+cycle after port cycle ``c``, ``record_open`` tells whether a record was
+partly received in cycle ``c``, and ``ev_input_wait`` is the wait of cycle
+``c``. No logic is added between an input-stream port and its register, so
+the port timing of section 2 is unchanged. The output packer loads
+``ev_output_stall`` from the port signals themselves, because
+``m_axis_tready`` has no register of its own. The new gate on
+``m_axis_tready`` is shorter than the path that signal already takes to
+the FIFO's pop enable. In the cycle after port cycle ``c``,
+``ev_output_stall`` is the stall of cycle ``c``. The register block
+registers both events at its edge, like the other events, so each event
+crosses the die between two registers.
+
+11.3 Counter timing
+-------------------
+
+The delay from a port cycle to the counter is fixed, as listed below. An
+edge ends the cycle that it is named after.
+
+==================  ====================================  =====================================
+Counter             Event of port cycle ``c`` counted at  Lost to a clear made in core cycle k
+==================  ====================================  =====================================
+``OUTPUT_STALLS``   the edge that ends cycle ``c + 2``    stalls of cycles up to ``k - 2``
+``INPUT_WAITS``     the edge that ends cycle ``c + 2``    waits of cycles up to ``k - 2``
+==================  ====================================  =====================================
+
+A clearing write is made in the core in one cycle ``k``, and the counter is
+0 after the edge that ends it. The event that reaches the counter at that
+edge is lost, as for every other counter (:doc:`interface`, section 4.3).
+The events of cycle ``k - 1`` are the first ones counted after the clear. A core reset clears both counters and
+both event registers, so the first events counted after it are those of the
+first cycle after the reset, and none of the reset's own cycles count. A
+register-port reset leaves both counters counting.
+
+11.4 ECO method
+---------------
+
+The ECO starts from the final database of release 1.1 as make rebuilds it
+(``build/expander/final.odb``). Its stages, each a script in ``eco/`` that
+saves a database in ``build/eco1/``, are listed below.
+
+================  ===================================================================================
+Stage             Work
+================  ===================================================================================
+``netlist``       fillers off; the new registers and their fan-in cones copied from the synthesized
+                  patched copy, and the read-data patch built onto the holding register's inputs
+``place``         each new cell at the centroid of its placed drivers and loads, legalized into free
+                  sites with every start cell locked
+``scan``          each new flop a scan flop, put into the existing chain of its nearest ``clk``
+                  flop, ahead of that flop; the chain table written again
+``clock``         each new flop on the nearest leaf net of the ungated register tree
+                  (``clknet_leaf_*_clk_regs``) with fan-out room
+``route``         wires taken off only the nets whose pins changed; global route of those nets, then
+                  detailed route with every other wire kept
+``repair``        extraction in its own process, repair of slew, setup and hold on it, with port
+                  hold judged against the reference register that sign-off picks at FF, then
+                  legalization and route of the touched nets as in the ECO stage of release 1.1
+``finish``        fillers, final database, netlist, abstract, SDC, SPEF, GDS and timing views
+================  ===================================================================================
+
+The counters and their cones come from synthesis of the patched copy with
+the synthesis script of release 1.1, so they are mapped for the 833 ps clock
+as the rest of the design was. The read multiplexer is not copied from it,
+because its new cone would replace every gate of the old one. The holding
+register instead gets a patch ahead of each of its 32 data inputs. The
+patch ORs in ``OUTPUT_STALLS`` or ``INPUT_WAITS`` bit ``i`` when the access
+reads 0x16 or 0x17, and turns the identifier's bit 0 off and bit 1 on when
+it reads 0x00, all qualified by ``access_pending``, so that a register that
+holds its value keeps it. Equivalence proves the final netlist against the
+synthesized patched copy register by register.
+
+11.5 Placement of the new cells
+-------------------------------
+
+The new cells are placed by their connections, which puts them in three
+groups, listed below with the places of their start cells in release 1.1.
+
+======================  ======================================  ===========================================
+Group                   Cells                                   Place
+======================  ======================================  ===========================================
+Output stall            ``ev_output_stall`` and its gate        beside ``out_valid`` and the ``m_axis_tready``
+                                                                input buffer, near the east edge at y 100 um
+Input wait              ``record_open``, its next-state logic,  beside ``in_tvalid`` and ``ready_seen`` of the
+                        the wait term and ``event_input_wait``  record reader, x 20 to 30 um, y 104 to 138 um
+Counters and patch      ``event_output_stall``, 64 counter      the register block's corner, x 2 to 37 um,
+                        bits and their logic, the read-data     y 160 to 186 um
+                        patch
+======================  ======================================  ===========================================
+
+The stall event crosses the die from the east edge (x 270 to 282 um) to the
+register block, 293 to 366 um of route, in one full cycle between two
+registers with no logic between them, which the repair buffers. The wait
+event runs about 60 um, also between two registers. The register tree's
+insertion delay spans 323.7 to 378.0 ps over the die, so such a path keeps
+about 700 ps for its wire.
+
+11.6 Verification
+-----------------
+
+The patched testbench counts output stalls and input waits itself from the
+port handshakes, by the rules of section 11.1. It checks both counters
+exactly against its counts when it reads them with both streams idle and
+nothing on offer, and against its counts at the request and at the
+acknowledge of the read otherwise, since the cycle in which the core makes
+an access is not visible at the ports. The checks below are added. Each
+runs on the RTL of the patched copy and, through the sign-off's gate-level
+runs, on the synthesized patched netlist and on the final netlist of the
+ECO. Runs are named by their plusargs.
+
+==========================================  ==========================================================
+Case                                        Check and run
+==========================================  ==========================================================
+traffic with random output back-pressure    both counters exact at the idle end of ``backpressure``,
+and random gaps inside input records        ``workload`` and ``test_mode``
+stray beats, ``tuser`` inside a record,     the framing case run with input gaps and back-pressure,
+single-beat records and early ``tlast``     both counters exact at its end (``framing``)
+a clearing write while an event holds in    the counter read afterwards lies between the bench's counts
+every cycle, for each counter               from the request and from the acknowledge (``registers``)
+a core reset alone in mid-traffic           0 while the sender is held with nothing on offer, else
+                                            within the request and acknowledge counts
+                                            (``core_reset``, ``both_resets``)
+a register-port reset alone in              both counters go on counting through it, exact at the
+mid-traffic                                 idle point after the traffic (``cfg_reset``)
+a read started in the first ``cfg_clk``     within the request and acknowledge counts, events held
+cycle after each reset                      in every cycle (``core_reset``, ``cfg_reset``)
+``ID``                                      reads 0x50450002 (``registers``)
+==========================================  ==========================================================
+
+The delays of section 11.3 and the meeting of a clear and an event are
+checked exactly by the bench's local build with internal checks
+(``tb/run_probes.sh`` on the patched copy). Its counter probe follows both
+event paths from the ports cycle by cycle, asserts each counter's value
+after every edge, a clearing write included, and runs with ``registers``,
+which clears both counters while an event holds in every cycle. A copy of
+the design with one more register on the wait path must make the probe
+fail.
+
+The scan-shift simulation and the four-state reset check run on the ECO's
+final netlist with the new chain table. The sign-off's mutants and coverage
+run on the ECO's configuration (``signoff/expander_eco1.toml``).
