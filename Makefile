@@ -352,7 +352,7 @@ power-corners: $(BUILD)/final.gds
 ECO          := build/eco1
 ECO_TREE     := $(ECO)/tree
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES  := $(RTL) $(wildcard tb/*.sv tb/*.sh) flow/synth.tcl flow/config.tcl \
+ECO_SOURCES  := $(RTL) $(wildcard tb/*.sv tb/*.sh sim/*.sv) flow/synth.tcl flow/config.tcl \
                 flow/libraries.tcl scripts/abc_reuse.py
 ECO_RUN       = FLOW_BUILD_DIR=$(ECO) $(OPENROAD)
 
@@ -361,7 +361,8 @@ eco1: $(ECO)/final.gds eco1-views
 $(ECO_TREE)/.patched: $(ECO_PATCHES) $(ECO_SOURCES)
 	rm -rf $(ECO_TREE)
 	mkdir -p $(ECO_TREE)
-	cp -r rtl tb flow scripts design.json $(ECO_TREE)/
+	cp -r rtl tb sim flow scripts design.json $(ECO_TREE)/
+	ln -s $(CURDIR)/tests $(ECO_TREE)/tests
 	for patch in $(ECO_PATCHES); do \
 	  patch -p1 -s -d $(ECO_TREE) --no-backup-if-mismatch < $$patch || exit 1; \
 	done
