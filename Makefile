@@ -399,11 +399,11 @@ $(ECO)/scan.odb $(ECO)/reports/scan_chains.csv: eco/scan.tcl $(ECO)/place.odb $(
 $(ECO)/clock.odb: eco/clock.tcl $(ECO)/scan.odb $(STAGE_DEPS)
 	$(ECO_RUN) -log $(ECO)/logs/clock.log eco/clock.tcl
 
-# The repair is the ECO stage of release 1.1, which reads route.odb. Its
-# first round routes the new nets, which have no wires yet, together with
-# the nets that its own repairs touch; every other wire is kept.
-$(ECO)/route.odb: $(ECO)/clock.odb
-	cp $< $@
+# Only the new nets and the start nets that the ECO rewired are routed
+$(ECO)/route.odb: eco/route.tcl $(ECO)/clock.odb $(STAGE_DEPS)
+	$(ECO_RUN) -log $(ECO)/logs/route.log eco/route.tcl
+
+# The repair is the ECO stage of release 1.1 on the ECO's routed database
 
 $(ECO)/repair.odb: flow/eco.tcl flow/extract.tcl scripts/spef_subset.py $(ECO)/route.odb $(STAGE_DEPS)
 	$(ECO_RUN) -log $(ECO)/logs/repair.log flow/eco.tcl

@@ -1150,13 +1150,17 @@ Stage             Work
 ``scan``          each new flop a scan flop, put into the existing chain of its nearest ``clk``
                   flop, ahead of that flop; the chain table written again
 ``clock``         each new flop on the nearest leaf net of the ungated register tree
-                  (``clknet_leaf_*_clk_regs``) with fan-out room
-``route``         wires taken off only the nets whose pins changed; global route of those nets, then
-                  detailed route with every other wire kept
-``repair``        extraction in its own process, repair of slew, setup and hold on it, with port
-                  hold judged against the reference register that sign-off picks at FF, then
-                  legalization and route of the touched nets as in the ECO stage of release 1.1
-``finish``        fillers, final database, netlist, abstract, SDC, SPEF, GDS and timing views
+                  (``clknet_leaf_*_clk_regs``) with fewer sinks than the fullest leaf
+``route``         wires taken off the start nets whose pins the earlier stages changed; global
+                  and detailed route of the nets without wires, every other wire kept
+``repair``        the ECO stage of release 1.1 (``flow/eco.tcl``) on this database: extraction in
+                  its own process, repair of slew, setup and hold on it, legalization of the
+                  changed cells around locked start cells, and a route of the touched nets, with
+                  a second round when needed
+``port_hold``     hold at FF repaired again with FF alone loaded, where the port budgets count
+                  from the register that sign-off picks, and the touched nets routed again
+``finish``        fillers, final database, netlist, abstract, SDC, SPEF, GDS and timing views, by
+                  the final stage and view scripts of release 1.1
 ================  ===================================================================================
 
 The counters and their cones come from synthesis of the patched copy with

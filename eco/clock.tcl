@@ -112,6 +112,10 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 close $report
 
+set channel [open $build_dir/reports/rewired_clock.txt w]
+puts $channel [join [dict keys $joined] \n]
+close $channel
+
 report_stage clock {} [list \
   "registers clocked" [llength $new_registers] \
   "leaves used" [dict size $joined] \

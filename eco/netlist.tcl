@@ -15,6 +15,7 @@ source $build_dir/cones.tcl
 
 set added_cells {}
 set added_nets  {}
+set rewired     [dict create]
 
 # ======================================================================
 # Names and lookups
@@ -156,7 +157,7 @@ dict for {name kind} $eco_leaves {
 
 set cone_nets [dict create]
 foreach name $eco_nets {
-  dict set cone_nets $name [new_net "eco1_[string trim [regsub -all {[][.$]} $name _] _]"]
+  dict set cone_nets $name [new_net "eco1_[string trim [regsub -all {[]$.[]} $name _] _]"]
 }
 
 set register_count 0
@@ -183,6 +184,9 @@ foreach entry $eco_cells {
     } else {
       error "eco netlist: $name/$pin reads $net_name, which is neither a cone net nor a leaf"
     }
+    if {[$net getName] ni $added_nets} {
+      dict set rewired [$net getName] 1
+    }
     [$inst findITerm $pin] connect $net
   }
 }
@@ -205,6 +209,9 @@ proc gate {master name inputs} {
   set net  [new_net eco1_$name]
   foreach {pin net_in} $inputs {
     [$inst findITerm $pin] connect $net_in
+    if {[$net_in getName] ni $::added_nets} {
+      dict set ::rewired [$net_in getName] 1
+    }
   }
   [$inst findITerm Y] connect $net
   return $net
@@ -230,19 +237,35 @@ set low_zero     [gate AND4x1_ASAP7_75t_L read_low_zero  [list A $address_n(3) B
 set identifier   [gate AND3x1_ASAP7_75t_L read_identifier [list A $pending B $high_zero C $low_zero]]
 set identifier_n [gate INVx1_ASAP7_75t_L  read_identifier_n [list A $identifier]]
 
+# Registers of each bit, by name: the holding register from the start
+# database, the counters from the new registers
+set bits [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_reg_block\.read_hold\\\[(\d+)\\\]\$} [$inst getName] -> bit]} {
+    dict lappend bits holding,$bit $inst
+  }
+}
+foreach name $eco_registers {
+  if {[regexp {^u_reg_block\.(output_stalls|input_waits)\[(\d+)\]\$} $name -> counter bit]} {
+    dict lappend bits $counter,$bit $name
+  }
+}
+foreach kind {holding output_stalls input_waits} {
+  for {set bit 0} {$bit < 32} {incr bit} {
+    if {![dict exists $bits $kind,$bit] || [llength [dict get $bits $kind,$bit]] != 1} {
+      error "eco netlist: no single $kind register for bit $bit"
+    }
+  }
+}
+
 set patched 0
 for {set bit 0} {$bit < 32} {incr bit} {
-  set holding [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] \
-    "u_reg_block.read_hold\\\[$bit\\\]\$*"]
-  if {[llength $holding] != 1} {
-    error "eco netlist: [llength $holding] holding registers for bit $bit"
-  }
-  set register [$block findInst [lindex $holding 0]]
+  set register [lindex [dict get $bits holding,$bit] 0]
   set data_pin [$register findITerm D]
   set old_data [$data_pin getNet]
 
-  set stall_bit [register_qn [lindex [lsearch -all -inline -glob $eco_registers "u_reg_block.output_stalls\[$bit\]*"] 0]]
-  set wait_bit  [register_qn [lindex [lsearch -all -inline -glob $eco_registers "u_reg_block.input_waits\[$bit\]*"] 0]]
+  set stall_bit [register_qn [lindex [dict get $bits output_stalls,$bit] 0]]
+  set wait_bit  [register_qn [lindex [dict get $bits input_waits,$bit] 0]]
   set stall_term [gate NOR2x1_ASAP7_75t_L read_stall_$bit [list A $stalls_n B $stall_bit]]
   set wait_term  [gate NOR2x1_ASAP7_75t_L read_wait_$bit  [list A $waits_n  B $wait_bit]]
 
@@ -250,6 +273,7 @@ for {set bit 0} {$bit < 32} {incr bit} {
   if {$bit == 0} {
     set old_data [gate AND2x2_ASAP7_75t_L read_kept_0 [list A $old_data B $identifier_n]]
   }
+  dict set rewired [$old_data getName] 1
   $data_pin disconnect
   if {$bit == 1} {
     set new_data [gate OR4x1_ASAP7_75t_L read_data_$bit [list A $old_data B $stall_term C $wait_term D $identifier]]
@@ -293,9 +317,14 @@ foreach name $added_nets {
 }
 close $report
 
+set channel [open $build_dir/reports/rewired_netlist.txt w]
+puts $channel [join [dict keys $rewired] \n]
+close $channel
+
 report_stage netlist {} [list \
   "new registers" $register_count \
   "cells added" [llength $added_cells] \
   "nets added" [llength $added_nets] \
+  "start nets rewired" [dict size $rewired] \
   "holding-register inputs patched" $patched]
 save_stage netlist

@@ -25,28 +25,93 @@ proc is_register {inst} {
   return [string match SDFH* [[$inst getMaster] getName]]
 }
 
-# Nets that a cell's place follows. A register follows the nets of its
-# data input, so that it lands beside its drivers and a long wire runs
-# from register to register with a whole cycle. Nets with more pins than
-# a leaf of the reset or scan-enable trees say nothing of a place.
+# The cells at the other end of each connection: the driver of each
+# input net and the loads of each output net. Nets with more pins than a
+# leaf of the reset or scan-enable trees say nothing of a place.
 set net_pin_limit 32
-proc placing_nets {inst} {
-  global net_pin_limit
-  set nets {}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
+}
+
+# A register whose data input comes from one other register, through new
+# gates and the reset alone, carries an event across the die: it follows
+# its loads, so that the wire runs between the two registers. Any other
+# register follows the driver of its data input, and a gate follows both
+# ends. The core reset reaches every register and says nothing of a place.
+set reset_nets {rst}
+proc transports {inst} {
+  global reset_nets new_cell_set
+  set sources {}
+  set pending [list [[$inst findITerm D] getNet]]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[$net getName] in $reset_nets || $net in $seen} {
+      continue
+    }
+    lappend seen $net
+    set driver [driver_of $net]
+    if {$driver eq "" || [is_register $driver] || ![dict exists $new_cell_set $driver]} {
+      lappend sources [expr {$driver eq "" ? $net : $driver}]
+      continue
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+  set sources [lsort -unique $sources]
+  return [expr {[llength $sources] == 1 && [is_register [lindex $sources 0]]}]
+}
+
+proc neighbours {inst} {
+  global net_pin_limit reset_nets
+  set found {}
+  set transport [expr {[is_register $inst] && [transports $inst]}]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
       continue
     }
-    if {[is_register $inst] && [[$iterm getMTerm] getName] ne "D"} {
+    if {[llength [$net getITerms]] > $net_pin_limit || [$net getName] in $reset_nets} {
       continue
     }
-    if {[llength [$net getITerms]] > $net_pin_limit} {
-      continue
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      if {[is_register $inst] && !$transport} {
+        continue
+      }
+      lappend found {*}[loads_of $net]
+      foreach bterm [$net getBTerms] {
+        lappend found $bterm
+      }
+    } elseif {![is_register $inst] || ($pin eq "D" && !$transport)} {
+      set driver [driver_of $net]
+      if {$driver ne ""} {
+        lappend found $driver
+      }
+      foreach bterm [$net getBTerms] {
+        lappend found $bterm
+      }
     }
-    lappend nets $net
   }
-  return $nets
+  return $found
 }
 
 proc center {inst} {
@@ -54,48 +119,42 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
-# Each pass sets every new cell to the mean place of the pins that share
-# its nets, counting the new cells from the pass before. Start cells are
-# fixed anchors; a cell that reaches none yet waits for a later pass. A
-# gate does not follow the new registers, which follow it: a counter's
-# gates then stay beside the register block although their event
-# register sits at the far edge of the die.
-set new_registers [dict create]
+proc bterm_center {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# Each pass sets every new cell to the mean place of its neighbours,
+# counting the new cells from the pass before. Start cells and ports are
+# fixed anchors; a cell that reaches none yet waits for a later pass.
+set new_cell_set [dict create]
 foreach inst $new_cells {
-  if {[is_register $inst]} {
-    dict set new_registers $inst 1
-  }
+  dict set new_cell_set $inst 1
+}
+set neighbour_lists [dict create]
+foreach inst $new_cells {
+  dict set neighbour_lists $inst [neighbours $inst]
 }
 set known [dict create]
-for {set pass 1} {$pass <= 40} {incr pass} {
+for {set pass 1} {$pass <= 60} {incr pass} {
   set moved 0.0
   foreach inst $new_cells {
     set sum_x 0.0
     set sum_y 0.0
     set count 0
-    foreach net [placing_nets $inst] {
-      foreach iterm [$net getITerms] {
-        set other [$iterm getInst]
-        if {$other eq $inst || (![is_register $inst] && [dict exists $new_registers $other])} {
-          continue
-        }
-        if {[dict exists $known $other]} {
-          lassign [dict get $known $other] x y
-        } elseif {[$other getPlacementStatus] ni {NONE UNPLACED}} {
-          lassign [center $other] x y
-        } else {
-          continue
-        }
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
+    foreach other [dict get $neighbour_lists $inst] {
+      if {[string match *dbBTerm* $other]} {
+        lassign [bterm_center $other] x y
+      } elseif {[dict exists $known $other]} {
+        lassign [dict get $known $other] x y
+      } elseif {[$other getPlacementStatus] ni {NONE UNPLACED}} {
+        lassign [center $other] x y
+      } else {
+        continue
       }
-      foreach bterm [$net getBTerms] {
-        set box [[lindex [$bterm getBPins] 0] getBBox]
-        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-        incr count
-      }
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
     }
     if {$count == 0} {
       continue
