@@ -309,17 +309,32 @@ OWN_CHECKS    := check-floorplan check-floorplan-negative check-targets check-ta
                  reset-xcheck reset-xcheck-negative scan-shift scan-shift-negative
 SIGNOFF_JOBS  ?= 4
 
-# The GDS and the hand-off views, then every check in both modes at SS,
-# TT and FF with its figures recorded in runs/signoff.csv, then the own
-# checks. The own checks run whatever the verdict, each whatever the
-# others give (-k), and any failure fails the target. The sub-make is named through a variable so that make -n
-# prints these lines instead of running them.
+# Release 1.1 and its ECO, release 1.2, each with its GDS and hand-off
+# views, then every check of both in both modes at SS, TT and FF with the
+# figures recorded in runs/signoff.csv, then the own checks of both. The
+# ECO's detailed routes need the memory that a sign-off run would take,
+# so the two sign-offs start only once both layouts exist; with
+# SIGNOFF_SIDE_BY_SIDE=1 they run at the same time. The own checks run
+# whatever the verdicts, each whatever the others give (-k), and any
+# failure fails the target. The sub-make is named through a variable so
+# that make -n prints these lines instead of running them.
 SUB_MAKE := $(MAKE)
+SIGNOFF_SIDE_BY_SIDE ?= 1
 
-signoff: $(BUILD)/final.gds views
+signoff: $(BUILD)/final.gds views eco1
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
+	  signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record > $(LOGS)/signoff.txt 2>&1 & base=$$!; \
+	  signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_JOBS) --record > $(ECO)/logs/signoff.txt 2>&1 & eco=$$!; \
+	  wait $$base || status=1; \
+	  wait $$eco || status=1; \
+	else \
+	  signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record > $(LOGS)/signoff.txt 2>&1 || status=1; \
+	  signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_JOBS) --record > $(ECO)/logs/signoff.txt 2>&1 || status=1; \
+	fi; \
+	cat $(LOGS)/signoff.txt $(ECO)/logs/signoff.txt; \
 	$(SUB_MAKE) -k $(OWN_CHECKS) STAGE=final TARGET_STAGE=final RESET_NETLIST=$(BUILD)/final.v || status=1; \
+	$(SUB_MAKE) eco1-checks || status=1; \
 	exit $$status
 
 # ======================================================================

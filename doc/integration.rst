@@ -382,3 +382,29 @@ Monitor keep-out in the abstract             the LEF obstructs the keep-out like
 Hold margin of the input stream              +7.9 ps at FF (section 3.3); flat chip timing may read  T17
                                              it a few picoseconds worse
 ===========================================  ======================================================  ======
+
+10. Release 1.2
+===============
+
+Release 1.2 is made as an ECO on the final database of release 1.1 and adds
+two counters (Expander Interface, section 4.2). Its pins, pin order, outline
+and the place of every cell of release 1.1 stay as they are, and its own
+sign-off configuration (``signoff/expander_eco1.toml``) holds them as
+frozen. Its views are written into ``build/eco1/views/`` by ``make eco1``.
+The register map changes as listed below. Software that reads ``ID`` tells
+the releases apart by its low 16 bits.
+
+======  ====================  ======  ==================================================  ==============
+Index   Name                  Access  Change                                              Release 1.1
+======  ====================  ======  ==================================================  ==============
+0x00    ``ID``                RO      reads 0x50450002                                    0x50450001
+0x16    ``OUTPUT_STALLS``     W0C     new: cycles with ``m_axis_tvalid`` high and         unmapped, 0
+                                      ``m_axis_tready`` low
+0x17    ``INPUT_WAITS``       W0C     new: cycles inside a partly received record with    unmapped, 0
+                                      ``s_axis_tready`` high and ``s_axis_tvalid`` low
+======  ====================  ======  ==================================================  ==============
+
+No port is added or moved, and the new gate on ``m_axis_tready`` adds one
+load behind its input buffer. The clock, power, IR-drop and pin figures of
+release 1.2 are those of its release run, which has not been made yet, so
+the figures of sections 2 to 7 are release 1.1's.

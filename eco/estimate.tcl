@@ -22,7 +22,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # Rewired start nets lose the extraction of their old pins
 set rewired {}
-foreach stage {netlist scan clock} {
+foreach stage {netlist place scan clock} {
   set file $build_dir/reports/rewired_$stage.txt
   if {[file exists $file]} {
     foreach name [split [exec cat $file] "\n"] {
@@ -41,28 +41,19 @@ puts [exec python3 scripts/spef_subset.py --spef $::env(ESTIMATE_SPEF) --drop $d
 estimate_parasitics -placement
 read_spef $spef
 
-set block [ord::get_db_block]
-set new_cells {}
+set new_nets {}
 foreach line [split [exec cat $build_dir/reports/eco_netlist.txt] "\n"] {
-  if {[lindex $line 0] eq "cell"} {
-    lappend new_cells [lindex $line 2]
+  if {[lindex $line 0] eq "net"} {
+    lappend new_nets [lindex $line 1]
   }
 }
-puts "estimate: [llength $new_cells] new cells, [llength $rewired] rewired start nets"
+set through [get_nets $new_nets]
+puts "estimate: [llength $new_nets] new nets, [llength $rewired] rewired start nets"
 
 set report $build_dir/reports/estimate_[string tolower $corner]_$::env(ESTIMATE_STAGE).txt
-set pins {}
-foreach name $new_cells {
-  set inst [$block findInst $name]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend pins [get_pins -quiet "[get_full_name [sta::find_instance $name]]/[[$iterm getMTerm] getName]"]
-    }
-  }
-}
-report_checks -path_delay max -through [concat {*}$pins] -group_path_count 10 \
+report_checks -path_delay max -through $through -group_path_count 10 \
   -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $report
-report_checks -path_delay min -through [concat {*}$pins] -group_path_count 5 \
+report_checks -path_delay min -through $through -group_path_count 5 \
   -format full_clock_expanded -digits 1 >> $report
 report_worst_slack -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report

@@ -226,10 +226,15 @@ for {set bit 0} {$bit < 8} {incr bit} {
 set pending      [gate INVx1_ASAP7_75t_L  read_pending  [list A $pending_n]]
 set upper_zero   [gate AND4x1_ASAP7_75t_L read_upper_zero [list A $address_n(7) B $address_n(6) C $address_n(5) D $address_n(3)]]
 set middle_set   [gate NOR3x1_ASAP7_75t_L read_middle_set [list A $address_n(4) B $address_n(2) C $address_n(1)]]
-set counter_page [gate AND3x1_ASAP7_75t_L read_counter_page [list A $pending B $upper_zero C $middle_set]]
+set counter_page [gate AND3x2_ASAP7_75t_L read_counter_page [list A $pending B $upper_zero C $middle_set]]
 set address_0    [gate INVx1_ASAP7_75t_L  read_address_0 [list A $address_n(0)]]
-set stalls_n     [gate NAND2x1_ASAP7_75t_L read_stalls_n [list A $counter_page B $address_n(0)]]
-set waits_n      [gate NAND2x1_ASAP7_75t_L read_waits_n  [list A $counter_page B $address_0]]
+
+# One select of each counter for every byte: one gate for all 32 bits
+# gave 0.50 ns of slew at SS in the trial, against the limit of 0.32 ns
+for {set byte 0} {$byte < 4} {incr byte} {
+  set stalls_n($byte) [gate NAND2x1_ASAP7_75t_L read_stalls_n_$byte [list A $counter_page B $address_n(0)]]
+  set waits_n($byte)  [gate NAND2x1_ASAP7_75t_L read_waits_n_$byte  [list A $counter_page B $address_0]]
+}
 
 # Index 0x00
 set high_zero    [gate AND4x1_ASAP7_75t_L read_high_zero [list A $address_n(7) B $address_n(6) C $address_n(5) D $address_n(4)]]
@@ -266,8 +271,9 @@ for {set bit 0} {$bit < 32} {incr bit} {
 
   set stall_bit [register_qn [lindex [dict get $bits output_stalls,$bit] 0]]
   set wait_bit  [register_qn [lindex [dict get $bits input_waits,$bit] 0]]
-  set stall_term [gate NOR2x1_ASAP7_75t_L read_stall_$bit [list A $stalls_n B $stall_bit]]
-  set wait_term  [gate NOR2x1_ASAP7_75t_L read_wait_$bit  [list A $waits_n  B $wait_bit]]
+  set byte [expr {$bit / 8}]
+  set stall_term [gate NOR2x1_ASAP7_75t_L read_stall_$bit [list A $stalls_n($byte) B $stall_bit]]
+  set wait_term  [gate NOR2x1_ASAP7_75t_L read_wait_$bit  [list A $waits_n($byte)  B $wait_bit]]
 
   # Identifier 0x50450001 becomes 0x50450002
   if {$bit == 0} {

@@ -211,6 +211,87 @@ dict for {inst status} $start_status {
 check_placement -verbose
 
 # ======================================================================
+# Loads on buffer trees
+# ======================================================================
+
+# A start net that feeds a buffer tree, such as the core reset, hands each
+# new load to the net of that tree whose driver is nearest the load. In the
+# trial, five new loads on the reset's root, one of them 140 um away at the
+# east edge, slowed every synchronous reset and missed setup at SS by 38 ps.
+proc tree_nets {net} {
+  set found [list $net]
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+          && ![string match *eco1_* [$inst getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && $output ni $found} {
+          lappend found $output
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc load_count {net} {
+  return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+}
+
+set rewired [dict create]
+set handed 0
+set tree_cache [dict create]
+foreach inst $new_cells {
+  lassign [center $inst] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [string match eco1_* [$net getName]]
+        || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {![dict exists $tree_cache $net]} {
+      dict set tree_cache $net [tree_nets $net]
+    }
+    set candidates [dict get $tree_cache $net]
+    if {[llength $candidates] < 2} {
+      continue
+    }
+    set best ""
+    set best_distance Inf
+    foreach candidate $candidates {
+      if {[llength [$candidate getBTerms]] > 0 || [load_count $candidate] >= $place_max_fanout} {
+        continue
+      }
+      set driver [driver_of $candidate]
+      if {$driver eq ""} {
+        continue
+      }
+      lassign [center $driver] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $candidate
+      }
+    }
+    if {$best ne "" && $best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      dict set rewired [$net getName] 1
+      dict set rewired [$best getName] 1
+      incr handed
+    }
+  }
+}
+
+set channel [open $build_dir/reports/rewired_place.txt w]
+puts $channel [join [dict keys $rewired] \n]
+close $channel
+
+# ======================================================================
 # Reports
 # ======================================================================
 
@@ -231,5 +312,6 @@ close $report
 report_stage place {} [list \
   "cells placed" [dict size $known] \
   "largest move from target" [format "%.2f um" $worst] \
+  "loads handed to tree nets" $handed \
   "mean move from target" [format "%.2f um" [expr {$total / [dict size $known]}]]]
 save_stage place

@@ -19,7 +19,7 @@ set block [ord::get_db_block]
 # netlist, scan and clock stages each list the start nets that they
 # rewired.
 set rewired {}
-foreach stage {netlist scan clock} {
+foreach stage {netlist place scan clock} {
   set channel [open $build_dir/reports/rewired_$stage.txt]
   foreach name [split [read $channel] "\n"] {
     if {$name ne "" && $name ni $rewired} {

@@ -2,7 +2,11 @@
 # ----------------------------------------------------------------------
 # layout_picture.py: draws a placed DEF as a unit map PNG
 # ----------------------------------------------------------------------
-"""Usage: python3 scripts/layout_picture.py PLACED.def OUT.png [--width 900]"""
+"""Usage: python3 scripts/layout_picture.py PLACED.def OUT.png [--width 900]
+                 [--mark CELLS.txt] [--window X0 Y0 X1 Y1]
+
+--mark draws the cells named in a list (the ECO's reports/eco_netlist.txt)
+in black over the unit map; --window draws only that part of the die, in um."""
 
 import argparse
 import re
@@ -52,9 +56,19 @@ def main():
     parser.add_argument("placed")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--mark")
+    parser.add_argument("--window", type=float, nargs=4)
     args = parser.parse_args()
 
     die, cells, blockages = parse(args.placed)
+    marked = set()
+    if args.mark:
+        for line in open(args.mark):
+            words = line.split()
+            if len(words) == 3 and words[0] == "cell":
+                marked.add(words[2].replace("\\", ""))
+    if args.window:
+        die = args.window
     scale = args.width / (die[2] - die[0])
     width = args.width
     height = int((die[3] - die[1]) * scale) + 1
@@ -82,6 +96,9 @@ def main():
             fill(x, y, x + size[0], y + size[1], (40, 40, 40))
     for box in blockages:
         fill(box[0], box[1], box[2], box[3], (0, 0, 0))
+    for name, master, x, y in cells:
+        if name in marked:
+            fill(x, y, x + CELL_WIDTH_UM, y + ROW_UM, (0, 0, 0))
     write_png(args.png, width, height, pixels)
 
 
