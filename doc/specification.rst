@@ -1199,7 +1199,46 @@ event runs about 60 um, also between two registers. The register tree's
 insertion delay spans 323.7 to 378.0 ps over the die, so such a path keeps
 about 700 ps for its wire.
 
-11.6 Verification
+11.6 Size and frozen figures
+----------------------------
+
+The netlist stage adds the cells listed below. The counts are those of the
+synthesized patched copy and of the patch script.
+
+=========================================  ======
+Cells                                      Count
+=========================================  ======
+new registers (scan flops)                 68
+their cones as synthesized                 244
+read-data patch: decode                    17
+read-data patch: 32 bits                   97
+total                                      426
+=========================================  ======
+
+The sign-off's frozen figures are bounded from that size as follows.
+
+* ``cells_added`` at most 600. Besides the 426 cells, each of the 68 new
+  chain links is a path from one flop to the next with no logic between
+  them, clocked from two leaves, which takes at most two hold buffers
+  (136). The nets over a slew, capacitance or fan-out limit are the stall
+  event's 300 um wire and the nets that the cones' buffers split, at most
+  16 buffers, and hold at the ports in the sign-off's view takes at most
+  20 more.
+* ``cells_removed`` 0. The ECO removes no start cell, and the repair's
+  buffer removal acts only on failing setup endpoints, of which the
+  placement estimate has none (+7.2 ps at SS).
+* ``cells_moved`` at most 10. Every start cell is locked while the new
+  cells are legalized. The repair locks every cell that it did not
+  change, so only a start cell that it resizes beyond its free sites can
+  move.
+* ``nets_rerouted`` at most 1,000. The route stage takes the wires off the
+  start nets whose pins changed (167 in the trial: the holding register's
+  data inputs, the cones' leaves, the split chain links and the clock
+  leaves), and the detailed router moves neighbouring wires where the new
+  ones need their tracks, which the trial counts. Each repair buffer
+  rewires one or two more.
+
+11.7 Verification
 -----------------
 
 The patched testbench counts output stalls and input waits itself from the

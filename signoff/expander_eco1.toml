@@ -22,3 +22,20 @@ gds   = "build/eco1/final.gds"
 [frozen]
 start  = "build/expander/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# Bounds derived from the change's size in the specification, section 11.6
+[[goal]]
+figure = "cells_added"
+max    = 600
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 10
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1000

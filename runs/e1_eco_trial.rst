@@ -1,0 +1,112 @@
+.. ----------------------------------------------------------------------
+.. e1_eco_trial.rst: run E1, trial of the release 1.2 ECO stages
+.. ----------------------------------------------------------------------
+
+==========================================
+E1: Trial of the ECO on Release 1.1
+==========================================
+
+Run E1 ran the ECO stages of release 1.2 (specification section 11.4) on
+the final database of run T17, the release run of version 1.1, to judge
+the scripts before the release run. The patched copy was synthesized with
+the synthesis script of release 1.1, and the netlist, place, scan, clock
+and route stages ran on T17's ``final.odb`` at four and six threads
+(commits cde3cf8 and f51dca5). The repair, port-hold and finish stages did
+not run: a clean-clone rebuild of release 1.1 routed on the same host, and
+the repair stage's detailed route (up to 43 GB in T17) cannot share 47 GB
+with it. The routed trial database was judged by
+``signoff run --only logic,timing`` with its own output folder.
+
+Synthesis of the patched copy
+=============================
+
+The synthesis of the copy took 621 s. It gives 168,726 cells against
+168,012, and its SLVT share is 17.5% against 24.9%, although only the
+record reader, the output packer, the register block and the top changed.
+Every unit's count moved, the unchanged multipliers too (3,734 cells each
+against 3,694), because the new RTL shifts Yosys's automatic names, which
+reorders the gates that ABC reads, and ABC's mapping follows that order.
+The ECO therefore copies only the cones of the new registers from this
+netlist; the rest of the layout keeps release 1.1's gates. The sign-off's
+equivalence check proved the ECO's netlist against the patched copy's in
+209 s (equiv 6 of 6 at the clock stage, and again on the routed trial).
+
+Stages
+======
+
+The stage figures are the scripts' own reports.
+
+.. table:: E1 by stage
+
+   =========  ========================================================================  =========
+   Stage      Result                                                                    Run time
+   =========  ========================================================================  =========
+   netlist    68 registers, 244 cone cells and 108 patch cells (420); 50 start nets     0.3 min
+              rewired
+   place      420 cells legalized with every start cell locked; largest move from the   0.3 min
+              target 12.7 um, mean 2.9 um
+   scan       68 flops joined ahead of their nearest ``clk`` flop: chain 0 to 1,580      0.3 min
+              flops, chain 1 to 1,613, chain 10 to 1,564
+   clock      68 flops on 43 leaves of the register tree, none over 31 sinks            0.2 min
+   route      167 rewired start nets unwired, 587 nets routed; 2,086 router            66.8 min
+              violations after the first pass, 126 after the fourth, then 0
+   =========  ========================================================================  =========
+
+The stall event's two registers landed at (173.0, 104.6) um, beside
+``out_valid`` and the ``m_axis_tready`` buffer, and at (33.5, 186.2) um in
+the register block. ``record_open`` landed at (27.5, 126.8) um beside the
+reader's input registers. Before the place stage followed each register's
+role, the first version put every new cell at the mean of all pins on its
+nets: the packer's stall register landed at x 146 um among the packer's
+loads of ``m_axis_tready``, and the counters and the read patch drifted to
+x 75 um.
+
+Trial sign-off of the routed database
+=====================================
+
+``signoff run --only logic,timing`` on the route stage's database, before
+any repair:
+
+::
+
+    PASS  size         2 of 2 items passed, 116 s
+    PASS  structure    6 of 6 items passed, 133 s
+    PASS  crossings    6 of 6 items passed, 302 s
+    PASS  frozen       5 of 5 items passed, 648 s
+    FAIL  electrical   9 of 13 items passed, 1174 s
+            fail slew/func/SS: 70 pins over; worst u_reg_block.eco1_read_stall_23/A 0.5034 ns (at most 0.32)
+    FAIL  slack        29 of 36 items passed, 1199 s
+            fail setup/func/SS: -0.037962 ns (at least 0), u_core_reset.rst_n_sync$_DFF_P_/QN to
+                 u_segment_unit.extension_tag[0]$_SDFF_PP0__clone3/D; 33 of 47967 endpoints miss
+            fail hold/func/FF: -0.019974 ns (at least 0), u_arc_unit.g_lane[0].u_lane.g_stage[7].x_q[19]$_DFF_P_/QN
+                 to u_reg_block.input_waits[30]$_SDFF_PP0_/SI; 4 of 47975 endpoints miss
+    PASS  equiv        6 of 6 items passed, 1257 s
+    PASS  rtl          6 of 6 items passed, 1398 s
+
+The hold misses are new chain links, which the repair stage is there to
+mend. The other two findings are faults of the scripts, and both were
+fixed before any repair ran:
+
+- **Slew.** One ``NAND2x1`` of the read patch drove the select of all 32
+  bits of each counter (65 of the 70 pins over). The patch now builds the
+  select once a byte, four gates a counter.
+- **Reset tree.** The copied cones read the core reset from its root net
+  ``rst``, which feeds five buffers of the reset tree. Five new loads
+  there, one at the east edge 140 um from the root, slowed the whole tree:
+  33 synchronous-reset endpoints missed setup at SS, by up to 38 ps, and two
+  of the tree's buffers broke the slew limit. The place stage now hands
+  each new load of a buffered start net to the net of that tree whose
+  driver is nearest to it (12 loads were handed over).
+
+With both fixes, the placement estimate of the clock stage (``eco/estimate.tcl``:
+T17's extraction for every unchanged net, placement estimates for the 426
+new and 248 rewired nets) reads +7.2 ps of setup at SS, T17's figure, and
+the worst path through the new cells has +109.0 ps. The route stage was
+not run again with the fixes.
+
+Not run
+=======
+
+- The repair, port-hold and finish stages, the GDS and the views, and the
+  sign-off of their result. These run first in the release run.
+- The route stage with the fixed netlist and placement.

@@ -108,7 +108,8 @@ figures in `signoff/pending`.
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | floorplan check, layout picture, CI script |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations of both releases and the locked limits |
+| `eco/` | the patches and stage scripts of the release 1.2 ECO |
 | `runs/` | table of runs and their records |
 
 ## Tools
@@ -134,7 +135,50 @@ off.
 | `make netlist-checks` | the three checks above, each followed by its `-negative` target, which must see its check fail |
 | `python3 model/gen_cases.py` | regenerates the vectors in `tests/cases/` |
 | `make power-corners` | the sign-off power check repeated at SS and FF (`signoff/expander_power_ss.toml`, `_ff.toml`), each with its own output folder |
-| `make signoff` | rebuilds the level to GDS and the hand-off views, runs `signoff run signoff/expander.toml` (every check, both modes, SS, TT and FF), then the project's own checks on the final database |
+| `make eco1` | the ECO of release 1.2 on `build/expander/final.odb`: the patched copy and its synthesis, the stages of `eco/`, the repair and final stages, the GDS and the views in `build/eco1/` |
+| `make eco1-checks` | the project's own checks on the ECO's final database and netlist, each with its negative case |
+| `make signoff` | rebuilds release 1.1 and its ECO to GDS and the hand-off views, runs `signoff run` on `signoff/expander.toml` and `signoff/expander_eco1.toml` (every check, both modes, SS, TT and FF; side by side unless `SIGNOFF_SIDE_BY_SIDE=0`), then the project's own checks on both final databases |
+
+## Release 1.2
+
+Release 1.2 adds the counters `OUTPUT_STALLS` (0x16) and `INPUT_WAITS`
+(0x17) and changes `ID` to 0x50450002 (`doc/interface.rst`, section 4.2;
+specification section 11). It is made as an ECO on the final database of
+release 1.1, which `make` rebuilds with the scripts and RTL of release 1.1
+unchanged. The RTL and bench changes are the patches in `eco/`, applied to
+a copy in `build/eco1/tree/` and synthesized by the synthesis script of
+release 1.1; the stages in `eco/` add the new cells to the database, place,
+chain, clock and route them, and the repair, final and view scripts of
+release 1.1 finish the layout in `build/eco1/`. Its sign-off configuration,
+`signoff/expander_eco1.toml`, has the same limits, holds the ports, pins,
+pin order, outline and placement of release 1.1 frozen, and bounds the
+ECO's size as derived in specification section 11.6.
+
+**Release 1.2 is not signed off yet.** No release run has been made. The
+trial on run T17's database (run E1, `runs/e1_eco_trial.rst`) ran the
+stages up to the route, and the sign-off's logic checks passed on its
+routed database (equivalence with the patched copy, rtl, structure,
+crossings and frozen), while slack and slew failed before any repair. Both
+causes were fixed in the scripts, and the stages from the repair on have
+not run yet. A clean clone of commit 609fd98, whose files that the
+base build reads are those of this section's commits, is rebuilding
+release 1.1 with `make signoff FLOW_THREADS=12 SIGNOFF_JOBS=8` on an empty
+`build/`; the release run brings that clone forward and runs the whole
+chain with both sign-offs, over more than one working session.
+
+The targets of release 1.2 are those of release 1.1 and the ECO's own
+bounds. They are listed below with what has been measured so far.
+
+| Target | Required | Measured | Run | State |
+|---|---|---|---|---|
+| Setup at SS | slack >= 0 | +7.2 ps on the placement estimate of the clock stage; routed trial before repair -38.0 ps, cause fixed | E1 | open |
+| Hold at SS and FF | slack >= 0 | routed trial before repair -20.0 ps at FF on new chain links, which the repair stage mends | E1 | open |
+| Port budgets, SLVT share, IR drop, outline, latency, fan-out | as release 1.1 | not measured on the ECO yet | -- | open |
+| Frozen ports, pins, pin order, outline, placement | unchanged | 0 changes each on the routed trial | E1 | met in trial |
+| `cells_added` | at most 600 | 420 in the trial's netlist (426 with the fixed patch) | E1 | open |
+| `cells_removed`, `cells_moved` | 0, at most 10 | 0 and 0 in the trial before repair | E1 | open |
+| `nets_rerouted` | at most 1,000 | not counted yet | -- | open |
+| Equivalence with the patched copy | proved | proved (6 of 6) | E1 | met in trial |
 
 ## Release 1.1
 
