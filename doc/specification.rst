@@ -1231,12 +1231,15 @@ The sign-off's frozen figures are bounded from that size as follows.
   cells are legalized. The repair locks every cell that it did not
   change, so only a start cell that it resizes beyond its free sites can
   move.
-* ``nets_rerouted`` at most 1,000. The route stage takes the wires off the
+* ``nets_rerouted`` at most 2,000. The route stage takes the wires off the
   start nets whose pins changed (167 in the trial: the holding register's
   data inputs, the cones' leaves, the split chain links and the clock
-  leaves), and the detailed router moves neighbouring wires where the new
-  ones need their tracks, which the trial counts. Each repair buffer
-  rewires one or two more.
+  leaves) and routes 587 nets, and the detailed router moves the wires of
+  neighbouring start nets where the new wires need their tracks: 837 start
+  nets were rerouted in all in the trial, 1.14 for each routed net beyond
+  the rewired ones. The repair may add 174 more cells, each with a new net
+  and one rewired start net (348 routed nets), which at the same ratio
+  move about 400 more, so about 1,600 in all.
 
 11.7 Verification
 -----------------

@@ -41,8 +41,8 @@ The stage figures are the scripts' own reports.
    =========  ========================================================================  =========
    Stage      Result                                                                    Run time
    =========  ========================================================================  =========
-   netlist    68 registers, 244 cone cells and 108 patch cells (420); 50 start nets     0.3 min
-              rewired
+   netlist    68 registers, 244 cone cells and 108 patch cells (420; 426 with the      0.3 min
+              fixed patch); 50 start nets rewired
    place      420 cells legalized with every start cell locked; largest move from the   0.3 min
               target 12.7 um, mean 2.9 um
    scan       68 flops joined ahead of their nearest ``clk`` flop: chain 0 to 1,580      0.3 min
@@ -82,6 +82,19 @@ any repair:
                  to u_reg_block.input_waits[30]$_SDFF_PP0_/SI; 4 of 47975 endpoints miss
     PASS  equiv        6 of 6 items passed, 1257 s
     PASS  rtl          6 of 6 items passed, 1398 s
+    PASS  exceptions   3 of 3 items passed, 4201 s
+    PASS  constrained  19 of 19 items passed, 4202 s
+    PASS  clocks       16 of 16 items passed, 4202 s
+    PASS  sdc          21 of 21 items passed, 4203 s
+
+Its frozen figures are 420 cells added, none removed, resized or moved,
+and 837 start nets rerouted: the 167 whose pins changed and 670 whose
+wires the detailed router moved for the new ones. The full output is in
+``runs/e1/trial_signoff.txt``. The new cells are drawn in black over the
+unit map in ``runs/e1/layout.png`` and, for the register block's corner
+(x 0 to 90 um, y 120 to 190 um), in ``runs/e1/register_corner.png``: the
+counters and the read patch fill the gaps of the register block, with the
+wait path's cells below it beside the reader.
 
 The hold misses are new chain links, which the repair stage is there to
 mend. The other two findings are faults of the scripts, and both were

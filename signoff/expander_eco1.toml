@@ -38,4 +38,4 @@ max    = 10
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1000
+max    = 2000

@@ -177,7 +177,7 @@ bounds. They are listed below with what has been measured so far.
 | Frozen ports, pins, pin order, outline, placement | unchanged | 0 changes each on the routed trial | E1 | met in trial |
 | `cells_added` | at most 600 | 420 in the trial's netlist (426 with the fixed patch) | E1 | open |
 | `cells_removed`, `cells_moved` | 0, at most 10 | 0 and 0 in the trial before repair | E1 | open |
-| `nets_rerouted` | at most 1,000 | not counted yet | -- | open |
+| `nets_rerouted` | at most 2,000 | 837 after the trial's route stage, before repair | E1 | open |
 | Equivalence with the patched copy | proved | proved (6 of 6) | E1 | met in trial |
 
 ## Release 1.1
