@@ -117,6 +117,31 @@ new and 248 rewired nets) reads +7.2 ps of setup at SS, T17's figure, and
 the worst path through the new cells has +109.0 ps. The route stage was
 not run again with the fixes.
 
+Inputs of the base build
+========================
+
+The release run rebuilds release 1.1 with the scripts and RTL of release
+1.1. Against commit 609fd98, on which the lock check passed and from which
+the clean-clone rebuild of the base was started, ``git diff --stat`` over
+every file that the base build or its sign-off reads (``Makefile``,
+``design.json``, ``rtl/``, ``constraints/``, ``flow/``, ``tb/``, ``sim/``,
+``tests/``, ``signoff/`` and the scripts that the stages and own checks
+call) lists only these:
+
+::
+
+     Makefile                     | 163 +++++++++++++++++++++++++++++++++++++++++--
+     signoff/expander.shared.toml | 158 +++++++++++++++++++++++++++++++++++++++++
+     signoff/expander.toml        | 156 +----------------------------------------
+     signoff/expander_eco1.toml   |  41 +++++++++++
+
+The Makefile's two hunks are the recipe of ``make signoff`` (line 309 on)
+and the ECO section appended after ``make power-corners`` (line 338 on); no
+rule of a base stage, view or own check changed. ``signoff/expander.toml``
+moved its modes, macros, ports, crossings and coverage exclusions into
+``signoff/expander.shared.toml``, which both releases include, and
+``signoff validate`` reads it as before.
+
 Not run
 =======
 

@@ -97,6 +97,12 @@ background eco1_function \
   signoff run signoff/expander_eco1.toml -j 2 --only design,bench --out build/signoff/ci_eco1_function
 eco1_function_pid=$!
 
+# The probe build of the patched copy, whose counter probe follows both
+# new event paths, with its negative cases
+background eco1_probes \
+  bash -c 'bash build/eco1/tree/tb/run_probes.sh && bash build/eco1/tree/tb/run_probes.sh --negative'
+eco1_probes_pid=$!
+
 # Flow through global placement with its checks and the early sign-off
 # of the placed database, the checks side by side. Detailed placement,
 # stitching and the netlist checks run in make signoff.
@@ -135,17 +141,13 @@ step survivors_negative python3 tests/survivors/run_survivor_checks.py --negativ
 step probes          bash tb/run_probes.sh
 step probes_negative bash tb/run_probes.sh --negative
 
-# The same on the patched copy of release 1.2, whose counter probe
-# follows both new event paths
-step eco1_probes          bash build/eco1/tree/tb/run_probes.sh
-step eco1_probes_negative bash build/eco1/tree/tb/run_probes.sh --negative
-
 # ======================================================================
 # Long steps, collected
 # ======================================================================
 
 collect signoff_function "$function_pid"
 collect eco1_function "$eco1_function_pid"
+collect eco1_probes "$eco1_probes_pid"
 collect flow "$flow_pid"
 
 echo "CI time $(( $(date +%s) - ci_start )) s"
