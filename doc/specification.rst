@@ -94,14 +94,14 @@ that every gated control flop sees the reset.
 The minimum lengths below cover the synchronizers of both domains, one cycle
 of synchronous reset, and the register-port handshake.
 
-=============  ====================================================  =========================================
+=============  ====================================================  ==========================================
 Reset          Minimum low time                                      Reason
-=============  ====================================================  =========================================
-``rst_n``      20 ns (24 ``clk`` periods and 4 ``cfg_clk`` periods)   two ``clk`` edges to assert, two
-                                                                      ``cfg_clk`` edges for the ``cfg_clk`` side
-                                                                      to see it, and margin for both
-``cfg_rst_n``  20 ns (4 ``cfg_clk`` periods)                          two edges to assert and one to clear
-=============  ====================================================  =========================================
+=============  ====================================================  ==========================================
+``rst_n``      20 ns (24 ``clk`` periods and 4 ``cfg_clk`` periods)  two ``clk`` edges to assert, two
+                                                                     ``cfg_clk`` edges for the ``cfg_clk`` side
+                                                                     to see it, and margin for both
+``cfg_rst_n``  20 ns (4 ``cfg_clk`` periods)                         two edges to assert and one to clear
+=============  ====================================================  ==========================================
 
 While the core is in reset, ``m_axis_tvalid`` is low, and ``s_axis_tready``
 is low from the second reset cycle on, since it comes straight from a register
@@ -149,26 +149,26 @@ request with the data of the one before.
 The units and their modules are listed below. Every module is one file. SRAMs,
 clock gates and synchronizers sit behind wrappers.
 
-==================  ==========================================  ===================================================================
-Unit                Module                                      Contents
-==================  ==========================================  ===================================================================
-Record reader       ``record_reader``                           input skid buffer, framing, header decode and checks,
-                                                                duplicate-vertex removal, point-ring writes, record queue
-Vertex issue        ``vertex_issue``                            issue slots, point-ring reads, parameter file, record order
-Point buffers       ``point_buffer``                            wrapper of ``fakeram7_128x64``, four instances
-Segment unit        ``segment_unit``                            delta to binary32, squared length, reciprocal square root,
-                                                                tangent, normal and extension vectors
-Join unit           ``join_unit``                               miter offset, limit test, square join, inner test,
-                                                                end caps, rounding to the grid
+==================  ============================================  ===================================================================
+Unit                Module                                        Contents
+==================  ============================================  ===================================================================
+Record reader       ``record_reader``                             input skid buffer, framing, header decode and checks,
+                                                                  duplicate-vertex removal, point-ring writes, record queue
+Vertex issue        ``vertex_issue``                              issue slots, point-ring reads, parameter file, record order
+Point buffers       ``point_buffer``                              wrapper of ``fakeram7_128x64``, four instances
+Segment unit        ``segment_unit``                              delta to binary32, squared length, reciprocal square root,
+                                                                  tangent, normal and extension vectors
+Join unit           ``join_unit``                                 miter offset, limit test, square join, inner test,
+                                                                  end caps, rounding to the grid
 Arc unit            ``arc_unit``, ``arc_setup``, ``cordic_lane``  chord count and step per record, ``ARC_LANES`` CORDIC lanes
-Output packer       ``output_packer``                           side rings, output sequencing, header word
-Side buffers        ``side_buffer``                             wrapper of ``fakeram_256x128``, four instances
-Register block      ``reg_block``                               register file, crossing handshake, counters
-Arithmetic          ``fp_add``, ``fp_mul``, ``fp_div``,         binary32 operators, each pipelined to a fixed depth
+Output packer       ``output_packer``                             side rings, output sequencing, header word
+Side buffers        ``side_buffer``                               wrapper of ``fakeram_256x128``, four instances
+Register block      ``reg_block``                                 register file, crossing handshake, counters
+Arithmetic          ``fp_add``, ``fp_mul``, ``fp_div``,           binary32 operators, each pipelined to a fixed depth
                     ``fp_rsqrt``, ``fp_from_int``,
                     ``fp_to_grid``
-Wrappers            ``clock_gate``, ``sync_2ff``                ASAP7 ICG cell, two-flop synchronizer
-==================  ==========================================  ===================================================================
+Wrappers            ``clock_gate``, ``sync_2ff``                  ASAP7 ICG cell, two-flop synchronizer
+==================  ============================================  ===================================================================
 
 4.2 Point ring
 --------------
@@ -312,12 +312,12 @@ never write the left ring in the same record.
 The eight macros are listed below. Every read is registered in the cycle after
 the read.
 
-=================  ====================  =====  ===========  ==========================
-Use                Macro                 Count  Size (um)    Words x bits
-=================  ====================  =====  ===========  ==========================
+=================  ====================  =====  =============  ============================
+Use                Macro                 Count  Size (um)      Words x bits
+=================  ====================  =====  =============  ============================
 Point ring         ``fakeram7_128x64``   4      16.72 x 21.60  128 x 64, one point a word
 Side rings         ``fakeram_256x128``   4      16.72 x 84.00  256 x 128, two points a word
-=================  ====================  =====  ===========  ==========================
+=================  ====================  =====  =============  ============================
 
 Both macros have one read-write port with every pin on the west edge on M4, a
 clock-to-output of 218 ps and 50 ps of setup and hold, and a typical-only
@@ -347,7 +347,7 @@ register.
 =================  =====================================================  =====
 Operator           Result                                                 Depth
 =================  =====================================================  =====
-``fp_add``         ``a + b`` (subtraction flips the sign of ``b``)         2
+``fp_add``         ``a + b`` (subtraction flips the sign of ``b``)        2
 ``fp_mul``         ``a * b``                                              3
 ``fp_div``         ``a / b``, the correctly rounded quotient              9
 ``fp_from_int``    a 33-bit signed integer, rounded to binary32           2
@@ -436,9 +436,9 @@ reverse order.
 
 The results of degenerate inputs are given below.
 
-=====================================  =====================================================================
+=====================================  ======================================================================
 Input                                  Result
-=====================================  =====================================================================
+=====================================  ======================================================================
 Repeated vertex                        dropped by the reader, so no segment has zero length
 Path left with one distinct vertex     record rejected, counted in ``RECORDS_REJECTED``, no output
 180-degree reversal (``den = 0``)      square end on the outer side, the two normal offsets on the inner side
@@ -452,7 +452,7 @@ not finite
 Chord count above 65,535               record rejected
 ``r/(8e)`` of 2^43 or more             record rejected, since the chord angle is below 3.5 CORDIC counts
 Point beyond the signed 32-bit range   saturated, counted in ``POINTS_CLAMPED``
-=====================================  =====================================================================
+=====================================  ======================================================================
 
 6.6 Arcs
 --------
@@ -785,15 +785,15 @@ levels for 20,900 flops and to reach about 300 ps of insertion delay at SS.
 
 The settings are listed below.
 
-==========================  ===========================
+==========================  ==============================================
 Setting                     Value
-==========================  ===========================
+==========================  ==============================================
 Buffer, root and tree       ``BUFx12_ASAP7_75t_SL``
 Wire model                  M5, 19 ohm/um, 0.17 fF/um
 Leaf cluster                30 pins, 30 um diameter
 Non-default rule            none
 Memory clock pins           own ``BUFx12`` beside the nearest ``clk`` leaf
-==========================  ===========================
+==========================  ==============================================
 
 The tree of run T5 (commit 8a431f0, on the placement of run T4) is
 summarized below, from the clock stage's report. Insertion delay is taken at
@@ -1004,9 +1004,9 @@ model for the ICG cells.
 
 .. table:: Netlist and layout checks
 
-   ====================  ==========================  ==========================================  ==============================
+   ====================  ==========================  ==========================================  ===============================
    Check                 Input                       Pass condition                              Negative case
-   ====================  ==========================  ==========================================  ==============================
+   ====================  ==========================  ==========================================  ===============================
    Scan shift            ``final.v``, else           every ``scan_out`` bit right after exactly  chain 5 cut at its middle flop,
                          ``stitch.v``, and the       the chain's length, every flop's state      two flops of chain 9 traded
                          chain table                 right on 32 edges
@@ -1015,7 +1015,7 @@ model for the ICG cells.
    SLVT share            DEF of a stage              at most 25% of the cells                    every second logic cell SLVT
    Vertex fan-out        DEF of a stage              at most 16 sinks per vertex-pipeline        21 data pins moved onto one
                                                      register                                    register
-   ====================  ==========================  ==========================================  ==============================
+   ====================  ==========================  ==========================================  ===============================
 
 The scan shift runs in Verilator with ``scan_en``, ``test_mode`` and both reset
 pins at 1 and both clocks shifting together, since no chain crosses between
@@ -1177,27 +1177,43 @@ synthesized patched copy register by register.
 11.5 Placement of the new cells
 -------------------------------
 
-The new cells are placed by their connections, which puts them in three
-groups, listed below with the places of their start cells in release 1.1.
+Each new cell is placed at the mean place of the cells at the other end of
+its connections, new cells counted from the pass before, until the places
+settle. A gate follows the drivers of its inputs and the loads of its
+output. A register follows the driver of its data input, so that it sits
+beside the logic that it samples, except a register whose data comes from
+one other register through gates and the reset alone. Such a register
+carries an event across the die and follows its loads, so that the long
+wire runs between the two registers. Nets with more than 32 pins and the
+core reset say nothing of a place. The new cells are then legalized with
+every start cell locked. This puts them in three groups, listed below with
+their places in trial E1.
 
-======================  ======================================  ===========================================
+======================  ======================================  ==============================================
 Group                   Cells                                   Place
-======================  ======================================  ===========================================
+======================  ======================================  ==============================================
 Output stall            ``ev_output_stall`` and its gate        beside ``out_valid`` and the ``m_axis_tready``
-                                                                input buffer, near the east edge at y 100 um
-Input wait              ``record_open``, its next-state logic,  beside ``in_tvalid`` and ``ready_seen`` of the
-                        the wait term and ``event_input_wait``  record reader, x 20 to 30 um, y 104 to 138 um
-Counters and patch      ``event_output_stall``, 64 counter      the register block's corner, x 2 to 37 um,
-                        bits and their logic, the read-data     y 160 to 186 um
+                                                                input buffer, at (173.0, 104.6) um
+Input wait              ``record_open``, its next-state logic,  beside the record reader's input registers,
+                        the wait term and ``event_input_wait``  ``record_open`` at (27.5, 126.8) um
+Counters and patch      ``event_output_stall``, 64 counter      the register block's corner, x 20 to 40 um,
+                        bits and their logic, the read-data     y 165 to 190 um
                         patch
-======================  ======================================  ===========================================
+======================  ======================================  ==============================================
 
-The stall event crosses the die from the east edge (x 270 to 282 um) to the
-register block, 293 to 366 um of route, in one full cycle between two
-registers with no logic between them, which the repair buffers. The wait
-event runs about 60 um, also between two registers. The register tree's
-insertion delay spans 323.7 to 378.0 ps over the die, so such a path keeps
-about 700 ps for its wire.
+The stall event crosses the die from the packer to the register block,
+about 140 um in x and 80 um in y, in one full cycle between two registers
+with no logic between them, which the repair buffers. The wait event runs
+about 60 um, also between two registers. The register tree's insertion
+delay spans 323.7 to 378.0 ps over the die, so such a path keeps about
+700 ps for its wire.
+
+A new load on a start net that feeds a buffer tree, such as the core
+reset, is handed to the net of that tree whose driver is nearest to it and
+that has fewer than 24 loads, the placement repair's fan-out bound. The
+copied cones read the reset from its root, and in trial E1 five loads
+there, one of them 140 um from the root, slowed every synchronous reset by
+enough to miss setup at SS by 38 ps.
 
 11.6 Size and frozen figures
 ----------------------------
@@ -1254,9 +1270,9 @@ runs on the RTL of the patched copy and, through the sign-off's gate-level
 runs, on the synthesized patched netlist and on the final netlist of the
 ECO. Runs are named by their plusargs.
 
-==========================================  ==========================================================
+==========================================  ===========================================================
 Case                                        Check and run
-==========================================  ==========================================================
+==========================================  ===========================================================
 traffic with random output back-pressure    both counters exact at the idle end of ``backpressure``,
 and random gaps inside input records        ``workload`` and ``test_mode``
 stray beats, ``tuser`` inside a record,     the framing case run with input gaps and back-pressure,
@@ -1271,7 +1287,7 @@ mid-traffic                                 idle point after the traffic (``cfg_
 a read started in the first ``cfg_clk``     within the request and acknowledge counts, events held
 cycle after each reset                      in every cycle (``core_reset``, ``cfg_reset``)
 ``ID``                                      reads 0x50450002 (``registers``)
-==========================================  ==========================================================
+==========================================  ===========================================================
 
 The delays of section 11.3 and the meeting of a clear and an event are
 checked exactly by the bench's local build with internal checks

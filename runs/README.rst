@@ -54,6 +54,7 @@ count is 161,482. Run T14's synthesis shows the difference: 165,521 in
    T16   2325e48 [15]  global route    -5.6      -0.0      11.6 FF    0         --   168,012  25,013      :doc:`t14_closure_trials`
    T16f  33dc152 [16]  global route    0.3       0.0       11.6 FF    0         --   168,012  25,114      :doc:`t14_closure_trials`
    T17   a6ca6df [17]  final (routed)  7.2       0.0       7.9 FF     0         0    168,012  25,170      :doc:`t17_release`
+   E1    cde3cf8 [18]  ECO route       -38.0     -0.50     -20.0 FF   0         0    168,726  25,227      :doc:`e1_eco_trial`
    ====  ============  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
 
 [1] The tree of commit 702edc9 with the arc unit files that were committed
@@ -143,6 +144,13 @@ stage at the end of one session and run again in the next on the same
 ``build/``, from the ECO stage's database on. Slack and hold are the
 sign-off's, area is the placed standard-cell area. Its verdict is SIGNOFF
 PASS; it is the release run of version 1.1.
+
+[18] The ECO stages of release 1.2 on T17's final database, up to the
+ECO's route stage, at four and six threads; cells are the synthesized
+patched copy's, area the placed standard-cell area. Slack and hold are the
+sign-off's (``--only logic,timing``) on the routed trial before any
+repair; both causes of the setup miss were fixed in commit f51dca5, whose
+placement estimate reads +7.2 ps, and the route was not run again.
 
 CI Runs
 =======
