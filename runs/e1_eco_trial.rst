@@ -117,6 +117,35 @@ new and 248 rewired nets) reads +7.2 ps of setup at SS, T17's figure, and
 the worst path through the new cells has +109.0 ps. The route stage was
 not run again with the fixes.
 
+Function checks of the patched copy
+===================================
+
+On the patched copy (``make eco1-design``, commit e161587 with the bench
+patch), ``signoff run signoff/expander_eco1.toml`` gave:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 28 s
+    PASS  bench        16 of 16 items passed, 518 s
+    PASS  coverage     9 of 9 items passed, 540 s
+    PASS  mutants      2 of 2 items passed, 1520 s
+            note: survivor 19 (all): .../rtl/clock_gate.sv:12: u_datapath_gate.test_enable inverted ...
+            note: survivor 23 (all): .../rtl/newton_factor.sv:33: 'correction[30:23] == 8'd0' stuck at 0 ...
+            note: survivor 106 (control): .../rtl/join_unit.sv:121: 'b[30:0] > a[30:0]' inverted ...
+            note: survivor 107 (control): .../rtl/fp_div_serial.sv:89: 'phase_q != 4'(ROUND_PHASE)' stuck at 1 ...
+
+The four survivors are release 1.1's (19, 23, 105 and 106 in run T17),
+numbered one higher where the draw passes the new expressions; none lies in
+the new logic, and ``tests/survivors/`` and the probe run ``clock_gate``
+cover them as before. The bench's figures are release 1.1's: 1,999 cycles
+per 1,000 vertices, 4,843 for short paths, 1,000 per 1,000 arc points and a
+vertex latency of 48. The copy's probe build passed its eight runs, and
+its three negative cases fired, the new one with "INPUT_WAITS holds 0,
+expected 1" in ``registers``. The bench's deliberate-bug runs (an inverted
+wait term, a lost clear, both ``record_open`` faults of finding E2, one
+more wait register) are listed in the bench notes of the patch.
+
 Inputs of the base build
 ========================
 
