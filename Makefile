@@ -478,12 +478,12 @@ $(ECO_VIEWS)/$(DESIGN)_%.lib: flow/views.tcl $(ECO)/final.odb $(ECO)/final.spef 
 eco1-checks: $(ECO)/final.gds $(ECO)/reports/scan_chains.csv | $(LIBS)
 	status=0; \
 	$(CHECK_FLOORPLAN) --placed $(ECO)/final.def --stage final || status=1; \
-	python3 scripts/check_targets.py --def $(ECO)/final.def --out build/eco1_targets || status=1; \
-	python3 scripts/check_targets.py --def $(ECO)/final.def --out build/eco1_targets --negative || status=1; \
-	python3 scripts/reset_xcheck.py --netlist $(ECO)/final.v --out build/eco1_reset_xcheck || status=1; \
-	python3 scripts/reset_xcheck.py --netlist $(ECO)/final.v --out build/eco1_reset_xcheck --negative || status=1; \
+	python3 scripts/check_targets.py --def $(ECO)/final.def --out $(CURDIR)/build/eco1_targets || status=1; \
+	python3 scripts/check_targets.py --def $(ECO)/final.def --out $(CURDIR)/build/eco1_targets --negative || status=1; \
+	python3 scripts/reset_xcheck.py --netlist $(ECO)/final.v --out $(CURDIR)/build/eco1_reset_xcheck || status=1; \
+	python3 scripts/reset_xcheck.py --netlist $(ECO)/final.v --out $(CURDIR)/build/eco1_reset_xcheck --negative || status=1; \
 	python3 scripts/scan_shift.py --netlist $(ECO)/final.v --chains $(ECO)/reports/scan_chains.csv \
-	  --out build/eco1_scan_shift || status=1; \
+	  --out $(CURDIR)/build/eco1_scan_shift || status=1; \
 	python3 scripts/scan_shift.py --netlist $(ECO)/final.v --chains $(ECO)/reports/scan_chains.csv \
-	  --out build/eco1_scan_shift --negative || status=1; \
+	  --out $(CURDIR)/build/eco1_scan_shift --negative || status=1; \
 	exit $$status

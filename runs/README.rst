@@ -167,4 +167,6 @@ record says what else ran on the machine.
    --    ae91bcd  2,502 s   2,499 s    :doc:`t17_release` (Weaknesses)
    C1    91b02e5  1,640 s   1,638 s    :doc:`c1_ci_time`
    C1b   299cf1f  1,542 s   1,539 s    :doc:`c1_ci_time` (records only)
+   C2    6c777eb  2,193 s   2,192 s    :doc:`e1_eco_trial` (CI FAIL: no bench patch yet)
+   C3    3427d81  2,019 s   2,019 s    :doc:`e1_eco_trial`
    ====  =======  ========  =========  =================================

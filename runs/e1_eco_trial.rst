@@ -171,6 +171,34 @@ moved its modes, macros, ports, crossings and coverage exclusions into
 ``signoff/expander.shared.toml``, which both releases include, and
 ``signoff validate`` reads it as before.
 
+CI
+==
+
+``.ci/run`` ran on clean clones with an empty HOME while the base rebuild
+routed on the same host (its detailed route, then its ECO stage), so the
+times are longer than on an idle machine. Run C2 (commit 6c777eb) came
+before the bench patch: every step of release 1.1 passed, and the release
+1.2 bench and probe runs failed on ``ID`` (0x50450002 read, 0x50450001
+expected), as the old bench must. Run C3 (commit 3427d81, with the bench
+patch and the copy's probe build in the background) passed in 2,019 s.
+Its steps:
+
+::
+
+    passed (eco1_copy, 0 s)          passed (survivors, 94 s)
+    passed (model, 21 s)             passed (survivors_negative, 133 s)
+    passed (vectors, 6 s)            passed (probes, 225 s)
+    passed (operators, 26 s)         passed (probes_negative, 445 s)
+    passed (vertex, 37 s)            passed (signoff_function, 1196 s)
+    passed (input_side, 11 s)        passed (eco1_function, 479 s)
+    passed (packer, 27 s)            passed (eco1_probes, 1707 s)
+    passed with 1 listed misses (arc, 101 s)
+    passed (arc_setup, 96 s)         passed (flow, 2019 s)
+
+The flow step, which the ECO leaves as it was, is still the longest, and
+the copy's bench and probe build run beside it. How far an idle machine
+keeps CI within its earlier 1,542 to 1,640 s was not measured.
+
 Not run
 =======
 
