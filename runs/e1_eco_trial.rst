@@ -146,6 +146,32 @@ expected 1" in ``registers``. The bench's deliberate-bug runs (an inverted
 wait term, a lost clear, both ``record_open`` faults of finding E2, one
 more wait register) are listed in the bench notes of the patch.
 
+Scan shift of the new chains
+============================
+
+``scripts/scan_shift.py`` ran on the clock stage's netlist (written from
+``clock.odb`` without fillers and taps) with the chain table that the scan
+stage wrote. Every chain shifted, the three lengthened ones included:
+
+::
+
+    chain  0:  1580 flops, scan_out     ok (0 of 1687 bits wrong), flop states     ok (0 wrong in 32 reads)
+    chain  1:  1613 flops, scan_out     ok (0 of 1654 bits wrong), flop states     ok (0 wrong in 32 reads)
+    chain 10:  1564 flops, scan_out     ok (0 of 1703 bits wrong), flop states     ok (0 wrong in 32 reads)
+    16 passed, 0 failed
+    SCAN SHIFT PASS
+
+Its negative form on the same netlist failed as it must ("negative case:
+cut chain 5 caught, reordered chain 9 caught, 0 other chains failing").
+The later stages add only buffers, so the table holds for them too, but
+the check must run again on the ECO's final netlist (``make eco1-checks``).
+
+The four-state reset check (``scripts/reset_xcheck.py``, Icarus from an
+all-X start) passed on the same netlist: ``s_axis_tready``,
+``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser`` and ``reg_ack`` had
+no unknown value in 240 samples each after both resets (``RESET XCHECK
+PASS``). Its negative form was not run on this netlist.
+
 Inputs of the base build
 ========================
 
