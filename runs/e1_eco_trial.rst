@@ -41,15 +41,15 @@ The stage figures are the scripts' own reports.
    =========  ========================================================================  =========
    Stage      Result                                                                    Run time
    =========  ========================================================================  =========
-   netlist    68 registers, 244 cone cells and 108 patch cells (420; 426 with the      0.3 min
+   netlist    68 registers, 244 cone cells and 108 patch cells (420; 426 with the       0.3 min
               fixed patch); 50 start nets rewired
    place      420 cells legalized with every start cell locked; largest move from the   0.3 min
               target 12.7 um, mean 2.9 um
-   scan       68 flops joined ahead of their nearest ``clk`` flop: chain 0 to 1,580      0.3 min
+   scan       68 flops joined ahead of their nearest ``clk`` flop: chain 0 to 1,580     0.3 min
               flops, chain 1 to 1,613, chain 10 to 1,564
    clock      68 flops on 43 leaves of the register tree, none over 31 sinks            0.2 min
-   route      167 rewired start nets unwired, 587 nets routed; 2,086 router            66.8 min
-              violations after the first pass, 126 after the fourth, then 0
+   route      167 rewired start nets unwired, 587 nets routed; 2,086 router             66.8 min
+              violations after the first pass, 126 after the fourth, 0 after the fifth
    =========  ========================================================================  =========
 
 The stall event's two registers landed at (173.0, 104.6) um, beside
@@ -176,7 +176,7 @@ Inputs of the base build
 ========================
 
 The release run rebuilds release 1.1 with the scripts and RTL of release
-1.1. Against commit 609fd98, on which the lock check passed and from which
+1.1. At commit 6c777eb and against commit 609fd98, on which the lock check passed and from which
 the clean-clone rebuild of the base was started, ``git diff --stat`` over
 every file that the base build or its sign-off reads (``Makefile``,
 ``design.json``, ``rtl/``, ``constraints/``, ``flow/``, ``tb/``, ``sim/``,
@@ -231,3 +231,6 @@ Not run
 - The repair, port-hold and finish stages, the GDS and the views, and the
   sign-off of their result. These run first in the release run.
 - The route stage with the fixed netlist and placement.
+- The sign-off's gate-level runs (``gatesim``) of the patched copy's
+  netlist and of the trial's netlist, and the reset check's negative form
+  on the trial's netlist.

@@ -179,6 +179,8 @@ bounds. They are listed below with what has been measured so far.
 | `cells_removed`, `cells_moved` | 0, at most 10 | 0 and 0 in the trial before repair | E1 | open |
 | `nets_rerouted` | at most 2,000 | 837 after the trial's route stage, before repair | E1 | open |
 | Equivalence with the patched copy | proved | proved (6 of 6) | E1 | met in trial |
+| Scan chains of the ECO | 16 chains, each shifts | all 16 shift on the clock stage's netlist (chain 1 at 1,613 flops), the negative case caught; final netlist not yet | E1 | met in trial |
+| Control outputs after reset | no X or Z | none unknown on the clock stage's netlist; final netlist not yet | E1 | met in trial |
 | Bench, coverage and mutants of the patched copy | as release 1.1 | bench 16 of 16, coverage 9 of 9, mutants 2 of 2 with release 1.1's four survivors; vertex latency 48 | E1 | met on RTL |
 
 ## Release 1.1
