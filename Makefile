@@ -362,7 +362,7 @@ power-corners: $(BUILD)/final.gds
 # the sources, which the synthesis script of release 1.1 maps. The ECO's
 # stages then work on build/expander/final.odb; every script reads and
 # writes build/eco1 through FLOW_BUILD_DIR.
-.PHONY: eco1 eco1-design eco1-gds eco1-views eco1-checks eco1-probes
+.PHONY: eco1 eco1-design eco1-gds eco1-views eco1-checks eco1-probes eco1-report
 
 ECO          := build/eco1
 ECO_TREE     := $(ECO)/tree
@@ -371,7 +371,7 @@ ECO_SOURCES  := $(RTL) $(wildcard tb/*.sv tb/*.sh sim/*.sv) flow/synth.tcl flow/
                 flow/libraries.tcl scripts/abc_reuse.py
 ECO_RUN       = FLOW_BUILD_DIR=$(ECO) $(OPENROAD)
 
-eco1: $(ECO)/final.gds eco1-views
+eco1: $(ECO)/final.gds eco1-views eco1-report
 
 $(ECO_TREE)/.patched: $(ECO_PATCHES) $(ECO_SOURCES)
 	rm -rf $(ECO_TREE)
@@ -472,6 +472,17 @@ $(ECO_VIEWS)/$(DESIGN)_model.sdc: $(ECO_VIEWS)/$(DESIGN)_func.sdc
 $(ECO_VIEWS)/$(DESIGN)_%.lib: flow/views.tcl $(ECO)/final.odb $(ECO)/final.spef $(ECO_VIEWS)/$(DESIGN)_model.sdc
 	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) \
 	  $(ECO_RUN) -log $(ECO)/logs/views_$*.log flow/views.tcl
+
+# Clock arrival at the new registers against the other flops of their
+# leaves, at SS and at FF, each corner in a session of its own
+.PHONY: eco1-report
+ECO_ARRIVALS := $(foreach corner,ss ff,$(ECO)/reports/clock_arrival_$(corner).txt)
+
+eco1-report: $(ECO_ARRIVALS)
+
+$(ECO)/reports/clock_arrival_%.txt: eco/clock_arrival.tcl $(ECO)/final.odb $(ECO)/final.spef
+	ARRIVAL_CORNER=$(shell echo $* | tr a-z A-Z) \
+	  $(ECO_RUN) -log $(ECO)/logs/clock_arrival_$*.log eco/clock_arrival.tcl
 
 # The own checks on the ECO's final database and netlist, each with its
 # negative case, in output folders of their own

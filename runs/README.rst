@@ -169,4 +169,5 @@ record says what else ran on the machine.
    C1b   299cf1f  1,542 s   1,539 s    :doc:`c1_ci_time` (records only)
    C2    6c777eb  2,193 s   2,192 s    :doc:`e1_eco_trial` (CI FAIL: no bench patch yet)
    C3    3427d81  2,019 s   2,019 s    :doc:`e1_eco_trial`
+   C4    7c7e3d3  1,132 s   1,131 s    :doc:`e2_release` (new host, 13 of 15 cores)
    ====  =======  ========  =========  =================================

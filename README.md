@@ -124,7 +124,7 @@ off.
 
 | Command | What it does |
 |---|---|
-| `bash scripts/ci.sh` | the test command, run by `.ci/run`: model tests, vector check and unit checks, beside `signoff run --only lock,design,bench,coverage,mutants` and the flow through global placement (`make -k -j 4 ci-flow FLOW_THREADS=8`: the grid check, supplies, constraints and macros of the placed database, and the floorplan check on the scan stage, each with its negative case, and `signoff run --early` on the placed database, side by side). For release 1.2 it also builds the patched copy (`make eco1-design`) and runs `signoff run signoff/expander_eco1.toml --only design,bench` and the copy's probe build with its negative cases, in the background. Detailed placement, stitching, the chains and the netlist checks run in `make signoff`. The survivor checks of `tests/survivors/` run there too, each with its negative form. A clean clone of 91b02e5 passed `.ci/run` with an empty HOME in 1,640 s on an otherwise idle machine (run C1, `runs/c1_ci_time.rst`; 1,542 s on 299cf1f), against the aim of 20 minutes; synthesis (13.7 min) and global placement (8.5 min) are the long pole, and the netlist and databases are those of release 1.1. Each step prints its time |
+| `bash scripts/ci.sh` | the test command, run by `.ci/run`: model tests, vector check and unit checks, beside `signoff run --only lock,design,bench,coverage,mutants` and the flow through global placement (`make -k -j 4 ci-flow FLOW_THREADS=8`: the grid check, supplies, constraints and macros of the placed database, and the floorplan check on the scan stage, each with its negative case, and `signoff run --early` on the placed database, side by side). For release 1.2 it also builds the patched copy (`make eco1-design`) and runs `signoff run signoff/expander_eco1.toml --only design,bench` and the copy's probe build with its negative cases, in the background. Detailed placement, stitching, the chains and the netlist checks run in `make signoff`. The survivor checks of `tests/survivors/` run there too, each with its negative form. A clean clone of 91b02e5 passed `.ci/run` with an empty HOME in 1,640 s on an otherwise idle machine (run C1, `runs/c1_ci_time.rst`; 1,542 s on 299cf1f), against the aim of 20 minutes; synthesis (13.7 min) and global placement (8.5 min) are the long pole, and the netlist and databases are those of release 1.1. With the release 1.2 checks, a clean clone of 7c7e3d3 passed in 1,132 s on the host that replaced the earlier one (run C4, `runs/e2_release.rst`: 13 of its 15 cores, the release run held on the other two), where the copy's probe build (1,122 s) ends 9 s before the flow step; that host synthesizes about twice as fast, so the figure is not comparable with C1's. Each step prints its time |
 | `make synth`, `make place`, `make route` | the flow up to a stage (synth, floorplan, pdn, grid-check, scan, global-place, clone, place, stitch, cts, grt, route, final), each stage saving its database in `build/expander/` |
 | `make eco` | the ECO stage on the routed database (`build/expander/eco.odb`), which the final stage reads |
 | `make gds`, `make views` | the GDS, and the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/expander/views/` |
