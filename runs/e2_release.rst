@@ -72,6 +72,19 @@ or log; the T17 column is from run T17's record.
    SLVT share at synthesis             24.9%           24.9%           --
    setup WNS, placement                -0.8 ps         -0.8 ps         21.0 min
    setup WNS, clock tree               -0.9 ps         -0.9 ps         17.5 min
+   setup WNS, global route             +0.3 ps         +0.3 ps         25.3 min
+   overflow                            0               0               --
+   router violations                   0               0               43.9 min
+   setup WNS, routed, extracted        +7.2 ps         +7.2 ps         --
+   hold WNS at FF, routed              +4.9 ps         +4.9 ps         --
+   shift hold, routed                  +4.9 ps         +4.9 ps         --
+   ECO stage: cells added              753 + 16        753 + 16        80.6 min
+   ECO stage: nets routed again        1,480 + 32      1,480 + 32      --
+   setup WNS at SS, ECO stage          +7.2 ps         +7.2 ps         --
+   hold WNS at FF / SS, ECO stage      +11.9 / +33.5   +11.9 / +33.5   --
+   shift hold, ECO stage               +12.0 ps        +12.0 ps        --
+   final cells, area                   178,036,        178,036,        11.6 min
+                                       25,170.4 um2    25,170.4 um2
    ==================================  ==============  ==============  ===============
 
 [1] Synthesis, floorplan, power grid, scan and global placement of E2 ran
@@ -81,6 +94,18 @@ had all fifteen.
 The synthesized netlist and the floorplan, power-grid, scan and
 global-placement databases of E2 are equal byte for byte (``cmp``) to
 those that run C4 built from the same commit.
+
+Every figure that T17's record gives is equal; the run times are this
+host's. The ECO stage's summary (``reports/eco_summary.txt``) differs from
+T17's excerpt (``runs/t17/eco_summary.txt``) in its run time alone. The
+stage summaries of E2 are in ``runs/e2/base_stages.txt``. The final stage
+ended at 19:27 UTC, 3 h 49 min after the start.
+
+At 19:27 the make was stopped between the final stage and the GDS
+(``kill -TERM`` on its process group; the partial GDS was deleted) and
+``make -j 3 build/expander/final.gds views eco1 FLOW_THREADS=12`` took
+over on the same ``build/``, so that the base's GDS and views run beside
+the ECO's stages; the make of ``make signoff`` then finds both built.
 
 Tree stage against T17 and C1
 -----------------------------
@@ -130,3 +155,53 @@ to C3: the synthesis took 7.5 min against C1's 13.7 and global placement
 7.4 min against 8.5, so C4's time is not comparable with C1's 1,542 to
 1,640 s. On this host the flow step, not the release 1.2 checks, sets
 CI's time; no run without the release 1.2 checks was made on it.
+
+Partial sign-off of the rebuilt base
+====================================
+
+To learn early whether the rebuilt base signs off, ``signoff run
+signoff/expander.toml -j 4 --out build/signoff/e2_base`` (no ``--record``)
+started at 19:36 once the base's views existed, beside the ECO's route
+stage. At 20:03 it was stopped (``kill -TERM``), before the ECO's repair
+stage, whose detailed route took 41 GB in the base and cannot share the
+host's 47 GB with a sign-off. Its finished checks all passed: lock 3 of 3,
+size 2 of 2, design 14 of 14, structure 6 of 6, lvs 7 of 7, grid 7 of 7,
+coverage 9 of 9 and bench 16 of 16 (``runs/e2/base_signoff_partial.txt``).
+This is no verdict: the timing, layout, power, IR, DRC, equivalence,
+gate-level and mutant checks did not end, and the base's sign-off is the
+one that ``make signoff`` runs.
+
+ECO stages
+==========
+
+The patched copy's synthesis gave the netlist of run E1 again (168,726
+cells). The ECO's stages ran on the rebuilt final database under ``make
+-j 3`` at 12 threads. Their figures are the stages' summaries
+(``runs/e2/eco_stages.txt``).
+
+.. table:: ECO stages of E2 and of trial E1
+
+   =========  =====================================================  ==============================  =========
+   Stage      E2                                                     E1 (first version, on T17)      E2 time
+   =========  =====================================================  ==============================  =========
+   netlist    68 registers, 426 cells, 426 nets; 50 start nets       420 cells; 50 start nets        0.2 min
+              rewired; 32 holding-register inputs patched
+   place      426 cells placed with every start cell locked;         420 cells; 12.7 um, 2.9 um      0.3 min
+              largest move from the target 12.66 um, mean 2.93
+              um; 12 loads handed to the nets of a buffer tree
+   scan       68 flops joined; chain 0 to 1,580 flops, chain 1 to   the same lengths                0.3 min
+              1,613, chain 10 to 1,564, the others as release 1.1
+   clock      68 flops on 43 leaves, none over 31 sinks              the same                        0.1 min
+   route      244 rewired start nets, 175 of them with wires taken   167 unwired, 587 routed;        31.0 min
+              off; 601 nets routed; 0 router violations after the    2,086 violations after the
+              first pass                                             first pass, 0 after the fifth
+   =========  =====================================================  ==============================  =========
+
+Each new cell with its master and place is in ``runs/e2/eco_cells.txt``,
+and each new flop's chain, the flop it stands ahead of, and its clock leaf
+in ``runs/e2/eco_chains_and_leaves.txt``. ``runs/e2/eco_route_layout.png``
+draws the new cells in black over the unit map of the route stage's
+database, and ``runs/e2/eco_route_register_corner.png`` the register
+block's corner (x 0 to 90 um, y 120 to 190 um): the counters and the read
+patch fill the register block's gaps, with the wait path's cells below it
+beside the record reader, as in E1.

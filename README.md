@@ -154,17 +154,18 @@ release 1.1 finish the layout in `build/eco1/`. Its sign-off configuration,
 pin order, outline and placement of release 1.1 frozen, and bounds the
 ECO's size as derived in specification section 11.6.
 
-**Release 1.2 is not signed off yet.** No release run has been made. The
-trial on run T17's database (run E1, `runs/e1_eco_trial.rst`) ran the
-stages up to the route, and the sign-off's logic checks passed on its
-routed database (equivalence with the patched copy, rtl, structure,
-crossings and frozen), while slack and slew failed before any repair. Both
-causes were fixed in the scripts, and the stages from the repair on have
-not run yet. A clean clone of commit 609fd98, whose files that the
-base build reads are those of this section's commits, is rebuilding
-release 1.1 with `make signoff FLOW_THREADS=12 SIGNOFF_JOBS=8` on an empty
-`build/`; the release run brings that clone forward and runs the whole
-chain with both sign-offs, over more than one working session.
+**Release 1.2 is not signed off yet.** Its release run, run E2
+(`runs/e2_release.rst`), started on 2026-12-26 from a clean clone of
+commit 7c7e3d3 with an empty `build/`, since the host that held run T17's
+and run E1's builds was replaced. It rebuilt release 1.1 to its final
+database, GDS and views with every figure of run T17 (setup +7.2 ps at SS,
+hold +11.9 ps at FF, 178,036 cells; the tree stage mirrors as T17's did),
+and ran the ECO's netlist, place, scan, clock and route stages on it: 426
+cells, 601 nets routed with no router violation. A first sign-off of the
+rebuilt base was stopped after its first eight checks, all passing, to
+give the ECO's repair stage the memory. The repair, port-hold and final
+stages of the ECO, its GDS and views, both sign-offs and the own checks
+are still to run; `make signoff` resumes there on the same `build/`.
 
 The targets of release 1.2 are those of release 1.1 and the ECO's own
 bounds. They are listed below with what has been measured so far.
