@@ -205,3 +205,52 @@ database, and ``runs/e2/eco_route_register_corner.png`` the register
 block's corner (x 0 to 90 um, y 120 to 190 um): the counters and the read
 patch fill the register block's gaps, with the wait path's cells below it
 beside the record reader, as in E1.
+
+ECO repair stage
+================
+
+The repair stage is the ECO stage of release 1.1 (``flow/eco.tcl``) run on
+the ECO's routed database. Its figures are from its log
+(``build/eco1/logs/repair.log``):
+
+.. table:: ECO repair stage of E2
+
+   ==========================  ==============  ==============  ==============  ==============  ==============
+   Figure                      before repair   round 1,        round 1,        round 2,        round 2,
+                                               repaired        routed          repaired        routed
+   ==========================  ==============  ==============  ==============  ==============  ==============
+   setup WNS at SS             +7.2 ps         +7.2 ps         +7.2 ps         +7.2 ps         +7.2 ps
+   hold WNS at FF              -19.6 ps        -8.9 ps         -7.9 ps         +10.1 ps        +11.0 ps
+   hold WNS at SS              -9.6 ps         +8.8 ps         +11.2 ps        +33.5 ps        +33.5 ps
+   shift hold                  +6.8 ps         +9.7 ps         +12.0 ps        +12.0 ps        +12.0 ps
+   slew, capacitance misses    0, 0            0, 0            0, 0            --              0, 0
+   cells added                 --              63              --              5               --
+   nets routed again           --              125             --              10              --
+   ==========================  ==============  ==============  ==============  ==============  ==============
+
+The extraction of the routed ECO, before any repair, reads E1's fixes:
+setup +7.2 ps at SS, release 1.1's figure, with no slew or capacitance
+miss, against E1's -38.0 ps and 70 slew misses before the fixes. Hold
+misses at FF and SS are new chain links and the links into the new
+registers, as in E1. Round 1's hold repair stopped short of its margin
+(RSZ-0064) at -8.9 ps at FF on its estimates; round 1's route of 125 nets
+ended with no router violation, and round 2 then added five buffers.
+Round 2's route of 10 nets ended with no router violation and no antenna
+violation; on its extraction setup reads +7.2 ps at SS, hold +11.0 ps at
+FF and +33.5 ps at SS, shift hold +12.0 ps, SLVT share 19.2%. The stage
+took 86.2 min and ended at 21:28 (``runs/e2/eco_repair_summary.txt``).
+The ECO has added 426 + 63 + 5 = 494 cells so far.
+
+Not run yet
+===========
+
+The session stopped as the port-hold stage began. Still to run, on the
+same ``build/``: the ECO's port-hold and final stages, its GDS, views and
+clock-arrival reports (``make eco1-report``), both sign-offs with
+``--record``, and the own checks of both (``make signoff
+FLOW_THREADS=12 SIGNOFF_JOBS=8``, which resumes at the port-hold stage).
+The frozen figures, the LEF comparison (``scripts/compare_lef.py``), the
+clock arrival at the new flops, and the timing, power and IR figures
+before and after the ECO come from those runs. If the host is replaced
+again, the run starts over: about 3 h 50 min for the base on this host,
+2 h for the ECO's stages so far, and the sign-offs.
