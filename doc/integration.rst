@@ -406,5 +406,6 @@ Index   Name                  Access  Change                                    
 
 No port is added or moved, and the new gate on ``m_axis_tready`` adds one
 load behind its input buffer. The clock, power, IR-drop and pin figures of
-release 1.2 are those of its release run, which has not been made yet, so
-the figures of sections 2 to 7 are release 1.1's.
+release 1.2 are those of its release run, run E2, which has not reached
+the ECO's final database yet, so the figures of sections 2 to 7 are
+release 1.1's.

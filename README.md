@@ -163,7 +163,7 @@ hold +11.9 ps at FF, 178,036 cells; the tree stage mirrors as T17's did),
 and ran the ECO's netlist, place, scan, clock and route stages on it: 426
 cells, 601 nets routed with no router violation, and its repair stage
 then read setup +7.2 ps at SS and hold +11.0 ps at FF and +33.5 ps at SS
-on its extraction, with 68 hold buffers more. A first sign-off of the
+on its extraction, with 68 repair buffers more. A first sign-off of the
 rebuilt base was stopped after its first eight checks, all passing, to
 give the ECO's repair stage the memory. The port-hold and final stages of
 the ECO, its GDS and views, both sign-offs and the own checks are still to
@@ -178,7 +178,7 @@ bounds. They are listed below with what has been measured so far.
 | Hold at SS and FF | slack >= 0 | +11.0 ps at FF and +33.5 ps at SS on the repair stage's extraction (from -19.6 and -9.6 ps before it); the port-hold stage and the sign-off have not run | E2 | open |
 | Port budgets, SLVT share, IR drop, outline, latency, fan-out | as release 1.1 | not measured on the ECO yet | -- | open |
 | Frozen ports, pins, pin order, outline, placement | unchanged | 0 changes each on the routed trial | E1 | met in trial |
-| `cells_added` | at most 600 | 494 after the repair stage: 426 from the netlist stage, 63 + 5 hold buffers (E2) | E2 | open |
+| `cells_added` | at most 600 | 494 after the repair stage: 426 from the netlist stage, 63 + 5 from the repair stage (E2) | E2 | open |
 | `cells_removed`, `cells_moved` | 0, at most 10 | 0 and 0 in the trial before repair | E1 | open |
 | `nets_rerouted` | at most 2,000 | 837 after the trial's route stage, before repair (E1); E2's route stage routed 601 nets, and the sign-off's count is not in yet | E1 | open |
 | Equivalence with the patched copy | proved | proved (6 of 6) | E1 | met in trial |
