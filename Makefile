@@ -309,32 +309,18 @@ OWN_CHECKS    := check-floorplan check-floorplan-negative check-targets check-ta
                  reset-xcheck reset-xcheck-negative scan-shift scan-shift-negative
 SIGNOFF_JOBS  ?= 4
 
-# Release 1.1 and its ECO, release 1.2, each with its GDS and hand-off
-# views, then every check of both in both modes at SS, TT and FF with the
-# figures recorded in runs/signoff.csv, then the own checks of both. The
-# ECO's detailed routes need the memory that a sign-off run would take,
-# so the two sign-offs start only once both layouts exist; with
-# SIGNOFF_SIDE_BY_SIDE=1 they run at the same time. The own checks run
-# whatever the verdicts, each whatever the others give (-k), and any
-# failure fails the target. The sub-make is named through a variable so
-# that make -n prints these lines instead of running them.
+# Every check in both modes at SS, TT and FF, with the figures recorded
+# in runs/signoff.csv, then the own checks on the final database. The own
+# checks run whatever the verdict, each whatever the others give (-k), and
+# any failure fails the target. The sub-make is named through a variable
+# so that make -n prints these lines instead of running them.
 SUB_MAKE := $(MAKE)
-SIGNOFF_SIDE_BY_SIDE ?= 1
 
-signoff: $(BUILD)/final.gds views eco1
+signoff: $(BUILD)/final.gds views
 	status=0; \
-	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
-	  signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record > $(LOGS)/signoff.txt 2>&1 & base=$$!; \
-	  signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_JOBS) --record > $(ECO)/logs/signoff.txt 2>&1 & eco=$$!; \
-	  wait $$base || status=1; \
-	  wait $$eco || status=1; \
-	else \
-	  signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record > $(LOGS)/signoff.txt 2>&1 || status=1; \
-	  signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_JOBS) --record > $(ECO)/logs/signoff.txt 2>&1 || status=1; \
-	fi; \
-	cat $(LOGS)/signoff.txt $(ECO)/logs/signoff.txt; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record > $(LOGS)/signoff.txt 2>&1 || status=1; \
+	cat $(LOGS)/signoff.txt; \
 	$(SUB_MAKE) -k $(OWN_CHECKS) STAGE=final TARGET_STAGE=final RESET_NETLIST=$(BUILD)/final.v || status=1; \
-	$(SUB_MAKE) eco1-checks || status=1; \
 	exit $$status
 
 # ======================================================================
@@ -352,149 +338,4 @@ power-corners: $(BUILD)/final.gds
 	  signoff run signoff/$(DESIGN)_power_$$corner.toml --only power \
 	    --out build/signoff/power_$$corner || status=1; \
 	done; \
-	exit $$status
-
-# ======================================================================
-# Release 1.2: ECO on the final database of release 1.1
-# ======================================================================
-
-# The RTL and bench changes are patches in eco/, applied to a copy of
-# the sources, which the synthesis script of release 1.1 maps. The ECO's
-# stages then work on build/expander/final.odb; every script reads and
-# writes build/eco1 through FLOW_BUILD_DIR.
-.PHONY: eco1 eco1-design eco1-gds eco1-views eco1-checks eco1-probes eco1-report
-
-ECO          := build/eco1
-ECO_TREE     := $(ECO)/tree
-ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES  := $(RTL) $(wildcard tb/*.sv tb/*.sh sim/*.sv) flow/synth.tcl flow/config.tcl \
-                flow/libraries.tcl scripts/abc_reuse.py
-ECO_RUN       = FLOW_BUILD_DIR=$(ECO) $(OPENROAD)
-
-eco1: $(ECO)/final.gds eco1-views eco1-report
-
-$(ECO_TREE)/.patched: $(ECO_PATCHES) $(ECO_SOURCES)
-	rm -rf $(ECO_TREE)
-	mkdir -p $(ECO_TREE)
-	cp -r rtl tb sim flow scripts design.json $(ECO_TREE)/
-	ln -s $(CURDIR)/tests $(ECO_TREE)/tests
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 -s -d $(ECO_TREE) --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	touch $@
-
-# The copy's design description, for signoff/expander_eco1.toml
-eco1-design: $(ECO)/design.json
-
-$(ECO)/design.json: scripts/eco_design.py $(ECO_TREE)/.patched
-	python3 scripts/eco_design.py --copy $(ECO_TREE) --out $@
-
-# The copy's synthesis, in its own folder beside the copy
-$(ECO)/synth/synth.v: $(ECO_TREE)/.patched | $(LIBS)
-	@mkdir -p $(ECO)/synth/logs
-	ln -sfn ../../expander/lib $(ECO)/synth/lib
-	cd $(ECO_TREE) && FLOW_BUILD_DIR=../synth yosys -q -l ../synth/logs/synth.log -c flow/synth.tcl
-
-# New registers and their cones, read from the copy's netlist
-$(ECO)/cones.tcl: scripts/eco_cones.py $(ECO)/synth/synth.v $(BUILD)/synth.v $(BUILD)/final.def | $(LIBS)
-	@mkdir -p $(ECO)/logs $(ECO)/reports
-	ln -sfn ../expander/lib $(ECO)/lib
-	python3 scripts/eco_cones.py --new $(ECO)/synth/synth.v --old $(BUILD)/synth.v \
-	  --def $(BUILD)/final.def --liberty $(BUILD)/lib --out $@
-
-$(ECO)/netlist.odb: eco/netlist.tcl $(ECO)/cones.tcl $(BUILD)/final.odb $(STAGE_DEPS)
-	ECO_START=$(BUILD)/final.odb $(ECO_RUN) -log $(ECO)/logs/netlist.log eco/netlist.tcl
-
-$(ECO)/place.odb: eco/place.tcl $(ECO)/netlist.odb $(STAGE_DEPS)
-	$(ECO_RUN) -log $(ECO)/logs/place.log eco/place.tcl
-
-$(ECO)/scan.odb $(ECO)/reports/scan_chains.csv: eco/scan.tcl $(ECO)/place.odb $(BUILD)/reports/scan_chains.csv $(STAGE_DEPS)
-	ECO_CHAINS=$(BUILD)/reports/scan_chains.csv $(ECO_RUN) -log $(ECO)/logs/scan.log eco/scan.tcl
-
-$(ECO)/clock.odb: eco/clock.tcl $(ECO)/scan.odb $(STAGE_DEPS)
-	$(ECO_RUN) -log $(ECO)/logs/clock.log eco/clock.tcl
-
-# Only the new nets and the start nets that the ECO rewired are routed
-$(ECO)/route.odb: eco/route.tcl $(ECO)/clock.odb $(STAGE_DEPS)
-	$(ECO_RUN) -log $(ECO)/logs/route.log eco/route.tcl
-
-# The repair is the ECO stage of release 1.1 on the ECO's routed database
-
-$(ECO)/repair.odb: flow/eco.tcl flow/extract.tcl scripts/spef_subset.py $(ECO)/route.odb $(STAGE_DEPS)
-	$(ECO_RUN) -log $(ECO)/logs/repair.log flow/eco.tcl
-	mv $(ECO)/eco.odb $@
-	mv $(ECO)/eco.def $(ECO)/repair.def
-
-$(ECO)/eco.odb: eco/port_hold.tcl flow/extract.tcl $(ECO)/repair.odb $(STAGE_DEPS)
-	$(ECO_RUN) -log $(ECO)/logs/port_hold.log eco/port_hold.tcl
-
-$(ECO)/final.odb: flow/finish.tcl $(ECO)/eco.odb $(STAGE_DEPS)
-	$(ECO_RUN) -log $(ECO)/logs/final.log flow/finish.tcl
-
-$(addprefix $(ECO)/final.,def v lef sdc spef): $(ECO)/final.odb
-
-eco1-gds: $(ECO)/final.gds
-
-$(ECO)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
-	@mkdir -p $(@D)
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $< --output $@ --reference-dir $(ECO) \
-	  --lef-files $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)
-
-$(ECO)/final.gds: $(ECO)/final.odb $(ECO)/final.def $(ECO)/klayout.lyt
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) \
-	  -rd in_def=$(ECO)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= \
-	  -rd out_file=$@ -rd tech_file=$(ECO)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO)/logs/gds.log 2>&1 \
-	  || { tail -n 20 $(ECO)/logs/gds.log; rm -f $@; exit 1; }
-
-# Hand-off views of the ECO, made as for release 1.1
-ECO_VIEWS       := $(ECO)/views
-ECO_VIEW_FILES  := $(addprefix $(ECO_VIEWS)/$(DESIGN).,gds lef v spef) \
-                   $(foreach mode,func shift,$(ECO_VIEWS)/$(DESIGN)_$(mode).sdc) \
-                   $(foreach corner,ss tt ff,$(ECO_VIEWS)/$(DESIGN)_$(corner).lib)
-
-eco1-views: $(ECO_VIEW_FILES)
-
-$(ECO_VIEWS)/$(DESIGN).%: $(ECO)/final.%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(ECO_VIEWS)/$(DESIGN)_%.sdc: flow/views.tcl $(ECO)/final.odb $(ECO)/final.spef \
-                              constraints/$(DESIGN)_%.sdc constraints/$(DESIGN)_common.sdc
-	@mkdir -p $(@D)
-	VIEW_MODE=$* $(ECO_RUN) -log $(ECO)/logs/views_$*_sdc.log flow/views.tcl
-	! grep -n 'source\|at_mean_arrival\|mean_clock_arrival' $@
-
-$(ECO_VIEWS)/$(DESIGN)_model.sdc: $(ECO_VIEWS)/$(DESIGN)_func.sdc
-	grep -v '^set_driving_cell' $< > $@
-
-$(ECO_VIEWS)/$(DESIGN)_%.lib: flow/views.tcl $(ECO)/final.odb $(ECO)/final.spef $(ECO_VIEWS)/$(DESIGN)_model.sdc
-	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) \
-	  $(ECO_RUN) -log $(ECO)/logs/views_$*.log flow/views.tcl
-
-# Clock arrival at the new registers against the other flops of their
-# leaves, at SS and at FF, each corner in a session of its own
-.PHONY: eco1-report
-ECO_ARRIVALS := $(foreach corner,ss ff,$(ECO)/reports/clock_arrival_$(corner).txt)
-
-eco1-report: $(ECO_ARRIVALS)
-
-$(ECO)/reports/clock_arrival_%.txt: eco/clock_arrival.tcl $(ECO)/final.odb $(ECO)/final.spef
-	ARRIVAL_CORNER=$(shell echo $* | tr a-z A-Z) \
-	  $(ECO_RUN) -log $(ECO)/logs/clock_arrival_$*.log eco/clock_arrival.tcl
-
-# The own checks on the ECO's final database and netlist, each with its
-# negative case, in output folders of their own
-eco1-checks: $(ECO)/final.gds $(ECO)/reports/scan_chains.csv | $(LIBS)
-	status=0; \
-	$(CHECK_FLOORPLAN) --placed $(ECO)/final.def --stage final || status=1; \
-	python3 scripts/check_targets.py --def $(ECO)/final.def --out $(CURDIR)/build/eco1_targets || status=1; \
-	python3 scripts/check_targets.py --def $(ECO)/final.def --out $(CURDIR)/build/eco1_targets --negative || status=1; \
-	python3 scripts/reset_xcheck.py --netlist $(ECO)/final.v --out $(CURDIR)/build/eco1_reset_xcheck || status=1; \
-	python3 scripts/reset_xcheck.py --netlist $(ECO)/final.v --out $(CURDIR)/build/eco1_reset_xcheck --negative || status=1; \
-	python3 scripts/scan_shift.py --netlist $(ECO)/final.v --chains $(ECO)/reports/scan_chains.csv \
-	  --out $(CURDIR)/build/eco1_scan_shift || status=1; \
-	python3 scripts/scan_shift.py --netlist $(ECO)/final.v --chains $(ECO)/reports/scan_chains.csv \
-	  --out $(CURDIR)/build/eco1_scan_shift --negative || status=1; \
 	exit $$status

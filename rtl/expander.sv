@@ -135,6 +135,7 @@ module expander
   logic             ev_record_in;
   logic             ev_dropped;
   logic             ev_rejected;
+  logic             ev_input_wait;
   logic             reader_busy;
 
   record_reader u_record_reader (
@@ -165,6 +166,7 @@ module expander
     .ev_record_in  (ev_record_in),
     .ev_dropped    (ev_dropped),
     .ev_rejected   (ev_rejected),
+    .ev_input_wait (ev_input_wait),
     .busy          (reader_busy)
   );
 
@@ -448,6 +450,7 @@ module expander
   // ====================================================================
 
   logic       ev_record_out;
+  logic       ev_output_stall;
   logic [4:0] ev_clamped;
   logic       ev_latency_valid;
   logic [7:0] ev_latency;
@@ -495,6 +498,7 @@ module expander
     .m_axis_tready    (m_axis_tready),
     .cycle_stamp      (cycle_stamp),
     .ev_record_out    (ev_record_out),
+    .ev_output_stall  (ev_output_stall),
     .ev_clamped       (ev_clamped),
     .ev_latency_valid (ev_latency_valid),
     .ev_latency       (ev_latency),
@@ -535,6 +539,8 @@ module expander
     .ev_arc_points      (ev_arc_points),
     .ev_latency_valid   (ev_latency_valid),
     .ev_latency         (ev_latency),
+    .ev_output_stall    (ev_output_stall),
+    .ev_input_wait      (ev_input_wait),
     .status_records     (reader_busy || issue_busy || arc_busy || packer_busy),
     .status_arc_busy    (arc_busy)
   );

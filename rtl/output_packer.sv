@@ -56,6 +56,7 @@ module output_packer #(
   // Events and status
   input  logic [7:0]   cycle_stamp,
   output logic         ev_record_out,
+  output logic         ev_output_stall,
   output logic [4:0]   ev_clamped,
   output logic         ev_latency_valid,
   output logic [7:0]   ev_latency,
@@ -689,10 +690,11 @@ module output_packer #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid     <= 1'b0;
-      out_last      <= 1'b0;
-      out_user      <= 1'b0;
-      ev_record_out <= 1'b0;
+      out_valid       <= 1'b0;
+      out_last        <= 1'b0;
+      out_user        <= 1'b0;
+      ev_record_out   <= 1'b0;
+      ev_output_stall <= 1'b0;
     end else begin
       if (output_pop) begin
         out_valid <= 1'b1;
@@ -701,7 +703,8 @@ module output_packer #(
       end else if (m_axis_tready) begin
         out_valid <= 1'b0;
       end
-      ev_record_out <= out_valid && m_axis_tready && out_user;
+      ev_record_out   <= out_valid && m_axis_tready && out_user;
+      ev_output_stall <= out_valid && !m_axis_tready;
     end
   end
 

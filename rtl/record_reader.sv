@@ -41,6 +41,7 @@ module record_reader
   output logic            ev_record_in,
   output logic            ev_dropped,
   output logic            ev_rejected,
+  output logic            ev_input_wait,
   output logic            busy
 );
 
@@ -106,6 +107,20 @@ module record_reader
 
   assign in_push   = in_tvalid & ready_seen;
   assign head_free = !beat_valid || beat_take;
+
+  // Input waits: a record partly received, ready high and no beat
+  // offered, each seen one cycle late through the input registers
+  logic record_open;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_open <= 1'b0;
+    end else if (in_push) begin
+      record_open <= !in_beat[128] && (in_beat[129] || record_open);
+    end
+  end
+
+  assign ev_input_wait = record_open && ready_seen && !in_tvalid;
 
   // Occupancy after this edge
   always_comb begin

@@ -31,6 +31,8 @@ module reg_block #(
   input  logic [1:0]  ev_arc_points,
   input  logic        ev_latency_valid,
   input  logic [7:0]  ev_latency,
+  input  logic        ev_output_stall,
+  input  logic        ev_input_wait,
 
   // Status
   input  logic        status_records,
@@ -53,8 +55,10 @@ module reg_block #(
   localparam logic [7:0] ADDR_ARC_ISSUE_SPAN   = 8'h13;
   localparam logic [7:0] ADDR_LATENCY_MIN      = 8'h14;
   localparam logic [7:0] ADDR_LATENCY_MAX      = 8'h15;
+  localparam logic [7:0] ADDR_OUTPUT_STALLS    = 8'h16;
+  localparam logic [7:0] ADDR_INPUT_WAITS      = 8'h17;
 
-  localparam logic [31:0] BLOCK_ID = 32'h5045_0001;
+  localparam logic [31:0] BLOCK_ID = 32'h5045_0002;
 
   // ====================================================================
   // Register port side (cfg_clk)
@@ -196,6 +200,8 @@ module reg_block #(
   logic [1:0] event_arc_points;
   logic       event_latency_valid;
   logic [7:0] event_latency;
+  logic       event_output_stall;
+  logic       event_input_wait;
   logic       status_records_q;
   logic       status_arc_busy_q;
 
@@ -211,6 +217,8 @@ module reg_block #(
       event_vertex          <= 1'b0;
       event_arc_points      <= 2'd0;
       event_latency_valid   <= 1'b0;
+      event_output_stall    <= 1'b0;
+      event_input_wait      <= 1'b0;
       status_records_q      <= 1'b0;
       status_arc_busy_q     <= 1'b0;
     end else begin
@@ -222,6 +230,8 @@ module reg_block #(
       event_vertex          <= ev_vertex;
       event_arc_points      <= ev_arc_points;
       event_latency_valid   <= ev_latency_valid;
+      event_output_stall    <= ev_output_stall;
+      event_input_wait      <= ev_input_wait;
       status_records_q      <= status_records;
       status_arc_busy_q     <= status_arc_busy;
     end
@@ -240,6 +250,8 @@ module reg_block #(
   logic [31:0] points_clamped;
   logic [31:0] path_vertices;
   logic [31:0] arc_points;
+  logic [31:0] output_stalls;
+  logic [31:0] input_waits;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -251,6 +263,8 @@ module reg_block #(
       points_clamped   <= 32'd0;
       path_vertices    <= 32'd0;
       arc_points       <= 32'd0;
+      output_stalls    <= 32'd0;
+      input_waits      <= 32'd0;
     end else begin
       if (clear_of(access_write, access_addr, ADDR_SCRATCH)) begin
         scratch <= access_wdata;
@@ -296,6 +310,18 @@ module reg_block #(
         arc_points <= 32'd0;
       end else begin
         arc_points <= arc_points + {30'd0, event_arc_points};
+      end
+
+      if (clear_of(access_write, access_addr, ADDR_OUTPUT_STALLS)) begin
+        output_stalls <= 32'd0;
+      end else begin
+        output_stalls <= output_stalls + {31'd0, event_output_stall};
+      end
+
+      if (clear_of(access_write, access_addr, ADDR_INPUT_WAITS)) begin
+        input_waits <= 32'd0;
+      end else begin
+        input_waits <= input_waits + {31'd0, event_input_wait};
       end
     end
   end
@@ -395,6 +421,8 @@ module reg_block #(
       ADDR_ARC_ISSUE_SPAN:   read_value = arc_span;
       ADDR_LATENCY_MIN:      read_value = latency_min_empty ? 32'hFFFF_FFFF : {24'd0, latency_min};
       ADDR_LATENCY_MAX:      read_value = {24'd0, latency_max};
+      ADDR_OUTPUT_STALLS:    read_value = output_stalls;
+      ADDR_INPUT_WAITS:      read_value = input_waits;
       default:               read_value = 32'd0;
     endcase
   end

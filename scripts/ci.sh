@@ -90,19 +90,6 @@ background signoff_function \
   --out build/signoff/ci_function
 function_pid=$!
 
-# Release 1.2: the patched copy's design description and bench, beside
-# the checks of release 1.1
-step eco1_copy make eco1-design
-background eco1_function \
-  signoff run signoff/expander_eco1.toml -j 2 --only design,bench --out build/signoff/ci_eco1_function
-eco1_function_pid=$!
-
-# The probe build of the patched copy, whose counter probe follows both
-# new event paths, with its negative cases
-background eco1_probes \
-  bash -c 'bash build/eco1/tree/tb/run_probes.sh && bash build/eco1/tree/tb/run_probes.sh --negative'
-eco1_probes_pid=$!
-
 # Flow through global placement with its checks and the early sign-off
 # of the placed database, the checks side by side. Detailed placement,
 # stitching and the netlist checks run in make signoff.
@@ -146,8 +133,6 @@ step probes_negative bash tb/run_probes.sh --negative
 # ======================================================================
 
 collect signoff_function "$function_pid"
-collect eco1_function "$eco1_function_pid"
-collect eco1_probes "$eco1_probes_pid"
 collect flow "$flow_pid"
 
 echo "CI time $(( $(date +%s) - ci_start )) s"

@@ -102,6 +102,16 @@ max    = 2000
 figure = "bench_arc_lane_cycles_per_kpoint"
 max    = 1000
 
+# The rates hold for records of every length: short paths (two and three
+# vertices) and short arcs (a few points each), back to back at full input rate
+[[goal]]
+figure = "bench_short_path_cycles_per_kvertex"
+max    = 2000
+
+[[goal]]
+figure = "bench_short_arc_lane_cycles_per_kpoint"
+max    = 1000
+
 [[goal]]
 figure = "bench_max_vertex_latency_max"
 max    = 48

@@ -160,3 +160,116 @@ bind arc_unit parameter_order_check #(
                 line_valid_q[LANE_GRID_AT-2], line_valid_q[LANE_MUL_AT-2]}),
   .read_tags  ({line_tag_q[LANE_LATENCY-2], line_tag_q[LANE_GRID_AT-2], line_tag_q[LANE_MUL_AT-2]})
 );
+
+// ======================================================================
+// Stream event counters
+// ======================================================================
+
+// Both events are followed from the ports. The event of cycle c enters
+// the first stage at the edge that ends c and the counter at the edge that
+// ends c + 2. A clearing write performed in cycle k zeroes the counter at
+// the edge that ends k, and the event that arrives there, that of cycle
+// k - 2, is lost. A core reset empties every stage and ends an open record.
+module event_counter_check (
+  input logic        clk,
+  input logic        rst,
+  input logic        m_axis_tvalid,
+  input logic        m_axis_tready,
+  input logic        s_axis_tvalid,
+  input logic        s_axis_tready,
+  input logic        s_axis_tuser,
+  input logic        s_axis_tlast,
+  input logic        access_pending,
+  input logic        access_we,
+  input logic [7:0]  access_addr,
+  input logic [31:0] output_stalls,
+  input logic [31:0] input_waits
+);
+
+  localparam logic [7:0] ADDR_OUTPUT_STALLS = 8'h16;
+  localparam logic [7:0] ADDR_INPUT_WAITS   = 8'h17;
+
+  bit          started;
+  bit          record_open;
+  logic [1:0]  first_stage;
+  logic [1:0]  second_stage;
+  logic [31:0] expected_stalls;
+  logic [31:0] expected_waits;
+  int          checked_edges;
+  int          checked_clears [2];
+  int          counted [2];
+
+  initial begin
+    started        = 1'b0;
+    record_open    = 1'b0;
+    first_stage    = 2'b00;
+    second_stage   = 2'b00;
+    checked_edges  = 0;
+    checked_clears = '{0, 0};
+    counted        = '{0, 0};
+  end
+
+  always @(posedge clk) begin
+    logic clear_stalls;
+    logic clear_waits;
+
+    // Values left by the previous edge
+    if (started) begin
+      checked_edges++;
+      assert (output_stalls == expected_stalls)
+        else $error("OUTPUT_STALLS holds %0d, expected %0d", output_stalls, expected_stalls);
+      assert (input_waits == expected_waits)
+        else $error("INPUT_WAITS holds %0d, expected %0d", input_waits, expected_waits);
+    end
+
+    // This edge
+    if (rst) begin
+      started         = 1'b1;
+      record_open     = 1'b0;
+      first_stage     = 2'b00;
+      second_stage    = 2'b00;
+      expected_stalls = 32'd0;
+      expected_waits  = 32'd0;
+    end else if (started) begin
+      clear_stalls = access_pending && access_we && access_addr == ADDR_OUTPUT_STALLS;
+      clear_waits  = access_pending && access_we && access_addr == ADDR_INPUT_WAITS;
+      if (clear_stalls)
+        checked_clears[0]++;
+      if (clear_waits)
+        checked_clears[1]++;
+      counted[0] += int'(second_stage[0] && !clear_stalls);
+      counted[1] += int'(second_stage[1] && !clear_waits);
+      expected_stalls = clear_stalls ? 32'd0 : expected_stalls + {31'd0, second_stage[0]};
+      expected_waits  = clear_waits ? 32'd0 : expected_waits + {31'd0, second_stage[1]};
+      second_stage = first_stage;
+      first_stage  = {record_open && s_axis_tready && !s_axis_tvalid, m_axis_tvalid && !m_axis_tready};
+      if (s_axis_tvalid && s_axis_tready) begin
+        if (s_axis_tuser)
+          record_open = !s_axis_tlast;
+        else if (s_axis_tlast)
+          record_open = 1'b0;
+      end
+    end
+  end
+
+  final
+    $display("INFO event counters: %0d clk edges checked, %0d stalls and %0d waits counted, %0d and %0d clears",
+             checked_edges, counted[0], counted[1], checked_clears[0], checked_clears[1]);
+
+endmodule
+
+bind expander event_counter_check u_event_counter_check (
+  .clk            (clk),
+  .rst            (rst),
+  .m_axis_tvalid  (m_axis_tvalid),
+  .m_axis_tready  (m_axis_tready),
+  .s_axis_tvalid  (s_axis_tvalid),
+  .s_axis_tready  (s_axis_tready),
+  .s_axis_tuser   (s_axis_tuser),
+  .s_axis_tlast   (s_axis_tlast),
+  .access_pending (u_reg_block.access_pending),
+  .access_we      (u_reg_block.access_we),
+  .access_addr    (u_reg_block.access_addr),
+  .output_stalls  (u_reg_block.output_stalls),
+  .input_waits    (u_reg_block.input_waits)
+);

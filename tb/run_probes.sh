@@ -10,7 +10,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 out=build/bench/probes
 runs=("+test=clock_gate" "+test=records" "+test=joins" "+test=random_paths" "+test=workload"
-      "+test=core_reset +seed=5" "+test=test_mode +seed=13")
+      "+test=registers" "+test=core_reset +seed=5" "+test=test_mode +seed=13")
 
 # Build the bench with the probes over the RTL in a folder
 build() {
@@ -111,6 +111,33 @@ EOF_PATCH
 build "$negative/parameter/rtl" "$negative/parameter/obj"
 if run "$negative/parameter/obj" "$negative/parameter/records.log" +test=records; then
   echo "negative case parameter: probe did not fire"
+  status=1
+fi
+
+# One more register on the wait path, so that every wait reaches
+# INPUT_WAITS a cycle late
+rm -rf "$negative/wait"
+mkdir -p "$negative/wait/rtl"
+cp rtl/*.sv "$negative/wait/rtl/"
+python3 - "$negative/wait/rtl/reg_block.sv" <<'EOF_PATCH'
+import sys
+path = sys.argv[1]
+text = open(path).read()
+old = "event_input_wait      <= ev_input_wait;"
+assert text.count(old) == 1, old
+text = text.replace(old, "event_input_wait      <= input_wait_late;")
+anchor = "  logic       event_input_wait;\n"
+assert text.count(anchor) == 1, anchor
+text = text.replace(anchor, anchor + """  logic       input_wait_late;
+
+  always_ff @(posedge clk)
+    input_wait_late <= !rst && ev_input_wait;
+""")
+open(path, "w").write(text)
+EOF_PATCH
+build "$negative/wait/rtl" "$negative/wait/obj"
+if run "$negative/wait/obj" "$negative/wait/registers.log" +test=registers; then
+  echo "negative case wait: probe did not fire"
   status=1
 fi
 
