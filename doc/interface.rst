@@ -139,7 +139,7 @@ A0     127:96     radius ``r`` (grid units), finite and at least 0
 A1     31:0       start angle ``a0``, taken modulo 2^24
 A1     63:32      sweep ``s``, at most 2^24 in magnitude (2^24 is a full circle)
 A1     95:64      chord-error bound ``e`` (grid units), finite and above 0
-A1     127:96     reserved, 0
+A1     127:96     reserved, 0 (a set bit rejects the record)
 =====  =========  ========================================================================
 
 2.3 Framing and checks
@@ -147,7 +147,8 @@ A1     127:96     reserved, 0
 
 The reader handles the input as given below. ``RECORDS_DROPPED`` counts framing
 errors and ``RECORDS_REJECTED`` counts records that were framed correctly but
-give no output.
+give no output. Every check reads a subnormal field as a zero of its sign, and
+-0 as 0.
 
 =====================================================  ===========================================================
 Input                                                  Outcome
@@ -207,7 +208,8 @@ block raises ``reg_ack`` with ``reg_rdata`` valid, the requester drops
 ``reg_req``, and the block drops ``reg_ack``. The inputs must stay stable from
 the rising ``reg_req`` until ``reg_ack`` rises. A request withdrawn before its
 acknowledge is still performed once in the core, and ``reg_ack`` does not
-rise for it. After withdrawing a request, the requester must hold ``reg_req``
+rise for it. A request dropped in the cycle in which ``reg_ack`` rises is
+acknowledged, and ``reg_rdata`` is valid while ``reg_ack`` is high. After withdrawing a request, the requester must hold ``reg_req``
 low and ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable for 16 ``cfg_clk``
 cycles, the time that the block needs to finish the access. The outcome of a
 new request within those 16 cycles is not defined.
@@ -216,41 +218,41 @@ new request within those 16 cycles is not defined.
 -------------
 
 The registers are listed below. Counters are 32 bits wide and wrap. A write of
-any value to a counter clears it. Release 1.2 adds ``OUTPUT_STALLS`` and
-``INPUT_WAITS`` and changes ``ID``, and release 1.1 reads both new indexes
-as unmapped. The column Release gives the releases that have a row.
+any value to a counter clears it.
 
-======  ====================  ======  =============  ===========================================================  ========
-Index   Name                  Access  Reset          Function                                                     Release
-======  ====================  ======  =============  ===========================================================  ========
-0x00    ``ID``                RO      0x50450001     block identifier                                             1.1
-0x00    ``ID``                RO      0x50450002     block identifier                                             1.2
-0x01    ``STATUS``            RO      0              bit 0: records in the block; bit 1: arc unit busy            both
-0x02    ``SCRATCH``           RW      0              free for software                                            both
-0x03    ``VERTEX_LATENCY``    RO      constant       cycles from a vertex's point read to its side-ring write     both
-0x04    ``ARC_LANES``         RO      constant       number of CORDIC lanes                                       both
-0x08    ``RECORDS_IN``        W0C     0              records received whole with correct framing                  both
-0x09    ``RECORDS_OUT``       W0C     0              output headers sent                                          both
-0x0A    ``RECORDS_DROPPED``   W0C     0              framing errors                                               both
-0x0B    ``RECORDS_REJECTED``  W0C     0              records rejected after their checks                          both
-0x0C    ``POINTS_CLAMPED``    W0C     0              coordinates saturated, or whose offset was not a number      both
-0x10    ``PATH_VERTICES``     W0C     0              vertex issue slots                                           both
-0x11    ``PATH_ISSUE_SPAN``   W0C     0              cycles from the first to the latest vertex issue             both
-0x12    ``ARC_POINTS``        W0C     0              arc points issued into the lanes                             both
-0x13    ``ARC_ISSUE_SPAN``    W0C     0              cycles from the first to the latest arc point issue          both
-0x14    ``LATENCY_MIN``       W0C     0xFFFFFFFF     smallest vertex latency seen                                 both
-0x15    ``LATENCY_MAX``       W0C     0              largest vertex latency seen                                  both
-0x16    ``OUTPUT_STALLS``     W0C     0              cycles with ``m_axis_tvalid`` high and ``m_axis_tready``     1.2
-                                                     low
-0x17    ``INPUT_WAITS``       W0C     0              cycles inside a partly received record with                  1.2
-                                                     ``s_axis_tready`` high and ``s_axis_tvalid`` low
-======  ====================  ======  =============  ===========================================================  ========
+======  ====================  ======  =============  ================================================================
+Index   Name                  Access  Reset          Function
+======  ====================  ======  =============  ================================================================
+0x00    ``ID``                RO      0x50450002     block identifier, revision in bits 15:0
+0x01    ``STATUS``            RO      0              bit 0: a record is in the block, from its first beat until its
+                                                     last word is sent or it is dropped or rejected; bit 1: arc unit
+                                                     busy
+0x02    ``SCRATCH``           RW      0              free for software
+0x03    ``VERTEX_LATENCY``    RO      constant       cycles from a vertex's point read to its side-ring write
+0x04    ``ARC_LANES``         RO      constant       number of CORDIC lanes
+0x08    ``RECORDS_IN``        W0C     0              records received whole with correct framing
+0x09    ``RECORDS_OUT``       W0C     0              output headers sent
+0x0A    ``RECORDS_DROPPED``   W0C     0              framing errors
+0x0B    ``RECORDS_REJECTED``  W0C     0              records rejected after their checks
+0x0C    ``POINTS_CLAMPED``    W0C     0              coordinates saturated, or whose offset was not a number
+0x10    ``PATH_VERTICES``     W0C     0              vertex issue slots
+0x11    ``PATH_ISSUE_SPAN``   W0C     0              cycles from the first vertex issue after a reset or clear to the
+                                                     latest
+0x12    ``ARC_POINTS``        W0C     0              arc points issued into the lanes
+0x13    ``ARC_ISSUE_SPAN``    W0C     0              cycles from the first arc point issue after a reset or clear to
+                                                     the latest
+0x14    ``LATENCY_MIN``       W0C     0xFFFFFFFF     smallest vertex latency seen
+0x15    ``LATENCY_MAX``       W0C     0              largest vertex latency seen
+0x16    ``OUTPUT_STALLS``     W0C     0              cycles with ``m_axis_tvalid`` high and ``m_axis_tready`` low
+0x17    ``INPUT_WAITS``       W0C     0              cycles inside a partly received record with ``s_axis_tready``
+                                                     high and ``s_axis_tvalid`` low
+======  ====================  ======  =============  ================================================================
 
 A record is partly received from the cycle after the transfer of a beat with
 ``s_axis_tuser`` set and ``s_axis_tlast`` clear up to the cycle of the next
 transfer with ``s_axis_tlast`` set, as the Expander Specification, section
-11.1, defines it. The delays from a port cycle to the new counters are given
-there in section 11.3.
+11.1, defines it. The delays from a port cycle to these two counters are given
+there in section 11.3 of that document.
 
 W0C means that a write clears the register to its reset value. Writes to
 read-only registers and to unmapped indexes are ignored, and unmapped indexes
@@ -272,6 +274,7 @@ a core reset during a register transfer                      the access is perfo
                                                              completes with its own data; a counter then reads 0
 a register-port reset during a transfer                      ``reg_ack`` falls; a forwarded access still completes
                                                              in the core
+a request raised while the core is in reset                 acknowledged and performed after the reset
 a request withdrawn before its acknowledge                   performed once in the core, never acknowledged
 a side-ring write and an emission read of the same macro     the write goes first; the read waits a cycle
 a point-ring write and an issue read                         the read goes first; the write waits a cycle

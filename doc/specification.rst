@@ -373,7 +373,8 @@ a 12-bit integer between 2050 and 4088. The seed and its square are exact:
 flushed to +0 below 2^-126. The Newton step is then, in binary32 operations,
 ``h = x * 0.5``, ``t = h * y0s``, ``b = 1.5 - t`` and ``y1 = y0 * b``. The
 table is generated into ``fp_rsqrt_seed`` by ``model/gen_rsqrt_seed.py``.
-The relative error of ``y1`` is below about 2^-16.
+The relative error of ``y1`` is below about 2^-16 for ``x`` from 2^-125 up to
+2^126.
 
 6.3 Rounding onto the grid
 --------------------------
@@ -479,13 +480,14 @@ Constant   Value           Definition
 With ``M`` and ``P`` the values of ``m`` and ``p`` truncated to 16 fraction
 bits, the chord count is ``n = floor(M + P) + 1``, or 1 when the radius or the
 sweep is zero. The record is rejected when ``q`` is not a positive normal
-number, when ``q`` is 2^43 or more, or when ``n`` would exceed 65,535.
+number, when ``q`` is 2^43 or more, or when ``n`` would exceed 65,535. With a
+zero radius or sweep ``n`` is 1 and ``q`` is not checked.
 
 The angle step is the integer ``sign(s) floor(|s| 2^18 / n)`` in units of
 2^-42 turn, sixteen bits finer than the CORDIC angle. Point ``k`` lies at
 ``a0 2^18 + k step`` for ``k < n``, and the last point at exactly
-``(a0 + s) 2^18``. Each angle is rounded to 26 bits (2^26 counts a turn) at
-the CORDIC input. The accumulated step error stays below ``n`` 2^-16 counts,
+``(a0 + s) 2^18``. Each angle is rounded to 26 bits, halves upward, at the
+CORDIC input (2^26 counts a turn). The accumulated step error stays below ``n`` 2^-16 counts,
 so below one count for every ``n`` up to 65,535.
 
 The count rule is derived as follows. Let ``theta = sqrt(8 e / r)`` be the
@@ -1054,17 +1056,12 @@ A sink is an input pin or a port reached from the register's output through
 buffers (``BUF``, ``HB``) and inverters (``INV``, ``CKINV``). The next flop's
 ``SI`` counts as a sink.
 
-11. Release 1.2
-===============
+11. Stall and Wait Counters
+===========================
 
-Release 1.2 adds two counters that split a shortfall of the output rate
-between back-pressure from the fracture engine and gaps in the input
-inside a record. It is made as an ECO on the signed-off database of release
-1.1, so the pins, the outline and the placement of release 1.1 stay as
-integration has them. The RTL and the scripts of release 1.1 stay as they
-are. The RTL and testbench changes are patches in ``eco/``, which make
-applies to a copy under ``build/eco1/``. Registers and the register map of
-both releases are given in :doc:`interface`, section 4.
+Two counters split a shortfall of the output rate between back-pressure from
+the fracture engine and gaps in the input inside a record. Their register
+map is given in :doc:`interface`, section 4.2.
 
 11.1 Events
 -----------
@@ -1081,21 +1078,20 @@ outside a record change nothing. A core reset ends any partly received
 record. Only transfers count, as in :doc:`interface`, section 1.1, so a
 beat discarded in the first cycle of a core reset starts no record.
 
-11.2 RTL change
----------------
+11.2 Event sources
+------------------
 
-The change touches three files, listed below with what each gains.
+The events are formed in the units listed below.
 
 =====================  ========================================================================
-File                   Change
+Module                 Logic
 =====================  ========================================================================
-``record_reader.sv``   flag ``record_open``, set and cleared by the received beats behind the
+``record_reader``      flag ``record_open``, set and cleared by the received beats behind the
                        input registers, and the output ``ev_input_wait``
-``output_packer.sv``   register ``ev_output_stall``, loaded with the AND of ``m_axis_tvalid``
+``output_packer``      register ``ev_output_stall``, loaded with the AND of ``m_axis_tvalid``
                        and the inverted ``m_axis_tready``
-``expander.sv``        both events wired into the register block
-``reg_block.sv``       two event registers, counters ``output_stalls`` and ``input_waits``,
-                       their read entries at 0x16 and 0x17, and ``ID`` 0x50450002
+``reg_block``          two event registers and the counters ``output_stalls`` and
+                       ``input_waits``, read at 0x16 and 0x17
 =====================  ========================================================================
 
 The record reader sees a transfer one cycle late, from its input registers
@@ -1103,14 +1099,13 @@ The record reader sees a transfer one cycle late, from its input registers
 cycle after port cycle ``c``, ``record_open`` tells whether a record was
 partly received in cycle ``c``, and ``ev_input_wait`` is the wait of cycle
 ``c``. No logic is added between an input-stream port and its register, so
-the port timing of section 2 is unchanged. The output packer loads
+the port timing of section 2 holds. The output packer loads
 ``ev_output_stall`` from the port signals themselves, because
-``m_axis_tready`` has no register of its own. The new gate on
-``m_axis_tready`` is shorter than the path that signal already takes to
-the FIFO's pop enable. In the cycle after port cycle ``c``,
-``ev_output_stall`` is the stall of cycle ``c``. The register block
-registers both events at its edge, like the other events, so each event
-crosses the die between two registers.
+``m_axis_tready`` has no register of its own. The gate on ``m_axis_tready``
+is shorter than the path that the signal takes to the FIFO's pop enable. In
+the cycle after port cycle ``c``, ``ev_output_stall`` is the stall of cycle
+``c``. The register block registers both events at its edge, like the other
+events, so each event crosses the die between two registers.
 
 11.3 Counter timing
 -------------------
@@ -1133,142 +1128,17 @@ both event registers, so the first events counted after it are those of the
 first cycle after the reset, and none of the reset's own cycles count. A
 register-port reset leaves both counters counting.
 
-11.4 ECO method
----------------
-
-The ECO starts from the final database of release 1.1 as make rebuilds it
-(``build/expander/final.odb``). Its stages, each a script in ``eco/`` that
-saves a database in ``build/eco1/``, are listed below.
-
-================  ===================================================================================
-Stage             Work
-================  ===================================================================================
-``netlist``       fillers off; the new registers and their fan-in cones copied from the synthesized
-                  patched copy, and the read-data patch built onto the holding register's inputs
-``place``         each new cell at the centroid of its placed drivers and loads, legalized into free
-                  sites with every start cell locked
-``scan``          each new flop a scan flop, put into the existing chain of its nearest ``clk``
-                  flop, ahead of that flop; the chain table written again
-``clock``         each new flop on the nearest leaf net of the ungated register tree
-                  (``clknet_leaf_*_clk_regs``) with fewer sinks than the fullest leaf
-``route``         wires taken off the start nets whose pins the earlier stages changed; global
-                  and detailed route of the nets without wires, every other wire kept
-``repair``        the ECO stage of release 1.1 (``flow/eco.tcl``) on this database: extraction in
-                  its own process, repair of slew, setup and hold on it, legalization of the
-                  changed cells around locked start cells, and a route of the touched nets, with
-                  a second round when needed
-``port_hold``     hold at FF repaired again with FF alone loaded, where the port budgets count
-                  from the register that sign-off picks, and the touched nets routed again
-``finish``        fillers, final database, netlist, abstract, SDC, SPEF, GDS and timing views, by
-                  the final stage and view scripts of release 1.1
-================  ===================================================================================
-
-The counters and their cones come from synthesis of the patched copy with
-the synthesis script of release 1.1, so they are mapped for the 833 ps clock
-as the rest of the design was. The read multiplexer is not copied from it,
-because its new cone would replace every gate of the old one. The holding
-register instead gets a patch ahead of each of its 32 data inputs. The
-patch ORs in ``OUTPUT_STALLS`` or ``INPUT_WAITS`` bit ``i`` when the access
-reads 0x16 or 0x17, and turns the identifier's bit 0 off and bit 1 on when
-it reads 0x00, all qualified by ``access_pending``, so that a register that
-holds its value keeps it. Equivalence proves the final netlist against the
-synthesized patched copy register by register.
-
-11.5 Placement of the new cells
--------------------------------
-
-Each new cell is placed at the mean place of the cells at the other end of
-its connections, new cells counted from the pass before, until the places
-settle. A gate follows the drivers of its inputs and the loads of its
-output. A register follows the driver of its data input, so that it sits
-beside the logic that it samples, except a register whose data comes from
-one other register through gates and the reset alone. Such a register
-carries an event across the die and follows its loads, so that the long
-wire runs between the two registers. Nets with more than 32 pins and the
-core reset say nothing of a place. The new cells are then legalized with
-every start cell locked. This puts them in three groups, listed below with
-their places in trial E1.
-
-======================  ======================================  ==============================================
-Group                   Cells                                   Place
-======================  ======================================  ==============================================
-Output stall            ``ev_output_stall`` and its gate        beside ``out_valid`` and the ``m_axis_tready``
-                                                                input buffer, at (173.0, 104.6) um
-Input wait              ``record_open``, its next-state logic,  beside the record reader's input registers,
-                        the wait term and ``event_input_wait``  ``record_open`` at (27.5, 126.8) um
-Counters and patch      ``event_output_stall``, 64 counter      the register block's corner, x 20 to 40 um,
-                        bits and their logic, the read-data     y 165 to 190 um
-                        patch
-======================  ======================================  ==============================================
-
-The stall event crosses the die from the packer to the register block,
-about 140 um in x and 80 um in y, in one full cycle between two registers
-with no logic between them, which the repair buffers. The wait event runs
-about 60 um, also between two registers. The register tree's insertion
-delay spans 323.7 to 378.0 ps over the die, so such a path keeps about
-700 ps for its wire.
-
-A new load on a start net that feeds a buffer tree, such as the core
-reset, is handed to the net of that tree whose driver is nearest to it and
-that has fewer than 24 loads, the placement repair's fan-out bound. The
-copied cones read the reset from its root, and in trial E1 five loads
-there, one of them 140 um from the root, slowed every synchronous reset by
-enough to miss setup at SS by 38 ps.
-
-11.6 Size and frozen figures
-----------------------------
-
-The netlist stage adds the cells listed below. The counts are those of the
-synthesized patched copy and of the patch script.
-
-=========================================  ======
-Cells                                      Count
-=========================================  ======
-new registers (scan flops)                 68
-their cones as synthesized                 244
-read-data patch: decode                    17
-read-data patch: 32 bits                   97
-total                                      426
-=========================================  ======
-
-The sign-off's frozen figures are bounded from that size as follows.
-
-* ``cells_added`` at most 600. Besides the 426 cells, each of the 68 new
-  chain links is a path from one flop to the next with no logic between
-  them, clocked from two leaves, which takes at most two hold buffers
-  (136). The nets over a slew, capacitance or fan-out limit are the stall
-  event's 300 um wire and the nets that the cones' buffers split, at most
-  16 buffers, and hold at the ports in the sign-off's view takes at most
-  20 more.
-* ``cells_removed`` 0. The ECO removes no start cell, and the repair's
-  buffer removal acts only on failing setup endpoints, of which the
-  placement estimate has none (+7.2 ps at SS).
-* ``cells_moved`` at most 10. Every start cell is locked while the new
-  cells are legalized. The repair locks every cell that it did not
-  change, so only a start cell that it resizes beyond its free sites can
-  move.
-* ``nets_rerouted`` at most 2,000. The route stage takes the wires off the
-  start nets whose pins changed (167 in the trial: the holding register's
-  data inputs, the cones' leaves, the split chain links and the clock
-  leaves) and routes 587 nets, and the detailed router moves the wires of
-  neighbouring start nets where the new wires need their tracks: 837 start
-  nets were rerouted in all in the trial, 1.14 for each routed net beyond
-  the rewired ones. The repair may add 174 more cells, each with a new net
-  and one rewired start net (348 routed nets), which at the same ratio
-  move about 400 more, so about 1,600 in all.
-
-11.7 Verification
+11.4 Verification
 -----------------
 
-The patched testbench counts output stalls and input waits itself from the
+The testbench counts output stalls and input waits itself from the
 port handshakes, by the rules of section 11.1. It checks both counters
 exactly against its counts when it reads them with both streams idle and
 nothing on offer, and against its counts at the request and at the
 acknowledge of the read otherwise, since the cycle in which the core makes
-an access is not visible at the ports. The checks below are added. Each
-runs on the RTL of the patched copy and, through the sign-off's gate-level
-runs, on the synthesized patched netlist and on the final netlist of the
-ECO. Runs are named by their plusargs.
+an access is not visible at the ports. The checks are listed below. Each
+runs on the RTL and, through the sign-off's gate-level runs, on the
+synthesized and the final netlists. Runs are named by their plusargs.
 
 ==========================================  ===========================================================
 Case                                        Check and run
@@ -1291,13 +1161,9 @@ cycle after each reset                      in every cycle (``core_reset``, ``cf
 
 The delays of section 11.3 and the meeting of a clear and an event are
 checked exactly by the bench's local build with internal checks
-(``tb/run_probes.sh`` on the patched copy). Its counter probe follows both
+(``tb/run_probes.sh``). Its counter probe follows both
 event paths from the ports cycle by cycle, asserts each counter's value
 after every edge, a clearing write included, and runs with ``registers``,
 which clears both counters while an event holds in every cycle. A copy of
 the design with one more register on the wait path must make the probe
 fail.
-
-The scan-shift simulation and the four-state reset check run on the ECO's
-final netlist with the new chain table. The sign-off's mutants and coverage
-run on the ECO's configuration (``signoff/expander_eco1.toml``).

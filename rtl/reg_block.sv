@@ -136,9 +136,12 @@ module reg_block #(
     end
   end
 
-  // The reset gates reg_ack so that it is low from the cycle in which a
-  // synchronized reset asserts, one cycle before cfg_ack clears.
-  assign reg_ack = cfg_ack && !cfg_side_rst;
+  // cfg_ack is decided from the copy of reg_req one edge older than
+  // port_req, so a request sampled low at the edge that sets cfg_ack is
+  // masked here and never acknowledged. The reset gates reg_ack so that
+  // it is low from the cycle in which a synchronized reset asserts, one
+  // cycle before cfg_ack clears.
+  assign reg_ack = cfg_ack && port_req && !cfg_side_rst;
 
   // ====================================================================
   // Core side access
