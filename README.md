@@ -109,7 +109,7 @@ figures in `signoff/pending`.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | floorplan check, layout picture, CI script |
 | `signoff/` | sign-off configurations of both releases and the locked limits |
-| `eco/` | the patches and stage scripts of the release 1.2 ECO |
+| `eco/` | the patches, stage scripts and sign-off configuration of the release 1.2 ECO, which run at commit 4f61bb9 and are outside the build |
 | `runs/` | table of runs and their records |
 
 ## Tools
@@ -124,7 +124,7 @@ off.
 
 | Command | What it does |
 |---|---|
-| `bash scripts/ci.sh` | the test command, run by `.ci/run`: model tests, vector check and unit checks, beside `signoff run --only lock,design,bench,coverage,mutants` and the flow through global placement (`make -k -j 4 ci-flow FLOW_THREADS=8`: the grid check, supplies, constraints and macros of the placed database, and the floorplan check on the scan stage, each with its negative case, and `signoff run --early` on the placed database, side by side). For release 1.2 it also builds the patched copy (`make eco1-design`) and runs `signoff run signoff/expander_eco1.toml --only design,bench` and the copy's probe build with its negative cases, in the background. Detailed placement, stitching, the chains and the netlist checks run in `make signoff`. The survivor checks of `tests/survivors/` run there too, each with its negative form. A clean clone of 91b02e5 passed `.ci/run` with an empty HOME in 1,640 s on an otherwise idle machine (run C1, `runs/c1_ci_time.rst`; 1,542 s on 299cf1f), against the aim of 20 minutes; synthesis (13.7 min) and global placement (8.5 min) are the long pole, and the netlist and databases are those of release 1.1. With the release 1.2 checks, a clean clone of 7c7e3d3 passed in 1,132 s on the host that replaced the earlier one (run C4, `runs/e2_release.rst`: 13 of its 15 cores, the release run held on the other two), where the copy's probe build (1,122 s) ends 9 s before the flow step; that host synthesizes about twice as fast, so the figure is not comparable with C1's. Each step prints its time |
+| `bash scripts/ci.sh` | the test command, run by `.ci/run`: model tests, vector check and unit checks, beside `signoff run --only lock,design,bench,coverage,mutants` and the flow through global placement (`make -k -j 4 ci-flow FLOW_THREADS=8`: the grid check, supplies, constraints and macros of the placed database, and the floorplan check on the scan stage, each with its negative case, and `signoff run --early` on the placed database, side by side). Detailed placement, stitching, the chains and the netlist checks run in `make signoff`. The survivor checks of `tests/survivors/` run there too, each with its negative form. A clean clone of 91b02e5 passed `.ci/run` with an empty HOME in 1,640 s on an otherwise idle machine (run C1, `runs/c1_ci_time.rst`; 1,542 s on 299cf1f), against the aim of 20 minutes; synthesis (13.7 min) and global placement (8.5 min) are the long pole, and the netlist and databases are those of release 1.1. A clean clone of 7c7e3d3, with the checks of the release 1.2 ECO then in CI, passed in 1,132 s on the host that replaced the earlier one (run C4, `runs/e2_release.rst`: 13 of its 15 cores); that host synthesizes about twice as fast, so the figure is not comparable with C1's. Each step prints its time |
 | `make synth`, `make place`, `make route` | the flow up to a stage (synth, floorplan, pdn, grid-check, scan, global-place, clone, place, stitch, cts, grt, route, final), each stage saving its database in `build/expander/` |
 | `make eco` | the ECO stage on the routed database (`build/expander/eco.odb`), which the final stage reads |
 | `make gds`, `make views` | the GDS, and the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/expander/views/` |
@@ -135,56 +135,21 @@ off.
 | `make netlist-checks` | the three checks above, each followed by its `-negative` target, which must see its check fail |
 | `python3 model/gen_cases.py` | regenerates the vectors in `tests/cases/` |
 | `make power-corners` | the sign-off power check repeated at SS and FF (`signoff/expander_power_ss.toml`, `_ff.toml`), each with its own output folder |
-| `make eco1` | the ECO of release 1.2 on `build/expander/final.odb`: the patched copy and its synthesis, the stages of `eco/`, the repair and final stages, the GDS and the views in `build/eco1/` |
-| `make eco1-checks` | the project's own checks on the ECO's final database and netlist, each with its negative case |
-| `make signoff` | rebuilds release 1.1 and its ECO to GDS and the hand-off views, runs `signoff run` on `signoff/expander.toml` and `signoff/expander_eco1.toml` (every check, both modes, SS, TT and FF; side by side unless `SIGNOFF_SIDE_BY_SIDE=0`), then the project's own checks on both final databases |
+| `make signoff` | rebuilds the design to GDS and the hand-off views, runs `signoff run` on `signoff/expander.toml` (every check, both modes, SS, TT and FF) with `--record`, then the project's own checks on the final database |
 
 ## Release 1.2
 
-Release 1.2 adds the counters `OUTPUT_STALLS` (0x16) and `INPUT_WAITS`
-(0x17) and changes `ID` to 0x50450002 (`doc/interface.rst`, section 4.2;
-specification section 11). It is made as an ECO on the final database of
-release 1.1, which `make` rebuilds with the scripts and RTL of release 1.1
-unchanged. The RTL and bench changes are the patches in `eco/`, applied to
-a copy in `build/eco1/tree/` and synthesized by the synthesis script of
-release 1.1; the stages in `eco/` add the new cells to the database, place,
-chain, clock and route them, and the repair, final and view scripts of
-release 1.1 finish the layout in `build/eco1/`. Its sign-off configuration,
-`signoff/expander_eco1.toml`, has the same limits, holds the ports, pins,
-pin order, outline and placement of release 1.1 frozen, and bounds the
-ECO's size as derived in specification section 11.6.
-
-**Release 1.2 is not signed off yet.** Its release run, run E2
-(`runs/e2_release.rst`), started on 2026-12-26 from a clean clone of
-commit 7c7e3d3 with an empty `build/`, since the host that held run T17's
-and run E1's builds was replaced. It rebuilt release 1.1 to its final
-database, GDS and views with every figure of run T17 (setup +7.2 ps at SS,
-hold +11.9 ps at FF, 178,036 cells; the tree stage mirrors as T17's did),
-and ran the ECO's netlist, place, scan, clock and route stages on it: 426
-cells, 601 nets routed with no router violation, and its repair stage
-then read setup +7.2 ps at SS and hold +11.0 ps at FF and +33.5 ps at SS
-on its extraction, with 68 repair buffers more. A first sign-off of the
-rebuilt base was stopped after its first eight checks, all passing, to
-give the ECO's repair stage the memory. The port-hold and final stages of
-the ECO, its GDS and views, both sign-offs and the own checks are still to
-run; `make signoff` resumes there on the same `build/`.
-
-The targets of release 1.2 are those of release 1.1 and the ECO's own
-bounds. They are listed below with what has been measured so far.
-
-| Target | Required | Measured | Run | State |
-|---|---|---|---|---|
-| Setup at SS | slack >= 0 | +7.2 ps on the repair stage's extraction of the routed ECO, before repair (E2); routed trial before the fixes -38.0 ps (E1) | E2 | open |
-| Hold at SS and FF | slack >= 0 | +11.0 ps at FF and +33.5 ps at SS on the repair stage's extraction (from -19.6 and -9.6 ps before it); the port-hold stage and the sign-off have not run | E2 | open |
-| Port budgets, SLVT share, IR drop, outline, latency, fan-out | as release 1.1 | not measured on the ECO yet | -- | open |
-| Frozen ports, pins, pin order, outline, placement | unchanged | 0 changes each on the routed trial | E1 | met in trial |
-| `cells_added` | at most 600 | 494 after the repair stage: 426 from the netlist stage, 63 + 5 from the repair stage (E2) | E2 | open |
-| `cells_removed`, `cells_moved` | 0, at most 10 | 0 and 0 in the trial before repair | E1 | open |
-| `nets_rerouted` | at most 2,000 | 837 after the trial's route stage, before repair (E1); E2's route stage routed 601 nets, and the sign-off's count is not in yet | E1 | open |
-| Equivalence with the patched copy | proved | proved (6 of 6) | E1 | met in trial |
-| Scan chains of the ECO | 16 chains, each shifts | all 16 shift on the clock stage's netlist (chain 1 at 1,613 flops), the negative case caught; final netlist not yet | E1 | met in trial |
-| Control outputs after reset | no X or Z | none unknown on the clock stage's netlist; final netlist not yet | E1 | met in trial |
-| Bench, coverage and mutants of the patched copy | as release 1.1 | bench 16 of 16, coverage 9 of 9, mutants 2 of 2 with release 1.1's four survivors; vertex latency 48 | E1 | met on RTL |
+Release 1.2 added the counters `OUTPUT_STALLS` (0x16) and `INPUT_WAITS`
+(0x17) and set `ID` to 0x50450002, as an ECO on the final database of
+release 1.1. It was not signed off. Its patches, stage scripts and sign-off
+configuration (`eco/`, with `eco/expander_eco1.toml`) run at commit
+4f61bb9 (`make eco1` and `make signoff` there), and they are no longer part
+of the build or CI. Run E2 (`runs/e2_release.rst`) rebuilt release 1.1
+from a clean clone with every figure of run T17 and took the ECO through
+its repair stage (setup +7.2 ps at SS, hold +11.0 ps at FF on its
+extraction, 494 cells added) before the host that held it was replaced.
+The counters and the new `ID` are now part of `rtl/` and the testbench,
+and they are laid out with the rest of the design.
 
 ## Release 1.1
 
