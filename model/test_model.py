@@ -542,6 +542,94 @@ def test_inner_point_sharp_turn(turn):
         assert math.hypot(x - points[1][0], y - points[1][1]) <= hw * math.sqrt(2) + 1
 
 
+# Reversals
+REVERSAL_DIRECTIONS = ((1, 0), (0, 1), (-1, 0), (0, -1), (7, 3), (-3, 7), (5, -12), (-8, -15),
+                       (1, 1), (2, -1), (-9, 4), (255, -256))
+REVERSAL_LENGTHS = ((1000, 1000), (4000, 3020), (300, 2100), (3, 5))
+REVERSAL_WIDTHS = (0.3, 3.5, 10.0, 250.0, 4096.5, 1e6, 3e7)
+REVERSAL_LIMITS = (2.0, 1000.0, 1e6, 3e38)
+
+
+def _reversal_paths():
+    """Paths whose every interior vertex is a 180-degree reversal."""
+    paths = [[(0, 0), (1000, 0), (0, 0)],
+             [(-50, 20), (-50, 4020), (-50, 1000)],
+             [(0, 0), (700, 300), (0, 0)],
+             [(0, 0), (700, 300), (-1400, -600)]]
+    for u, v in REVERSAL_DIRECTIONS:
+        for first, second in REVERSAL_LENGTHS:
+            start = (-37 * u + 11, 29 * v - 5)
+            turn = (start[0] + first * u, start[1] + first * v)
+            paths.append([start, turn, (turn[0] - second * u, turn[1] - second * v)])
+
+    # Zigzags along one line
+    for u, v in ((1, 0), (0, -1), (7, 3), (-5, 12)):
+        stops = [0, 900, 100, 1700, -400, 300]
+        paths.append([(20 + s * u, -30 + s * v) for s in stops])
+    return paths
+
+
+def _reversal_faults(points, hw, limit, mode):
+    """Reversal vertices whose two sides differ from the square end and the normal offsets."""
+    beats = path_beats(points, from_float(hw), from_float(limit), 0, 0, mode)
+    model, words = _run(beats)
+    record = model.records[0]
+    left, right = record["left"], record["right"]
+    assert _points(words)[0][3] == left + right[::-1]
+    interior = len(points) - 2
+    if len(left) != 2 * interior + 3 or len(right) != 2 * interior + 1:
+        return ["%d left and %d right points, expected %d and %d: left %s, right %s"
+                % (len(left), len(right), 2 * interior + 3, 2 * interior + 1, left, right)]
+
+    # Rounding onto the grid, and the reciprocal square root on both offset terms
+    tolerance = GRID_ERROR + hw * 2.0 ** -15
+
+    def near(got, want):
+        return all(math.hypot(g[0] - w[0], g[1] - w[1]) <= tolerance for g, w in zip(got, want))
+
+    faults = []
+    for k in range(1, len(points) - 1):
+        p = points[k]
+        d = (p[0] - points[k - 1][0], p[1] - points[k - 1][1])
+        length = math.hypot(*d)
+        t = (hw * d[0] / length, hw * d[1] / length)
+        n = (-t[1], t[0])
+        plus = (p[0] + n[0], p[1] + n[1])
+        minus = (p[0] - n[0], p[1] - n[1])
+        inner_left, inner_right = [plus, minus], [minus, plus]
+        outer_left = [(x + t[0], y + t[1]) for x, y in inner_left]
+        outer_right = [(x + t[0], y + t[1]) for x, y in inner_right]
+        got_left, got_right = left[2 * k - 1:2 * k + 1], right[2 * k - 1:2 * k + 1]
+        if not ((near(got_left, outer_left) and near(got_right, inner_right))
+                or (near(got_left, inner_left) and near(got_right, outer_right))):
+            faults.append("vertex %s: left %s, right %s; square end %s or %s, normal offsets %s"
+                          % (p, got_left, got_right,
+                             [(round(x, 1), round(y, 1)) for x, y in outer_left],
+                             [(round(x, 1), round(y, 1)) for x, y in outer_right],
+                             [(round(x, 1), round(y, 1)) for x, y in inner_left]))
+    return faults
+
+
+@pytest.mark.parametrize("mode", [0, 1], ids=["miter", "square"])
+def test_reversal_square_end(mode):
+    paths = _reversal_paths()
+    failed = []
+    checked = 0
+    for index, points in enumerate(paths):
+        if index < 4:
+            settings = [(hw, limit) for hw in REVERSAL_WIDTHS for limit in REVERSAL_LIMITS]
+        else:
+            settings = [(REVERSAL_WIDTHS[(index + j) % len(REVERSAL_WIDTHS)], limit)
+                        for j, limit in enumerate(REVERSAL_LIMITS)]
+        for hw, limit in settings:
+            faults = _reversal_faults(points, hw, limit, mode)
+            checked += 1
+            if faults:
+                failed.append("%s hw %g L %g: %s" % (points, hw, limit, faults[0]))
+    print("\nMEASURED %d of %d reversal paths off the square end" % (len(failed), checked))
+    assert not failed, "%d of %d paths:\n%s" % (len(failed), checked, "\n".join(failed[:8]))
+
+
 def _exact_point(cx, cy, r, theta26):
     angle = 2 * mpmath.pi * theta26 / 2 ** 26
     return (cx + r * mpmath.cos(angle), cy + r * mpmath.sin(angle))
