@@ -617,6 +617,21 @@ def case_joins():
 
     # Half widths near 2^-62, whose dot product or den flushes to zero
     beats += tiny_width_joins(random.Random(3007), 6)
+
+    # Reversals at limits up to 3e38, both modes
+    reversals = [[(0, 0), (1000, 0), (0, 0)],
+                 [(-50, 20), (-50, 4020), (-50, 1000)],
+                 [(0, 0), (700, 300), (0, 0)],
+                 [(0, 0), (700, 300), (-1400, -600)],
+                 [(11, -5), (-754, 763), (-499, 507)],
+                 [(20, -30), (920, -30), (120, -30), (1720, -30), (-380, -30), (320, -30)]]
+    widths = (10.0, 250.0, 0.3, 1e6, 3.5)
+    for k, points in enumerate(reversals):
+        for j, reversal_limit in enumerate((2.0, 1000.0, 1e6, 3e38)):
+            chosen = widths if k == 0 else widths[(k + j) % len(widths):][:1]
+            for width in chosen:
+                for mode in (0, 1):
+                    beats += path(points, f32(width), f32(reversal_limit), mode=mode)
     return beats
 
 
