@@ -121,6 +121,23 @@ def arc_for_points(rng, target, r_lo=1e3, r_hi=1e6, full=None):
     raise RuntimeError("no arc found for %d chords" % target)
 
 
+def arc_for_chords(rng, chords, full, r_lo=20.0, r_hi=1e6):
+    """Arc beats of exactly the given chord count."""
+    for _ in range(100):
+        r = math.exp(rng.uniform(math.log(r_lo), math.log(r_hi)))
+        sweep = TURN if full else rng.randint(TURN // 64, TURN - 1)
+        if rng.random() < 0.5:
+            sweep = -sweep
+        angle = 2 * math.pi * abs(sweep) / TURN
+        e = r * (angle / (chords - rng.uniform(0.2, 0.8))) ** 2 / 8
+        r_bits, e_bits = f32(r), f32(e)
+        if arc_setup(r_bits, sweep, e_bits)[0] == chords:
+            center = (rng.randint(-10 ** 8, 10 ** 8), rng.randint(-10 ** 8, 10 ** 8))
+            a0 = rng.randint(-(1 << 31), (1 << 31) - 1)
+            return arc_beats(center[0], center[1], r_bits, a0, sweep, e_bits)
+    raise RuntimeError("no arc found for %d chords" % chords)
+
+
 def chord_limit_radius(e_bits, sweep):
     """Largest radius pattern whose chord count is at most 65,535 (e fixed)."""
     def chords(r_bits):
@@ -485,6 +502,14 @@ def case_workload():
         params = random_path_params(rng)
         start = (rng.randint(-10 ** 7, 10 ** 7), rng.randint(-10 ** 7, 10 ** 7))
         beats += path(walk(rng, n, start, 200, 5000, 150), **params)
+
+    # Short arcs of 2 to 9 points, full circles and partial sweeps
+    rng = random.Random(1005)
+    for round_index in range(6):
+        chords = list(range(1, 9))
+        rng.shuffle(chords)
+        for k, count in enumerate(chords):
+            beats += arc_for_chords(rng, count, full=(k + round_index) % 3 == 0)
     return beats
 
 

@@ -70,10 +70,11 @@ module expander_tb;
   localparam logic [7:0] EVENT_ADDRESS [0:1] = '{REG_OUTPUT_STALLS, REG_INPUT_WAITS};
 
   // Record classes of the workload phases
-  localparam int KIND_LONG  = 0;
-  localparam int KIND_ARC   = 1;
-  localparam int KIND_SHORT = 2;
-  localparam int KIND_OTHER = 3;
+  localparam int KIND_LONG      = 0;
+  localparam int KIND_ARC       = 1;
+  localparam int KIND_SHORT     = 2;
+  localparam int KIND_SHORT_ARC = 3;
+  localparam int KIND_OTHER     = 4;
 
   // ----------------------------------------------------------------------
   // Design under test
@@ -1226,6 +1227,32 @@ module expander_tb;
   // Test: workload
   // ----------------------------------------------------------------------
 
+  // A rate phase offers a beat in every cycle from its first beat until
+  // its last is taken, with the receiver always ready, so that the rate
+  // figures measure the block alone.
+  bit     rate_watch;
+  bit     rate_started;
+  longint rate_sender_gaps;
+  longint rate_receiver_holds;
+
+  initial begin
+    rate_watch          = 1'b0;
+    rate_started        = 1'b0;
+    rate_sender_gaps    = 0;
+    rate_receiver_holds = 0;
+  end
+
+  always @(clk_sample) begin
+    if (rate_watch) begin
+      if (s_axis_tvalid)
+        rate_started = 1'b1;
+      if (rate_started && !s_axis_tvalid && tx_queue.size() > 0)
+        rate_sender_gaps++;
+      if (!m_axis_tready)
+        rate_receiver_holds++;
+    end
+  end
+
   int segment_first [0:15];
   int segment_last  [0:15];
   int segment_kind  [0:15];
@@ -1239,13 +1266,21 @@ module expander_tb;
     return KIND_OTHER;
   endfunction
 
-  // Phases are the runs of records of one class in the input file
+  // Phases are the runs of records of one class in the input file. The
+  // header does not give an arc's point count, so the arcs that follow the
+  // short paths are taken as the short-arc phase.
   function automatic void split_phases();
     int kind;
+    bit short_seen;
     segment_count = 0;
+    short_seen = 1'b0;
     for (int i = 0; i < in_count; i++) begin
       if (in_mem[i][129]) begin
         kind = record_kind(in_mem[i]);
+        if (kind == KIND_SHORT)
+          short_seen = 1'b1;
+        else if (kind == KIND_ARC && short_seen)
+          kind = KIND_SHORT_ARC;
         if (kind != KIND_OTHER && (segment_count == 0 || kind != segment_kind[segment_count - 1])) begin
           if (segment_count == 16)
             fatal("workload has more than 16 phases");
@@ -1277,10 +1312,12 @@ module expander_tb;
     longint short_span;
     longint arc_points;
     longint arc_cycles;
+    longint short_arc_points;
+    longint short_arc_cycles;
     longint path_vertex_total;
     longint arc_point_total;
-    string names [0:3];
-    names = '{"long paths", "arcs", "short paths", "other"};
+    string names [0:4];
+    names = '{"long paths", "arcs", "short paths", "short arcs", "other"};
 
     load_case("workload");
     split_phases();
@@ -1296,14 +1333,24 @@ module expander_tb;
     short_span = 0;
     arc_points = 0;
     arc_cycles = 0;
+    short_arc_points = 0;
+    short_arc_cycles = 0;
     path_vertex_total = 0;
     arc_point_total = 0;
 
     // Phases, each from idle with cleared rate registers
     for (int s = 0; s < segment_count; s++) begin
+      rate_sender_gaps = 0;
+      rate_receiver_holds = 0;
+      rate_started = 1'b0;
+      rate_watch = 1'b1;
       push_case(segment_first[s], segment_last[s]);
       wait_tx_done((segment_last[s] - segment_first[s]) * 200 + 100000);
       wait_idle(names[segment_kind[s]]);
+      rate_watch = 1'b0;
+      if (rate_sender_gaps != 0 || rate_receiver_holds != 0)
+        fail($sformatf("phase %0d (%s): %0d cycles with no beat on offer and %0d with m_axis_tready low",
+                       s, names[segment_kind[s]], rate_sender_gaps, rate_receiver_holds));
       reg_read(REG_PATH_VERTICES, vertices);
       reg_read(REG_PATH_ISSUE_SPAN, path_span);
       reg_read(REG_ARC_POINTS, points);
@@ -1318,6 +1365,10 @@ module expander_tb;
         KIND_SHORT: begin
           short_vertices += vertices;
           short_span += path_span;
+        end
+        KIND_SHORT_ARC: begin
+          short_arc_points += points;
+          short_arc_cycles += arc_span;
         end
         default: begin
           arc_points += points;
@@ -1346,14 +1397,16 @@ module expander_tb;
       fail($sformatf("workload: %0d arc points issued, expected %0d", arc_point_total, cnt_mem[6]));
     if (short_vertices != longint'(cnt_mem[7]))
       fail($sformatf("workload: %0d vertices in short paths, expected %0d", short_vertices, cnt_mem[7]));
-    if (long_vertices == 0 || short_vertices == 0 || arc_points == 0)
-      fail("workload lacks a path, arc or short-path phase");
+    if (long_vertices == 0 || short_vertices == 0 || arc_points == 0 || short_arc_points == 0)
+      fail("workload lacks a path, arc, short-path or short-arc phase");
     check_event_counters(1'b1, "workload");
 
     // Figures
     $display("FIGURE path_cycles_per_kvertex %0d", per_thousand(long_span, long_vertices));
     $display("FIGURE short_path_cycles_per_kvertex %0d", per_thousand(short_span, short_vertices));
     $display("FIGURE arc_lane_cycles_per_kpoint %0d", per_thousand(arc_cycles * arc_lanes, arc_points));
+    $display("FIGURE short_arc_lane_cycles_per_kpoint %0d",
+             per_thousand(short_arc_cycles * arc_lanes, short_arc_points));
     vertices_issued = cnt_mem[5] != 0;
     final_checks();
   endtask
