@@ -626,13 +626,20 @@ module expander_tb;
     hold_word = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
   end
 
-  // Register port in reset, and the four-phase order of reg_ack
+  // Register port in reset, and the four-phase order of reg_ack. A rise
+  // is judged by the request that its own edge sampled, because the
+  // requester may drop reg_req in the cycle in which reg_ack rises.
+  logic req_at_edge;
+
+  always @(posedge cfg_clk)
+    req_at_edge = reg_req;
+
   always @(cfg_sample) begin
     if (reset_checks) begin
       if (cfg_side_in_reset() && reg_ack)
         fail("reg_ack high while a domain is in reset");
-      if (reg_ack && !previous_ack && !reg_req && cfg_rst_n)
-        fail("reg_ack rose without a request");
+      if (reg_ack && !previous_ack && !req_at_edge && cfg_rst_n)
+        fail("reg_ack rose at an edge that sampled reg_req low");
       if (!reg_ack && previous_ack && reg_req && rst_n && cfg_rst_n && !cfg_side_in_reset())
         fail("reg_ack fell while reg_req was still high");
     end
@@ -791,6 +798,7 @@ module expander_tb;
   // changes at the end of the input budget, 2.25 ns after a cfg_clk edge.
   bit reg_busy;
   int reg_last_cycles;
+  int reg_ack_edge;
 
   // Event totals at the request and at the acknowledge of the last transfer
   longint reg_request_events [0:1];
@@ -878,6 +886,7 @@ module expander_tb;
         fatal($sformatf("no acknowledge for the %s of register %02h", write ? "write" : "read", address));
     end
     read_data = reg_rdata;
+    reg_ack_edge = cycles - 1;
     reg_ack_events = event_total;
     reg_ack_cycle  = event_cycle;
     reg_ack_resets = event_reset_starts;
@@ -1474,6 +1483,104 @@ module expander_tb;
     reg_busy = 1'b0;
   endtask
 
+  // Request dropped after edge held_cycles, counted from its rise, whether
+  // or not reg_ack has risen. A rise must come at an edge that sampled the
+  // request high, reg_ack must stay high while the request is held and fall
+  // within two edges of the drop, and a read returns its data while reg_ack
+  // is high. ack_edge gives the edge of the rise, or 0 for none.
+  task automatic drop_request_at(input logic write, input logic [7:0] address, input logic [31:0] data,
+                                 input logic [31:0] read_value, input int held_cycles, input string what,
+                                 output int ack_edge);
+    bit was_high;
+    int rises;
+    reg_busy = 1'b1;
+    @(cfg_drive);
+    reg_we    = write;
+    reg_addr  = address;
+    reg_wdata = data;
+    reg_req   = 1'b1;
+    ack_edge = 0;
+    rises = 0;
+    was_high = 1'b0;
+    for (int edge_index = 0; edge_index <= held_cycles + WITHDRAW_SETTLE; edge_index++) begin
+      if (edge_index == held_cycles) begin
+        @(cfg_drive);
+        reg_req = 1'b0;
+      end
+      @(cfg_sample);
+      if (reg_ack && !was_high) begin
+        rises++;
+        if (ack_edge == 0)
+          ack_edge = edge_index;
+        if (edge_index > held_cycles)
+          fail($sformatf("%s: reg_ack rose at edge %0d, which sampled reg_req low", what, edge_index));
+        if (rises == 2)
+          fail($sformatf("%s: reg_ack rose a second time at edge %0d", what, edge_index));
+      end
+      if (!reg_ack && was_high && edge_index <= held_cycles)
+        fail($sformatf("%s: reg_ack fell at edge %0d with reg_req held", what, edge_index));
+      if (reg_ack && edge_index == held_cycles + 2)
+        fail($sformatf("%s: reg_ack still high at edge %0d, the second after the drop", what, edge_index));
+      if (reg_ack && !write && reg_rdata !== read_value)
+        fail($sformatf("%s: reg_rdata %08h at edge %0d with reg_ack high, expected %08h", what, reg_rdata,
+                       edge_index, read_value));
+      was_high = reg_ack;
+    end
+    reg_busy = 1'b0;
+  endtask
+
+  // The drop is swept from the first edge through three past the edge at
+  // which held requests are acknowledged, measured first on held requests
+  // of each kind.
+  task automatic sweep_withdrawn_requests();
+    logic [31:0] data;
+    logic [31:0] value;
+    int first_ack;
+    int last_ack;
+    int ack_edge;
+    string what;
+    int edges [$];
+    repeat (4) begin
+      reg_write(REG_SCRATCH, random32());
+      edges.push_back(reg_ack_edge);
+      reg_read(REG_ID, data);
+      edges.push_back(reg_ack_edge);
+      reg_write(REG_RECORDS_IN, random32());
+      edges.push_back(reg_ack_edge);
+    end
+    first_ack = edges.min()[0];
+    last_ack = edges.max()[0];
+    $display("INFO held requests acknowledged at cfg_clk edge %0d to %0d after reg_req rose", first_ack, last_ack);
+
+    for (int held = 1; held <= last_ack + 3; held++) begin
+      // Write of SCRATCH
+      value = 32'h3A12_0000 | 32'(held);
+      reg_write(REG_SCRATCH, ~value);
+      what = $sformatf("write of SCRATCH dropped after edge %0d", held);
+      drop_request_at(1'b1, REG_SCRATCH, value, 32'h0, held, what, ack_edge);
+      if (held >= last_ack && ack_edge == 0)
+        fail($sformatf("%s: no reg_ack for a request held through edge %0d", what, last_ack));
+      reg_expect(REG_SCRATCH, value, what);
+
+      // Read of ID
+      what = $sformatf("read of ID dropped after edge %0d", held);
+      drop_request_at(1'b0, REG_ID, random32(), ID_VALUE, held, what, ack_edge);
+      if (held >= last_ack && ack_edge == 0)
+        fail($sformatf("%s: no reg_ack for a request held through edge %0d", what, last_ack));
+      reg_expect(REG_SCRATCH, value, what);
+
+      // Clear of RECORDS_IN after one record
+      push_dot(32'd51, 32'(held));
+      expect_dot(32'd51, 32'(held), "record before a dropped clear");
+      what = $sformatf("clear of RECORDS_IN dropped after edge %0d", held);
+      reg_expect(REG_RECORDS_IN, 32'd1, what);
+      drop_request_at(1'b1, REG_RECORDS_IN, random32(), 32'h0, held, what, ack_edge);
+      if (held >= last_ack && ack_edge == 0)
+        fail($sformatf("%s: no reg_ack for a request held through edge %0d", what, last_ack));
+      reg_expect(REG_RECORDS_IN, 32'd0, what);
+    end
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     logic [31:0] value;
@@ -1600,6 +1707,7 @@ module expander_tb;
     withdraw_request(1'b1, REG_SCRATCH, 32'h3A11_0002, 1, "withdrawn write before a write");
     reg_write(REG_SCRATCH, 32'h3A11_0003);
     reg_expect(REG_SCRATCH, 32'h3A11_0003, "write after a withdrawn write");
+    sweep_withdrawn_requests();
 
     // Core reset alone: core registers and counters cleared
     rx_mode = RX_COLLECT;
