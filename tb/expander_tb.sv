@@ -70,10 +70,11 @@ module expander_tb;
   localparam logic [7:0] EVENT_ADDRESS [0:1] = '{REG_OUTPUT_STALLS, REG_INPUT_WAITS};
 
   // Record classes of the workload phases
-  localparam int KIND_LONG  = 0;
-  localparam int KIND_ARC   = 1;
-  localparam int KIND_SHORT = 2;
-  localparam int KIND_OTHER = 3;
+  localparam int KIND_LONG      = 0;
+  localparam int KIND_ARC       = 1;
+  localparam int KIND_SHORT     = 2;
+  localparam int KIND_SHORT_ARC = 3;
+  localparam int KIND_OTHER     = 4;
 
   // ----------------------------------------------------------------------
   // Design under test
@@ -625,13 +626,20 @@ module expander_tb;
     hold_word = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
   end
 
-  // Register port in reset, and the four-phase order of reg_ack
+  // Register port in reset, and the four-phase order of reg_ack. A rise
+  // is judged by the request that its own edge sampled, because the
+  // requester may drop reg_req in the cycle in which reg_ack rises.
+  logic req_at_edge;
+
+  always @(posedge cfg_clk)
+    req_at_edge = reg_req;
+
   always @(cfg_sample) begin
     if (reset_checks) begin
       if (cfg_side_in_reset() && reg_ack)
         fail("reg_ack high while a domain is in reset");
-      if (reg_ack && !previous_ack && !reg_req && cfg_rst_n)
-        fail("reg_ack rose without a request");
+      if (reg_ack && !previous_ack && !req_at_edge && cfg_rst_n)
+        fail("reg_ack rose at an edge that sampled reg_req low");
       if (!reg_ack && previous_ack && reg_req && rst_n && cfg_rst_n && !cfg_side_in_reset())
         fail("reg_ack fell while reg_req was still high");
     end
@@ -790,6 +798,7 @@ module expander_tb;
   // changes at the end of the input budget, 2.25 ns after a cfg_clk edge.
   bit reg_busy;
   int reg_last_cycles;
+  int reg_ack_edge;
 
   // Event totals at the request and at the acknowledge of the last transfer
   longint reg_request_events [0:1];
@@ -877,6 +886,7 @@ module expander_tb;
         fatal($sformatf("no acknowledge for the %s of register %02h", write ? "write" : "read", address));
     end
     read_data = reg_rdata;
+    reg_ack_edge = cycles - 1;
     reg_ack_events = event_total;
     reg_ack_cycle  = event_cycle;
     reg_ack_resets = event_reset_starts;
@@ -1226,6 +1236,32 @@ module expander_tb;
   // Test: workload
   // ----------------------------------------------------------------------
 
+  // A rate phase offers a beat in every cycle from its first beat until
+  // its last is taken, with the receiver always ready, so that the rate
+  // figures measure the block alone.
+  bit     rate_watch;
+  bit     rate_started;
+  longint rate_sender_gaps;
+  longint rate_receiver_holds;
+
+  initial begin
+    rate_watch          = 1'b0;
+    rate_started        = 1'b0;
+    rate_sender_gaps    = 0;
+    rate_receiver_holds = 0;
+  end
+
+  always @(clk_sample) begin
+    if (rate_watch) begin
+      if (s_axis_tvalid)
+        rate_started = 1'b1;
+      if (rate_started && !s_axis_tvalid && tx_queue.size() > 0)
+        rate_sender_gaps++;
+      if (!m_axis_tready)
+        rate_receiver_holds++;
+    end
+  end
+
   int segment_first [0:15];
   int segment_last  [0:15];
   int segment_kind  [0:15];
@@ -1239,13 +1275,21 @@ module expander_tb;
     return KIND_OTHER;
   endfunction
 
-  // Phases are the runs of records of one class in the input file
+  // Phases are the runs of records of one class in the input file. The
+  // header does not give an arc's point count, so the arcs that follow the
+  // short paths are taken as the short-arc phase.
   function automatic void split_phases();
     int kind;
+    bit short_seen;
     segment_count = 0;
+    short_seen = 1'b0;
     for (int i = 0; i < in_count; i++) begin
       if (in_mem[i][129]) begin
         kind = record_kind(in_mem[i]);
+        if (kind == KIND_SHORT)
+          short_seen = 1'b1;
+        else if (kind == KIND_ARC && short_seen)
+          kind = KIND_SHORT_ARC;
         if (kind != KIND_OTHER && (segment_count == 0 || kind != segment_kind[segment_count - 1])) begin
           if (segment_count == 16)
             fatal("workload has more than 16 phases");
@@ -1277,10 +1321,12 @@ module expander_tb;
     longint short_span;
     longint arc_points;
     longint arc_cycles;
+    longint short_arc_points;
+    longint short_arc_cycles;
     longint path_vertex_total;
     longint arc_point_total;
-    string names [0:3];
-    names = '{"long paths", "arcs", "short paths", "other"};
+    string names [0:4];
+    names = '{"long paths", "arcs", "short paths", "short arcs", "other"};
 
     load_case("workload");
     split_phases();
@@ -1296,14 +1342,24 @@ module expander_tb;
     short_span = 0;
     arc_points = 0;
     arc_cycles = 0;
+    short_arc_points = 0;
+    short_arc_cycles = 0;
     path_vertex_total = 0;
     arc_point_total = 0;
 
     // Phases, each from idle with cleared rate registers
     for (int s = 0; s < segment_count; s++) begin
+      rate_sender_gaps = 0;
+      rate_receiver_holds = 0;
+      rate_started = 1'b0;
+      rate_watch = 1'b1;
       push_case(segment_first[s], segment_last[s]);
       wait_tx_done((segment_last[s] - segment_first[s]) * 200 + 100000);
       wait_idle(names[segment_kind[s]]);
+      rate_watch = 1'b0;
+      if (rate_sender_gaps != 0 || rate_receiver_holds != 0)
+        fail($sformatf("phase %0d (%s): %0d cycles with no beat on offer and %0d with m_axis_tready low",
+                       s, names[segment_kind[s]], rate_sender_gaps, rate_receiver_holds));
       reg_read(REG_PATH_VERTICES, vertices);
       reg_read(REG_PATH_ISSUE_SPAN, path_span);
       reg_read(REG_ARC_POINTS, points);
@@ -1318,6 +1374,10 @@ module expander_tb;
         KIND_SHORT: begin
           short_vertices += vertices;
           short_span += path_span;
+        end
+        KIND_SHORT_ARC: begin
+          short_arc_points += points;
+          short_arc_cycles += arc_span;
         end
         default: begin
           arc_points += points;
@@ -1346,14 +1406,16 @@ module expander_tb;
       fail($sformatf("workload: %0d arc points issued, expected %0d", arc_point_total, cnt_mem[6]));
     if (short_vertices != longint'(cnt_mem[7]))
       fail($sformatf("workload: %0d vertices in short paths, expected %0d", short_vertices, cnt_mem[7]));
-    if (long_vertices == 0 || short_vertices == 0 || arc_points == 0)
-      fail("workload lacks a path, arc or short-path phase");
+    if (long_vertices == 0 || short_vertices == 0 || arc_points == 0 || short_arc_points == 0)
+      fail("workload lacks a path, arc, short-path or short-arc phase");
     check_event_counters(1'b1, "workload");
 
     // Figures
     $display("FIGURE path_cycles_per_kvertex %0d", per_thousand(long_span, long_vertices));
     $display("FIGURE short_path_cycles_per_kvertex %0d", per_thousand(short_span, short_vertices));
     $display("FIGURE arc_lane_cycles_per_kpoint %0d", per_thousand(arc_cycles * arc_lanes, arc_points));
+    $display("FIGURE short_arc_lane_cycles_per_kpoint %0d",
+             per_thousand(short_arc_cycles * arc_lanes, short_arc_points));
     vertices_issued = cnt_mem[5] != 0;
     final_checks();
   endtask
@@ -1419,6 +1481,104 @@ module expander_tb;
         fail($sformatf("%s: reg_ack rose after the request was withdrawn", what));
     end
     reg_busy = 1'b0;
+  endtask
+
+  // Request dropped after edge held_cycles, counted from its rise, whether
+  // or not reg_ack has risen. A rise must come at an edge that sampled the
+  // request high, reg_ack must stay high while the request is held and fall
+  // within two edges of the drop, and a read returns its data while reg_ack
+  // is high. ack_edge gives the edge of the rise, or 0 for none.
+  task automatic drop_request_at(input logic write, input logic [7:0] address, input logic [31:0] data,
+                                 input logic [31:0] read_value, input int held_cycles, input string what,
+                                 output int ack_edge);
+    bit was_high;
+    int rises;
+    reg_busy = 1'b1;
+    @(cfg_drive);
+    reg_we    = write;
+    reg_addr  = address;
+    reg_wdata = data;
+    reg_req   = 1'b1;
+    ack_edge = 0;
+    rises = 0;
+    was_high = 1'b0;
+    for (int edge_index = 0; edge_index <= held_cycles + WITHDRAW_SETTLE; edge_index++) begin
+      if (edge_index == held_cycles) begin
+        @(cfg_drive);
+        reg_req = 1'b0;
+      end
+      @(cfg_sample);
+      if (reg_ack && !was_high) begin
+        rises++;
+        if (ack_edge == 0)
+          ack_edge = edge_index;
+        if (edge_index > held_cycles)
+          fail($sformatf("%s: reg_ack rose at edge %0d, which sampled reg_req low", what, edge_index));
+        if (rises == 2)
+          fail($sformatf("%s: reg_ack rose a second time at edge %0d", what, edge_index));
+      end
+      if (!reg_ack && was_high && edge_index <= held_cycles)
+        fail($sformatf("%s: reg_ack fell at edge %0d with reg_req held", what, edge_index));
+      if (reg_ack && edge_index == held_cycles + 2)
+        fail($sformatf("%s: reg_ack still high at edge %0d, the second after the drop", what, edge_index));
+      if (reg_ack && !write && reg_rdata !== read_value)
+        fail($sformatf("%s: reg_rdata %08h at edge %0d with reg_ack high, expected %08h", what, reg_rdata,
+                       edge_index, read_value));
+      was_high = reg_ack;
+    end
+    reg_busy = 1'b0;
+  endtask
+
+  // The drop is swept from the first edge through three past the edge at
+  // which held requests are acknowledged, measured first on held requests
+  // of each kind.
+  task automatic sweep_withdrawn_requests();
+    logic [31:0] data;
+    logic [31:0] value;
+    int first_ack;
+    int last_ack;
+    int ack_edge;
+    string what;
+    int edges [$];
+    repeat (4) begin
+      reg_write(REG_SCRATCH, random32());
+      edges.push_back(reg_ack_edge);
+      reg_read(REG_ID, data);
+      edges.push_back(reg_ack_edge);
+      reg_write(REG_RECORDS_IN, random32());
+      edges.push_back(reg_ack_edge);
+    end
+    first_ack = edges.min()[0];
+    last_ack = edges.max()[0];
+    $display("INFO held requests acknowledged at cfg_clk edge %0d to %0d after reg_req rose", first_ack, last_ack);
+
+    for (int held = 1; held <= last_ack + 3; held++) begin
+      // Write of SCRATCH
+      value = 32'h3A12_0000 | 32'(held);
+      reg_write(REG_SCRATCH, ~value);
+      what = $sformatf("write of SCRATCH dropped after edge %0d", held);
+      drop_request_at(1'b1, REG_SCRATCH, value, 32'h0, held, what, ack_edge);
+      if (held >= last_ack && ack_edge == 0)
+        fail($sformatf("%s: no reg_ack for a request held through edge %0d", what, last_ack));
+      reg_expect(REG_SCRATCH, value, what);
+
+      // Read of ID
+      what = $sformatf("read of ID dropped after edge %0d", held);
+      drop_request_at(1'b0, REG_ID, random32(), ID_VALUE, held, what, ack_edge);
+      if (held >= last_ack && ack_edge == 0)
+        fail($sformatf("%s: no reg_ack for a request held through edge %0d", what, last_ack));
+      reg_expect(REG_SCRATCH, value, what);
+
+      // Clear of RECORDS_IN after one record
+      push_dot(32'd51, 32'(held));
+      expect_dot(32'd51, 32'(held), "record before a dropped clear");
+      what = $sformatf("clear of RECORDS_IN dropped after edge %0d", held);
+      reg_expect(REG_RECORDS_IN, 32'd1, what);
+      drop_request_at(1'b1, REG_RECORDS_IN, random32(), 32'h0, held, what, ack_edge);
+      if (held >= last_ack && ack_edge == 0)
+        fail($sformatf("%s: no reg_ack for a request held through edge %0d", what, last_ack));
+      reg_expect(REG_RECORDS_IN, 32'd0, what);
+    end
   endtask
 
   task automatic test_registers();
@@ -1547,6 +1707,7 @@ module expander_tb;
     withdraw_request(1'b1, REG_SCRATCH, 32'h3A11_0002, 1, "withdrawn write before a write");
     reg_write(REG_SCRATCH, 32'h3A11_0003);
     reg_expect(REG_SCRATCH, 32'h3A11_0003, "write after a withdrawn write");
+    sweep_withdrawn_requests();
 
     // Core reset alone: core registers and counters cleared
     rx_mode = RX_COLLECT;
