@@ -205,14 +205,16 @@ happens only after a core reset.
 The register port uses a four-phase handshake on ``cfg_clk``. The requester
 raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, the
 block raises ``reg_ack`` with ``reg_rdata`` valid, the requester drops
-``reg_req``, and the block drops ``reg_ack``. The inputs must stay stable from
-the rising ``reg_req`` until ``reg_ack`` rises. A request withdrawn before its
-acknowledge is still performed once in the core, and ``reg_ack`` does not
-rise for it. A request dropped in the cycle in which ``reg_ack`` rises is
-acknowledged, and ``reg_rdata`` is valid while ``reg_ack`` is high. After withdrawing a request, the requester must hold ``reg_req``
-low and ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable for 16 ``cfg_clk``
-cycles, the time that the block needs to finish the access. The outcome of a
-new request within those 16 cycles is not defined.
+``reg_req``, and the block drops ``reg_ack`` at the first edge that samples
+``reg_req`` low. The inputs must stay stable from the rising ``reg_req`` until
+``reg_ack`` rises. A request withdrawn before its acknowledge is still
+performed once in the core, and ``reg_ack`` does not rise for it. A request
+dropped in the cycle in which ``reg_ack`` rises is acknowledged, and
+``reg_rdata`` is valid while ``reg_ack`` is high. After withdrawing a request,
+the requester must hold ``reg_req`` low and ``reg_we``, ``reg_addr`` and
+``reg_wdata`` stable for 16 ``cfg_clk`` cycles, the time that the block needs
+to finish the access. The outcome of a new request within those 16 cycles is
+not defined.
 
 4.2 Registers
 -------------

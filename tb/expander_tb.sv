@@ -1519,8 +1519,8 @@ module expander_tb;
       end
       if (!reg_ack && was_high && edge_index <= held_cycles)
         fail($sformatf("%s: reg_ack fell at edge %0d with reg_req held", what, edge_index));
-      if (reg_ack && edge_index == held_cycles + 2)
-        fail($sformatf("%s: reg_ack still high at edge %0d, the second after the drop", what, edge_index));
+      if (reg_ack && edge_index == held_cycles + 1)
+        fail($sformatf("%s: reg_ack still high at edge %0d, the first to sample reg_req low", what, edge_index));
       if (reg_ack && !write && reg_rdata !== read_value)
         fail($sformatf("%s: reg_rdata %08h at edge %0d with reg_ack high, expected %08h", what, reg_rdata,
                        edge_index, read_value));
