@@ -234,7 +234,7 @@ CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --config flow/config.tcl \
                    --floorplan $(BUILD)/floorplan.def
 
 .PHONY: check-floorplan check-floorplan-negative check-targets check-targets-negative \
-        early ci-flow
+        check-abstract check-abstract-negative early ci-flow
 
 # Any later stage can be checked too: make check-floorplan STAGE=stitch
 STAGE ?= place
@@ -263,6 +263,18 @@ check-targets: $(BUILD)/$(TARGET_STAGE).odb
 # A copy with half the logic made SLVT and one register over the limit
 check-targets-negative: $(BUILD)/$(TARGET_STAGE).odb
 	python3 scripts/check_targets.py --def $(BUILD)/$(TARGET_STAGE).def --negative
+
+# The abstract view against the final DEF: the monitor's keep-out open
+# below M4, and obstructed above it only where the block has shapes
+CHECK_ABSTRACT := $(PYTHON_EXE) scripts/check_abstract.py --lef $(VIEWS)/$(DESIGN).lef \
+                  --def $(BUILD)/final.def --out $(BUILD)/abstract
+
+check-abstract: $(VIEWS)/$(DESIGN).lef $(BUILD)/final.def
+	$(CHECK_ABSTRACT)
+
+# A copy that obstructs the whole keep-out on every layer must fail
+check-abstract-negative: $(VIEWS)/$(DESIGN).lef $(BUILD)/final.def
+	$(CHECK_ABSTRACT) --negative
 
 early: $(BUILD)/synth.v $(BUILD)/place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/synth.v
@@ -306,6 +318,7 @@ netlist-checks: stitch
 # The project's own checks, run after the sign-off tool on the final
 # database; more targets can join the list
 OWN_CHECKS    := check-floorplan check-floorplan-negative check-targets check-targets-negative \
+                 check-abstract check-abstract-negative \
                  reset-xcheck reset-xcheck-negative scan-shift scan-shift-negative
 SIGNOFF_JOBS  ?= 4
 

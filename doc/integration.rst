@@ -26,6 +26,7 @@ View            File                                    Content
 Layout          ``expander.gds``                        standard cells and wiring; the memories are empty
                                                         cells (section 9)
 Abstract        ``expander.lef``                        pins, and obstructions on M1 to M9 over the block
+                                                        but the monitor's keep-out (section 4)
 Netlist         ``expander.v``                          final netlist, taps and filler removed
 Parasitics      ``expander.spef``                       OpenRCX extraction with the kit's single rule set
 Timing models   ``expander_ss.lib``, ``_tt``, ``_ff``   one corner a file, clock-tree latency included
@@ -68,8 +69,9 @@ north  M5     113    ``cfg_clk``, ``cfg_rst_n``, ``clk``, ``reg_ack``,       x 5
 
 The west pins face the point-buffer column, the east pins lie south of the
 side buffers, and the north pins west of them. The south edge has no pin.
-The abstract obstructs M1 to M9 over the whole block from y = 1.831 um up,
-so the chip routes nothing across it.
+The abstract obstructs M1 to M9 over the block from y = 1.831 um up, so the
+chip routes nothing across it, except over the monitor's keep-out, which is
+described in section 4.
 
 2.2 Supply pins and grid
 ------------------------
@@ -191,12 +193,20 @@ Placement                   hard blockage: no standard cell or tap
 Routing blocked             M1, M2 and M3
 Rails                       the rows and their M1 and M2 rails stop at its edges
 May cross                   signal routing on M4 to M7, power straps on M5 to M9
+Abstract below M4           open: no obstruction on M1 to M3, their vias or the
+                            implant layers
+Abstract on M4 and above    obstructed only where the block has a wire or via over
+                            the keep-out, clipped to it
 ==========================  ============================================================
 
-The monitor must bring its own supply connection from the straps above,
-because no rail enters the keep-out. Note that the abstract obstructs M1 to
-M9 over the keep-out as over the rest of the block, so the monitor cannot be
-placed into it from the chip level with the present views (section 9).
+Over the keep-out the abstract obstructs, on M4 to M9 and their vias, the
+grid's straps and vias that cross it and any signal wire that the router
+lays across it, each as the block has it. The chip can therefore place the
+monitor in the keep-out with its own layers below M4 and route to it on the
+tracks that are free above, and the block's check of its abstract holds the
+obstructions to the layout (Expander Specification, section 10.2). The
+monitor must bring its own supply connection from the straps above,
+because no rail enters the keep-out.
 
 5. Supply and IR Drop
 =====================
@@ -376,9 +386,9 @@ Memories                                     abstract views, typical-only Libert
 DRC and LVS                                  DRC on the tool's sample of 116 of the die's 580        T17
                                              windows; LVS by connectivity, the kit has no device
                                              deck
-Monitor keep-out in the abstract             the LEF obstructs the keep-out like the rest of the     T17
-                                             block; a cut-out or a monitor placed inside the block
-                                             is needed
+Monitor keep-out in the abstract             run T17's LEF obstructs the keep-out like the rest of   T17
+                                             the block; the final stage now writes it open as in
+                                             section 4, which no release run has done yet
 Hold margin of the input stream              +7.9 ps at FF (section 3.3); flat chip timing may read  T17
                                              it a few picoseconds worse
 ===========================================  ======================================================  ======

@@ -925,7 +925,8 @@ The final stage and ``make views`` write the views below into
 View            File                               Source
 ==============  =================================  ================================================
 Layout          ``expander.gds``                   KLayout stream of the final DEF with the cells
-Abstract        ``expander.lef``                   ``write_abstract_lef`` of the final database
+Abstract        ``expander.lef``                   ``write_abstract_lef`` of the final database,
+                                                   opened over the monitor's keep-out
 Netlist         ``expander.v``                     final database, filler and taps removed
 Parasitics      ``expander.spef``                  OpenRCX with the kit's extraction rules
 Constraints     ``expander_func.sdc``,             one file a mode as written by OpenSTA, port
@@ -933,6 +934,16 @@ Constraints     ``expander_func.sdc``,             one file a mode as written by
 Timing models   ``expander_ss.lib``, ``_tt``,      one OpenROAD session a corner, from the
                 ``_ff``                            ``func`` file without its driving cells
 ==============  =================================  ================================================
+
+The abstract obstructs every layer that the block occupies, the implant
+layers and M1 to M9, over the block's extent, except over the monitor's
+keep-out (section 7.2). There no layer below M4 is obstructed. On M4 to M9
+and their vias only the block's own shapes over the keep-out are, each
+clipped to it: the grid's straps and vias, and any signal wire that the
+router lays across it on M4 to M7. The chip can then place the monitor
+with its own layers below M4 and reach it on the tracks that are free
+above. The final stage writes the tool's bloated abstract and then
+replaces its obstructions in this way.
 
 A vertex-pipeline register drives at most 16 sinks, counted through buffers
 and inverters (section 10.2). The clone stage after global placement copies
@@ -997,8 +1008,9 @@ final netlist.
 ------------------------------
 
 The checks below cover what the sign-off command does not: the scan chains,
-the reset state of the control outputs, the SLVT share and the register
-fan-out. Each has a negative case that must fail. Cell models for the netlist
+the reset state of the control outputs, the SLVT share, the register
+fan-out and the monitor's keep-out in the abstract. Each has a negative
+case that must fail. Cell models for the netlist
 simulations are written from the Liberty functions of the kit, with a latch
 model for the ICG cells.
 
@@ -1015,6 +1027,10 @@ model for the ICG cells.
    SLVT share            DEF of a stage              at most 25% of the cells                    every second logic cell SLVT
    Vertex fan-out        DEF of a stage              at most 16 sinks per vertex-pipeline        21 data pins moved onto one
                                                      register                                    register
+   Abstract keep-out     abstract view and           over the keep-out nothing obstructed        every obstructed layer covers
+                         ``final.def``               below M4, and on M4 and above exactly       the whole keep-out
+                                                     the block's shapes; every routing layer
+                                                     obstructed over the rest of the block
    ====================  ==========================  ==========================================  ===============================
 
 The scan shift runs in Verilator with ``scan_en``, ``test_mode`` and both reset
@@ -1053,6 +1069,13 @@ vertex passes through, by instance-name prefix, as listed below.
 A sink is an input pin or a port reached from the register's output through
 buffers (``BUF``, ``HB``) and inverters (``INV``, ``CKINV``). The next flop's
 ``SI`` counts as a sink.
+
+The abstract check reads the final DEF with the kit's LEFs in KLayout and
+takes the keep-out from its placement blockage. Layer by layer, it compares
+the abstract's obstructions over the keep-out with the DEF's wires, vias,
+pins and cell shapes there, and outside the keep-out it requires every
+routing layer to be obstructed over the bounding box of the block's shapes
+on it.
 
 11. Release 1.2
 ===============
