@@ -1026,7 +1026,7 @@ model for the ICG cells.
                                                      both resets
    SLVT share            DEF of a stage              at most 25% of the cells                    every second logic cell SLVT
    Vertex fan-out        DEF of a stage              at most 16 sinks per vertex-pipeline        21 data pins moved onto one
-                                                     register                                    register
+                                                     register, every prefix matched              register
    Abstract keep-out     abstract view and           over the keep-out nothing obstructed        every obstructed layer covers
                          ``final.def``               below M4, and on M4 and above exactly       the whole keep-out
                                                      the block's shapes; every routing layer
@@ -1052,19 +1052,49 @@ shows the last flop of each chain and is covered by the scan shift.
 
 The SLVT share counts every standard cell of the DEF, flops, buffers, ties
 and clock cells included. Taps, fillers, decaps and the macros are not
-counted. The vertex-pipeline registers are the flops of the units that a
-vertex passes through, by instance-name prefix, as listed below.
+counted. The vertex-pipeline registers are the flops that a vertex passes
+through from the point-ring read to the side-ring write, the two write
+stages of section 4.3 included. They are selected by instance-name prefix,
+as listed below, in the clone stage and in the fan-out check alike, and a
+prefix that matches no flop fails both. Synthesis names some of the output
+packer's flops after a wire on their output, so their netlist names differ
+from the RTL's.
 
 .. table:: Vertex-pipeline registers
 
-   ====================  ======================================
-   Prefix                Registers
-   ====================  ======================================
-   ``g_point_buffer[``   registered point-ring read data
-   ``u_vertex_issue.``   issue slots and parameter file
-   ``u_segment_unit.``   segment unit
-   ``u_join_unit.``      join unit
-   ====================  ======================================
+   ========================================  ==============================================  ============================
+   Prefix                                    RTL registers                                   Stage
+   ========================================  ==============================================  ============================
+   ``g_point_buffer[``                       ``read_data`` of each point buffer              point-ring read
+   ``u_vertex_issue.``                       every register of the issuer                    issue slots, parameter file
+   ``u_segment_unit.``                       every register of the unit                      segment unit
+   ``u_join_unit.``                          every register of the unit                      join unit
+   ``u_output_packer.a_vertex``              ``a_vertex``                                    packer input
+   ``u_output_packer.a_end``                 ``a_end``                                       packer input
+   ``u_output_packer.a_stamp[``              ``a_stamp``                                     packer input
+   ``u_output_packer.a_count[``              ``a_count``                                     packer input
+   ``u_output_packer.a_flush[``              ``a_flush``                                     packer input
+   ``u_output_packer.a_point0[``             ``a_point0``                                    packer input
+   ``u_output_packer.a_point1[``             ``a_point1``                                    packer input
+   ``u_output_packer.ev_clamped[``           ``a_clamped``                                   packer input
+   ``u_output_packer.write_pointer[``        ``write_pointer``, bits 1 to 9 of each side     word packing
+   ``u_output_packer.hold_valid[``           ``hold_valid``                                  word packing
+   ``u_output_packer.hold_point[``           ``hold_point``                                  word packing
+   ``u_output_packer.g_side[``               ``write_pointer[s][0]``, named                  word packing, macro pins
+                                             ``g_side[s].g_macro[1].first_here``, and
+                                             ``pin_ce``, ``pin_we``, ``pin_addr``,
+                                             ``pin_wdata``, named
+                                             ``g_side[s].g_macro[m].u_side_buffer.ce``,
+                                             ``.we``, ``.addr`` and ``.wdata``
+   ``u_output_packer.ev_latency_valid``      ``b_vertex``                                    macro pins
+   ``u_output_packer.b_stamp[``              ``b_stamp``                                     macro pins
+   ========================================  ==============================================  ============================
+
+The packer's point counts (``left_points``, ``right_points``), its record
+information, its ring-space outputs and its read side, from the emission
+scheduler to the output stream register, are not in the set, because no
+vertex passes through them. A clone keeps its register's name with the
+suffix ``_clone`` and a number, so it matches the same prefix.
 
 A sink is an input pin or a port reached from the register's output through
 buffers (``BUF``, ``HB``) and inverters (``INV``, ``CKINV``). The next flop's

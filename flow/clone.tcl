@@ -13,8 +13,34 @@ set db    [ord::get_db]
 # at most 15 sinks here.
 set fanout_limit     16
 set copy_sinks       [expr {$fanout_limit - 1}]
-set vertex_prefixes  {g_point_buffer[ u_vertex_issue. u_segment_unit. u_join_unit.}
 set inverter_master  INVx2_ASAP7_75t_L
+
+# Vertex-pipeline registers by name prefix, from the point-ring read to
+# the side-ring write. Synthesis names some of the output packer's
+# registers after a wire on their output: a_clamped is ev_clamped,
+# b_vertex is ev_latency_valid, and bit 0 of each side's write pointer
+# is g_side[s].g_macro[1].first_here. Under g_side[ lie only that bit
+# and the macro-pin registers.
+set vertex_prefixes {
+  g_point_buffer[
+  u_vertex_issue.
+  u_segment_unit.
+  u_join_unit.
+  u_output_packer.a_vertex
+  u_output_packer.a_end
+  u_output_packer.a_stamp[
+  u_output_packer.a_count[
+  u_output_packer.a_flush[
+  u_output_packer.a_point0[
+  u_output_packer.a_point1[
+  u_output_packer.ev_clamped[
+  u_output_packer.write_pointer[
+  u_output_packer.hold_valid[
+  u_output_packer.hold_point[
+  u_output_packer.g_side[
+  u_output_packer.ev_latency_valid
+  u_output_packer.b_stamp[
+}
 
 # ======================================================================
 # Sink trees
@@ -24,18 +50,19 @@ proc plain_name {inst} {
   return [string map {\\ {}} [$inst getName]]
 }
 
-proc is_vertex_register {inst} {
+# The prefix that a register matches, or nothing
+proc vertex_prefix {inst} {
   global vertex_prefixes scan_flop_twin
   if {![string match ${scan_flop_twin}x* [[$inst getMaster] getName]]} {
-    return 0
+    return ""
   }
   set name [plain_name $inst]
   foreach prefix $vertex_prefixes {
     if {[string first $prefix $name] == 0} {
-      return 1
+      return $prefix
     }
   }
-  return 0
+  return ""
 }
 
 proc is_repeater {inst} {
@@ -115,10 +142,28 @@ estimate_parasitics -placement
 set design_before [design_slack]
 
 set registers {}
+set prefix_counts [dict create]
+foreach prefix $vertex_prefixes {
+  dict set prefix_counts $prefix 0
+}
 foreach inst [$block getInsts] {
-  if {[is_vertex_register $inst]} {
+  set prefix [vertex_prefix $inst]
+  if {$prefix ne ""} {
     lappend registers $inst
+    dict incr prefix_counts $prefix
   }
+}
+
+# A prefix that matches no register means a name has changed, and the
+# set would lose that register unseen
+set unmatched {}
+dict for {prefix count} $prefix_counts {
+  if {$count == 0} {
+    lappend unmatched $prefix
+  }
+}
+if {[llength $unmatched]} {
+  error "vertex-pipeline prefixes match no register: $unmatched"
 }
 
 set before [dict create]

@@ -19,13 +19,31 @@ from collections import Counter
 SLVT_MAX_PCT = 25.0
 FANOUT_MAX = 16
 
-# Registers that a vertex passes through: the registered point-ring read
-# data, the issuer, the segment unit and the join unit
+# Registers that a vertex passes through, from the point-ring read to the
+# side-ring write: the registered read data, the issuer, the segment and
+# join units, and the output packer's write side. Synthesis names a_clamped
+# ev_clamped, b_vertex ev_latency_valid, and bit 0 of each side's write
+# pointer g_side[s].g_macro[1].first_here; under g_side[ lie only that bit
+# and the macro-pin registers.
 VERTEX_PREFIXES = (
     "g_point_buffer[",
     "u_vertex_issue.",
     "u_segment_unit.",
     "u_join_unit.",
+    "u_output_packer.a_vertex",
+    "u_output_packer.a_end",
+    "u_output_packer.a_stamp[",
+    "u_output_packer.a_count[",
+    "u_output_packer.a_flush[",
+    "u_output_packer.a_point0[",
+    "u_output_packer.a_point1[",
+    "u_output_packer.ev_clamped[",
+    "u_output_packer.write_pointer[",
+    "u_output_packer.hold_valid[",
+    "u_output_packer.hold_point[",
+    "u_output_packer.g_side[",
+    "u_output_packer.ev_latency_valid",
+    "u_output_packer.b_stamp[",
 )
 
 # Physical cells that are not counted as cells
@@ -166,6 +184,10 @@ def check(path, report_path=None):
 
     if not fanouts:
         results.append(("vertex fan-out", False, "no vertex-pipeline registers found"))
+        return results
+    unmatched = [prefix for prefix in VERTEX_PREFIXES if not any(inst.startswith(prefix) for inst in fanouts)]
+    if unmatched:
+        results.append(("vertex fan-out", False, f"prefixes that match no register: {', '.join(unmatched)}"))
         return results
     over = sorted(((count, inst) for inst, count in fanouts.items() if count > FANOUT_MAX), reverse=True)
     worst_count, worst_inst = max((count, inst) for inst, count in fanouts.items())

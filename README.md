@@ -79,7 +79,7 @@ release run of version 1.1 (commit a6ca6df), with the sign-off's figures in
 | Arc throughput | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | T17 | met |
 | Short paths (reported) | -- | 4,843 cycles per 1,000 vertices | T17 | reported |
 | Chord error | at most e | 0.99987 e over the whole input range (model test); the CORDIC's own error of about r 2^-20 stays listed | model, 56aa13e | met |
-| Vertex-register fan-out | at most 16 sinks, clones recorded | largest 16 on the final database, 0 of 14,369 vertex-pipeline registers over (`make check-targets`; `runs/t17/clones.csv`: 1,650 clones of 620 registers, each with its reason) | T17 | met |
+| Vertex-register fan-out | at most 16 sinks, clones recorded | largest 16 on the final database, 0 of 14,369 vertex-pipeline registers over (`make check-targets`; `runs/t17/clones.csv`: 1,650 clones of 620 registers, each with its reason); that set left out the output packer's write stages, which it now holds (Expander Specification, section 10.2) and which no final run has measured yet | T17 | open |
 | Scan chains | 16 chains, each shifts | SCAN | T17 | met |
 | Control outputs after reset | no X or Z | RESET | T17 | met |
 | Size | about 50,000 cells plus macros | 168,012 synthesized cells (locked ceiling 320,000 met) | T17 | missed |
