@@ -2,8 +2,9 @@
 # expander_common.sdc: ports, derates and crossings of every mode
 # ----------------------------------------------------------------------
 
-# The mode's file sets core_period and config_period, creates the clocks
-# and holds scan_en and test_mode before it sources this one.
+# The mode's file sets core_period and config_period and creates the
+# clocks before it sources this one. The functional file also holds
+# scan_en and test_mode, and the shift file times them after it.
 
 # ======================================================================
 # Drivers and loads

@@ -20,14 +20,20 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# ======================================================================
-# Mode
-# ======================================================================
-
-# Every flop takes its scan-data input
-set_case_analysis 1 [get_ports scan_en]
-
-# The reset pins bypass their synchronizers during scan test
-set_case_analysis 1 [get_ports test_mode]
-
 source [file join [file dirname [info script]] expander_common.sdc]
+
+# ======================================================================
+# Test controls
+# ======================================================================
+
+# scan_en and test_mode are at 1 through a shift, but the tester switches
+# scan_en between shift and capture and test_mode on entering and leaving
+# test, so both are timed here rather than held by case analysis. Their
+# paths reach every scan flop's SE, both clock gates' test enables and
+# the reset selects. Both domains shift together, so each pin takes the
+# budget against both clocks.
+set test_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_clock   -max 2250 $test_controls
+set_input_delay {*}$core_clock   -min 0    $test_controls
+set_input_delay {*}$config_clock -max 2250 -add_delay $test_controls
+set_input_delay {*}$config_clock -min 0    -add_delay $test_controls

@@ -159,6 +159,7 @@ Output stream       ``m_axis_*``                                  ``clk``      3
 Register port       ``reg_*``                                     ``cfg_clk``  2.25 ns    2.25 ns
 Scan (shift only)   ``scan_in[14:0]``, ``scan_out[14:0]``         ``clk``      2.25 ns    2.25 ns
 Scan (shift only)   ``scan_in[15]``, ``scan_out[15]``             ``cfg_clk``  2.25 ns    2.25 ns
+Test (shift only)   ``scan_en``, ``test_mode``                    both         2.25 ns    --
 ==================  ============================================  ===========  =========  ==========
 
 The chip's tree therefore has to deliver the clock to the block's ``clk``
@@ -170,7 +171,9 @@ remaining offset. In the SDC the budgets are written as numbers with a
 every corner. Each port is assumed to be driven by a ``BUFx2`` (LVT) and to
 load 5 fF.
 
-In run T17 every port meets its budget in both modes at SS, TT and FF.
+In run T17 every port that its constraints timed meets its budget in both
+modes at SS, TT and FF. ``scan_en`` and ``test_mode`` were held by case
+analysis in both modes then, and are timed in ``shift`` from the next run on.
 The smallest margin is hold at FF from the input stream: +7.9 ps from
 ``s_axis_tdata[89]`` into the reader (``runs/t17/worst_paths.txt``). Hold
 timed flat at the chip level can read a few picoseconds worse than the
@@ -369,7 +372,9 @@ capture          0            0              timed as ``func``
 In the ASIC's mission mode both controls must be held at 0. A capture with
 ``test_mode`` at 1, where the reset pins act directly, is not a timed mode. The chains'
 ports are timed in ``shift`` alone; in ``func`` their setup paths are false
-and their hold is still checked.
+and their hold is still checked. ``scan_en`` and ``test_mode`` are timed in
+``shift`` alone, against both clocks with the budget of section 3.3, and are
+held at 0 in ``func``.
 
 9. Open Items
 =============

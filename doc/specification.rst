@@ -76,7 +76,11 @@ Clock        Period func   Period shift    Uncertainty hold / setup
 
 There are two sign-off modes. In ``func`` both ``scan_en`` and ``test_mode``
 are 0. In ``shift`` both are 1 and both clock pins run at 200 MHz. Capture
-cycles are timed in ``func``.
+cycles are timed in ``func``. The ``shift`` constraints do not hold the two
+controls by case analysis. Each is timed as an input with the budget of
+section 2 against both clocks, so that its paths to the scan flops' ``SE``
+pins, the clock gates' test enables and the reset selects are timed at the
+5 ns shift period.
 
 3.3 Resets
 ----------
@@ -851,10 +855,20 @@ session, with a hold margin of 12 ps (5 ps left 4.1 ps of hold misses at FF
 in run T5). The functional constraints keep the hold check on the chain
 ports, with setup false, so that this repair also covers the shift-mode hold
 of the chain inputs, which run T5 missed by 59.6 ps. Hold is then repaired once more with
-``scan_en`` and ``test_mode`` at 1, as in shift mode. Before global routing,
-every constant load gets a tie cell of its own, and the ``scan_en`` and
-``test_mode`` nets, which case analysis holds constant in both modes, are
-buffered with the case analysis lifted. Global routing runs on M2 to M7 with
+``scan_en`` and ``test_mode`` at 1, as in shift mode. The functional
+constraints, which every stage reads, hold ``scan_en`` and ``test_mode`` by
+case analysis. The placement stage therefore buffers their nets with the
+case analysis lifted, and then repairs setup once under the shift
+constraints (section 3.2), which replace the functional ones for that step.
+The clocks can be replaced only there, before the tree, while no port delay
+has a reference pin. The tightest shift path runs from ``test_mode``
+through the reset select of the ``cfg_clk`` domain to ``reg_ack``, whose
+pins lie 178 um apart on the north edge. It has 350 ps, the 5 ns period
+less both 2.25 ns budgets and the 150 ps uncertainty, and the repair keeps
+a margin of 30 ps on it, because no later stage times the shift mode's
+setup. The global routing stage repairs the two nets once more with the
+case analysis lifted. Before global routing, every constant load gets a
+tie cell of its own. Global routing runs on M2 to M7 with
 clocks on M4 to M7, and the stage stops if any overflow is left. Hold is
 repaired again on the global-route parasitics. Setup repair on those
 parasitics did not end within 30 minutes, so setup is repaired after the

@@ -32,10 +32,9 @@ foreach tie [list $tie_low_cell $tie_high_cell] {
   repair_tie_fanout [lindex $port 0]
 }
 
-# Case analysis holds scan_en and test_mode constant in both modes, so
-# placement repair left their nets alone (scan_en reaches 20,898 pins
-# from one buffer). The tester switches them, so they are repaired here
-# with the case analysis lifted.
+# The repairs since placement read the functional constraints, whose
+# case analysis keeps them off the scan_en and test_mode trees. Those
+# trees are repaired once more here with it lifted.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design -max_utilization $repair_max_utilization_pct

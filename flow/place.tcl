@@ -30,14 +30,49 @@ scale_signal_wire_rc $estimate_wire_scale
 # follows the clock tree, where the clock skew is known
 estimate_parasitics -placement
 set_max_fanout $place_max_fanout [current_design]
+
+# The functional constraints hold scan_en and test_mode by case
+# analysis, which keeps the repair off their nets, yet the shift mode
+# times both against its budget. Their trees are built here with the
+# case analysis lifted.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct \
   -max_utilization $repair_max_utilization_pct
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 # Gate cloning copies a gate and so adds a sink to each net that feeds
 # it: in run T8 it took a register clone from 15 to 16 sinks here and to
 # 17 once stitching added its chain successor. It stays off from the
 # clone stage on.
 repair_timing -setup -setup_margin $setup_slack_margin_ps -repair_tns $repair_tns_pct \
   -skip_gate_cloning -max_utilization $repair_max_utilization_pct
+
+# ======================================================================
+# Test controls in shift mode
+# ======================================================================
+
+# The shift mode times scan_en and test_mode against 2.25 ns budgets,
+# and the path from test_mode through the reset select to reg_ack has
+# only 350 ps between the two north-edge pins. The functional
+# constraints hold both pins, so the shift constraints replace them for
+# this repair alone. Before the tree no port delay has a reference pin,
+# so the clocks, and every delay and exception on them, can be deleted
+# here; the scan-port exceptions of the functional file are unset by
+# hand. The margin covers the later stages, which time func alone.
+set shift_setup_margin_ps 30
+delete_clock [all_clocks]
+unset_case_analysis [get_ports {scan_en test_mode}]
+sta::unset_path_exceptions -setup -from [get_ports scan_in*]
+sta::unset_path_exceptions -setup -to [get_ports scan_out*]
+load_constraints constraints/expander_shift.sdc
+estimate_parasitics -placement
+set shift_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+repair_timing -setup -setup_margin $shift_setup_margin_ps -skip_gate_cloning \
+  -max_utilization $repair_max_utilization_pct
+set shift_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+
+delete_clock [all_clocks]
+load_constraints constraints/expander_func.sdc
 
 # ======================================================================
 # Detailed placement
@@ -67,6 +102,8 @@ set summary [open $build_dir/reports/place_summary.txt w]
 set areas [placed_areas]
 puts $summary [format "%-26s %10.1f ps" "worst setup slack" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $summary [format "%-26s %10.1f ps" "total negative slack" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $summary [format "%-26s %10.1f ps" "shift setup before repair" $shift_before]
+puts $summary [format "%-26s %10.1f ps" "shift setup after repair" $shift_after]
 puts $summary [format "%-26s %10.1f um2" "standard cells" [dict get $areas cells]]
 puts $summary [format "%-26s %10.1f %%" utilization [utilization_pct]]
 set cell_count 0

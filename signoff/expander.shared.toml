@@ -98,6 +98,22 @@ name    = "scan_en"
 driver  = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
+# The test controls are timed in shift mode alone, with the input budget
+# of the Expander Specification, section 2, and func holds them at 0
+[[timing.port]]
+name     = "scan_en"
+modes    = ["shift"]
+input_ns = [0.0, 2.25]
+driver   = "BUFx2_ASAP7_75t_L"
+load_ff  = 5.0
+
+[[timing.port]]
+name     = "test_mode"
+modes    = ["shift"]
+input_ns = [0.0, 2.25]
+driver   = "BUFx2_ASAP7_75t_L"
+load_ff  = 5.0
+
 # In func mode the chains are false paths, and their ports keep the
 # driver and load of the shift mode
 [[timing.port]]

@@ -69,7 +69,7 @@ release run of version 1.1 (commit a6ca6df), with the sign-off's figures in
 | Setup at trial placement | about -42 ps or better | -0.8 ps | T17 | met |
 | Hold at SS, TT and FF | slack >= 0 | +31.2 ps at SS, +16.5 ps at TT, +7.9 ps at FF, in both modes | T17 | met |
 | Configuration clock | 200 MHz, 150 ps setup uncertainty | met; the worst path of the `cfg_clk` group in the sign-off's SS report has +2,355.4 ps, and the register-port synchronizer paths under `set_max_delay` +622.4 ps | T17 | met |
-| Port budgets | 420 / 330 / 2,250 ps | in the SDC through `at_mean_arrival`, met at every corner; port-register spread 20.1 ps at SS against 41.65 (`runs/t17/clocks.txt`) | T17 | met |
+| Port budgets | 420 / 330 / 2,250 ps | in the SDC through `at_mean_arrival`, met at every corner; port-register spread 20.1 ps at SS against 41.65 (`runs/t17/clocks.txt`); `scan_en` and `test_mode` were held by case analysis in both modes then, and their shift budget is timed from the next run on | T17 | open |
 | Modes | `func`, `shift` | both judged by sign-off | T17 | met |
 | SLVT share | at most 25% of cells | 19.2% of 178,036 cells on the final database (`make check-targets`); 24.9% at synthesis | T17 | met |
 | Starting utilization | 54% | 56.0% at the floorplan of the fixed outline (check 54 +/- 2%) | T17 | met |
