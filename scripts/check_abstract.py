@@ -14,7 +14,6 @@ keep-out on every layer is checked and must fail."""
 import argparse
 import glob
 import os
-import re
 import sys
 
 import klayout.db as kdb
