@@ -857,9 +857,11 @@ ports, with setup false, so that this repair also covers the shift-mode hold
 of the chain inputs, which run T5 missed by 59.6 ps. Hold is then repaired once more with
 ``scan_en`` and ``test_mode`` at 1, as in shift mode. The functional
 constraints, which every stage reads, hold ``scan_en`` and ``test_mode`` by
-case analysis. The placement stage therefore buffers their nets with the
-case analysis lifted, and then repairs setup once under the shift
-constraints (section 3.2), which replace the functional ones for that step.
+case analysis, under which ``buffer_ports`` passes over their pins. The
+placement stage therefore gives each pin its port buffer, buffers the nets
+behind it with the case analysis lifted, and then repairs setup once under
+the shift constraints (section 3.2), which replace the functional ones for
+that step.
 The clocks can be replaced only there, before the tree, while no port delay
 has a reference pin. The tightest shift path runs from ``test_mode``
 through the reset select of the ``cfg_clk`` domain to ``reg_ack``, whose

@@ -32,9 +32,16 @@ estimate_parasitics -placement
 set_max_fanout $place_max_fanout [current_design]
 
 # The functional constraints hold scan_en and test_mode by case
-# analysis, which keeps the repair off their nets, yet the shift mode
-# times both against its budget. Their trees are built here with the
-# case analysis lifted.
+# analysis, which kept buffer_ports and keeps the repair off their nets,
+# yet the shift mode times both against its budget. Each gets its port
+# buffer here, inside the core below its pin, and their trees are built
+# behind it with the case analysis lifted.
+set core_top [micron [[$block getCoreArea] yMax]]
+foreach port {scan_en test_mode} {
+  set pin [[$block findBTerm $port] getBBox]
+  insert_buffer -buffer_cell [lindex $buffer_cell 0] -net $port -buffer_name input_$port \
+    -location [list [micron [expr {([$pin xMin] + [$pin xMax]) / 2}]] [expr {$core_top - 1.0}]]
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct \
   -max_utilization $repair_max_utilization_pct
