@@ -90,7 +90,10 @@ $(BUILD)/global_place.odb: flow/global_place.tcl $(BUILD)/scan.odb $(STAGE_DEPS)
 $(BUILD)/clone.odb: flow/clone.tcl $(BUILD)/global_place.odb $(STAGE_DEPS)
 	$(OPENROAD) -log $(LOGS)/clone.log flow/clone.tcl
 
-$(BUILD)/place.odb: flow/place.tcl $(BUILD)/clone.odb $(STAGE_DEPS) | $(BUILD)/reports/grid_check.txt
+# The placement repairs the test controls' paths under the shift
+# constraints too
+$(BUILD)/place.odb: flow/place.tcl $(BUILD)/clone.odb $(STAGE_DEPS) constraints/expander_shift.sdc \
+                    | $(BUILD)/reports/grid_check.txt
 	$(OPENROAD) -log $(LOGS)/place.log flow/place.tcl
 
 # Chains by location on the placed design, each port with its own
