@@ -159,7 +159,8 @@ Output stream       ``m_axis_*``                                  ``clk``      3
 Register port       ``reg_*``                                     ``cfg_clk``  2.25 ns    2.25 ns
 Scan (shift only)   ``scan_in[14:0]``, ``scan_out[14:0]``         ``clk``      2.25 ns    2.25 ns
 Scan (shift only)   ``scan_in[15]``, ``scan_out[15]``             ``cfg_clk``  2.25 ns    2.25 ns
-Test (shift only)   ``scan_en``, ``test_mode``                    both         2.25 ns    --
+Test (shift only)   ``scan_en``                                   both         2.25 ns    --
+Test (shift only)   ``test_mode``                                 ``cfg_clk``  2.25 ns    --
 ==================  ============================================  ===========  =========  ==========
 
 The chip's tree therefore has to deliver the clock to the block's ``clk``
@@ -373,8 +374,9 @@ In the ASIC's mission mode both controls must be held at 0. A capture with
 ``test_mode`` at 1, where the reset pins act directly, is not a timed mode. The chains'
 ports are timed in ``shift`` alone; in ``func`` their setup paths are false
 and their hold is still checked. ``scan_en`` and ``test_mode`` are timed in
-``shift`` alone, against both clocks with the budget of section 3.3, and are
-held at 0 in ``func``.
+``shift`` alone, with the budgets of section 3.3, and are held at 0 in
+``func``. The path from ``test_mode`` through the reset gate to ``reg_ack``
+is combinational and leaves the block 350 ps between the two budgets.
 
 9. Open Items
 =============

@@ -78,9 +78,12 @@ There are two sign-off modes. In ``func`` both ``scan_en`` and ``test_mode``
 are 0. In ``shift`` both are 1 and both clock pins run at 200 MHz. Capture
 cycles are timed in ``func``. The ``shift`` constraints do not hold the two
 controls by case analysis. Each is timed as an input with the budget of
-section 2 against both clocks, so that its paths to the scan flops' ``SE``
-pins, the clock gates' test enables and the reset selects are timed at the
-5 ns shift period.
+section 2, so that its paths to the scan flops' ``SE`` pins, the clock
+gates' test enables and the reset selects are timed at the 5 ns shift
+period. ``scan_en`` takes the budget against both clocks, so that every
+``SE`` pin is timed against its own clock. ``test_mode`` takes it against
+``cfg_clk``, the clock of ``reg_ack``, which it reaches through the register
+port's reset gate, and its ``clk`` registers are bound as crossings.
 
 3.3 Resets
 ----------
