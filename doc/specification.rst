@@ -76,7 +76,14 @@ Clock        Period func   Period shift    Uncertainty hold / setup
 
 There are two sign-off modes. In ``func`` both ``scan_en`` and ``test_mode``
 are 0. In ``shift`` both are 1 and both clock pins run at 200 MHz. Capture
-cycles are timed in ``func``.
+cycles are timed in ``func``. The ``shift`` constraints do not hold the two
+controls by case analysis. Each is timed as an input with the budget of
+section 2, so that its paths to the scan flops' ``SE`` pins, the clock
+gates' test enables and the reset selects are timed at the 5 ns shift
+period. ``scan_en`` takes the budget against both clocks, so that every
+``SE`` pin is timed against its own clock. ``test_mode`` takes it against
+``cfg_clk``, the clock of ``reg_ack``, which it reaches through the register
+port's reset gate, and its ``clk`` registers are bound as crossings.
 
 3.3 Resets
 ----------
@@ -853,10 +860,22 @@ session, with a hold margin of 12 ps (5 ps left 4.1 ps of hold misses at FF
 in run T5). The functional constraints keep the hold check on the chain
 ports, with setup false, so that this repair also covers the shift-mode hold
 of the chain inputs, which run T5 missed by 59.6 ps. Hold is then repaired once more with
-``scan_en`` and ``test_mode`` at 1, as in shift mode. Before global routing,
-every constant load gets a tie cell of its own, and the ``scan_en`` and
-``test_mode`` nets, which case analysis holds constant in both modes, are
-buffered with the case analysis lifted. Global routing runs on M2 to M7 with
+``scan_en`` and ``test_mode`` at 1, as in shift mode. The functional
+constraints, which every stage reads, hold ``scan_en`` and ``test_mode`` by
+case analysis, under which ``buffer_ports`` passes over their pins. The
+placement stage therefore gives each pin its port buffer, buffers the nets
+behind it with the case analysis lifted, and then repairs setup once under
+the shift constraints (section 3.2), which replace the functional ones for
+that step.
+The clocks can be replaced only there, before the tree, while no port delay
+has a reference pin. The tightest shift path runs from ``test_mode``
+through the reset select of the ``cfg_clk`` domain to ``reg_ack``, whose
+pins lie 178 um apart on the north edge. It has 350 ps, the 5 ns period
+less both 2.25 ns budgets and the 150 ps uncertainty, and the repair keeps
+a margin of 30 ps on it, because no later stage times the shift mode's
+setup. The global routing stage repairs the two nets once more with the
+case analysis lifted. Before global routing, every constant load gets a
+tie cell of its own. Global routing runs on M2 to M7 with
 clocks on M4 to M7, and the stage stops if any overflow is left. Hold is
 repaired again on the global-route parasitics. Setup repair on those
 parasitics did not end within 30 minutes, so setup is repaired after the
@@ -927,7 +946,8 @@ The final stage and ``make views`` write the views below into
 View            File                               Source
 ==============  =================================  ================================================
 Layout          ``expander.gds``                   KLayout stream of the final DEF with the cells
-Abstract        ``expander.lef``                   ``write_abstract_lef`` of the final database
+Abstract        ``expander.lef``                   ``write_abstract_lef`` of the final database,
+                                                   opened over the monitor's keep-out
 Netlist         ``expander.v``                     final database, filler and taps removed
 Parasitics      ``expander.spef``                  OpenRCX with the kit's extraction rules
 Constraints     ``expander_func.sdc``,             one file a mode as written by OpenSTA, port
@@ -935,6 +955,16 @@ Constraints     ``expander_func.sdc``,             one file a mode as written by
 Timing models   ``expander_ss.lib``, ``_tt``,      one OpenROAD session a corner, from the
                 ``_ff``                            ``func`` file without its driving cells
 ==============  =================================  ================================================
+
+The abstract obstructs every layer that the block occupies, the implant
+layers and M1 to M9, over the block's extent, except over the monitor's
+keep-out (section 7.2). There no layer below M4 is obstructed. On M4 to M9
+and their vias only the block's own shapes over the keep-out are, each
+clipped to it: the grid's straps and vias, and any signal wire that the
+router lays across it on M4 to M7. The chip can then place the monitor
+with its own layers below M4 and reach it on the tracks that are free
+above. The final stage writes the tool's bloated abstract and then
+replaces its obstructions in this way.
 
 A vertex-pipeline register drives at most 16 sinks, counted through buffers
 and inverters (section 10.2). The clone stage after global placement copies
@@ -999,8 +1029,9 @@ final netlist.
 ------------------------------
 
 The checks below cover what the sign-off command does not: the scan chains,
-the reset state of the control outputs, the SLVT share and the register
-fan-out. Each has a negative case that must fail. Cell models for the netlist
+the reset state of the control outputs, the SLVT share, the register
+fan-out and the monitor's keep-out in the abstract. Each has a negative
+case that must fail. Cell models for the netlist
 simulations are written from the Liberty functions of the kit, with a latch
 model for the ICG cells.
 
@@ -1016,7 +1047,11 @@ model for the ICG cells.
                                                      both resets
    SLVT share            DEF of a stage              at most 25% of the cells                    every second logic cell SLVT
    Vertex fan-out        DEF of a stage              at most 16 sinks per vertex-pipeline        21 data pins moved onto one
-                                                     register                                    register
+                                                     register, every prefix matched              register
+   Abstract keep-out     abstract view and           over the keep-out nothing obstructed        every obstructed layer covers
+                         ``final.def``               below M4, and on M4 and above exactly       the whole keep-out
+                                                     the block's shapes; every routing layer
+                                                     obstructed over the rest of the block
    ====================  ==========================  ==========================================  ===============================
 
 The scan shift runs in Verilator with ``scan_en``, ``test_mode`` and both reset
@@ -1038,23 +1073,60 @@ shows the last flop of each chain and is covered by the scan shift.
 
 The SLVT share counts every standard cell of the DEF, flops, buffers, ties
 and clock cells included. Taps, fillers, decaps and the macros are not
-counted. The vertex-pipeline registers are the flops of the units that a
-vertex passes through, by instance-name prefix, as listed below.
+counted. The vertex-pipeline registers are the flops that a vertex passes
+through from the point-ring read to the side-ring write, the two write
+stages of section 4.3 included. They are selected by instance-name prefix,
+as listed below, in the clone stage and in the fan-out check alike, and a
+prefix that matches no flop fails both. Synthesis names some of the output
+packer's flops after a wire on their output, so their netlist names differ
+from the RTL's.
 
 .. table:: Vertex-pipeline registers
 
-   ====================  ======================================
-   Prefix                Registers
-   ====================  ======================================
-   ``g_point_buffer[``   registered point-ring read data
-   ``u_vertex_issue.``   issue slots and parameter file
-   ``u_segment_unit.``   segment unit
-   ``u_join_unit.``      join unit
-   ====================  ======================================
+   ========================================  ==============================================  ============================
+   Prefix                                    RTL registers                                   Stage
+   ========================================  ==============================================  ============================
+   ``g_point_buffer[``                       ``read_data`` of each point buffer              point-ring read
+   ``u_vertex_issue.``                       every register of the issuer                    issue slots, parameter file
+   ``u_segment_unit.``                       every register of the unit                      segment unit
+   ``u_join_unit.``                          every register of the unit                      join unit
+   ``u_output_packer.a_vertex``              ``a_vertex``                                    packer input
+   ``u_output_packer.a_end``                 ``a_end``                                       packer input
+   ``u_output_packer.a_stamp[``              ``a_stamp``                                     packer input
+   ``u_output_packer.a_count[``              ``a_count``                                     packer input
+   ``u_output_packer.a_flush[``              ``a_flush``                                     packer input
+   ``u_output_packer.a_point0[``             ``a_point0``                                    packer input
+   ``u_output_packer.a_point1[``             ``a_point1``                                    packer input
+   ``u_output_packer.ev_clamped[``           ``a_clamped``                                   packer input
+   ``u_output_packer.write_pointer[``        ``write_pointer``, bits 1 to 9 of each side     word packing
+   ``u_output_packer.hold_valid[``           ``hold_valid``                                  word packing
+   ``u_output_packer.hold_point[``           ``hold_point``                                  word packing
+   ``u_output_packer.g_side[``               ``write_pointer[s][0]``, named                  word packing, macro pins
+                                             ``g_side[s].g_macro[1].first_here``, and
+                                             ``pin_ce``, ``pin_we``, ``pin_addr``,
+                                             ``pin_wdata``, named
+                                             ``g_side[s].g_macro[m].u_side_buffer.ce``,
+                                             ``.we``, ``.addr`` and ``.wdata``
+   ``u_output_packer.ev_latency_valid``      ``b_vertex``                                    macro pins
+   ``u_output_packer.b_stamp[``              ``b_stamp``                                     macro pins
+   ========================================  ==============================================  ============================
+
+The packer's point counts (``left_points``, ``right_points``), its record
+information, its ring-space outputs and its read side, from the emission
+scheduler to the output stream register, are not in the set, because no
+vertex passes through them. A clone keeps its register's name with the
+suffix ``_clone`` and a number, so it matches the same prefix.
 
 A sink is an input pin or a port reached from the register's output through
 buffers (``BUF``, ``HB``) and inverters (``INV``, ``CKINV``). The next flop's
 ``SI`` counts as a sink.
+
+The abstract check reads the final DEF with the kit's LEFs in KLayout and
+takes the keep-out from its placement blockage. Layer by layer, it compares
+the abstract's obstructions over the keep-out with the DEF's wires, vias,
+pins and cell shapes there, and outside the keep-out it requires every
+routing layer to be obstructed over the bounding box of the block's shapes
+on it.
 
 11. Stall and Wait Counters
 ===========================

@@ -69,7 +69,7 @@ release run of version 1.1 (commit a6ca6df), with the sign-off's figures in
 | Setup at trial placement | about -42 ps or better | -0.8 ps | T17 | met |
 | Hold at SS, TT and FF | slack >= 0 | +31.2 ps at SS, +16.5 ps at TT, +7.9 ps at FF, in both modes | T17 | met |
 | Configuration clock | 200 MHz, 150 ps setup uncertainty | met; the worst path of the `cfg_clk` group in the sign-off's SS report has +2,355.4 ps, and the register-port synchronizer paths under `set_max_delay` +622.4 ps | T17 | met |
-| Port budgets | 420 / 330 / 2,250 ps | in the SDC through `at_mean_arrival`, met at every corner; port-register spread 20.1 ps at SS against 41.65 (`runs/t17/clocks.txt`) | T17 | met |
+| Port budgets | 420 / 330 / 2,250 ps | in the SDC through `at_mean_arrival`, met at every corner; port-register spread 20.1 ps at SS against 41.65 (`runs/t17/clocks.txt`); `scan_en` and `test_mode` were held by case analysis in both modes then, and their shift budget is timed from the next run on | T17 | open |
 | Modes | `func`, `shift` | both judged by sign-off | T17 | met |
 | SLVT share | at most 25% of cells | 19.2% of 178,036 cells on the final database (`make check-targets`); 24.9% at synthesis | T17 | met |
 | Starting utilization | 54% | 56.0% at the floorplan of the fixed outline (check 54 +/- 2%) | T17 | met |
@@ -79,7 +79,7 @@ release run of version 1.1 (commit a6ca6df), with the sign-off's figures in
 | Arc throughput | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | T17 | met |
 | Short paths (reported) | -- | 4,843 cycles per 1,000 vertices | T17 | reported |
 | Chord error | at most e | 0.99987 e over the whole input range (model test); the CORDIC's own error of about r 2^-20 stays listed | model, 56aa13e | met |
-| Vertex-register fan-out | at most 16 sinks, clones recorded | largest 16 on the final database, 0 of 14,369 vertex-pipeline registers over (`make check-targets`; `runs/t17/clones.csv`: 1,650 clones of 620 registers, each with its reason) | T17 | met |
+| Vertex-register fan-out | at most 16 sinks, clones recorded | largest 16 on the final database, 0 of 14,369 vertex-pipeline registers over (`make check-targets`; `runs/t17/clones.csv`: 1,650 clones of 620 registers, each with its reason); that set left out the output packer's write stages, which it now holds (Expander Specification, section 10.2) and which no final run has measured yet | T17 | open |
 | Scan chains | 16 chains, each shifts | SCAN | T17 | met |
 | Control outputs after reset | no X or Z | RESET | T17 | met |
 | Size | about 50,000 cells plus macros | 168,012 synthesized cells (locked ceiling 320,000 met) | T17 | missed |
