@@ -274,7 +274,7 @@ a register-port reset during a transfer                      ``reg_ack`` falls; 
                                                              in the core
 a request withdrawn before its acknowledge                   performed once in the core, never acknowledged
 a side-ring write and an emission read of the same macro     the write goes first; the read waits a cycle
-a point-ring write and an issue read                         the read goes first; the write waits a cycle
+a point-ring write and an issue read of the same macro       the read goes first; the write waits a cycle
 an arc and a path                                            never overlap in the pipeline; records leave in
                                                              input order
 ===========================================================  ======================================================

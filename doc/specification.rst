@@ -154,7 +154,8 @@ Unit                Module                                        Contents
 ==================  ============================================  ===================================================================
 Record reader       ``record_reader``                             input skid buffer, framing, header decode and checks,
                                                                   duplicate-vertex removal, point-ring writes, record queue
-Vertex issue        ``vertex_issue``                              issue slots, point-ring reads, parameter file, record order
+Vertex issue        ``vertex_issue``                              issue slots, point-ring reads, parameter writes, ``hw^2``
+                                                                  and ``L^2``, record order
 Point buffers       ``point_buffer``                              wrapper of ``fakeram7_128x64``, four instances
 Segment unit        ``segment_unit``                              delta to binary32, squared length, reciprocal square root,
                                                                   tangent, normal and extension vectors
@@ -176,12 +177,36 @@ Wrappers            ``clock_gate``, ``sync_2ff``                  ASAP7 ICG cell
 The four point macros form one ring of 512 point positions. Position ``j``
 lies in macro ``{j[8], j[0]}`` at word ``j[7:1]``, so two consecutive
 positions always lie in different macros. The reader writes the kept points
-of a beat in one cycle. An issue slot reads its two points in one cycle. The
-reader writes only in cycles in which the issuer does not read, and a
-position is free again once the issue point has passed it. A record is issued
-only after it has been received whole and accepted, and the next records load
-into the space that the current record frees, so paths of any mix of lengths
-issue back to back.
+of a beat in one cycle. An issue slot reads its two points in one cycle. A
+write waits only in a cycle in which the issuer reads one of its macros, and
+a position is free again once the issue point has passed it. An accepted path
+starts at the position after the last point of the accepted path before it,
+so the issuer takes the start of a record from its own release pointer.
+
+A record is issued only after it has been received whole and accepted. A path
+is accepted with its last point beat, while its last points still wait in the
+write stage. That write goes in the next cycle unless the issuer reads then,
+and a cycle with a read starts no slot, so the record's first read always
+follows it. The record queue holds eight records, the one being received
+among them, so the reader starts a record once the record eight places ahead
+of it has started issue. Reads come at most every second cycle, so the reader
+takes at least one point beat in two cycles, and a record of ``N`` points
+takes it at most ``2 ceil(N/2) + 2`` cycles, no more than the ``2N`` cycles of
+its issue. Records of one length therefore issue back to back. In a mix, a
+long record that follows a run of short ones can take longer to receive than
+the eight records ahead of it take to issue. The measured gaps ahead of a
+record of 256 points are listed below, from the unit test
+``tests/vertex/run_issue_rate.py``, which also finds no gap in mixes of 2 to 40
+points.
+
+=====================================  ==============
+Run ahead of a record of 256 points    Gap, cycles
+=====================================  ==============
+records of 12 points or more           0
+records of 8 points                    up to 66
+records of 6 points                    up to 82
+records of 2 to 4 points               up to 114
+=====================================  ==============
 
 4.3 Vertex pipeline
 -------------------
@@ -189,50 +214,73 @@ issue back to back.
 A path record with ``N'`` kept points takes ``N'`` issue slots of two cycles.
 Slot ``k`` reads the segment from ``P_k`` to ``P_k+1``, and the last slot
 reads the last segment again, with the end extension in place of the start
-extension. Issue waits only for an accepted record and a free parameter entry,
-never after the first slot of a record. Consecutive records are issued without
-a gap.
+extension. Issue waits only for an accepted record, room in the side rings
+and room in the record order, never after the first slot of a record.
 
-Per-record parameters (``hw``, ``es``, ``ee``, join mode and the derived
-``hw^2``, ``2 hw^2`` and ``L^2``) are written at a record's first slot into a
-four-entry parameter file, indexed by a tag that every vertex carries. Each
-consuming unit keeps its own copy of the entries. A tag is reused only after
-the end vertex of its record has left the join unit, so a record loaded while
-another is in flight cannot change the parameters of the earlier one.
+Per-record parameters are written at a record's first slot and indexed by a
+four-bit tag that every vertex carries and that the issuer counts up with
+each path record. Each consuming unit keeps its own entries, as listed below.
+
+===============  ================================  =======  ===============
+Unit             Fields                            Entries  Index
+===============  ================================  =======  ===============
+Segment unit     ``hw``, ``es``, ``ee``            8        tag bits 2 to 0
+Join unit        ``hw^2``, ``L^2``, join mode      16       tag
+===============  ================================  =======  ===============
+
+The issuer squares ``hw`` and ``L`` in one multiplier, from the head of the
+record queue. The join unit forms ``2 hw^2`` from ``hw^2`` by raising its
+exponent by one, or as infinity from an exponent of 254, which equals the
+binary32 product because ``hw^2`` is never negative, subnormal or NaN.
 
 The segment and join units register the parameter write at their boundary:
-the issuer's write enable and tag, which are registers in the issuer, and the
-fields, which come from the head of the record queue, each drive one register
-in the unit, and the unit decodes the tag and fans the write out to its
-entries from these registers. The data registers load in every cycle, so the
-issuer reaches no enable of the files. The timing of a record's parameter
-write is given below, in cycles counted from the point-ring read of the
-record's first slot (cycle 0, the record's first vertex issue). A load or a
-write takes place at the clock edge that ends the cycle given.
+the write enable and tag, which are registers in the issuer, and the fields,
+which come from the head of the record queue for the segment unit and from
+the multiplier's result and hold registers for the join unit, each drive one
+register in the unit, and the unit decodes the tag and fans the write out to
+its entries from these registers. The data registers load in every cycle, so
+the issuer reaches no enable of the files. The timing of a record's parameter
+writes is given below, in cycles counted from the point-ring read of the
+record's first slot (cycle 0, the record's first vertex issue), and that of
+its last reads from the point-ring read of its end slot. A load or a write
+takes place at the clock edge that ends the cycle given.
 
-.. table:: Parameter write and first reads
+.. table:: Parameter writes and reads
 
    ===============================================  =====  ==================
    Event                                            Cycle  Unit
    ===============================================  =====  ==================
    Write enable, tag and fields from the issuer     0      vertex issue
-   Boundary registers loaded                        0      segment, join
-   Entries written                                  1      segment, join
+   Boundary registers loaded                        0      segment
+   Entries written                                  1      segment
+   ``hw``, then ``L`` into the multiplier           1, 2   vertex issue
    First vertex enters the segment unit             2      segment
+   ``hw^2`` held, ``L^2`` from the multiplier,      5      vertex issue
+   write enable, tag and mode
+   Boundary registers loaded                        5      join
+   Entries written                                  6      join
    First read: ``hw``                               15     segment
    First read: ``es`` or ``ee``                     16     segment
    First read: ``hw^2``                             27     join
+   Last read: ``es`` or ``ee``, from the end slot   16     segment
+   Last read: ``hw^2`` and mode, from the end slot  40     join
    ===============================================  =====  ==================
 
-An entry holds the new record from cycle 2 on, so the earliest read, the
-segment unit's ``hw`` lookup, has a margin of 13 cycles, and the join unit's
-first lookup one of 25. Back-to-back records of two points issue their first
-slots four cycles apart and write different tags, so each record's write
-precedes its own first read by the same 13 cycles and never meets a read of
-the record before. An arc record is issued only when no vertex is in flight
-and a path record only when every earlier arc point has been written; arcs
-keep their parameters in the arc unit (section 4.5), so neither order
-shortens the margin.
+An entry holds the new record from cycle 2 on in the segment unit and from
+cycle 7 on in the join unit, so the earliest reads have margins of 13 and 20
+cycles. Tags are never waited for. Slots come at most every second cycle and
+a record takes two slots at least, so the record eight places on reads the
+point ring no earlier than 30 cycles after a record's end slot and the record
+sixteen places on no earlier than 62 cycles after it. The segment unit's entry
+is then written 15 cycles after the record's last read of it, and the join
+unit's 28 cycles after, so a record loaded while another is in flight cannot
+change the parameters of the earlier one. A tag is reused only after the end
+vertex of its record has left the join unit, 46 cycles after its end slot.
+Back-to-back records of two points issue their first slots four cycles apart,
+so up to 13 path records are in flight. An arc record is issued only when no
+vertex is in flight and a path record only when every earlier arc point has
+been written; arcs keep their parameters in the arc unit (section 4.5), so
+neither order shortens the margins.
 
 Because a vertex comes at most every second cycle, most operators serve two
 operations of the same vertex in consecutive cycles: the x and then the y
@@ -279,7 +327,17 @@ for every word in flight, so a write never finds a full ring.
 A path record is emitted once its end vertex is written. The header word is
 followed by the left side forward, which ends with the end cap, and then by
 the right side backward. When the left count is odd, the right side is
-realigned by one point. An arc record's header is emitted as soon as its point
+realigned by one point.
+
+The record order keeps the kind of each record from its first slot, or its
+hand-off to the arc unit, until the packer takes it. It holds sixteen
+records and the packer one more, and the packer keeps the point counts of as
+many paths. Records of two points spend about 50 cycles there at full rate,
+which makes at most 13 of them. An arc waits while eight records are in the
+order, so that the packer holds at most nine arc headers. The records that
+follow a long record wait while it is emitted, one word a cycle, and after a
+record of 256 points, records of 4 points or fewer fill the order and stop
+the issue for up to 256 cycles. An arc record's header is emitted as soon as its point
 count is known, and its points follow as they are written, so an arc of any
 length streams through the left ring.
 

@@ -110,7 +110,6 @@ module expander
   // Input side
   // ====================================================================
 
-  logic             ring_read;
   logic [9:0]       ring_release;
   logic [3:0]       ring_wr_en;
   logic [3:0][6:0]  ring_wr_addr;
@@ -122,7 +121,6 @@ module expander
   logic             rq_valid;
   logic             rq_kind;
   logic             rq_mode;
-  logic [9:0]       rq_start;
   logic [8:0]       rq_count;
   logic [31:0]      rq_word0;
   logic [31:0]      rq_word1;
@@ -146,7 +144,7 @@ module expander
     .s_axis_tlast  (s_axis_tlast),
     .s_axis_tuser  (s_axis_tuser),
     .s_axis_tready (s_axis_tready),
-    .ring_read     (ring_read),
+    .ring_rd_en    (ring_rd_en),
     .ring_release  (ring_release),
     .ring_wr_en    (ring_wr_en),
     .ring_wr_addr  (ring_wr_addr),
@@ -154,7 +152,6 @@ module expander
     .rq_valid      (rq_valid),
     .rq_kind       (rq_kind),
     .rq_mode       (rq_mode),
-    .rq_start      (rq_start),
     .rq_count      (rq_count),
     .rq_word0      (rq_word0),
     .rq_word1      (rq_word1),
@@ -198,18 +195,19 @@ module expander
   logic [31:0] vx_bx;
   logic [31:0] vx_by;
   logic [1:0]  vx_kind;
-  logic [1:0]  vx_tag;
+  logic [3:0]  vx_tag;
   logic [7:0]  vx_stamp;
 
   logic        prm_we;
-  logic [1:0]  prm_tag;
+  logic [2:0]  prm_tag;
   logic [31:0] prm_hw;
-  logic [31:0] prm_hw2;
-  logic [31:0] prm_hw2x2;
-  logic [31:0] prm_l2;
   logic [31:0] prm_es;
   logic [31:0] prm_ee;
-  logic        prm_mode;
+  logic        join_prm_we;
+  logic [3:0]  join_prm_tag;
+  logic [31:0] join_prm_hw2;
+  logic [31:0] join_prm_l2;
+  logic        join_prm_mode;
 
   logic        arc_valid;
   logic        arc_ready;
@@ -248,7 +246,6 @@ module expander
     .rq_valid        (rq_valid),
     .rq_kind         (rq_kind),
     .rq_mode         (rq_mode),
-    .rq_start        (rq_start),
     .rq_count        (rq_count),
     .rq_word0        (rq_word0),
     .rq_word1        (rq_word1),
@@ -257,7 +254,6 @@ module expander
     .rq_word4        (rq_word4),
     .rq_word5        (rq_word5),
     .rq_pop          (rq_pop),
-    .ring_read       (ring_read),
     .ring_release    (ring_release),
     .ring_rd_en      (ring_rd_en),
     .ring_rd_addr    (ring_rd_addr),
@@ -275,12 +271,13 @@ module expander
     .prm_we          (prm_we),
     .prm_tag         (prm_tag),
     .prm_hw          (prm_hw),
-    .prm_hw2         (prm_hw2),
-    .prm_hw2x2       (prm_hw2x2),
-    .prm_l2          (prm_l2),
     .prm_es          (prm_es),
     .prm_ee          (prm_ee),
-    .prm_mode        (prm_mode),
+    .join_prm_we     (join_prm_we),
+    .join_prm_tag    (join_prm_tag),
+    .join_prm_hw2    (join_prm_hw2),
+    .join_prm_l2     (join_prm_l2),
+    .join_prm_mode   (join_prm_mode),
     .arc_valid       (arc_valid),
     .arc_ready       (arc_ready),
     .arc_cx          (arc_cx),
@@ -304,7 +301,7 @@ module expander
 
   logic        sg_valid;
   logic [1:0]  sg_kind;
-  logic [1:0]  sg_tag;
+  logic [3:0]  sg_tag;
   logic [7:0]  sg_stamp;
   logic [31:0] sg_px;
   logic [31:0] sg_py;
@@ -359,12 +356,11 @@ module expander
   join_unit u_join_unit (
     .clk            (datapath_clk),
     .rst            (rst),
-    .prm_we         (prm_we),
-    .prm_tag        (prm_tag),
-    .prm_hw2        (prm_hw2),
-    .prm_hw2x2      (prm_hw2x2),
-    .prm_l2         (prm_l2),
-    .prm_mode       (prm_mode),
+    .prm_we         (join_prm_we),
+    .prm_tag        (join_prm_tag),
+    .prm_hw2        (join_prm_hw2),
+    .prm_l2         (join_prm_l2),
+    .prm_mode       (join_prm_mode),
     .sg_valid       (sg_valid),
     .sg_kind        (sg_kind),
     .sg_tag         (sg_tag),

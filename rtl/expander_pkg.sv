@@ -26,6 +26,15 @@ package expander_pkg;
                                            + FP_MUL_LATENCY + FP_TO_GRID_LATENCY)
                                         + PACKER_WRITE_LATENCY;
 
+  // Record queue: records received whole and not yet issued, with the
+  // one being received
+  localparam int QUEUE_DEPTH = 8;
+
+  // Record order: records from their first issue slot to the start of
+  // their emission, and the records an arc may find ahead of it
+  localparam int ORDER_DEPTH     = 16;
+  localparam int ARC_ORDER_LIMIT = 8;
+
   // Binary32 constants
   localparam logic [31:0] FP_ZERO      = 32'h0000_0000;
   localparam logic [31:0] FP_HALF      = 32'h3F00_0000;

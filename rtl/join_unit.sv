@@ -10,9 +10,8 @@ module join_unit
 
   // Parameter file write
   input  logic        prm_we,
-  input  logic [1:0]  prm_tag,
+  input  logic [3:0]  prm_tag,
   input  logic [31:0] prm_hw2,
-  input  logic [31:0] prm_hw2x2,
   input  logic [31:0] prm_l2,
   input  logic        prm_mode,
 
@@ -20,7 +19,7 @@ module join_unit
   // valid one cycle after sg_valid, the other fields with it.
   input  logic        sg_valid,
   input  logic [1:0]  sg_kind,
-  input  logic [1:0]  sg_tag,
+  input  logic [3:0]  sg_tag,
   input  logic [7:0]  sg_stamp,
   input  logic [31:0] sg_px,
   input  logic [31:0] sg_py,
@@ -130,7 +129,7 @@ module join_unit
   logic        cur_valid;
   logic [1:0]  cur_kind;
   logic        cur_cap;
-  logic [1:0]  cur_tag;
+  logic [3:0]  cur_tag;
   logic [31:0] product_x_b;
   logic [31:0] product_y_b;
   logic [31:0] cur_vx;
@@ -266,14 +265,14 @@ module join_unit
   );
 
   // Parameter tags, one tap per lookup
-  logic [1:0] den_tag;
-  logic [1:0] divide_tag;
-  logic [1:0] limit_tag;
-  logic [1:0] inner_tag;
-  logic [1:0] squared_tag;
+  logic [3:0] den_tag;
+  logic [3:0] divide_tag;
+  logic [3:0] limit_tag;
+  logic [3:0] inner_tag;
+  logic [3:0] squared_tag;
 
   control_delay #(
-    .WIDTH (2),
+    .WIDTH (4),
     .DEPTH (DOT_DONE - 1)
   ) u_den_tag (
     .clk      (clk),
@@ -283,7 +282,7 @@ module join_unit
   );
 
   control_delay #(
-    .WIDTH (2),
+    .WIDTH (4),
     .DEPTH (DEN_DONE - DOT_DONE)
   ) u_divide_tag (
     .clk      (clk),
@@ -293,7 +292,7 @@ module join_unit
   );
 
   control_delay #(
-    .WIDTH (2),
+    .WIDTH (4),
     .DEPTH (LIMIT_START - DEN_DONE)
   ) u_limit_tag (
     .clk      (clk),
@@ -303,7 +302,7 @@ module join_unit
   );
 
   control_delay #(
-    .WIDTH (2),
+    .WIDTH (4),
     .DEPTH (1)
   ) u_inner_tag (
     .clk      (clk),
@@ -313,7 +312,7 @@ module join_unit
   );
 
   control_delay #(
-    .WIDTH (2),
+    .WIDTH (4),
     .DEPTH (LIMIT_DONE - LIMIT_START - 1)
   ) u_squared_tag (
     .clk      (clk),
@@ -329,11 +328,13 @@ module join_unit
   // The write is registered at the unit's boundary, as in the segment
   // unit: enable, tag and data registers, the data loaded in every cycle.
   // The first lookup, den_hw2, comes DOT_DONE - 1 cycles after the
-  // keep-out register, long after the entry is written.
+  // keep-out register, long after the entry is written. Sixteen entries:
+  // a record's last lookup comes 40 cycles after its end slot's ring
+  // read, and the record sixteen on writes the same entry 28 cycles after
+  // that read at the earliest.
   logic        prm_we_q;
-  logic [1:0]  prm_tag_q;
+  logic [3:0]  prm_tag_q;
   logic [31:0] prm_hw2_q;
-  logic [31:0] prm_hw2x2_q;
   logic [31:0] prm_l2_q;
   logic        prm_mode_q;
 
@@ -346,26 +347,35 @@ module join_unit
   end
 
   always_ff @(posedge clk) begin
-    prm_tag_q   <= prm_tag;
-    prm_hw2_q   <= prm_hw2;
-    prm_hw2x2_q <= prm_hw2x2;
-    prm_l2_q    <= prm_l2;
-    prm_mode_q  <= prm_mode;
+    prm_tag_q  <= prm_tag;
+    prm_hw2_q  <= prm_hw2;
+    prm_l2_q   <= prm_l2;
+    prm_mode_q <= prm_mode;
   end
 
-  logic [31:0] hw2_entry   [4];
-  logic [31:0] hw2x2_entry [4];
-  logic [31:0] l2_entry    [4];
-  logic [3:0]  mode_entry;
+  logic [31:0] hw2_entry [16];
+  logic [31:0] l2_entry  [16];
+  logic [15:0] mode_entry;
 
   always_ff @(posedge clk) begin
     if (prm_we_q) begin
-      hw2_entry[prm_tag_q]   <= prm_hw2_q;
-      hw2x2_entry[prm_tag_q] <= prm_hw2x2_q;
-      l2_entry[prm_tag_q]    <= prm_l2_q;
-      mode_entry[prm_tag_q]  <= prm_mode_q;
+      hw2_entry[prm_tag_q]  <= prm_hw2_q;
+      l2_entry[prm_tag_q]   <= prm_l2_q;
+      mode_entry[prm_tag_q] <= prm_mode_q;
     end
   end
+
+  // 2 hw^2 is hw^2 with its exponent raised by one, infinite from an
+  // exponent of 254 on. hw^2 is never negative, NaN or subnormal, so this
+  // equals the binary32 product by two.
+  function automatic logic [31:0] twice(input logic [31:0] x);
+    if (x[30:23] == 8'd0) begin
+      return x;
+    end else if (x[30:23] >= 8'd254) begin
+      return FP_POS_INF;
+    end
+    return {x[31], x[30:23] + 8'd1, x[22:0]};
+  endfunction
 
   // Lookups, each registered one cycle ahead of its use. The limit
   // factor register gives l2 to the limit product and then hw2x2 to the
@@ -379,8 +389,8 @@ module join_unit
   always_ff @(posedge clk) begin
     den_hw2       <= hw2_entry[den_tag];
     divide_hw2    <= hw2_entry[divide_tag];
-    limit_factor  <= valid_at[LIMIT_START-1] ? l2_entry[limit_tag] : hw2x2_entry[inner_tag];
-    squared_hw2x2 <= hw2x2_entry[squared_tag];
+    limit_factor  <= valid_at[LIMIT_START-1] ? l2_entry[limit_tag] : twice(hw2_entry[inner_tag]);
+    squared_hw2x2 <= twice(hw2_entry[squared_tag]);
     squared_mode  <= mode_entry[squared_tag];
   end
 

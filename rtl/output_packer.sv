@@ -2,7 +2,9 @@
 // output_packer.sv: side rings, record emission, output stream
 // ----------------------------------------------------------------------
 
-module output_packer #(
+module output_packer
+  import expander_pkg::ORDER_DEPTH;
+#(
   parameter int ARC_LANES = 1
 ) (
   input  logic         clk,
@@ -68,8 +70,12 @@ module output_packer #(
   localparam int PACKER_WRITE_LATENCY = 2;
   /* verilator lint_on UNUSEDPARAM */
 
-  // Eight records in the issuer's order FIFO plus the local order register
+  // Eight arcs at most in the issuer's order FIFO plus the local order register
   localparam int INFO_DEPTH = 9;
+
+  // Every record of the issuer's order FIFO plus the local order register
+  localparam int PATH_INFO_DEPTH = ORDER_DEPTH + 1;
+  localparam int PATH_INFO_BITS  = $clog2(PATH_INFO_DEPTH);
 
   // Three tokens in the read pipeline, one word queued, one being issued
   localparam int OUTPUT_DEPTH = 6;
@@ -257,13 +263,13 @@ module output_packer #(
   end
 
   // Path counts, pushed when the end vertex is written
-  logic [19:0] path_info [INFO_DEPTH];
-  logic [3:0]  path_write;
-  logic [3:0]  path_read;
-  logic [3:0]  path_count;
-  logic        path_pop;
-  logic [9:0]  head_left_points;
-  logic [9:0]  head_right_points;
+  logic [19:0]               path_info [PATH_INFO_DEPTH];
+  logic [PATH_INFO_BITS-1:0] path_write;
+  logic [PATH_INFO_BITS-1:0] path_read;
+  logic [PATH_INFO_BITS-1:0] path_count;
+  logic                      path_pop;
+  logic [9:0]                head_left_points;
+  logic [9:0]                head_right_points;
 
   always_ff @(posedge clk) begin
     if (a_end) begin
@@ -273,17 +279,17 @@ module output_packer #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      path_write <= 4'd0;
-      path_read  <= 4'd0;
-      path_count <= 4'd0;
+      path_write <= '0;
+      path_read  <= '0;
+      path_count <= '0;
     end else begin
       if (a_end) begin
-        path_write <= (path_write == 4'(INFO_DEPTH - 1)) ? 4'd0 : path_write + 4'd1;
+        path_write <= (path_write == PATH_INFO_BITS'(PATH_INFO_DEPTH - 1)) ? '0 : path_write + 1'b1;
       end
       if (path_pop) begin
-        path_read <= (path_read == 4'(INFO_DEPTH - 1)) ? 4'd0 : path_read + 4'd1;
+        path_read <= (path_read == PATH_INFO_BITS'(PATH_INFO_DEPTH - 1)) ? '0 : path_read + 1'b1;
       end
-      path_count <= path_count + {3'd0, a_end} - {3'd0, path_pop};
+      path_count <= path_count + PATH_INFO_BITS'(a_end) - PATH_INFO_BITS'(path_pop);
     end
   end
 
@@ -371,7 +377,7 @@ module output_packer #(
   logic [9:0]  path_right_words;
 
   assign idle       = (phase == PHASE_IDLE);
-  assign path_ready = order_valid && !order_kind && (path_count != 4'd0);
+  assign path_ready = order_valid && !order_kind && (path_count != '0);
   assign arc_ready  = order_valid && order_kind && (arc_info_count != 4'd0);
   assign start_path = idle && path_ready && credit;
   assign start_arc  = idle && arc_ready && !head_arc_reject && credit;

@@ -3,8 +3,7 @@
 // ----------------------------------------------------------------------
 
 module record_reader
-  import expander_pkg::FP_MUL_LATENCY;
-  import expander_pkg::FP_TWO;
+  import expander_pkg::QUEUE_DEPTH;
 (
   input  logic            clk,
   input  logic            rst,
@@ -17,7 +16,7 @@ module record_reader
   output logic            s_axis_tready,
 
   // Point ring writes
-  input  logic            ring_read,
+  input  logic [3:0]      ring_rd_en,
   input  logic [9:0]      ring_release,
   output logic [3:0]      ring_wr_en,
   output logic [3:0][6:0] ring_wr_addr,
@@ -27,7 +26,6 @@ module record_reader
   output logic            rq_valid,
   output logic            rq_kind,
   output logic            rq_mode,
-  output logic [9:0]      rq_start,
   output logic [8:0]      rq_count,
   output logic [31:0]     rq_word0,
   output logic [31:0]     rq_word1,
@@ -48,22 +46,17 @@ module record_reader
   localparam logic [15:0] TYPE_PATH = 16'hC501;
   localparam logic [15:0] TYPE_ARC  = 16'hC502;
 
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
+
   localparam logic KIND_PATH = 1'b0;
   localparam logic KIND_ARC  = 1'b1;
-
-  // Multiplier schedule: hw*hw enters in step 1, L*L in step 2, hw2*2 in
-  // the step after hw2 returns.
-  localparam int STEP_HW2   = 1 + FP_MUL_LATENCY;
-  localparam int STEP_L2    = 2 + FP_MUL_LATENCY;
-  localparam int STEP_HW2X2 = 2 + 2 * FP_MUL_LATENCY;
 
   typedef enum logic [2:0] {
     ST_HEADER,
     ST_DISCARD,
     ST_PATH_H1,
     ST_POINTS,
-    ST_ARC_A1,
-    ST_FINISH
+    ST_ARC_A1
   } state_t;
 
   // ====================================================================
@@ -236,13 +229,9 @@ module record_reader
   logic        first_point;
   logic        record_bad;
   logic [63:0] last_point;
-  logic [3:0]  mul_step;
-  logic        mul_busy;
-  logic [2:0]  queue_count;
-  logic [1:0]  queue_head;
-  logic [1:0]  queue_tail;
-
-  assign mul_busy = (mul_step != 4'd0);
+  logic [QUEUE_BITS:0]   queue_count;
+  logic [QUEUE_BITS-1:0] queue_head;
+  logic [QUEUE_BITS-1:0] queue_tail;
 
   // Duplicate removal
   logic [63:0] point0;
@@ -276,8 +265,12 @@ module record_reader
   logic [6:0]  odd_addr;
   logic [63:0] odd_data;
 
-  assign write_fire = write_valid & ~ring_read;
-  assign write_free = ~write_valid | write_fire;
+  // A write waits only for an issue read of one of its macros
+  logic [3:0] write_macro;
+
+  assign write_macro = {odd_valid & odd_bank, even_valid & even_bank, odd_valid & ~odd_bank, even_valid & ~even_bank};
+  assign write_fire  = write_valid & ((ring_rd_en & write_macro) == 4'd0);
+  assign write_free  = ~write_valid | write_fire;
 
   // Two positions must be free, counted from the oldest one the issuer
   // still needs.
@@ -301,9 +294,8 @@ module record_reader
   logic load_write;
   logic path_accept;
   logic arc_accept;
-  logic finish_ready;
 
-  assign header_free = ~mul_busy && (queue_count != 3'd4);
+  assign header_free = (queue_count != (QUEUE_BITS + 1)'(QUEUE_DEPTH));
 
   always_comb begin
     take_header = 1'b0;
@@ -352,8 +344,12 @@ module record_reader
   assign load_write   = take_points && (beat_last == last_beat) && (keep_count != 2'd0);
   assign path_accept  = !record_bad && (kept_next >= 9'd2);
   assign arc_accept   = !record_bad && arc_tail_ok;
-  assign finish_ready = ~mul_busy && write_free;
-  assign commit       = ((state == ST_FINISH) && finish_ready) || (take_a1 && beat_last && arc_accept);
+  // A path is committed with its last point beat, while its last points
+  // still wait in the write stage. The write goes in the next cycle
+  // unless that cycle holds a ring read, in which no slot can start, so
+  // the record's first read always follows the write.
+  assign commit = (take_points && last_beat && beat_last && path_accept)
+                  || (take_a1 && beat_last && arc_accept);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -410,8 +406,9 @@ module record_reader
         end else if (last_beat) begin
           ev_record_in <= 1'b1;
           if (path_accept) begin
-            write_pos <= write_pos + {8'd0, keep_count};
-            state     <= ST_FINISH;
+            write_pos    <= write_pos + {8'd0, keep_count};
+            record_start <= write_pos + {8'd0, keep_count};
+            state        <= ST_HEADER;
           end else begin
             ev_rejected <= 1'b1;
             write_pos   <= record_start;
@@ -432,12 +429,6 @@ module record_reader
           ev_rejected  <= !arc_accept;
           state        <= ST_HEADER;
         end
-      end
-
-      // Path complete, parameters and points written
-      if ((state == ST_FINISH) && finish_ready) begin
-        record_start <= write_pos;
-        state        <= ST_HEADER;
       end
     end
   end
@@ -511,10 +502,7 @@ module record_reader
   end
 
   // Macro m holds positions with {position[8], position[0]} = m
-  assign ring_wr_en[0]   = write_fire & even_valid & ~even_bank;
-  assign ring_wr_en[1]   = write_fire & odd_valid & ~odd_bank;
-  assign ring_wr_en[2]   = write_fire & even_valid & even_bank;
-  assign ring_wr_en[3]   = write_fire & odd_valid & odd_bank;
+  assign ring_wr_en      = write_macro & {4{write_fire}};
   assign ring_wr_addr[0] = even_addr;
   assign ring_wr_addr[1] = odd_addr;
   assign ring_wr_addr[2] = even_addr;
@@ -525,78 +513,30 @@ module record_reader
   assign ring_wr_data[3] = odd_data;
 
   // ====================================================================
-  // Derived path parameters
-  // ====================================================================
-
-  logic [31:0] mul_a;
-  logic [31:0] mul_b;
-  logic [31:0] mul_result;
-  logic [31:0] limit_hold;
-  logic        start_mul;
-
-  assign start_mul = take_header && path_header && !beat_last;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      mul_step <= 4'd0;
-    end else if (start_mul) begin
-      mul_step <= 4'd1;
-    end else if (mul_step == 4'(STEP_HW2X2)) begin
-      mul_step <= 4'd0;
-    end else if (mul_busy) begin
-      mul_step <= mul_step + 4'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (start_mul) begin
-      mul_a      <= beat_data[63:32];
-      mul_b      <= beat_data[63:32];
-      limit_hold <= beat_data[95:64];
-    end
-    if (mul_step == 4'd1) begin
-      mul_a <= limit_hold;
-      mul_b <= limit_hold;
-    end
-    if (mul_step == 4'(STEP_HW2)) begin
-      mul_a <= mul_result;
-      mul_b <= FP_TWO;
-    end
-  end
-
-  fp_mul u_mul (
-    .clk    (clk),
-    .a      (mul_a),
-    .b      (mul_b),
-    .result (mul_result)
-  );
-
-  // ====================================================================
   // Record queue
   // ====================================================================
 
   // The record being received is assembled in the tail entry, which is
   // only counted once the record is committed.
-  logic        entry_kind  [4];
-  logic        entry_mode  [4];
-  logic [9:0]  entry_start [4];
-  logic [8:0]  entry_count [4];
-  logic [31:0] entry_word0 [4];
-  logic [31:0] entry_word1 [4];
-  logic [31:0] entry_word2 [4];
-  logic [31:0] entry_word3 [4];
-  logic [31:0] entry_word4 [4];
-  logic [31:0] entry_word5 [4];
+  logic        entry_kind  [QUEUE_DEPTH];
+  logic        entry_mode  [QUEUE_DEPTH];
+  logic [8:0]  entry_count [QUEUE_DEPTH];
+  logic [31:0] entry_word0 [QUEUE_DEPTH];
+  logic [31:0] entry_word1 [QUEUE_DEPTH];
+  logic [31:0] entry_word2 [QUEUE_DEPTH];
+  logic [31:0] entry_word3 [QUEUE_DEPTH];
+  logic [31:0] entry_word4 [QUEUE_DEPTH];
+  logic [31:0] entry_word5 [QUEUE_DEPTH];
 
-  // Half width and arc center x share word 0
+  // Half width and miter limit share words 0 and 1 with the arc center
   always_ff @(posedge clk) begin
     if (take_header) begin
       entry_kind[queue_tail]  <= path_header ? KIND_PATH : KIND_ARC;
       entry_mode[queue_tail]  <= beat_data[25];
       entry_word0[queue_tail] <= beat_data[63:32];
+      entry_word1[queue_tail] <= beat_data[95:64];
     end
     if (take_header && !path_header) begin
-      entry_word1[queue_tail] <= beat_data[95:64];
       entry_word2[queue_tail] <= beat_data[127:96];
     end
     if (take_h1) begin
@@ -608,46 +548,35 @@ module record_reader
       entry_word4[queue_tail] <= beat_data[63:32];
       entry_word5[queue_tail] <= beat_data[95:64];
     end
-    if (mul_step == 4'(STEP_HW2)) begin
-      entry_word1[queue_tail] <= mul_result;
-    end
-    if (mul_step == 4'(STEP_L2)) begin
-      entry_word3[queue_tail] <= mul_result;
-    end
-    if (mul_step == 4'(STEP_HW2X2)) begin
-      entry_word2[queue_tail] <= mul_result;
-    end
     if (commit) begin
-      entry_start[queue_tail] <= record_start;
-      entry_count[queue_tail] <= kept_count;
+      entry_count[queue_tail] <= kept_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_count <= 3'd0;
-      queue_head  <= 2'd0;
-      queue_tail  <= 2'd0;
+      queue_count <= '0;
+      queue_head  <= '0;
+      queue_tail  <= '0;
     end else begin
       if (commit) begin
-        queue_tail <= queue_tail + 2'd1;
+        queue_tail <= queue_tail + 1'b1;
       end
       if (rq_pop) begin
-        queue_head <= queue_head + 2'd1;
+        queue_head <= queue_head + 1'b1;
       end
       if (commit && !rq_pop) begin
-        queue_count <= queue_count + 3'd1;
+        queue_count <= queue_count + 1'b1;
       end
       if (rq_pop && !commit) begin
-        queue_count <= queue_count - 3'd1;
+        queue_count <= queue_count - 1'b1;
       end
     end
   end
 
-  assign rq_valid = (queue_count != 3'd0);
+  assign rq_valid = (queue_count != '0);
   assign rq_kind  = entry_kind[queue_head];
   assign rq_mode  = entry_mode[queue_head];
-  assign rq_start = entry_start[queue_head];
   assign rq_count = entry_count[queue_head];
   assign rq_word0 = entry_word0[queue_head];
   assign rq_word1 = entry_word1[queue_head];

@@ -15,12 +15,12 @@ module segment_unit
   input  logic [31:0] vx_bx,
   input  logic [31:0] vx_by,
   input  logic [1:0]  vx_kind,
-  input  logic [1:0]  vx_tag,
+  input  logic [3:0]  vx_tag,
   input  logic [7:0]  vx_stamp,
 
   // Parameter file write
   input  logic        prm_we,
-  input  logic [1:0]  prm_tag,
+  input  logic [2:0]  prm_tag,
   input  logic [31:0] prm_hw,
   input  logic [31:0] prm_es,
   input  logic [31:0] prm_ee,
@@ -29,7 +29,7 @@ module segment_unit
   // one cycle after sg_valid, the other fields with it.
   output logic        sg_valid,
   output logic [1:0]  sg_kind,
-  output logic [1:0]  sg_tag,
+  output logic [3:0]  sg_tag,
   output logic [7:0]  sg_stamp,
   output logic [31:0] sg_px,
   output logic [31:0] sg_py,
@@ -81,12 +81,12 @@ module segment_unit
   assign sg_valid = valid_at[SEGMENT_LATENCY];
 
   logic [1:0] lookup_kind;
-  logic [1:0] lookup_tag;
+  logic [3:0] lookup_tag;
   logic [1:0] extension_kind;
-  logic [1:0] extension_tag;
+  logic [3:0] extension_tag;
 
   control_delay #(
-    .WIDTH (4),
+    .WIDTH (6),
     .DEPTH (SCALE_START - 1)
   ) u_lookup_control (
     .clk      (clk),
@@ -96,7 +96,7 @@ module segment_unit
   );
 
   control_delay #(
-    .WIDTH (4),
+    .WIDTH (6),
     .DEPTH (1)
   ) u_extension_control (
     .clk      (clk),
@@ -106,7 +106,7 @@ module segment_unit
   );
 
   control_delay #(
-    .WIDTH (4),
+    .WIDTH (6),
     .DEPTH (SEGMENT_LATENCY - SCALE_START)
   ) u_output_control (
     .clk      (clk),
@@ -158,9 +158,12 @@ module segment_unit
   // the issuer reaches their enables. The issuer raises prm_we two
   // cycles ahead of the record's first vx_valid, so the entry holds the
   // new record from the vx_valid cycle on, SCALE_START - 1 cycles before
-  // its first read.
+  // its first read. Eight entries take the low three tag bits: a
+  // record's last read comes 16 cycles after its end slot's ring read,
+  // and the record eight on writes the same entry 15 cycles after that
+  // read at the earliest.
   logic        prm_we_q;
-  logic [1:0]  prm_tag_q;
+  logic [2:0]  prm_tag_q;
   logic [31:0] prm_hw_q;
   logic [31:0] prm_es_q;
   logic [31:0] prm_ee_q;
@@ -180,9 +183,9 @@ module segment_unit
     prm_ee_q  <= prm_ee;
   end
 
-  logic [31:0] hw_entry [4];
-  logic [31:0] es_entry [4];
-  logic [31:0] ee_entry [4];
+  logic [31:0] hw_entry [8];
+  logic [31:0] es_entry [8];
+  logic [31:0] ee_entry [8];
 
   always_ff @(posedge clk) begin
     if (prm_we_q) begin
@@ -303,11 +306,11 @@ module segment_unit
 
   always_ff @(posedge clk) begin
     if (valid_at[SCALE_START-1]) begin
-      scale_factor <= hw_entry[lookup_tag];
+      scale_factor <= hw_entry[lookup_tag[2:0]];
     end else begin
       case (extension_kind)
-        KIND_START: scale_factor <= {~es_entry[extension_tag][31], es_entry[extension_tag][30:0]};
-        KIND_END:   scale_factor <= ee_entry[extension_tag];
+        KIND_START: scale_factor <= {~es_entry[extension_tag[2:0]][31], es_entry[extension_tag[2:0]][30:0]};
+        KIND_END:   scale_factor <= ee_entry[extension_tag[2:0]];
         default:    scale_factor <= FP_ZERO;
       endcase
     end

@@ -2,7 +2,11 @@
 // vertex_issue.sv: vertex slots, parameter tags, arc hand-off, order
 // ----------------------------------------------------------------------
 
-module vertex_issue (
+module vertex_issue
+  import expander_pkg::FP_MUL_LATENCY;
+  import expander_pkg::ORDER_DEPTH;
+  import expander_pkg::ARC_ORDER_LIMIT;
+(
   input  logic             clk,
   input  logic             rst,
 
@@ -10,7 +14,6 @@ module vertex_issue (
   input  logic             rq_valid,
   input  logic             rq_kind,
   input  logic             rq_mode,
-  input  logic [9:0]       rq_start,
   input  logic [8:0]       rq_count,
   input  logic [31:0]      rq_word0,
   input  logic [31:0]      rq_word1,
@@ -21,7 +24,6 @@ module vertex_issue (
   output logic             rq_pop,
 
   // Point ring reads
-  output logic             ring_read,
   output logic [9:0]       ring_release,
   output logic [3:0]       ring_rd_en,
   output logic [3:0][6:0]  ring_rd_addr,
@@ -38,19 +40,22 @@ module vertex_issue (
   output logic [31:0]      vx_bx,
   output logic [31:0]      vx_by,
   output logic [1:0]       vx_kind,
-  output logic [1:0]       vx_tag,
+  output logic [3:0]       vx_tag,
   output logic [7:0]       vx_stamp,
 
-  // Parameter file write
+  // Segment unit parameter write
   output logic             prm_we,
-  output logic [1:0]       prm_tag,
+  output logic [2:0]       prm_tag,
   output logic [31:0]      prm_hw,
-  output logic [31:0]      prm_hw2,
-  output logic [31:0]      prm_hw2x2,
-  output logic [31:0]      prm_l2,
   output logic [31:0]      prm_es,
   output logic [31:0]      prm_ee,
-  output logic             prm_mode,
+
+  // Join unit parameter write
+  output logic             join_prm_we,
+  output logic [3:0]       join_prm_tag,
+  output logic [31:0]      join_prm_hw2,
+  output logic [31:0]      join_prm_l2,
+  output logic             join_prm_mode,
 
   // Arc hand-off
   output logic             arc_valid,
@@ -82,18 +87,25 @@ module vertex_issue (
   // Issue state
   // ====================================================================
 
-  logic       current_active;
-  logic [9:0] current_pos;
-  logic [8:0] current_left;
-  logic [1:0] current_tag;
-  logic       first_pending;
-  logic [1:0] alloc_tag;
-  logic [2:0] paths_in_flight;
-  logic [2:0] arcs_open;
-  logic [3:0] order_count;
-  logic       order_full;
+  localparam int ORDER_BITS = $clog2(ORDER_DEPTH);
 
-  assign order_full = (order_count == 4'd8);
+  logic                ring_read;
+  logic                current_active;
+  logic [9:0]          current_pos;
+  logic [8:0]          current_left;
+  logic [3:0]          current_tag;
+  logic                first_pending;
+  logic [3:0]          alloc_tag;
+  logic [3:0]          paths_in_flight;
+  logic [2:0]          arcs_open;
+  logic [ORDER_BITS:0] order_count;
+  logic                order_full;
+  logic                arc_order_full;
+
+  // An arc finds at most ARC_ORDER_LIMIT - 1 records ahead of it, which
+  // bounds the arc headers that the packer holds.
+  assign order_full     = (order_count == (ORDER_BITS + 1)'(ORDER_DEPTH));
+  assign arc_order_full = (order_count >= (ORDER_BITS + 1)'(ARC_ORDER_LIMIT));
 
   // Slot decision, made in the cycle before the ring read
   logic       path_head;
@@ -105,21 +117,23 @@ module vertex_issue (
   logic [9:0] slot_pos_b;
   logic [8:0] slot_left;
   logic [1:0] slot_kind;
-  logic [1:0] slot_tag;
+  logic [3:0] slot_tag;
 
   assign path_head = rq_valid && (rq_kind == 1'b0) && !first_pending;
   assign arc_head  = rq_valid && (rq_kind == 1'b1) && !first_pending;
 
   // A path waits for the points of every earlier arc, and an arc waits
-  // until no vertex is in flight.
+  // until no vertex is in flight. Tags are never waited for: a tag comes
+  // round again only after 15 more records, by which time every lookup of
+  // its last record is over.
   assign slot_first = !ring_read && issue_room && !current_active && path_head
-                      && (paths_in_flight != 3'd4) && (arcs_open == 3'd0) && !order_full;
+                      && (arcs_open == 3'd0) && !order_full;
   assign slot_next  = (!ring_read && issue_room && current_active) || slot_first;
-  assign arc_valid  = arc_head && !current_active && (paths_in_flight == 3'd0)
-                      && (arcs_open != 3'd7) && !order_full;
+  assign arc_valid  = arc_head && !current_active && (paths_in_flight == 4'd0)
+                      && (arcs_open != 3'd7) && !arc_order_full;
   assign arc_fire   = arc_valid && arc_ready;
 
-  assign slot_pos   = slot_first ? rq_start : current_pos;
+  assign slot_pos   = slot_first ? ring_release : current_pos;
   assign slot_pos_b = slot_pos + 10'd1;
   assign slot_left  = slot_first ? rq_count : current_left;
   assign slot_tag   = slot_first ? alloc_tag : current_tag;
@@ -157,22 +171,22 @@ module vertex_issue (
     end
   end
 
-  // Parameter tags are allocated in record order and freed in the same
-  // order by the end vertex retiring from the join unit.
+  // Tags in record order. A record counts in flight from its first slot
+  // until its end vertex leaves the join unit.
   always_ff @(posedge clk) begin
     if (rst) begin
-      alloc_tag       <= 2'd0;
-      paths_in_flight <= 3'd0;
+      alloc_tag       <= 4'd0;
+      paths_in_flight <= 4'd0;
       arcs_open       <= 3'd0;
     end else begin
       if (slot_first) begin
-        alloc_tag <= alloc_tag + 2'd1;
+        alloc_tag <= alloc_tag + 4'd1;
       end
       if (slot_first && !vertex_retire) begin
-        paths_in_flight <= paths_in_flight + 3'd1;
+        paths_in_flight <= paths_in_flight + 4'd1;
       end
       if (vertex_retire && !slot_first) begin
-        paths_in_flight <= paths_in_flight - 3'd1;
+        paths_in_flight <= paths_in_flight - 4'd1;
       end
       if (arc_fire && !arc_done) begin
         arcs_open <= arcs_open + 3'd1;
@@ -191,15 +205,11 @@ module vertex_issue (
   // and its ready comes from that register.
   assign rq_pop = first_pending || arc_fire;
 
-  assign prm_we    = first_pending;
-  assign prm_tag   = current_tag;
-  assign prm_hw    = rq_word0;
-  assign prm_hw2   = rq_word1;
-  assign prm_hw2x2 = rq_word2;
-  assign prm_l2    = rq_word3;
-  assign prm_es    = rq_word4;
-  assign prm_ee    = rq_word5;
-  assign prm_mode  = rq_mode;
+  assign prm_we  = first_pending;
+  assign prm_tag = current_tag[2:0];
+  assign prm_hw  = rq_word0;
+  assign prm_es  = rq_word4;
+  assign prm_ee  = rq_word5;
 
   assign arc_cx = rq_word0;
   assign arc_cy = rq_word1;
@@ -229,12 +239,12 @@ module vertex_issue (
   logic [3:0] read_select_a;
   logic [3:0] read_select_b;
   logic [1:0] read_kind;
-  logic [1:0] read_tag;
+  logic [3:0] read_tag;
   logic       data_valid;
   logic [3:0] data_select_a;
   logic [3:0] data_select_b;
   logic [1:0] data_kind;
-  logic [1:0] data_tag;
+  logic [3:0] data_tag;
   logic [7:0] data_stamp;
   logic [3:0] vx_select_a;
   logic [3:0] vx_select_b;
@@ -303,14 +313,64 @@ module vertex_issue (
   assign ev_vertex_issue = ring_read;
 
   // ====================================================================
+  // Join unit parameters
+  // ====================================================================
+
+  // hw^2 and then L^2 in one multiplier, from the queue head in the
+  // first slot's read cycle. The join unit's write follows the segment
+  // unit's by FP_MUL_LATENCY + 2 cycles, when L^2 leaves the multiplier
+  // and hw^2 waits in its hold register.
+  localparam int JOIN_WRITE_DELAY = FP_MUL_LATENCY + 2;
+
+  logic [31:0] square_operand;
+  logic [31:0] limit_hold;
+  logic [31:0] square;
+  logic [31:0] hw2_hold;
+
+  always_ff @(posedge clk) begin
+    square_operand <= first_pending ? rq_word0 : limit_hold;
+    limit_hold     <= rq_word1;
+    hw2_hold       <= square;
+  end
+
+  fp_mul u_square (
+    .clk    (clk),
+    .a      (square_operand),
+    .b      (square_operand),
+    .result (square)
+  );
+
+  control_delay #(
+    .WIDTH (1),
+    .DEPTH (JOIN_WRITE_DELAY)
+  ) u_join_write (
+    .clk      (clk),
+    .rst      (rst),
+    .in_data  (first_pending),
+    .out_data (join_prm_we)
+  );
+
+  delay_line #(
+    .WIDTH (5),
+    .DEPTH (JOIN_WRITE_DELAY)
+  ) u_join_fields (
+    .clk      (clk),
+    .in_data  ({current_tag, rq_mode}),
+    .out_data ({join_prm_tag, join_prm_mode})
+  );
+
+  assign join_prm_hw2 = hw2_hold;
+  assign join_prm_l2  = square;
+
+  // ====================================================================
   // Record order
   // ====================================================================
 
-  logic       order_kind [8];
-  logic [2:0] order_write;
-  logic [2:0] order_read;
-  logic       order_push;
-  logic       order_pop;
+  logic                  order_kind [ORDER_DEPTH];
+  logic [ORDER_BITS-1:0] order_write;
+  logic [ORDER_BITS-1:0] order_read;
+  logic                  order_push;
+  logic                  order_pop;
 
   assign order_push = slot_first || arc_fire;
   assign order_pop  = ord_valid && ord_ready;
@@ -323,29 +383,39 @@ module vertex_issue (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      order_write <= 3'd0;
-      order_read  <= 3'd0;
-      order_count <= 4'd0;
+      order_write <= '0;
+      order_read  <= '0;
+      order_count <= '0;
     end else begin
       if (order_push) begin
-        order_write <= order_write + 3'd1;
+        order_write <= order_write + 1'b1;
       end
       if (order_pop) begin
-        order_read <= order_read + 3'd1;
+        order_read <= order_read + 1'b1;
       end
       if (order_push && !order_pop) begin
-        order_count <= order_count + 4'd1;
+        order_count <= order_count + 1'b1;
       end
       if (order_pop && !order_push) begin
-        order_count <= order_count - 4'd1;
+        order_count <= order_count - 1'b1;
       end
     end
   end
 
-  assign ord_valid = (order_count != 4'd0);
+  assign ord_valid = (order_count != '0);
   assign ord_kind  = order_kind[order_read];
 
-  assign busy = current_active || first_pending || (paths_in_flight != 3'd0)
+  assign busy = current_active || first_pending || (paths_in_flight != 4'd0)
                 || (arcs_open != 3'd0) || ord_valid;
+
+  // ====================================================================
+  // Assertions
+  // ====================================================================
+
+  // A record retires 50 cycles after its first slot at the earliest, and
+  // first slots come four cycles apart at the least, so at most 13 path
+  // records are in flight
+  in_flight_bound: assert property (@(posedge clk) disable iff (rst)
+    !(slot_first && !vertex_retire && (paths_in_flight == 4'd13)));
 
 endmodule

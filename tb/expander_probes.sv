@@ -117,24 +117,28 @@ module parameter_order_check #(
 
 endmodule
 
-// Segment unit: hw, then es or ee one cycle later
+// Segment unit: hw, then es or ee one cycle later, eight entries
 bind segment_unit parameter_order_check #(
-  .UNIT  ("segment unit"),
-  .READS (2)
+  .UNIT     ("segment unit"),
+  .TAGS     (8),
+  .TAG_BITS (3),
+  .READS    (2)
 ) u_parameter_order_check (
   .clk        (clk),
   .rst        (rst),
   .write      (prm_we_q),
   .write_tag  (prm_tag_q),
   .read_valid ({valid_at[SCALE_START], valid_at[SCALE_START-1]}),
-  .read_tags  ({extension_tag, lookup_tag})
+  .read_tags  ({extension_tag[2:0], lookup_tag[2:0]})
 );
 
-// Join unit: hw2 for den and for the quotient, l2, hw2x2, then hw2x2 and
-// the mode for the square join
+// Join unit: hw2 for den and for the quotient, l2, hw2 for the inner
+// length, then hw2 and the mode for the square join, sixteen entries
 bind join_unit parameter_order_check #(
-  .UNIT  ("join unit"),
-  .READS (5)
+  .UNIT     ("join unit"),
+  .TAGS     (16),
+  .TAG_BITS (4),
+  .READS    (5)
 ) u_parameter_order_check (
   .clk        (clk),
   .rst        (rst),

@@ -89,7 +89,7 @@ import sys
 path = sys.argv[1]
 text = open(path).read()
 line = """
-  logic [98:0] late_write [16];
+  logic [99:0] late_write [16];
 
   always_ff @(posedge clk) begin
     late_write[0] <= {prm_we && !rst, prm_tag, prm_hw, prm_es, prm_ee};
@@ -99,8 +99,8 @@ line = """
 """
 anchor = "  logic        prm_we_q;"
 text = text.replace(anchor, line + "\n" + anchor, 1)
-for old, new in (("prm_we_q <= prm_we;", "prm_we_q <= late_write[15][98];"),
-                 ("prm_tag_q <= prm_tag;", "prm_tag_q <= late_write[15][97:96];"),
+for old, new in (("prm_we_q <= prm_we;", "prm_we_q <= late_write[15][99];"),
+                 ("prm_tag_q <= prm_tag;", "prm_tag_q <= late_write[15][98:96];"),
                  ("prm_hw_q  <= prm_hw;", "prm_hw_q  <= late_write[15][95:64];"),
                  ("prm_es_q  <= prm_es;", "prm_es_q  <= late_write[15][63:32];"),
                  ("prm_ee_q  <= prm_ee;", "prm_ee_q  <= late_write[15][31:0];")):

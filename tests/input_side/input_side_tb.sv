@@ -28,7 +28,6 @@ module input_side_tb;
   logic              s_axis_tuser;
   logic              s_axis_tready;
 
-  logic              ring_read;
   logic [9:0]        ring_release;
   logic [3:0]        ring_wr_en;
   logic [3:0][6:0]   ring_wr_addr;
@@ -40,7 +39,6 @@ module input_side_tb;
   logic              rq_valid;
   logic              rq_kind;
   logic              rq_mode;
-  logic [9:0]        rq_start;
   logic [8:0]        rq_count;
   logic [31:0]       rq_word0;
   logic [31:0]       rq_word1;
@@ -63,17 +61,18 @@ module input_side_tb;
   logic [31:0]       vx_bx;
   logic [31:0]       vx_by;
   logic [1:0]        vx_kind;
-  logic [1:0]        vx_tag;
+  logic [3:0]        vx_tag;
   logic [7:0]        vx_stamp;
   logic              prm_we;
-  logic [1:0]        prm_tag;
+  logic [2:0]        prm_tag;
   logic [31:0]       prm_hw;
-  logic [31:0]       prm_hw2;
-  logic [31:0]       prm_hw2x2;
-  logic [31:0]       prm_l2;
   logic [31:0]       prm_es;
   logic [31:0]       prm_ee;
-  logic              prm_mode;
+  logic              join_prm_we;
+  logic [3:0]        join_prm_tag;
+  logic [31:0]       join_prm_hw2;
+  logic [31:0]       join_prm_l2;
+  logic              join_prm_mode;
   logic              arc_valid;
   logic              arc_ready;
   logic [31:0]       arc_cx;
@@ -98,7 +97,7 @@ module input_side_tb;
     .s_axis_tlast  (s_axis_tlast),
     .s_axis_tuser  (s_axis_tuser),
     .s_axis_tready (s_axis_tready),
-    .ring_read     (ring_read),
+    .ring_rd_en    (ring_rd_en),
     .ring_release  (ring_release),
     .ring_wr_en    (ring_wr_en),
     .ring_wr_addr  (ring_wr_addr),
@@ -106,7 +105,6 @@ module input_side_tb;
     .rq_valid      (rq_valid),
     .rq_kind       (rq_kind),
     .rq_mode       (rq_mode),
-    .rq_start      (rq_start),
     .rq_count      (rq_count),
     .rq_word0      (rq_word0),
     .rq_word1      (rq_word1),
@@ -127,7 +125,6 @@ module input_side_tb;
     .rq_valid        (rq_valid),
     .rq_kind         (rq_kind),
     .rq_mode         (rq_mode),
-    .rq_start        (rq_start),
     .rq_count        (rq_count),
     .rq_word0        (rq_word0),
     .rq_word1        (rq_word1),
@@ -136,7 +133,6 @@ module input_side_tb;
     .rq_word4        (rq_word4),
     .rq_word5        (rq_word5),
     .rq_pop          (rq_pop),
-    .ring_read       (ring_read),
     .ring_release    (ring_release),
     .ring_rd_en      (ring_rd_en),
     .ring_rd_addr    (ring_rd_addr),
@@ -154,12 +150,13 @@ module input_side_tb;
     .prm_we          (prm_we),
     .prm_tag         (prm_tag),
     .prm_hw          (prm_hw),
-    .prm_hw2         (prm_hw2),
-    .prm_hw2x2       (prm_hw2x2),
-    .prm_l2          (prm_l2),
     .prm_es          (prm_es),
     .prm_ee          (prm_ee),
-    .prm_mode        (prm_mode),
+    .join_prm_we     (join_prm_we),
+    .join_prm_tag    (join_prm_tag),
+    .join_prm_hw2    (join_prm_hw2),
+    .join_prm_l2     (join_prm_l2),
+    .join_prm_mode   (join_prm_mode),
     .arc_valid       (arc_valid),
     .arc_ready       (arc_ready),
     .arc_cx          (arc_cx),
@@ -222,8 +219,8 @@ module input_side_tb;
 
   assign vertex_retire = retire_line[RETIRE_DELAY-1];
 
-  // The packer stops taking records for a while after the 12th record,
-  // which fills the record-order FIFO.
+  // The packer stops taking records for a while after the 32nd record,
+  // the fourth after the workload, which fills the record-order FIFO.
   int records_pushed;
   int order_hold;
 
@@ -235,8 +232,8 @@ module input_side_tb;
       if (prm_we || (arc_valid && arc_ready)) begin
         records_pushed <= records_pushed + 1;
       end
-      if ((records_pushed == 12) && (prm_we || (arc_valid && arc_ready))) begin
-        order_hold <= 400;
+      if ((records_pushed == 32) && (prm_we || (arc_valid && arc_ready))) begin
+        order_hold <= 2000;
       end else if (order_hold != 0) begin
         order_hold <= order_hold - 1;
       end
@@ -293,7 +290,10 @@ module input_side_tb;
         $fdisplay(log_file, "V %0d %08x %08x %08x %08x %0d %0d %0d", cycle, vx_ax, vx_ay, vx_bx, vx_by, vx_kind, vx_tag, vx_stamp);
       end
       if (prm_we) begin
-        $fdisplay(log_file, "P %0d %0d %08x %08x %08x %08x %08x %08x %0d", cycle, prm_tag, prm_hw, prm_hw2, prm_hw2x2, prm_l2, prm_es, prm_ee, prm_mode);
+        $fdisplay(log_file, "P %0d %0d %08x %08x %08x", cycle, prm_tag, prm_hw, prm_es, prm_ee);
+      end
+      if (join_prm_we) begin
+        $fdisplay(log_file, "J %0d %0d %08x %08x %0d", cycle, join_prm_tag, join_prm_hw2, join_prm_l2, join_prm_mode);
       end
       if (arc_valid && arc_ready) begin
         $fdisplay(log_file, "A %0d %08x %08x %08x %08x %08x %08x", cycle, arc_cx, arc_cy, arc_r, arc_a0, arc_s, arc_e);
@@ -328,8 +328,9 @@ module input_side_tb;
   // Coverage of the stall conditions
   int cover_ring_full;
   int cover_queue_full;
-  int cover_tags_busy;
+  int cover_deep_flight;
   int cover_order_full;
+  int cover_arc_order_full;
   int cover_room_stall;
   int cover_two_arcs;
   int cover_reset_take;
@@ -343,14 +344,17 @@ module input_side_tb;
       if ((u_reader.state == u_reader.ST_POINTS) && u_reader.beat_valid && !u_reader.ring_space) begin
         cover_ring_full <= cover_ring_full + 1;
       end
-      if (u_reader.beat_valid && u_reader.beat_user && (u_reader.queue_count == 3'd4)) begin
+      if (u_reader.beat_valid && u_reader.beat_user && (u_reader.queue_count == expander_pkg::QUEUE_DEPTH)) begin
         cover_queue_full <= cover_queue_full + 1;
       end
-      if (rq_valid && !rq_kind && (u_issue.paths_in_flight == 3'd4)) begin
-        cover_tags_busy <= cover_tags_busy + 1;
+      if (u_issue.paths_in_flight > 4'd8) begin
+        cover_deep_flight <= cover_deep_flight + 1;
       end
       if (rq_valid && u_issue.order_full) begin
         cover_order_full <= cover_order_full + 1;
+      end
+      if (rq_valid && rq_kind && u_issue.arc_order_full && !u_issue.order_full) begin
+        cover_arc_order_full <= cover_arc_order_full + 1;
       end
       if (u_issue.current_active && !issue_room) begin
         cover_room_stall <= cover_room_stall + 1;
@@ -415,8 +419,9 @@ module input_side_tb;
     lfsr       = 32'h1234_5679;
     cover_ring_full  = 0;
     cover_queue_full = 0;
-    cover_tags_busy  = 0;
-    cover_order_full = 0;
+    cover_deep_flight    = 0;
+    cover_order_full     = 0;
+    cover_arc_order_full = 0;
     cover_room_stall = 0;
     cover_two_arcs   = 0;
     cover_reset_take = 0;
@@ -458,8 +463,9 @@ module input_side_tb;
     end
     $fdisplay(log_file, "C ring_full %0d", cover_ring_full);
     $fdisplay(log_file, "C queue_full %0d", cover_queue_full);
-    $fdisplay(log_file, "C tags_busy %0d", cover_tags_busy);
+    $fdisplay(log_file, "C deep_flight %0d", cover_deep_flight);
     $fdisplay(log_file, "C order_full %0d", cover_order_full);
+    $fdisplay(log_file, "C arc_order_full %0d", cover_arc_order_full);
     $fdisplay(log_file, "C room_stall %0d", cover_room_stall);
     $fdisplay(log_file, "C two_arcs %0d", cover_two_arcs);
     $fdisplay(log_file, "C reset_take %0d", cover_reset_take);

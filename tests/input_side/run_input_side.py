@@ -23,7 +23,8 @@ MASK32 = 0xFFFFFFFF
 TYPE_PATH = 0xC501
 TYPE_ARC = 0xC502
 KIND_START, KIND_INTERIOR, KIND_END = 0, 1, 2
-WORKLOAD_LENGTHS = [256, 48, 256, 48, 256, 48, 48, 256]
+WORKLOAD_LENGTHS = [256, 48, 256, 48, 256, 48, 48, 256] + [2] * 20
+JOIN_WRITE_DELAY = 5
 
 
 # ----------------------------------------------------------------------
@@ -350,9 +351,12 @@ def slots_of(record):
 
 
 def parameters_of(record):
-    hw2 = b32.b32_mul(record["hw"], record["hw"])
-    return (record["hw"], hw2, b32.b32_mul(hw2, b32.TWO), b32.b32_mul(record["limit"], record["limit"]),
-            record["es"], record["ee"], record["mode"])
+    return (record["hw"], record["es"], record["ee"])
+
+
+def join_parameters_of(record):
+    return (b32.b32_mul(record["hw"], record["hw"]), b32.b32_mul(record["limit"], record["limit"]),
+            record["mode"])
 
 
 def model_agreement(checker, beats, epochs):
@@ -386,7 +390,7 @@ def model_agreement(checker, beats, epochs):
 # ----------------------------------------------------------------------
 
 def read_log(path):
-    epochs = [{"B": [], "V": [], "P": [], "A": [], "D": [], "I": [], "O": [], "E": {}, "X": []}]
+    epochs = [{"B": [], "V": [], "P": [], "J": [], "A": [], "D": [], "I": [], "O": [], "E": {}, "X": []}]
     end = None
     cover = {}
     for line in open(path):
@@ -395,7 +399,7 @@ def read_log(path):
             continue
         tag = parts[0]
         if tag == "R":
-            epochs.append({"B": [], "V": [], "P": [], "A": [], "D": [], "I": [], "O": [], "E": {}, "X": []})
+            epochs.append({"B": [], "V": [], "P": [], "J": [], "A": [], "D": [], "I": [], "O": [], "E": {}, "X": []})
             continue
         epoch = epochs[-1]
         if tag == "END":
@@ -412,8 +416,11 @@ def read_log(path):
             epoch["V"].append((cycle, values + (int(parts[6]),), int(parts[7]), int(parts[8])))
         elif tag == "P":
             cycle, tag_value = int(parts[1]), int(parts[2])
-            values = tuple(int(v, 16) for v in parts[3:9]) + (int(parts[9]),)
-            epoch["P"].append((cycle, tag_value, values))
+            epoch["P"].append((cycle, tag_value, tuple(int(v, 16) for v in parts[3:6])))
+        elif tag == "J":
+            cycle, tag_value = int(parts[1]), int(parts[2])
+            values = tuple(int(v, 16) for v in parts[3:5]) + (int(parts[5]),)
+            epoch["J"].append((cycle, tag_value, values))
         elif tag == "A":
             epoch["A"].append((int(parts[1]), tuple(int(v, 16) for v in parts[2:8])))
         elif tag in ("B", "D", "I"):
@@ -460,7 +467,7 @@ def check_epoch(checker, index, want, got, workload_slots):
     starts = []
     for number, record in enumerate(paths):
         starts.append(len(expected))
-        expected += [(s, number % 4) for s in slots_of(record)]
+        expected += [(s, number % 16) for s in slots_of(record)]
     observed = [(v[1], v[2]) for v in got["V"]]
     checker.check(name + ".slots", observed == expected, first_mismatch(observed, expected))
 
@@ -490,15 +497,21 @@ def check_epoch(checker, index, want, got, workload_slots):
         print("FIGURE input_cycles_per_beat %.2f" % rate)
         checker.check(name + ".input_rate", rate <= 2.0, "%.2f cycles a beat" % rate)
 
-    # Parameter writes: values, tag, ahead of the first vertex
-    expected_p = [(number % 4, parameters_of(r)) for number, r in enumerate(paths)]
+    # Parameter writes: values, tag, ahead of the first vertex, and the
+    # join unit's write a fixed time after the segment unit's
+    expected_p = [(number % 8, parameters_of(r)) for number, r in enumerate(paths)]
     observed_p = [(p[1], p[2]) for p in got["P"]]
     checker.check(name + ".parameters", observed_p == expected_p, first_mismatch(observed_p, expected_p))
+    expected_j = [(number % 16, join_parameters_of(r)) for number, r in enumerate(paths)]
+    observed_j = [(j[1], j[2]) for j in got["J"]]
+    checker.check(name + ".join_parameters", observed_j == expected_j, first_mismatch(observed_j, expected_j))
     late = []
     for number, p in enumerate(got["P"]):
         if number < len(starts) and starts[number] < len(cycles) and p[0] >= cycles[starts[number]]:
             late.append(number)
     checker.check(name + ".parameter_timing", not late, "records %s" % late[:4])
+    delays = sorted(set(j[0] - p[0] for p, j in zip(got["P"], got["J"])))
+    checker.check(name + ".join_parameter_timing", delays in ([], [JOIN_WRITE_DELAY]), "delays %s" % delays)
 
     # Arc hand-off: fields in order, only with no vertex in flight
     expected_a = [(r["cx"], r["cy"], r["r"], r["a0"], r["s"], r["e"]) for r in arcs]
@@ -562,7 +575,8 @@ def main():
     log_file = build / "slots.log"
 
     sources = [ROOT / "rtl" / name for name in
-               ("expander_pkg.sv", "fp_mul.sv", "record_reader.sv", "vertex_issue.sv", "point_buffer.sv")]
+               ("expander_pkg.sv", "fp_mul.sv", "control_delay.sv", "delay_line.sv", "record_reader.sv",
+                "vertex_issue.sv", "point_buffer.sv")]
     sources += [ROOT / "sim" / "fakeram7_128x64.sv", HERE / "input_side_tb.sv"]
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", "input_side_tb", "--Mdir", str(build / "obj"), "-o", "input_side_tb"]
@@ -586,7 +600,8 @@ def main():
     model_agreement(checker, beats, want)
     for index, (w, g) in enumerate(zip(want, got)):
         check_epoch(checker, index, w, g, workload_slots if index == 0 else 0)
-    for key in ("ring_full", "queue_full", "tags_busy", "order_full", "room_stall", "two_arcs", "reset_take"):
+    for key in ("ring_full", "queue_full", "deep_flight", "order_full", "arc_order_full", "room_stall", "two_arcs",
+                "reset_take"):
         checker.check("cover." + key, cover.get(key, 0) > 0, "never reached")
     print("%d passed, %d failed" % (checker.passed, checker.failed))
     return 0 if checker.failed == 0 else 1

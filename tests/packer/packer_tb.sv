@@ -343,8 +343,10 @@ module packer_tb;
     end
   endfunction
 
+  // An arc waits while ARC_ORDER_LIMIT records are ahead of it, a path
+  // while the order FIFO is full
   task automatic push_order(input int kind);
-    while (order_queue.size() >= 8) begin
+    while (order_queue.size() >= (kind ? expander_pkg::ARC_ORDER_LIMIT : expander_pkg::ORDER_DEPTH)) begin
       clock(1);
     end
     order_queue.push_back(kind);

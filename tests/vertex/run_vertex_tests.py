@@ -268,8 +268,7 @@ def slot_lines(records, rng):
         kept = record["points"]
         count = len(kept)
         hw2 = b32_mul(record["hw"], record["hw"])
-        params = [record["hw"], hw2, b32_mul(hw2, TWO),
-                  b32_mul(record["limit"], record["limit"]),
+        params = [record["hw"], hw2, b32_mul(record["limit"], record["limit"]),
                   record["es"], record["ee"], record["mode"]]
         for k in range(count):
             a, b = (kept[k], kept[k + 1]) if k < count - 1 else (kept[-2], kept[-1])

@@ -6,8 +6,8 @@
 
 module vertex_tb;
 
-  // Slot file word layout, one line of 12 words per slot
-  localparam int WORDS      = 12;
+  // Slot file word layout, one line of 11 words per slot
+  localparam int WORDS      = 11;
   localparam int MAX_SLOTS  = 16384;
 
   localparam int W_CONTROL  = 0;
@@ -17,11 +17,14 @@ module vertex_tb;
   localparam int W_BY       = 4;
   localparam int W_HW       = 5;
   localparam int W_HW2      = 6;
-  localparam int W_HW2X2    = 7;
-  localparam int W_L2       = 8;
-  localparam int W_ES       = 9;
-  localparam int W_EE       = 10;
-  localparam int W_MODE     = 11;
+  localparam int W_L2       = 7;
+  localparam int W_ES       = 8;
+  localparam int W_EE       = 9;
+  localparam int W_MODE     = 10;
+
+  // The issuer writes the join unit's entry this many cycles after the
+  // segment unit's, once hw^2 and L^2 have left its multiplier
+  localparam int JOIN_WRITE_DELAY = expander_pkg::FP_MUL_LATENCY + 2;
 
   logic [WORDS*32-1:0] slots [MAX_SLOTS];
 
@@ -40,18 +43,39 @@ module vertex_tb;
   logic [31:0] vx_bx    = '0;
   logic [31:0] vx_by    = '0;
   logic [1:0]  vx_kind  = '0;
-  logic [1:0]  vx_tag   = '0;
+  logic [3:0]  vx_tag   = '0;
   logic [7:0]  vx_stamp = '0;
 
-  logic        prm_we    = 1'b0;
-  logic [1:0]  prm_tag   = '0;
-  logic [31:0] prm_hw    = '0;
-  logic [31:0] prm_hw2   = '0;
-  logic [31:0] prm_hw2x2 = '0;
-  logic [31:0] prm_l2    = '0;
-  logic [31:0] prm_es    = '0;
-  logic [31:0] prm_ee    = '0;
-  logic        prm_mode  = 1'b0;
+  logic        prm_we   = 1'b0;
+  logic [3:0]  prm_tag  = '0;
+  logic [31:0] prm_hw   = '0;
+  logic [31:0] prm_hw2  = '0;
+  logic [31:0] prm_l2   = '0;
+  logic [31:0] prm_es   = '0;
+  logic [31:0] prm_ee   = '0;
+  logic        prm_mode = 1'b0;
+
+  // Join unit write, delayed as in the issuer
+  logic        join_we   [JOIN_WRITE_DELAY];
+  logic [3:0]  join_tag  [JOIN_WRITE_DELAY];
+  logic [31:0] join_hw2  [JOIN_WRITE_DELAY];
+  logic [31:0] join_l2   [JOIN_WRITE_DELAY];
+  logic        join_mode [JOIN_WRITE_DELAY];
+
+  always @(posedge clk) begin
+    join_we[0]   <= prm_we && !rst;
+    join_tag[0]  <= prm_tag;
+    join_hw2[0]  <= prm_hw2;
+    join_l2[0]   <= prm_l2;
+    join_mode[0] <= prm_mode;
+    for (int i = 1; i < JOIN_WRITE_DELAY; i++) begin
+      join_we[i]   <= join_we[i-1] && !rst;
+      join_tag[i]  <= join_tag[i-1];
+      join_hw2[i]  <= join_hw2[i-1];
+      join_l2[i]   <= join_l2[i-1];
+      join_mode[i] <= join_mode[i-1];
+    end
+  end
 
   // ====================================================================
   // Device under test
@@ -59,7 +83,7 @@ module vertex_tb;
 
   logic        sg_valid;
   logic [1:0]  sg_kind;
-  logic [1:0]  sg_tag;
+  logic [3:0]  sg_tag;
   logic [7:0]  sg_stamp;
   logic [31:0] sg_px;
   logic [31:0] sg_py;
@@ -96,7 +120,7 @@ module vertex_tb;
     .vx_tag   (vx_tag),
     .vx_stamp (vx_stamp),
     .prm_we   (prm_we),
-    .prm_tag  (prm_tag),
+    .prm_tag  (prm_tag[2:0]),
     .prm_hw   (prm_hw),
     .prm_es   (prm_es),
     .prm_ee   (prm_ee),
@@ -116,12 +140,11 @@ module vertex_tb;
   join_unit u_join (
     .clk            (clk),
     .rst            (rst),
-    .prm_we         (prm_we),
-    .prm_tag        (prm_tag),
-    .prm_hw2        (prm_hw2),
-    .prm_hw2x2      (prm_hw2x2),
-    .prm_l2         (prm_l2),
-    .prm_mode       (prm_mode),
+    .prm_we         (join_we[JOIN_WRITE_DELAY-1]),
+    .prm_tag        (join_tag[JOIN_WRITE_DELAY-1]),
+    .prm_hw2        (join_hw2[JOIN_WRITE_DELAY-1]),
+    .prm_l2         (join_l2[JOIN_WRITE_DELAY-1]),
+    .prm_mode       (join_mode[JOIN_WRITE_DELAY-1]),
     .sg_valid       (sg_valid),
     .sg_kind        (sg_kind),
     .sg_tag         (sg_tag),
@@ -155,21 +178,9 @@ module vertex_tb;
 
   int unsigned cycle = 0;
   int          log_file;
-  int          records_in_flight = 0;
-  logic        record_issued = 1'b0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-  end
-
-  // Records in flight, for tag reuse
-  always @(posedge clk) begin
-    if (rst) begin
-      records_in_flight <= 0;
-    end else begin
-      records_in_flight <= records_in_flight + (record_issued ? 1 : 0)
-                           - ((vo_valid && vo_kind == 2'd2) ? 1 : 0);
-    end
   end
 
   always @(posedge clk) begin
@@ -196,26 +207,24 @@ module vertex_tb;
     vx_bx    = $urandom;
     vx_by    = $urandom;
     vx_kind  = 2'($urandom);
-    vx_tag   = 2'($urandom);
+    vx_tag   = 4'($urandom);
     vx_stamp = 8'($urandom);
   endtask
 
   task automatic scramble_parameters();
-    prm_tag   = 2'($urandom);
-    prm_hw    = $urandom;
-    prm_hw2   = $urandom;
-    prm_hw2x2 = $urandom;
-    prm_l2    = $urandom;
-    prm_es    = $urandom;
-    prm_ee    = $urandom;
-    prm_mode  = 1'($urandom);
+    prm_tag  = 4'($urandom);
+    prm_hw   = $urandom;
+    prm_hw2  = $urandom;
+    prm_l2   = $urandom;
+    prm_es   = $urandom;
+    prm_ee   = $urandom;
+    prm_mode = 1'($urandom);
   endtask
 
   task automatic idle_cycle();
     @(negedge clk);
-    vx_valid      = 1'b0;
-    prm_we        = 1'b0;
-    record_issued = 1'b0;
+    vx_valid = 1'b0;
+    prm_we   = 1'b0;
     scramble_slot();
     scramble_parameters();
   endtask
@@ -224,8 +233,8 @@ module vertex_tb;
   string       log_path;
   int          slot_count;
   logic [31:0] control;
-  logic [1:0]  next_tag;
-  logic [1:0]  record_tag;
+  logic [3:0]  next_tag;
+  logic [3:0]  record_tag;
   int          gap;
   int          lead;
   int          flush_delay;
@@ -267,26 +276,23 @@ module vertex_tb;
         idle_cycle();
       end
 
-      // Parameter write of a new record, after a tag is free
+      // Parameter write of a new record. Records have two slots or more,
+      // so a tag comes round again only after every lookup of its last
+      // record, as in the issuer.
       if (control[0]) begin
-        while (records_in_flight >= 4) begin
-          idle_cycle();
-        end
         @(negedge clk);
         scramble_slot();
-        prm_we    = 1'b1;
-        prm_tag   = next_tag;
-        prm_hw    = word(slot, W_HW);
-        prm_hw2   = word(slot, W_HW2);
-        prm_hw2x2 = word(slot, W_HW2X2);
-        prm_l2    = word(slot, W_L2);
-        prm_es    = word(slot, W_ES);
-        prm_ee    = word(slot, W_EE);
-        prm_mode  = word(slot, W_MODE) [0];
-        vx_valid  = 1'b0;
-        record_issued = 1'b1;
+        prm_we     = 1'b1;
+        prm_tag    = next_tag;
+        prm_hw     = word(slot, W_HW);
+        prm_hw2    = word(slot, W_HW2);
+        prm_l2     = word(slot, W_L2);
+        prm_es     = word(slot, W_ES);
+        prm_ee     = word(slot, W_EE);
+        prm_mode   = word(slot, W_MODE) [0];
+        vx_valid   = 1'b0;
         record_tag = next_tag;
-        next_tag   = next_tag + 2'd1;
+        next_tag   = next_tag + 4'd1;
         for (int i = 1; i < lead; i++) begin
           idle_cycle();
         end
@@ -294,8 +300,7 @@ module vertex_tb;
 
       // Slot
       @(negedge clk);
-      prm_we        = 1'b0;
-      record_issued = 1'b0;
+      prm_we = 1'b0;
       scramble_parameters();
       vx_valid = 1'b1;
       vx_ax    = word(slot, W_AX);
