@@ -21,7 +21,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from b32 import (POS_ZERO, NEG_ZERO, TWO, b32_add, b32_mul, b32_div,    # noqa: E402
                  b32_from_int, b32_rsqrt, b32_to_grid, b32_gt, b32_le, b32_lt,
-                 from_float, neg, u32)
+                 from_float, is_inf, is_nan, neg, u32, value)
 import expander_model                                                         # noqa: E402
 
 BUILD = os.path.join(ROOT, "build", "vertex", "unit")
@@ -146,6 +146,34 @@ def make_points(rng):
     return shape, points
 
 
+def exact_reversals(rng, count):
+    """Three-point paths whose second segment runs straight back along the
+    first, with the examples of the reversal rule first."""
+    records = []
+    examples = [[(0, 0), (1000, 0), (0, 0)], [(-50, 20), (-50, 4020), (-50, 1000)],
+                [(0, 0), (700, 300), (0, 0)], [(0, 0), (700, 300), (-1400, -600)]]
+    for points in examples:
+        for hw in (10.0, 250.0):
+            for limit in (2.0, 1000.0, 1e6, 3e38):
+                records.append((points, hw, limit))
+    while len(records) < len(examples) * 8 + count:
+        span = rng.choice([10, 1000, 10 ** 5, 10 ** 7, 1 << 24, 1 << 29])
+        ux, uy = rng.randint(-span, span), rng.randint(-span, span)
+        if (ux, uy) == (0, 0):
+            continue
+        a = (rng.randint(-10 ** 6, 10 ** 6), rng.randint(-10 ** 6, 10 ** 6))
+        b = (a[0] + ux, a[1] + uy)
+        back = rng.choice([1, 2, 3]) / rng.choice([1, 2, 3])
+        c = (b[0] - int(ux * back), b[1] - int(uy * back))
+        if c == b or (c[0] - b[0]) * uy != (c[1] - b[1]) * ux:
+            continue
+        hw = rng.choice([1.0, 10.0, 250.0, rng.uniform(0.5, 1e6)])
+        records.append(([a, b, c], hw, rng.choice([1000.0, 1e6, 1e30, 3e38])))
+    return [{"shape": "exact_reverse", "points": points, "hw": from_float(hw), "limit": from_float(limit),
+             "es": POS_ZERO, "ee": POS_ZERO, "mode": 0, "flush": False}
+            for points, hw, limit in records]
+
+
 def make_record(rng):
     shape, points = make_points(rng)
     hw = pick_half_width(rng)
@@ -230,12 +258,14 @@ def contract_vertices(record):
             cross = b32_add(b32_mul(t1[0], t2[1]), neg(b32_mul(t1[1], t2[0])))
             den = b32_add(hw2, dot)
             q = b32_div(hw2, den)
+            reverse = b32_lt(dot, POS_ZERO) and not is_nan(cross) and (
+                is_inf(dot) or (not is_inf(cross) and abs(value(cross)) * 2 ** 20 <= abs(value(dot))))
             m = (b32_mul(b32_add(n1[0], n2[0]), q), b32_mul(b32_add(n1[1], n2[1]), q))
             lim = b32_mul(l2, den)
             inner_len = b32_mul(hw2x2, q)
-            den_le = b32_le(den, POS_ZERO)
-            squared = mode == 1 or den_le or b32_gt(hw2x2, lim)
-            inner_long = den_le or b32_gt(inner_len, sq1) or b32_gt(inner_len, sq2)
+            no_miter = b32_le(den, POS_ZERO) or reverse
+            squared = mode == 1 or no_miter or b32_gt(hw2x2, lim)
+            inner_long = no_miter or b32_gt(inner_len, sq1) or b32_gt(inner_len, sq2)
             s = 1 if b32_lt(cross, POS_ZERO) else -1
             bevel = b32_gt(dot, POS_ZERO)
 
@@ -344,11 +374,12 @@ def main():
     start_time = time.time()
     rng = random.Random(args.seed)
 
-    # Records, with two reset flushes among them
+    # Records, with two reset flushes among them, then exact reversals
     records = [make_record(rng) for _ in range(args.records)]
     for index in (args.records // 3, 2 * args.records // 3):
         records[index]["flush"] = True
         records[index]["points"] = records[index]["points"][:4]
+    records += exact_reversals(rng, 200)
 
     passed, failed = 0, 0
 
@@ -418,6 +449,20 @@ def main():
             problems.append("clamped %d want %d" % (got["clamped"], want_clamped))
         check(not problems, "record %d (%s) slot %d %s: %s" % (
             index, records[index]["shape"], slot, kind, "; ".join(problems)))
+
+        # A reversal has the square end on its outer side and the normal
+        # offsets on its inner side, whatever the miter limit
+        if records[index]["shape"] == "exact_reverse" and slot == 1:
+            record = records[index]
+            check(len(got["left"]) == 2 and len(got["right"]) == 2,
+                  "record %d, reversal %s, hw %08x, L %08x: %d left and %d right points" % (
+                      index, record["points"], record["hw"], record["limit"],
+                      len(got["left"]), len(got["right"])))
+            if (record["points"] == [(0, 0), (1000, 0), (0, 0)] and record["hw"] == from_float(10.0)
+                    and record["limit"] == from_float(1e6)):
+                square = sorted([(1010, 10), (1010, u32(-10))])
+                check(sorted(got["left"]) == square or sorted(got["right"]) == square,
+                      "reversal at (1000, 0), hw 10, L 10^6: %s and %s" % (got["left"], got["right"]))
 
     print("latency %s cycles, %d records, %d vertices, %.1f s" % (
         total, len(records), len(expected), time.time() - start_time))
