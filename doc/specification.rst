@@ -473,8 +473,10 @@ previous segment (index 1) and the current one (index 2):
    cross = t1.x*t2.y - t1.y*t2.x
    den   = hw2 + dot                 q = hw2 / den
    m     = ((n1.x + n2.x)*q, (n1.y + n2.y)*q)
-   squared    = mode = square  or  den <= 0  or  2hw2 > L2*den
-   inner_long = den <= 0  or  2hw2*q > sq1  or  2hw2*q > sq2
+   reversal   = dot < 0  and  2^20 |cross| <= |dot|
+   no_miter   = den <= 0  or  reversal
+   squared    = mode = square  or  no_miter  or  2hw2 > L2*den
+   inner_long = no_miter  or  2hw2*q > sq1  or  2hw2*q > sq2
 
 The outer side is the left one when ``cross < 0`` and the right one otherwise,
 and ``s`` is +1 for left and -1 for right. The outer side receives
@@ -484,7 +486,26 @@ and ``P + s n2`` when ``dot > 0``, and ``P + (s n1 + t1)`` and
 miter point at turns below 90 degrees. The inner side receives ``P - s m``,
 or ``P - s n1`` and ``P - s n2`` when the inner miter would be longer than one
 of the two segments, so the outline of a sharp turn stays near the path.
-Comparisons are of binary32 values, false for NaN, with -0 equal to +0.
+Comparisons are of binary32 values, false for NaN, with -0 equal to +0. The
+product ``2^20 |cross|`` is exact, with neither rounding nor a range limit.
+
+The reversal test looks at the directions of the tangents. Their lengths
+carry the reciprocal square root's error of up to 2^-17, which puts an error
+of about ``hw^2 2^-17`` into ``den``, but their directions carry only the
+roundings of the conversion and of the two scalings. At an exact reversal
+these, with the roundings of the two products, bound ``|cross|`` by
+``7 x 2^-24 |dot|``, so the tolerance of 2^-20 finds every exact reversal with
+a margin of two. This holds for every half width from 2^-62 to 2^64. Outside
+that range the tangent products underflow or overflow, and every offset
+rounds to zero or saturates.
+
+A turn within ``atan(2^-20)``, about 10^-6 radian, of a reversal is squared
+as one, and its inner side takes the two normal offsets. Exact arithmetic
+does the same unless ``L`` exceeds 2^21 or both segments are longer than
+``2^21 hw``, so only then does the rule change an outline. Such a turn gets
+the square end where a miter between ``2^21 hw`` and ``L hw`` long would be
+drawn, and the normal offsets where the inner miter point would lie
+``2^21 hw`` or more from the vertex.
 
 The output polygon is the left side in write order, then the right side in
 reverse order.
@@ -499,7 +520,8 @@ Input                                  Result
 =====================================  ======================================================================
 Repeated vertex                        dropped by the reader, so no segment has zero length
 Path left with one distinct vertex     record rejected, counted in ``RECORDS_REJECTED``, no output
-180-degree reversal (``den = 0``)      square end on the outer side, the two normal offsets on the inner side
+180-degree reversal                    square end on the outer side, the two normal offsets on the inner side,
+                                       at every miter limit
 Turn near 180 degrees                  same rules; the inner side takes the normal offsets once the miter is
                                        longer than a segment
 Zero half width                        every offset is zero, the extensions still apply along the tangent

@@ -14,8 +14,8 @@ import sys
 from b32 import (
     QNAN, POS_ZERO, ONE, TWO, SIGN,
     b32_add, b32_mul, b32_div, b32_from_int, b32_rsqrt, b32_to_grid,
-    b32_le, b32_gt, b32_ge, b32_lt, is_finite, is_zero, neg, s32, u32,
-    decode, NORMAL, ZERO, to_float,
+    b32_le, b32_gt, b32_ge, b32_lt, is_finite, is_inf, is_nan, is_zero, neg, s32, u32,
+    decode, value, NORMAL, ZERO, to_float,
 )
 from cordic import cordic
 
@@ -29,6 +29,7 @@ OUT_PATH = 0xD501
 OUT_ARC = 0xD502
 
 MAX_VERTICES = 256
+REVERSAL_SHIFT = 20                 # a reversal has |cross| <= 2^-20 |dot|
 MAX_CHORDS = 65535
 SWEEP_TURN = 1 << 24
 
@@ -115,6 +116,17 @@ def _flip(x, negate):
     return x ^ SIGN if negate else x
 
 
+def reversal(dot, cross):
+    """dot < 0 and 2^20 |cross| <= |dot|, the product taken exactly."""
+    if not b32_lt(dot, POS_ZERO) or is_nan(cross):
+        return False
+    if is_inf(dot):
+        return True
+    if is_inf(cross):
+        return False
+    return abs(value(cross)) * (1 << REVERSAL_SHIFT) <= abs(value(dot))
+
+
 class PathResult:
     def __init__(self):
         self.left = []
@@ -189,9 +201,9 @@ def _join(p, s1, s2, hw2, l2, hw2x2, mode, result, trace):
     # Limit and inner-side tests
     lim = b32_mul(l2, den)
     inner_len = b32_mul(hw2x2, q)
-    den_le_zero = b32_le(den, POS_ZERO)
-    squared = mode == 1 or den_le_zero or b32_gt(hw2x2, lim)
-    inner_long = (den_le_zero or b32_gt(inner_len, s1["sq"])
+    no_miter = b32_le(den, POS_ZERO) or reversal(dot, cross)
+    squared = mode == 1 or no_miter or b32_gt(hw2x2, lim)
+    inner_long = (no_miter or b32_gt(inner_len, s1["sq"])
                   or b32_gt(inner_len, s2["sq"]))
     outer_left = b32_lt(cross, POS_ZERO)
     bevel = b32_gt(dot, POS_ZERO)
@@ -199,7 +211,7 @@ def _join(p, s1, s2, hw2, l2, hw2x2, mode, result, trace):
 
     trace.update({
         "dot": dot, "cross": cross, "den": den, "q": q, "mx": mx, "my": my,
-        "lim": lim, "inner_len": inner_len, "squared": squared,
+        "lim": lim, "inner_len": inner_len, "no_miter": no_miter, "squared": squared,
         "inner_long": inner_long, "outer": "left" if outer_left else "right",
         "bevel": bevel,
     })
@@ -518,7 +530,7 @@ def dump_vertex(vertex, out=sys.stdout):
     for key in ("dot", "cross", "den", "q", "mx", "my", "lim", "inner_len"):
         if key in vertex:
             out.write("  %-13s %s\n" % (key, _hex(vertex[key])))
-    for key in ("squared", "inner_long", "outer", "bevel"):
+    for key in ("no_miter", "squared", "inner_long", "outer", "bevel"):
         if key in vertex:
             out.write("  %-13s %s\n" % (key, vertex[key]))
     for ox, oy, x, y, cx, cy in vertex.get("points", []):

@@ -456,6 +456,30 @@ module join_unit
     end
   end
 
+  // Reversal: dot < 0 and 2^20 |cross| <= |dot|. The bound 2^-20 |dot|
+  // is taken exactly from dot, an infinite dot giving an infinite bound
+  // and one below 2^-105 a bound of zero, and cross is compared with it
+  // in the next cycle. Magnitude patterns order as their values do, and
+  // a NaN cross lies above every bound. The flag is ready in the cycle
+  // in which den leaves its adder.
+  localparam int REVERSAL_SHIFT = 20;
+
+  logic        dot_negative;
+  logic [30:0] reversal_bound;
+  logic        reversal;
+
+  always_ff @(posedge clk) begin
+    dot_negative <= dot_or_cross[31] && !is_zero(dot_or_cross[30:23]) && !is_nan(dot_or_cross[30:0]);
+    if (dot_or_cross[30:23] == 8'hFF) begin
+      reversal_bound <= {8'hFF, 23'd0};
+    end else if (dot_or_cross[30:23] > 8'(REVERSAL_SHIFT)) begin
+      reversal_bound <= dot_or_cross[30:0] - {8'(REVERSAL_SHIFT), 23'd0};
+    end else begin
+      reversal_bound <= 31'd0;
+    end
+    reversal <= dot_negative && (dot_or_cross[30:0] <= reversal_bound);
+  end
+
   // ====================================================================
   // Denominator, quotient, limit and inner length
   // ====================================================================
@@ -477,12 +501,13 @@ module join_unit
     .result (quotient)
   );
 
-  logic den_not_positive_at [DEN_DONE+1:MITER_DONE];
+  // No miter where den <= 0 or at a reversal
+  logic no_miter_at [DEN_DONE+1:MITER_DONE];
 
   always_ff @(posedge clk) begin
-    den_not_positive_at[DEN_DONE+1] <= (den[31] || is_zero(den[30:23])) && !is_nan(den[30:0]);
+    no_miter_at[DEN_DONE+1] <= ((den[31] || is_zero(den[30:23])) && !is_nan(den[30:0])) || reversal;
     for (int i = DEN_DONE + 2; i <= MITER_DONE; i++) begin
-      den_not_positive_at[i] <= den_not_positive_at[i-1];
+      no_miter_at[i] <= no_miter_at[i-1];
     end
   end
 
@@ -528,7 +553,7 @@ module join_unit
   logic grid_turn_left;
   logic grid_plain;
 
-  assign squared = squared_mode || den_not_positive_at[LIMIT_DONE] || greater(squared_hw2x2, limit_or_inner);
+  assign squared = squared_mode || no_miter_at[LIMIT_DONE] || greater(squared_hw2x2, limit_or_inner);
 
   always_ff @(posedge clk) begin
     if (valid_at[LIMIT_DONE]) begin
@@ -578,7 +603,7 @@ module join_unit
 
   always_ff @(posedge clk) begin
     if (valid_at[MITER_DONE]) begin
-      inner_long <= den_not_positive_at[MITER_DONE] || greater(limit_or_inner, shorter_inner);
+      inner_long <= no_miter_at[MITER_DONE] || greater(limit_or_inner, shorter_inner);
     end
   end
 
