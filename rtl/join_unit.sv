@@ -266,7 +266,6 @@ module join_unit
 
   // Parameter tags, one tap per lookup
   logic [3:0] den_tag;
-  logic [3:0] divide_tag;
   logic [3:0] limit_tag;
   logic [3:0] inner_tag;
   logic [3:0] squared_tag;
@@ -283,21 +282,11 @@ module join_unit
 
   control_delay #(
     .WIDTH (4),
-    .DEPTH (DEN_DONE - DOT_DONE)
-  ) u_divide_tag (
-    .clk      (clk),
-    .rst      (rst),
-    .in_data  (den_tag),
-    .out_data (divide_tag)
-  );
-
-  control_delay #(
-    .WIDTH (4),
-    .DEPTH (LIMIT_START - DEN_DONE)
+    .DEPTH (LIMIT_START - DOT_DONE)
   ) u_limit_tag (
     .clk      (clk),
     .rst      (rst),
-    .in_data  (divide_tag),
+    .in_data  (den_tag),
     .out_data (limit_tag)
   );
 
@@ -379,7 +368,9 @@ module join_unit
 
   // Lookups, each registered one cycle ahead of its use. The limit
   // factor register gives l2 to the limit product and then hw2x2 to the
-  // inner length product.
+  // inner length product. The divider's hw2 and the square join's hw2x2
+  // are the values looked up a few cycles before, kept in short delays
+  // rather than looked up again.
   logic [31:0] den_hw2;
   logic [31:0] divide_hw2;
   logic [31:0] limit_factor;
@@ -387,12 +378,28 @@ module join_unit
   logic        squared_mode;
 
   always_ff @(posedge clk) begin
-    den_hw2       <= hw2_entry[den_tag];
-    divide_hw2    <= hw2_entry[divide_tag];
-    limit_factor  <= valid_at[LIMIT_START-1] ? l2_entry[limit_tag] : twice(hw2_entry[inner_tag]);
-    squared_hw2x2 <= twice(hw2_entry[squared_tag]);
-    squared_mode  <= mode_entry[squared_tag];
+    den_hw2      <= hw2_entry[den_tag];
+    limit_factor <= valid_at[LIMIT_START-1] ? l2_entry[limit_tag] : twice(hw2_entry[inner_tag]);
+    squared_mode <= mode_entry[squared_tag];
   end
+
+  delay_line #(
+    .WIDTH (32),
+    .DEPTH (DEN_DONE - DOT_DONE)
+  ) u_divide_hw2 (
+    .clk      (clk),
+    .in_data  (den_hw2),
+    .out_data (divide_hw2)
+  );
+
+  delay_line #(
+    .WIDTH (32),
+    .DEPTH (LIMIT_DONE - LIMIT_START - 1)
+  ) u_squared_hw2x2 (
+    .clk      (clk),
+    .in_data  (limit_factor),
+    .out_data (squared_hw2x2)
+  );
 
   // ====================================================================
   // Dot and cross products of the tangents

@@ -132,21 +132,20 @@ bind segment_unit parameter_order_check #(
   .read_tags  ({extension_tag[2:0], lookup_tag[2:0]})
 );
 
-// Join unit: hw2 for den and for the quotient, l2, hw2 for the inner
-// length, then hw2 and the mode for the square join, sixteen entries
+// Join unit: hw2 for den, l2, hw2 for the inner length, then the mode
+// for the square join, sixteen entries
 bind join_unit parameter_order_check #(
   .UNIT     ("join unit"),
   .TAGS     (16),
   .TAG_BITS (4),
-  .READS    (5)
+  .READS    (4)
 ) u_parameter_order_check (
   .clk        (clk),
   .rst        (rst),
   .write      (prm_we_q),
   .write_tag  (prm_tag_q),
-  .read_valid ({valid_at[LIMIT_DONE-1], valid_at[LIMIT_START], valid_at[LIMIT_START-1],
-                valid_at[DEN_DONE-1], valid_at[DOT_DONE-1]}),
-  .read_tags  ({squared_tag, inner_tag, limit_tag, divide_tag, den_tag})
+  .read_valid ({valid_at[LIMIT_DONE-1], valid_at[LIMIT_START], valid_at[LIMIT_START-1], valid_at[DOT_DONE-1]}),
+  .read_tags  ({squared_tag, inner_tag, limit_tag, den_tag})
 );
 
 // Arc unit: radius, centre, and the point count at the header
