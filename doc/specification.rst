@@ -218,32 +218,34 @@ extension. Issue waits only for an accepted record, room in the side rings
 and room in the record order, never after the first slot of a record.
 
 Per-record parameters are written at a record's first slot and indexed by a
-four-bit tag that every vertex carries and that the issuer counts up with
+three-bit tag that every vertex carries and that the issuer counts up with
 each path record. Each consuming unit keeps its own entries, as listed below.
 
 ===============  ================================  =======  ===============
 Unit             Fields                            Entries  Index
 ===============  ================================  =======  ===============
-Segment unit     ``hw``, ``es``, ``ee``            8        tag bits 2 to 0
-Join unit        ``hw^2``, ``L^2``, join mode      16       tag
+Segment unit     ``hw``, ``es``, ``ee``            4        tag bits 1 and 0
+Join unit        ``hw^2``, ``L^2``, join mode      8        tag
 ===============  ================================  =======  ===============
 
 The issuer squares ``hw`` and ``L`` in one multiplier, from the head of the
-record queue. The join unit forms ``2 hw^2`` from ``hw^2`` by raising its
-exponent by one, or as infinity from an exponent of 254, which equals the
-binary32 product because ``hw^2`` is never negative, subnormal or NaN.
+record queue, after a delay of five cycles. The join unit forms ``2 hw^2``
+from ``hw^2`` by raising its exponent by one, or as infinity from an exponent
+of 254, which equals the binary32 product because ``hw^2`` is never negative,
+subnormal or NaN.
 
 The segment and join units register the parameter write at their boundary:
 the write enable and tag, which are registers in the issuer, and the fields,
 which come from the head of the record queue for the segment unit and from
 the multiplier's result and hold registers for the join unit, each drive one
 register in the unit, and the unit decodes the tag and fans the write out to
-its entries from these registers. The data registers load in every cycle, so
-the issuer reaches no enable of the files. The timing of a record's parameter
-writes is given below, in cycles counted from the point-ring read of the
-record's first slot (cycle 0, the record's first vertex issue), and that of
-its last reads from the point-ring read of its end slot. A load or a write
-takes place at the clock edge that ends the cycle given.
+its entries from these registers, the segment unit through one more stage.
+The data registers load in every cycle, so the issuer reaches no enable of
+the files. The timing of a record's parameter writes is given below, in
+cycles counted from the point-ring read of the record's first slot (cycle 0,
+the record's first vertex issue), and that of its last reads from the
+point-ring read of its end slot. A load or a write takes place at the clock
+edge that ends the cycle given.
 
 .. table:: Parameter writes and reads
 
@@ -252,35 +254,38 @@ takes place at the clock edge that ends the cycle given.
    ===============================================  =====  ==================
    Write enable, tag and fields from the issuer     0      vertex issue
    Boundary registers loaded                        0      segment
-   Entries written                                  1      segment
-   ``hw``, then ``L`` into the multiplier           1, 2   vertex issue
+   Second stage loaded                              1      segment
+   Entries written                                  2      segment
    First vertex enters the segment unit             2      segment
-   ``hw^2`` held, ``L^2`` from the multiplier,      5      vertex issue
+   ``hw``, then ``L`` into the multiplier           5, 6   vertex issue
+   ``hw^2`` held, ``L^2`` from the multiplier,      9      vertex issue
    write enable, tag and mode
-   Boundary registers loaded                        5      join
-   Entries written                                  6      join
+   Boundary registers loaded                        9      join
+   Entries written                                  10     join
    First read: ``hw``                               15     segment
    First read: ``es`` or ``ee``                     16     segment
    First read: ``hw^2``                             27     join
    Last read: ``es`` or ``ee``, from the end slot   16     segment
-   Last read: ``hw^2`` and mode, from the end slot  40     join
+   Last read: mode, from the end slot               40     join
    ===============================================  =====  ==================
 
-An entry holds the new record from cycle 2 on in the segment unit and from
-cycle 7 on in the join unit, so the earliest reads have margins of 13 and 20
+An entry holds the new record from cycle 3 on in the segment unit and from
+cycle 11 on in the join unit, so the earliest reads have margins of 12 and 16
 cycles. Tags are never waited for. Slots come at most every second cycle and
-a record takes two slots at least, so the record eight places on reads the
-point ring no earlier than 30 cycles after a record's end slot and the record
-sixteen places on no earlier than 62 cycles after it. The segment unit's entry
-is then written 15 cycles after the record's last read of it, and the join
-unit's 28 cycles after, so a record loaded while another is in flight cannot
-change the parameters of the earlier one. A tag is reused only after the end
-vertex of its record has left the join unit, 46 cycles after its end slot.
-Back-to-back records of two points issue their first slots four cycles apart,
-so up to 13 path records are in flight. An arc record is issued only when no
-vertex is in flight and a path record only when every earlier arc point has
-been written; arcs keep their parameters in the arc unit (section 4.5), so
-neither order shortens the margins.
+a record takes two slots at least, so the record four places on reads the
+point ring no earlier than 14 cycles after a record's end slot, and the
+record eight places on no earlier than 30 cycles after it. Each writes its
+entries no earlier than the edge that ends the record's last read of them (16
+and 40 cycles after the end slot), and a lookup at the same edge as a write
+takes the old entry, so a record loaded while another is in flight cannot
+change the parameters of the earlier one. The end vertex of a record leaves
+the join unit 46 cycles after its end slot, after the record eight places on
+has started, which is harmless because no tag is read after the join unit's
+last lookup. Back-to-back records of two points issue their first slots four
+cycles apart, so up to 13 path records are in flight. An arc record is issued
+only when no vertex is in flight and a path record only when every earlier
+arc point has been written; arcs keep their parameters in the arc unit
+(section 4.5), so neither order shortens the margins.
 
 Because a vertex comes at most every second cycle, most operators serve two
 operations of the same vertex in consecutive cycles: the x and then the y

@@ -195,16 +195,16 @@ module expander
   logic [31:0] vx_bx;
   logic [31:0] vx_by;
   logic [1:0]  vx_kind;
-  logic [3:0]  vx_tag;
+  logic [2:0]  vx_tag;
   logic [7:0]  vx_stamp;
 
   logic        prm_we;
-  logic [2:0]  prm_tag;
+  logic [1:0]  prm_tag;
   logic [31:0] prm_hw;
   logic [31:0] prm_es;
   logic [31:0] prm_ee;
   logic        join_prm_we;
-  logic [3:0]  join_prm_tag;
+  logic [2:0]  join_prm_tag;
   logic [31:0] join_prm_hw2;
   logic [31:0] join_prm_l2;
   logic        join_prm_mode;
@@ -301,7 +301,7 @@ module expander
 
   logic        sg_valid;
   logic [1:0]  sg_kind;
-  logic [3:0]  sg_tag;
+  logic [2:0]  sg_tag;
   logic [7:0]  sg_stamp;
   logic [31:0] sg_px;
   logic [31:0] sg_py;

@@ -10,7 +10,7 @@ module join_unit
 
   // Parameter file write
   input  logic        prm_we,
-  input  logic [3:0]  prm_tag,
+  input  logic [2:0]  prm_tag,
   input  logic [31:0] prm_hw2,
   input  logic [31:0] prm_l2,
   input  logic        prm_mode,
@@ -19,7 +19,7 @@ module join_unit
   // valid one cycle after sg_valid, the other fields with it.
   input  logic        sg_valid,
   input  logic [1:0]  sg_kind,
-  input  logic [3:0]  sg_tag,
+  input  logic [2:0]  sg_tag,
   input  logic [7:0]  sg_stamp,
   input  logic [31:0] sg_px,
   input  logic [31:0] sg_py,
@@ -129,7 +129,7 @@ module join_unit
   logic        cur_valid;
   logic [1:0]  cur_kind;
   logic        cur_cap;
-  logic [3:0]  cur_tag;
+  logic [2:0]  cur_tag;
   logic [31:0] product_x_b;
   logic [31:0] product_y_b;
   logic [31:0] cur_vx;
@@ -265,13 +265,13 @@ module join_unit
   );
 
   // Parameter tags, one tap per lookup
-  logic [3:0] den_tag;
-  logic [3:0] limit_tag;
-  logic [3:0] inner_tag;
-  logic [3:0] squared_tag;
+  logic [2:0] den_tag;
+  logic [2:0] limit_tag;
+  logic [2:0] inner_tag;
+  logic [2:0] squared_tag;
 
   control_delay #(
-    .WIDTH (4),
+    .WIDTH (3),
     .DEPTH (DOT_DONE - 1)
   ) u_den_tag (
     .clk      (clk),
@@ -281,7 +281,7 @@ module join_unit
   );
 
   control_delay #(
-    .WIDTH (4),
+    .WIDTH (3),
     .DEPTH (LIMIT_START - DOT_DONE)
   ) u_limit_tag (
     .clk      (clk),
@@ -291,7 +291,7 @@ module join_unit
   );
 
   control_delay #(
-    .WIDTH (4),
+    .WIDTH (3),
     .DEPTH (1)
   ) u_inner_tag (
     .clk      (clk),
@@ -301,7 +301,7 @@ module join_unit
   );
 
   control_delay #(
-    .WIDTH (4),
+    .WIDTH (3),
     .DEPTH (LIMIT_DONE - LIMIT_START - 1)
   ) u_squared_tag (
     .clk      (clk),
@@ -317,12 +317,13 @@ module join_unit
   // The write is registered at the unit's boundary, as in the segment
   // unit: enable, tag and data registers, the data loaded in every cycle.
   // The first lookup, den_hw2, comes DOT_DONE - 1 cycles after the
-  // keep-out register, long after the entry is written. Sixteen entries:
+  // keep-out register, long after the entry is written. Eight entries:
   // a record's last lookup comes 40 cycles after its end slot's ring
-  // read, and the record sixteen on writes the same entry 28 cycles after
-  // that read at the earliest.
+  // read, and the issuer writes the join unit late enough that the
+  // record eight on writes the same entry at that lookup's clock edge at
+  // the earliest, when the lookup still takes the old value.
   logic        prm_we_q;
-  logic [3:0]  prm_tag_q;
+  logic [2:0]  prm_tag_q;
   logic [31:0] prm_hw2_q;
   logic [31:0] prm_l2_q;
   logic        prm_mode_q;
@@ -342,9 +343,9 @@ module join_unit
     prm_mode_q <= prm_mode;
   end
 
-  logic [31:0] hw2_entry [16];
-  logic [31:0] l2_entry  [16];
-  logic [15:0] mode_entry;
+  logic [31:0] hw2_entry [8];
+  logic [31:0] l2_entry  [8];
+  logic [7:0]  mode_entry;
 
   always_ff @(posedge clk) begin
     if (prm_we_q) begin

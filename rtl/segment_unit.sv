@@ -15,12 +15,12 @@ module segment_unit
   input  logic [31:0] vx_bx,
   input  logic [31:0] vx_by,
   input  logic [1:0]  vx_kind,
-  input  logic [3:0]  vx_tag,
+  input  logic [2:0]  vx_tag,
   input  logic [7:0]  vx_stamp,
 
   // Parameter file write
   input  logic        prm_we,
-  input  logic [2:0]  prm_tag,
+  input  logic [1:0]  prm_tag,
   input  logic [31:0] prm_hw,
   input  logic [31:0] prm_es,
   input  logic [31:0] prm_ee,
@@ -29,7 +29,7 @@ module segment_unit
   // one cycle after sg_valid, the other fields with it.
   output logic        sg_valid,
   output logic [1:0]  sg_kind,
-  output logic [3:0]  sg_tag,
+  output logic [2:0]  sg_tag,
   output logic [7:0]  sg_stamp,
   output logic [31:0] sg_px,
   output logic [31:0] sg_py,
@@ -81,12 +81,12 @@ module segment_unit
   assign sg_valid = valid_at[SEGMENT_LATENCY];
 
   logic [1:0] lookup_kind;
-  logic [3:0] lookup_tag;
+  logic [2:0] lookup_tag;
   logic [1:0] extension_kind;
-  logic [3:0] extension_tag;
+  logic [2:0] extension_tag;
 
   control_delay #(
-    .WIDTH (6),
+    .WIDTH (5),
     .DEPTH (SCALE_START - 1)
   ) u_lookup_control (
     .clk      (clk),
@@ -96,7 +96,7 @@ module segment_unit
   );
 
   control_delay #(
-    .WIDTH (6),
+    .WIDTH (5),
     .DEPTH (1)
   ) u_extension_control (
     .clk      (clk),
@@ -106,7 +106,7 @@ module segment_unit
   );
 
   control_delay #(
-    .WIDTH (6),
+    .WIDTH (5),
     .DEPTH (SEGMENT_LATENCY - SCALE_START)
   ) u_output_control (
     .clk      (clk),
@@ -155,24 +155,32 @@ module segment_unit
   // one enable, one tag and one data register a word, and the entry
   // enables are decoded and fanned out from these registers inside the
   // unit. The data registers load in every cycle, so that nothing from
-  // the issuer reaches their enables. The issuer raises prm_we two
-  // cycles ahead of the record's first vx_valid, so the entry holds the
-  // new record from the vx_valid cycle on, SCALE_START - 1 cycles before
-  // its first read. Eight entries take the low three tag bits: a
+  // the issuer reaches their enables. A second stage holds the write one
+  // cycle more, so that four entries serve on the low two tag bits: a
   // record's last read comes 16 cycles after its end slot's ring read,
-  // and the record eight on writes the same entry 15 cycles after that
-  // read at the earliest.
+  // and the record four on writes the same entry at that read's clock
+  // edge at the earliest, when the read still takes the old value. The
+  // issuer raises prm_we two cycles ahead of the record's first
+  // vx_valid, so the entry holds the new record from the cycle after it
+  // on, SCALE_START - 2 cycles before its first read.
   logic        prm_we_q;
-  logic [2:0]  prm_tag_q;
+  logic [1:0]  prm_tag_q;
   logic [31:0] prm_hw_q;
   logic [31:0] prm_es_q;
   logic [31:0] prm_ee_q;
+  logic        file_we;
+  logic [1:0]  file_tag;
+  logic [31:0] file_hw;
+  logic [31:0] file_es;
+  logic [31:0] file_ee;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       prm_we_q <= 1'b0;
+      file_we  <= 1'b0;
     end else begin
       prm_we_q <= prm_we;
+      file_we  <= prm_we_q;
     end
   end
 
@@ -181,17 +189,21 @@ module segment_unit
     prm_hw_q  <= prm_hw;
     prm_es_q  <= prm_es;
     prm_ee_q  <= prm_ee;
+    file_tag  <= prm_tag_q;
+    file_hw   <= prm_hw_q;
+    file_es   <= prm_es_q;
+    file_ee   <= prm_ee_q;
   end
 
-  logic [31:0] hw_entry [8];
-  logic [31:0] es_entry [8];
-  logic [31:0] ee_entry [8];
+  logic [31:0] hw_entry [4];
+  logic [31:0] es_entry [4];
+  logic [31:0] ee_entry [4];
 
   always_ff @(posedge clk) begin
-    if (prm_we_q) begin
-      hw_entry[prm_tag_q] <= prm_hw_q;
-      es_entry[prm_tag_q] <= prm_es_q;
-      ee_entry[prm_tag_q] <= prm_ee_q;
+    if (file_we) begin
+      hw_entry[file_tag] <= file_hw;
+      es_entry[file_tag] <= file_es;
+      ee_entry[file_tag] <= file_ee;
     end
   end
 
@@ -306,11 +318,11 @@ module segment_unit
 
   always_ff @(posedge clk) begin
     if (valid_at[SCALE_START-1]) begin
-      scale_factor <= hw_entry[lookup_tag[2:0]];
+      scale_factor <= hw_entry[lookup_tag[1:0]];
     end else begin
       case (extension_kind)
-        KIND_START: scale_factor <= {~es_entry[extension_tag[2:0]][31], es_entry[extension_tag[2:0]][30:0]};
-        KIND_END:   scale_factor <= ee_entry[extension_tag[2:0]];
+        KIND_START: scale_factor <= {~es_entry[extension_tag[1:0]][31], es_entry[extension_tag[1:0]][30:0]};
+        KIND_END:   scale_factor <= ee_entry[extension_tag[1:0]];
         default:    scale_factor <= FP_ZERO;
       endcase
     end

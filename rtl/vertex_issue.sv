@@ -40,19 +40,19 @@ module vertex_issue
   output logic [31:0]      vx_bx,
   output logic [31:0]      vx_by,
   output logic [1:0]       vx_kind,
-  output logic [3:0]       vx_tag,
+  output logic [2:0]       vx_tag,
   output logic [7:0]       vx_stamp,
 
   // Segment unit parameter write
   output logic             prm_we,
-  output logic [2:0]       prm_tag,
+  output logic [1:0]       prm_tag,
   output logic [31:0]      prm_hw,
   output logic [31:0]      prm_es,
   output logic [31:0]      prm_ee,
 
   // Join unit parameter write
   output logic             join_prm_we,
-  output logic [3:0]       join_prm_tag,
+  output logic [2:0]       join_prm_tag,
   output logic [31:0]      join_prm_hw2,
   output logic [31:0]      join_prm_l2,
   output logic             join_prm_mode,
@@ -93,9 +93,9 @@ module vertex_issue
   logic                current_active;
   logic [9:0]          current_pos;
   logic [8:0]          current_left;
-  logic [3:0]          current_tag;
+  logic [2:0]          current_tag;
   logic                first_pending;
-  logic [3:0]          alloc_tag;
+  logic [2:0]          alloc_tag;
   logic [3:0]          paths_in_flight;
   logic [2:0]          arcs_open;
   logic [ORDER_BITS:0] order_count;
@@ -117,15 +117,15 @@ module vertex_issue
   logic [9:0] slot_pos_b;
   logic [8:0] slot_left;
   logic [1:0] slot_kind;
-  logic [3:0] slot_tag;
+  logic [2:0] slot_tag;
 
   assign path_head = rq_valid && (rq_kind == 1'b0) && !first_pending;
   assign arc_head  = rq_valid && (rq_kind == 1'b1) && !first_pending;
 
   // A path waits for the points of every earlier arc, and an arc waits
   // until no vertex is in flight. Tags are never waited for: a tag comes
-  // round again only after 15 more records, by which time every lookup of
-  // its last record is over.
+  // round again only after seven more records, and the units write their
+  // entries late enough for every lookup of its last record to be over.
   assign slot_first = !ring_read && issue_room && !current_active && path_head
                       && (arcs_open == 3'd0) && !order_full;
   assign slot_next  = (!ring_read && issue_room && current_active) || slot_first;
@@ -175,12 +175,12 @@ module vertex_issue
   // until its end vertex leaves the join unit.
   always_ff @(posedge clk) begin
     if (rst) begin
-      alloc_tag       <= 4'd0;
+      alloc_tag       <= 3'd0;
       paths_in_flight <= 4'd0;
       arcs_open       <= 3'd0;
     end else begin
       if (slot_first) begin
-        alloc_tag <= alloc_tag + 4'd1;
+        alloc_tag <= alloc_tag + 3'd1;
       end
       if (slot_first && !vertex_retire) begin
         paths_in_flight <= paths_in_flight + 4'd1;
@@ -206,7 +206,7 @@ module vertex_issue
   assign rq_pop = first_pending || arc_fire;
 
   assign prm_we  = first_pending;
-  assign prm_tag = current_tag[2:0];
+  assign prm_tag = current_tag[1:0];
   assign prm_hw  = rq_word0;
   assign prm_es  = rq_word4;
   assign prm_ee  = rq_word5;
@@ -239,12 +239,12 @@ module vertex_issue
   logic [3:0] read_select_a;
   logic [3:0] read_select_b;
   logic [1:0] read_kind;
-  logic [3:0] read_tag;
+  logic [2:0] read_tag;
   logic       data_valid;
   logic [3:0] data_select_a;
   logic [3:0] data_select_b;
   logic [1:0] data_kind;
-  logic [3:0] data_tag;
+  logic [2:0] data_tag;
   logic [7:0] data_stamp;
   logic [3:0] vx_select_a;
   logic [3:0] vx_select_b;
@@ -317,21 +317,32 @@ module vertex_issue
   // ====================================================================
 
   // hw^2 and then L^2 in one multiplier, from the queue head in the
-  // first slot's read cycle. The join unit's write follows the segment
-  // unit's by FP_MUL_LATENCY + 2 cycles, when L^2 leaves the multiplier
-  // and hw^2 waits in its hold register.
-  localparam int JOIN_WRITE_DELAY = FP_MUL_LATENCY + 2;
+  // first slot's read cycle. The operands wait in a delay line, so that
+  // the join unit's write comes SQUARE_DELAY + FP_MUL_LATENCY + 1 cycles
+  // after the segment unit's, when L^2 leaves the multiplier and hw^2
+  // waits in its hold register. The join unit's eight entries rely on
+  // this late write.
+  localparam int SQUARE_DELAY     = 5;
+  localparam int JOIN_WRITE_DELAY = SQUARE_DELAY + FP_MUL_LATENCY + 1;
 
-  logic [31:0] square_operand;
   logic [31:0] limit_hold;
+  logic [31:0] square_operand;
   logic [31:0] square;
   logic [31:0] hw2_hold;
 
   always_ff @(posedge clk) begin
-    square_operand <= first_pending ? rq_word0 : limit_hold;
-    limit_hold     <= rq_word1;
-    hw2_hold       <= square;
+    limit_hold <= rq_word1;
+    hw2_hold   <= square;
   end
+
+  delay_line #(
+    .WIDTH (32),
+    .DEPTH (SQUARE_DELAY)
+  ) u_square_operand (
+    .clk      (clk),
+    .in_data  (first_pending ? rq_word0 : limit_hold),
+    .out_data (square_operand)
+  );
 
   fp_mul u_square (
     .clk    (clk),
@@ -351,7 +362,7 @@ module vertex_issue
   );
 
   delay_line #(
-    .WIDTH (5),
+    .WIDTH (4),
     .DEPTH (JOIN_WRITE_DELAY)
   ) u_join_fields (
     .clk      (clk),

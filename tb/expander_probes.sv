@@ -117,27 +117,27 @@ module parameter_order_check #(
 
 endmodule
 
-// Segment unit: hw, then es or ee one cycle later, eight entries
+// Segment unit: hw, then es or ee one cycle later, four entries
 bind segment_unit parameter_order_check #(
   .UNIT     ("segment unit"),
-  .TAGS     (8),
-  .TAG_BITS (3),
+  .TAGS     (4),
+  .TAG_BITS (2),
   .READS    (2)
 ) u_parameter_order_check (
   .clk        (clk),
   .rst        (rst),
-  .write      (prm_we_q),
-  .write_tag  (prm_tag_q),
+  .write      (file_we),
+  .write_tag  (file_tag),
   .read_valid ({valid_at[SCALE_START], valid_at[SCALE_START-1]}),
-  .read_tags  ({extension_tag[2:0], lookup_tag[2:0]})
+  .read_tags  ({extension_tag[1:0], lookup_tag[1:0]})
 );
 
 // Join unit: hw2 for den, l2, hw2 for the inner length, then the mode
-// for the square join, sixteen entries
+// for the square join, eight entries
 bind join_unit parameter_order_check #(
   .UNIT     ("join unit"),
-  .TAGS     (16),
-  .TAG_BITS (4),
+  .TAGS     (8),
+  .TAG_BITS (3),
   .READS    (4)
 ) u_parameter_order_check (
   .clk        (clk),

@@ -79,7 +79,7 @@ if run "$negative/gate/obj" "$negative/gate/clock_gate.log" +test=clock_gate; th
   status=1
 fi
 
-# Segment unit's parameter write 16 cycles later, past the 13-cycle margin
+# Segment unit's parameter write 16 cycles later, past the 12-cycle margin
 # of its first read
 rm -rf "$negative/parameter"
 mkdir -p "$negative/parameter/rtl"
@@ -89,7 +89,7 @@ import sys
 path = sys.argv[1]
 text = open(path).read()
 line = """
-  logic [99:0] late_write [16];
+  logic [98:0] late_write [16];
 
   always_ff @(posedge clk) begin
     late_write[0] <= {prm_we && !rst, prm_tag, prm_hw, prm_es, prm_ee};
@@ -99,8 +99,8 @@ line = """
 """
 anchor = "  logic        prm_we_q;"
 text = text.replace(anchor, line + "\n" + anchor, 1)
-for old, new in (("prm_we_q <= prm_we;", "prm_we_q <= late_write[15][99];"),
-                 ("prm_tag_q <= prm_tag;", "prm_tag_q <= late_write[15][98:96];"),
+for old, new in (("prm_we_q <= prm_we;", "prm_we_q <= late_write[15][98];"),
+                 ("prm_tag_q <= prm_tag;", "prm_tag_q <= late_write[15][97:96];"),
                  ("prm_hw_q  <= prm_hw;", "prm_hw_q  <= late_write[15][95:64];"),
                  ("prm_es_q  <= prm_es;", "prm_es_q  <= late_write[15][63:32];"),
                  ("prm_ee_q  <= prm_ee;", "prm_ee_q  <= late_write[15][31:0];")):
@@ -111,6 +111,52 @@ EOF_PATCH
 build "$negative/parameter/rtl" "$negative/parameter/obj"
 if run "$negative/parameter/obj" "$negative/parameter/records.log" +test=records; then
   echo "negative case parameter: probe did not fire"
+  status=1
+fi
+
+# Segment unit's entries written one cycle early, straight from the
+# boundary registers, so that the record four on overwrites an entry at
+# the edge before its record's last read
+rm -rf "$negative/segment_early"
+mkdir -p "$negative/segment_early/rtl"
+cp rtl/*.sv "$negative/segment_early/rtl/"
+python3 - "$negative/segment_early/rtl/segment_unit.sv" <<'EOF_PATCH'
+import sys
+path = sys.argv[1]
+text = open(path).read()
+for old, new in (("file_we  <= prm_we_q;", "file_we  <= prm_we;"),
+                 ("file_tag  <= prm_tag_q;", "file_tag  <= prm_tag;"),
+                 ("file_hw   <= prm_hw_q;", "file_hw   <= prm_hw;"),
+                 ("file_es   <= prm_es_q;", "file_es   <= prm_es;"),
+                 ("file_ee   <= prm_ee_q;", "file_ee   <= prm_ee;")):
+    assert text.count(old) == 1, old
+    text = text.replace(old, new)
+open(path, "w").write(text)
+EOF_PATCH
+build "$negative/segment_early/rtl" "$negative/segment_early/obj"
+if run "$negative/segment_early/obj" "$negative/segment_early/records.log" +test=records; then
+  echo "negative case segment_early: probe did not fire"
+  status=1
+fi
+
+# Join unit written one cycle early, the squares' operands delayed one
+# cycle less, so that the record eight on overwrites an entry at the edge
+# before its record's last lookup
+rm -rf "$negative/join_early"
+mkdir -p "$negative/join_early/rtl"
+cp rtl/*.sv "$negative/join_early/rtl/"
+python3 - "$negative/join_early/rtl/vertex_issue.sv" <<'EOF_PATCH'
+import sys
+path = sys.argv[1]
+text = open(path).read()
+old = "localparam int SQUARE_DELAY     = 5;"
+assert text.count(old) == 1, old
+text = text.replace(old, "localparam int SQUARE_DELAY     = 4;")
+open(path, "w").write(text)
+EOF_PATCH
+build "$negative/join_early/rtl" "$negative/join_early/obj"
+if run "$negative/join_early/obj" "$negative/join_early/records.log" +test=records; then
+  echo "negative case join_early: probe did not fire"
   status=1
 fi
 

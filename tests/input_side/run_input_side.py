@@ -24,7 +24,7 @@ TYPE_PATH = 0xC501
 TYPE_ARC = 0xC502
 KIND_START, KIND_INTERIOR, KIND_END = 0, 1, 2
 WORKLOAD_LENGTHS = [256, 48, 256, 48, 256, 48, 48, 256] + [2] * 20
-JOIN_WRITE_DELAY = 5
+JOIN_WRITE_DELAY = 9
 
 
 # ----------------------------------------------------------------------
@@ -467,7 +467,7 @@ def check_epoch(checker, index, want, got, workload_slots):
     starts = []
     for number, record in enumerate(paths):
         starts.append(len(expected))
-        expected += [(s, number % 16) for s in slots_of(record)]
+        expected += [(s, number % 8) for s in slots_of(record)]
     observed = [(v[1], v[2]) for v in got["V"]]
     checker.check(name + ".slots", observed == expected, first_mismatch(observed, expected))
 
@@ -499,10 +499,10 @@ def check_epoch(checker, index, want, got, workload_slots):
 
     # Parameter writes: values, tag, ahead of the first vertex, and the
     # join unit's write a fixed time after the segment unit's
-    expected_p = [(number % 8, parameters_of(r)) for number, r in enumerate(paths)]
+    expected_p = [(number % 4, parameters_of(r)) for number, r in enumerate(paths)]
     observed_p = [(p[1], p[2]) for p in got["P"]]
     checker.check(name + ".parameters", observed_p == expected_p, first_mismatch(observed_p, expected_p))
-    expected_j = [(number % 16, join_parameters_of(r)) for number, r in enumerate(paths)]
+    expected_j = [(number % 8, join_parameters_of(r)) for number, r in enumerate(paths)]
     observed_j = [(j[1], j[2]) for j in got["J"]]
     checker.check(name + ".join_parameters", observed_j == expected_j, first_mismatch(observed_j, expected_j))
     late = []

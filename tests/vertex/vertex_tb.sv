@@ -24,7 +24,7 @@ module vertex_tb;
 
   // The issuer writes the join unit's entry this many cycles after the
   // segment unit's, once hw^2 and L^2 have left its multiplier
-  localparam int JOIN_WRITE_DELAY = expander_pkg::FP_MUL_LATENCY + 2;
+  localparam int JOIN_WRITE_DELAY = expander_pkg::FP_MUL_LATENCY + 6;
 
   logic [WORDS*32-1:0] slots [MAX_SLOTS];
 
@@ -43,11 +43,11 @@ module vertex_tb;
   logic [31:0] vx_bx    = '0;
   logic [31:0] vx_by    = '0;
   logic [1:0]  vx_kind  = '0;
-  logic [3:0]  vx_tag   = '0;
+  logic [2:0]  vx_tag   = '0;
   logic [7:0]  vx_stamp = '0;
 
   logic        prm_we   = 1'b0;
-  logic [3:0]  prm_tag  = '0;
+  logic [2:0]  prm_tag  = '0;
   logic [31:0] prm_hw   = '0;
   logic [31:0] prm_hw2  = '0;
   logic [31:0] prm_l2   = '0;
@@ -57,7 +57,7 @@ module vertex_tb;
 
   // Join unit write, delayed as in the issuer
   logic        join_we   [JOIN_WRITE_DELAY];
-  logic [3:0]  join_tag  [JOIN_WRITE_DELAY];
+  logic [2:0]  join_tag  [JOIN_WRITE_DELAY];
   logic [31:0] join_hw2  [JOIN_WRITE_DELAY];
   logic [31:0] join_l2   [JOIN_WRITE_DELAY];
   logic        join_mode [JOIN_WRITE_DELAY];
@@ -83,7 +83,7 @@ module vertex_tb;
 
   logic        sg_valid;
   logic [1:0]  sg_kind;
-  logic [3:0]  sg_tag;
+  logic [2:0]  sg_tag;
   logic [7:0]  sg_stamp;
   logic [31:0] sg_px;
   logic [31:0] sg_py;
@@ -120,7 +120,7 @@ module vertex_tb;
     .vx_tag   (vx_tag),
     .vx_stamp (vx_stamp),
     .prm_we   (prm_we),
-    .prm_tag  (prm_tag[2:0]),
+    .prm_tag  (prm_tag[1:0]),
     .prm_hw   (prm_hw),
     .prm_es   (prm_es),
     .prm_ee   (prm_ee),
@@ -207,12 +207,12 @@ module vertex_tb;
     vx_bx    = $urandom;
     vx_by    = $urandom;
     vx_kind  = 2'($urandom);
-    vx_tag   = 4'($urandom);
+    vx_tag   = 3'($urandom);
     vx_stamp = 8'($urandom);
   endtask
 
   task automatic scramble_parameters();
-    prm_tag  = 4'($urandom);
+    prm_tag  = 3'($urandom);
     prm_hw   = $urandom;
     prm_hw2  = $urandom;
     prm_l2   = $urandom;
@@ -233,8 +233,8 @@ module vertex_tb;
   string       log_path;
   int          slot_count;
   logic [31:0] control;
-  logic [3:0]  next_tag;
-  logic [3:0]  record_tag;
+  logic [2:0]  next_tag;
+  logic [2:0]  record_tag;
   int          gap;
   int          lead;
   int          flush_delay;
@@ -292,7 +292,7 @@ module vertex_tb;
         prm_mode   = word(slot, W_MODE) [0];
         vx_valid   = 1'b0;
         record_tag = next_tag;
-        next_tag   = next_tag + 4'd1;
+        next_tag   = next_tag + 3'd1;
         for (int i = 1; i < lead; i++) begin
           idle_cycle();
         end
