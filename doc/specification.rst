@@ -794,13 +794,17 @@ chains of 22 cells, the worst setup path of that run. From run T10 on, the
 input cones of these register groups are mapped ahead of their unit, each
 group in a run of its own: the CORDIC's first stage (iterations 0 to 2),
 its iterations 3 to 22, and its last iteration with the quadrant swap; the
-join unit's divider remainders (``stage_state``) and digits; and the first
-stage of the join unit's denominator adder (``u_den``). The groups are
+join unit's divider remainders (``stage_state``), its digits and its other
+stage registers; and the first stage of the join unit's denominator adder
+(``u_den``). The groups are
 named by register: synthesis names a flop after a wire on its output, and
 the flops of CORDIC stage 9 carry the name of stage 10's source wire. In
 run T10 the CORDIC iterations mapped at 577 ps, the arc unit's remainder
 at 685 ps, the divider stages at 800 ps and the join unit's remainder at
-836 ps, for 165,513 cells and 55.4% utilization at the floorplan.
+836 ps, for 165,513 cells and 55.4% utilization at the floorplan. The
+divider's other stage registers joined the cones when the first stage's
+significand compare, mapped with the unit, came out as a ripple of MAJ cells
+and missed setup at synthesis by up to 65 ps.
 
 The join unit's grid roundings are mapped the same way. In run T13 the
 worst setup path ran through the second stage of a grid rounding, whose adder

@@ -61,13 +61,16 @@ set abc_cones         {fp_mul result}
 # decide the cones: the flops of CORDIC stage 9 took the name of stage 10's
 # source wire, so the iterations from 3 on form one cone, and the
 # divider's remainders are named stage_state and its digits and
-# converted quotient g_stage.
+# converted quotient g_stage. The divider's other stage registers, whose
+# first-stage significand compare came out of the unit's run as a ripple
+# of MAJ cells (857 ps), form one more cone.
 lappend abc_cones \
   arc_unit  g_lane*.u_lane.g_stage?2?. \
   arc_unit  g_lane*.u_lane.g_stage \
   arc_unit  g_lane*.u_lane.coord_ \
   join_unit u_quotient.stage_state \
   join_unit u_quotient.g_stage \
+  join_unit u_quotient.stage_ \
   join_unit u_den.s1_
 
 # The grid rounding's second stage forms its carry out once for each

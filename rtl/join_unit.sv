@@ -373,25 +373,20 @@ module join_unit
   // are the values looked up a few cycles before, kept in short delays
   // rather than looked up again.
   logic [31:0] den_hw2;
+  logic [31:0] den_hw2_held;
   logic [31:0] divide_hw2;
   logic [31:0] limit_factor;
   logic [31:0] squared_hw2x2;
   logic        squared_mode;
 
+  // The divider's hw2 is den_hw2 two cycles on (DEN_DONE - DOT_DONE)
   always_ff @(posedge clk) begin
     den_hw2      <= hw2_entry[den_tag];
+    den_hw2_held <= den_hw2;
+    divide_hw2   <= den_hw2_held;
     limit_factor <= valid_at[LIMIT_START-1] ? l2_entry[limit_tag] : twice(hw2_entry[inner_tag]);
     squared_mode <= mode_entry[squared_tag];
   end
-
-  delay_line #(
-    .WIDTH (32),
-    .DEPTH (DEN_DONE - DOT_DONE)
-  ) u_divide_hw2 (
-    .clk      (clk),
-    .in_data  (den_hw2),
-    .out_data (divide_hw2)
-  );
 
   delay_line #(
     .WIDTH (32),
