@@ -332,7 +332,9 @@ for every word in flight, so a write never finds a full ring.
 A path record is emitted once its end vertex is written. The header word is
 followed by the left side forward, which ends with the end cap, and then by
 the right side backward. When the left count is odd, the right side is
-realigned by one point.
+realigned by one point. An arc record's header is emitted as soon as its point
+count is known, and its points follow as they are written, so an arc of any
+length streams through the left ring.
 
 The record order keeps the kind of each record from its first slot, or its
 hand-off to the arc unit, until the packer takes it. It holds sixteen
@@ -342,9 +344,7 @@ which makes at most 13 of them. An arc waits while eight records are in the
 order, so that the packer holds at most nine arc headers. The records that
 follow a long record wait while it is emitted, one word a cycle, and after a
 record of 256 points, records of 4 points or fewer fill the order and stop
-the issue for up to 256 cycles. An arc record's header is emitted as soon as its point
-count is known, and its points follow as they are written, so an arc of any
-length streams through the left ring.
+the issue for up to 256 cycles.
 
 4.5 Arc unit
 ------------
@@ -802,9 +802,9 @@ the flops of CORDIC stage 9 carry the name of stage 10's source wire. In
 run T10 the CORDIC iterations mapped at 577 ps, the arc unit's remainder
 at 685 ps, the divider stages at 800 ps and the join unit's remainder at
 836 ps, for 165,513 cells and 55.4% utilization at the floorplan. The
-divider's other stage registers joined the cones when the first stage's
-significand compare, mapped with the unit, came out as a ripple of MAJ cells
-and missed setup at synthesis by up to 65 ps.
+divider's other stage registers form a cone too: mapped with the unit, the
+first stage's significand compare came out as a ripple of MAJ cells that
+missed setup at synthesis by up to 65 ps.
 
 The join unit's grid roundings are mapped the same way. In run T13 the
 worst setup path ran through the second stage of a grid rounding, whose adder
