@@ -161,7 +161,8 @@ Unit                Module                                        Contents
 ==================  ============================================  ===================================================================
 Record reader       ``record_reader``                             input skid buffer, framing, header decode and checks,
                                                                   duplicate-vertex removal, point-ring writes, record queue
-Vertex issue        ``vertex_issue``                              issue slots, point-ring reads, parameter file, record order
+Vertex issue        ``vertex_issue``                              issue slots, point-ring reads, parameter writes, ``hw^2``
+                                                                  and ``L^2``, record order
 Point buffers       ``point_buffer``                              wrapper of ``fakeram7_128x64``, four instances
 Segment unit        ``segment_unit``                              delta to binary32, squared length, reciprocal square root,
                                                                   tangent, normal and extension vectors
@@ -183,12 +184,36 @@ Wrappers            ``clock_gate``, ``sync_2ff``                  ASAP7 ICG cell
 The four point macros form one ring of 512 point positions. Position ``j``
 lies in macro ``{j[8], j[0]}`` at word ``j[7:1]``, so two consecutive
 positions always lie in different macros. The reader writes the kept points
-of a beat in one cycle. An issue slot reads its two points in one cycle. The
-reader writes only in cycles in which the issuer does not read, and a
-position is free again once the issue point has passed it. A record is issued
-only after it has been received whole and accepted, and the next records load
-into the space that the current record frees, so paths of any mix of lengths
-issue back to back.
+of a beat in one cycle. An issue slot reads its two points in one cycle. A
+write waits only in a cycle in which the issuer reads one of its macros, and
+a position is free again once the issue point has passed it. An accepted path
+starts at the position after the last point of the accepted path before it,
+so the issuer takes the start of a record from its own release pointer.
+
+A record is issued only after it has been received whole and accepted. A path
+is accepted with its last point beat, while its last points still wait in the
+write stage. That write goes in the next cycle unless the issuer reads then,
+and a cycle with a read starts no slot, so the record's first read always
+follows it. The record queue holds eight records, the one being received
+among them, so the reader starts a record once the record eight places ahead
+of it has started issue. Reads come at most every second cycle, so the reader
+takes at least one point beat in two cycles, and a record of ``N`` points
+takes it at most ``2 ceil(N/2) + 2`` cycles, no more than the ``2N`` cycles of
+its issue. Records of one length therefore issue back to back. In a mix, a
+long record that follows a run of short ones can take longer to receive than
+the eight records ahead of it take to issue. The measured gaps ahead of a
+record of 256 points are listed below, from the unit test
+``tests/vertex/run_issue_rate.py``, which also finds no gap in mixes of 2 to 40
+points.
+
+=====================================  ==============
+Run ahead of a record of 256 points    Gap, cycles
+=====================================  ==============
+records of 12 points or more           0
+records of 8 points                    up to 66
+records of 6 points                    up to 82
+records of 2 to 4 points               up to 114
+=====================================  ==============
 
 4.3 Vertex pipeline
 -------------------
@@ -196,50 +221,78 @@ issue back to back.
 A path record with ``N'`` kept points takes ``N'`` issue slots of two cycles.
 Slot ``k`` reads the segment from ``P_k`` to ``P_k+1``, and the last slot
 reads the last segment again, with the end extension in place of the start
-extension. Issue waits only for an accepted record and a free parameter entry,
-never after the first slot of a record. Consecutive records are issued without
-a gap.
+extension. Issue waits only for an accepted record, room in the side rings
+and room in the record order, never after the first slot of a record.
 
-Per-record parameters (``hw``, ``es``, ``ee``, join mode and the derived
-``hw^2``, ``2 hw^2`` and ``L^2``) are written at a record's first slot into a
-four-entry parameter file, indexed by a tag that every vertex carries. Each
-consuming unit keeps its own copy of the entries. A tag is reused only after
-the end vertex of its record has left the join unit, so a record loaded while
-another is in flight cannot change the parameters of the earlier one.
+Per-record parameters are written at a record's first slot and indexed by a
+three-bit tag that every vertex carries and that the issuer counts up with
+each path record. Each consuming unit keeps its own entries, as listed below.
+
+===============  ================================  =======  ===============
+Unit             Fields                            Entries  Index
+===============  ================================  =======  ===============
+Segment unit     ``hw``, ``es``, ``ee``            4        tag bits 1 and 0
+Join unit        ``hw^2``, ``L^2``, join mode      8        tag
+===============  ================================  =======  ===============
+
+The issuer squares ``hw`` and ``L`` in one multiplier, from the head of the
+record queue, after a delay of five cycles. The join unit forms ``2 hw^2``
+from ``hw^2`` by raising its exponent by one, or as infinity from an exponent
+of 254, which equals the binary32 product because ``hw^2`` is never negative,
+subnormal or NaN.
 
 The segment and join units register the parameter write at their boundary:
-the issuer's write enable and tag, which are registers in the issuer, and the
-fields, which come from the head of the record queue, each drive one register
-in the unit, and the unit decodes the tag and fans the write out to its
-entries from these registers. The data registers load in every cycle, so the
-issuer reaches no enable of the files. The timing of a record's parameter
-write is given below, in cycles counted from the point-ring read of the
-record's first slot (cycle 0, the record's first vertex issue). A load or a
-write takes place at the clock edge that ends the cycle given.
+the write enable and tag, which are registers in the issuer, and the fields,
+which come from the head of the record queue for the segment unit and from
+the multiplier's result and hold registers for the join unit, each drive one
+register in the unit, and the unit decodes the tag and fans the write out to
+its entries from these registers, the segment unit through one more stage.
+The data registers load in every cycle, so the issuer reaches no enable of
+the files. The timing of a record's parameter writes is given below, in
+cycles counted from the point-ring read of the record's first slot (cycle 0,
+the record's first vertex issue), and that of its last reads from the
+point-ring read of its end slot. A load or a write takes place at the clock
+edge that ends the cycle given.
 
-.. table:: Parameter write and first reads
+.. table:: Parameter writes and reads
 
    ===============================================  =====  ==================
    Event                                            Cycle  Unit
    ===============================================  =====  ==================
    Write enable, tag and fields from the issuer     0      vertex issue
-   Boundary registers loaded                        0      segment, join
-   Entries written                                  1      segment, join
+   Boundary registers loaded                        0      segment
+   Second stage loaded                              1      segment
+   Entries written                                  2      segment
    First vertex enters the segment unit             2      segment
+   ``hw``, then ``L`` into the multiplier           5, 6   vertex issue
+   ``hw^2`` held, ``L^2`` from the multiplier,      9      vertex issue
+   write enable, tag and mode
+   Boundary registers loaded                        9      join
+   Entries written                                  10     join
    First read: ``hw``                               15     segment
    First read: ``es`` or ``ee``                     16     segment
    First read: ``hw^2``                             27     join
+   Last read: ``es`` or ``ee``, from the end slot   16     segment
+   Last read: mode, from the end slot               40     join
    ===============================================  =====  ==================
 
-An entry holds the new record from cycle 2 on, so the earliest read, the
-segment unit's ``hw`` lookup, has a margin of 13 cycles, and the join unit's
-first lookup one of 25. Back-to-back records of two points issue their first
-slots four cycles apart and write different tags, so each record's write
-precedes its own first read by the same 13 cycles and never meets a read of
-the record before. An arc record is issued only when no vertex is in flight
-and a path record only when every earlier arc point has been written; arcs
-keep their parameters in the arc unit (section 4.5), so neither order
-shortens the margin.
+An entry holds the new record from cycle 3 on in the segment unit and from
+cycle 11 on in the join unit, so the earliest reads have margins of 12 and 16
+cycles. Tags are never waited for. Slots come at most every second cycle and
+a record takes two slots at least, so the record four places on reads the
+point ring no earlier than 14 cycles after a record's end slot, and the
+record eight places on no earlier than 30 cycles after it. Each writes its
+entries no earlier than the edge that ends the record's last read of them (16
+and 40 cycles after the end slot), and a lookup at the same edge as a write
+takes the old entry, so a record loaded while another is in flight cannot
+change the parameters of the earlier one. The end vertex of a record leaves
+the join unit 46 cycles after its end slot, after the record eight places on
+has started, which is harmless because no tag is read after the join unit's
+last lookup. Back-to-back records of two points issue their first slots four
+cycles apart, so up to 13 path records are in flight. An arc record is issued
+only when no vertex is in flight and a path record only when every earlier
+arc point has been written; arcs keep their parameters in the arc unit
+(section 4.5), so neither order shortens the margins.
 
 Because a vertex comes at most every second cycle, most operators serve two
 operations of the same vertex in consecutive cycles: the x and then the y
@@ -289,6 +342,16 @@ the right side backward. When the left count is odd, the right side is
 realigned by one point. An arc record's header is emitted as soon as its point
 count is known, and its points follow as they are written, so an arc of any
 length streams through the left ring.
+
+The record order keeps the kind of each record from its first slot, or its
+hand-off to the arc unit, until the packer takes it. It holds sixteen
+records and the packer one more, and the packer keeps the point counts of as
+many paths. Records of two points spend about 50 cycles there at full rate,
+which makes at most 13 of them. An arc waits while eight records are in the
+order, so that the packer holds at most nine arc headers. The records that
+follow a long record wait while it is emitted, one word a cycle, and after a
+record of 256 points, records of 4 points or fewer fill the order and stop
+the issue for up to 256 cycles.
 
 4.5 Arc unit
 ------------
@@ -423,8 +486,10 @@ previous segment (index 1) and the current one (index 2):
    cross = t1.x*t2.y - t1.y*t2.x
    den   = hw2 + dot                 q = hw2 / den
    m     = ((n1.x + n2.x)*q, (n1.y + n2.y)*q)
-   squared    = mode = square  or  den <= 0  or  2hw2 > L2*den
-   inner_long = den <= 0  or  2hw2*q > sq1  or  2hw2*q > sq2
+   reversal   = dot < 0  and  2^20 |cross| <= |dot|
+   no_miter   = den <= 0  or  reversal
+   squared    = mode = square  or  no_miter  or  2hw2 > L2*den
+   inner_long = no_miter  or  2hw2*q > sq1  or  2hw2*q > sq2
 
 The outer side is the left one when ``cross < 0`` and the right one otherwise,
 and ``s`` is +1 for left and -1 for right. The outer side receives
@@ -434,7 +499,26 @@ and ``P + s n2`` when ``dot > 0``, and ``P + (s n1 + t1)`` and
 miter point at turns below 90 degrees. The inner side receives ``P - s m``,
 or ``P - s n1`` and ``P - s n2`` when the inner miter would be longer than one
 of the two segments, so the outline of a sharp turn stays near the path.
-Comparisons are of binary32 values, false for NaN, with -0 equal to +0.
+Comparisons are of binary32 values, false for NaN, with -0 equal to +0. The
+product ``2^20 |cross|`` is exact, with neither rounding nor a range limit.
+
+The reversal test looks at the directions of the tangents. Their lengths
+carry the reciprocal square root's error of up to 2^-17, which puts an error
+of about ``hw^2 2^-17`` into ``den``, but their directions carry only the
+roundings of the conversion and of the two scalings. At an exact reversal
+these, with the roundings of the two products, bound ``|cross|`` by
+``7 x 2^-24 |dot|``, so the tolerance of 2^-20 finds every exact reversal with
+a margin of two. This holds for every half width from 2^-62 to 2^64. Outside
+that range the tangent products underflow or overflow, and every offset
+rounds to zero or saturates.
+
+A turn within ``atan(2^-20)``, about 10^-6 radian, of a reversal is squared
+as one, and its inner side takes the two normal offsets. Exact arithmetic
+does the same unless ``L`` exceeds 2^21 or both segments are longer than
+``2^21 hw``, so only then does the rule change an outline. Such a turn gets
+the square end where a miter between ``2^21 hw`` and ``L hw`` long would be
+drawn, and the normal offsets where the inner miter point would lie
+``2^21 hw`` or more from the vertex.
 
 The output polygon is the left side in write order, then the right side in
 reverse order.
@@ -449,7 +533,8 @@ Input                                  Result
 =====================================  ======================================================================
 Repeated vertex                        dropped by the reader, so no segment has zero length
 Path left with one distinct vertex     record rejected, counted in ``RECORDS_REJECTED``, no output
-180-degree reversal (``den = 0``)      square end on the outer side, the two normal offsets on the inner side
+180-degree reversal                    square end on the outer side, the two normal offsets on the inner side,
+                                       at every miter limit
 Turn near 180 degrees                  same rules; the inner side takes the normal offsets once the miter is
                                        longer than a segment
 Zero half width                        every offset is zero, the extensions still apply along the tangent
@@ -718,13 +803,17 @@ chains of 22 cells, the worst setup path of that run. From run T10 on, the
 input cones of these register groups are mapped ahead of their unit, each
 group in a run of its own: the CORDIC's first stage (iterations 0 to 2),
 its iterations 3 to 22, and its last iteration with the quadrant swap; the
-join unit's divider remainders (``stage_state``) and digits; and the first
-stage of the join unit's denominator adder (``u_den``). The groups are
+join unit's divider remainders (``stage_state``), its digits and its other
+stage registers; and the first stage of the join unit's denominator adder
+(``u_den``). The groups are
 named by register: synthesis names a flop after a wire on its output, and
 the flops of CORDIC stage 9 carry the name of stage 10's source wire. In
 run T10 the CORDIC iterations mapped at 577 ps, the arc unit's remainder
 at 685 ps, the divider stages at 800 ps and the join unit's remainder at
-836 ps, for 165,513 cells and 55.4% utilization at the floorplan.
+836 ps, for 165,513 cells and 55.4% utilization at the floorplan. The
+divider's other stage registers form a cone too: mapped with the unit, the
+first stage's significand compare came out as a ripple of MAJ cells that
+missed setup at synthesis by up to 65 ps.
 
 The join unit's grid roundings are mapped the same way. In run T13 the
 worst setup path ran through the second stage of a grid rounding, whose adder

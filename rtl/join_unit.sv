@@ -10,9 +10,8 @@ module join_unit
 
   // Parameter file write
   input  logic        prm_we,
-  input  logic [1:0]  prm_tag,
+  input  logic [2:0]  prm_tag,
   input  logic [31:0] prm_hw2,
-  input  logic [31:0] prm_hw2x2,
   input  logic [31:0] prm_l2,
   input  logic        prm_mode,
 
@@ -20,7 +19,7 @@ module join_unit
   // valid one cycle after sg_valid, the other fields with it.
   input  logic        sg_valid,
   input  logic [1:0]  sg_kind,
-  input  logic [1:0]  sg_tag,
+  input  logic [2:0]  sg_tag,
   input  logic [7:0]  sg_stamp,
   input  logic [31:0] sg_px,
   input  logic [31:0] sg_py,
@@ -130,7 +129,7 @@ module join_unit
   logic        cur_valid;
   logic [1:0]  cur_kind;
   logic        cur_cap;
-  logic [1:0]  cur_tag;
+  logic [2:0]  cur_tag;
   logic [31:0] product_x_b;
   logic [31:0] product_y_b;
   logic [31:0] cur_vx;
@@ -266,14 +265,13 @@ module join_unit
   );
 
   // Parameter tags, one tap per lookup
-  logic [1:0] den_tag;
-  logic [1:0] divide_tag;
-  logic [1:0] limit_tag;
-  logic [1:0] inner_tag;
-  logic [1:0] squared_tag;
+  logic [2:0] den_tag;
+  logic [2:0] limit_tag;
+  logic [2:0] inner_tag;
+  logic [2:0] squared_tag;
 
   control_delay #(
-    .WIDTH (2),
+    .WIDTH (3),
     .DEPTH (DOT_DONE - 1)
   ) u_den_tag (
     .clk      (clk),
@@ -283,27 +281,17 @@ module join_unit
   );
 
   control_delay #(
-    .WIDTH (2),
-    .DEPTH (DEN_DONE - DOT_DONE)
-  ) u_divide_tag (
-    .clk      (clk),
-    .rst      (rst),
-    .in_data  (den_tag),
-    .out_data (divide_tag)
-  );
-
-  control_delay #(
-    .WIDTH (2),
-    .DEPTH (LIMIT_START - DEN_DONE)
+    .WIDTH (3),
+    .DEPTH (LIMIT_START - DOT_DONE)
   ) u_limit_tag (
     .clk      (clk),
     .rst      (rst),
-    .in_data  (divide_tag),
+    .in_data  (den_tag),
     .out_data (limit_tag)
   );
 
   control_delay #(
-    .WIDTH (2),
+    .WIDTH (3),
     .DEPTH (1)
   ) u_inner_tag (
     .clk      (clk),
@@ -313,7 +301,7 @@ module join_unit
   );
 
   control_delay #(
-    .WIDTH (2),
+    .WIDTH (3),
     .DEPTH (LIMIT_DONE - LIMIT_START - 1)
   ) u_squared_tag (
     .clk      (clk),
@@ -329,11 +317,14 @@ module join_unit
   // The write is registered at the unit's boundary, as in the segment
   // unit: enable, tag and data registers, the data loaded in every cycle.
   // The first lookup, den_hw2, comes DOT_DONE - 1 cycles after the
-  // keep-out register, long after the entry is written.
+  // keep-out register, long after the entry is written. Eight entries:
+  // a record's last lookup comes 40 cycles after its end slot's ring
+  // read, and the issuer writes the join unit late enough that the
+  // record eight on writes the same entry at that lookup's clock edge at
+  // the earliest, when the lookup still takes the old value.
   logic        prm_we_q;
-  logic [1:0]  prm_tag_q;
+  logic [2:0]  prm_tag_q;
   logic [31:0] prm_hw2_q;
-  logic [31:0] prm_hw2x2_q;
   logic [31:0] prm_l2_q;
   logic        prm_mode_q;
 
@@ -346,43 +337,65 @@ module join_unit
   end
 
   always_ff @(posedge clk) begin
-    prm_tag_q   <= prm_tag;
-    prm_hw2_q   <= prm_hw2;
-    prm_hw2x2_q <= prm_hw2x2;
-    prm_l2_q    <= prm_l2;
-    prm_mode_q  <= prm_mode;
+    prm_tag_q  <= prm_tag;
+    prm_hw2_q  <= prm_hw2;
+    prm_l2_q   <= prm_l2;
+    prm_mode_q <= prm_mode;
   end
 
-  logic [31:0] hw2_entry   [4];
-  logic [31:0] hw2x2_entry [4];
-  logic [31:0] l2_entry    [4];
-  logic [3:0]  mode_entry;
+  logic [31:0] hw2_entry [8];
+  logic [31:0] l2_entry  [8];
+  logic [7:0]  mode_entry;
 
   always_ff @(posedge clk) begin
     if (prm_we_q) begin
-      hw2_entry[prm_tag_q]   <= prm_hw2_q;
-      hw2x2_entry[prm_tag_q] <= prm_hw2x2_q;
-      l2_entry[prm_tag_q]    <= prm_l2_q;
-      mode_entry[prm_tag_q]  <= prm_mode_q;
+      hw2_entry[prm_tag_q]  <= prm_hw2_q;
+      l2_entry[prm_tag_q]   <= prm_l2_q;
+      mode_entry[prm_tag_q] <= prm_mode_q;
     end
   end
 
+  // 2 hw^2 is hw^2 with its exponent raised by one, infinite from an
+  // exponent of 254 on. hw^2 is never negative, NaN or subnormal, so this
+  // equals the binary32 product by two.
+  function automatic logic [31:0] twice(input logic [31:0] x);
+    if (x[30:23] == 8'd0) begin
+      return x;
+    end else if (x[30:23] >= 8'd254) begin
+      return FP_POS_INF;
+    end
+    return {x[31], x[30:23] + 8'd1, x[22:0]};
+  endfunction
+
   // Lookups, each registered one cycle ahead of its use. The limit
   // factor register gives l2 to the limit product and then hw2x2 to the
-  // inner length product.
+  // inner length product. The divider's hw2 and the square join's hw2x2
+  // are the values looked up a few cycles before, kept in short delays
+  // rather than looked up again.
   logic [31:0] den_hw2;
+  logic [31:0] den_hw2_held;
   logic [31:0] divide_hw2;
   logic [31:0] limit_factor;
   logic [31:0] squared_hw2x2;
   logic        squared_mode;
 
+  // The divider's hw2 is den_hw2 two cycles on (DEN_DONE - DOT_DONE)
   always_ff @(posedge clk) begin
-    den_hw2       <= hw2_entry[den_tag];
-    divide_hw2    <= hw2_entry[divide_tag];
-    limit_factor  <= valid_at[LIMIT_START-1] ? l2_entry[limit_tag] : hw2x2_entry[inner_tag];
-    squared_hw2x2 <= hw2x2_entry[squared_tag];
-    squared_mode  <= mode_entry[squared_tag];
+    den_hw2      <= hw2_entry[den_tag];
+    den_hw2_held <= den_hw2;
+    divide_hw2   <= den_hw2_held;
+    limit_factor <= valid_at[LIMIT_START-1] ? l2_entry[limit_tag] : twice(hw2_entry[inner_tag]);
+    squared_mode <= mode_entry[squared_tag];
   end
+
+  delay_line #(
+    .WIDTH (32),
+    .DEPTH (LIMIT_DONE - LIMIT_START - 1)
+  ) u_squared_hw2x2 (
+    .clk      (clk),
+    .in_data  (limit_factor),
+    .out_data (squared_hw2x2)
+  );
 
   // ====================================================================
   // Dot and cross products of the tangents
@@ -446,6 +459,30 @@ module join_unit
     end
   end
 
+  // Reversal: dot < 0 and 2^20 |cross| <= |dot|. The bound 2^-20 |dot|
+  // is taken exactly from dot, an infinite dot giving an infinite bound
+  // and one below 2^-105 a bound of zero, and cross is compared with it
+  // in the next cycle. Magnitude patterns order as their values do, and
+  // a NaN cross lies above every bound. The flag is ready in the cycle
+  // in which den leaves its adder.
+  localparam int REVERSAL_SHIFT = 20;
+
+  logic        dot_negative;
+  logic [30:0] reversal_bound;
+  logic        reversal;
+
+  always_ff @(posedge clk) begin
+    dot_negative <= dot_or_cross[31] && !is_zero(dot_or_cross[30:23]) && !is_nan(dot_or_cross[30:0]);
+    if (dot_or_cross[30:23] == 8'hFF) begin
+      reversal_bound <= {8'hFF, 23'd0};
+    end else if (dot_or_cross[30:23] > 8'(REVERSAL_SHIFT)) begin
+      reversal_bound <= dot_or_cross[30:0] - {8'(REVERSAL_SHIFT), 23'd0};
+    end else begin
+      reversal_bound <= 31'd0;
+    end
+    reversal <= dot_negative && (dot_or_cross[30:0] <= reversal_bound);
+  end
+
   // ====================================================================
   // Denominator, quotient, limit and inner length
   // ====================================================================
@@ -467,12 +504,13 @@ module join_unit
     .result (quotient)
   );
 
-  logic den_not_positive_at [DEN_DONE+1:MITER_DONE];
+  // No miter where den <= 0 or at a reversal
+  logic no_miter_at [DEN_DONE+1:MITER_DONE];
 
   always_ff @(posedge clk) begin
-    den_not_positive_at[DEN_DONE+1] <= (den[31] || is_zero(den[30:23])) && !is_nan(den[30:0]);
+    no_miter_at[DEN_DONE+1] <= ((den[31] || is_zero(den[30:23])) && !is_nan(den[30:0])) || reversal;
     for (int i = DEN_DONE + 2; i <= MITER_DONE; i++) begin
-      den_not_positive_at[i] <= den_not_positive_at[i-1];
+      no_miter_at[i] <= no_miter_at[i-1];
     end
   end
 
@@ -518,7 +556,7 @@ module join_unit
   logic grid_turn_left;
   logic grid_plain;
 
-  assign squared = squared_mode || den_not_positive_at[LIMIT_DONE] || greater(squared_hw2x2, limit_or_inner);
+  assign squared = squared_mode || no_miter_at[LIMIT_DONE] || greater(squared_hw2x2, limit_or_inner);
 
   always_ff @(posedge clk) begin
     if (valid_at[LIMIT_DONE]) begin
@@ -568,7 +606,7 @@ module join_unit
 
   always_ff @(posedge clk) begin
     if (valid_at[MITER_DONE]) begin
-      inner_long <= den_not_positive_at[MITER_DONE] || greater(limit_or_inner, shorter_inner);
+      inner_long <= no_miter_at[MITER_DONE] || greater(limit_or_inner, shorter_inner);
     end
   end
 

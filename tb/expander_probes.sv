@@ -117,32 +117,35 @@ module parameter_order_check #(
 
 endmodule
 
-// Segment unit: hw, then es or ee one cycle later
+// Segment unit: hw, then es or ee one cycle later, four entries
 bind segment_unit parameter_order_check #(
-  .UNIT  ("segment unit"),
-  .READS (2)
+  .UNIT     ("segment unit"),
+  .TAGS     (4),
+  .TAG_BITS (2),
+  .READS    (2)
 ) u_parameter_order_check (
   .clk        (clk),
   .rst        (rst),
-  .write      (prm_we_q),
-  .write_tag  (prm_tag_q),
+  .write      (file_we),
+  .write_tag  (file_tag),
   .read_valid ({valid_at[SCALE_START], valid_at[SCALE_START-1]}),
-  .read_tags  ({extension_tag, lookup_tag})
+  .read_tags  ({extension_tag[1:0], lookup_tag[1:0]})
 );
 
-// Join unit: hw2 for den and for the quotient, l2, hw2x2, then hw2x2 and
-// the mode for the square join
+// Join unit: hw2 for den, l2, hw2 for the inner length, then the mode
+// for the square join, eight entries
 bind join_unit parameter_order_check #(
-  .UNIT  ("join unit"),
-  .READS (5)
+  .UNIT     ("join unit"),
+  .TAGS     (8),
+  .TAG_BITS (3),
+  .READS    (4)
 ) u_parameter_order_check (
   .clk        (clk),
   .rst        (rst),
   .write      (prm_we_q),
   .write_tag  (prm_tag_q),
-  .read_valid ({valid_at[LIMIT_DONE-1], valid_at[LIMIT_START], valid_at[LIMIT_START-1],
-                valid_at[DEN_DONE-1], valid_at[DOT_DONE-1]}),
-  .read_tags  ({squared_tag, inner_tag, limit_tag, divide_tag, den_tag})
+  .read_valid ({valid_at[LIMIT_DONE-1], valid_at[LIMIT_START], valid_at[LIMIT_START-1], valid_at[DOT_DONE-1]}),
+  .read_tags  ({squared_tag, inner_tag, limit_tag, den_tag})
 );
 
 // Arc unit: radius, centre, and the point count at the header
