@@ -42,8 +42,9 @@ struct Record {
 struct Run {
   std::string name;
   std::string drain;
-  bool measure = false;
+  int measure = 0;
   long reset_after = 0;
+  long pace = 0;
   std::vector<Record> records;
 };
 
@@ -61,9 +62,7 @@ std::vector<Run> read_cases(const char* path) {
     words >> key;
     if (key == "run") {
       Run run;
-      int measure = 0;
-      words >> run.name >> run.drain >> measure >> run.reset_after;
-      run.measure = measure != 0;
+      words >> run.name >> run.drain >> run.measure >> run.reset_after >> run.pace;
       runs.push_back(run);
     } else if (key == "rec") {
       Record record;
@@ -146,7 +145,8 @@ class Driver {
   void drive(Varc_tb* top) {
     bool in_reset = reset_left_ > 0;
     set_bit(top->rst, ports_.bit, in_reset);
-    valid_ = !finished() && !in_reset && !interrupted_ && gap_ == 0 && sent_ < records().size();
+    bool paced = sent_ == 0 || run_cycle_ + 1 - taken_cycle_ >= run_pace();
+    valid_ = !finished() && !in_reset && !interrupted_ && gap_ == 0 && sent_ < records().size() && paced;
     set_bit(top->arc_valid, ports_.bit, valid_);
     if (valid_) {
       const Record& record = records()[sent_];
@@ -179,6 +179,7 @@ class Driver {
     if (valid_ && ready) {
       sent_++;
       progress_ = run_cycle_;
+      taken_cycle_ = run_cycle_;
     }
 
     check_points(top);
@@ -225,6 +226,7 @@ class Driver {
  private:
   const Run& run() const { return runs_[run_]; }
   const std::vector<Record>& records() const { return runs_[run_].records; }
+  long run_pace() const { return finished() ? 0 : runs_[run_].pace; }
 
   void begin_run(size_t index) {
     run_ = index;
@@ -239,6 +241,7 @@ class Driver {
     done_count_ = 0;
     run_cycle_ = 0;
     progress_ = 0;
+    taken_cycle_ = 0;
     issued_points_ = 0;
     first_issue_ = 0;
     last_issue_ = 0;
@@ -388,10 +391,17 @@ class Driver {
     }
     size_t points = 0;
     size_t groups = 0;
+    size_t paced_span = 0;
     for (size_t i = 0; i < count; i++) {
       size_t n = records()[i].points.size();
+      size_t record_groups = (n + lanes_ - 1) / lanes_;
       points += n;
-      groups += (n + lanes_ - 1) / lanes_;
+      groups += record_groups;
+      if (i + 1 < count) {
+        paced_span += record_groups > static_cast<size_t>(run().pace) ? record_groups : run().pace;
+      } else if (record_groups > 0) {
+        paced_span += record_groups - 1;
+      }
       if (complete_[i] && !record_bad_[i]) {
         passed_++;
       } else {
@@ -417,7 +427,20 @@ class Driver {
                 static_cast<unsigned long>(count), static_cast<unsigned long>(points), run_cycle_,
                 run_ok ? "ok" : "FAILED");
 
-    if (run().measure) {
+    if (run().measure == 2) {
+      uint64_t span = last_issue_ - first_issue_;
+      double figure = 1000.0 * static_cast<double>(span) * lanes_ / static_cast<double>(points);
+      bool rate_ok = issued_points_ == points && span <= paced_span;
+      std::printf("lanes %d FIGURE short_arc_lane_cycles_per_kpoint %.1f (span %lu cycles, %lu points, "
+                  "the pace allows %lu) %s\n",
+                  lanes_, figure, static_cast<unsigned long>(span), static_cast<unsigned long>(points),
+                  static_cast<unsigned long>(paced_span), rate_ok ? "ok" : "FAILED");
+      if (rate_ok) {
+        passed_++;
+      } else {
+        failed_++;
+      }
+    } else if (run().measure == 1) {
       uint64_t span = last_issue_ - first_issue_;
       double figure = 1000.0 * static_cast<double>(span) * lanes_ / static_cast<double>(points);
       double floor_figure = 1000.0 * static_cast<double>(groups - 1) * lanes_ / static_cast<double>(points);
@@ -487,6 +510,7 @@ class Driver {
 
   long run_cycle_ = 0;
   long progress_ = 0;
+  long taken_cycle_ = 0;
   int run_errors_ = 0;
 
   uint64_t issued_points_ = 0;

@@ -7,9 +7,14 @@
 Usage: gen_arc_cases.py OUTPUT
 
 Each run is a list of arc records sent back to back. Lines:
-  run NAME DRAIN MEASURE RESET
+  run NAME DRAIN MEASURE RESET PACE
                              DRAIN is free, slow or random, RESET the
-                             cycle of a reset in mid-traffic (0 for none)
+                             cycle of a reset in mid-traffic (0 for none),
+                             PACE the fewest cycles from one record taken
+                             to the next offered (0 for none). MEASURE 1
+                             holds the lanes to 1,000 cycles x lanes per
+                             1,000 points, MEASURE 2 to no idle lane cycle
+                             beyond those that the pace forces.
   rec CX CY R A0 S E         integers, R and E as binary32 patterns
   reject
   points COUNT               then COUNT lines "X Y CLAMPED"
@@ -158,13 +163,41 @@ def sized_record(rng, low, high):
                     r, s32(rng.getrandbits(32)), sweep, e)
 
 
+def error_bound_range(r, sweep, n):
+    """Chord-error bound patterns from the smallest that gives n chords up to
+    the smallest that gives fewer (None for n = 1)."""
+    def smallest(chords):
+        low, high = f32(1.0e-6), f32(1.0e30)
+        while high - low > 1:
+            middle = (low + high) // 2
+            count = chord_count(r, sweep, middle)
+            if count is None or count > chords:
+                low = middle
+            else:
+                high = middle
+        return high
+    return smallest(n), (smallest(n - 1) if n > 1 else None)
+
+
+def chord_record(rng, n, full_circle):
+    """A record of exactly n chords, n + 1 points."""
+    while True:
+        r = f32(rng.uniform(100.0, 100000.0))
+        sweep = TURN if full_circle else rng.choice([-1, 1]) * rng.randint(TURN // 8, TURN)
+        low, high = error_bound_range(r, sweep, n)
+        e = rng.randint(low, (high - 1) if high is not None else low + (1 << 23))
+        if chord_count(r, sweep, e) == n:
+            return (rng.randint(-(1 << 28), 1 << 28), rng.randint(-(1 << 28), 1 << 28),
+                    r, s32(rng.getrandbits(32)), sweep, e)
+
+
 def runs():
     rng = random.Random(20240517)
-    result = [("corner", "free", 0, 0, corner_records())]
-    result.append(("random", "free", 0, 0, [random_record(rng, 2000) for _ in range(40)]))
-    result.append(("rate", "free", 1, 0, [sized_record(rng, 100, 700) for _ in range(24)]))
-    result.append(("backpressure", "slow", 0, 0, [sized_record(rng, 200, 1500) for _ in range(4)]))
-    result.append(("interrupted", "free", 0, 700, [sized_record(rng, 200, 800) for _ in range(5)]))
+    result = [("corner", "free", 0, 0, 0, corner_records())]
+    result.append(("random", "free", 0, 0, 0, [random_record(rng, 2000) for _ in range(40)]))
+    result.append(("rate", "free", 1, 0, 0, [sized_record(rng, 100, 700) for _ in range(24)]))
+    result.append(("backpressure", "slow", 0, 0, 0, [sized_record(rng, 200, 1500) for _ in range(4)]))
+    result.append(("interrupted", "free", 0, 700, 0, [sized_record(rng, 200, 800) for _ in range(5)]))
 
     # Short records and rejects mixed, random drain
     short = []
@@ -173,7 +206,15 @@ def runs():
             short.append((0, 0, f32(1.0e30), 0, 100, f32(1.0e-30)))
         else:
             short.append(sized_record(rng, 2, 6))
-    result.append(("short", "random", 0, 0, short))
+    result.append(("short", "random", 0, 0, 0, short))
+
+    # Short arcs at the input's rate, one record every two beats, with the
+    # output ready: the lanes must not idle between records
+    for n in (1, 2, 3):
+        result.append(("chords%d" % n, "free", 2, 0, 2, [chord_record(rng, n, False) for _ in range(30)]))
+    result.append(("chords8", "free", 2, 0, 2, [chord_record(rng, 8, True) for _ in range(30)]))
+    mix = [chord_record(rng, rng.randint(1, 8), rng.random() < 0.5) for _ in range(60)]
+    result.append(("chordmix", "free", 2, 0, 2, mix))
     return result
 
 
@@ -183,8 +224,8 @@ def runs():
 
 def main():
     lines = []
-    for name, drain, measure, reset, records in runs():
-        lines.append("run %s %s %d %d" % (name, drain, measure, reset))
+    for name, drain, measure, reset, pace, records in runs():
+        lines.append("run %s %s %d %d %d" % (name, drain, measure, reset, pace))
         for record in records:
             cx, cy, r, a0, sweep, e = record
             lines.append("rec %d %d %d %d %d %d" % (cx, cy, u32(r), a0, sweep, u32(e)))
