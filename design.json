@@ -11,7 +11,7 @@
     "rtl/delay_line.sv",
     "rtl/fp_add.sv",
     "rtl/fp_div.sv",
-    "rtl/fp_div_serial.sv",
+    "rtl/fp_div_folded.sv",
     "rtl/fp_from_int.sv",
     "rtl/fp_mul.sv",
     "rtl/fp_rsqrt.sv",

@@ -5,10 +5,13 @@
 module arc_setup
   import expander_pkg::*;
 (
+  // Set-up clock, stopped while a result waits to be taken
   input  logic        clk,
   input  logic        rst,
+  output logic        clock_enable,
+  output logic        busy,
 
-  // Arc record from the issuer
+  // Arc record from the command register
   input  logic        arc_valid,
   output logic        arc_ready,
   input  logic [31:0] arc_cx,
@@ -45,68 +48,84 @@ module arc_setup
   // Quotients from 2^43 up are rejected
   localparam logic [7:0] QUOTIENT_LIMIT_EXPONENT = 8'd170;
 
-  // Float schedule, in cycles after the accept cycle. One multiplier
-  // serves every product. Operand A comes from a register loaded in the
-  // cycle before the issue, operand B from a second such register or
-  // straight from the product, and a product issued in cycle c is read
-  // in cycle c + 3.
-  //   q   = r / (8 e)               serial divider, started on accept
-  //   y0s = y0 y0                   y0 = seed(q) into A and B
-  //   t   = (q / 2) y0s
+  // Schedule, in cycles after the cycle in which a record is taken. A
+  // record is taken only in even cycles, so that each multiplier serves
+  // one product of an arc in even cycles and one in odd cycles. A product
+  // issued in cycle c is read in cycle c + 3, its operands come from
+  // registers loaded in cycle c - 1 or straight from products.
+  //   q   = r / (8 e)               folded divider
+  //   t   = (q / 2) y0s             y0 and y0s from the seed table
   //   y1  = (1.5 - t) y0            rsqrt(q), the factor formed into A
-  //   k   = q K
-  //   sr  = float(|s|) C
+  //   k   = q Cm
   //   w   = q y1
+  //   sr  = float(|s|) C
   //   p   = float(|s|) k
-  //   m   = sr w                    sr taken from the product into A
-  localparam int QUOTIENT_AT      = 15;   // fp_div_serial latency
-  localparam int SQUARE_ISSUE     = QUOTIENT_AT + 1;
-  localparam int CORRECTION_ISSUE = SQUARE_ISSUE + FP_MUL_LATENCY;
+  //   m   = sr w
+  //   n   = floor(M + P) + 1
+  //   |s| 2^18 / n                  folded step divider
+  localparam int QUOTIENT_AT      = 15;
+  localparam int CORRECTION_ISSUE = QUOTIENT_AT + 1;
   localparam int ROOT_ISSUE       = CORRECTION_ISSUE + FP_MUL_LATENCY + 1;
-  localparam int SCALE_ISSUE      = ROOT_ISSUE + 1;
+  localparam int SCALE_ISSUE      = ROOT_ISSUE + 2;
   localparam int INVERSE_ISSUE    = ROOT_ISSUE + FP_MUL_LATENCY;
-  localparam int MARGIN_ISSUE     = SCALE_ISSUE + FP_MUL_LATENCY;
-  localparam int MARGIN_AT        = MARGIN_ISSUE + FP_MUL_LATENCY;
+  localparam int SWEEP_ISSUE      = SCALE_ISSUE + 1;
   localparam int CHORDS_ISSUE     = INVERSE_ISSUE + FP_MUL_LATENCY;
-  localparam int CHORDS_AT        = CHORDS_ISSUE + FP_MUL_LATENCY;
-  localparam int SWEEP_ISSUE      = CHORDS_ISSUE - 1 - FP_MUL_LATENCY;
+  localparam int COUNT_AT         = CHORDS_ISSUE + FP_MUL_LATENCY + 1;
+  localparam int DIVIDE_AT        = COUNT_AT + 1;
+  localparam int DIVIDE_STAGES    = 11;
+  localparam int SETUP_LATENCY    = DIVIDE_AT + 2 * DIVIDE_STAGES;
 
-  typedef enum logic [1:0] {
-    IDLE,
-    FLOAT,
-    DIVIDE,
-    DONE
-  } state_t;
+  // ====================================================================
+  // Phase and record flow
+  // ====================================================================
 
-  state_t state_q;
-  logic   accept;
-  logic   trivial;
-  logic   count_done;
-  logic   divide_done;
+  // Every register of the set-up runs on the stopped clock, so a waiting
+  // result holds the whole pipeline and the phase with it.
+  logic                     phase_q;
+  logic                     advance;
+  logic                     accept;
+  logic [SETUP_LATENCY-1:0] valid_q;
 
-  assign arc_ready   = (state_q == IDLE);
-  assign accept      = arc_valid && arc_ready;
-  assign setup_valid = (state_q == DONE);
+  assign advance      = !setup_valid || setup_take;
+  assign clock_enable = advance || rst;
+  assign arc_ready    = advance && !phase_q;
+  assign accept       = arc_valid && arc_ready;
+  assign setup_valid  = valid_q[SETUP_LATENCY-1];
+  assign busy         = (valid_q != '0);
 
-  // Zero radius or zero sweep: n = 1 without the float chain
-  assign trivial = (arc_r[30:23] == 8'd0) || (arc_s == 32'd0);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase_q <= 1'b0;
+      valid_q <= '0;
+    end else begin
+      phase_q <= !phase_q;
+      valid_q <= {valid_q[SETUP_LATENCY-2:0], accept};
+    end
+  end
 
   // ====================================================================
   // Record capture
   // ====================================================================
 
   logic [24:0] magnitude;
+  logic        trivial;
   logic [7:0]  e8_exponent;
   logic [31:0] e8;
+  logic [31:0] rs;
+  logic [23:0] start_angle;
+  logic [23:0] end_angle;
 
   // |s| <= 2^24
   assign magnitude = arc_s[31] ? 25'(-arc_s) : arc_s[24:0];
 
+  // Zero radius or zero sweep: n = 1 whatever the float chain gives
+  assign trivial = (arc_r[30:23] == 8'd0) || (arc_s == 32'd0);
+
   // e * 8 by exponent arithmetic. The fraction goes straight to the
-  // divider's start-cycle adder, as the divider reads a zero exponent as
-  // zero whatever the fraction. Where 8 e overflows, a fraction other
-  // than zero gives a NaN rather than an infinity. Both reject the
-  // record, since r / inf is 0 or NaN and a zero r skips the chain.
+  // divider, as the divider reads a zero exponent as zero whatever the
+  // fraction. Where 8 e overflows, a fraction other than zero gives a NaN
+  // rather than an infinity. Both reject the record, since r / inf is 0
+  // or NaN and a zero r gives n = 1.
   always_comb begin
     if (arc_e[30:23] == 8'd0) begin
       e8_exponent = 8'd0;
@@ -119,43 +138,72 @@ module arc_setup
 
   assign e8 = {arc_e[31], e8_exponent, arc_e[22:0]};
 
-  logic [31:0] cx_q;
-  logic [31:0] cy_q;
-  logic [31:0] r_q;
-  logic        negative_q;
-  logic [23:0] a0_q;
-  logic [23:0] sweep_low_q;
-
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      cx_q        <= arc_cx;
-      cy_q        <= arc_cy;
-      r_q         <= arc_r;
-      negative_q  <= arc_s[31];
-      a0_q        <= arc_a0[23:0];
-      sweep_low_q <= arc_s[23:0];
+  // rs = r 2^-24 on the exponent, exactly as the product rounds
+  always_comb begin
+    if (arc_r[30:23] == 8'hFF) begin
+      rs = (arc_r[22:0] != 23'd0) ? FP_QNAN : arc_r;
+    end else if (arc_r[30:23] <= 8'd24) begin
+      rs = {arc_r[31], 31'd0};
+    end else begin
+      rs = {arc_r[31], arc_r[30:23] - 8'd24, arc_r[22:0]};
     end
   end
 
+  // Start and end angles plus an eighth of a turn
+  assign start_angle = arc_a0[23:0] + 24'h20_0000;
+  assign end_angle   = arc_a0[23:0] + arc_s[23:0] + 24'h20_0000;
+
   // ====================================================================
-  // Cycle counter
+  // Record delay lines
   // ====================================================================
 
-  logic [5:0] count_q;
+  // The fields that wait for the result travel in lines of half width:
+  // the low half enters in the cycle in which the record is taken, and
+  // the high half one cycle later. At cycle t a field's low half is in
+  // stage t - 1 and its high half in stage t - 2.
+  localparam int RECORD_BITS  = 145;
+  localparam int RECORD_HALF  = (RECORD_BITS + 1) / 2;
+  localparam int RECORD_LINE  = SETUP_LATENCY - 1;
+  localparam int SWEEP_BITS   = 26;
+  localparam int SWEEP_HALF   = SWEEP_BITS / 2;
+  localparam int SWEEP_LINE   = DIVIDE_AT;
+
+  logic [RECORD_BITS-1:0]   record_fields;
+  logic [2*RECORD_HALF-1:0] record_padded;
+  logic [RECORD_HALF-1:0]   record_high_q;
+  logic [RECORD_HALF-1:0]   record_line [RECORD_LINE];
+  logic [RECORD_HALF-1:0]   record_low_q;
+  logic [SWEEP_BITS-1:0]    sweep_fields;
+  logic [SWEEP_HALF-1:0]    sweep_high_q;
+  logic [SWEEP_HALF-1:0]    sweep_line [SWEEP_LINE];
+
+  assign record_fields = {arc_cx, arc_cy, rs, start_angle, end_angle, arc_s[31]};
+  assign record_padded = (2 * RECORD_HALF)'(record_fields);
+  assign sweep_fields  = {trivial, magnitude};
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      count_q <= '0;
-    end else if (accept) begin
-      count_q <= 6'd1;
-    end else if (count_q != '1) begin
-      count_q <= count_q + 6'd1;
+    record_high_q  <= record_padded[2*RECORD_HALF-1:RECORD_HALF];
+    sweep_high_q   <= sweep_fields[SWEEP_BITS-1:SWEEP_HALF];
+    record_line[0] <= phase_q ? record_high_q : record_padded[RECORD_HALF-1:0];
+    sweep_line[0]  <= phase_q ? sweep_high_q : sweep_fields[SWEEP_HALF-1:0];
+    for (int i = 1; i < RECORD_LINE; i++) begin
+      record_line[i] <= record_line[i-1];
     end
+    for (int i = 1; i < SWEEP_LINE; i++) begin
+      sweep_line[i] <= sweep_line[i-1];
+    end
+    record_low_q <= record_line[RECORD_LINE-1];
   end
 
-  // The chord count is formed from the registered m, one cycle after the
-  // product is ready
-  assign count_done = (count_q == 6'(CHORDS_AT + 1));
+  // |s| where the sweep is converted and where the step division starts,
+  // and the trivial flag where the count is formed
+  logic [24:0] sweep_magnitude;
+  logic [24:0] divide_magnitude;
+  logic        count_trivial;
+
+  assign sweep_magnitude  = 25'({sweep_line[SWEEP_ISSUE-3], sweep_line[SWEEP_ISSUE-2]});
+  assign divide_magnitude = 25'({sweep_line[DIVIDE_AT-2], sweep_line[DIVIDE_AT-1]});
+  assign count_trivial    = sweep_line[COUNT_AT-2][SWEEP_HALF-1];
 
   // ====================================================================
   // Quotient and seed
@@ -164,10 +212,9 @@ module arc_setup
   logic [31:0] quotient;
 
   // q = r / (8 e)
-  fp_div_serial u_div (
+  fp_div_folded u_div (
     .clk    (clk),
-    .rst    (rst),
-    .start  (accept),
+    .phase  (phase_q),
     .a      (arc_r),
     .b      (e8),
     .result (quotient)
@@ -188,30 +235,37 @@ module arc_setup
   logic              odd;
   logic signed [8:0] half;
   logic [7:0]        y0_exponent;
-  logic [31:0]       y0;
 
   // The seed always has its top bit set
   /* verilator lint_off UNUSEDSIGNAL */
   logic [11:0]       seed;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [22:0]       seed_square;
 
   assign odd  = !quotient_exponent[0];
   assign half = $signed({2'b00, quotient_exponent[7:1]}) - 9'sd63 - $signed({8'd0, odd});
 
-  // y0s comes from the shared multiplier here, so the table's square is unused
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [22:0] table_square;
-  /* verilator lint_on UNUSEDSIGNAL */
-
   fp_rsqrt_seed u_seed (
     .index       ({odd, quotient[22:16]}),
     .seed        (seed),
-    .seed_square (table_square)
+    .seed_square (seed_square)
   );
 
-  // y0 = seed 2^(-12 - half)
+  // y0 = seed 2^(-12 - half), held as its exponent and the eleven seed
+  // bits below the leading one
   assign y0_exponent = 8'(9'sd126 - half);
-  assign y0          = {1'b0, y0_exponent, seed[10:0], 12'd0};
+
+  // y0s = seed^2 2^(-24 - 2 half), flushed below the normal range. It is
+  // exact, so it equals the product y0 y0. Every seed with odd clear is
+  // above sqrt(2^23) and every seed with odd set is below, so odd places
+  // the leading bit of the square.
+  logic signed [9:0] square_exponent;
+  logic [22:0]       square_fraction;
+  logic [31:0]       y0_square;
+
+  assign square_exponent = (odd ? 10'sd125 : 10'sd126) - $signed({half, 1'b0});
+  assign square_fraction = odd ? {seed_square[21:0], 1'b0} : seed_square[22:0];
+  assign y0_square       = (square_exponent <= 10'sd0) ? FP_ZERO : {1'b0, square_exponent[7:0], square_fraction};
 
   // h = q / 2, which flushes at the lowest exponent. The flush only
   // clears the exponent field, which the multiplier reads as zero.
@@ -221,100 +275,128 @@ module arc_setup
   assign half_exponent = (quotient_exponent == 8'd1) ? 8'd0 : quotient_exponent - 8'd1;
   assign quotient_half = {quotient[31], half_exponent, quotient[22:0]};
 
+  // q, y0 and the reject flags wait for their products
+  localparam int QUOTIENT_WAIT = SCALE_ISSUE - 1 - QUOTIENT_AT;
+  localparam int SEED_WAIT     = ROOT_ISSUE - 1 - QUOTIENT_AT;
+  localparam int FLAG_WAIT     = COUNT_AT - QUOTIENT_AT;
+
+  logic [31:0] quotient_line [QUOTIENT_WAIT];
+  logic [18:0] seed_line     [SEED_WAIT];
+  logic [1:0]  flag_line     [FLAG_WAIT];
+
+  always_ff @(posedge clk) begin
+    quotient_line[0] <= quotient;
+    seed_line[0]     <= {y0_exponent, seed[10:0]};
+    flag_line[0]     <= {quotient_invalid, quotient_high};
+    for (int i = 1; i < QUOTIENT_WAIT; i++) begin
+      quotient_line[i] <= quotient_line[i-1];
+    end
+    for (int i = 1; i < SEED_WAIT; i++) begin
+      seed_line[i] <= seed_line[i-1];
+    end
+    for (int i = 1; i < FLAG_WAIT; i++) begin
+      flag_line[i] <= flag_line[i-1];
+    end
+  end
+
   // ====================================================================
-  // Sweep normalization
+  // Sweep conversion
   // ====================================================================
 
   // |s| is exact in binary32, so shifting it up to bit 23 converts it.
-  // 2^24 starts there with one more in the exponent. A sweep of 1 takes
-  // 23 shifts from cycle 1, ready in cycle 24, where operand A loads it.
-  logic [23:0] sweep_q;
-  logic [7:0]  sweep_exponent_q;
+  // 2^24 starts there with one more in the exponent.
+  logic [23:0] sweep_top;
+  logic [4:0]  sweep_shift;
+  logic [22:0] sweep_normal;
   logic [31:0] sweep_float;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      sweep_q          <= {magnitude[24] | magnitude[23], magnitude[22:0]};
-      sweep_exponent_q <= 8'd150 + 8'(magnitude[24]);
-    end else if (!sweep_q[23]) begin
-      sweep_q          <= {sweep_q[22:0], 1'b0};
-      sweep_exponent_q <= sweep_exponent_q - 8'd1;
+  assign sweep_top = {sweep_magnitude[24] | sweep_magnitude[23], sweep_magnitude[22:0]};
+
+  always_comb begin
+    sweep_shift = 5'd0;
+    for (int i = 0; i < 24; i++) begin
+      if (sweep_top[i]) begin
+        sweep_shift = 5'(23 - i);
+      end
     end
   end
 
-  assign sweep_float = {1'b0, sweep_exponent_q, sweep_q[22:0]};
+  assign sweep_normal = 23'(sweep_top << sweep_shift);
+  assign sweep_float  = {1'b0, 8'd150 + 8'(sweep_magnitude[24]) - 8'(sweep_shift), sweep_normal};
 
   // ====================================================================
-  // Shared multiplier
+  // Multipliers
   // ====================================================================
 
-  logic [31:0] operand_a_q;
-  logic [31:0] operand_b_q;
-  logic        product_to_b_q;
-  logic [31:0] operand_b;
-  logic [31:0] product;
+  // Each multiplier serves its even product in even cycles and its odd
+  // product in odd cycles: correction t and then w, root y1 alone, scale
+  // k and then sr, chords p and then m.
+  logic [31:0] correction_a_q;
+  logic [31:0] correction_b_q;
+  logic [31:0] correction_b;
+  logic [31:0] correction_product;
+  logic [31:0] root_a_q;
+  logic [31:0] root_b_q;
+  logic [31:0] root_product;
+  logic [31:0] scale_a_q;
+  logic [31:0] scale_b;
+  logic [31:0] scale_product;
+  logic [31:0] sweep_delay_q;
+  logic [31:0] chords_a_q;
+  logic [31:0] chords_a;
+  logic [31:0] chords_b;
+  // The count reads the magnitudes of p and m alone
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] chords_product;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] factor;
 
   newton_factor u_factor (
-    .correction (product),
+    .correction (correction_product),
     .factor     (factor)
   );
 
-  // B keeps y0 from the square to the root product
   always_ff @(posedge clk) begin
-    case (count_q)
-      6'(SQUARE_ISSUE - 1): begin
-        operand_a_q <= y0;
-        operand_b_q <= y0;
-      end
-      6'(CORRECTION_ISSUE - 1): begin
-        operand_a_q <= quotient_half;
-      end
-      6'(ROOT_ISSUE - 1): begin
-        operand_a_q <= factor;
-      end
-      6'(SCALE_ISSUE - 1): begin
-        operand_a_q <= quotient;
-        operand_b_q <= MARGIN_SCALE;
-      end
-      6'(SWEEP_ISSUE - 1): begin
-        operand_a_q <= sweep_float;
-        operand_b_q <= SWEEP_RADIANS;
-      end
-      6'(INVERSE_ISSUE - 1): begin
-        operand_a_q <= quotient;
-      end
-      6'(MARGIN_ISSUE - 1): begin
-        operand_a_q <= sweep_float;
-      end
-      6'(CHORDS_ISSUE - 1): begin
-        operand_a_q <= product;
-      end
-      default: begin
-        operand_a_q <= operand_a_q;
-        operand_b_q <= operand_b_q;
-      end
-    endcase
+    correction_a_q <= phase_q ? quotient_half : scale_a_q;
+    correction_b_q <= y0_square;
+    root_a_q       <= factor;
+    root_b_q       <= {1'b0, seed_line[SEED_WAIT-1][18:11], seed_line[SEED_WAIT-1][10:0], 12'd0};
+    scale_a_q      <= phase_q ? quotient_line[QUOTIENT_WAIT-1] : sweep_float;
+    sweep_delay_q  <= scale_a_q;
+    chords_a_q     <= sweep_delay_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      product_to_b_q <= 1'b0;
-    end else begin
-      product_to_b_q <= (count_q == 6'(CORRECTION_ISSUE - 1))
-                     || (count_q == 6'(INVERSE_ISSUE - 1))
-                     || (count_q == 6'(MARGIN_ISSUE - 1))
-                     || (count_q == 6'(CHORDS_ISSUE - 1));
-    end
-  end
+  assign correction_b = phase_q ? root_product : correction_b_q;
+  assign scale_b      = phase_q ? SWEEP_RADIANS : MARGIN_SCALE;
+  assign chords_a     = phase_q ? chords_a_q : scale_product;
+  assign chords_b     = phase_q ? scale_product : correction_product;
 
-  assign operand_b = product_to_b_q ? product : operand_b_q;
-
-  fp_mul u_mul (
+  fp_mul u_mul_correction (
     .clk    (clk),
-    .a      (operand_a_q),
-    .b      (operand_b),
-    .result (product)
+    .a      (correction_a_q),
+    .b      (correction_b),
+    .result (correction_product)
+  );
+
+  fp_mul u_mul_root (
+    .clk    (clk),
+    .a      (root_a_q),
+    .b      (root_b_q),
+    .result (root_product)
+  );
+
+  fp_mul u_mul_scale (
+    .clk    (clk),
+    .a      (scale_a_q),
+    .b      (scale_b),
+    .result (scale_product)
+  );
+
+  fp_mul u_mul_chords (
+    .clk    (clk),
+    .a      (chords_a),
+    .b      (chords_b),
+    .result (chords_product)
   );
 
   // ====================================================================
@@ -322,25 +404,24 @@ module arc_setup
   // ====================================================================
 
   // n = floor(M + P) + 1, with M and P the products m and p truncated to
-  // 16 fraction bits. Each product is converted off the multiplier output
-  // and registered, P one cycle after it is ready and M in the cycle the
-  // count is formed.
+  // 16 fraction bits. P comes one cycle ahead of M, and both are
+  // converted off the multiplier output.
   logic [7:0]  product_exponent;
   logic [4:0]  product_shift;
   logic [31:0] product_fixed;
   logic [31:0] fixed_q;
   logic        over_q;
 
-  assign product_exponent = product[30:23];
+  assign product_exponent = chords_product[30:23];
   assign product_shift    = 5'(8'd142 - product_exponent);
-  assign product_fixed    = (product_exponent < 8'd111) ? 32'd0 : {1'b1, product[22:0], 8'd0} >> product_shift;
+  assign product_fixed    = (product_exponent < 8'd111) ? 32'd0 : {1'b1, chords_product[22:0], 8'd0} >> product_shift;
 
   always_ff @(posedge clk) begin
     fixed_q <= product_fixed;
     over_q  <= (product_exponent >= 8'd143);
   end
 
-  // P + 1, held for the count
+  // P + 1, formed while M is converted
   logic [32:0] margin_sum;
   logic [31:0] margin_q;
   logic        margin_over_q;
@@ -348,10 +429,8 @@ module arc_setup
   assign margin_sum = {1'b0, fixed_q} + 33'h0_0001_0000;
 
   always_ff @(posedge clk) begin
-    if (count_q == 6'(MARGIN_AT + 1)) begin
-      margin_q      <= margin_sum[31:0];
-      margin_over_q <= over_q || margin_sum[32];
-    end
+    margin_q      <= margin_sum[31:0];
+    margin_over_q <= over_q || margin_sum[32];
   end
 
   // Only the integer part of the sum is kept
@@ -360,141 +439,100 @@ module arc_setup
   /* verilator lint_on UNUSEDSIGNAL */
   logic        chords_reject;
   logic [15:0] chords;
+  logic [15:0] chords_count_q;
+  logic        chords_reject_q;
 
   assign count_sum     = {1'b0, fixed_q} + {1'b0, margin_q};
   assign chords        = count_sum[31:16];
-  assign chords_reject = quotient_invalid || quotient_high || over_q || margin_over_q || count_sum[32];
+  assign chords_reject = flag_line[FLAG_WAIT-1][1] || flag_line[FLAG_WAIT-1][0] || over_q || margin_over_q
+                         || count_sum[32];
+
+  always_ff @(posedge clk) begin
+    chords_count_q  <= count_trivial ? 16'd1 : chords;
+    chords_reject_q <= !count_trivial && chords_reject;
+  end
 
   // ====================================================================
   // Step division
   // ====================================================================
 
   // floor(|s| 2^18 / n), restoring, one radix-4 digit a cycle from three
-  // comparisons in parallel. The quotient register starts with the dividend
-  // and shifts the quotient digits in behind it. 3n is formed in the first
-  // cycle, whose partial remainder is at most 1, so that digit can only be
-  // 0 or 1 and the 3n comparison is masked.
-  localparam int QUOTIENT_BITS     = 44;
-  localparam int DIVIDE_ITERATIONS = QUOTIENT_BITS / 2;
+  // comparisons in parallel. The quotient register starts with the
+  // dividend and shifts the quotient digits in behind it. Stage k forms
+  // digits 2k - 1 and 2k. 3n is formed with the first digit, whose
+  // partial remainder is at most 1, so that digit can only be 0 or 1 and
+  // the 3n comparison is masked.
+  localparam int QUOTIENT_BITS = 44;
 
-  logic [15:0]              count_n_q;
-  logic [17:0]              three_n_q;
-  logic [16:0]              points_q;
-  logic                     reject_q;
-  logic [15:0]              remainder_q;
-  logic [QUOTIENT_BITS-1:0] quotient_q;
-  logic [4:0]               divide_count_q;
-  logic                     first_digit_q;
+  for (genvar k = 1; k <= DIVIDE_STAGES; k++) begin : g_step
+    logic [15:0]              source_count;
+    logic [17:0]              source_three;
+    logic [15:0]              source_remainder;
+    logic [QUOTIENT_BITS-1:0] source_quotient;
+    logic                     source_reject;
+    logic                     first;
 
-  logic [17:0]              partial;
-  logic [17:0]              one_n;
-  logic [17:0]              two_n;
-  logic                     fits_one;
-  logic                     fits_two;
-  logic                     fits_three;
-  logic [1:0]               digit;
-  logic [15:0]              remainder_next;
+    logic [15:0]              count_q;
+    logic [17:0]              three_q;
+    logic [15:0]              remainder_q;
+    logic [QUOTIENT_BITS-1:0] quotient_q;
+    logic                     reject_q;
 
-  assign partial    = {remainder_q, quotient_q[QUOTIENT_BITS-1:QUOTIENT_BITS-2]};
-  assign one_n      = {2'b00, count_n_q};
-  assign two_n      = {1'b0, count_n_q, 1'b0};
-  assign fits_one   = (partial >= one_n);
-  assign fits_two   = (partial >= two_n);
-  assign fits_three = !first_digit_q && (partial >= three_n_q);
-
-  // The remainder stays below n, so 16 bits of each difference suffice
-  always_comb begin
-    if (fits_three) begin
-      digit          = 2'd3;
-      remainder_next = partial[15:0] - three_n_q[15:0];
-    end else if (fits_two) begin
-      digit          = 2'd2;
-      remainder_next = partial[15:0] - two_n[15:0];
-    end else if (fits_one) begin
-      digit          = 2'd1;
-      remainder_next = partial[15:0] - one_n[15:0];
-    end else begin
-      digit          = 2'd0;
-      remainder_next = partial[15:0];
+    if (k == 1) begin : g_first
+      assign first            = phase_q;
+      assign source_count     = phase_q ? chords_count_q : count_q;
+      assign source_three     = phase_q ? 18'(chords_count_q) + 18'({chords_count_q, 1'b0}) : three_q;
+      assign source_remainder = phase_q ? 16'd0 : remainder_q;
+      assign source_quotient  = phase_q ? QUOTIENT_BITS'({divide_magnitude, 18'd0}) : quotient_q;
+      assign source_reject    = phase_q ? chords_reject_q : reject_q;
+    end else begin : g_later
+      assign first            = 1'b0;
+      assign source_count     = phase_q ? g_step[k-1].count_q : count_q;
+      assign source_three     = phase_q ? g_step[k-1].three_q : three_q;
+      assign source_remainder = phase_q ? g_step[k-1].remainder_q : remainder_q;
+      assign source_quotient  = phase_q ? g_step[k-1].quotient_q : quotient_q;
+      assign source_reject    = phase_q ? g_step[k-1].reject_q : reject_q;
     end
-  end
 
-  assign divide_done = (divide_count_q == 5'(DIVIDE_ITERATIONS - 1));
+    logic [17:0] partial;
+    logic [17:0] one_n;
+    logic [17:0] two_n;
+    logic        fits_one;
+    logic        fits_two;
+    logic        fits_three;
+    logic [1:0]  digit;
+    logic [15:0] remainder_next;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      count_n_q   <= 16'd1;
-      remainder_q <= '0;
-      quotient_q  <= QUOTIENT_BITS'({magnitude, 18'd0});
-      reject_q    <= 1'b0;
-    end else if (state_q == FLOAT && count_done) begin
-      count_n_q   <= chords;
-      reject_q    <= chords_reject;
-    end else if (state_q == DIVIDE) begin
+    assign partial    = {source_remainder, source_quotient[QUOTIENT_BITS-1:QUOTIENT_BITS-2]};
+    assign one_n      = {2'b00, source_count};
+    assign two_n      = {1'b0, source_count, 1'b0};
+    assign fits_one   = (partial >= one_n);
+    assign fits_two   = (partial >= two_n);
+    assign fits_three = !first && (partial >= source_three);
+
+    // The remainder stays below n, so 16 bits of each difference suffice
+    always_comb begin
+      if (fits_three) begin
+        digit          = 2'd3;
+        remainder_next = partial[15:0] - source_three[15:0];
+      end else if (fits_two) begin
+        digit          = 2'd2;
+        remainder_next = partial[15:0] - two_n[15:0];
+      end else if (fits_one) begin
+        digit          = 2'd1;
+        remainder_next = partial[15:0] - one_n[15:0];
+      end else begin
+        digit          = 2'd0;
+        remainder_next = partial[15:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      count_q     <= source_count;
+      three_q     <= source_three;
       remainder_q <= remainder_next;
-      quotient_q  <= {quotient_q[QUOTIENT_BITS-3:0], digit};
-    end
-    if (first_digit_q) begin
-      three_n_q   <= 18'(count_n_q) + 18'({count_n_q, 1'b0});
-      points_q    <= {1'b0, count_n_q} + 17'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      divide_count_q <= '0;
-    end else if (state_q == DIVIDE) begin
-      divide_count_q <= divide_count_q + 5'd1;
-    end else begin
-      divide_count_q <= '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      first_digit_q <= 1'b0;
-    end else begin
-      first_digit_q <= (accept && trivial) || (state_q == FLOAT && count_done && !chords_reject);
-    end
-  end
-
-  // ====================================================================
-  // Sequence
-  // ====================================================================
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      state_q <= IDLE;
-    end else begin
-      case (state_q)
-        IDLE: begin
-          if (arc_valid) begin
-            if (trivial) begin
-              state_q <= DIVIDE;
-            end else begin
-              state_q <= FLOAT;
-            end
-          end
-        end
-        FLOAT: begin
-          if (count_done) begin
-            state_q <= chords_reject ? DONE : DIVIDE;
-          end
-        end
-        DIVIDE: begin
-          if (divide_done) begin
-            state_q <= DONE;
-          end
-        end
-        DONE: begin
-          if (setup_take) begin
-            state_q <= IDLE;
-          end
-        end
-        default: begin
-          state_q <= IDLE;
-        end
-      endcase
+      quotient_q  <= {source_quotient[QUOTIENT_BITS-3:0], digit};
+      reject_q    <= source_reject;
     end
   end
 
@@ -502,30 +540,14 @@ module arc_setup
   // Outputs
   // ====================================================================
 
-  // rs = r 2^-24 on the exponent, exactly as the product rounds
-  logic [31:0] rs;
+  logic [RECORD_BITS-1:0] record_out;
 
-  always_comb begin
-    if (r_q[30:23] == 8'hFF) begin
-      rs = (r_q[22:0] != 23'd0) ? FP_QNAN : r_q;
-    end else if (r_q[30:23] <= 8'd24) begin
-      rs = {r_q[31], 31'd0};
-    end else begin
-      rs = {r_q[31], r_q[30:23] - 8'd24, r_q[22:0]};
-    end
-  end
+  assign record_out = RECORD_BITS'({record_line[RECORD_LINE-1], record_low_q});
 
-  assign setup_reject = reject_q;
-  assign setup_count  = count_n_q;
-  assign setup_points = points_q;
-  assign setup_step     = quotient_q[41:0];
-  assign setup_backward = negative_q;
-  // Start and end angles plus an eighth of a turn, added behind the
-  // capture registers to keep the three-input sum off the queue head
-  assign setup_start  = a0_q + 24'h20_0000;
-  assign setup_end    = a0_q + sweep_low_q + 24'h20_0000;
-  assign setup_rs     = rs;
-  assign setup_cx     = cx_q;
-  assign setup_cy     = cy_q;
+  assign setup_reject   = g_step[DIVIDE_STAGES].reject_q;
+  assign setup_count    = g_step[DIVIDE_STAGES].count_q;
+  assign setup_points   = {1'b0, g_step[DIVIDE_STAGES].count_q} + 17'd1;
+  assign setup_step     = g_step[DIVIDE_STAGES].quotient_q[41:0];
+  assign {setup_cx, setup_cy, setup_rs, setup_start, setup_end, setup_backward} = record_out;
 
 endmodule

@@ -11,6 +11,7 @@ module arc_unit
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        setup_clk,
   input  logic        lane_clk,
 
   // Arc record from the issuer
@@ -47,6 +48,7 @@ module arc_unit
   output logic        arc_done,
   output logic        arc_busy,
   output logic        arc_idle,
+  output logic        setup_clock_enable,
   output logic        lane_clock_enable
 );
 
@@ -60,6 +62,13 @@ module arc_unit
 
   localparam int FLIGHT_BITS = $clog2(LANE_LATENCY + 2);
 
+  // A record holds its entry from the cycle in which it is taken until
+  // its last group has passed the header's read, LANE_LATENCY + 1 cycles
+  // for a record of two groups. Records are taken at most every second
+  // cycle, so 16 entries serve records of every length.
+  localparam int ENTRIES  = 16;
+  localparam int TAG_BITS = $clog2(ENTRIES);
+
   // Angle plus or minus a step magnitude, modulo 2^42, in one adder
   function automatic logic [41:0] advance(input logic [41:0] angle, input logic [41:0] step, input logic backward);
     return 42'(({angle, 1'b1} + {step ^ {42{backward}}, backward}) >> 1);
@@ -70,14 +79,13 @@ module arc_unit
   // ====================================================================
 
   // The arc record is registered at the unit's boundary, so that the
-  // set-up's capture enables, its divider start and its state register
-  // are driven from this register and not from the issuer. The issuer
-  // sees a ready from one register: the command register takes a record
-  // whenever it is empty and holds it until the set-up accepts it. The
-  // fields load in every cycle in which the register is empty, so that
-  // nothing from the issuer reaches their enables. The set-up is busy
-  // for many cycles per record, so the register costs one cycle of
-  // latency on the first record and no throughput.
+  // set-up's first stage and its divider are driven from this register
+  // and not from the issuer. The issuer sees a ready from one register:
+  // the command register takes a record whenever it is empty and holds
+  // it until the set-up accepts it. The fields load in every cycle in
+  // which the register is empty, so that nothing from the issuer reaches
+  // their enables. The set-up takes a record every second cycle, so the
+  // register costs one cycle of latency and no throughput.
   logic        cmd_valid_q;
   logic        cmd_accept;
   logic [31:0] cmd_cx_q;
@@ -128,10 +136,13 @@ module arc_unit
   logic [31:0] setup_rs;
   logic [31:0] setup_cx;
   logic [31:0] setup_cy;
+  logic        setup_busy;
 
   arc_setup u_setup (
-    .clk            (clk),
+    .clk            (setup_clk),
     .rst            (rst),
+    .clock_enable   (setup_clock_enable),
+    .busy           (setup_busy),
     .arc_valid      (cmd_valid_q),
     .arc_ready      (setup_ready),
     .arc_cx         (cmd_cx_q),
@@ -161,9 +172,9 @@ module arc_unit
   logic                   active_q;
   logic                   reject_q;
   logic                   first_q;
-  logic                   tag_q;
-  logic                   next_tag_q;
-  logic [1:0]             entry_busy_q;
+  logic [TAG_BITS-1:0]    tag_q;
+  logic [TAG_BITS-1:0]    next_tag_q;
+  logic [ENTRIES-1:0]     entry_busy_q;
   logic                   flow_ok_q;
   logic [FLIGHT_BITS-1:0] flight_q;
   logic                   lane_enable_q;
@@ -201,7 +212,7 @@ module arc_unit
       active_q   <= 1'b0;
       reject_q   <= 1'b0;
       first_q    <= 1'b0;
-      next_tag_q <= 1'b0;
+      next_tag_q <= '0;
     end else begin
       active_q <= active_next;
       if (setup_take) begin
@@ -211,7 +222,7 @@ module arc_unit
         first_q  <= 1'b0;
       end
       if (take_accept) begin
-        next_tag_q <= !next_tag_q;
+        next_tag_q <= next_tag_q + TAG_BITS'(1);
       end
     end
   end
@@ -236,11 +247,11 @@ module arc_unit
   // Record parameter entries
   // ====================================================================
 
-  // Two entries, so that the points of two records can share the lanes
-  logic [31:0] entry_rs     [2];
-  logic [31:0] entry_cx     [2];
-  logic [31:0] entry_cy     [2];
-  logic [16:0] entry_points [2];
+  // Several short records share the lanes at once
+  logic [31:0] entry_rs     [ENTRIES];
+  logic [31:0] entry_cx     [ENTRIES];
+  logic [31:0] entry_cy     [ENTRIES];
+  logic [16:0] entry_points [ENTRIES];
 
   always_ff @(posedge clk) begin
     if (take_accept) begin
@@ -260,7 +271,7 @@ module arc_unit
   logic [LANE_LATENCY-1:0] line_header_q;
   logic [LANE_LATENCY-1:0] line_last_q;
   logic [LANE_LATENCY-1:0] line_pair_q;
-  logic [LANE_LATENCY-1:0] line_tag_q;
+  logic [TAG_BITS-1:0]     line_tag_q [LANE_LATENCY];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -273,28 +284,36 @@ module arc_unit
   end
 
   always_ff @(posedge clk) begin
-    line_last_q <= {line_last_q[LANE_LATENCY-2:0], last_group};
-    line_pair_q <= {line_pair_q[LANE_LATENCY-2:0], pair};
-    line_tag_q  <= {line_tag_q[LANE_LATENCY-2:0], tag_q};
+    line_last_q   <= {line_last_q[LANE_LATENCY-2:0], last_group};
+    line_pair_q   <= {line_pair_q[LANE_LATENCY-2:0], pair};
+    line_tag_q[0] <= tag_q;
+    for (int i = 1; i < LANE_LATENCY; i++) begin
+      line_tag_q[i] <= line_tag_q[i-1];
+    end
   end
 
   logic out_valid;
   logic out_last;
-  logic out_tag;
   logic out_pair;
 
   assign out_valid = line_valid_q[LANE_LATENCY-1];
   assign out_last  = line_last_q[LANE_LATENCY-1];
-  assign out_tag   = line_tag_q[LANE_LATENCY-1];
   assign out_pair  = line_pair_q[LANE_LATENCY-1];
 
-  // Entry release after the last point
+  // Entry release once the last group has passed every read of the entry,
+  // the header's point count being the last
+  logic                release_entry;
+  logic [TAG_BITS-1:0] release_tag;
+
+  assign release_entry = line_valid_q[LANE_LATENCY-2] && line_last_q[LANE_LATENCY-2];
+  assign release_tag   = line_tag_q[LANE_LATENCY-2];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_busy_q <= '0;
     end else begin
-      if (out_valid && out_last) begin
-        entry_busy_q[out_tag] <= 1'b0;
+      if (release_entry) begin
+        entry_busy_q[release_tag] <= 1'b0;
       end
       if (take_accept) begin
         entry_busy_q[next_tag_q] <= 1'b1;
@@ -426,7 +445,7 @@ module arc_unit
   // header marker of a rejected one
   assign arc_done      = (out_valid && out_last) || (line_header_q[LANE_LATENCY-1] && !out_valid);
   assign ev_arc_points = issued_points_q;
-  assign arc_idle      = !cmd_valid_q && setup_ready && !active_q && (flight_q == '0);
+  assign arc_idle      = !cmd_valid_q && !setup_busy && !active_q && (flight_q == '0);
   assign arc_busy      = !arc_idle;
 
 endmodule

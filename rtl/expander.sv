@@ -86,6 +86,8 @@ module expander
 
   logic issue_busy;
   logic datapath_clk;
+  logic setup_clock_enable;
+  logic setup_clk;
   logic lane_clock_enable;
   logic lane_clk;
 
@@ -98,7 +100,15 @@ module expander
     .gated_clk   (datapath_clk)
   );
 
-  // lane_clock_enable already includes the reset
+  // The arc set-up's clock stops while its result waits for the lanes.
+  // setup_clock_enable and lane_clock_enable already include the reset.
+  clock_gate u_setup_gate (
+    .clk         (clk),
+    .enable      (setup_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (setup_clk)
+  );
+
   clock_gate u_lane_gate (
     .clk         (clk),
     .enable      (lane_clock_enable),
@@ -414,34 +424,36 @@ module expander
   arc_unit #(
     .ARC_LANES (ARC_LANES)
   ) u_arc_unit (
-    .clk               (clk),
-    .rst               (rst),
-    .lane_clk          (lane_clk),
-    .arc_valid         (arc_valid),
-    .arc_ready         (arc_ready),
-    .arc_cx            (arc_cx),
-    .arc_cy            (arc_cy),
-    .arc_r             (arc_r),
-    .arc_a0            (arc_a0),
-    .arc_s             (arc_s),
-    .arc_e             (arc_e),
-    .ah_valid          (ah_valid),
-    .ah_reject         (ah_reject),
-    .ah_points         (ah_points),
-    .ao_valid          (ao_valid),
-    .ao_count          (ao_count),
-    .ao_p0_x           (ao_p0_x),
-    .ao_p0_y           (ao_p0_y),
-    .ao_p1_x           (ao_p1_x),
-    .ao_p1_y           (ao_p1_y),
-    .ao_last           (ao_last),
-    .ao_clamped        (ao_clamped),
-    .left_free_words   (left_free_words),
-    .ev_arc_points     (ev_arc_points),
-    .arc_done          (arc_done),
-    .arc_busy          (arc_busy),
-    .arc_idle          (),
-    .lane_clock_enable (lane_clock_enable)
+    .clk                (clk),
+    .rst                (rst),
+    .setup_clk          (setup_clk),
+    .lane_clk           (lane_clk),
+    .arc_valid          (arc_valid),
+    .arc_ready          (arc_ready),
+    .arc_cx             (arc_cx),
+    .arc_cy             (arc_cy),
+    .arc_r              (arc_r),
+    .arc_a0             (arc_a0),
+    .arc_s              (arc_s),
+    .arc_e              (arc_e),
+    .ah_valid           (ah_valid),
+    .ah_reject          (ah_reject),
+    .ah_points          (ah_points),
+    .ao_valid           (ao_valid),
+    .ao_count           (ao_count),
+    .ao_p0_x            (ao_p0_x),
+    .ao_p0_y            (ao_p0_y),
+    .ao_p1_x            (ao_p1_x),
+    .ao_p1_y            (ao_p1_y),
+    .ao_last            (ao_last),
+    .ao_clamped         (ao_clamped),
+    .left_free_words    (left_free_words),
+    .ev_arc_points      (ev_arc_points),
+    .arc_done           (arc_done),
+    .arc_busy           (arc_busy),
+    .arc_idle           (),
+    .setup_clock_enable (setup_clock_enable),
+    .lane_clock_enable  (lane_clock_enable)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

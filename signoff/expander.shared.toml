@@ -143,8 +143,8 @@ load_ff   = 5.0
 
 [[coverage.exclude]]
 module = "arc_setup"
-text   = ["if (r_q[30:23] == 8'hFF) begin", "rs = (r_q[22:0] != 23'd0) ? FP_QNAN : r_q;"]
-reason = "the record reader rejects an arc whose radius is infinite or NaN, so no radius of exponent 255 is captured"
+text   = ["if (arc_r[30:23] == 8'hFF) begin", "rs = (arc_r[22:0] != 23'd0) ? FP_QNAN : arc_r;"]
+reason = "the record reader rejects an arc whose radius is infinite or NaN, so no arc that the set-up takes has a radius of exponent 255"
 
 [[coverage.exclude]]
 module = "arc_unit"

@@ -148,8 +148,8 @@ bind join_unit parameter_order_check #(
 // Arc unit: radius, centre, and the point count at the header
 bind arc_unit parameter_order_check #(
   .UNIT     ("arc unit"),
-  .TAGS     (2),
-  .TAG_BITS (1),
+  .TAGS     (ENTRIES),
+  .TAG_BITS (TAG_BITS),
   .READS    (3)
 ) u_parameter_order_check (
   .clk        (clk),

@@ -1,16 +1,19 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
-# run_setup_checks.py: serial divider and arc set-up against the model
+# run_setup_checks.py: divider and arc set-up against the model
 # ----------------------------------------------------------------------
-"""Lint the arc set-up and its serial parts, then compare them bit for bit
-with model/b32.py and model/expander_model.py:
+"""Lint the arc set-up and its parts, then compare them bit for bit with
+model/b32.py and model/expander_model.py:
 
-  divide  fp_div_serial against b32_div, corner and random operands, and
-          its result timing
+  divide  fp_div_folded against b32_div, corner and random operands taken
+          back to back, each quotient read in the one cycle it is due
   factor  newton_factor against fp_add(1.5, -t) for every t it can see,
           after showing from the seed table that t is +0 or in [0.25, 1)
   setup   arc_setup against the model's set-up for corner and random
           records, and the set-up time of a record
+  stream  arc_setup with records back to back: one taken every two cycles
+          at a fixed latency while each result is taken at once, and the
+          same results while results wait for random times
 """
 
 import argparse
@@ -31,8 +34,8 @@ from expander_model import arc_setup  # noqa: E402
 BUILD = os.path.join(ROOT, "build", "arc_setup")
 HERE = os.path.join(ROOT, "tests", "arc_setup")
 SOURCES = ["rtl/expander_pkg.sv", "rtl/fp_add.sv", "rtl/fp_mul.sv", "rtl/fp_rsqrt_seed.sv",
-           "rtl/fp_div_serial.sv", "rtl/newton_factor.sv", "rtl/arc_setup.sv"]
-LINTED = ("fp_div_serial", "newton_factor", "arc_setup")
+           "rtl/fp_div_folded.sv", "rtl/newton_factor.sv", "rtl/arc_setup.sv"]
+LINTED = ("fp_div_folded", "newton_factor", "arc_setup")
 
 # Longest accepted set-up of a record that takes the float chain
 SETUP_CYCLE_LIMIT = 60
@@ -277,17 +280,13 @@ def check_divide(binary, rng, count, tally):
     rows = simulate(binary, "divide", ["%08x %08x" % case for case in cases])
     if len(rows) != len(cases):
         tally.fail("divide", "%d results for %d operand pairs" % (len(rows), len(cases)))
-    previous = None
     for row in rows:
         index = int(row[0])
-        result, early = int(row[1], 16), int(row[2], 16)
+        result = int(row[1], 16)
         a, b = cases[index]
         want = b32.b32_div(a, b)
         if result != want:
             tally.fail("divide", "%08x / %08x gave %08x, expected %08x" % (a, b, result, want))
-        if previous is not None and early != previous:
-            tally.fail("divide", "%08x / %08x: result changed a cycle early" % (a, b))
-        previous = result
     print("divide   %6d operand pairs (%d corner)" % (len(rows), len(cases) - count))
 
 
@@ -369,6 +368,67 @@ def check_setup(binary, rng, count, tally):
             print("         %-8s set-up %d to %d cycles" % (label, min(cycles), max(cycles)))
 
 
+def setup_fields(row):
+    """(reject, n, points, step, backward, start, end, rs, cx, cy) of a result line."""
+    return (int(row[2]), int(row[3]), int(row[4]), int(row[5], 16), int(row[6]), int(row[7], 16),
+            int(row[8], 16), int(row[9], 16), int(row[10], 16), int(row[11], 16))
+
+
+def expected_fields(record, extra):
+    """The same fields from the model, None for a rejected record."""
+    r, sweep, e = record
+    a0, cx, cy = extra
+    n, step, rs, _ = arc_setup(r, sweep, e)
+    if n is None:
+        return None
+    return (0, n, n + 1, abs(step) % (1 << 42), int(sweep < 0), (a0 + (1 << 21)) % TURN,
+            (a0 + sweep + (1 << 21)) % TURN, rs, cx, cy)
+
+
+def check_stream(binary, rng, count, tally):
+    records = [random_record(rng) for _ in range(count)]
+    records += [(0, rng.randint(-TURN, TURN), f32(1.0)), (f32(1.0e5), 0, f32(1.0))] * 4
+    extra = [(rng.getrandbits(32), rng.getrandbits(32), rng.getrandbits(32)) for _ in records]
+    rng.shuffle(records)
+
+    for label, waits in (("prompt", [0] * len(records)),
+                         ("waiting", [rng.choice([0, 0, 1, 2, 3, 7, 30]) for _ in records])):
+        lines = ["%08x %08x %08x %08x %08x %08x %d" % (r, sweep & 0xFFFFFFFF, e, a0, cx, cy, wait)
+                 for (r, sweep, e), (a0, cx, cy), wait in zip(records, extra, waits)]
+        rows = simulate(binary, "stream", lines)
+        accepts = {int(row[1]): int(row[2]) for row in rows if row[0] == "accept"}
+        results = [row for row in rows if row[0] not in ("accept", "end")]
+        ends = [row for row in rows if row[0] == "end"]
+        name = "stream %s" % label
+        if len(results) != len(records) or len(accepts) != len(records) or len(ends) != 1:
+            tally.fail(name, "%d results and %d accepts for %d records" % (len(results), len(accepts), len(records)))
+            continue
+        if ends[0][2] != "0":
+            tally.fail(name, "set-up busy after its last result")
+        latencies = set()
+        for row in results:
+            index = int(row[0])
+            got = setup_fields(row)
+            want = expected_fields(records[index], extra[index])
+            if want is None:
+                if got[0] != 1:
+                    tally.fail(name, "record %d accepted, expected a reject" % index)
+            elif got != want:
+                tally.fail(name, "record %d: got %s, expected %s" % (index, got, want))
+            latencies.add(int(row[1]) - accepts[index])
+
+        # Taken at once, the records must enter every second cycle and
+        # leave at one latency
+        gaps = set(accepts[i + 1] - accepts[i] for i in range(len(records) - 1))
+        if label == "prompt":
+            if gaps != {2}:
+                tally.fail(name, "records taken %s cycles apart, expected 2" % sorted(gaps))
+            if len(latencies) != 1 or max(latencies) > SETUP_CYCLE_LIMIT:
+                tally.fail(name, "set-up took %s cycles" % sorted(latencies))
+        print("stream   %6d records, %s: taken %s cycles apart, results after %d to %d cycles" %
+              (len(records), label, "/".join(str(g) for g in sorted(gaps)), min(latencies), max(latencies)))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--count", type=int, default=20000, help="random operand pairs and records")
@@ -389,6 +449,7 @@ def main():
     check_divide(binary, rng, args.count, tally)
     check_factor(binary, tally)
     check_setup(binary, rng, args.count // 4, tally)
+    check_stream(binary, rng, args.count // 10, tally)
 
     for check, count in sorted(tally.failed.items()):
         print("%s: %d failures" % (check, count))

@@ -1,11 +1,12 @@
 // ----------------------------------------------------------------------
-// setup_harness.sv: serial divider, Newton factor and arc set-up bench
+// setup_harness.sv: divider, Newton factor and arc set-up bench
 // ----------------------------------------------------------------------
 
 module setup_harness;
   import expander_pkg::*;
 
   localparam int DIVIDE_LATENCY = 15;
+  localparam int STREAM_LIMIT   = 200000;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -16,15 +17,19 @@ module setup_harness;
   // Units under test
   // ====================================================================
 
-  logic        div_start = 1'b0;
+  // The divider takes operands in cycles of phase 0
+  logic        div_phase = 1'b0;
   logic [31:0] div_a     = '0;
   logic [31:0] div_b     = '0;
   logic [31:0] div_result;
 
-  fp_div_serial u_div (
+  always @(posedge clk) begin
+    div_phase <= !div_phase;
+  end
+
+  fp_div_folded u_div (
     .clk    (clk),
-    .rst    (rst),
-    .start  (div_start),
+    .phase  (div_phase),
     .a      (div_a),
     .b      (div_b),
     .result (div_result)
@@ -47,6 +52,20 @@ module setup_harness;
     .result (factor_sum)
   );
 
+  // Set-up clock gate, latch-based like the library cell
+  logic setup_enable;
+  logic enable_latch;
+  logic setup_clk;
+
+  always_latch begin
+    if (!clk) begin
+      enable_latch = setup_enable;
+    end
+  end
+
+  assign setup_clk = clk & enable_latch;
+
+  logic        setup_busy;
   logic        arc_valid  = 1'b0;
   logic        arc_ready;
   logic [31:0] arc_cx     = '0;
@@ -69,8 +88,10 @@ module setup_harness;
   logic [31:0] setup_cy;
 
   arc_setup u_setup (
-    .clk            (clk),
+    .clk            (setup_clk),
     .rst            (rst),
+    .clock_enable   (setup_enable),
+    .busy           (setup_busy),
     .arc_valid      (arc_valid),
     .arc_ready      (arc_ready),
     .arc_cx         (arc_cx),
@@ -94,30 +115,41 @@ module setup_harness;
   );
 
   // ====================================================================
-  // Divider: one division at a time, the result read in the cycle it
-  // is due and one cycle before, when the last result must still show
+  // Divider: operand pairs in phase-0 cycles, about four in five of them
+  // taken, each quotient read in the one cycle it is due
   // ====================================================================
 
   task automatic run_divide(input int in_file, input int out_file);
+    logic [31:0] a_list [$];
+    logic [31:0] b_list [$];
+    int          due [$];
     logic [31:0] a;
     logic [31:0] b;
-    logic [31:0] early;
-    int          index;
-    index = 0;
+    int          cycle;
+    int          next;
+    int          done;
     while ($fscanf(in_file, "%h %h\n", a, b) == 2) begin
+      a_list.push_back(a);
+      b_list.push_back(b);
+    end
+    cycle = 0;
+    next  = 0;
+    done  = 0;
+    while (done < a_list.size()) begin
       @(negedge clk);
-      div_start = 1'b1;
-      div_a     = a;
-      div_b     = b;
-      @(negedge clk);
-      div_start = 1'b0;
-      div_a     = 32'hDEAD_BEEF;
-      div_b     = 32'hDEAD_BEEF;
-      repeat (DIVIDE_LATENCY - 2) @(negedge clk);
-      early = div_result;
-      @(negedge clk);
-      $fdisplay(out_file, "%0d %08x %08x", index, div_result, early);
-      index++;
+      if (done < due.size() && due[done] == cycle) begin
+        $fdisplay(out_file, "%0d %08x", done, div_result);
+        done++;
+      end
+      div_a = 32'hDEAD_BEEF;
+      div_b = 32'hDEAD_BEEF;
+      if (!div_phase && next < a_list.size() && $urandom_range(4) != 0) begin
+        div_a = a_list[next];
+        div_b = b_list[next];
+        due.push_back(cycle + DIVIDE_LATENCY);
+        next++;
+      end
+      cycle++;
     end
   endtask
 
@@ -204,6 +236,67 @@ module setup_harness;
   endtask
 
   // ====================================================================
+  // Arc set-up: records offered back to back, each result taken after
+  // the delay given with its record
+  // ====================================================================
+
+  task automatic run_stream(input int in_file, input int out_file);
+    logic [31:0] fields [$][6];
+    int          delays [$];
+    logic [31:0] record [6];
+    int          delay;
+    int          cycle;
+    int          sent;
+    int          taken;
+    int          waited;
+    while ($fscanf(in_file, "%h %h %h %h %h %h %d\n", record[0], record[1], record[2], record[3], record[4],
+                   record[5], delay) == 7) begin
+      fields.push_back(record);
+      delays.push_back(delay);
+    end
+    cycle  = 0;
+    sent   = 0;
+    taken  = 0;
+    waited = 0;
+    while (taken < fields.size() && cycle < STREAM_LIMIT) begin
+      @(negedge clk);
+      setup_take = 1'b0;
+      if (setup_valid) begin
+        if (waited == delays[taken]) begin
+          $fdisplay(out_file, "%0d %0d %0d %0d %0d %011x %0d %06x %06x %08x %08x %08x", taken, cycle,
+                    setup_reject, setup_count, setup_points, setup_step, setup_backward, setup_start,
+                    setup_end, setup_rs, setup_cx, setup_cy);
+          setup_take = 1'b1;
+          taken++;
+          waited = 0;
+        end else begin
+          waited++;
+        end
+      end
+      arc_valid = (sent < fields.size());
+      if (arc_valid) begin
+        arc_r  = fields[sent][0];
+        arc_s  = fields[sent][1];
+        arc_e  = fields[sent][2];
+        arc_a0 = fields[sent][3];
+        arc_cx = fields[sent][4];
+        arc_cy = fields[sent][5];
+      end
+      #1;
+      if (arc_valid && arc_ready) begin
+        $fdisplay(out_file, "accept %0d %0d", sent, cycle);
+        sent++;
+      end
+      cycle++;
+    end
+    @(negedge clk);
+    setup_take = 1'b0;
+    arc_valid  = 1'b0;
+    repeat (2) @(negedge clk);
+    $fdisplay(out_file, "end %0d %0d", cycle, setup_busy);
+  endtask
+
+  // ====================================================================
   // Main
   // ====================================================================
 
@@ -214,7 +307,7 @@ module setup_harness;
     int    in_file;
     int    out_file;
     if (!$value$plusargs("mode=%s", mode) || !$value$plusargs("out=%s", out_path)) begin
-      $fatal(1, "usage: +mode=divide|factor|setup +in=FILE +out=FILE");
+      $fatal(1, "usage: +mode=divide|factor|setup|stream +in=FILE +out=FILE");
     end
     in_file = 0;
     if ($value$plusargs("in=%s", in_path)) begin
@@ -229,8 +322,10 @@ module setup_harness;
       run_divide(in_file, out_file);
     end else if (mode == "factor") begin
       run_factor(out_file);
-    end else begin
+    end else if (mode == "setup") begin
       run_setup(in_file, out_file);
+    end else begin
+      run_stream(in_file, out_file);
     end
     $fclose(out_file);
     $finish;

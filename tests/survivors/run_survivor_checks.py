@@ -66,45 +66,6 @@ def prove(name, top, sources, command):
 
 
 # ======================================================================
-# fp_div_serial: iteration kept on in the rounding phase
-# ======================================================================
-
-def observed(text, name):
-    text = edit(text, "module fp_div_serial\n", "module %s\n" % name)
-    text = edit(text, "  output logic [31:0] result\n);",
-                "  output logic [31:0] result,\n"
-                "  output logic [3:0]  phase,\n"
-                "  output logic [23:0] remainder,\n"
-                "  output logic        carry_bit,\n"
-                "  output logic [25:0] digits,\n"
-                "  output logic [62:0] operands\n);")
-    return edit(text, "\nendmodule",
-                "\n  assign phase     = phase_q;\n"
-                "  assign remainder = remainder_q;\n"
-                "  assign carry_bit = carry_bit_q;\n"
-                "  assign digits    = digits_q;\n"
-                "  assign operands  = {fraction_q, triple_q, exponent_q, sign_q, nan_q, inf_q, zero_q};\n"
-                "\nendmodule")
-
-
-def check_divider(negative):
-    rtl = read("rtl/fp_div_serial.sv")
-    iterate = "assign iterate = (phase_q != 4'd0) && (phase_q != 4'(ROUND_PHASE));"
-    if negative:
-        changed = "assign iterate = (phase_q != 4'd0) && (phase_q != 4'(ROUND_PHASE - 1));"
-    else:
-        changed = "assign iterate = (phase_q != 4'd0) && 1'b1;"
-    sources = [os.path.join(ROOT, "rtl", "expander_pkg.sv"),
-               write("divider_original.sv", observed(rtl, "divider_original")),
-               write("divider_copy.sv", observed(edit(rtl, iterate, changed), "divider_copy")),
-               os.path.join(HERE, "divider_miter.sv")]
-    # The invariant holds by induction from the first step. The base case
-    # runs past a whole division so that a wrong copy shows its result.
-    return prove("divider", "divider_miter", sources,
-                 "sat -tempinduct -prove hold 1 -set-init-zero -maxsteps 18")
-
-
-# ======================================================================
 # join_unit: magnitude test of two negative operands inverted
 # ======================================================================
 
@@ -203,12 +164,10 @@ def main():
     os.makedirs(BUILD, exist_ok=True)
 
     if args.negative:
-        expected = {"divider": "counterexample", "compare": "counterexample", "sign": "counterexample",
-                    "factor": "set-ups differ"}
+        expected = {"compare": "counterexample", "sign": "counterexample", "factor": "set-ups differ"}
     else:
-        expected = {"divider": "proved", "compare": "proved", "sign": "proved", "factor": "set-ups equal"}
+        expected = {"compare": "proved", "sign": "proved", "factor": "set-ups equal"}
     verdicts = {
-        "divider": check_divider(args.negative),
         "compare": check_compare(args.negative),
         "sign": check_sign(args.negative),
         "factor": check_factor(args.negative, args.jobs),
