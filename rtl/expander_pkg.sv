@@ -26,6 +26,12 @@ package expander_pkg;
                                            + FP_MUL_LATENCY + FP_TO_GRID_LATENCY)
                                         + PACKER_WRITE_LATENCY;
 
+  // Records issued and not yet started by the output packer, of which at
+  // most ORDER_PATHS are paths. Arcs of two points back to back keep 43
+  // in flight.
+  localparam int ORDER_DEPTH = 48;
+  localparam int ORDER_PATHS = 8;
+
   // Binary32 constants
   localparam logic [31:0] FP_ZERO      = 32'h0000_0000;
   localparam logic [31:0] FP_HALF      = 32'h3F00_0000;

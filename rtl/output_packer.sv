@@ -2,7 +2,10 @@
 // output_packer.sv: side rings, record emission, output stream
 // ----------------------------------------------------------------------
 
-module output_packer #(
+module output_packer
+  import expander_pkg::ORDER_DEPTH;
+  import expander_pkg::ORDER_PATHS;
+#(
   parameter int ARC_LANES = 1
 ) (
   input  logic         clk,
@@ -68,8 +71,11 @@ module output_packer #(
   localparam int PACKER_WRITE_LATENCY = 2;
   /* verilator lint_on UNUSEDPARAM */
 
-  // Eight records in the issuer's order FIFO plus the local order register
-  localparam int INFO_DEPTH = 9;
+  // The records in the issuer's order FIFO plus the local order register
+  localparam int PATH_INFO_DEPTH = ORDER_PATHS + 1;
+  localparam int ARC_INFO_DEPTH  = ORDER_DEPTH + 1;
+  localparam int PATH_INFO_BITS  = $clog2(PATH_INFO_DEPTH + 1);
+  localparam int ARC_INFO_BITS   = $clog2(ARC_INFO_DEPTH + 1);
 
   // Three tokens in the read pipeline, one word queued, one being issued
   localparam int OUTPUT_DEPTH = 6;
@@ -257,11 +263,11 @@ module output_packer #(
   end
 
   // Path counts, pushed when the end vertex is written
-  logic [19:0] path_info [INFO_DEPTH];
-  logic [3:0]  path_write;
-  logic [3:0]  path_read;
-  logic [3:0]  path_count;
-  logic        path_pop;
+  logic [19:0]               path_info [PATH_INFO_DEPTH];
+  logic [PATH_INFO_BITS-1:0] path_write;
+  logic [PATH_INFO_BITS-1:0] path_read;
+  logic [PATH_INFO_BITS-1:0] path_count;
+  logic                      path_pop;
   logic [9:0]  head_left_points;
   logic [9:0]  head_right_points;
 
@@ -273,17 +279,17 @@ module output_packer #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      path_write <= 4'd0;
-      path_read  <= 4'd0;
-      path_count <= 4'd0;
+      path_write <= '0;
+      path_read  <= '0;
+      path_count <= '0;
     end else begin
       if (a_end) begin
-        path_write <= (path_write == 4'(INFO_DEPTH - 1)) ? 4'd0 : path_write + 4'd1;
+        path_write <= (path_write == PATH_INFO_BITS'(PATH_INFO_DEPTH - 1)) ? '0 : path_write + PATH_INFO_BITS'(1);
       end
       if (path_pop) begin
-        path_read <= (path_read == 4'(INFO_DEPTH - 1)) ? 4'd0 : path_read + 4'd1;
+        path_read <= (path_read == PATH_INFO_BITS'(PATH_INFO_DEPTH - 1)) ? '0 : path_read + PATH_INFO_BITS'(1);
       end
-      path_count <= path_count + {3'd0, a_end} - {3'd0, path_pop};
+      path_count <= path_count + PATH_INFO_BITS'(a_end) - PATH_INFO_BITS'(path_pop);
     end
   end
 
@@ -291,11 +297,11 @@ module output_packer #(
   assign head_right_points = path_info[path_read][19:10];
 
   // Arc headers, as the arc unit reports them
-  logic [17:0] arc_info [INFO_DEPTH];
-  logic [3:0]  arc_write;
-  logic [3:0]  arc_read;
-  logic [3:0]  arc_info_count;
-  logic        arc_pop;
+  logic [17:0]              arc_info [ARC_INFO_DEPTH];
+  logic [ARC_INFO_BITS-1:0] arc_write;
+  logic [ARC_INFO_BITS-1:0] arc_read;
+  logic [ARC_INFO_BITS-1:0] arc_info_count;
+  logic                     arc_pop;
   logic        head_arc_reject;
   logic [16:0] head_arc_points;
 
@@ -307,17 +313,17 @@ module output_packer #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      arc_write      <= 4'd0;
-      arc_read       <= 4'd0;
-      arc_info_count <= 4'd0;
+      arc_write      <= '0;
+      arc_read       <= '0;
+      arc_info_count <= '0;
     end else begin
       if (ah_valid) begin
-        arc_write <= (arc_write == 4'(INFO_DEPTH - 1)) ? 4'd0 : arc_write + 4'd1;
+        arc_write <= (arc_write == ARC_INFO_BITS'(ARC_INFO_DEPTH - 1)) ? '0 : arc_write + ARC_INFO_BITS'(1);
       end
       if (arc_pop) begin
-        arc_read <= (arc_read == 4'(INFO_DEPTH - 1)) ? 4'd0 : arc_read + 4'd1;
+        arc_read <= (arc_read == ARC_INFO_BITS'(ARC_INFO_DEPTH - 1)) ? '0 : arc_read + ARC_INFO_BITS'(1);
       end
-      arc_info_count <= arc_info_count + {3'd0, ah_valid} - {3'd0, arc_pop};
+      arc_info_count <= arc_info_count + ARC_INFO_BITS'(ah_valid) - ARC_INFO_BITS'(arc_pop);
     end
   end
 
@@ -371,8 +377,8 @@ module output_packer #(
   logic [9:0]  path_right_words;
 
   assign idle       = (phase == PHASE_IDLE);
-  assign path_ready = order_valid && !order_kind && (path_count != 4'd0);
-  assign arc_ready  = order_valid && order_kind && (arc_info_count != 4'd0);
+  assign path_ready = order_valid && !order_kind && (path_count != '0);
+  assign arc_ready  = order_valid && order_kind && (arc_info_count != '0);
   assign start_path = idle && path_ready && credit;
   assign start_arc  = idle && arc_ready && !head_arc_reject && credit;
   assign skip_arc   = idle && arc_ready && head_arc_reject;

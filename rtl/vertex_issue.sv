@@ -2,7 +2,10 @@
 // vertex_issue.sv: vertex slots, parameter tags, arc hand-off, order
 // ----------------------------------------------------------------------
 
-module vertex_issue (
+module vertex_issue
+  import expander_pkg::ORDER_DEPTH;
+  import expander_pkg::ORDER_PATHS;
+(
   input  logic             clk,
   input  logic             rst,
 
@@ -78,22 +81,25 @@ module vertex_issue (
   localparam logic [1:0] KIND_INTERIOR = 2'd1;
   localparam logic [1:0] KIND_END      = 2'd2;
 
+  localparam int ORDER_BITS = $clog2(ORDER_DEPTH);
+
   // ====================================================================
   // Issue state
   // ====================================================================
 
-  logic       current_active;
-  logic [9:0] current_pos;
-  logic [8:0] current_left;
-  logic [1:0] current_tag;
-  logic       first_pending;
-  logic [1:0] alloc_tag;
-  logic [2:0] paths_in_flight;
-  logic [2:0] arcs_open;
-  logic [3:0] order_count;
-  logic       order_full;
+  logic                current_active;
+  logic [9:0]          current_pos;
+  logic [8:0]          current_left;
+  logic [1:0]          current_tag;
+  logic                first_pending;
+  logic [1:0]          alloc_tag;
+  logic [2:0]          paths_in_flight;
+  logic [5:0]          arcs_open;
+  logic [ORDER_BITS:0] order_count;
+  logic [3:0]          order_paths;
+  logic                order_full;
 
-  assign order_full = (order_count == 4'd8);
+  assign order_full = (order_count == (ORDER_BITS + 1)'(ORDER_DEPTH));
 
   // Slot decision, made in the cycle before the ring read
   logic       path_head;
@@ -113,10 +119,11 @@ module vertex_issue (
   // A path waits for the points of every earlier arc, and an arc waits
   // until no vertex is in flight.
   assign slot_first = !ring_read && issue_room && !current_active && path_head
-                      && (paths_in_flight != 3'd4) && (arcs_open == 3'd0) && !order_full;
+                      && (paths_in_flight != 3'd4) && (arcs_open == 6'd0) && !order_full
+                      && (order_paths != 4'(ORDER_PATHS));
   assign slot_next  = (!ring_read && issue_room && current_active) || slot_first;
   assign arc_valid  = arc_head && !current_active && (paths_in_flight == 3'd0)
-                      && (arcs_open != 3'd7) && !order_full;
+                      && (arcs_open != '1) && !order_full;
   assign arc_fire   = arc_valid && arc_ready;
 
   assign slot_pos   = slot_first ? rq_start : current_pos;
@@ -163,7 +170,7 @@ module vertex_issue (
     if (rst) begin
       alloc_tag       <= 2'd0;
       paths_in_flight <= 3'd0;
-      arcs_open       <= 3'd0;
+      arcs_open       <= 6'd0;
     end else begin
       if (slot_first) begin
         alloc_tag <= alloc_tag + 2'd1;
@@ -175,10 +182,10 @@ module vertex_issue (
         paths_in_flight <= paths_in_flight - 3'd1;
       end
       if (arc_fire && !arc_done) begin
-        arcs_open <= arcs_open + 3'd1;
+        arcs_open <= arcs_open + 6'd1;
       end
       if (arc_done && !arc_fire) begin
-        arcs_open <= arcs_open - 3'd1;
+        arcs_open <= arcs_open - 6'd1;
       end
     end
   end
@@ -306,11 +313,11 @@ module vertex_issue (
   // Record order
   // ====================================================================
 
-  logic       order_kind [8];
-  logic [2:0] order_write;
-  logic [2:0] order_read;
-  logic       order_push;
-  logic       order_pop;
+  logic                  order_kind [ORDER_DEPTH];
+  logic [ORDER_BITS-1:0] order_write;
+  logic [ORDER_BITS-1:0] order_read;
+  logic                  order_push;
+  logic                  order_pop;
 
   assign order_push = slot_first || arc_fire;
   assign order_pop  = ord_valid && ord_ready;
@@ -323,29 +330,36 @@ module vertex_issue (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      order_write <= 3'd0;
-      order_read  <= 3'd0;
-      order_count <= 4'd0;
+      order_write <= '0;
+      order_read  <= '0;
+      order_count <= '0;
+      order_paths <= 4'd0;
     end else begin
       if (order_push) begin
-        order_write <= order_write + 3'd1;
+        order_write <= (order_write == ORDER_BITS'(ORDER_DEPTH - 1)) ? '0 : order_write + ORDER_BITS'(1);
       end
       if (order_pop) begin
-        order_read <= order_read + 3'd1;
+        order_read <= (order_read == ORDER_BITS'(ORDER_DEPTH - 1)) ? '0 : order_read + ORDER_BITS'(1);
       end
       if (order_push && !order_pop) begin
-        order_count <= order_count + 4'd1;
+        order_count <= order_count + (ORDER_BITS + 1)'(1);
       end
       if (order_pop && !order_push) begin
-        order_count <= order_count - 4'd1;
+        order_count <= order_count - (ORDER_BITS + 1)'(1);
+      end
+      if (slot_first && !(order_pop && !ord_kind)) begin
+        order_paths <= order_paths + 4'd1;
+      end
+      if (order_pop && !ord_kind && !slot_first) begin
+        order_paths <= order_paths - 4'd1;
       end
     end
   end
 
-  assign ord_valid = (order_count != 4'd0);
+  assign ord_valid = (order_count != '0);
   assign ord_kind  = order_kind[order_read];
 
   assign busy = current_active || first_pending || (paths_in_flight != 3'd0)
-                || (arcs_open != 3'd0) || ord_valid;
+                || (arcs_open != 6'd0) || ord_valid;
 
 endmodule

@@ -9,6 +9,7 @@ out=$root/build/packer
 mkdir -p "$out"
 
 sources=(
+  "$root/rtl/expander_pkg.sv"
   "$root/rtl/sync_2ff.sv"
   "$root/rtl/reset_sync.sv"
   "$root/rtl/side_buffer.sv"
