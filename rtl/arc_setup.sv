@@ -48,21 +48,22 @@ module arc_setup
   // Quotients from 2^43 up are rejected
   localparam logic [7:0] QUOTIENT_LIMIT_EXPONENT = 8'd170;
 
-  // Schedule, in cycles after the cycle in which a record is taken. A
-  // record is taken only in even cycles, so that each multiplier serves
-  // one product of an arc in even cycles and one in odd cycles. A product
-  // issued in cycle c is read in cycle c + 3, its operands come from
-  // registers loaded in cycle c - 1 or straight from products.
-  //   q   = r / (8 e)               folded divider
-  //   t   = (q / 2) y0s             y0 and y0s from the seed table
-  //   y1  = (1.5 - t) y0            rsqrt(q), the factor formed into A
-  //   k   = q Cm
-  //   w   = q y1
-  //   sr  = float(|s|) C
-  //   p   = float(|s|) k
-  //   m   = sr w
-  //   n   = floor(M + P) + 1
-  //   |s| 2^18 / n                  folded step divider
+  // Schedule, in cycles after the cycle in which a record is taken.
+  // Records are taken in even cycles alone, and each multiplier serves one
+  // product of an arc in an even cycle and one in an odd cycle, which
+  // holds for the multiplier's depth of three. A product issued in cycle c
+  // is read in cycle c + 3. Its operands come from registers loaded in
+  // cycle c - 1 or straight from products.
+  //   q   = r / (8 e)           0 to 14, folded divider
+  //   t   = (q / 2) y0s         16, y0 and y0s from the seed table
+  //   y1  = (1.5 - t) y0        20
+  //   k   = q Cm                22
+  //   w   = q y1                23
+  //   sr  = float(|s|) C        23
+  //   p   = float(|s|) k        25
+  //   m   = sr w                26
+  //   n   = floor(M + P) + 1    30
+  //   |s| 2^18 / n              31 to 52, folded step divider
   localparam int QUOTIENT_AT      = 15;
   localparam int CORRECTION_ISSUE = QUOTIENT_AT + 1;
   localparam int ROOT_ISSUE       = CORRECTION_ISSUE + FP_MUL_LATENCY + 1;
@@ -79,15 +80,16 @@ module arc_setup
   // Phase and record flow
   // ====================================================================
 
-  // Every register of the set-up runs on the stopped clock, so a waiting
-  // result holds the whole pipeline and the phase with it.
+  // Every register of the set-up runs on the gated clock. It runs while a
+  // record is in the set-up or waits to enter it, and stops while a result
+  // waits to be taken, which holds the whole pipeline and its phase.
   logic                     phase_q;
   logic                     advance;
   logic                     accept;
   logic [SETUP_LATENCY-1:0] valid_q;
 
   assign advance      = !setup_valid || setup_take;
-  assign clock_enable = advance || rst;
+  assign clock_enable = ((busy || arc_valid) && advance) || rst;
   assign arc_ready    = advance && !phase_q;
   assign accept       = arc_valid && arc_ready;
   assign setup_valid  = valid_q[SETUP_LATENCY-1];
@@ -161,12 +163,12 @@ module arc_setup
   // the low half enters in the cycle in which the record is taken, and
   // the high half one cycle later. At cycle t a field's low half is in
   // stage t - 1 and its high half in stage t - 2.
-  localparam int RECORD_BITS  = 145;
-  localparam int RECORD_HALF  = (RECORD_BITS + 1) / 2;
-  localparam int RECORD_LINE  = SETUP_LATENCY - 1;
-  localparam int SWEEP_BITS   = 26;
-  localparam int SWEEP_HALF   = SWEEP_BITS / 2;
-  localparam int SWEEP_LINE   = DIVIDE_AT;
+  localparam int RECORD_BITS = 145;
+  localparam int RECORD_HALF = (RECORD_BITS + 1) / 2;
+  localparam int RECORD_LINE = SETUP_LATENCY - 1;
+  localparam int SWEEP_BITS  = 26;
+  localparam int SWEEP_HALF  = SWEEP_BITS / 2;
+  localparam int SWEEP_LINE  = DIVIDE_AT;
 
   logic [RECORD_BITS-1:0]   record_fields;
   logic [2*RECORD_HALF-1:0] record_padded;
@@ -457,70 +459,115 @@ module arc_setup
   // ====================================================================
 
   // floor(|s| 2^18 / n), restoring, one radix-4 digit a cycle from three
-  // comparisons in parallel. The quotient register starts with the
-  // dividend and shifts the quotient digits in behind it. Stage k forms
-  // digits 2k - 1 and 2k. 3n is formed with the first digit, whose
-  // partial remainder is at most 1, so that digit can only be 0 or 1 and
-  // the 3n comparison is masked.
-  localparam int QUOTIENT_BITS = 44;
+  // differences formed in parallel. Digit j takes the next two bits of
+  // the dividend {0, |s|, 18 zeros}, so digits 1 to 13 take |s| and the
+  // later ones zeros. Stage k forms digits 2k - 1 and 2k and holds the
+  // bits of |s| not yet taken and the quotient digits but the first: the
+  // quotient is below 2^43, and a step of 2^42 is a full turn, the same
+  // angle as 0.
+  //
+  // 3n is formed with the first digit, whose partial remainder is at
+  // most 1, so that digit can only be 0 or 1 and the 3n difference is
+  // ignored.
+  localparam int SWEEP_DIGITS = 13;
+  localparam int STEP_BITS    = 42;
+
+  // Bits of |s| left after the first digit of stage k
+  function automatic int left_bits(input int k);
+    return (SWEEP_DIGITS + 1 > 2 * k) ? 2 * (SWEEP_DIGITS + 1 - 2 * k) : 0;
+  endfunction
 
   for (genvar k = 1; k <= DIVIDE_STAGES; k++) begin : g_step
-    logic [15:0]              source_count;
-    logic [17:0]              source_three;
-    logic [15:0]              source_remainder;
-    logic [QUOTIENT_BITS-1:0] source_quotient;
-    logic                     source_reject;
-    logic                     first;
+    localparam int LEFT_BITS   = left_bits(k);
+    localparam int BEFORE_BITS = left_bits(k - 1);
+    localparam int DIGIT_BITS  = (4 * k - 2 < STEP_BITS) ? 4 * k - 2 : STEP_BITS;
 
-    logic [15:0]              count_q;
-    logic [17:0]              three_q;
-    logic [15:0]              remainder_q;
-    logic [QUOTIENT_BITS-1:0] quotient_q;
-    logic                     reject_q;
+    logic [15:0]           source_count;
+    logic [17:0]           source_three;
+    logic [15:0]           source_remainder;
+    logic [1:0]            source_chunk;
+    logic [DIGIT_BITS-1:0] source_digits;
+    logic                  source_reject;
+    logic                  first;
+
+    logic [15:0]           count_q;
+    logic [17:0]           three_q;
+    logic [15:0]           remainder_q;
+    logic [DIGIT_BITS-1:0] digits_q;
+    logic                  reject_q;
 
     if (k == 1) begin : g_first
       assign first            = phase_q;
       assign source_count     = phase_q ? chords_count_q : count_q;
-      assign source_three     = phase_q ? 18'(chords_count_q) + 18'({chords_count_q, 1'b0}) : three_q;
+      assign source_three     = three_q;
       assign source_remainder = phase_q ? 16'd0 : remainder_q;
-      assign source_quotient  = phase_q ? QUOTIENT_BITS'({divide_magnitude, 18'd0}) : quotient_q;
+      assign source_digits    = phase_q ? '0 : digits_q;
       assign source_reject    = phase_q ? chords_reject_q : reject_q;
+
+      always_ff @(posedge clk) begin
+        three_q <= phase_q ? 18'(chords_count_q) + 18'({chords_count_q, 1'b0}) : three_q;
+      end
     end else begin : g_later
       assign first            = 1'b0;
       assign source_count     = phase_q ? g_step[k-1].count_q : count_q;
       assign source_three     = phase_q ? g_step[k-1].three_q : three_q;
       assign source_remainder = phase_q ? g_step[k-1].remainder_q : remainder_q;
-      assign source_quotient  = phase_q ? g_step[k-1].quotient_q : quotient_q;
+      assign source_digits    = phase_q ? DIGIT_BITS'(g_step[k-1].digits_q) : digits_q;
       assign source_reject    = phase_q ? g_step[k-1].reject_q : reject_q;
+
+      always_ff @(posedge clk) begin
+        three_q <= source_three;
+      end
     end
 
+    // The bits of |s| still to be taken, highest first
+    if (LEFT_BITS > 0) begin : g_sweep
+      logic [LEFT_BITS+1:0] source_left;
+      logic [LEFT_BITS-1:0] left_q;
+
+      if (k == 1) begin : g_from_record
+        assign source_left = phase_q ? {1'b0, divide_magnitude} : {left_q, 2'b00};
+      end else begin : g_from_stage
+        assign source_left = phase_q ? g_step[k-1].g_sweep.left_q[BEFORE_BITS-1:2] : {left_q, 2'b00};
+      end
+
+      assign source_chunk = source_left[LEFT_BITS+1:LEFT_BITS];
+
+      always_ff @(posedge clk) begin
+        left_q <= source_left[LEFT_BITS-1:0];
+      end
+    end else if (BEFORE_BITS > 0) begin : g_last_chunk
+      assign source_chunk = phase_q ? g_step[k-1].g_sweep.left_q[BEFORE_BITS-1:BEFORE_BITS-2] : 2'b00;
+    end else begin : g_zeros
+      assign source_chunk = 2'b00;
+    end
+
+    // The remainder stays below n, so only the borrow and 16 bits of each
+    // difference are used
     logic [17:0] partial;
-    logic [17:0] one_n;
-    logic [17:0] two_n;
-    logic        fits_one;
-    logic        fits_two;
-    logic        fits_three;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [18:0] less_one;
+    logic [18:0] less_two;
+    logic [18:0] less_three;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [1:0]  digit;
     logic [15:0] remainder_next;
 
-    assign partial    = {source_remainder, source_quotient[QUOTIENT_BITS-1:QUOTIENT_BITS-2]};
-    assign one_n      = {2'b00, source_count};
-    assign two_n      = {1'b0, source_count, 1'b0};
-    assign fits_one   = (partial >= one_n);
-    assign fits_two   = (partial >= two_n);
-    assign fits_three = !first && (partial >= source_three);
+    assign partial    = {source_remainder, source_chunk};
+    assign less_one   = {1'b0, partial} - {3'b000, source_count};
+    assign less_two   = {1'b0, partial} - {2'b00, source_count, 1'b0};
+    assign less_three = {1'b0, partial} - {1'b0, source_three};
 
-    // The remainder stays below n, so 16 bits of each difference suffice
     always_comb begin
-      if (fits_three) begin
+      if (!first && !less_three[18]) begin
         digit          = 2'd3;
-        remainder_next = partial[15:0] - source_three[15:0];
-      end else if (fits_two) begin
+        remainder_next = less_three[15:0];
+      end else if (!less_two[18]) begin
         digit          = 2'd2;
-        remainder_next = partial[15:0] - two_n[15:0];
-      end else if (fits_one) begin
+        remainder_next = less_two[15:0];
+      end else if (!less_one[18]) begin
         digit          = 2'd1;
-        remainder_next = partial[15:0] - one_n[15:0];
+        remainder_next = less_one[15:0];
       end else begin
         digit          = 2'd0;
         remainder_next = partial[15:0];
@@ -529,9 +576,8 @@ module arc_setup
 
     always_ff @(posedge clk) begin
       count_q     <= source_count;
-      three_q     <= source_three;
       remainder_q <= remainder_next;
-      quotient_q  <= {source_quotient[QUOTIENT_BITS-3:0], digit};
+      digits_q    <= DIGIT_BITS'({source_digits, digit});
       reject_q    <= source_reject;
     end
   end
@@ -547,7 +593,7 @@ module arc_setup
   assign setup_reject   = g_step[DIVIDE_STAGES].reject_q;
   assign setup_count    = g_step[DIVIDE_STAGES].count_q;
   assign setup_points   = {1'b0, g_step[DIVIDE_STAGES].count_q} + 17'd1;
-  assign setup_step     = g_step[DIVIDE_STAGES].quotient_q[41:0];
+  assign setup_step     = g_step[DIVIDE_STAGES].digits_q;
   assign {setup_cx, setup_cy, setup_rs, setup_start, setup_end, setup_backward} = record_out;
 
 endmodule

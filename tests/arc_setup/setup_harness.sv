@@ -205,9 +205,6 @@ module setup_harness;
     index = 0;
     while ($fscanf(in_file, "%h %h %h %h %h %h\n", r, s, e, a0, cx, cy) == 6) begin
       @(negedge clk);
-      while (!arc_ready) begin
-        @(negedge clk);
-      end
       arc_valid = 1'b1;
       arc_r     = r;
       arc_s     = s;
@@ -215,6 +212,11 @@ module setup_harness;
       arc_a0    = a0;
       arc_cx    = cx;
       arc_cy    = cy;
+      #1;
+      while (!arc_ready) begin
+        @(negedge clk);
+        #1;
+      end
       @(negedge clk);
       arc_valid = 1'b0;
       arc_r     = 32'hDEAD_BEEF;
