@@ -27,6 +27,10 @@ module arc_unit
   input  logic [31:0] arc_s,
   input  logic [31:0] arc_e,
 
+  // Record order, one entry for each record that the lanes take
+  output logic        arc_order,
+  input  logic        order_room,
+
   // Header report to the packer
   output logic        ah_valid,
   output logic        ah_reject,
@@ -201,8 +205,9 @@ module arc_unit
   assign finish       = (issue_group && last_group) || issue_marker;
 
   // The next record is taken in the cycle of the last group, so records
-  // follow without a gap. Its parameter entry must have drained first.
-  assign setup_take   = setup_valid && (!active_q || finish)
+  // follow without a gap. Its parameter entry must have drained first,
+  // and the record order must have room for it.
+  assign setup_take   = setup_valid && order_room && (!active_q || finish)
                      && (setup_reject || !entry_busy_q[next_tag_q]);
   assign take_accept  = setup_take && !setup_reject;
   assign active_next  = setup_take || (active_q && !finish);
@@ -407,6 +412,8 @@ module arc_unit
 
   // The header leaves one stage ahead of the record's first group, so it
   // may share a cycle with the last group of the record before.
+  assign arc_order = setup_take;
+
   assign ah_valid  = line_header_q[LANE_LATENCY-2];
   assign ah_reject = line_header_q[LANE_LATENCY-2] && !line_valid_q[LANE_LATENCY-2];
   assign ah_points = entry_points[line_tag_q[LANE_LATENCY-2]];

@@ -230,6 +230,8 @@ module expander
   logic [31:0] arc_s;
   logic [31:0] arc_e;
   logic        arc_done;
+  logic        arc_order;
+  logic        order_room;
 
   logic        ord_valid;
   logic        ord_kind;
@@ -300,6 +302,8 @@ module expander
     .arc_s           (arc_s),
     .arc_e           (arc_e),
     .arc_done        (arc_done),
+    .arc_order       (arc_order),
+    .order_room      (order_room),
     .ord_valid       (ord_valid),
     .ord_kind        (ord_kind),
     .ord_ready       (ord_ready),
@@ -436,6 +440,8 @@ module expander
     .arc_a0             (arc_a0),
     .arc_s              (arc_s),
     .arc_e              (arc_e),
+    .arc_order          (arc_order),
+    .order_room         (order_room),
     .ah_valid           (ah_valid),
     .ah_reject          (ah_reject),
     .ah_points          (ah_points),

@@ -26,10 +26,11 @@ package expander_pkg;
                                            + FP_MUL_LATENCY + FP_TO_GRID_LATENCY)
                                         + PACKER_WRITE_LATENCY;
 
-  // Records issued and not yet started by the output packer, of which at
-  // most ORDER_PATHS are paths. Arcs of two points back to back keep 43
-  // in flight.
-  localparam int ORDER_DEPTH = 48;
+  // Records in order that the output packer has not started yet, of which
+  // at most ORDER_PATHS are paths. A path enters at its first vertex issue
+  // and an arc when the arc lanes take it. Arcs of two points back to
+  // back keep 16 in the order.
+  localparam int ORDER_DEPTH = 24;
   localparam int ORDER_PATHS = 8;
 
   // Binary32 constants

@@ -65,6 +65,8 @@ module vertex_issue
   output logic [31:0]      arc_s,
   output logic [31:0]      arc_e,
   input  logic             arc_done,
+  input  logic             arc_order,
+  output logic             order_room,
 
   // Record order
   output logic             ord_valid,
@@ -123,7 +125,7 @@ module vertex_issue
                       && (order_paths != 4'(ORDER_PATHS));
   assign slot_next  = (!ring_read && issue_room && current_active) || slot_first;
   assign arc_valid  = arc_head && !current_active && (paths_in_flight == 3'd0)
-                      && (arcs_open != '1) && !order_full;
+                      && (arcs_open != '1);
   assign arc_fire   = arc_valid && arc_ready;
 
   assign slot_pos   = slot_first ? rq_start : current_pos;
@@ -319,12 +321,16 @@ module vertex_issue
   logic                  order_push;
   logic                  order_pop;
 
-  assign order_push = slot_first || arc_fire;
+  // A path takes its place at its first slot, an arc when the arc unit's
+  // lanes take it. A path starts only once every earlier arc is done, so
+  // the two never meet.
+  assign order_push = slot_first || arc_order;
+  assign order_room = !order_full;
   assign order_pop  = ord_valid && ord_ready;
 
   always_ff @(posedge clk) begin
     if (order_push) begin
-      order_kind[order_write] <= arc_fire;
+      order_kind[order_write] <= arc_order;
     end
   end
 

@@ -148,6 +148,7 @@ class Driver {
     bool paced = sent_ == 0 || run_cycle_ + 1 - taken_cycle_ >= run_pace();
     valid_ = !finished() && !in_reset && !interrupted_ && gap_ == 0 && sent_ < records().size() && paced;
     set_bit(top->arc_valid, ports_.bit, valid_);
+    set_bit(top->order_room, ports_.bit, run_order_room());
     if (valid_) {
       const Record& record = records()[sent_];
       *ports_.cx = static_cast<IData>(record.cx);
@@ -182,6 +183,9 @@ class Driver {
       taken_cycle_ = run_cycle_;
     }
 
+    if (bit_of(top->arc_order, ports_.bit)) {
+      orders_++;
+    }
     check_points(top);
     check_header(top);
     if (bit_of(top->arc_done, ports_.bit)) {
@@ -228,6 +232,11 @@ class Driver {
   const std::vector<Record>& records() const { return runs_[run_].records; }
   long run_pace() const { return finished() ? 0 : runs_[run_].pace; }
 
+  // The record order is full now and then where the ring drains randomly
+  bool run_order_room() {
+    return finished() || run().drain != "random" || (random_() % 4) != 0;
+  }
+
   void begin_run(size_t index) {
     run_ = index;
     if (finished()) {
@@ -239,6 +248,7 @@ class Driver {
     point_record_ = 0;
     point_index_ = 0;
     done_count_ = 0;
+    orders_ = 0;
     run_cycle_ = 0;
     progress_ = 0;
     taken_cycle_ = 0;
@@ -326,6 +336,9 @@ class Driver {
       error(-1, "header without a record");
       return;
     }
+    if (header_ >= orders_) {
+      error(static_cast<long>(header_), "header before the record's order entry");
+    }
     long id = static_cast<long>(header_);
     for (size_t i = 0; i < header_; i++) {
       if (!complete_[i]) {
@@ -388,6 +401,9 @@ class Driver {
     size_t count = records().size();
     if (done_count_ != count) {
       error(-1, "arc_done pulses " + std::to_string(done_count_) + ", expected " + std::to_string(count));
+    }
+    if (orders_ != count) {
+      error(-1, "arc_order pulses " + std::to_string(orders_) + ", expected " + std::to_string(count));
     }
     size_t points = 0;
     size_t groups = 0;
@@ -504,6 +520,7 @@ class Driver {
   size_t point_record_ = 0;
   size_t point_index_ = 0;
   size_t done_count_ = 0;
+  size_t orders_ = 0;
   std::vector<bool> header_seen_;
   std::vector<bool> complete_;
   std::vector<bool> record_bad_;
@@ -553,6 +570,7 @@ int main(int argc, char** argv) {
   top->clk = 0;
   top->rst = 3;
   top->arc_valid = 0;
+  top->order_room = 3;
   top->left_free_words = RING_WORDS;
   top->left_free_words_2 = RING_WORDS;
   for (int i = 0; i < 6; i++) {

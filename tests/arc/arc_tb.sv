@@ -21,6 +21,9 @@ module arc_tb (
   input  logic [31:0] arc_s_2,
   input  logic [31:0] arc_e_2,
 
+  output logic [1:0]  arc_order,
+  input  logic [1:0]  order_room,
+
   output logic [1:0]  ah_valid,
   output logic [1:0]  ah_reject,
   output logic [16:0] ah_points,
@@ -85,6 +88,8 @@ module arc_tb (
     .arc_a0             (arc_a0),
     .arc_s              (arc_s),
     .arc_e              (arc_e),
+    .arc_order          (arc_order[0]),
+    .order_room         (order_room[0]),
     .ah_valid           (ah_valid[0]),
     .ah_reject          (ah_reject[0]),
     .ah_points          (ah_points),
@@ -118,6 +123,8 @@ module arc_tb (
     .arc_a0             (arc_a0_2),
     .arc_s              (arc_s_2),
     .arc_e              (arc_e_2),
+    .arc_order          (arc_order[1]),
+    .order_room         (order_room[1]),
     .ah_valid           (ah_valid[1]),
     .ah_reject          (ah_reject[1]),
     .ah_points          (ah_points_2),
