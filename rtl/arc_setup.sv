@@ -83,6 +83,9 @@ module arc_setup
   // Every register of the set-up runs on the gated clock. It runs while a
   // record is in the set-up or waits to enter it, and stops while a result
   // waits to be taken, which holds the whole pipeline and its phase.
+  // valid_q[c - 1] is set while a record is in cycle c, and the operand
+  // selects take these bits rather than the phase, so that no select
+  // fans out to the whole set-up.
   logic                     phase_q;
   logic                     advance;
   logic                     accept;
@@ -161,51 +164,69 @@ module arc_setup
 
   // The fields that wait for the result travel in lines of half width:
   // the low half enters in the cycle in which the record is taken, and
-  // the high half one cycle later. At cycle t a field's low half is in
-  // stage t - 1 and its high half in stage t - 2.
+  // the high half one cycle later. |s| and the trivial flag leave the
+  // sweep line where the sweep is converted, where the count is formed
+  // and where the step division starts.
   localparam int RECORD_BITS = 145;
   localparam int RECORD_HALF = (RECORD_BITS + 1) / 2;
-  localparam int RECORD_LINE = SETUP_LATENCY - 1;
   localparam int SWEEP_BITS  = 26;
   localparam int SWEEP_HALF  = SWEEP_BITS / 2;
-  localparam int SWEEP_LINE  = DIVIDE_AT;
 
-  logic [RECORD_BITS-1:0]   record_fields;
-  logic [2*RECORD_HALF-1:0] record_padded;
-  logic [RECORD_HALF-1:0]   record_high_q;
-  logic [RECORD_HALF-1:0]   record_line [RECORD_LINE];
-  logic [RECORD_HALF-1:0]   record_low_q;
-  logic [SWEEP_BITS-1:0]    sweep_fields;
-  logic [SWEEP_HALF-1:0]    sweep_high_q;
-  logic [SWEEP_HALF-1:0]    sweep_line [SWEEP_LINE];
+  logic [RECORD_BITS-1:0]      record_fields;
+  logic [2*RECORD_HALF-1:0]    record_padded;
+  logic [RECORD_HALF-1:0]      record_high_q;
+  logic [1:0][RECORD_HALF-1:0] record_tap;
+  logic [SWEEP_BITS-1:0]       sweep_fields;
+  logic [SWEEP_HALF-1:0]       sweep_high_q;
+  logic [1:0][SWEEP_HALF-1:0]  convert_tap;
+  logic [2:0][SWEEP_HALF-1:0]  divide_tap;
 
   assign record_fields = {arc_cx, arc_cy, rs, start_angle, end_angle, arc_s[31]};
   assign record_padded = (2 * RECORD_HALF)'(record_fields);
   assign sweep_fields  = {trivial, magnitude};
 
   always_ff @(posedge clk) begin
-    record_high_q  <= record_padded[2*RECORD_HALF-1:RECORD_HALF];
-    sweep_high_q   <= sweep_fields[SWEEP_BITS-1:SWEEP_HALF];
-    record_line[0] <= phase_q ? record_high_q : record_padded[RECORD_HALF-1:0];
-    sweep_line[0]  <= phase_q ? sweep_high_q : sweep_fields[SWEEP_HALF-1:0];
-    for (int i = 1; i < RECORD_LINE; i++) begin
-      record_line[i] <= record_line[i-1];
-    end
-    for (int i = 1; i < SWEEP_LINE; i++) begin
-      sweep_line[i] <= sweep_line[i-1];
-    end
-    record_low_q <= record_line[RECORD_LINE-1];
+    record_high_q <= record_padded[2*RECORD_HALF-1:RECORD_HALF];
+    sweep_high_q  <= sweep_fields[SWEEP_BITS-1:SWEEP_HALF];
   end
 
-  // |s| where the sweep is converted and where the step division starts,
-  // and the trivial flag where the count is formed
+  delay_line #(
+    .WIDTH (RECORD_HALF),
+    .DEPTH (SETUP_LATENCY),
+    .TAPS  (2)
+  ) u_record_line (
+    .clk      (clk),
+    .in_data  (valid_q[0] ? record_high_q : record_padded[RECORD_HALF-1:0]),
+    .out_data (record_tap)
+  );
+
+  delay_line #(
+    .WIDTH (SWEEP_HALF),
+    .DEPTH (SWEEP_ISSUE - 1),
+    .TAPS  (2)
+  ) u_convert_line (
+    .clk      (clk),
+    .in_data  (valid_q[0] ? sweep_high_q : sweep_fields[SWEEP_HALF-1:0]),
+    .out_data (convert_tap)
+  );
+
+  delay_line #(
+    .WIDTH (SWEEP_HALF),
+    .DEPTH (DIVIDE_AT - SWEEP_ISSUE + 1),
+    .TAPS  (3)
+  ) u_divide_line (
+    .clk      (clk),
+    .in_data  (convert_tap[0]),
+    .out_data (divide_tap)
+  );
+
   logic [24:0] sweep_magnitude;
   logic [24:0] divide_magnitude;
   logic        count_trivial;
 
-  assign sweep_magnitude  = 25'({sweep_line[SWEEP_ISSUE-3], sweep_line[SWEEP_ISSUE-2]});
-  assign divide_magnitude = 25'({sweep_line[DIVIDE_AT-2], sweep_line[DIVIDE_AT-1]});
-  assign count_trivial    = sweep_line[COUNT_AT-2][SWEEP_HALF-1];
+  assign sweep_magnitude  = 25'({convert_tap[1], convert_tap[0]});
+  assign divide_magnitude = 25'({divide_tap[1], divide_tap[0]});
+  assign count_trivial    = divide_tap[2][SWEEP_HALF-1];
 
   // ====================================================================
   // Quotient and seed
@@ -216,7 +237,7 @@ module arc_setup
   // q = r / (8 e)
   fp_div_folded u_div (
     .clk    (clk),
-    .phase  (phase_q),
+    .start  (accept),
     .a      (arc_r),
     .b      (e8),
     .result (quotient)
@@ -278,28 +299,36 @@ module arc_setup
   assign quotient_half = {quotient[31], half_exponent, quotient[22:0]};
 
   // q, y0 and the reject flags wait for their products
-  localparam int QUOTIENT_WAIT = SCALE_ISSUE - 1 - QUOTIENT_AT;
-  localparam int SEED_WAIT     = ROOT_ISSUE - 1 - QUOTIENT_AT;
-  localparam int FLAG_WAIT     = COUNT_AT - QUOTIENT_AT;
+  logic [31:0] quotient_wait;
+  logic [18:0] seed_wait;
+  logic [1:0]  flag_wait;
 
-  logic [31:0] quotient_line [QUOTIENT_WAIT];
-  logic [18:0] seed_line     [SEED_WAIT];
-  logic [1:0]  flag_line     [FLAG_WAIT];
+  delay_line #(
+    .WIDTH (32),
+    .DEPTH (SCALE_ISSUE - 1 - QUOTIENT_AT)
+  ) u_quotient_line (
+    .clk      (clk),
+    .in_data  (quotient),
+    .out_data (quotient_wait)
+  );
 
-  always_ff @(posedge clk) begin
-    quotient_line[0] <= quotient;
-    seed_line[0]     <= {y0_exponent, seed[10:0]};
-    flag_line[0]     <= {quotient_invalid, quotient_high};
-    for (int i = 1; i < QUOTIENT_WAIT; i++) begin
-      quotient_line[i] <= quotient_line[i-1];
-    end
-    for (int i = 1; i < SEED_WAIT; i++) begin
-      seed_line[i] <= seed_line[i-1];
-    end
-    for (int i = 1; i < FLAG_WAIT; i++) begin
-      flag_line[i] <= flag_line[i-1];
-    end
-  end
+  delay_line #(
+    .WIDTH (19),
+    .DEPTH (ROOT_ISSUE - 1 - QUOTIENT_AT)
+  ) u_seed_line (
+    .clk      (clk),
+    .in_data  ({y0_exponent, seed[10:0]}),
+    .out_data (seed_wait)
+  );
+
+  delay_line #(
+    .WIDTH (2),
+    .DEPTH (COUNT_AT - QUOTIENT_AT)
+  ) u_flag_line (
+    .clk      (clk),
+    .in_data  ({quotient_invalid, quotient_high}),
+    .out_data (flag_wait)
+  );
 
   // ====================================================================
   // Sweep conversion
@@ -359,19 +388,19 @@ module arc_setup
   );
 
   always_ff @(posedge clk) begin
-    correction_a_q <= phase_q ? quotient_half : scale_a_q;
+    correction_a_q <= valid_q[QUOTIENT_AT-1] ? quotient_half : scale_a_q;
     correction_b_q <= y0_square;
     root_a_q       <= factor;
-    root_b_q       <= {1'b0, seed_line[SEED_WAIT-1][18:11], seed_line[SEED_WAIT-1][10:0], 12'd0};
-    scale_a_q      <= phase_q ? quotient_line[QUOTIENT_WAIT-1] : sweep_float;
+    root_b_q       <= {1'b0, seed_wait, 12'd0};
+    scale_a_q      <= valid_q[SCALE_ISSUE-2] ? quotient_wait : sweep_float;
     sweep_delay_q  <= scale_a_q;
     chords_a_q     <= sweep_delay_q;
   end
 
-  assign correction_b = phase_q ? root_product : correction_b_q;
-  assign scale_b      = phase_q ? SWEEP_RADIANS : MARGIN_SCALE;
-  assign chords_a     = phase_q ? chords_a_q : scale_product;
-  assign chords_b     = phase_q ? scale_product : correction_product;
+  assign correction_b = valid_q[INVERSE_ISSUE-1] ? root_product : correction_b_q;
+  assign scale_b      = valid_q[SWEEP_ISSUE-1] ? SWEEP_RADIANS : MARGIN_SCALE;
+  assign chords_a     = valid_q[CHORDS_ISSUE-2] ? chords_a_q : scale_product;
+  assign chords_b     = valid_q[CHORDS_ISSUE-2] ? scale_product : correction_product;
 
   fp_mul u_mul_correction (
     .clk    (clk),
@@ -446,8 +475,7 @@ module arc_setup
 
   assign count_sum     = {1'b0, fixed_q} + {1'b0, margin_q};
   assign chords        = count_sum[31:16];
-  assign chords_reject = flag_line[FLAG_WAIT-1][1] || flag_line[FLAG_WAIT-1][0] || over_q || margin_over_q
-                         || count_sum[32];
+  assign chords_reject = flag_wait[1] || flag_wait[0] || over_q || margin_over_q || count_sum[32];
 
   always_ff @(posedge clk) begin
     chords_count_q  <= count_trivial ? 16'd1 : chords;
@@ -488,7 +516,8 @@ module arc_setup
     logic [1:0]            source_chunk;
     logic [DIGIT_BITS-1:0] source_digits;
     logic                  source_reject;
-    logic                  first;
+    logic                  from_before;
+    logic                  first_digit;
 
     logic [15:0]           count_q;
     logic [17:0]           three_q;
@@ -496,24 +525,27 @@ module arc_setup
     logic [DIGIT_BITS-1:0] digits_q;
     logic                  reject_q;
 
+    // A record in its first cycle of the stage comes from the stage before
+    assign from_before = valid_q[DIVIDE_AT+2*k-3];
+
     if (k == 1) begin : g_first
-      assign first            = phase_q;
-      assign source_count     = phase_q ? chords_count_q : count_q;
+      assign first_digit      = from_before;
+      assign source_count     = from_before ? chords_count_q : count_q;
       assign source_three     = three_q;
-      assign source_remainder = phase_q ? 16'd0 : remainder_q;
-      assign source_digits    = phase_q ? '0 : digits_q;
-      assign source_reject    = phase_q ? chords_reject_q : reject_q;
+      assign source_remainder = from_before ? 16'd0 : remainder_q;
+      assign source_digits    = from_before ? '0 : digits_q;
+      assign source_reject    = from_before ? chords_reject_q : reject_q;
 
       always_ff @(posedge clk) begin
-        three_q <= phase_q ? 18'(chords_count_q) + 18'({chords_count_q, 1'b0}) : three_q;
+        three_q <= from_before ? 18'(chords_count_q) + 18'({chords_count_q, 1'b0}) : three_q;
       end
     end else begin : g_later
-      assign first            = 1'b0;
-      assign source_count     = phase_q ? g_step[k-1].count_q : count_q;
-      assign source_three     = phase_q ? g_step[k-1].three_q : three_q;
-      assign source_remainder = phase_q ? g_step[k-1].remainder_q : remainder_q;
-      assign source_digits    = phase_q ? DIGIT_BITS'(g_step[k-1].digits_q) : digits_q;
-      assign source_reject    = phase_q ? g_step[k-1].reject_q : reject_q;
+      assign first_digit      = 1'b0;
+      assign source_count     = from_before ? g_step[k-1].count_q : count_q;
+      assign source_three     = from_before ? g_step[k-1].three_q : three_q;
+      assign source_remainder = from_before ? g_step[k-1].remainder_q : remainder_q;
+      assign source_digits    = from_before ? DIGIT_BITS'(g_step[k-1].digits_q) : digits_q;
+      assign source_reject    = from_before ? g_step[k-1].reject_q : reject_q;
 
       always_ff @(posedge clk) begin
         three_q <= source_three;
@@ -526,9 +558,9 @@ module arc_setup
       logic [LEFT_BITS-1:0] left_q;
 
       if (k == 1) begin : g_from_record
-        assign source_left = phase_q ? {1'b0, divide_magnitude} : {left_q, 2'b00};
+        assign source_left = from_before ? {1'b0, divide_magnitude} : {left_q, 2'b00};
       end else begin : g_from_stage
-        assign source_left = phase_q ? g_step[k-1].g_sweep.left_q[BEFORE_BITS-1:2] : {left_q, 2'b00};
+        assign source_left = from_before ? g_step[k-1].g_sweep.left_q[BEFORE_BITS-1:2] : {left_q, 2'b00};
       end
 
       assign source_chunk = source_left[LEFT_BITS+1:LEFT_BITS];
@@ -537,7 +569,7 @@ module arc_setup
         left_q <= source_left[LEFT_BITS-1:0];
       end
     end else if (BEFORE_BITS > 0) begin : g_last_chunk
-      assign source_chunk = phase_q ? g_step[k-1].g_sweep.left_q[BEFORE_BITS-1:BEFORE_BITS-2] : 2'b00;
+      assign source_chunk = from_before ? g_step[k-1].g_sweep.left_q[BEFORE_BITS-1:BEFORE_BITS-2] : 2'b00;
     end else begin : g_zeros
       assign source_chunk = 2'b00;
     end
@@ -559,7 +591,7 @@ module arc_setup
     assign less_three = {1'b0, partial} - {1'b0, source_three};
 
     always_comb begin
-      if (!first && !less_three[18]) begin
+      if (!first_digit && !less_three[18]) begin
         digit          = 2'd3;
         remainder_next = less_three[15:0];
       end else if (!less_two[18]) begin
@@ -588,7 +620,7 @@ module arc_setup
 
   logic [RECORD_BITS-1:0] record_out;
 
-  assign record_out = RECORD_BITS'({record_line[RECORD_LINE-1], record_low_q});
+  assign record_out = RECORD_BITS'({record_tap[1], record_tap[0]});
 
   assign setup_reject   = g_step[DIVIDE_STAGES].reject_q;
   assign setup_count    = g_step[DIVIDE_STAGES].count_q;

@@ -7,10 +7,10 @@ module fp_div_folded
 (
   input  logic        clk,
 
-  // Operands are taken in cycles with phase 0, at most every second cycle.
-  // The quotient of operands taken in cycle c is on result in cycle c + 15
-  // alone.
-  input  logic        phase,
+  // Operands are taken in the cycles with start set, at most every second
+  // cycle. The quotient of operands taken in cycle c is on result in
+  // cycle c + 15 alone.
+  input  logic        start,
   input  logic [31:0] a,
   input  logic [31:0] b,
   output logic [31:0] result
@@ -21,6 +21,15 @@ module fp_div_folded
   // rounds.
   localparam int DIGITS = 13;
   localparam int STAGES = (DIGITS + 1) / 2;
+
+  // Starts of the last cycles, which tell each stage whether it forms the
+  // first digit of a pair. Each select has its own register, so that no
+  // select fans out to every stage.
+  logic [2*STAGES-4:0] started_q;
+
+  always_ff @(posedge clk) begin
+    started_q <= {started_q[2*STAGES-5:0], start};
+  end
 
   // ====================================================================
   // Operand capture
@@ -120,7 +129,7 @@ module fp_div_folded
     if (k == STAGES) begin : g_last
       assign from_before = 1'b1;
     end else begin : g_pair
-      assign from_before = phase;
+      assign from_before = started_q[2*k-2];
     end
 
     if (k == 1) begin : g_first

@@ -10,7 +10,7 @@ mkdir -p "$build"
 cd "$root"
 
 operators="rtl/fp_add.sv rtl/fp_mul.sv rtl/fp_div.sv rtl/fp_from_int.sv rtl/fp_rsqrt_seed.sv rtl/fp_rsqrt.sv rtl/fp_to_grid.sv"
-sources="rtl/expander_pkg.sv rtl/cordic_pkg.sv $operators rtl/fp_div_folded.sv rtl/newton_factor.sv rtl/cordic_lane.sv rtl/arc_setup.sv rtl/arc_unit.sv"
+sources="rtl/expander_pkg.sv rtl/cordic_pkg.sv $operators rtl/fp_div_folded.sv rtl/newton_factor.sv rtl/delay_line.sv rtl/cordic_lane.sv rtl/arc_setup.sv rtl/arc_unit.sv"
 
 # Expected points from the model
 python3 tests/arc/gen_arc_cases.py "$build/cases.txt"

@@ -34,7 +34,7 @@ from expander_model import arc_setup  # noqa: E402
 BUILD = os.path.join(ROOT, "build", "arc_setup")
 HERE = os.path.join(ROOT, "tests", "arc_setup")
 SOURCES = ["rtl/expander_pkg.sv", "rtl/fp_add.sv", "rtl/fp_mul.sv", "rtl/fp_rsqrt_seed.sv",
-           "rtl/fp_div_folded.sv", "rtl/newton_factor.sv", "rtl/arc_setup.sv"]
+           "rtl/fp_div_folded.sv", "rtl/newton_factor.sv", "rtl/delay_line.sv", "rtl/arc_setup.sv"]
 LINTED = ("fp_div_folded", "newton_factor", "arc_setup")
 
 # Longest accepted set-up of a record that takes the float chain

@@ -17,19 +17,14 @@ module setup_harness;
   // Units under test
   // ====================================================================
 
-  // The divider takes operands in cycles of phase 0
-  logic        div_phase = 1'b0;
+  logic        div_start = 1'b0;
   logic [31:0] div_a     = '0;
   logic [31:0] div_b     = '0;
   logic [31:0] div_result;
 
-  always @(posedge clk) begin
-    div_phase <= !div_phase;
-  end
-
   fp_div_folded u_div (
     .clk    (clk),
-    .phase  (div_phase),
+    .start  (div_start),
     .a      (div_a),
     .b      (div_b),
     .result (div_result)
@@ -115,8 +110,8 @@ module setup_harness;
   );
 
   // ====================================================================
-  // Divider: operand pairs in phase-0 cycles, about four in five of them
-  // taken, each quotient read in the one cycle it is due
+  // Divider: operand pairs two or more cycles apart, at random, each
+  // quotient read in the one cycle it is due
   // ====================================================================
 
   task automatic run_divide(input int in_file, input int out_file);
@@ -141,11 +136,14 @@ module setup_harness;
         $fdisplay(out_file, "%0d %08x", done, div_result);
         done++;
       end
-      div_a = 32'hDEAD_BEEF;
-      div_b = 32'hDEAD_BEEF;
-      if (!div_phase && next < a_list.size() && $urandom_range(4) != 0) begin
-        div_a = a_list[next];
-        div_b = b_list[next];
+      div_start = 1'b0;
+      div_a     = 32'hDEAD_BEEF;
+      div_b     = 32'hDEAD_BEEF;
+      if ((next == 0 || cycle >= due[next-1] - DIVIDE_LATENCY + 2) && next < a_list.size()
+          && $urandom_range(3) != 0) begin
+        div_start = 1'b1;
+        div_a     = a_list[next];
+        div_b     = b_list[next];
         due.push_back(cycle + DIVIDE_LATENCY);
         next++;
       end
