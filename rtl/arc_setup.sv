@@ -69,7 +69,8 @@ module arc_setup
   localparam int ROOT_ISSUE       = CORRECTION_ISSUE + FP_MUL_LATENCY + 1;
   localparam int SCALE_ISSUE      = ROOT_ISSUE + 2;
   localparam int INVERSE_ISSUE    = ROOT_ISSUE + FP_MUL_LATENCY;
-  localparam int SWEEP_ISSUE      = SCALE_ISSUE + 1;
+  localparam int SWEEP_ISSUE      = INVERSE_ISSUE;
+  localparam int MARGIN_ISSUE     = SCALE_ISSUE + FP_MUL_LATENCY;
   localparam int CHORDS_ISSUE     = INVERSE_ISSUE + FP_MUL_LATENCY;
   localparam int COUNT_AT         = CHORDS_ISSUE + FP_MUL_LATENCY + 1;
   localparam int DIVIDE_AT        = COUNT_AT + 1;
@@ -359,23 +360,23 @@ module arc_setup
   // Multipliers
   // ====================================================================
 
-  // Each multiplier serves its even product in even cycles and its odd
-  // product in odd cycles: correction t and then w, root y1 alone, scale
-  // k and then sr, chords p and then m.
+  // Each multiplier serves one product of an arc in an even cycle and one
+  // in an odd cycle: correction t and then sr, root y1 alone, quotient k
+  // and then w, chords p and then m. An operand that differs between the
+  // two comes from a register loaded for each, or from a select on the
+  // valid bit of one of the two products, no two selects on the same bit.
   logic [31:0] correction_a_q;
   logic [31:0] correction_b_q;
-  logic [31:0] correction_b;
   logic [31:0] correction_product;
   logic [31:0] root_a_q;
   logic [31:0] root_b_q;
   logic [31:0] root_product;
-  logic [31:0] scale_a_q;
-  logic [31:0] scale_b;
-  logic [31:0] scale_product;
+  logic [31:0] quotient_a_q;
+  logic [31:0] quotient_b;
+  logic [31:0] quotient_product;
   logic [31:0] sweep_delay_q;
   logic [31:0] chords_a_q;
   logic [31:0] chords_a;
-  logic [31:0] chords_b;
   // The count reads the magnitudes of p and m alone
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] chords_product;
@@ -387,25 +388,24 @@ module arc_setup
     .factor     (factor)
   );
 
+  // q waits in quotient_a_q for both of its products
   always_ff @(posedge clk) begin
-    correction_a_q <= valid_q[QUOTIENT_AT-1] ? quotient_half : scale_a_q;
-    correction_b_q <= y0_square;
+    correction_a_q <= valid_q[QUOTIENT_AT-1] ? quotient_half : sweep_float;
+    correction_b_q <= valid_q[QUOTIENT_AT-1] ? y0_square : SWEEP_RADIANS;
     root_a_q       <= factor;
     root_b_q       <= {1'b0, seed_wait, 12'd0};
-    scale_a_q      <= valid_q[SCALE_ISSUE-2] ? quotient_wait : sweep_float;
-    sweep_delay_q  <= scale_a_q;
+    quotient_a_q   <= valid_q[SCALE_ISSUE-2] ? quotient_wait : quotient_a_q;
+    sweep_delay_q  <= correction_a_q;
     chords_a_q     <= sweep_delay_q;
   end
 
-  assign correction_b = valid_q[INVERSE_ISSUE-1] ? root_product : correction_b_q;
-  assign scale_b      = valid_q[SWEEP_ISSUE-1] ? SWEEP_RADIANS : MARGIN_SCALE;
-  assign chords_a     = valid_q[CHORDS_ISSUE-2] ? chords_a_q : scale_product;
-  assign chords_b     = valid_q[CHORDS_ISSUE-2] ? scale_product : correction_product;
+  assign quotient_b = valid_q[SCALE_ISSUE-1] ? MARGIN_SCALE : root_product;
+  assign chords_a   = valid_q[MARGIN_ISSUE-1] ? chords_a_q : correction_product;
 
   fp_mul u_mul_correction (
     .clk    (clk),
     .a      (correction_a_q),
-    .b      (correction_b),
+    .b      (correction_b_q),
     .result (correction_product)
   );
 
@@ -416,17 +416,17 @@ module arc_setup
     .result (root_product)
   );
 
-  fp_mul u_mul_scale (
+  fp_mul u_mul_quotient (
     .clk    (clk),
-    .a      (scale_a_q),
-    .b      (scale_b),
-    .result (scale_product)
+    .a      (quotient_a_q),
+    .b      (quotient_b),
+    .result (quotient_product)
   );
 
   fp_mul u_mul_chords (
     .clk    (clk),
     .a      (chords_a),
-    .b      (chords_b),
+    .b      (quotient_product),
     .result (chords_product)
   );
 
