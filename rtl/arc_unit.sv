@@ -178,7 +178,7 @@ module arc_unit
   logic                   first_q;
   logic [TAG_BITS-1:0]    tag_q;
   logic [TAG_BITS-1:0]    next_tag_q;
-  logic [ENTRIES-1:0]     entry_busy_q;
+  logic [TAG_BITS:0]      entries_used_q;
   logic                   flow_ok_q;
   logic [FLIGHT_BITS-1:0] flight_q;
   logic                   lane_enable_q;
@@ -205,10 +205,10 @@ module arc_unit
   assign finish       = (issue_group && last_group) || issue_marker;
 
   // The next record is taken in the cycle of the last group, so records
-  // follow without a gap. Its parameter entry must have drained first,
-  // and the record order must have room for it.
+  // follow without a gap. It needs a free parameter entry, and room in
+  // the record order.
   assign setup_take   = setup_valid && order_room && (!active_q || finish)
-                     && (setup_reject || !entry_busy_q[next_tag_q]);
+                     && (setup_reject || (entries_used_q != (TAG_BITS + 1)'(ENTRIES)));
   assign take_accept  = setup_take && !setup_reject;
   assign active_next  = setup_take || (active_q && !finish);
 
@@ -305,24 +305,20 @@ module arc_unit
   assign out_last  = line_last_q[LANE_LATENCY-1];
   assign out_pair  = line_pair_q[LANE_LATENCY-1];
 
-  // Entry release once the last group has passed every read of the entry,
-  // the header's point count being the last
-  logic                release_entry;
-  logic [TAG_BITS-1:0] release_tag;
+  // Entries are taken and released in record order. One is released
+  // once the record's last group has passed every read of it, the
+  // header's point count being the last.
+  logic release_entry;
 
   assign release_entry = line_valid_q[LANE_LATENCY-2] && line_last_q[LANE_LATENCY-2];
-  assign release_tag   = line_tag_q[LANE_LATENCY-2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_busy_q <= '0;
-    end else begin
-      if (release_entry) begin
-        entry_busy_q[release_tag] <= 1'b0;
-      end
-      if (take_accept) begin
-        entry_busy_q[next_tag_q] <= 1'b1;
-      end
+      entries_used_q <= '0;
+    end else if (take_accept && !release_entry) begin
+      entries_used_q <= entries_used_q + (TAG_BITS + 1)'(1);
+    end else if (release_entry && !take_accept) begin
+      entries_used_q <= entries_used_q - (TAG_BITS + 1)'(1);
     end
   end
 

@@ -268,8 +268,8 @@ module output_packer
   logic [PATH_INFO_BITS-1:0] path_read;
   logic [PATH_INFO_BITS-1:0] path_count;
   logic                      path_pop;
-  logic [9:0]  head_left_points;
-  logic [9:0]  head_right_points;
+  logic [9:0]                head_left_points;
+  logic [9:0]                head_right_points;
 
   always_ff @(posedge clk) begin
     if (a_end) begin
@@ -302,8 +302,8 @@ module output_packer
   logic [ARC_INFO_BITS-1:0] arc_read;
   logic [ARC_INFO_BITS-1:0] arc_info_count;
   logic                     arc_pop;
-  logic        head_arc_reject;
-  logic [16:0] head_arc_points;
+  logic                     head_arc_reject;
+  logic [16:0]              head_arc_points;
 
   always_ff @(posedge clk) begin
     if (ah_valid) begin

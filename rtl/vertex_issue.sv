@@ -65,10 +65,10 @@ module vertex_issue
   output logic [31:0]      arc_s,
   output logic [31:0]      arc_e,
   input  logic             arc_done,
+
+  // Record order, with the arc lanes' entries and the packer
   input  logic             arc_order,
   output logic             order_room,
-
-  // Record order
   output logic             ord_valid,
   output logic             ord_kind,
   input  logic             ord_ready,
@@ -98,10 +98,8 @@ module vertex_issue
   logic [2:0]          paths_in_flight;
   logic [5:0]          arcs_open;
   logic [ORDER_BITS:0] order_count;
+  logic [ORDER_BITS:0] order_count_next;
   logic [3:0]          order_paths;
-  logic                order_full;
-
-  assign order_full = (order_count == (ORDER_BITS + 1)'(ORDER_DEPTH));
 
   // Slot decision, made in the cycle before the ring read
   logic       path_head;
@@ -121,7 +119,7 @@ module vertex_issue
   // A path waits for the points of every earlier arc, and an arc waits
   // until no vertex is in flight.
   assign slot_first = !ring_read && issue_room && !current_active && path_head
-                      && (paths_in_flight != 3'd4) && (arcs_open == 6'd0) && !order_full
+                      && (paths_in_flight != 3'd4) && (arcs_open == 6'd0) && order_room
                       && (order_paths != 4'(ORDER_PATHS));
   assign slot_next  = (!ring_read && issue_room && current_active) || slot_first;
   assign arc_valid  = arc_head && !current_active && (paths_in_flight == 3'd0)
@@ -325,7 +323,6 @@ module vertex_issue
   // lanes take it. A path starts only once every earlier arc is done, so
   // the two never meet.
   assign order_push = slot_first || arc_order;
-  assign order_room = !order_full;
   assign order_pop  = ord_valid && ord_ready;
 
   always_ff @(posedge clk) begin
@@ -334,11 +331,22 @@ module vertex_issue
     end
   end
 
+  // The room that the arc unit sees comes from a register
+  always_comb begin
+    order_count_next = order_count;
+    if (order_push && !order_pop) begin
+      order_count_next = order_count + (ORDER_BITS + 1)'(1);
+    end else if (order_pop && !order_push) begin
+      order_count_next = order_count - (ORDER_BITS + 1)'(1);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       order_write <= '0;
       order_read  <= '0;
       order_count <= '0;
+      order_room  <= 1'b1;
       order_paths <= 4'd0;
     end else begin
       if (order_push) begin
@@ -347,12 +355,8 @@ module vertex_issue
       if (order_pop) begin
         order_read <= (order_read == ORDER_BITS'(ORDER_DEPTH - 1)) ? '0 : order_read + ORDER_BITS'(1);
       end
-      if (order_push && !order_pop) begin
-        order_count <= order_count + (ORDER_BITS + 1)'(1);
-      end
-      if (order_pop && !order_push) begin
-        order_count <= order_count - (ORDER_BITS + 1)'(1);
-      end
+      order_count <= order_count_next;
+      order_room  <= (order_count_next != (ORDER_BITS + 1)'(ORDER_DEPTH));
       if (slot_first && !(order_pop && !ord_kind)) begin
         order_paths <= order_paths + 4'd1;
       end
