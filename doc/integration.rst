@@ -344,7 +344,7 @@ Total                                23,557
 8.2 Test controls
 -----------------
 
-``scan_en`` selects the scan input of every flop and opens both clock gates.
+``scan_en`` selects the scan input of every flop and opens every clock gate.
 ``test_mode`` replaces the outputs of the reset synchronizers by the reset
 pins. The controls must be driven as given below.
 

@@ -161,6 +161,7 @@ Segment unit        ``segment_unit``                              delta to binar
 Join unit           ``join_unit``                                 miter offset, limit test, square join, inner test,
                                                                   end caps, rounding to the grid
 Arc unit            ``arc_unit``, ``arc_setup``, ``cordic_lane``  chord count and step per record, ``ARC_LANES`` CORDIC lanes
+                    ``fp_div_folded``
 Output packer       ``output_packer``                             side rings, output sequencing, header word
 Side buffers        ``side_buffer``                               wrapper of ``fakeram_256x128``, four instances
 Register block      ``reg_block``                                 register file, crossing handshake, counters
@@ -289,22 +290,63 @@ length streams through the left ring.
 The arc unit registers an arc record at its boundary. Its command register
 takes the record from the head of the record queue in the cycle of the
 hand-off, whenever the register is empty, and holds it until ``arc_setup``
-accepts it; the ready that the issuer sees is the register's empty flag. The
-set-up's capture enables, its divider start and its state are driven from the
-command register. The set-up accepts a record one cycle after the hand-off
-when it is idle, or in the first cycle in which it is idle again, so the
-register adds one cycle ahead of an arc that finds the arc unit idle, and none
-between queued arcs, since the set-up spends more than one cycle on every
-arc. The record's lane entry (scaled radius, ``cx``, ``cy`` and point count)
-is written when the lanes take the set-up result, and read only by that
-record's groups.
+accepts it. The ready that the issuer sees is the register's empty flag, and
+the set-up's first stage and divider are driven from the register. The
+register adds one cycle to every arc and no gap between arcs.
 
 ``arc_setup`` derives the chord count and the angle step of an arc record
-while the lanes still produce the points of the one before. Lane ``j`` of
-``ARC_LANES`` produces points ``j``, ``j + ARC_LANES``, and so on, one point per
-cycle. An arc record is started only when no vertex is in flight, and a path
-record only when every earlier arc point has been written, so the two sources
-never write the left ring in the same record.
+while the lanes still produce the points of the records before. It accepts
+a record in every second cycle, which is the rate at which arc records of
+two beats arrive, and delivers the result 53 cycles after the accept for
+every record, rejected and trivial ones included. Each operator serves one
+operation of an arc in even cycles and one in odd cycles, as the vertex
+pipeline's operators do. The schedule is given below, in cycles from the
+accept (cycle 0).
+
+.. table:: Arc set-up schedule
+
+   =======================  ===============================================  ========
+   Operator                 Operations                                       Cycles
+   =======================  ===============================================  ========
+   ``fp_div_folded``        ``q = r / (8 e)``, seven stages of two digits    0 to 14
+   seed table               ``y0``, ``y0s`` and ``h = q / 2`` from ``q``     15
+   multiplier 1             ``t = h y0s``, then ``sr = sf C``                16, 23
+   ``newton_factor``        ``1.5 - t``                                      19
+   multiplier 2             ``y1 = (1.5 - t) y0``                            20
+   multiplier 3             ``k = q Cm``, then ``w = q y1``                  22, 23
+   multiplier 4             ``p = sf k``, then ``m = sr w``                  25, 26
+   chord count              ``n`` and the reject test (section 6.6)          30
+   step divider             ``floor(|s| 2^18 / n)``, eleven stages of two    31 to 52
+                            digits
+   =======================  ===============================================  ========
+
+The set-up's clock (``setup_clk``) runs while a record is in the set-up or
+waits to enter it. A result that the lanes have not taken stops the clock,
+and with it every record in the set-up, until the lanes take it.
+
+The lanes keep 16 record entries (scaled radius, ``cx``, ``cy`` and point
+count). An entry is written when the lanes take the set-up result, read only
+by that record's groups, and freed when the record's last group has passed
+the header's read, ``LANE_LATENCY + 1`` cycles after a record of two groups
+was taken. Lane ``j`` of ``ARC_LANES`` produces points ``j``,
+``j + ARC_LANES``, and so on, one point per cycle, and the lanes take the next
+record in the cycle of the last group of the one before. With one lane, as
+built, arcs of every point count back to back at full input rate keep the
+lane busy while the output is ready. Two lanes idle in one cycle of two on
+arcs of two points, which take two cycles of input for one group, and one
+lane idles in the last group of an arc of odd point count.
+
+A record takes its place in the output order at its first vertex issue (a
+path) or when the lanes take it (an arc), and leaves it when the output
+packer starts it. The order holds up to 24 records (``ORDER_DEPTH``), at most
+eight of them paths, and the packer holds the header reports of up to 25
+arcs. The lanes take a record only while the order has room. Arcs of two
+points back to back keep 16 records in the order, all 16 entries in use and
+43 arcs between the hand-off and their last point.
+
+An arc record is started only when no vertex is in flight, and a path record
+only when every earlier arc point has been written, so the two sources never
+write the left ring in the same record.
 
 5. Memories
 ===========
@@ -690,8 +732,8 @@ swapped after the floorplan for its scan twin ``SDFHx1``. The stitch stage
 orders the flops by location into 16 chains, chain 15 holding the
 ``cfg_clk`` domain alone and no chain ending on a synchronizer's first stage.
 The clock gates are ASAP7 ICG cells behind the ``clock_gate`` wrapper, one
-for the vertex datapath and one for the arc lanes, with the test enable on
-``scan_en``.
+for the vertex datapath, one for the arc set-up and one for the arc lanes,
+with the test enable on ``scan_en``.
 
 ABC maps each unit in one run, and each binary32 multiplier in a run of its
 own. In one run per unit, area recovery lets every path grow towards the
@@ -758,9 +800,9 @@ same exponent bit. Merged, they left the proof of the RTL against the
 netlist without a partner (runs T8 and T9). The fourth is the grid
 rounding's ``s1_point``. The join unit's five roundings take the same point,
 and in run T13 their merged register launched the worst setup path from one
-``SDFHx1`` with 14 loads. The serial divider of the arc
-set-up holds only the divisor's fraction, since a register that loads the
-constant hidden bit is removed by synthesis.
+``SDFHx1`` with 14 loads. The stages of the arc set-up's divider hold only
+the divisor's fraction, since a register that loads the constant hidden bit
+is removed by synthesis.
 
 8.2 Clock trees
 ---------------

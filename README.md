@@ -51,7 +51,9 @@ rounds.
 The closure rounds changed it for reasons named in their reports: the
 reader's control fan-out and the input-stream port (run T7's worst setup
 paths), the chord-error bound (the failing model test), and the join
-unit's divider and grid rounding (run T13's worst setup paths). The core
+unit's divider and grid rounding (run T13's worst setup paths). The arc
+set-up was then pipelined for the arc rate on short arcs, which the
+short-arc runs of `tests/arc` showed far below the requirement. The core
 outline, 279.72 x 185.76 um (die 284.04 x 190.08 um, 53,990 um2), stays
 fixed in `flow/config.tcl` and section 7.1 of the specification; the
 netlist fills it to 56.0% at the floorplan in run T17.
