@@ -758,6 +758,10 @@ the flops of CORDIC stage 9 carry the name of stage 10's source wire. In
 run T10 the CORDIC iterations mapped at 577 ps, the arc unit's remainder
 at 685 ps, the divider stages at 800 ps and the join unit's remainder at
 836 ps, for 165,513 cells and 55.4% utilization at the floorplan.
+The arc set-up's divider stages, its quotient registers and its step
+stages are mapped the same way. In the arc unit's run their digit and
+rounding logic ended 53.0 ps late at SS in the synthesized netlist's own
+timing, and in runs of their own 217.5 ps or more early.
 
 The join unit's grid roundings are mapped the same way. In run T13 the
 worst setup path ran through the second stage of a grid rounding, whose adder

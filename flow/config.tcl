@@ -61,11 +61,18 @@ set abc_cones         {fp_mul result}
 # decide the cones: the flops of CORDIC stage 9 took the name of stage 10's
 # source wire, so the iterations from 3 on form one cone, and the
 # divider's remainders are named stage_state and its digits and
-# converted quotient g_stage.
+# converted quotient g_stage. The arc set-up's divider stages, its
+# quotient registers (the divider's rounding and the held q) and its
+# step stages are mapped so too: in the arc unit's run their digit and
+# rounding logic came out up to -53.0 ps at SS in the netlist's own
+# timing, and +217.5 ps or more in runs of their own.
 lappend abc_cones \
   arc_unit  g_lane*.u_lane.g_stage?2?. \
   arc_unit  g_lane*.u_lane.g_stage \
   arc_unit  g_lane*.u_lane.coord_ \
+  arc_unit  u_setup.u_div.g_stage \
+  arc_unit  u_setup.quotient \
+  arc_unit  u_setup.g_step \
   join_unit u_quotient.stage_state \
   join_unit u_quotient.g_stage \
   join_unit u_den.s1_
