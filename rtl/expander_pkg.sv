@@ -30,10 +30,13 @@ package expander_pkg;
   // one being received
   localparam int QUEUE_DEPTH = 8;
 
-  // Record order: records from their first issue slot to the start of
-  // their emission, and the records an arc may find ahead of it
-  localparam int ORDER_DEPTH     = 16;
-  localparam int ARC_ORDER_LIMIT = 8;
+  // Records in order that the output packer has not started yet, of which
+  // at most ORDER_PATHS are paths. A path enters at its first vertex issue
+  // and an arc when the arc lanes take it. Paths of two vertices back to
+  // back keep up to 16 paths in the order, and arcs of two points back to
+  // back up to 16 arcs.
+  localparam int ORDER_DEPTH = 24;
+  localparam int ORDER_PATHS = 16;
 
   // Binary32 constants
   localparam logic [31:0] FP_ZERO      = 32'h0000_0000;

@@ -5,7 +5,7 @@
 module vertex_issue
   import expander_pkg::FP_MUL_LATENCY;
   import expander_pkg::ORDER_DEPTH;
-  import expander_pkg::ARC_ORDER_LIMIT;
+  import expander_pkg::ORDER_PATHS;
 (
   input  logic             clk,
   input  logic             rst,
@@ -68,7 +68,9 @@ module vertex_issue
   output logic [31:0]      arc_e,
   input  logic             arc_done,
 
-  // Record order
+  // Record order, with the arc lanes' entries and the packer
+  input  logic             arc_order,
+  output logic             order_room,
   output logic             ord_valid,
   output logic             ord_kind,
   input  logic             ord_ready,
@@ -83,11 +85,14 @@ module vertex_issue
   localparam logic [1:0] KIND_INTERIOR = 2'd1;
   localparam logic [1:0] KIND_END      = 2'd2;
 
+  localparam int ORDER_BITS = $clog2(ORDER_DEPTH);
+
   // ====================================================================
   // Issue state
   // ====================================================================
 
   localparam int ORDER_BITS = $clog2(ORDER_DEPTH);
+  localparam int PATH_BITS  = $clog2(ORDER_PATHS + 1);
 
   logic                ring_read;
   logic                current_active;
@@ -97,15 +102,10 @@ module vertex_issue
   logic                first_pending;
   logic [2:0]          alloc_tag;
   logic [3:0]          paths_in_flight;
-  logic [2:0]          arcs_open;
+  logic [5:0]          arcs_open;
   logic [ORDER_BITS:0] order_count;
-  logic                order_full;
-  logic                arc_order_full;
-
-  // An arc finds at most ARC_ORDER_LIMIT - 1 records ahead of it, which
-  // bounds the arc headers that the packer holds.
-  assign order_full     = (order_count == (ORDER_BITS + 1)'(ORDER_DEPTH));
-  assign arc_order_full = (order_count >= (ORDER_BITS + 1)'(ARC_ORDER_LIMIT));
+  logic [ORDER_BITS:0] order_count_next;
+  logic [PATH_BITS-1:0] order_paths;
 
   // Slot decision, made in the cycle before the ring read
   logic       path_head;
@@ -127,10 +127,11 @@ module vertex_issue
   // round again only after seven more records, and the units write their
   // entries late enough for every lookup of its last record to be over.
   assign slot_first = !ring_read && issue_room && !current_active && path_head
-                      && (arcs_open == 3'd0) && !order_full;
+                      && (arcs_open == 6'd0) && order_room
+                      && (order_paths != PATH_BITS'(ORDER_PATHS));
   assign slot_next  = (!ring_read && issue_room && current_active) || slot_first;
   assign arc_valid  = arc_head && !current_active && (paths_in_flight == 4'd0)
-                      && (arcs_open != 3'd7) && !arc_order_full;
+                      && (arcs_open != '1);
   assign arc_fire   = arc_valid && arc_ready;
 
   assign slot_pos   = slot_first ? ring_release : current_pos;
@@ -177,7 +178,7 @@ module vertex_issue
     if (rst) begin
       alloc_tag       <= 3'd0;
       paths_in_flight <= 4'd0;
-      arcs_open       <= 3'd0;
+      arcs_open       <= 6'd0;
     end else begin
       if (slot_first) begin
         alloc_tag <= alloc_tag + 3'd1;
@@ -189,10 +190,10 @@ module vertex_issue
         paths_in_flight <= paths_in_flight - 4'd1;
       end
       if (arc_fire && !arc_done) begin
-        arcs_open <= arcs_open + 3'd1;
+        arcs_open <= arcs_open + 6'd1;
       end
       if (arc_done && !arc_fire) begin
-        arcs_open <= arcs_open - 3'd1;
+        arcs_open <= arcs_open - 6'd1;
       end
     end
   end
@@ -383,12 +384,25 @@ module vertex_issue
   logic                  order_push;
   logic                  order_pop;
 
-  assign order_push = slot_first || arc_fire;
+  // A path takes its place at its first slot, an arc when the arc unit's
+  // lanes take it. A path starts only once every earlier arc is done, so
+  // the two never meet.
+  assign order_push = slot_first || arc_order;
   assign order_pop  = ord_valid && ord_ready;
 
   always_ff @(posedge clk) begin
     if (order_push) begin
-      order_kind[order_write] <= arc_fire;
+      order_kind[order_write] <= arc_order;
+    end
+  end
+
+  // The room that the arc unit sees comes from a register
+  always_comb begin
+    order_count_next = order_count;
+    if (order_push && !order_pop) begin
+      order_count_next = order_count + (ORDER_BITS + 1)'(1);
+    end else if (order_pop && !order_push) begin
+      order_count_next = order_count - (ORDER_BITS + 1)'(1);
     end
   end
 
@@ -397,18 +411,22 @@ module vertex_issue
       order_write <= '0;
       order_read  <= '0;
       order_count <= '0;
+      order_room  <= 1'b1;
+      order_paths <= '0;
     end else begin
       if (order_push) begin
-        order_write <= order_write + 1'b1;
+        order_write <= (order_write == ORDER_BITS'(ORDER_DEPTH - 1)) ? '0 : order_write + ORDER_BITS'(1);
       end
       if (order_pop) begin
-        order_read <= order_read + 1'b1;
+        order_read <= (order_read == ORDER_BITS'(ORDER_DEPTH - 1)) ? '0 : order_read + ORDER_BITS'(1);
       end
-      if (order_push && !order_pop) begin
-        order_count <= order_count + 1'b1;
+      order_count <= order_count_next;
+      order_room  <= (order_count_next != (ORDER_BITS + 1)'(ORDER_DEPTH));
+      if (slot_first && !(order_pop && !ord_kind)) begin
+        order_paths <= order_paths + PATH_BITS'(1);
       end
-      if (order_pop && !order_push) begin
-        order_count <= order_count - 1'b1;
+      if (order_pop && !ord_kind && !slot_first) begin
+        order_paths <= order_paths - PATH_BITS'(1);
       end
     end
   end
@@ -417,7 +435,7 @@ module vertex_issue
   assign ord_kind  = order_kind[order_read];
 
   assign busy = current_active || first_pending || (paths_in_flight != 4'd0)
-                || (arcs_open != 3'd0) || ord_valid;
+                || (arcs_open != 6'd0) || ord_valid;
 
   // ====================================================================
   // Assertions
