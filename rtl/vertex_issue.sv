@@ -85,8 +85,6 @@ module vertex_issue
   localparam logic [1:0] KIND_INTERIOR = 2'd1;
   localparam logic [1:0] KIND_END      = 2'd2;
 
-  localparam int ORDER_BITS = $clog2(ORDER_DEPTH);
-
   // ====================================================================
   // Issue state
   // ====================================================================
