@@ -344,15 +344,18 @@ realigned by one point. An arc record's header is emitted as soon as its point
 count is known, and its points follow as they are written, so an arc of any
 length streams through the left ring.
 
-The record order keeps the kind of each record from its first slot, or its
-hand-off to the arc unit, until the packer takes it. It holds sixteen
-records and the packer one more, and the packer keeps the point counts of as
-many paths. Records of two points spend about 50 cycles there at full rate,
-which makes at most 13 of them. An arc waits while eight records are in the
-order, so that the packer holds at most nine arc headers. The records that
-follow a long record wait while it is emitted, one word a cycle, and after a
-record of 256 points, records of 4 points or fewer fill the order and stop
-the issue for up to 256 cycles.
+The record order keeps the kind of each record from its first vertex issue
+(a path) or from the lanes' take (an arc) until the packer starts it. It
+holds 24 records (``ORDER_DEPTH``), at most 16 of them paths
+(``ORDER_PATHS``), and the packer keeps the point counts of 17 paths and the
+header reports of 25 arcs, one more of each than the order holds. Paths of
+two vertices spend about 47 cycles in the order at full rate, so at most 12
+are in it, and arcs of two points back to back keep 16 in it. The records
+that follow a long record wait while it is emitted, one word a cycle. A path
+of 256 vertices whose joins all put two points on each side has about 1,020
+points and takes about 512 cycles to emit, so records of 4 points or fewer
+behind it fill the 16 path places and stop the issue for up to about 500
+cycles.
 
 4.5 Arc unit
 ------------
@@ -406,13 +409,10 @@ lane busy while the output is ready. Two lanes idle in one cycle of two on
 arcs of two points, which take two cycles of input for one group, and one
 lane idles in the last group of an arc of odd point count.
 
-A record takes its place in the output order at its first vertex issue (a
-path) or when the lanes take it (an arc), and leaves it when the output
-packer starts it. The order holds up to 24 records (``ORDER_DEPTH``), at most
-eight of them paths, and the packer holds the header reports of up to 25
-arcs. The lanes take a record only while the order has room. Arcs of two
-points back to back keep 16 records in the order, all 16 entries in use and
-43 arcs between the hand-off and their last point.
+An arc takes its place in the record order (section 4.4) when the lanes
+take it, and the lanes take a record only while the order has room. Arcs of
+two points back to back keep 16 records in the order, all 16 lane entries in
+use and 43 arcs between the hand-off and their last point.
 
 An arc record is started only when no vertex is in flight, and a path record
 only when every earlier arc point has been written, so the two sources never
@@ -1210,7 +1210,10 @@ The SLVT share counts every standard cell of the DEF, flops, buffers, ties
 and clock cells included. Taps, fillers, decaps and the macros are not
 counted. The vertex-pipeline registers are the flops that a vertex passes
 through from the point-ring read to the side-ring write, the two write
-stages of section 4.3 included. They are selected by instance-name prefix,
+stages of section 4.4 included. The set also takes in, on purpose, the
+issuer's other registers (its record order, tags and counts) and the
+packer's latency and clamp monitors beside the write stages, which the
+prefixes match and which only make the bound stricter. They are selected by instance-name prefix,
 as listed below, in the clone stage and in the fan-out check alike, and a
 prefix that matches no flop fails both. Synthesis names some of the output
 packer's flops after a wire on their output, so their netlist names differ

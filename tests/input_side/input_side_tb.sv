@@ -75,6 +75,7 @@ module input_side_tb;
   logic              join_prm_mode;
   logic              arc_valid;
   logic              arc_ready;
+  logic              order_room;
   logic [31:0]       arc_cx;
   logic [31:0]       arc_cy;
   logic [31:0]       arc_r;
@@ -166,6 +167,8 @@ module input_side_tb;
     .arc_s           (arc_s),
     .arc_e           (arc_e),
     .arc_done        (arc_done),
+    .arc_order       (arc_valid && arc_ready),
+    .order_room      (order_room),
     .ord_valid       (ord_valid),
     .ord_kind        (ord_kind),
     .ord_ready       (ord_ready),
@@ -220,7 +223,9 @@ module input_side_tb;
   assign vertex_retire = retire_line[RETIRE_DELAY-1];
 
   // The packer stops taking records for a while after the 32nd record,
-  // the fourth after the workload, which fills the record-order FIFO.
+  // the fourth of a run of two-point paths after the workload, which fills
+  // the order's path places, and again after the 52nd, the fourth of a run
+  // of paths followed by arcs, which fills the whole order.
   int records_pushed;
   int order_hold;
 
@@ -232,7 +237,7 @@ module input_side_tb;
       if (prm_we || (arc_valid && arc_ready)) begin
         records_pushed <= records_pushed + 1;
       end
-      if ((records_pushed == 32) && (prm_we || (arc_valid && arc_ready))) begin
+      if (((records_pushed == 32) || (records_pushed == 52)) && (prm_we || (arc_valid && arc_ready))) begin
         order_hold <= 2000;
       end else if (order_hold != 0) begin
         order_hold <= order_hold - 1;
@@ -244,7 +249,9 @@ module input_side_tb;
   assign issue_room = (slots_seen < workload_slots) || (lfsr[4:2] != 3'd0);
   assign ord_ready  = (lfsr[7:6] != 2'd0) && (order_hold == 0);
   assign arc_due    = (arcs_held != 0) && (cycle == arc_done_at[0]);
-  assign arc_ready  = (arcs_held < 2) && lfsr[9] && !arc_due;
+  // The stub's lanes take an arc as it arrives, which is when an arc
+  // takes its place in the record order, so they wait for room there
+  assign arc_ready  = (arcs_held < 2) && lfsr[9] && !arc_due && order_room;
 
   // Arc unit: at most two records, each done 20 to 51 cycles after hand-off
   always_ff @(posedge clk) begin
@@ -330,7 +337,7 @@ module input_side_tb;
   int cover_queue_full;
   int cover_deep_flight;
   int cover_order_full;
-  int cover_arc_order_full;
+  int cover_path_order_full;
   int cover_room_stall;
   int cover_two_arcs;
   int cover_reset_take;
@@ -350,11 +357,12 @@ module input_side_tb;
       if (u_issue.paths_in_flight > 4'd8) begin
         cover_deep_flight <= cover_deep_flight + 1;
       end
-      if (rq_valid && u_issue.order_full) begin
+      if (rq_valid && !u_issue.order_room) begin
         cover_order_full <= cover_order_full + 1;
       end
-      if (rq_valid && rq_kind && u_issue.arc_order_full && !u_issue.order_full) begin
-        cover_arc_order_full <= cover_arc_order_full + 1;
+      if (rq_valid && !rq_kind && u_issue.order_room
+          && (u_issue.order_paths == u_issue.PATH_BITS'(expander_pkg::ORDER_PATHS))) begin
+        cover_path_order_full <= cover_path_order_full + 1;
       end
       if (u_issue.current_active && !issue_room) begin
         cover_room_stall <= cover_room_stall + 1;
@@ -421,7 +429,7 @@ module input_side_tb;
     cover_queue_full = 0;
     cover_deep_flight    = 0;
     cover_order_full     = 0;
-    cover_arc_order_full = 0;
+    cover_path_order_full = 0;
     cover_room_stall = 0;
     cover_two_arcs   = 0;
     cover_reset_take = 0;
@@ -465,7 +473,7 @@ module input_side_tb;
     $fdisplay(log_file, "C queue_full %0d", cover_queue_full);
     $fdisplay(log_file, "C deep_flight %0d", cover_deep_flight);
     $fdisplay(log_file, "C order_full %0d", cover_order_full);
-    $fdisplay(log_file, "C arc_order_full %0d", cover_arc_order_full);
+    $fdisplay(log_file, "C path_order_full %0d", cover_path_order_full);
     $fdisplay(log_file, "C room_stall %0d", cover_room_stall);
     $fdisplay(log_file, "C two_arcs %0d", cover_two_arcs);
     $fdisplay(log_file, "C reset_take %0d", cover_reset_take);

@@ -120,6 +120,17 @@ def build_stream(rng):
         workload_slots += n
     mixed_start = len(beats)
 
+    # Order filling: the bench holds the order after the fourth record of
+    # each run, so the first run fills the path places and the second,
+    # paths then arcs, the whole order
+    for _ in range(20):
+        beats += path_beats(walk(rng, 2))
+    for _ in range(12):
+        beats += path_beats(walk(rng, 2))
+    for _ in range(14):
+        beats += arc_beats(rng.getrandbits(32), rng.getrandbits(32), f32(rng.uniform(1, 1e4)),
+                           rng.getrandbits(32), rng.randrange(-2**24, 2**24 + 1), f32(rng.uniform(0.01, 4)))
+
     # Framing
     beats += junk(3, rng)
     beats += path_beats(walk(rng, 2))
@@ -600,7 +611,7 @@ def main():
     model_agreement(checker, beats, want)
     for index, (w, g) in enumerate(zip(want, got)):
         check_epoch(checker, index, w, g, workload_slots if index == 0 else 0)
-    for key in ("ring_full", "queue_full", "deep_flight", "order_full", "arc_order_full", "room_stall", "two_arcs",
+    for key in ("ring_full", "queue_full", "deep_flight", "order_full", "path_order_full", "room_stall", "two_arcs",
                 "reset_take"):
         checker.check("cover." + key, cover.get(key, 0) > 0, "never reached")
     print("%d passed, %d failed" % (checker.passed, checker.failed))

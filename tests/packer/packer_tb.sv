@@ -343,10 +343,22 @@ module packer_tb;
     end
   endfunction
 
-  // An arc waits while ARC_ORDER_LIMIT records are ahead of it, a path
-  // while the order FIFO is full
+  // A record waits while the order FIFO is full, and a path also while
+  // ORDER_PATHS paths are in it
+  function automatic int count_paths();
+    int paths;
+    paths = 0;
+    foreach (order_queue[i]) begin
+      if (!order_queue[i]) begin
+        paths++;
+      end
+    end
+    return paths;
+  endfunction
+
   task automatic push_order(input int kind);
-    while (order_queue.size() >= (kind ? expander_pkg::ARC_ORDER_LIMIT : expander_pkg::ORDER_DEPTH)) begin
+    while ((order_queue.size() >= expander_pkg::ORDER_DEPTH)
+           || (!kind && (count_paths() >= expander_pkg::ORDER_PATHS))) begin
       clock(1);
     end
     order_queue.push_back(kind);
@@ -617,14 +629,14 @@ module packer_tb;
   endtask
 
   task automatic register_map();
-    reg_read_check(8'h00, 32'h5045_0001, "ID");
+    reg_read_check(8'h00, 32'h5045_0002, "ID");
     reg_read_check(8'h03, BENCH_VERTEX_LATENCY, "VERTEX_LATENCY");
     reg_read_check(8'h04, ARC_LANES, "ARC_LANES");
     reg_read_check(8'h02, 32'd0, "SCRATCH after reset");
     reg_write(8'h02, 32'hA5C3_0F96);
     reg_read_check(8'h02, 32'hA5C3_0F96, "SCRATCH");
     reg_write(8'h00, 32'h1234_5678);
-    reg_read_check(8'h00, 32'h5045_0001, "ID after write");
+    reg_read_check(8'h00, 32'h5045_0002, "ID after write");
     reg_write(8'h01, 32'hFFFF_FFFF);
     reg_read_check(8'h01, 32'd0, "STATUS idle");
     for (int a = 0; a < 256; a++) begin
@@ -730,7 +742,7 @@ module packer_tb;
 
     address = (offset % 2 == 0) ? 8'h03 : 8'h04;
     want    = (offset % 2 == 0) ? BENCH_VERTEX_LATENCY : ARC_LANES;
-    reg_read_check(8'h00, 32'h5045_0001, "ID before the transfer");
+    reg_read_check(8'h00, 32'h5045_0002, "ID before the transfer");
     requester_follows_cfg_reset = follow;
     fork
       begin
