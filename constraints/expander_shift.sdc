@@ -45,6 +45,7 @@ set_input_delay {*}$config_clock -min 0    -add_delay [get_ports scan_en]
 # set_max_delay ignores clock latency but counts the reference pin's, the
 # whole clk insertion delay once the tree is built. Its clk registers and
 # m_axis_tvalid are bound by the crossing's set_max_delay instead, and,
-# like every crossing, their hold is not checked.
+# like every crossing, their hold is not checked. The hold is waived
+# because test_mode is set before a test session and held through it.
 set_input_delay {*}$config_clock -max 2250 [get_ports test_mode]
 set_input_delay {*}$config_clock -min 0    [get_ports test_mode]

@@ -10,9 +10,10 @@ Design Review
 ===========
 
 The plan was reviewed twice against the requirements, each time by reviewers
-who had no part in it and who worked concrete cases through it. The change
-of release 1.2, its placement and its test plan had a review of their own,
-before the patches were written. The findings
+who had no part in it and who worked concrete cases through it. The stall and
+wait counters had a review of their own before they were written, and the
+repair of the short-record rates, the reversal join, the register
+acknowledge and the abstract had one after its plan was written. The findings
 are listed below with the failing case, their severity, the fix in the
 specification and the test or run that covers them. Runs are named by their
 testbench plusargs (``+test=NAME``).
@@ -71,12 +72,12 @@ testbench plusargs (``+test=NAME``).
                                                                                    drops beats up to the next one
    ====  ==============================================================  ========  ===================================================  ==============================================
 
-.. table:: Review of release 1.2 (stall and wait counters)
+.. table:: Review of the stall and wait counters
 
    ====  ================================================================  ========  ==================================================  ==============================================
    ID    Failing case                                                      Severity  Fix                                                 Covered by
    ====  ================================================================  ========  ==================================================  ==============================================
-   E1    an extra register on the wait path counts every wait once, so     serious   a counter probe in the local bench build follows    ``tb/run_probes.sh`` on the patched copy with
+   E1    an extra register on the wait path counts every wait once, so     serious   a counter probe in the local bench build follows    ``tb/run_probes.sh`` with                   
          reads at idle and the request-to-acknowledge window (about 36               both event paths cycle by cycle and asserts every   ``registers``; its negative copy with one
          cycles) both pass it; no probe run cleared 0x16 or 0x17                     counter value, the clears included                  more wait register must fail
    E2    a ``record_open`` that opens on any beat without ``tlast``, or    serious   the framing case runs with input gaps and           ``framing``, counters exact at its end;
@@ -88,10 +89,36 @@ testbench plusargs (``+test=NAME``).
    E4    "an access in the first cycle after each reset" cannot happen:    minor     a read started in the first ``cfg_clk`` cycle       ``core_reset``, ``cfg_reset``
          the first core access comes about 12 cycles after a core reset              after each reset, events held, checked within its
                                                                                      request and acknowledge counts
-   E5    the stall wire runs 293 to 366 um into a 32-bit increment and     minor     a second stall register at the register block's     timing of the ECO's final database; interface
+   E5    the stall wire runs 293 to 366 um into a 32-bit increment and     minor     a second stall register at the register block's     sign-off timing; interface                 
          its clear select in one cycle                                               edge; both counters count an event two edges        section 4.2 and specification section 11.3
                                                                                      after its cycle
    ====  ================================================================  ========  ==================================================  ==============================================
+
+.. table:: Review of the repair of the short-record rates, reversal join, acknowledge and abstract
+
+   ====  ==================================================================  ========  ==================================================  ==================================================
+   ID    Failing case                                                        Severity  Fix                                                 Covered by
+   ====  ==================================================================  ========  ==================================================  ==================================================
+   F1    a near-reversal outside the reversal tolerance (hw 100, points      serious   open: form ``den`` as ``cross^2 / (hw^2 - dot)``    to come: a model test of stroke coverage over
+         (0,0), (1e6,0), (0,2), L 1e7): ``den`` carries a tangent-length               when ``dot < 0``, accurate at any angle, within     turns of 2^-21 to 2^-4 from a reversal, and
+         error of about hw^2 2^-16, larger than the true ``den`` within                the stage budget                                    ``joins`` cases of the listed point sets
+         about 2^-7.5 of a reversal, so the outer point lies 128 units
+         past the vertex instead of about 1e8 and the edge cuts the stroke
+   F2    the keep-out is open in the abstract but M1 to M7 are obstructed    serious   a routing corridor from the keep-out to the north   the abstract check, with a path from the keep-out
+         everywhere else, so no chip wire can reach the monitor's pins                 edge, left open in the abstract                     to the north edge on the corridor's layers
+   F3    2-point paths, then a 256-point path: the eight-record queue lets   serious   open: a record queue bounded by ring positions      ``tests/vertex/run_issue_rate.py`` measures the
+         the reader run 28 cycles ahead, the long record needs 130 beats,              (about 40 records)                                  gaps (specification section 4.2)
+         so issue idles up to 114 cycles (18% below the vertex rate)
+   F4    three different record-order sizes in the specification             minor     one statement: 24 records, 16 paths, 17 path and    ``records``, ``workload``; unit checks of the
+                                                                                       25 arc entries in the packer                        input side and the packer
+   F5    issue stopped for about 494 cycles, not 256, behind a 256-vertex    minor     the bound restated as about 500 cycles              specification section 4.4
+         path whose joins put two points on each side
+   F6    the vertex-pipeline set takes registers outside the pipeline        minor     kept on purpose and stated, since the bound is      fan-out check
+         (issuer's order and counts, latency monitors)                                 only stricter for them
+   F7    wrong section cited for the packer's write stages                   minor     section 4.4 cited                                   specification section 10.2
+   F8    ``test_mode`` hold into the ``clk`` domain checked in no mode       minor     waived with its reason in the shift SDC:            shift-mode constraints
+                                                                                       ``test_mode`` is constant through a test session
+   ====  ==================================================================  ========  ==================================================  ==================================================
 
 2. Changes to the Plan
 ======================
@@ -102,7 +129,11 @@ changed plan must meet are mixed and short paths, a long circle between paths,
 back-pressure on the output with the rings full, and a core reset at every
 point of a record. Each is a case of the runs named above.
 
-The review of release 1.2 changed the event path of ``OUTPUT_STALLS``. The
+The review of the counters changed the event path of ``OUTPUT_STALLS``. The
 stall is registered in the output packer and again at the register block's
 edge, so both new counters count an event at the second edge after its
 cycle, and the stall crosses the die between two registers.
+
+The repair gave the issuer eight tags and more record places, and the arc
+set-up a pipeline that accepts a record every second cycle. Findings F1 and
+F3 stay open and are listed with the design's misses.
