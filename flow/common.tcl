@@ -112,6 +112,56 @@ proc instances_of {master_name} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
+# Monitor keep-out in database units: the hard placement blockage that
+# lies under the first keep-out routing blockage of the same box
+proc monitor_keepout {} {
+  global keepout_route_layers
+  set block [ord::get_db_block]
+  set found {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach obstruction [$block getObstructions] {
+      set cover [$obstruction getBBox]
+      if {[[$cover getTechLayer] getName] eq [lindex $keepout_route_layers 0] &&
+          $corners eq [list [$cover xMin] [$cover yMin] [$cover xMax] [$cover yMax]]} {
+        lappend found $corners
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] keep-outs found, one expected"
+  }
+  return [lindex $found 0]
+}
+
+# Monitor corridor in database units, from the keep-out's north side to
+# the die's north edge and centred over the keep-out. On each corridor
+# layer it holds the monitor's signals beside one pair of the grid's
+# straps, whichever tracks the pair takes, and one track at each edge,
+# where a wire would sit closer to the block's obstruction than the
+# layer's spacing allows. The west edge lies on the coarsest pitch.
+proc monitor_corridor {} {
+  global corridor_layers corridor_signals
+  lassign [monitor_keepout] keepout_x0 keepout_y0 keepout_x1 keepout_y1
+  set tech  [ord::get_db_tech]
+  set width 0
+  set grid  1
+  foreach name $corridor_layers {
+    set layer     [$tech findLayer $name]
+    set pitch     [$layer getPitch]
+    set clearance [expr {[$layer getWidth] / 2.0 + [$layer getSpacing]}]
+    lassign [set ::strap_[string tolower $name]] strap_width strap_spacing
+    set strap_span   [dbu [expr {2 * $strap_width + $strap_spacing}]]
+    set strap_tracks [expr {int(ceil(($strap_span + 2 * $clearance) / $pitch))}]
+    set width [expr {max($width, ($corridor_signals + $strap_tracks + 2) * $pitch)}]
+    set grid  [expr {max($grid, $pitch)}]
+  }
+  set centre [expr {($keepout_x0 + $keepout_x1) / 2.0}]
+  set x0 [expr {$grid * round(($centre - $width / 2.0) / $grid)}]
+  return [list $x0 $keepout_y1 [expr {$x0 + $width}] [[[ord::get_db_block] getDieArea] yMax]]
+}
+
 # Area of standard cells (taps and filler apart), taps and macros in um2
 proc placed_areas {} {
   set areas [dict create cells 0.0 taps 0.0 macros 0.0]

@@ -141,6 +141,12 @@ set keepout_x_fraction    0.40
 set keepout_y_fraction    0.55
 set keepout_route_layers  {M1 M2 M3}
 
+# Monitor corridor: the vertical signal layers above M4, kept free of the
+# block's routing from the keep-out to the north edge for the chip's
+# wires to the monitor
+set corridor_layers       {M5 M7}
+set corridor_signals      16
+
 # Units held to their regions in placement. The placer keeps every other
 # cell out of a region, and with the segment and arc regions as well the
 # rest had too little room (run T8a: global placement diverged, GPL-0305).

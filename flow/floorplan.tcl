@@ -183,20 +183,37 @@ proc ports_named {patterns} {
   return [lsort -command {apply {{a b} {string compare [port_key $a] [port_key $b]}}} $names]
 }
 
-# Ports spread evenly along one edge between two coordinates, each on a
-# track of its layer
-proc place_edge {names edge layer_name from to} {
+# Ports spread evenly along one edge over one or more spans, given as
+# pairs of coordinates from west to east or south to north, each port on
+# a track of its layer. Empty spans are skipped.
+proc place_edge {names edge layer_name spans} {
   global die_x1 die_y1
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set width [micron [$layer getWidth]]
   set pitch [micron [$layer getPitch]]
   set offset [micron [$layer getOffset]]
   set length 0.24
+  set spans [lmap span $spans {
+    if {[lindex $span 1] <= [lindex $span 0]} continue
+    set span
+  }]
+  set total 0.0
+  foreach span $spans {
+    set total [expr {$total + [lindex $span 1] - [lindex $span 0]}]
+  }
   set count [llength $names]
-  set step [expr {($to - $from) / $count}]
+  set step [expr {$total / $count}]
   set index 0
   foreach name $names {
-    set along [expr {$from + ($index + 0.5) * $step}]
+    set along [expr {($index + 0.5) * $step}]
+    foreach span $spans {
+      lassign $span from to
+      if {$along <= $to - $from} {
+        break
+      }
+      set along [expr {$along - ($to - $from)}]
+    }
+    set along [expr {$from + $along}]
     set along [expr {$offset + $pitch * round(($along - $offset) / $pitch)}]
     switch $edge {
       west  { set location [list 0 $along];       set size [list $length $width] }
@@ -212,16 +229,27 @@ proc place_edge {names edge layer_name from to} {
 # Input stream on the west edge, on M6 over the point buffers
 set column_y0 [expr {[micron [[[lindex $point_buffers 0] getBBox] yMin]]}]
 set column_y1 [expr {[micron [[[lindex $point_buffers end] getBBox] yMax]]}]
-place_edge [ports_named {s_axis_*}] west $pin_layer_west $column_y0 $column_y1
+place_edge [ports_named {s_axis_*}] west $pin_layer_west [list [list $column_y0 $column_y1]]
 
 # Output stream on the east edge, south of the side buffers
 place_edge [ports_named {m_axis_*}] east $pin_layer_east \
-  [expr {$core_y0 + 2.0}] [expr {$side_y - 2.0}]
+  [list [list [expr {$core_y0 + 2.0}] [expr {$side_y - 2.0}]]]
 
 # Register port, clocks, resets, scan and test on the north edge, west
-# of the side buffers
+# of the side buffers, in two spans that leave the monitor's corridor
+# free for the chip's wires
+lassign [monitor_corridor] corridor_x0 - corridor_x1
+set north_x0   [expr {$core_x0 + 2.0}]
+set north_x1   [expr {$side_x0 - 2.0}]
+set corridor_west [expr {[micron $corridor_x0] - 2.0}]
+set corridor_east [expr {[micron $corridor_x1] + 2.0}]
+set north_spans [list \
+  [list $north_x0 [expr {min($north_x1, $corridor_west)}]] \
+  [list [expr {max($north_x0, $corridor_east)}] $north_x1]]
 set north_ports [ports_named {reg_* clk cfg_clk rst_n cfg_rst_n scan_* test_mode}]
-place_edge $north_ports north $pin_layer_north [expr {$core_x0 + 2.0}] [expr {$side_x0 - 2.0}]
+place_edge $north_ports north $pin_layer_north $north_spans
+puts [format "corridor %.3f to %.3f um, north pins %.3f to %.3f and %.3f to %.3f um" \
+  [micron $corridor_x0] [micron $corridor_x1] $north_x0 $corridor_west $corridor_east $north_x1]
 
 # ======================================================================
 # Taps

@@ -56,6 +56,34 @@ add_pdn_connect -grid memories -layers {M4 M5}
 pdngen
 
 # ======================================================================
+# Monitor corridor
+# ======================================================================
+
+# The corridor's routing blockages are made after the grid, because
+# pdngen cuts its straps out of any routing blockage, and the straps
+# stay in the corridor where the grid puts them
+set corridor [monitor_corridor]
+foreach layer_name $corridor_layers {
+  odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer_name] {*}$corridor
+}
+
+set corridor_tracks {}
+foreach layer_name $corridor_layers {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set edge  [expr {[$layer getWidth] / 2.0 + [$layer getSpacing]}]
+  set grid  [[ord::get_db_block] findTrackGrid $layer]
+  set tracks 0
+  foreach x [$grid getGridX] {
+    if {$x >= [lindex $corridor 0] + $edge && $x <= [lindex $corridor 2] - $edge} {
+      incr tracks
+    }
+  }
+  lappend corridor_tracks "$tracks on $layer_name"
+}
+puts [format "corridor %s um, tracks %s" \
+  [join [lmap value $corridor {format %.3f [micron $value]}]] [join $corridor_tracks ", "]]
+
+# ======================================================================
 # Checks
 # ======================================================================
 
