@@ -42,86 +42,116 @@ write_sdc -no_timestamp $build_dir/final.sdc
 # ======================================================================
 
 # Every occupied layer is obstructed over the block, except over the
-# monitor's keep-out. There the abstract obstructs only the block's own
-# wires and vias, so the monitor can be placed with its own layers
-# below M4 and reached on the free tracks above.
+# monitor's keep-out on every layer and over its corridor on the
+# corridor layers. There the abstract obstructs only the block's own
+# wires and vias, so the monitor can be placed with its own layers below
+# M4 and the chip can route to it from the north edge.
 write_abstract_lef -bloat_occupied_layers $build_dir/final.lef
 
-# The keep-out is the hard placement blockage that lies under the M1
-# routing blockage of the same box
-set keepout {}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  foreach obstruction [$block getObstructions] {
-    set cover [$obstruction getBBox]
-    if {[[$cover getTechLayer] getName] eq [lindex $keepout_route_layers 0] &&
-        $corners eq [list [$cover xMin] [$cover yMin] [$cover xMax] [$cover yMax]]} {
-      lappend keepout $corners
-    }
+set keepout [monitor_keepout]
+
+# The corridor is the one routing blockage box of the corridor layers
+set corridor {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] in $corridor_layers} {
+    lappend corridor [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-if {[llength $keepout] != 1} {
-  error "abstract: [llength $keepout] keep-outs found, one expected"
+if {[llength $corridor] != [llength $corridor_layers] || [llength [lsort -unique $corridor]] != 1} {
+  error "abstract: corridor blockages [lsort -unique $corridor] on $corridor_layers, one box on each expected"
 }
-lassign [lindex $keepout 0] keepout_x0 keepout_y0 keepout_x1 keepout_y1
+set corridor [lindex $corridor 0]
 
-# Part of a rectangle inside the keep-out, or nothing
-proc inside_keepout {x0 y0 x1 y1} {
-  global keepout_x0 keepout_y0 keepout_x1 keepout_y1
-  set x0 [expr {max($x0, $keepout_x0)}]
-  set y0 [expr {max($y0, $keepout_y0)}]
-  set x1 [expr {min($x1, $keepout_x1)}]
-  set y1 [expr {min($y1, $keepout_y1)}]
+# Openings as box and layers, an empty list standing for every layer
+set openings [list [list $keepout {}] [list $corridor $corridor_layers]]
+
+# Part of a rectangle inside a box, or nothing
+proc clip_to {rect box} {
+  lassign $rect x0 y0 x1 y1
+  lassign $box box_x0 box_y0 box_x1 box_y1
+  set x0 [expr {max($x0, $box_x0)}]
+  set y0 [expr {max($y0, $box_y0)}]
+  set x1 [expr {min($x1, $box_x1)}]
+  set y1 [expr {min($y1, $box_y1)}]
   if {$x0 >= $x1 || $y0 >= $y1} {
     return {}
   }
   return [list $x0 $y0 $x1 $y1]
 }
 
-# Pieces of a rectangle outside the keep-out
-proc outside_keepout {x0 y0 x1 y1} {
-  global keepout_x0 keepout_y0 keepout_x1 keepout_y1
-  if {[inside_keepout $x0 $y0 $x1 $y1] eq ""} {
-    return [list [list $x0 $y0 $x1 $y1]]
+# Pieces of a rectangle outside a box
+proc cut_out {rect box} {
+  lassign $rect x0 y0 x1 y1
+  lassign $box box_x0 box_y0 box_x1 box_y1
+  if {[clip_to $rect $box] eq ""} {
+    return [list $rect]
   }
   set pieces {}
-  if {$y0 < $keepout_y0} {
-    lappend pieces [list $x0 $y0 $x1 $keepout_y0]
+  if {$y0 < $box_y0} {
+    lappend pieces [list $x0 $y0 $x1 $box_y0]
   }
-  if {$y1 > $keepout_y1} {
-    lappend pieces [list $x0 $keepout_y1 $x1 $y1]
+  if {$y1 > $box_y1} {
+    lappend pieces [list $x0 $box_y1 $x1 $y1]
   }
-  set band_y0 [expr {max($y0, $keepout_y0)}]
-  set band_y1 [expr {min($y1, $keepout_y1)}]
-  if {$x0 < $keepout_x0} {
-    lappend pieces [list $x0 $band_y0 $keepout_x0 $band_y1]
+  set band_y0 [expr {max($y0, $box_y0)}]
+  set band_y1 [expr {min($y1, $box_y1)}]
+  if {$x0 < $box_x0} {
+    lappend pieces [list $x0 $band_y0 $box_x0 $band_y1]
   }
-  if {$x1 > $keepout_x1} {
-    lappend pieces [list $keepout_x1 $band_y0 $x1 $band_y1]
+  if {$x1 > $box_x1} {
+    lappend pieces [list $box_x1 $band_y0 $x1 $band_y1]
   }
   return $pieces
 }
 
-# Shapes of a via placed at x y, each clipped to the keep-out
+# Parts of a shape on a layer inside the openings of that layer
+proc open_parts {layer rect} {
+  global openings
+  set parts {}
+  foreach opening $openings {
+    lassign $opening box layers
+    if {[llength $layers] && $layer ni $layers} {
+      continue
+    }
+    set part [clip_to $rect $box]
+    if {$part ne ""} {
+      lappend parts $part
+    }
+  }
+  return $parts
+}
+
+proc touches_opening {rect} {
+  global openings
+  foreach opening $openings {
+    if {[clip_to $rect [lindex $opening 0]] ne ""} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Shapes of a via placed at x y inside the openings, as layer and rect
 proc via_shapes {via x y} {
   set shapes {}
   foreach box [$via getBoxes] {
-    set piece [inside_keepout [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+    set layer [[$box getTechLayer] getName]
+    set rect [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
       [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-    if {$piece ne ""} {
-      lappend shapes [list [[$box getTechLayer] getName] $piece]
+    foreach part [open_parts $layer $rect] {
+      lappend shapes $layer $part
     }
   }
   return $shapes
 }
 
-# The block's wires and vias over the keep-out, by layer
-set keepout_shapes [dict create]
+# The block's wires and vias over the openings, by layer
+set open_shapes [dict create]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[inside_keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq ""} {
+      if {![touches_opening [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
         continue
       }
       if {[$box isVia]} {
@@ -129,12 +159,14 @@ foreach net [$block getNets] {
         if {$via eq "NULL"} {
           set via [$box getBlockVia]
         }
-        foreach shape [via_shapes $via {*}[$box getViaXY]] {
-          dict lappend keepout_shapes {*}$shape
+        foreach {layer part} [via_shapes $via {*}[$box getViaXY]] {
+          dict lappend open_shapes $layer $part
         }
       } else {
-        dict lappend keepout_shapes [[$box getTechLayer] getName] \
-          [inside_keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set layer [[$box getTechLayer] getName]
+        foreach part [open_parts $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] {
+          dict lappend open_shapes $layer $part
+        }
       }
     }
   }
@@ -154,13 +186,13 @@ foreach net [$block getNets] {
         if {$via eq "NULL"} {
           set via [$shape getVia]
         }
-        foreach piece [via_shapes $via {*}[$shape getViaXY]] {
-          dict lappend keepout_shapes {*}$piece
+        foreach {layer part} [via_shapes $via {*}[$shape getViaXY]] {
+          dict lappend open_shapes $layer $part
         }
       } else {
-        set piece [inside_keepout [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        if {$piece ne ""} {
-          dict lappend keepout_shapes [[$shape getTechLayer] getName] $piece
+        set layer [[$shape getTechLayer] getName]
+        foreach part [open_parts $layer [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]] {
+          dict lappend open_shapes $layer $part
         }
       }
     }
@@ -168,8 +200,9 @@ foreach net [$block getNets] {
 }
 
 # The obstructions are written again layer by layer in the technology's
-# order: the rectangles of the bloated abstract less the keep-out, then
-# the shapes over it. Any other statement in them stops the stage.
+# order: the rectangles of the bloated abstract less the openings of
+# their layer, then the block's shapes over those openings. Any other
+# statement in them stops the stage.
 set units  [[ord::get_db_tech] getDbUnitsPerMicron]
 set digits [expr {int(ceil(log10($units)))}]
 set lef [open $build_dir/final.lef]
@@ -186,8 +219,15 @@ foreach line [lrange $lines $start+1 $end-1] {
   if {[regexp {^\s*LAYER\s+(\S+)\s*;\s*$} $line -> layer]} {
     dict set bloated $layer {}
   } elseif {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> x0 y0 x1 y1]} {
-    set corners [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]
-    dict lappend bloated $layer {*}[outside_keepout {*}$corners]
+    set pieces [list [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]]
+    foreach opening $openings {
+      lassign $opening box layers
+      if {[llength $layers] && $layer ni $layers} {
+        continue
+      }
+      set pieces [concat {*}[lmap piece $pieces {cut_out $piece $box}]]
+    }
+    dict lappend bloated $layer {*}$pieces
   } else {
     error "abstract: unexpected obstruction statement '$line'"
   }
@@ -205,8 +245,8 @@ foreach layer [[ord::get_db_tech] getLayers] {
   if {[dict exists $bloated $name]} {
     set rects [dict get $bloated $name]
   }
-  if {[dict exists $keepout_shapes $name]} {
-    lappend rects {*}[lsort -unique [dict get $keepout_shapes $name]]
+  if {[dict exists $open_shapes $name]} {
+    lappend rects {*}[lsort -unique [dict get $open_shapes $name]]
   }
   if {![llength $rects]} {
     continue
@@ -220,10 +260,11 @@ foreach layer [[ord::get_db_tech] getLayers] {
 set lef [open $build_dir/final.lef w]
 puts $lef [join [concat [lrange $lines 0 $start] $obstructions [lrange $lines $end end]] "\n"]
 close $lef
-puts [format "abstract: keep-out %s um, open below M4; over it %s" \
-  [join [lmap value [lindex $keepout 0] {format %.3f [micron $value]}]] \
-  [join [lmap name [dict keys $keepout_shapes] {
-    format "%s %d" $name [llength [lsort -unique [dict get $keepout_shapes $name]]]
+puts [format "abstract: keep-out %s um, open below M4; corridor %s um, open on %s; block shapes there %s" \
+  [join [lmap value $keepout {format %.3f [micron $value]}]] \
+  [join [lmap value $corridor {format %.3f [micron $value]}]] [join $corridor_layers ", "] \
+  [join [lmap name [dict keys $open_shapes] {
+    format "%s %d" $name [llength [lsort -unique [dict get $open_shapes $name]]]
   }] ", "]]
 
 # ======================================================================
