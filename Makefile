@@ -268,14 +268,17 @@ check-targets-negative: $(BUILD)/$(TARGET_STAGE).odb
 	python3 scripts/check_targets.py --def $(BUILD)/$(TARGET_STAGE).def --negative
 
 # The abstract view against the final DEF: the monitor's keep-out open
-# below M4, and obstructed above it only where the block has shapes
+# below M4, and obstructed above it only where the block has shapes; its
+# corridor obstructed on M5 and M7 only where the block has shapes, with
+# a free track for every monitor signal
 CHECK_ABSTRACT := $(PYTHON_EXE) scripts/check_abstract.py --lef $(VIEWS)/$(DESIGN).lef \
-                  --def $(BUILD)/final.def --out $(BUILD)/abstract
+                  --def $(BUILD)/final.def --config flow/config.tcl --out $(BUILD)/abstract
 
 check-abstract: $(VIEWS)/$(DESIGN).lef $(BUILD)/final.def
 	$(CHECK_ABSTRACT)
 
-# A copy that obstructs the whole keep-out on every layer must fail
+# A copy that obstructs the whole keep-out and corridor on every layer
+# must fail
 check-abstract-negative: $(VIEWS)/$(DESIGN).lef $(BUILD)/final.def
 	$(CHECK_ABSTRACT) --negative
 
