@@ -26,7 +26,7 @@ View            File                                    Content
 Layout          ``expander.gds``                        standard cells and wiring; the memories are empty
                                                         cells (section 9)
 Abstract        ``expander.lef``                        pins, and obstructions on M1 to M9 over the block
-                                                        but the monitor's keep-out (section 4)
+                                                        but the monitor's keep-out and corridor (section 4)
 Netlist         ``expander.v``                          final netlist, taps and filler removed
 Parasitics      ``expander.spef``                       OpenRCX extraction with the kit's single rule set
 Timing models   ``expander_ss.lib``, ``_tt``, ``_ff``   one corner a file, clock-tree latency included
@@ -69,9 +69,14 @@ north  M5     113    ``cfg_clk``, ``cfg_rst_n``, ``clk``, ``reg_ack``,       x 5
 
 The west pins face the point-buffer column, the east pins lie south of the
 side buffers, and the north pins west of them. The south edge has no pin.
-The abstract obstructs M1 to M9 over the block from y = 1.831 um up, so the
-chip routes nothing across it, except over the monitor's keep-out, which is
-described in section 4.
+Run T17 predates the monitor's corridor (section 4). The flow now spreads
+the north pins over two spans, from 2 um inside the core's west edge to
+2 um west of the corridor and from 2 um east of the corridor to 2 um west of
+the side buffers, so that no north pin lies in the corridor. No release run
+has placed them so yet. The abstract obstructs M1 to M9 over the block from
+y = 1.831 um up, so the chip routes nothing across it, except over the
+monitor's keep-out and, on M5 and M7, in its corridor, both described in
+section 4.
 
 2.2 Supply pins and grid
 ------------------------
@@ -181,8 +186,11 @@ timed flat at the chip level can read a few picoseconds worse than the
 block alone, so the chip should check these inputs in its own timing
 rather than rely on the margin.
 
-4. Keep-out of the Thermal and Process Monitor
-==============================================
+4. Thermal and Process Monitor
+==============================
+
+4.1 Keep-out
+------------
 
 The block leaves a square free for the thermal and process monitor, placed
 as given below (Expander Specification, section 7.2).
@@ -211,6 +219,47 @@ tracks that are free above, and the block's check of its abstract holds the
 obstructions to the layout (Expander Specification, section 10.2). The
 monitor must bring its own supply connection from the straps above,
 because no rail enters the keep-out.
+
+4.2 Corridor
+------------
+
+The chip's wires to the monitor run in a corridor from the keep-out's north
+side to the block's north edge, where the register-port, clock and scan
+pins lie. It is described below (Expander Specification, section 7.3). The
+coordinates are those of the outline in the present flow settings, a die
+of 320.49 x 216.00 um, and they move with the keep-out if the outline
+changes.
+
+==========================  ============================================================
+Item                        Value
+==========================  ============================================================
+Layers                      M5 and M7, the vertical signal layers above M4
+Width                       2.880 um, centred over the keep-out's width within one M7
+                            pitch
+Extent                      from the keep-out's north side to the north edge; x 127.168
+                            to 130.048 um, y 126.090 to 216.000 um on the present
+                            outline
+Tracks                      60 on M5 and 45 on M7, of which at least 50 and 17 are free
+                            wherever the grid's straps fall; 59 and 44 free on the
+                            present outline, where no strap lies in it
+Sized for                   16 monitor signals on either layer alone
+Block's routing             none on M5 and M7; the block's wires cross it on M4 and M6
+Power straps                the block's M5 and M7 straps stay where the grid puts them
+North pins                  none within 2 um of either edge
+Abstract on M5 and M7       obstructed only where the block has a strap or via, clipped
+                            to the corridor
+Abstract on other layers    obstructed as over the rest of the block
+==========================  ============================================================
+
+The chip may route the monitor's signal wires in the corridor on M5 and M7,
+on the layer's tracks at its minimum width, and at the layer's spacing from
+the block's straps and from the corridor's edges. Since M4 and
+M6 stay obstructed over the corridor, a wire keeps its layer from the north
+edge to the keep-out and changes layer only over the keep-out, on the tracks
+that are free there. Nothing may connect to the block's straps in the
+corridor, and the chip routes nothing else there. The block's check of its
+abstract holds at least 16 free tracks on each corridor layer (Expander
+Specification, section 10.2).
 
 5. Supply and IR Drop
 =====================
@@ -393,9 +442,10 @@ Memories                                     abstract views, typical-only Libert
 DRC and LVS                                  DRC on the tool's sample of 116 of the die's 580        T17
                                              windows; LVS by connectivity, the kit has no device
                                              deck
-Monitor keep-out in the abstract             run T17's LEF obstructs the keep-out like the rest of   T17
-                                             the block; the final stage now writes it open as in
-                                             section 4, which no release run has done yet
+Monitor keep-out and corridor in the         run T17's LEF obstructs the keep-out like the rest of   T17
+abstract                                     the block and has no corridor; the flow now reserves
+                                             the corridor and the final stage writes both open as
+                                             in section 4, which no release run has done yet
 Hold margin of the input stream              +7.9 ps at FF (section 3.3); flat chip timing may read  T17
                                              it a few picoseconds worse
 ===========================================  ======================================================  ======

@@ -779,15 +779,57 @@ regions of the table are reported by the floorplan stage with their fill.
 
 The keep-out of 15 x 15 um is centred at 40% of the width and 55% of the
 height. It is a hard placement blockage with routing blockages on M1 to M3,
-and the rows and their rails stop at its edges.
+and the rows and their rails stop at its edges. The chip reaches it through
+the corridor of section 7.3.
 
-7.3 Pins and layers
+7.3 Monitor corridor
+--------------------
+
+The chip's wires to the thermal and process monitor run in a corridor from
+the keep-out's north side to the die's north edge, centred over the
+keep-out's width. The corridor is a routing blockage for the block's router
+on M5 and M7, the vertical signal layers above M4. M4 and M6 are horizontal
+and stay open to the block, whose wires cross the corridor on them. The
+grid's M5 and M7 straps keep the places that the grid gives them, and the
+chip routes between them. The blockage is made in the power-grid stage after
+``pdngen``, because ``pdngen`` removes its straps from any routing blockage.
+
+The corridor is sized for the 16 signals planned for the monitor, on either
+layer alone. A corridor under 5 um wide meets at most one pair of M5 straps
+(5.4 um pitch) and one pair of M7 straps (10.8 um pitch). A pair is counted
+as one span from the outer edge of one strap to that of the other, and it
+blocks every track within half a wire width and one spacing of that span.
+The tracks between the pair's two straps stay free, so the count is
+conservative. The track at each edge of the corridor is lost as well,
+because a wire there would lie closer to the block's obstruction than the
+spacing rule allows. Each layer therefore needs the signals' tracks, the
+tracks of one strap pair and two more. The corridor takes the larger width,
+with its west edge on the M7 pitch, as derived below.
+
+============================  ============  ============
+Figure                        M5            M7
+============================  ============  ============
+Track pitch                   0.048 um      0.064 um
+Wire width, spacing           0.024 um      0.032 um
+Strap pair, edge to edge      0.312 um      1.632 um
+Tracks blocked by a pair      8             27
+Tracks needed                 26            45
+Width needed                  1.248 um      2.880 um
+Tracks in the corridor        60            45
+Free tracks, pair inside      50 or more    17 or more
+============================  ============  ============
+
+The corridor is therefore 2.880 um wide. It is not obstructed in the
+block's abstract on M5 and M7 beyond the block's own shapes (section 8.4).
+
+7.4 Pins and layers
 -------------------
 
 Input-stream pins are on the west edge on M6, over the point buffers.
 Output-stream pins are on the east edge on M4, south of the side buffers.
 The register port, clocks, resets, scan and test pins are on the north edge
-on M5, west of the side buffers. Signals route on M1 to M7. The power grid
+on M5, west of the side buffers, in two spans that end 2 um either side of
+the monitor corridor. Signals route on M1 to M7. The power grid
 has M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh that carries power
 only, with the block's supply pins on M9.
 
@@ -805,7 +847,7 @@ Stage           Script                   Work
 ==============  =======================  ==========================================================
 synth           ``synth.tcl``            Yosys mapping to LVT and SLVT cells
 floorplan       ``floorplan.tcl``        outline, macros, keep-out, pins, taps
-pdn             ``pdn.tcl``              rails, M5 to M9 straps, macro grids
+pdn             ``pdn.tcl``              rails, M5 to M9 straps, macro grids, monitor corridor
 scan            ``scan_replace.tcl``     every flop swapped for its scan twin
 global-place    ``global_place.tcl``     timing-driven global placement
 clone           ``clone.tcl``            copies of vertex-pipeline registers over 15 sinks
@@ -1093,13 +1135,17 @@ Timing models   ``expander_ss.lib``, ``_tt``,      one OpenROAD session a corner
 
 The abstract obstructs every layer that the block occupies, the implant
 layers and M1 to M9, over the block's extent, except over the monitor's
-keep-out (section 7.2). There no layer below M4 is obstructed. On M4 to M9
-and their vias only the block's own shapes over the keep-out are, each
-clipped to it: the grid's straps and vias, and any signal wire that the
-router lays across it on M4 to M7. The chip can then place the monitor
-with its own layers below M4 and reach it on the tracks that are free
-above. The final stage writes the tool's bloated abstract and then
-replaces its obstructions in this way.
+keep-out (section 7.2) and, on M5 and M7, over its corridor (section 7.3).
+Over the keep-out no layer below M4 is obstructed. On M4 to M9 and their
+vias only the block's own shapes over the keep-out are, each clipped to it:
+the grid's straps and vias, and any signal wire that the router lays across
+it on M4 to M7. In the corridor only the block's M5 and M7 shapes are
+obstructed, each clipped to it, which are the grid's straps and the M5 and
+M7 parts of their vias. Every other layer stays obstructed over the
+corridor. The chip can then place the monitor with its own layers below M4
+and bring its wires from the north edge on M5 or M7, between the straps.
+The final stage writes the tool's bloated abstract and then replaces its
+obstructions in this way.
 
 A vertex-pipeline register drives at most 16 sinks, counted through buffers
 and inverters (section 10.2). The clone stage after global placement copies
@@ -1165,7 +1211,7 @@ final netlist.
 
 The checks below cover what the sign-off command does not: the scan chains,
 the reset state of the control outputs, the SLVT share, the register
-fan-out and the monitor's keep-out in the abstract. Each has a negative
+fan-out and the monitor's keep-out and corridor in the abstract. Each has a negative
 case that must fail. Cell models for the netlist
 simulations are written from the Liberty functions of the kit, with a latch
 model for the ICG cells.
@@ -1184,9 +1230,12 @@ model for the ICG cells.
    Vertex fan-out        DEF of a stage              at most 16 sinks per vertex-pipeline        21 data pins moved onto one
                                                      register, every prefix matched              register
    Abstract keep-out     abstract view and           over the keep-out nothing obstructed        every obstructed layer covers
-                         ``final.def``               below M4, and on M4 and above exactly       the whole keep-out
-                                                     the block's shapes; every routing layer
-                                                     obstructed over the rest of the block
+   and corridor          ``final.def``               below M4, and on M4 and above exactly       the whole keep-out and the
+                                                     the block's shapes; over the corridor on    whole corridor
+                                                     M5 and M7 exactly the block's shapes, and
+                                                     16 free tracks on each; every routing
+                                                     layer obstructed over the rest of the
+                                                     block
    ====================  ==========================  ==========================================  ===============================
 
 The scan shift runs in Verilator with ``scan_en``, ``test_mode`` and both reset
@@ -1264,7 +1313,15 @@ takes the keep-out from its placement blockage. Layer by layer, it compares
 the abstract's obstructions over the keep-out with the DEF's wires, vias,
 pins and cell shapes there, and outside the keep-out it requires every
 routing layer to be obstructed over the bounding box of the block's shapes
-on it.
+on it. The corridor is taken from the DEF's routing blockages on the
+corridor layers of the flow settings. They must be one box on each, on
+vertical layers only, from the keep-out's north side to the die's north
+edge and centred on the keep-out within one track pitch. On those layers
+the obstructions in the corridor are compared with the block's shapes in
+the same way. A track of a corridor layer counts as free when a wire of the
+layer's width on it, with the layer's spacing on both sides, meets no
+obstruction from the keep-out to the north edge, and each corridor layer
+must keep at least as many free tracks as the monitor has signals.
 
 11. Stall and Wait Counters
 ===========================
