@@ -10,8 +10,9 @@ Expander Integration Notes
 ========
 
 The expander is hardened flat as the level ``expander`` and placed sixteen
-times in the data-path ASIC, once a channel. The die is 284.04 x 190.08 um
-(53,990 um2) with the origin at its south-west corner, and every pin lies on
+times in the data-path ASIC, once a channel. The die of release 1.1 is
+284.04 x 190.08 um (53,990 um2), and that of the present design 320.49 x
+216.00 um (section 10), with the origin at its south-west corner, and every pin lies on
 the west, east or north edge. The core clock runs at 1.2 GHz (833 ps) at the
 SS corner (0.63 V, 100 C) of the ASAP7 kit, and the register port at 200 MHz.
 Ports, records and registers are given in the Expander Interface; this note
@@ -450,29 +451,29 @@ Hold margin of the input stream              +7.9 ps at FF (section 3.3); flat c
                                              it a few picoseconds worse
 ===========================================  ======================================================  ======
 
-10. Release 1.2
-===============
+10. Changes from Release 1.1
+============================
 
-Release 1.2 is made as an ECO on the final database of release 1.1 and adds
-two counters (Expander Interface, section 4.2). Its pins, pin order, outline
-and the place of every cell of release 1.1 stay as they are, and its own
-sign-off configuration (``signoff/expander_eco1.toml``) holds them as
-frozen. Its views are written into ``build/eco1/views/`` by ``make eco1``.
-The register map changes as listed below. Software that reads ``ID`` tells
-the releases apart by its low 16 bits.
+The present design changes what integration sees as listed below. Its
+release run has not been made, so the figures of sections 2, 3 and 5 to 8
+are still those of release 1.1 (run T17), and the new outline and pins
+will be restated from that run.
 
-======  ====================  ======  ==================================================  ==============
-Index   Name                  Access  Change                                              Release 1.1
-======  ====================  ======  ==================================================  ==============
-0x00    ``ID``                RO      reads 0x50450002                                    0x50450001
-0x16    ``OUTPUT_STALLS``     W0C     new: cycles with ``m_axis_tvalid`` high and         unmapped, 0
-                                      ``m_axis_tready`` low
-0x17    ``INPUT_WAITS``       W0C     new: cycles inside a partly received record with    unmapped, 0
-                                      ``s_axis_tready`` high and ``s_axis_tvalid`` low
-======  ====================  ======  ==================================================  ==============
-
-No port is added or moved, and the new gate on ``m_axis_tready`` adds one
-load behind its input buffer. The clock, power, IR-drop and pin figures of
-release 1.2 are those of its release run, run E2, which has not reached
-the ECO's final database yet, so the figures of sections 2 to 7 are
-release 1.1's.
+=============================  ==========================================================================
+Item                           Change
+=============================  ==========================================================================
+Outline                        die 320.49 x 216.00 um (69,226 um2) instead of 284.04 x 190.08 um, derived
+                               at 54% from the netlist of run T18 (Expander Specification, section 7.1)
+Keep-out and corridor          the abstract leaves the keep-out open below M4 and the corridor to the north
+                               edge open on M5 and M7 (section 4)
+``ID``                         reads 0x50450002; software tells the releases apart by its low 16 bits
+``OUTPUT_STALLS`` (0x16)       new: cycles with ``m_axis_tvalid`` high and ``m_axis_tready`` low
+``INPUT_WAITS`` (0x17)         new: cycles inside a partly received record with ``s_axis_tready`` high
+                               and ``s_axis_tvalid`` low
+``reg_ack``                    never rises for a request that the edge of the acknowledge samples low, and
+                               falls at the first edge that samples ``reg_req`` low
+``scan_en``, ``test_mode``     timed in shift mode against their 2.25 ns budget, each through a port
+                               buffer
+Short records                  paths of two vertices issue at one vertex every two cycles and short arcs
+                               at one point a cycle a lane
+=============================  ==========================================================================

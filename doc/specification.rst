@@ -734,13 +734,14 @@ sized from the synthesized netlist. The height steps by whole rows that are
 also whole M4 pitches, so that the side buffers keep their pins on track, and
 the width makes up the area.
 
-The RTL is frozen at commit f0a8ff8, the last commit that changed ``rtl/``
-or ``design.json``. Later RTL changes need a reason from a report, a review or
-a failing test. The outline was derived from the netlist of that RTL as
-synthesized by commit 1f508b3 (run T7): 20,747.5 um2 of cells, 151.7 um2 of
-taps and 7,062.5 um2 of macros at 54% give a core of **279.72 x 185.76 um**
-(51,961 um2, aspect 1.506; utilization 53.8% with the taps measured). With a
-margin of 2.16 um on each side the die is **284.04 x 190.08 um, 53,990 um2**.
+RTL changes need a reason from a report, a review or a failing test. The
+outline is derived from the netlist of the RTL that repaired the short-record
+rates (run T18): 28,731.6 um2 of cells, 182.4 um2 of taps and 7,062.5 um2 of
+macros at 54% give a core of **316.17 x 211.68 um** (66,926 um2, aspect
+1.494; utilization 53.8% with the taps measured). With a margin of 2.16 um on
+each side the die is **320.49 x 216.00 um, 69,226 um2**. The pipelined arc
+set-up took the arc unit from about 4,950 to 10,621 um2, and with it the
+core from the 279.72 x 185.76 um that the netlist of run T7 gave.
 ``flow/config.tcl`` holds the outline, and the floorplan stage prints the
 outline that the present netlist would give beside it.
 
