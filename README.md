@@ -16,86 +16,67 @@ segment unit green, join unit red, arc unit purple, output packer orange,
 register block brown, macros dark grey, keep-out black. A larger picture is
 in `runs/t17/layout.png`.
 
-**Release 1.1 (commit a6ca6df, run T17) is signed off: SIGNOFF PASS, with
-three listed misses in `signoff/pending`.** Run
-T17 (`runs/t17_release.rst`) is one `make signoff FLOW_THREADS=12
-SIGNOFF_JOBS=8` on a clean clone with an empty `build/`, from synthesis to
-GDS with the ECO stage in the chain, the hand-off views, the sign-off and
-the own checks. The clone was of commit 4843afa, brought forward during the
-ECO stage to commit a6ca6df, which changes only `signoff/pending`. The make
-was stopped in the final stage at the end of one working session and
-continued in the next from the ECO stage's saved database, with the build
-folder kept; the record says so in full. Its verdict is SIGNOFF PASS:
+**The present design is not signed off.** It repairs faults of release 1.1
+that broke the requirements or the interface, and restores targets that
+were checked more weakly than the requirements set them:
 
-- 28 checks pass and none is open (frozen, antenna, rebuilt, levels, faults
-  and record do not apply; `runs/t17/signoff.txt`).
-- Setup at SS is met by +7.2 ps in `func` (worst endpoint in the output
-  packer), +149.3 ps at TT and +199.5 ps at FF; hold is met by +31.2 ps at
-  SS, +16.5 ps at TT and +7.9 ps at FF in both modes (worst at FF from the
-  input `s_axis_tdata[89]`; `runs/t17/worst_paths.txt`).
-- Every own check passes, each with its negative case caught
-  (`runs/t17/own_checks.txt`).
-- `signoff/pending` holds the three listed misses alone: the CORDIC's own
-  error, the two-lane arc rate and the size.
+- Paths of two or three vertices issue at one vertex every two cycles
+  (1,990 cycles per 1,000 vertices in the workload, from 4,843), since the
+  issuer no longer waits for a parameter tag and the record order holds 24
+  records.
+- Short arcs keep the lane busy (996 cycles x lanes per 1,000 points in the
+  workload's short-arc phase, from 10,152), since the arc set-up accepts a
+  record every second cycle.
+- An exact 180-degree reversal gets its square end at every miter limit
+  (specification sections 6.4 and 6.5).
+- `reg_ack` never rises for a request withdrawn before its acknowledge.
+- The abstract leaves the monitor's keep-out open below M4 and a corridor
+  to the north edge open on M5 and M7.
+- The fan-out bound covers the output packer's write stages, and shift mode
+  times `scan_en` and `test_mode` against their 2.25 ns budget.
+- The counters `OUTPUT_STALLS` and `INPUT_WAITS` and `ID` 0x50450002 are
+  part of the RTL.
 
-Since run T13 (SIGNOFF OPEN, setup -45.4 ps at SS) the join unit's divider
-(specification section 6.7) and grid rounding (section 6.3) were rebuilt
-at the same latency and bit for bit the same result, and the flow gained
-an SLVT clock tree, wire estimates at 1.25 times the RC, flop sizes at
-placement and a fan-out bound of 24 in the placement repair
-(`runs/t14_closure_trials.rst`). The ECO stage now repairs on the
-extraction of its own routes, and in T17 added 769 hold buffers in two
-rounds.
-
-**RTL changes after the freeze.** The RTL was frozen at commit f0a8ff8.
-The closure rounds changed it for reasons named in their reports: the
-reader's control fan-out and the input-stream port (run T7's worst setup
-paths), the chord-error bound (the failing model test), and the join
-unit's divider and grid rounding (run T13's worst setup paths). The arc
-set-up was then pipelined for the arc rate on short arcs, which the
-short-arc runs of `tests/arc` showed far below the requirement. The core
-outline, 279.72 x 185.76 um (die 284.04 x 190.08 um, 53,990 um2), stays
-fixed in `flow/config.tcl` and section 7.1 of the specification; the
-netlist fills it to 56.0% at the floorplan in run T17.
+The pipelined arc set-up grew the netlist to 215,866 cells, so the core was
+derived again at 54%: 316.17 x 211.68 um (die 320.49 x 216.00 um). Its
+trial layout, run T18 (`runs/t18_repair_trial.rst`), was taken to
+placement; the release run (`make signoff` from a clean checkout) has not
+been made. Release 1.1 (commit a6ca6df, run T17) stays the signed-off
+release, described below.
 
 ## Targets
 
-Each target of the requirements is listed below with its measured figure
-and the run that measured it. Run T17 (`runs/t17_release.rst`) is the
-release run of version 1.1 (commit a6ca6df), with the sign-off's figures in
-`runs/signoff.csv` and its check lines in `runs/t17/signoff.txt`.
+Each target of the requirements is listed below with its figure for the
+present design and the run that measured it. RTL figures come from the
+sign-off's bench on the RTL (`signoff run --only design,bench`, and
+`coverage,mutants` in CI run C5); layout figures from trial T18. A target
+that no run of the present design has measured is open.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 833 ps, slack >= 0 | +7.2 ps at SS in `func` on 96,022 timed endpoints, none failing (worst `u_output_packer.output_entry[5][89]`); +149.3 ps at TT, +199.5 ps at FF (`runs/t17/worst_paths.txt`) | T17 | met |
-| Setup at trial placement | about -42 ps or better | -0.8 ps | T17 | met |
-| Hold at SS, TT and FF | slack >= 0 | +31.2 ps at SS, +16.5 ps at TT, +7.9 ps at FF, in both modes | T17 | met |
-| Configuration clock | 200 MHz, 150 ps setup uncertainty | met; the worst path of the `cfg_clk` group in the sign-off's SS report has +2,355.4 ps, and the register-port synchronizer paths under `set_max_delay` +622.4 ps | T17 | met |
-| Port budgets | 420 / 330 / 2,250 ps | in the SDC through `at_mean_arrival`, met at every corner; port-register spread 20.1 ps at SS against 41.65 (`runs/t17/clocks.txt`); `scan_en` and `test_mode` were held by case analysis in both modes then, and their shift budget is timed from the next run on | T17 | open |
-| Modes | `func`, `shift` | both judged by sign-off | T17 | met |
-| SLVT share | at most 25% of cells | 19.2% of 178,036 cells on the final database (`make check-targets`); 24.9% at synthesis | T17 | met |
-| Starting utilization | 54% | 56.0% at the floorplan of the fixed outline (check 54 +/- 2%) | T17 | met |
-| Static IR drop | at most 2% per rail | 1.90% VDD and 1.61% VSS at 130.0 mW (TT) | T17 | met |
-| Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48), bench on RTL | T17 | met |
-| Path throughput | at most 2,000 cycles per 1,000 vertices | 1,999 | T17 | met |
-| Arc throughput | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | T17 | met |
-| Short paths (reported) | -- | 4,843 cycles per 1,000 vertices | T17 | reported |
-| Chord error | at most e | 0.99987 e over the whole input range (model test); the CORDIC's own error of about r 2^-20 stays listed | model, 56aa13e | met |
-| Vertex-register fan-out | at most 16 sinks, clones recorded | largest 16 on the final database, 0 of 14,369 vertex-pipeline registers over (`make check-targets`; `runs/t17/clones.csv`: 1,650 clones of 620 registers, each with its reason); that set left out the output packer's write stages, which it now holds (Expander Specification, section 10.2) and which no final run has measured yet | T17 | open |
-| Scan chains | 16 chains, each shifts | SCAN | T17 | met |
-| Control outputs after reset | no X or Z | RESET | T17 | met |
-| Size | about 50,000 cells plus macros | 168,012 synthesized cells (locked ceiling 320,000 met) | T17 | missed |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 in control logic; the four survivors are shown or argued to change no port, by `tests/survivors/` (one proved, one proved but for an argument from the record reader's RTL, one tested) and by the probe run `clock_gate`; they stay survivors (testbench notes, section 9) | T17 | met |
-| Coverage | 90% of lines and branches | 100% of lines and branches | T17 | met |
-| DRC, LVS, antenna | clean | drc 3 of 3, lvs 7 of 7, routing 6 of 6 (`runs/t17/signoff.txt`); 0 router violations; the kit has no antenna rules, and the flow's own antenna check reads 0 | T17 | met |
-| Power | reported | 130.0 mW at TT on the workload, 121.1 mW at SS and 155.0 mW at FF (`runs/t17/power_corners.txt`); memories estimated | T17 | reported |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` from the final database (Liberty at SS, TT and FF, each corner in its own session; one SDC a mode) | T17 | met |
-| RTL against final netlist | proved | proved in the sign-off run (rtl 6 of 6) | T17 | met |
+| Core clock, setup at SS | 833 ps, slack >= 0 | not routed; T18_PLACE_TEXT | T18 | open |
+| Hold at SS, TT and FF | slack >= 0 | not measured | -- | open |
+| Configuration clock, port budgets, modes | 200 MHz; 420 / 330 / 2,250 ps; `func`, `shift` | not measured on a routed database | -- | open |
+| SLVT share | at most 25% of cells | 18.5% at synthesis (39,911 of 215,866) | T18 | met at synthesis |
+| Starting utilization | 54% | 53.8% at the floorplan of the derived outline | T18 | met |
+| Static IR drop | at most 2% per rail | not measured | -- | open |
+| Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48), bench on RTL | C5 | met on RTL |
+| Path throughput, long paths | at most 2,000 cycles per 1,000 vertices | 1,999 | C5 | met on RTL |
+| Path throughput, short paths | at most 2,000 | 1,990 (paths of 2 and 3 vertices) | C5 | met on RTL |
+| Path throughput, mixed lengths | at most 2,000 over every record | a 256-point path after 2-to-8-point paths waits up to 114 cycles (`tests/vertex/run_issue_rate.py`) | -- | missed, listed |
+| Arc throughput, long arcs | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | C5 | met on RTL |
+| Arc throughput, short arcs | at most 1,000 | 996 (arcs of 2 to 9 points) | C5 | met on RTL |
+| Squared join past the limit | two points on the outer side | every exact reversal squared at limits 2 to 3e38 (model test, `joins` vectors); joins near a reversal outside the rule's tolerance misplaced | C5 | met for reversals; near-reversals listed |
+| Chord error | at most e | 0.99987 e (model test); the CORDIC's own error stays listed | C5 | met |
+| Vertex-register fan-out | at most 16 sinks, clones recorded | T18_FANOUT_TEXT | T18 | open |
+| Scan chains, control outputs after reset | 16 chains shift; no X or Z | not run on the present netlist | -- | open |
+| Size | about 50,000 cells plus macros | 215,866 synthesized cells (locked ceiling 320,000 met) | T18 | missed, listed |
+| Mutants | 26 of 30, 14 of 20 | passed in CI run C5; six survivors, listed in `tb/README.rst` section 9 | C5 | met |
+| Coverage | 90% of lines and branches | passed in CI run C5 | C5 | met |
+| DRC, LVS, antenna, power | clean; reported | not run | -- | open |
+| Abstract keep-out and corridor | open below M4; corridor on M5 and M7 | `scripts/check_abstract.py` on a trial abstract of the global-placement database: 9 of 9 checks, negative case caught; not run on a final abstract | -- | open |
 
-Timing on paths through the memories, the memories' power and the IR drop
-that follows from it rest on the memories' abstract views and typical-only
-Liberty models, so they are estimates. The misses are listed with their
-figures in `signoff/pending`.
+The misses are listed with their figures in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -195,6 +176,45 @@ The views and figures that rest on the memories' abstract and typical-only
 models are estimates.
 
 Release 1.0 (below) is superseded.
+
+### Targets of release 1.1
+
+Each target of the requirements is listed below with its measured figure
+and the run that measured it. Run T17 (`runs/t17_release.rst`) is the
+release run of version 1.1 (commit a6ca6df), with the sign-off's figures in
+`runs/signoff.csv` and its check lines in `runs/t17/signoff.txt`.
+
+| Target | Required | Measured | Run | State |
+|---|---|---|---|---|
+| Core clock, setup at SS | 833 ps, slack >= 0 | +7.2 ps at SS in `func` on 96,022 timed endpoints, none failing (worst `u_output_packer.output_entry[5][89]`); +149.3 ps at TT, +199.5 ps at FF (`runs/t17/worst_paths.txt`) | T17 | met |
+| Setup at trial placement | about -42 ps or better | -0.8 ps | T17 | met |
+| Hold at SS, TT and FF | slack >= 0 | +31.2 ps at SS, +16.5 ps at TT, +7.9 ps at FF, in both modes | T17 | met |
+| Configuration clock | 200 MHz, 150 ps setup uncertainty | met; the worst path of the `cfg_clk` group in the sign-off's SS report has +2,355.4 ps, and the register-port synchronizer paths under `set_max_delay` +622.4 ps | T17 | met |
+| Port budgets | 420 / 330 / 2,250 ps | in the SDC through `at_mean_arrival`, met at every corner; port-register spread 20.1 ps at SS against 41.65 (`runs/t17/clocks.txt`); `scan_en` and `test_mode` were held by case analysis in both modes then, and their shift budget is timed from the next run on | T17 | open |
+| Modes | `func`, `shift` | both judged by sign-off | T17 | met |
+| SLVT share | at most 25% of cells | 19.2% of 178,036 cells on the final database (`make check-targets`); 24.9% at synthesis | T17 | met |
+| Starting utilization | 54% | 56.0% at the floorplan of the fixed outline (check 54 +/- 2%) | T17 | met |
+| Static IR drop | at most 2% per rail | 1.90% VDD and 1.61% VSS at 130.0 mW (TT) | T17 | met |
+| Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48), bench on RTL | T17 | met |
+| Path throughput | at most 2,000 cycles per 1,000 vertices | 1,999 | T17 | met |
+| Arc throughput | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | T17 | met |
+| Short paths (reported) | -- | 4,843 cycles per 1,000 vertices | T17 | reported |
+| Chord error | at most e | 0.99987 e over the whole input range (model test); the CORDIC's own error of about r 2^-20 stays listed | model, 56aa13e | met |
+| Vertex-register fan-out | at most 16 sinks, clones recorded | largest 16 on the final database, 0 of 14,369 vertex-pipeline registers over (`make check-targets`; `runs/t17/clones.csv`: 1,650 clones of 620 registers, each with its reason); that set left out the output packer's write stages, which it now holds (Expander Specification, section 10.2) and which no final run has measured yet | T17 | open |
+| Scan chains | 16 chains, each shifts | SCAN | T17 | met |
+| Control outputs after reset | no X or Z | RESET | T17 | met |
+| Size | about 50,000 cells plus macros | 168,012 synthesized cells (locked ceiling 320,000 met) | T17 | missed |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 in control logic; the four survivors are shown or argued to change no port, by `tests/survivors/` (one proved, one proved but for an argument from the record reader's RTL, one tested) and by the probe run `clock_gate`; they stay survivors (testbench notes, section 9) | T17 | met |
+| Coverage | 90% of lines and branches | 100% of lines and branches | T17 | met |
+| DRC, LVS, antenna | clean | drc 3 of 3, lvs 7 of 7, routing 6 of 6 (`runs/t17/signoff.txt`); 0 router violations; the kit has no antenna rules, and the flow's own antenna check reads 0 | T17 | met |
+| Power | reported | 130.0 mW at TT on the workload, 121.1 mW at SS and 155.0 mW at FF (`runs/t17/power_corners.txt`); memories estimated | T17 | reported |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` from the final database (Liberty at SS, TT and FF, each corner in its own session; one SDC a mode) | T17 | met |
+| RTL against final netlist | proved | proved in the sign-off run (rtl 6 of 6) | T17 | met |
+
+Timing on paths through the memories, the memories' power and the IR drop
+that follows from it rest on the memories' abstract views and typical-only
+Liberty models, so they are estimates. The misses are listed with their
+figures in `signoff/pending`.
 
 ## Release 1.0
 
