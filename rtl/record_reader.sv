@@ -315,9 +315,8 @@ module record_reader
           beat_take   = 1'b1;
         end
       end
-      ST_PATH_H1,
-      ST_POINTS,
-      ST_ARC_A1: begin
+      // ST_PATH_H1, ST_POINTS and ST_ARC_A1
+      default: begin
         // A header inside a record ends the record first and is decoded in
         // the next cycle, so at most one drop is counted per cycle.
         if (beat_valid && beat_user) begin
@@ -335,8 +334,6 @@ module record_reader
           take_points = 1'b1;
           beat_take   = 1'b1;
         end
-      end
-      default: begin
       end
     endcase
   end
