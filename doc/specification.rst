@@ -194,10 +194,10 @@ takes at least one point beat in two cycles, and a record of ``N`` points
 takes it at most ``2 ceil(N/2) + 2`` cycles, no more than the ``2N`` cycles of
 its issue. Records of one length therefore issue back to back. In a mix, a
 long record that follows a run of short ones can take longer to receive than
-the eight records ahead of it take to issue. The measured gaps ahead of a
-record of 256 points are listed below, from the unit test
-``tests/vertex/run_issue_rate.py``, which also finds no gap in mixes of 2 to 40
-points.
+the eight records ahead of it take to issue. The gaps measured on the whole
+design at full input rate ahead of a record of 256 points are listed below.
+The unit test ``tests/vertex/run_issue_rate.py`` checks the first row, and
+mixes of 2 to 40 points, at full rate.
 
 =====================================  ==============
 Run ahead of a record of 256 points    Gap, cycles
