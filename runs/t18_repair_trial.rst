@@ -1,0 +1,80 @@
+.. ----------------------------------------------------------------------
+.. t18_repair_trial.rst: run T18, trial layout of the repaired RTL
+.. ----------------------------------------------------------------------
+
+==========================================
+T18: Trial Layout of the Repaired RTL
+==========================================
+
+Run T18 is the first layout of the RTL that repairs the short-record rates,
+the reversal join and the register acknowledge. It is ``make grt
+FLOW_THREADS=8`` from synthesis, on the merged RTL of commit 03561dd, in a
+build folder of its own, beside the sign-off's function checks of CI run C5.
+It was judged at placement and did not reach the clock tree in the session
+in which it ran. The monitor's corridor (specification section 7.3) was
+merged after it, so T18 has none.
+
+Synthesis and Outline
+=====================
+
+The netlist holds 215,866 cells (``reports/synth_vt.txt``), 47,854 more than
+release 1.1's 168,012, with 32,166 flops and an SLVT share of 18.5%. The arc
+unit grew from about 4,950 to 10,621 um2, since the set-up now accepts a
+record every second cycle with four multipliers, a folded divider for ``q``
+and eleven folded stages for the step, and the lanes keep 16 record entries.
+In the fixed outline of release 1.1 the floorplan stage read 69.2%, so the
+core was derived again at 54% from this netlist::
+
+   outline from this netlist 316.17 x 211.68 um, used 316.17 x 211.68 um
+   cells                     28731.6 um2
+   taps                        182.4 um2
+   macros                     7062.5 um2
+   utilization                  53.8 %
+   join band                 23262.8 um2,  31.7 % filled by u_join_unit
+   arc band                  18302.0 um2,  58.0 % filled by u_arc_unit
+
+Placement
+=========
+
+The clone stage copied 662 registers into 1,867 clones, and its estimate
+moved from -1,046.6 ps to -317.0 ps of worst setup slack at SS (total
+-126.7 ns). The placement repair began at -611.1 ps with 3,542 failing
+endpoints, the worst at ``m_axis_tdata[48]``. Release 1.1 read -0.8 ps after
+the same repair (run T17).
+
+The failing endpoints of the clone stage's estimate (1.25 times the wire RC)
+fall by unit as below.
+
+.. table:: Failing endpoints at the clone stage, by unit
+
+   ===========================  =========  ===============
+   Unit                         Endpoints  Worst (ps)
+   ===========================  =========  ===============
+   join unit, all groups        1,444      -401.2
+   output packer and ports      322        -611.1
+   segment unit                 247        -178.7
+   arc set-up                   29         -115.8
+   vertex issue                 26         -74.6
+   ===========================  =========  ===============
+
+The worst join path runs from a divider digit register through nine cells
+of logic into three wire buffers and a BUFx10, which with the cell they
+drive take 543 ps, and then into a remainder register of the next stage. The logic itself takes about
+440 ps, and the wire buffers show the cause: the join band
+(section 7.2) runs from the keep-out to the east edge and from the south
+edge to the side buffers, and in the larger core its unit fills only 31.7%
+of it. Global placement spreads the join
+unit over the whole band (``runs/t18/clone_units.png``, join unit red), so
+the divider's digit selects reach across it. The output registers of the
+packer mostly sit by the side buffers, but 40 of the 130 were placed west of
+x = 100 um, with their port buffers, up to 300 um from their pins on the
+east edge.
+
+.. image:: t18/clone_units.png
+
+Next Trial
+==========
+
+Trial T18b sizes the join band to fill 55% with its unit, running south from
+the side buffers only as far as needed (``join_band_fill_pct``), and leaves
+the south-east corner to the segment unit and the output stage.
