@@ -54,7 +54,7 @@ that no run of the present design has measured is open.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 833 ps, slack >= 0 | not routed; T18_PLACE_TEXT | T18 | open |
+| Core clock, setup at SS | 833 ps, slack >= 0 | not routed; at placement the repair began at -611.1 ps with 3,542 failing endpoints, most in the join unit spread over a band it fills to 31.7% (`runs/t18_repair_trial.rst`) | T18 | open |
 | Hold at SS, TT and FF | slack >= 0 | not measured | -- | open |
 | Configuration clock, port budgets, modes | 200 MHz; 420 / 330 / 2,250 ps; `func`, `shift` | not measured on a routed database | -- | open |
 | SLVT share | at most 25% of cells | 18.5% at synthesis (39,911 of 215,866) | T18 | met at synthesis |
@@ -68,7 +68,7 @@ that no run of the present design has measured is open.
 | Arc throughput, short arcs | at most 1,000 | 996 (arcs of 2 to 9 points) | C5 | met on RTL |
 | Squared join past the limit | two points on the outer side | every exact reversal squared at limits 2 to 3e38 (model test, `joins` vectors); joins near a reversal outside the rule's tolerance misplaced | C5 | met for reversals; near-reversals listed |
 | Chord error | at most e | 0.99987 e (model test); the CORDIC's own error stays listed | C5 | met |
-| Vertex-register fan-out | at most 16 sinks, clones recorded | T18_FANOUT_TEXT | T18 | open |
+| Vertex-register fan-out | at most 16 sinks, clones recorded | the clone stage made 1,867 clones of 662 registers, the output packer's write stages included; no routed database to check | T18 | open |
 | Scan chains, control outputs after reset | 16 chains shift; no X or Z | not run on the present netlist | -- | open |
 | Size | about 50,000 cells plus macros | 215,866 synthesized cells (locked ceiling 320,000 met) | T18 | missed, listed |
 | Mutants | 26 of 30, 14 of 20 | passed in CI run C5; six survivors, listed in `tb/README.rst` section 9 | C5 | met |
