@@ -55,7 +55,7 @@ count is 161,482. Run T14's synthesis shows the difference: 165,521 in
    T16f  33dc152 [16]  global route    0.3       0.0       11.6 FF    0         --   168,012  25,114      :doc:`t14_closure_trials`
    T17   a6ca6df [17]  final (routed)  7.2       0.0       7.9 FF     0         0    168,012  25,170      :doc:`t17_release`
    E1    cde3cf8 [18]  ECO route       -38.0     -0.50     -20.0 FF   0         0    168,726  25,227      :doc:`e1_eco_trial`
-   T18   03561dd [19]  clone           -317.0    -126.7    --         --        --   215,866  28,732      :doc:`t18_repair_trial`
+   T18   03561dd [19]  detailed place  -463.9    -220.8    --         --        --   215,866  28,732      :doc:`t18_repair_trial`
    ====  ============  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
 
 [1] The tree of commit 702edc9 with the arc unit files that were committed
@@ -154,9 +154,9 @@ repair; both causes of the setup miss were fixed in commit f51dca5, whose
 placement estimate reads +7.2 ps, and the route was not run again.
 
 [19] ``make grt FLOW_THREADS=8`` from synthesis on the repaired RTL, in a
-build folder of its own; slack and TNS are the clone stage's own estimate
-after cloning, area is the synthesized cell area. Its placement repair
-began at -611.1 ps and had not ended when the session stopped.
+build folder of its own; slack and TNS are the place stage's own estimate
+after placement repair, area is the synthesized cell area. It was stopped
+in the stitch stage.
 
 CI Runs
 =======

@@ -10,8 +10,8 @@ Run T18 is the first layout of the RTL that repairs the short-record rates,
 the reversal join and the register acknowledge. It is ``make grt
 FLOW_THREADS=8`` from synthesis, on the merged RTL of commit 03561dd, in a
 build folder of its own, beside the sign-off's function checks of CI run C5.
-It was judged at placement and did not reach the clock tree in the session
-in which it ran. The monitor's corridor (specification section 7.3) was
+It was judged at placement and stopped in the stitch stage, since its
+placement was far from closing. The monitor's corridor (specification section 7.3) was
 merged after it, so T18 has none.
 
 Synthesis and Outline
@@ -39,8 +39,16 @@ Placement
 The clone stage copied 662 registers into 1,867 clones, and its estimate
 moved from -1,046.6 ps to -317.0 ps of worst setup slack at SS (total
 -126.7 ns). The placement repair began at -611.1 ps with 3,542 failing
-endpoints, the worst at ``m_axis_tdata[48]``. Release 1.1 read -0.8 ps after
-the same repair (run T17).
+endpoints, the worst at ``m_axis_tdata[48]``, and ended as below. Release
+1.1 read -0.8 ps after the same repair (run T17)::
+
+   worst setup slack              -463.9 ps
+   total negative slack        -220753.6 ps
+   shift setup before repair       -40.7 ps
+   shift setup after repair         32.6 ps
+   utilization                      58.6 %
+   cells                          215807
+   SLVT share                       13.5 %
 
 The failing endpoints of the clone stage's estimate (1.25 times the wire RC)
 fall by unit as below.
