@@ -138,6 +138,44 @@ def arc_for_chords(rng, chords, full, r_lo=20.0, r_hi=1e6):
     raise RuntimeError("no arc found for %d chords" % chords)
 
 
+def arc_of_sweep(rng, sweep, chords):
+    """Arc beats with the given sweep and about the given chord count."""
+    for _ in range(100):
+        r = math.exp(rng.uniform(math.log(1e4), math.log(1e8)))
+        angle = 2 * math.pi * abs(sweep) / TURN
+        e = r * (angle / (chords - rng.uniform(0.2, 0.8))) ** 2 / 8
+        r_bits, e_bits = f32(r), f32(e)
+        if arc_setup(r_bits, sweep, e_bits)[0] is not None:
+            center = (rng.randint(-10 ** 8, 10 ** 8), rng.randint(-10 ** 8, 10 ** 8))
+            a0 = rng.randint(-(1 << 31), (1 << 31) - 1)
+            return arc_beats(center[0], center[1], r_bits, a0, sweep, e_bits)
+    raise RuntimeError("no arc found for sweep %d" % sweep)
+
+
+def sweep_octave_arcs(rng):
+    """Arcs whose sweep magnitude lies at, inside and just below each power of two
+    from 2^11 to 2^16, both signs."""
+    beats = []
+    for k in range(11, 16):
+        for magnitude in ((1 << k) - 1, 1 << k, (1 << k) + 1, rng.randint(1 << k, (2 << k) - 2),
+                          rng.randint(1 << k, (2 << k) - 2)):
+            sweep = magnitude if rng.random() < 0.5 else -magnitude
+            beats += arc_of_sweep(rng, sweep, rng.randint(3, 24))
+    return beats
+
+
+def two_point_arcs(rng, count):
+    """Arcs of one chord, each with its own centre, radius and start angle."""
+    beats = []
+    for k in range(count):
+        if k % 4 == 3:
+            beats += arc_beats(rng.randint(-10 ** 6, 10 ** 6), rng.randint(-10 ** 6, 10 ** 6),
+                               f32(rng.uniform(100.0, 5000.0)), rng.randint(0, TURN - 1), 0, f32(1.0))
+        else:
+            beats += arc_for_chords(rng, 1, full=False, r_lo=100.0, r_hi=1e7)
+    return beats
+
+
 def chord_limit_radius(e_bits, sweep):
     """Largest radius pattern whose chord count is at most 65,535 (e fixed)."""
     def chords(r_bits):
@@ -745,6 +783,15 @@ def case_arcs():
     # Back-to-back arcs
     for _ in range(4):
         beats += arc_for_points(rng, rng.randint(3, 60))
+
+    # Sweeps around each power of two from 2^11 to 2^16, where the
+    # conversion of |s| to binary32 takes its leading one from another bit
+    rng = random.Random(4005)
+    beats += sweep_octave_arcs(rng)
+
+    # Arcs of two points at full input rate hold all 16 lane entries, so
+    # 96 of them reuse each entry six times
+    beats += two_point_arcs(rng, 96)
     return beats
 
 
@@ -901,6 +948,26 @@ def case_records():
     return beats
 
 
+def case_order():
+    """Two-vertex paths for a run that holds the output until they fill the
+    record order, and two-vertex paths between arcs of two points."""
+    rng = random.Random(7008)
+    beats = []
+
+    def short(k):
+        points = walk(rng, 2, (rng.randint(-10 ** 6, 10 ** 6), rng.randint(-10 ** 6, 10 ** 6)),
+                      500, 5000, 120)
+        return path(points, f32(30.0 + 7.0 * (k % 29) + rng.uniform(0, 3)),
+                    f32(1.0 + 0.21 * (k % 11)), f32(2.0 + 5.0 * (k % 7)),
+                    f32(3.0 + 9.0 * (k % 5)), mode=k & 1)
+
+    for k in range(64):
+        beats += short(k)
+    for k in range(64, 96):
+        beats += short(k) + two_point_arcs(rng, 1)
+    return beats
+
+
 CASES = (
     ("workload", case_workload),
     ("random_paths", case_random_paths),
@@ -909,6 +976,7 @@ CASES = (
     ("framing", case_framing),
     ("traffic", case_traffic),
     ("records", case_records),
+    ("order", case_order),
 )
 
 
