@@ -949,22 +949,33 @@ def case_records():
 
 
 def case_order():
-    """Two-vertex paths for a run that holds the output until they fill the
-    record order, and two-vertex paths between arcs of two points."""
+    """Short paths and arcs for a run that holds the output until the
+    record order is full, then releases it, in turns."""
     rng = random.Random(7008)
     beats = []
+    made = [0]
 
-    def short(k):
-        points = walk(rng, 2, (rng.randint(-10 ** 6, 10 ** 6), rng.randint(-10 ** 6, 10 ** 6)),
-                      500, 5000, 120)
-        return path(points, f32(30.0 + 7.0 * (k % 29) + rng.uniform(0, 3)),
-                    f32(1.0 + 0.21 * (k % 11)), f32(2.0 + 5.0 * (k % 7)),
-                    f32(3.0 + 9.0 * (k % 5)), mode=k & 1)
+    def short(n):
+        k = made[0]
+        made[0] += 1
+        origin = (rng.randint(-10 ** 6, 10 ** 6), rng.randint(-10 ** 6, 10 ** 6))
+        return path(walk(rng, n, origin, 500, 5000, 150), f32(30.0 + 7.0 * (k % 29) + rng.uniform(0, 3)),
+                    f32(1.0 + 0.21 * (k % 11)), f32(2.0 + 5.0 * (k % 7)), f32(3.0 + 9.0 * (k % 5)),
+                    mode=k & 1)
 
-    for k in range(64):
-        beats += short(k)
-    for k in range(64, 96):
-        beats += short(k) + two_point_arcs(rng, 1)
+    # Two-vertex paths, more than the 16 path places of the order
+    for _ in range(64):
+        beats += short(2)
+
+    # Arcs of two or three points ahead of paths of two or three vertices.
+    # The arcs leave the order while the paths behind them start, and the
+    # outline sizes differ from path to path, so a point count taken from
+    # the wrong entry changes the output.
+    for _ in range(4):
+        for _ in range(16):
+            beats += arc_for_chords(rng, rng.randint(1, 2), full=False, r_lo=100.0, r_hi=1e7)
+        for _ in range(30):
+            beats += short(rng.choice((2, 3)))
     return beats
 
 

@@ -1195,7 +1195,7 @@ module expander_tb;
   // Test: streamed cases
   // ----------------------------------------------------------------------
 
-  task automatic run_case(input string name, input bit backpressure, input bit spaced);
+  task automatic stream_case(input string name, input bit backpressure, input bit spaced);
     load_case(name);
     set_watchdog(100.0 + in_count * 0.05 + out_count * 0.01);
     initial_reset();
@@ -1229,6 +1229,59 @@ module expander_tb;
     expect_case_counters(0);
     check_counters(name);
     vertices_issued = cnt_mem[5] != 0;
+  endtask
+
+  task automatic run_case(input string name, input bit backpressure, input bit spaced);
+    stream_case(name, backpressure, spaced);
+    final_checks();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Test: records
+  // ----------------------------------------------------------------------
+
+  // After case records, case order runs on without a reset. The output is
+  // held until the input has been refused for HOLD_CYCLES cycles, which
+  // leaves the record order holding all the paths it may, and then taken
+  // for RELEASE_CYCLES cycles, in turns until the sender is done.
+  localparam int HOLD_CYCLES    = 200;
+  localparam int RELEASE_CYCLES = 60;
+
+  task automatic test_records();
+    logic [31:0] totals [0:7];
+    int refused;
+
+    stream_case("records", 1'b0, 1'b0);
+    totals = cnt_mem;
+
+    // Held output
+    load_case("order");
+    set_watchdog(100.0 + in_count * 0.2 + out_count * 0.05);
+    exp_index = 0;
+    exp_sequence_offset = totals[1];
+    rx_stall = 1'b1;
+    push_case(0, in_count);
+    while (!tx_done()) begin
+      refused = 0;
+      while (!tx_done() && refused < HOLD_CYCLES) begin
+        @(clk_sample);
+        refused = (s_axis_tvalid && !s_axis_tready) ? refused + 1 : 0;
+      end
+      rx_stall = 1'b0;
+      repeat (RELEASE_CYCLES)
+        @(clk_sample);
+      rx_stall = !tx_done();
+    end
+    rx_stall = 1'b0;
+    wait_compared(out_count * 20 + 100000);
+    wait_idle("order");
+
+    // Counters over both cases
+    expect_case_counters(0);
+    foreach (expected_counters[i])
+      expected_counters[i] += totals[i];
+    check_counters("records and order");
+    vertices_issued = 1'b1;
     final_checks();
   endtask
 
@@ -2509,7 +2562,7 @@ module expander_tb;
       "joins":        run_case("joins", 1'b0, 1'b0);
       "arcs":         run_case("arcs", 1'b0, 1'b0);
       "framing":      run_case("framing", 1'b1, 1'b1);
-      "records":      run_case("records", 1'b0, 1'b0);
+      "records":      test_records();
       "backpressure": run_case("traffic", 1'b1, 1'b0);
       "registers":    test_registers();
       "core_reset":   test_core_reset();
