@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import json
 import os
 import random
 import subprocess
@@ -156,6 +157,43 @@ def check_factor(negative, jobs):
     return "set-ups differ" if differ else "set-ups equal"
 
 
+# ======================================================================
+# vertex_issue: reset value of order_room stuck at 1
+# ======================================================================
+
+def check_room_reset(negative):
+    # The reset value must reach the flip-flop as a constant 1 at pin B of
+    # the $mux that rst selects, which is all that the mutant forces.
+    rtl = read("rtl/vertex_issue.sv")
+    if negative:
+        rtl = edit(rtl, "order_room  <= 1'b1;", "order_room  <= 1'b0;")
+    sources = [os.path.join(ROOT, "rtl", name) for name in
+               ("cordic_pkg.sv", "expander_pkg.sv", "delay_line.sv", "control_delay.sv", "fp_mul.sv")]
+    sources.append(write("vertex_issue.sv", rtl))
+    write("room_reset.ys", "\n".join([
+        "read_slang --single-unit --top vertex_issue %s" % " ".join(sources),
+        "proc",
+        "opt_clean",
+        "write_json room_reset.json",
+    ]) + "\n")
+    done = subprocess.run(["yosys", "-q", "-s", "room_reset.ys"], cwd=BUILD, stdout=subprocess.PIPE,
+                          stderr=subprocess.STDOUT, text=True, timeout=600)
+    if done.returncode != 0:
+        return "no verdict"
+    module = json.load(open(os.path.join(BUILD, "room_reset.json")))["modules"]["vertex_issue"]
+    room = module["netnames"]["order_room"]["bits"]
+    reset = module["netnames"]["rst"]["bits"]
+    cells = module["cells"].values()
+    flops = [cell for cell in cells if cell["type"] == "$dff" and cell["connections"]["Q"] == room]
+    if len(flops) != 1:
+        return "no verdict"
+    muxes = [cell for cell in cells if cell["type"] == "$mux"
+             and cell["connections"]["Y"] == flops[0]["connections"]["D"]]
+    if len(muxes) != 1 or muxes[0]["connections"]["S"] != reset:
+        return "no verdict"
+    return "reset value 1" if muxes[0]["connections"]["B"] == ["1"] else "reset value not 1"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--negative", action="store_true", help="require each check to fail on a wrong copy")
@@ -164,13 +202,15 @@ def main():
     os.makedirs(BUILD, exist_ok=True)
 
     if args.negative:
-        expected = {"compare": "counterexample", "sign": "counterexample", "factor": "set-ups differ"}
+        expected = {"compare": "counterexample", "sign": "counterexample", "factor": "set-ups differ",
+                    "room": "reset value not 1"}
     else:
-        expected = {"compare": "proved", "sign": "proved", "factor": "set-ups equal"}
+        expected = {"compare": "proved", "sign": "proved", "factor": "set-ups equal", "room": "reset value 1"}
     verdicts = {
         "compare": check_compare(args.negative),
         "sign": check_sign(args.negative),
         "factor": check_factor(args.negative, args.jobs),
+        "room": check_room_reset(args.negative),
     }
 
     failed = 0
