@@ -290,10 +290,16 @@ foreach unit [lsort [dict keys $unit_areas]] {
   puts $report [format "%-22s %10.1f um2" $unit [dict get $unit_areas $unit]]
 }
 
-# Planned regions against the units that fill them
+# Planned regions against the units that fill them. The join band runs
+# south from the side buffers only as far as its unit fills it to
+# join_band_fill_pct, so that the join unit stays compact and the rest of
+# the south-east is left to the units around it.
 set column_x1 [expr {$core_x0 + $point_width}]
+set join_area [expr {[dict exists $unit_areas u_join_unit] ? [dict get $unit_areas u_join_unit] : 0.0}]
+set join_y0   [expr {max($core_y0, $side_y - 100.0 * $join_area / $join_band_fill_pct / ($core_x1 - $keepout_x1))}]
+set join_y0   [expr {$core_y0 + $core_height_step_um * floor(($join_y0 - $core_y0) / $core_height_step_um)}]
 set regions [list \
-  "join band"    u_join_unit    $keepout_x1 $core_y0 $core_x1 $side_y \
+  "join band"    u_join_unit    $keepout_x1 $join_y0 $core_x1 $side_y \
   "segment area" u_segment_unit $column_x1 $core_y0 $keepout_x0 $keepout_y1 \
   "arc band"     u_arc_unit     $column_x1 $keepout_y1 $side_x0 $core_y1]
 foreach {region unit x0 y0 x1 y1} $regions {
