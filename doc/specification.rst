@@ -758,7 +758,8 @@ Point buffers        one column flush with the west edge, mirrored so that the p
                      east, vertically centred
 Record reader        east of the point buffers
 Segment unit         west of the keep-out, mostly south of it
-Join unit            the band east of the keep-out and south of the side buffers
+Join unit            the band east of the keep-out and below the side buffers, deep enough
+                     for the join unit to fill it to 55%
 Side buffers         flush with the north and east edges, as two facing pairs (left ring
                      west, right ring east), each pair sharing a pin channel of 12 um
 Output packer        in and around the side-buffer channels, output stage by the east pins
@@ -777,6 +778,14 @@ are not held: the placer keeps every cell that is not in a region out of the
 regions, and with all three regions the remaining cells (about 4,900 um2)
 had too little room, so global placement diverged (trial T8a). The other
 regions of the table are reported by the floorplan stage with their fill.
+
+The band's depth follows the join unit's area (``join_band_fill_pct`` in
+``flow/config.tcl``). Global placement spreads a unit over its whole
+region, and in the core of run T18 a band down to the south edge held the
+join unit at 31.7%, which drew its divider's selects across long wires: the
+estimate at global placement read -1,584.5 ps. With the band at 55% (trial
+T18b) it read -31.7 ps, and the south-east corner is left to the units
+around the band.
 
 The keep-out of 15 x 15 um is centred at 40% of the width and 55% of the
 height. It is a hard placement blockage with routing blockages on M1 to M3,
