@@ -80,9 +80,32 @@ east edge.
 
 .. image:: t18/clone_units.png
 
-Next Trial
+Trial T18b
 ==========
 
-Trial T18b sizes the join band to fill 55% with its unit, running south from
-the side buffers only as far as needed (``join_band_fill_pct``), and leaves
-the south-east corner to the segment unit and the output stage.
+Trial T18b (commit a9272ff on the same netlist) sizes the join band to hold
+its unit at 55% (``join_band_fill_pct``): the band now runs south from the
+side buffers for 74.6 um instead of down to the south edge, 13,424 um2
+instead of 23,263 um2, and leaves the south-east corner to the units around
+it. It was run from the floorplan through global placement, and both
+global placements were read with the same estimate (1.25 times the wire RC,
+every endpoint at SS, ideal clocks) before cloning.
+
+.. table:: Global placement, T18 against T18b
+
+   ===========================  ==============  ==============
+   Figure                       T18             T18b
+   ===========================  ==============  ==============
+   join band fill               31.7%           55.0%
+   worst setup slack            -1,584.5 ps     -31.7 ps
+   total negative slack         -453.9 ns       -1.4 ns
+   failing endpoints            1,810           132
+   of them in the join unit     1,374           0
+   routing overflow (GPL)       55.7            67.1
+   ===========================  ==============  ==============
+
+The remaining failing endpoints lie in the output packer (103, worst
+-26.8 ps), the segment unit (25, -31.7 ps) and the arc unit (3). The
+routing overflow that global placement estimates rose with the denser
+band, from 221 to 266 overflowed tiles (0.13%) in its last report.
+
