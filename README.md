@@ -73,7 +73,7 @@ that no run of the present design has measured is open.
 | Vertex-register fan-out | at most 16 sinks, clones recorded | the clone stage made 1,867 clones of 662 registers, the output packer's write stages included; no routed database to check | T18 | open |
 | Scan chains, control outputs after reset | 16 chains shift; no X or Z | not run on the present netlist | -- | open |
 | Size | about 50,000 cells plus macros | 215,866 synthesized cells (locked ceiling 320,000 met) | T18 | missed, listed |
-| Mutants | 26 of 30, 14 of 20 | passed in CI run C5; six survivors, listed in `tb/README.rst` section 9 | C5 | met |
+| Mutants | 26 of 30, 14 of 20 | passed in CI run C5 with six survivors; stimulus that catches three of them (each shown on a mutated copy) was added after it, and the mutants check has not run again (`tb/README.rst` section 9) | C5 | met |
 | Coverage | 90% of lines and branches | passed in CI run C5 | C5 | met |
 | DRC, LVS, antenna, power | clean; reported | not run | -- | open |
 | Abstract keep-out and corridor | open below M4; corridor on M5 and M7 | `scripts/check_abstract.py` on a trial abstract of the global-placement database: 9 of 9 checks, negative case caught; not run on a final abstract | -- | open |
