@@ -108,4 +108,10 @@ The remaining failing endpoints lie in the output packer (103, worst
 -26.8 ps), the segment unit (25, -31.7 ps) and the arc unit (3). The
 routing overflow that global placement estimates rose with the denser
 band, from 221 to 266 overflowed tiles (0.13%) in its last report.
+The unit map of T18b's global placement is below (join unit red, output
+packer orange, segment unit green, arc unit purple): the output stage now
+lies below the band by the east pins, and part of the arc unit lies along
+the south edge.
+
+.. image:: t18/t18b_global_place_units.png
 
