@@ -177,4 +177,5 @@ record says what else ran on the machine.
    C3    3427d81  2,019 s   2,019 s    :doc:`e1_eco_trial`
    C4    7c7e3d3  1,132 s   1,131 s    :doc:`e2_release` (new host, 13 of 15 cores)
    C5    800ea13  2,313 s   1,716 s    :doc:`t18_repair_trial` (beside trial T18 and other runs)
+   C6    0d867a3  2,030 s   1,336 s    :doc:`t18_repair_trial` (beside trials T18 and T18b)
    ====  =======  ========  =========  =================================
