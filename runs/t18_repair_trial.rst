@@ -115,3 +115,23 @@ the south edge.
 
 .. image:: t18/t18b_global_place_units.png
 
+T18b then ran the clone and place stages. Cloning took its estimate from
+-3.8 ps to -158.5 ps (1,867 clones of 662 registers), and the placement
+repair ended as below, against T18's -463.9 ps::
+
+   worst setup slack               -46.2 ps
+   total negative slack          -8676.1 ps
+   shift setup before repair       -61.0 ps
+   shift setup after repair         30.8 ps
+   utilization                      58.5 %
+   cells                          214945
+   SLVT share                       13.4 %
+
+Read with the same estimate, the 698 failing endpoints of T18b's placement
+lie in every unit: the output packer (184, worst -46.2 ps), the record
+reader (103, -26.4 ps), the arc set-up (92, -43.4 ps), the join unit's
+divider (86, -43.8 ps), the segment unit (92, -24.5 ps), the arc lanes (40,
+-31.5 ps) and the rest of the join unit (79, -17.0 ps). The clone stage's
+loss, which T18 did not show, and these paths are the next work. T18b was
+not taken further: no clock tree, routing or sign-off ran on it.
+

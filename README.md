@@ -42,7 +42,8 @@ derived again at 54%: 316.17 x 211.68 um (die 320.49 x 216.00 um). Its
 trial layout, run T18 (`runs/t18_repair_trial.rst`), was taken to
 placement, where setup failed by 463.9 ps, most of it in a join unit spread
 over too large a band. Sizing the band to its unit (trial T18b) took the
-estimate at global placement from -1,584.5 ps to -31.7 ps; the release run (`make signoff` from a clean checkout) has not
+estimate at global placement from -1,584.5 ps to -31.7 ps, and after the
+placement repair to -46.2 ps; the release run (`make signoff` from a clean checkout) has not
 been made. Release 1.1 (commit a6ca6df, run T17) stays the signed-off
 release, described below.
 
@@ -56,7 +57,7 @@ that no run of the present design has measured is open.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 833 ps, slack >= 0 | not routed; -463.9 ps after placement repair (TNS -220.8 ns), most failing endpoints in the join unit, spread over a band it fills to 31.7%; with the band sized to its unit, -31.7 ps at global placement (T18b, `runs/t18_repair_trial.rst`) | T18 | open |
+| Core clock, setup at SS | 833 ps, slack >= 0 | not routed; -463.9 ps after placement repair (TNS -220.8 ns), most failing endpoints in the join unit, spread over a band it fills to 31.7%; with the band sized to its unit, -46.2 ps after placement repair (TNS -8.7 ns, T18b, `runs/t18_repair_trial.rst`) | T18 | open |
 | Hold at SS, TT and FF | slack >= 0 | not measured | -- | open |
 | Configuration clock, port budgets, modes | 200 MHz; 420 / 330 / 2,250 ps; `func`, `shift` | not measured on a routed database | -- | open |
 | SLVT share | at most 25% of cells | 18.5% at synthesis (39,911 of 215,866) | T18 | met at synthesis |
