@@ -179,4 +179,5 @@ record says what else ran on the machine.
    C4    7c7e3d3  1,132 s   1,131 s    :doc:`e2_release` (new host, 13 of 15 cores)
    C5    800ea13  2,313 s   1,716 s    :doc:`t18_repair_trial` (beside trial T18 and other runs)
    C6    0d867a3  2,030 s   1,336 s    :doc:`t18_repair_trial` (beside trials T18 and T18b)
+   C7    56e4e2d  2,176 s   1,363 s    :doc:`t18_repair_trial` (beside trial T18b)
    ====  =======  ========  =========  =================================

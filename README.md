@@ -52,7 +52,7 @@ release, described below.
 Each target of the requirements is listed below with its figure for the
 present design and the run that measured it. RTL figures come from the
 sign-off's bench on the RTL (`signoff run --only design,bench`, and
-`coverage,mutants` in CI run C5); layout figures from trial T18. A target
+`coverage,mutants` in CI run C7); layout figures from trial T18. A target
 that no run of the present design has measured is open.
 
 | Target | Required | Measured | Run | State |
@@ -63,19 +63,19 @@ that no run of the present design has measured is open.
 | SLVT share | at most 25% of cells | 18.5% at synthesis (39,911 of 215,866) | T18 | met at synthesis |
 | Starting utilization | 54% | 53.8% at the floorplan of the derived outline | T18 | met |
 | Static IR drop | at most 2% per rail | not measured | -- | open |
-| Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48), bench on RTL | C5 | met on RTL |
-| Path throughput, long paths | at most 2,000 cycles per 1,000 vertices | 1,999 | C5 | met on RTL |
-| Path throughput, short paths | at most 2,000 | 1,990 (paths of 2 and 3 vertices) | C5 | met on RTL |
+| Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48), bench on RTL | C7 | met on RTL |
+| Path throughput, long paths | at most 2,000 cycles per 1,000 vertices | 1,999 | C7 | met on RTL |
+| Path throughput, short paths | at most 2,000 | 1,990 (paths of 2 and 3 vertices) | C7 | met on RTL |
 | Path throughput, mixed lengths | at most 2,000 over every record | a 256-point path after 2-to-8-point paths waits up to 114 cycles (`tests/vertex/run_issue_rate.py`) | -- | missed, listed |
-| Arc throughput, long arcs | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | C5 | met on RTL |
-| Arc throughput, short arcs | at most 1,000 | 996 (arcs of 2 to 9 points) | C5 | met on RTL |
-| Squared join past the limit | two points on the outer side | every exact reversal squared at limits 2 to 3e38 (model test, `joins` vectors); joins near a reversal outside the rule's tolerance misplaced | C5 | met for reversals; near-reversals listed |
-| Chord error | at most e | 0.99987 e (model test); the CORDIC's own error stays listed | C5 | met |
+| Arc throughput, long arcs | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | C7 | met on RTL |
+| Arc throughput, short arcs | at most 1,000 | 996 (arcs of 2 to 9 points) | C7 | met on RTL |
+| Squared join past the limit | two points on the outer side | every exact reversal squared at limits 2 to 3e38 (model test, `joins` vectors); joins near a reversal outside the rule's tolerance misplaced | C7 | met for reversals; near-reversals listed |
+| Chord error | at most e | 0.99987 e (model test); the CORDIC's own error stays listed | C7 | met |
 | Vertex-register fan-out | at most 16 sinks, clones recorded | the clone stage made 1,867 clones of 662 registers, the output packer's write stages included; no routed database to check | T18 | open |
 | Scan chains, control outputs after reset | 16 chains shift; no X or Z | not run on the present netlist | -- | open |
 | Size | about 50,000 cells plus macros | 215,866 synthesized cells (locked ceiling 320,000 met) | T18 | missed, listed |
-| Mutants | 26 of 30, 14 of 20 | passed in CI run C5 with six survivors; stimulus that catches three of them (each shown on a mutated copy) was added after it, and the mutants check has not run again (`tb/README.rst` section 9) | C5 | met |
-| Coverage | 90% of lines and branches | passed in CI run C5 | C5 | met |
+| Mutants | 26 of 30, 14 of 20 | passed in CI run C7 with two survivors, `newton_factor` line 33 and `clock_gate` line 12, both listed and argued (`tb/README.rst` section 9); C5 had six, and stimulus for three of them came after it | C5 | met |
+| Coverage | 90% of lines and branches | passed in CI run C7 | C7 | met |
 | DRC, LVS, antenna, power | clean; reported | not run | -- | open |
 | Abstract keep-out and corridor | open below M4; corridor on M5 and M7 | `scripts/check_abstract.py` on a trial abstract of the global-placement database: 9 of 9 checks, negative case caught; not run on a final abstract | -- | open |
 
