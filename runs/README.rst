@@ -56,7 +56,7 @@ count is 161,482. Run T14's synthesis shows the difference: 165,521 in
    T17   a6ca6df [17]  final (routed)  7.2       0.0       7.9 FF     0         0    168,012  25,170      :doc:`t17_release`
    E1    cde3cf8 [18]  ECO route       -38.0     -0.50     -20.0 FF   0         0    168,726  25,227      :doc:`e1_eco_trial`
    T18   03561dd [19]  detailed place  -463.9    -220.8    --         --        --   215,866  28,732      :doc:`t18_repair_trial`
-   T18b  a9272ff [19]  detailed place  -46.2     -8.7      --         --        --   215,866  28,732      :doc:`t18_repair_trial`
+   T18b  06018ad [20]  detailed place  -46.2     -8.7      --         --        --   215,866  28,732      :doc:`t18_repair_trial`
    ====  ============  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
 
 [1] The tree of commit 702edc9 with the arc unit files that were committed
@@ -158,6 +158,11 @@ placement estimate reads +7.2 ps, and the route was not run again.
 build folder of its own; slack and TNS are the place stage's own estimate
 after placement repair, area is the synthesized cell area. It was stopped
 in the stitch stage.
+
+[20] Commit 06018ad (branch ``t18b``): the tree of 03561dd with the join
+band of a9272ff, on T18's netlist. It has neither the routing corridor nor
+the record reader's case arm that main took before a9272ff. ``make grt
+FLOW_THREADS=8`` from the floorplan; stopped after the place stage.
 
 CI Runs
 =======

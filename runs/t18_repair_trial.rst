@@ -83,7 +83,9 @@ east edge.
 Trial T18b
 ==========
 
-Trial T18b (commit a9272ff on the same netlist) sizes the join band to hold
+Trial T18b (commit 06018ad on branch ``t18b``, T18's tree and netlist with
+the join band of main's a9272ff, but without the routing corridor and the
+record reader's case arm that main holds) sizes the join band to hold
 its unit at 55% (``join_band_fill_pct``): the band now runs south from the
 side buffers for 74.6 um instead of down to the south edge, 13,424 um2
 instead of 23,263 um2, and leaves the south-east corner to the units around
