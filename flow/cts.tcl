@@ -169,8 +169,10 @@ repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct \
 # buffers and inverters (place.tcl). Buffer removal stays off after the
 # tree as in run T8; before the tree it stays on, since without it the
 # placement buffers on the join unit's quotient paths cost about 40 ps
-# (trial T8a, -47.4 against -5.4 ps at placement).
-repair_timing -setup -setup_margin $setup_slack_margin_ps -repair_tns $repair_tns_pct \
+# (trial T8a, -47.4 against -5.4 ps at placement). As at placement,
+# every failing endpoint is repaired (trial T18c).
+set tree_repair_tns_pct 100
+repair_timing -setup -setup_margin $setup_slack_margin_ps -repair_tns $tree_repair_tns_pct \
   -skip_buffer_removal -skip_gate_cloning -max_utilization $repair_max_utilization_pct
 repair_timing -hold -hold_margin $hold_slack_margin_ps \
   -max_utilization $repair_max_utilization_pct

@@ -51,7 +51,15 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # it: in run T8 it took a register clone from 15 to 16 sinks here and to
 # 17 once stitching added its chain successor. It stays off from the
 # clone stage on.
-repair_timing -setup -setup_margin $setup_slack_margin_ps -repair_tns $repair_tns_pct \
+#
+# Every failing endpoint is repaired here, not the worst 5% of them. The
+# fan-out bound's buffers cost 2,399 endpoints in trial T18b; repairing
+# 119 of them left -46.2 ps and 698 failing endpoints, most behind two or
+# three of those buffers. Repairing all of them (trial T18c, on T18b's
+# clone database) ended at -4.7 ps with 10 failing endpoints, the same
+# cell area, and a run time no longer (runs/t18_repair_trial.rst).
+set place_repair_tns_pct 100
+repair_timing -setup -setup_margin $setup_slack_margin_ps -repair_tns $place_repair_tns_pct \
   -skip_gate_cloning -max_utilization $repair_max_utilization_pct
 
 # ======================================================================
