@@ -79,9 +79,12 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/grt_con
 # took the extracted design of run T8 from -82.4 to -29.3 ps in the ECO
 # stage, so they are made here too, ahead of detailed routing: run T8
 # reached the router 70 ps short. The detailed placement below
-# legalizes the sized cells.
+# legalizes the sized cells. Every failing endpoint is repaired, as at
+# placement and after the tree: in trial T18b the worst 5% left 698
+# endpoints failing at placement, and all of them 23 (trial T18c).
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_slack_margin_ps -repair_tns $repair_tns_pct \
+set route_repair_tns_pct 100
+repair_timing -setup -setup_margin $setup_slack_margin_ps -repair_tns $route_repair_tns_pct \
   -sequence "vt_swap,sizeup" -skip_gate_cloning -max_utilization $repair_max_utilization_pct
 set setup_after_repair [sta::time_sta_ui [sta::worst_slack_cmd max]]
 repair_timing -hold -hold_margin $hold_slack_margin_ps \

@@ -57,6 +57,7 @@ count is 161,482. Run T14's synthesis shows the difference: 165,521 in
    E1    cde3cf8 [18]  ECO route       -38.0     -0.50     -20.0 FF   0         0    168,726  25,227      :doc:`e1_eco_trial`
    T18   03561dd [19]  detailed place  -463.9    -220.8    --         --        --   215,866  28,732      :doc:`t18_repair_trial`
    T18b  06018ad [20]  detailed place  -46.2     -8.7      --         --        --   215,866  28,732      :doc:`t18_repair_trial`
+   T18c  9c35e31 [21]  detailed place  -4.7      -0.05     --         --        --   215,866  28,732      :doc:`t18_repair_trial`
    ====  ============  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
 
 [1] The tree of commit 702edc9 with the arc unit files that were committed
@@ -163,6 +164,9 @@ in the stitch stage.
 band of a9272ff, on T18's netlist. It has neither the routing corridor nor
 the record reader's case arm that main took before a9272ff. ``make grt
 FLOW_THREADS=8`` from the floorplan; stopped after the place stage.
+
+[21] The place stage of commit 9c35e31 (every failing endpoint repaired)
+on T18b's clone database, at 4 threads; only that stage ran.
 
 CI Runs
 =======

@@ -137,3 +137,45 @@ divider (86, -43.8 ps), the segment unit (92, -24.5 ps), the arc lanes (40,
 loss, which T18 did not show, and these paths are the next work. T18b was
 not taken further: no clock tree, routing or sign-off ran on it.
 
+Trial T18c
+==========
+
+Read path by path, 2.1 to 3.0 buffers of the placement stage's fan-out
+bound (``place_max_fanout``, 24 loads) lie on each failing path of T18b's
+output packer, record reader, arc set-up and arc lanes, and cost them 170
+to 235 ps on average: the bound's repair inserts 5,458 of the smallest
+buffer, which then drive up to 24 loads at slews of 140 to 186 ps. That
+repair took the estimate from -158.5 to -247.0 ps, and the timing repair
+that follows worked on the worst 5% of the 2,399 failing endpoints (119)
+and stopped there.
+
+Trial T18c ran the place stage once more on T18b's clone database
+(``/work`` scratch folder, 4 threads), with one change: the timing repair
+takes every failing endpoint (``-repair_tns 100``). A second trial, which
+gave the bound's buffers a load-to-input ratio of 8
+(``set_opt_config -set_early_buffer_sizing_cap_ratio``), inserted the same
+5,458 buffers at the same area and was stopped.
+
+.. table:: Place stage, T18b against T18c
+
+   ===========================  ==============  ==============
+   Figure                       T18b            T18c
+   ===========================  ==============  ==============
+   endpoints repaired           119 of 2,399    2,399 of 2,399
+   worst setup slack            -46.2 ps        -4.7 ps
+   total negative slack         -8.68 ns        -0.05 ns
+   failing endpoints            698             23
+   standard cells               214,945         214,979
+   cell area                    31,878.2 um2    31,884.7 um2
+   run time                     24 min (8 thr)  27 min (4 thr)
+   ===========================  ==============  ==============
+
+Of T18c's 23 failing endpoints, 19 lie in the segment unit (worst -4.7
+ps, 17 of them from ``u_length_sum.s1_carry_in`` into the copies of
+``length_squared``), two in the join unit's divider, one in the arc
+set-up and one in the join unit's ``u_den`` (each above -0.6 ps). The
+flow now repairs every failing endpoint at placement and after the tree
+(``flow/place.tcl``, ``flow/cts.tcl``); the figures are the place stage's
+own summary and a report of every failing path, both at 1.25 times the
+wire RC.
+
