@@ -1037,7 +1037,12 @@ After the tree, and again after global routing and in the ECO stage, slew
 and capacitance are repaired with margins of 20% and 10% below the Liberty
 limits, because extracted nets read up to 30% slower than their estimates
 (416 ps against the limit of 320 ps at SS on one net of run T7, which no
-repair after the tree reached). Setup repair after the tree
+repair after the tree reached). Setup repair at placement, after the
+tree and at global routing takes every failing endpoint: in trial T18b the
+placement repair of the worst 5% (119 of 2,399) ended at -46.2 ps with 698
+endpoints failing, most of them behind two or three buffers of the fan-out
+bound, and the repair of all of them ended at -4.7 ps with 23 (trial T18c,
+same cell area). Setup repair after the tree
 never removes a buffer, because a removed buffer hands its sinks to its
 driver, and in run T7 that took a clone to 17 sinks. Placement repair still
 removes buffers: without it the placement buffers on the join unit's
@@ -1064,11 +1069,12 @@ setup. The global routing stage repairs the two nets once more with the
 case analysis lifted. Before global routing, every constant load gets a
 tie cell of its own. Global routing runs on M2 to M7 with
 clocks on M4 to M7, and the stage stops if any overflow is left. Hold is
-repaired again on the global-route parasitics. Setup repair on those
-parasitics did not end within 30 minutes, so setup is repaired after the
-tree and in the ECO stage. The ECO stage (``eco.tcl``) extracts the routed
+repaired again on the global-route parasitics. Setup repair with every
+move on those parasitics did not end within 30 minutes, so there it swaps
+flavors and sizes cells alone; the other moves run after the tree and in
+the ECO stage. The ECO stage (``eco.tcl``) extracts the routed
 design and repairs slew, then setup by buffer removal, sizing and flavor
-swaps (bounded as after the tree) in up to three passes, then hold at SS and
+swaps (bounded to the worst 5% of the failing endpoints) in up to three passes, then hold at SS and
 FF and in shift mode with the margin of 12 ps. The resizer estimates the nets
 around every cell that it changes, a flavor swap included, so after each
 step the extraction is read again for every net whose pins are unchanged,
