@@ -2,6 +2,7 @@
 # test_model.py: self-tests of the reference model
 # ----------------------------------------------------------------------
 
+import itertools
 import math
 import os
 import random
@@ -628,6 +629,211 @@ def test_reversal_square_end(mode):
                 failed.append("%s hw %g L %g: %s" % (points, hw, limit, faults[0]))
     print("\nMEASURED %d of %d reversal paths off the square end" % (len(failed), checked))
     assert not failed, "%d of %d paths:\n%s" % (len(failed), checked, "\n".join(failed[:8]))
+
+
+# Joins against the exact offsets
+JOIN_WIDTH_ERROR = 2.0 ** -15           # both tangent lengths, as in _reversal_faults
+JOIN_DIRECTION_ERROR = 2.0 ** -21       # both tangent directions
+REVERSAL_TOLERANCE = mpmath.mpf(2) ** -20
+CROSS_ERROR = 8 * mpmath.mpf(2) ** -24  # above the 7 x 2^-24 |dot| bound on |cross|
+
+
+def _exact_value(bits):
+    fraction = value(bits)
+    return mpmath.mpf(fraction.numerator) / fraction.denominator
+
+
+def _either(quantity, threshold, spread):
+    if quantity > threshold + spread:
+        return (True,)
+    if quantity < threshold - spread:
+        return (False,)
+    return (True, False)
+
+
+def _exact_join_sides(points, hw_bits, limit_bits, mode):
+    """Accepted (left, right) join points of a 3-point path, each (x, y, tolerance).
+
+    The points follow the Expander Specification, sections 6.4 and 6.5, in
+    exact arithmetic on the exact unit tangents.
+    """
+    hw, limit = _exact_value(hw_bits), _exact_value(limit_bits)
+    before, p, after = points
+    d1 = (mpmath.mpf(p[0] - before[0]), mpmath.mpf(p[1] - before[1]))
+    d2 = (mpmath.mpf(after[0] - p[0]), mpmath.mpf(after[1] - p[1]))
+    length1, length2 = mpmath.hypot(*d1), mpmath.hypot(*d2)
+    t1 = (hw * d1[0] / length1, hw * d1[1] / length1)
+    t2 = (hw * d2[0] / length2, hw * d2[1] / length2)
+    n1, n2 = (-t1[1], t1[0]), (-t2[1], t2[0])
+    hw2 = hw * hw
+    dot = t1[0] * t2[0] + t1[1] * t2[1]
+    cross = t1[0] * t2[1] - t1[1] * t2[0]
+    den = hw2 + dot
+    plain_tolerance = GRID_ERROR + hw * JOIN_WIDTH_ERROR
+
+    # The miter point is where the two offset edges meet, so the tangents'
+    # length and direction errors move it by their sum over the smallest
+    # singular value of the two normals, sqrt(1 - |cos|).
+    m = miter = spread = None
+    if den > 0:
+        q = hw2 / den
+        m = ((n1[0] + n2[0]) * q, (n1[1] + n2[1]) * q)
+        miter = mpmath.hypot(*m)
+        spread = ((hw * JOIN_WIDTH_ERROR + miter * JOIN_DIRECTION_ERROR)
+                  / mpmath.sqrt(1 - abs(dot) / hw2))
+    miter_tolerance = GRID_ERROR + spread if spread is not None else None
+
+    # Binary32 can take either branch of a test whose exact operands lie
+    # within these errors of each other, so both outcomes are accepted there
+    ratio = abs(cross) / abs(dot) if dot else mpmath.inf
+    reversals = (dot < 0 and ratio <= REVERSAL_TOLERANCE,)
+    if dot < 0 and abs(ratio - REVERSAL_TOLERANCE) <= CROSS_ERROR:
+        reversals = (True, False)
+    outer_sides = (cross < 0,) if abs(cross) > CROSS_ERROR * hw2 else (True, False)
+    bevels = (dot > 0,) if abs(dot) > hw2 * 2 ** -20 else (True, False)
+
+    accepted = []
+    for reversal in reversals:
+        if den <= 0 or reversal:
+            squares, inner_longs = (True,), (True,)
+        else:
+            band = spread + miter * 2 ** -20
+            squares = (True,) if mode == 1 else _either(miter, limit * hw, band)
+            inner_longs = _either(miter, min(length1, length2), band)
+        for outer_left, squared, inner_long, bevel in itertools.product(
+                outer_sides, squares, inner_longs, bevels):
+            s = 1 if outer_left else -1
+            if squared and bevel:
+                outer = [(s * n1[0], s * n1[1], plain_tolerance),
+                         (s * n2[0], s * n2[1], plain_tolerance)]
+            elif squared:
+                outer = [(s * n1[0] + t1[0], s * n1[1] + t1[1], plain_tolerance),
+                         (s * n2[0] - t2[0], s * n2[1] - t2[1], plain_tolerance)]
+            else:
+                outer = [(s * m[0], s * m[1], miter_tolerance)]
+            if inner_long:
+                inner = [(-s * n1[0], -s * n1[1], plain_tolerance),
+                         (-s * n2[0], -s * n2[1], plain_tolerance)]
+            else:
+                inner = [(-s * m[0], -s * m[1], miter_tolerance)]
+            outer = [(p[0] + x, p[1] + y, tolerance) for x, y, tolerance in outer]
+            inner = [(p[0] + x, p[1] + y, tolerance) for x, y, tolerance in inner]
+            accepted.append((outer, inner) if outer_left else (inner, outer))
+    reversal_gap = mpmath.atan2(abs(cross), -dot)
+    return accepted, reversal_gap, miter
+
+
+def _side_distance(got, want):
+    """Largest distance between two point lists, matched in order or to the nearest."""
+    def distance(g, w):
+        return float(mpmath.hypot(g[0] - w[0], g[1] - w[1]))
+    if len(got) == len(want):
+        return max(distance(g, w) for g, w in zip(got, want))
+    return max(max(min(distance(g, w) for g in got) for w in want),
+               max(min(distance(g, w) for w in want) for g in got))
+
+
+def _join_miss(points, hw, limit, mode):
+    """(error, angle from a reversal, record); error is None when the join is within tolerance."""
+    hw_bits, limit_bits = from_float(hw), from_float(limit)
+    model, _ = _run(path_beats(points, hw_bits, limit_bits, 0, 0, mode))
+    record = model.records[0]
+    left, right = record["left"][1:-2], record["right"][1:]
+    accepted, reversal_gap, _ = _exact_join_sides(points, hw_bits, limit_bits, mode)
+    errors = []
+    for want_left, want_right in accepted:
+        if all(len(got) == len(want) and all(
+                mpmath.hypot(g[0] - w[0], g[1] - w[1]) <= w[2] for g, w in zip(got, want))
+               for got, want in ((left, want_left), (right, want_right))):
+            return None, reversal_gap, record
+        errors.append(max(_side_distance(left, want_left), _side_distance(right, want_right)))
+    return min(errors), reversal_gap, record
+
+
+def test_ordinary_join_points():
+    mpmath.mp.prec = 200
+    rng = random.Random(16)
+    failed = []
+    checked = 0
+    for turn in (15, 30, 45, 60, 75, 89, 100, 120):
+        for sign in (1, -1):
+            for _ in range(20):
+                hw = math.exp(rng.uniform(0, math.log(1e6)))
+                limit = rng.choice((1.0, 1.1, 1.5, 2.0, 10.0, 1e6))
+                mode = rng.randint(0, 1)
+                length = min(int(hw * rng.uniform(1, 100)) + 3, 10 ** 8)
+                points = gen_cases.turn_path(sign * turn, length=length,
+                                             heading_degrees=rng.uniform(0, 360))
+                error, _, record = _join_miss(points, hw, limit, mode)
+                checked += 1
+                if error is not None:
+                    failed.append("%s hw %g L %g mode %d: %.3g units off, left %s, right %s"
+                                  % (points, hw, limit, mode, error, record["left"], record["right"]))
+    print("\nMEASURED %d of %d joins at turns of 15 to 120 degrees off the exact points"
+          % (len(failed), checked))
+    assert not failed, "%d of %d joins:\n%s" % (len(failed), checked, "\n".join(failed[:8]))
+
+
+NEAR_REVERSAL_DIRECTIONS = ((1, 0), (0, 1), (-1, 0), (7, 3), (-5, 12), (255, -256), (0, -1),
+                            (-9, -4))
+NEAR_REVERSAL_SETTINGS = ((1.0, 4.0), (1.0, 3e38), (10.5, 1e7), (100.0, 1e7), (100.0, 3e38),
+                          (100.0, 2.0), (3000.0, 1e5), (2.5e5, 1000.0))
+NEAR_REVERSAL_EXAMPLE = [(0, 0), (1000000, 0), (0, 2)]
+
+
+def _near_reversal_paths():
+    """Turns from 2^-21 to 2^-4 radian short of a reversal, with equal and unequal segments."""
+    paths = [NEAR_REVERSAL_EXAMPLE]
+    steps = 35
+    for index in range(steps):
+        angle = 2.0 ** (-21 + 16.9 * index / (steps - 1))
+        u = NEAR_REVERSAL_DIRECTIONS[index % len(NEAR_REVERSAL_DIRECTIONS)]
+        w = (-u[1], u[0])
+        p = (13 * (index % 5) - 20, 17 - 9 * (index % 4))
+        for variant, lateral in enumerate((1, 7)):
+            back = int(lateral / math.tan(angle))
+            if back * math.hypot(*u) > 8e8:
+                continue
+            forward = back if variant == 0 else back // 13 + 1
+            side = lateral if (index + variant) % 2 else -lateral
+            paths.append([(p[0] - forward * u[0], p[1] - forward * u[1]), p,
+                          (p[0] - back * u[0] + side * w[0], p[1] - back * u[1] + side * w[1])])
+    return paths
+
+
+# Listed miss: den takes the tangent-length error near a reversal
+@pytest.mark.xfail(strict=True, reason="listed miss: joins near a reversal take den with the "
+                   "reciprocal square root's length error")
+def test_near_reversal_join_points():
+    mpmath.mp.prec = 200
+    failed = []
+    checked = 0
+    worst_units = worst_widths = 0.0
+    gaps = []
+    for points in _near_reversal_paths():
+        for hw, limit in NEAR_REVERSAL_SETTINGS:
+            for mode in (0, 1):
+                error, reversal_gap, record = _join_miss(points, hw, limit, mode)
+                checked += 1
+                if error is not None:
+                    failed.append("%s hw %g L %g mode %d: %.4g units off, left %s, right %s"
+                                  % (points, hw, limit, mode, error, record["left"],
+                                     record["right"]))
+                    worst_units = max(worst_units, error)
+                    worst_widths = max(worst_widths, error / hw)
+                    gaps.append(float(reversal_gap))
+
+    # Example of hw 100 and limit 1e7 in miter mode, whose outer side is the right one
+    error, _, record = _join_miss(NEAR_REVERSAL_EXAMPLE, 100.0, 1e7, 0)
+    _, _, miter = _exact_join_sides(NEAR_REVERSAL_EXAMPLE, from_float(100.0), from_float(1e7), 0)
+    vertex = NEAR_REVERSAL_EXAMPLE[1]
+    reach = max(math.hypot(x - vertex[0], y - vertex[1]) for x, y in record["right"][1:])
+    span = ("from 2^%.1f to 2^%.1f radian short of a reversal"
+            % (math.log2(min(gaps)), math.log2(max(gaps)))) if gaps else "none"
+    print("\nMEASURED %d of %d near-reversal joins off the exact points (%s), worst %.4g units "
+          "and %.4g hw; hw 100 example: outer point %.0f units from the vertex, exact miter %.4e"
+          % (len(failed), checked, span, worst_units, worst_widths, reach, float(miter)))
+    assert not failed, "%d of %d joins:\n%s" % (len(failed), checked, "\n".join(failed[:8]))
 
 
 def _exact_point(cx, cy, r, theta26):
