@@ -100,10 +100,10 @@ testbench plusargs (``+test=NAME``).
    ID    Failing case                                                        Severity  Fix                                                 Covered by
    ====  ==================================================================  ========  ==================================================  ==================================================
    F1    a near-reversal outside the reversal tolerance (hw 100, points      serious   open: form ``den`` as ``cross^2 / (hw^2 - dot)``    model test ``test_near_reversal_join_points``,
-         (0,0), (1e6,0), (0,2), L 1e7): ``den`` carries a tangent-length               when ``dot < 0``, accurate at any angle, within     a listed miss: 608 of 1,120 joins from 2^-21 to
-         error of about hw^2 2^-16, larger than the true ``den`` within                the stage budget                                    2^-4 from a reversal lie off the exact points;
-         about 2^-7.5 of a reversal, so the outer point lies 128 units                                                                     ``joins`` cases of the listed point sets to come
-         past the vertex instead of about 1e8 and the edge cuts the stroke
+         (0,0), (1e6,0), (0,2), L 1e7): ``den`` carries a tangent-length               when ``dot < 0`` and take a miter that does not     a listed miss: 608 of 1,120 joins from 2^-21 to
+         error of about hw^2 2^-16, larger than the true ``den`` within                rest on ``n1 + n2``, which cancels there too        2^-4 from a reversal lie off the exact points;
+         about 2^-7.5 of a reversal, so the outer point lies 128 units                 (``den`` alone left 104 of the 1,120 off in a       ``joins`` cases of the listed point sets to come
+         past the vertex instead of about 1e8 and the edge cuts the stroke             trial on a copy of the model)
    F2    the keep-out is open in the abstract but M1 to M7 are obstructed    serious   a routing corridor from the keep-out to the north   the abstract check, with a path from the keep-out
          everywhere else, so no chip wire can reach the monitor's pins                 edge, left open in the abstract                     to the north edge on the corridor's layers
    F3    2-point paths, then a 256-point path: the eight-record queue lets   serious   open: a record queue bounded by ring positions      ``tests/vertex/run_issue_rate.py`` measures the
