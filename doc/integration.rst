@@ -455,9 +455,9 @@ Hold margin of the input stream              +7.9 ps at FF (section 3.3); flat c
 ============================
 
 The present design changes what integration sees as listed below. Its
-release run has not been made, so the figures of sections 2, 3 and 5 to 8
-are still those of release 1.1 (run T17), and the new outline and pins
-will be restated from that run.
+release run (T19) has not yet written its views, so the figures of
+sections 2, 3 and 5 to 8 are still those of release 1.1 (run T17), and the
+new outline and pins will be restated from that run.
 
 =============================  ==========================================================================
 Item                           Change

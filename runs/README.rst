@@ -58,6 +58,7 @@ count is 161,482. Run T14's synthesis shows the difference: 165,521 in
    T18   03561dd [19]  detailed place  -463.9    -220.8    --         --        --   215,866  28,732      :doc:`t18_repair_trial`
    T18b  06018ad [20]  detailed place  -46.2     -8.7      --         --        --   215,866  28,732      :doc:`t18_repair_trial`
    T18c  9c35e31 [21]  detailed place  -4.7      -0.05     --         --        --   215,866  28,732      :doc:`t18_repair_trial`
+   T19   a76be23 [22]  global route    -1.8      -0.0      8.4 FF     0         --   215,979  28,738      :doc:`t19_release`
    ====  ============  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
 
 [1] The tree of commit 702edc9 with the arc unit files that were committed
@@ -168,6 +169,11 @@ FLOW_THREADS=8`` from the floorplan; stopped after the place stage.
 [21] The place stage of commit 9c35e31 (every failing endpoint repaired)
 on T18b's clone database, at 4 threads; only that stage ran.
 
+[22] The release run: ``make`` stage by stage at ``FLOW_THREADS=8`` on a
+clean clone, brought forward to a76be23 before the stages whose scripts
+changed (the record gives each step). Detailed routing and the later
+stages follow.
+
 CI Runs
 =======
 
@@ -189,4 +195,6 @@ record says what else ran on the machine.
    C5    800ea13  2,313 s   1,716 s    :doc:`t18_repair_trial` (beside trial T18 and other runs)
    C6    0d867a3  2,030 s   1,336 s    :doc:`t18_repair_trial` (beside trials T18 and T18b)
    C7    56e4e2d  2,176 s   1,363 s    :doc:`t18_repair_trial` (beside trial T18b)
+   C8    a76be23  2,528 s   1,683 s    :doc:`t19_release` (7 cores, beside run T19)
+   C9    f3809a5  2,477 s   1,701 s    :doc:`t19_release` (7 cores, beside run T19)
    ====  =======  ========  =========  =================================

@@ -1,0 +1,106 @@
+.. ----------------------------------------------------------------------
+.. t19_release.rst: run T19, the release run of the repaired design
+.. ----------------------------------------------------------------------
+
+=========================================
+T19: Release Run of the Repaired Design
+=========================================
+
+Run T19 is the release run of the design after release 1.1's repairs: the
+short-record rates, the reversal join, ``reg_ack``, the abstract's
+keep-out and corridor, the fan-out set and the test-control budgets. It
+runs ``make`` stage by stage with ``FLOW_THREADS=8`` in a clean clone with
+an empty ``build/`` (a link to a folder under ``/var/cache``), on 15 cores.
+The clone began at commit 78cdfca and was brought forward twice, each time
+before the stage that reads the changed file. Synthesis to the clone stage
+read files that commit a76be23 holds unchanged, the place stage read
+9c35e31's ``flow/place.tcl``, and the stages from stitching on read
+a76be23. The later commits change the model tests and documents only, so
+a clean build of the final commit runs the same scripts on the same
+inputs.
+
+1. Stages
+=========
+
+The figures below are the flow's own (``reports/*_summary.txt``): SS for
+setup, placement estimates at 1.25 times the wire RC up to the tree,
+global-route parasitics at global route. Hold is in ``func`` mode, and
+shift hold is the worst hold with ``scan_en`` and ``test_mode`` at 1.
+
+.. table:: T19 by stage
+
+   ===================================  ================  ==============
+   Figure                               T19               run time (min)
+   ===================================  ================  ==============
+   synthesized cells                    215,979           10
+   SLVT share at synthesis              18.7%             --
+   utilization at the floorplan         53.8%             --
+   setup WNS, clone stage               -9.8 / -181.5 ps  7
+   setup WNS, placement                 -6.8 ps           33
+   setup TNS, placement                 -0.06 ns          --
+   setup WNS, clock tree                -3.7 ps           29.3
+   hold WNS at FF, clock tree           -33.9 ps          --
+   setup WNS, global route              -1.8 ps           64.2
+   hold WNS at SS / FF, global route    +14.2 / +8.4 ps   --
+   overflow                             0                 --
+   cells after global route             234,766           --
+   utilization after global route       61.0%             --
+   ===================================  ================  ==============
+
+The clone stage's two figures are before and after cloning (1,870 clones of
+672 registers). The global placement repaired the netlist to +2.8 ps on
+the placer's own estimate.
+
+2. Repair at Every Endpoint
+===========================
+
+Trial T18b had ended its placement repair at -46.2 ps with 698 failing
+endpoints, because the repair took only the worst 5% of them (record of
+trials T18 to T18c). From this run on the placement, tree and global-route
+repairs take every failing endpoint. The placement repair found 2,660
+failing endpoints at -250.7 ps after the fan-out bound's 5,460 buffers and
+ended at -6.8 ps (TNS -64.1 ps). Its ten worst endpoints are copies of
+``u_segment_unit.length_squared[19]``, at -3.8 to -6.8 ps, behind the
+second stage of ``u_length_sum`` and the buffers that feed the copies.
+
+3. Clock Tree
+=============
+
+Before its repair the tree stage read -184.5 ps at the set-up's clock gate
+(``u_setup_gate.u_icg/ENA``). The gate's clock pin lies 170 ps into the
+tree and the registers that launch its enable about 460 ps, so the enable
+path lost 290 ps to the tree. At placement, with ideal clocks, the same
+path had +160.3 ps. It starts at a register of the set-up's step
+pipeline (``g_step[4].from_before``) and runs through three of the fan-out
+bound's buffers and four levels of AND gates of the ``busy`` reduction. The repair of all 1,483 failing endpoints took the stage to
+-3.7 ps with 20 failing endpoints. Insertion at SS reads 420.7 ps on
+average (381.3 to 472.1 ps) over 33,912 clock pins.
+
+The hold repair inserted 13,743 buffers and left -33.9 ps at FF
+(RSZ-0064), on scan-in pins whose launch and capture registers lie under
+different clock gates, about 90 ps apart at FF. On global-route
+parasitics hold read -18.0 ps before that stage's repair and +8.4 ps at
+FF after it, with shift hold at +12.0 ps.
+
+4. Global Route
+===============
+
+Global routing left no overflow in its first pass and none after the
+repair (21.7% of the routing resource used). Setup read -26.9 ps before
+the repair with 220 failing endpoints, and the flavor swaps and sizing
+on every failing endpoint ended at -1.8 ps with one
+(``u_segment_unit.length_squared[17]`` copy 10). The unit map of the
+routed-global database is below (join unit red, output packer orange,
+segment unit green, arc unit purple, reader blue, issuer cyan, register
+block brown, macros dark grey, keep-out black).
+
+.. image:: t19/grt_units.png
+
+5. CI Beside the Run
+====================
+
+CI runs C8 (commit a76be23) and C9 (commit f3809a5, with the model tests
+of join points) ran ``.ci/run`` on clean clones with an empty HOME, each
+held to 7 of the 15 cores while T19's stages ran on the other 8. Both gave
+CI PASS, in 2,528 s and 2,477 s, with the flow step at 1,683 s and 1,701
+s.

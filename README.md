@@ -37,31 +37,34 @@ were checked more weakly than the requirements set them:
 - The counters `OUTPUT_STALLS` and `INPUT_WAITS` and `ID` 0x50450002 are
   part of the RTL.
 
-The pipelined arc set-up grew the netlist to 215,866 cells, so the core was
-derived again at 54%: 316.17 x 211.68 um (die 320.49 x 216.00 um). Its
-trial layout, run T18 (`runs/t18_repair_trial.rst`), was taken to
-placement, where setup failed by 463.9 ps, most of it in a join unit spread
-over too large a band. Sizing the band to its unit (trial T18b) took the
-estimate at global placement from -1,584.5 ps to -31.7 ps, and after the
-placement repair to -46.2 ps; the release run (`make signoff` from a clean checkout) has not
-been made. Release 1.1 (commit a6ca6df, run T17) stays the signed-off
-release, described below.
+The pipelined arc set-up grew the netlist to about 216,000 cells, so the
+core was derived again at 54%: 316.17 x 211.68 um (die 320.49 x 216.00 um).
+Its first trial layout, run T18 (`runs/t18_repair_trial.rst`), failed setup
+by 463.9 ps at placement, most of it in a join unit spread over too large a
+band. Sizing the band to its unit (trial T18b) and repairing every failing
+endpoint instead of the worst 5% (trial T18c) brought the placement to
+-4.7 ps. The release run, T19 (`runs/t19_release.rst`), runs the flow
+stage by stage on a clean clone. It reached global routing with setup at
+-1.8 ps at SS (one failing endpoint), hold at +8.4 ps at FF and no
+overflow, and detailed routing, the ECO stage and the sign-off follow.
+Until that sign-off passes, release 1.1 (commit a6ca6df, run T17) stays the
+signed-off release, described below.
 
 ## Targets
 
 Each target of the requirements is listed below with its figure for the
 present design and the run that measured it. RTL figures come from the
 sign-off's bench on the RTL (`signoff run --only design,bench`, and
-`coverage,mutants` in CI run C7); layout figures from trial T18. A target
+`coverage,mutants` in CI runs C7 to C9); layout figures from run T19. A target
 that no run of the present design has measured is open.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 833 ps, slack >= 0 | not routed; -463.9 ps after placement repair (TNS -220.8 ns), most failing endpoints in the join unit, spread over a band it fills to 31.7%; with the band sized to its unit, -46.2 ps after placement repair (TNS -8.7 ns, T18b, `runs/t18_repair_trial.rst`) | T18 | open |
-| Hold at SS, TT and FF | slack >= 0 | not measured | -- | open |
+| Core clock, setup at SS | 833 ps, slack >= 0 | not yet routed; -1.8 ps at global route with one failing endpoint (a copy of `u_segment_unit.length_squared[17]`), -6.8 ps after placement repair, -3.7 ps after the tree (`runs/t19_release.rst`) | T19 | open |
+| Hold at SS, TT and FF | slack >= 0 | +14.2 ps at SS and +8.4 ps at FF at global route (flow's estimate, `func`), shift hold +12.0 ps; not yet measured on a routed database | T19 | open |
 | Configuration clock, port budgets, modes | 200 MHz; 420 / 330 / 2,250 ps; `func`, `shift` | not measured on a routed database | -- | open |
-| SLVT share | at most 25% of cells | 18.5% at synthesis (39,911 of 215,866) | T18 | met at synthesis |
-| Starting utilization | 54% | 53.8% at the floorplan of the derived outline | T18 | met |
+| SLVT share | at most 25% of cells | 18.7% at synthesis (40,460 of 215,979) | T19 | met at synthesis |
+| Starting utilization | 54% | 53.8% at the floorplan of the derived outline | T19 | met |
 | Static IR drop | at most 2% per rail | not measured | -- | open |
 | Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48), bench on RTL | C7 | met on RTL |
 | Path throughput, long paths | at most 2,000 cycles per 1,000 vertices | 1,999 | C7 | met on RTL |
@@ -69,11 +72,11 @@ that no run of the present design has measured is open.
 | Path throughput, mixed lengths | at most 2,000 over every record | a 256-point path after 2-to-8-point paths waits up to 114 cycles (`tests/vertex/run_issue_rate.py`) | -- | missed, listed |
 | Arc throughput, long arcs | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | C7 | met on RTL |
 | Arc throughput, short arcs | at most 1,000 | 996 (arcs of 2 to 9 points) | C7 | met on RTL |
-| Squared join past the limit | two points on the outer side | every exact reversal squared at limits 2 to 3e38 (model test, `joins` vectors); joins near a reversal outside the rule's tolerance misplaced | C7 | met for reversals; near-reversals listed |
+| Squared join past the limit | two points on the outer side | every exact reversal squared at limits 2 to 3e38 (model test, `joins` vectors); joins near a reversal outside the rule's tolerance misplaced (model test `test_near_reversal_join_points`, a listed miss: 608 of 1,120 such joins off the exact points) | C9 | met for reversals; near-reversals listed |
 | Chord error | at most e | 0.99987 e (model test); the CORDIC's own error stays listed | C7 | met |
-| Vertex-register fan-out | at most 16 sinks, clones recorded | the clone stage made 1,867 clones of 662 registers, the output packer's write stages included; no routed database to check | T18 | open |
+| Vertex-register fan-out | at most 16 sinks, clones recorded | the clone stage made 1,870 clones of 672 registers, the output packer's write stages included; no routed database checked yet | T19 | open |
 | Scan chains, control outputs after reset | 16 chains shift; no X or Z | not run on the present netlist | -- | open |
-| Size | about 50,000 cells plus macros | 215,866 synthesized cells (locked ceiling 320,000 met) | T18 | missed, listed |
+| Size | about 50,000 cells plus macros | 215,979 synthesized cells (locked ceiling 320,000 met) | T19 | missed, listed |
 | Mutants | 26 of 30, 14 of 20 | passed in CI run C7 with two survivors, `newton_factor` line 33 and `clock_gate` line 12, both listed and argued (`tb/README.rst` section 9); C5 had six, and stimulus for three of them came after it | C5 | met |
 | Coverage | 90% of lines and branches | passed in CI run C7 | C7 | met |
 | DRC, LVS, antenna, power | clean; reported | not run | -- | open |
