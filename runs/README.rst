@@ -58,7 +58,7 @@ count is 161,482. Run T14's synthesis shows the difference: 165,521 in
    T18   03561dd [19]  detailed place  -463.9    -220.8    --         --        --   215,866  28,732      :doc:`t18_repair_trial`
    T18b  06018ad [20]  detailed place  -46.2     -8.7      --         --        --   215,866  28,732      :doc:`t18_repair_trial`
    T18c  9c35e31 [21]  detailed place  -4.7      -0.05     --         --        --   215,866  28,732      :doc:`t18_repair_trial`
-   T19   a76be23 [22]  global route    -1.8      -0.0      8.4 FF     0         --   215,979  28,738      :doc:`t19_release`
+   T19   a76be23 [22]  detailed route  -7.3      -0.03     -3.4 FF    0         0    215,979  28,738      :doc:`t19_release`
    ====  ============  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
 
 [1] The tree of commit 702edc9 with the arc unit files that were committed
@@ -171,8 +171,9 @@ on T18b's clone database, at 4 threads; only that stage ran.
 
 [22] The release run: ``make`` stage by stage at ``FLOW_THREADS=8`` on a
 clean clone, brought forward to a76be23 before the stages whose scripts
-changed (the record gives each step). Detailed routing and the later
-stages follow.
+changed (the record gives each step). Slack and hold are the routed
+database's on its extraction, before the ECO stage's repair; the ECO
+stage and the later stages follow.
 
 CI Runs
 =======

@@ -90,13 +90,57 @@ repair (21.7% of the routing resource used). Setup read -26.9 ps before
 the repair with 220 failing endpoints, and the flavor swaps and sizing
 on every failing endpoint ended at -1.8 ps with one
 (``u_segment_unit.length_squared[17]`` copy 10). The unit map of the
-routed-global database is below (join unit red, output packer orange,
+globally routed database, whose cells detailed routing does not move, is
+below (join unit red, output packer orange,
 segment unit green, arc unit purple, reader blue, issuer cyan, register
 block brown, macros dark grey, keep-out black).
 
 .. image:: t19/grt_units.png
 
-5. CI Beside the Run
+5. Detailed Route
+=================
+
+Detailed routing ran from 13:22 to 14:43 UTC (81.6 minutes) and ended with
+no violation and no antenna violation. The router's violation count fell
+as below, and the 1,171,000 um of wire lie 28% on M2, 36% on M3, 27% on
+M4 and 7% on M5 to M7.
+
+.. table:: Violations by router iteration
+
+   =========  ==========
+   Iteration  Violations
+   =========  ==========
+   0          69,194
+   1          8,109
+   2          5,183
+   3          109
+   4          15
+   5          0
+   =========  ==========
+
+The ECO stage extracted the routed database and read, before any repair
+(``eco before repair`` in its log):
+
+.. table:: Routed database on its extraction
+
+   ===========================  ==========
+   Figure                       T19
+   ===========================  ==========
+   setup WNS at SS              -7.3 ps
+   setup TNS at SS              -0.031 ns
+   failing setup endpoints      7
+   hold WNS at SS               -3.1 ps
+   hold WNS at FF               -3.4 ps
+   shift hold                   +2.1 ps
+   slew, capacitance misses     0, 0
+   SLVT share                   13.1%
+   ===========================  ==========
+
+The seven setup endpoints are copies of ``u_segment_unit.delta_x`` and
+``delta_y`` bits. The stage's first setup pass took them to -0.8 ps on the
+extraction read again, and the stage went on to its hold repairs.
+
+6. CI Beside the Run
 ====================
 
 CI runs C8 (commit a76be23) and C9 (commit f3809a5, with the model tests

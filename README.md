@@ -46,7 +46,10 @@ endpoint instead of the worst 5% (trial T18c) brought the placement to
 -4.7 ps. The release run, T19 (`runs/t19_release.rst`), runs the flow
 stage by stage on a clean clone. It reached global routing with setup at
 -1.8 ps at SS (one failing endpoint), hold at +8.4 ps at FF and no
-overflow, and detailed routing, the ECO stage and the sign-off follow.
+overflow. Detailed routing ended with no violation, and on its extraction
+the routed database read -7.3 ps of setup at SS (seven failing
+endpoints) and -3.4 ps of hold at FF before the ECO stage's repair. The
+ECO stage, the hand-off views and the sign-off follow.
 Until that sign-off passes, release 1.1 (commit a6ca6df, run T17) stays the
 signed-off release, described below.
 
@@ -60,8 +63,8 @@ that no run of the present design has measured is open.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 833 ps, slack >= 0 | not yet routed; -1.8 ps at global route with one failing endpoint (a copy of `u_segment_unit.length_squared[17]`), -6.8 ps after placement repair, -3.7 ps after the tree (`runs/t19_release.rst`) | T19 | open |
-| Hold at SS, TT and FF | slack >= 0 | +14.2 ps at SS and +8.4 ps at FF at global route (flow's estimate, `func`), shift hold +12.0 ps; not yet measured on a routed database | T19 | open |
+| Core clock, setup at SS | 833 ps, slack >= 0 | -7.3 ps on the routed database's extraction before the ECO stage (seven failing endpoints, copies of `u_segment_unit.delta_x` and `delta_y`); -6.8 ps after placement repair, -3.7 ps after the tree, -1.8 ps at global route (`runs/t19_release.rst`); not signed off | T19 | open |
+| Hold at SS, TT and FF | slack >= 0 | -3.1 ps at SS, -3.4 ps at FF and +2.1 ps in shift on the routed database's extraction before the ECO stage's hold repair; TT not measured | T19 | open |
 | Configuration clock, port budgets, modes | 200 MHz; 420 / 330 / 2,250 ps; `func`, `shift` | not measured on a routed database | -- | open |
 | SLVT share | at most 25% of cells | 18.7% at synthesis (40,460 of 215,979) | T19 | met at synthesis |
 | Starting utilization | 54% | 53.8% at the floorplan of the derived outline | T19 | met |
