@@ -136,6 +136,11 @@ The ECO stage extracted the routed database and read, before any repair
    SLVT share                   13.1%
    ===========================  ==========
 
+The project's target check on the routed DEF (``make check-targets
+TARGET_STAGE=route``, ``runs/t19/targets_route.txt``) found no
+vertex-pipeline register over 16 sinks (0 of 16,455, largest 16) and an
+SLVT share of 13.1% of 234,766 cells, and its negative case was caught.
+
 The seven setup endpoints are copies of ``u_segment_unit.delta_x`` and
 ``delta_y`` bits. The stage's first setup pass took them to -0.8 ps on the
 extraction read again, and the stage went on to its hold repairs.

@@ -66,7 +66,7 @@ that no run of the present design has measured is open.
 | Core clock, setup at SS | 833 ps, slack >= 0 | -7.3 ps on the routed database's extraction before the ECO stage (seven failing endpoints, copies of `u_segment_unit.delta_x` and `delta_y`); -6.8 ps after placement repair, -3.7 ps after the tree, -1.8 ps at global route (`runs/t19_release.rst`); not signed off | T19 | open |
 | Hold at SS, TT and FF | slack >= 0 | -3.1 ps at SS, -3.4 ps at FF and +2.1 ps in shift on the routed database's extraction before the ECO stage's hold repair; TT not measured | T19 | open |
 | Configuration clock, port budgets, modes | 200 MHz; 420 / 330 / 2,250 ps; `func`, `shift` | not measured on a routed database | -- | open |
-| SLVT share | at most 25% of cells | 18.7% at synthesis (40,460 of 215,979) | T19 | met at synthesis |
+| SLVT share | at most 25% of cells | 13.1% of 234,766 cells on the routed database before the ECO stage; 18.7% at synthesis (40,460 of 215,979) | T19 | met before the ECO stage |
 | Starting utilization | 54% | 53.8% at the floorplan of the derived outline | T19 | met |
 | Static IR drop | at most 2% per rail | not measured | -- | open |
 | Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48), bench on RTL | C7 | met on RTL |
@@ -77,7 +77,7 @@ that no run of the present design has measured is open.
 | Arc throughput, short arcs | at most 1,000 | 996 (arcs of 2 to 9 points) | C7 | met on RTL |
 | Squared join past the limit | two points on the outer side | every exact reversal squared at limits 2 to 3e38 (model test, `joins` vectors); joins near a reversal outside the rule's tolerance misplaced (model test `test_near_reversal_join_points`, a listed miss: 608 of 1,120 such joins off the exact points) | C9 | met for reversals; near-reversals listed |
 | Chord error | at most e | 0.99987 e (model test); the CORDIC's own error stays listed | C7 | met |
-| Vertex-register fan-out | at most 16 sinks, clones recorded | the clone stage made 1,870 clones of 672 registers, the output packer's write stages included; no routed database checked yet | T19 | open |
+| Vertex-register fan-out | at most 16 sinks, clones recorded | 0 of 16,455 vertex-pipeline registers over 16 sinks on the routed database before the ECO stage, largest 16 (`make check-targets TARGET_STAGE=route`, negative case caught, `runs/t19/targets_route.txt`); 1,870 clones of 672 registers, the output packer's write stages included; the final database not yet checked | T19 | met before the ECO stage |
 | Scan chains, control outputs after reset | 16 chains shift; no X or Z | not run on the present netlist | -- | open |
 | Size | about 50,000 cells plus macros | 215,979 synthesized cells (locked ceiling 320,000 met) | T19 | missed, listed |
 | Mutants | 26 of 30, 14 of 20 | passed in CI run C7 with two survivors, `newton_factor` line 33 and `clock_gate` line 12, both listed and argued (`tb/README.rst` section 9); C5 had six, and stimulus for three of them came after it | C5 | met |
