@@ -141,6 +141,13 @@ TARGET_STAGE=route``, ``runs/t19/targets_route.txt``) found no
 vertex-pipeline register over 16 sinks (0 of 16,455, largest 16) and an
 SLVT share of 13.1% of 234,766 cells, and its negative case was caught.
 
+Beside the ECO stage the own netlist checks ran on the stitched netlist
+(scan shift) and on the synthesized one (reset X-check)
+(``runs/t19/netlist_checks.txt``). Every one of the 16 chains shifted
+with no wrong bit, no control output was unknown after reset, and both
+negative cases were caught. The sign-off target runs them again on the
+final netlist.
+
 The seven setup endpoints are copies of ``u_segment_unit.delta_x`` and
 ``delta_y`` bits. The stage's first setup pass took them to -0.8 ps on the
 extraction read again, and the stage went on to its hold repairs.

@@ -78,7 +78,7 @@ that no run of the present design has measured is open.
 | Squared join past the limit | two points on the outer side | every exact reversal squared at limits 2 to 3e38 (model test, `joins` vectors); joins near a reversal outside the rule's tolerance misplaced (model test `test_near_reversal_join_points`, a listed miss: 608 of 1,120 such joins off the exact points) | C9 | met for reversals; near-reversals listed |
 | Chord error | at most e | 0.99987 e (model test); the CORDIC's own error stays listed | C7 | met |
 | Vertex-register fan-out | at most 16 sinks, clones recorded | 0 of 16,455 vertex-pipeline registers over 16 sinks on the routed database before the ECO stage, largest 16 (`make check-targets TARGET_STAGE=route`, negative case caught, `runs/t19/targets_route.txt`); 1,870 clones of 672 registers, the output packer's write stages included; the final database not yet checked | T19 | met before the ECO stage |
-| Scan chains, control outputs after reset | 16 chains shift; no X or Z | not run on the present netlist | -- | open |
+| Scan chains, control outputs after reset | 16 chains shift; no X or Z | every one of the 16 chains shifts on the stitched netlist (`make scan-shift`), and no control output is unknown after reset on the synthesized netlist (`make reset-xcheck`); both negative cases caught (`runs/t19/netlist_checks.txt`); the final netlist not yet checked | T19 | met on the stitched netlist |
 | Size | about 50,000 cells plus macros | 215,979 synthesized cells (locked ceiling 320,000 met) | T19 | missed, listed |
 | Mutants | 26 of 30, 14 of 20 | passed in CI run C7 with two survivors, `newton_factor` line 33 and `clock_gate` line 12, both listed and argued (`tb/README.rst` section 9); C5 had six, and stimulus for three of them came after it | C5 | met |
 | Coverage | 90% of lines and branches | passed in CI run C7 | C7 | met |
