@@ -172,8 +172,9 @@ on T18b's clone database, at 4 threads; only that stage ran.
 [22] The release run: ``make`` stage by stage at ``FLOW_THREADS=8`` on a
 clean clone, brought forward to a76be23 before the stages whose scripts
 changed (the record gives each step). Slack and hold are the routed
-database's on its extraction, before the ECO stage's repair; the ECO
-stage and the later stages follow.
+database's on its extraction, before the ECO stage's repair. The ECO
+stage's first run was ended by the out-of-memory killer in its route, and
+the ECO stage and the later stages have not completed.
 
 CI Runs
 =======

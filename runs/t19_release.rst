@@ -152,7 +152,39 @@ The seven setup endpoints are copies of ``u_segment_unit.delta_x`` and
 ``delta_y`` bits. The stage's first setup pass took them to -0.8 ps on the
 extraction read again, and the stage went on to its hold repairs.
 
-6. CI Beside the Run
+6. ECO Stage
+============
+
+The ECO stage started at 14:44 UTC. Round 1's three setup passes took the
+extraction from -7.3 to +1.1 ps with no failing endpoint (four flavor
+swaps, three cells resized). Its hold repair found 1,749 endpoints under
+the 12 ps margin in ``func`` mode and inserted 1,645 buffers, and found
+none in shift mode. The stage counted 1,746 cells added in the round, 3
+of them by the slew repair; the log does not itemize the other 98. On the repair's own estimates for the
+3,448 touched nets, with every other net extracted, hold then read -26.7
+ps at SS, -35.0 ps at FF and -6.8 ps in shift::
+
+   eco round 1 after repair:
+     setup worst slack SS         1.1 ps
+     hold worst slack SS          -26.7 ps
+     hold worst slack FF          -35.0 ps
+     setup failing endpoints      0
+     shift hold                   -6.8 ps
+
+These hold figures rest on placement estimates of the rewired nets, which
+the stage replaces with a new extraction after routing them. Why they
+read worse than before the repair was not found.
+
+The kernel ended the stage at 15:19 UTC in the detailed route of the
+touched nets, 43 seconds into its first iteration (``Out of memory:
+Killed process ... anon-rss:44990948kB``). The scan-shift check of the
+stitched netlist was being compiled beside it. The stage's router had
+reached 35 GB of the machine's 47 GB, against a peak of 33 GB in the
+detailed-route stage, so the stage holds about 12 GB more than that stage
+for its timing data. No database of the stage had been saved, and the
+stage was started again at 15:49 UTC with nothing else running.
+
+7. CI Beside the Run
 ====================
 
 CI runs C8 (commit a76be23) and C9 (commit f3809a5, with the model tests

@@ -49,7 +49,11 @@ stage by stage on a clean clone. It reached global routing with setup at
 overflow. Detailed routing ended with no violation, and on its extraction
 the routed database read -7.3 ps of setup at SS (seven failing
 endpoints) and -3.4 ps of hold at FF before the ECO stage's repair. The
-ECO stage, the hand-off views and the sign-off follow.
+ECO stage's first run met setup on the extraction (+1.1 ps) and was ended
+by the kernel for want of memory while it routed its hold buffers, with
+a netlist check running beside it. The stage needs about 45 GB of the
+machine's 47 GB and must run alone. The ECO stage, the final stage, the
+hand-off views and the sign-off have not completed.
 Until that sign-off passes, release 1.1 (commit a6ca6df, run T17) stays the
 signed-off release, described below.
 
