@@ -182,7 +182,9 @@ stitched netlist was being compiled beside it. The stage's router had
 reached 35 GB of the machine's 47 GB, against a peak of 33 GB in the
 detailed-route stage, so the stage holds about 12 GB more than that stage
 for its timing data. No database of the stage had been saved, and the
-stage was started again at 15:49 UTC with nothing else running.
+stage was started again at 15:49 UTC with nothing else running. It
+repeated round 1's figures exactly, and the working session ended before
+its route, which ended the run there.
 
 7. CI Beside the Run
 ====================
