@@ -90,6 +90,21 @@ output_ns = [0.0, 2.25]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
 
+# Test controls: the specification's 2.25 ns in shift
+[[timing.port]]
+name     = "scan_en"
+modes    = ["shift"]
+input_ns = [0.0, 2.25]
+driver   = "BUFx2_ASAP7_75t_L"
+load_ff  = 5.0
+
+[[timing.port]]
+name     = "test_mode"
+modes    = ["shift"]
+input_ns = [0.0, 2.25]
+driver   = "BUFx2_ASAP7_75t_L"
+load_ff  = 5.0
+
 # ----------------------------------------------------------------------
 # Throughput and vertex latency, from the workload bench
 # ----------------------------------------------------------------------
@@ -106,6 +121,11 @@ max    = 1000
 # vertices) and short arcs (a few points each), back to back at full input rate
 [[goal]]
 figure = "bench_short_path_cycles_per_kvertex"
+max    = 2000
+
+# Runs of short paths between paths of 256 vertices, at full input rate
+[[goal]]
+figure = "bench_mixed_path_cycles_per_kvertex"
 max    = 2000
 
 [[goal]]
@@ -125,8 +145,9 @@ max    = 0
 # Outline, fixed at the RTL freeze
 # ----------------------------------------------------------------------
 
-# Die of 284.04 x 190.08 um: the core that gives 54% utilization of
-# the frozen netlist's cells, taps and macros, plus the core margin
+# Die of 320.49 x 216.00 um: the core that gives 54% utilization of the
+# cells, taps and macros of the netlist that repaired the short-record
+# rates, plus the core margin
 [[goal]]
 figure = "die_area_um2"
-max    = 53991
+max    = 69226
