@@ -190,28 +190,45 @@ def path_outline(kept, hw, limit, es, ee, mode):
 
 def _join(p, s1, s2, hw2, l2, hw2x2, mode, result, trace):
     """Interior vertex between previous segment s1 and current segment s2."""
-    # Miter
     dot = b32_add(b32_mul(s1["tx"], s2["tx"]), b32_mul(s1["ty"], s2["ty"]))
     cross = b32_add(b32_mul(s1["tx"], s2["ty"]), neg(b32_mul(s1["ty"], s2["tx"])))
-    den = b32_add(hw2, dot)
-    q = b32_div(hw2, den)
-    mx = b32_mul(b32_add(s1["nx"], s2["nx"]), q)
-    my = b32_mul(b32_add(s1["ny"], s2["ny"]), q)
+    sharp = b32_lt(dot, POS_ZERO)
+    shorter = s2["sq"] if b32_gt(s1["sq"], s2["sq"]) else s1["sq"]
+
+    # Miter. A sharp join takes no difference of the nearly equal hw2 and
+    # -dot, nor of the nearly opposite normals, as the two carry the
+    # tangent length error.
+    if sharp:
+        den = b32_add(hw2, neg(dot))
+        q = b32_div(hw2, cross)
+        mx = b32_mul(b32_add(s2["tx"], neg(s1["tx"])), q)
+        my = b32_mul(b32_add(s2["ty"], neg(s1["ty"])), q)
+        factor = b32_mul(hw2x2, den)
+        lim = b32_mul(l2, b32_mul(cross, cross))
+        inner_len = b32_mul(factor, q & ~SIGN)
+        inner_bound = b32_mul(shorter, cross & ~SIGN)
+    else:
+        den = b32_add(hw2, dot)
+        q = b32_div(hw2, den)
+        mx = b32_mul(b32_add(s1["nx"], s2["nx"]), q)
+        my = b32_mul(b32_add(s1["ny"], s2["ny"]), q)
+        factor = hw2x2
+        lim = b32_mul(l2, den)
+        inner_len = b32_mul(hw2x2, q)
+        inner_bound = shorter
 
     # Limit and inner-side tests
-    lim = b32_mul(l2, den)
-    inner_len = b32_mul(hw2x2, q)
     no_miter = b32_le(den, POS_ZERO) or reversal(dot, cross)
-    squared = mode == 1 or no_miter or b32_gt(hw2x2, lim)
-    inner_long = (no_miter or b32_gt(inner_len, s1["sq"])
-                  or b32_gt(inner_len, s2["sq"]))
+    squared = mode == 1 or no_miter or b32_gt(factor, lim)
+    inner_long = no_miter or b32_gt(inner_len, inner_bound)
     outer_left = b32_lt(cross, POS_ZERO)
     bevel = b32_gt(dot, POS_ZERO)
     flip = not outer_left
 
     trace.update({
-        "dot": dot, "cross": cross, "den": den, "q": q, "mx": mx, "my": my,
-        "lim": lim, "inner_len": inner_len, "no_miter": no_miter, "squared": squared,
+        "dot": dot, "cross": cross, "sharp": sharp, "den": den, "q": q, "mx": mx, "my": my,
+        "factor": factor, "lim": lim, "inner_len": inner_len, "inner_bound": inner_bound,
+        "no_miter": no_miter, "squared": squared,
         "inner_long": inner_long, "outer": "left" if outer_left else "right",
         "bevel": bevel,
     })
@@ -527,10 +544,11 @@ def dump_vertex(vertex, out=sys.stdout):
         vertex["slot"], vertex["kind"], vertex["p"], vertex["a"], vertex["b"]))
     for key in ("dx", "dy", "sq", "r", "ext", "tx", "ty", "nx", "ny", "vx", "vy"):
         out.write("  seg.%-9s %s\n" % (key, _hex(vertex["seg"][key])))
-    for key in ("dot", "cross", "den", "q", "mx", "my", "lim", "inner_len"):
+    for key in ("dot", "cross", "den", "q", "mx", "my", "factor", "lim", "inner_len",
+                "inner_bound"):
         if key in vertex:
             out.write("  %-13s %s\n" % (key, _hex(vertex[key])))
-    for key in ("no_miter", "squared", "inner_long", "outer", "bevel"):
+    for key in ("sharp", "no_miter", "squared", "inner_long", "outer", "bevel"):
         if key in vertex:
             out.write("  %-13s %s\n" % (key, vertex[key]))
     for ox, oy, x, y, cx, cy in vertex.get("points", []):

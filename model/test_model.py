@@ -801,9 +801,107 @@ def _near_reversal_paths():
     return paths
 
 
-# Listed miss: den takes the tangent-length error near a reversal
-@pytest.mark.xfail(strict=True, reason="listed miss: joins near a reversal take den with the "
-                   "reciprocal square root's length error")
+# Joins near a reversal against the exact geometry, both sides
+NEAR_REVERSAL_SWEEP_DIRECTIONS = ((1, 0), (0, -1), (7, 3), (-5, 12), (255, -256), (-9, -4))
+NEAR_REVERSAL_SWEEP_LIMITS = (2.0, 12.0, 150.0, 2000.0, 3e4, 5e5, 1e7)
+NEAR_REVERSAL_GRID_ERROR = 1.5
+NEAR_REVERSAL_MITER_ERROR = mpmath.mpf(2) ** -12
+NEAR_REVERSAL_TURN_ERROR = 8 * mpmath.mpf(2) ** -24
+
+# Three-point records in miter mode: points, hw, L, side, exact points of that side
+NEAR_REVERSAL_RECORDS = (
+    ([(0, 0), (20011, 0), (0, 10)], 100.0, 1000.0, "right", [(20111, -100), (20111, 100)]),
+    ([(0, 0), (1000, 0), (0, 2)], 100.0, 1e5, "right", [(101000, -100)]),
+    ([(0, 0), (1000000, 0), (0, 100)], 10.0, 2.0, "left", [(800000, 10)]),
+    ([(0, 0), (20011, 0), (0, 40)], 10.0, 2.0, "left", [(mpmath.mpf(20011) / 2, 10)]),
+)
+
+
+def _near_reversal_sweep():
+    """Turns from 2^-19 to 2^-4 radian short of a reversal, first segments 1,000 to 1.7e7."""
+    paths = []
+    steps = 31
+    for index in range(steps):
+        angle = 2.0 ** (-19 + 15.0 * index / (steps - 1))
+        for variant, lateral in enumerate((1, 5)):
+            u = NEAR_REVERSAL_SWEEP_DIRECTIONS[(index + 3 * variant) % 6]
+            w = (-u[1], u[0])
+            size = math.hypot(*u)
+            p = (11 * (index % 7) - 30, 23 - 13 * (index % 3))
+            back = int(lateral / math.tan(angle))
+            if back * size > 8e8:
+                continue
+            side = lateral if (index + variant) % 2 else -lateral
+            after = (p[0] - back * u[0] + side * w[0], p[1] - back * u[1] + side * w[1])
+            for first in (1000.0, back * size, 1.7e7):
+                forward = max(1, int(first / size))
+                paths.append([(p[0] - forward * u[0], p[1] - forward * u[1]), p, after])
+    return paths
+
+
+def _near_reversal_expected(points, hw, limit, mode, margin=2):
+    """(left, right, gap) of the join points by exact geometry, each point (x, y,
+    tolerance), or None within a factor of margin of the limit or inner-length decision."""
+    before, p, after = points
+    d1 = (mpmath.mpf(p[0] - before[0]), mpmath.mpf(p[1] - before[1]))
+    d2 = (mpmath.mpf(after[0] - p[0]), mpmath.mpf(after[1] - p[1]))
+    length1, length2 = mpmath.hypot(*d1), mpmath.hypot(*d2)
+    t1 = (hw * d1[0] / length1, hw * d1[1] / length1)
+    t2 = (hw * d2[0] / length2, hw * d2[1] / length2)
+    n1, n2 = (-t1[1], t1[0]), (-t2[1], t2[0])
+    cross = t1[0] * t2[1] - t1[1] * t2[0]
+    dot = t1[0] * t2[0] + t1[1] * t2[1]
+    gap = mpmath.atan2(abs(cross), -dot)
+    m = (hw * hw * (t2[0] - t1[0]) / cross, hw * hw * (t2[1] - t1[1]) / cross)
+    miter = mpmath.hypot(*m)
+
+    limit_ratio = miter / (limit * hw)
+    inner_ratio = miter / min(length1, length2)
+    if (mode == 0 and 1 / margin <= limit_ratio <= margin) or 1 / margin <= inner_ratio <= margin:
+        return None
+    plain = NEAR_REVERSAL_GRID_ERROR + hw * JOIN_WIDTH_ERROR
+    tolerance = NEAR_REVERSAL_GRID_ERROR + miter * (NEAR_REVERSAL_MITER_ERROR
+                                            + NEAR_REVERSAL_TURN_ERROR / gap)
+    s = 1 if cross < 0 else -1
+    if mode == 1 or limit_ratio > 1:
+        outer = [(s * n1[0] + t1[0], s * n1[1] + t1[1], plain),
+                 (s * n2[0] - t2[0], s * n2[1] - t2[1], plain)]
+    else:
+        outer = [(s * m[0], s * m[1], tolerance)]
+    if inner_ratio > 1:
+        inner = [(-s * n1[0], -s * n1[1], plain), (-s * n2[0], -s * n2[1], plain)]
+    else:
+        inner = [(-s * m[0], -s * m[1], tolerance)]
+    outer = [(p[0] + x, p[1] + y, e) for x, y, e in outer]
+    inner = [(p[0] + x, p[1] + y, e) for x, y, e in inner]
+    left, right = (outer, inner) if s > 0 else (inner, outer)
+    return left, right, gap
+
+
+def _near_reversal_miss(points, hw, limit, mode, margin=2):
+    """(outer and inner sides off the exact points, fault text), or None within a
+    factor of margin of a decision."""
+    expected = _near_reversal_expected(points, mpmath.mpf(hw), mpmath.mpf(limit), mode, margin)
+    if expected is None:
+        return None
+    want_left, want_right, gap = expected
+    model, _ = _run(path_beats(points, from_float(hw), from_float(limit), 0, 0, mode))
+    record = model.records[0]
+    outer_left = record["vertices"][1]["outer"] == "left"
+    sides = []
+    texts = []
+    for name, got, want in (("left", record["left"][1:-2], want_left),
+                            ("right", record["right"][1:], want_right)):
+        if len(got) != len(want) or any(
+                mpmath.hypot(g[0] - w[0], g[1] - w[1]) > w[2] for g, w in zip(got, want)):
+            sides.append("outer" if (name == "left") == outer_left else "inner")
+            texts.append("%s %s, exact %s" % (name, got, [(round(float(x), 2), round(float(y), 2))
+                                                          for x, y, _ in want]))
+    text = "%s hw %g L %g mode %d, 2^%.2f radian from a reversal: %s" % (
+        points, hw, limit, mode, math.log2(gap), "; ".join(texts))
+    return sides, text
+
+
 def test_near_reversal_join_points():
     mpmath.mp.prec = 200
     failed = []
@@ -833,7 +931,42 @@ def test_near_reversal_join_points():
     print("\nMEASURED %d of %d near-reversal joins off the exact points (%s), worst %.4g units "
           "and %.4g hw; hw 100 example: outer point %.0f units from the vertex, exact miter %.4e"
           % (len(failed), checked, span, worst_units, worst_widths, reach, float(miter)))
-    assert not failed, "%d of %d joins:\n%s" % (len(failed), checked, "\n".join(failed[:8]))
+
+    # Sweep against the exact geometry on both sides
+    swept = swept_misses = 0
+    side_misses = {"outer": 0, "inner": 0}
+    for points in _near_reversal_sweep():
+        for hw in (10.0, 100.0):
+            for limit in NEAR_REVERSAL_SWEEP_LIMITS:
+                for mode in (0, 1):
+                    miss = _near_reversal_miss(points, hw, limit, mode)
+                    if miss is None:
+                        continue
+                    swept += 1
+                    sides, text = miss
+                    for side in sides:
+                        side_misses[side] += 1
+                    if sides:
+                        swept_misses += 1
+                        failed.append(text)
+    print("MEASURED %d of %d swept joins from 2^-19 to 2^-4 radian off the exact points, "
+          "%d on the outer side and %d on the inner side"
+          % (swept_misses, swept, side_misses["outer"], side_misses["inner"]))
+
+    # Records with their exact points
+    for points, hw, limit, side, want in NEAR_REVERSAL_RECORDS:
+        miss = _near_reversal_miss(points, hw, limit, 0, margin=1)
+        if miss[0]:
+            failed.append(miss[1])
+        model, _ = _run(path_beats(points, from_float(hw), from_float(limit), 0, 0, 0))
+        record = model.records[0]
+        got = record["left"][1:-2] if side == "left" else record["right"][1:]
+        left, right, _ = _near_reversal_expected(points, mpmath.mpf(hw), mpmath.mpf(limit), 0, 1)
+        tolerances = [e for _, _, e in (left if side == "left" else right)]
+        if len(got) != len(want) or any(mpmath.hypot(g[0] - w[0], g[1] - w[1]) > e
+                                        for g, w, e in zip(got, want, tolerances)):
+            failed.append("%s hw %g L %g: %s side %s, exact %s" % (points, hw, limit, side, got, want))
+    assert not failed, "%d joins:\n%s" % (len(failed), "\n".join(failed[:8]))
 
 
 def _exact_point(cx, cy, r, theta26):
