@@ -63,11 +63,13 @@ module join_unit
   localparam int PRODUCT_DONE     = FP_MUL_LATENCY;
   localparam int DOT_DONE         = PRODUCT_DONE + FP_ADD_LATENCY;
   localparam int DEN_DONE         = DOT_DONE + FP_ADD_LATENCY;
+  localparam int SQUARE_DONE      = DEN_DONE + FP_MUL_LATENCY;
   localparam int QUOTIENT_DONE    = DEN_DONE + FP_DIV_LATENCY;
   localparam int LIMIT_START      = QUOTIENT_DONE - 1;
   localparam int LIMIT_DONE       = LIMIT_START + FP_MUL_LATENCY;
   localparam int MITER_DONE       = QUOTIENT_DONE + FP_MUL_LATENCY;
   localparam int NORMAL_SUM_START = QUOTIENT_DONE - FP_ADD_LATENCY;
+  localparam int FACTOR_DONE      = SQUARE_DONE + 1;
   localparam int SIDE_ADD_DONE    = MITER_DONE - 1;
   localparam int SIDE_OPERAND     = SIDE_ADD_DONE - FP_ADD_LATENCY - 1;
   localparam int GRID_DONE        = MITER_DONE + FP_TO_GRID_LATENCY;
@@ -368,10 +370,11 @@ module join_unit
   endfunction
 
   // Lookups, each registered one cycle ahead of its use. The limit
-  // factor register gives l2 to the limit product and then hw2x2 to the
-  // inner length product. The divider's hw2 and the square join's hw2x2
-  // are the values looked up a few cycles before, kept in short delays
-  // rather than looked up again.
+  // factor register gives l2 to the limit product and then hw2x2, or the
+  // sharp join's 2hw2 (hw2 - dot), to the inner length product. It is
+  // loaded with the sharp-join products further down. The divider's hw2
+  // and the square join's hw2x2 are the values looked up a few cycles
+  // before, kept in short delays rather than looked up again.
   logic [31:0] den_hw2;
   logic [31:0] den_hw2_held;
   logic [31:0] divide_hw2;
@@ -384,7 +387,6 @@ module join_unit
     den_hw2      <= hw2_entry[den_tag];
     den_hw2_held <= den_hw2;
     divide_hw2   <= den_hw2_held;
-    limit_factor <= valid_at[LIMIT_START-1] ? l2_entry[limit_tag] : twice(hw2_entry[inner_tag]);
     squared_mode <= mode_entry[squared_tag];
   end
 
@@ -484,23 +486,91 @@ module join_unit
   end
 
   // ====================================================================
-  // Denominator, quotient, limit and inner length
+  // Denominator and sharp-join products
   // ====================================================================
 
+  // den is hw2 + |dot|: hw2 + dot, or hw2 - dot at a sharp join (dot < 0)
   logic [31:0] den;
-  logic [31:0] quotient;
 
   fp_add u_den (
     .clk    (clk),
     .a      (den_hw2),
-    .b      (dot_or_cross),
+    .b      ({1'b0, dot_or_cross[30:0]}),
     .result (den)
   );
+
+  logic sharp_at [DEN_DONE:LIMIT_START];
+
+  always_ff @(posedge clk) begin
+    sharp_at[DEN_DONE] <= dot_negative;
+    for (int i = DEN_DONE + 1; i <= LIMIT_START; i++) begin
+      sharp_at[i] <= sharp_at[i-1];
+    end
+  end
+
+  // cross^2, then 2hw2 (hw2 - dot). The operand registers hold cross in
+  // the first cycle, which is also the divider's operand.
+  logic [31:0] square_a;
+  logic [31:0] square_b;
+  logic [31:0] square_product;
+
+  always_ff @(posedge clk) begin
+    square_a <= valid_at[DOT_DONE+1] ? dot_or_cross : twice(divide_hw2);
+    square_b <= valid_at[DOT_DONE+1] ? dot_or_cross : den;
+  end
+
+  fp_mul u_square (
+    .clk    (clk),
+    .a      (square_a),
+    .b      (square_b),
+    .result (square_product)
+  );
+
+  // 2hw2 (hw2 - dot) waits for the inner length product as two halves
+  logic [15:0]      factor_low;
+  logic [1:0][15:0] factor_line_tap;
+  logic [31:0]      factor_tap;
+
+  always_ff @(posedge clk) begin
+    factor_low <= square_product[15:0];
+  end
+
+  delay_line #(
+    .WIDTH (16),
+    .DEPTH (LIMIT_START - FACTOR_DONE),
+    .TAPS  (2)
+  ) u_factor_line (
+    .clk      (clk),
+    .in_data  (valid_at[FACTOR_DONE] ? square_product[31:16] : factor_low),
+    .out_data (factor_line_tap)
+  );
+
+  assign factor_tap = {factor_line_tap[0], factor_line_tap[1]};
+
+  always_ff @(posedge clk) begin
+    if (valid_at[LIMIT_START-1]) begin
+      limit_factor <= l2_entry[limit_tag];
+    end else if (sharp_at[LIMIT_START]) begin
+      limit_factor <= factor_tap;
+    end else begin
+      limit_factor <= twice(hw2_entry[inner_tag]);
+    end
+  end
+
+  // ====================================================================
+  // Quotient, limit and inner length
+  // ====================================================================
+
+  // k = hw2 / cross at a sharp join, q = hw2 / den otherwise
+  logic [31:0] divide_b;
+  logic [31:0] quotient;
+
+  assign divide_b = sharp_at[DEN_DONE] ? square_b : den;
 
   fp_div u_quotient (
     .clk    (clk),
     .a      (divide_hw2),
-    .b      (den),
+    .b      (divide_b),
     .result (quotient)
   );
 
@@ -514,22 +584,50 @@ module join_unit
     end
   end
 
-  // den waits for the limit product as two halves, the upper one ahead
+  // den waits for the limit product as two halves, the upper one ahead.
+  // A sharp join replaces it with cross^2 on the way.
   logic [15:0]      den_low;
+  logic [15:0]      den_early;
+  logic [15:0]      cross_square_low;
+  logic             den_swap;
+  logic [15:0]      den_late_in;
   logic [1:0][15:0] den_tap;
   logic [31:0]      den_limit;
 
   always_ff @(posedge clk) begin
-    den_low <= den[15:0];
+    den_low          <= den[15:0];
+    cross_square_low <= square_product[15:0];
+    if (valid_at[SQUARE_DONE-1]) begin
+      den_swap <= sharp_at[SQUARE_DONE-1];
+    end
   end
 
   delay_line #(
     .WIDTH (16),
-    .DEPTH (LIMIT_START - DEN_DONE),
-    .TAPS  (2)
+    .DEPTH (SQUARE_DONE - DEN_DONE)
   ) u_den_line (
     .clk      (clk),
     .in_data  (valid_at[DEN_DONE] ? den[31:16] : den_low),
+    .out_data (den_early)
+  );
+
+  always_comb begin
+    if (!den_swap) begin
+      den_late_in = den_early;
+    end else if (valid_at[SQUARE_DONE]) begin
+      den_late_in = square_product[31:16];
+    end else begin
+      den_late_in = cross_square_low;
+    end
+  end
+
+  delay_line #(
+    .WIDTH (16),
+    .DEPTH (LIMIT_START - SQUARE_DONE),
+    .TAPS  (2)
+  ) u_den_late_line (
+    .clk      (clk),
+    .in_data  (den_late_in),
     .out_data (den_tap)
   );
 
@@ -540,8 +638,10 @@ module join_unit
   logic [31:0] limit_or_inner;
 
   // The quotient selects are driven by stages of light load. No vertex
-  // sits at the stage after a valid one.
-  assign limit_b = valid_at[LIMIT_START+1] ? quotient : den_limit;
+  // sits at the stage after a valid one. The inner length takes |k| at a
+  // sharp join. Elsewhere q is never negative, so its sign is cleared
+  // without a select.
+  assign limit_b = valid_at[LIMIT_START+1] ? {1'b0, quotient[30:0]} : den_limit;
 
   fp_mul u_limit_inner (
     .clk    (clk),
@@ -572,12 +672,18 @@ module join_unit
 
   // Both lengths are finite and non-negative, so their magnitudes order
   // them, and one compare against the minimum equals the two compares.
-  // The minimum waits for the inner length as two halves.
+  // The minimum waits for the inner length as two halves. A sharp join
+  // replaces it on the way with min(sq1, sq2) |cross|.
   logic [31:0]      compare_prev_sq;
   logic [31:0]      compare_cur_sq;
   logic             prev_longer;
   logic [31:0]      shorter_sq;
   logic [15:0]      shorter_low;
+  logic [4:0][15:0] shorter_early;
+  logic [31:0]      shorter_cross;
+  logic [15:0]      shorter_cross_low;
+  logic             shorter_swap;
+  logic [15:0]      shorter_late_in;
   logic [1:0][15:0] shorter_tap;
   logic [31:0]      shorter_inner;
 
@@ -590,13 +696,48 @@ module join_unit
     shorter_low     <= shorter_sq[15:0];
   end
 
+  // Taps 3 and 4 give the whole minimum in the divider's first cycle
   delay_line #(
     .WIDTH (16),
-    .DEPTH (MITER_DONE - 1),
-    .TAPS  (2)
+    .DEPTH (SQUARE_DONE - 1),
+    .TAPS  (SQUARE_DONE - DEN_DONE + 2)
   ) u_shorter_line (
     .clk      (clk),
     .in_data  (valid_at[1] ? shorter_sq[31:16] : shorter_low),
+    .out_data (shorter_early)
+  );
+
+  fp_mul u_shorter_cross (
+    .clk    (clk),
+    .a      ({shorter_early[SQUARE_DONE-DEN_DONE], shorter_early[SQUARE_DONE-DEN_DONE+1]}),
+    .b      ({1'b0, square_b[30:0]}),
+    .result (shorter_cross)
+  );
+
+  always_ff @(posedge clk) begin
+    shorter_cross_low <= shorter_cross[15:0];
+    if (valid_at[SQUARE_DONE-1]) begin
+      shorter_swap <= sharp_at[SQUARE_DONE-1];
+    end
+  end
+
+  always_comb begin
+    if (!shorter_swap) begin
+      shorter_late_in = shorter_early[0];
+    end else if (valid_at[SQUARE_DONE]) begin
+      shorter_late_in = shorter_cross[31:16];
+    end else begin
+      shorter_late_in = shorter_cross_low;
+    end
+  end
+
+  delay_line #(
+    .WIDTH (16),
+    .DEPTH (MITER_DONE - SQUARE_DONE),
+    .TAPS  (2)
+  ) u_shorter_late_line (
+    .clk      (clk),
+    .in_data  (shorter_late_in),
     .out_data (shorter_tap)
   );
 
@@ -646,8 +787,10 @@ module join_unit
   // Normal sum and miter offset
   // ====================================================================
 
-  // x: -t1y + -t2y, then y: t1x + t2x
+  // x: -t1y + -t2y, then y: t1x + t2x. A sharp join takes t2 - t1:
+  // -t1x + t2x, then -t1y + t2y.
   logic        normal_first;
+  logic        normal_sharp;
   logic [63:0] normal_u;
   logic [63:0] normal_w;
   logic [31:0] normal_a;
@@ -659,14 +802,27 @@ module join_unit
   assign normal_w     = normal_first ? tangent_tap[TANGENT_DEPTH-NORMAL_SUM_START+2]
                                      : tangent_tap[TANGENT_DEPTH-NORMAL_SUM_START+1];
 
+  assign normal_sharp = normal_first ? sharp_at[NORMAL_SUM_START-1] : sharp_at[NORMAL_SUM_START];
+
   always_ff @(posedge clk) begin
-    if (normal_first) begin
-      normal_a <= flip(normal_u[31:0], 1'b1);
-      normal_b <= flip(normal_w[31:0], 1'b1);
-    end else begin
-      normal_a <= normal_u[63:32];
-      normal_b <= normal_w[63:32];
-    end
+    case ({normal_first, normal_sharp})
+      2'b10: begin
+        normal_a <= flip(normal_u[31:0], 1'b1);
+        normal_b <= flip(normal_w[31:0], 1'b1);
+      end
+      2'b11: begin
+        normal_a <= flip(normal_u[63:32], 1'b1);
+        normal_b <= normal_w[63:32];
+      end
+      2'b01: begin
+        normal_a <= flip(normal_u[31:0], 1'b1);
+        normal_b <= normal_w[31:0];
+      end
+      default: begin
+        normal_a <= normal_u[63:32];
+        normal_b <= normal_w[63:32];
+      end
+    endcase
   end
 
   logic [31:0] normal_sum;

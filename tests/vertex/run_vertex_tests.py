@@ -68,6 +68,10 @@ def pick_extension(rng):
     return from_float(rng.uniform(-3000.0, 3000.0))
 
 
+def abs_b32(x):
+    return x & 0x7FFFFFFF
+
+
 def clamp_int32(value):
     return max(INT32_MIN, min(INT32_MAX, value))
 
@@ -174,6 +178,42 @@ def exact_reversals(rng, count):
             for points, hw, limit in records]
 
 
+# Three-point records near a reversal, miter mode, with the exact points of one side
+NEAR_REVERSAL_RECORDS = (
+    ([(0, 0), (20011, 0), (0, 10)], 100.0, 1000.0, "right", [(20111, -100), (20111, 100)]),
+    ([(0, 0), (1000, 0), (0, 2)], 100.0, 1e5, "right", [(101000, -100)]),
+    ([(0, 0), (1000000, 0), (0, 100)], 10.0, 2.0, "left", [(800000, 10)]),
+    ([(0, 0), (20011, 0), (0, 40)], 10.0, 2.0, "left", [(10005.5, 10)]),
+)
+
+
+def near_reversals(rng, count):
+    """Three-point paths that turn back 2^-19 to 2^-4 radian short of a
+    reversal, after the records with their exact points."""
+    records = [(points, hw, limit, 0) for points, hw, limit, _, _ in NEAR_REVERSAL_RECORDS]
+    directions = [(1, 0), (0, -1), (7, 3), (-5, 12), (255, -256), (-9, -4), (-1, 0), (3, -4)]
+    while len(records) < len(NEAR_REVERSAL_RECORDS) + count:
+        angle = 2.0 ** rng.uniform(-19, -4)
+        u = rng.choice(directions)
+        w = (-u[1], u[0])
+        lateral = rng.choice([1, 1, 3, 7]) * rng.choice([-1, 1])
+        back = int(abs(lateral) / math.tan(angle))
+        if back * math.hypot(*u) > 8e8:
+            continue
+        first = math.exp(rng.uniform(math.log(1000), math.log(1.7e7)))
+        forward = max(1, int(first / math.hypot(*u)))
+        p = (rng.randint(-10 ** 6, 10 ** 6), rng.randint(-10 ** 6, 10 ** 6))
+        points = [(p[0] - forward * u[0], p[1] - forward * u[1]), p,
+                  (p[0] - back * u[0] + lateral * w[0], p[1] - back * u[1] + lateral * w[1])]
+        hw = rng.choice([10.0, 100.0, rng.uniform(0.5, 5000.0)])
+        limit = math.exp(rng.uniform(math.log(2.0), math.log(1e7)))
+        records.append((points, hw, limit, 1 if rng.random() < 0.25 else 0))
+    return [{"shape": "near_reverse", "points": points, "hw": from_float(hw),
+             "limit": from_float(limit), "es": POS_ZERO, "ee": POS_ZERO, "mode": mode,
+             "flush": False}
+            for points, hw, limit, mode in records]
+
+
 def make_record(rng):
     shape, points = make_points(rng)
     hw = pick_half_width(rng)
@@ -256,16 +296,28 @@ def contract_vertices(record):
             t2, n2, sq2 = t, n, sq
             dot = b32_add(b32_mul(t1[0], t2[0]), b32_mul(t1[1], t2[1]))
             cross = b32_add(b32_mul(t1[0], t2[1]), neg(b32_mul(t1[1], t2[0])))
-            den = b32_add(hw2, dot)
-            q = b32_div(hw2, den)
             reverse = b32_lt(dot, POS_ZERO) and not is_nan(cross) and (
                 is_inf(dot) or (not is_inf(cross) and abs(value(cross)) * 2 ** 20 <= abs(value(dot))))
-            m = (b32_mul(b32_add(n1[0], n2[0]), q), b32_mul(b32_add(n1[1], n2[1]), q))
-            lim = b32_mul(l2, den)
-            inner_len = b32_mul(hw2x2, q)
+            if b32_lt(dot, POS_ZERO):
+                # Sharp join: hw2 - dot, k = hw2 / cross, m = (t2 - t1) k
+                den = b32_add(hw2, neg(dot))
+                k = b32_div(hw2, cross)
+                m = (b32_mul(b32_add(t2[0], neg(t1[0])), k), b32_mul(b32_add(t2[1], neg(t1[1])), k))
+                factor = b32_mul(hw2x2, den)
+                over_limit = b32_gt(factor, b32_mul(l2, b32_mul(cross, cross)))
+                inner_len = b32_mul(factor, abs_b32(k))
+                over_inner = (b32_gt(inner_len, b32_mul(sq1, abs_b32(cross)))
+                              or b32_gt(inner_len, b32_mul(sq2, abs_b32(cross))))
+            else:
+                den = b32_add(hw2, dot)
+                q = b32_div(hw2, den)
+                m = (b32_mul(b32_add(n1[0], n2[0]), q), b32_mul(b32_add(n1[1], n2[1]), q))
+                over_limit = b32_gt(hw2x2, b32_mul(l2, den))
+                inner_len = b32_mul(hw2x2, q)
+                over_inner = b32_gt(inner_len, sq1) or b32_gt(inner_len, sq2)
             no_miter = b32_le(den, POS_ZERO) or reverse
-            squared = mode == 1 or no_miter or b32_gt(hw2x2, lim)
-            inner_long = no_miter or b32_gt(inner_len, sq1) or b32_gt(inner_len, sq2)
+            squared = mode == 1 or no_miter or over_limit
+            inner_long = no_miter or over_inner
             s = 1 if b32_lt(cross, POS_ZERO) else -1
             bevel = b32_gt(dot, POS_ZERO)
 
@@ -380,6 +432,7 @@ def main():
         records[index]["flush"] = True
         records[index]["points"] = records[index]["points"][:4]
     records += exact_reversals(rng, 200)
+    records += near_reversals(rng, 400)
 
     passed, failed = 0, 0
 
@@ -463,6 +516,18 @@ def main():
                 square = sorted([(1010, 10), (1010, u32(-10))])
                 check(sorted(got["left"]) == square or sorted(got["right"]) == square,
                       "reversal at (1000, 0), hw 10, L 10^6: %s and %s" % (got["left"], got["right"]))
+
+        # Joins near a reversal: the exact points of the listed records
+        for points, hw, limit, side, want in NEAR_REVERSAL_RECORDS:
+            record = records[index]
+            if (record["shape"] == "near_reverse" and slot == 1 and record["points"] == points
+                    and record["hw"] == from_float(hw) and record["limit"] == from_float(limit)):
+                got_points = [tuple(c - (1 << 32) if c >> 31 else c for c in point)
+                              for point in got[side]]
+                check(len(got_points) == len(want) and all(
+                    math.hypot(g[0] - w[0], g[1] - w[1]) <= 1.5 for g, w in zip(got_points, want)),
+                      "near reversal %s, hw %g, L %g: %s side %s, exact %s" % (
+                          points, hw, limit, side, got_points, want))
 
     print("latency %s cycles, %d records, %d vertices, %.1f s" % (
         total, len(records), len(expected), time.time() - start_time))
