@@ -300,9 +300,12 @@ operations of the same vertex in consecutive cycles: the x and then the y
 component, or two products that meet later, such as the dot and cross
 products or ``L^2 den`` and ``2 hw^2 q``. The squares, the conversion, the
 reciprocal square root, the divider and ``hw^2 + n1.n2`` have their own
-instances, because sharing them would cost a cycle on the longest chain. Wide
-values that wait many cycles are kept in delay lines of half width, the x part
-followed by the y part.
+instances, because sharing them would cost a cycle on the longest chain.
+The sharp join of section 6.4 needs three more products while the divider
+runs: ``cross^2`` and ``2 hw^2 (hw^2 - dot)`` share one multiplier, and
+``min(sq1, sq2) |cross|`` has a second one to itself. Wide values that wait
+many cycles are kept in delay lines of half width, the x part followed by the
+y part.
 
 The stage budget is given below. ``VERTEX_LATENCY`` is 48 cycles, the limit.
 
@@ -520,18 +523,33 @@ values below, in this order of binary32 operations.
 The start vertex places ``P + (n + v)`` on the left and ``P + (-n + v)`` on the
 right. The end vertex places the same two points, in that order, at the end of
 the left side, where they form the end cap. An interior vertex uses the
-previous segment (index 1) and the current one (index 2):
+previous segment (index 1) and the current one (index 2). The join is sharp
+when ``dot < 0``, and a sharp join takes the second form of ``den``, ``m``
+and the two length tests:
 
 .. code-block:: text
 
    dot   = t1.x*t2.x + t1.y*t2.y
    cross = t1.x*t2.y - t1.y*t2.x
+   sq    = min(sq1, sq2)
+
+   not sharp:
    den   = hw2 + dot                 q = hw2 / den
    m     = ((n1.x + n2.x)*q, (n1.y + n2.y)*q)
+   over_limit = 2hw2 > L2*den
+   over_inner = 2hw2*q > sq
+
+   sharp:
+   den   = hw2 - dot                 k = hw2 / cross
+   m     = ((t2.x - t1.x)*k, (t2.y - t1.y)*k)
+   G     = 2hw2*den
+   over_limit = G > L2*(cross*cross)
+   over_inner = G*|k| > sq*|cross|
+
    reversal   = dot < 0  and  2^20 |cross| <= |dot|
    no_miter   = den <= 0  or  reversal
-   squared    = mode = square  or  no_miter  or  2hw2 > L2*den
-   inner_long = no_miter  or  2hw2*q > sq1  or  2hw2*q > sq2
+   squared    = mode = square  or  no_miter  or  over_limit
+   inner_long = no_miter  or  over_inner
 
 The outer side is the left one when ``cross < 0`` and the right one otherwise,
 and ``s`` is +1 for left and -1 for right. The outer side receives
@@ -544,15 +562,44 @@ of the two segments, so the outline of a sharp turn stays near the path.
 Comparisons are of binary32 values, false for NaN, with -0 equal to +0. The
 product ``2^20 |cross|`` is exact, with neither rounding nor a range limit.
 
-The reversal test looks at the directions of the tangents. Their lengths
-carry the reciprocal square root's error of up to 2^-17, which puts an error
-of about ``hw^2 2^-17`` into ``den``, but their directions carry only the
-roundings of the conversion and of the two scalings. At an exact reversal
-these, with the roundings of the two products, bound ``|cross|`` by
-``7 x 2^-24 |dot|``, so the tolerance of 2^-20 finds every exact reversal with
-a margin of two. This holds for every half width from 2^-62 to 2^64. Outside
-that range the tangent products underflow or overflow, and every offset
-rounds to zero or saturates.
+Both forms give the same point in exact arithmetic. With ``|t1| = |t2| = hw``,
+``hw2 + dot`` equals ``cross^2 / (hw2 - dot)``, so in both forms
+``over_limit`` and ``over_inner`` compare the squared miter length
+``2 hw2 hw2 / (hw2 + dot)`` with ``L2 hw2`` and with ``sq``. The sharp miter
+vector meets ``m.n1 = m.n2 = hw2`` for any two tangents, so the miter point
+is where the two offset edges of the computed normals cross.
+
+The sharp form is needed because the tangent lengths carry the reciprocal
+square root's error of up to 2^-17, while their directions carry only the
+roundings of the conversion and of the two scalings. A turn ``theta`` radian
+short of a reversal has ``hw2 + dot`` of about ``hw^2 theta^2 / 2``, against
+a length error of up to about ``hw^2 2^-16`` in it, and ``n1 + n2`` cancels
+in the same way. The sharp form adds only terms of one sign (``hw2 - dot``
+is ``hw2 + |dot|``, and ``t2 - t1`` is close to ``2 t2``), so the length
+error only moves each offset edge by up to ``hw 2^-17``. Every join point
+then lies within 1.5 grid units plus ``(2^-12 + 8 x 2^-24 / theta)`` of the
+miter length of the exact point, for every turn outside the reversal rule
+and away from the two decisions. In the reference model's test of turns from
+2^-19 to 2^-4 radian short of a reversal, no error beyond the rounding onto
+the grid exceeds a fifth of the miter term. A join whose miter length lies
+close to ``L hw`` or to the shorter segment can take either decision.
+
+The products of a sharp join neither flush to zero nor overflow for half
+widths from 2^-21 to 2^26. Below 2^-21 ``cross*cross`` can flush to zero,
+which squares the join, and below about 2^-32 ``G`` and ``G*|k|`` flush as
+well. Every point of such a join lies within two grid units of the vertex.
+Above 2^26 ``G*|k|`` can overflow. An infinite side of a comparison is then
+larger than the finite one in exact arithmetic as well, so the decisions
+hold up to 2^31, where both sides of a test can overflow and the comparison
+is false. A join that is not sharp has ``den`` of at least ``hw2`` and no
+limit of its own inside that of the tangents.
+
+The reversal test looks at the directions of the tangents. At an exact
+reversal their roundings, with those of the two products, bound ``|cross|``
+by ``7 x 2^-24 |dot|``, so the tolerance of 2^-20 finds every exact reversal
+with a margin of two. This holds for every half width from 2^-62 to 2^64.
+Outside that range the tangent products underflow or overflow, and every
+offset rounds to zero or saturates.
 
 A turn within ``atan(2^-20)``, about 10^-6 radian, of a reversal is squared
 as one, and its inner side takes the two normal offsets. Exact arithmetic
@@ -577,8 +624,8 @@ Repeated vertex                        dropped by the reader, so no segment has 
 Path left with one distinct vertex     record rejected, counted in ``RECORDS_REJECTED``, no output
 180-degree reversal                    square end on the outer side, the two normal offsets on the inner side,
                                        at every miter limit
-Turn near 180 degrees                  same rules; the inner side takes the normal offsets once the miter is
-                                       longer than a segment
+Turn near 180 degrees                  sharp form of section 6.4, with the normal offsets on the inner side once
+                                       the miter is longer than a segment
 Zero half width                        every offset is zero, the extensions still apply along the tangent
 Zero radius                            ``n = 1``, two points at the center
 Zero sweep                             ``n = 1``, two equal points
