@@ -116,6 +116,10 @@ def _flip(x, negate):
     return x ^ SIGN if negate else x
 
 
+def _magnitude(x):
+    return x & ~SIGN & 0xFFFFFFFF
+
+
 def reversal(dot, cross):
     """dot < 0 and 2^20 |cross| <= |dot|, the product taken exactly."""
     if not b32_lt(dot, POS_ZERO) or is_nan(cross):
@@ -195,9 +199,9 @@ def _join(p, s1, s2, hw2, l2, hw2x2, mode, result, trace):
     sharp = b32_lt(dot, POS_ZERO)
     shorter = s2["sq"] if b32_gt(s1["sq"], s2["sq"]) else s1["sq"]
 
-    # Miter. A sharp join takes no difference of the nearly equal hw2 and
-    # -dot, nor of the nearly opposite normals, as the two carry the
-    # tangent length error.
+    # Miter. Near a reversal hw2 + dot and n1 + n2 cancel down to little
+    # more than the tangent length error, so a sharp join (dot < 0) works
+    # from hw2 - dot, cross and t2 - t1 instead.
     if sharp:
         den = b32_add(hw2, neg(dot))
         q = b32_div(hw2, cross)
@@ -205,8 +209,8 @@ def _join(p, s1, s2, hw2, l2, hw2x2, mode, result, trace):
         my = b32_mul(b32_add(s2["ty"], neg(s1["ty"])), q)
         factor = b32_mul(hw2x2, den)
         lim = b32_mul(l2, b32_mul(cross, cross))
-        inner_len = b32_mul(factor, q & ~SIGN)
-        inner_bound = b32_mul(shorter, cross & ~SIGN)
+        inner_len = b32_mul(factor, _magnitude(q))
+        inner_bound = b32_mul(shorter, _magnitude(cross))
     else:
         den = b32_add(hw2, dot)
         q = b32_div(hw2, den)

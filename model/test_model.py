@@ -860,8 +860,8 @@ def _near_reversal_expected(points, hw, limit, mode, margin=2):
     if (mode == 0 and 1 / margin <= limit_ratio <= margin) or 1 / margin <= inner_ratio <= margin:
         return None
     plain = NEAR_REVERSAL_GRID_ERROR + hw * JOIN_WIDTH_ERROR
-    tolerance = NEAR_REVERSAL_GRID_ERROR + miter * (NEAR_REVERSAL_MITER_ERROR
-                                            + NEAR_REVERSAL_TURN_ERROR / gap)
+    tolerance = NEAR_REVERSAL_GRID_ERROR + miter * (
+        NEAR_REVERSAL_MITER_ERROR + NEAR_REVERSAL_TURN_ERROR / gap)
     s = 1 if cross < 0 else -1
     if mode == 1 or limit_ratio > 1:
         outer = [(s * n1[0] + t1[0], s * n1[1] + t1[1], plain),

@@ -489,7 +489,7 @@ module join_unit
   // Denominator and sharp-join products
   // ====================================================================
 
-  // den is hw2 + |dot|: hw2 + dot, or hw2 - dot at a sharp join (dot < 0)
+  // den is hw2 + |dot|, which is hw2 - dot at a sharp join (dot < 0)
   logic [31:0] den;
 
   fp_add u_den (
