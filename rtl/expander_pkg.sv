@@ -27,16 +27,22 @@ package expander_pkg;
                                         + PACKER_WRITE_LATENCY;
 
   // Record queue: records received whole and not yet issued, with the
-  // one being received
-  localparam int QUEUE_DEPTH = 8;
+  // one being received. Two-point records issue in four cycles each, so
+  // the depth covers a 256-point record received at full rate, with its
+  // write stalls, behind records of two points. Arcs also wait for a
+  // place in the arc queue, which holds their radius and start angle.
+  localparam int QUEUE_DEPTH     = 53;
+  localparam int ARC_QUEUE_DEPTH = 8;
 
-  // Records in order that the output packer has not started yet, of which
-  // at most ORDER_PATHS are paths. A path enters at its first vertex issue
-  // and an arc when the arc lanes take it. Paths of two vertices back to
-  // back keep up to 16 paths in the order, and arcs of two points back to
-  // back up to 16 arcs.
-  localparam int ORDER_DEPTH = 24;
-  localparam int ORDER_PATHS = 16;
+  // Records in order that the output packer has not started yet, at
+  // most ORDER_PATHS of them paths and ORDER_ARCS arcs. A path enters at
+  // its first vertex issue and an arc when the arc lanes take it. Paths
+  // of two vertices issued while a path of 256 is emitted keep up to 97
+  // paths in the order, and arcs of two points back to back up to 16
+  // arcs.
+  localparam int ORDER_PATHS = 97;
+  localparam int ORDER_ARCS  = 24;
+  localparam int ORDER_DEPTH = ORDER_PATHS + 8;
 
   // Binary32 constants
   localparam logic [31:0] FP_ZERO      = 32'h0000_0000;

@@ -3,8 +3,8 @@
 // ----------------------------------------------------------------------
 
 module output_packer
-  import expander_pkg::ORDER_DEPTH;
   import expander_pkg::ORDER_PATHS;
+  import expander_pkg::ORDER_ARCS;
 #(
   parameter int ARC_LANES = 1
 ) (
@@ -73,7 +73,7 @@ module output_packer
 
   // The records in the issuer's order FIFO plus the local order register
   localparam int PATH_INFO_DEPTH = ORDER_PATHS + 1;
-  localparam int ARC_INFO_DEPTH  = ORDER_DEPTH + 1;
+  localparam int ARC_INFO_DEPTH  = ORDER_ARCS + 1;
   localparam int PATH_INFO_BITS  = $clog2(PATH_INFO_DEPTH + 1);
   localparam int ARC_INFO_BITS   = $clog2(ARC_INFO_DEPTH + 1);
 

@@ -4,6 +4,7 @@
 
 module record_reader
   import expander_pkg::QUEUE_DEPTH;
+  import expander_pkg::ARC_QUEUE_DEPTH;
 (
   input  logic            clk,
   input  logic            rst,
@@ -46,7 +47,9 @@ module record_reader
   localparam logic [15:0] TYPE_PATH = 16'hC501;
   localparam logic [15:0] TYPE_ARC  = 16'hC502;
 
-  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
+  localparam int STORE_DEPTH = QUEUE_DEPTH - 1;
+  localparam int STORE_BITS  = $clog2(STORE_DEPTH);
+  localparam int ARC_BITS    = $clog2(ARC_QUEUE_DEPTH);
 
   localparam logic KIND_PATH = 1'b0;
   localparam logic KIND_ARC  = 1'b1;
@@ -229,9 +232,6 @@ module record_reader
   logic        first_point;
   logic        record_bad;
   logic [63:0] last_point;
-  logic [QUEUE_BITS:0]   queue_count;
-  logic [QUEUE_BITS-1:0] queue_head;
-  logic [QUEUE_BITS-1:0] queue_tail;
 
   // Duplicate removal
   logic [63:0] point0;
@@ -284,6 +284,8 @@ module record_reader
   // Beat handling
   // ====================================================================
 
+  logic queue_full;
+  logic arc_queue_full;
   logic header_free;
   logic take_header;
   logic take_h1;
@@ -291,11 +293,12 @@ module record_reader
   logic take_a1;
   logic abandon;
   logic commit;
+  logic arc_commit;
   logic load_write;
   logic path_accept;
   logic arc_accept;
 
-  assign header_free = (queue_count != (QUEUE_BITS + 1)'(QUEUE_DEPTH));
+  assign header_free = !queue_full && !(arc_header && arc_queue_full);
 
   always_comb begin
     take_header = 1'b0;
@@ -345,8 +348,8 @@ module record_reader
   // still wait in the write stage. The write goes in the next cycle
   // unless that cycle holds a ring read, in which no slot can start, so
   // the record's first read always follows the write.
-  assign commit = (take_points && last_beat && beat_last && path_accept)
-                  || (take_a1 && beat_last && arc_accept);
+  assign arc_commit = take_a1 && beat_last && arc_accept;
+  assign commit     = (take_points && last_beat && beat_last && path_accept) || arc_commit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -513,74 +516,159 @@ module record_reader
   // Record queue
   // ====================================================================
 
-  // The record being received is assembled in the tail entry, which is
-  // only counted once the record is committed.
-  logic        entry_kind  [QUEUE_DEPTH];
-  logic        entry_mode  [QUEUE_DEPTH];
-  logic [8:0]  entry_count [QUEUE_DEPTH];
-  logic [31:0] entry_word0 [QUEUE_DEPTH];
-  logic [31:0] entry_word1 [QUEUE_DEPTH];
-  logic [31:0] entry_word2 [QUEUE_DEPTH];
-  logic [31:0] entry_word3 [QUEUE_DEPTH];
-  logic [31:0] entry_word4 [QUEUE_DEPTH];
-  logic [31:0] entry_word5 [QUEUE_DEPTH];
+  // The head record sits in a register, and the store behind it holds
+  // the others. The record being received is assembled in the store's
+  // tail entry, which is only counted once the record is committed.
+  logic                  head_valid;
+  logic                  head_kind;
+  logic                  head_mode;
+  logic [8:0]            head_count;
+  logic [31:0]           head_word0;
+  logic [31:0]           head_word1;
+  logic [31:0]           head_word4;
+  logic [31:0]           head_word5;
+  logic [STORE_BITS:0]   store_count;
+  logic [STORE_BITS-1:0] store_head;
+  logic [STORE_BITS-1:0] store_tail;
 
-  // Half width and miter limit share words 0 and 1 with the arc center
+  logic        entry_kind  [STORE_DEPTH];
+  logic        entry_mode  [STORE_DEPTH];
+  logic [8:0]  entry_count [STORE_DEPTH];
+  logic [31:0] entry_word0 [STORE_DEPTH];
+  logic [31:0] entry_word1 [STORE_DEPTH];
+  logic [31:0] entry_word4 [STORE_DEPTH];
+  logic [31:0] entry_word5 [STORE_DEPTH];
+
+  // Half width and miter limit share words 0 and 1 with the arc center,
+  // and the extensions words 4 and 5 with the sweep and the error bound
   always_ff @(posedge clk) begin
     if (take_header) begin
-      entry_kind[queue_tail]  <= path_header ? KIND_PATH : KIND_ARC;
-      entry_mode[queue_tail]  <= beat_data[25];
-      entry_word0[queue_tail] <= beat_data[63:32];
-      entry_word1[queue_tail] <= beat_data[95:64];
-    end
-    if (take_header && !path_header) begin
-      entry_word2[queue_tail] <= beat_data[127:96];
+      entry_kind[store_tail]  <= path_header ? KIND_PATH : KIND_ARC;
+      entry_mode[store_tail]  <= beat_data[25];
+      entry_word0[store_tail] <= beat_data[63:32];
+      entry_word1[store_tail] <= beat_data[95:64];
     end
     if (take_h1) begin
-      entry_word4[queue_tail] <= beat_data[31:0];
-      entry_word5[queue_tail] <= beat_data[63:32];
+      entry_word4[store_tail] <= beat_data[31:0];
+      entry_word5[store_tail] <= beat_data[63:32];
     end
     if (take_a1) begin
-      entry_word3[queue_tail] <= beat_data[31:0];
-      entry_word4[queue_tail] <= beat_data[63:32];
-      entry_word5[queue_tail] <= beat_data[95:64];
+      entry_word4[store_tail] <= beat_data[63:32];
+      entry_word5[store_tail] <= beat_data[95:64];
     end
     if (commit) begin
-      entry_count[queue_tail] <= kept_next;
+      entry_count[store_tail] <= kept_next;
+    end
+  end
+
+  // Head refill. A record committed while the store is empty goes
+  // straight to a free head register, taking the fields written at the
+  // same edge from the beat, so that it is at the head one cycle after
+  // its commit.
+  logic head_open;
+  logic refill;
+  logic bypass;
+  logic store_push;
+
+  assign head_open  = !head_valid || rq_pop;
+  assign refill     = head_open && (store_count != '0);
+  assign bypass     = head_open && (store_count == '0) && commit;
+  assign store_push = commit && !bypass;
+
+  always_ff @(posedge clk) begin
+    if (refill || bypass) begin
+      head_kind  <= entry_kind[store_head];
+      head_mode  <= entry_mode[store_head];
+      head_count <= bypass ? kept_next : entry_count[store_head];
+      head_word0 <= entry_word0[store_head];
+      head_word1 <= entry_word1[store_head];
+      head_word4 <= (bypass && take_a1) ? beat_data[63:32] : entry_word4[store_head];
+      head_word5 <= (bypass && take_a1) ? beat_data[95:64] : entry_word5[store_head];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_count <= '0;
-      queue_head  <= '0;
-      queue_tail  <= '0;
+      head_valid  <= 1'b0;
+      store_count <= '0;
+      store_head  <= '0;
+      store_tail  <= '0;
+      queue_full  <= 1'b0;
     end else begin
+      if (head_open) begin
+        head_valid <= refill || bypass;
+      end
       if (commit) begin
-        queue_tail <= queue_tail + 1'b1;
+        store_tail <= (store_tail == STORE_BITS'(STORE_DEPTH - 1)) ? '0 : store_tail + STORE_BITS'(1);
       end
-      if (rq_pop) begin
-        queue_head <= queue_head + 1'b1;
+      if (refill || bypass) begin
+        store_head <= (store_head == STORE_BITS'(STORE_DEPTH - 1)) ? '0 : store_head + STORE_BITS'(1);
       end
-      if (commit && !rq_pop) begin
-        queue_count <= queue_count + 1'b1;
+      if (store_push && !refill) begin
+        store_count <= store_count + (STORE_BITS + 1)'(1);
       end
-      if (rq_pop && !commit) begin
-        queue_count <= queue_count - 1'b1;
+      if (refill && !store_push) begin
+        store_count <= store_count - (STORE_BITS + 1)'(1);
       end
+      queue_full <= (store_count + (STORE_BITS + 1)'(store_push) - (STORE_BITS + 1)'(refill))
+                    == (STORE_BITS + 1)'(STORE_DEPTH);
     end
   end
 
-  assign rq_valid = (queue_count != '0);
-  assign rq_kind  = entry_kind[queue_head];
-  assign rq_mode  = entry_mode[queue_head];
-  assign rq_count = entry_count[queue_head];
-  assign rq_word0 = entry_word0[queue_head];
-  assign rq_word1 = entry_word1[queue_head];
-  assign rq_word2 = entry_word2[queue_head];
-  assign rq_word3 = entry_word3[queue_head];
-  assign rq_word4 = entry_word4[queue_head];
-  assign rq_word5 = entry_word5[queue_head];
+  // Arc queue: radius and start angle, which paths do not carry. An arc
+  // header is taken only while an entry is free.
+  logic [31:0]         arc_word2 [ARC_QUEUE_DEPTH];
+  logic [31:0]         arc_word3 [ARC_QUEUE_DEPTH];
+  logic [ARC_BITS:0]   arc_count;
+  logic [ARC_BITS-1:0] arc_head;
+  logic [ARC_BITS-1:0] arc_tail;
+  logic                arc_pop;
+
+  assign arc_pop = rq_pop && (head_kind == KIND_ARC);
+
+  always_ff @(posedge clk) begin
+    if (take_header && arc_header) begin
+      arc_word2[arc_tail] <= beat_data[127:96];
+    end
+    if (take_a1) begin
+      arc_word3[arc_tail] <= beat_data[31:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arc_count      <= '0;
+      arc_head       <= '0;
+      arc_tail       <= '0;
+      arc_queue_full <= 1'b0;
+    end else begin
+      if (arc_commit) begin
+        arc_tail <= arc_tail + ARC_BITS'(1);
+      end
+      if (arc_pop) begin
+        arc_head <= arc_head + ARC_BITS'(1);
+      end
+      if (arc_commit && !arc_pop) begin
+        arc_count <= arc_count + (ARC_BITS + 1)'(1);
+      end
+      if (arc_pop && !arc_commit) begin
+        arc_count <= arc_count - (ARC_BITS + 1)'(1);
+      end
+      arc_queue_full <= (arc_count + (ARC_BITS + 1)'(arc_commit) - (ARC_BITS + 1)'(arc_pop))
+                        == (ARC_BITS + 1)'(ARC_QUEUE_DEPTH);
+    end
+  end
+
+  assign rq_valid = head_valid;
+  assign rq_kind  = head_kind;
+  assign rq_mode  = head_mode;
+  assign rq_count = head_count;
+  assign rq_word0 = head_word0;
+  assign rq_word1 = head_word1;
+  assign rq_word2 = arc_word2[arc_head];
+  assign rq_word3 = arc_word3[arc_head];
+  assign rq_word4 = head_word4;
+  assign rq_word5 = head_word5;
 
   assign busy = rq_valid || ((state != ST_HEADER) && (state != ST_DISCARD));
 

@@ -6,6 +6,7 @@ module vertex_issue
   import expander_pkg::FP_MUL_LATENCY;
   import expander_pkg::ORDER_DEPTH;
   import expander_pkg::ORDER_PATHS;
+  import expander_pkg::ORDER_ARCS;
 (
   input  logic             clk,
   input  logic             rst,
@@ -91,6 +92,7 @@ module vertex_issue
 
   localparam int ORDER_BITS = $clog2(ORDER_DEPTH);
   localparam int PATH_BITS  = $clog2(ORDER_PATHS + 1);
+  localparam int ARC_BITS   = $clog2(ORDER_ARCS + 1);
 
   logic                ring_read;
   logic                current_active;
@@ -104,6 +106,8 @@ module vertex_issue
   logic [ORDER_BITS:0] order_count;
   logic [ORDER_BITS:0] order_count_next;
   logic [PATH_BITS-1:0] order_paths;
+  logic [ARC_BITS-1:0]  order_arcs;
+  logic                 order_space;
 
   // Slot decision, made in the cycle before the ring read
   logic       path_head;
@@ -125,7 +129,7 @@ module vertex_issue
   // round again only after seven more records, and the units write their
   // entries late enough for every lookup of its last record to be over.
   assign slot_first = !ring_read && issue_room && !current_active && path_head
-                      && (arcs_open == 6'd0) && order_room
+                      && (arcs_open == 6'd0) && order_space
                       && (order_paths != PATH_BITS'(ORDER_PATHS));
   assign slot_next  = (!ring_read && issue_room && current_active) || slot_first;
   assign arc_valid  = arc_head && !current_active && (paths_in_flight == 4'd0)
@@ -394,7 +398,19 @@ module vertex_issue
     end
   end
 
-  // The room that the arc unit sees comes from a register
+  logic [ARC_BITS-1:0] order_arcs_next;
+
+  always_comb begin
+    order_arcs_next = order_arcs;
+    if (arc_order && !(order_pop && ord_kind)) begin
+      order_arcs_next = order_arcs + ARC_BITS'(1);
+    end else if (order_pop && ord_kind && !arc_order) begin
+      order_arcs_next = order_arcs - ARC_BITS'(1);
+    end
+  end
+
+  // The room that the arc unit sees comes from a register, and so does
+  // the room for a path
   always_comb begin
     order_count_next = order_count;
     if (order_push && !order_pop) begin
@@ -409,8 +425,10 @@ module vertex_issue
       order_write <= '0;
       order_read  <= '0;
       order_count <= '0;
+      order_space <= 1'b1;
       order_room  <= 1'b1;
       order_paths <= '0;
+      order_arcs  <= '0;
     end else begin
       if (order_push) begin
         order_write <= (order_write == ORDER_BITS'(ORDER_DEPTH - 1)) ? '0 : order_write + ORDER_BITS'(1);
@@ -419,7 +437,10 @@ module vertex_issue
         order_read <= (order_read == ORDER_BITS'(ORDER_DEPTH - 1)) ? '0 : order_read + ORDER_BITS'(1);
       end
       order_count <= order_count_next;
-      order_room  <= (order_count_next != (ORDER_BITS + 1)'(ORDER_DEPTH));
+      order_space <= (order_count_next != (ORDER_BITS + 1)'(ORDER_DEPTH));
+      order_room  <= (order_count_next != (ORDER_BITS + 1)'(ORDER_DEPTH))
+                     && (order_arcs_next != ARC_BITS'(ORDER_ARCS));
+      order_arcs  <= order_arcs_next;
       if (slot_first && !(order_pop && !ord_kind)) begin
         order_paths <= order_paths + PATH_BITS'(1);
       end

@@ -222,12 +222,15 @@ module input_side_tb;
 
   assign vertex_retire = retire_line[RETIRE_DELAY-1];
 
-  // The packer stops taking records for a while after the 32nd record,
-  // the fourth of a run of two-point paths after the workload, which fills
-  // the order's path places, and again after the 52nd, the fourth of a run
-  // of paths followed by arcs, which fills the whole order.
+  // The packer stops taking records for a while after each record number
+  // given in +hold_paths, +hold_order and +hold_arcs: the fourth of a run of two-point paths after the
+  // workload, which fills the order's path places and then the record
+  // queue, the fourth of a run of paths followed by arcs, which fills the
+  // whole order, and the fourth of a run of arcs, which fills the arc
+  // places.
   int records_pushed;
   int order_hold;
+  int holds [3];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -237,7 +240,8 @@ module input_side_tb;
       if (prm_we || (arc_valid && arc_ready)) begin
         records_pushed <= records_pushed + 1;
       end
-      if (((records_pushed == 32) || (records_pushed == 52)) && (prm_we || (arc_valid && arc_ready))) begin
+      if (((records_pushed == holds[0]) || (records_pushed == holds[1]) || (records_pushed == holds[2]))
+          && (prm_we || (arc_valid && arc_ready))) begin
         order_hold <= 2000;
       end else if (order_hold != 0) begin
         order_hold <= order_hold - 1;
@@ -338,6 +342,7 @@ module input_side_tb;
   int cover_deep_flight;
   int cover_order_full;
   int cover_path_order_full;
+  int cover_arc_order_full;
   int cover_room_stall;
   int cover_two_arcs;
   int cover_reset_take;
@@ -351,18 +356,21 @@ module input_side_tb;
       if ((u_reader.state == u_reader.ST_POINTS) && u_reader.beat_valid && !u_reader.ring_space) begin
         cover_ring_full <= cover_ring_full + 1;
       end
-      if (u_reader.beat_valid && u_reader.beat_user && (u_reader.queue_count == expander_pkg::QUEUE_DEPTH)) begin
+      if (u_reader.beat_valid && u_reader.beat_user && u_reader.queue_full) begin
         cover_queue_full <= cover_queue_full + 1;
       end
       if (u_issue.paths_in_flight > 4'd8) begin
         cover_deep_flight <= cover_deep_flight + 1;
       end
-      if (rq_valid && !u_issue.order_room) begin
+      if (rq_valid && !u_issue.order_space) begin
         cover_order_full <= cover_order_full + 1;
       end
-      if (rq_valid && !rq_kind && u_issue.order_room
+      if (rq_valid && !rq_kind && u_issue.order_space
           && (u_issue.order_paths == u_issue.PATH_BITS'(expander_pkg::ORDER_PATHS))) begin
         cover_path_order_full <= cover_path_order_full + 1;
+      end
+      if (rq_valid && rq_kind && u_issue.order_space && !u_issue.order_room) begin
+        cover_arc_order_full <= cover_arc_order_full + 1;
       end
       if (u_issue.current_active && !issue_room) begin
         cover_room_stall <= cover_room_stall + 1;
@@ -422,6 +430,10 @@ module input_side_tb;
     if (!$value$plusargs("workload=%d", workload_slots)) begin
       workload_slots = 0;
     end
+    if (!$value$plusargs("hold_paths=%d", holds[0]) || !$value$plusargs("hold_order=%d", holds[1])
+        || !$value$plusargs("hold_arcs=%d", holds[2])) begin
+      $fatal(1, "missing +hold_paths, +hold_order or +hold_arcs");
+    end
     $readmemh(beat_path, stimulus);
     log_file   = $fopen(log_path, "w");
     lfsr       = 32'h1234_5679;
@@ -430,6 +442,7 @@ module input_side_tb;
     cover_deep_flight    = 0;
     cover_order_full     = 0;
     cover_path_order_full = 0;
+    cover_arc_order_full  = 0;
     cover_room_stall = 0;
     cover_two_arcs   = 0;
     cover_reset_take = 0;
@@ -474,6 +487,7 @@ module input_side_tb;
     $fdisplay(log_file, "C deep_flight %0d", cover_deep_flight);
     $fdisplay(log_file, "C order_full %0d", cover_order_full);
     $fdisplay(log_file, "C path_order_full %0d", cover_path_order_full);
+    $fdisplay(log_file, "C arc_order_full %0d", cover_arc_order_full);
     $fdisplay(log_file, "C room_stall %0d", cover_room_stall);
     $fdisplay(log_file, "C two_arcs %0d", cover_two_arcs);
     $fdisplay(log_file, "C reset_take %0d", cover_reset_take);

@@ -10,6 +10,7 @@ import argparse
 import os
 import pathlib
 import random
+import re
 import subprocess
 import sys
 
@@ -25,6 +26,31 @@ TYPE_ARC = 0xC502
 KIND_START, KIND_INTERIOR, KIND_END = 0, 1, 2
 WORKLOAD_LENGTHS = [256, 48, 256, 48, 256, 48, 48, 256] + [2] * 20
 JOIN_WRITE_DELAY = 9
+
+
+def package_constants():
+    text = (ROOT / "rtl" / "expander_pkg.sv").read_text()
+    values = {}
+    for name in ("QUEUE_DEPTH", "ORDER_PATHS", "ORDER_ARCS"):
+        found = re.search(r"localparam int %s\s*=\s*(\d+);" % name, text)
+        if not found:
+            raise SystemExit("expander_pkg.sv: no value for %s" % name)
+        values[name] = int(found.group(1))
+    found = re.search(r"localparam int ORDER_DEPTH\s*=\s*ORDER_PATHS\s*\+\s*(\d+);", text)
+    if not found:
+        raise SystemExit("expander_pkg.sv: no value for ORDER_DEPTH")
+    values["ORDER_DEPTH"] = values["ORDER_PATHS"] + int(found.group(1))
+    return values
+
+
+SIZES = package_constants()
+
+# Order filling runs: two-point paths past the path places and the queue,
+# paths then arcs past the whole order, and arcs past the arc places
+FILL_PATHS = SIZES["ORDER_PATHS"] + SIZES["QUEUE_DEPTH"] + 8
+MIXED_PATHS = SIZES["ORDER_PATHS"]
+MIXED_ARCS = SIZES["ORDER_DEPTH"] - SIZES["ORDER_PATHS"] + 6
+FILL_ARCS = SIZES["ORDER_ARCS"] + 8
 
 
 # ----------------------------------------------------------------------
@@ -121,13 +147,14 @@ def build_stream(rng):
     mixed_start = len(beats)
 
     # Order filling: the bench holds the order after the fourth record of
-    # each run, so the first run fills the path places and the second,
-    # paths then arcs, the whole order
-    for _ in range(20):
+    # each run, so the first run fills the path places and the record
+    # queue, the second, paths then arcs, the whole order, and the third
+    # the arc places
+    for _ in range(FILL_PATHS):
         beats += path_beats(walk(rng, 2))
-    for _ in range(12):
+    for _ in range(MIXED_PATHS):
         beats += path_beats(walk(rng, 2))
-    for _ in range(14):
+    for _ in range(MIXED_ARCS + FILL_ARCS):
         beats += arc_beats(rng.getrandbits(32), rng.getrandbits(32), f32(rng.uniform(1, 1e4)),
                            rng.getrandbits(32), rng.randrange(-2**24, 2**24 + 1), f32(rng.uniform(0.01, 4)))
 
@@ -571,6 +598,15 @@ def check_epoch(checker, index, want, got, workload_slots):
 # Build and run
 # ----------------------------------------------------------------------
 
+def holds():
+    """Record numbers after which the bench holds the order: the fourth
+    record of each order filling run."""
+    first = len(WORKLOAD_LENGTHS) + 4
+    second = len(WORKLOAD_LENGTHS) + FILL_PATHS + 4
+    third = len(WORKLOAD_LENGTHS) + FILL_PATHS + MIXED_PATHS + MIXED_ARCS + 4
+    return first, second, third
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default=str(ROOT / "build" / "input_side"))
@@ -599,7 +635,8 @@ def main():
         print("0 passed, 1 failed")
         return 1
     run = [str(build / "obj" / "input_side_tb"), "+beats=%s" % beat_file, "+log=%s" % log_file,
-           "+count=%d" % len(beats), "+workload=%d" % workload_slots]
+           "+count=%d" % len(beats), "+workload=%d" % workload_slots, "+hold_paths=%d" % holds()[0],
+           "+hold_order=%d" % holds()[1], "+hold_arcs=%d" % holds()[2]]
     result = subprocess.run(run, capture_output=True, text=True, timeout=300)
 
     checker = Checker()
@@ -611,8 +648,8 @@ def main():
     model_agreement(checker, beats, want)
     for index, (w, g) in enumerate(zip(want, got)):
         check_epoch(checker, index, w, g, workload_slots if index == 0 else 0)
-    for key in ("ring_full", "queue_full", "deep_flight", "order_full", "path_order_full", "room_stall", "two_arcs",
-                "reset_take"):
+    for key in ("ring_full", "queue_full", "deep_flight", "order_full", "path_order_full", "arc_order_full",
+                "room_stall", "two_arcs", "reset_take"):
         checker.check("cover." + key, cover.get(key, 0) > 0, "never reached")
     print("%d passed, %d failed" % (checker.passed, checker.failed))
     return 0 if checker.failed == 0 else 1

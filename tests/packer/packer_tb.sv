@@ -343,8 +343,8 @@ module packer_tb;
     end
   endfunction
 
-  // A record waits while the order FIFO is full, and a path also while
-  // ORDER_PATHS paths are in it
+  // A record waits while the order FIFO is full, a path also while
+  // ORDER_PATHS paths are in it and an arc while ORDER_ARCS arcs are
   function automatic int count_paths();
     int paths;
     paths = 0;
@@ -358,7 +358,8 @@ module packer_tb;
 
   task automatic push_order(input int kind);
     while ((order_queue.size() >= expander_pkg::ORDER_DEPTH)
-           || (!kind && (count_paths() >= expander_pkg::ORDER_PATHS))) begin
+           || (!kind && (count_paths() >= expander_pkg::ORDER_PATHS))
+           || (kind && (order_queue.size() - count_paths() >= expander_pkg::ORDER_ARCS))) begin
       clock(1);
     end
     order_queue.push_back(kind);

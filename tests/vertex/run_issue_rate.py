@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------
 """Build the whole expander with Verilator, send streams of path records
 back to back at one beat a cycle with the output always ready, and check
-the vertex issue rate and every output word against the model."""
+every output word against the model, the vertex issue rate over the span
+and that no issue gap follows the first vertex."""
 
 import argparse
 import json
@@ -25,6 +26,10 @@ BUILD = os.path.join(ROOT, "build", "vertex", "issue_rate")
 THREADS = 4
 RECORDS = 200
 CYCLES_PER_KVERTEX = 2000
+
+# Record queue depth of the Expander Specification, section 4.2, on which
+# the worst-case streams are built
+QUEUE_DEPTH = 53
 
 
 # ----------------------------------------------------------------------
@@ -91,6 +96,45 @@ def streams(seed):
             beats += record(rng, 12)
     beats += record(rng, 256)
     result.append(("runs_12_256", beats))
+
+    # Runs of 2 to 8 vertices between records of 256
+    beats = record(rng, 256) + record(rng, 256)
+    for _ in range(6):
+        for _ in range(12):
+            beats += record(rng, rng.randint(2, 8))
+        beats += record(rng, 256)
+    result.append(("runs_2_8_256", beats))
+
+    # A record of 256 received while the queue is full of two-vertex
+    # records, the first of them at ring position 253 or 0. The reader
+    # fills the queue while the opening record issues, and the record of
+    # 256 enters the queue when the first two-vertex record starts.
+    for name, opening in (("full_queue_253", 253), ("full_queue_0", 256)):
+        beats = record(rng, opening)
+        for _ in range(QUEUE_DEPTH):
+            beats += record(rng, 2)
+        beats += record(rng, 256)
+        result.append((name, beats))
+
+    # Long runs of two vertices after a record of 256, which also fill
+    # the record order while that record is emitted. The record of 256
+    # after the second run enters the queue with the first of the last
+    # QUEUE_DEPTH records at ring position 253.
+    run = QUEUE_DEPTH + 255
+    beats = record(rng, 255)
+    for _ in range(2):
+        for _ in range(run):
+            beats += record(rng, 2)
+        beats += record(rng, 256)
+    result.append(("long_runs_2_256", beats))
+
+    # Runs of three vertices
+    beats = record(rng, 256)
+    for _ in range(3):
+        for _ in range(QUEUE_DEPTH + 20):
+            beats += record(rng, 3)
+        beats += record(rng, 256)
+    result.append(("runs_3_256", beats))
     return result
 
 
@@ -188,6 +232,9 @@ def main():
               % (name, vertices, span, rate, stalls))
         check(rate <= CYCLES_PER_KVERTEX, "%s: %.1f cycles per 1,000 vertices, limit %d"
               % (name, rate, CYCLES_PER_KVERTEX))
+        late = [(i, g) for i, g in enumerate(gaps) if g != 2]
+        check(issues and not late, "%s: issue gaps after the first vertex (index, cycles) %s"
+              % (name, late[:6]))
 
     print("%d passed, %d failed" % (passed, failed))
     return 0 if failed == 0 else 1
