@@ -179,8 +179,8 @@ Arithmetic          ``fp_add``, ``fp_mul``, ``fp_div``,           binary32 opera
 Wrappers            ``clock_gate``, ``sync_2ff``                  ASAP7 ICG cell, two-flop synchronizer
 ==================  ============================================  ===================================================================
 
-4.2 Point ring
---------------
+4.2 Point ring and record queue
+-------------------------------
 
 The four point macros form one ring of 512 point positions. Position ``j``
 lies in macro ``{j[8], j[0]}`` at word ``j[7:1]``, so two consecutive
@@ -195,26 +195,82 @@ A record is issued only after it has been received whole and accepted. A path
 is accepted with its last point beat, while its last points still wait in the
 write stage. That write goes in the next cycle unless the issuer reads then,
 and a cycle with a read starts no slot, so the record's first read always
-follows it. The record queue holds eight records, the one being received
-among them, so the reader starts a record once the record eight places ahead
-of it has started issue. Reads come at most every second cycle, so the reader
-takes at least one point beat in two cycles, and a record of ``N`` points
-takes it at most ``2 ceil(N/2) + 2`` cycles, no more than the ``2N`` cycles of
-its issue. Records of one length therefore issue back to back. In a mix, a
-long record that follows a run of short ones can take longer to receive than
-the eight records ahead of it take to issue. The gaps measured on the whole
-design at full input rate ahead of a record of 256 points are listed below.
-The unit test ``tests/vertex/run_issue_rate.py`` checks the first row, and
-mixes of 2 to 40 points, at full rate.
+follows it.
 
-=====================================  ==============
-Run ahead of a record of 256 points    Gap, cycles
-=====================================  ==============
-records of 12 points or more           0
-records of 8 points                    up to 66
-records of 6 points                    up to 82
-records of 2 to 4 points               up to 114
-=====================================  ==============
+The record queue holds the accepted records that have not started issue,
+together with the record being received, up to ``QUEUE_DEPTH`` (53) records.
+The head record is held in a register, which is loaded from the store of 52
+entries behind it when the head record starts, or straight from the reader
+when a record is accepted into an empty queue. Either way a record is at the
+head in the cycle after its acceptance, and the parameter write of section
+4.3 reads the head without a multiplexer. The record being received is
+assembled in the store's tail entry. The radius and start angle of an arc
+are kept in a separate arc queue of ``ARC_QUEUE_DEPTH`` (8) entries, which
+counts the arc being received in the same way. The reader takes a header
+only while the store has a free entry, and an arc header only while the arc
+queue has one as well. The fields are listed below.
+
+=========  ====  ===================  ======================  ===========
+Field      Bits  Path                 Arc                     Queue
+=========  ====  ===================  ======================  ===========
+kind       1     path                 arc                     record
+mode       1     join mode            --                      record
+count      9     kept points          --                      record
+word 0     32    ``hw``               ``cx``                  record
+word 1     32    ``L``                ``cy``                  record
+word 4     32    ``es``               sweep ``s``             record
+word 5     32    ``ee``               error bound ``e``       record
+word 2     32    --                   radius ``r``            arc
+word 3     32    --                   start angle ``a0``      arc
+=========  ====  ===================  ======================  ===========
+
+Reads come at most every second cycle, so the reader takes at least one
+point beat in two cycles, and a path of ``N`` distinct points takes at most
+``2 ceil(N/2) + 2`` cycles to receive, no more than the ``2N`` cycles of its
+issue. Once the reader is ahead of the issue at full input rate it therefore
+falls behind only while it waits for the ring or for the queue. A wait for
+the ring leaves at least 510 points, over 1,000 cycles of issue, ahead of the
+reader, so it never delays the issue. The queue is sized so that a wait for
+it never does either.
+
+The worst case is a path of 256 points that waits for a place behind a full
+queue of two-point paths, which hold four cycles of issue each. Cycles are
+counted from the first read of the head record (cycle 0), which frees a
+place. The waiting header is taken in cycle 1, the second header in cycle 2
+and the 128 point beats from cycle 3 on, so without write waits the path is
+accepted in cycle 130. The records ahead of it, the one that has started and
+``QUEUE_DEPTH - 1`` others, read the ring until cycle ``4 QUEUE_DEPTH - 2``,
+so the path's first read must come in cycle ``4 QUEUE_DEPTH``. A path is
+read at the earliest two cycles after its acceptance, so it must be accepted
+by cycle ``4 QUEUE_DEPTH - 2``, which leaves ``4 QUEUE_DEPTH - 132`` cycles
+for write waits. A point beat
+waits one cycle when an issue read of that cycle uses one of its macros,
+which happens while the read and the write lie in the same half of the ring
+(bit 8 of the position), and always when the read pair straddles positions
+255 and 256. The waits were counted cycle by cycle for every start position
+of the queued paths, and they are given below for the two depths around the
+bound.
+
+=============  ==============  ================================  =========
+Queue depth    Waits allowed   Waits at worst start position     Result
+=============  ==============  ================================  =========
+52             76              78 (first queued path at 253)     gap
+53             80              77 (first queued path at 253)     no gap
+=============  ==============  ================================  =========
+
+``QUEUE_DEPTH`` is therefore 53. Longer records ahead hold more issue for
+each queue place, so every other mix of lengths leaves more margin. The
+issue-rate test of the vertex unit runs this case on the whole design at
+full input rate, together with runs of 2 to 8, 2 and 3 vertices between
+paths of 256, and checks that no issue gap follows the first vertex. Paths
+whose points are largely repeated take longer to receive than to issue and
+are outside this bound, as are streams whose first records are short, since
+the reader can only get ahead while a record issues.
+
+An arc takes an arc-queue entry as well as a place in the record queue, so
+at most eight arcs wait, the one being received among them. Arc records
+arrive every second cycle at most, which is the rate at which the arc unit
+accepts them.
 
 4.3 Vertex pipeline
 -------------------
@@ -346,16 +402,23 @@ length streams through the left ring.
 
 The record order keeps the kind of each record from its first vertex issue
 (a path) or from the lanes' take (an arc) until the packer starts it. It
-holds 24 records (``ORDER_DEPTH``), at most 16 of them paths
-(``ORDER_PATHS``), and the packer keeps the point counts of 17 paths and the
-header reports of 25 arcs, one more of each than the order holds. Paths of
-two vertices spend about 47 cycles in the order at full rate, so at most 12
-are in it, and arcs of two points back to back keep 16 in it. The records
-that follow a long record wait while it is emitted, one word a cycle. A path
-of 256 vertices whose joins all put two points on each side has about 1,020
-points and takes about 512 cycles to emit, so records of 4 points or fewer
-behind it fill the 16 path places and stop the issue for up to about 500
-cycles.
+holds 105 records (``ORDER_DEPTH``), at most 97 of them paths
+(``ORDER_PATHS``) and 24 of them arcs (``ORDER_ARCS``), and the packer keeps
+the point counts of 98 paths and the header reports of 25 arcs, one more of
+each than the order holds. Paths of two vertices alone spend about 47 cycles
+in the order at full rate, so at most 12 are in it, and arcs of two points
+back to back keep 16 in it.
+
+The records that follow a long record wait in the order while it is emitted.
+A path of 256 vertices whose joins put one point on each side is emitted
+from about 50 cycles after its end slot and takes 257 words, and paths of
+two vertices behind it enter the order every four cycles in the meantime.
+Measured on the whole design at full input rate, runs of 50 to 800 such
+paths after a path of 250 to 256 vertices keep at most 97 paths in the
+order, and 96 path places stop the issue for six cycles, so ``ORDER_PATHS``
+is 97. A long path whose joins put two points on each side takes as many
+output words as issue cycles, so the records behind it cannot keep the full
+issue rate, and they stop the issue once they fill the 97 path places.
 
 4.5 Arc unit
 ------------

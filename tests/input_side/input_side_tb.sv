@@ -339,6 +339,7 @@ module input_side_tb;
   // Coverage of the stall conditions
   int cover_ring_full;
   int cover_queue_full;
+  int cover_arc_queue_full;
   int cover_deep_flight;
   int cover_order_full;
   int cover_path_order_full;
@@ -358,6 +359,10 @@ module input_side_tb;
       end
       if (u_reader.beat_valid && u_reader.beat_user && u_reader.queue_full) begin
         cover_queue_full <= cover_queue_full + 1;
+      end
+      if (u_reader.beat_valid && u_reader.beat_user && u_reader.arc_header && u_reader.arc_queue_full
+          && !u_reader.queue_full) begin
+        cover_arc_queue_full <= cover_arc_queue_full + 1;
       end
       if (u_issue.paths_in_flight > 4'd8) begin
         cover_deep_flight <= cover_deep_flight + 1;
@@ -439,6 +444,7 @@ module input_side_tb;
     lfsr       = 32'h1234_5679;
     cover_ring_full  = 0;
     cover_queue_full = 0;
+    cover_arc_queue_full = 0;
     cover_deep_flight    = 0;
     cover_order_full     = 0;
     cover_path_order_full = 0;
@@ -484,6 +490,7 @@ module input_side_tb;
     end
     $fdisplay(log_file, "C ring_full %0d", cover_ring_full);
     $fdisplay(log_file, "C queue_full %0d", cover_queue_full);
+    $fdisplay(log_file, "C arc_queue_full %0d", cover_arc_queue_full);
     $fdisplay(log_file, "C deep_flight %0d", cover_deep_flight);
     $fdisplay(log_file, "C order_full %0d", cover_order_full);
     $fdisplay(log_file, "C path_order_full %0d", cover_path_order_full);

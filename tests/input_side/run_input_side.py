@@ -648,7 +648,7 @@ def main():
     model_agreement(checker, beats, want)
     for index, (w, g) in enumerate(zip(want, got)):
         check_epoch(checker, index, w, g, workload_slots if index == 0 else 0)
-    for key in ("ring_full", "queue_full", "deep_flight", "order_full", "path_order_full", "arc_order_full",
+    for key in ("ring_full", "queue_full", "arc_queue_full", "deep_flight", "order_full", "path_order_full", "arc_order_full",
                 "room_stall", "two_arcs", "reset_take"):
         checker.check("cover." + key, cover.get(key, 0) > 0, "never reached")
     print("%d passed, %d failed" % (checker.passed, checker.failed))
