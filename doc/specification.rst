@@ -247,16 +247,17 @@ for write waits. A point beat
 waits one cycle when an issue read of that cycle uses one of its macros,
 which happens while the read and the write lie in the same half of the ring
 (bit 8 of the position), and always when the read pair straddles positions
-255 and 256. The waits were counted cycle by cycle for every start position
-of the queued paths, and they are given below for the two depths around the
-bound.
+255 and 256. The waits are counted cycle by cycle for every start position
+of the queued paths by ``tests/vertex/count_write_waits.py``, which fails
+unless ``QUEUE_DEPTH`` is the least depth that meets the bound. The counts
+for the two depths around the bound are given below.
 
-=============  ==============  ================================  =========
-Queue depth    Waits allowed   Waits at worst start position     Result
-=============  ==============  ================================  =========
-52             76              78 (first queued path at 253)     gap
-53             80              77 (first queued path at 253)     no gap
-=============  ==============  ================================  =========
+=============  ==============  =======================================  =========
+Queue depth    Waits allowed   Waits at worst start position            Result
+=============  ==============  =======================================  =========
+52             76              78 (first queued path at 253 or 509)     gap
+53             80              77 (first queued path at 253 or 509)     no gap
+=============  ==============  =======================================  =========
 
 ``QUEUE_DEPTH`` is therefore 53. Longer records ahead hold more issue for
 each queue place, so every other mix of lengths leaves more margin. The
