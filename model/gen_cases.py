@@ -48,6 +48,13 @@ tdata[127:0]}. NAME.cnt.hex holds eight 32-bit values: RECORDS_IN,
 RECORDS_OUT, RECORDS_DROPPED, RECORDS_REJECTED, POINTS_CLAMPED,
 PATH_VERTICES, ARC_POINTS and the number of path vertices in records of
 two or three kept points. index.txt lists NAME, beat count and word count.
+
+Case workload is measured in phases that the testbench tells apart by
+record class and order: long paths, arcs, paths of two and three
+vertices, arcs of 2 to 9 points, and paths of mixed lengths. The paths
+of the mixed phase repeat no point, which the testbench relies on when it
+counts their vertices. New workload records are appended as a phase of
+their own, so that the earlier phases and their figures stay as they are.
 """
 
 
@@ -84,6 +91,21 @@ def turn_path(turn_degrees, length=100000, origin=(0, 0), heading_degrees=0.0):
     p1 = (ox + int(round(length * math.cos(h0))), oy + int(round(length * math.sin(h0))))
     p2 = (p1[0] + int(round(length * math.cos(h1))), p1[1] + int(round(length * math.sin(h1))))
     return [(ox, oy), p1, p2]
+
+
+def smooth_path(rng, n):
+    """Gentle turns and long segments, so that every miter join puts one
+    point on each side."""
+    x, y = rng.randint(-10 ** 7, 10 ** 7), rng.randint(-10 ** 7, 10 ** 7)
+    heading = rng.uniform(0.0, 2.0 * math.pi)
+    points = [(x, y)]
+    while len(points) < n:
+        heading += rng.uniform(-0.5, 0.5)
+        length = rng.uniform(2000.0, 6000.0)
+        x += int(round(length * math.cos(heading)))
+        y += int(round(length * math.sin(heading)))
+        points.append((x, y))
+    return points
 
 
 def random_path_params(rng, hw_lo=20.0, hw_hi=400.0, square_share=0.25):
@@ -548,6 +570,21 @@ def case_workload():
         rng.shuffle(chords)
         for k, count in enumerate(chords):
             beats += arc_for_chords(rng, count, full=(k + round_index) % 3 == 0)
+
+    # Mixed lengths: two paths of 256 vertices, then six runs of twelve
+    # paths of 2 to 8 vertices, each followed by one of 256
+    rng = random.Random(1006)
+    lengths = [256, 256]
+    for _ in range(6):
+        lengths += [rng.randint(2, 8) for _ in range(12)] + [256]
+    for n in lengths:
+        points = smooth_path(rng, n)
+        hw, limit = f32(rng.uniform(5.0, 50.0)), f32(4.0)
+        es, ee = f32(rng.uniform(0.0, 20.0)), f32(rng.uniform(0.0, 20.0))
+        outline = path_outline(points, hw, limit, es, ee, 0)
+        if len(outline.left) + len(outline.right) != 2 * n:
+            raise RuntimeError("mixed-length path with a join of more than one point a side")
+        beats += path(points, hw, limit, es, ee)
     return beats
 
 

@@ -74,7 +74,8 @@ module expander_tb;
   localparam int KIND_ARC       = 1;
   localparam int KIND_SHORT     = 2;
   localparam int KIND_SHORT_ARC = 3;
-  localparam int KIND_OTHER     = 4;
+  localparam int KIND_MIXED     = 4;
+  localparam int KIND_OTHER     = 5;
 
   // ----------------------------------------------------------------------
   // Design under test
@@ -1319,6 +1320,8 @@ module expander_tb;
   int segment_last  [0:15];
   int segment_kind  [0:15];
   int segment_count;
+  longint mixed_declared;
+  longint mixed_short_declared;
 
   function automatic int record_kind(input logic [131:0] beat);
     if (beat[15:0] == TYPE_ARC)
@@ -1330,12 +1333,19 @@ module expander_tb;
 
   // Phases are the runs of records of one class in the input file. The
   // header does not give an arc's point count, so the arcs that follow the
-  // short paths are taken as the short-arc phase.
+  // short paths are taken as the short-arc phase, and every path after
+  // the short arcs belongs to the mixed-length phase. The mixed phase's
+  // paths have no repeated point, so their header counts are the vertices
+  // that the model keeps.
   function automatic void split_phases();
     int kind;
     bit short_seen;
+    bit short_arc_seen;
     segment_count = 0;
     short_seen = 1'b0;
+    short_arc_seen = 1'b0;
+    mixed_declared = 0;
+    mixed_short_declared = 0;
     for (int i = 0; i < in_count; i++) begin
       if (in_mem[i][129]) begin
         kind = record_kind(in_mem[i]);
@@ -1343,6 +1353,14 @@ module expander_tb;
           short_seen = 1'b1;
         else if (kind == KIND_ARC && short_seen)
           kind = KIND_SHORT_ARC;
+        if (kind == KIND_SHORT_ARC)
+          short_arc_seen = 1'b1;
+        else if (short_arc_seen && (kind == KIND_SHORT || kind == KIND_LONG)) begin
+          kind = KIND_MIXED;
+          mixed_declared += in_mem[i][24:16];
+          if (in_mem[i][24:16] <= 9'd3)
+            mixed_short_declared += in_mem[i][24:16];
+        end
         if (kind != KIND_OTHER && (segment_count == 0 || kind != segment_kind[segment_count - 1])) begin
           if (segment_count == 16)
             fatal("workload has more than 16 phases");
@@ -1376,10 +1394,12 @@ module expander_tb;
     longint arc_cycles;
     longint short_arc_points;
     longint short_arc_cycles;
+    longint mixed_vertices;
+    longint mixed_span;
     longint path_vertex_total;
     longint arc_point_total;
-    string names [0:4];
-    names = '{"long paths", "arcs", "short paths", "short arcs", "other"};
+    string names [0:5];
+    names = '{"long paths", "arcs", "short paths", "short arcs", "mixed paths", "other"};
 
     load_case("workload");
     split_phases();
@@ -1397,6 +1417,8 @@ module expander_tb;
     arc_cycles = 0;
     short_arc_points = 0;
     short_arc_cycles = 0;
+    mixed_vertices = 0;
+    mixed_span = 0;
     path_vertex_total = 0;
     arc_point_total = 0;
 
@@ -1432,6 +1454,10 @@ module expander_tb;
           short_arc_points += points;
           short_arc_cycles += arc_span;
         end
+        KIND_MIXED: begin
+          mixed_vertices += vertices;
+          mixed_span += path_span;
+        end
         default: begin
           arc_points += points;
           arc_cycles += arc_span;
@@ -1457,10 +1483,13 @@ module expander_tb;
       fail($sformatf("workload: %0d vertices issued, expected %0d", path_vertex_total, cnt_mem[5]));
     if (arc_point_total != longint'(cnt_mem[6]))
       fail($sformatf("workload: %0d arc points issued, expected %0d", arc_point_total, cnt_mem[6]));
-    if (short_vertices != longint'(cnt_mem[7]))
-      fail($sformatf("workload: %0d vertices in short paths, expected %0d", short_vertices, cnt_mem[7]));
-    if (long_vertices == 0 || short_vertices == 0 || arc_points == 0 || short_arc_points == 0)
-      fail("workload lacks a path, arc, short-path or short-arc phase");
+    if (short_vertices + mixed_short_declared != longint'(cnt_mem[7]))
+      fail($sformatf("workload: %0d vertices in short paths, expected %0d", short_vertices,
+                     longint'(cnt_mem[7]) - mixed_short_declared));
+    if (mixed_vertices != mixed_declared)
+      fail($sformatf("workload: %0d vertices in the mixed-length phase, expected %0d", mixed_vertices, mixed_declared));
+    if (long_vertices == 0 || short_vertices == 0 || arc_points == 0 || short_arc_points == 0 || mixed_vertices == 0)
+      fail("workload lacks a path, arc, short-path, short-arc or mixed-length phase");
     check_event_counters(1'b1, "workload");
 
     // Figures
@@ -1469,6 +1498,7 @@ module expander_tb;
     $display("FIGURE arc_lane_cycles_per_kpoint %0d", per_thousand(arc_cycles * arc_lanes, arc_points));
     $display("FIGURE short_arc_lane_cycles_per_kpoint %0d",
              per_thousand(short_arc_cycles * arc_lanes, short_arc_points));
+    $display("FIGURE mixed_path_cycles_per_kvertex %0d", per_thousand(mixed_span, mixed_vertices));
     vertices_issued = cnt_mem[5] != 0;
     final_checks();
   endtask
