@@ -534,6 +534,31 @@ def tiny_width_joins(rng, count):
     return beats
 
 
+def near_reversal_joins(rng):
+    """Three points turning 2^-19 to 2^-4 radian short of a reversal, both ways."""
+    beats = []
+    headings = (0.0, 90.0, 180.0, 270.0, 31.0, 137.0, 221.5)
+    limits = (2.0, 10.0, 1e3, 1e5, 1e7)
+    for k in range(48):
+        gap = 2.0 ** (-19 + 15 * k / 47)
+        heading = math.radians(headings[k % len(headings)] + rng.uniform(-0.1, 0.1))
+        sense = 1 if k % 2 else -1
+        first = 2.0 ** rng.uniform(math.log2(1000.0), math.log2(1.7e7))
+
+        # The turn is taken from the rounded first segment, and the second
+        # is long enough that its rounded end keeps the gap within a few
+        # percent
+        second = min(max(first * rng.uniform(0.5, 2.0), 32.0 / gap), 1.7e7)
+        start = (rng.randint(-10 ** 6, 10 ** 6), rng.randint(-10 ** 6, 10 ** 6))
+        middle = polar(start, first, heading)
+        heading = math.atan2(middle[1] - start[1], middle[0] - start[0])
+        end = polar(middle, second, heading + math.pi - sense * gap)
+        hw = f32(10.0 if k % 3 else 100.0)
+        limit = f32(limits[k % len(limits)] if k % 4 else 2.0 ** rng.uniform(1, math.log2(1e7)))
+        beats += path([start, middle, end], hw, limit, mode=int(k % 7 == 3))
+    return beats
+
+
 # ----------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------
@@ -732,6 +757,13 @@ def case_joins():
             for width in chosen:
                 for mode in (0, 1):
                     beats += path(points, f32(width), f32(reversal_limit), mode=mode)
+
+    # Turns just short of a reversal, outside the reversal rule's tolerance
+    beats += path([(0, 0), (20011, 0), (0, 10)], f32(100.0), f32(1000.0))
+    beats += path([(0, 0), (1000, 0), (0, 2)], f32(100.0), f32(100000.0))
+    beats += path([(0, 0), (1000000, 0), (0, 100)], f32(10.0), f32(2.0))
+    beats += path([(0, 0), (20011, 0), (0, 40)], f32(10.0), f32(2.0))
+    beats += near_reversal_joins(random.Random(3009))
     return beats
 
 
