@@ -846,13 +846,17 @@ also whole M4 pitches, so that the side buffers keep their pins on track, and
 the width makes up the area.
 
 RTL changes need a reason from a report, a review or a failing test. The
-outline is derived from the netlist of the RTL that repaired the short-record
-rates (run T18): 28,731.6 um2 of cells, 182.4 um2 of taps and 7,062.5 um2 of
-macros at 54% give a core of **316.17 x 211.68 um** (66,926 um2, aspect
-1.494; utilization 53.8% with the taps measured). With a margin of 2.16 um on
-each side the die is **320.49 x 216.00 um, 69,226 um2**. The pipelined arc
-set-up took the arc unit from about 4,950 to 10,621 um2, and with it the
-core from the 279.72 x 185.76 um that the netlist of run T7 gave.
+outline is derived from the netlist of the RTL that gave the record queue 53
+records and the record order 97 paths (section 4.2) and mended the joins near
+a reversal (section 6.4), synthesized in run T20: 35,709.4 um2 of cells, an
+estimate of 428.5 um2 of taps (1.2% of the cells) and 7,062.5 um2 of macros
+at 54% give a core of **346.14 x 231.12 um** (80,000 um2, aspect 1.498).
+With a margin of 2.16 um on each side the die is **350.46 x 235.44 um,
+82,512 um2**. The record queue, the record order and the two multipliers
+of the sharp join took the cells from 28,731.6 um2 (run T18) to 35,709.4
+um2, and with them the core from 316.17 x 211.68 um. Sign-off's bound on the
+die area, 69,226 um2, was derived from the netlist of run T18 and is listed
+as missed in ``signoff/pending``.
 ``flow/config.tcl`` holds the outline, and the floorplan stage prints the
 outline that the present netlist would give beside it.
 
