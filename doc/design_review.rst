@@ -99,16 +99,16 @@ testbench plusargs (``+test=NAME``).
    ====  ==================================================================  ========  ==================================================  ==================================================
    ID    Failing case                                                        Severity  Fix                                                 Covered by
    ====  ==================================================================  ========  ==================================================  ==================================================
-   F1    a near-reversal outside the reversal tolerance (hw 100, points      serious   open: form ``den`` as ``cross^2 / (hw^2 - dot)``    model test ``test_near_reversal_join_points``,
-         (0,0), (1e6,0), (0,2), L 1e7): ``den`` carries a tangent-length               when ``dot < 0`` and take a miter that does not     a listed miss: 608 of 1,120 joins from 2^-21 to
-         error of about hw^2 2^-16, larger than the true ``den`` within                rest on ``n1 + n2``, which cancels there too        2^-4 from a reversal lie off the exact points;
-         about 2^-7.5 of a reversal, so the outer point lies 128 units                 (``den`` alone left 104 of the 1,120 off in a       ``joins`` cases of the listed point sets to come
-         past the vertex instead of about 1e8 and the edge cuts the stroke             trial on a copy of the model)
+   F1    a near-reversal outside the reversal tolerance (hw 100, points      serious   a sharp join (``dot < 0``) takes                    model test ``test_near_reversal_join_points`` on
+         (0,0), (1e6,0), (0,2), L 1e7): ``den`` carries a tangent-length               ``den = hw^2 - dot``, ``k = hw^2 / cross``,         both sides, 4,528 swept joins and four listed
+         error of about hw^2 2^-16, larger than the true ``den`` within                ``m = (t2 - t1) k`` and its limit and inner         records; near-reversal records of the vertex unit
+         about 2^-7.5 of a reversal, so the outer point lies 128 units                 tests on products of them (section 6.4)             test; ``joins`` vectors
+         past the vertex instead of about 1e8 and the edge cuts the stroke
    F2    the keep-out is open in the abstract but M1 to M7 are obstructed    serious   a routing corridor from the keep-out to the north   the abstract check, with a path from the keep-out
          everywhere else, so no chip wire can reach the monitor's pins                 edge, left open in the abstract                     to the north edge on the corridor's layers
-   F3    2-point paths, then a 256-point path: the eight-record queue lets   serious   open: a record queue bounded by ring positions      ``tests/vertex/run_issue_rate.py`` measures the
-         the reader run 28 cycles ahead, the long record needs 130 beats,              (about 40 records)                                  gaps (specification section 4.2)
-         so issue idles up to 114 cycles (18% below the vertex rate)
+   F3    2-point paths, then a 256-point path: the eight-record queue lets   serious   a record queue of 53 records and a record order of  ``tests/vertex/run_issue_rate.py``, no issue gap
+         the reader run 28 cycles ahead, the long record needs 130 beats,              97 paths (specification section 4.2)                after the first vertex on five mixed streams; the
+         so issue idles up to 114 cycles (18% below the vertex rate)                                                                       workload's mixed-length phase
    F4    three different record-order sizes in the specification             minor     one statement: 24 records, 16 paths, 17 path and    ``records``, ``workload``; unit checks of the
                                                                                        25 arc entries in the packer                        input side and the packer
    F5    issue stopped for about 494 cycles, not 256, behind a 256-vertex    minor     the bound restated as about 500 cycles              specification section 4.4
@@ -135,5 +135,7 @@ edge, so both new counters count an event at the second edge after its
 cycle, and the stall crosses the die between two registers.
 
 The repair gave the issuer eight tags and more record places, and the arc
-set-up a pipeline that accepts a record every second cycle. Findings F1 and
-F3 stay open and are listed with the design's misses.
+set-up a pipeline that accepts a record every second cycle. The fixes of F1
+and F3 added two multipliers to the join unit and about 7,900 flops to the
+record queue and the record order, which took the core from 316.17 x 211.68
+um to 346.14 x 231.12 um (specification section 7.1).

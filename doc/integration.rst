@@ -11,8 +11,8 @@ Expander Integration Notes
 
 The expander is hardened flat as the level ``expander`` and placed sixteen
 times in the data-path ASIC, once a channel. The die of release 1.1 is
-284.04 x 190.08 um (53,990 um2), and that of the present design 320.49 x
-216.00 um (section 10), with the origin at its south-west corner, and every pin lies on
+284.04 x 190.08 um (53,990 um2), and that of the present design 350.46 x
+235.44 um (section 10), with the origin at its south-west corner, and every pin lies on
 the west, east or north edge. The core clock runs at 1.2 GHz (833 ps) at the
 SS corner (0.63 V, 100 C) of the ASAP7 kit, and the register port at 200 MHz.
 Ports, records and registers are given in the Expander Interface; this note
@@ -228,7 +228,7 @@ The chip's wires to the monitor run in a corridor from the keep-out's north
 side to the block's north edge, where the register-port, clock and scan
 pins lie. It is described below (Expander Specification, section 7.3). The
 coordinates are those of the outline in the present flow settings, a die
-of 320.49 x 216.00 um, and they move with the keep-out if the outline
+of 350.46 x 235.44 um, and they move with the keep-out if the outline
 changes.
 
 ==========================  ============================================================
@@ -237,12 +237,12 @@ Item                        Value
 Layers                      M5 and M7, the vertical signal layers above M4
 Width                       2.880 um, centred over the keep-out's width within one M7
                             pitch
-Extent                      from the keep-out's north side to the north edge; x 127.168
-                            to 130.048 um, y 126.090 to 216.000 um on the present
+Extent                      from the keep-out's north side to the north edge; x 139.200
+                            to 142.080 um, y 136.890 to 235.440 um on the present
                             outline
 Tracks                      60 on M5 and 45 on M7, of which at least 50 and 17 are free
-                            wherever the grid's straps fall; 59 and 44 free on the
-                            present outline, where no strap lies in it
+                            wherever the grid's straps fall; the count on the present
+                            outline waits for its final abstract
 Sized for                   16 monitor signals on either layer alone
 Block's routing             none on M5 and M7; the block's wires cross it on M4 and M6
 Power straps                the block's M5 and M7 straps stay where the grid puts them
@@ -455,15 +455,15 @@ Hold margin of the input stream              +7.9 ps at FF (section 3.3); flat c
 ============================
 
 The present design changes what integration sees as listed below. Its
-release run (T19) has not yet written its views, so the figures of
+release run (T20) has not yet written its views, so the figures of
 sections 2, 3 and 5 to 8 are still those of release 1.1 (run T17), and the
 new outline and pins will be restated from that run.
 
 =============================  ==========================================================================
 Item                           Change
 =============================  ==========================================================================
-Outline                        die 320.49 x 216.00 um (69,226 um2) instead of 284.04 x 190.08 um, derived
-                               at 54% from the netlist of run T18 (Expander Specification, section 7.1)
+Outline                        die 350.46 x 235.44 um (82,512 um2) instead of 284.04 x 190.08 um, derived
+                               at 54% from the netlist of run T20 (Expander Specification, section 7.1)
 Keep-out and corridor          the abstract leaves the keep-out open below M4 and the corridor to the north
                                edge open on M5 and M7 (section 4)
 ``ID``                         reads 0x50450002; software tells the releases apart by its low 16 bits
@@ -476,4 +476,8 @@ Keep-out and corridor          the abstract leaves the keep-out open below M4 an
                                buffer
 Short records                  paths of two vertices issue at one vertex every two cycles and short arcs
                                at one point a cycle a lane
+Mixed record lengths           paths issue at one vertex every two cycles for every mix of lengths at
+                               full input rate, since the reader holds up to 53 records ahead of issue
+Joins near a reversal          the miter and inner points of a turn near 180 degrees lie at the exact
+                               geometry's points within the tolerance of Expander Specification, section 6.4
 =============================  ==========================================================================
