@@ -1032,8 +1032,8 @@ def case_order():
                     f32(1.0 + 0.21 * (k % 11)), f32(2.0 + 5.0 * (k % 7)), f32(3.0 + 9.0 * (k % 5)),
                     mode=k & 1)
 
-    # Two-vertex paths, more than the 16 path places of the order
-    for _ in range(64):
+    # Two-vertex paths, more than the 97 path places of the order
+    for _ in range(128):
         beats += short(2)
 
     # Arcs of two or three points ahead of paths of two or three vertices.
@@ -1045,6 +1045,11 @@ def case_order():
             beats += arc_for_chords(rng, rng.randint(1, 2), full=False, r_lo=100.0, r_hi=1e7)
         for _ in range(30):
             beats += short(rng.choice((2, 3)))
+
+    # Paths of two or three vertices, more than the path places of the
+    # order again, after the arcs have left it
+    for _ in range(128):
+        beats += short(rng.choice((2, 3)))
     return beats
 
 

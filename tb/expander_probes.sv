@@ -165,6 +165,79 @@ bind arc_unit parameter_order_check #(
 );
 
 // ======================================================================
+// Record order counts
+// ======================================================================
+
+// The issuer counts the paths and arcs in the record order as they enter
+// and leave. After every edge both counts must equal the kinds of the
+// entries held from the read index on.
+module order_count_check #(
+  parameter int DEPTH      = 2,
+  parameter int INDEX_BITS = 1,
+  parameter int COUNT_BITS = 2,
+  parameter int PATH_BITS  = 1,
+  parameter int ARC_BITS   = 1
+) (
+  input logic                  clk,
+  input logic                  rst,
+  input logic                  kind [DEPTH],
+  input logic [INDEX_BITS-1:0] read_index,
+  input logic [COUNT_BITS-1:0] count,
+  input logic [PATH_BITS-1:0]  paths,
+  input logic [ARC_BITS-1:0]   arcs
+);
+
+  int checked;
+  int most_paths;
+
+  initial begin
+    checked    = 0;
+    most_paths = 0;
+  end
+
+  always @(posedge clk) begin
+    int path_entries;
+    int arc_entries;
+    if (!rst) begin
+      path_entries = 0;
+      arc_entries  = 0;
+      for (int i = 0; i < int'(count); i++) begin
+        if (kind[(int'(read_index) + i) % DEPTH])
+          arc_entries++;
+        else
+          path_entries++;
+      end
+      checked++;
+      most_paths = (path_entries > most_paths) ? path_entries : most_paths;
+      assert (int'(paths) == path_entries)
+        else $error("record order: path count %0d, %0d path entries held", paths, path_entries);
+      assert (int'(arcs) == arc_entries)
+        else $error("record order: arc count %0d, %0d arc entries held", arcs, arc_entries);
+    end
+  end
+
+  final
+    $display("INFO record order: %0d edges checked, at most %0d paths held", checked, most_paths);
+
+endmodule
+
+bind vertex_issue order_count_check #(
+  .DEPTH      (ORDER_DEPTH),
+  .INDEX_BITS (ORDER_BITS),
+  .COUNT_BITS (ORDER_BITS + 1),
+  .PATH_BITS  (PATH_BITS),
+  .ARC_BITS   (ARC_BITS)
+) u_order_count_check (
+  .clk        (clk),
+  .rst        (rst),
+  .kind       (order_kind),
+  .read_index (order_read),
+  .count      (order_count),
+  .paths      (order_paths),
+  .arcs       (order_arcs)
+);
+
+// ======================================================================
 // Stream event counters
 // ======================================================================
 

@@ -160,6 +160,26 @@ if run "$negative/join_early/obj" "$negative/join_early/records.log" +test=recor
   status=1
 fi
 
+# Path count of the record order with the kind test of the leaving
+# record inverted at a path's first slot
+rm -rf "$negative/order"
+mkdir -p "$negative/order/rtl"
+cp rtl/*.sv "$negative/order/rtl/"
+python3 - "$negative/order/rtl/vertex_issue.sv" <<'EOF_PATCH'
+import sys
+path = sys.argv[1]
+text = open(path).read()
+old = "if (slot_first && !(order_pop && !ord_kind)) begin"
+assert text.count(old) == 1, old
+text = text.replace(old, "if (slot_first && !(order_pop && ord_kind)) begin")
+open(path, "w").write(text)
+EOF_PATCH
+build "$negative/order/rtl" "$negative/order/obj"
+if run "$negative/order/obj" "$negative/order/records.log" +test=records; then
+  echo "negative case order: probe did not fire"
+  status=1
+fi
+
 # One more register on the wait path, so that every wait reaches
 # INPUT_WAITS a cycle late
 rm -rf "$negative/wait"
