@@ -59,6 +59,8 @@ count is 161,482. Run T14's synthesis shows the difference: 165,521 in
    T18b  06018ad [20]  detailed place  -46.2     -8.7      --         --        --   215,866  28,732      :doc:`t18_repair_trial`
    T18c  9c35e31 [21]  detailed place  -4.7      -0.05     --         --        --   215,866  28,732      :doc:`t18_repair_trial`
    T19   a76be23 [22]  detailed route  -7.3      -0.03     -3.4 FF    0         0    215,979  28,738      :doc:`t19_release`
+   T20a  fe5c6f7 [23]  floorplan       --        --        --         --        --   271,234  35,709      :doc:`t20_release`
+   T20   d64f006 [24]  clock tree      -46.2     -1.1      -43.4 FF   --        --   271,234  35,709      :doc:`t20_release`
    ====  ============  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
 
 [1] The tree of commit 702edc9 with the arc unit files that were committed
@@ -176,6 +178,15 @@ database's on its extraction, before the ECO stage's repair. The ECO
 stage's first run was ended by the out-of-memory killer in its route, and
 the ECO stage and the later stages have not completed.
 
+[23] Synthesis and floorplan of the mended netlist in a scratch clone, in
+the die of 320.49 x 216.00 um that sign-off's bound allows: 64.2%
+utilization at the floorplan, so the outline was derived again.
+
+[24] The release run of the mended design, ``make signoff`` on a clean
+clone. Slack and hold are the tree stage's, before the global-route
+stage's repairs; the run had not gone past global routing when the working
+session ended.
+
 CI Runs
 =======
 
@@ -199,4 +210,5 @@ record says what else ran on the machine.
    C7    56e4e2d  2,176 s   1,363 s    :doc:`t18_repair_trial` (beside trial T18b)
    C8    a76be23  2,528 s   1,683 s    :doc:`t19_release` (7 cores, beside run T19)
    C9    f3809a5  2,477 s   1,701 s    :doc:`t19_release` (7 cores, beside run T19)
+   C10   d64f006  1,942 s   1,668 s    :doc:`t20_release` (7 cores, beside run T20)
    ====  =======  ========  =========  =================================

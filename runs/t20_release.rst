@@ -1,0 +1,132 @@
+.. ----------------------------------------------------------------------
+.. t20_release.rst: run T20, the release run of the mended design
+.. ----------------------------------------------------------------------
+
+=======================================
+T20: Release Run of the Mended Design
+=======================================
+
+Run T20 is the release run of the design with the sharp join near a
+reversal (Expander Specification, section 6.4), the 53-record queue and the
+97-path record order (section 4.2). It runs ``make signoff FLOW_THREADS=8
+SIGNOFF_JOBS=8`` once, from 17:52 UTC, in a clean clone of commit d64f006
+with an empty ``build/`` (a link to a folder under ``/var/cache``), on
+cores 0 to 7 of the 15. The later commits change documents, tests and the
+ECO stage, which the run had not reached.
+
+1. Outline
+==========
+
+The mends grew the synthesized cells from 28,731.6 um2 (run T18) to
+35,709.4 um2. The record reader went from 1,625 to 6,340 um2, the output
+packer from 2,194 to 3,298 um2 and the join unit from 7,390 to 8,460 um2
+(``reports/synth_units.txt`` of runs T19 and T20). Trial T20a, the same
+netlist synthesized in a scratch clone of commit fe5c6f7 and floorplanned
+in the locked die of 320.49 x 216.00 um, started at 64.2% utilization, 10.2
+points over the requirements' 54%. The outline was therefore derived
+again at 54% (specification section 7.1): core 346.14 x 231.12 um, die
+350.46 x 235.44 um, 82,512 um2. This breaks sign-off's die bound of 69,226
+um2, which was derived from run T18's netlist, and the bound stands in
+``signoff/pending`` with its cause.
+
+2. Stages
+=========
+
+The figures below are the flow's own (``reports/*_summary.txt``), at SS
+for setup, on placement estimates up to the tree and on global-route
+parasitics at global route.
+
+.. table:: T20 against T19 by stage
+
+   ===================================  ================  ================  ==============
+   Figure                               T19               T20               T20 run (min)
+   ===================================  ================  ================  ==============
+   synthesized cells                    215,979           271,234           7.5
+   SLVT share at synthesis              18.7%             15.9%             --
+   utilization at the floorplan         53.8%             53.7%             --
+   setup WNS, clone stage, before       -9.8 ps           -61.2 ps          6
+   clones                               1,870 of 672      2,077 of 731      --
+   setup WNS before placement repair    -250.7 ps         -316.5 ps         --
+   failing endpoints before it          2,660             6,567             --
+   setup WNS, placement                 -6.8 ps           -68.1 ps          18
+   setup TNS, placement                 -0.06 ns          -32.6 ns          --
+   setup WNS, clock tree                -3.7 ps           -46.2 ps          27.9
+   setup TNS, clock tree                --                -1.1 ns           --
+   hold WNS at FF, clock tree           -33.9 ps          -43.4 ps          --
+   clock insertion at SS, mean          420.7 ps          484.1 ps          --
+   ===================================  ================  ================  ==============
+
+3. Placement
+============
+
+Every unit fails by about the same margin after the placement repair, so
+the cause is not one unit's logic. Failing endpoints on the placed database
+by unit (on the flow's estimates, worst first):
+
+.. table:: Failing setup endpoints after the placement repair
+
+   ===================  =========  =========
+   Unit                 Endpoints  Worst
+   ===================  =========  =========
+   arc unit             355        -68.1 ps
+   output packer        107        -63.1 ps
+   join unit            487        -61.4 ps
+   segment unit         204        -60.5 ps
+   record reader        279        -55.7 ps
+   vertex issue         22         -18.1 ps
+   register block       1          -3.7 ps
+   ===================  =========  =========
+
+The placed wire length (HPWL) grew 37% from T19, against 26% more cells
+and 19% more core area, and the repair of slew and fan-out inserted 7,887
+buffers on 2,026 nets (T19: 5,460 on 1,172). The unit map shows why. The
+record reader, now nearly four times its size, fills the south-west
+between the point buffers and the keep-out, where T19's segment unit lay.
+The segment unit is split into three groups along the south edge, part of
+the arc unit lies in the south, and the issuer is split between the
+point buffers and the area south of the join band. The worst path after
+the tree, at -46.2 ps, lies inside the reciprocal square root's correction
+multiplier, whose partial products are spread far enough for a BUFx12f to
+drive 28 fF between two of its adders. No floorplan change was tried in
+this run.
+
+The unit map below is drawn from the placed DEF by
+``scripts/layout_picture.py`` (join unit red, output packer orange, segment
+unit green, arc unit purple, reader blue, issuer cyan, register block
+brown, macros dark grey, keep-out black).
+
+.. image:: t20/place_units.png
+
+4. Clock Tree
+=============
+
+The tree's repair of all 4,562 failing endpoints took setup from -256.7 to
+-46.2 ps with 83 failing endpoints, most of them copies of
+``u_segment_unit.length_squared`` behind ``u_length_sum`` and the
+multiplier above. The clock input crosses the larger die through three
+wire buffers before the tree's root, and insertion at SS rose to 484.1 ps
+on average (437.6 to 540.9 ps over 42,773 clock pins). Hold at FF reads
+-43.4 ps before the global-route stage's hold repair.
+
+5. CI Beside the Run
+====================
+
+CI run C10 ran ``.ci/run`` on a clean clone of commit d64f006 with an empty
+HOME, on cores 8 to 14 beside T20's first stages, and gave CI PASS in
+1,942 s (flow step 1,668 s). The sign-off bench on the RTL read 1,999
+cycles per 1,000 vertices for mixed path lengths, 1,999 for long paths,
+1,990 for short paths, 1,000 and 996 cycles x lanes per 1,000 points for
+long and short arcs, and a vertex latency of 48 for every vertex. Its
+mutants check passed with three survivors. Two are the listed
+``newton_factor`` and ``clock_gate`` ones. The third, the kind test of the
+leaving record inverted in the record order's path count (``vertex_issue``
+line 444), survived because the order now holds 97 paths. A record order
+probe now catches it (``tb/README.rst``, sections 6 and 9).
+
+6. What Was Not Reached
+=======================
+
+The run continued into global routing when the working session ended.
+Detailed routing, the ECO stage, the final stage, the hand-off views, the
+sign-off and the project's own checks on the final database have not run
+on this design.
