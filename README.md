@@ -20,15 +20,17 @@ in `runs/t17/layout.png`.
 that broke the requirements or the interface, and restores targets that
 were checked more weakly than the requirements set them:
 
-- Paths of two or three vertices issue at one vertex every two cycles
-  (1,990 cycles per 1,000 vertices in the workload, from 4,843), since the
-  issuer no longer waits for a parameter tag and the record order holds 24
-  records.
+- Paths issue at one vertex every two cycles for every mix of record
+  lengths at full input rate (1,999 cycles per 1,000 vertices in the
+  workload's mixed-length phase, 1,990 for paths of two or three vertices),
+  since the record queue holds 53 records and the record order 97 paths.
 - Short arcs keep the lane busy (996 cycles x lanes per 1,000 points in the
   workload's short-arc phase, from 10,152), since the arc set-up accepts a
   record every second cycle.
-- An exact 180-degree reversal gets its square end at every miter limit
-  (specification sections 6.4 and 6.5).
+- An exact 180-degree reversal gets its square end at every miter limit,
+  and a join near a reversal places its miter, square-end and inner points
+  at the exact geometry's points within the tolerance of specification
+  section 6.4.
 - `reg_ack` never rises for a request withdrawn before its acknowledge.
 - The abstract leaves the monitor's keep-out open below M4 and a corridor
   to the north edge open on M5 and M7.
@@ -37,55 +39,50 @@ were checked more weakly than the requirements set them:
 - The counters `OUTPUT_STALLS` and `INPUT_WAITS` and `ID` 0x50450002 are
   part of the RTL.
 
-The pipelined arc set-up grew the netlist to about 216,000 cells, so the
-core was derived again at 54%: 316.17 x 211.68 um (die 320.49 x 216.00 um).
-Its first trial layout, run T18 (`runs/t18_repair_trial.rst`), failed setup
-by 463.9 ps at placement, most of it in a join unit spread over too large a
-band. Sizing the band to its unit (trial T18b) and repairing every failing
-endpoint instead of the worst 5% (trial T18c) brought the placement to
--4.7 ps. The release run, T19 (`runs/t19_release.rst`), runs the flow
-stage by stage on a clean clone. It reached global routing with setup at
--1.8 ps at SS (one failing endpoint), hold at +8.4 ps at FF and no
-overflow. Detailed routing ended with no violation, and on its extraction
-the routed database read -7.3 ps of setup at SS (seven failing
-endpoints) and -3.4 ps of hold at FF before the ECO stage's repair. The
-ECO stage's first run met setup on the extraction (+1.1 ps) and was ended
-by the kernel for want of memory while it routed its hold buffers, with
-a netlist check running beside it. The stage needs about 45 GB of the
-machine's 47 GB and must run alone. The ECO stage, the final stage, the
-hand-off views and the sign-off have not completed.
-Until that sign-off passes, release 1.1 (commit a6ca6df, run T17) stays the
-signed-off release, described below.
+The record queue, the record order and the sharp join's multipliers grew
+the netlist to 271,234 cells and 35,709 um2, so the core was derived again
+at 54%: 346.14 x 231.12 um (die 350.46 x 235.44 um, 82,512 um2). That
+breaks sign-off's die bound of 69,226 um2, derived from an earlier netlist;
+in that die the floorplan would start at 64.2% (trial T20a). The release
+run, T20 (`runs/t20_release.rst`), runs `make signoff` once on a clean
+clone of commit d64f006. It ended placement at -68.1 ps and the clock tree
+at -46.2 ps of setup at SS (83 failing endpoints), with every unit failing
+by about the same margin, in a placement where the larger record reader
+splits the segment unit. It had not gone past global routing when the
+working session ended, so the design has no routed layout, views or
+sign-off yet. Until a sign-off passes, release 1.1 (commit a6ca6df, run
+T17) stays the signed-off release, described below.
 
 ## Targets
 
 Each target of the requirements is listed below with its figure for the
 present design and the run that measured it. RTL figures come from the
 sign-off's bench on the RTL (`signoff run --only design,bench`, and
-`coverage,mutants` in CI runs C7 to C9); layout figures from run T19. A target
+`coverage,mutants` in CI run C10); layout figures from run T20. A target
 that no run of the present design has measured is open.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 833 ps, slack >= 0 | -7.3 ps on the routed database's extraction before the ECO stage (seven failing endpoints, copies of `u_segment_unit.delta_x` and `delta_y`); -6.8 ps after placement repair, -3.7 ps after the tree, -1.8 ps at global route (`runs/t19_release.rst`); not signed off | T19 | open |
-| Hold at SS, TT and FF | slack >= 0 | -3.1 ps at SS, -3.4 ps at FF and +2.1 ps in shift on the routed database's extraction before the ECO stage's hold repair; TT not measured | T19 | open |
+| Core clock, setup at SS | 833 ps, slack >= 0 | -46.2 ps after the clock tree (83 failing endpoints, TNS -1.1 ns); -68.1 ps after placement repair (`runs/t20_release.rst`); not routed | T20 | open |
+| Hold at SS, TT and FF | slack >= 0 | -29.0 ps at SS and -43.4 ps at FF after the clock tree, before the global-route stage's hold repair; not routed | T20 | open |
 | Configuration clock, port budgets, modes | 200 MHz; 420 / 330 / 2,250 ps; `func`, `shift` | not measured on a routed database | -- | open |
-| SLVT share | at most 25% of cells | 13.1% of 234,766 cells on the routed database before the ECO stage; 18.7% at synthesis (40,460 of 215,979) | T19 | met before the ECO stage |
-| Starting utilization | 54% | 53.8% at the floorplan of the derived outline | T19 | met |
+| SLVT share | at most 25% of cells | 10.5% after placement; 15.9% at synthesis (43,027 of 271,234) | T20 | met before routing |
+| Starting utilization | 54% | 53.7% at the floorplan of the derived outline (64.2% in the die that sign-off's bound allows, trial T20a) | T20 | met |
+| Die area | sign-off bound 69,226 um2 | 82,512 um2, derived at 54% from the present netlist | T20 | missed, listed |
 | Static IR drop | at most 2% per rail | not measured | -- | open |
-| Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48), bench on RTL | C7 | met on RTL |
-| Path throughput, long paths | at most 2,000 cycles per 1,000 vertices | 1,999 | C7 | met on RTL |
-| Path throughput, short paths | at most 2,000 | 1,990 (paths of 2 and 3 vertices) | C7 | met on RTL |
-| Path throughput, mixed lengths | at most 2,000 over every record | a 256-point path after 2-to-8-point paths waits up to 114 cycles (`tests/vertex/run_issue_rate.py`) | -- | missed, listed |
-| Arc throughput, long arcs | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | C7 | met on RTL |
-| Arc throughput, short arcs | at most 1,000 | 996 (arcs of 2 to 9 points) | C7 | met on RTL |
-| Squared join past the limit | two points on the outer side | every exact reversal squared at limits 2 to 3e38 (model test, `joins` vectors); joins near a reversal outside the rule's tolerance misplaced (model test `test_near_reversal_join_points`, a listed miss: 608 of 1,120 such joins off the exact points) | C9 | met for reversals; near-reversals listed |
-| Chord error | at most e | 0.99987 e (model test); the CORDIC's own error stays listed | C7 | met |
-| Vertex-register fan-out | at most 16 sinks, clones recorded | 0 of 16,455 vertex-pipeline registers over 16 sinks on the routed database before the ECO stage, largest 16 (`make check-targets TARGET_STAGE=route`, negative case caught, `runs/t19/targets_route.txt`); 1,870 clones of 672 registers, the output packer's write stages included; the final database not yet checked | T19 | met before the ECO stage |
-| Scan chains, control outputs after reset | 16 chains shift; no X or Z | every one of the 16 chains shifts on the stitched netlist (`make scan-shift`), and no control output is unknown after reset on the synthesized netlist (`make reset-xcheck`); both negative cases caught (`runs/t19/netlist_checks.txt`); the final netlist not yet checked | T19 | met on the stitched netlist |
-| Size | about 50,000 cells plus macros | 215,979 synthesized cells (locked ceiling 320,000 met) | T19 | missed, listed |
-| Mutants | 26 of 30, 14 of 20 | passed in CI run C7 with two survivors, `newton_factor` line 33 and `clock_gate` line 12, both listed and argued (`tb/README.rst` section 9); C5 had six, and stimulus for three of them came after it | C5 | met |
-| Coverage | 90% of lines and branches | passed in CI run C7 | C7 | met |
+| Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48), bench on RTL | C10 | met on RTL |
+| Path throughput, long paths | at most 2,000 cycles per 1,000 vertices | 1,999 | C10 | met on RTL |
+| Path throughput, short paths | at most 2,000 | 1,990 (paths of 2 and 3 vertices) | C10 | met on RTL |
+| Path throughput, mixed lengths | at most 2,000 over every record | 1,999 in the workload's mixed-length phase; no issue gap after the first vertex in five mixed streams, among them a full queue of 2-vertex paths ahead of a 256-vertex path (`tests/vertex/run_issue_rate.py`) | C10 | met on RTL |
+| Arc throughput, long arcs | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | C10 | met on RTL |
+| Arc throughput, short arcs | at most 1,000 | 996 (arcs of 2 to 9 points) | C10 | met on RTL |
+| Squared join past the limit | two points on the outer side | every exact reversal squared at limits 2 to 3e38, and every join of 4,528 turns from 2^-19 to 2^-4 radian short of a reversal and of four listed records within the tolerance of specification section 6.4 on both sides (model tests, `joins` vectors, vertex unit test) | C10 | met on RTL |
+| Chord error | at most e | 0.99987 e (model test); the CORDIC's own error stays listed | C10 | met |
+| Vertex-register fan-out | at most 16 sinks, clones recorded | 2,077 clones of 731 registers, at most 15 sinks a copy at the clone stage; not checked on a routed database of the present design | T20 | open |
+| Scan chains, control outputs after reset | 16 chains shift; no X or Z | not run on a netlist of the present design | -- | open |
+| Size | about 50,000 cells plus macros | 271,234 synthesized cells (locked ceiling 320,000 met) | T20 | missed, listed |
+| Mutants | 26 of 30, 14 of 20 | passed in CI run C10 with three survivors: `newton_factor` line 33 and `clock_gate` line 12, listed and argued, and `vertex_issue` line 444, which a record order probe now catches (`tb/README.rst` section 9) | C10 | met |
+| Coverage | 90% of lines and branches | passed in CI run C10 | C10 | met |
 | DRC, LVS, antenna, power | clean; reported | not run | -- | open |
 | Abstract keep-out and corridor | open below M4; corridor on M5 and M7 | `scripts/check_abstract.py` on a trial abstract of the global-placement database: 9 of 9 checks, negative case caught; not run on a final abstract | -- | open |
 
@@ -199,26 +196,27 @@ release run of version 1.1 (commit a6ca6df), with the sign-off's figures in
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 833 ps, slack >= 0 | +7.2 ps at SS in `func` on 96,022 timed endpoints, none failing (worst `u_output_packer.output_entry[5][89]`); +149.3 ps at TT, +199.5 ps at FF (`runs/t17/worst_paths.txt`) | T17 | met |
+| Core clock, setup at SS | 833 ps, slack >= 0 | -46.2 ps after the clock tree (83 failing endpoints, TNS -1.1 ns); -68.1 ps after placement repair (`runs/t20_release.rst`); not routed | T20 | open |
 | Setup at trial placement | about -42 ps or better | -0.8 ps | T17 | met |
-| Hold at SS, TT and FF | slack >= 0 | +31.2 ps at SS, +16.5 ps at TT, +7.9 ps at FF, in both modes | T17 | met |
+| Hold at SS, TT and FF | slack >= 0 | -29.0 ps at SS and -43.4 ps at FF after the clock tree, before the global-route stage's hold repair; not routed | T20 | open |
 | Configuration clock | 200 MHz, 150 ps setup uncertainty | met; the worst path of the `cfg_clk` group in the sign-off's SS report has +2,355.4 ps, and the register-port synchronizer paths under `set_max_delay` +622.4 ps | T17 | met |
 | Port budgets | 420 / 330 / 2,250 ps | in the SDC through `at_mean_arrival`, met at every corner; port-register spread 20.1 ps at SS against 41.65 (`runs/t17/clocks.txt`); `scan_en` and `test_mode` were held by case analysis in both modes then, and their shift budget is timed from the next run on | T17 | open |
 | Modes | `func`, `shift` | both judged by sign-off | T17 | met |
-| SLVT share | at most 25% of cells | 19.2% of 178,036 cells on the final database (`make check-targets`); 24.9% at synthesis | T17 | met |
-| Starting utilization | 54% | 56.0% at the floorplan of the fixed outline (check 54 +/- 2%) | T17 | met |
+| SLVT share | at most 25% of cells | 10.5% after placement; 15.9% at synthesis (43,027 of 271,234) | T20 | met before routing |
+| Starting utilization | 54% | 53.7% at the floorplan of the derived outline (64.2% in the die that sign-off's bound allows, trial T20a) | T20 | met |
+| Die area | sign-off bound 69,226 um2 | 82,512 um2, derived at 54% from the present netlist | T20 | missed, listed |
 | Static IR drop | at most 2% per rail | 1.90% VDD and 1.61% VSS at 130.0 mW (TT) | T17 | met |
-| Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48), bench on RTL | T17 | met |
+| Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48), bench on RTL | C10 | met on RTL |
 | Path throughput | at most 2,000 cycles per 1,000 vertices | 1,999 | T17 | met |
 | Arc throughput | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | T17 | met |
 | Short paths (reported) | -- | 4,843 cycles per 1,000 vertices | T17 | reported |
 | Chord error | at most e | 0.99987 e over the whole input range (model test); the CORDIC's own error of about r 2^-20 stays listed | model, 56aa13e | met |
-| Vertex-register fan-out | at most 16 sinks, clones recorded | largest 16 on the final database, 0 of 14,369 vertex-pipeline registers over (`make check-targets`; `runs/t17/clones.csv`: 1,650 clones of 620 registers, each with its reason); that set left out the output packer's write stages, which it now holds (Expander Specification, section 10.2) and which no final run has measured yet | T17 | open |
+| Vertex-register fan-out | at most 16 sinks, clones recorded | 2,077 clones of 731 registers, at most 15 sinks a copy at the clone stage; not checked on a routed database of the present design | T20 | open |
 | Scan chains | 16 chains, each shifts | SCAN | T17 | met |
 | Control outputs after reset | no X or Z | RESET | T17 | met |
-| Size | about 50,000 cells plus macros | 168,012 synthesized cells (locked ceiling 320,000 met) | T17 | missed |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 in control logic; the four survivors are shown or argued to change no port, by `tests/survivors/` (one proved, one proved but for an argument from the record reader's RTL, one tested) and by the probe run `clock_gate`; they stay survivors (testbench notes, section 9) | T17 | met |
-| Coverage | 90% of lines and branches | 100% of lines and branches | T17 | met |
+| Size | about 50,000 cells plus macros | 271,234 synthesized cells (locked ceiling 320,000 met) | T20 | missed, listed |
+| Mutants | 26 of 30, 14 of 20 | passed in CI run C10 with three survivors: `newton_factor` line 33 and `clock_gate` line 12, listed and argued, and `vertex_issue` line 444, which a record order probe now catches (`tb/README.rst` section 9) | C10 | met |
+| Coverage | 90% of lines and branches | passed in CI run C10 | C10 | met |
 | DRC, LVS, antenna | clean | drc 3 of 3, lvs 7 of 7, routing 6 of 6 (`runs/t17/signoff.txt`); 0 router violations; the kit has no antenna rules, and the flow's own antenna check reads 0 | T17 | met |
 | Power | reported | 130.0 mW at TT on the workload, 121.1 mW at SS and 155.0 mW at FF (`runs/t17/power_corners.txt`); memories estimated | T17 | reported |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` from the final database (Liberty at SS, TT and FF, each corner in its own session; one SDC a mode) | T17 | met |
