@@ -61,6 +61,7 @@ count is 161,482. Run T14's synthesis shows the difference: 165,521 in
    T19   a76be23 [22]  detailed route  -7.3      -0.03     -3.4 FF    0         0    215,979  28,738      :doc:`t19_release`
    T20a  fe5c6f7 [23]  floorplan       --        --        --         --        --   271,234  35,709      :doc:`t20_release`
    T20   d64f006 [24]  clock tree      -46.2     -1.1      -43.4 FF   --        --   271,234  35,709      :doc:`t20_release`
+   T20b  see [25]      global place    -152.7    -5.8      --         --        --   271,234  35,709      :doc:`t20_release`
    ====  ============  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
 
 [1] The tree of commit 702edc9 with the arc unit files that were committed
@@ -186,6 +187,11 @@ utilization at the floorplan, so the outline was derived again.
 clone. Slack and hold are the tree stage's, before the global-route
 stage's repairs; the run had not gone past global routing when the working
 session ended.
+
+[25] T20's netlist with the segment unit held to a band at 55% fill in
+global placement, from the floorplan on. Slack is the clone stage's
+before cloning. The placer diverged in the band and the trial was
+stopped in the placement repair.
 
 CI Runs
 =======

@@ -97,6 +97,21 @@ brown, macros dark grey, keep-out black).
 
 .. image:: t20/place_units.png
 
+Trial T20b, on cores 8 to 11 beside the run, held the segment unit to a
+band of its own in global placement, as the join unit is held: west of the
+keep-out from the south edge, 114.2 x 90.7 um, which its 5,664 um2 fill to
+54.7% (``placement_regions`` with ``u_segment_unit``, and the band's north
+edge set from ``segment_band_fill_pct`` = 55 like the join band's south
+edge). The global placer diverged in one region (GPL-0324, HPWL up 32.7%)
+and reverted to an earlier snapshot. The clone stage then read -152.7 ps
+(T20: -61.2 ps), and the placement repair began at -601.7 ps with 7,898
+failing endpoints (T20: -316.5 ps, 6,567), so the trial was stopped there
+and the change dropped. Run T8a had met the same divergence with segment
+and arc regions. T20's own global placement had also diverged late and
+reverted to its iteration 389 at an overflow of 0.181 (GPL-0999), where
+T19's ended at 0.193 without a revert, and its timing-driven step read
+-58.8 ps on the placer's estimates (T19: +2.8 ps).
+
 4. Clock Tree
 =============
 
