@@ -153,13 +153,14 @@ $(BUILD)/route.odb: flow/detail_route.tcl $(BUILD)/grt.odb $(STAGE_DEPS)
 	$(OPENROAD) -log $(LOGS)/route.log flow/detail_route.tcl
 
 # Timing repair on the extracted routed design, after which only the nets
-# that the repair touched are routed again; every extraction runs in a
-# process of its own (flow/extract.tcl). Its detailed route peaks above
-# 30 GB, so it must not run beside a sign-off run on a 48 GB host.
+# that the repair touched are routed again. Repair, detailed route and
+# each extraction run in processes of their own (flow/eco.sh). The
+# detailed route peaks above 30 GB, so the stage must not run beside a
+# sign-off run on a 48 GB host.
 eco: $(BUILD)/eco.odb
 
-$(BUILD)/eco.odb: flow/eco.tcl flow/extract.tcl scripts/spef_subset.py $(BUILD)/route.odb $(STAGE_DEPS)
-	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
+$(BUILD)/eco.odb: flow/eco.sh flow/eco.tcl flow/extract.tcl scripts/spef_subset.py $(BUILD)/route.odb $(STAGE_DEPS)
+	bash flow/eco.sh > $(LOGS)/eco.log 2>&1 || { tail -n 40 $(LOGS)/eco.log; exit 1; }
 
 # The final stage also writes the netlist, abstract, SDC and SPEF
 FINAL_VIEWS := $(addprefix $(BUILD)/final.,def v lef sdc spef)

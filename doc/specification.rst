@@ -981,7 +981,7 @@ stitch          ``scan_stitch.tcl``      16 chains stitched by location
 cts             ``cts.tcl``              clock trees, setup and hold repair
 grt             ``global_route.tcl``     global routing on M2 to M7, repair on its parasitics
 route           ``detail_route.tcl``     detailed routing, antenna check
-eco             ``eco.tcl``              repair on extracted parasitics, rerouting of changed nets
+eco             ``eco.sh``, ``eco.tcl``  repair on extracted parasitics, rerouting of changed nets
 final           ``finish.tcl``           filler, netlist, abstract, SDC, extraction
 ==============  =======================  ==========================================================
 
@@ -1207,7 +1207,13 @@ in the stage runs in a process of its own (``extract.tcl``), because the
 extractor rewrites the wires of the database that it reads: run T11 saved
 its database after an extraction in the same session and failed the
 sign-off routing check with 17,664 corner-spacing findings, although its
-detailed router had reported none. Runs T9 and T10 had routed every net
+detailed router had reported none. The stage itself runs as a sequence of
+processes (``eco.sh``): round 1's repair and global route, its detailed
+route, the check of its result with round 2's repair where needed, round
+2's detailed route, and the last extraction with the reports. The detailed
+router reads only the database, because it peaks above 30 GB on its own
+and with the timing data of two corners in the same process reached 45 GB
+of the host's 47 GB (run T19). Runs T9 and T10 had routed every net
 globally anew before the detailed route, and T10's new wires took the worst
 slack from the repair's -26.0 ps to -56.8 ps and left 9 pins over the slew
 limit. Runs T11 to T13 routed every net again in detail on its kept guides,

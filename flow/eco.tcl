@@ -9,12 +9,19 @@
 # stays as extracted. Every extraction runs in a process of its own
 # (flow/extract.tcl), since the extractor rewrites the wires of the
 # database that it reads.
+#
+# flow/eco.sh runs the stage as a sequence of processes, each naming its
+# step in ECO_STEP: repair (round 1), route, check (round 1's result,
+# then round 2's repair where needed), route again and finish. The
+# detailed router peaks above 30 GB, and beside the timing data of two
+# corners the stage reached 45 GB, so the router never shares a process
+# with the timing data. The figures pass from step to step in
+# eco_state.tcl.
 
 source flow/common.tcl
 set ::clock_tree_built 1
-load_stage route $repair_corners
-
-set block [ord::get_db_block]
+set eco_step   $::env(ECO_STEP)
+set state_file $build_dir/eco_state.tcl
 
 # ======================================================================
 # Figures
@@ -511,9 +518,34 @@ proc eco_round {round setup_sequence} {
   }
   puts "eco round $round: $untouched_wires nets keep their wires"
 
+  # The routing step reads the changed cells for its retries
+  set changed_file [open $build_dir/eco_round${round}_changed.txt w]
+  puts $changed_file [join $changed_cells \n]
+  close $changed_file
+  write_db $build_dir/eco_round${round}_guided.odb
+
+  lappend figures \
+    "round $round cells added" $added \
+    "round $round cells removed" $removed \
+    "round $round flavor swaps" $flavor_swaps \
+    "round $round cells resized" $resized \
+    "round $round cells moved" $moved \
+    "round $round nets routed again" [dict size $touched] \
+    "round $round nets kept" $untouched_wires \
+    "round $round overflow" $overflow
+  return $figures
+}
+
+# Detailed route of a round's guided database, in a process that holds
+# no timing data. The router's figures are written for the next step.
+proc eco_route {round} {
+  global build_dir
+  read_db $build_dir/eco_round${round}_guided.odb
+  set_layers
+  set changed_cells [split [string trim [exec cat $build_dir/eco_round${round}_changed.txt]] \n]
   set drc_report ""
   set retries 0
-  if {[dict size $touched] > 0} {
+  if {[llength $changed_cells] > 0} {
     lassign [route_touched_nets $round $changed_cells] drc_report retries
   }
   set drc_count 0
@@ -525,63 +557,104 @@ proc eco_round {round setup_sequence} {
   if {![design_is_routed -verbose]} {
     error "the design has unrouted nets after ECO round $round"
   }
-  lappend figures \
-    "round $round cells added" $added \
-    "round $round cells removed" $removed \
-    "round $round flavor swaps" $flavor_swaps \
-    "round $round cells resized" $resized \
-    "round $round cells moved" $moved \
-    "round $round nets routed again" [dict size $touched] \
-    "round $round nets kept" $untouched_wires \
+  set result [open $build_dir/eco_round${round}_route.tcl w]
+  puts $result [list lappend figures \
     "round $round route retries" $retries \
-    "round $round overflow" $overflow \
-    "round $round router violations" $drc_count
-  return $figures
+    "round $round router violations" $drc_count]
+  close $result
+}
+
+proc save_state {} {
+  global state_file step_figures figures endpoints
+  set state [open $state_file w]
+  foreach name {step_figures figures endpoints} {
+    puts $state [list set $name [set $name]]
+  }
+  close $state
 }
 
 # ======================================================================
-# Rounds
+# Steps
 # ======================================================================
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-  -clock $clock_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+proc set_layers {} {
+  global min_routing_layer max_routing_layer clock_routing_layer routing_adjustment
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $clock_routing_layer-$max_routing_layer
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+}
+
+proc write_next {step} {
+  global build_dir
+  set next [open $build_dir/eco_next.txt w]
+  puts $next $step
+  close $next
+}
 
 set eco_setup_passes 3
-extract_routed eco $build_dir/route.odb
-set step_figures [dict create]
-set figures {}
-record_step "before repair"
-set endpoints [dict create pins [worst_endpoints 30]]
-dict set endpoints "before repair" [endpoint_slacks [dict get $endpoints pins]]
 
-# Round 1: slew, then setup by buffer removal, sizing and flavor swaps,
-# then hold. Buffer removal serves a net that the placement repair
-# buffered far from its driver: in run T10 a divider digit ran 66 um west
-# to a BUFx24 and back to sinks beside its driver, and removing that
-# buffer took its endpoint from -45.0 to -35.9 ps.
-lappend figures {*}[eco_round 1 "unbuffer,vt_swap,sizeup"]
-set antenna_count [extract_routed eco_round1 $build_dir/eco_round1.odb]
-record_step "round 1 after route"
-dict set endpoints "round 1 after route" [endpoint_slacks [dict get $endpoints pins]]
+switch $eco_step {
+  repair {
+    # Round 1: slew, then setup by buffer removal, sizing and flavor
+    # swaps, then hold. Buffer removal serves a net that the placement
+    # repair buffered far from its driver: in run T10 a divider digit ran
+    # 66 um west to a BUFx24 and back to sinks beside its driver, and
+    # removing that buffer took its endpoint from -45.0 to -35.9 ps.
+    load_stage route $repair_corners
+    set_layers
+    extract_routed eco $build_dir/route.odb
+    set step_figures [dict create]
+    set figures {}
+    record_step "before repair"
+    set endpoints [dict create pins [worst_endpoints 30]]
+    dict set endpoints "before repair" [endpoint_slacks [dict get $endpoints pins]]
+    lappend figures {*}[eco_round 1 "unbuffer,vt_swap,sizeup"]
+    save_state
+    exit
+  }
+  route {
+    eco_route $::env(ECO_ROUND)
+    exit
+  }
+  check {
+    load_stage eco_round1 $repair_corners
+    set_layers
+    source $state_file
+    source $build_dir/eco_round1_route.tcl
+    set antenna_count [extract_routed eco_round1 $build_dir/eco_round1.odb]
+    record_step "round 1 after route"
+    dict set endpoints "round 1 after route" [endpoint_slacks [dict get $endpoints pins]]
 
-# Round 2 on round 1's wires, when these break a slew or capacitance
-# limit or leave hold at a repair corner or in shift below two thirds of
-# the hold margin: slew, capacitance and hold, and setup by flavor swaps
-# only. Run T10's flow read +2.4 ps of shift hold where the sign-off,
-# with its 5% OCV, read -5.1 ps.
-set hold_scenes [lmap corner $repair_corners {sta::find_scene [string tolower $corner]}]
-set hold_worst [tcl::mathfunc::min {*}[lmap scene $hold_scenes {sta::time_sta_ui [sta::worst_slack_scene $scene min]}] [shift_hold]]
-set slew_misses [sta::max_slew_violation_count]
-set cap_misses  [sta::max_capacitance_violation_count]
-puts "eco after round 1: $slew_misses slew and $cap_misses capacitance violations, worst hold [format %.1f $hold_worst] ps"
-if {$slew_misses > 0 || $cap_misses > 0 || $hold_worst < 2.0 * $hold_slack_margin_ps / 3.0} {
-  lappend figures {*}[eco_round 2 "vt_swap"]
-  set antenna_count [extract_routed eco_round2 $build_dir/eco_round2.odb]
-  record_step "round 2 after route"
-  dict set endpoints "round 2 after route" [endpoint_slacks [dict get $endpoints pins]]
-} else {
-  lappend figures "round 2" "not needed"
+    # Round 2 on round 1's wires, when these break a slew or capacitance
+    # limit or leave hold at a repair corner or in shift below two thirds
+    # of the hold margin: slew, capacitance and hold, and setup by flavor
+    # swaps only. Run T10's flow read +2.4 ps of shift hold where the
+    # sign-off, with its 5% OCV, read -5.1 ps.
+    set hold_scenes [lmap corner $repair_corners {sta::find_scene [string tolower $corner]}]
+    set hold_worst [tcl::mathfunc::min {*}[lmap scene $hold_scenes {sta::time_sta_ui [sta::worst_slack_scene $scene min]}] [shift_hold]]
+    set slew_misses [sta::max_slew_violation_count]
+    set cap_misses  [sta::max_capacitance_violation_count]
+    puts "eco after round 1: $slew_misses slew and $cap_misses capacitance violations, worst hold [format %.1f $hold_worst] ps"
+    if {$slew_misses > 0 || $cap_misses > 0 || $hold_worst < 2.0 * $hold_slack_margin_ps / 3.0} {
+      lappend figures {*}[eco_round 2 "vt_swap"]
+      save_state
+      write_next route
+      exit
+    }
+    lappend figures "round 2" "not needed"
+    write_next done
+  }
+  finish {
+    load_stage eco_round2 $repair_corners
+    source $state_file
+    source $build_dir/eco_round2_route.tcl
+    set antenna_count [extract_routed eco_round2 $build_dir/eco_round2.odb]
+    record_step "round 2 after route"
+    dict set endpoints "round 2 after route" [endpoint_slacks [dict get $endpoints pins]]
+  }
+  default {
+    error "unknown ECO step $eco_step"
+  }
 }
 
 # Antennas as the last extraction process counted them on the last
