@@ -186,7 +186,24 @@ stage was started again at 15:49 UTC with nothing else running. It
 repeated round 1's figures exactly, and the working session ended before
 its route, which ended the run there.
 
-7. CI Beside the Run
+7. ECO Stage in Processes of Its Own
+====================================
+
+The ECO stage now runs as a sequence of processes (``flow/eco.sh``), so
+that its detailed route reads only the database. It was run on T19's
+routed database from 17:14 UTC of the next working session, with three
+threads on cores 12 to 14 beside other work, as a test of the new stage.
+The repair process repeated round 1's figures exactly (setup +1.1 ps,
+1,645 hold buffers, 3,448 touched nets) in 1,589 s and wrote the guided
+database and the stage's state. The route process held 30.0 to 31.9 GB,
+against 45 GB for the stage in one process. It stopped on a pin without
+an access point (DRT-1231, ``u_join_unit.u_shorter_line`` stage 4 bit 11),
+took the wires off 4,430 more nets, routed them globally and began the
+detailed route again, with 902 violations after its first iteration.
+That route, the check step and the last extraction had not completed when
+this record was written.
+
+8. CI Beside the Run
 ====================
 
 CI runs C8 (commit a76be23) and C9 (commit f3809a5, with the model tests
