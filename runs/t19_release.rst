@@ -200,8 +200,14 @@ against 45 GB for the stage in one process. It stopped on a pin without
 an access point (DRT-1231, ``u_join_unit.u_shorter_line`` stage 4 bit 11),
 took the wires off 4,430 more nets, routed them globally and began the
 detailed route again, with 902 violations after its first iteration.
-That route, the check step and the last extraction had not completed when
-this record was written.
+Its next iteration stopped on another such pin
+(``u_arc_unit.u_setup.g_step[1].count_q[15]/D``), whose net lost its
+wires for a third attempt. The test was stopped there at 20:29 UTC, after
+3 hours 15 minutes, to free the memory for CI and run T20, so the route,
+the check step and the last extraction of the new stage have not run to
+the end. The two stops show that the retries on DRT-1231, each a full
+detailed route of the touched nets on three threads, dominate the stage's
+time on this database.
 
 8. CI Beside the Run
 ====================
