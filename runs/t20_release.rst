@@ -123,7 +123,19 @@ wire buffers before the tree's root, and insertion at SS rose to 484.1 ps
 on average (437.6 to 540.9 ps over 42,773 clock pins). Hold at FF reads
 -43.4 ps before the global-route stage's hold repair.
 
-5. CI Beside the Run
+5. Own Checks on the Stitched Netlist
+=====================================
+
+The project's own checks ran in T20's clone beside the global-route stage
+(``runs/t20/netlist_checks.txt``). On the stitched DEF no vertex-pipeline
+register drives more than 16 sinks (0 of 17,413, largest 16) and SLVT is
+10.5% of 270,851 cells. Every one of the 16 chains of the stitched netlist
+shifts with no wrong bit, and no control output of the synthesized
+netlist is unknown after reset. Each negative case was caught. The
+sign-off target runs them again on the final netlist, which does not
+exist yet.
+
+6. CI Beside the Run
 ====================
 
 CI run C10 ran ``.ci/run`` on a clean clone of commit d64f006 with an empty
@@ -138,7 +150,7 @@ leaving record inverted in the record order's path count (``vertex_issue``
 line 444), survived because the order now holds 97 paths. A record order
 probe now catches it (``tb/README.rst``, sections 6 and 9).
 
-6. What Was Not Reached
+7. What Was Not Reached
 =======================
 
 The run continued into global routing when the working session ended.

@@ -78,8 +78,8 @@ that no run of the present design has measured is open.
 | Arc throughput, short arcs | at most 1,000 | 996 (arcs of 2 to 9 points) | C10 | met on RTL |
 | Squared join past the limit | two points on the outer side | every exact reversal squared at limits 2 to 3e38, and every join of 4,528 turns from 2^-19 to 2^-4 radian short of a reversal and of four listed records within the tolerance of specification section 6.4 on both sides (model tests, `joins` vectors, vertex unit test) | C10 | met on RTL |
 | Chord error | at most e | 0.99987 e (model test); the CORDIC's own error stays listed | C10 | met |
-| Vertex-register fan-out | at most 16 sinks, clones recorded | 2,077 clones of 731 registers, at most 15 sinks a copy at the clone stage; not checked on a routed database of the present design | T20 | open |
-| Scan chains, control outputs after reset | 16 chains shift; no X or Z | not run on a netlist of the present design | -- | open |
+| Vertex-register fan-out | at most 16 sinks, clones recorded | 0 of 17,413 vertex-pipeline registers over 16 sinks on the stitched DEF, largest 16 (`make check-targets`, negative case caught, `runs/t20/netlist_checks.txt`); 2,077 clones of 731 registers; not checked on a routed database of the present design | T20 | met before routing |
+| Scan chains, control outputs after reset | 16 chains shift; no X or Z | every one of the 16 chains shifts on the stitched netlist (`make scan-shift`), and no control output is unknown after reset on the synthesized netlist (`make reset-xcheck`); both negative cases caught (`runs/t20/netlist_checks.txt`); the final netlist not yet checked | T20 | met on the stitched netlist |
 | Size | about 50,000 cells plus macros | 271,234 synthesized cells (locked ceiling 320,000 met) | T20 | missed, listed |
 | Mutants | 26 of 30, 14 of 20 | passed in CI run C10 with three survivors: `newton_factor` line 33 and `clock_gate` line 12, listed and argued, and `vertex_issue` line 444, which a record order probe now catches (`tb/README.rst` section 9) | C10 | met |
 | Coverage | 90% of lines and branches | passed in CI run C10 | C10 | met |
@@ -211,7 +211,7 @@ release run of version 1.1 (commit a6ca6df), with the sign-off's figures in
 | Arc throughput | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | T17 | met |
 | Short paths (reported) | -- | 4,843 cycles per 1,000 vertices | T17 | reported |
 | Chord error | at most e | 0.99987 e over the whole input range (model test); the CORDIC's own error of about r 2^-20 stays listed | model, 56aa13e | met |
-| Vertex-register fan-out | at most 16 sinks, clones recorded | 2,077 clones of 731 registers, at most 15 sinks a copy at the clone stage; not checked on a routed database of the present design | T20 | open |
+| Vertex-register fan-out | at most 16 sinks, clones recorded | 0 of 17,413 vertex-pipeline registers over 16 sinks on the stitched DEF, largest 16 (`make check-targets`, negative case caught, `runs/t20/netlist_checks.txt`); 2,077 clones of 731 registers; not checked on a routed database of the present design | T20 | met before routing |
 | Scan chains | 16 chains, each shifts | SCAN | T17 | met |
 | Control outputs after reset | no X or Z | RESET | T17 | met |
 | Size | about 50,000 cells plus macros | 271,234 synthesized cells (locked ceiling 320,000 met) | T20 | missed, listed |
