@@ -217,4 +217,5 @@ record says what else ran on the machine.
    C8    a76be23  2,528 s   1,683 s    :doc:`t19_release` (7 cores, beside run T19)
    C9    f3809a5  2,477 s   1,701 s    :doc:`t19_release` (7 cores, beside run T19)
    C10   d64f006  1,942 s   1,668 s    :doc:`t20_release` (7 cores, beside run T20)
+   C11   196a766  1,885 s   1,365 s    :doc:`t20_release` (7 cores, beside run T20)
    ====  =======  ========  =========  =================================

@@ -150,6 +150,13 @@ leaving record inverted in the record order's path count (``vertex_issue``
 line 444), survived because the order now holds 97 paths. A record order
 probe now catches it (``tb/README.rst``, sections 6 and 9).
 
+CI run C11 repeated this on commit 196a766, with the record order probe,
+the grown case ``order`` and the ECO stage in processes of its own, and
+gave CI PASS in 1,885 s (flow step 1,365 s, the probes' negative cases
+1,411 s). The sign-off bench figures were the same, and the mutants check
+again passed with the same three survivors, since the probe runs outside
+the sign-off bench.
+
 7. What Was Not Reached
 =======================
 
