@@ -874,7 +874,7 @@ Point buffers        one column flush with the west edge, mirrored so that the p
 Record reader        east of the point buffers
 Segment unit         west of the keep-out, mostly south of it
 Join unit            the band east of the keep-out and below the side buffers, deep enough
-                     for the join unit to fill it to 55%
+                     for the join unit to fill it to 50%
 Side buffers         flush with the north and east edges, as two facing pairs (left ring
                      west, right ring east), each pair sharing a pin channel of 12 um
 Output packer        in and around the side-buffer channels, output stage by the east pins
@@ -900,7 +900,13 @@ region, and in the core of run T18 a band down to the south edge held the
 join unit at 31.7%, which drew its divider's selects across long wires: the
 estimate at global placement read -1,584.5 ps. With the band at 55% (trial
 T18b) it read -31.7 ps, and the south-east corner is left to the units
-around the band.
+around the band. The band must also leave room for the buffers and
+timing-driven padding that global placement adds to the unit. In run T20
+they took the join unit from 8,457 to 9,638 um2, which needs a density
+of 0.630 in a band at 55% (GPL-1004), the whole of the placer's target
+(0.62, raised to 0.630 by its timing-driven step), and the placement
+repair ended at -68.1 ps. At 50% (trial T20c) the same netlist ended it
+at -11.6 ps.
 
 The keep-out of 15 x 15 um is centred at 40% of the width and 55% of the
 height. It is a hard placement blockage with routing blockages on M1 to M3,

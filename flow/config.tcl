@@ -202,8 +202,10 @@ set scan_flop_sizes       {SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75
 
 set place_density         0.62
 
-# The join band holds the join unit at this fill, below the side buffers
-set join_band_fill_pct    55
+# The join band holds the join unit at this fill, below the side buffers.
+# Global placement adds about 14% to the unit, which must leave the band
+# under the placer's target density (run T20: 0.630 needed at 55%).
+set join_band_fill_pct    50
 set cell_padding_sites    0
 set setup_slack_margin_ps 0
 set repair_tns_pct        5
