@@ -62,6 +62,7 @@ count is 161,482. Run T14's synthesis shows the difference: 165,521 in
    T20a  fe5c6f7 [23]  floorplan       --        --        --         --        --   271,234  35,709      :doc:`t20_release`
    T20   d64f006 [24]  clock tree      -46.2     -1.1      -43.4 FF   --        --   271,234  35,709      :doc:`t20_release`
    T20b  see [25]      global place    -152.7    -5.8      --         --        --   271,234  35,709      :doc:`t20_release`
+   T20c  see [26]      detailed place  -11.6     -0.56     --         --        --   271,234  35,709      :doc:`t20_release`
    ====  ============  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
 
 [1] The tree of commit 702edc9 with the arc unit files that were committed
@@ -185,13 +186,16 @@ utilization at the floorplan, so the outline was derived again.
 
 [24] The release run of the mended design, ``make signoff`` on a clean
 clone. Slack and hold are the tree stage's, before the global-route
-stage's repairs; the run had not gone past global routing when the working
-session ended.
+stage's repairs; the run was stopped in the global-route stage's setup
+repair once trial T20c had shown its join band too full.
 
 [25] T20's netlist with the segment unit held to a band at 55% fill in
 global placement, from the floorplan on. Slack is the clone stage's
 before cloning. The placer diverged in the band and the trial was
 stopped in the placement repair.
+
+[26] T20's netlist with the join band sized at 50% instead of 55%, from
+the floorplan on, at seven threads. Commit 4f4d19e takes the change.
 
 CI Runs
 =======

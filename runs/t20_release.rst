@@ -12,7 +12,10 @@ reversal (Expander Specification, section 6.4), the 53-record queue and the
 SIGNOFF_JOBS=8`` once, from 17:52 UTC, in a clean clone of commit d64f006
 with an empty ``build/`` (a link to a folder under ``/var/cache``), on
 cores 0 to 7 of the 15. The later commits change documents, tests and the
-ECO stage, which the run had not reached.
+ECO stage, which the run had not reached. The run was stopped at 21:43 UTC
+in the global-route stage's setup repair, once trial T20c had shown the
+cause of its placement's shortfall (section 4), and the release run was
+started again as run T21.
 
 1. Outline
 ==========
@@ -112,7 +115,42 @@ reverted to its iteration 389 at an overflow of 0.181 (GPL-0999), where
 T19's ended at 0.193 without a revert, and its timing-driven step read
 -58.8 ps on the placer's estimates (T19: +2.8 ps).
 
-4. Clock Tree
+4. Join Band
+============
+
+The global placement log of T20 gives the join band's own figures at its
+end: the unit's cells took 9,638.0 um2 there, against 8,457.2 um2
+synthesized, in 15,386.9 um2 of free area, a minimum feasible density of
+0.6300 (GPL-1004), which is the whole of the placer's target after its
+timing-driven step (0.62, raised to 0.630). The band had been sized by
+the synthesized area at 55%, as in T19, where the unit was 7,390 um2 and
+left room. Trial T20c, on cores 8 to 14 with seven threads, took T20's
+synthesized netlist through placement with the band sized at 50% (17,343.4
+um2, 48.8% filled by the synthesized unit) and nothing else changed.
+
+.. table:: Join band at 55% and at 50%
+
+   ====================================  ==============  ==============
+   Figure                                T20 (55%)       T20c (50%)
+   ====================================  ==============  ==============
+   timing-driven step, worst slack       -58.8 ps        -26.2 ps
+   clone stage, before cloning           -61.2 ps        -6.4 ps
+   placement repair, start               -316.5 ps       -341.2 ps
+   failing endpoints at its start        6,567           4,619
+   endpoint TNS at its start             -517.6 ns       -268.5 ns
+   setup WNS after placement repair      -68.1 ps        -11.6 ps
+   setup TNS after placement repair      -32.6 ns        -0.56 ns
+   failing endpoints after it            1,533           82
+   ====================================  ==============  ==============
+
+The global placer still diverged in T20c after its second timing-driven
+step and reverted to its iteration 390 (overflow 0.176), so that remains
+to be understood. The trial runs at seven threads where the release runs
+at eight, so its figures are not those that a release run of the same
+settings gives. The band is 50% from commit 4f4d19e on, and run T21 is the
+release run with it.
+
+5. Clock Tree
 =============
 
 The tree's repair of all 4,562 failing endpoints took setup from -256.7 to
@@ -123,7 +161,7 @@ wire buffers before the tree's root, and insertion at SS rose to 484.1 ps
 on average (437.6 to 540.9 ps over 42,773 clock pins). Hold at FF reads
 -43.4 ps before the global-route stage's hold repair.
 
-5. Own Checks on the Stitched Netlist
+6. Own Checks on the Stitched Netlist
 =====================================
 
 The project's own checks ran in T20's clone beside the global-route stage
@@ -135,7 +173,7 @@ netlist is unknown after reset. Each negative case was caught. The
 sign-off target runs them again on the final netlist, which does not
 exist yet.
 
-6. CI Beside the Run
+7. CI Beside the Run
 ====================
 
 CI run C10 ran ``.ci/run`` on a clean clone of commit d64f006 with an empty
@@ -157,10 +195,13 @@ gave CI PASS in 1,885 s (flow step 1,365 s, the probes' negative cases
 again passed with the same three survivors, since the probe runs outside
 the sign-off bench.
 
-7. What Was Not Reached
+8. What Was Not Reached
 =======================
 
-The run continued into global routing when the working session ended.
-Detailed routing, the ECO stage, the final stage, the hand-off views, the
-sign-off and the project's own checks on the final database have not run
-on this design.
+The global-route stage's first pass left no overflow (24.7% of the
+resource used) and read -32.0 ps of setup and -67.9 ps of hold on its
+parasitics. Its setup repair over every failing endpoint, with flavor
+swaps and sizing alone, had run for over two hours when the run was
+stopped, and left no database. Detailed routing, the ECO stage, the final
+stage, the hand-off views, the sign-off and the project's own checks on
+the final database have not run on this design.
