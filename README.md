@@ -43,14 +43,17 @@ The record queue, the record order and the sharp join's multipliers grew
 the netlist to 271,234 cells and 35,709 um2, so the core was derived again
 at 54%: 346.14 x 231.12 um (die 350.46 x 235.44 um, 82,512 um2). That
 breaks sign-off's die bound of 69,226 um2, derived from an earlier netlist;
-in that die the floorplan would start at 64.2% (trial T20a). The release
-run, T20 (`runs/t20_release.rst`), runs `make signoff` once on a clean
-clone of commit d64f006. It ended placement at -68.1 ps and the clock tree
-at -46.2 ps of setup at SS (83 failing endpoints), with every unit failing
-by about the same margin, in a placement where the larger record reader
-splits the segment unit. It had not gone past global routing when the
-working session ended, so the design has no routed layout, views or
-sign-off yet. Until a sign-off passes, release 1.1 (commit a6ca6df, run
+in that die the floorplan would start at 64.2% (trial T20a). The first
+release run, T20 (`runs/t20_release.rst`), ended placement at -68.1 ps and
+the clock tree at -46.2 ps of setup at SS, with every unit failing by
+about the same margin. Its join band, sized at 55% by the synthesized unit
+as before, needed the whole of the placer's target density once placement
+had added its buffers. With the band at 50%, trial T20c ended placement on
+the same netlist at -11.6 ps (TNS -0.56 ns). Run T20 was stopped in global
+routing, and the release run was started again from commit 4f4d19e as run
+T21, which had not reached a routed database when the working session
+ended. The design therefore has no routed layout, views or sign-off yet.
+Until a sign-off passes, release 1.1 (commit a6ca6df, run
 T17) stays the signed-off release, described below.
 
 ## Targets
