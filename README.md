@@ -66,7 +66,7 @@ that no run of the present design has measured is open.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 833 ps, slack >= 0 | -46.2 ps after the clock tree (83 failing endpoints, TNS -1.1 ns); -68.1 ps after placement repair (`runs/t20_release.rst`); not routed | T20 | open |
+| Core clock, setup at SS | 833 ps, slack >= 0 | -11.6 ps after placement repair with the join band at 50% (trial T20c, TNS -0.56 ns); run T20 with the band at 55%: -68.1 ps after placement, -46.2 ps after the clock tree (`runs/t20_release.rst`); not routed | T20, T20c | open |
 | Hold at SS, TT and FF | slack >= 0 | -29.0 ps at SS and -43.4 ps at FF after the clock tree, before the global-route stage's hold repair; not routed | T20 | open |
 | Configuration clock, port budgets, modes | 200 MHz; 420 / 330 / 2,250 ps; `func`, `shift` | not measured on a routed database | -- | open |
 | SLVT share | at most 25% of cells | 10.5% after placement; 15.9% at synthesis (43,027 of 271,234) | T20 | met before routing |
@@ -199,7 +199,7 @@ release run of version 1.1 (commit a6ca6df), with the sign-off's figures in
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 833 ps, slack >= 0 | -46.2 ps after the clock tree (83 failing endpoints, TNS -1.1 ns); -68.1 ps after placement repair (`runs/t20_release.rst`); not routed | T20 | open |
+| Core clock, setup at SS | 833 ps, slack >= 0 | -11.6 ps after placement repair with the join band at 50% (trial T20c, TNS -0.56 ns); run T20 with the band at 55%: -68.1 ps after placement, -46.2 ps after the clock tree (`runs/t20_release.rst`); not routed | T20, T20c | open |
 | Setup at trial placement | about -42 ps or better | -0.8 ps | T17 | met |
 | Hold at SS, TT and FF | slack >= 0 | -29.0 ps at SS and -43.4 ps at FF after the clock tree, before the global-route stage's hold repair; not routed | T20 | open |
 | Configuration clock | 200 MHz, 150 ps setup uncertainty | met; the worst path of the `cfg_clk` group in the sign-off's SS report has +2,355.4 ps, and the register-port synchronizer paths under `set_max_delay` +622.4 ps | T17 | met |
