@@ -109,8 +109,8 @@ testbench plusargs (``+test=NAME``).
    F3    2-point paths, then a 256-point path: the eight-record queue lets   serious   a record queue of 53 records and a record order of  ``tests/vertex/run_issue_rate.py``, no issue gap
          the reader run 28 cycles ahead, the long record needs 130 beats,              97 paths (specification section 4.2)                after the first vertex on five mixed streams; the
          so issue idles up to 114 cycles (18% below the vertex rate)                                                                       workload's mixed-length phase
-   F4    three different record-order sizes in the specification             minor     one statement: 24 records, 16 paths, 17 path and    ``records``, ``workload``; unit checks of the
-                                                                                       25 arc entries in the packer                        input side and the packer
+   F4    three different record-order sizes in the specification             minor     one statement, since F3's fix 105 records, 97       ``records``, ``workload``; unit checks of the
+                                                                                       paths, 98 path and 25 arc entries in the packer     input side and the packer
    F5    issue stopped for about 494 cycles, not 256, behind a 256-vertex    minor     the bound restated as about 500 cycles              specification section 4.4
          path whose joins put two points on each side
    F6    the vertex-pipeline set takes registers outside the pipeline        minor     kept on purpose and stated, since the bound is      fan-out check
