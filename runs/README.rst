@@ -222,4 +222,5 @@ record says what else ran on the machine.
    C9    f3809a5  2,477 s   1,701 s    :doc:`t19_release` (7 cores, beside run T19)
    C10   d64f006  1,942 s   1,668 s    :doc:`t20_release` (7 cores, beside run T20)
    C11   196a766  1,885 s   1,365 s    :doc:`t20_release` (7 cores, beside run T20)
+   C12   c40df89  1,890 s   1,338 s    :doc:`t20_release` (7 cores, beside run T21)
    ====  =======  ========  =========  =================================

@@ -193,7 +193,9 @@ the grown case ``order`` and the ECO stage in processes of its own, and
 gave CI PASS in 1,885 s (flow step 1,365 s, the probes' negative cases
 1,411 s). The sign-off bench figures were the same, and the mutants check
 again passed with the same three survivors, since the probe runs outside
-the sign-off bench.
+the sign-off bench. CI run C12 on commit c40df89, with the join band at 50%, gave
+CI PASS in 1,890 s beside run T21, with the floorplan check at 53.7% of the
+346.14 x 231.12 um core.
 
 8. What Was Not Reached
 =======================
