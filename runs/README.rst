@@ -63,6 +63,7 @@ count is 161,482. Run T14's synthesis shows the difference: 165,521 in
    T20   d64f006 [24]  clock tree      -46.2     -1.1      -43.4 FF   --        --   271,234  35,709      :doc:`t20_release`
    T20b  see [25]      global place    -152.7    -5.8      --         --        --   271,234  35,709      :doc:`t20_release`
    T20c  see [26]      detailed place  -11.6     -0.56     --         --        --   271,234  35,709      :doc:`t20_release`
+   T21   4f4d19e [27]  detailed place  -11.6     -0.56     --         --        --   271,234  35,709      :doc:`t20_release`
    ====  ============  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
 
 [1] The tree of commit 702edc9 with the arc unit files that were committed
@@ -196,6 +197,10 @@ stopped in the placement repair.
 
 [26] T20's netlist with the join band sized at 50% instead of 55%, from
 the floorplan on, at seven threads. Commit 4f4d19e takes the change.
+
+[27] The release run again, ``make signoff`` on a clean clone with the
+join band at 50%. It repeated T20c's figures through placement and was
+ended by the end of the working session in its stitch stage.
 
 CI Runs
 =======

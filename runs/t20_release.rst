@@ -197,7 +197,21 @@ the sign-off bench. CI run C12 on commit c40df89, with the join band at 50%, gav
 CI PASS in 1,890 s beside run T21, with the floorplan check at 53.7% of the
 346.14 x 231.12 um core.
 
-8. What Was Not Reached
+8. Run T21
+==========
+
+Run T21 is the release run again, ``make signoff FLOW_THREADS=8
+SIGNOFF_JOBS=8`` from 21:43 UTC in a clean clone of commit 4f4d19e with an
+empty ``build/``. Its synthesis, floorplan, global placement, clone stage
+and placement repeated trial T20c's figures exactly at eight threads: the
+clone stage read -6.4 ps before cloning, the placement repair began at
+-341.2 ps with 4,619 failing endpoints, and placement ended at -11.6 ps
+(TNS -0.56 ns), with 53.7% utilization at the floorplan. The global placer
+diverged and reverted at iteration 390 as in T20c. The working session
+ended the run in its stitch stage, so its tree, routing and sign-off have
+not run.
+
+9. What Was Not Reached
 =======================
 
 The global-route stage's first pass left no overflow (24.7% of the
