@@ -200,7 +200,7 @@ the floorplan on, at seven threads. Commit 4f4d19e takes the change.
 
 [27] The release run again, ``make signoff`` on a clean clone with the
 join band at 50%. It repeated T20c's figures through placement and was
-ended by the end of the working session in its stitch stage.
+ended by the end of the working session after its placement.
 
 CI Runs
 =======

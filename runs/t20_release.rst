@@ -208,7 +208,7 @@ clone stage read -6.4 ps before cloning, the placement repair began at
 -341.2 ps with 4,619 failing endpoints, and placement ended at -11.6 ps
 (TNS -0.56 ns), with 53.7% utilization at the floorplan. The global placer
 diverged and reverted at iteration 390 as in T20c. The working session
-ended the run in its stitch stage, so its tree, routing and sign-off have
+ended the run after its placement, so its tree, routing and sign-off have
 not run.
 
 9. What Was Not Reached

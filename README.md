@@ -52,7 +52,7 @@ had added its buffers. With the band at 50%, trial T20c ended placement on
 the same netlist at -11.6 ps (TNS -0.56 ns). Run T20 was stopped in global
 routing, and the release run was started again from commit 4f4d19e as run
 T21, which repeated T20c's placement (-11.6 ps) and was ended by the end
-of the working session in its stitch stage. The design therefore has no routed layout, views or sign-off yet.
+of the working session after its placement. The design therefore has no routed layout, views or sign-off yet.
 Until a sign-off passes, release 1.1 (commit a6ca6df, run
 T17) stays the signed-off release, described below.
 
