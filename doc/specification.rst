@@ -198,14 +198,14 @@ and a cycle with a read starts no slot, so the record's first read always
 follows it.
 
 The record queue holds the accepted records that have not started issue,
-together with the record being received, up to ``QUEUE_DEPTH`` (53) records.
-The head record is held in a register, which is loaded from the store of 52
+together with the record being received, up to ``QUEUE_DEPTH`` (69) records.
+The head record is held in a register, which is loaded from the store of 68
 entries behind it when the head record starts, or straight from the reader
 when a record is accepted into an empty queue. Either way a record is at the
 head in the cycle after its acceptance, and the parameter write of section
 4.3 reads the head without a multiplexer. The record being received is
 assembled in the store's tail entry. The radius and start angle of an arc
-are kept in a separate arc queue of ``ARC_QUEUE_DEPTH`` (8) entries, which
+are kept in a separate arc queue of ``ARC_QUEUE_DEPTH`` (16) entries, which
 counts the arc being received in the same way. The reader takes a header
 only while the store has a free entry, and an arc header only while the arc
 queue has one as well. The fields are listed below.
@@ -234,16 +234,18 @@ reader, so it never delays the issue. The queue is sized so that a wait for
 it never does either.
 
 The worst case is a path of 256 points that waits for a place behind a full
-queue of two-point paths, which hold four cycles of issue each. Cycles are
-counted from the first read of the head record (cycle 0), which frees a
+queue of two-point paths, which hold four cycles of issue each, with as many
+arcs among them as the arc queue holds. An arc is handed off while the path
+before it issues, so it holds a place but no issue cycle, and ``P =
+QUEUE_DEPTH - ARC_QUEUE_DEPTH`` of the queued records hold the issue. Cycles
+are counted from the first read of the head record (cycle 0), which frees a
 place. The waiting header is taken in cycle 1, the second header in cycle 2
 and the 128 point beats from cycle 3 on, so without write waits the path is
-accepted in cycle 130. The records ahead of it, the one that has started and
-``QUEUE_DEPTH - 1`` others, read the ring until cycle ``4 QUEUE_DEPTH - 2``,
-so the path's first read must come in cycle ``4 QUEUE_DEPTH``. A path is
-read at the earliest two cycles after its acceptance, so it must be accepted
-by cycle ``4 QUEUE_DEPTH - 2``, which leaves ``4 QUEUE_DEPTH - 132`` cycles
-for write waits. A point beat
+accepted in cycle 130. The paths ahead of it, the one that has started and
+``P - 1`` others, read the ring until cycle ``4P - 2``, so the path's first
+read must come in cycle ``4P``. A path is read at the earliest two cycles
+after its acceptance, so it must be accepted by cycle ``4P - 2``, which
+leaves ``4P - 132`` cycles for write waits. A point beat
 waits one cycle when an issue read of that cycle uses one of its macros,
 which happens while the read and the write lie in the same half of the ring
 (bit 8 of the position), and always when the read pair straddles positions
@@ -255,23 +257,32 @@ for the two depths around the bound are given below.
 =============  ==============  =======================================  =========
 Queue depth    Waits allowed   Waits at worst start position            Result
 =============  ==============  =======================================  =========
-52             76              78 (first queued path at 253 or 509)     gap
-53             80              77 (first queued path at 253 or 509)     no gap
+68             76              78 (first queued path at 509)            gap
+69             80              77 (first queued path at 509)            no gap
 =============  ==============  =======================================  =========
 
-``QUEUE_DEPTH`` is therefore 53. Longer records ahead hold more issue for
-each queue place, so every other mix of lengths leaves more margin. The
-issue-rate test of the vertex unit runs this case on the whole design at
-full input rate, together with runs of 2 to 8, 2 and 3 vertices between
-paths of 256, and checks that no issue gap follows the first vertex. Paths
-whose points are largely repeated take longer to receive than to issue and
-are outside this bound, as are streams whose first records are short, since
-the reader can only get ahead while a record issues.
+``QUEUE_DEPTH`` is therefore 69. Longer records ahead hold more issue for
+each queue place, and fewer arcs leave more places to paths, so every other
+mix of lengths leaves more margin. The issue-rate test of the vertex unit
+runs this case without arcs on the whole design at full input rate,
+together with runs of 2 to 8, 2 and 3 vertices between paths of 256, and
+checks that no issue gap follows the first vertex. Paths whose points are
+largely repeated take longer to receive than to issue and are outside this
+bound, as are streams whose first records are short, since the reader can
+only get ahead while a record issues.
 
 An arc takes an arc-queue entry as well as a place in the record queue, so
-at most eight arcs wait, the one being received among them. Arc records
-arrive every second cycle at most, which is the rate at which the arc unit
-accepts them.
+at most 16 arcs wait, the one being received among them. Arc records arrive
+every second cycle at most, which is the rate at which the arc unit accepts
+them. An arc takes two beats of input and no issue cycle, so where arcs come
+more often than one in every four queued records, the arc queue stops the
+reader before the record queue is full. The paths ahead of a long path then
+hold less issue than the bound above needs, and the issue waits for the long
+path, by less than the lanes' work of the arcs in the run as long as an arc
+follows no more than every second path. Where an arc follows every
+two-point path, the reader gains no lead during the run, and the issue span
+of runs of 40 to 60 such pairs between paths of 256 vertices exceeds the two
+rates' work by about 5% (``tests/vertex/run_mixed_kinds.py``).
 
 4.3 Vertex pipeline
 -------------------
@@ -347,10 +358,9 @@ change the parameters of the earlier one. The end vertex of a record leaves
 the join unit 46 cycles after its end slot, after the record eight places on
 has started, which is harmless because no tag is read after the join unit's
 last lookup. Back-to-back records of two points issue their first slots four
-cycles apart, so up to 13 path records are in flight. An arc record is issued
-only when no vertex is in flight and a path record only when every earlier
-arc point has been written; arcs keep their parameters in the arc unit
-(section 4.5), so neither order shortens the margins.
+cycles apart, so up to 13 path records are in flight. Arcs keep their
+parameters in the arc unit (section 4.5) and take no tag, so an arc between
+two paths only lengthens the margins.
 
 Because a vertex comes at most every second cycle, most operators serve two
 operations of the same vertex in consecutive cycles: the x and then the y
@@ -389,29 +399,52 @@ The stage budget is given below. ``VERTEX_LATENCY`` is 48 cycles, the limit.
 4.4 Side rings and output
 -------------------------
 
-The two left macros form the left ring and the two right macros the right
-ring, each of 512 words of two points, word ``w`` in macro ``w[0]`` at address
-``w[8:1]``. A side writes a word when both of its points are known, and the
-last half word of a record at its end vertex. Writes come at a fixed latency
-and take priority. The packer reads one word a cycle from the macro that is
-not being written. The issuer admits a vertex only while each ring has room
-for every word in flight, so a write never finds a full ring.
+The side macros hold three rings of words of two points, listed below. Word
+``w`` of a ring lies in macro ``w[0]``, so consecutive words alternate
+between the two macros of a side.
+
+===========  ===========  =======  =====================  ==============================
+Ring         Macros       Words    Address of word ``w``  Contents
+===========  ===========  =======  =====================  ==============================
+Left         left pair    384      ``w[8:1]``             left sides of paths
+Arc          left pair    128      ``192 + w[6:1]``       arc points
+Right        right pair   512      ``w[8:1]``             right sides of paths
+===========  ===========  =======  =====================  ==============================
+
+A ring writes a word when both of its points are known, and the last half
+word of a record with its last point. Writes come at a fixed latency and take
+priority. The packer reads one word a cycle from the macro that is not being
+written. The issuer admits a vertex only while the left and right rings each
+have room for every word in flight (29 words), so a write never finds a full
+ring. The left side of a path of 256 vertices takes 256 words at most, so the
+left ring holds it with that room to spare. The arc unit issues a group only
+while the arc ring has room for every group in flight plus 16 words, which is
+80 words with two lanes.
+
+The vertex pipeline and the arc lanes both write the left macros, in
+different cycles. A vertex reaches the packer 46 cycles after its point-ring
+read and a lane group 30 cycles after its issue (``LANE_LATENCY``), so the
+arc unit issues no group 16 cycles after a point-ring read. While a path
+issues at full rate, the lanes therefore produce a group in every second
+cycle.
 
 A path record is emitted once its end vertex is written. The header word is
 followed by the left side forward, which ends with the end cap, and then by
 the right side backward. When the left count is odd, the right side is
 realigned by one point. An arc record's header is emitted as soon as its point
 count is known, and its points follow as they are written, so an arc of any
-length streams through the left ring.
+length streams through the arc ring.
 
 The record order keeps the kind of each record from its first vertex issue
-(a path) or from the lanes' take (an arc) until the packer starts it. It
-holds 105 records (``ORDER_DEPTH``), at most 97 of them paths
-(``ORDER_PATHS``) and 24 of them arcs (``ORDER_ARCS``), and the packer keeps
-the point counts of 98 paths and the header reports of 25 arcs, one more of
+(a path) or from its hand-off to the arc unit (an arc) until the packer
+starts it. It holds 145 records (``ORDER_DEPTH``), at most 97 of them paths
+(``ORDER_PATHS``) and 48 of them arcs (``ORDER_ARCS``), and the packer keeps
+the point counts of 98 paths and the header reports of 49 arcs, one more of
 each than the order holds. Paths of two vertices alone spend about 47 cycles
-in the order at full rate, so at most 12 are in it, and arcs of two points
-back to back keep 16 in it.
+in the order at full rate, so at most 12 are in it. An arc spends the
+command register's cycle, the set-up's 53 and the lanes' 30 in the order
+before its header report, so arcs of two points back to back keep up to 43
+in it.
 
 The records that follow a long record wait in the order while it is emitted.
 A path of 256 vertices whose joins put one point on each side is emitted
@@ -476,14 +509,14 @@ lane busy while the output is ready. Two lanes idle in one cycle of two on
 arcs of two points, which take two cycles of input for one group, and one
 lane idles in the last group of an arc of odd point count.
 
-An arc takes its place in the record order (section 4.4) when the lanes
-take it, and the lanes take a record only while the order has room. Arcs of
-two points back to back keep 16 records in the order, all 16 lane entries in
-use and 43 arcs between the hand-off and their last point.
-
-An arc record is started only when no vertex is in flight, and a path record
-only when every earlier arc point has been written, so the two sources never
-write the left ring in the same record.
+Records leave the record queue in order, an arc as soon as the command
+register is empty and the record order (section 4.4) has room, and a path at
+its first vertex issue. The set-up of an arc therefore runs while the
+records ahead of it issue, and the paths behind it issue while the lanes
+produce its points. The two kinds write rings of their own (section 4.4), and
+the packer emits each record from its ring in the record order, so neither
+waits for the other to drain. Arcs of two points back to back keep all 16
+lane entries in use and 43 arcs between the hand-off and their last point.
 
 5. Memories
 ===========

@@ -7,7 +7,7 @@ module arc_unit
   import cordic_pkg::*;
 #(
   parameter int ARC_LANES       = 1,   // 1 or 2
-  parameter int ARC_FLOW_MARGIN = 16   // ring words kept free beyond those in flight
+  parameter int ARC_FLOW_MARGIN = 16   // arc-ring words kept free beyond those in flight
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -27,9 +27,8 @@ module arc_unit
   input  logic [31:0] arc_s,
   input  logic [31:0] arc_e,
 
-  // Record order, one entry for each record that the lanes take
-  output logic        arc_order,
-  input  logic        order_room,
+  // Vertex issue strobe, one per point-ring read
+  input  logic        vertex_read,
 
   // Header report to the packer
   output logic        ah_valid,
@@ -45,7 +44,7 @@ module arc_unit
   output logic [31:0] ao_p1_y,
   output logic        ao_last,
   output logic [3:0]  ao_clamped,
-  input  logic [9:0]  left_free_words,
+  input  logic [9:0]  arc_free_words,
 
   // Events and status
   output logic [1:0]  ev_arc_points,
@@ -65,6 +64,10 @@ module arc_unit
   localparam int LANE_LATENCY      = LANE_GRID_AT + FP_TO_GRID_LATENCY;
 
   localparam int FLIGHT_BITS = $clog2(LANE_LATENCY + 2);
+
+  // A vertex read in cycle t reaches the packer's input in the same cycle
+  // as a group issued VERTEX_SHADOW cycles later
+  localparam int VERTEX_SHADOW = VERTEX_LATENCY - PACKER_WRITE_LATENCY - LANE_LATENCY;
 
   // A record holds its entry from the cycle in which it is taken until
   // its last group has passed the header's read, LANE_LATENCY + 1 cycles
@@ -189,6 +192,7 @@ module arc_unit
   logic [15:0]            remaining_q;
   logic [23:0]            end_q;
 
+  logic                   vertex_shadow;
   logic                   issue_group;
   logic                   issue_marker;
   logic                   last_group;
@@ -197,17 +201,18 @@ module arc_unit
   logic                   take_accept;
   logic                   active_next;
 
-  // A rejected record issues one header marker and no points
-  assign issue_group  = active_q && !reject_q && flow_ok_q;
+  // A rejected record issues one header marker and no points. A group
+  // waits in a cycle whose result would meet a vertex at the packer,
+  // which keeps the two inputs of the left ring apart.
+  assign issue_group  = active_q && !reject_q && flow_ok_q && !vertex_shadow;
   assign issue_marker = active_q && reject_q;
   assign last_group   = (remaining_q < 16'(ARC_LANES));
   assign pair         = (ARC_LANES > 1) && (remaining_q != 16'd0);
   assign finish       = (issue_group && last_group) || issue_marker;
 
   // The next record is taken in the cycle of the last group, so records
-  // follow without a gap. It needs a free parameter entry, and room in
-  // the record order.
-  assign setup_take   = setup_valid && order_room && (!active_q || finish)
+  // follow without a gap. It needs a free parameter entry.
+  assign setup_take   = setup_valid && (!active_q || finish)
                      && (setup_reject || (entries_used_q != (TAG_BITS + 1)'(ENTRIES)));
   assign take_accept  = setup_take && !setup_reject;
   assign active_next  = setup_take || (active_q && !finish);
@@ -326,6 +331,19 @@ module arc_unit
   // Flow control
   // ====================================================================
 
+  // Vertex reads, delayed to the cycle in which a group would meet them
+  logic [VERTEX_SHADOW-1:0] shadow_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shadow_q <= '0;
+    end else begin
+      shadow_q <= {shadow_q[VERTEX_SHADOW-2:0], vertex_read};
+    end
+  end
+
+  assign vertex_shadow = shadow_q[VERTEX_SHADOW-1];
+
   // Every point in flight is counted as a whole ring word. Issue needs room
   // for those, the next group and the margin, which covers the one-cycle-old
   // free count and the packer's write delay.
@@ -346,7 +364,7 @@ module arc_unit
       lane_enable_q <= 1'b0;
     end else begin
       flight_q      <= flight_next;
-      flow_ok_q     <= ({1'b0, left_free_words} >= words_needed);
+      flow_ok_q     <= ({1'b0, arc_free_words} >= words_needed);
       lane_enable_q <= active_next || (flight_next != '0);
     end
   end
@@ -408,8 +426,6 @@ module arc_unit
 
   // The header leaves one stage ahead of the record's first group, so it
   // may share a cycle with the last group of the record before.
-  assign arc_order = setup_take;
-
   assign ah_valid  = line_header_q[LANE_LATENCY-2];
   assign ah_reject = line_header_q[LANE_LATENCY-2] && !line_valid_q[LANE_LATENCY-2];
   assign ah_points = entry_points[line_tag_q[LANE_LATENCY-2]];

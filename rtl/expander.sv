@@ -198,6 +198,7 @@ module expander
   logic        vertex_retire;
   logic [9:0]  left_free_words;
   logic [9:0]  right_free_words;
+  logic [9:0]  arc_free_words;
 
   logic        vx_valid;
   logic [31:0] vx_ax;
@@ -228,8 +229,6 @@ module expander
   logic [31:0] arc_s;
   logic [31:0] arc_e;
   logic        arc_done;
-  logic        arc_order;
-  logic        order_room;
 
   logic        ord_valid;
   logic        ord_kind;
@@ -299,8 +298,6 @@ module expander
     .arc_s           (arc_s),
     .arc_e           (arc_e),
     .arc_done        (arc_done),
-    .arc_order       (arc_order),
-    .order_room      (order_room),
     .ord_valid       (ord_valid),
     .ord_kind        (ord_kind),
     .ord_ready       (ord_ready),
@@ -436,8 +433,7 @@ module expander
     .arc_a0             (arc_a0),
     .arc_s              (arc_s),
     .arc_e              (arc_e),
-    .arc_order          (arc_order),
-    .order_room         (order_room),
+    .vertex_read        (ev_vertex_issue),
     .ah_valid           (ah_valid),
     .ah_reject          (ah_reject),
     .ah_points          (ah_points),
@@ -449,7 +445,7 @@ module expander
     .ao_p1_y            (ao_p1_y),
     .ao_last            (ao_last),
     .ao_clamped         (ao_clamped),
-    .left_free_words    (left_free_words),
+    .arc_free_words     (arc_free_words),
     .ev_arc_points      (ev_arc_points),
     .arc_done           (arc_done),
     .arc_busy           (arc_busy),
@@ -505,6 +501,7 @@ module expander
     .ord_ready        (ord_ready),
     .left_free_words  (left_free_words),
     .right_free_words (right_free_words),
+    .arc_free_words   (arc_free_words),
     .m_axis_tdata     (m_axis_tdata),
     .m_axis_tvalid    (m_axis_tvalid),
     .m_axis_tlast     (m_axis_tlast),

@@ -27,22 +27,27 @@ package expander_pkg;
                                         + PACKER_WRITE_LATENCY;
 
   // Record queue: records received whole and not yet issued, with the
-  // one being received. Two-point records issue in four cycles each, so
-  // the depth covers a 256-point record received at full rate, with its
-  // write stalls, behind records of two points. Arcs also wait for a
-  // place in the arc queue, which holds their radius and start angle.
-  localparam int QUEUE_DEPTH     = 53;
-  localparam int ARC_QUEUE_DEPTH = 8;
+  // one being received. Two-point records issue in four cycles each and
+  // an arc holds no issue cycle, so the depth covers a 256-point record
+  // received at full rate, with its write stalls, behind two-point
+  // records and as many arcs as the arc queue holds.
+  localparam int QUEUE_DEPTH     = 69;
+  localparam int ARC_QUEUE_DEPTH = 16;
 
   // Records in order that the output packer has not started yet, at
   // most ORDER_PATHS of them paths and ORDER_ARCS arcs. A path enters at
-  // its first vertex issue and an arc when the arc lanes take it. Paths
-  // of two vertices issued while a path of 256 is emitted keep up to 97
-  // paths in the order, and arcs of two points back to back up to 16
-  // arcs.
+  // its first vertex issue and an arc at its hand-off to the arc unit.
+  // Paths of two vertices issued while a path of 256 is emitted keep up
+  // to 97 paths in the order, and arcs of two points back to back keep
+  // up to 43 arcs, the set-up's among them.
   localparam int ORDER_PATHS = 97;
-  localparam int ORDER_ARCS  = 24;
-  localparam int ORDER_DEPTH = ORDER_PATHS + 8;
+  localparam int ORDER_ARCS  = 48;
+  localparam int ORDER_DEPTH = ORDER_PATHS + ORDER_ARCS;
+
+  // Left-ring words: path left sides in the lower 192 addresses of the
+  // two left macros, arc points in the upper 64
+  localparam int PATH_LEFT_WORDS = 384;
+  localparam int ARC_RING_WORDS  = 128;
 
   // Binary32 constants
   localparam logic [31:0] FP_ZERO      = 32'h0000_0000;

@@ -5,6 +5,8 @@
 module output_packer
   import expander_pkg::ORDER_PATHS;
   import expander_pkg::ORDER_ARCS;
+  import expander_pkg::PATH_LEFT_WORDS;
+  import expander_pkg::ARC_RING_WORDS;
 #(
   parameter int ARC_LANES = 1
 ) (
@@ -48,6 +50,7 @@ module output_packer
   // Ring space
   output logic [9:0]   left_free_words,
   output logic [9:0]   right_free_words,
+  output logic [9:0]   arc_free_words,
 
   // Output stream
   output logic [127:0] m_axis_tdata,
@@ -92,9 +95,9 @@ module output_packer
   // Input stage
   // ====================================================================
 
-  // Vertices and arc points never meet here, because the issuer starts an
-  // arc only with no vertex in flight and a path only after the points of
-  // every earlier arc. Index 0 is the left side, 1 the right side.
+  // Streams: 0 the left side of a path, 1 its right side, 2 arc points.
+  // Vertices and arc points never arrive in the same cycle, because the
+  // arc unit holds back a group that would meet a vertex here.
   logic [1:0] lane_mask;
   logic [1:0] arc_count;
   logic [3:0] vertex_clamped;
@@ -109,10 +112,10 @@ module output_packer
   logic             a_end;
   logic [7:0]       a_stamp;
   logic [4:0]       a_clamped;
-  logic [1:0][1:0]  a_count;
-  logic [1:0]       a_flush;
-  logic [1:0][63:0] a_point0;
-  logic [1:0][63:0] a_point1;
+  logic [2:0][1:0]  a_count;
+  logic [2:0]       a_flush;
+  logic [2:0][63:0] a_point0;
+  logic [2:0][63:0] a_point1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -125,19 +128,23 @@ module output_packer
       a_vertex   <= vo_valid;
       a_end      <= vo_valid && (vo_kind == KIND_END);
       a_clamped  <= {1'b0, vertex_clamped} + {1'b0, arc_clamped};
-      a_count[0] <= vo_valid ? vo_left_count : arc_count;
+      a_count[0] <= vo_valid ? vo_left_count : 2'd0;
       a_count[1] <= vo_valid ? vo_right_count : 2'd0;
-      a_flush[0] <= vo_valid ? (vo_kind == KIND_END) : (ao_valid && ao_last);
+      a_count[2] <= arc_count;
+      a_flush[0] <= vo_valid && (vo_kind == KIND_END);
       a_flush[1] <= vo_valid && (vo_kind == KIND_END);
+      a_flush[2] <= ao_valid && ao_last;
     end
   end
 
   always_ff @(posedge clk) begin
     a_stamp     <= vo_stamp;
-    a_point0[0] <= vo_valid ? {vo_left0_y, vo_left0_x} : {ao_p0_y, ao_p0_x};
-    a_point1[0] <= vo_valid ? {vo_left1_y, vo_left1_x} : {ao_p1_y, ao_p1_x};
+    a_point0[0] <= {vo_left0_y, vo_left0_x};
+    a_point1[0] <= {vo_left1_y, vo_left1_x};
     a_point0[1] <= {vo_right0_y, vo_right0_x};
     a_point1[1] <= {vo_right1_y, vo_right1_x};
+    a_point0[2] <= {ao_p0_y, ao_p0_x};
+    a_point1[2] <= {ao_p1_y, ao_p1_x};
   end
 
   assign ev_clamped = a_clamped;
@@ -146,16 +153,36 @@ module output_packer
   // Word packing
   // ====================================================================
 
-  logic [1:0][9:0]   write_pointer;
-  logic [1:0]        hold_valid;
-  logic [1:0][63:0]  hold_point;
-  logic [1:0][1:0]   macro_write;
-  logic [1:0][1:0]   pack_words;
-  logic [1:0][127:0] pack_word0;
-  logic [1:0][127:0] pack_word1;
-  logic [1:0][9:0]   second_pointer;
+  // A pointer is a word index below the stream's size and a lap bit,
+  // so that a full stream differs from an empty one
+  function automatic logic [9:0] advance(input logic [9:0] pointer, input logic [1:0] count, input logic [9:0] words);
+    logic [9:0] index;
+    index = {1'b0, pointer[8:0]} + {8'd0, count};
+    if (index >= words) begin
+      return {!pointer[9], 9'(index - words)};
+    end
+    return {pointer[9], index[8:0]};
+  endfunction
 
-  for (genvar s = 0; s < 2; s++) begin : g_pack
+  function automatic logic [9:0] distance(input logic [9:0] ahead, input logic [9:0] behind, input logic [9:0] words);
+    if (ahead[9] == behind[9]) begin
+      return {1'b0, ahead[8:0]} - {1'b0, behind[8:0]};
+    end
+    return words + {1'b0, ahead[8:0]} - {1'b0, behind[8:0]};
+  endfunction
+
+  localparam int STREAM_WORDS [3] = '{PATH_LEFT_WORDS, 512, ARC_RING_WORDS};
+
+  logic [2:0][9:0]   write_pointer;
+  logic [2:0]        hold_valid;
+  logic [2:0][63:0]  hold_point;
+  logic [2:0][1:0]   macro_write;
+  logic [2:0][1:0]   pack_words;
+  logic [2:0][127:0] pack_word0;
+  logic [2:0][127:0] pack_word1;
+  logic [2:0][9:0]   second_pointer;
+
+  for (genvar s = 0; s < 3; s++) begin : g_pack
     logic [1:0]  fill;
     logic [63:0] point_q0;
     logic [63:0] point_q1;
@@ -170,9 +197,9 @@ module output_packer
     assign pack_word0[s]     = {fill[1] ? point_q1 : 64'd0, point_q0};
     assign pack_word1[s]     = {64'd0, point_q2};
     assign pack_words[s]     = {1'b0, fill[1]} + {1'b0, a_flush[s] && fill[0]};
-    assign second_pointer[s] = write_pointer[s] + 10'd1;
+    assign second_pointer[s] = advance(write_pointer[s], 2'd1, 10'(STREAM_WORDS[s]));
 
-    // Word w of a side lives in macro w[0] at address w[8:1]
+    // Word w of a stream lives in macro w[0]
     assign macro_write[s][0] = pack_words[s][1] || (pack_words[s][0] && !write_pointer[s][0]);
     assign macro_write[s][1] = pack_words[s][1] || (pack_words[s][0] && write_pointer[s][0]);
 
@@ -181,7 +208,7 @@ module output_packer
         write_pointer[s] <= 10'd0;
         hold_valid[s]    <= 1'b0;
       end else begin
-        write_pointer[s] <= write_pointer[s] + {8'd0, pack_words[s]};
+        write_pointer[s] <= advance(write_pointer[s], pack_words[s], 10'(STREAM_WORDS[s]));
         hold_valid[s]    <= fill[0] && !a_flush[s];
       end
     end
@@ -342,6 +369,8 @@ module output_packer
   logic        right_first;
   logic        flush_needed;
   logic [9:0]  left_read;
+  logic [9:0]  arc_ring_read;
+  logic        emit_arc;
   logic [9:0]  right_read;
   logic [9:0]  right_base;
   logic [9:0]  right_end;
@@ -369,7 +398,9 @@ module output_packer
   logic        flush_go;
   logic        read_go;
   logic        read_side;
-  logic [8:0]  read_pointer;
+  logic        read_macro;
+  logic [7:0]  read_address;
+  logic [1:0]  left_write;
   logic        left_available;
   logic        left_last;
   logic        right_last;
@@ -389,31 +420,52 @@ module output_packer
   assign path_left_words  = (head_left_points + 10'd1) >> 1;
   assign path_right_words = (head_right_points + 10'd1) >> 1;
 
-  // An arc word is read once its write has reached the macro pins
-  assign left_available = (left_read != write_pointer[0]);
+  // A word is read once its write has reached the macro pins. The left
+  // macros take path and arc writes in different cycles.
+  assign left_available = emit_arc ? (arc_ring_read != write_pointer[2]) : (left_read != write_pointer[0]);
+  assign left_write     = macro_write[0] | macro_write[2];
   assign left_last      = (left_words == 16'd1);
   assign right_last     = (right_words == 10'd1);
 
   // A read never goes to a macro whose write pins are loaded this cycle
-  assign left_go   = (phase == PHASE_LEFT) && credit && left_available && !macro_write[0][left_read[0]];
+  assign left_go   = (phase == PHASE_LEFT) && credit && left_available && !left_write[read_macro];
   assign right_go  = (phase == PHASE_RIGHT) && credit && !macro_write[1][right_read[0]];
   assign flush_go  = (phase == PHASE_FLUSH) && credit;
   assign read_go   = left_go || right_go;
   assign read_side = (phase == PHASE_RIGHT);
 
-  assign read_pointer = read_side ? right_read[8:0] : left_read[8:0];
+  // Path left sides use the lower 192 addresses of the left macros, arc
+  // points the upper 64
+  always_comb begin
+    if (read_side) begin
+      read_macro   = right_read[0];
+      read_address = right_read[8:1];
+    end else if (emit_arc) begin
+      read_macro   = arc_ring_read[0];
+      read_address = {2'b11, arc_ring_read[6:1]};
+    end else begin
+      read_macro   = left_read[0];
+      read_address = left_read[8:1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       phase      <= PHASE_IDLE;
       left_read  <= 10'd0;
+      arc_ring_read <= 10'd0;
+      emit_arc   <= 1'b0;
       right_base <= 10'd0;
     end else begin
       if (start_path || start_arc) begin
-        phase <= PHASE_LEFT;
+        phase    <= PHASE_LEFT;
+        emit_arc <= start_arc;
       end
-      if (left_go) begin
-        left_read <= left_read + 10'd1;
+      if (left_go && !emit_arc) begin
+        left_read <= advance(left_read, 2'd1, 10'(PATH_LEFT_WORDS));
+      end
+      if (left_go && emit_arc) begin
+        arc_ring_read <= advance(arc_ring_read, 2'd1, 10'(ARC_RING_WORDS));
       end
       if (left_go && left_last) begin
         phase <= (right_words != 10'd0) ? PHASE_RIGHT : PHASE_IDLE;
@@ -467,32 +519,66 @@ module output_packer
   logic [3:0][127:0] pin_wdata;
   logic [3:0][127:0] macro_rdata;
 
+  // The write stream of each macro: stream 0 or 2 on the left, 1 on the
+  // right
+  logic [3:0]       write_now;
+  logic [3:0]       write_first;
+  logic [3:0][7:0]  write_address;
+  logic [3:0][7:0]  second_address;
+  logic [3:0][127:0] write_word0;
+  logic [3:0][127:0] write_word1;
+
+  for (genvar m = 0; m < 2; m++) begin : g_write_select
+    always_comb begin
+      if (macro_write[2][m]) begin
+        write_now[m]      = 1'b1;
+        write_first[m]    = (write_pointer[2][0] == 1'(m));
+        write_address[m]  = {2'b11, write_pointer[2][6:1]};
+        second_address[m] = {2'b11, second_pointer[2][6:1]};
+        write_word0[m]    = pack_word0[2];
+        write_word1[m]    = pack_word1[2];
+      end else begin
+        write_now[m]      = macro_write[0][m];
+        write_first[m]    = (write_pointer[0][0] == 1'(m));
+        write_address[m]  = write_pointer[0][8:1];
+        second_address[m] = second_pointer[0][8:1];
+        write_word0[m]    = pack_word0[0];
+        write_word1[m]    = pack_word1[0];
+      end
+    end
+
+    assign write_now[2 + m]      = macro_write[1][m];
+    assign write_first[2 + m]    = (write_pointer[1][0] == 1'(m));
+    assign write_address[2 + m]  = write_pointer[1][8:1];
+    assign second_address[2 + m] = second_pointer[1][8:1];
+    assign write_word0[2 + m]    = pack_word0[1];
+    assign write_word1[2 + m]    = pack_word1[1];
+  end
+
   for (genvar s = 0; s < 2; s++) begin : g_side
     for (genvar m = 0; m < 2; m++) begin : g_macro
       localparam int INDEX = 2 * s + m;
 
-      logic first_here;
       logic read_here;
 
-      assign first_here = (write_pointer[s][0] == 1'(m));
-      assign read_here  = read_go && (read_side == 1'(s)) && (read_pointer[0] == 1'(m));
+      assign read_here = read_go && (read_side == 1'(s)) && (read_macro == 1'(m));
 
       always_ff @(posedge clk) begin
         if (rst) begin
           pin_ce[INDEX] <= 1'b0;
           pin_we[INDEX] <= 1'b0;
         end else begin
-          pin_ce[INDEX] <= macro_write[s][m] || read_here;
-          pin_we[INDEX] <= macro_write[s][m];
+          pin_ce[INDEX] <= write_now[INDEX] || read_here;
+          pin_we[INDEX] <= write_now[INDEX];
         end
       end
 
       always_ff @(posedge clk) begin
-        if (macro_write[s][m]) begin
-          pin_addr[INDEX]  <= first_here ? write_pointer[s][8:1] : second_pointer[s][8:1];
-          pin_wdata[INDEX] <= first_here ? pack_word0[s] : pack_word1[s];
+        if (write_now[INDEX]) begin
+          pin_addr[INDEX]  <= write_first[INDEX] ? write_address[INDEX] : second_address[INDEX];
+          pin_wdata[INDEX] <= write_first[INDEX] ? write_word0[INDEX] : write_word1[INDEX];
         end else if (read_here) begin
-          pin_addr[INDEX] <= read_pointer[8:1];
+          pin_addr[INDEX] <= read_address;
         end
       end
 
@@ -554,7 +640,7 @@ module output_packer
     p1_header <= start_path || start_arc;
     p1_flush  <= flush_go;
     p1_side   <= read_side;
-    p1_macro  <= read_pointer[0];
+    p1_macro  <= read_macro;
     p1_single <= read_side ? (right_first && right_single) : (left_last && left_single);
     p1_last   <= read_side ? right_last : (left_last && (right_words == 10'd0));
     p1_arc    <= start_arc;
@@ -735,21 +821,35 @@ module output_packer
   // the input stage. The count lags vo_valid and ao_valid by two cycles.
   logic [9:0] left_used;
   logic [9:0] right_used;
+  logic [9:0] arc_used;
 
-  assign left_used  = (write_pointer[0] - left_read) + {9'd0, hold_valid[0]} + {9'd0, a_count[0] != 2'd0};
+  assign left_used  = distance(write_pointer[0], left_read, 10'(PATH_LEFT_WORDS))
+                      + {9'd0, hold_valid[0]} + {9'd0, a_count[0] != 2'd0};
   assign right_used = (write_pointer[1] - right_base) + {9'd0, hold_valid[1]} + {9'd0, a_count[1] != 2'd0};
+  assign arc_used   = distance(write_pointer[2], arc_ring_read, 10'(ARC_RING_WORDS))
+                      + {9'd0, hold_valid[2]} + {9'd0, a_count[2] != 2'd0};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      left_free_words  <= 10'd512;
+      left_free_words  <= 10'(PATH_LEFT_WORDS);
       right_free_words <= 10'd512;
+      arc_free_words   <= 10'(ARC_RING_WORDS);
     end else begin
-      left_free_words  <= 10'd512 - left_used;
+      left_free_words  <= 10'(PATH_LEFT_WORDS) - left_used;
       right_free_words <= 10'd512 - right_used;
+      arc_free_words   <= 10'(ARC_RING_WORDS) - arc_used;
     end
   end
 
   assign busy = order_valid || !idle || p1_valid || p2_valid || p3_valid
                 || (output_count != 3'd0) || out_valid;
+
+  // ====================================================================
+  // Assertions
+  // ====================================================================
+
+  // The path and arc streams share the left macros' write pins
+  left_inputs_apart: assert property (@(posedge clk) disable iff (rst)
+    !(vo_valid && ao_valid));
 
 endmodule

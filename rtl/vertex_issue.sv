@@ -69,9 +69,7 @@ module vertex_issue
   output logic [31:0]      arc_e,
   input  logic             arc_done,
 
-  // Record order, with the arc lanes' entries and the packer
-  input  logic             arc_order,
-  output logic             order_room,
+  // Record order to the packer
   output logic             ord_valid,
   output logic             ord_kind,
   input  logic             ord_ready,
@@ -108,6 +106,7 @@ module vertex_issue
   logic [PATH_BITS-1:0] order_paths;
   logic [ARC_BITS-1:0]  order_arcs;
   logic                 order_space;
+  logic                 order_room;
 
   // Slot decision, made in the cycle before the ring read
   logic       path_head;
@@ -124,16 +123,16 @@ module vertex_issue
   assign path_head = rq_valid && (rq_kind == 1'b0) && !first_pending;
   assign arc_head  = rq_valid && (rq_kind == 1'b1) && !first_pending;
 
-  // A path waits for the points of every earlier arc, and an arc waits
-  // until no vertex is in flight. Tags are never waited for: a tag comes
-  // round again only after seven more records, and the units write their
-  // entries late enough for every lookup of its last record to be over.
+  // Paths and arcs leave the queue in record order and need only a
+  // place in the record order. An arc is handed off while the path
+  // before it still issues, because the two write their own parts of
+  // the left ring. Tags are never waited for: a tag comes round again
+  // only after seven more records, and the units write their entries
+  // late enough for every lookup of its last record to be over.
   assign slot_first = !ring_read && issue_room && !current_active && path_head
-                      && (arcs_open == 6'd0) && order_space
-                      && (order_paths != PATH_BITS'(ORDER_PATHS));
+                      && order_space && (order_paths != PATH_BITS'(ORDER_PATHS));
   assign slot_next  = (!ring_read && issue_room && current_active) || slot_first;
-  assign arc_valid  = arc_head && !current_active && (paths_in_flight == 4'd0)
-                      && (arcs_open != '1);
+  assign arc_valid  = arc_head && order_room && (arcs_open != '1);
   assign arc_fire   = arc_valid && arc_ready;
 
   assign slot_pos   = slot_first ? ring_release : current_pos;
@@ -386,15 +385,14 @@ module vertex_issue
   logic                  order_push;
   logic                  order_pop;
 
-  // A path takes its place at its first slot, an arc when the arc unit's
-  // lanes take it. A path starts only once every earlier arc is done, so
-  // the two never meet.
-  assign order_push = slot_first || arc_order;
+  // A path takes its place at its first slot and an arc at its hand-off,
+  // both from the queue head, so never in the same cycle
+  assign order_push = slot_first || arc_fire;
   assign order_pop  = ord_valid && ord_ready;
 
   always_ff @(posedge clk) begin
     if (order_push) begin
-      order_kind[order_write] <= arc_order;
+      order_kind[order_write] <= arc_fire;
     end
   end
 
@@ -402,15 +400,14 @@ module vertex_issue
 
   always_comb begin
     order_arcs_next = order_arcs;
-    if (arc_order && !(order_pop && ord_kind)) begin
+    if (arc_fire && !(order_pop && ord_kind)) begin
       order_arcs_next = order_arcs + ARC_BITS'(1);
-    end else if (order_pop && ord_kind && !arc_order) begin
+    end else if (order_pop && ord_kind && !arc_fire) begin
       order_arcs_next = order_arcs - ARC_BITS'(1);
     end
   end
 
-  // The room that the arc unit sees comes from a register, and so does
-  // the room for a path
+  // Room for an arc and for a path, from registers
   always_comb begin
     order_count_next = order_count;
     if (order_push && !order_pop) begin

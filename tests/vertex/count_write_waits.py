@@ -3,9 +3,11 @@
 # count_write_waits.py: record queue depth from the point-ring write waits
 # ----------------------------------------------------------------------
 """Count, cycle by cycle, the write waits of a 256-point path received
-behind a full record queue of two-point paths, for every start position
-of the queued paths, and check that QUEUE_DEPTH is the least depth at
-which the path is accepted in time (Expander Specification, section 4.2)."""
+behind a full record queue of two-point paths with ARC_QUEUE_DEPTH arcs
+among them, for every start position of the queued paths, and check that
+QUEUE_DEPTH is the least depth at which the path is accepted in time
+(Expander Specification, section 4.2). An arc holds a place in the queue
+but no issue cycle."""
 
 import argparse
 import os
@@ -47,28 +49,32 @@ def worst_waits(depth):
     return max(waits)
 
 
-def package_depth():
+def package_value(name):
     with open(os.path.join(ROOT, "rtl", "expander_pkg.sv")) as handle:
-        found = re.search(r"localparam int QUEUE_DEPTH\s*=\s*(\d+);", handle.read())
+        found = re.search(r"localparam int %s\s*=\s*(\d+);" % name, handle.read())
     if not found:
-        raise SystemExit("expander_pkg.sv: no value for QUEUE_DEPTH")
+        raise SystemExit("expander_pkg.sv: no value for %s" % name)
     return int(found.group(1))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--depth", type=int, help="depth to check instead of the package's QUEUE_DEPTH")
+    parser.add_argument("--arcs", type=int, help="arcs in the queue instead of the package's ARC_QUEUE_DEPTH")
     args = parser.parse_args()
-    depth = args.depth if args.depth is not None else package_depth()
+    depth = args.depth if args.depth is not None else package_value("QUEUE_DEPTH")
+    arcs = args.arcs if args.arcs is not None else package_value("ARC_QUEUE_DEPTH")
 
-    # The path must be accepted by cycle 4 depth - 2
+    # The paths ahead, the started one among them, must hold the issue
+    # until the long path can start: acceptance by cycle 4 paths - 2
     failed = 0
     for candidate, wanted in ((depth - 1, False), (depth, True)):
-        waits, start = worst_waits(candidate)
-        allowed = 4 * candidate - 132
+        paths = candidate - arcs
+        waits, start = worst_waits(paths)
+        allowed = 4 * paths - 132
         met = waits <= allowed
-        print("depth %d  waits allowed %d  worst %d (first queued path at %d)  %s"
-              % (candidate, allowed, waits, start, "no gap" if met else "gap"))
+        print("depth %d (%d arcs)  waits allowed %d  worst %d (first queued path at %d)  %s"
+              % (candidate, arcs, allowed, waits, start, "no gap" if met else "gap"))
         if met != wanted:
             failed += 1
             print("FAIL depth %d %s" % (candidate, "leaves a gap" if wanted else "is enough, so %d is not the least"
