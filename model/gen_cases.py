@@ -51,10 +51,13 @@ two or three kept points. index.txt lists NAME, beat count and word count.
 
 Case workload is measured in phases that the testbench tells apart by
 record class and order: long paths, arcs, paths of two and three
-vertices, arcs of 2 to 9 points, and paths of mixed lengths. The paths
-of the mixed phase repeat no point, which the testbench relies on when it
-counts their vertices. New workload records are appended as a phase of
-their own, so that the earlier phases and their figures stay as they are.
+vertices, arcs of 2 to 9 points, paths of mixed lengths, and paths and
+arcs in turns. The last phase starts with the last path ahead of the
+first arc after the mixed lengths, and its work is two cycles a vertex
+plus one a lane group of each arc's points. The paths of the last two
+phases repeat no point, which the testbench relies on when it counts
+their vertices. New workload records are appended as a phase of their
+own, so that the earlier phases and their figures stay as they are.
 """
 
 
@@ -106,6 +109,17 @@ def smooth_path(rng, n):
         y += int(round(length * math.sin(heading)))
         points.append((x, y))
     return points
+
+
+def single_point_joins(rng, n):
+    """Path beats of n smooth points whose every join puts one point a side."""
+    points = smooth_path(rng, n)
+    hw, limit = f32(rng.uniform(5.0, 50.0)), f32(4.0)
+    es, ee = f32(rng.uniform(0.0, 20.0)), f32(rng.uniform(0.0, 20.0))
+    outline = path_outline(points, hw, limit, es, ee, 0)
+    if len(outline.left) + len(outline.right) != 2 * n:
+        raise RuntimeError("path with a join of more than one point a side")
+    return path(points, hw, limit, es, ee)
 
 
 def random_path_params(rng, hw_lo=20.0, hw_hi=400.0, square_share=0.25):
@@ -603,13 +617,24 @@ def case_workload():
     for _ in range(6):
         lengths += [rng.randint(2, 8) for _ in range(12)] + [256]
     for n in lengths:
-        points = smooth_path(rng, n)
-        hw, limit = f32(rng.uniform(5.0, 50.0)), f32(4.0)
-        es, ee = f32(rng.uniform(0.0, 20.0)), f32(rng.uniform(0.0, 20.0))
-        outline = path_outline(points, hw, limit, es, ee, 0)
-        if len(outline.left) + len(outline.right) != 2 * n:
-            raise RuntimeError("mixed-length path with a join of more than one point a side")
-        beats += path(points, hw, limit, es, ee)
+        beats += single_point_joins(rng, n)
+
+    # Paths and arcs in turns
+    rng = random.Random(1007)
+    beats += single_point_joins(rng, 256)
+    for k in range(12):
+        chords = rng.randint(1, 64)
+        beats += arc_for_chords(rng, chords, full=k % 3 == 2 and chords > 2)
+        beats += single_point_joins(rng, rng.randint(2, 256))
+    for _ in range(3):
+        count = rng.randint(40, 60)
+        next_arc = rng.randint(3, 5)
+        for k in range(1, count + 1):
+            beats += single_point_joins(rng, 2)
+            if k == next_arc and k < count:
+                beats += arc_for_chords(rng, 1, full=False, r_lo=100.0, r_hi=1e7)
+                next_arc += rng.randint(3, 5)
+        beats += single_point_joins(rng, 256)
     return beats
 
 

@@ -70,12 +70,13 @@ module expander_tb;
   localparam logic [7:0] EVENT_ADDRESS [0:1] = '{REG_OUTPUT_STALLS, REG_INPUT_WAITS};
 
   // Record classes of the workload phases
-  localparam int KIND_LONG      = 0;
-  localparam int KIND_ARC       = 1;
-  localparam int KIND_SHORT     = 2;
-  localparam int KIND_SHORT_ARC = 3;
-  localparam int KIND_MIXED     = 4;
-  localparam int KIND_OTHER     = 5;
+  localparam int KIND_LONG       = 0;
+  localparam int KIND_ARC        = 1;
+  localparam int KIND_SHORT      = 2;
+  localparam int KIND_SHORT_ARC  = 3;
+  localparam int KIND_MIXED      = 4;
+  localparam int KIND_MIXED_KIND = 5;
+  localparam int KIND_OTHER      = 6;
 
   // ----------------------------------------------------------------------
   // Design under test
@@ -1322,6 +1323,8 @@ module expander_tb;
   int segment_count;
   longint mixed_declared;
   longint mixed_short_declared;
+  longint mixed_kind_declared;
+  longint mixed_kind_short_declared;
 
   function automatic int record_kind(input logic [131:0] beat);
     if (beat[15:0] == TYPE_ARC)
@@ -1334,11 +1337,41 @@ module expander_tb;
   // Phases are the runs of records of one class in the input file. The
   // header does not give an arc's point count, so the arcs that follow the
   // short paths are taken as the short-arc phase, and every path after
-  // the short arcs belongs to the mixed-length phase. The mixed phase's
-  // paths have no repeated point, so their header counts are the vertices
-  // that the model keeps.
+  // the short arcs belongs to the mixed-length phase, up to the last path
+  // ahead of the first arc after them. That path opens the mixed-kind
+  // phase, which runs to the end of the case. The paths of both phases
+  // have no repeated point, so their header counts are the vertices that
+  // the model keeps.
+  function automatic int mixed_kind_first();
+    int kind;
+    int last_path;
+    bit short_seen;
+    bit short_arc_seen;
+    bit mixed_seen;
+    last_path = in_count;
+    short_seen = 1'b0;
+    short_arc_seen = 1'b0;
+    mixed_seen = 1'b0;
+    for (int i = 0; i < in_count; i++) begin
+      if (in_mem[i][129]) begin
+        kind = record_kind(in_mem[i]);
+        if (kind == KIND_ARC) begin
+          if (mixed_seen)
+            return last_path;
+          short_arc_seen = short_arc_seen || short_seen;
+        end else if (kind != KIND_OTHER) begin
+          short_seen = short_seen || kind == KIND_SHORT;
+          mixed_seen = mixed_seen || short_arc_seen;
+          last_path = i;
+        end
+      end
+    end
+    return in_count;
+  endfunction
+
   function automatic void split_phases();
     int kind;
+    int mixed_kind_start;
     bit short_seen;
     bit short_arc_seen;
     segment_count = 0;
@@ -1346,13 +1379,24 @@ module expander_tb;
     short_arc_seen = 1'b0;
     mixed_declared = 0;
     mixed_short_declared = 0;
+    mixed_kind_declared = 0;
+    mixed_kind_short_declared = 0;
+    mixed_kind_start = mixed_kind_first();
     for (int i = 0; i < in_count; i++) begin
       if (in_mem[i][129]) begin
         kind = record_kind(in_mem[i]);
-        if (kind == KIND_SHORT)
+        if (i >= mixed_kind_start) begin
+          if (kind == KIND_SHORT || kind == KIND_LONG) begin
+            mixed_kind_declared += in_mem[i][24:16];
+            if (in_mem[i][24:16] <= 9'd3)
+              mixed_kind_short_declared += in_mem[i][24:16];
+          end
+          kind = KIND_MIXED_KIND;
+        end else if (kind == KIND_SHORT) begin
           short_seen = 1'b1;
-        else if (kind == KIND_ARC && short_seen)
+        end else if (kind == KIND_ARC && short_seen) begin
           kind = KIND_SHORT_ARC;
+        end
         if (kind == KIND_SHORT_ARC)
           short_arc_seen = 1'b1;
         else if (short_arc_seen && (kind == KIND_SHORT || kind == KIND_LONG)) begin
@@ -1396,10 +1440,15 @@ module expander_tb;
     longint short_arc_cycles;
     longint mixed_vertices;
     longint mixed_span;
+    longint mixed_kind_vertices;
+    longint mixed_kind_span;
+    longint mixed_kind_groups;
+    longint mixed_kind_work;
     longint path_vertex_total;
     longint arc_point_total;
-    string names [0:5];
-    names = '{"long paths", "arcs", "short paths", "short arcs", "mixed paths", "other"};
+    int phase_word_first;
+    string names [0:6];
+    names = '{"long paths", "arcs", "short paths", "short arcs", "mixed paths", "mixed kinds", "other"};
 
     load_case("workload");
     split_phases();
@@ -1419,6 +1468,9 @@ module expander_tb;
     short_arc_cycles = 0;
     mixed_vertices = 0;
     mixed_span = 0;
+    mixed_kind_vertices = 0;
+    mixed_kind_span = 0;
+    mixed_kind_groups = 0;
     path_vertex_total = 0;
     arc_point_total = 0;
 
@@ -1428,6 +1480,7 @@ module expander_tb;
       rate_receiver_holds = 0;
       rate_started = 1'b0;
       rate_watch = 1'b1;
+      phase_word_first = exp_index;
       push_case(segment_first[s], segment_last[s]);
       wait_tx_done((segment_last[s] - segment_first[s]) * 200 + 100000);
       wait_idle(names[segment_kind[s]]);
@@ -1458,6 +1511,15 @@ module expander_tb;
           mixed_vertices += vertices;
           mixed_span += path_span;
         end
+        KIND_MIXED_KIND: begin
+          mixed_kind_vertices += vertices;
+          mixed_kind_span += path_span;
+
+          // Point counts from the model's arc headers, not from the block
+          for (int w = phase_word_first; w < exp_index && w < out_count; w++)
+            if (out_mem[w][129] && out_mem[w][15:0] == OUT_ARC)
+              mixed_kind_groups += (longint'(out_mem[w][63:32]) + longint'(arc_lanes) - 1) / longint'(arc_lanes);
+        end
         default: begin
           arc_points += points;
           arc_cycles += arc_span;
@@ -1483,13 +1545,17 @@ module expander_tb;
       fail($sformatf("workload: %0d vertices issued, expected %0d", path_vertex_total, cnt_mem[5]));
     if (arc_point_total != longint'(cnt_mem[6]))
       fail($sformatf("workload: %0d arc points issued, expected %0d", arc_point_total, cnt_mem[6]));
-    if (short_vertices + mixed_short_declared != longint'(cnt_mem[7]))
+    if (short_vertices + mixed_short_declared + mixed_kind_short_declared != longint'(cnt_mem[7]))
       fail($sformatf("workload: %0d vertices in short paths, expected %0d", short_vertices,
-                     longint'(cnt_mem[7]) - mixed_short_declared));
+                     longint'(cnt_mem[7]) - mixed_short_declared - mixed_kind_short_declared));
     if (mixed_vertices != mixed_declared)
       fail($sformatf("workload: %0d vertices in the mixed-length phase, expected %0d", mixed_vertices, mixed_declared));
-    if (long_vertices == 0 || short_vertices == 0 || arc_points == 0 || short_arc_points == 0 || mixed_vertices == 0)
-      fail("workload lacks a path, arc, short-path, short-arc or mixed-length phase");
+    if (mixed_kind_vertices != mixed_kind_declared)
+      fail($sformatf("workload: %0d vertices in the mixed-kind phase, expected %0d", mixed_kind_vertices,
+                     mixed_kind_declared));
+    if (long_vertices == 0 || short_vertices == 0 || arc_points == 0 || short_arc_points == 0 || mixed_vertices == 0
+        || mixed_kind_vertices == 0 || mixed_kind_groups == 0)
+      fail("workload lacks a path, arc, short-path, short-arc, mixed-length or mixed-kind phase");
     check_event_counters(1'b1, "workload");
 
     // Figures
@@ -1499,6 +1565,10 @@ module expander_tb;
     $display("FIGURE short_arc_lane_cycles_per_kpoint %0d",
              per_thousand(short_arc_cycles * arc_lanes, short_arc_points));
     $display("FIGURE mixed_path_cycles_per_kvertex %0d", per_thousand(mixed_span, mixed_vertices));
+    mixed_kind_work = 2 * mixed_kind_vertices + mixed_kind_groups;
+    $display("INFO mixed kinds: span %0d cycles, work %0d (%0d vertices, %0d arc point groups of %0d lanes)",
+             mixed_kind_span, mixed_kind_work, mixed_kind_vertices, mixed_kind_groups, arc_lanes);
+    $display("FIGURE mixed_kind_cycles_per_kwork %0d", per_thousand(mixed_kind_span, mixed_kind_work));
     vertices_issued = cnt_mem[5] != 0;
     final_checks();
   endtask
