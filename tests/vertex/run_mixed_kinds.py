@@ -5,10 +5,14 @@
 """Build the whole expander with Verilator for one and two arc lanes, send
 path and arc records in turns at one beat a cycle with the output always
 ready, and check every output word against the model and PATH_ISSUE_SPAN
-against two cycles a vertex plus one a lane group of arc points."""
+against two cycles a vertex plus one a lane group of the points of each arc
+between the first and the last path record. The largest gap between vertex
+issues is reported, and the runs with an arc after every k-th path are
+summed up per k."""
 
 import argparse
 import json
+import math
 import os
 import random
 import subprocess
@@ -20,12 +24,14 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from b32 import from_float                                      # noqa: E402
 import expander_model                                           # noqa: E402
-from gen_cases import arc_for_chords, single_point_joins        # noqa: E402
+from gen_cases import TURN, arc_for_chords, f32, single_point_joins  # noqa: E402
 
 BUILD = os.path.join(ROOT, "build", "vertex", "mixed_kinds")
 THREADS = 4
 LANES = (1, 2)
 OUT_ARC = 0xD502
+CIRCLE_CHORDS = 65535
+SWEEP_EVERY = (1, 2, 3, 4, 6)
 
 
 # ----------------------------------------------------------------------
@@ -43,6 +49,105 @@ def example_arc():
 
 def two_point_arc(rng):
     return arc_for_chords(rng, 1, full=False, r_lo=100.0, r_hi=1e7)
+
+
+def circle(rng, chords):
+    """Full circle of the given chord count, from the least error bound that gives it."""
+    radius = f32(math.exp(rng.uniform(math.log(1e5), math.log(1e7))))
+    low, high = f32(1e-30), radius
+    while high - low > 1:
+        middle = (low + high) // 2
+        count = expander_model.arc_setup(radius, TURN, middle)[0]
+        if count is None or count > chords:
+            low = middle
+        else:
+            high = middle
+    if expander_model.arc_setup(radius, TURN, high)[0] != chords:
+        raise RuntimeError("no circle of %d chords" % chords)
+    center = (rng.randint(-10 ** 8, 10 ** 8), rng.randint(-10 ** 8, 10 ** 8))
+    start = rng.randint(-(1 << 31), (1 << 31) - 1)
+    return expander_model.arc_beats(center[0], center[1], radius, start, TURN, high)
+
+
+def long_path(rng):
+    return single_point_joins(rng, 256)
+
+
+def short_path(rng):
+    return single_point_joins(rng, 2)
+
+
+def dense_streams(seed):
+    """Arcs among short paths, dense enough or long enough to hold up their issue."""
+    result = []
+
+    def generator(name):
+        return random.Random("%d %s" % (seed, name))
+
+    # Two paths and an arc in turns between long paths
+    for groups in (17, 20, 25, 30, 33):
+        name = "two_paths_arc_%d" % groups
+        rng = generator(name)
+        beats = long_path(rng)
+        for _ in range(groups):
+            beats += short_path(rng) + short_path(rng) + two_point_arc(rng)
+        result.append((name, beats + long_path(rng), None, None))
+
+    # Three paths and an arc in turns
+    name = "three_paths_arc_17"
+    rng = generator(name)
+    beats = long_path(rng)
+    for _ in range(17):
+        beats += short_path(rng) + short_path(rng) + short_path(rng) + two_point_arc(rng)
+    result.append((name, beats + long_path(rng), None, None))
+
+    # One path and an arc in turns
+    for pairs in (17, 40, 60):
+        name = "path_arc_%d" % pairs
+        rng = generator(name)
+        beats = long_path(rng)
+        for _ in range(pairs):
+            beats += short_path(rng) + two_point_arc(rng)
+        result.append((name, beats + long_path(rng), None, None))
+
+    # Arcs back to back behind a full queue of paths
+    name = "arcs_after_paths"
+    rng = generator(name)
+    beats = long_path(rng)
+    for _ in range(53):
+        beats += short_path(rng)
+    for _ in range(16):
+        beats += two_point_arc(rng)
+    result.append((name, beats + long_path(rng), None, None))
+
+    # Paths behind a long circle
+    # The circle comes ahead of the first path, so its lane time falls in
+    # the issue span but not in the bound.
+    name = "circle_ahead"
+    rng = generator(name)
+    beats = circle(rng, CIRCLE_CHORDS) + two_point_arc(rng)
+    for _ in range(40):
+        beats += short_path(rng)
+    beats += two_point_arc(rng) + two_point_arc(rng)
+    result.append((name, beats + long_path(rng), None, None))
+    return result
+
+
+def sweep_streams(seed):
+    """Three runs of 40 to 60 two-point paths between long paths, an arc after every k-th path."""
+    result = []
+    for every in SWEEP_EVERY:
+        name = "arc_every_%d" % every
+        rng = random.Random("%d %s" % (seed, name))
+        beats = long_path(rng)
+        for _ in range(3):
+            for index in range(1, rng.randint(40, 60) + 1):
+                beats += short_path(rng)
+                if index % every == 0:
+                    beats += two_point_arc(rng)
+            beats += long_path(rng)
+        result.append((name, beats, None, None))
+    return result
 
 
 # Streams are (name, beats, stated bound, control span). The worked
@@ -75,11 +180,12 @@ def streams(seed):
     result.append(("runs_2_arcs", beats, None, None))
 
     result.append(("example_paths", example_path() + example_path(), None, 14))
-    return result
+    return result + dense_streams(seed) + sweep_streams(seed)
 
 
 def arc_groups(words, lanes):
-    """Lane groups of the arcs between the first and the last path record."""
+    """Count and lane groups of the arcs between the first and the last path
+    record, and lane groups of the arcs ahead of the first path record."""
     kinds = []
     for data, user, _ in words:
         if user:
@@ -87,9 +193,11 @@ def arc_groups(words, lanes):
             kinds.append((data & 0xFFFF == OUT_ARC, points))
     paths = [i for i, (arc, _) in enumerate(kinds) if not arc]
     if not paths:
-        return 0, 0
+        return 0, 0, 0
     inner = [points for arc, points in kinds[paths[0]:paths[-1]] if arc]
-    return len(inner), sum((points + lanes - 1) // lanes for points in inner)
+    ahead = [points for arc, points in kinds[:paths[0]] if arc]
+    return (len(inner), sum((points + lanes - 1) // lanes for points in inner),
+            sum((points + lanes - 1) // lanes for points in ahead))
 
 
 # ----------------------------------------------------------------------
@@ -158,20 +266,24 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--lanes", type=int, nargs="*", default=list(LANES))
+    parser.add_argument("--only", nargs="*", help="stream names to run")
     args = parser.parse_args()
 
     passed, failed = 0, 0
 
+    # A failing line starts with FAILED and the stream label, so that a
+    # listed miss matches one failure.
     def check(ok, text):
         nonlocal passed, failed
         if ok:
             passed += 1
         else:
             failed += 1
-            print("FAIL", text)
+            print("FAILED", text)
         return ok
 
-    cases = streams(args.seed)
+    cases = [case for case in streams(args.seed) if not args.only or case[0] in args.only]
+    sweep = {}
     for lanes in args.lanes:
         if not check(build(lanes), "testbench build with %d arc lanes" % lanes):
             continue
@@ -180,7 +292,7 @@ def main():
             model = expander_model.Expander(keep_trace=False)
             expected = model.run(beats)
             vertices = model.counters["PATH_VERTICES"]
-            arcs, groups = arc_groups(expected, lanes)
+            arcs, groups, ahead = arc_groups(expected, lanes)
             work = 2 * vertices + groups
             bound = work if stated is None else min(work, stated)
 
@@ -206,12 +318,28 @@ def main():
                   % (label, span, logged))
             span = -1 if span is None else span
             figure = (1000 * span + work // 2) // work if work else 0
-            print("%-22s %5d vertices  %3d arcs  %4d groups  span %6d  bound %6d  figure %5d"
-                  % (label, vertices, arcs, groups, span, bound, figure))
-            check(0 <= span <= bound, "%s: PATH_ISSUE_SPAN %d over the bound of %d (%d cycles per 1,000 of work)"
+            gap = max((b - a for a, b in zip(issues, issues[1:])), default=0)
+            within = 0 <= span <= bound
+            print("%-28s %5d vertices  %3d arcs  %4d groups  span %6d  bound %6d  figure %5d  gap %5d  %s"
+                  % (label, vertices, arcs, groups, span, bound, figure, gap,
+                     "within" if within else "over"))
+            if ahead:
+                print("%-28s %d lane groups of arcs ahead of the first path, outside the bound"
+                      % (label, ahead))
+            check(within, "%s: span over the bound, %d cycles against %d (%d cycles per 1,000 of work)"
                   % (label, span, bound, figure))
             if control is not None:
                 check(span == control, "%s: PATH_ISSUE_SPAN %d, control reads %d" % (label, span, control))
+            if name.startswith("arc_every_"):
+                sweep[lanes, int(name.rsplit("_", 1)[1])] = (span, bound, figure, gap)
+
+    # Sweep of the arc share
+    if sweep:
+        print()
+        print("lanes  arc after every  span  bound  figure  gap")
+        for (lanes, every), (span, bound, figure, gap) in sorted(sweep.items()):
+            print("%5d  %15d  %4d  %5d  %6d  %3d" % (lanes, every, span, bound, figure, gap))
+        print()
 
     print("%d passed, %d failed" % (passed, failed))
     return 0 if failed == 0 else 1
