@@ -110,7 +110,7 @@ step vectors    python3 model/gen_cases.py --check
 step operators  python3 tests/operators/run_operator_tests.py --count 20000
 step vertex     python3 tests/vertex/run_vertex_tests.py
 step issue_rate python3 tests/vertex/run_issue_rate.py
-step mixed_kinds python3 tests/vertex/run_mixed_kinds.py
+step_with_misses mixed_kinds python3 tests/vertex/run_mixed_kinds.py
 step queue_depth python3 tests/vertex/count_write_waits.py
 step input_side python3 tests/input_side/run_input_side.py
 step packer     bash tests/packer/run.sh
