@@ -879,17 +879,17 @@ also whole M4 pitches, so that the side buffers keep their pins on track, and
 the width makes up the area.
 
 RTL changes need a reason from a report, a review or a failing test. The
-outline is derived from the netlist of the RTL that gave the record queue 53
-records and the record order 97 paths (section 4.2) and mended the joins near
-a reversal (section 6.4), synthesized in run T20: 35,709.4 um2 of cells, an
-estimate of 428.5 um2 of taps (1.2% of the cells) and 7,062.5 um2 of macros
-at 54% give a core of **346.14 x 231.12 um** (80,000 um2, aspect 1.498).
-With a margin of 2.16 um on each side the die is **350.46 x 235.44 um,
-82,512 um2**. The record queue, the record order and the two multipliers
-of the sharp join took the cells from 28,731.6 um2 (run T18) to 35,709.4
-um2, and with them the core from 316.17 x 211.68 um. Sign-off's bound on the
-die area, 69,226 um2, was derived from the netlist of run T18 and is listed
-as missed in ``signoff/pending``.
+outline is derived from the netlist of the RTL that lets paths and arcs
+follow one another (sections 4.2 to 4.5), with its record queue of 69
+records, its arc queue of 16 and its record order of 145 entries (synthesized in
+run T22): 38,081.7 um2 of cells, an estimate of 457.0 um2 of taps (1.2% of the cells) and
+7,062.5 um2 of macros at 54% give a core of **355.428 x 237.60 um** (84,450
+um2, aspect 1.496). With a margin of 2.16 um on each side the die is
+**359.748 x 241.92 um, 87,030 um2**. The larger queues took the cells from
+35,709.4 um2 (run T20) to 38,081.7 um2, the record reader alone from about
+6,340 to 8,300 um2, and with them the core from 346.14 x 231.12 um. Sign-off's
+bound on the die area, 82,513 um2, was derived from the netlist of run T20
+and is listed as missed in ``signoff/pending``.
 ``flow/config.tcl`` holds the outline, and the floorplan stage prints the
 outline that the present netlist would give beside it.
 

@@ -122,12 +122,12 @@ set buffer_cell       {BUFx2_ASAP7_75t_L A Y}
 set core_aspect           1.5
 set core_utilization_pct  54
 
-# The outline derived from the netlist of the present RTL (271,242
-# cells, 35,709.4 um2): 54% of their area, their estimated taps and
+# The outline derived from the netlist of the present RTL (290,284
+# cells, 38,081.7 um2): 54% of their area, their estimated taps and
 # 7,062.5 um2 of macros, at 1.5:1 with the height in whole steps below.
-# The die adds the margin on each side: 350.46 x 235.44 um, 82,512 um2.
-set core_width_um         346.14
-set core_height_um        231.12
+# The die adds the margin on each side: 359.748 x 241.92 um, 87,030 um2.
+set core_width_um         355.428
+set core_height_um        237.60
 set utilization_tolerance 2
 set core_margin_um        2.16
 set site_name             asap7sc7p5t
