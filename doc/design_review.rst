@@ -13,7 +13,8 @@ The plan was reviewed twice against the requirements, each time by reviewers
 who had no part in it and who worked concrete cases through it. The stall and
 wait counters had a review of their own before they were written, and the
 repair of the short-record rates, the reversal join, the register
-acknowledge and the abstract had one after its plan was written. The findings
+acknowledge and the abstract had one after its plan was written. Processing
+paths and arcs side by side was reviewed after its RTL was written. The findings
 are listed below with the failing case, their severity, the fix in the
 specification and the test or run that covers them. Runs are named by their
 testbench plusargs (``+test=NAME``).
@@ -120,6 +121,30 @@ testbench plusargs (``+test=NAME``).
                                                                                        ``test_mode`` is constant through a test session
    ====  ==================================================================  ========  ==================================================  ==================================================
 
+.. table:: Review of paths and arcs side by side
+
+   ====  ==================================================================  ========  ==================================================  ==================================================
+   ID    Failing case                                                        Severity  Fix                                                 Covered by
+   ====  ==================================================================  ========  ==================================================  ==================================================
+   A1    a 256-point path, then (two-point path, two-point path, two-point   serious   none; the shortfall and the queue sizes that        ``tests/vertex/run_mixed_kinds.py``, dense-arc
+         arc) 17 times, then a 256-point path: the 16-entry arc queue stops            would remove it (about 106 records and 64 arcs,     streams and the sweep of arc shares, failing
+         the reader with 50 records queued, and the issue waits 67 cycles              9,000 um2) are stated in specification section      streams listed as misses; ``signoff/pending``
+         for the last path, against 34 cycles of arc work                              4.2
+   A2    53 two-point paths, 16 arcs back to back, a 256-point path: arcs    minor     stated in specification sections 4.2 and 4.3:       ``tests/vertex/run_mixed_kinds.py``
+         in a row leave the queue every second cycle, so they hold issue               an arc after another arc holds two issue cycles,
+                                                                                       and an arc at the head holds the paths behind it
+   A3    a circle of 65,536 points, an arc, 40 paths, two arcs, a 256-point  minor     stated in specification section 4.5; the wait       ``tests/vertex/run_mixed_kinds.py``, circle
+         path: the set-up waits for the lanes, so the last path waits for              equals the circle's lane time                       stream
+         the circle's last group
+   A4    the interface still said an arc and a path never overlap, and the   minor     both restated                                       Expander Interface section 4.3, specification
+         overview that the lanes write the left ring                                                                                       section 1
+   A5    the figures of the change rested on no committed test               minor     the directed test and the workload phase            ``tests/vertex/run_mixed_kinds.py``,
+                                                                                                                                           ``workload``
+   A6    the arc ring's room was given as 80 words; the check needs at most  minor     corrected                                           specification section 4.4
+         78 with two lanes
+   A7    the outline predated the larger queues                              minor     derived again at 54%                                specification section 7.1, floorplan stage
+   ====  ==================================================================  ========  ==================================================  ==================================================
+
 2. Changes to the Plan
 ======================
 
@@ -138,4 +163,10 @@ The repair gave the issuer eight tags and more record places, and the arc
 set-up a pipeline that accepts a record every second cycle. The fixes of F1
 and F3 added two multipliers to the join unit and about 7,900 flops to the
 record queue and the record order, which took the core from 316.17 x 211.68
-um to 346.14 x 231.12 um (specification section 7.1).
+um to 346.14 x 231.12 um.
+
+Processing paths and arcs side by side split the left macros into the left
+ring and an arc ring, and moved an arc's place in the record order to its
+hand-off. The record queue grew to 69 records, the arc queue to 16 and the
+record order to 145 entries, which took the core to 355.428 x 237.60 um
+(specification section 7.1).

@@ -11,8 +11,8 @@ Expander Integration Notes
 
 The expander is hardened flat as the level ``expander`` and placed sixteen
 times in the data-path ASIC, once a channel. The die of release 1.1 is
-284.04 x 190.08 um (53,990 um2), and that of the present design 350.46 x
-235.44 um (section 10), with the origin at its south-west corner, and every pin lies on
+284.04 x 190.08 um (53,990 um2), and that of the present design 359.748 x
+241.92 um (section 10), with the origin at its south-west corner, and every pin lies on
 the west, east or north edge. The core clock runs at 1.2 GHz (833 ps) at the
 SS corner (0.63 V, 100 C) of the ASAP7 kit, and the register port at 200 MHz.
 Ports, records and registers are given in the Expander Interface; this note
@@ -228,7 +228,7 @@ The chip's wires to the monitor run in a corridor from the keep-out's north
 side to the block's north edge, where the register-port, clock and scan
 pins lie. It is described below (Expander Specification, section 7.3). The
 coordinates are those of the outline in the present flow settings, a die
-of 350.46 x 235.44 um, and they move with the keep-out if the outline
+of 359.748 x 241.92 um, and they move with the keep-out if the outline
 changes.
 
 ==========================  ============================================================
@@ -237,8 +237,8 @@ Item                        Value
 Layers                      M5 and M7, the vertical signal layers above M4
 Width                       2.880 um, centred over the keep-out's width within one M7
                             pitch
-Extent                      from the keep-out's north side to the north edge; x 139.200
-                            to 142.080 um, y 136.890 to 235.440 um on the present
+Extent                      from the keep-out's north side to the north edge; x 142.912
+                            to 145.792 um, y 140.400 to 241.920 um on the present
                             outline
 Tracks                      60 on M5 and 45 on M7, of which at least 50 and 17 are free
                             wherever the grid's straps fall; the count on the present
@@ -455,17 +455,20 @@ Hold margin of the input stream              +7.9 ps at FF (section 3.3); flat c
 ============================
 
 The present design changes what integration sees as listed below. Its
-release run (T20) has not yet written its views, so the figures of
+release run (T22) has not yet written its views, so the figures of
 sections 2, 3 and 5 to 8 are still those of release 1.1 (run T17), and the
 new outline and pins will be restated from that run.
 
 =============================  ==========================================================================
 Item                           Change
 =============================  ==========================================================================
-Outline                        die 350.46 x 235.44 um (82,512 um2) instead of 284.04 x 190.08 um, derived
-                               at 54% from the netlist of run T20 (Expander Specification, section 7.1)
+Outline                        die 359.748 x 241.92 um (87,030 um2) instead of 284.04 x 190.08 um, derived
+                               at 54% from the netlist of run T22 (Expander Specification, section 7.1)
 Keep-out and corridor          the abstract leaves the keep-out open below M4 and the corridor to the north
                                edge open on M5 and M7 (section 4)
+Arcs among paths               paths and arcs are processed side by side, so an arc between two paths no
+                               longer stops the vertex issue for about 131 cycles (Expander Specification,
+                               sections 4.2 to 4.5)
 ``ID``                         reads 0x50450002; software tells the releases apart by its low 16 bits
 ``OUTPUT_STALLS`` (0x16)       new: cycles with ``m_axis_tvalid`` high and ``m_axis_tready`` low
 ``INPUT_WAITS`` (0x17)         new: cycles inside a partly received record with ``s_axis_tready`` high

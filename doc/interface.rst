@@ -280,6 +280,6 @@ a request raised while the core is in reset                 acknowledged and per
 a request withdrawn before its acknowledge                   performed once in the core, never acknowledged
 a side-ring write and an emission read of the same macro     the write goes first; the read waits a cycle
 a point-ring write and an issue read of the same macro       the read goes first; the write waits a cycle
-an arc and a path                                            never overlap in the pipeline; records leave in
-                                                             input order
+an arc's lane result and a vertex due at the side rings     the lane group waits a cycle at its issue, so
+in the same cycle                                            they never meet; records leave in input order
 ===========================================================  ======================================================

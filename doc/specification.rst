@@ -23,8 +23,9 @@ vertex pipeline (segment unit, then join unit) issues one vertex every two
 cycles and writes that vertex's left and right offset points into the side
 rings exactly ``VERTEX_LATENCY`` cycles after it read the vertex. Arc records
 go to the arc unit, whose CORDIC lanes write one point per cycle each into the
-left side ring. The output packer emits every record from the side rings as
-one output record, in input order.
+arc ring, which shares the left macros with the left sides of paths. Paths
+and arcs are processed side by side, and the output packer emits every
+record from its rings as one output record, in input order.
 
 The interface, the record formats and the register map are given in
 :doc:`interface`. The review of this plan is kept in :doc:`design_review`.
@@ -274,15 +275,34 @@ only get ahead while a record issues.
 An arc takes an arc-queue entry as well as a place in the record queue, so
 at most 16 arcs wait, the one being received among them. Arc records arrive
 every second cycle at most, which is the rate at which the arc unit accepts
-them. An arc takes two beats of input and no issue cycle, so where arcs come
-more often than one in every four queued records, the arc queue stops the
-reader before the record queue is full. The paths ahead of a long path then
-hold less issue than the bound above needs, and the issue waits for the long
-path, by less than the lanes' work of the arcs in the run as long as an arc
-follows no more than every second path. Where an arc follows every
-two-point path, the reader gains no lead during the run, and the issue span
-of runs of 40 to 60 such pairs between paths of 256 vertices exceeds the two
-rates' work by about 5% (``tests/vertex/run_mixed_kinds.py``).
+them. An arc that follows a path holds no issue cycle, and one that follows
+another arc holds two, since the set-up accepts a record every second cycle.
+
+Where arcs come more often than one in every four queued records, the arc
+queue stops the reader before the record queue is full, and the paths ahead
+of a long path hold less issue than the bound above needs. The issue then
+waits for the long path, and the rates of the two kinds no longer add up.
+``tests/vertex/run_mixed_kinds.py`` measures such streams on the whole
+design at full input rate, with the issue span against the two rates' work
+(two cycles a vertex and one a group of ``ARC_LANES`` points of each arc
+between the first and the last path). Results with one lane are given below.
+
+==============================================  =================  =========
+Two-point paths between paths of 256 vertices   Longest issue gap  Span/work
+==============================================  =================  =========
+an arc after every path, 17 to 60 pairs         99 to 163 cycles   1.02 to 1.05
+an arc after every second path, 17 to 33 times  66 to 67 cycles    0.997 to 1.024
+three runs of 40 to 60, an arc every 2nd path   67 cycles          0.996
+three runs of 40 to 60, an arc every 3rd path   10 cycles          0.965
+three runs of 40 to 60, an arc every 4th path   none               0.972
+==============================================  =================  =========
+
+With two lanes an arc of two points is one group, so the runs with an arc
+after every path or every second path exceed the work by up to 10.8%. Sizing
+the two queues for an arc after every path would take a record queue of about
+106 records and an arc queue of 64, about 9,000 um2 of cells, and is not
+done. The workload's mixed-kind phase, with an arc after every third to fifth
+path, meets its goal.
 
 4.3 Vertex pipeline
 -------------------
@@ -290,8 +310,11 @@ rates' work by about 5% (``tests/vertex/run_mixed_kinds.py``).
 A path record with ``N'`` kept points takes ``N'`` issue slots of two cycles.
 Slot ``k`` reads the segment from ``P_k`` to ``P_k+1``, and the last slot
 reads the last segment again, with the end extension in place of the start
-extension. Issue waits only for an accepted record, room in the side rings
-and room in the record order, never after the first slot of a record.
+extension. Issue waits only for an accepted record at the queue head, room
+in the side rings and room in the record order, never after the first slot
+of a record. An arc at the queue head waits for the arc unit's command
+register and for room in the record order, and the paths behind it wait with
+it.
 
 Per-record parameters are written at a record's first slot and indexed by a
 three-bit tag that every vertex carries and that the issuer counts up with
@@ -419,7 +442,7 @@ have room for every word in flight (29 words), so a write never finds a full
 ring. The left side of a path of 256 vertices takes 256 words at most, so the
 left ring holds it with that room to spare. The arc unit issues a group only
 while the arc ring has room for every group in flight plus 16 words, which is
-80 words with two lanes.
+78 words with two lanes and 47 with one.
 
 The vertex pipeline and the arc lanes both write the left macros, in
 different cycles. A vertex reaches the packer 46 cycles after its point-ring
@@ -517,6 +540,13 @@ produce its points. The two kinds write rings of their own (section 4.4), and
 the packer emits each record from its ring in the record order, so neither
 waits for the other to drain. Arcs of two points back to back keep all 16
 lane entries in use and 43 arcs between the hand-off and their last point.
+
+A long arc holds the lanes for its whole length. The set-up result of the
+arc after it then waits, which stops the set-up, the next arc stays in the
+command register and the one after that at the queue head, so the paths
+behind it wait until the long arc's last group. A circle of 65,536 points
+followed by an arc, 40 two-point paths and two more arcs holds the last
+path for 65,493 cycles with one lane, which is the circle's own lane time.
 
 5. Memories
 ===========

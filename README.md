@@ -23,7 +23,14 @@ were checked more weakly than the requirements set them:
 - Paths issue at one vertex every two cycles for every mix of record
   lengths at full input rate (1,999 cycles per 1,000 vertices in the
   workload's mixed-length phase, 1,990 for paths of two or three vertices),
-  since the record queue holds 53 records and the record order 97 paths.
+  since the record queue holds 69 records and the record order 97 paths.
+- Paths and arcs are processed side by side, so an arc between two paths
+  no longer stops the vertex issue (934 cycles per 1,000 cycles of the two
+  rates' work in the workload's mixed-kind phase, from 1,970). The left
+  macros hold a ring for the left sides of paths and one for arc points.
+  Where arcs come more often than one in three records among two-point
+  paths, the issue still falls short of the two rates' sum by up to 4.9%
+  with one lane, which is listed.
 - Short arcs keep the lane busy (996 cycles x lanes per 1,000 points in the
   workload's short-arc phase, from 10,152), since the arc set-up accepts a
   record every second cycle.
@@ -39,20 +46,15 @@ were checked more weakly than the requirements set them:
 - The counters `OUTPUT_STALLS` and `INPUT_WAITS` and `ID` 0x50450002 are
   part of the RTL.
 
-The record queue, the record order and the sharp join's multipliers grew
-the netlist to 271,234 cells and 35,709 um2, so the core was derived again
-at 54%: 346.14 x 231.12 um (die 350.46 x 235.44 um, 82,512 um2). That
-breaks sign-off's die bound of 69,226 um2, derived from an earlier netlist;
-in that die the floorplan would start at 64.2% (trial T20a). The first
-release run, T20 (`runs/t20_release.rst`), ended placement at -68.1 ps and
-the clock tree at -46.2 ps of setup at SS, with every unit failing by
-about the same margin. Its join band, sized at 55% by the synthesized unit
-as before, needed the whole of the placer's target density once placement
-had added its buffers. With the band at 50%, trial T20c ended placement on
-the same netlist at -11.6 ps (TNS -0.56 ns). Run T20 was stopped in global
-routing, and the release run was started again from commit 4f4d19e as run
-T21, which repeated T20c's placement (-11.6 ps) and was ended by the end
-of the working session after its placement. The design therefore has no routed layout, views or sign-off yet.
+The record queue, the arc queue, the record order and the sharp join's
+multipliers grew the netlist to 290,284 cells and 38,082 um2, so the core
+was derived again at 54%: 355.428 x 237.60 um (die 359.748 x 241.92 um,
+87,030 um2). That breaks sign-off's die bound of 82,513 um2, derived from
+the netlist before the arc and queue changes; in that die the floorplan
+would start at 56.7%. The release run of the present design is run T22,
+`make signoff FLOW_THREADS=8` from a clean clone of commit c11fc00
+(`runs/t22_release.rst`). RELEASE_STATUS
+
 Until a sign-off passes, release 1.1 (commit a6ca6df, run
 T17) stays the signed-off release, described below.
 
