@@ -45,6 +45,7 @@ struct Run {
   int measure = 0;
   long reset_after = 0;
   long pace = 0;
+  std::string vertex;
   std::vector<Record> records;
 };
 
@@ -62,7 +63,7 @@ std::vector<Run> read_cases(const char* path) {
     words >> key;
     if (key == "run") {
       Run run;
-      words >> run.name >> run.drain >> run.measure >> run.reset_after >> run.pace;
+      words >> run.name >> run.drain >> run.measure >> run.reset_after >> run.pace >> run.vertex;
       runs.push_back(run);
     } else if (key == "rec") {
       Record record;
@@ -126,9 +127,16 @@ void set_bit(CData& value, int bit, bool on) {
 // Driver and checker
 // ----------------------------------------------------------------------
 
-constexpr int RING_WORDS = 512;
+constexpr int RING_WORDS = 128;
 constexpr long STALL_LIMIT = 400000;
 constexpr int REPORT_LIMIT = 8;
+
+// A vertex read reaches the packer 46 cycles later (VERTEX_LATENCY less
+// PACKER_WRITE_LATENCY), as would a group issued VERTEX_SHADOW cycles
+// after the read. The issue event lags the issue by one cycle.
+constexpr int VERTEX_TO_PACKER = 48 - 2;
+constexpr int VERTEX_SHADOW = 16;
+constexpr int HISTORY = 64;
 
 class Driver {
  public:
@@ -148,7 +156,10 @@ class Driver {
     bool paced = sent_ == 0 || run_cycle_ + 1 - taken_cycle_ >= run_pace();
     valid_ = !finished() && !in_reset && !interrupted_ && gap_ == 0 && sent_ < records().size() && paced;
     set_bit(top->arc_valid, ports_.bit, valid_);
-    set_bit(top->order_room, ports_.bit, run_order_room());
+    bool read = vertex_read();
+    set_bit(top->vertex_read, ports_.bit, read);
+    reads_.push_back(read && !in_reset);
+    reads_.pop_front();
     if (valid_) {
       const Record& record = records()[sent_];
       *ports_.cx = static_cast<IData>(record.cx);
@@ -183,9 +194,7 @@ class Driver {
       taken_cycle_ = run_cycle_;
     }
 
-    if (bit_of(top->arc_order, ports_.bit)) {
-      orders_++;
-    }
+    check_shadow(top);
     check_points(top);
     check_header(top);
     if (bit_of(top->arc_done, ports_.bit)) {
@@ -232,9 +241,51 @@ class Driver {
   const std::vector<Record>& records() const { return runs_[run_].records; }
   long run_pace() const { return finished() ? 0 : runs_[run_].pace; }
 
-  // The record order is full now and then where the ring drains randomly
-  bool run_order_room() {
-    return finished() || run().drain != "random" || (random_() % 4) != 0;
+  // Vertex reads of a path beside the arcs: every second cycle, or at
+  // random but never in two cycles running, as the issuer reads
+  bool vertex_read() {
+    if (finished() || run().vertex == "none") {
+      return false;
+    }
+    bool previous = reads_.back();
+    if (run().vertex == "full") {
+      return !previous;
+    }
+    return !previous && (random_() % 2) == 0;
+  }
+
+  bool read_before(int cycles) const { return reads_[HISTORY - 1 - cycles]; }
+
+  // No group reaches the packer together with a vertex, and with reads
+  // at full rate the lanes idle only in shadowed cycles
+  void check_shadow(Varc_tb* top) {
+    bool vertex_here = read_before(VERTEX_TO_PACKER);
+    if (vertex_here) {
+      vertex_arrivals_++;
+    }
+    if (bit_of(top->ao_valid, ports_.bit)) {
+      if (vertex_here) {
+        groups_with_vertex_++;
+        error(static_cast<long>(point_record_), "group output in the cycle of a vertex at the packer");
+      }
+      if (read_before(VERTEX_TO_PACKER + 1)) {
+        groups_after_vertex_++;
+      }
+    }
+    bool issued = *ports_.ev != 0;
+    bool shadowed = read_before(VERTEX_SHADOW + 1);
+    if (issued && shadowed) {
+      shadowed_issues_++;
+      error(-1, "group issued in a shadowed cycle");
+    }
+    if (issued_points_ != 0) {
+      if (issued) {
+        idle_lane_cycles_ += idle_pending_;
+        idle_pending_ = 0;
+      } else if (!shadowed) {
+        idle_pending_++;
+      }
+    }
   }
 
   void begin_run(size_t index) {
@@ -248,7 +299,6 @@ class Driver {
     point_record_ = 0;
     point_index_ = 0;
     done_count_ = 0;
-    orders_ = 0;
     run_cycle_ = 0;
     progress_ = 0;
     taken_cycle_ = 0;
@@ -256,6 +306,12 @@ class Driver {
     first_issue_ = 0;
     last_issue_ = 0;
     run_errors_ = 0;
+    vertex_arrivals_ = 0;
+    groups_after_vertex_ = 0;
+    groups_with_vertex_ = 0;
+    shadowed_issues_ = 0;
+    idle_lane_cycles_ = 0;
+    idle_pending_ = 0;
     interrupted_ = false;
     header_seen_.assign(count, false);
     complete_.assign(count, false);
@@ -336,8 +392,8 @@ class Driver {
       error(-1, "header without a record");
       return;
     }
-    if (header_ >= orders_) {
-      error(static_cast<long>(header_), "header before the record's order entry");
+    if (header_ >= sent_) {
+      error(static_cast<long>(header_), "header before the record's hand-off");
     }
     long id = static_cast<long>(header_);
     for (size_t i = 0; i < header_; i++) {
@@ -361,7 +417,7 @@ class Driver {
     header_++;
   }
 
-  // Left ring stand-in: words are counted two cycles after the beat and
+  // Arc ring stand-in: words are counted two cycles after the beat and
   // drained by the chosen pattern.
   void update_ring() {
     bool drain = false;
@@ -379,7 +435,7 @@ class Driver {
     pending_ = arriving_;
     arriving_ = 0;
     if (occupancy_ > RING_WORDS) {
-      error(-1, "left ring overflow, " + std::to_string(occupancy_) + " words");
+      error(-1, "arc ring overflow, " + std::to_string(occupancy_) + " words");
       occupancy_ = RING_WORDS;
     }
     reported_free_ = RING_WORDS - occupancy_;
@@ -402,8 +458,18 @@ class Driver {
     if (done_count_ != count) {
       error(-1, "arc_done pulses " + std::to_string(done_count_) + ", expected " + std::to_string(count));
     }
-    if (orders_ != count) {
-      error(-1, "arc_order pulses " + std::to_string(orders_) + ", expected " + std::to_string(count));
+    if (sent_ != count) {
+      error(-1, "hand-offs " + std::to_string(sent_) + ", expected " + std::to_string(count));
+    }
+    if (run().vertex != "none") {
+      std::printf("lanes %d run %-12s %lu vertices at the packer, %lu groups in the cycle after one, "
+                  "%lu in the same cycle, %lu issued in a shadowed cycle\n",
+                  lanes_, run().name.c_str(), static_cast<unsigned long>(vertex_arrivals_),
+                  static_cast<unsigned long>(groups_after_vertex_), static_cast<unsigned long>(groups_with_vertex_),
+                  static_cast<unsigned long>(shadowed_issues_));
+      if (vertex_arrivals_ == 0 || groups_after_vertex_ == 0) {
+        error(-1, "no group came beside the vertex reads");
+      }
     }
     size_t points = 0;
     size_t groups = 0;
@@ -443,7 +509,20 @@ class Driver {
                 static_cast<unsigned long>(count), static_cast<unsigned long>(points), run_cycle_,
                 run_ok ? "ok" : "FAILED");
 
-    if (run().measure == 2) {
+    if (run().measure == 3) {
+      uint64_t span = last_issue_ - first_issue_;
+      double figure = 1000.0 * static_cast<double>(span) * lanes_ / static_cast<double>(points);
+      bool rate_ok = issued_points_ == points && idle_lane_cycles_ == 0;
+      std::printf("lanes %d FIGURE shadowed_arc_lane_cycles_per_kpoint %.1f (span %lu cycles, %lu points, "
+                  "%lu idle cycles outside the vertex shadow) %s\n",
+                  lanes_, figure, static_cast<unsigned long>(span), static_cast<unsigned long>(points),
+                  static_cast<unsigned long>(idle_lane_cycles_), rate_ok ? "ok" : "FAILED");
+      if (rate_ok) {
+        passed_++;
+      } else {
+        failed_++;
+      }
+    } else if (run().measure == 2) {
       uint64_t span = last_issue_ - first_issue_;
       double figure = 1000.0 * static_cast<double>(span) * lanes_ / static_cast<double>(points);
       bool rate_ok = issued_points_ == points && span <= paced_span;
@@ -520,7 +599,13 @@ class Driver {
   size_t point_record_ = 0;
   size_t point_index_ = 0;
   size_t done_count_ = 0;
-  size_t orders_ = 0;
+  std::deque<bool> reads_ = std::deque<bool>(HISTORY, false);
+  uint64_t vertex_arrivals_ = 0;
+  uint64_t groups_after_vertex_ = 0;
+  uint64_t groups_with_vertex_ = 0;
+  uint64_t shadowed_issues_ = 0;
+  uint64_t idle_lane_cycles_ = 0;
+  uint64_t idle_pending_ = 0;
   std::vector<bool> header_seen_;
   std::vector<bool> complete_;
   std::vector<bool> record_bad_;
@@ -558,10 +643,10 @@ int main(int argc, char** argv) {
   auto top = std::make_unique<Varc_tb>(context.get());
 
   Ports one = {0, &top->arc_cx, &top->arc_cy, &top->arc_r, &top->arc_a0, &top->arc_s, &top->arc_e,
-               &top->left_free_words, &top->ah_points, &top->ao_count, &top->ao_clamped,
+               &top->arc_free_words, &top->ah_points, &top->ao_count, &top->ao_clamped,
                &top->ao_p0_x, &top->ao_p0_y, &top->ao_p1_x, &top->ao_p1_y, &top->ev_arc_points};
   Ports two = {1, &top->arc_cx_2, &top->arc_cy_2, &top->arc_r_2, &top->arc_a0_2, &top->arc_s_2,
-               &top->arc_e_2, &top->left_free_words_2, &top->ah_points_2, &top->ao_count_2,
+               &top->arc_e_2, &top->arc_free_words_2, &top->ah_points_2, &top->ao_count_2,
                &top->ao_clamped_2, &top->ao_p0_x_2, &top->ao_p0_y_2, &top->ao_p1_x_2, &top->ao_p1_y_2,
                &top->ev_arc_points_2};
   Driver drivers[2] = {Driver(1, one, runs), Driver(2, two, runs)};
@@ -570,9 +655,9 @@ int main(int argc, char** argv) {
   top->clk = 0;
   top->rst = 3;
   top->arc_valid = 0;
-  top->order_room = 3;
-  top->left_free_words = RING_WORDS;
-  top->left_free_words_2 = RING_WORDS;
+  top->vertex_read = 0;
+  top->arc_free_words = RING_WORDS;
+  top->arc_free_words_2 = RING_WORDS;
   for (int i = 0; i < 6; i++) {
     top->clk = 0;
     top->eval();

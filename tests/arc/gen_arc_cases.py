@@ -7,14 +7,18 @@
 Usage: gen_arc_cases.py OUTPUT
 
 Each run is a list of arc records sent back to back. Lines:
-  run NAME DRAIN MEASURE RESET PACE
+  run NAME DRAIN MEASURE RESET PACE VERTEX
                              DRAIN is free, slow or random, RESET the
                              cycle of a reset in mid-traffic (0 for none),
                              PACE the fewest cycles from one record taken
-                             to the next offered (0 for none). MEASURE 1
-                             holds the lanes to 1,000 cycles x lanes per
-                             1,000 points, MEASURE 2 to no idle lane cycle
-                             beyond those that the pace forces.
+                             to the next offered (0 for none), VERTEX the
+                             vertex_read pattern: none, full (every second
+                             cycle, a path issuing at full rate) or random.
+                             MEASURE 1 holds the lanes to 1,000 cycles x
+                             lanes per 1,000 points, MEASURE 2 to no idle
+                             lane cycle beyond those that the pace forces,
+                             MEASURE 3 to no idle lane cycle beyond those
+                             that vertex reads shadow.
   rec CX CY R A0 S E         integers, R and E as binary32 patterns
   reject
   points COUNT               then COUNT lines "X Y CLAMPED"
@@ -193,11 +197,11 @@ def chord_record(rng, n, full_circle):
 
 def runs():
     rng = random.Random(20240517)
-    result = [("corner", "free", 0, 0, 0, corner_records())]
-    result.append(("random", "free", 0, 0, 0, [random_record(rng, 2000) for _ in range(40)]))
-    result.append(("rate", "free", 1, 0, 0, [sized_record(rng, 100, 700) for _ in range(24)]))
-    result.append(("backpressure", "slow", 0, 0, 0, [sized_record(rng, 200, 1500) for _ in range(4)]))
-    result.append(("interrupted", "free", 0, 700, 0, [sized_record(rng, 200, 800) for _ in range(5)]))
+    result = [("corner", "free", 0, 0, 0, "none", corner_records())]
+    result.append(("random", "free", 0, 0, 0, "none", [random_record(rng, 2000) for _ in range(40)]))
+    result.append(("rate", "free", 1, 0, 0, "none", [sized_record(rng, 100, 700) for _ in range(24)]))
+    result.append(("backpressure", "slow", 0, 0, 0, "none", [sized_record(rng, 200, 1500) for _ in range(4)]))
+    result.append(("interrupted", "free", 0, 700, 0, "none", [sized_record(rng, 200, 800) for _ in range(5)]))
 
     # Short records and rejects mixed, random drain
     short = []
@@ -206,15 +210,31 @@ def runs():
             short.append((0, 0, f32(1.0e30), 0, 100, f32(1.0e-30)))
         else:
             short.append(sized_record(rng, 2, 6))
-    result.append(("short", "random", 0, 0, 0, short))
+    result.append(("short", "random", 0, 0, 0, "none", short))
 
     # Short arcs at the input's rate, one record every two beats, with the
     # output ready: the lanes must not idle between records
     for n in (1, 2, 3):
-        result.append(("chords%d" % n, "free", 2, 0, 2, [chord_record(rng, n, False) for _ in range(30)]))
-    result.append(("chords8", "free", 2, 0, 2, [chord_record(rng, 8, True) for _ in range(30)]))
+        result.append(("chords%d" % n, "free", 2, 0, 2, "none", [chord_record(rng, n, False) for _ in range(30)]))
+    result.append(("chords8", "free", 2, 0, 2, "none", [chord_record(rng, 8, True) for _ in range(30)]))
     mix = [chord_record(rng, rng.randint(1, 8), rng.random() < 0.5) for _ in range(60)]
-    result.append(("chordmix", "free", 2, 0, 2, mix))
+    result.append(("chordmix", "free", 2, 0, 2, "none", mix))
+
+    # The same kinds of traffic beside a path's vertex reads, at full rate
+    # and at random. The lanes take every cycle that no read shadows.
+    result.append(("vx_rate", "free", 3, 0, 0, "full", [sized_record(rng, 100, 700) for _ in range(12)]))
+    result.append(("vx_random", "free", 0, 0, 0, "random", [random_record(rng, 2000) for _ in range(40)]))
+    result.append(("vx_slow", "slow", 0, 0, 0, "random", [sized_record(rng, 200, 1500) for _ in range(4)]))
+    result.append(("vx_reset", "free", 0, 700, 0, "full", [sized_record(rng, 200, 800) for _ in range(5)]))
+    short = []
+    for _ in range(30):
+        if rng.random() < 0.2:
+            short.append((0, 0, f32(1.0e30), 0, 100, f32(1.0e-30)))
+        else:
+            short.append(sized_record(rng, 2, 6))
+    result.append(("vx_short", "random", 0, 0, 0, "random", short))
+    mix = [chord_record(rng, rng.randint(1, 8), rng.random() < 0.5) for _ in range(60)]
+    result.append(("vx_chords", "free", 0, 0, 2, "full", mix))
     return result
 
 
@@ -224,8 +244,8 @@ def runs():
 
 def main():
     lines = []
-    for name, drain, measure, reset, pace, records in runs():
-        lines.append("run %s %s %d %d %d" % (name, drain, measure, reset, pace))
+    for name, drain, measure, reset, pace, vertex, records in runs():
+        lines.append("run %s %s %d %d %d %s" % (name, drain, measure, reset, pace, vertex))
         for record in records:
             cx, cy, r, a0, sweep, e = record
             lines.append("rec %d %d %d %d %d %d" % (cx, cy, u32(r), a0, sweep, u32(e)))

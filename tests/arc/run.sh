@@ -20,7 +20,8 @@ for lanes in 1 2; do
   verilator --lint-only -Wall -GARC_LANES=$lanes tests/arc/lint.vlt $sources --top-module arc_unit
 done
 
-verilator --cc --exe --build -j 4 -O3 --x-assign unique --x-initial unique \
+# Compile jobs from JOBS, four unless set
+verilator --cc --exe --build -j "${JOBS:-4}" -O3 --x-assign unique --x-initial unique \
   -Mdir "$build/obj" --top-module arc_tb \
   $sources tests/arc/arc_tb.sv tests/arc/arc_bench.cpp > "$build/verilator.log"
 
