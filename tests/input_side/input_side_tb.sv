@@ -75,7 +75,6 @@ module input_side_tb;
   logic              join_prm_mode;
   logic              arc_valid;
   logic              arc_ready;
-  logic              order_room;
   logic [31:0]       arc_cx;
   logic [31:0]       arc_cy;
   logic [31:0]       arc_r;
@@ -167,8 +166,6 @@ module input_side_tb;
     .arc_s           (arc_s),
     .arc_e           (arc_e),
     .arc_done        (arc_done),
-    .arc_order       (arc_valid && arc_ready),
-    .order_room      (order_room),
     .ord_valid       (ord_valid),
     .ord_kind        (ord_kind),
     .ord_ready       (ord_ready),
@@ -222,12 +219,12 @@ module input_side_tb;
 
   assign vertex_retire = retire_line[RETIRE_DELAY-1];
 
-  // The packer stops taking records for a while after each record number
-  // given in +hold_paths, +hold_order and +hold_arcs: the fourth of a run of two-point paths after the
-  // workload, which fills the order's path places and then the record
-  // queue, the fourth of a run of paths followed by arcs, which fills the
-  // whole order, and the fourth of a run of arcs, which fills the arc
-  // places.
+  // The packer stops taking records for a while at each record number
+  // given in +hold_paths, +hold_order and +hold_arcs: the fourth of a run
+  // of two-point paths after the workload, which fills the order's path
+  // places and then the record queue, the first of a run of paths
+  // followed by arcs, which fills the whole order, and the fourth of a
+  // run of arcs, which fills the arc places.
   int records_pushed;
   int order_hold;
   int holds [3];
@@ -253,9 +250,7 @@ module input_side_tb;
   assign issue_room = (slots_seen < workload_slots) || (lfsr[4:2] != 3'd0);
   assign ord_ready  = (lfsr[7:6] != 2'd0) && (order_hold == 0);
   assign arc_due    = (arcs_held != 0) && (cycle == arc_done_at[0]);
-  // The stub's lanes take an arc as it arrives, which is when an arc
-  // takes its place in the record order, so they wait for room there
-  assign arc_ready  = (arcs_held < 2) && lfsr[9] && !arc_due && order_room;
+  assign arc_ready  = (arcs_held < 2) && lfsr[9] && !arc_due;
 
   // Arc unit: at most two records, each done 20 to 51 cycles after hand-off
   always_ff @(posedge clk) begin
@@ -308,6 +303,10 @@ module input_side_tb;
       end
       if (arc_valid && arc_ready) begin
         $fdisplay(log_file, "A %0d %08x %08x %08x %08x %08x %08x", cycle, arc_cx, arc_cy, arc_r, arc_a0, arc_s, arc_e);
+      end
+      // Arc held at the head with the stub ready
+      if (rq_valid && rq_kind && arc_ready && !arc_valid) begin
+        $fdisplay(log_file, "H %0d", cycle);
       end
       if (arc_done) begin
         $fdisplay(log_file, "D %0d", cycle);
@@ -374,7 +373,7 @@ module input_side_tb;
           && (u_issue.order_paths == u_issue.PATH_BITS'(expander_pkg::ORDER_PATHS))) begin
         cover_path_order_full <= cover_path_order_full + 1;
       end
-      if (rq_valid && rq_kind && u_issue.order_space && !u_issue.order_room) begin
+      if (u_issue.arc_head && u_issue.order_space && !u_issue.order_room) begin
         cover_arc_order_full <= cover_arc_order_full + 1;
       end
       if (u_issue.current_active && !issue_room) begin

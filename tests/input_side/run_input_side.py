@@ -7,6 +7,7 @@ stream and checks the logged slot stream, parameter writes, arc hand-offs,
 record order and event counts against the functional contract."""
 
 import argparse
+import bisect
 import os
 import pathlib
 import random
@@ -36,10 +37,9 @@ def package_constants():
         if not found:
             raise SystemExit("expander_pkg.sv: no value for %s" % name)
         values[name] = int(found.group(1))
-    found = re.search(r"localparam int ORDER_DEPTH\s*=\s*ORDER_PATHS\s*\+\s*(\d+);", text)
-    if not found:
-        raise SystemExit("expander_pkg.sv: no value for ORDER_DEPTH")
-    values["ORDER_DEPTH"] = values["ORDER_PATHS"] + int(found.group(1))
+    if not re.search(r"localparam int ORDER_DEPTH\s*=\s*ORDER_PATHS\s*\+\s*ORDER_ARCS;", text):
+        raise SystemExit("expander_pkg.sv: ORDER_DEPTH is not ORDER_PATHS + ORDER_ARCS")
+    values["ORDER_DEPTH"] = values["ORDER_PATHS"] + values["ORDER_ARCS"]
     return values
 
 
@@ -146,14 +146,18 @@ def build_stream(rng):
         workload_slots += n
     mixed_start = len(beats)
 
-    # Order filling: the bench holds the order after the fourth record of
-    # each run, so the first run fills the path places and the record
-    # queue, the second, paths then arcs, the whole order, and the third
-    # the arc places
+    # Order filling: the bench holds the order at one record of each run,
+    # so the first run fills the path places and the record queue, the
+    # second, paths then arcs, the whole order, and the third the arc
+    # places. The whole order is full only with both kinds at their
+    # limits, so the second run starts on an empty order and is held from
+    # its first record.
     for _ in range(FILL_PATHS):
         beats += path_beats(walk(rng, 2))
+    mixed_first = len(beats)
     for _ in range(MIXED_PATHS):
         beats += path_beats(walk(rng, 2))
+    beats[mixed_first].drain = 1
     for _ in range(MIXED_ARCS + FILL_ARCS):
         beats += arc_beats(rng.getrandbits(32), rng.getrandbits(32), f32(rng.uniform(1, 1e4)),
                            rng.getrandbits(32), rng.randrange(-2**24, 2**24 + 1), f32(rng.uniform(0.01, 4)))
@@ -427,8 +431,12 @@ def model_agreement(checker, beats, epochs):
 # Log
 # ----------------------------------------------------------------------
 
+def new_log_epoch():
+    return {"B": [], "V": [], "P": [], "J": [], "A": [], "H": [], "D": [], "I": [], "O": [], "E": {}, "X": []}
+
+
 def read_log(path):
-    epochs = [{"B": [], "V": [], "P": [], "J": [], "A": [], "D": [], "I": [], "O": [], "E": {}, "X": []}]
+    epochs = [new_log_epoch()]
     end = None
     cover = {}
     for line in open(path):
@@ -437,7 +445,7 @@ def read_log(path):
             continue
         tag = parts[0]
         if tag == "R":
-            epochs.append({"B": [], "V": [], "P": [], "J": [], "A": [], "D": [], "I": [], "O": [], "E": {}, "X": []})
+            epochs.append(new_log_epoch())
             continue
         epoch = epochs[-1]
         if tag == "END":
@@ -461,7 +469,7 @@ def read_log(path):
             epoch["J"].append((cycle, tag_value, values))
         elif tag == "A":
             epoch["A"].append((int(parts[1]), tuple(int(v, 16) for v in parts[2:8])))
-        elif tag in ("B", "D", "I"):
+        elif tag in ("B", "D", "H", "I"):
             epoch[tag].append(int(parts[1]))
         elif tag == "O":
             epoch["O"].append((int(parts[1]), int(parts[2])))
@@ -551,21 +559,30 @@ def check_epoch(checker, index, want, got, workload_slots):
     delays = sorted(set(j[0] - p[0] for p, j in zip(got["P"], got["J"])))
     checker.check(name + ".join_parameter_timing", delays in ([], [JOIN_WRITE_DELAY]), "delays %s" % delays)
 
-    # Arc hand-off: fields in order, only with no vertex in flight
+    # Arc hand-off: fields in order
     expected_a = [(r["cx"], r["cy"], r["r"], r["a0"], r["s"], r["e"]) for r in arcs]
     observed_a = [a[1] for a in got["A"]]
     checker.check(name + ".arcs", observed_a == expected_a, first_mismatch(observed_a, expected_a))
-    early = []
+
+    # Record order model: a path enters at its first slot, the cycle
+    # before its parameter write, an arc at its hand-off
+    order = [r["kind"] for r in want["records"]]
+    room, overflow = order_model(got)
+    checker.check(name + ".order_limits", not overflow, "first at %s" % overflow[:1])
+
+    # An arc takes its place only where the order has room, and an arc at
+    # the head waits for nothing else: not for vertices in flight
+    crowded = [cycle for cycle, _ in got["A"] if not room(cycle)]
+    checker.check(name + ".arc_hand_off_room", not crowded, "arcs at %s" % crowded[:4])
+    held = [cycle for cycle in got["H"] if room(cycle)]
+    checker.check(name + ".arc_waits_only_for_room", not held, "arcs held at %s" % held[:4])
+
+    # Overlap of the two kinds, which the old turn-taking forbade
+    beside = {"arc_beside_path": 0, "path_beside_arc": 0}
     for cycle, _ in got["A"]:
         started = sum(1 for p in got["P"] if p[0] < cycle)
         retired = sum(1 for c in got["I"] if c < cycle)
-        if started != retired:
-            early.append(cycle)
-    checker.check(name + ".arc_after_vertices", not early, "arcs at %s" % early[:4])
-
-    # A path waits for the points of every earlier arc
-    order = [r["kind"] for r in want["records"]]
-    waiting = []
+        beside["arc_beside_path"] += started != retired
     arcs_before = 0
     path_number = 0
     for kind in order:
@@ -574,9 +591,8 @@ def check_epoch(checker, index, want, got, workload_slots):
             continue
         if arcs_before and path_number < len(starts) and starts[path_number] < len(cycles):
             if arcs_before > len(got["D"]) or cycles[starts[path_number]] - 2 <= got["D"][arcs_before - 1]:
-                waiting.append(path_number)
+                beside["path_beside_arc"] += 1
         path_number += 1
-    checker.check(name + ".path_after_arc", not waiting, "paths %s" % waiting[:4])
 
     # Record order and events
     observed_o = [o[1] for o in got["O"]]
@@ -592,6 +608,46 @@ def check_epoch(checker, index, want, got, workload_slots):
         checker.check("%s.count_%s" % (name, key), events.get(key, 0) == value,
                       "got %d, expected %d" % (events.get(key, 0), value))
     checker.check(name + ".no_errors", not got["X"], str(got["X"][:3]))
+    return beside
+
+
+def order_model(got):
+    """Room for an arc in each cycle, from the order's pushes and pops and
+    the arcs handed off and not done, and the cycles past a limit."""
+    events = {}
+
+    def add(cycle, key):
+        events.setdefault(cycle, []).append(key)
+
+    for p in got["P"]:
+        add(p[0] - 1, "path")
+    for cycle, _ in got["A"]:
+        add(cycle, "arc")
+    for cycle, kind in got["O"]:
+        add(cycle, "pop_arc" if kind else "pop_path")
+    for cycle in got["D"]:
+        add(cycle, "done")
+
+    # Counts after the edge that ends each event cycle
+    paths = arcs = open_arcs = 0
+    after = []
+    overflow = []
+    for cycle in sorted(events):
+        for key in events[cycle]:
+            paths += (key == "path") - (key == "pop_path")
+            arcs += (key == "arc") - (key == "pop_arc")
+            open_arcs += (key == "arc") - (key == "done")
+        if paths > SIZES["ORDER_PATHS"] or arcs > SIZES["ORDER_ARCS"] or paths + arcs > SIZES["ORDER_DEPTH"]:
+            overflow.append((cycle, paths, arcs))
+        after.append((cycle, paths, arcs, open_arcs))
+    keys = [entry[0] for entry in after]
+
+    def room(cycle):
+        index = bisect.bisect_left(keys, cycle) - 1
+        _, paths, arcs, open_arcs = after[index] if index >= 0 else (0, 0, 0, 0)
+        return paths + arcs < SIZES["ORDER_DEPTH"] and arcs < SIZES["ORDER_ARCS"] and open_arcs < 63
+
+    return room, overflow
 
 
 # ----------------------------------------------------------------------
@@ -599,10 +655,11 @@ def check_epoch(checker, index, want, got, workload_slots):
 # ----------------------------------------------------------------------
 
 def holds():
-    """Record numbers after which the bench holds the order: the fourth
-    record of each order filling run."""
+    """Record numbers at which the bench holds the order: the fourth
+    record of the first and third order filling runs, the first of the
+    second."""
     first = len(WORKLOAD_LENGTHS) + 4
-    second = len(WORKLOAD_LENGTHS) + FILL_PATHS + 4
+    second = len(WORKLOAD_LENGTHS) + FILL_PATHS
     third = len(WORKLOAD_LENGTHS) + FILL_PATHS + MIXED_PATHS + MIXED_ARCS + 4
     return first, second, third
 
@@ -611,6 +668,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default=str(ROOT / "build" / "input_side"))
     parser.add_argument("--seed", type=int, default=11)
+    parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
     build = pathlib.Path(args.build)
@@ -625,7 +683,7 @@ def main():
                ("expander_pkg.sv", "fp_mul.sv", "control_delay.sv", "delay_line.sv", "record_reader.sv",
                 "vertex_issue.sv", "point_buffer.sv")]
     sources += [ROOT / "sim" / "fakeram7_128x64.sv", HERE / "input_side_tb.sv"]
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", str(args.jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", "input_side_tb", "--Mdir", str(build / "obj"), "-o", "input_side_tb"]
     command += [str(s) for s in sources]
     result = subprocess.run(command, capture_output=True, text=True)
@@ -647,9 +705,11 @@ def main():
     checker.check("epochs", len(got) == len(want), "got %d, expected %d" % (len(got), len(want)))
     model_agreement(checker, beats, want)
     for index, (w, g) in enumerate(zip(want, got)):
-        check_epoch(checker, index, w, g, workload_slots if index == 0 else 0)
+        beside = check_epoch(checker, index, w, g, workload_slots if index == 0 else 0)
+        for key, value in beside.items():
+            cover[key] = cover.get(key, 0) + value
     for key in ("ring_full", "queue_full", "arc_queue_full", "deep_flight", "order_full", "path_order_full", "arc_order_full",
-                "room_stall", "two_arcs", "reset_take"):
+                "room_stall", "two_arcs", "reset_take", "arc_beside_path", "path_beside_arc"):
         checker.check("cover." + key, cover.get(key, 0) > 0, "never reached")
     print("%d passed, %d failed" % (checker.passed, checker.failed))
     return 0 if checker.failed == 0 else 1
