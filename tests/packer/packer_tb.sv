@@ -12,6 +12,9 @@ module packer_tb;
   localparam int WRITE_LATENCY        = 2;
   localparam int STAMP_OFFSET         = 40;
   localparam int ROOM                 = 6;
+  localparam int LEFT_WORDS           = expander_pkg::PATH_LEFT_WORDS;
+  localparam int RIGHT_WORDS          = 512;
+  localparam int ARC_WORDS            = expander_pkg::ARC_RING_WORDS;
 
   localparam logic [1:0] KIND_START    = 2'd0;
   localparam logic [1:0] KIND_INTERIOR = 2'd1;
@@ -81,6 +84,7 @@ module packer_tb;
   logic         ord_ready;
   logic [9:0]   left_free_words;
   logic [9:0]   right_free_words;
+  logic [9:0]   arc_free_words;
   logic [127:0] m_axis_tdata;
   logic         m_axis_tvalid;
   logic         m_axis_tlast;
@@ -125,6 +129,7 @@ module packer_tb;
     .ord_ready        (ord_ready),
     .left_free_words  (left_free_words),
     .right_free_words (right_free_words),
+    .arc_free_words   (arc_free_words),
     .m_axis_tdata     (m_axis_tdata),
     .m_axis_tvalid    (m_axis_tvalid),
     .m_axis_tlast     (m_axis_tlast),
@@ -216,6 +221,14 @@ module packer_tb;
   bit           previous_rst = 1;
   bit           abort_traffic = 0;
 
+  // Driver controls: the ring room a driver waits for, a path held before
+  // its end vertex, an arc held before its header
+  int           room = ROOM;
+  bit           hold_end_vertex = 0;
+  bit           path_waits_at_end = 0;
+  bit           hold_arc_header = 0;
+  bit           held_record_sent = 0;
+
   always @(posedge clk) begin
     if (rst) begin
       cycle_count <= 8'd0;
@@ -230,7 +243,7 @@ module packer_tb;
     m_axis_tready = ($urandom_range(99) < ready_percent);
   end
 
-  // Order FIFO of the issuer, eight entries
+  // Record order of the issuer
   always @(negedge clk) begin
     ord_valid = (order_queue.size() != 0);
     ord_kind  = (order_queue.size() != 0) ? (order_queue[0] != 0) : 1'b0;
@@ -312,6 +325,39 @@ module packer_tb;
     end
   end
 
+  // Left macro inputs and free counts. A point in the input stage counts
+  // as a word although it may complete a held half word, so a ring
+  // filled past the producers' margin to its last word reads one word
+  // over full for a cycle, and the free count wraps to 1023. The ring
+  // fills below drive without a margin and allow that one word there.
+  int unsigned inputs_together = 0;
+  int unsigned points_after_vertex = 0;
+  int unsigned vertex_after_points = 0;
+  int unsigned free_count_errors = 0;
+  int unsigned free_count_wraps = 0;
+  bit          vertex_before = 0;
+  bit          points_before = 0;
+
+  function automatic bit free_count_ok(input logic [9:0] free, input int words);
+    return (free <= 10'(words)) || ((room == 0) && (free == 10'h3FF));
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      inputs_together     += (vo_valid && ao_valid);
+      points_after_vertex += (ao_valid && vertex_before);
+      vertex_after_points += (vo_valid && points_before);
+      if (!free_count_ok(left_free_words, LEFT_WORDS) || !free_count_ok(right_free_words, RIGHT_WORDS)
+          || !free_count_ok(arc_free_words, ARC_WORDS)) begin
+        free_count_errors++;
+      end
+      free_count_wraps += (left_free_words == 10'h3FF) + (right_free_words == 10'h3FF)
+                          + (arc_free_words == 10'h3FF);
+    end
+    vertex_before = vo_valid;
+    points_before = ao_valid;
+  end
+
   // ====================================================================
   // Record drivers
   // ====================================================================
@@ -356,17 +402,30 @@ module packer_tb;
     return paths;
   endfunction
 
-  task automatic push_order(input int kind);
+  // The expected words and the order entry are added in one step, so
+  // that the path and arc drivers running side by side agree on the
+  // record order. One claim a cycle, so that each record-in event is a
+  // pulse of its own.
+  int unsigned claim_cycle = 0;
+
+  task automatic push_order(input int kind, input bit emitted, input logic [63:0] points [$]);
     while ((order_queue.size() >= expander_pkg::ORDER_DEPTH)
            || (!kind && (count_paths() >= expander_pkg::ORDER_PATHS))
-           || (kind && (order_queue.size() - count_paths() >= expander_pkg::ORDER_ARCS))) begin
+           || (kind && (order_queue.size() - count_paths() >= expander_pkg::ORDER_ARCS))
+           || (claim_cycle == bench_cycle)) begin
       clock(1);
+    end
+    claim_cycle = bench_cycle;
+    if (emitted) begin
+      expect_record(kind != 0, points);
     end
     order_queue.push_back(kind);
     ev_record_in <= 1'b1;
     sent_records_in++;
     clock(1);
-    ev_record_in <= 1'b0;
+    if (claim_cycle == bench_cycle - 1) begin
+      ev_record_in <= 1'b0;
+    end
   endtask
 
   // Paths: per-vertex left and right point counts, gap in extra cycles
@@ -391,14 +450,20 @@ module packer_tb;
     for (int i = right.size() - 1; i >= 0; i--) begin
       outline.push_back(right[i]);
     end
-    expect_record(0, outline);
 
-    push_order(0);
+    push_order(0, 1, outline);
     left_at  = 0;
     right_at = 0;
     for (int v = 0; (v < n) && !abort_traffic; v++) begin
-      while ((left_free_words < ROOM) || (right_free_words < ROOM)) begin
+      while ((left_free_words < room) || (right_free_words < room)) begin
         clock(1);
+      end
+      if ((v == n - 1) && hold_end_vertex) begin
+        path_waits_at_end = 1;
+        while (hold_end_vertex) begin
+          clock(1);
+        end
+        path_waits_at_end = 0;
       end
       vo_valid       <= 1'b1;
       vo_kind        <= (v == 0) ? KIND_START : ((v == n - 1) ? KIND_END : KIND_INTERIOR);
@@ -447,12 +512,12 @@ module packer_tb;
     for (int i = 0; i < points; i++) begin
       list.push_back(random_point());
     end
-    if (!reject) begin
-      expect_record(1, list);
-    end
 
-    push_order(1);
+    push_order(1, !reject, list);
     clock(header_delay);
+    while (hold_arc_header) begin
+      clock(1);
+    end
     ah_valid  <= 1'b1;
     ah_reject <= reject;
     ah_points <= 17'(points);
@@ -466,9 +531,16 @@ module packer_tb;
       return;
     end
 
+    // Points are decided after the vertex of the cycle, and give way to
+    // it, as the arc unit does
     sent = 0;
+    #1;
     while ((sent < points) && !abort_traffic) begin
-      if ((left_free_words >= ROOM) && ((gap == 0) || ($urandom_range(gap) == 0))) begin
+      if (vo_valid) begin
+        ao_valid <= 1'b0;
+        clock(1);
+        #1;
+      end else if ((arc_free_words >= room) && ((gap == 0) || ($urandom_range(gap) == 0))) begin
         group = 1 + $urandom_range(ARC_LANES - 1);
         if (group > points - sent) begin
           group = points - sent;
@@ -483,9 +555,11 @@ module packer_tb;
         sent_arc_points += group;
         clock(1);
         sent_clamped += ao_clamped;
+        #1;
       end else begin
         ao_valid <= 1'b0;
         clock(1);
+        #1;
       end
     end
     ao_valid <= 1'b0;
@@ -502,8 +576,10 @@ module packer_tb;
     clock(4);
     check(expected.size() == 0, $sformatf("%s: every record emitted (%0d words left)", phase, expected.size()));
     check(!packer_busy, $sformatf("%s: packer idle", phase));
-    check((left_free_words == 10'd512) && (right_free_words == 10'd512),
-          $sformatf("%s: rings empty (%0d, %0d free)", phase, left_free_words, right_free_words));
+    check((left_free_words == 10'(LEFT_WORDS)) && (right_free_words == 10'(RIGHT_WORDS))
+          && (arc_free_words == 10'(ARC_WORDS)),
+          $sformatf("%s: rings empty (%0d, %0d, %0d free)", phase, left_free_words, right_free_words,
+                    arc_free_words));
   endtask
 
   task automatic clear_totals();
@@ -688,12 +764,23 @@ module packer_tb;
     reg_read_check(8'h01, 32'd0, "STATUS after a rejected arc");
   endtask
 
-  // Core reset in the middle of output traffic
-  task automatic reset_mid_traffic(input int after);
+  // Core reset in the middle of output traffic, records one after the
+  // other or paths and arcs side by side
+  task automatic reset_mid_traffic(input int after, input bit side_by_side);
     bit traffic_done;
     traffic_done = 0;
     fork
-      begin
+      if (side_by_side) begin
+        fork
+          for (int r = 0; (r < 25) && !abort_traffic; r++) begin
+            random_path(2 + $urandom_range(20), 1);
+          end
+          for (int r = 0; (r < 15) && !abort_traffic; r++) begin
+            send_arc(2 + $urandom_range(60), 0, $urandom_range(3), 1);
+          end
+        join
+        traffic_done = 1;
+      end else begin
         for (int r = 0; (r < 40) && !abort_traffic; r++) begin
           if ($urandom_range(2) == 0) begin
             send_arc(2 + $urandom_range(60), 0, $urandom_range(3), 1);
@@ -819,6 +906,192 @@ module packer_tb;
   endtask
 
   // ====================================================================
+  // Paths and arcs side by side
+  // ====================================================================
+
+  // Each driver claims its records in the order it sends them, so the
+  // record order interleaves the two kinds as their timing falls. Arc
+  // points fill the cycles without a vertex.
+  task automatic check_side_by_side(input int unsigned after_vertex, input int unsigned after_points,
+                                    input string phase);
+    check(points_after_vertex > after_vertex,
+          $sformatf("%s: arc points right after a vertex (%0d)", phase, points_after_vertex - after_vertex));
+    check(vertex_after_points > after_points,
+          $sformatf("%s: a vertex right after arc points (%0d)", phase, vertex_after_points - after_points));
+  endtask
+
+  task automatic short_side_by_side();
+    int unsigned after_vertex;
+    int unsigned after_points;
+    after_vertex = points_after_vertex;
+    after_points = vertex_after_points;
+    ready_percent = 100;
+    fork
+      for (int r = 0; r < 60; r++) begin
+        random_path(2 + (r % 2), 0);
+      end
+      for (int r = 0; r < 40; r++) begin
+        send_arc(2 + (r % 4), 0, 0, 0);
+      end
+    join
+    drain(10000, "short records side by side");
+    check_side_by_side(after_vertex, after_points, "short records side by side");
+  endtask
+
+  task automatic long_side_by_side();
+    int unsigned after_vertex;
+    int unsigned after_points;
+    int          left_counts [$];
+    int          right_counts [$];
+    after_vertex = points_after_vertex;
+    after_points = vertex_after_points;
+    ready_percent = 50;
+    left_counts.push_back(1);
+    right_counts.push_back(1);
+    for (int v = 1; v < 255; v++) begin
+      left_counts.push_back(2);
+      right_counts.push_back(2);
+    end
+    left_counts.push_back(2);
+    right_counts.push_back(0);
+    fork
+      begin
+        send_arc(3001, 0, 2, 0);
+        send_arc(2400, 0, 0, 1);
+      end
+      begin
+        send_path(left_counts, right_counts, 0);
+        random_path(2, 0);
+        send_path(left_counts, right_counts, 0);
+      end
+    join
+    drain(40000, "long records side by side");
+    check_side_by_side(after_vertex, after_points, "long records side by side");
+  endtask
+
+  task automatic random_side_by_side();
+    int unsigned after_vertex;
+    int unsigned after_points;
+    after_vertex = points_after_vertex;
+    after_points = vertex_after_points;
+    fork
+      for (int r = 0; r < 120; r++) begin
+        int choice;
+        if (r % 20 == 0) begin
+          ready_percent = 20 + $urandom_range(80);
+        end
+        choice = $urandom_range(4);
+        random_path(2 + $urandom_range((choice == 0) ? 120 : 12), $urandom_range(2));
+      end
+      for (int r = 0; r < 100; r++) begin
+        int choice;
+        choice = $urandom_range(4);
+        if (choice < 4) begin
+          send_arc(2 + $urandom_range((choice == 0) ? 700 : 20), 0, $urandom_range(6), $urandom_range(2));
+        end else begin
+          send_arc(1 + $urandom_range(10), 1, $urandom_range(6), 0);
+        end
+      end
+    join
+    drain(200000, "random mix side by side");
+    check_side_by_side(after_vertex, after_points, "random mix side by side");
+  endtask
+
+  // ====================================================================
+  // Ring sizes
+  // ====================================================================
+
+  // The left ring filled to its last word behind an arc whose header is
+  // held, so that nothing is read. The free counts must fall to zero and
+  // the words come out whole after the full ring, whose pointers then
+  // differ only in their lap bits.
+  task automatic fill_left_ring();
+    int          left_counts [$];
+    int          right_counts [$];
+    int unsigned claims;
+
+    ready_percent = 100;
+    hold_arc_header = 1;
+    held_record_sent = 0;
+    claims = sent_records_in;
+    fork
+      begin
+        send_arc(5, 0, 0, 0);
+        held_record_sent = 1;
+      end
+    join_none
+    while (sent_records_in == claims) begin
+      clock(1);
+    end
+    clock(1);
+
+    room = 0;
+    for (int v = 0; v < 256; v++) begin
+      left_counts.push_back(2);
+      right_counts.push_back(1);
+    end
+    send_path(left_counts, right_counts, 0);
+    clock(4);
+    check((left_free_words == 10'(LEFT_WORDS - 256)) && (right_free_words == 10'(RIGHT_WORDS - 128))
+          && (arc_free_words == 10'(ARC_WORDS)),
+          $sformatf("left ring fill: %0d, %0d, %0d free after 256 words", left_free_words, right_free_words,
+                    arc_free_words));
+    left_counts  = left_counts[0:LEFT_WORDS - 256 - 1];
+    right_counts = right_counts[0:LEFT_WORDS - 256 - 1];
+    send_path(left_counts, right_counts, 0);
+    clock(4);
+    check((left_free_words == 10'd0) && (right_free_words == 10'(RIGHT_WORDS - 128 - (LEFT_WORDS - 256) / 2))
+          && (arc_free_words == 10'(ARC_WORDS)),
+          $sformatf("left ring fill: %0d, %0d, %0d free when full", left_free_words, right_free_words,
+                    arc_free_words));
+    room = ROOM;
+    hold_arc_header = 0;
+    while (!held_record_sent) begin
+      clock(1);
+    end
+    drain(20000, "left ring fill");
+  endtask
+
+  // The arc ring filled to its last word behind a path held before its
+  // end vertex
+  task automatic fill_arc_ring();
+    int left_counts [$];
+    int right_counts [$];
+
+    ready_percent = 100;
+    for (int v = 0; v < 20; v++) begin
+      left_counts.push_back(2);
+      right_counts.push_back(1);
+    end
+    hold_end_vertex = 1;
+    held_record_sent = 0;
+    fork
+      begin
+        send_path(left_counts, right_counts, 0);
+        held_record_sent = 1;
+      end
+    join_none
+    while (!path_waits_at_end) begin
+      clock(1);
+    end
+    clock(4);
+
+    room = 0;
+    send_arc(2 * ARC_WORDS, 0, 0, 0);
+    clock(4);
+    check((arc_free_words == 10'd0) && (left_free_words == 10'(LEFT_WORDS - 19))
+          && (right_free_words == 10'(RIGHT_WORDS - 10)),
+          $sformatf("arc ring fill: %0d, %0d, %0d free when full", left_free_words, right_free_words,
+                    arc_free_words));
+    room = ROOM;
+    hold_end_vertex = 0;
+    while (!held_record_sent) begin
+      clock(1);
+    end
+    drain(20000, "arc ring fill");
+  endtask
+
+  // ====================================================================
   // Sequence
   // ====================================================================
 
@@ -903,6 +1176,18 @@ module packer_tb;
     end
     drain(200000, "random mix");
 
+    // Paths and arcs side by side, and both rings filled
+    short_side_by_side();
+    long_side_by_side();
+    random_side_by_side();
+    fill_left_ring();
+    fill_arc_ring();
+    fill_left_ring();
+    fill_arc_ring();
+    check(inputs_together == 0, $sformatf("vertices and arc points never in one cycle (%0d)", inputs_together));
+    check(free_count_errors == 0, $sformatf("free counts within the ring sizes (%0d cycles past)", free_count_errors));
+    $display("INFO free count at 1023 in %0d cycles of the ring fills", free_count_wraps);
+
     // Registers after the traffic
     ready_percent = 100;
     clock(10);
@@ -910,8 +1195,12 @@ module packer_tb;
     register_map();
 
     // Core reset with records in flight
-    reset_mid_traffic(3000);
-    reset_mid_traffic(417);
+    reset_mid_traffic(3000, 0);
+    reset_mid_traffic(417, 0);
+    reset_mid_traffic(3000, 1);
+    reset_mid_traffic(417, 1);
+    check(inputs_together == 0, $sformatf("vertices and arc points never in one cycle (%0d)", inputs_together));
+    check(free_count_errors == 0, $sformatf("free counts within the ring sizes (%0d cycles past)", free_count_errors));
 
     // Register port with resets in every cycle of a transfer
     for (int offset = 0; offset < 80; offset++) begin

@@ -19,11 +19,12 @@ sources=(
   "$root/tests/packer/packer_tb.sv"
 )
 
-# Both variants build side by side, two compile jobs each
+# Both variants build side by side, with the RTL assertions on and two
+# compile jobs each unless JOBS is set
 build() {
   local lanes=$1
   local dir=$out/lanes$lanes
-  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing --assert -j "${JOBS:-2}" -Wno-fatal -Wno-lint -Wno-style \
     --top-module packer_tb -GARC_LANES=$lanes -Mdir "$dir" -o packer_tb \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     "${sources[@]}" > "$dir.build.log" 2>&1
