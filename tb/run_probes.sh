@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 #
 #   tb/run_probes.sh              probe runs on rtl/, each must pass
-#   tb/run_probes.sh --negative   altered copies, each probe must fire
+#   tb/run_probes.sh --negative   altered copies, each probe or assertion must fire
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -177,6 +177,30 @@ EOF_PATCH
 build "$negative/order/rtl" "$negative/order/obj"
 if run "$negative/order/obj" "$negative/order/records.log" +test=records; then
   echo "negative case order: probe did not fire"
+  status=1
+fi
+
+# Arc unit's vertex shadow one cycle short, so that a lane group reaches
+# the packer together with a vertex. The RTL assertion left_inputs_apart
+# must stop the run, not some later mismatch.
+rm -rf "$negative/shadow"
+mkdir -p "$negative/shadow/rtl"
+cp rtl/*.sv "$negative/shadow/rtl/"
+python3 - "$negative/shadow/rtl/arc_unit.sv" <<'EOF_PATCH'
+import sys
+path = sys.argv[1]
+text = open(path).read()
+old = "localparam int VERTEX_SHADOW = VERTEX_LATENCY - PACKER_WRITE_LATENCY - LANE_LATENCY;"
+assert text.count(old) == 1, old
+text = text.replace(old, old[:-1] + " - 1;")
+open(path, "w").write(text)
+EOF_PATCH
+build "$negative/shadow/rtl" "$negative/shadow/obj"
+if run "$negative/shadow/obj" "$negative/shadow/records.log" +test=records; then
+  echo "negative case shadow: assertion did not fire"
+  status=1
+elif ! grep -q "Assertion failed in .*left_inputs_apart" "$negative/shadow/records.log"; then
+  echo "negative case shadow: the run failed without left_inputs_apart"
   status=1
 fi
 
