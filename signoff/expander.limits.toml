@@ -132,6 +132,13 @@ max    = 2000
 figure = "bench_short_arc_lane_cycles_per_kpoint"
 max    = 1000
 
+# Paths with arcs between them, at full input rate: the vertex issue span
+# per 1,000 cycles that the two rates give (two a vertex, one a group of
+# ARC_LANES points of each arc between the first and the last vertex issue)
+[[goal]]
+figure = "bench_mixed_kind_cycles_per_kwork"
+max    = 1000
+
 [[goal]]
 figure = "bench_max_vertex_latency_max"
 max    = 48
@@ -145,9 +152,9 @@ max    = 0
 # Outline, fixed at the RTL freeze
 # ----------------------------------------------------------------------
 
-# Die of 320.49 x 216.00 um: the core that gives 54% utilization of the
-# cells, taps and macros of the netlist that repaired the short-record
-# rates, plus the core margin
+# Die of 350.46 x 235.44 um: the core that gives 54% utilization of the
+# cells, taps and macros of the netlist with the 53-record queue and the
+# sharp join, plus the core margin
 [[goal]]
 figure = "die_area_um2"
-max    = 69226
+max    = 82513
