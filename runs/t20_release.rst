@@ -208,8 +208,41 @@ clone stage read -6.4 ps before cloning, the placement repair began at
 -341.2 ps with 4,619 failing endpoints, and placement ended at -11.6 ps
 (TNS -0.56 ns), with 53.7% utilization at the floorplan. The global placer
 diverged and reverted at iteration 390 as in T20c. The working session
-ended the run after its placement, so its tree, routing and sign-off have
-not run.
+ended the run after its placement.
+
+The next session went on from T21's placement database, after checking
+that no input of those stages had changed since commit 4f4d19e (the file
+dates of the stage outputs were brought forward in stage order). Its
+stitch, tree and global-route stages gave the figures below. The tree
+stage's repair began at -337.6 ps (``u_lane_gate.u_icg/ENA``, 3,252
+endpoints) and ended in 26.4 minutes. The global route left no overflow,
+with M2 at 54.3% and M5, M6 and M7 at 6.0%, 5.0% and 0.3% of their
+resource. The global-route stage's setup repair (flavor swaps and sizing)
+ended in minutes this time, and its hold repair over 5,491 endpoints had
+made no iteration after about 20 minutes when the run was stopped to free
+the machine for the release run of the next design, T22.
+
+=====================================  ==============  =========================
+Figure                                 Tree stage      Global-route stage
+=====================================  ==============  =========================
+Setup WNS at SS                        -38.4 ps        -41.2 ps first pass,
+                                                       -40.7 ps after repair
+Failing setup endpoints                92              89 after repair
+Hold WNS, SS and FF                    -29.7, -48.4    -56.9 ps first pass
+Clock insertion at SS                  478.0 ps mean   --
+                                       (431.7 to
+                                       523.8 ps)
+Utilization                            60.7%           --
+=====================================  ==============  =========================
+
+The worst setup path after the tree runs from the second stage of the
+squared-length adder (``u_length_sum.s1_partial_sum[31]``) through 24
+levels of logic to ``length_squared[17]`` and its 17 clones, whose
+data net takes 94 ps of wire and load buffers because the clones sit by
+their sinks in the seed table. Its capture clock arrives 61 ps before the
+launch clock on another leaf of the datapath gate's tree, of which 32.8 ps
+come back as reconvergence pessimism. Both are to be worked on before the
+routed stages.
 
 9. What Was Not Reached
 =======================
