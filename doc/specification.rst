@@ -938,8 +938,9 @@ Record reader        east of the point buffers
 Segment unit         west of the keep-out, mostly south of it
 Join unit            the band east of the keep-out and below the side buffers, deep enough
                      for the join unit to fill it to 50%
-Side buffers         flush with the north and east edges, as two facing pairs (left ring
-                     west, right ring east), each pair sharing a pin channel of 12 um
+Side buffers         flush with the north and east edges, as two facing pairs (left and
+                     arc rings west, right ring east), each pair sharing a pin channel of
+                     12 um
 Output packer        in and around the side-buffer channels, output stage by the east pins
 Arc unit             the north band west of the side buffers, above the keep-out
 Register block       north edge, near the register-port pins

@@ -1,0 +1,103 @@
+.. ----------------------------------------------------------------------
+.. t22_release.rst: run T22, release run with paths and arcs side by side
+.. ----------------------------------------------------------------------
+
+==================================================
+T22: Release Run with Paths and Arcs Side by Side
+==================================================
+
+Run T22 is the release run of the design in which paths and arcs are
+processed side by side (Expander Specification, sections 4.2 to 4.5), with
+the record queue of 69 records, the arc queue of 16 and the record order of
+145 entries. It runs ``make signoff FLOW_THREADS=8`` once, from 00:27 UTC,
+in a clean clone of commit c11fc00 with an empty ``build/`` (a link to a
+folder under ``/var/cache``), on cores 8 to 14 of the 15. The later commits
+change tests, documents, the run records and the locked limits, which only
+the sign-off reads.
+
+1. Why the Design Changed
+=========================
+
+An arc between two paths was handed to the arc unit only once no vertex was
+in flight, and the path after it started only once every earlier arc point
+was written, because both wrote the one left ring in record order. Each arc
+between paths therefore cost about 131 cycles of issue: path, two-point arc,
+path gave a vertex issue span of 147 cycles against 14 without the arc. The
+left macros now hold the left ring of paths (384 words) and an arc ring
+(128 words), an arc leaves the queue and takes its place in the record order
+as soon as it reaches the queue head, and the arc unit issues no lane group
+whose result would reach the packer together with a vertex. The record
+queue had to grow so that a 256-point path still finds 53 paths of issue
+ahead of it with the arcs of the arc queue among them
+(``tests/vertex/count_write_waits.py``).
+
+Three sizings were measured on the whole design with runs of two-point
+paths between paths of 256 vertices and an arc after every fourth path (a
+scratch build with the issue-rate bench). A queue of 61 records with 8 arcs
+left a gap of 66 cycles before each long path and a span of 1,023 per 1,000
+cycles of work. A queue of 69 with 16 arcs left no gap there (973), and a
+record order of 128 arcs in place of 48 changed only the runs with an arc
+after every path (1,048 to 1,014), where the reader falls behind. The
+present design takes 69, 16 and 48. Its shortfall where arcs are denser is
+stated in specification section 4.2 and listed in ``signoff/pending``.
+
+.. table:: Issue span against the two rates' work, on the RTL
+
+   =====================================  ===================  ===================
+   Stream                                 Before (take turns)  Side by side
+   =====================================  ===================  ===================
+   path, two-point arc, path              147 cycles           14 cycles
+   12 arcs of 2 to 65 points between      1,582                872
+   paths (one lane)
+   runs of two-point paths, 45 arcs       3,251                965
+   workload's mixed-kind phase            1,970                934
+   =====================================  ===================  ===================
+
+2. Outline
+==========
+
+The queues took the synthesized cells from 35,709.4 um2 (run T20) to
+38,081.7 um2 and 290,284 cells, the record reader alone from about 6,340
+to 8,300 um2. In the earlier core the floorplan started at 56.7%, so the
+outline was derived again at 54%: core 355.428 x 237.60 um, die 359.748 x
+241.92 um, 87,030 um2, above sign-off's bound of 82,513 um2, which stands
+in ``signoff/pending``. The width is a whole number of sites: a first try
+at 355.43 um placed the east side buffer 0.002 um outside the core
+(MPL-0034).
+
+3. Stages
+=========
+
+The figures below are the flow's own (``reports/*_summary.txt``), at SS
+for setup.
+
+.. table:: T22 by stage
+
+   ===================================  ===============  ===============
+   Figure                               T21 (earlier)    T22
+   ===================================  ===============  ===============
+   synthesized cells                    271,234          290,284
+   SLVT share at synthesis              15.9%            15.9%
+   utilization at the floorplan         53.7%            53.7%
+   setup WNS, clone stage, before       -6.4 ps          -27.3 ps
+   clones                               2,077 of 731     2,051 of 735
+   setup WNS before placement repair    -341.2 ps        -335.1 ps
+   failing endpoints before it          4,619            6,450
+   setup WNS, placement                 -11.6 ps         -39.2 ps
+   setup TNS, placement                 -0.56 ns         -10.1 ns
+   SLVT share after placement           10.3%            10.7%
+   ===================================  ===============  ===============
+
+The global placer diverged after its second timing-driven step and went
+back to iteration 398 (overflow 0.158, GPL-0999), as in runs T20 and T21.
+
+The worst path after placement no longer lies in the segment unit. It runs
+from the reader's state register through the decode of the header's second
+beat and eight buffers to the data pins of the word 5 field of all 68 store
+entries (``u_record_reader.entry_word5[52][29]``, -39.2 ps), 2,176 loads
+for one select. The store grew from 52 to 68 entries.
+
+4. Not Reached
+==============
+
+STATUS_T22

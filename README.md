@@ -63,33 +63,37 @@ T17) stays the signed-off release, described below.
 Each target of the requirements is listed below with its figure for the
 present design and the run that measured it. RTL figures come from the
 sign-off's bench on the RTL (`signoff run --only design,bench`, and
-`coverage,mutants` in CI run C10); layout figures from run T20. A target
-that no run of the present design has measured is open.
+`coverage,mutants` in CI run C14); layout figures from release run T22,
+whose stages up to its placement had run when this was written, and from
+run T21 (the netlist before the arc and queue changes) where T22 has not
+reached the stage. A target that no run of the present design has
+measured is open.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 833 ps, slack >= 0 | -11.6 ps after placement repair with the join band at 50% (trial T20c, TNS -0.56 ns); run T20 with the band at 55%: -68.1 ps after placement, -46.2 ps after the clock tree (`runs/t20_release.rst`); not routed | T20, T20c | open |
-| Hold at SS, TT and FF | slack >= 0 | -29.0 ps at SS and -43.4 ps at FF after the clock tree, before the global-route stage's hold repair; not routed | T20 | open |
+| Core clock, setup at SS | 833 ps, slack >= 0 | -39.2 ps after placement repair (TNS -10.1 ns, 790 endpoints, worst the record queue's store writes); T21 on the earlier netlist: -38.4 ps after the clock tree, -40.7 ps after global routing (`runs/t20_release.rst` section 8); not routed | T22, T21 | open |
+| Hold at SS, TT and FF | slack >= 0 | T21: -29.7 ps at SS and -48.4 ps at FF after the clock tree, -56.9 ps after the first global route, before its hold repair; not routed | T21 | open |
 | Configuration clock, port budgets, modes | 200 MHz; 420 / 330 / 2,250 ps; `func`, `shift` | not measured on a routed database | -- | open |
-| SLVT share | at most 25% of cells | 10.5% after placement; 15.9% at synthesis (43,027 of 271,234) | T20 | met before routing |
-| Starting utilization | 54% | 53.7% at the floorplan of the derived outline (64.2% in the die that sign-off's bound allows, trial T20a) | T20 | met |
-| Die area | sign-off bound 69,226 um2 | 82,512 um2, derived at 54% from the present netlist | T20 | missed, listed |
+| SLVT share | at most 25% of cells | 10.7% after placement | T22 | met before routing |
+| Starting utilization | 54% | 53.7% at the floorplan of the derived outline (56.7% in the die that sign-off's bound allows) | T22 | met |
+| Die area | sign-off bound 82,513 um2 | 87,030 um2, derived at 54% from the present netlist | T22 | missed, listed |
 | Static IR drop | at most 2% per rail | not measured | -- | open |
-| Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48), bench on RTL | C10 | met on RTL |
-| Path throughput, long paths | at most 2,000 cycles per 1,000 vertices | 1,999 | C10 | met on RTL |
-| Path throughput, short paths | at most 2,000 | 1,990 (paths of 2 and 3 vertices) | C10 | met on RTL |
-| Path throughput, mixed lengths | at most 2,000 over every record | 1,999 in the workload's mixed-length phase; no issue gap after the first vertex in five mixed streams, among them a full queue of 2-vertex paths ahead of a 256-vertex path (`tests/vertex/run_issue_rate.py`) | C10 | met on RTL |
-| Arc throughput, long arcs | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | C10 | met on RTL |
-| Arc throughput, short arcs | at most 1,000 | 996 (arcs of 2 to 9 points) | C10 | met on RTL |
-| Squared join past the limit | two points on the outer side | every exact reversal squared at limits 2 to 3e38, and every join of 4,528 turns from 2^-19 to 2^-4 radian short of a reversal and of four listed records within the tolerance of specification section 6.4 on both sides (model tests, `joins` vectors, vertex unit test) | C10 | met on RTL |
-| Chord error | at most e | 0.99987 e (model test); the CORDIC's own error stays listed | C10 | met |
-| Vertex-register fan-out | at most 16 sinks, clones recorded | 0 of 17,413 vertex-pipeline registers over 16 sinks on the stitched DEF, largest 16 (`make check-targets`, negative case caught, `runs/t20/netlist_checks.txt`); 2,077 clones of 731 registers; not checked on a routed database of the present design | T20 | met before routing |
-| Scan chains, control outputs after reset | 16 chains shift; no X or Z | every one of the 16 chains shifts on the stitched netlist (`make scan-shift`), and no control output is unknown after reset on the synthesized netlist (`make reset-xcheck`); both negative cases caught (`runs/t20/netlist_checks.txt`); the final netlist not yet checked | T20 | met on the stitched netlist |
-| Size | about 50,000 cells plus macros | 271,234 synthesized cells (locked ceiling 320,000 met) | T20 | missed, listed |
-| Mutants | 26 of 30, 14 of 20 | passed in CI run C10 with three survivors: `newton_factor` line 33 and `clock_gate` line 12, listed and argued, and `vertex_issue` line 444, which a record order probe now catches (`tb/README.rst` section 9) | C10 | met |
-| Coverage | 90% of lines and branches | passed in CI run C10 | C10 | met |
+| Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48), bench on RTL | C14 | met on RTL |
+| Path throughput, long paths | at most 2,000 cycles per 1,000 vertices | 1,999 | C14 | met on RTL |
+| Path throughput, short paths | at most 2,000 | 1,990 (paths of 2 and 3 vertices) | C14 | met on RTL |
+| Path throughput, mixed lengths | at most 2,000 over every record | 1,999 in the workload's mixed-length phase; no issue gap after the first vertex in five mixed streams, among them a full queue of 2-vertex paths ahead of a 256-vertex path (`tests/vertex/run_issue_rate.py`) | C14 | met on RTL |
+| Paths and arcs mixed | issue span at most the two rates' work (1,000 per 1,000) | 934 in the workload's mixed-kind phase; path, two-point arc, path in 14 cycles; arcs of 2 to 65 points between paths at 872 and runs with an arc every third path or less often at 965 to 982 (`tests/vertex/run_mixed_kinds.py`); an arc after every path or every second path exceeds the work by up to 4.9% with one lane (21 listed misses) | C14 | met in the workload; dense arcs missed, listed |
+| Arc throughput, long arcs | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | C14 | met on RTL |
+| Arc throughput, short arcs | at most 1,000 | 996 (arcs of 2 to 9 points) | C14 | met on RTL |
+| Squared join past the limit | two points on the outer side | every exact reversal squared at limits 2 to 3e38, and every join of 4,528 turns from 2^-19 to 2^-4 radian short of a reversal and of four listed records within the tolerance of specification section 6.4 on both sides (model tests, `joins` vectors, vertex unit test) | C14 | met on RTL |
+| Chord error | at most e | 0.99987 e (model test); the CORDIC's own error stays listed | C14 | met |
+| Vertex-register fan-out | at most 16 sinks, clones recorded | not yet checked on the present netlist; T20 on the earlier one: 0 of 17,413 over 16 sinks on the stitched DEF (`runs/t20/netlist_checks.txt`) | T20 | open |
+| Scan chains, control outputs after reset | 16 chains shift; no X or Z | not yet checked on the present netlist; T20 on the earlier one: every chain shifts on the stitched netlist and no control output is unknown after reset (`runs/t20/netlist_checks.txt`) | T20 | open |
+| Size | about 50,000 cells plus macros | 290,284 synthesized cells (locked ceiling 320,000 met) | T22 | missed, listed |
+| Mutants | 26 of 30, 14 of 20 | passed in CI run C14 with three survivors: `newton_factor` line 33 and `clock_gate` line 12, listed and argued, and `vertex_issue` line 441, which the record order probe catches (`tb/README.rst` section 9) | C14 | met |
+| Coverage | 90% of lines and branches | passed in CI run C14 (9 of 9 items) | C14 | met |
 | DRC, LVS, antenna, power | clean; reported | not run | -- | open |
-| Abstract keep-out and corridor | open below M4; corridor on M5 and M7 | `scripts/check_abstract.py` on a trial abstract of the global-placement database: 9 of 9 checks, negative case caught; not run on a final abstract | -- | open |
+| Abstract keep-out and corridor | open below M4; corridor on M5 and M7 | not run on the present outline | -- | open |
 
 The misses are listed with their figures in `signoff/pending`.
 
@@ -201,27 +205,26 @@ release run of version 1.1 (commit a6ca6df), with the sign-off's figures in
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 833 ps, slack >= 0 | -11.6 ps after placement repair with the join band at 50% (trial T20c, TNS -0.56 ns); run T20 with the band at 55%: -68.1 ps after placement, -46.2 ps after the clock tree (`runs/t20_release.rst`); not routed | T20, T20c | open |
+| Core clock, setup at SS | 833 ps, slack >= 0 | +7.2 ps at SS in `func` on 96,022 timed endpoints, none failing (worst `u_output_packer.output_entry[5][89]`); +149.3 ps at TT, +199.5 ps at FF (`runs/t17/worst_paths.txt`) | T17 | met |
 | Setup at trial placement | about -42 ps or better | -0.8 ps | T17 | met |
-| Hold at SS, TT and FF | slack >= 0 | -29.0 ps at SS and -43.4 ps at FF after the clock tree, before the global-route stage's hold repair; not routed | T20 | open |
+| Hold at SS, TT and FF | slack >= 0 | +31.2 ps at SS, +16.5 ps at TT, +7.9 ps at FF, in both modes | T17 | met |
 | Configuration clock | 200 MHz, 150 ps setup uncertainty | met; the worst path of the `cfg_clk` group in the sign-off's SS report has +2,355.4 ps, and the register-port synchronizer paths under `set_max_delay` +622.4 ps | T17 | met |
 | Port budgets | 420 / 330 / 2,250 ps | in the SDC through `at_mean_arrival`, met at every corner; port-register spread 20.1 ps at SS against 41.65 (`runs/t17/clocks.txt`); `scan_en` and `test_mode` were held by case analysis in both modes then, and their shift budget is timed from the next run on | T17 | open |
 | Modes | `func`, `shift` | both judged by sign-off | T17 | met |
-| SLVT share | at most 25% of cells | 10.5% after placement; 15.9% at synthesis (43,027 of 271,234) | T20 | met before routing |
-| Starting utilization | 54% | 53.7% at the floorplan of the derived outline (64.2% in the die that sign-off's bound allows, trial T20a) | T20 | met |
-| Die area | sign-off bound 69,226 um2 | 82,512 um2, derived at 54% from the present netlist | T20 | missed, listed |
+| SLVT share | at most 25% of cells | 19.2% of 178,036 cells on the final database (`make check-targets`); 24.9% at synthesis | T17 | met |
+| Starting utilization | 54% | 56.0% at the floorplan of the fixed outline (check 54 +/- 2%) | T17 | met |
 | Static IR drop | at most 2% per rail | 1.90% VDD and 1.61% VSS at 130.0 mW (TT) | T17 | met |
-| Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48), bench on RTL | C10 | met on RTL |
+| Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48), bench on RTL | T17 | met |
 | Path throughput | at most 2,000 cycles per 1,000 vertices | 1,999 | T17 | met |
 | Arc throughput | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | T17 | met |
 | Short paths (reported) | -- | 4,843 cycles per 1,000 vertices | T17 | reported |
 | Chord error | at most e | 0.99987 e over the whole input range (model test); the CORDIC's own error of about r 2^-20 stays listed | model, 56aa13e | met |
-| Vertex-register fan-out | at most 16 sinks, clones recorded | 0 of 17,413 vertex-pipeline registers over 16 sinks on the stitched DEF, largest 16 (`make check-targets`, negative case caught, `runs/t20/netlist_checks.txt`); 2,077 clones of 731 registers; not checked on a routed database of the present design | T20 | met before routing |
-| Scan chains | 16 chains, each shifts | SCAN | T17 | met |
-| Control outputs after reset | no X or Z | RESET | T17 | met |
-| Size | about 50,000 cells plus macros | 271,234 synthesized cells (locked ceiling 320,000 met) | T20 | missed, listed |
-| Mutants | 26 of 30, 14 of 20 | passed in CI run C10 with three survivors: `newton_factor` line 33 and `clock_gate` line 12, listed and argued, and `vertex_issue` line 444, which a record order probe now catches (`tb/README.rst` section 9) | C10 | met |
-| Coverage | 90% of lines and branches | passed in CI run C10 | C10 | met |
+| Vertex-register fan-out | at most 16 sinks, clones recorded | largest 16 on the final database, 0 of 14,369 vertex-pipeline registers over (`make check-targets`; `runs/t17/clones.csv`: 1,650 clones of 620 registers, each with its reason); that set left out the output packer's write stages, which it now holds (Expander Specification, section 10.2) and which no final run has measured yet | T17 | open |
+| Scan chains | 16 chains, each shifts | every chain shifts on the final netlist (1,563 flops in chains 0 to 13, 1,551 in chain 14, 124 in chain 15; `make scan-shift`), and a cut and a reordered chain are caught | T17 | met |
+| Control outputs after reset | no X or Z | every control output known after reset on the final netlist (`make reset-xcheck`); without the core reset the check fails on four outputs | T17 | met |
+| Size | about 50,000 cells plus macros | 168,012 synthesized cells (locked ceiling 320,000 met) | T17 | missed |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 in control logic; the four survivors are shown or argued to change no port, by `tests/survivors/` (one proved, one proved but for an argument from the record reader's RTL, one tested) and by the probe run `clock_gate`; they stay survivors (testbench notes, section 9) | T17 | met |
+| Coverage | 90% of lines and branches | 100% of lines and branches | T17 | met |
 | DRC, LVS, antenna | clean | drc 3 of 3, lvs 7 of 7, routing 6 of 6 (`runs/t17/signoff.txt`); 0 router violations; the kit has no antenna rules, and the flow's own antenna check reads 0 | T17 | met |
 | Power | reported | 130.0 mW at TT on the workload, 121.1 mW at SS and 155.0 mW at FF (`runs/t17/power_corners.txt`); memories estimated | T17 | reported |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` from the final database (Liberty at SS, TT and FF, each corner in its own session; one SDC a mode) | T17 | met |
