@@ -276,10 +276,10 @@ a core reset during a register transfer                      the access is perfo
                                                              completes with its own data; a counter then reads 0
 a register-port reset during a transfer                      ``reg_ack`` falls; a forwarded access still completes
                                                              in the core
-a request raised while the core is in reset                 acknowledged and performed after the reset
+a request raised while the core is in reset                  acknowledged and performed after the reset
 a request withdrawn before its acknowledge                   performed once in the core, never acknowledged
 a side-ring write and an emission read of the same macro     the write goes first; the read waits a cycle
 a point-ring write and an issue read of the same macro       the read goes first; the write waits a cycle
-an arc's lane result and a vertex due at the side rings     the lane group waits a cycle at its issue, so
+an arc's lane result and a vertex due at the side rings      the lane group waits a cycle at its issue, so
 in the same cycle                                            they never meet; records leave in input order
 ===========================================================  ======================================================

@@ -278,24 +278,25 @@ every second cycle at most, which is the rate at which the arc unit accepts
 them. An arc that follows a path holds no issue cycle, and one that follows
 another arc holds two, since the set-up accepts a record every second cycle.
 
-Where arcs come more often than one in every four queued records, the arc
-queue stops the reader before the record queue is full, and the paths ahead
-of a long path hold less issue than the bound above needs. The issue then
+Where more than 16 of the 69 queued records would be arcs, about one record
+in four or more, the arc queue stops the reader before the record queue is
+full, and the paths ahead of a long path hold less issue than the bound
+above needs. The issue then
 waits for the long path, and the rates of the two kinds no longer add up.
 ``tests/vertex/run_mixed_kinds.py`` measures such streams on the whole
 design at full input rate, with the issue span against the two rates' work
 (two cycles a vertex and one a group of ``ARC_LANES`` points of each arc
 between the first and the last path). Results with one lane are given below.
 
-==============================================  =================  =========
+==============================================  =================  ==============
 Two-point paths between paths of 256 vertices   Longest issue gap  Span/work
-==============================================  =================  =========
+==============================================  =================  ==============
 an arc after every path, 17 to 60 pairs         99 to 163 cycles   1.02 to 1.05
 an arc after every second path, 17 to 33 times  66 to 67 cycles    0.997 to 1.024
 three runs of 40 to 60, an arc every 2nd path   67 cycles          0.996
 three runs of 40 to 60, an arc every 3rd path   10 cycles          0.965
 three runs of 40 to 60, an arc every 4th path   none               0.972
-==============================================  =================  =========
+==============================================  =================  ==============
 
 With two lanes an arc of two points is one group, so the runs with an arc
 after every path or every second path exceed the work by up to 10.8%. Sizing

@@ -63,7 +63,8 @@ count is 161,482. Run T14's synthesis shows the difference: 165,521 in
    T20   d64f006 [24]  clock tree      -46.2     -1.1      -43.4 FF   --        --   271,234  35,709      :doc:`t20_release`
    T20b  see [25]      global place    -152.7    -5.8      --         --        --   271,234  35,709      :doc:`t20_release`
    T20c  see [26]      detailed place  -11.6     -0.56     --         --        --   271,234  35,709      :doc:`t20_release`
-   T21   4f4d19e [27]  detailed place  -11.6     -0.56     --         --        --   271,234  35,709      :doc:`t20_release`
+   T21   4f4d19e [27]  global route    -40.7     -0.48     -56.9 FF   0         --   271,234  35,709      :doc:`t20_release`
+   T22   c11fc00 [28]  T22_STAGE  -39.2     -10.1     T22_HOLD   T22_OVF   --   290,284  38,082      :doc:`t22_release`
    ====  ============  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
 
 [1] The tree of commit 702edc9 with the arc unit files that were committed
@@ -200,7 +201,14 @@ the floorplan on, at seven threads. Commit 4f4d19e takes the change.
 
 [27] The release run again, ``make signoff`` on a clean clone with the
 join band at 50%. It repeated T20c's figures through placement and was
-ended by the end of the working session after its placement.
+ended by the end of the working session after its placement. The next
+session went on from its placement database through the tree and the
+global route; slack, TNS and hold are the global-route stage's after its
+setup repair, before its hold repair, which was stopped.
+
+[28] The release run of the design with paths and arcs side by side,
+``make signoff`` on a clean clone. Slack and TNS are the placement's;
+T22_NOTE
 
 CI Runs
 =======
@@ -228,4 +236,6 @@ record says what else ran on the machine.
    C10   d64f006  1,942 s   1,668 s    :doc:`t20_release` (7 cores, beside run T20)
    C11   196a766  1,885 s   1,365 s    :doc:`t20_release` (7 cores, beside run T20)
    C12   c40df89  1,890 s   1,338 s    :doc:`t20_release` (7 cores, beside run T21)
+   C13   4f10be8  --        1,350 s    :doc:`t22_release` (stopped: the lock check failed, the new limits were not yet committed)
+   C14   dc51098  2,089 s   1,384 s    :doc:`t22_release` (7 cores, beside run T22)
    ====  =======  ========  =========  =================================
