@@ -90,6 +90,7 @@ for setup.
 
 The global placer diverged after its second timing-driven step and went
 back to iteration 398 (overflow 0.158, GPL-0999), as in runs T20 and T21.
+Section 4 gives the cause and a trial of its fix.
 
 The worst path after placement no longer lies in the segment unit. It runs
 from the reader's state register through the decode of the header's second
@@ -97,7 +98,84 @@ beat and eight buffers to the data pins of the word 5 field of all 68 store
 entries (``u_record_reader.entry_word5[52][29]``, -39.2 ps), 2,176 loads
 for one select. The store grew from 52 to 68 entries.
 
-4. Not Reached
+The tree stage's repair took the setup slack from -388.1 ps (its first
+row names ``u_lane_gate.u_icg/ENA``, as in T21) to -7.6 ps with a total of
+-0.0 ns, and its hold repair left -27.5 ps at SS and -51.3 ps at FF for
+the global-route stage. The insertion delay at SS spans 436.1 to 495.1 ps
+(59 ps, against 92 ps in T21).
+
+The global route left no overflow, 25.7% of the resource used, with M2 at
+55.9% and M5, M6 and M7 at 6.4%, 5.9% and 0.4%. On its parasitics the
+setup slack read -14.0 ps over 190 endpoints (worst
+``u_join_unit.side_a[14]``), and the stage's repair by flavor swaps and
+sizing took it to +0.012 ps with no failing endpoint. Its hold repair
+started at -56.6 ps over 6,068 endpoints, most of them scan-data pins of
+the chains (worst ``u_vertex_issue.u_join_write`` stage 0, pin SI).
+
+.. table:: T22 after placement
+
+   ===================================  ===============  ===============
+   Figure                               T21 (earlier)    T22
+   ===================================  ===============  ===============
+   setup WNS, tree stage                -38.4 ps         -7.6 ps
+   setup TNS, tree stage                -3.4 ns          -0.0 ns
+   hold WNS at SS / FF, tree stage      -29.7 / -48.4    -27.5 / -51.3
+   clock insertion at SS                431.7 to 523.8   436.1 to 495.1
+   utilization after the tree           60.7%            60.8%
+   setup WNS, global route, first pass  -41.2 ps         -14.0 ps
+   setup WNS after its setup repair     -40.7 ps         +0.012 ps
+   hold WNS, global route, first pass   -56.9 ps         -56.6 ps
+   ===================================  ===============  ===============
+
+4. The Placer's Divergence
+==========================
+
+In runs T20 to T22 the global placer detected a divergence soon after its
+second timing-driven step and went back to the snapshot of least HPWL, at an
+overflow of 0.158 against the target of 0.10:
+
+.. code-block:: text
+
+   [INFO GPL-1016] Region 'u_join_unit' placement finished at iteration 413
+   [WARNING GPL-0323] Divergence detected between consecutive iterations
+   [WARNING GPL-0998] Divergence detected, reverting to snapshot with min hpwl.
+   [WARNING GPL-0999] Revert to iter:  398 overflow: 0.158 HPWL: 1038464930
+
+Between iterations 390 and 410 the overflow of the design outside the join
+band rose from 0.168 to 0.179 while its HPWL grew by 4.3% and 10.5% a step.
+A trial with the revert switched off (``-disable_revert_if_diverge``, on
+T22's scan database in a scratch clone) stopped with GPL-0307, "Current
+overflow is low and increasing relative to minimum, and the HPWL has
+significantly worsened. Consider re-running with a smaller max_phi_cof
+value." A second trial with ``-max_phi_coef 1.0`` in place of the default
+took 2,029 iterations and ended at the target overflow (0.0997) with an
+HPWL of 854,090 um, 18% below the reverted placement's 1,038,465 um, and
+the join band reached its target at iteration 1,921. Its clone stage read
+-49.7 ps before cloning (T22: -27.3 ps), and its placement ended at -23.3 ps
+with a total of -6.6 ns over 714 endpoints, against T22's -39.2 ps and
+-10.1 ns. The setting is not in the flow of this run, which had passed its
+placement by then and met setup after global routing; it is the first
+change for the next run of the flow.
+
+5. Other Trial
+===============
+
+Global routing with ``-resistance_aware`` on T21's tree database (earlier
+netlist, one thread) moved long nets up: M7 went from 0.3% to 1.8% of its
+resource and M6 from 5.0% to 6.8%. The first-pass setup slack went from
+-41.2 to -37.0 ps. It is a candidate for the global-route stage, not yet
+taken.
+
+6. Not Reached
 ==============
 
-STATUS_T22
+The global-route stage's hold repair had run for over 40 minutes on 6,068
+endpoints without finishing its first pass when this record was written;
+run T19's, on 2,388 endpoints at -18.0 ps, inserted 2,589 buffers. Most of
+the failing pins are scan-data pins of neighbouring flops on different
+leaves. Detailed routing, the ECO stage, the final stage, the hand-off
+views, the sign-off and the project's own checks on the final database
+(abstract, fan-out, scan shift, reset) have not run on this design. The
+run's clone holds the limits file of commit c11fc00, and the locked
+limits, which only the sign-off reads, were committed unchanged later in
+dc51098; the clone is brought to that commit before the sign-off stage.

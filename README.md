@@ -53,7 +53,13 @@ was derived again at 54%: 355.428 x 237.60 um (die 359.748 x 241.92 um,
 the netlist before the arc and queue changes; in that die the floorplan
 would start at 56.7%. The release run of the present design is run T22,
 `make signoff FLOW_THREADS=8` from a clean clone of commit c11fc00
-(`runs/t22_release.rst`). RELEASE_STATUS
+(`runs/t22_release.rst`). It ended placement at -39.2 ps, the clock tree
+at -7.6 ps and global routing, after its setup repair, at +0.012 ps of
+setup at SS with no overflow; its hold repair was still running when this
+was written, so the design has no routed layout, views or sign-off yet.
+A trial of the global placer with a smaller step (`-max_phi_coef 1.0`)
+ended the placement at -23.3 ps instead of -39.2 ps, and is the first
+change for the next run of the flow.
 
 Until a sign-off passes, release 1.1 (commit a6ca6df, run
 T17) stays the signed-off release, described below.
