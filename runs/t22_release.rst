@@ -157,6 +157,20 @@ with a total of -6.6 ns over 714 endpoints, against T22's -39.2 ps and
 placement by then and met setup after global routing; it is the first
 change for the next run of the flow.
 
+The unit map after the tree stage is below (reader blue, issue cyan,
+segment unit green, join unit red, arc unit purple, output packer orange,
+register block brown, macros dark grey, keep-out black). The record reader
+now fills most of the west half south of the arc unit, and the segment unit
+lies mostly in the south-east, below the join band.
+
+.. image:: t22/cts_units.png
+
+The project's own checks on T22's netlists and stitched DEF
+(``runs/t22/netlist_checks.txt``) passed, each with its negative case
+caught: SLVT 10.6% of 289,494 cells, 0 of 17,562 vertex-pipeline registers
+over 16 sinks (largest 16), every chain shifting on the stitched netlist,
+and no control output unknown after reset on the synthesized netlist.
+
 5. Other Trial
 ===============
 

@@ -80,7 +80,7 @@ measured is open.
 | Core clock, setup at SS | 833 ps, slack >= 0 | -39.2 ps after placement repair (TNS -10.1 ns, 790 endpoints, worst the record queue's store writes); T21 on the earlier netlist: -38.4 ps after the clock tree, -40.7 ps after global routing (`runs/t20_release.rst` section 8); not routed | T22, T21 | open |
 | Hold at SS, TT and FF | slack >= 0 | T21: -29.7 ps at SS and -48.4 ps at FF after the clock tree, -56.9 ps after the first global route, before its hold repair; not routed | T21 | open |
 | Configuration clock, port budgets, modes | 200 MHz; 420 / 330 / 2,250 ps; `func`, `shift` | not measured on a routed database | -- | open |
-| SLVT share | at most 25% of cells | 10.7% after placement | T22 | met before routing |
+| SLVT share | at most 25% of cells | 10.7% after placement, 10.6% on the stitched DEF; 15.9% at synthesis | T22 | met before routing |
 | Starting utilization | 54% | 53.7% at the floorplan of the derived outline (56.7% in the die that sign-off's bound allows) | T22 | met |
 | Die area | sign-off bound 82,513 um2 | 87,030 um2, derived at 54% from the present netlist | T22 | missed, listed |
 | Static IR drop | at most 2% per rail | not measured | -- | open |
@@ -93,8 +93,8 @@ measured is open.
 | Arc throughput, short arcs | at most 1,000 | 996 (arcs of 2 to 9 points) | C14 | met on RTL |
 | Squared join past the limit | two points on the outer side | every exact reversal squared at limits 2 to 3e38, and every join of 4,528 turns from 2^-19 to 2^-4 radian short of a reversal and of four listed records within the tolerance of specification section 6.4 on both sides (model tests, `joins` vectors, vertex unit test) | C14 | met on RTL |
 | Chord error | at most e | 0.99987 e (model test); the CORDIC's own error stays listed | C14 | met |
-| Vertex-register fan-out | at most 16 sinks, clones recorded | not yet checked on the present netlist; T20 on the earlier one: 0 of 17,413 over 16 sinks on the stitched DEF (`runs/t20/netlist_checks.txt`) | T20 | open |
-| Scan chains, control outputs after reset | 16 chains shift; no X or Z | not yet checked on the present netlist; T20 on the earlier one: every chain shifts on the stitched netlist and no control output is unknown after reset (`runs/t20/netlist_checks.txt`) | T20 | open |
+| Vertex-register fan-out | at most 16 sinks, clones recorded | 0 of 17,562 vertex-pipeline registers over 16 sinks on the stitched DEF, largest 16 (`scripts/check_targets.py`, negative case caught, `runs/t22/netlist_checks.txt`); 2,051 clones of 735 registers; not checked on a routed database | T22 | met before routing |
+| Scan chains, control outputs after reset | 16 chains shift; no X or Z | every one of the 16 chains shifts on the stitched netlist (`scripts/scan_shift.py`), and no control output is unknown after reset on the synthesized netlist (`scripts/reset_xcheck.py`); both negative cases caught (`runs/t22/netlist_checks.txt`); the final netlist not yet checked | T22 | met on the stitched netlist |
 | Size | about 50,000 cells plus macros | 290,284 synthesized cells (locked ceiling 320,000 met) | T22 | missed, listed |
 | Mutants | 26 of 30, 14 of 20 | passed in CI run C14 with three survivors: `newton_factor` line 33 and `clock_gate` line 12, listed and argued, and `vertex_issue` line 441, which the record order probe catches (`tb/README.rst` section 9) | C14 | met |
 | Coverage | 90% of lines and branches | passed in CI run C14 (9 of 9 items) | C14 | met |
