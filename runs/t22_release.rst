@@ -183,11 +183,19 @@ taken.
 6. Not Reached
 ==============
 
-The global-route stage's hold repair had run for over 40 minutes on 6,068
+The global-route stage's hold repair had run for over an hour on 6,068
 endpoints without finishing its first pass when this record was written;
-run T19's, on 2,388 endpoints at -18.0 ps, inserted 2,589 buffers. Most of
-the failing pins are scan-data pins of neighbouring flops on different
-leaves. Detailed routing, the ECO stage, the final stage, the hand-off
+run T19's, on 2,388 endpoints at -18.0 ps, inserted 2,589 buffers. The
+tree stage shows why. Its functional-mode hold repair found 11,468 failing
+endpoints, inserted 12,223 buffers and still ended at -51.2 ps, while the
+shift-mode repair after it ended at +12.0 ps. The worst endpoints are
+scan-data pins where a chain passes from a flop under one clock gate to a
+flop under another, for example from the arc set-up's divider (clock at
+417.0 ps at SS) to the issuer's join-write line (520.9 ps), so the pins
+that the tree stage's comment takes as untimed in functional mode are
+timed, and the gated trees differ by about 100 ps. Ordering the chains
+within each clock gate's flops, or balancing the gated trees against each
+other, is the change this points to; neither is in the flow yet. Detailed routing, the ECO stage, the final stage, the hand-off
 views, the sign-off and the project's own checks on the final database
 (abstract, fan-out, scan shift, reset) have not run on this design. The
 run's clone holds the limits file of commit c11fc00, and the locked
