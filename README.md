@@ -28,9 +28,9 @@ were checked more weakly than the requirements set them:
   no longer stops the vertex issue (934 cycles per 1,000 cycles of the two
   rates' work in the workload's mixed-kind phase, from 1,970). The left
   macros hold a ring for the left sides of paths and one for arc points.
-  Where arcs come more often than one in three records among two-point
-  paths, the issue still falls short of the two rates' sum by up to 4.9%
-  with one lane, which is listed.
+  Where an arc follows every second two-point path or more often, the
+  issue still falls short of the two rates' sum by up to 4.9% with one
+  lane, which is listed.
 - Short arcs keep the lane busy (996 cycles x lanes per 1,000 points in the
   workload's short-arc phase, from 10,152), since the arc set-up accepts a
   record every second cycle.
