@@ -191,11 +191,18 @@ endpoints, inserted 12,223 buffers and still ended at -51.2 ps, while the
 shift-mode repair after it ended at +12.0 ps. The worst endpoints are
 scan-data pins where a chain passes from a flop under one clock gate to a
 flop under another, for example from the arc set-up's divider (clock at
-417.0 ps at SS) to the issuer's join-write line (520.9 ps), so the pins
-that the tree stage's comment takes as untimed in functional mode are
-timed, and the gated trees differ by about 100 ps. Ordering the chains
-within each clock gate's flops, or balancing the gated trees against each
-other, is the change this points to; neither is in the flow yet. Detailed routing, the ECO stage, the final stage, the hand-off
+417.0 ps at SS) to the issuer's join-write line (520.9 ps). The kit's scan
+flop has a hold check on SI without a condition on SE, so these pins are
+timed in functional mode too, and the gated trees differ there by about
+100 ps at SS and 87 ps at FF. A timing session on T22's tree database
+(placement parasitics) reads -51.3 ps at FF on
+``u_vertex_issue.u_join_write.g_stages.stage[0]`` pin SI in functional
+mode, with one 12 ps hold buffer in the path, while with ``scan_en`` and
+``test_mode`` at 1 the same report finds no path to that pin, which is why
+the shift-mode repair leaves it. Why the shift-mode timing drops the path
+is not yet understood. Ordering the chains within each clock gate's flops,
+or balancing the gated trees against each other, is the change this
+points to; neither is in the flow yet. Detailed routing, the ECO stage, the final stage, the hand-off
 views, the sign-off and the project's own checks on the final database
 (abstract, fan-out, scan shift, reset) have not run on this design. The
 run's clone holds the limits file of commit c11fc00, and the locked
