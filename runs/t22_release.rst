@@ -197,12 +197,17 @@ timed in functional mode too, and the gated trees differ there by about
 100 ps at SS and 87 ps at FF. A timing session on T22's tree database
 (placement parasitics) reads -51.3 ps at FF on
 ``u_vertex_issue.u_join_write.g_stages.stage[0]`` pin SI in functional
-mode, with one 12 ps hold buffer in the path, while with ``scan_en`` and
-``test_mode`` at 1 the same report finds no path to that pin, which is why
-the shift-mode repair leaves it. Why the shift-mode timing drops the path
-is not yet understood. Ordering the chains within each clock gate's flops,
-or balancing the gated trees against each other, is the change this
-points to; neither is in the flow yet. Detailed routing, the ECO stage, the final stage, the hand-off
+mode, with one 12 ps hold buffer in the path. With the shift-mode
+constraints (``constraints/expander_shift.sdc``, which time ``scan_en`` as
+a signal) the same path reads -51.3 ps as well, so sign-off's shift mode
+will see it. The flow's shift-mode hold repairs in the tree and
+global-route stages instead set case analysis on ``scan_en`` and
+``test_mode`` to 1 over the functional constraints, and under that case
+analysis the report finds no path to the pin, so those repairs never see
+the chain's hold paths between gated trees. Three changes follow, none of
+them in the flow yet: the shift-mode repair on the shift-mode
+constraints, chains ordered within each clock gate's flops, and gated
+trees balanced against each other. Detailed routing, the ECO stage, the final stage, the hand-off
 views, the sign-off and the project's own checks on the final database
 (abstract, fan-out, scan shift, reset) have not run on this design. The
 run's clone holds the limits file of commit c11fc00, and the locked
