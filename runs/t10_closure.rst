@@ -226,7 +226,7 @@ FAIL:
   taken out (commit 9fd5d63), ``signoff run signoff/expander.toml --only
   rtl`` on the same final database, with its own output folder, passed:
   ``PASS  rtl  6 of 6 items passed, 251 s`` (``runs/t10/rtl_final.txt``).
-  The rtl class of issue 8 is closed by this run.
+  The rtl check passes from this run on.
 - electrical: 9 pins at SS (8 at TT, 10 at FF) in the output packer are up
   to 11 ps over the slew limit of 320 ps. The ECO stage repaired slew on
   the extraction of the routed design and then routed every signal net
