@@ -174,19 +174,21 @@ repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct \
 set tree_repair_tns_pct 100
 repair_timing -setup -setup_margin $setup_slack_margin_ps -repair_tns $tree_repair_tns_pct \
   -skip_buffer_removal -skip_gate_cloning -max_utilization $repair_max_utilization_pct
-repair_timing -hold -hold_margin $hold_slack_margin_ps \
-  -max_utilization $repair_max_utilization_pct
 
-# Scan shift: the flow reads the functional constraints, in which the
-# scan-data pins are untimed. With the shift mode's case analysis the
-# chains get their own hold repair; hold does not depend on the period.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# Chain hold first. The kit's scan flop times SI hold whatever SE holds,
+# and a chain that passes between two clock gates' trees meets about
+# 100 ps of skew (run T22). With scan_en and test_mode held at 1 the
+# timer finds no path to the scan-data pins, so the repair runs with the
+# case analysis lifted; hold does not depend on the period.
+unset_case_analysis [get_ports {scan_en test_mode}]
 report_worst_slack -min -digits 1
 set shift_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 repair_timing -hold -hold_margin $hold_slack_margin_ps \
   -max_utilization $repair_max_utilization_pct
 set shift_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $hold_slack_margin_ps \
+  -max_utilization $repair_max_utilization_pct
 
 detailed_placement
 optimize_mirroring
@@ -241,7 +243,7 @@ foreach inst [$block getInsts] {
 }
 report_stage cts $repair_corners [concat $pre_repair $insertion [list \
   "clock tree buffers" $tree_buffers \
-  "shift hold before repair" [format "%.1f ps" $shift_before] \
-  "shift hold after repair" [format "%.1f ps" $shift_after]]]
+  "chain hold before repair" [format "%.1f ps" $shift_before] \
+  "chain hold after repair" [format "%.1f ps" $shift_after]]]
 
 save_stage cts

@@ -27,8 +27,10 @@ set state_file $build_dir/eco_state.tcl
 # Figures
 # ======================================================================
 
-proc shift_hold {} {
-  set_case_analysis 1 [get_ports {scan_en test_mode}]
+# Hold with the test controls free, which times the scan-data pins; with
+# scan_en and test_mode held at 1 the timer finds no path to them
+proc chain_hold {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
   set slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   return $slack
@@ -60,7 +62,7 @@ proc record_step {step} {
     incr setup_misses
   }
   lappend figures "setup failing endpoints" $setup_misses
-  lappend figures "shift hold" [format "%.1f ps" [shift_hold]]
+  lappend figures "chain hold" [format "%.1f ps" [chain_hold]]
   lappend figures "slew violations" [sta::max_slew_violation_count]
   lappend figures "capacitance violations" [sta::max_capacitance_violation_count]
   lappend figures "SLVT share" [format "%.1f %%" [slvt_share_pct]]
@@ -411,10 +413,10 @@ proc eco_round {round setup_sequence} {
     }
   }
 
-  repair_hold_placed
-  set_case_analysis 1 [get_ports {scan_en test_mode}]
+  unset_case_analysis [get_ports {scan_en test_mode}]
   repair_hold_placed
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+  repair_hold_placed
   set rewired [annotate_extracted $pins_before]
   record_step "round $round after repair"
   set slvt_pct [slvt_share_pct]
@@ -631,7 +633,7 @@ switch $eco_step {
     # swaps only. Run T10's flow read +2.4 ps of shift hold where the
     # sign-off, with its 5% OCV, read -5.1 ps.
     set hold_scenes [lmap corner $repair_corners {sta::find_scene [string tolower $corner]}]
-    set hold_worst [tcl::mathfunc::min {*}[lmap scene $hold_scenes {sta::time_sta_ui [sta::worst_slack_scene $scene min]}] [shift_hold]]
+    set hold_worst [tcl::mathfunc::min {*}[lmap scene $hold_scenes {sta::time_sta_ui [sta::worst_slack_scene $scene min]}] [chain_hold]]
     set slew_misses [sta::max_slew_violation_count]
     set cap_misses  [sta::max_capacitance_violation_count]
     puts "eco after round 1: $slew_misses slew and $cap_misses capacitance violations, worst hold [format %.1f $hold_worst] ps"

@@ -293,9 +293,10 @@ report_clock_skew -setup >> $report
 report_clock_skew -hold >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
-set_case_analysis 1 [get_ports {scan_en test_mode}]
-set shift_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+# With the test controls free the timer sees the scan-data pins
+unset_case_analysis [get_ports {scan_en test_mode}]
+set chain_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 report_stage final $repair_corners [list \
-  "shift hold" [format "%.1f ps" $shift_hold]]
+  "chain hold" [format "%.1f ps" $chain_hold]]

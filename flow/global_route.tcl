@@ -87,15 +87,16 @@ set route_repair_tns_pct 100
 repair_timing -setup -setup_margin $setup_slack_margin_ps -repair_tns $route_repair_tns_pct \
   -sequence "vt_swap,sizeup" -skip_gate_cloning -max_utilization $repair_max_utilization_pct
 set setup_after_repair [sta::time_sta_ui [sta::worst_slack_cmd max]]
-repair_timing -hold -hold_margin $hold_slack_margin_ps \
-  -max_utilization $repair_max_utilization_pct
 
-# Chains in shift mode, as after the tree
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# Chain hold with the case analysis lifted, then functional hold, as
+# after the tree
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_slack_margin_ps \
   -max_utilization $repair_max_utilization_pct
-set shift_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set chain_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $hold_slack_margin_ps \
+  -max_utilization $repair_max_utilization_pct
 
 global_route -start_incremental
 detailed_placement
@@ -125,7 +126,7 @@ report_stage grt $repair_corners [concat $pre_repair [list \
   "overflow first pass" $first_overflow \
   "overflow after repair" $final_overflow \
   "setup worst slack after setup repair" [format "%.1f ps" $setup_after_repair] \
-  "shift hold after repair" [format "%.1f ps" $shift_hold]]]
+  "chain hold after repair" [format "%.1f ps" $chain_hold]]]
 
 if {$final_overflow > 0} {
   write_db $build_dir/grt_congested.odb
