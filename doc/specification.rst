@@ -1237,8 +1237,12 @@ repair fixes setup at SS and hold at SS and FF in one
 session, with a hold margin of 12 ps (5 ps left 4.1 ps of hold misses at FF
 in run T5). The functional constraints keep the hold check on the chain
 ports, with setup false, so that this repair also covers the shift-mode hold
-of the chain inputs, which run T5 missed by 59.6 ps. Hold is then repaired once more with
-``scan_en`` and ``test_mode`` at 1, as in shift mode. The functional
+of the chain inputs, which run T5 missed by 59.6 ps. The kit's scan flop
+times the hold of its scan-data pin whatever its scan enable holds, and a
+chain that passes between the trees of two clock gates meets about 100 ps
+of skew (run T22). With ``scan_en`` and ``test_mode`` held at 1 the timer
+finds no path to the scan-data pins, so the chains' hold is repaired first
+with the case analysis lifted, and functional hold after it. The functional
 constraints, which every stage reads, hold ``scan_en`` and ``test_mode`` by
 case analysis, under which ``buffer_ports`` passes over their pins. The
 placement stage therefore gives each pin its port buffer, buffers the nets
@@ -1260,8 +1264,8 @@ move on those parasitics did not end within 30 minutes, so there it swaps
 flavors and sizes cells alone; the other moves run after the tree and in
 the ECO stage. The ECO stage (``eco.tcl``) extracts the routed
 design and repairs slew, then setup by buffer removal, sizing and flavor
-swaps (bounded to the worst 5% of the failing endpoints) in up to three passes, then hold at SS and
-FF and in shift mode with the margin of 12 ps. The resizer estimates the nets
+swaps (bounded to the worst 5% of the failing endpoints) in up to three passes, then hold with the
+test controls free and then at SS and FF, with the margin of 12 ps. The resizer estimates the nets
 around every cell that it changes, a flavor swap included, so after each
 step the extraction is read again for every net whose pins are unchanged,
 and only new and rewired nets keep placement estimates. The stage calls the

@@ -11,9 +11,16 @@ processed side by side (Expander Specification, sections 4.2 to 4.5), with
 the record queue of 69 records, the arc queue of 16 and the record order of
 145 entries. It runs ``make signoff FLOW_THREADS=8`` once, from 00:27 UTC,
 in a clean clone of commit c11fc00 with an empty ``build/`` (a link to a
-folder under ``/var/cache``), on cores 8 to 14 of the 15. The later commits
-change tests, documents, the run records and the locked limits, which only
-the sign-off reads.
+folder under ``/var/cache``), on cores 8 to 14 of the 15. At 03:35 UTC its
+make was stopped in the global-route stage's hold repair, the clone was
+brought to commit 6d04c5b, which repairs the chains' hold with the test
+controls free (section 6), and the same make was started again. Between
+the two commits no input of the stages up to the stitched database
+changed (``git diff c11fc00 6d04c5b`` touches four stage scripts from the
+tree stage on, tests, documents and the locked limits), so make redid the
+tree stage and the stages after it, and the run is that of commit
+6d04c5b. The figures of the tree and global-route stages of its first
+start are kept below as the earlier flow's.
 
 1. Why the Design Changed
 =========================
@@ -180,8 +187,8 @@ resource and M6 from 5.0% to 6.8%. The first-pass setup slack went from
 -41.2 to -37.0 ps. It is a candidate for the global-route stage, not yet
 taken.
 
-6. Not Reached
-==============
+6. Chain Hold
+=============
 
 The global-route stage's hold repair had run for over an hour on 6,068
 endpoints without finishing its first pass when this record was written;
@@ -207,9 +214,22 @@ analysis the report finds no path to the pin, so those repairs never see
 the chain's hold paths between gated trees. Three changes follow, none of
 them in the flow yet: the shift-mode repair on the shift-mode
 constraints, chains ordered within each clock gate's flops, and gated
-trees balanced against each other. Detailed routing, the ECO stage, the final stage, the hand-off
+trees balanced against each other.
+
+The first of them was tried on T22's tree database with the shift-mode
+constraints: one hold repair took the 3,931 failing endpoints from -51.3
+to +12.0 ps in 292 s with 8,312 buffers, after which functional hold read
++4.4 ps and setup -9.2 ps (-7.6 ps before). Commit 6d04c5b takes it: the
+tree, global-route and ECO stages repair the chains' hold first, with the
+case analysis of ``scan_en`` and ``test_mode`` lifted so that the timer
+sees the scan-data pins, and then functional hold, and the chain-hold
+figures of those stages and of the final stage are read the same way.
+
+7. Not Reached
+==============
+
+RESTART_STATUS Detailed routing, the ECO stage, the final stage, the hand-off
 views, the sign-off and the project's own checks on the final database
-(abstract, fan-out, scan shift, reset) have not run on this design. The
-run's clone holds the limits file of commit c11fc00, and the locked
-limits, which only the sign-off reads, were committed unchanged later in
-dc51098; the clone is brought to that commit before the sign-off stage.
+(abstract, fan-out, scan shift, reset) have not run on this design. Since
+its restart the clone holds the locked limits, which only the sign-off
+reads.
