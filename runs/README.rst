@@ -64,7 +64,7 @@ count is 161,482. Run T14's synthesis shows the difference: 165,521 in
    T20b  see [25]      global place    -152.7    -5.8      --         --        --   271,234  35,709      :doc:`t20_release`
    T20c  see [26]      detailed place  -11.6     -0.56     --         --        --   271,234  35,709      :doc:`t20_release`
    T21   4f4d19e [27]  global route    -40.7     -0.48     -56.9 FF   0         --   271,234  35,709      :doc:`t20_release`
-   T22   c11fc00 [28]  global route    -39.2     -10.1     -56.6 FF   0         --   290,284  38,082      :doc:`t22_release`
+   T22   6d04c5b [28]  global route    -39.2     -10.1     -10.9 FF   0         --   290,284  38,082      :doc:`t22_release`
    T22a  see [29]      detailed place  -23.3     -6.6      --         --        --   290,284  38,082      :doc:`t22_release`
    ====  ============  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
 
@@ -208,10 +208,12 @@ global route; slack, TNS and hold are the global-route stage's after its
 setup repair, before its hold repair, which was stopped.
 
 [28] The release run of the design with paths and arcs side by side,
-``make signoff`` on a clean clone. Slack and TNS are the placement's,
-hold the global-route stage's first pass, before its hold repair, which
-had not finished when the table was written. The tree stage read -7.6 ps
-and the global-route stage +0.012 ps after its setup repair.
+``make signoff`` on a clean clone of c11fc00, brought to 6d04c5b before
+its tree stage was redone. Slack and TNS are the placement's, hold the
+global-route stage's first pass, before its hold repair, which had not
+finished when the table was written. The tree stage read -7.5 ps with
+hold met at SS and FF, and the global-route stage +0.057 ps after its
+setup repair.
 
 [29] T22's scan database in a scratch clone with the global placer's
 ``-max_phi_coef 1.0``, through global placement, the clone stage and the

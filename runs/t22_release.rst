@@ -225,10 +225,39 @@ case analysis of ``scan_en`` and ``test_mode`` lifted so that the timer
 sees the scan-data pins, and then functional hold, and the chain-hold
 figures of those stages and of the final stage are read the same way.
 
+The tree stage of the restarted run (commit 6d04c5b) repeated the setup
+repair exactly and then ran the two hold repairs. The chain repair, on the
+functional constraints with the case analysis lifted, found 11,468 failing
+endpoints, inserted 12,223 buffers and stopped at -51.2 ps, as the
+functional repair had in the first start; the functional repair after it
+found 4,480 and ended at +12.0 ps with 9,423 buffers. Why the first repair
+stops there, where the same repair on the shift-mode constraints did not,
+is not yet known. The stage's figures are below; its "chain hold after
+repair" (-51.2 ps) is read between the two repairs, so it does not show
+the final state of the chains, whose pins the functional hold below
+includes.
+
+.. table:: T22 tree stage, first start and restart
+
+   ===================================  ===============  ===============
+   Figure                               c11fc00 flow     6d04c5b flow
+   ===================================  ===============  ===============
+   setup WNS / TNS at SS                -7.6 / -0.0 ns   -7.5 / -0.0 ns
+   hold WNS at SS                       -27.5 ps         +14.2 ps
+   hold WNS at FF                       -51.3 ps         +7.0 ps
+   hold buffers                         13,542           21,646
+   utilization                          60.8%            61.5%
+   run time                             27.3 min         31.9 min
+   ===================================  ===============  ===============
+
 7. Not Reached
 ==============
 
-RESTART_STATUS Detailed routing, the ECO stage, the final stage, the hand-off
+The restarted global-route stage left no overflow (25.7%). On its
+parasitics setup read -15.6 ps and hold -10.9 ps (-56.6 ps in the first
+start); the setup repair ended at +0.057 ps with no failing endpoint, and
+the chain hold repair over 3,331 endpoints was running at 04:45 UTC, when
+this record was written. Detailed routing, the ECO stage, the final stage, the hand-off
 views, the sign-off and the project's own checks on the final database
 (abstract, fan-out, scan shift, reset) have not run on this design. Since
 its restart the clone holds the locked limits, which only the sign-off

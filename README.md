@@ -52,14 +52,18 @@ was derived again at 54%: 355.428 x 237.60 um (die 359.748 x 241.92 um,
 87,030 um2). That breaks sign-off's die bound of 82,513 um2, derived from
 the netlist before the arc and queue changes; in that die the floorplan
 would start at 56.7%. The release run of the present design is run T22,
-`make signoff FLOW_THREADS=8` from a clean clone of commit c11fc00
-(`runs/t22_release.rst`). It ended placement at -39.2 ps, the clock tree
-at -7.6 ps and global routing, after its setup repair, at +0.012 ps of
-setup at SS with no overflow; its hold repair was still running when this
-was written, so the design has no routed layout, views or sign-off yet.
-A trial of the global placer with a smaller step (`-max_phi_coef 1.0`)
-ended the placement at -23.3 ps instead of -39.2 ps, and is the first
-change for the next run of the flow.
+`make signoff FLOW_THREADS=8` from a clean clone of commit c11fc00, brought
+to commit 6d04c5b before its tree stage was redone (`runs/t22_release.rst`;
+no input of the earlier stages differs between the two). It ended
+placement at -39.2 ps and the clock tree at -7.5 ps of setup at SS, with
+hold met at SS (+14.2 ps) and FF (+7.0 ps) once the chains' hold was
+repaired with the test controls free. Its global route left no overflow,
+and the stage's setup repair ended at +0.057 ps with no failing endpoint;
+its hold repair (3,331 endpoints at -10.9 ps) was running when this was
+written. The design has no
+routed layout, views or sign-off yet. A trial of the global placer with a
+smaller step (`-max_phi_coef 1.0`) ended the placement at -23.3 ps instead
+of -39.2 ps, and is the first change for the next run of the flow.
 
 Until a sign-off passes, release 1.1 (commit a6ca6df, run
 T17) stays the signed-off release, described below.
@@ -77,8 +81,8 @@ measured is open.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 833 ps, slack >= 0 | -39.2 ps after placement repair (TNS -10.1 ns, 790 endpoints, worst the record queue's store writes); T21 on the earlier netlist: -38.4 ps after the clock tree, -40.7 ps after global routing (`runs/t20_release.rst` section 8); not routed | T22, T21 | open |
-| Hold at SS, TT and FF | slack >= 0 | T21: -29.7 ps at SS and -48.4 ps at FF after the clock tree, -56.9 ps after the first global route, before its hold repair; not routed | T21 | open |
+| Core clock, setup at SS | 833 ps, slack >= 0 | -39.2 ps after placement repair (TNS -10.1 ns, worst the record queue's store writes), -7.5 ps after the clock tree (TNS -0.0 ns); +0.057 ps after the global-route stage's setup repair (first pass -15.6 ps, no overflow) | T22 | open |
+| Hold at SS, TT and FF | slack >= 0 | +14.2 ps at SS and +7.0 ps at FF after the clock tree, on placement estimates, with the chains' hold repaired with the test controls free; -10.9 ps on the global-route parasitics before that stage's hold repair, which was still running | T22 | open |
 | Configuration clock, port budgets, modes | 200 MHz; 420 / 330 / 2,250 ps; `func`, `shift` | not measured on a routed database | -- | open |
 | SLVT share | at most 25% of cells | 10.7% after placement, 10.6% on the stitched DEF; 15.9% at synthesis | T22 | met before routing |
 | Starting utilization | 54% | 53.7% at the floorplan of the derived outline (56.7% in the die that sign-off's bound allows) | T22 | met |
