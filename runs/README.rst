@@ -248,4 +248,5 @@ record says what else ran on the machine.
    C12   c40df89  1,890 s   1,338 s    :doc:`t20_release` (7 cores, beside run T21)
    C13   4f10be8  --        1,350 s    :doc:`t22_release` (stopped: the lock check failed, the new limits were not yet committed)
    C14   dc51098  2,089 s   1,384 s    :doc:`t22_release` (7 cores, beside run T22)
+   C15   b4009ae  2,194 s   1,442 s    :doc:`t22_release` (7 cores, beside run T22)
    ====  =======  ========  =========  =================================
