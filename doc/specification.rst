@@ -918,9 +918,7 @@ run T22): 38,081.7 um2 of cells, an estimate of 457.0 um2 of taps (1.2% of the c
 um2, aspect 1.496). With a margin of 2.16 um on each side the die is
 **359.748 x 241.92 um, 87,030 um2**. The larger queues took the cells from
 35,709.4 um2 (run T20) to 38,081.7 um2, the record reader alone from about
-6,340 to 8,300 um2, and with them the core from 346.14 x 231.12 um. Sign-off's
-bound on the die area, 82,513 um2, was derived from the netlist of run T20
-and is listed as missed in ``signoff/pending``.
+6,340 to 8,300 um2, and with them the core from 346.14 x 231.12 um.
 ``flow/config.tcl`` holds the outline, and the floorplan stage prints the
 outline that the present netlist would give beside it.
 

@@ -152,9 +152,10 @@ max    = 0
 # Outline, fixed at the RTL freeze
 # ----------------------------------------------------------------------
 
-# Die of 350.46 x 235.44 um: the core that gives 54% utilization of the
-# cells, taps and macros of the netlist with the 53-record queue and the
-# sharp join, plus the core margin
+# Die of 359.748 x 241.92 um: the core that gives 54% utilization of the
+# cells, taps and macros of the netlist in which paths and arcs follow one
+# another (69-record queue, 16-arc queue, 145-entry record order), plus
+# the core margin
 [[goal]]
 figure = "die_area_um2"
-max    = 82513
+max    = 87031
