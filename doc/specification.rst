@@ -1059,8 +1059,11 @@ with SLVT held to at most 25% of the cells. RVT is not used, because RVT
 cells on the critical paths of run T3 were about half again as slow as LVT.
 Every flop is mapped to ``DFFHQNx1`` and
 swapped after the floorplan for its scan twin ``SDFHx1``. The stitch stage
-orders the flops by location into 16 chains, chain 15 holding the
-``cfg_clk`` domain alone and no chain ending on a synchronizer's first stage.
+divides the ``clk`` flops into 15 west-to-east bands of equal count, one a
+chain, and chain 15 holds the ``cfg_clk`` domain alone. Within a band the
+flops go clock gate by clock gate, each group from north to south, so that
+a chain crosses between gated trees at most three times. No chain ends on a
+synchronizer's first stage.
 The clock gates are ASAP7 ICG cells behind the ``clock_gate`` wrapper, one
 for the vertex datapath, one for the arc set-up and one for the arc lanes,
 with the test enable on ``scan_en``.
@@ -1233,7 +1236,8 @@ removes buffers: without it the placement buffers on the join unit's
 quotient paths cost about 40 ps (trial T8a). After the tree, timing
 repair fixes setup at SS and hold at SS and FF in one
 session, with a hold margin of 12 ps (5 ps left 4.1 ps of hold misses at FF
-in run T5). The functional constraints keep the hold check on the chain
+in run T5) plus 18 ps, by which the placement estimates read the worst hold
+better than the global route did in run T22. The functional constraints keep the hold check on the chain
 ports, with setup false, so that this repair also covers the shift-mode hold
 of the chain inputs, which run T5 missed by 59.6 ps. The kit's scan flop
 times the hold of its scan-data pin whatever its scan enable holds, and a

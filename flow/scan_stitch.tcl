@@ -74,6 +74,51 @@ proc close_chain {flops} {
   return $flops
 }
 
+# The clock gate behind a clock pin, or the empty name for a free flop
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# A band's flops go gate by gate, each gate's group north to south and
+# the groups in order of their mean height. Scan data that crosses from
+# one gated tree to another meets the skew between the trees (about
+# 100 ps in run T22), so a chain crosses only where its gate changes.
+proc by_gate_then_height {flops} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [clock_gate_of $flop] $flop
+  }
+  set order {}
+  dict for {gate members} $groups {
+    set total 0.0
+    foreach flop $members {
+      set total [expr {$total + [lindex [location $flop] 1]}]
+    }
+    lappend order [list $gate [expr {$total / [llength $members]}]]
+  }
+  set chain {}
+  foreach entry [lsort -real -decreasing -index 1 $order] {
+    lappend chain {*}[by_height [dict get $groups [lindex $entry 0]]]
+  }
+  return $chain
+}
+
 # Chains 0 to 14 take the clk flops in west-to-east bands of equal
 # count, chain 15 the cfg_clk flops alone
 set core_flops [lsort -command {apply {{a b} {
@@ -84,7 +129,7 @@ set band_size  [expr {int(ceil(double([llength $core_flops]) / $band_count))}]
 set chains {}
 for {set band 0} {$band < $band_count} {incr band} {
   set members [lrange $core_flops [expr {$band * $band_size}] [expr {($band + 1) * $band_size - 1}]]
-  lappend chains [close_chain [by_height $members]]
+  lappend chains [close_chain [by_gate_then_height $members]]
 }
 lappend chains [close_chain [by_height $config_flops]]
 
@@ -142,7 +187,14 @@ foreach chain $chains {
   }
   [$buffer findITerm [lindex $buffer_cell 1]] connect $net
   [$buffer findITerm [lindex $buffer_cell 2]] connect $port_net
-  puts [format "chain %2d: %5d flops" $index [llength $chain]]
+  set crossings 0
+  set gates [lmap flop $chain {clock_gate_of $flop}]
+  foreach previous [lrange $gates 0 end-1] next [lrange $gates 1 end] {
+    if {$previous ne $next} {
+      incr crossings
+    }
+  }
+  puts [format "chain %2d: %5d flops, %d gate crossings" $index [llength $chain] $crossings]
   incr index
 }
 
