@@ -74,9 +74,19 @@ proc close_chain {flops} {
   return $flops
 }
 
-# The clock gate behind a clock pin, or the empty name for a free flop
+# The clock gate behind a clock pin, or the empty name for a free flop.
+# Clock nets carry thousands of pins, so each net's answer is kept.
 proc clock_gate_of {inst} {
+  global gate_of_net
   set net [[$inst findITerm CLK] getNet]
+  set name [$net getName]
+  if {![info exists gate_of_net($name)]} {
+    set gate_of_net($name) [gate_behind $net]
+  }
+  return $gate_of_net($name)
+}
+
+proc gate_behind {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     set driver ""
     foreach candidate [$net getITerms] {
