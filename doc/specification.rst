@@ -441,9 +441,11 @@ priority. The packer reads one word a cycle from the macro that is not being
 written. The issuer admits a vertex only while the left and right rings each
 have room for every word in flight (29 words), so a write never finds a full
 ring. The left side of a path of 256 vertices takes 256 words at most, so the
-left ring holds it with that room to spare. The arc unit issues a group only
-while the arc ring has room for every group in flight plus 16 words, which is
-78 words with two lanes and 47 with one.
+left ring holds it with that room to spare. A lane group fills one arc-ring
+word with two lanes and half a word with one, and the arc unit counts it as
+one word either way. A group is issued only while the arc ring has room for
+every group in flight, the new group and 16 words more, which is 47 words at
+most.
 
 The vertex pipeline and the arc lanes both write the left macros, in
 different cycles. A vertex reaches the packer 46 cycles after its point-ring

@@ -344,8 +344,9 @@ module arc_unit
 
   assign vertex_shadow = shadow_q[VERTEX_SHADOW-1];
 
-  // Every point in flight is counted as a whole ring word. Issue needs room
-  // for those, the next group and the margin, which covers the one-cycle-old
+  // A group fills one ring word at most, two points with two lanes and
+  // one with one lane. Issue needs a word for every group in flight, one
+  // for the next group and the margin, which covers the one-cycle-old
   // free count and the packer's write delay.
   logic                   flight_in;
   logic                   flight_out;
@@ -355,7 +356,7 @@ module arc_unit
   assign flight_in    = issue_group || issue_marker;
   assign flight_out   = line_valid_q[LANE_LATENCY-1] || line_header_q[LANE_LATENCY-1];
   assign flight_next  = flight_q + FLIGHT_BITS'(flight_in) - FLIGHT_BITS'(flight_out);
-  assign words_needed = 11'((32'(flight_next) + 32'd1) * ARC_LANES + ARC_FLOW_MARGIN);
+  assign words_needed = 11'(32'(flight_next) + 32'd1 + ARC_FLOW_MARGIN);
 
   always_ff @(posedge clk) begin
     if (rst) begin
