@@ -535,6 +535,28 @@ lane busy while the output is ready. Two lanes idle in one cycle of two on
 arcs of two points, which take two cycles of input for one group, and one
 lane idles in the last group of an arc of odd point count.
 
+Two lanes write an arc-ring word in every cycle, and the packer takes two
+cycles more than the lanes for each arc, one for the header word and one in
+which the next read would meet the write in the same macro. On long arcs
+back to back the lanes therefore run ahead of the output by two words an
+arc, until the arc ring holds all that the room rule of section 4.4 allows,
+and they then keep the output's pace. Where the room runs short, the lanes
+stop for an even number of cycles, because a stop of one cycle moves their
+writes onto the macro that the packer reads next and costs the packer a
+read cycle. Circles of 302 points back to back at full input rate give the
+figures below, with the output always ready.
+
+=======  ==================  ===============================  ================
+Circles  ``ARC_ISSUE_SPAN``  Cycles x lanes per 1,000 points  Last output word
+=======  ==================  ===============================  ================
+30       4,529               999.8                            cycle 4,683
+150      22,869              1,009.7                          cycle 23,043
+=======  ==================  ===============================  ================
+
+The last word is counted in cycles from the edge that takes the first input
+beat. With 150 circles it leaves one cycle later than with an arc ring large
+enough for the whole lead of 326 words.
+
 Records leave the record queue in order, an arc as soon as the command
 register is empty and the record order (section 4.4) has room, and a path at
 its first vertex issue. The set-up of an arc therefore runs while the

@@ -358,14 +358,26 @@ module arc_unit
   assign flight_next  = flight_q + FLIGHT_BITS'(flight_in) - FLIGHT_BITS'(flight_out);
   assign words_needed = 11'(32'(flight_next) + 32'd1 + ARC_FLOW_MARGIN);
 
+  // With two lanes a group is written in every cycle, alternating between
+  // the left macros, and the packer reads the macro not being written. A
+  // stop of one cycle shifts the writes onto the macro that the packer
+  // reads next, which costs it a read cycle, so the lanes stop for an even
+  // number of cycles.
+  logic stop_odd;
+  logic stop_odd_q;
+
+  assign stop_odd = (ARC_LANES > 1) && !flow_ok_q && !stop_odd_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       flight_q      <= '0;
       flow_ok_q     <= 1'b0;
+      stop_odd_q    <= 1'b0;
       lane_enable_q <= 1'b0;
     end else begin
       flight_q      <= flight_next;
-      flow_ok_q     <= ({1'b0, arc_free_words} >= words_needed);
+      flow_ok_q     <= ({1'b0, arc_free_words} >= words_needed) && !stop_odd;
+      stop_odd_q    <= stop_odd;
       lane_enable_q <= active_next || (flight_next != '0);
     end
   end
