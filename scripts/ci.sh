@@ -111,10 +111,12 @@ step operators  python3 tests/operators/run_operator_tests.py --count 20000
 step vertex     python3 tests/vertex/run_vertex_tests.py
 step issue_rate python3 tests/vertex/run_issue_rate.py
 step_with_misses mixed_kinds python3 tests/vertex/run_mixed_kinds.py
+step_with_misses arcs_after_paths python3 tests/vertex/run_arcs_after_paths.py
 step queue_depth python3 tests/vertex/count_write_waits.py
 step input_side python3 tests/input_side/run_input_side.py
 step packer     bash tests/packer/run.sh
 step_with_misses arc bash tests/arc/run.sh
+step_with_misses queued_circles python3 tests/arc/run_queued_circles.py
 step arc_setup  python3 tests/arc_setup/run_setup_checks.py
 
 # The listed survivors of the mutants check, each also on a copy that
