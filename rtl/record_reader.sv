@@ -643,10 +643,10 @@ module record_reader
       arc_queue_full <= 1'b0;
     end else begin
       if (arc_commit) begin
-        arc_tail <= arc_tail + ARC_BITS'(1);
+        arc_tail <= (arc_tail == ARC_BITS'(ARC_QUEUE_DEPTH - 1)) ? '0 : arc_tail + ARC_BITS'(1);
       end
       if (arc_pop) begin
-        arc_head <= arc_head + ARC_BITS'(1);
+        arc_head <= (arc_head == ARC_BITS'(ARC_QUEUE_DEPTH - 1)) ? '0 : arc_head + ARC_BITS'(1);
       end
       if (arc_commit && !arc_pop) begin
         arc_count <= arc_count + (ARC_BITS + 1)'(1);
