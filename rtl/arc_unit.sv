@@ -87,12 +87,12 @@ module arc_unit
 
   // The arc record is registered at the unit's boundary, so that the
   // set-up's first stage and its divider are driven from this register
-  // and not from the issuer. The issuer sees a ready from one register:
-  // the command register takes a record whenever it is empty and holds
-  // it until the set-up accepts it. The fields load in every cycle in
-  // which the register is empty, so that nothing from the issuer reaches
-  // their enables. The set-up takes a record every second cycle, so the
-  // register costs one cycle of latency and no throughput.
+  // and not from the issuer. The command register takes a record
+  // whenever it is empty and holds it until the set-up accepts it. The
+  // fields load in every cycle in which the register is empty, so that
+  // nothing from the issuer reaches their enables. The set-up takes a
+  // record every second cycle, so the register costs one cycle of
+  // latency and no throughput.
   logic        cmd_valid_q;
   logic        cmd_accept;
   logic [31:0] cmd_cx_q;
@@ -103,14 +103,65 @@ module arc_unit
   logic [31:0] cmd_e_q;
   logic        setup_ready;
 
-  assign arc_ready  = !cmd_valid_q;
+  // Wait queue ahead of the command register
+  // Records that find the command register full wait here, so that a
+  // set-up held by the lanes does not hold the paths behind the arc in
+  // the record queue. A free entry loads in every cycle, so that the
+  // issuer's valid reaches only the pointers.
+  localparam int WAIT_BITS  = $clog2(ARC_WAIT_DEPTH + 1);
+  localparam int WAIT_INDEX = (ARC_WAIT_DEPTH > 1) ? $clog2(ARC_WAIT_DEPTH) : 1;
+
+  logic [183:0]          wait_entry [ARC_WAIT_DEPTH];
+  logic [WAIT_INDEX-1:0] wait_head_q;
+  logic [WAIT_INDEX-1:0] wait_tail_q;
+  logic [WAIT_BITS-1:0]  wait_count_q;
+  logic                  wait_full_q;
+  logic                  wait_any;
+  logic                  wait_push;
+  logic                  wait_pop;
+  logic [183:0]          arc_fields;
+
+  assign arc_fields = {arc_cx, arc_cy, arc_r, arc_a0[23:0], arc_s, arc_e};
+  assign wait_any   = (wait_count_q != '0);
+  assign arc_ready  = !wait_full_q;
+  assign wait_pop   = !cmd_valid_q && wait_any;
+  assign wait_push  = arc_valid && !wait_full_q && (cmd_valid_q || wait_any);
   assign cmd_accept = cmd_valid_q && setup_ready;
+
+  function automatic logic [WAIT_INDEX-1:0] wait_next(input logic [WAIT_INDEX-1:0] index);
+    return (index == WAIT_INDEX'(ARC_WAIT_DEPTH - 1)) ? '0 : index + WAIT_INDEX'(1);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!wait_full_q) begin
+      wait_entry[wait_tail_q] <= arc_fields;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wait_head_q  <= '0;
+      wait_tail_q  <= '0;
+      wait_count_q <= '0;
+      wait_full_q  <= 1'b0;
+    end else begin
+      if (wait_push) begin
+        wait_tail_q <= wait_next(wait_tail_q);
+      end
+      if (wait_pop) begin
+        wait_head_q <= wait_next(wait_head_q);
+      end
+      wait_count_q <= wait_count_q + WAIT_BITS'(wait_push) - WAIT_BITS'(wait_pop);
+      wait_full_q  <= (wait_count_q + WAIT_BITS'(wait_push) - WAIT_BITS'(wait_pop))
+                      == WAIT_BITS'(ARC_WAIT_DEPTH);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cmd_valid_q <= 1'b0;
     end else if (!cmd_valid_q) begin
-      cmd_valid_q <= arc_valid;
+      cmd_valid_q <= wait_any || arc_valid;
     end else if (cmd_accept) begin
       cmd_valid_q <= 1'b0;
     end
@@ -118,12 +169,8 @@ module arc_unit
 
   always_ff @(posedge clk) begin
     if (!cmd_valid_q) begin
-      cmd_cx_q <= arc_cx;
-      cmd_cy_q <= arc_cy;
-      cmd_r_q  <= arc_r;
-      cmd_a0_q <= arc_a0[23:0];
-      cmd_s_q  <= arc_s;
-      cmd_e_q  <= arc_e;
+      {cmd_cx_q, cmd_cy_q, cmd_r_q, cmd_a0_q, cmd_s_q, cmd_e_q}
+        <= wait_any ? wait_entry[wait_head_q] : arc_fields;
     end
   end
 
@@ -464,7 +511,7 @@ module arc_unit
   // header marker of a rejected one
   assign arc_done      = (out_valid && out_last) || (line_header_q[LANE_LATENCY-1] && !out_valid);
   assign ev_arc_points = issued_points_q;
-  assign arc_idle      = !cmd_valid_q && !setup_busy && !active_q && (flight_q == '0);
+  assign arc_idle      = !cmd_valid_q && !wait_any && !setup_busy && !active_q && (flight_q == '0);
   assign arc_busy      = !arc_idle;
 
 endmodule

@@ -44,6 +44,9 @@ package expander_pkg;
   localparam int ORDER_ARCS  = 48;
   localparam int ORDER_DEPTH = ORDER_PATHS + ORDER_ARCS;
 
+  // Arc records handed off while the arc unit's command register is full
+  localparam int ARC_WAIT_DEPTH = 6;
+
   // Left-ring words: path left sides in the lower 192 addresses of the
   // two left macros, arc points in the upper 64
   localparam int PATH_LEFT_WORDS = 384;
