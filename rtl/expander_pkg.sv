@@ -27,21 +27,19 @@ package expander_pkg;
                                         + PACKER_WRITE_LATENCY;
 
   // Record queue: records received whole and not yet issued, with the
-  // one being received. Two-point records issue in four cycles each and
-  // an arc holds no issue cycle, so the depth covers a 256-point record
-  // received at full rate, with its write stalls, behind two-point
-  // records and as many arcs as the arc queue holds.
-  localparam int QUEUE_DEPTH     = 69;
-  localparam int ARC_QUEUE_DEPTH = 16;
+  // one being received. An arc holds a place but no issue cycle, so both
+  // depths are set by a 256-point record received at full rate, with its
+  // write stalls, behind two-point records with an arc after each.
+  localparam int QUEUE_DEPTH     = 105;
+  localparam int ARC_QUEUE_DEPTH = 52;
 
   // Records in order that the output packer has not started yet, at
   // most ORDER_PATHS of them paths and ORDER_ARCS arcs. A path enters at
   // its first vertex issue and an arc at its hand-off to the arc unit.
   // Paths of two vertices issued while a path of 256 is emitted keep up
-  // to 97 paths in the order, and arcs of two points back to back keep
-  // up to 43 arcs, the set-up's among them.
+  // to 97 paths in the order, and an arc after each of them as many arcs.
   localparam int ORDER_PATHS = 97;
-  localparam int ORDER_ARCS  = 48;
+  localparam int ORDER_ARCS  = 97;
   localparam int ORDER_DEPTH = ORDER_PATHS + ORDER_ARCS;
 
   // Arc records handed off while the arc unit's command register is full

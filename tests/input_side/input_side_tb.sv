@@ -239,7 +239,7 @@ module input_side_tb;
       end
       if (((records_pushed == holds[0]) || (records_pushed == holds[1]) || (records_pushed == holds[2]))
           && (prm_we || (arc_valid && arc_ready))) begin
-        order_hold <= 2000;
+        order_hold <= 4000;
       end else if (order_hold != 0) begin
         order_hold <= order_hold - 1;
       end

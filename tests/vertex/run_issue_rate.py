@@ -29,7 +29,7 @@ CYCLES_PER_KVERTEX = 2000
 
 # Record queue depth of the Expander Specification, section 4.2, on which
 # the worst-case streams are built
-QUEUE_DEPTH = 69
+QUEUE_DEPTH = 105
 
 
 # ----------------------------------------------------------------------
