@@ -126,16 +126,16 @@ testbench plusargs (``+test=NAME``).
    ====  ==================================================================  ========  ==================================================  ==================================================
    ID    Failing case                                                        Severity  Fix                                                 Covered by
    ====  ==================================================================  ========  ==================================================  ==================================================
-   A1    a 256-point path, then (two-point path, two-point path, two-point   serious   none; the shortfall and the queue sizes that        ``tests/vertex/run_mixed_kinds.py``, dense-arc
-         arc) 17 times, then a 256-point path: the 16-entry arc queue stops            would remove it (about 106 records and 64 arcs,     streams and the sweep of arc shares, failing
-         the reader with 50 records queued, and the issue waits 67 cycles              9,000 um2) are stated in specification section      streams listed as misses; ``signoff/pending``
-         for the last path, against 34 cycles of arc work                              4.2
-   A2    53 two-point paths, 16 arcs back to back, a 256-point path: arcs    minor     stated in specification sections 4.2 and 4.3:       ``tests/vertex/run_mixed_kinds.py``
-         in a row leave the queue every second cycle, so they hold issue               an arc after another arc holds two issue cycles,
-                                                                                       and an arc at the head holds the paths behind it
-   A3    a circle of 65,536 points, an arc, 40 paths, two arcs, a 256-point  minor     stated in specification section 4.5; the wait       ``tests/vertex/run_mixed_kinds.py``, circle
-         path: the set-up waits for the lanes, so the last path waits for              equals the circle's lane time                       stream
-         the circle's last group
+   A1    a 256-point path, then (two-point path, two-point path, two-point   serious   record queue of 105, arc queue of 52 and 97 arc     ``tests/vertex/run_mixed_kinds.py``, dense-arc
+         arc) 17 times, then a 256-point path: the 16-entry arc queue stops            places in the record order, the least that accept   streams and the sweep of arc shares;
+         the reader with 50 records queued, and the issue waits 67 cycles              the long path in time (specification section 4.2)   ``tests/vertex/count_write_waits.py``
+         for the last path, against 34 cycles of arc work
+   A2    53 two-point paths, 16 arcs back to back, a 256-point path: arcs    minor     a wait queue of six records in the arc unit takes   ``tests/vertex/run_mixed_kinds.py``
+         in a row leave the queue every second cycle, so they hold issue               arcs off the queue head one a cycle (specification
+                                                                                       section 4.5)
+   A3    a circle of 65,536 points, an arc, 40 paths, two arcs, a 256-point  minor     the arcs behind the circle wait in the arc unit     ``tests/vertex/run_mixed_kinds.py``, circle
+         path: the set-up waits for the lanes, so the last path waits for              and no path waits for them; the issue still waits   stream
+         the circle's last group                                                       for the long path's reception, listed
    A4    the interface still said an arc and a path never overlap, and the   minor     both restated                                       Expander Interface section 4.3, specification
          overview that the lanes write the left ring                                                                                       section 1
    A5    the figures of the change rested on no committed test               minor     the directed test and the workload phase            ``tests/vertex/run_mixed_kinds.py``,

@@ -480,7 +480,7 @@ Arcs among paths               paths and arcs are processed side by side, so an 
 Short records                  paths of two vertices issue at one vertex every two cycles and short arcs
                                at one point a cycle a lane
 Mixed record lengths           paths issue at one vertex every two cycles for every mix of lengths at
-                               full input rate, since the reader holds up to 69 records ahead of issue
+                               full input rate, since the reader holds up to 105 records ahead of issue
 Joins near a reversal          the miter and inner points of a turn near 180 degrees lie at the exact
                                geometry's points within the tolerance of Expander Specification, section 6.4
 =============================  ==========================================================================

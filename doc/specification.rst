@@ -199,14 +199,14 @@ and a cycle with a read starts no slot, so the record's first read always
 follows it.
 
 The record queue holds the accepted records that have not started issue,
-together with the record being received, up to ``QUEUE_DEPTH`` (69) records.
-The head record is held in a register, which is loaded from the store of 68
-entries behind it when the head record starts, or straight from the reader
+together with the record being received, up to ``QUEUE_DEPTH`` (105)
+records. The head record is held in a register, which is loaded from the store
+of 104 entries behind it when the head record starts, or straight from the reader
 when a record is accepted into an empty queue. Either way a record is at the
 head in the cycle after its acceptance, and the parameter write of section
 4.3 reads the head without a multiplexer. The record being received is
 assembled in the store's tail entry. The radius and start angle of an arc
-are kept in a separate arc queue of ``ARC_QUEUE_DEPTH`` (16) entries, which
+are kept in a separate arc queue of ``ARC_QUEUE_DEPTH`` (52) entries, which
 counts the arc being received in the same way. The reader takes a header
 only while the store has a free entry, and an arc header only while the arc
 queue has one as well. The fields are listed below.
@@ -234,76 +234,87 @@ the ring leaves at least 510 points, over 1,000 cycles of issue, ahead of the
 reader, so it never delays the issue. The queue is sized so that a wait for
 it never does either.
 
-The worst case is a path of 256 points that waits for a place behind a full
-queue of two-point paths, which hold four cycles of issue each, with as many
-arcs among them as the arc queue holds. An arc is handed off while the path
-before it issues, so it holds a place but no issue cycle, and ``P =
-QUEUE_DEPTH - ARC_QUEUE_DEPTH`` of the queued records hold the issue. Cycles
-are counted from the first read of the head record (cycle 0), which frees a
-place. The waiting header is taken in cycle 1, the second header in cycle 2
-and the 128 point beats from cycle 3 on, so without write waits the path is
-accepted in cycle 130. The paths ahead of it, the one that has started and
-``P - 1`` others, read the ring until cycle ``4P - 2``, so the path's first
-read must come in cycle ``4P``. A path is read at the earliest two cycles
-after its acceptance, so it must be accepted by cycle ``4P - 2``, which
-leaves ``4P - 132`` cycles for write waits. A point beat
-waits one cycle when an issue read of that cycle uses one of its macros,
-which happens while the read and the write lie in the same half of the ring
-(bit 8 of the position), and always when the read pair straddles positions
-255 and 256. The waits are counted cycle by cycle for every start position
-of the queued paths by ``tests/vertex/count_write_waits.py``, which fails
-unless ``QUEUE_DEPTH`` is the least depth that meets the bound. The counts
-for the two depths around the bound are given below.
+An arc is handed off while the path before it issues, so it holds a place in
+the queue but no issue cycle. The queue is therefore sized for the stream
+that puts the least issue behind its places: a path of 256 points that waits
+behind two-point paths with an arc after each of them, which hold four cycles
+of issue for every two places. Every arc takes an arc-queue entry as well, so
+the arc queue must hold the arcs of a full queue, or it stops the reader
+while the record queue still has places.
 
-=============  ==============  =======================================  =========
-Queue depth    Waits allowed   Waits at worst start position            Result
-=============  ==============  =======================================  =========
-68             76              78 (first queued path at 509)            gap
-69             80              77 (first queued path at 509)            no gap
-=============  ==============  =======================================  =========
+Cycles are counted from the first read of the head record (cycle 0), which
+frees a place, so a header that waits for a place is taken in cycle 1. The
+arc behind the head path is handed off in cycle 1, so an arc header that
+waits for an arc entry is taken in cycle 2. With ``P`` paths ahead of the
+long path, the started one among them, and the long path's header taken in
+cycle ``h``, its 128 point beats follow from cycle ``h + 2``, and without
+write waits the path is accepted in cycle ``h + 129``. The paths ahead read
+the ring until cycle ``4P - 2``, so the long path's first read must come in
+cycle ``4P``. A path is read at the earliest two cycles after its
+acceptance, so it must be accepted by cycle ``4P - 2``, which leaves ``4P -
+131 - h`` cycles for write waits. A full queue of 105 places holds 53 paths
+and the 52 arcs after all but the last of them. The arc after the last path
+waits for an arc entry and is taken in cycles 2 and 3, so the long path's
+header comes in cycle 4.
 
-``QUEUE_DEPTH`` is therefore 69. Longer records ahead hold more issue for
-each queue place, and fewer arcs leave more places to paths, so every other
-mix of lengths leaves more margin. The issue-rate test of the vertex unit
-runs this case without arcs on the whole design at full input rate,
-together with runs of 2 to 8, 2 and 3 vertices between paths of 256, and
-checks that no issue gap follows the first vertex. Paths whose points are
-largely repeated take longer to receive than to issue and are outside this
-bound, as are streams whose first records are short, since the reader can
-only get ahead while a record issues.
+A point beat waits one cycle when an issue read of that cycle uses one of its
+macros, which happens while the read and the write lie in the same half of
+the ring (bit 8 of the position), and always when the read pair straddles
+positions 255 and 256. The waits are counted cycle by cycle for every start
+position of the queued paths by ``tests/vertex/count_write_waits.py``, which
+fails unless ``QUEUE_DEPTH`` and ``ARC_QUEUE_DEPTH`` are the least depths
+that meet the bound. The counts around the bound are given below.
 
-An arc takes an arc-queue entry as well as a place in the record queue, so
-at most 16 arcs wait, the one being received among them. Arc records arrive
-every second cycle at most, which is the rate at which the arc unit accepts
-them. An arc that follows a path holds no issue cycle, and one that follows
-another arc holds two, since the set-up accepts a record every second cycle.
+===========  =========  =====  ======  =============  ============================  =======
+Queue depth  Arc queue  Paths  Header  Waits allowed  Waits at worst start          Result
+===========  =========  =====  ======  =============  ============================  =======
+104          52         52     1       76             78 (first queued path 509)    gap
+105          52         53     4       77             77 (first queued path 507)    no gap
+105          51         52     4       73             78 (first queued path 507)    gap
+===========  =========  =====  ======  =============  ============================  =======
 
-Where more than 16 of the 69 queued records would be arcs, about one record
-in four or more, the arc queue stops the reader before the record queue is
-full, and the paths ahead of a long path hold less issue than the bound
-above needs. The issue then
-waits for the long path, and the rates of the two kinds no longer add up.
-``tests/vertex/run_mixed_kinds.py`` measures such streams on the whole
-design at full input rate, with the issue span against the two rates' work
-(two cycles a vertex and one a group of ``ARC_LANES`` points of each arc
-between the first and the last path). Results with one lane are given below.
+``QUEUE_DEPTH`` is therefore 105 and ``ARC_QUEUE_DEPTH`` 52. Every other
+stream leaves more issue behind a full queue. Longer records hold more issue
+for each place, fewer arcs leave more places to paths, and the arc queue
+keeps at least 53 of the 105 places for paths. An arc needs its six words
+wherever it waits. Keeping it whole in the arc queue, with only its kind in
+the record queue, would save 10 bits for each arc (520 bits) but needs a
+second head register and a multiplexer ahead of the parameter write, so the
+arc keeps its place. The issue-rate test of the vertex unit runs the case
+without arcs on the whole design at full input rate, together with runs of 2
+to 8, 2 and 3 vertices between paths of 256, and checks that no issue gap
+follows the first vertex. Paths whose points are largely repeated take
+longer to receive than to issue and are outside this bound, as are streams
+whose first records are short, since the reader can only get ahead while a
+record issues.
 
-==============================================  =================  ==============
-Two-point paths between paths of 256 vertices   Longest issue gap  Span/work
-==============================================  =================  ==============
-an arc after every path, 17 to 60 pairs         99 to 163 cycles   1.02 to 1.05
-an arc after every second path, 17 to 33 times  66 to 67 cycles    0.997 to 1.024
-three runs of 40 to 60, an arc every 2nd path   67 cycles          0.996
-three runs of 40 to 60, an arc every 3rd path   10 cycles          0.965
-three runs of 40 to 60, an arc every 4th path   none               0.972
-==============================================  =================  ==============
+Arc records arrive every second cycle at most, which is the rate at which the
+set-up accepts them. The issuer hands an arc off into the arc unit's wait
+queue (section 4.5) while it has room, one arc a cycle, so an arc that
+follows another holds one issue cycle until the wait queue is full and two
+after that.
 
-With two lanes an arc of two points is one group, so the runs with an arc
-after every path or every second path exceed the work by up to 10.8%. Sizing
-the two queues for an arc after every path would take a record queue of about
-106 records and an arc queue of 64, about 9,000 um2 of cells, and is not
-done. The workload's mixed-kind phase, with an arc after every third to fifth
-path, meets its goal.
+``tests/vertex/run_mixed_kinds.py`` measures streams of both kinds on the
+whole design at full input rate, with the issue span against the two rates'
+work (two cycles a vertex and one a group of ``ARC_LANES`` points of each arc
+between the first and the last path). Three runs of 40 to 60 two-point paths
+between paths of 256 vertices, with an arc after every ``k``-th path, give
+the results below. The longest issue gap is two cycles in every run.
+
+==============  ====================  =====================
+Arc after       Span/work, one lane   Span/work, two lanes
+==============  ====================  =====================
+every path      0.893                 0.943
+every 2nd path  0.944                 0.971
+every 3rd path  0.962                 0.980
+every 4th path  0.972                 0.985
+every 6th path  0.981                 0.990
+==============  ====================  =====================
+
+Streams with two or more arcs after every path fill the arc queue with fewer
+than 53 paths queued, and runs of more than about 100 pairs of a path and an
+arc fill the record order (section 4.4), because the output takes longer to
+emit a pair than the input takes to deliver it. Both are outside the bound.
 
 4.3 Vertex pipeline
 -------------------
@@ -461,14 +472,13 @@ length streams through the arc ring.
 
 The record order keeps the kind of each record from its first vertex issue
 (a path) or from its hand-off to the arc unit (an arc) until the packer
-starts it. It holds 145 records (``ORDER_DEPTH``), at most 97 of them paths
-(``ORDER_PATHS``) and 48 of them arcs (``ORDER_ARCS``), and the packer keeps
-the point counts of 98 paths and the header reports of 49 arcs, one more of
+starts it. It holds 194 records (``ORDER_DEPTH``), at most 97 of them paths
+(``ORDER_PATHS``) and 97 of them arcs (``ORDER_ARCS``), and the packer keeps
+the point counts of 98 paths and the header reports of 98 arcs, one more of
 each than the order holds. Paths of two vertices alone spend about 47 cycles
-in the order at full rate, so at most 12 are in it. An arc spends the
-command register's cycle, the set-up's 53 and the lanes' 30 in the order
-before its header report, so arcs of two points back to back keep up to 43
-in it.
+in the order at full rate, so at most 12 are in it. An arc spends its wait
+for the command register, the register's cycle, the set-up's 53 and the
+lanes' 30 in the order before its header report.
 
 The records that follow a long record wait in the order while it is emitted.
 A path of 256 vertices whose joins put one point on each side is emitted
@@ -479,17 +489,21 @@ paths after a path of 250 to 256 vertices keep at most 97 paths in the
 order, and 96 path places stop the issue for six cycles, so ``ORDER_PATHS``
 is 97. A long path whose joins put two points on each side takes as many
 output words as issue cycles, so the records behind it cannot keep the full
-issue rate, and they stop the issue once they fill the 97 path places.
+issue rate, and they stop the issue once they fill the 97 path places. Paths
+with an arc after each put as many arcs as paths in the order, so
+``ORDER_ARCS`` equals ``ORDER_PATHS``.
 
 4.5 Arc unit
 ------------
 
-The arc unit registers an arc record at its boundary. Its command register
-takes the record from the head of the record queue in the cycle of the
-hand-off, whenever the register is empty, and holds it until ``arc_setup``
-accepts it. The ready that the issuer sees is the register's empty flag, and
-the set-up's first stage and divider are driven from the register. The
-register adds one cycle to every arc and no gap between arcs.
+The arc unit registers an arc record at its boundary. The issuer hands a
+record off into a wait queue of ``ARC_WAIT_DEPTH`` (6) records, one a cycle
+while the queue has room. Whenever the command register is empty, it loads
+the oldest waiting record, or the record of the hand-off when none waits,
+and holds it until ``arc_setup`` accepts it. The ready that the issuer sees
+is the wait queue's full flag, a register, and the set-up's first stage and
+divider are driven from the command register. The register adds one cycle
+to every arc and no gap between arcs.
 
 ``arc_setup`` derives the chord count and the angle step of an arc record
 while the lanes still produce the points of the records before. It accepts
@@ -533,21 +547,24 @@ lane busy while the output is ready. Two lanes idle in one cycle of two on
 arcs of two points, which take two cycles of input for one group, and one
 lane idles in the last group of an arc of odd point count.
 
-Records leave the record queue in order, an arc as soon as the command
-register is empty and the record order (section 4.4) has room, and a path at
-its first vertex issue. The set-up of an arc therefore runs while the
-records ahead of it issue, and the paths behind it issue while the lanes
-produce its points. The two kinds write rings of their own (section 4.4), and
-the packer emits each record from its ring in the record order, so neither
-waits for the other to drain. Arcs of two points back to back keep all 16
-lane entries in use and 43 arcs between the hand-off and their last point.
+Records leave the record queue in order, an arc as soon as the wait queue
+and the record order (section 4.4) have room, and a path at its first
+vertex issue. The set-up of an arc therefore runs while the records ahead
+of it issue, and the paths behind it issue while the lanes produce its
+points. The two kinds write rings of their own (section 4.4), and the packer
+emits each record from its ring in the record order, so neither waits for
+the other to drain. Arcs of two points back to back keep all 16 lane entries
+in use.
 
 A long arc holds the lanes for its whole length. The set-up result of the
-arc after it then waits, which stops the set-up, the next arc stays in the
-command register and the one after that at the queue head, so the paths
-behind it wait until the long arc's last group. A circle of 65,536 points
-followed by an arc, 40 two-point paths and two more arcs holds the last
-path for 65,493 cycles with one lane, which is the circle's own lane time.
+arc after it then waits, which stops the set-up, and the next arcs wait in
+the command register and the wait queue. Only an arc that finds the wait
+queue full holds the queue head, and with it the paths behind it, until the
+long arc's last group. A circle of 65,536 points followed by an arc, 40
+two-point paths, two more arcs and a path of 256 points therefore holds no
+path, and the issue waits only for the long path to be received, because
+the short paths ahead of it leave the reader no time to get ahead (section
+4.2).
 
 5. Memories
 ===========

@@ -23,14 +23,14 @@ were checked more weakly than the requirements set them:
 - Paths issue at one vertex every two cycles for every mix of record
   lengths at full input rate (1,999 cycles per 1,000 vertices in the
   workload's mixed-length phase, 1,990 for paths of two or three vertices),
-  since the record queue holds 69 records and the record order 97 paths.
+  since the record queue holds 105 records and the record order 97 paths.
 - Paths and arcs are processed side by side, so an arc between two paths
   no longer stops the vertex issue (934 cycles per 1,000 cycles of the two
   rates' work in the workload's mixed-kind phase, from 1,970). The left
   macros hold a ring for the left sides of paths and one for arc points.
-  Where an arc follows every second two-point path or more often, the
-  issue still falls short of the two rates' sum by up to 4.9% with one
-  lane, which is listed.
+  With an arc after every two-point path the issue keeps within the two
+  rates' sum (893 per 1,000 with one lane, 943 with two), since the record
+  queue holds 53 paths and the 52 arcs between them.
 - Short arcs keep the lane busy (996 cycles x lanes per 1,000 points in the
   workload's short-arc phase, from 10,152), since the arc set-up accepts a
   record every second cycle.
@@ -90,7 +90,7 @@ measured is open.
 | Path throughput, long paths | at most 2,000 cycles per 1,000 vertices | 1,999 | C14 | met on RTL |
 | Path throughput, short paths | at most 2,000 | 1,990 (paths of 2 and 3 vertices) | C14 | met on RTL |
 | Path throughput, mixed lengths | at most 2,000 over every record | 1,999 in the workload's mixed-length phase; no issue gap after the first vertex in five mixed streams, among them a full queue of 2-vertex paths ahead of a 256-vertex path (`tests/vertex/run_issue_rate.py`) | C14 | met on RTL |
-| Paths and arcs mixed | issue span at most the two rates' work (1,000 per 1,000) | 934 in the workload's mixed-kind phase; path, two-point arc, path in 14 cycles; arcs of 2 to 65 points between paths at 872 and runs with an arc every third path or less often at 965 to 982 (`tests/vertex/run_mixed_kinds.py`); an arc after every path or every second path exceeds the work by up to 4.9% with one lane (21 listed misses) | C14 | met in the workload; dense arcs missed, listed |
+| Paths and arcs mixed | issue span at most the two rates' work (1,000 per 1,000) | 934 in the workload's mixed-kind phase (C14); path, two-point arc, path in 14 cycles; arcs of 2 to 65 points between paths at 872, and runs with an arc after every path to every sixth path at 893 to 981 with one lane and 943 to 990 with two (`tests/vertex/run_mixed_kinds.py`); a circle ahead of 40 two-point paths and a 256-point path exceeds the work by 15%, since the short paths leave the reader no time to get ahead (2 listed misses) | C14, bench on RTL | met on RTL; circle ahead of short paths listed |
 | Arc throughput, long arcs | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | C14 | met on RTL |
 | Arc throughput, short arcs | at most 1,000 | 996 (arcs of 2 to 9 points) | C14 | met on RTL |
 | Squared join past the limit | two points on the outer side | every exact reversal squared at limits 2 to 3e38, and every join of 4,528 turns from 2^-19 to 2^-4 radian short of a reversal and of four listed records within the tolerance of specification section 6.4 on both sides (model tests, `joins` vectors, vertex unit test) | C14 | met on RTL |
