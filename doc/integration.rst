@@ -11,8 +11,8 @@ Expander Integration Notes
 
 The expander is hardened flat as the level ``expander`` and placed sixteen
 times in the data-path ASIC, once a channel. The die of release 1.1 is
-284.04 x 190.08 um (53,990 um2), and that of the present design 359.748 x
-241.92 um (section 10), with the origin at its south-west corner, and every pin lies on
+284.04 x 190.08 um (53,990 um2), and that of the present design 386.262 x
+257.04 um (section 10), with the origin at its south-west corner, and every pin lies on
 the west, east or north edge. The core clock runs at 1.2 GHz (833 ps) at the
 SS corner (0.63 V, 100 C) of the ASAP7 kit, and the register port at 200 MHz.
 Ports, records and registers are given in the Expander Interface; this note
@@ -228,7 +228,7 @@ The chip's wires to the monitor run in a corridor from the keep-out's north
 side to the block's north edge, where the register-port, clock and scan
 pins lie. It is described below (Expander Specification, section 7.3). The
 coordinates are those of the outline in the present flow settings, a die
-of 359.748 x 241.92 um, and they move with the keep-out if the outline
+of 386.262 x 257.04 um, and they move with the keep-out if the outline
 changes.
 
 ==========================  ============================================================
@@ -237,8 +237,8 @@ Item                        Value
 Layers                      M5 and M7, the vertical signal layers above M4
 Width                       2.880 um, centred over the keep-out's width within one M7
                             pitch
-Extent                      from the keep-out's north side to the north edge; x 142.912
-                            to 145.792 um, y 140.400 to 241.920 um on the present
+Extent                      from the keep-out's north side to the north edge; x 153.472
+                            to 156.352 um, y 148.770 to 257.040 um on the present
                             outline
 Tracks                      60 on M5 and 45 on M7, of which at least 50 and 17 are free
                             wherever the grid's straps fall; the count on the present
@@ -462,8 +462,8 @@ new outline and pins will be restated from that run.
 =============================  ==========================================================================
 Item                           Change
 =============================  ==========================================================================
-Outline                        die 359.748 x 241.92 um (87,030 um2) instead of 284.04 x 190.08 um, derived
-                               at 54% from the netlist of run T22 (Expander Specification, section 7.1)
+Outline                        die 386.262 x 257.04 um (99,285 um2) instead of 284.04 x 190.08 um, derived
+                               at 54% from the netlist of run T23 (Expander Specification, section 7.1)
 Keep-out and corridor          the abstract leaves the keep-out open below M4 and the corridor to the north
                                edge open on M5 and M7 (section 4)
 Arcs among paths               paths and arcs are processed side by side, so an arc between two paths no

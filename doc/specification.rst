@@ -927,15 +927,16 @@ also whole M4 pitches, so that the side buffers keep their pins on track, and
 the width makes up the area.
 
 RTL changes need a reason from a report, a review or a failing test. The
-outline is derived from the netlist of the RTL that lets paths and arcs
-follow one another (sections 4.2 to 4.5), with its record queue of 69
-records, its arc queue of 16 and its record order of 145 entries (synthesized in
-run T22): 38,081.7 um2 of cells, an estimate of 457.0 um2 of taps (1.2% of the cells) and
-7,062.5 um2 of macros at 54% give a core of **355.428 x 237.60 um** (84,450
-um2, aspect 1.496). With a margin of 2.16 um on each side the die is
-**359.748 x 241.92 um, 87,030 um2**. The larger queues took the cells from
-35,709.4 um2 (run T20) to 38,081.7 um2, the record reader alone from about
-6,340 to 8,300 um2, and with them the core from 346.14 x 231.12 um.
+outline is derived from the netlist of the RTL whose record queue holds an
+arc after every two-point path (sections 4.2 to 4.5), with its record queue
+of 105 records, its arc queue of 52, its record order of 194 entries and the
+arc unit's wait queue of 6 (synthesized in run T23): 44,524.9 um2 of cells,
+an estimate of 534.3 um2 of taps (1.2% of the cells) and 7,062.5 um2 of
+macros at 54% give a core of **381.942 x 252.72 um** (96,524 um2, aspect
+1.511). With a margin of 2.16 um on each side the die is **386.262 x 257.04
+um, 99,285 um2**. The larger queues took the cells from 38,081.7 um2 (run
+T22) to 44,524.9 um2, the record reader alone from about 8,300 to 13,407
+um2, and with them the core from 355.428 x 237.60 um.
 ``flow/config.tcl`` holds the outline, and the floorplan stage prints the
 outline that the present netlist would give beside it.
 

@@ -122,12 +122,12 @@ set buffer_cell       {BUFx2_ASAP7_75t_L A Y}
 set core_aspect           1.5
 set core_utilization_pct  54
 
-# The outline derived from the netlist of the present RTL (290,284
-# cells, 38,081.7 um2): 54% of their area, their estimated taps and
+# The outline derived from the netlist of the present RTL (340,728
+# cells, 44,524.9 um2): 54% of their area, their estimated taps and
 # 7,062.5 um2 of macros, at 1.5:1 with the height in whole steps below.
-# The die adds the margin on each side: 359.748 x 241.92 um, 87,030 um2.
-set core_width_um         355.428
-set core_height_um        237.60
+# The die adds the margin on each side: 386.262 x 257.04 um, 99,285 um2.
+set core_width_um         381.942
+set core_height_um        252.72
 set utilization_tolerance 2
 set core_margin_um        2.16
 set site_name             asap7sc7p5t
