@@ -66,6 +66,7 @@ count is 161,482. Run T14's synthesis shows the difference: 165,521 in
    T21   4f4d19e [27]  global route    -40.7     -0.48     -56.9 FF   0         --   271,234  35,709      :doc:`t20_release`
    T22   6d04c5b [28]  global route    -39.2     -10.1     -10.9 FF   0         --   290,284  38,082      :doc:`t22_release`
    T22a  see [29]      detailed place  -23.3     -6.6      --         --        --   290,284  38,082      :doc:`t22_release`
+   T23   ed15a74 [30]  floorplan       --        --        --         --        --   340,728  44,525      :doc:`t23_dense_arc_queues`
    ====  ============  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
 
 [1] The tree of commit 702edc9 with the arc unit files that were committed
@@ -219,6 +220,10 @@ setup repair.
 ``-max_phi_coef 1.0``, through global placement, the clone stage and the
 placement. The placer converged instead of going back to an earlier
 snapshot.
+
+[30] Synthesis and floorplan of the queues for an arc after every
+two-point path, in the working tree of ed15a74 with other comments in the
+package, in the outline derived from that netlist.
 
 CI Runs
 =======

@@ -46,10 +46,12 @@ were checked more weakly than the requirements set them:
 - The counters `OUTPUT_STALLS` and `INPUT_WAITS` and `ID` 0x50450002 are
   part of the RTL.
 
-The record queue, the arc queue, the record order and the sharp join's
-multipliers grew the netlist to 290,284 cells and 38,082 um2, so the core
-was derived again at 54%: 355.428 x 237.60 um (die 359.748 x 241.92 um,
-87,030 um2), within sign-off's die bound of 87,031 um2. The release run of the present design is run T22,
+The queues that hold an arc after every two-point path grew the netlist
+to 340,728 cells and 44,525 um2 (run T23, synthesis and floorplan), so the
+core was derived again at 54%: 381.942 x 252.72 um (die 386.262 x 257.04
+um, 99,285 um2). The die exceeds sign-off's bound of 87,031 um2, which is
+listed, and the cells its ceiling of 320,000. The latest release run, of
+the design before those queues, is run T22,
 `make signoff FLOW_THREADS=8` from a clean clone of commit c11fc00, brought
 to commit 6d04c5b before its tree stage was redone (`runs/t22_release.rst`;
 no input of the earlier stages differs between the two). It ended
@@ -83,8 +85,8 @@ measured is open.
 | Hold at SS, TT and FF | slack >= 0 | +14.2 ps at SS and +7.0 ps at FF after the clock tree, on placement estimates, with the chains' hold repaired with the test controls free; -10.9 ps on the global-route parasitics before that stage's hold repair, which was still running | T22 | open |
 | Configuration clock, port budgets, modes | 200 MHz; 420 / 330 / 2,250 ps; `func`, `shift` | not measured on a routed database | -- | open |
 | SLVT share | at most 25% of cells | 10.7% after placement, 10.6% on the stitched DEF; 15.9% at synthesis | T22 | met before routing |
-| Starting utilization | 54% | 53.7% at the floorplan of the derived outline (56.7% in the die that sign-off's bound allows) | T22 | met |
-| Die area | sign-off bound 87,031 um2 | 87,030 um2, derived at 54% from the present netlist | T22 | met |
+| Starting utilization | 54% | 53.7% at the floorplan of the derived outline | T23 | met |
+| Die area | sign-off bound 87,031 um2 | 99,285 um2, derived at 54% from the present netlist | T23 | missed, listed |
 | Static IR drop | at most 2% per rail | not measured | -- | open |
 | Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48), bench on RTL | C14 | met on RTL |
 | Path throughput, long paths | at most 2,000 cycles per 1,000 vertices | 1,999 | C14 | met on RTL |
@@ -97,7 +99,7 @@ measured is open.
 | Chord error | at most e | 0.99987 e (model test); the CORDIC's own error stays listed | C14 | met |
 | Vertex-register fan-out | at most 16 sinks, clones recorded | 0 of 17,562 vertex-pipeline registers over 16 sinks on the stitched DEF, largest 16 (`scripts/check_targets.py`, negative case caught, `runs/t22/netlist_checks.txt`); 2,051 clones of 735 registers; not checked on a routed database | T22 | met before routing |
 | Scan chains, control outputs after reset | 16 chains shift; no X or Z | every one of the 16 chains shifts on the stitched netlist (`scripts/scan_shift.py`), and no control output is unknown after reset on the synthesized netlist (`scripts/reset_xcheck.py`); both negative cases caught (`runs/t22/netlist_checks.txt`); the final netlist not yet checked | T22 | met on the stitched netlist |
-| Size | about 50,000 cells plus macros | 290,284 synthesized cells (locked ceiling 320,000 met) | T22 | missed, listed |
+| Size | about 50,000 cells plus macros | 340,728 synthesized cells (locked ceiling 320,000 exceeded) | T23 | missed, listed |
 | Mutants | 26 of 30, 14 of 20 | passed in CI run C14 with three survivors: `newton_factor` line 33 and `clock_gate` line 12, listed and argued, and `vertex_issue` line 441, which the record order probe catches (`tb/README.rst` section 9) | C14 | met |
 | Coverage | 90% of lines and branches | passed in CI run C14 (9 of 9 items) | C14 | met |
 | DRC, LVS, antenna, power | clean; reported | not run | -- | open |
