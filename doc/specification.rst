@@ -324,9 +324,8 @@ Slot ``k`` reads the segment from ``P_k`` to ``P_k+1``, and the last slot
 reads the last segment again, with the end extension in place of the start
 extension. Issue waits only for an accepted record at the queue head, room
 in the side rings and room in the record order, never after the first slot
-of a record. An arc at the queue head waits for the arc unit's command
-register and for room in the record order, and the paths behind it wait with
-it.
+of a record. An arc at the queue head waits for room in the arc unit's
+wait queue and in the record order, and the paths behind it wait with it.
 
 Per-record parameters are written at a record's first slot and indexed by a
 three-bit tag that every vertex carries and that the issuer counts up with
