@@ -23,14 +23,14 @@ were checked more weakly than the requirements set them:
 - Paths issue at one vertex every two cycles for every mix of record
   lengths at full input rate (1,999 cycles per 1,000 vertices in the
   workload's mixed-length phase, 1,990 for paths of two or three vertices),
-  since the record queue holds 69 records and the record order 97 paths.
+  since the record queue holds 105 records and the record order 97 paths.
 - Paths and arcs are processed side by side, so an arc between two paths
   no longer stops the vertex issue (934 cycles per 1,000 cycles of the two
   rates' work in the workload's mixed-kind phase, from 1,970). The left
   macros hold a ring for the left sides of paths and one for arc points.
-  Where an arc follows every second two-point path or more often, the
-  issue still falls short of the two rates' sum by up to 4.9% with one
-  lane, which is listed.
+  With an arc after every two-point path the issue keeps within the two
+  rates' sum (893 per 1,000 with one lane, 943 with two), since the record
+  queue holds 53 paths and the 52 arcs between them.
 - Short arcs keep the lane busy (996 cycles x lanes per 1,000 points in the
   workload's short-arc phase, from 10,152), since the arc set-up accepts a
   record every second cycle.
@@ -46,10 +46,12 @@ were checked more weakly than the requirements set them:
 - The counters `OUTPUT_STALLS` and `INPUT_WAITS` and `ID` 0x50450002 are
   part of the RTL.
 
-The record queue, the arc queue, the record order and the sharp join's
-multipliers grew the netlist to 290,284 cells and 38,082 um2, so the core
-was derived again at 54%: 355.428 x 237.60 um (die 359.748 x 241.92 um,
-87,030 um2), within sign-off's die bound of 87,031 um2. The release run of the present design is run T22,
+The queues that hold an arc after every two-point path grew the netlist
+to 340,728 cells and 44,525 um2 (run T23, synthesis and floorplan), so the
+core was derived again at 54%: 381.942 x 252.72 um (die 386.262 x 257.04
+um, 99,285 um2). The die exceeds sign-off's bound of 87,031 um2, which is
+listed, and the cells its ceiling of 320,000. The latest release run, of
+the design before those queues, is run T22,
 `make signoff FLOW_THREADS=8` from a clean clone of commit c11fc00, brought
 to commit 6d04c5b before its tree stage was redone (`runs/t22_release.rst`;
 no input of the earlier stages differs between the two). It ended
@@ -83,21 +85,21 @@ measured is open.
 | Hold at SS, TT and FF | slack >= 0 | +14.2 ps at SS and +7.0 ps at FF after the clock tree, on placement estimates, with the chains' hold repaired with the test controls free; -10.9 ps on the global-route parasitics before that stage's hold repair, which was still running | T22 | open |
 | Configuration clock, port budgets, modes | 200 MHz; 420 / 330 / 2,250 ps; `func`, `shift` | not measured on a routed database | -- | open |
 | SLVT share | at most 25% of cells | 10.7% after placement, 10.6% on the stitched DEF; 15.9% at synthesis | T22 | met before routing |
-| Starting utilization | 54% | 53.7% at the floorplan of the derived outline (56.7% in the die that sign-off's bound allows) | T22 | met |
-| Die area | sign-off bound 87,031 um2 | 87,030 um2, derived at 54% from the present netlist | T22 | met |
+| Starting utilization | 54% | 53.7% at the floorplan of the derived outline | T23 | met |
+| Die area | sign-off bound 87,031 um2 | 99,285 um2, derived at 54% from the present netlist | T23 | missed, listed |
 | Static IR drop | at most 2% per rail | not measured | -- | open |
 | Vertex latency | constant, at most 48 cycles | 48 (min 48, max 48), bench on RTL | C14 | met on RTL |
 | Path throughput, long paths | at most 2,000 cycles per 1,000 vertices | 1,999 | C14 | met on RTL |
 | Path throughput, short paths | at most 2,000 | 1,990 (paths of 2 and 3 vertices) | C14 | met on RTL |
 | Path throughput, mixed lengths | at most 2,000 over every record | 1,999 in the workload's mixed-length phase; no issue gap after the first vertex in five mixed streams, among them a full queue of 2-vertex paths ahead of a 256-vertex path (`tests/vertex/run_issue_rate.py`) | C14 | met on RTL |
-| Paths and arcs mixed | issue span at most the two rates' work (1,000 per 1,000) | 934 in the workload's mixed-kind phase; path, two-point arc, path in 14 cycles; arcs of 2 to 65 points between paths at 872 and runs with an arc every third path or less often at 965 to 982 (`tests/vertex/run_mixed_kinds.py`); an arc after every path or every second path exceeds the work by up to 4.9% with one lane (21 listed misses) | C14 | met in the workload; dense arcs missed, listed |
+| Paths and arcs mixed | issue span at most the two rates' work (1,000 per 1,000) | 934 in the workload's mixed-kind phase (C14); path, two-point arc, path in 14 cycles; arcs of 2 to 65 points between paths at 872, and runs with an arc after every path to every sixth path at 893 to 981 with one lane and 943 to 990 with two (`tests/vertex/run_mixed_kinds.py`); a circle ahead of 40 two-point paths and a 256-point path exceeds the work by 15%, since the short paths leave the reader no time to get ahead (2 listed misses) | C14, bench on RTL | met on RTL; circle ahead of short paths listed |
 | Arc throughput, long arcs | at most 1,000 cycles x lanes per 1,000 points | 1,000 (one lane) | C14 | met on RTL |
 | Arc throughput, short arcs | at most 1,000 | 996 (arcs of 2 to 9 points) | C14 | met on RTL |
 | Squared join past the limit | two points on the outer side | every exact reversal squared at limits 2 to 3e38, and every join of 4,528 turns from 2^-19 to 2^-4 radian short of a reversal and of four listed records within the tolerance of specification section 6.4 on both sides (model tests, `joins` vectors, vertex unit test) | C14 | met on RTL |
 | Chord error | at most e | 0.99987 e (model test); the CORDIC's own error stays listed | C14 | met |
 | Vertex-register fan-out | at most 16 sinks, clones recorded | 0 of 17,562 vertex-pipeline registers over 16 sinks on the stitched DEF, largest 16 (`scripts/check_targets.py`, negative case caught, `runs/t22/netlist_checks.txt`); 2,051 clones of 735 registers; not checked on a routed database | T22 | met before routing |
 | Scan chains, control outputs after reset | 16 chains shift; no X or Z | every one of the 16 chains shifts on the stitched netlist (`scripts/scan_shift.py`), and no control output is unknown after reset on the synthesized netlist (`scripts/reset_xcheck.py`); both negative cases caught (`runs/t22/netlist_checks.txt`); the final netlist not yet checked | T22 | met on the stitched netlist |
-| Size | about 50,000 cells plus macros | 290,284 synthesized cells (locked ceiling 320,000 met) | T22 | missed, listed |
+| Size | about 50,000 cells plus macros | 340,728 synthesized cells (locked ceiling 320,000 exceeded) | T23 | missed, listed |
 | Mutants | 26 of 30, 14 of 20 | passed in CI run C14 with three survivors: `newton_factor` line 33 and `clock_gate` line 12, listed and argued, and `vertex_issue` line 441, which the record order probe catches (`tb/README.rst` section 9) | C14 | met |
 | Coverage | 90% of lines and branches | passed in CI run C14 (9 of 9 items) | C14 | met |
 | DRC, LVS, antenna, power | clean; reported | not run | -- | open |
