@@ -99,7 +99,7 @@ measured is open.
 | Chord error | at most e | 0.99987 e (model test); the CORDIC's own error stays listed | C14 | met |
 | Vertex-register fan-out | at most 16 sinks, clones recorded | 0 of 17,562 vertex-pipeline registers over 16 sinks on the stitched DEF, largest 16 (`scripts/check_targets.py`, negative case caught, `runs/t22/netlist_checks.txt`); 2,051 clones of 735 registers; not checked on a routed database | T22 | met before routing |
 | Scan chains, control outputs after reset | 16 chains shift; no X or Z | every one of the 16 chains shifts on the stitched netlist (`scripts/scan_shift.py`), and no control output is unknown after reset on the synthesized netlist (`scripts/reset_xcheck.py`); both negative cases caught (`runs/t22/netlist_checks.txt`); the final netlist not yet checked | T22 | met on the stitched netlist |
-| Size | about 50,000 cells plus macros | 340,728 synthesized cells (locked ceiling 320,000 exceeded) | T23 | missed, listed |
+| Size | about 50,000 cells plus macros | 340,728 synthesized cells (the sign-off's size check allows logic cells up to 1.5 times its locked 320,000) | T23 | missed, listed |
 | Mutants | 26 of 30, 14 of 20 | passed in CI run C14 with three survivors: `newton_factor` line 33 and `clock_gate` line 12, listed and argued, and `vertex_issue` line 441, which the record order probe catches (`tb/README.rst` section 9) | C14 | met |
 | Coverage | 90% of lines and branches | passed in CI run C14 (9 of 9 items) | C14 | met |
 | DRC, LVS, antenna, power | clean; reported | not run | -- | open |
