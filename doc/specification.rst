@@ -1277,8 +1277,7 @@ removes buffers: without it the placement buffers on the join unit's
 quotient paths cost about 40 ps (trial T8a). After the tree, timing
 repair fixes setup at SS and hold at SS and FF in one
 session, with a hold margin of 12 ps (5 ps left 4.1 ps of hold misses at FF
-in run T5) plus 18 ps, by which the placement estimates read the worst hold
-better than the global route did in run T22. The functional constraints keep the hold check on the chain
+in run T5). The functional constraints keep the hold check on the chain
 ports, with setup false, so that this repair also covers the shift-mode hold
 of the chain inputs, which run T5 missed by 59.6 ps. The kit's scan flop
 times the hold of its scan-data pin whatever its scan enable holds, and a

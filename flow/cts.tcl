@@ -175,13 +175,6 @@ set tree_repair_tns_pct 100
 repair_timing -setup -setup_margin $setup_slack_margin_ps -repair_tns $tree_repair_tns_pct \
   -skip_buffer_removal -skip_gate_cloning -max_utilization $repair_max_utilization_pct
 
-# Hold is repaired here on placement estimates, which in run T22 read the
-# worst hold 18 ps better than the global route did (+7.0 ps at FF after
-# the tree, -10.9 ps at the first global-route pass). The margin adds that
-# shift, so that little is left for the hold repair on global-route
-# parasitics, which ran for hours in T22.
-set hold_margin_ps [expr {$hold_slack_margin_ps + 18}]
-
 # Chain hold first. The kit's scan flop times SI hold whatever SE holds,
 # and a chain that passes between two clock gates' trees meets about
 # 100 ps of skew (run T22). With scan_en and test_mode held at 1 the
@@ -190,11 +183,11 @@ set hold_margin_ps [expr {$hold_slack_margin_ps + 18}]
 unset_case_analysis [get_ports {scan_en test_mode}]
 report_worst_slack -min -digits 1
 set shift_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-repair_timing -hold -hold_margin $hold_margin_ps \
+repair_timing -hold -hold_margin $hold_slack_margin_ps \
   -max_utilization $repair_max_utilization_pct
 set shift_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $hold_margin_ps \
+repair_timing -hold -hold_margin $hold_slack_margin_ps \
   -max_utilization $repair_max_utilization_pct
 
 detailed_placement
