@@ -49,24 +49,20 @@ were checked more weakly than the requirements set them:
 The queues that hold an arc after every two-point path grew the netlist
 to 340,728 cells and 44,525 um2 (run T23, synthesis and floorplan), so the
 core was derived again at 54%: 381.942 x 252.72 um (die 386.262 x 257.04
-um, 99,285 um2). The die exceeds sign-off's bound of 87,031 um2, which is
-listed, and the cells its ceiling of 320,000. The latest release run, of
-the design before those queues, is run T22,
-`make signoff FLOW_THREADS=8` from a clean clone of commit c11fc00, brought
-to commit 6d04c5b before its tree stage was redone (`runs/t22_release.rst`;
-no input of the earlier stages differs between the two). It ended
-placement at -39.2 ps and the clock tree at -7.5 ps of setup at SS, with
-hold met at SS (+14.2 ps) and FF (+7.0 ps) once the chains' hold was
-repaired with the test controls free. Its global route left no overflow,
-and the stage's setup repair ended at +0.057 ps with no failing endpoint;
-its hold repair (3,331 endpoints at -10.9 ps) was running when this was
-written. The design has no
-routed layout, views or sign-off yet. A trial of the global placer with a
-smaller step (`-max_phi_coef 1.0`) ended the placement at -23.3 ps instead
-of -39.2 ps, and is the first change for the next run of the flow.
+um, 99,285 um2). The die exceeds sign-off's bound of 87,031 um2 and is
+listed in `signoff/pending`. No layout of that netlist has been started.
 
-Until a sign-off passes, release 1.1 (commit a6ca6df, run
-T17) stays the signed-off release, described below.
+The latest layout run is run T24 (`runs/t24_release.rst`), of commit
+458a227 with the flow of commit f45d308 and the tree-stage hold margin of
+commit f34a4ba. It holds the sharp join, paths and arcs side by side,
+`reg_ack`, the abstract's keep-out and corridor, the fan-out set and the
+shift budget of the list above, but not the arc-ring count, the even stops
+of two lanes or the queues for an arc after every path, which landed while
+it ran. T24 STAGE_PLACEHOLDER
+
+Release 1.1 (commit a6ca6df, run T17) is the last finished and signed-off
+layout. The scripts and patches of the release 1.2 ECO (`eco/`) are not
+needed by the present flow, and run at commit 4f61bb9.
 
 ## Targets
 
