@@ -94,6 +94,13 @@ met all of them in one repair with 10,893 buffers, half of T22's 21,646.
 The functional repair after it found nothing to do. The stage ran on 10
 threads beside CI run C16, which accounts for part of its longer run time.
 
+The unit map after the tree is below (reader blue, issue cyan, segment unit
+green, join unit red, arc unit purple, output packer orange, register block
+brown, macros dark grey, keep-out black), drawn by
+``scripts/layout_picture.py`` from the stage's DEF.
+
+.. image:: t24/cts_units.png
+
 .. table:: Tree stage
 
    ===================================  ===============  ===============  ===============
