@@ -67,6 +67,8 @@ count is 161,482. Run T14's synthesis shows the difference: 165,521 in
    T22   6d04c5b [28]  global route    -39.2     -10.1     -10.9 FF   0         --   290,284  38,082      :doc:`t22_release`
    T22a  see [29]      detailed place  -23.3     -6.6      --         --        --   290,284  38,082      :doc:`t22_release`
    T23   ed15a74 [30]  floorplan       --        --        --         --        --   340,728  44,525      :doc:`t23_dense_arc_queues`
+   T24a  see [31]      clock tree      -39.2     -10.1     -2.9 FF    --        --   290,276  38,082      :doc:`t24_release`
+   T24   see [32]      global route    -39.2     -10.1     -4.1 FF    0         --   290,276  38,082      :doc:`t24_release`
    ====  ============  ==============  ========  ========  =========  ========  ===  =======  ==========  ==========================
 
 [1] The tree of commit 702edc9 with the arc unit files that were committed
@@ -225,6 +227,16 @@ snapshot.
 two-point path, in the working tree of ed15a74 with other comments in the
 package, in the outline derived from that netlist.
 
+[31] ``make signoff`` on a clean clone of 458a227 brought to the flow of
+f45d308 (chains ordered by clock gate) before its stitch stage, with a
+tree-stage hold margin of 30 ps. Slack and TNS are the placement's, hold
+the tree stage's at FF. Stopped early in the global route.
+
+[32] T24a's stitched database, tree stage again with the hold margin of
+12 ps (commit f34a4ba), then the global route. Hold is the global route's
+first pass, before its repairs, which had not finished when the session
+ended. Cells are standard cells alone.
+
 CI Runs
 =======
 
@@ -254,4 +266,5 @@ record says what else ran on the machine.
    C13   4f10be8  --        1,350 s    :doc:`t22_release` (stopped: the lock check failed, the new limits were not yet committed)
    C14   dc51098  2,089 s   1,384 s    :doc:`t22_release` (7 cores, beside run T22)
    C15   b4009ae  2,194 s   1,442 s    :doc:`t22_release` (7 cores, beside run T22)
+   C16   3065d71  5,048 s   4,525 s    :doc:`t24_release` (5 cores, beside run T24)
    ====  =======  ========  =========  =================================

@@ -115,7 +115,28 @@ brown, macros dark grey, keep-out black), drawn by
    run time                             31.9 min         94.3 min         56.6 min
    ===================================  ===============  ===============  ===============
 
-4. Not Reached
+4. Global Route
+===============
+
+The global route left no overflow, 25.7% of the resource used (M2 55.5%,
+M3 37.6%, M4 32.3%, M5 to M7 6.6%, 6.2% and 0.4%), 2,294,532 um of wire,
+as in T22. On its parasitics the first pass read -16.1 ps of setup
+(T22: -15.6 ps) and -4.1 ps of hold (T22: -10.9 ps).
+
+The stage's repairs after the first pass (slew and capacitance, setup by
+flavor swaps and sizing, chain hold and functional hold) were running
+when this record was written at 21:00 UTC, about 65 minutes into the
+stage. The log then ended after the detailed placement that follows the
+slew repair, and no setup or hold repair figure had been printed.
+
+5. Not Reached
 ==============
 
-TBD
+The global route's repairs, detailed routing, the ECO stage, the final
+stage, GDS, the hand-off views, the sign-off and the project's own checks
+on the final database (abstract, fan-out, scan shift and reset) have not
+run on this design. The fan-out set with the output packer's write stages
+and the shift budget of ``scan_en`` and ``test_mode`` are therefore still
+unmeasured on a routed database. The run holds the RTL of commit 458a227,
+and the next layout must start at synthesis from the RTL with the queues
+for an arc after every path (run T23).

@@ -58,7 +58,13 @@ commit f34a4ba. It holds the sharp join, paths and arcs side by side,
 `reg_ack`, the abstract's keep-out and corridor, the fan-out set and the
 shift budget of the list above, but not the arc-ring count, the even stops
 of two lanes or the queues for an arc after every path, which landed while
-it ran. T24 STAGE_PLACEHOLDER
+it ran. T24 started at synthesis, since the databases of run T22 were lost
+with its host. It repeated T22 through placement (-39.2 ps). With the
+chains ordered by clock gate, its tree stage needed half of T22's hold
+buffers and ended at -7.5 ps of setup with hold met at SS (+24.9 ps) and
+FF (+7.0 ps). Its global route left no overflow (first pass: setup
+-16.1 ps, hold -4.1 ps). **T24 stopped in the global-route stage's
+repairs**, so the design has no routed layout, views or sign-off.
 
 Release 1.1 (commit a6ca6df, run T17) is the last finished and signed-off
 layout. The scripts and patches of the release 1.2 ECO (`eco/`) are not
@@ -69,16 +75,16 @@ needed by the present flow, and run at commit 4f61bb9.
 Each target of the requirements is listed below with its figure for the
 present design and the run that measured it. RTL figures come from the
 sign-off's bench on the RTL (`signoff run --only design,bench`, and
-`coverage,mutants` in CI run C14); layout figures from release run T22,
-whose stages up to its placement had run when this was written, and from
-run T21 (the netlist before the arc and queue changes) where T22 has not
-reached the stage. A target that no run of the present design has
-measured is open.
+`coverage,mutants` in CI runs C14 and C16); layout figures from run T24,
+which lays out the netlist of commit 458a227 (before the queues for an arc
+after every path) and stopped in its global-route stage, and from run T22
+(the same netlist) where T24 gives none. A target that no run has measured
+on a routed database is open.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 833 ps, slack >= 0 | -39.2 ps after placement repair (TNS -10.1 ns, worst the record queue's store writes), -7.5 ps after the clock tree (TNS -0.0 ns); +0.057 ps after the global-route stage's setup repair (first pass -15.6 ps, no overflow) | T22 | open |
-| Hold at SS, TT and FF | slack >= 0 | +14.2 ps at SS and +7.0 ps at FF after the clock tree, on placement estimates, with the chains' hold repaired with the test controls free; -10.9 ps on the global-route parasitics before that stage's hold repair, which was still running | T22 | open |
+| Core clock, setup at SS | 833 ps, slack >= 0 | -39.2 ps after placement repair (TNS -10.1 ns, worst the record queue's store writes), -7.5 ps after the clock tree (TNS -0.0 ns), -16.1 ps at the global route's first pass (no overflow); the stage's repairs had not finished (T22: +0.057 ps after its setup repair) | T24 | open |
+| Hold at SS, TT and FF | slack >= 0 | +24.9 ps at SS and +7.0 ps at FF after the clock tree, on placement estimates, with the chains ordered by clock gate and repaired with the test controls free (10,893 buffers); -4.1 ps on the global-route parasitics before that stage's hold repair, which had not run | T24 | open |
 | Configuration clock, port budgets, modes | 200 MHz; 420 / 330 / 2,250 ps; `func`, `shift` | not measured on a routed database | -- | open |
 | SLVT share | at most 25% of cells | 10.7% after placement, 10.6% on the stitched DEF; 15.9% at synthesis | T22 | met before routing |
 | Starting utilization | 54% | 53.7% at the floorplan of the derived outline | T23 | met |
@@ -94,7 +100,7 @@ measured is open.
 | Squared join past the limit | two points on the outer side | every exact reversal squared at limits 2 to 3e38, and every join of 4,528 turns from 2^-19 to 2^-4 radian short of a reversal and of four listed records within the tolerance of specification section 6.4 on both sides (model tests, `joins` vectors, vertex unit test) | C14 | met on RTL |
 | Chord error | at most e | 0.99987 e (model test); the CORDIC's own error stays listed | C14 | met |
 | Vertex-register fan-out | at most 16 sinks, clones recorded | 0 of 17,562 vertex-pipeline registers over 16 sinks on the stitched DEF, largest 16 (`scripts/check_targets.py`, negative case caught, `runs/t22/netlist_checks.txt`); 2,051 clones of 735 registers; not checked on a routed database | T22 | met before routing |
-| Scan chains, control outputs after reset | 16 chains shift; no X or Z | every one of the 16 chains shifts on the stitched netlist (`scripts/scan_shift.py`), and no control output is unknown after reset on the synthesized netlist (`scripts/reset_xcheck.py`); both negative cases caught (`runs/t22/netlist_checks.txt`); the final netlist not yet checked | T22 | met on the stitched netlist |
+| Scan chains, control outputs after reset | 16 chains shift; no X or Z | every one of the 16 chains, ordered by clock gate, shifts on T24's stitched netlist (`make scan-shift`; T22 likewise, `runs/t22/netlist_checks.txt`), and no control output is unknown after reset on the synthesized netlist (`scripts/reset_xcheck.py`); both negative cases caught; the final netlist not yet checked | T24 | met on the stitched netlist |
 | Size | about 50,000 cells plus macros | 340,728 synthesized cells (the sign-off's size check allows logic cells up to 1.5 times its locked 320,000) | T23 | missed, listed |
 | Mutants | 26 of 30, 14 of 20 | passed in CI run C14 with three survivors: `newton_factor` line 33 and `clock_gate` line 12, listed and argued, and `vertex_issue` line 441, which the record order probe catches (`tb/README.rst` section 9) | C14 | met |
 | Coverage | 90% of lines and branches | passed in CI run C14 (9 of 9 items) | C14 | met |
